@@ -1,0 +1,56 @@
+# Lunette HIL image: build, test and full-size runs
+
+BUILD ?= build
+export TMPDIR ?= /tmp
+
+.PHONY: test lint model-test lane-test compiler-test ports-test mutants tb-short \
+        full ooc-lane accuracy model help
+
+help:
+	@echo "make test      CI: lint, model tests, lane cross-check, compiler tests, short"
+	@echo "               top-level testbench, synthesis, pack, port check, planted faults"
+	@echo "make full      full-size runs: place and route on four seeds, out-of-context"
+	@echo "               lane, 100,000-step accuracy runs, long testbench"
+	@echo "make model     Murphi protocol models"
+
+include flow/flow.mk
+
+RTL_LIST := $(shell grep -v '^\s*\#' rtl/files.f)
+SIM_MODELS := $(wildcard tb/models/*.sv)
+
+# Lint
+lint:
+	verilator --lint-only -Wall --timing -Wno-fatal -Wno-DECLFILENAME -Irtl \
+	  $(SIM_MODELS) $(RTL_LIST) --top-module lunette_top 2>&1 | tee $(BUILD)/lint.log
+	@! grep -q '^%Error' $(BUILD)/lint.log
+
+# C++ model
+model-test:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model all
+	$(abspath $(BUILD))/model/lunette_tests
+
+# RTL lane against the model
+lane-test: 
+	$(MAKE) -C tb/lane BUILD=$(abspath $(BUILD))/tb_lane MODEL_BUILD=$(abspath $(BUILD))/model run
+
+# Model compiler and the Python lane reference
+compiler-test: model-test
+	python3 -m pytest -q tests
+
+# Port checker on its bad inputs
+ports-test: port-test
+
+# Planted faults; the table is tests/cases/mutants.json
+mutants:
+	python3 tools/mutants.py run --work $(abspath $(BUILD))/mutants
+
+test: lint model-test lane-test compiler-test tb-short synth ports-test pack mutants
+
+pack: synth
+	mkdir -p $(FLOW_DIR)/pack
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(LPF) \
+	  --json $(FLOW_DIR)/lunette.json --pack-only -q -l $(FLOW_DIR)/pack/pack.log
+	grep -A40 "Device utilisation" $(FLOW_DIR)/pack/pack.log | head -45
+
+-include tb/top/top.mk
+-include verif/murphi/model.mk

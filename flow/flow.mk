@@ -1,0 +1,94 @@
+# FPGA flow for lunette_top on the LFE5U-85F, speed grade 7, CABGA554
+
+TOP       ?= lunette_top
+RTL_FILES ?= rtl/files.f
+LPF       ?= constraints/lunette.lpf
+FLOW_DIR  ?= build/flow
+SEED      ?= 1
+SEEDS     ?= 1 2 3 4
+TRELLIS_DB ?= /usr/local/share/trellis/database
+
+STAGE      = python3 tools/stage.py --stamps build/stamps
+RTL_HEADERS := $(shell find rtl -name '*.svh' -o -name '*.vh' 2>/dev/null | sort)
+YOSYS_LIB := $(shell yosys-config --datdir)/lattice/cells_bb_ecp5.v
+export TMPDIR ?= /tmp
+
+.PHONY: pinout pinout-check ports port-check port-test synth pnr timing bitstream seeds
+
+# Pin and bank plan
+pinout:
+	$(STAGE) --name pinout --inputs tools/pinout.py $(TRELLIS_DB)/ECP5/LFE5U-85F/iodb.json \
+	  --outputs $(LPF) doc/pinout.rst \
+	  --cmd "python3 tools/pinout.py --database $(TRELLIS_DB) --lpf $(LPF) --rst doc/pinout.rst"
+
+pinout-check:
+	mkdir -p $(FLOW_DIR)/pinout
+	python3 tools/pinout.py --database $(TRELLIS_DB) \
+	  --lpf $(FLOW_DIR)/pinout/lunette.lpf --rst $(FLOW_DIR)/pinout/pinout.rst
+	diff -u $(LPF) $(FLOW_DIR)/pinout/lunette.lpf
+	diff -u doc/pinout.rst $(FLOW_DIR)/pinout/pinout.rst
+
+# Top-level ports against the LPF
+ports:
+	mkdir -p $(FLOW_DIR)
+	$(STAGE) --name ports --list $(RTL_FILES) --inputs $(RTL_HEADERS) --outputs $(FLOW_DIR)/ports.json \
+	  --cmd "yosys -q -l $(FLOW_DIR)/ports.log -p 'read_slang -v $(YOSYS_LIB) -f $(RTL_FILES) --top $(TOP); \
+	         hierarchy -top $(TOP); write_json $(FLOW_DIR)/ports.json'"
+
+port-check: ports
+	python3 tools/check_ports.py --netlist $(FLOW_DIR)/ports.json --lpf $(LPF) --top $(TOP)
+
+port-test: ports
+	tools/test_check_ports.sh $(FLOW_DIR)/ports.json $(LPF)
+
+# Synthesis
+synth:
+	mkdir -p $(FLOW_DIR)
+	$(STAGE) --name synth --list $(RTL_FILES) --inputs $(RTL_HEADERS) --outputs $(FLOW_DIR)/lunette.json \
+	  --cmd "yosys -q -l $(FLOW_DIR)/synth.log -p 'read_slang -v $(YOSYS_LIB) -f $(RTL_FILES) --top $(TOP); \
+	         synth_ecp5 -top $(TOP) -json $(FLOW_DIR)/lunette.json; tee -o $(FLOW_DIR)/synth_stat.txt stat'"
+	python3 tools/check_ports.py --netlist $(FLOW_DIR)/lunette.json --lpf $(LPF) --top $(TOP)
+
+# Place and route, one seed
+SEED_DIR = $(FLOW_DIR)/seed$(SEED)
+
+# Clocks with no interior paths (clk_sys90, clk_mem_pin) are checked against their derived constraint
+TIMING_CLOCKS ?= --clock clk_sys=125 --clock clk_sys90=125 --clock clk_sol=75 --clock clk_dac=50 \
+                 --clock clk_mem=100 --clock clk_mem_pin=100 --clock 'clk_rx|rgmii_rxc=125'
+TIMING_CROSSINGS ?=
+
+# The old report is removed first because a failing run may not rewrite it
+pnr: synth
+	mkdir -p $(SEED_DIR)
+	$(STAGE) --name pnr-seed$(SEED) --inputs $(FLOW_DIR)/lunette.json $(LPF) \
+	  --outputs $(SEED_DIR)/lunette.config $(SEED_DIR)/report.json \
+	  --cmd "rm -f $(SEED_DIR)/lunette.config $(SEED_DIR)/report.json $(SEED_DIR)/pnr.log; \
+	         nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(LPF) \
+	           --json $(FLOW_DIR)/lunette.json --textcfg $(SEED_DIR)/lunette.config \
+	           --report $(SEED_DIR)/report.json --placer static --seed $(SEED) --threads 2 \
+	           -q -l $(SEED_DIR)/pnr.log"
+
+timing: synth
+	mkdir -p $(SEED_DIR)
+	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory pnr SEED=$(SEED)
+	python3 tools/timing_report.py --report $(SEED_DIR)/report.json --log $(SEED_DIR)/pnr.log \
+	  $(TIMING_CLOCKS) $(TIMING_CROSSINGS) > $(SEED_DIR)/timing.txt; \
+	  status=$$?; cat $(SEED_DIR)/timing.txt; exit $$status
+
+bitstream: pnr
+	$(STAGE) --name bitstream-seed$(SEED) --inputs $(SEED_DIR)/lunette.config \
+	  --outputs $(SEED_DIR)/lunette.bit \
+	  --cmd "ecppack --compress $(SEED_DIR)/lunette.config $(SEED_DIR)/lunette.bit"
+
+# Every seed is reported. The first one is the committed seed and must pass, and at
+# least one of the others must pass too.
+seeds: synth
+	@committed=$(firstword $(SEEDS)); others=0; failed=0; rm -f $(FLOW_DIR)/seeds.txt; \
+	for seed in $(SEEDS); do \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory timing SEED=$$seed > $(FLOW_DIR)/seed$$seed.out 2>&1; \
+	    then result=PASS; else result=FAIL; fi; \
+	  echo "seed $$seed: $$result" | tee -a $(FLOW_DIR)/seeds.txt; \
+	  if [ $$seed = $$committed ]; then [ $$result = PASS ] || failed=1; \
+	  elif [ $$result = PASS ]; then others=$$((others + 1)); fi; \
+	done; \
+	[ $$failed = 0 ] && [ $$others -ge 1 ]

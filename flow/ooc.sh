@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# Out-of-context synthesis, place and route of one module at one clock target
+set -euo pipefail
+
+if [ $# -lt 4 ]; then
+    echo "usage: flow/ooc.sh MODULE FILE_LIST CLOCK MHZ [SEED]" >&2
+    exit 2
+fi
+module=$1
+files=$2
+clock=$3
+mhz=$4
+seed=${5:-1}
+out=${OOC_DIR:-build/flow/ooc}/$module
+export TMPDIR=${TMPDIR:-/tmp}
+
+mkdir -p "$out"
+rm -f "$out"/netlist.json "$out"/report.json "$out"/pnr.log "$out"/timing.txt
+
+yosys -q -l "$out/synth.log" \
+    -p "read_slang -v $(yosys-config --datdir)/lattice/cells_bb_ecp5.v -f $files --top $module;
+        synth_ecp5 -top $module -json $out/netlist.json; tee -o $out/synth_stat.txt stat"
+
+# Ports stay unbuffered out of context, so the clock is constrained from a pre-pack script
+printf 'ctx.addClock("%s", %s)\n' "$clock" "$mhz" > "$out/clock.py"
+
+# A timing failure makes nextpnr exit nonzero, but its report is still read below
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
+    --json "$out/netlist.json" --pre-pack "$out/clock.py" --report "$out/report.json" \
+    --placer static --seed "$seed" --threads 2 -q -l "$out/pnr.log" || true
+
+python3 tools/timing_report.py --report "$out/report.json" --log "$out/pnr.log" \
+    --clock "$clock=$mhz" > "$out/timing.txt" && status=0 || status=$?
+cat "$out/timing.txt"
+exit $status

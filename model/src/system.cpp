@@ -1,0 +1,522 @@
+// Register map and step of both tiles and the output unit
+#include "lunette/model.hpp"
+
+#include <algorithm>
+
+namespace lunette {
+
+namespace {
+
+constexpr uint32_t kIdValue = 0x4C4E5431;
+constexpr uint32_t kVersionValue = 0x00010000;
+constexpr uint32_t kInputMask = 0x000FF7FF;
+constexpr uint32_t kGroupMask = 0x1F1F1FFF;
+constexpr uint32_t kCoefficientBase = 0x80000;
+constexpr uint32_t kCoefficientEnd = kCoefficientBase + 0x2000 * kLanes;
+
+BusResult ok(uint32_t data = 0) { return BusResult{data, false}; }
+BusResult fail() { return BusResult{0, true}; }
+
+uint32_t row_value(const uint32_t rows[kRows], unsigned row) {
+  return row < unsigned(kRows) ? rows[row] : 0;
+}
+
+}  // namespace
+
+System::System() {
+  for (int n = 0; n < kChannels; n++) {
+    dac_offset_[n] = 0x8000;
+    dac_safe_[n] = 0x8000;
+  }
+  fault_ = 1u << kSolverReset;
+}
+
+BusResult System::write(uint32_t addr, uint32_t data) {
+  if ((addr & 3) || addr > 0xFFFFFF) return fail();
+  uint32_t region = addr >> 20;
+  uint32_t offset = addr & 0xFFFFF;
+  switch (region) {
+    case 0:
+      if (offset == reg::kControl) {
+        control(data);
+        return ok();
+      }
+      if (offset == reg::kWatchdog) {
+        watchdog_ = data & 1;
+        return ok();
+      }
+      return fail();
+    case 1:
+    case 2:
+      return write_tile(int(region) - 1, offset, data);
+    case 3:
+      return write_output(offset, data);
+    default:
+      return fail();
+  }
+}
+
+BusResult System::read(uint32_t addr) const {
+  if ((addr & 3) || addr > 0xFFFFFF) return fail();
+  uint32_t region = addr >> 20;
+  uint32_t offset = addr & 0xFFFFF;
+  switch (region) {
+    case 0:
+      switch (offset) {
+        case reg::kId:
+          return ok(kIdValue);
+        case reg::kVersion:
+          return ok(kVersionValue);
+        case reg::kStatus:
+          return ok(0x1u | 0x2u | (trip() ? 0x4u : 0u) | 0x8u);
+        case reg::kFault:
+          return ok(fault_);
+        case reg::kControl:
+          return ok(0);
+        case reg::kWatchdog:
+          return ok(watchdog_);
+        case reg::kStep:
+          return ok(step_count_);
+        default:
+          return fail();
+      }
+    case 1:
+    case 2:
+      return read_tile(int(region) - 1, offset);
+    case 3:
+      return read_output(offset);
+    default:
+      return fail();
+  }
+}
+
+void System::control(uint32_t data) {
+  if (data & (1u << kClearTrip)) fault_ &= external_;
+  if (data & (1u << kResetSolver)) reset_solver();
+  if (data & (1u << kCommit)) commit_pending_ = true;
+}
+
+// A solver reset returns every clk_sol register to its reset value. The
+// coefficient and map memories keep their contents.
+void System::reset_solver() {
+  for (Tile& tile : tiles_) {
+    Tile fresh;
+    fresh.coefficient.swap(tile.coefficient);
+    std::copy(std::begin(tile.map), std::end(tile.map), std::begin(fresh.map));
+    tile = std::move(fresh);
+  }
+  for (int n = 0; n < kChannels; n++) {
+    dac_source_[n] = 0;
+    dac_gain_[n] = 0;
+    dac_offset_[n] = 0x8000;
+    dac_safe_[n] = 0x8000;
+  }
+  encoder_step_shadow_ = 0;
+  encoder_step_ = 0;
+  encoder_lines_ = 1024;
+  angle_ = 0;
+  commit_pending_ = false;
+  fault_ |= 1u << kSolverReset;
+}
+
+void System::set_external_fault(unsigned bit, bool present) {
+  if (present) {
+    external_ |= 1u << bit;
+    fault_ |= 1u << bit;
+  } else {
+    external_ &= ~(1u << bit);
+  }
+}
+
+void System::corrupt_coefficient(int tile, int lane, int word, int bit) {
+  tiles_[tile].coefficient[size_t(lane) * kCoefficientWords + size_t(word)] ^=
+      uint64_t(1) << bit;
+}
+
+BusResult System::write_tile(int t, uint32_t offset, uint32_t data) {
+  Tile& tile = tiles_[t];
+
+  if (offset >= kCoefficientBase && offset < kCoefficientEnd) {
+    if (tile.run || tile.active) return fail();
+    size_t index = (offset - kCoefficientBase) / 4;
+    tile.coefficient[index] = parity_word(data);
+    return ok();
+  }
+
+  if (offset == reg::kRun) {
+    bool run = data & 1;
+    if (run && !tile.run) tile.restart = true;
+    tile.run = run;
+    return ok();
+  }
+  if (offset == reg::kColumns) {
+    tile.columns = data & 0x3F;
+    return ok();
+  }
+  if (offset == reg::kExport) {
+    tile.export_row = data & 0x1F;
+    return ok();
+  }
+  if (offset >= reg::column(0) && offset < reg::column(kColumnSlots)) {
+    tile.column[(offset - reg::column(0)) / 4] = data & 0x3F;
+    return ok();
+  }
+  if (offset >= reg::row_mode(0) && offset < reg::row_mode(kRows)) {
+    tile.row_mode[(offset - reg::row_mode(0)) / 4] = data & 3;
+    return ok();
+  }
+  if (offset >= reg::input(0) && offset < reg::input(kInputs)) {
+    tile.input[(offset - reg::input(0)) / 4] = data & kInputMask;
+    return ok();
+  }
+  if (offset >= reg::live(0) && offset < reg::live(kLive)) {
+    tile.live_shadow[(offset - reg::live(0)) / 4] = data;
+    return ok();
+  }
+  if (offset == reg::kPhaseStep) {
+    tile.phase_step_shadow = data;
+    return ok();
+  }
+  if (offset >= reg::group_config(0) && offset < reg::group_config(kGroups)) {
+    int g = int(offset - reg::group_config(0)) / 32;
+    switch (offset - reg::group_config(g)) {
+      case 0:
+        tile.group_config[g] = data & kGroupMask;
+        return ok();
+      case 4:
+        tile.current_threshold[g] = data;
+        return ok();
+      case 8:
+        tile.voltage_threshold[g] = data;
+        return ok();
+      default:
+        return fail();
+    }
+  }
+  if (offset >= reg::map(0) && offset < reg::map(kMapKeys)) {
+    tile.map[(offset - reg::map(0)) / 4] = uint8_t(data & 31);
+    return ok();
+  }
+  return fail();
+}
+
+BusResult System::read_tile(int t, uint32_t offset) const {
+  const Tile& tile = tiles_[t];
+
+  if (offset >= kCoefficientBase && offset < kCoefficientEnd)
+    return ok(uint32_t(tile.coefficient[(offset - kCoefficientBase) / 4]));
+
+  if (offset == reg::kRun) return ok(tile.run ? 1 : 0);
+  if (offset == reg::kTileStatus) {
+    uint32_t status = tile.active ? 1 : 0;
+    status |= ((fault_ >> (kOverrun0 + t)) & 1) << 1;
+    status |= ((fault_ >> (kParity0 + t)) & 1) << 2;
+    status |= ((fault_ >> (kArithmetic0 + t)) & 1) << 3;
+    status |= (tile.topology & 31) << 8;
+    for (int g = 0; g < kGroups; g++)
+      status |= (tile.group_state[g] & 3) << (16 + 2 * g);
+    return ok(status);
+  }
+  if (offset == reg::kColumns) return ok(tile.columns);
+  if (offset == reg::kExport) return ok(tile.export_row);
+  if (offset >= reg::column(0) && offset < reg::column(kColumnSlots))
+    return ok(tile.column[(offset - reg::column(0)) / 4]);
+  if (offset >= reg::row_mode(0) && offset < reg::row_mode(kRows))
+    return ok(tile.row_mode[(offset - reg::row_mode(0)) / 4]);
+  if (offset >= reg::input(0) && offset < reg::input(kInputs))
+    return ok(tile.input[(offset - reg::input(0)) / 4]);
+  if (offset >= reg::live(0) && offset < reg::live(kLive))
+    return ok(tile.live_shadow[(offset - reg::live(0)) / 4]);
+  if (offset == reg::kPhaseStep) return ok(tile.phase_step_shadow);
+  if (offset >= reg::group_config(0) && offset < reg::group_config(kGroups)) {
+    int g = int(offset - reg::group_config(0)) / 32;
+    switch (offset - reg::group_config(g)) {
+      case 0:
+        return ok(tile.group_config[g]);
+      case 4:
+        return ok(tile.current_threshold[g]);
+      case 8:
+        return ok(tile.voltage_threshold[g]);
+      default:
+        return fail();
+    }
+  }
+  if (offset >= reg::map(0) && offset < reg::map(kMapKeys))
+    return ok(tile.map[(offset - reg::map(0)) / 4]);
+  return fail();
+}
+
+BusResult System::write_output(uint32_t offset, uint32_t data) {
+  if (offset < 16u * kChannels) {
+    int n = int(offset / 16);
+    switch (offset % 16) {
+      case 0:
+        dac_source_[n] = data & 0x3F;
+        break;
+      case 4:
+        dac_gain_[n] = data;
+        break;
+      case 8:
+        dac_offset_[n] = uint16_t(data);
+        break;
+      default:
+        dac_safe_[n] = uint16_t(data);
+        break;
+    }
+    return ok();
+  }
+  if (offset == reg::kEncoderStep) {
+    encoder_step_shadow_ = data;
+    return ok();
+  }
+  if (offset == reg::kEncoderLines) {
+    encoder_lines_ = data & 0xFFFF;
+    return ok();
+  }
+  return fail();
+}
+
+BusResult System::read_output(uint32_t offset) const {
+  if (offset < 16u * kChannels) {
+    int n = int(offset / 16);
+    switch (offset % 16) {
+      case 0:
+        return ok(dac_source_[n]);
+      case 4:
+        return ok(dac_gain_[n]);
+      case 8:
+        return ok(dac_offset_[n]);
+      default:
+        return ok(dac_safe_[n]);
+    }
+  }
+  if (offset == reg::kEncoderStep) return ok(encoder_step_shadow_);
+  if (offset == reg::kEncoderLines) return ok(encoder_lines_);
+  return fail();
+}
+
+uint32_t System::scheduled_read(int t, int lane, uint32_t word) {
+  uint64_t stored =
+      tiles_[t].coefficient[size_t(lane) * kCoefficientWords + word];
+  if (!parity_ok(stored)) fault_ |= 1u << (kParity0 + t);
+  return uint32_t(stored);
+}
+
+void System::initial_step(int t) {
+  Tile& tile = tiles_[t];
+  bool fault = false;
+  for (int r = 0; r < kRows; r++) {
+    int lane = r % kLanes;
+    unsigned slot = unsigned(r / kLanes);
+    LaneAccumulator lane_accumulator;
+    lane_accumulator.start();
+    lane_accumulator.add(
+        scheduled_read(t, lane, coefficient_word(0, slot, kInitialColumn)),
+        kOne);
+    RowResult result = lane_accumulator.finish(tile.row_mode[r]);
+    tile.row[r] = result.result;
+    tile.preload[r] = result.preload;
+    fault = fault || result.fault;
+  }
+  if (fault) fault_ |= 1u << (kArithmetic0 + t);
+
+  for (int g = 0; g < kGroups; g++)
+    tile.group_state[g] = (tile.group_config[g] >> 6) & 3;
+  tile.topology = 0;
+  tile.phase = 0;
+  std::fill(std::begin(tile.input_value), std::end(tile.input_value), 0u);
+  tile.exported = row_value(tile.row, tile.export_row);
+}
+
+void System::solve_step(int t, const LegCount counts[kLegs],
+                        uint32_t other_export) {
+  Tile& tile = tiles_[t];
+  const uint32_t* previous = tile.row;
+  bool fault = false;
+  static const LegCount idle;
+
+  // switch groups
+  GroupConfig groups[kGroups];
+  unsigned states[kGroups];
+  for (int g = 0; g < kGroups; g++) {
+    groups[g] = GroupConfig::decode(tile.group_config[g],
+                                    tile.current_threshold[g],
+                                    tile.voltage_threshold[g]);
+    const LegCount& count =
+        groups[g].leg < unsigned(kLegs) ? counts[groups[g].leg] : idle;
+    states[g] = next_group_state(groups[g], tile.group_state[g], count,
+                                 row_value(previous, groups[g].current_row),
+                                 row_value(previous, groups[g].low_row),
+                                 row_value(previous, groups[g].high_row));
+  }
+  std::copy(states, states + kGroups, tile.group_state);
+  tile.topology = tile.map[group_key(states)] & 31u;
+
+  // dead-time corrected counts, from the first leg group of each leg
+  int corrected[kLegs];
+  for (int j = 0; j < kLegs; j++) {
+    uint32_t current = 0;
+    for (int g = 0; g < kGroups; g++) {
+      if (groups[g].kind == kLeg && groups[g].leg == unsigned(j)) {
+        current = row_value(previous, groups[g].current_row);
+        break;
+      }
+    }
+    corrected[j] = corrected_count(counts[j], to_float(current));
+  }
+
+  // input formation
+  for (int i = 0; i < kInputs; i++) {
+    uint32_t config = tile.input[i];
+    unsigned a_kind = config & 3;
+    unsigned a_index = (config >> 2) & 63;
+    unsigned b_kind = (config >> 8) & 7;
+    unsigned b_index = (config >> 12) & 15;
+    unsigned b_second = (config >> 16) & 15;
+
+    uint32_t a = 0;
+    switch (a_kind) {
+      case 0:
+        a = a_index < unsigned(kLive) ? tile.live[a_index] : 0;
+        break;
+      case 1:
+        a = other_export;
+        break;
+      case 2:
+        a = row_value(previous, a_index);
+        break;
+      default:
+        break;
+    }
+
+    int first = b_index < unsigned(kLegs) ? corrected[b_index] : 0;
+    int second = b_second < unsigned(kLegs) ? corrected[b_second] : 0;
+    uint32_t b = 0;
+    switch (b_kind) {
+      case 0:
+        b = kOne;
+        break;
+      case 1:
+        b = to_bits(float(first));
+        break;
+      case 2:
+        b = to_bits(float(first - second));
+        break;
+      case 3:
+        b = sine_at(tile.phase, b_index);
+        break;
+      case 4:
+        b = b_index < unsigned(kLive) ? tile.live[b_index] : 0;
+        break;
+      default:
+        break;
+    }
+    tile.input_value[i] = fmul(a, b, &fault);
+  }
+
+  // rows
+  unsigned columns = std::min(tile.columns, unsigned(kColumnSlots));
+  if (2 * int(tile.columns) - 1 + kLaneLatency >= kStepCycles)
+    fault_ |= 1u << (kOverrun0 + t);
+
+  uint32_t operand[kColumnSlots];
+  for (unsigned c = 0; c < columns; c++) {
+    uint32_t source = tile.column[c];
+    operand[c] = (source & 0x20) ? tile.input_value[source & 7]
+                                 : row_value(previous, source & 31);
+  }
+
+  uint32_t next[kRows];
+  for (int r = 0; r < kRows; r++) {
+    int lane = r % kLanes;
+    unsigned slot = unsigned(r / kLanes);
+    LaneAccumulator lane_accumulator;
+    lane_accumulator.start(tile.preload[r]);
+    for (unsigned c = 0; c < columns; c++)
+      lane_accumulator.add(
+          scheduled_read(t, lane, coefficient_word(tile.topology, slot, c)),
+          operand[c]);
+    RowResult result = lane_accumulator.finish(tile.row_mode[r]);
+    next[r] = result.result;
+    tile.preload[r] = result.preload;
+    fault = fault || result.fault;
+  }
+  std::copy(next, next + kRows, tile.row);
+  if (fault) fault_ |= 1u << (kArithmetic0 + t);
+
+  tile.exported = row_value(tile.row, tile.export_row);
+  tile.phase += tile.phase_step;
+}
+
+StepOutputs System::step(const LegCount counts[kLegs]) {
+  StepOutputs out;
+
+  if (commit_pending_) {
+    for (Tile& tile : tiles_) {
+      std::copy(std::begin(tile.live_shadow), std::end(tile.live_shadow),
+                std::begin(tile.live));
+      tile.phase_step = tile.phase_step_shadow;
+    }
+    encoder_step_ = encoder_step_shadow_;
+    commit_pending_ = false;
+  }
+
+  uint32_t exported[kTiles] = {tiles_[0].exported, tiles_[1].exported};
+  for (int t = 0; t < kTiles; t++) {
+    Tile& tile = tiles_[t];
+    if (!tile.run) {
+      tile.active = false;
+      tile.restart = false;
+      continue;
+    }
+    tile.active = true;
+    if (tile.restart) {
+      tile.restart = false;
+      initial_step(t);
+      out.initial[t] = true;
+    } else {
+      solve_step(t, counts, exported[1 - t]);
+    }
+    out.solved[t] = true;
+  }
+
+  for (int t = 0; t < kTiles; t++) {
+    const Tile& tile = tiles_[t];
+    std::copy(std::begin(tile.row), std::end(tile.row), out.row[t]);
+    std::copy(std::begin(tile.input_value), std::end(tile.input_value),
+              out.input[t]);
+    out.topology[t] = uint8_t(tile.topology);
+    for (int g = 0; g < kGroups; g++)
+      out.group_state[t][g] = uint8_t(tile.group_state[g]);
+  }
+
+  // DAC codes
+  for (int n = 0; n < kChannels; n++) {
+    unsigned source_tile = dac_source_[n] & 1;
+    unsigned source_row = (dac_source_[n] >> 1) & 31;
+    DacCode code = dac_code(row_value(tiles_[source_tile].row, source_row),
+                            dac_gain_[n], dac_offset_[n]);
+    if (code.fault) {
+      fault_ |= 1u << kOutputArithmetic;
+      out.code[n] = dac_safe_[n];
+    } else {
+      out.code[n] = code.code;
+    }
+  }
+  fault_ |= external_;
+  out.faults = fault_;
+  out.trip = fault_ != 0;
+  for (int n = 0; n < kChannels; n++) {
+    if (out.trip) out.code[n] = dac_safe_[n];
+    out.frame[n] = dac_frame(unsigned(n), out.code[n]);
+  }
+
+  out.angle = angle_;
+  out.encoder = encoder_lines(angle_, encoder_lines_);
+  angle_ += encoder_step_;
+
+  step_count_++;
+  return out;
+}
+
+}  // namespace lunette

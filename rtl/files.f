@@ -1,0 +1,32 @@
+rtl/lunette_pkg.sv
+rtl/lane_coef.sv
+rtl/lane_round.sv
+rtl/lane.sv
+rtl/fp_mul.sv
+rtl/input_former.sv
+rtl/switch_groups.sv
+rtl/tile_regs.sv
+rtl/tile_results.sv
+rtl/tile_sequencer.sv
+rtl/tile.sv
+rtl/timebase.sv
+rtl/gate_sampler.sv
+rtl/bank_capture.sv
+rtl/dac_scale.sv
+rtl/dac_link.sv
+rtl/output_unit.sv
+rtl/reset_sync.sv
+rtl/pulse_crossing.sv
+rtl/bus_crossing.sv
+rtl/commit_crossing.sv
+rtl/sol_decode.sv
+rtl/system_regs.sv
+rtl/crc32.sv
+rtl/async_fifo.sv
+rtl/rgmii_rx.sv
+rtl/frame_loader.sv
+rtl/phy_clock_monitor.sv
+rtl/host_watchdog.sv
+rtl/safety.sv
+rtl/clocks.sv
+rtl/lunette_top.sv

@@ -1,0 +1,210 @@
+// Input formation
+//
+// A normal step forms its eight inputs u_i = a_i * b_i through one pipelined
+// multiplier, one input per cycle, and writes them to a small distributed RAM
+// that the column broadcast reads. Counts are corrected for dead time at
+// COUNT_VALID and converted to binary32 just ahead of the multiplier, so input
+// 7 is ready in timebase cycle 18. The sine operand reads a 1024-entry table
+// at the tile phase, which the initial step clears and every normal step
+// advances by the live PHASE_STEP.
+module input_former
+  import lunette_pkg::*;
+#(
+  parameter string SINE_FILE = "rtl/sine_table.mem"
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic [6:0]            tb_cycle,
+  input  logic                  step_initial,
+  input  logic                  step_normal,
+  input  leg_count_t [LEGS-1:0] counts,
+  input  logic [LEGS-1:0]       leg_negative,
+
+  output logic [2:0]            config_index,
+  input  logic [19:0]           input_config,
+  output logic [3:0]            live_index_a,
+  input  logic [31:0]           live_a,
+  output logic [3:0]            live_index_b,
+  input  logic [31:0]           live_b,
+  input  logic [31:0]           phase_step,
+  input  logic [31:0]           exchange_value,
+  output logic [4:0]            row_index,
+  input  logic [31:0]           row_value,
+
+  input  logic [2:0]            u_index,
+  output logic [31:0]           u_value,
+  output logic                  fault
+);
+
+  localparam int FETCH_FIRST = COUNT_VALID;
+
+  localparam logic [2:0] B_ONE        = 3'd0;
+  localparam logic [2:0] B_COUNT      = 3'd1;
+  localparam logic [2:0] B_DIFFERENCE = 3'd2;
+  localparam logic [2:0] B_SINE       = 3'd3;
+  localparam logic [2:0] B_LIVE       = 3'd4;
+
+  // corrected upper counts
+  logic [LEGS-1:0][6:0] corrected;
+
+  always_ff @(posedge clk) begin
+    if (tb_cycle == 7'(COUNT_VALID)) begin
+      for (int l = 0; l < LEGS; l++)
+        corrected[l] <= counts[l].n_up + (leg_negative[l] ? counts[l].n_off : 7'd0);
+    end
+  end
+
+  // phase
+  logic [31:0] phase;
+
+  always_ff @(posedge clk) begin
+    if (rst) phase <= '0;
+    else if (tb_cycle == 7'(STEP_SOL - 1)) begin
+      if (step_initial)     phase <= '0;
+      else if (step_normal) phase <= phase + phase_step;
+    end
+  end
+
+  // table entry
+  logic        fetch_valid;
+  logic [2:0]  fetch_index;
+  logic [19:0] fetch_config;
+
+  wire fetch_now = step_normal && tb_cycle >= 7'(FETCH_FIRST) && tb_cycle < 7'(FETCH_FIRST + INPUTS);
+  assign config_index = 3'(tb_cycle - 7'(FETCH_FIRST));
+
+  always_ff @(posedge clk) begin
+    if (rst) fetch_valid <= 1'b0;
+    else     fetch_valid <= fetch_now;
+    fetch_index  <= config_index;
+    fetch_config <= input_config;
+  end
+
+  // operands
+  wire [1:0] a_kind   = fetch_config[1:0];
+  wire [5:0] a_index  = fetch_config[7:2];
+  wire [2:0] b_kind   = fetch_config[10:8];
+  wire [3:0] b_index  = fetch_config[15:12];
+  wire [3:0] b_second = fetch_config[19:16];
+  wire       unused_config_bit = fetch_config[11];
+
+  assign live_index_a = a_index[3:0];
+  assign live_index_b = b_index;
+  assign row_index    = a_index[4:0];
+
+  logic [31:0] a_value, b_value;
+  logic [6:0]  count_first, count_second;
+  logic [31:0] sine_offset;
+
+  always_comb begin
+    unique case (a_kind)
+      2'd0:    a_value = a_index < 6'(LIVE_COUNT) ? live_a : '0;
+      2'd1:    a_value = exchange_value;
+      2'd2:    a_value = a_index[5] ? '0 : row_value;
+      default: a_value = '0;
+    endcase
+
+    count_first  = b_index < 4'(LEGS) ? corrected[b_index] : '0;
+    count_second = b_kind == B_DIFFERENCE && b_second < 4'(LEGS) ? corrected[b_second] : '0;
+
+    unique case (b_index[1:0])
+      2'd0:    sine_offset = 32'h0000_0000;
+      2'd1:    sine_offset = 32'h5555_5555;
+      2'd2:    sine_offset = 32'hAAAA_AAAB;
+      default: sine_offset = 32'h4000_0000;
+    endcase
+
+    unique case (b_kind)
+      B_ONE:   b_value = ONE_F32;
+      B_LIVE:  b_value = live_b;
+      default: b_value = '0;
+    endcase
+  end
+
+  // sine table
+  (* rom_style = "block" *) logic [31:0] sine_table [1024];
+  logic [31:0] sine_value;
+
+  initial $readmemh(SINE_FILE, sine_table);
+
+  wire [9:0] sine_entry = 10'((phase + sine_offset) >> 22);
+
+  always_ff @(posedge clk) sine_value <= sine_table[sine_entry];
+
+  // operand registers
+  typedef enum logic [1:0] {FROM_VALUE, FROM_COUNT, FROM_SINE} b_source_t;
+
+  logic        operand_valid;
+  logic [2:0]  operand_index;
+  logic [31:0] operand_a, operand_b;
+  b_source_t   operand_b_source;
+  logic        count_negative;
+  logic [6:0]  count_magnitude;
+
+  always_ff @(posedge clk) begin
+    if (rst) operand_valid <= 1'b0;
+    else     operand_valid <= fetch_valid;
+    operand_index   <= fetch_index;
+    operand_a       <= a_value;
+    operand_b       <= b_value;
+    count_negative  <= count_first < count_second;
+    count_magnitude <= count_first < count_second ? count_second - count_first
+                                                  : count_first - count_second;
+    if (b_kind == B_COUNT || b_kind == B_DIFFERENCE) operand_b_source <= FROM_COUNT;
+    else if (b_kind == B_SINE && b_index < 4'd4)     operand_b_source <= FROM_SINE;
+    else                                             operand_b_source <= FROM_VALUE;
+  end
+
+  // count to binary32, exact
+  logic [31:0] count_value;
+  logic [2:0]  count_top;
+  logic [22:0] count_fraction;
+
+  always_comb begin
+    count_top = '0;
+    for (int k = 0; k < 7; k++)
+      if (count_magnitude[k]) count_top = 3'(k);
+    count_fraction = 23'(24'(count_magnitude) << (5'd23 - 5'(count_top)));
+    count_value = count_magnitude == '0 ? '0
+                : {count_negative, 8'(8'd127 + 8'(count_top)), count_fraction};
+  end
+
+  logic [31:0] multiplier_b;
+
+  always_comb begin
+    unique case (operand_b_source)
+      FROM_COUNT: multiplier_b = count_value;
+      FROM_SINE:  multiplier_b = sine_value;
+      default:    multiplier_b = operand_b;
+    endcase
+  end
+
+  // product and input store
+  logic        product_valid, product_fault;
+  logic [2:0]  product_index;
+  logic [31:0] product;
+
+  fp_mul multiplier (
+    .clk,
+    .rst,
+    .in_valid  (operand_valid),
+    .in_tag    (operand_index),
+    .a         (operand_a),
+    .b         (multiplier_b),
+    .out_valid (product_valid),
+    .out_tag   (product_index),
+    .result    (product),
+    .fault     (product_fault)
+  );
+
+  logic [31:0] u_memory [INPUTS];
+
+  initial for (int i = 0; i < INPUTS; i++) u_memory[i] = '0;
+
+  always_ff @(posedge clk)
+    if (product_valid) u_memory[product_index] <= product;
+
+  assign u_value = u_memory[u_index];
+  assign fault   = product_fault;
+
+endmodule

@@ -1,0 +1,69 @@
+// Shared sizes, schedule offsets and bus types
+package lunette_pkg;
+
+  // tile sizes
+  localparam int LANES      = 12;
+  localparam int ROWS       = 2 * LANES;
+  localparam int INPUTS     = 8;
+  localparam int C_MAX      = 28;
+  localparam int LP         = 14;
+  localparam int GROUPS     = 4;
+  localparam int LEGS       = 12;
+  localparam int LIVE_COUNT = 16;
+  localparam int CHANNELS   = 16;
+
+  // cycles per step
+  localparam int STEP_SYS = 125;
+  localparam int STEP_SOL = 75;
+  localparam int STEP_DAC = 50;
+
+  // clk_sol timebase offsets
+  localparam int COUNT_VALID = 4;
+  localparam int SOLVE_START = 7;
+  localparam int OUT_START   = SOLVE_START + 2 * C_MAX + LP - STEP_SOL;
+  localparam int OUT_BANK    = OUT_START + 14;
+
+  // clk_dac timebase offsets
+  localparam int DAC_CAPTURE   = 14;
+  localparam int DAC_SYNC_FALL = 15;
+  localparam int DAC_SYNC_RISE = 41;
+
+  typedef struct packed {
+    logic [6:0] n_up;
+    logic [6:0] n_lo;
+    logic [6:0] n_off;
+    logic       up_end;
+    logic       lo_end;
+  } leg_count_t;
+
+  // host register bus, clk_sys
+  typedef struct packed {
+    logic        valid;
+    logic        write;
+    logic [23:0] addr;
+    logic [31:0] wdata;
+  } bus_req_t;
+
+  typedef struct packed {
+    logic        ready;
+    logic        error;
+    logic [31:0] rdata;
+  } bus_rsp_t;
+
+  // region port, clk_sol or clk_mem side of a crossing
+  typedef struct packed {
+    logic        valid;
+    logic        write;
+    logic [19:0] addr;
+    logic [31:0] wdata;
+  } reg_req_t;
+
+  typedef struct packed {
+    logic        ready;
+    logic        error;
+    logic [31:0] rdata;
+  } reg_rsp_t;
+
+  localparam logic [31:0] ONE_F32 = 32'h3F80_0000;
+
+endpackage

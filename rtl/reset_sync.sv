@@ -1,0 +1,17 @@
+// Reset synchronizer, asynchronous assertion and synchronous release
+module reset_sync (
+  input  logic clk,
+  input  logic rst_async,
+  output logic rst
+);
+
+  logic [2:0] stages;
+
+  always_ff @(posedge clk or posedge rst_async) begin
+    if (rst_async) stages <= '1;
+    else           stages <= {stages[1:0], 1'b0};
+  end
+
+  assign rst = stages[2];
+
+endmodule

@@ -1,0 +1,91 @@
+// RGMII receive at 1 Gb/s. Each data and control pin is captured by an
+// IDDRX1F on RXC. A byte is the rising-edge nibble (low) and the falling-edge
+// nibble (high), and the control pin gives DV on the rising edge and DV xor
+// ER on the falling edge. Bytes with DV set are written to the receive FIFO
+// as {end = 0, error, data}, and the cycle after DV falls writes an end word
+// {end = 1, damaged, 0}.
+//
+// A word that the FIFO refuses marks the frame damaged. Until an end word has
+// been taken, we keep offering end words with damaged set between frames, so
+// the loader always closes a partial frame as bad and never joins two frames
+// unknowingly. Reset starts in that state, because the loader may hold part
+// of a frame from before it.
+module rgmii_rx (
+  input  logic       clk_rx,
+  input  logic       rst_rx,
+  input  logic [3:0] rxd,
+  input  logic       rx_ctl,
+  output logic [9:0] fifo_data,
+  output logic       fifo_write,
+  input  logic       fifo_ready
+);
+
+  // pin capture
+  logic [3:0] data_rise;
+  logic [3:0] data_fall;
+  logic       ctl_rise;
+  logic       ctl_fall;
+
+  for (genvar i = 0; i < 4; i++) begin : g_data
+    IDDRX1F data_ddr (.D(rxd[i]), .SCLK(clk_rx), .RST(rst_rx), .Q0(data_rise[i]), .Q1(data_fall[i]));
+  end
+
+  IDDRX1F ctl_ddr (.D(rx_ctl), .SCLK(clk_rx), .RST(rst_rx), .Q0(ctl_rise), .Q1(ctl_fall));
+
+  // byte assembly
+  logic [7:0] byte_data;
+  logic       byte_valid;
+  logic       byte_error;
+
+  always_ff @(posedge clk_rx or posedge rst_rx) begin
+    if (rst_rx) begin
+      byte_data  <= '0;
+      byte_valid <= 1'b0;
+      byte_error <= 1'b0;
+    end else begin
+      byte_data  <= {data_fall, data_rise};
+      byte_valid <= ctl_rise;
+      byte_error <= ctl_rise ^ ctl_fall;
+    end
+  end
+
+  // framing into FIFO words
+  logic in_frame;
+  logic open_frame;
+  logic damaged;
+  logic open_next;
+  logic damaged_next;
+
+  always_comb begin
+    open_next    = open_frame;
+    damaged_next = damaged;
+    if (fifo_write && fifo_ready) begin
+      open_next = !fifo_data[9];
+      if (fifo_data[9]) damaged_next = 1'b0;
+    end
+    if (fifo_write && !fifo_ready) damaged_next = 1'b1;
+  end
+
+  always_ff @(posedge clk_rx or posedge rst_rx) begin
+    if (rst_rx) begin
+      in_frame   <= 1'b0;
+      open_frame <= 1'b1;
+      damaged    <= 1'b1;
+      fifo_data  <= '0;
+      fifo_write <= 1'b0;
+    end else begin
+      in_frame   <= byte_valid;
+      open_frame <= open_next;
+      damaged    <= damaged_next;
+      fifo_write <= 1'b0;
+      if (byte_valid) begin
+        fifo_data  <= {1'b0, byte_error, byte_data};
+        fifo_write <= 1'b1;
+      end else if (in_frame || open_next || damaged_next) begin
+        fifo_data  <= {1'b1, damaged_next, 8'h00};
+        fifo_write <= 1'b1;
+      end
+    end
+  end
+
+endmodule

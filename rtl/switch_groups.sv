@@ -1,0 +1,210 @@
+// Switch groups and topology key
+//
+// Once the slot 1 results of a solve are written, we read the twelve sense
+// rows of the four groups, one per cycle, and keep five comparison bits per
+// group. At COUNT_VALID of the next step every group takes its new conduction
+// state from these bits, the gate states and counts of its leg and its
+// previous state, and the states form the key of the topology map, which is
+// read in the following cycle. Sense rows must be slot 1 rows, because slot 2
+// ends too late for the key. A row of L or above reads as zero.
+module switch_groups
+  import lunette_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic [6:0]               tb_cycle,
+  input  logic                     step_initial,
+  input  logic                     step_normal,
+  input  logic                     slot1_written,
+  input  leg_count_t [LEGS-1:0]    counts,
+  input  logic [GROUPS-1:0][28:0]  group_config,
+
+  output logic [4:0]               sense_row,
+  input  logic [31:0]              sense_value,
+  output logic [2:0]               threshold_index,
+  input  logic [31:0]              threshold,
+
+  output logic [GROUPS-1:0][1:0]   state,
+  output logic [7:0]               key,
+  output logic                     map_lookup,
+  output logic [LEGS-1:0]          leg_negative
+);
+
+  localparam logic [1:0] BLOCKED = 2'd0;
+  localparam logic [1:0] UPPER   = 2'd1;
+  localparam logic [1:0] LOWER   = 2'd2;
+  localparam logic [1:0] KIND_LEG   = 2'd1;
+  localparam logic [1:0] KIND_DIODE = 2'd2;
+
+  // exact binary32 a < b, where NaN compares false and the zeros are equal
+  function automatic logic less(input logic [31:0] a, input logic [31:0] b);
+    logic a_nan, b_nan;
+    a_nan = a[30:23] == 8'hFF && a[22:0] != '0;
+    b_nan = b[30:23] == 8'hFF && b[22:0] != '0;
+    if (a_nan || b_nan || (a[30:0] == '0 && b[30:0] == '0)) return 1'b0;
+    if (a[31] != b[31]) return a[31];
+    if (!a[31]) return a[30:0] < b[30:0];
+    return a[30:0] > b[30:0];
+  endfunction
+
+  logic [GROUPS-1:0][1:0] kind;
+  logic [GROUPS-1:0][3:0] leg;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      kind[g] = group_config[g][1:0];
+      leg[g]  = group_config[g][5:2];
+    end
+  end
+
+  // sense scan, sense 0 current, 1 low-side voltage, 2 high-side voltage
+  logic       scan_active;
+  logic [1:0] scan_group, scan_sense;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_active <= 1'b0;
+      scan_group  <= '0;
+      scan_sense  <= '0;
+    end else if (slot1_written) begin
+      scan_active <= 1'b1;
+      scan_group  <= '0;
+      scan_sense  <= '0;
+    end else if (scan_active) begin
+      if (scan_sense == 2'd2) begin
+        scan_sense <= '0;
+        scan_group <= scan_group + 2'd1;
+        if (scan_group == 2'(GROUPS - 1)) scan_active <= 1'b0;
+      end else begin
+        scan_sense <= scan_sense + 2'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    unique case (scan_sense)
+      2'd0:    sense_row = group_config[scan_group][12:8];
+      2'd1:    sense_row = group_config[scan_group][20:16];
+      default: sense_row = group_config[scan_group][28:24];
+    endcase
+  end
+
+  assign threshold_index = {scan_group, scan_sense != 2'd0};
+
+  logic        compare_valid;
+  logic [1:0]  compare_group, compare_sense;
+  logic [31:0] compare_value, compare_threshold;
+
+  always_ff @(posedge clk) begin
+    if (rst) compare_valid <= 1'b0;
+    else     compare_valid <= scan_active;
+    compare_group     <= scan_group;
+    compare_sense     <= scan_sense;
+    compare_value     <= sense_value;
+    compare_threshold <= threshold;
+  end
+
+  wire above = less(compare_threshold, compare_value);
+  wire below = less(compare_value, {~compare_threshold[31], compare_threshold[30:0]});
+  wire below_zero = less(compare_value, 32'd0);
+
+  logic [GROUPS-1:0] current_above, current_below, current_negative, low_below, high_above;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      current_above    <= '0;
+      current_below    <= '0;
+      current_negative <= '0;
+      low_below        <= '0;
+      high_above       <= '0;
+    end else if (compare_valid) begin
+      unique case (compare_sense)
+        2'd0: begin
+          current_above[compare_group]    <= above;
+          current_below[compare_group]    <= below;
+          current_negative[compare_group] <= below_zero;
+        end
+        2'd1:    low_below[compare_group]  <= below;
+        default: high_above[compare_group] <= above;
+      endcase
+    end
+  end
+
+  // state update
+  function automatic logic [1:0] next_state(input logic [1:0] group_kind, input logic [1:0] previous,
+                                            input logic upper_on, input logic lower_on,
+                                            input logic upper_pulse, input logic lower_pulse,
+                                            input logic above_i, input logic below_i,
+                                            input logic below_v, input logic above_v);
+    logic conducting;
+    conducting = previous != BLOCKED;
+    if (group_kind == KIND_LEG) begin
+      if (upper_on) return UPPER;
+      if (lower_on) return LOWER;
+      if (conducting) return above_i ? LOWER : below_i ? UPPER : BLOCKED;
+      if (below_v) return LOWER;
+      if (above_v) return UPPER;
+      if (upper_pulse) return LOWER;
+      if (lower_pulse) return UPPER;
+      return BLOCKED;
+    end
+    if (group_kind == KIND_DIODE) return (conducting ? above_i : above_v) ? UPPER : BLOCKED;
+    return BLOCKED;
+  endfunction
+
+  logic [GROUPS-1:0] upper_on, lower_on, upper_pulse, lower_pulse;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      upper_on[g]    = 1'b0;
+      lower_on[g]    = 1'b0;
+      upper_pulse[g] = 1'b0;
+      lower_pulse[g] = 1'b0;
+      if (leg[g] < 4'(LEGS)) begin
+        upper_on[g]    = counts[leg[g]].up_end;
+        lower_on[g]    = counts[leg[g]].lo_end;
+        upper_pulse[g] = counts[leg[g]].n_up != '0;
+        lower_pulse[g] = counts[leg[g]].n_lo != '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) state <= '0;
+    else if (tb_cycle == 7'(COUNT_VALID)) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (step_initial)
+          state[g] <= group_config[g][7:6];
+        else if (step_normal)
+          state[g] <= next_state(kind[g], state[g], upper_on[g], lower_on[g], upper_pulse[g],
+                                 lower_pulse[g], current_above[g], current_below[g],
+                                 low_below[g], high_above[g]);
+      end
+    end
+  end
+
+  always_comb
+    for (int g = 0; g < GROUPS; g++) key[2*g +: 2] = state[g];
+
+  assign map_lookup = tb_cycle == 7'(COUNT_VALID + 1) && step_normal;
+
+  // dead-time correction sign, from the first leg group of each leg
+  always_ff @(posedge clk) begin
+    if (rst) leg_negative <= '0;
+    else begin
+      for (int l = 0; l < LEGS; l++) begin
+        logic found, negative;
+        found    = 1'b0;
+        negative = 1'b0;
+        for (int g = 0; g < GROUPS; g++) begin
+          if (!found && kind[g] == KIND_LEG && leg[g] == 4'(l)) begin
+            found    = 1'b1;
+            negative = current_negative[g];
+          end
+        end
+        leg_negative[l] <= negative;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,276 @@
+// Solver tile
+//
+// Twelve lanes compute the 24 rows of one converter every step. The sequencer
+// broadcasts one column per cycle from the previous rows and this step's
+// inputs, the switch groups choose the topology part of the coefficient
+// address, and input formation builds the inputs from live values, counts,
+// the sine table and the other tile's export. Results of the latest completed
+// solve are held for the output unit, the export and the next step.
+module tile
+  import lunette_pkg::*;
+#(
+  /* verilator lint_off UNUSEDPARAM */
+  parameter int TILE = 0
+  /* verilator lint_on UNUSEDPARAM */
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic [6:0]            tb_cycle,
+  input  leg_count_t [LEGS-1:0] counts,
+  input  logic                  commit,
+  input  reg_req_t              reg_req,
+  output reg_rsp_t              reg_rsp,
+  output logic [31:0]           export_value,
+  input  logic [31:0]           exchange_value,
+  input  logic [4:0]            out_row_a,
+  input  logic [4:0]            out_row_b,
+  output logic [31:0]           out_value_a,
+  output logic [31:0]           out_value_b,
+  output logic                  running,
+  output logic                  fault_overrun,
+  output logic                  fault_parity,
+  output logic                  fault_arith
+);
+
+  // the first cycle after the last result of a 28-column solve is written
+  localparam int EXPORT_CYCLE = SOLVE_START + 2 * C_MAX + LP - STEP_SOL;
+
+  // register file
+  logic                    run, run_rise, status_clear;
+  logic [5:0]              columns;
+  logic [4:0]              export_row;
+  logic [ROWS-1:0][1:0]    row_mode;
+  logic [GROUPS-1:0][28:0] group_config;
+  logic [31:0]             phase_step;
+  logic [4:0]              column_index;
+  logic [5:0]              column_source;
+  logic [2:0]              config_index;
+  logic [19:0]             input_config;
+  logic [3:0]              live_index_a, live_index_b;
+  logic [31:0]             live_a, live_b;
+  logic [2:0]              threshold_index;
+  logic [31:0]             threshold;
+  logic                    map_lookup;
+  logic [7:0]              map_key;
+  logic [4:0]              map_topology, topology;
+  logic [GROUPS-1:0][1:0]  group_state;
+
+  logic [LANES-1:0]        coef_we, coef_re, coef_rvalid;
+  logic [10:0]             coef_host_addr;
+  logic [31:0]             coef_wdata;
+  logic [LANES-1:0][31:0]  coef_rdata;
+
+  tile_regs registers (
+    .clk,
+    .rst,
+    .commit,
+    .reg_req,
+    .reg_rsp,
+    .running,
+    .topology,
+    .group_state,
+    .overrun      (fault_overrun),
+    .parity       (fault_parity),
+    .arith        (fault_arith),
+    .status_clear,
+    .run,
+    .run_rise,
+    .columns,
+    .export_row,
+    .row_mode,
+    .group_config,
+    .phase_step,
+    .column_index,
+    .column_source,
+    .input_index  (config_index),
+    .input_config,
+    .live_index_a,
+    .live_a,
+    .live_index_b,
+    .live_b,
+    .threshold_index,
+    .threshold,
+    .map_lookup,
+    .map_key,
+    .map_topology,
+    .coef_we,
+    .coef_re,
+    .coef_addr    (coef_host_addr),
+    .coef_wdata,
+    .coef_rvalid,
+    .coef_rdata
+  );
+
+  // sequencer
+  logic                   step_initial, step_normal, overrun, solve_done, slot1_written;
+  logic [ROWS-1:0]        row_select;
+  logic [31:0]            row_value;
+  logic [2:0]             u_index;
+  logic [31:0]            u_value;
+  logic [LANES-1:0]       col_valid, col_first, col_last, col_slot, col_init;
+  logic [LANES-1:0][10:0] coef_addr;
+  logic [LANES-1:0][31:0] operand;
+
+  tile_sequencer sequencer (
+    .clk,
+    .rst,
+    .tb_cycle,
+    .run,
+    .run_rise,
+    .columns,
+    .step_initial,
+    .step_normal,
+    .running,
+    .status_clear,
+    .overrun,
+    .solve_done,
+    .column_index,
+    .column_source,
+    .row_select,
+    .row_value,
+    .input_index  (u_index),
+    .input_value  (u_value),
+    .map_topology,
+    .topology,
+    .col_valid,
+    .col_first,
+    .col_last,
+    .col_slot,
+    .col_init,
+    .coef_addr,
+    .operand
+  );
+
+  // row results
+  logic [LANES-1:0]       result_valid, result_slot, parity_error, arith_fault;
+  logic [LANES-1:0][31:0] result;
+  logic [4:0]             service_row, sense_row, input_row;
+  logic [31:0]            service_value, sense_value;
+
+  assign service_row = tb_cycle == 7'(EXPORT_CYCLE) ? export_row : input_row;
+
+  tile_results results (
+    .clk,
+    .rst,
+    .result_valid,
+    .result_slot,
+    .result,
+    .slot1_written,
+    .solve_done,
+    .operand_select (row_select),
+    .operand_value  (row_value),
+    .service_row,
+    .service_value,
+    .sense_row,
+    .sense_value,
+    .out_row_a,
+    .out_row_b,
+    .out_value_a,
+    .out_value_b
+  );
+
+  // export, only after a solve has completed
+  logic export_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      export_value   <= '0;
+      export_pending <= 1'b0;
+    end else if (tb_cycle == 7'(EXPORT_CYCLE)) begin
+      if (export_pending) export_value <= service_value;
+      export_pending <= solve_done;
+    end else if (solve_done) begin
+      export_pending <= 1'b1;
+    end
+  end
+
+  // topology
+  logic [LEGS-1:0] leg_negative;
+
+  switch_groups groups (
+    .clk,
+    .rst,
+    .tb_cycle,
+    .step_initial,
+    .step_normal,
+    .slot1_written,
+    .counts,
+    .group_config,
+    .sense_row,
+    .sense_value,
+    .threshold_index,
+    .threshold,
+    .state        (group_state),
+    .key          (map_key),
+    .map_lookup,
+    .leg_negative
+  );
+
+  // inputs
+  logic input_fault;
+
+  input_former inputs (
+    .clk,
+    .rst,
+    .tb_cycle,
+    .step_initial,
+    .step_normal,
+    .counts,
+    .leg_negative,
+    .config_index,
+    .input_config,
+    .live_index_a,
+    .live_a,
+    .live_index_b,
+    .live_b,
+    .phase_step,
+    .exchange_value,
+    .row_index    (input_row),
+    .row_value    (service_value),
+    .u_index,
+    .u_value,
+    .fault        (input_fault)
+  );
+
+  // lanes
+  for (genvar l = 0; l < LANES; l++) begin : lanes
+    lane #(.INDEX(l)) lane_unit (
+      .clk,
+      .rst,
+      .col_valid      (col_valid[l]),
+      .col_first      (col_first[l]),
+      .col_last       (col_last[l]),
+      .col_slot       (col_slot[l]),
+      .col_init       (col_init[l]),
+      .coef_addr      (coef_addr[l]),
+      .operand        (operand[l]),
+      .mode_slot1     (row_mode[l]),
+      .mode_slot2     (row_mode[LANES + l]),
+      .coef_we        (coef_we[l]),
+      .coef_re        (coef_re[l]),
+      .coef_host_addr,
+      .coef_wdata,
+      .coef_rvalid    (coef_rvalid[l]),
+      .coef_rdata     (coef_rdata[l]),
+      .result_valid   (result_valid[l]),
+      .result_slot    (result_slot[l]),
+      .result         (result[l]),
+      .parity_error   (parity_error[l]),
+      .arith_fault    (arith_fault[l])
+    );
+  end
+
+  // faults
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fault_overrun <= 1'b0;
+      fault_parity  <= 1'b0;
+      fault_arith   <= 1'b0;
+    end else begin
+      fault_overrun <= overrun;
+      fault_parity  <= |parity_error;
+      fault_arith   <= |arith_fault || input_fault;
+    end
+  end
+
+endmodule

@@ -1,0 +1,363 @@
+// Tile register file
+//
+// Decodes host accesses in the tile region, holds the step tables and routes
+// coefficient accesses to the lanes. Tables that the tile reads one word at a
+// time sit in distributed RAM with a valid bit per word, so that a reset
+// clears them in one cycle. Every live value has two slots: a commit flips the
+// slot of each word written since the last commit, which copies all shadows
+// to the live copies at once. The topology map is kept in block RAM and keeps
+// its contents through a reset, like the coefficient memories.
+module tile_regs
+  import lunette_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          commit,
+  input  reg_req_t                      reg_req,
+  output reg_rsp_t                      reg_rsp,
+
+  // status
+  input  logic                          running,
+  input  logic [4:0]                    topology,
+  input  logic [GROUPS-1:0][1:0]        group_state,
+  input  logic                          overrun,
+  input  logic                          parity,
+  input  logic                          arith,
+  input  logic                          status_clear,
+
+  // step control and tables
+  output logic                          run,
+  output logic                          run_rise,
+  output logic [5:0]                    columns,
+  output logic [4:0]                    export_row,
+  output logic [ROWS-1:0][1:0]          row_mode,
+  output logic [GROUPS-1:0][28:0]       group_config,
+  output logic [31:0]                   phase_step,
+  input  logic [4:0]                    column_index,
+  output logic [5:0]                    column_source,
+  input  logic [2:0]                    input_index,
+  output logic [19:0]                   input_config,
+  input  logic [3:0]                    live_index_a,
+  output logic [31:0]                   live_a,
+  input  logic [3:0]                    live_index_b,
+  output logic [31:0]                   live_b,
+  input  logic [2:0]                    threshold_index,
+  output logic [31:0]                   threshold,
+  input  logic                          map_lookup,
+  input  logic [7:0]                    map_key,
+  output logic [4:0]                    map_topology,
+
+  // coefficient port of the lanes
+  output logic [LANES-1:0]              coef_we,
+  output logic [LANES-1:0]              coef_re,
+  output logic [10:0]                   coef_addr,
+  output logic [31:0]                   coef_wdata,
+  input  logic [LANES-1:0]              coef_rvalid,
+  input  logic [LANES-1:0][31:0]        coef_rdata
+);
+
+  localparam logic [31:0] INPUT_MASK = 32'h000F_F7FF;
+  localparam logic [31:0] GROUP_MASK = 32'h1F1F_1FFF;
+  // a lane answers a read within this many cycles, or the access ends with error
+  localparam int LANE_WAIT = 5;
+
+  // access sequence
+  typedef enum logic [2:0] {IDLE, DECODE, RESPOND, WAIT_LANE, DONE} access_t;
+  access_t access;
+
+  logic        req_write;
+  logic [19:0] req_addr;
+  logic [31:0] req_wdata;
+
+  always_ff @(posedge clk) begin
+    if (access == IDLE) begin
+      req_write <= reg_req.write;
+      req_addr  <= reg_req.addr;
+      req_wdata <= reg_req.wdata;
+    end
+  end
+
+  // decode
+  wire [11:2] offset   = req_addr[11:2];
+  wire        in_table = req_addr[19:12] == 8'd0;
+  wire [3:0]  coef_lane_index = req_addr[16:13];
+
+  wire hit_run     = in_table && offset[11:2] == 10'h000;
+  wire hit_status  = in_table && offset[11:2] == 10'h001;
+  wire hit_columns = in_table && offset[11:2] == 10'h002;
+  wire hit_export  = in_table && offset[11:2] == 10'h003;
+  wire hit_column  = in_table && offset[11:7] == 5'b00010;
+  wire hit_mode    = in_table && offset[11:8] == 4'h2 && offset[7:2] < 6'(ROWS);
+  wire hit_input   = in_table && offset[11:5] == 7'b0011000;
+  wire hit_live    = in_table && offset[11:6] == 6'b010000;
+  wire hit_phase   = in_table && offset[11:2] == 10'h110;
+  wire hit_group   = in_table && offset[11:7] == 5'b01010 && offset[4:2] < 3'd3;
+  wire hit_map     = in_table && offset[11:10] == 2'b10;
+  wire hit_coef    = req_addr[19] && req_addr[18:17] == 2'b00 && coef_lane_index < 4'(LANES);
+
+  wire group_field_config    = offset[4:2] == 3'd0;
+  wire [1:0] group_index     = offset[6:5];
+  wire [2:0] threshold_write = {group_index, offset[3]};
+
+  wire mapped = hit_run || hit_status || hit_columns || hit_export || hit_column || hit_mode
+             || hit_input || hit_live || hit_phase || hit_group || hit_map || hit_coef;
+  wire access_error = req_addr[1:0] != 2'd0 || !mapped || (req_write && hit_status)
+                   || (req_write && hit_coef && (run || running));
+
+  wire decode    = access == DECODE;
+  wire do_write  = decode && req_write && !access_error;
+  wire lane_read = hit_coef && !req_write && !access_error;
+
+  logic [3:0] wait_lane;
+  logic [2:0] wait_count;
+
+  wire lane_answer  = access == WAIT_LANE && coef_rvalid[wait_lane];
+  wire lane_timeout = access == WAIT_LANE && wait_count == 3'(LANE_WAIT);
+
+  always_ff @(posedge clk) begin
+    if (rst) access <= IDLE;
+    else begin
+      unique case (access)
+        IDLE:      if (reg_req.valid) access <= DECODE;
+        DECODE:    access <= lane_read ? WAIT_LANE : RESPOND;
+        RESPOND:   access <= DONE;
+        WAIT_LANE: if (lane_answer || lane_timeout) access <= DONE;
+        DONE:      access <= IDLE;
+        default:   access <= IDLE;
+      endcase
+    end
+  end
+
+  // plain registers
+  logic [31:0] phase_step_shadow;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run               <= 1'b0;
+      columns           <= '0;
+      export_row        <= '0;
+      row_mode          <= '0;
+      group_config      <= '0;
+      phase_step_shadow <= '0;
+      phase_step        <= '0;
+    end else begin
+      if (commit) phase_step <= phase_step_shadow;
+      if (do_write) begin
+        if (hit_run)     run        <= req_wdata[0];
+        if (hit_columns) columns    <= req_wdata[5:0];
+        if (hit_export)  export_row <= req_wdata[4:0];
+        if (hit_mode)    row_mode[offset[6:2]] <= req_wdata[1:0];
+        if (hit_phase)   phase_step_shadow <= req_wdata;
+        if (hit_group && group_field_config)
+          group_config[group_index] <= 29'(req_wdata & GROUP_MASK);
+      end
+    end
+  end
+
+  assign run_rise = do_write && hit_run && req_wdata[0] && !run;
+
+  // sticky fault bits, cleared when the tile starts
+  logic status_overrun, status_parity, status_arith;
+
+  always_ff @(posedge clk) begin
+    if (rst || status_clear) begin
+      status_overrun <= 1'b0;
+      status_parity  <= 1'b0;
+      status_arith   <= 1'b0;
+    end else begin
+      if (overrun) status_overrun <= 1'b1;
+      if (parity)  status_parity  <= 1'b1;
+      if (arith)   status_arith   <= 1'b1;
+    end
+  end
+
+  // column table
+  logic [5:0]  column_memory [32];
+  logic [31:0] column_valid;
+
+  initial for (int i = 0; i < 32; i++) column_memory[i] = '0;
+
+  always_ff @(posedge clk)
+    if (do_write && hit_column) column_memory[offset[6:2]] <= req_wdata[5:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) column_valid <= '0;
+    else if (do_write && hit_column) column_valid[offset[6:2]] <= 1'b1;
+  end
+
+  assign column_source = column_valid[column_index] ? column_memory[column_index] : '0;
+  wire [5:0] column_host = column_valid[offset[6:2]] ? column_memory[offset[6:2]] : '0;
+
+  // input table
+  logic [19:0] input_memory [8];
+  logic [7:0]  input_valid;
+
+  initial for (int i = 0; i < 8; i++) input_memory[i] = '0;
+
+  always_ff @(posedge clk)
+    if (do_write && hit_input) input_memory[offset[4:2]] <= 20'(req_wdata & INPUT_MASK);
+
+  always_ff @(posedge clk) begin
+    if (rst) input_valid <= '0;
+    else if (do_write && hit_input) input_valid[offset[4:2]] <= 1'b1;
+  end
+
+  assign input_config = input_valid[input_index] ? input_memory[input_index] : '0;
+  wire [19:0] input_host = input_valid[offset[4:2]] ? input_memory[offset[4:2]] : '0;
+
+  // thresholds, word {group, voltage}
+  logic [31:0] threshold_memory [8];
+  logic [7:0]  threshold_valid;
+  wire         threshold_hit = hit_group && !group_field_config;
+
+  initial for (int i = 0; i < 8; i++) threshold_memory[i] = '0;
+
+  always_ff @(posedge clk)
+    if (do_write && threshold_hit) threshold_memory[threshold_write] <= req_wdata;
+
+  always_ff @(posedge clk) begin
+    if (rst) threshold_valid <= '0;
+    else if (do_write && threshold_hit) threshold_valid[threshold_write] <= 1'b1;
+  end
+
+  assign threshold = threshold_valid[threshold_index] ? threshold_memory[threshold_index] : '0;
+  wire [31:0] threshold_host =
+      threshold_valid[threshold_write] ? threshold_memory[threshold_write] : '0;
+
+  // live values, word {slot, value}
+  logic [31:0] live_memory [32];
+  logic [31:0] live_valid;
+  logic [15:0] live_slot, live_dirty;
+
+  wire [3:0] live_word = offset[5:2];
+  wire       live_write = do_write && hit_live;
+  // A shadow write in the commit cycle must miss the slot that becomes live.
+  wire       live_write_slot = (commit && live_dirty[live_word]) ? live_slot[live_word]
+                                                                 : !live_slot[live_word];
+
+  initial for (int i = 0; i < 32; i++) live_memory[i] = '0;
+
+  always_ff @(posedge clk)
+    if (live_write) live_memory[{live_write_slot, live_word}] <= req_wdata;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      live_valid <= '0;
+      live_slot  <= '0;
+      live_dirty <= '0;
+    end else begin
+      if (commit) begin
+        live_slot  <= live_slot ^ live_dirty;
+        live_dirty <= '0;
+      end
+      if (live_write) begin
+        live_dirty[live_word] <= 1'b1;
+        live_valid[{live_write_slot, live_word}] <= 1'b1;
+      end
+    end
+  end
+
+  wire [4:0] live_address_a    = {live_slot[live_index_a], live_index_a};
+  wire [4:0] live_address_b    = {live_slot[live_index_b], live_index_b};
+  wire [4:0] live_address_host = {live_slot[live_word] ^ live_dirty[live_word], live_word};
+
+  assign live_a = live_valid[live_address_a] ? live_memory[live_address_a] : '0;
+  assign live_b = live_valid[live_address_b] ? live_memory[live_address_b] : '0;
+  wire [31:0] live_host = live_valid[live_address_host] ? live_memory[live_address_host] : '0;
+
+  // topology map
+  (* ram_style = "block" *) logic [4:0] map_memory [256];
+  logic [4:0] map_host;
+  logic       map_host_read;
+
+  initial for (int i = 0; i < 256; i++) map_memory[i] = '0;
+
+  always_ff @(posedge clk) begin
+    if (do_write && hit_map) map_memory[offset[9:2]] <= req_wdata[4:0];
+    if (decode && hit_map) map_host <= map_memory[offset[9:2]];
+  end
+
+  always_ff @(posedge clk)
+    if (map_lookup) map_topology <= map_memory[map_key];
+
+  // read data
+  logic [31:0] read_value, read_data;
+
+  always_comb begin
+    read_value = '0;
+    if (hit_run)     read_value = {31'd0, run};
+    if (hit_status)  read_value = {8'd0, group_state[3], group_state[2], group_state[1],
+                                   group_state[0], 3'd0, topology, 4'd0, status_arith,
+                                   status_parity, status_overrun, running};
+    if (hit_columns) read_value = {26'd0, columns};
+    if (hit_export)  read_value = {27'd0, export_row};
+    if (hit_column)  read_value = {26'd0, column_host};
+    if (hit_mode)    read_value = {30'd0, row_mode[offset[6:2]]};
+    if (hit_input)   read_value = {12'd0, input_host};
+    if (hit_live)    read_value = live_host;
+    if (hit_phase)   read_value = phase_step_shadow;
+    if (hit_group)   read_value = group_field_config ? {3'd0, group_config[group_index]}
+                                                     : threshold_host;
+  end
+
+  always_ff @(posedge clk) begin
+    if (decode) begin
+      read_data     <= read_value;
+      map_host_read <= hit_map;
+    end
+  end
+
+  // coefficient access
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      coef_we <= '0;
+      coef_re <= '0;
+    end else begin
+      coef_we <= '0;
+      coef_re <= '0;
+      if (decode && hit_coef && !access_error) begin
+        coef_we[coef_lane_index] <= req_write;
+        coef_re[coef_lane_index] <= !req_write;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decode) begin
+      coef_addr  <= req_addr[12:2];
+      coef_wdata <= req_wdata;
+      wait_lane  <= coef_lane_index;
+    end
+    if (access == WAIT_LANE) wait_count <= wait_count + 3'd1;
+    else                     wait_count <= '0;
+  end
+
+  // response
+  logic response_error;
+
+  always_ff @(posedge clk) begin
+    if (decode) response_error <= access_error;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) reg_rsp <= '0;
+    else begin
+      reg_rsp.ready <= 1'b0;
+      if (access == RESPOND) begin
+        reg_rsp.ready <= 1'b1;
+        reg_rsp.error <= response_error;
+        reg_rsp.rdata <= (response_error || req_write) ? '0
+                       : map_host_read ? {27'd0, map_host} : read_data;
+      end else if (lane_answer) begin
+        reg_rsp.ready <= 1'b1;
+        reg_rsp.error <= 1'b0;
+        reg_rsp.rdata <= coef_rdata[wait_lane];
+      end else if (lane_timeout) begin
+        reg_rsp.ready <= 1'b1;
+        reg_rsp.error <= 1'b1;
+        reg_rsp.rdata <= '0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,37 @@
+// Lane latency check, bound into every lane
+module lane_latency_check #(
+  parameter int INDEX = 0
+) (
+  input logic clk,
+  input logic rst,
+  input logic col_valid,
+  input logic col_last,
+  input logic result_valid
+);
+
+  import "DPI-C" function void tb_lane_latency(input int lane, input int ok);
+
+  // The specification's lane latency. A row's result must be written exactly
+  // this many cycles after its last column is read.
+  localparam int LATENCY = 14;
+
+  logic [LATENCY:1] last_read;
+  logic [4:0]       warm;
+
+  always_ff @(posedge clk) begin
+    last_read <= {last_read[LATENCY-1:1], col_valid && col_last};
+    if (rst) begin
+      last_read <= '0;
+      warm      <= '0;
+    end else if (warm != 5'(LATENCY + 1)) begin
+      warm <= warm + 5'd1;
+    end
+    if (!rst && warm == 5'(LATENCY + 1) && (result_valid || last_read[LATENCY]))
+      tb_lane_latency(INDEX, int'(result_valid == last_read[LATENCY]));
+  end
+
+endmodule
+
+bind lane lane_latency_check #(.INDEX(INDEX)) u_latency_check (
+  .clk, .rst, .col_valid, .col_last, .result_valid
+);

@@ -1,0 +1,133 @@
+`timescale 1ps/1ps
+// Top-level testbench shell: oscillator, board pins and probes for the C++ bench
+/* verilator lint_off UNUSEDSIGNAL */
+module tb_top (
+  input  logic [23:0]  gate_in,
+  input  logic         rgmii_rxc,
+  input  logic         rgmii_rx_ctl,
+  input  logic [3:0]   rgmii_rxd,
+
+  output logic [15:0]  dac_data,
+  output logic [3:0]   dac_sclk,
+  output logic [3:0]   dac_sync_n,
+  output logic         trip_n,
+
+  // fault injection into the coefficient memory of tile 0
+  input  logic         inject,
+  input  logic [3:0]   inject_lane,
+  input  logic [10:0]  inject_word,
+  input  logic [5:0]   inject_bit,
+
+  // clocks and timebase
+  output logic         clk_sys,
+  output logic         clk_sol,
+  output logic         clk_dac,
+  output logic         pll0_locked,
+  output logic         aligned,
+  output logic [6:0]   tb_sys,
+  output logic [6:0]   tb_sol,
+  output logic [5:0]   tb_dac,
+
+  // stable banks
+  output logic [275:0] count_bank,
+  output logic [511:0] code_bank,
+
+  // register traffic
+  output logic         bus_valid,
+  output logic         bus_write,
+  output logic [23:0]  bus_addr,
+  output logic [31:0]  bus_wdata,
+  output logic         bus_ready,
+  output logic         bus_error,
+  output logic         sol_valid,
+  output logic         sol_write,
+  output logic [1:0]   sol_region,
+  output logic [19:0]  sol_addr,
+  output logic [31:0]  sol_wdata,
+  output logic         sol_ready,
+  output logic         sol_error,
+  output logic         commit,
+  output logic         rst_sol,
+  output logic         rst_sys,
+
+  // loader and safety
+  output logic [15:0]  frames_loaded,
+  output logic [15:0]  frames_rejected,
+  output logic [15:0]  frames_dropped,
+  output logic [15:0]  write_errors,
+  output logic         loader_idle,
+  output logic         phy_lost,
+  output logic         trip,
+  output logic [9:0]   fault
+);
+
+  // 25 MHz oscillator
+  logic clk_osc = 1'b0;
+  always #20000 clk_osc = !clk_osc;
+
+  // unused board pins
+  wire         phy_mdio;
+  wire  [15:0] sdram_dq;
+  logic        rgmii_txc, rgmii_tx_ctl, phy_mdc, phy_reset_n;
+  logic [3:0]  rgmii_txd;
+  logic        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  logic [1:0]  sdram_ba, sdram_dqm;
+  logic [12:0] sdram_a;
+  logic        enc_a, enc_b, enc_z;
+
+  lunette_top dut (.*);
+
+  // probes
+  assign clk_sys     = dut.clk_sys;
+  assign clk_sol     = dut.clk_sol;
+  assign clk_dac     = dut.clk_dac;
+  assign pll0_locked = dut.pll0_locked;
+  assign aligned     = dut.sys_aligned && dut.dac_aligned;
+  assign tb_sys      = dut.tb_sys;
+  assign tb_sol      = dut.tb_sol;
+  assign tb_dac      = dut.tb_dac;
+
+  assign count_bank = dut.counts_sys;
+  assign code_bank  = {dut.u_output.bank_safe, dut.u_output.bank_code};
+
+  assign bus_valid  = dut.bus_req.valid;
+  assign bus_write  = dut.bus_req.write;
+  assign bus_addr   = dut.bus_req.addr;
+  assign bus_wdata  = dut.bus_req.wdata;
+  assign bus_ready  = dut.bus_rsp.ready;
+  assign bus_error  = dut.bus_rsp.error;
+  assign sol_valid  = dut.sol_req.valid;
+  assign sol_write  = dut.sol_req.write;
+  assign sol_region = dut.sol_region;
+  assign sol_addr   = dut.sol_req.addr;
+  assign sol_wdata  = dut.sol_req.wdata;
+  assign sol_ready  = dut.sol_rsp.ready;
+  assign sol_error  = dut.sol_rsp.error;
+  assign commit     = dut.commit;
+  assign rst_sol    = dut.rst_sol;
+  assign rst_sys    = dut.rst_sys;
+
+  assign frames_loaded   = dut.frames_loaded;
+  assign frames_rejected = dut.frames_rejected;
+  assign frames_dropped  = dut.frames_dropped;
+  assign write_errors    = dut.write_errors;
+  assign loader_idle     = dut.u_loader.replay_state == '0 && !dut.u_loader.replay_start &&
+                           !dut.u_loader.bus_req.valid;
+  assign phy_lost        = dut.phy_lost;
+  assign trip            = dut.trip;
+  assign fault           = dut.fault_sys;
+
+  // One bit of a stored coefficient word is flipped on each rising edge of
+  // inject. The parity bits stay, so the next scheduled read of the word
+  // sees a parity error.
+  for (genvar l = 0; l < 12; l++) begin : g_inject
+    for (genvar b = 0; b < 4; b++) begin : g_block
+      always @(posedge inject) begin
+        if (inject_lane == 4'(l) && inject_word[10:9] == 2'(b))
+          dut.u_tile0.lanes[l].lane_unit.coef.g_block[b].memory[inject_word[8:0]][inject_bit] =
+            !dut.u_tile0.lanes[l].lane_unit.coef.g_block[b].memory[inject_word[8:0]][inject_bit];
+      end
+    end
+  end
+
+endmodule

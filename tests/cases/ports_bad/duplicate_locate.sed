@@ -1,0 +1,2 @@
+# expect: trip_n has more than one LOCATE
+/^LOCATE COMP "trip_n"/p

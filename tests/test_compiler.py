@@ -1,0 +1,262 @@
+import glob
+import json
+import math
+import os
+import subprocess
+import sys
+
+import numpy as np
+import pytest
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(REPOSITORY, "tools"))
+
+import lunette_compile  # noqa: E402
+from lunette import accuracy, bitexact, circuits, simulate  # noqa: E402
+from lunette.expm import discretize, expm  # noqa: E402
+from lunette.tile import Group, LayoutError, Tile  # noqa: E402
+
+CASES = os.path.join(REPOSITORY, "tests", "cases")
+CIRCUITS = sorted(glob.glob(os.path.join(CASES, "circuits", "*.json")))
+MODEL = os.path.join(REPOSITORY, "build", "model", "lunette_model")
+
+
+def load_case(name):
+    with open(os.path.join(CASES, f"{name}.json")) as handle:
+        return json.load(handle)
+
+
+def load_image(name):
+    with open(os.path.join(CASES, f"{name}.img")) as handle:
+        return handle.read()
+
+
+def state_index(case, tile, name):
+    return case["reference"][tile]["row_names"].index(name)
+
+
+# discretization
+
+def test_expm_matches_eigendecomposition():
+    generator = np.random.default_rng(3)
+    for scale in (1e-3, 1.0, 30.0):
+        matrix = generator.normal(size=(6, 6)) * scale
+        values, vectors = np.linalg.eig(matrix)
+        expected = (vectors @ np.diag(np.exp(values)) @ np.linalg.inv(vectors)).real
+        assert np.abs(expm(matrix) - expected).max() <= 1e-12 * np.abs(expected).max()
+
+
+def test_discretize_keeps_small_decay_exactly():
+    # a 1 mF link on 6.7 kohm: A - I = expm1(-h / RC) to full double precision
+    tau = 6700.0 * 1e-3
+    a_minus_i, b = discretize([[-1.0 / tau]], [[1.0 / tau]], 1e-6)
+    assert a_minus_i[0, 0] == pytest.approx(math.expm1(-1e-6 / tau), rel=1e-14)
+    assert b[0, 0] == pytest.approx(-math.expm1(-1e-6 / tau), rel=1e-14)
+
+
+def test_discretize_lc_against_closed_form():
+    inductance, capacitance, step = 1e-3, 1e-6, 1e-6
+    omega = 1.0 / math.sqrt(inductance * capacitance)
+    a_minus_i, _ = discretize([[0.0, -1.0 / inductance], [1.0 / capacitance, 0.0]],
+                              [[0.0], [0.0]], step)
+    assert a_minus_i[0, 0] == pytest.approx(math.cos(omega * step) - 1.0, rel=1e-12)
+    assert a_minus_i[1, 0] == pytest.approx(
+        math.sin(omega * step) / (omega * capacitance), rel=1e-12)
+
+
+# generated files
+
+@pytest.mark.parametrize("path", CIRCUITS, ids=os.path.basename)
+def test_generated_cases_are_current(path):
+    name, text, case_text, _ = lunette_compile.compile_text(path, CASES)
+    with open(os.path.join(CASES, f"{name}.img")) as handle:
+        assert handle.read() == text, f"{name}.img is stale, run tools/lunette_compile.py"
+    with open(os.path.join(CASES, f"{name}.json")) as handle:
+        assert handle.read() == case_text, f"{name}.json is stale, run tools/lunette_compile.py"
+
+
+@pytest.mark.parametrize("path", CIRCUITS, ids=os.path.basename)
+def test_image_layout(path):
+    name = os.path.basename(path)[:-5]
+    case = load_case(name)
+    writes = bitexact.parse_image(load_image(name))
+    assert load_image(name).startswith("# Generated from tests/cases/circuits/")
+    registers = bitexact.Registers()
+    for write in writes:
+        if write is not None:
+            registers.write(*write)
+
+    # commit, then both tiles start, and nothing after
+    assert writes[-2:] == [(0x100000, 1), (0x200000, 1)]
+    assert writes[-3] is None
+
+    for t, tile in enumerate(registers.tile):
+        reference = case["reference"][t]
+        columns = tile["columns"]
+        assert 1 <= columns <= 28
+        sources = [tile["column"][c] for c in range(columns)]
+        assert sources == reference["columns"]
+        states = [s for s in sources if not s & 0x20]
+        inputs = [s for s in sources if s & 0x20]
+        assert sources == states + inputs
+        assert states == sorted(states, key=lambda r: r >= 12)
+        for row in states:
+            assert tile["row_mode"][row] & 1, f"state row {row} does not keep its state"
+
+        for g in range(4):
+            config = tile["group"][32 * g]
+            if config & 3:
+                for shift in (8, 16, 24):
+                    assert (config >> shift) & 0x1F < 12, "sense row outside slot 1"
+
+        topologies = len(reference["topologies"])
+        assert max(tile["map"][k] for k in range(256)) < topologies
+        written = tile["coefficient"]
+        for lane in range(12):
+            for slot in range(2):
+                assert lane * 2048 + (slot << 5) + 31 in written
+                for topology in range(topologies):
+                    for column in range(columns):
+                        assert lane * 2048 + (topology << 6) + (slot << 5) + column in written
+
+
+def test_blocked_inductor_row_holds_zero():
+    case = load_case("buck")
+    reference = case["reference"][0]
+    blocked = reference["topologies"][reference["map"][0]]
+    current = state_index(case, 0, "i_L")
+    assert blocked["a_minus_i"][current] == [-1.0, 0.0]
+    assert not any(blocked["b"][current])
+    assert reference["row_mode"][current] == 1
+
+
+def test_link_row_stores_a_minus_i_with_feedback():
+    case = load_case("link_bled")
+    reference = case["reference"][0]
+    row = state_index(case, 0, "v_dc")
+    column = reference["columns"].index(row)
+    for topology in reference["topologies"]:
+        assert topology["a_minus_i"][row][column] == pytest.approx(
+            math.expm1(-1e-6 / 6.7), rel=1e-12)
+    assert reference["row_mode"][row] == 3
+    assert load_case("link_bled_no_feedback")["reference"][0]["row_mode"][row] == 1
+
+
+def test_count_scale_is_folded_into_b():
+    case = load_case("buck")
+    reference = case["reference"][0]
+    conducting = reference["topologies"][reference["map"][1]]
+    current = state_index(case, 0, "i_L")
+    switch_node = reference["input_names"].index("u_sw")
+    # a full count of 125 at 24 V drives about 24 V h / L
+    assert 125 * conducting["b"][current][switch_node] == pytest.approx(1e-6 / 470e-6, rel=1e-3)
+
+
+def test_live_load_enters_through_an_input():
+    case = load_case("buck_load_step")
+    inputs = case["reference"][0]["input_names"]
+    assert "u_load" in inputs
+    assert case["events"] == [{"step": 50000, "writes": ["W 00100404 3e4ccccd", "C"]}]
+
+
+# bad descriptions
+
+def test_too_many_sense_rows_are_refused():
+    tile = Tile(0)
+    for k in range(5):
+        tile.add_state(f"i_{k}")
+        tile.senses += [f"low_{k}", f"high_{k}"]
+        tile.groups.append(Group("leg", k, f"i_{k}", f"low_{k}", f"high_{k}", 0.1, 1.0))
+    with pytest.raises(LayoutError, match="must be in slot 1"):
+        tile.layout()
+
+
+def test_missing_parameter_is_refused(tmp_path):
+    description = json.load(open(os.path.join(CASES, "circuits", "buck.json")))
+    del description["parameters"]["inductance"]
+    with pytest.raises(LayoutError, match="inductance"):
+        circuits.build(description)
+
+    path = tmp_path / "broken.json"
+    path.write_text(json.dumps(description))
+    compiler = os.path.join(REPOSITORY, "tools", "lunette_compile.py")
+    result = subprocess.run([sys.executable, compiler, str(path), "--output", str(tmp_path)],
+                            capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "inductance" in result.stderr
+    assert not (tmp_path / "buck.img").exists()
+
+
+def test_unreadable_image_line_is_refused():
+    with pytest.raises(ValueError, match="line 2"):
+        bitexact.parse_image("W 00100000 1\nX 1 2\n")
+
+
+# behaviour of the compiled circuits in double precision
+
+def test_buck_settles_at_duty_times_input():
+    case = load_case("buck")
+    trace, _ = simulate.run(case, 30000)
+    voltage = trace[20000:, 0, state_index(case, 0, "v_C")].mean()
+    assert voltage == pytest.approx(0.25 * 24.0 * 10.0 / 10.05, rel=0.02)
+
+
+def test_buck_light_load_runs_discontinuous():
+    case = load_case("buck_dcm")
+    trace, runs = simulate.run(case, 30000)
+    blocked = np.mean(np.array(runs[0].topology_trace[10000:]) == case["reference"][0]["map"][0])
+    assert blocked > 0.3
+    current = trace[10000:, 0, state_index(case, 0, "i_L")]
+    assert current.min() > -0.05
+    assert trace[20000:, 0, state_index(case, 0, "v_C")].mean() > 0.25 * 24.0 * 1.3
+
+
+def test_inverter_current_matches_phasor():
+    case = load_case("inverter_rl")
+    trace, _ = simulate.run(case, 40000)
+    omega = 2.0 * math.pi * 50.0
+    expected = 0.8 * 300.0 / abs(complex(10.0, omega * 10e-3))
+    peak = np.abs(trace[20000:, 0, state_index(case, 0, "i_a")]).max()
+    assert peak == pytest.approx(expected, rel=0.03)
+
+
+def test_precharge_charges_the_link_through_the_diodes():
+    case = load_case("precharge")
+    trace, runs = simulate.run(case, 25000)
+    link = trace[:, 0, state_index(case, 0, "v_dc")]
+    assert link[0] == 0.0 and link[-1] > 350.0
+    assert max(runs[0].topology_trace) > 1
+
+
+def test_python_model_tracks_the_double_run():
+    case = load_case("buck_dcm")
+    bits, _, tiles = bitexact.run(case, load_image("buck_dcm"), 4000)
+    reference, _ = simulate.run(case, 4000)
+    values = bits.view(np.float32).astype(float)
+    for name, scale in (("i_L", 5.0), ("v_C", 30.0)):
+        row = state_index(case, 0, name)
+        assert np.abs(values[:, 0, row] - reference[:, 0, row]).max() < 1e-6 * scale
+    assert not tiles[0].fault
+
+
+# the C++ model against the Python model, bit for bit
+
+@pytest.mark.crosscheck
+@pytest.mark.parametrize("name, steps", [("buck_dcm", 6000), ("back_to_back", 2000),
+                                         ("inverter_load_step", 1500)])
+def test_model_rows_match_python_model(name, steps, tmp_path):
+    assert os.path.exists(MODEL), f"{MODEL} is missing, run make -C model first"
+    case = load_case(name)
+    if name == "inverter_load_step":
+        for event in case["events"]:
+            event["step"] = 1000
+        path = tmp_path / f"{name}.json"
+        case["image"] = os.path.join(CASES, case["image"])
+        path.write_text(json.dumps(case))
+    else:
+        path = os.path.join(CASES, f"{name}.json")
+    outcome = accuracy.run_model(str(path), steps, str(tmp_path), case, trace=True)
+    bits, _, _ = bitexact.run(case, load_image(name), steps)
+    differ, total = accuracy.compare_trace(outcome["trace"], bits)
+    assert total > 0
+    assert differ == 0, f"{differ} of {total} rows differ"
