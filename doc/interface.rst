@@ -322,7 +322,7 @@ same lanes.
    * - 0x0008
      - ``COLUMNS``
      - RW
-     - [5:0] column count ``C`` (1 to 32, the RTL is sized for 28 with 12 lanes)
+     - [5:0] column count ``C`` (1 to 31). With 12 lanes a step has room for 28
    * - 0x000C
      - ``EXPORT``
      - RW

@@ -103,8 +103,9 @@ each column, in column order::
 where ``shr(v, d)`` is the arithmetic right shift ``v >>> 16 d`` for
 ``d`` from 0 to 4 and is 0 for ``d >= 5``. Bits shifted below the window are
 dropped. No overflow check is made in the loop. Every addend is below 2^66 in
-magnitude, and a row has at most 32 addends (``C`` columns and the preload),
-so the sum stays below 2^71.
+magnitude, and a row has at most 32 addends (at most 31 columns and the
+preload), so the sum stays below 2^71. ``COLUMNS`` is therefore limited to
+31, which also keeps column 31 free for the initial value.
 
 Because ``Q'`` depends only on exponents, the RTL computes it one cycle ahead
 of the mantissa loop, which then holds a registered select, the five-way shift
@@ -163,9 +164,8 @@ contains the row's residual. The preload of the next step is therefore:
      - 1
      - ``W``
 
-with ``Q0 = Q``. If ``W0`` does not fit in 67 signed bits
-(``|W0| >= 2^66``) it is shifted right arithmetically by 16 and ``Q0`` is
-``Q + 1``. If ``W0 = 0``, ``Q0`` is 0. A row that overflowed preloads 0 with
+with ``Q0 = Q``. If ``|W0| >= 2^66`` it is shifted right arithmetically by
+16 and ``Q0`` is ``Q + 1``. If ``W0 = 0``, ``Q0`` is 0. A row that overflowed preloads 0 with
 ``Q0 = 0``.
 
 Storing ``A - I`` matters for slow states. A 1 mF link on a 6.7 kΩ bleeder has

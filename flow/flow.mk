@@ -46,7 +46,7 @@ synth:
 	mkdir -p $(FLOW_DIR)
 	$(STAGE) --name synth --list $(RTL_FILES) --inputs $(RTL_HEADERS) --outputs $(FLOW_DIR)/lunette.json \
 	  --cmd "yosys -q -l $(FLOW_DIR)/synth.log -p 'read_slang -v $(YOSYS_LIB) -f $(RTL_FILES) --top $(TOP); \
-	         synth_ecp5 -top $(TOP) -json $(FLOW_DIR)/lunette.json; tee -o $(FLOW_DIR)/synth_stat.txt stat'"
+	         synth_ecp5 -nowidelut -top $(TOP) -json $(FLOW_DIR)/lunette.json; tee -o $(FLOW_DIR)/synth_stat.txt stat'"
 	python3 tools/check_ports.py --netlist $(FLOW_DIR)/lunette.json --lpf $(LPF) --top $(TOP)
 
 # Place and route, one seed

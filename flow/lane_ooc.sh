@@ -4,6 +4,8 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=${OUT:-build/lane/ooc}
+seeds=${SEEDS:-1 2 3}
+freq=${FREQ:-100}
 mkdir -p "$out"
 
 # synthesis
@@ -13,22 +15,29 @@ TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
   tee -q -o $out/utilization.txt stat"
 
 # place and route, one thread per seed
-freq=${FREQ:-100}
-status=0
-for seed in ${SEEDS:-1 2 3}; do
-  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
+# The static placer can stall on the EBR placement, so a run that has not
+# finished in 20 minutes counts as failed.
+pids=()
+for seed in $seeds; do
+  rm -f "$out/nextpnr_$seed.log"
+  timeout 1200 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
     --freq "$freq" --placer static --seed "$seed" --threads 1 \
     --json "$out/lane.json" --report "$out/report_$seed.json" \
     --log "$out/nextpnr_$seed.log" --quiet &
+  pids+=("$!")
 done
-for job in $(jobs -p); do
-  wait "$job" || status=1
+status=0
+for pid in "${pids[@]}"; do
+  wait "$pid" || status=1
 done
 
-# summary
+# summary, every seed must report a routed Fmax at or above the target
 grep -E "CCU2C|LUT4|TRELLIS_FF|MULT18X18D|DP16KD" "$out/utilization.txt"
-for seed in ${SEEDS:-1 2 3}; do
-  printf 'seed %s: ' "$seed"
-  grep "Max frequency for clock" "$out/nextpnr_$seed.log" | tail -1 || echo "no timing result"
+for seed in $seeds; do
+  fmax=$(grep -o "Max frequency for clock 'clk': [0-9.]* MHz" "$out/nextpnr_$seed.log" 2>/dev/null | tail -1 | grep -o "[0-9.]* MHz" || true)
+  echo "seed $seed: ${fmax:-no result}"
+  if [ -z "$fmax" ] || ! awk -v f="${fmax% MHz}" -v t="$freq" 'BEGIN { exit !(f >= t) }'; then
+    status=1
+  fi
 done
 exit "$status"

@@ -19,25 +19,14 @@ module dac_link (
 
   // positions in a frame: 0 lead-in, 1 to 24 data bits, 25 trail
   localparam logic [4:0] TRAIL = 5'd25;
+  localparam int SLOT_START = lunette_pkg::DAC_SYNC_FALL - 2;
 
-  typedef struct packed {
-    logic       active;
-    logic       gap;
-    logic       safe;
-    logic       safe_sent;
-    logic [4:0] position;
-  } link_state_t;
-
-  // command 0011 and channel in group, first bit at index 7
-  localparam logic [3:0][7:0] HEADER = {8'h33, 8'h32, 8'h31, 8'h30};
-
-  localparam link_state_t ABORT = '{active: 1'b0, gap: 1'b1, safe: 1'b1,
-                                    safe_sent: 1'b0, position: 5'd0};
-  localparam link_state_t START_SAFE = '{active: 1'b1, gap: 1'b0, safe: 1'b1,
-                                         safe_sent: 1'b0, position: 5'd0};
-
-  link_state_t      state, next;
+  logic             active, gap, safe_frame, safe_sent;
+  logic [4:0]       position;
+  logic             active_next, gap_next, safe_frame_next, safe_sent_next;
+  logic [4:0]       position_next;
   logic             hold_last;
+  logic             loaded;
   logic             force_safe;
   logic             capture;
   logic [3:0][15:0] code, safe;
@@ -51,7 +40,7 @@ module dac_link (
   // bank capture
   // A safe frame that started off the slot may still run at the capture
   // cycle. We skip the capture then, so its code cannot change mid-frame.
-  assign capture = tb == 6'(lunette_pkg::DAC_CAPTURE - 1) && !state.active;
+  assign capture = tb == 6'(lunette_pkg::DAC_CAPTURE - 1) && !active;
 
   bank_capture #(.WIDTH(128)) bank (
     .clk     (clk),
@@ -62,55 +51,86 @@ module dac_link (
 
   // frame sequence
   // The pins follow the state one cycle later, so a slot frame starts two
-  // cycles before its frame sync falls. The first cycle of a hold forces a
-  // known state, which also clears the unknown power-up state in simulation
-  // without stopping the frames.
+  // cycles before its frame sync falls. A hold first raises the frame sync
+  // for one bit period and then sets the state from the timebase alone, which
+  // also clears the unknown power-up state in simulation. A frame waits for
+  // the first capture after power-up, so it never carries the power-up
+  // content of the capture register.
   always_comb begin
-    next = state;
-    if (hold && !hold_last) begin
-      next = ABORT;
-    end else if (state.gap) begin
-      next = START_SAFE;
-    end else if (state.active) begin
-      if (force_safe && !state.safe) begin
-        next = ABORT;
-      end else if (state.position == TRAIL) begin
-        next.active    = 1'b0;
-        next.safe_sent = state.safe;
+    active_next     = active;
+    gap_next        = gap;
+    safe_frame_next = safe_frame;
+    safe_sent_next  = safe_sent;
+    position_next   = position;
+    if (hold) begin
+      gap_next        = 1'b0;
+      safe_frame_next = 1'b1;
+      safe_sent_next  = 1'b0;
+      if (!hold_last) begin
+        active_next   = 1'b0;
+        position_next = '0;
       end else begin
-        next.position = state.position + 5'd1;
+        active_next   = tb >= 6'(SLOT_START) && tb <= 6'(SLOT_START + 25);
+        position_next = 5'(tb - 6'(SLOT_START));
       end
-    end else if (tb == 6'(lunette_pkg::DAC_SYNC_FALL - 2) ||
-                 (force_safe && !state.safe_sent)) begin
-      next.active   = 1'b1;
-      next.safe     = force_safe;
-      next.position = '0;
+    end else if (gap) begin
+      active_next     = 1'b1;
+      gap_next        = 1'b0;
+      position_next   = '0;
+    end else if (active && force_safe && !safe_frame) begin
+      active_next     = 1'b0;
+      gap_next        = 1'b1;
+      safe_frame_next = 1'b1;
+      position_next   = '0;
+    end else if (active) begin
+      if (position == TRAIL) begin
+        active_next    = 1'b0;
+        safe_sent_next = safe_frame;
+      end else begin
+        position_next = position + 5'd1;
+      end
+    end else if ((tb == 6'(SLOT_START) || (force_safe && !safe_sent)) &&
+                 (loaded || capture)) begin
+      active_next     = 1'b1;
+      safe_frame_next = force_safe;
+      position_next   = '0;
     end
     if (!force_safe)
-      next.safe_sent = 1'b0;
+      safe_sent_next = 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    state     <= next;
-    hold_last <= hold;
+    loaded     <= loaded || capture;
+    active     <= active_next;
+    gap        <= gap_next;
+    safe_frame <= safe_frame_next;
+    safe_sent  <= safe_sent_next;
+    position   <= position_next;
+    hold_last  <= hold;
   end
 
   // output registers
-  assign bit_time     = state.active && state.position != '0 && state.position != TRAIL;
-  assign header       = state.position <= 5'd8;
-  assign header_index = 3'(5'd8 - state.position);
-  assign code_index   = 4'(5'd24 - state.position);
+  assign bit_time     = active && position != '0 && position != TRAIL;
+  assign header       = position <= 5'd8;
+  assign header_index = 3'(5'd8 - position);
+  assign code_index   = 4'(5'd24 - position);
 
   always_ff @(posedge clk) begin
-    sync_n  <= !state.active;
+    sync_n  <= !active;
     sclk_en <= bit_time;
-    for (int i = 0; i < 4; i++) begin
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : channel
+    // command 0011 and channel in group, first bit at index 7
+    localparam logic [7:0] HEADER = {6'b001100, 2'(i)};
+
+    always_ff @(posedge clk) begin
       if (!bit_time)
         data[i] <= 1'b0;
       else if (header)
-        data[i] <= HEADER[i][header_index];
+        data[i] <= HEADER[header_index];
       else
-        data[i] <= state.safe ? safe[i][code_index] : code[i][code_index];
+        data[i] <= safe_frame ? safe[i][code_index] : code[i][code_index];
     end
   end
 

@@ -31,7 +31,7 @@ module dac_scale (
 
   // stage 2, product and exponent class
   logic [7:0]  exponent_x, exponent_g;
-  logic [8:0]  exponent_sum;
+  logic [9:0]  distance;
   logic [35:18] product_2;
   logic [35:0]  product;
   logic [4:0]  shift_2;
@@ -40,7 +40,7 @@ module dac_scale (
 
   assign exponent_x   = x_1[30:23];
   assign exponent_g   = gain_1[30:23];
-  assign exponent_sum = 9'(exponent_x) + 9'(exponent_g);
+  assign distance     = 10'd269 - 10'(exponent_x) - 10'(exponent_g);
   assign product      = {1'b1, x_1[22:6]} * {1'b1, gain_1[22:6]};
 
   // the cut significands drop these bits
@@ -49,12 +49,14 @@ module dac_scale (
 
   // With k = 288 - (e_x + e_g) the code needs (P + 2^(k-1)) >> k. P is at
   // least 2^34, so k <= 18 saturates and k >= 37 gives zero. For the rest we
-  // take (P >> (k-1) + 1) >> 1, which rounds the same way.
+  // take (P >> (k-1) + 1) >> 1, which rounds the same way. The distance
+  // k - 19 is negative for saturation and above 17 for zero.
   always_ff @(posedge clk) begin
     product_2  <= product[35:18];
-    shift_2    <= 5'(9'd269 - exponent_sum);
-    zero_2     <= exponent_x == '0 || exponent_g == '0 || exponent_sum <= 9'd251;
-    saturate_2 <= exponent_sum >= 9'd270;
+    shift_2    <= distance[4:0];
+    zero_2     <= exponent_x == '0 || exponent_g == '0 ||
+                  (!distance[9] && (distance[8:5] != '0 || distance[4:0] >= 5'd18));
+    saturate_2 <= distance[9];
     negative_2 <= x_1[31] ^ gain_1[31];
     nan_2      <= exponent_x == 8'hFF || exponent_g == 8'hFF;
     force_2    <= force_1;
@@ -116,9 +118,9 @@ module dac_scale (
   always_ff @(posedge clk) begin
     if (nan_5 || force_5)
       code <= safe_5;
-    else if (value_5 < 0)
+    else if (value_5[19])
       code <= '0;
-    else if (value_5 > 20'sd65535)
+    else if (value_5[18:16] != '0)
       code <= 16'hFFFF;
     else
       code <= value_5[15:0];

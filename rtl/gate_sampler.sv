@@ -17,11 +17,8 @@ module gate_sampler (
 
   (* async_reg = "true" *) logic [23:0] gate_meta;
   (* async_reg = "true" *) logic [23:0] gate;
-  logic [LEGS-1:0]       upper_only, lower_only, both_off;
-  logic [LEGS-1:0][6:0]  count_up, count_lo, count_off;
-  logic [LEGS-1:0][6:0]  sum_up, sum_lo, sum_off;
-  logic                  window_end;
-  logic                  primed;
+  logic window_end;
+  logic primed;
 
   // pin synchronizer
   always_ff @(posedge clk) begin
@@ -29,47 +26,49 @@ module gate_sampler (
     gate      <= gate_meta;
   end
 
-  // sample classes
-  always_comb begin
-    for (int j = 0; j < LEGS; j++) begin
-      upper_only[j] = gate[2*j] && !gate[2*j+1];
-      lower_only[j] = !gate[2*j] && gate[2*j+1];
-      both_off[j]   = !gate[2*j] && !gate[2*j+1];
-      sum_up[j]     = count_up[j] + 7'(upper_only[j]);
-      sum_lo[j]     = count_lo[j] + 7'(lower_only[j]);
-      sum_off[j]    = count_off[j] + 7'(both_off[j]);
-    end
-  end
-
   assign window_end = tb_cycle == 7'(lunette_pkg::STEP_SYS - 1);
 
-  // counters and bank
+  // The first window end after a reset only primes the bank, because that
+  // window started before the reset ended.
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      count_up  <= '0;
-      count_lo  <= '0;
-      count_off <= '0;
-      bank      <= '0;
-      primed    <= 1'b0;
-    end else if (window_end) begin
-      count_up  <= '0;
-      count_lo  <= '0;
-      count_off <= '0;
-      primed    <= 1'b1;
-      if (primed) begin
-        for (int j = 0; j < LEGS; j++) begin
-          bank[j].n_up   <= sum_up[j];
-          bank[j].n_lo   <= sum_lo[j];
-          bank[j].n_off  <= sum_off[j];
-          bank[j].up_end <= gate[2*j];
-          bank[j].lo_end <= gate[2*j+1];
-        end
+    if (rst)
+      primed <= 1'b0;
+    else if (window_end)
+      primed <= 1'b1;
+  end
+
+  for (genvar j = 0; j < LEGS; j++) begin : leg
+    logic                    upper, lower;
+    logic [6:0]              count_up, count_lo, count_off;
+    logic [6:0]              sum_up, sum_lo, sum_off;
+    lunette_pkg::leg_count_t counts;
+
+    assign upper   = gate[2*j];
+    assign lower   = gate[2*j+1];
+    assign sum_up  = count_up + 7'(upper && !lower);
+    assign sum_lo  = count_lo + 7'(!upper && lower);
+    assign sum_off = count_off + 7'(!upper && !lower);
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        count_up  <= '0;
+        count_lo  <= '0;
+        count_off <= '0;
+        counts    <= '0;
+      end else if (window_end) begin
+        count_up  <= '0;
+        count_lo  <= '0;
+        count_off <= '0;
+        if (primed)
+          counts <= {sum_up, sum_lo, sum_off, upper, lower};
+      end else begin
+        count_up  <= sum_up;
+        count_lo  <= sum_lo;
+        count_off <= sum_off;
       end
-    end else begin
-      count_up  <= sum_up;
-      count_lo  <= sum_lo;
-      count_off <= sum_off;
     end
+
+    assign bank[j] = counts;
   end
 
 endmodule

@@ -22,13 +22,14 @@ module input_former
 
   output logic [2:0]            config_index,
   input  logic [19:0]           input_config,
-  output logic [3:0]            live_index_a,
+  output logic [3:0]            live_request_a,
   input  logic [31:0]           live_a,
-  output logic [3:0]            live_index_b,
+  output logic [3:0]            live_request_b,
   input  logic [31:0]           live_b,
   input  logic [31:0]           phase_step,
   input  logic [31:0]           exchange_value,
-  output logic [4:0]            row_index,
+  output logic                  row_request,
+  output logic [4:0]            row_request_index,
   input  logic [31:0]           row_value,
 
   input  logic [2:0]            u_index,
@@ -71,13 +72,26 @@ module input_former
   logic [19:0] fetch_config;
 
   wire fetch_now = step_normal && tb_cycle >= 7'(FETCH_FIRST) && tb_cycle < 7'(FETCH_FIRST + INPUTS);
-  assign config_index = 3'(tb_cycle - 7'(FETCH_FIRST));
+
+  always_ff @(posedge clk) config_index <= 3'(tb_cycle + 7'd1 - 7'(FETCH_FIRST));
+
+  // row, live values and counts are requested one cycle ahead of their read
+  assign row_request       = fetch_now && input_config[1:0] == 2'd2 && !input_config[7];
+  assign row_request_index = input_config[6:2];
+  assign live_request_a    = input_config[5:2];
+  assign live_request_b    = input_config[15:12];
+
+  logic [LEGS-1:0] first_select, second_select;
 
   always_ff @(posedge clk) begin
     if (rst) fetch_valid <= 1'b0;
     else     fetch_valid <= fetch_now;
     fetch_index  <= config_index;
     fetch_config <= input_config;
+    for (int l = 0; l < LEGS; l++) begin
+      first_select[l]  <= input_config[15:12] == 4'(l);
+      second_select[l] <= input_config[10:8] == B_DIFFERENCE && input_config[19:16] == 4'(l);
+    end
   end
 
   // operands
@@ -85,12 +99,8 @@ module input_former
   wire [5:0] a_index  = fetch_config[7:2];
   wire [2:0] b_kind   = fetch_config[10:8];
   wire [3:0] b_index  = fetch_config[15:12];
-  wire [3:0] b_second = fetch_config[19:16];
-  wire       unused_config_bit = fetch_config[11];
+  wire [4:0] unused_config_bits = {fetch_config[19:16], fetch_config[11]};
 
-  assign live_index_a = a_index[3:0];
-  assign live_index_b = b_index;
-  assign row_index    = a_index[4:0];
 
   logic [31:0] a_value, b_value;
   logic [6:0]  count_first, count_second;
@@ -100,12 +110,16 @@ module input_former
     unique case (a_kind)
       2'd0:    a_value = a_index < 6'(LIVE_COUNT) ? live_a : '0;
       2'd1:    a_value = exchange_value;
-      2'd2:    a_value = a_index[5] ? '0 : row_value;
+      2'd2:    a_value = row_value;
       default: a_value = '0;
     endcase
 
-    count_first  = b_index < 4'(LEGS) ? corrected[b_index] : '0;
-    count_second = b_kind == B_DIFFERENCE && b_second < 4'(LEGS) ? corrected[b_second] : '0;
+    count_first  = '0;
+    count_second = '0;
+    for (int l = 0; l < LEGS; l++) begin
+      count_first  |= corrected[l] & {7{first_select[l]}};
+      count_second |= corrected[l] & {7{second_select[l]}};
+    end
 
     unique case (b_index[1:0])
       2'd0:    sine_offset = 32'h0000_0000;

@@ -4,9 +4,9 @@
 // broadcast operand and adds the exact product to a 72-bit window whose coarse
 // exponent Q counts steps of 16 bits. Q is the running maximum of the product
 // exponents and is formed two cycles ahead of the mantissa loop, so the loop
-// holds only a registered one-hot select of the shifted window and one carry
-// chain. At the row end lane_round rounds the window and forms the preload of
-// the slot's next row.
+// holds only a registered one-hot select of the shifted window, one carry
+// chain and the preload load. At the row end lane_round rounds the window and
+// forms the preload of the slot's next row.
 module lane #(
   /* verilator lint_off UNUSEDPARAM */
   parameter int INDEX = 0
@@ -48,23 +48,21 @@ module lane #(
     $error("lane latency %0d differs from LP %0d", WINDOW_STAGE + ROUND_STAGES, lunette_pkg::LP);
   end
 
-  typedef struct packed {
-    logic       first;
-    logic       last;
-    logic       slot;
-    logic       init;
-    logic [1:0] mode;
-  } column_t;
+  // column control, one bit per stage
+  logic [WINDOW_STAGE:1]      valid;
+  logic [6:1]                 first;
+  logic [WINDOW_STAGE:1]      last;
+  logic [WINDOW_STAGE:1]      slot;
+  logic [5:1]                 init;
+  logic [WINDOW_STAGE:1][1:0] mode;
 
-  logic [WINDOW_STAGE:1] valid;
-  column_t               column [1:WINDOW_STAGE];
-
-  // column control
   always_ff @(posedge clk) begin
-    valid     <= {valid[WINDOW_STAGE-1:1], col_valid};
-    column[1] <= '{first: col_first, last: col_last, slot: col_slot, init: col_init,
-                   mode: col_slot ? mode_slot2 : mode_slot1};
-    for (int i = 2; i <= WINDOW_STAGE; i++) column[i] <= column[i-1];
+    valid <= {valid[WINDOW_STAGE-1:1], col_valid};
+    first <= {first[5:1], col_first};
+    last  <= {last[WINDOW_STAGE-1:1], col_last};
+    slot  <= {slot[WINDOW_STAGE-1:1], col_slot};
+    init  <= {init[4:1], col_init};
+    mode  <= {mode[WINDOW_STAGE-1:1], col_slot ? mode_slot2 : mode_slot1};
     if (rst) valid <= '0;
   end
 
@@ -139,7 +137,7 @@ module lane #(
     if (rst) parity_error <= 1'b0;
   end
 
-  // 3: middle partial sum, coarse exponent and fine shift
+  // 3: middle partial sum, coarse exponent
   logic [8:0]  exp_bias;
   logic [24:0] part_mid_4;
   logic [47:0] part_outer_4;
@@ -188,15 +186,16 @@ module lane #(
   logic [2:0]       window_shift_6;
   logic [2:0]       term_shift_6;
   logic [4:0]       q_6;
+  logic [66:0]      preload_6;
 
   function automatic logic [2:0] clamp_shift(logic [4:0] steps);
     return steps > 5'd4 ? 3'd5 : steps[2:0];
   endfunction
 
   always_comb begin
-    if (!column[5].first)    q_prev = q_run;
-    else if (column[5].init) q_prev = '0;
-    else                     q_prev = preload_q[column[5].slot];
+    if (!first[5])    q_prev = q_run;
+    else if (init[5]) q_prev = '0;
+    else                     q_prev = preload_q[slot[5]];
     q_diff  = {1'b0, q_5} - {1'b0, q_prev};
     q_rises = !q_diff[5] && q_diff != '0;
     q_next  = q_rises ? q_5 : q_prev;
@@ -210,18 +209,16 @@ module lane #(
     window_shift_6 <= q_rises ? clamp_shift(q_diff[4:0]) : 3'd0;
     term_shift_6   <= q_rises ? 3'd0 : clamp_shift(q_fall);
     q_6            <= q_next;
+    preload_6      <= init[5] ? '0 : preload_window[slot[5]];
   end
 
-  // 6: coarse alignment of the term and of the preload, loop select
+  // 6: coarse alignment of the term, loop select
   logic [71:0]        aligned;
   logic               exact;
   logic               negate;
-  logic signed [71:0] preload_base;
-  logic signed [71:0] preload_aligned;
   logic [71:0]        addend_7;
   logic               carry_7;
-  logic signed [71:0] preload_7;
-  logic [5:0]         select_7;
+  logic [4:0]         select_7;
   logic [4:0]         q_7;
 
   always_comb begin
@@ -243,49 +240,47 @@ module lane #(
     endcase
 
     negate = sign_6 && term_shift_6 <= 3'd4;
-
-    preload_base = column[6].init ? '0 : 72'(signed'(preload_window[column[6].slot]));
-    case (window_shift_6)
-      3'd0:    preload_aligned = preload_base;
-      3'd1:    preload_aligned = preload_base >>> 16;
-      3'd2:    preload_aligned = preload_base >>> 32;
-      3'd3:    preload_aligned = preload_base >>> 48;
-      3'd4:    preload_aligned = preload_base >>> 64;
-      default: preload_aligned = '0;
-    endcase
   end
 
   // A negative term enters the loop as its ones' complement. The missing one
   // goes in as the carry when no set bit was shifted out, which gives the
   // floor of the arithmetic shift.
   always_ff @(posedge clk) begin
-    addend_7  <= aligned ^ {72{negate}};
-    carry_7   <= negate && exact;
-    preload_7 <= preload_aligned;
-    select_7  <= '0;
-    if (column[6].first)           select_7[5] <= 1'b1;
-    else if (window_shift_6 <= 4) select_7[window_shift_6] <= 1'b1;
-    q_7       <= q_6;
+    addend_7 <= aligned ^ {72{negate}};
+    carry_7  <= negate && exact;
+    select_7 <= '0;
+    if (window_shift_6 <= 4) select_7[window_shift_6] <= 1'b1;
+    q_7      <= q_6;
   end
 
   // 7: accumulator loop
+  //
+  // The preload is written into the window in the cycle before the row's
+  // first column, so the first column shifts it like any other window. The
+  // last column's sum goes to a separate register for the row end, because
+  // the window may already hold the next row's preload.
   logic signed [71:0] window;
   logic [71:0]        held;
   logic [71:0]        sum;
   logic               unused_carry;
+  logic               load;
+  logic [71:0]        final_window;
   logic [4:0]         q_8;
 
   always_comb begin
-    held = {72{select_7[5]}} & preload_7;
+    held = '0;
     for (int k = 0; k < 5; k++) begin
       held |= {72{select_7[k]}} & 72'(window >>> (16 * k));
     end
   end
 
   assign {sum, unused_carry} = {held, 1'b1} + {addend_7, carry_7};
+  assign load = valid[6] && first[6];
 
   always_ff @(posedge clk) begin
-    if (valid[7]) window <= sum;
+    if (load)          window <= 72'(signed'(preload_6));
+    else if (valid[7]) window <= sum;
+    if (valid[7] && last[7]) final_window <= sum;
     q_8 <= q_7;
   end
 
@@ -295,10 +290,10 @@ module lane #(
   lane_round round (
     .clk,
     .rst,
-    .row_valid      (valid[8] && column[8].last),
-    .row_slot       (column[8].slot),
-    .row_mode       (column[8].mode),
-    .window         (window),
+    .row_valid      (valid[8] && last[8]),
+    .row_slot       (slot[8]),
+    .row_mode       (mode[8]),
+    .window         (final_window),
     .window_q       (q_8),
     .result_valid,
     .result_slot,

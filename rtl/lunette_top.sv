@@ -67,8 +67,15 @@ module lunette_top
   logic       sys_aligned, dac_aligned, sys_misaligned, dac_misaligned;
   logic [31:0] step_count;
 
+  logic dac_phase = 1'b0;
+  logic sol_started, sol_misaligned;
+
+  always_ff @(posedge clk_dac)
+    dac_phase <= !dac_phase;
+
   step_counter #(.PERIOD(STEP_SOL)) u_tb_sol (
-    .clk(clk_sol), .rst(rst_tb_sol), .cycle(tb_sol), .marker
+    .clk(clk_sol), .rst(rst_tb_sol), .dac_phase, .cycle(tb_sol), .marker,
+    .started(sol_started), .misaligned(sol_misaligned)
   );
 
   step_follower #(.PERIOD(STEP_SYS), .LOAD(3)) u_tb_sys (
@@ -82,6 +89,25 @@ module lunette_top
   );
 
   assign tb_dac = tb_dac_wide[5:0];
+
+  // sticky timebase errors, shown as not aligned in STATUS
+  logic sol_slip, dac_slip, sys_slip;
+  logic [1:0] sol_slip_sync, dac_slip_sync;
+
+  always_ff @(posedge clk_sol)
+    if (rst_tb_sol) sol_slip <= 1'b0;
+    else if (sol_misaligned) sol_slip <= 1'b1;
+
+  always_ff @(posedge clk_dac)
+    if (rst_tb_dac) dac_slip <= 1'b0;
+    else if (dac_misaligned) dac_slip <= 1'b1;
+
+  always_ff @(posedge clk_sys) begin
+    sol_slip_sync <= {sol_slip_sync[0], sol_slip};
+    dac_slip_sync <= {dac_slip_sync[0], dac_slip};
+    if (rst_tb_sys) sys_slip <= 1'b0;
+    else if (sys_misaligned) sys_slip <= 1'b1;
+  end
 
   always_ff @(posedge clk_sys)
     if (rst_tb_sys)
@@ -138,7 +164,7 @@ module lunette_top
   system_regs u_sysregs (
     .clk(clk_sys), .rst(rst_sys), .bus_req, .bus_rsp,
     .sol_req(sys_sol_req), .sol_region(sys_sol_region), .sol_rsp(sys_sol_rsp),
-    .pll0_locked, .pll1_locked, .timebase_aligned(sys_aligned && dac_aligned),
+    .pll0_locked, .pll1_locked, .timebase_aligned(sys_aligned && dac_aligned && !sys_slip && !sol_slip_sync[1] && !dac_slip_sync[1]),
     .sol_in_reset(rst_sol), .mem_in_reset(rst_mem), .net_in_reset(rst_net_sys),
     .trip(trip_sys), .fault(fault_sys), .step_count,
     .clear_trip, .commit(commit_sys), .reset_sol(reset_sol_request),
@@ -202,11 +228,17 @@ module lunette_top
     .dac_data(dac_data_q), .dac_sync_n(dac_sync_q), .dac_sclk_en
   );
 
-  assign dac_data   = dac_data_q;
-  assign dac_sync_n = dac_sync_q;
-
+  // Data and sync leave through the same I/O cell as the clock, so all three
+  // see the same output latency whatever the cell's internal register stages.
   for (genvar g = 0; g < 4; g++) begin : g_dac_clock
     ODDRX1F u_sclk (.D0(dac_sclk_en[g]), .D1(1'b0), .SCLK(clk_dac), .RST(1'b0), .Q(dac_sclk[g]));
+    ODDRX1F u_sync (.D0(dac_sync_q[g]), .D1(dac_sync_q[g]), .SCLK(clk_dac), .RST(1'b0),
+                    .Q(dac_sync_n[g]));
+  end
+
+  for (genvar n = 0; n < 16; n++) begin : g_dac_data
+    ODDRX1F u_data (.D0(dac_data_q[n]), .D1(dac_data_q[n]), .SCLK(clk_dac), .RST(1'b0),
+                    .Q(dac_data[n]));
   end
 
   // safety

@@ -169,6 +169,8 @@ module output_unit (
       safe_fetch   <= safe_valid[slot_row] ? safe_copy[slot_row] : SAFE_RESET;
     end
 
+    // While tripped the bank holds safe codes too, so a frame that starts
+    // just after the trip clears still sends them.
     dac_scale scale (
       .clk        (clk_sol),
       .x          (tile_fetch ? value_t1[p] : value_t0[p]),

@@ -19,11 +19,14 @@ module sol_decode (
     tile1_req.valid  = req.valid && region == 2'd2;
     output_req.valid = req.valid && region == 2'd3;
 
+    rsp       = '0;
+    rsp.ready = req.valid;
+    rsp.error = 1'b1;
     unique case (region)
       2'd1:    rsp = tile0_rsp;
       2'd2:    rsp = tile1_rsp;
       2'd3:    rsp = output_rsp;
-      default: rsp = '{ready: req.valid, error: 1'b1, rdata: '0};
+      default: ;
     endcase
   end
 

@@ -19,9 +19,9 @@ module switch_groups
   input  leg_count_t [LEGS-1:0]    counts,
   input  logic [GROUPS-1:0][28:0]  group_config,
 
-  output logic [4:0]               sense_row,
+  output logic [LANES-1:0]         sense_select,
   input  logic [31:0]              sense_value,
-  output logic [2:0]               threshold_index,
+  output logic [2:0]               threshold_request,
   input  logic [31:0]              threshold,
 
   output logic [GROUPS-1:0][1:0]   state,
@@ -36,25 +36,17 @@ module switch_groups
   localparam logic [1:0] KIND_LEG   = 2'd1;
   localparam logic [1:0] KIND_DIODE = 2'd2;
 
-  // exact binary32 a < b, where NaN compares false and the zeros are equal
-  function automatic logic less(input logic [31:0] a, input logic [31:0] b);
-    logic a_nan, b_nan;
-    a_nan = a[30:23] == 8'hFF && a[22:0] != '0;
-    b_nan = b[30:23] == 8'hFF && b[22:0] != '0;
-    if (a_nan || b_nan || (a[30:0] == '0 && b[30:0] == '0)) return 1'b0;
-    if (a[31] != b[31]) return a[31];
-    if (!a[31]) return a[30:0] < b[30:0];
-    return a[30:0] > b[30:0];
-  endfunction
-
-  logic [GROUPS-1:0][1:0] kind;
+  logic [GROUPS-1:0][1:0] kind, initial_state;
   logic [GROUPS-1:0][3:0] leg;
+  logic [4:0]             sense_rows [GROUPS][3];
 
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      kind[g] = group_config[g][1:0];
-      leg[g]  = group_config[g][5:2];
-    end
+  for (genvar g = 0; g < GROUPS; g++) begin : fields
+    assign kind[g]          = group_config[g][1:0];
+    assign leg[g]           = group_config[g][5:2];
+    assign initial_state[g] = group_config[g][7:6];
+    assign sense_rows[g][0] = group_config[g][12:8];
+    assign sense_rows[g][1] = group_config[g][20:16];
+    assign sense_rows[g][2] = group_config[g][28:24];
   end
 
   // sense scan, sense 0 current, 1 low-side voltage, 2 high-side voltage
@@ -81,15 +73,26 @@ module switch_groups
     end
   end
 
-  always_comb begin
-    unique case (scan_sense)
-      2'd0:    sense_row = group_config[scan_group][12:8];
-      2'd1:    sense_row = group_config[scan_group][20:16];
-      default: sense_row = group_config[scan_group][28:24];
-    endcase
+  wire [4:0] scan_row = scan_sense == 2'd0 ? sense_rows[scan_group][0]
+                      : scan_sense == 2'd1 ? sense_rows[scan_group][1] : sense_rows[scan_group][2];
+
+  // row select, then row read
+  logic       select_valid;
+  logic [1:0] select_group, select_sense;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_valid <= 1'b0;
+      sense_select <= '0;
+    end else begin
+      select_valid <= scan_active;
+      for (int l = 0; l < LANES; l++) sense_select[l] <= scan_active && scan_row == 5'(l);
+    end
+    select_group <= scan_group;
+    select_sense <= scan_sense;
   end
 
-  assign threshold_index = {scan_group, scan_sense != 2'd0};
+  assign threshold_request = {scan_group, scan_sense != 2'd0};
 
   logic        compare_valid;
   logic [1:0]  compare_group, compare_sense;
@@ -97,16 +100,29 @@ module switch_groups
 
   always_ff @(posedge clk) begin
     if (rst) compare_valid <= 1'b0;
-    else     compare_valid <= scan_active;
-    compare_group     <= scan_group;
-    compare_sense     <= scan_sense;
+    else     compare_valid <= select_valid;
+    compare_group     <= select_group;
+    compare_sense     <= select_sense;
     compare_value     <= sense_value;
     compare_threshold <= threshold;
   end
 
-  wire above = less(compare_threshold, compare_value);
-  wire below = less(compare_value, {~compare_threshold[31], compare_threshold[30:0]});
-  wire below_zero = less(compare_value, 32'd0);
+  // exact binary32 comparisons, where NaN compares false and the two zeros are equal
+  wire value_sign      = compare_value[31];
+  wire threshold_sign  = compare_threshold[31];
+  wire value_zero      = compare_value[30:0] == '0;
+  wire value_nan       = compare_value[30:23] == 8'hFF && compare_value[22:0] != '0;
+  wire threshold_nan   = compare_threshold[30:23] == 8'hFF && compare_threshold[22:0] != '0;
+  wire ordered         = !value_nan && !threshold_nan && !(value_zero && compare_threshold[30:0] == '0);
+  wire magnitude_above = compare_value[30:0] > compare_threshold[30:0];
+  wire magnitude_below = compare_value[30:0] < compare_threshold[30:0];
+
+  // value > threshold, value < -threshold, value < 0
+  wire above = ordered && (value_sign != threshold_sign ? threshold_sign
+                         : value_sign ? magnitude_below : magnitude_above);
+  wire below = ordered && (value_sign == threshold_sign ? value_sign
+                         : value_sign ? magnitude_above : magnitude_below);
+  wire below_zero = value_sign && !value_zero && !value_nan;
 
   logic [GROUPS-1:0] current_above, current_below, current_negative, low_below, high_above;
 
@@ -152,20 +168,26 @@ module switch_groups
     return BLOCKED;
   endfunction
 
+  // reduce the counts of every leg before selecting the leg of a group
+  logic [15:0]       leg_upper_on, leg_lower_on, leg_upper_pulse, leg_lower_pulse;
   logic [GROUPS-1:0] upper_on, lower_on, upper_pulse, lower_pulse;
 
   always_comb begin
+    leg_upper_on    = '0;
+    leg_lower_on    = '0;
+    leg_upper_pulse = '0;
+    leg_lower_pulse = '0;
+    for (int l = 0; l < LEGS; l++) begin
+      leg_upper_on[l]    = counts[l].up_end;
+      leg_lower_on[l]    = counts[l].lo_end;
+      leg_upper_pulse[l] = counts[l].n_up != '0;
+      leg_lower_pulse[l] = counts[l].n_lo != '0;
+    end
     for (int g = 0; g < GROUPS; g++) begin
-      upper_on[g]    = 1'b0;
-      lower_on[g]    = 1'b0;
-      upper_pulse[g] = 1'b0;
-      lower_pulse[g] = 1'b0;
-      if (leg[g] < 4'(LEGS)) begin
-        upper_on[g]    = counts[leg[g]].up_end;
-        lower_on[g]    = counts[leg[g]].lo_end;
-        upper_pulse[g] = counts[leg[g]].n_up != '0;
-        lower_pulse[g] = counts[leg[g]].n_lo != '0;
-      end
+      upper_on[g]    = leg_upper_on[leg[g]];
+      lower_on[g]    = leg_lower_on[leg[g]];
+      upper_pulse[g] = leg_upper_pulse[leg[g]];
+      lower_pulse[g] = leg_lower_pulse[leg[g]];
     end
   end
 
@@ -174,7 +196,7 @@ module switch_groups
     else if (tb_cycle == 7'(COUNT_VALID)) begin
       for (int g = 0; g < GROUPS; g++) begin
         if (step_initial)
-          state[g] <= group_config[g][7:6];
+          state[g] <= initial_state[g];
         else if (step_normal)
           state[g] <= next_state(kind[g], state[g], upper_on[g], lower_on[g], upper_pulse[g],
                                  lower_pulse[g], current_above[g], current_below[g],

@@ -63,7 +63,7 @@ module system_regs (
   assign region  = bus_req.addr[23:20];
   assign offset  = bus_req.addr[19:0];
   assign aligned = bus_req.addr[1:0] == 2'b00;
-  assign to_sol  = aligned && region inside {4'd1, 4'd2, 4'd3};
+  assign to_sol  = aligned && region != 4'd0 && region <= 4'd3;
 
   always_comb begin
     sol_req.valid = bus_req.valid && to_sol;

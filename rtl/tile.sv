@@ -46,9 +46,9 @@ module tile
   logic [5:0]              column_source;
   logic [2:0]              config_index;
   logic [19:0]             input_config;
-  logic [3:0]              live_index_a, live_index_b;
+  logic [3:0]              live_request_a, live_request_b;
   logic [31:0]             live_a, live_b;
-  logic [2:0]              threshold_index;
+  logic [2:0]              threshold_request;
   logic [31:0]             threshold;
   logic                    map_lookup;
   logic [7:0]              map_key;
@@ -84,11 +84,11 @@ module tile
     .column_source,
     .input_index  (config_index),
     .input_config,
-    .live_index_a,
+    .live_request_a,
     .live_a,
-    .live_index_b,
+    .live_request_b,
     .live_b,
-    .threshold_index,
+    .threshold_request,
     .threshold,
     .map_lookup,
     .map_key,
@@ -144,10 +144,21 @@ module tile
   // row results
   logic [LANES-1:0]       result_valid, result_slot, parity_error, arith_fault;
   logic [LANES-1:0][31:0] result;
-  logic [4:0]             service_row, sense_row, input_row;
+  logic [ROWS-1:0]        service_select;
+  logic [LANES-1:0]       sense_select;
   logic [31:0]            service_value, sense_value;
+  logic                   row_request;
+  logic [4:0]             row_request_index;
 
-  assign service_row = tb_cycle == 7'(EXPORT_CYCLE) ? export_row : input_row;
+  // the export row at EXPORT_CYCLE, input rows from the cycle after COUNT_VALID
+  always_ff @(posedge clk) begin
+    if (rst) service_select <= '0;
+    else begin
+      for (int r = 0; r < ROWS; r++)
+        service_select[r] <= (tb_cycle == 7'(EXPORT_CYCLE - 1) && export_row == 5'(r))
+                          || (row_request && row_request_index == 5'(r));
+    end
+  end
 
   tile_results results (
     .clk,
@@ -159,9 +170,9 @@ module tile
     .solve_done,
     .operand_select (row_select),
     .operand_value  (row_value),
-    .service_row,
+    .service_select,
     .service_value,
-    .sense_row,
+    .sense_select,
     .sense_value,
     .out_row_a,
     .out_row_b,
@@ -196,9 +207,9 @@ module tile
     .slot1_written,
     .counts,
     .group_config,
-    .sense_row,
+    .sense_select,
     .sense_value,
-    .threshold_index,
+    .threshold_request,
     .threshold,
     .state        (group_state),
     .key          (map_key),
@@ -219,13 +230,14 @@ module tile
     .leg_negative,
     .config_index,
     .input_config,
-    .live_index_a,
+    .live_request_a,
     .live_a,
-    .live_index_b,
+    .live_request_b,
     .live_b,
     .phase_step,
     .exchange_value,
-    .row_index    (input_row),
+    .row_request,
+    .row_request_index,
     .row_value    (service_value),
     .u_index,
     .u_value,

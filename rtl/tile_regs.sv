@@ -3,7 +3,8 @@
 // Decodes host accesses in the tile region, holds the step tables and routes
 // coefficient accesses to the lanes. Tables that the tile reads one word at a
 // time sit in distributed RAM with a valid bit per word, so that a reset
-// clears them in one cycle. Every live value has two slots: a commit flips the
+// clears them in one cycle. The wide ones are read with an address registered
+// one cycle ahead, which keeps the valid and slot lookups out of every data bit. Every live value has two slots: a commit flips the
 // slot of each word written since the last commit, which copies all shadows
 // to the live copies at once. The topology map is kept in block RAM and keeps
 // its contents through a reset, like the coefficient memories.
@@ -37,11 +38,11 @@ module tile_regs
   output logic [5:0]                    column_source,
   input  logic [2:0]                    input_index,
   output logic [19:0]                   input_config,
-  input  logic [3:0]                    live_index_a,
+  input  logic [3:0]                    live_request_a,
   output logic [31:0]                   live_a,
-  input  logic [3:0]                    live_index_b,
+  input  logic [3:0]                    live_request_b,
   output logic [31:0]                   live_b,
-  input  logic [2:0]                    threshold_index,
+  input  logic [2:0]                    threshold_request,
   output logic [31:0]                   threshold,
   input  logic                          map_lookup,
   input  logic [7:0]                    map_key,
@@ -66,34 +67,40 @@ module tile_regs
   access_t access;
 
   logic        req_write;
-  logic [19:0] req_addr;
+  logic [12:0] req_addr;
   logic [31:0] req_wdata;
+
+  // decode, registered with the request so that the read data is an AND-OR of flags
+  wire [11:2] next_offset   = reg_req.addr[11:2];
+  wire        next_in_table = reg_req.addr[19:12] == 8'd0;
+  wire [3:0]  next_lane     = reg_req.addr[16:13];
+
+  logic hit_run, hit_status, hit_columns, hit_export, hit_column, hit_mode, hit_input;
+  logic hit_live, hit_phase, hit_group, hit_map, hit_coef;
+  logic [LANES-1:0] coef_lane;
 
   always_ff @(posedge clk) begin
     if (access == IDLE) begin
-      req_write <= reg_req.write;
-      req_addr  <= reg_req.addr;
-      req_wdata <= reg_req.wdata;
+      req_write   <= reg_req.write;
+      req_addr    <= reg_req.addr[12:0];
+      req_wdata   <= reg_req.wdata;
+      hit_run     <= next_in_table && next_offset[11:2] == 10'h000;
+      hit_status  <= next_in_table && next_offset[11:2] == 10'h001;
+      hit_columns <= next_in_table && next_offset[11:2] == 10'h002;
+      hit_export  <= next_in_table && next_offset[11:2] == 10'h003;
+      hit_column  <= next_in_table && next_offset[11:7] == 5'b00010;
+      hit_mode    <= next_in_table && next_offset[11:8] == 4'h2 && next_offset[7:2] < 6'(ROWS);
+      hit_input   <= next_in_table && next_offset[11:5] == 7'b0011000;
+      hit_live    <= next_in_table && next_offset[11:6] == 6'b010000;
+      hit_phase   <= next_in_table && next_offset[11:2] == 10'h110;
+      hit_group   <= next_in_table && next_offset[11:7] == 5'b01010 && next_offset[4:2] < 3'd3;
+      hit_map     <= next_in_table && next_offset[11:10] == 2'b10;
+      hit_coef    <= reg_req.addr[19] && reg_req.addr[18:17] == 2'b00 && next_lane < 4'(LANES);
+      for (int l = 0; l < LANES; l++) coef_lane[l] <= next_lane == 4'(l);
     end
   end
 
-  // decode
-  wire [11:2] offset   = req_addr[11:2];
-  wire        in_table = req_addr[19:12] == 8'd0;
-  wire [3:0]  coef_lane_index = req_addr[16:13];
-
-  wire hit_run     = in_table && offset[11:2] == 10'h000;
-  wire hit_status  = in_table && offset[11:2] == 10'h001;
-  wire hit_columns = in_table && offset[11:2] == 10'h002;
-  wire hit_export  = in_table && offset[11:2] == 10'h003;
-  wire hit_column  = in_table && offset[11:7] == 5'b00010;
-  wire hit_mode    = in_table && offset[11:8] == 4'h2 && offset[7:2] < 6'(ROWS);
-  wire hit_input   = in_table && offset[11:5] == 7'b0011000;
-  wire hit_live    = in_table && offset[11:6] == 6'b010000;
-  wire hit_phase   = in_table && offset[11:2] == 10'h110;
-  wire hit_group   = in_table && offset[11:7] == 5'b01010 && offset[4:2] < 3'd3;
-  wire hit_map     = in_table && offset[11:10] == 2'b10;
-  wire hit_coef    = req_addr[19] && req_addr[18:17] == 2'b00 && coef_lane_index < 4'(LANES);
+  wire [9:2] offset = req_addr[9:2];
 
   wire group_field_config    = offset[4:2] == 3'd0;
   wire [1:0] group_index     = offset[6:5];
@@ -108,10 +115,9 @@ module tile_regs
   wire do_write  = decode && req_write && !access_error;
   wire lane_read = hit_coef && !req_write && !access_error;
 
-  logic [3:0] wait_lane;
   logic [2:0] wait_count;
 
-  wire lane_answer  = access == WAIT_LANE && coef_rvalid[wait_lane];
+  wire lane_answer  = access == WAIT_LANE && |(coef_rvalid & coef_lane);
   wire lane_timeout = access == WAIT_LANE && wait_count == 3'(LANE_WAIT);
 
   always_ff @(posedge clk) begin
@@ -119,7 +125,8 @@ module tile_regs
     else begin
       unique case (access)
         IDLE:      if (reg_req.valid) access <= DECODE;
-        DECODE:    access <= lane_read ? WAIT_LANE : RESPOND;
+        DECODE:    if (lane_read) access <= WAIT_LANE;
+                   else           access <= RESPOND;
         RESPOND:   access <= DONE;
         WAIT_LANE: if (lane_answer || lane_timeout) access <= DONE;
         DONE:      access <= IDLE;
@@ -208,7 +215,10 @@ module tile_regs
   // thresholds, word {group, voltage}
   logic [31:0] threshold_memory [8];
   logic [7:0]  threshold_valid;
+  logic [2:0]  threshold_address, threshold_host_address;
+  logic        threshold_present, threshold_host_present;
   wire         threshold_hit = hit_group && !group_field_config;
+  wire [2:0]   next_threshold = {next_offset[6:5], next_offset[3]};
 
   initial for (int i = 0; i < 8; i++) threshold_memory[i] = '0;
 
@@ -220,9 +230,18 @@ module tile_regs
     else if (do_write && threshold_hit) threshold_valid[threshold_write] <= 1'b1;
   end
 
-  assign threshold = threshold_valid[threshold_index] ? threshold_memory[threshold_index] : '0;
+  always_ff @(posedge clk) begin
+    threshold_address <= threshold_request;
+    threshold_present <= threshold_valid[threshold_request];
+    if (access == IDLE) begin
+      threshold_host_address <= next_threshold;
+      threshold_host_present <= threshold_valid[next_threshold];
+    end
+  end
+
+  assign threshold = threshold_present ? threshold_memory[threshold_address] : '0;
   wire [31:0] threshold_host =
-      threshold_valid[threshold_write] ? threshold_memory[threshold_write] : '0;
+      threshold_host_present ? threshold_memory[threshold_host_address] : '0;
 
   // live values, word {slot, value}
   logic [31:0] live_memory [32];
@@ -257,13 +276,28 @@ module tile_regs
     end
   end
 
-  wire [4:0] live_address_a    = {live_slot[live_index_a], live_index_a};
-  wire [4:0] live_address_b    = {live_slot[live_index_b], live_index_b};
-  wire [4:0] live_address_host = {live_slot[live_word] ^ live_dirty[live_word], live_word};
+  logic [4:0] live_address_a, live_address_b, live_address_host;
+  logic       live_present_a, live_present_b, live_present_host;
+  wire  [3:0] next_live_word = next_offset[5:2];
+  wire  [4:0] next_address_a = {live_slot[live_request_a], live_request_a};
+  wire  [4:0] next_address_b = {live_slot[live_request_b], live_request_b};
+  wire  [4:0] next_address_host = {live_slot[next_live_word] ^ live_dirty[next_live_word],
+                                   next_live_word};
 
-  assign live_a = live_valid[live_address_a] ? live_memory[live_address_a] : '0;
-  assign live_b = live_valid[live_address_b] ? live_memory[live_address_b] : '0;
-  wire [31:0] live_host = live_valid[live_address_host] ? live_memory[live_address_host] : '0;
+  always_ff @(posedge clk) begin
+    live_address_a <= next_address_a;
+    live_present_a <= live_valid[next_address_a];
+    live_address_b <= next_address_b;
+    live_present_b <= live_valid[next_address_b];
+    if (access == IDLE) begin
+      live_address_host <= next_address_host;
+      live_present_host <= live_valid[next_address_host];
+    end
+  end
+
+  assign live_a = live_present_a ? live_memory[live_address_a] : '0;
+  assign live_b = live_present_b ? live_memory[live_address_b] : '0;
+  wire [31:0] live_host = live_present_host ? live_memory[live_address_host] : '0;
 
   // topology map
   (* ram_style = "block" *) logic [4:0] map_memory [256];
@@ -281,24 +315,22 @@ module tile_regs
     if (map_lookup) map_topology <= map_memory[map_key];
 
   // read data
+  wire [31:0] status_word = {8'd0, group_state[3], group_state[2], group_state[1], group_state[0],
+                             3'd0, topology, 4'd0, status_arith, status_parity, status_overrun,
+                             running};
+  wire [31:0] group_word = group_field_config ? {3'd0, group_config[group_index]} : threshold_host;
   logic [31:0] read_value, read_data;
 
-  always_comb begin
-    read_value = '0;
-    if (hit_run)     read_value = {31'd0, run};
-    if (hit_status)  read_value = {8'd0, group_state[3], group_state[2], group_state[1],
-                                   group_state[0], 3'd0, topology, 4'd0, status_arith,
-                                   status_parity, status_overrun, running};
-    if (hit_columns) read_value = {26'd0, columns};
-    if (hit_export)  read_value = {27'd0, export_row};
-    if (hit_column)  read_value = {26'd0, column_host};
-    if (hit_mode)    read_value = {30'd0, row_mode[offset[6:2]]};
-    if (hit_input)   read_value = {12'd0, input_host};
-    if (hit_live)    read_value = live_host;
-    if (hit_phase)   read_value = phase_step_shadow;
-    if (hit_group)   read_value = group_field_config ? {3'd0, group_config[group_index]}
-                                                     : threshold_host;
-  end
+  assign read_value = ({31'd0, run}                   & {32{hit_run}})
+                    | (status_word                    & {32{hit_status}})
+                    | ({26'd0, columns}               & {32{hit_columns}})
+                    | ({27'd0, export_row}            & {32{hit_export}})
+                    | ({26'd0, column_host}           & {32{hit_column}})
+                    | ({30'd0, row_mode[offset[6:2]]} & {32{hit_mode}})
+                    | ({12'd0, input_host}            & {32{hit_input}})
+                    | (live_host                      & {32{hit_live}})
+                    | (phase_step_shadow              & {32{hit_phase}})
+                    | (group_word                     & {32{hit_group}});
 
   always_ff @(posedge clk) begin
     if (decode) begin
@@ -316,8 +348,8 @@ module tile_regs
       coef_we <= '0;
       coef_re <= '0;
       if (decode && hit_coef && !access_error) begin
-        coef_we[coef_lane_index] <= req_write;
-        coef_re[coef_lane_index] <= !req_write;
+        coef_we <= coef_lane & {LANES{req_write}};
+        coef_re <= coef_lane & {LANES{!req_write}};
       end
     end
   end
@@ -326,10 +358,16 @@ module tile_regs
     if (decode) begin
       coef_addr  <= req_addr[12:2];
       coef_wdata <= req_wdata;
-      wait_lane  <= coef_lane_index;
     end
     if (access == WAIT_LANE) wait_count <= wait_count + 3'd1;
     else                     wait_count <= '0;
+  end
+
+  logic [31:0] lane_data;
+
+  always_comb begin
+    lane_data = '0;
+    for (int l = 0; l < LANES; l++) lane_data |= coef_rdata[l] & {32{coef_lane[l]}};
   end
 
   // response
@@ -351,7 +389,7 @@ module tile_regs
       end else if (lane_answer) begin
         reg_rsp.ready <= 1'b1;
         reg_rsp.error <= 1'b0;
-        reg_rsp.rdata <= coef_rdata[wait_lane];
+        reg_rsp.rdata <= lane_data;
       end else if (lane_timeout) begin
         reg_rsp.ready <= 1'b1;
         reg_rsp.error <= 1'b1;

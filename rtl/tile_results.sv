@@ -18,9 +18,9 @@ module tile_results
 
   input  logic [ROWS-1:0]        operand_select,
   output logic [31:0]            operand_value,
-  input  logic [4:0]             service_row,
+  input  logic [ROWS-1:0]        service_select,
   output logic [31:0]            service_value,
-  input  logic [4:0]             sense_row,
+  input  logic [LANES-1:0]       sense_select,
   output logic [31:0]            sense_value,
   input  logic [4:0]             out_row_a,
   input  logic [4:0]             out_row_b,
@@ -49,16 +49,18 @@ module tile_results
   assign slot1_written = result_valid[0] && !result_slot[0];
   assign solve_done    = result_valid[0] && result_slot[0];
 
-  // column operands
+  // Selects are registered one-hot vectors, which map to far fewer LUTs than a binary index.
   always_comb begin
     operand_value = '0;
-    for (int r = 0; r < ROWS; r++)
+    service_value = '0;
+    sense_value   = '0;
+    for (int r = 0; r < ROWS; r++) begin
       operand_value |= completed[r] & {32{operand_select[r]}};
+      service_value |= completed[r] & {32{service_select[r]}};
+    end
+    for (int l = 0; l < LANES; l++)
+      sense_value |= staged[l] & {32{sense_select[l]}};
   end
-
-  // export and input operands, slot 1 sense rows
-  assign service_value = service_row < 5'(ROWS) ? completed[service_row] : '0;
-  assign sense_value   = sense_row < 5'(LANES) ? staged[sense_row[3:0]] : '0;
 
   // output unit
   always_ff @(posedge clk) begin

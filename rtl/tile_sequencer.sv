@@ -63,7 +63,9 @@ module tile_sequencer
     end else begin
       status_clear <= 1'b0;
       if (tb_cycle == 7'(BOUNDARY)) begin
-        mode         <= !run ? HALTED : start_initial ? INITIAL : NORMAL;
+        if (!run)               mode <= HALTED;
+        else if (start_initial) mode <= INITIAL;
+        else                    mode <= NORMAL;
         restart      <= run_rise;
         status_clear <= start_initial;
       end else if (run_rise) begin

@@ -2,24 +2,51 @@
 /* verilator lint_off DECLFILENAME */
 
 module step_counter #(
-  parameter int PERIOD = 75,
-  parameter int START  = 0
+  parameter int PERIOD = 75
 ) (
   input  logic       clk,
   input  logic       rst,
+  input  logic       dac_phase,
   output logic [6:0] cycle,
-  output logic       marker
+  output logic       marker,
+  output logic       started,
+  output logic       misaligned
 );
+
+  // Only every third clk_sol edge is also an edge of clk_sys and clk_dac, so
+  // the first step must start on one of them. We sample dac_phase, which
+  // toggles on every clk_dac edge, with plain flops: the sample taken one
+  // clk_sol edge after a common edge is the only one of three that differs
+  // from the sample before it. These flops rely on the fixed phase of the PLL0
+  // outputs, and their routed delay must stay under 6.6 ns.
+  logic [2:0] phase_sample;
+  logic       lone_sample;
+
+  always_ff @(posedge clk)
+    phase_sample <= {phase_sample[1:0], dac_phase};
+
+  assign lone_sample = phase_sample[0] != phase_sample[1] && phase_sample[1] == phase_sample[2];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      cycle  <= 7'(START);
-      marker <= 1'b0;
-    end else if (cycle == 7'(PERIOD - 1)) begin
-      cycle  <= '0;
-      marker <= ~marker;
+      cycle      <= '0;
+      marker     <= 1'b0;
+      started    <= 1'b0;
+      misaligned <= 1'b0;
+    end else if (!started) begin
+      // the common edge is two edges after the lone sample
+      if (lone_sample) begin
+        cycle   <= 7'(PERIOD - 1);
+        started <= 1'b1;
+      end
     end else begin
-      cycle <= cycle + 7'd1;
+      misaligned <= lone_sample && (cycle % 7'd3) != 7'd1;
+      if (cycle == 7'(PERIOD - 1)) begin
+        cycle  <= '0;
+        marker <= ~marker;
+      end else begin
+        cycle <= cycle + 7'd1;
+      end
     end
   end
 

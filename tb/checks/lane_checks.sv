@@ -11,8 +11,7 @@ module lane_latency_check #(
 
   import "DPI-C" function void tb_lane_latency(input int lane, input int ok);
 
-  // The specification's lane latency. A row's result must be written exactly
-  // this many cycles after its last column is read.
+  // column read to result written
   localparam int LATENCY = 14;
 
   logic [LATENCY:1] last_read;

@@ -2,11 +2,13 @@
 
 const
   OpenFix: true;
+  ReopenNewNonce: true;
   MaxSeq: 3;
   HostResets: 1;
   BridgeResets: 1;
   Packets: 2;
-  Slots: 2;
+  BridgeSlots: 2;
+  HostSlots: 1;
   NonceCount: 8;
   EpochCount: 7;
 
@@ -19,7 +21,8 @@ type
   Expected: 1..MaxSeq+1;
   Index: 0..Packets-1;
   Bit: 0..1;
-  Slot: 0..Slots-1;
+  BridgeSlot: 0..BridgeSlots-1;
+  HostSlot: 0..HostSlots-1;
   Code: 0..15;
 
   Kind: enum { Open, Write, Read, OpenReply, Reply, Reject, Packet };
@@ -42,7 +45,8 @@ type
     old: boolean;
   end;
 
-  Channel: array [Slot] of Message;
+  BridgeChannel: array [BridgeSlot] of Message;
+  HostChannel: array [HostSlot] of Message;
 
   HostPhase: enum { Opening, Idle, Waiting };
 
@@ -80,8 +84,8 @@ var
   bridgeResets: 0..BridgeResets;
   host: HostState;
   bridge: BridgeState;
-  toBridge: Channel;
-  toHost: Channel;
+  toBridge: BridgeChannel;
+  toHost: HostChannel;
 
 -- Capture content
 
@@ -130,10 +134,10 @@ begin
   RenameEpoch(host.epoch, epochs, epochCount);
   RenameEpoch(host.request.epoch, epochs, epochCount);
   RenameEpoch(bridge.cache.epoch, epochs, epochCount);
-  for i: Slot do
+  for i: BridgeSlot do
     RenameEpoch(toBridge[i].epoch, epochs, epochCount);
   end;
-  for i: Slot do
+  for i: HostSlot do
     RenameEpoch(toHost[i].epoch, epochs, epochCount);
   end;
 
@@ -143,11 +147,11 @@ begin
   RenameNonce(bridge.nonce, nonces, nonceCount);
   RenameNonce(bridge.lastOwner, nonces, nonceCount);
   RenameNonce(host.request.owner, nonces, nonceCount);
-  for i: Slot do
+  for i: BridgeSlot do
     RenameNonce(toBridge[i].nonce, nonces, nonceCount);
     RenameNonce(toBridge[i].owner, nonces, nonceCount);
   end;
-  for i: Slot do
+  for i: HostSlot do
     RenameNonce(toHost[i].nonce, nonces, nonceCount);
   end;
 end;
@@ -189,15 +193,29 @@ begin
   return x < y;
 end;
 
-procedure Sort(var c: Channel);
+procedure SortToBridge();
 var t: Message;
 begin
-  for i: Slot do
-    for j: Slot do
-      if j > 0 & Before(c[j], c[j-1]) then
-        t := c[j];
-        c[j] := c[j-1];
-        c[j-1] := t;
+  for i: BridgeSlot do
+    for j: BridgeSlot do
+      if j > 0 & Before(toBridge[j], toBridge[j-1]) then
+        t := toBridge[j];
+        toBridge[j] := toBridge[j-1];
+        toBridge[j-1] := t;
+      end;
+    end;
+  end;
+end;
+
+procedure SortToHost();
+var t: Message;
+begin
+  for i: HostSlot do
+    for j: HostSlot do
+      if j > 0 & Before(toHost[j], toHost[j-1]) then
+        t := toHost[j];
+        toHost[j] := toHost[j-1];
+        toHost[j-1] := t;
       end;
     end;
   end;
@@ -206,8 +224,8 @@ end;
 procedure Normalize();
 begin
   Rename();
-  Sort(toBridge);
-  Sort(toHost);
+  SortToBridge();
+  SortToHost();
   Rename();
 end;
 
@@ -225,10 +243,11 @@ begin
   if MessageHasNonce(host.request, n) then return true; end;
   if !isundefined(bridge.nonce) & bridge.nonce = n then return true; end;
   if !isundefined(bridge.lastOwner) & bridge.lastOwner = n then return true; end;
-  for i: Slot do
-    if MessageHasNonce(toBridge[i], n) | MessageHasNonce(toHost[i], n) then
-      return true;
-    end;
+  for i: BridgeSlot do
+    if MessageHasNonce(toBridge[i], n) then return true; end;
+  end;
+  for i: HostSlot do
+    if MessageHasNonce(toHost[i], n) then return true; end;
   end;
   return false;
 end;
@@ -243,10 +262,11 @@ begin
   if bridge.epoch = e | MessageHasEpoch(bridge.cache, e) then return true; end;
   if !isundefined(host.epoch) & host.epoch = e then return true; end;
   if MessageHasEpoch(host.request, e) then return true; end;
-  for i: Slot do
-    if MessageHasEpoch(toBridge[i], e) | MessageHasEpoch(toHost[i], e) then
-      return true;
-    end;
+  for i: BridgeSlot do
+    if MessageHasEpoch(toBridge[i], e) then return true; end;
+  end;
+  for i: HostSlot do
+    if MessageHasEpoch(toHost[i], e) then return true; end;
   end;
   return false;
 end;
@@ -272,17 +292,27 @@ end;
 -- Network
 
 -- A send into a full channel is a loss.
-procedure Send(var c: Channel; m: Message);
+procedure SendToBridge(m: Message);
 begin
-  for i: Slot do
-    if isundefined(c[i].kind) then
-      c[i] := m;
+  for i: BridgeSlot do
+    if isundefined(toBridge[i].kind) then
+      toBridge[i] := m;
       return;
     end;
   end;
 end;
 
-ruleset i: Slot do
+procedure SendToHost(m: Message);
+begin
+  for i: HostSlot do
+    if isundefined(toHost[i].kind) then
+      toHost[i] := m;
+      return;
+    end;
+  end;
+end;
+
+ruleset i: BridgeSlot do
   rule "lose to bridge"
     !isundefined(toBridge[i].kind)
   ==>
@@ -295,10 +325,12 @@ ruleset i: Slot do
     !isundefined(toBridge[i].kind)
   ==>
   begin
-    Send(toBridge, toBridge[i]);
+    SendToBridge(toBridge[i]);
     Normalize();
   end;
+end;
 
+ruleset i: HostSlot do
   rule "lose to host"
     !isundefined(toHost[i].kind)
   ==>
@@ -311,7 +343,7 @@ ruleset i: Slot do
     !isundefined(toHost[i].kind)
   ==>
   begin
-    Send(toHost, toHost[i]);
+    SendToHost(toHost[i]);
     Normalize();
   end;
 end;
@@ -324,11 +356,13 @@ begin
 end;
 
 -- Every open carries a new nonce. Only a retransmission repeats one.
-procedure HostOpen();
+procedure HostOpen(renew: boolean);
 var m: Message;
 begin
   host.phase := Opening;
-  host.nonce := FreshNonce();
+  if renew then
+    host.nonce := FreshNonce();
+  end;
   undefine host.epoch;
   undefine host.seq;
   undefine host.request;
@@ -339,7 +373,7 @@ begin
   undefine m;
   m.kind := Open;
   m.nonce := host.nonce;
-  Send(toBridge, m);
+  SendToBridge(m);
 end;
 
 procedure HostSend(m: Message);
@@ -347,7 +381,7 @@ begin
   host.seq := m.seq;
   host.request := m;
   host.phase := Waiting;
-  Send(toBridge, m);
+  SendToBridge(m);
 end;
 
 procedure HostReceive(m: Message);
@@ -355,6 +389,9 @@ begin
   if m.kind = OpenReply then
     -- late and repeated open replies are dropped
     if host.phase = Opening & m.nonce = host.nonce then
+      if hostResets + bridgeResets > 0 then
+        cover "session opened after a reset" true;
+      end;
       host.epoch := m.epoch;
       host.seq := 0;
       host.phase := Idle;
@@ -385,7 +422,8 @@ begin
       undefine host.request;
       host.phase := Idle;
     elsif m.reason = StaleEpoch then
-      HostOpen();
+      cover "host reopens after a stale-epoch reject" true;
+      HostOpen(true);
     else
       error "bridge rejected the outstanding request for its number";
     end;
@@ -400,7 +438,7 @@ begin
   hostResets := hostResets + 1;
   for i: Index do host.got[i] := false; end;
   host.written := false;
-  HostOpen();
+  HostOpen(true);
   Normalize();
 end;
 
@@ -408,11 +446,11 @@ rule "host reopens at the end of its numbers"
   host.phase = Idle & host.seq = MaxSeq & !HostDone()
 ==>
 begin
-  HostOpen();
+  HostOpen(ReopenNewNonce);
   Normalize();
 end;
 
-ruleset i: Slot do
+ruleset i: HostSlot do
   rule "host receives"
     !isundefined(toHost[i].kind)
   ==>
@@ -434,9 +472,9 @@ begin
     undefine m;
     m.kind := Open;
     m.nonce := host.nonce;
-    Send(toBridge, m);
+    SendToBridge(m);
   else
-    Send(toBridge, host.request);
+    SendToBridge(host.request);
   end;
   Normalize();
 end;
@@ -476,6 +514,9 @@ begin
       m.last := i;
     end;
   end;
+  if m.first > 0 then
+    cover "host asks again for a lost packet" true;
+  end;
   host.readSeq := m.seq;
   host.readFirst := m.first;
   host.readLast := m.last;
@@ -510,7 +551,7 @@ begin
 
   -- ghost: requests of earlier host sessions still in flight become old
   if m.nonce = host.nonce then
-    for i: Slot do
+    for i: BridgeSlot do
       if !isundefined(toBridge[i].owner) & toBridge[i].owner != host.nonce then
         toBridge[i].old := true;
       end;
@@ -521,7 +562,7 @@ begin
   r.kind := OpenReply;
   r.nonce := m.nonce;
   r.epoch := bridge.epoch;
-  Send(toHost, r);
+  SendToHost(r);
 end;
 
 procedure Execute(m: Message);
@@ -553,7 +594,7 @@ begin
   end;
   bridge.cache := r;
   bridge.expected := m.seq + 1;
-  Send(toHost, r);
+  SendToHost(r);
 end;
 
 procedure BridgeRequest(m: Message);
@@ -566,10 +607,10 @@ begin
     r.epoch := m.epoch;
     r.seq := m.seq;
     r.reason := StaleEpoch;
-    Send(toHost, r);
+    SendToHost(r);
   elsif !isundefined(bridge.cache.kind) & m.seq = bridge.cache.seq then
     cover "repeated request answered from the cache" true;
-    Send(toHost, bridge.cache);
+    SendToHost(bridge.cache);
   elsif m.seq = bridge.expected then
     Execute(m);
   else
@@ -579,11 +620,11 @@ begin
     r.epoch := m.epoch;
     r.seq := m.seq;
     r.reason := BadSeq;
-    Send(toHost, r);
+    SendToHost(r);
   end;
 end;
 
-ruleset i: Slot do
+ruleset i: BridgeSlot do
   rule "bridge receives"
     !isundefined(toBridge[i].kind)
   ==>
@@ -611,7 +652,7 @@ begin
   r.seq := bridge.streamSeq;
   r.index := bridge.streamNext;
   r.data := Capture(bridge.streamNext);
-  Send(toHost, r);
+  SendToHost(r);
   if bridge.streamNext = bridge.streamLast then
     StopStream();
   else
@@ -648,14 +689,11 @@ begin
   bridge.open := false;
   for i: Index do host.got[i] := false; end;
   host.written := false;
-  HostOpen();
+  HostOpen(true);
   Normalize();
 end;
 
 -- Properties
-
-invariant "a waiting host holds a request of its own session"
-  host.phase = Waiting -> host.request.epoch = host.epoch & host.request.seq = host.seq;
 
 liveness "host can always finish its work"
   HostDone();

@@ -1,0 +1,926 @@
+// Top-level bench: time loop, pin drivers, observers and the model alongside
+#include "bench.hpp"
+
+#include <algorithm>
+#include <cinttypes>
+#include <cstdarg>
+#include <cstdio>
+
+#include "Vtb_top.h"
+#include "verilated.h"
+
+namespace tb {
+
+namespace {
+
+Bench* active_bench = nullptr;
+
+constexpr int kLegs = lunette::kLegs;
+constexpr int kChannels = lunette::kChannels;
+
+// The model steps window k in this clk_sol cycle of step k + 2, after every
+// access that can still affect the window has completed, and before the
+// window's frame ends in cycle 41 of clk_dac.
+constexpr int kModelCycle = 24;
+
+// Three clk_sol periods, because one is not a whole number of picoseconds
+constexpr int64_t kSolThirds = 40000;
+
+std::string format(const char* pattern, ...) {
+  char text[512];
+  va_list args;
+  va_start(args, pattern);
+  std::vsnprintf(text, sizeof text, pattern, args);
+  va_end(args);
+  return text;
+}
+
+int64_t floor_div(int64_t value, int64_t divisor) {
+  int64_t quotient = value / divisor;
+  return (value % divisor != 0 && (value < 0) != (divisor < 0)) ? quotient - 1 : quotient;
+}
+
+bool tile_region(uint32_t addr) {
+  uint32_t region = addr >> 20;
+  return region == 1 || region == 2;
+}
+
+}  // namespace
+
+struct Bench::Probe {
+  bool clk_sys = false, clk_sol = false, clk_dac = false;
+  bool locked = false, aligned = false;
+  int tb_sys = 0, tb_sol = 0, tb_dac = 0;
+  uint32_t count_bank[9] = {};
+  uint32_t code_bank[16] = {};
+  bool bus_valid = false, bus_write = false, bus_ready = false, bus_error = false;
+  uint32_t bus_addr = 0, bus_wdata = 0;
+  bool sol_valid = false, sol_write = false, sol_ready = false, sol_error = false;
+  uint32_t sol_region = 0, sol_addr = 0, sol_wdata = 0;
+  bool commit = false, rst_sol = false, rst_sys = false;
+  uint32_t frames_loaded = 0, frames_rejected = 0, frames_dropped = 0, write_errors = 0;
+  bool loader_idle = false, phy_lost = false, trip = false;
+  uint32_t fault = 0;
+  uint32_t dac_data = 0, dac_sclk = 0, dac_sync_n = 0;
+  bool trip_n = false;
+};
+
+struct Bench::Action {
+  enum Kind { kWrite, kCommit, kReset, kCorrupt } kind = kWrite;
+  int64_t tag = 0;
+  int64_t sequence = 0;
+  uint32_t addr = 0;
+  uint32_t data = 0;
+  bool rtl_error = false;
+  bool sensitive = false;
+  int lane = 0;
+  int word = 0;
+  int bit = 0;
+};
+
+struct Bench::Window {
+  int samples = 0;
+  bool broken = false;
+  bool complete = false;
+  lunette::LegCount counts[lunette::kLegs];
+};
+
+Bench::Bench(const Options& options, Checks& checks, const std::string& scenario)
+    : options_(options),
+      checks_(checks),
+      scenario_(scenario),
+      context_(new VerilatedContext),
+      previous_(new Probe),
+      current_(new Probe) {
+  active_bench = this;
+  context_->randReset(2);
+  context_->randSeed(1);
+  top_.reset(new Vtb_top{context_.get(), "tb_top"});
+  top_->gate_in = 0;
+  top_->rgmii_rxc = 0;
+  top_->rgmii_rx_ctl = 0;
+  top_->rgmii_rxd = 0;
+  top_->inject = 0;
+  top_->inject_lane = 0;
+  top_->inject_word = 0;
+  top_->inject_bit = 0;
+  phy_.resume(1000);
+  top_->eval();
+  read_probe(*current_);
+  *previous_ = *current_;
+  trip_edges_.push_back({0, true});
+}
+
+Bench::~Bench() {
+  if (top_) top_->final();
+  if (active_bench == this) active_bench = nullptr;
+}
+
+Check& Bench::check(const std::string& name) { return checks_.get(scenario_ + "." + name); }
+
+void Bench::note(const std::string& text) {
+  if (options_.verbose) std::printf("[%s %8.3f us] %s\n", scenario_.c_str(), now_ / 1e6, text.c_str());
+}
+
+// time loop
+
+void Bench::advance(int64_t until) {
+  while (now_ < until) {
+    int64_t next = until;
+    if (top_->eventsPending()) next = std::min<int64_t>(next, int64_t(top_->nextTimeSlot()));
+    next = std::min(next, phy_.next_event());
+    next = std::min(next, gates_.next_change());
+    if (next <= now_) next = now_ + 1;
+    now_ = next;
+    context_->time(uint64_t(now_));
+
+    phy_.fire(now_);
+    const PinState& pins = phy_.pins();
+    top_->rgmii_rxc = pins.rxc;
+    top_->rgmii_rx_ctl = pins.ctl;
+    top_->rgmii_rxd = pins.rxd;
+
+    uint32_t before = gates_.value();
+    uint32_t after = gates_.apply(now_);
+    if (after != before && timebase_known_) {
+      // window of the first sample that sees this change
+      int64_t sample = t0_sys_ + (floor_div(now_ - t0_sys_, kSysPeriod) + 1) * kSysPeriod;
+      int64_t step = floor_div(sample - t0_sys_, kStep);
+      int cycle = int((sample - t0_sys_ - step * kStep) / kSysPeriod);
+      int64_t window = cycle + options_.lag >= 125 ? step + 1 : step;
+      first_edge_.emplace(window, now_);
+    }
+    if (after != before) gate_changes_++;
+    top_->gate_in = after;
+
+    if (inject_level_) {
+      inject_level_ = false;
+      top_->inject = 0;
+    }
+    top_->eval();
+    observe();
+  }
+}
+
+bool Bench::wait_for(const std::function<bool()>& done, int64_t timeout, const std::string& what) {
+  int64_t deadline = now_ + timeout;
+  while (!done()) {
+    if (now_ >= deadline) {
+      check("flow").fail(format("timeout after %.1f us waiting for %s", timeout / 1e6, what.c_str()));
+      return false;
+    }
+    advance(std::min(deadline, now_ + kSysPeriod));
+  }
+  return true;
+}
+
+void Bench::run_steps(int64_t steps) { advance(now_ + steps * kStep); }
+
+int64_t Bench::step_of(int64_t time) const { return floor_div(time - t0_, kStep); }
+
+int64_t Bench::window_start(int64_t window) const {
+  return t0_sys_ + window * kStep - options_.lag * kSysPeriod;
+}
+
+// probes
+
+void Bench::read_probe(Probe& probe) const {
+  const Vtb_top& top = *top_;
+  probe.clk_sys = top.clk_sys;
+  probe.clk_sol = top.clk_sol;
+  probe.clk_dac = top.clk_dac;
+  probe.locked = top.pll0_locked;
+  probe.aligned = top.aligned;
+  probe.tb_sys = top.tb_sys;
+  probe.tb_sol = top.tb_sol;
+  probe.tb_dac = top.tb_dac;
+  for (int i = 0; i < 9; i++) probe.count_bank[i] = top.count_bank[i];
+  for (int i = 0; i < 16; i++) probe.code_bank[i] = top.code_bank[i];
+  probe.bus_valid = top.bus_valid;
+  probe.bus_write = top.bus_write;
+  probe.bus_ready = top.bus_ready;
+  probe.bus_error = top.bus_error;
+  probe.bus_addr = top.bus_addr;
+  probe.bus_wdata = top.bus_wdata;
+  probe.sol_valid = top.sol_valid;
+  probe.sol_write = top.sol_write;
+  probe.sol_ready = top.sol_ready;
+  probe.sol_error = top.sol_error;
+  probe.sol_region = top.sol_region;
+  probe.sol_addr = top.sol_addr;
+  probe.sol_wdata = top.sol_wdata;
+  probe.commit = top.commit;
+  probe.rst_sol = top.rst_sol;
+  probe.rst_sys = top.rst_sys;
+  probe.frames_loaded = top.frames_loaded;
+  probe.frames_rejected = top.frames_rejected;
+  probe.frames_dropped = top.frames_dropped;
+  probe.write_errors = top.write_errors;
+  probe.loader_idle = top.loader_idle;
+  probe.phy_lost = top.phy_lost;
+  probe.trip = top.trip;
+  probe.fault = top.fault;
+  probe.dac_data = top.dac_data;
+  probe.dac_sclk = top.dac_sclk;
+  probe.dac_sync_n = top.dac_sync_n;
+  probe.trip_n = top.trip_n;
+}
+
+void Bench::observe() {
+  std::swap(previous_, current_);
+  read_probe(*current_);
+  const Probe& before = *previous_;
+  const Probe& after = *current_;
+
+  if (!timebase_known_ && after.aligned) find_origins(before, after);
+
+  if (after.clk_sys && !before.clk_sys) on_sys_edge();
+  if (after.clk_sol && !before.clk_sol) on_sol_edge();
+  if (after.clk_dac && !before.clk_dac) on_dac_edge();
+
+  if (timebase_known_) {
+    // stable banks
+    if (!std::equal(before.count_bank, before.count_bank + 9, after.count_bank)) {
+      count_change_ = now_;
+      if (count_capture_ >= 0)
+        check("count_bank").expect(3 * (now_ - count_capture_) >= 2 * kSolThirds,
+                                   format("count bank changed %" PRId64 " ps after its capture", now_ - count_capture_));
+    }
+    if (!std::equal(before.code_bank, before.code_bank + 16, after.code_bank)) {
+      code_change_ = now_;
+      if (code_capture_ >= 0)
+        check("code_bank").expect(now_ - code_capture_ >= 2 * kDacPeriod,
+                                  format("code bank changed %" PRId64 " ps after its capture", now_ - code_capture_));
+    }
+
+    // solver domain reset
+    if (after.rst_sol != before.rst_sol) {
+      reset_edges_.push_back({now_, after.rst_sol});
+      if (after.rst_sol) {
+        Action action;
+        action.kind = Action::kReset;
+        action.tag = step_of(now_);
+        queue_action(action);
+        note("solver domain reset asserted");
+      }
+    }
+  }
+
+  on_pins();
+}
+
+// Each domain's step origin is the first edge that starts its cycle 0 after
+// alignment, taken within 40 ns of the clk_sol one. All three must be the
+// same edge, and the timebase check holds them to it, but the rest of the
+// bench works from each domain's own origin so that an offset shows up once
+// instead of in every check.
+void Bench::find_origins(const Probe& before, const Probe& after) {
+  if (after.clk_sys && !before.clk_sys && after.tb_sys == 0) last_zero_[0] = now_;
+  if (after.clk_sol && !before.clk_sol && after.tb_sol == 0) last_zero_[1] = now_;
+  if (after.clk_dac && !before.clk_dac && after.tb_dac == 0) last_zero_[2] = now_;
+  if (last_zero_[1] < 0) return;
+  for (int domain : {0, 2}) {
+    if (last_zero_[domain] < last_zero_[1] - 40000) return;
+    if (std::abs(last_zero_[domain] - last_zero_[1]) > 40000) return;
+  }
+  t0_sys_ = last_zero_[0];
+  t0_ = last_zero_[1];
+  t0_dac_ = last_zero_[2];
+  timebase_known_ = true;
+  Check& timebase = check("timebase");
+  timebase.expect(t0_sys_ == t0_ && t0_dac_ == t0_,
+                  format("step boundaries differ: clk_sys %+" PRId64 " ps, clk_dac %+" PRId64 " ps from clk_sol",
+                         t0_sys_ - t0_, t0_dac_ - t0_));
+  note(format("timebase origins: clk_sys %+" PRId64 " ps, clk_dac %+" PRId64 " ps from clk_sol at %" PRId64, t0_sys_ - t0_,
+              t0_dac_ - t0_, t0_));
+}
+
+// clk_sys: timebase, gate samples and the source side of register accesses
+
+void Bench::on_sys_edge() {
+  if (!timebase_known_) return;
+  const Probe& before = *previous_;
+  const Probe& after = *current_;
+
+  int64_t offset = now_ - t0_sys_;
+  int64_t step = floor_div(offset, kStep);
+  int64_t in_step = offset - step * kStep;
+  int cycle = int(in_step / kSysPeriod);
+  check("timebase").expect(in_step % kSysPeriod == 0 && after.tb_sys == cycle,
+                           format("clk_sys edge %" PRId64 " ps into step %" PRId64 ": counter %d, expected %d",
+                                  in_step, step, after.tb_sys, cycle));
+
+  // gate sample taken at this edge
+  int position = cycle + options_.lag;
+  int64_t window = step;
+  if (position >= 125) {
+    position -= 125;
+    window++;
+  }
+  std::unique_ptr<Window>& slot = windows_[window];
+  if (!slot) slot.reset(new Window);
+  Window& sample = *slot;
+  if (sample.samples != position) sample.broken = true;
+  uint32_t pins = top_->gate_in;
+  for (int j = 0; j < kLegs; j++) {
+    bool up = (pins >> (2 * j)) & 1;
+    bool lo = (pins >> (2 * j + 1)) & 1;
+    lunette::LegCount& count = sample.counts[j];
+    if (up && !lo) count.n_up++;
+    if (lo && !up) count.n_lo++;
+    if (!up && !lo) count.n_off++;
+    if (position == 124) {
+      count.up_end = up;
+      count.lo_end = lo;
+    }
+  }
+  sample.samples++;
+  if (position == 124) sample.complete = !sample.broken && sample.samples == 125;
+
+  // register bus handshake, sampled before this edge
+  if (before.bus_valid && !sys_valid_seen_) {
+    pending_access_ = Access();
+    pending_access_.start = now_;
+    pending_access_.addr = before.bus_addr;
+    pending_access_.data = before.bus_wdata;
+    pending_access_.in_reset = before.rst_sol;
+    sys_valid_seen_ = true;
+  }
+  if (before.bus_valid && before.bus_ready) {
+    pending_access_.end = now_;
+    pending_access_.error = before.bus_error;
+    sys_valid_seen_ = false;
+    on_source_done(pending_access_);
+  }
+}
+
+void Bench::on_source_done(const Access& access) {
+  accesses_.push_back(access);
+  uint32_t region = access.addr >> 20;
+  bool to_sol = region >= 1 && region <= 3 && (access.addr & 3) == 0;
+  Check& registers = check("registers");
+
+  if (to_sol) {
+    if (!unmatched_.empty()) {
+      Landing landing = unmatched_.front();
+      unmatched_.pop_front();
+      registers.expect(landing.addr == (access.addr & 0xFFFFFF) && landing.data == access.data,
+                       format("write %06X=%08X reached clk_sol as %06X=%08X", access.addr, access.data,
+                              landing.addr, landing.data));
+    } else {
+      registers.expect(access.error, format("write %06X=%08X ended without error but never reached clk_sol",
+                                            access.addr, access.data));
+    }
+    while (!unmatched_.empty()) {
+      registers.fail(format("clk_sol access %06X=%08X at step %" PRId64 " without a request", unmatched_.front().addr,
+                            unmatched_.front().data, unmatched_.front().step));
+      unmatched_.pop_front();
+    }
+    if (access.in_reset)
+      check("reset_refusal")
+          .expect(access.error && access.end - access.start <= 10 * kSysPeriod,
+                  format("write %06X issued while the solver domain was in reset: error %d after %" PRId64 " ns",
+                         access.addr, access.error, (access.end - access.start) / 1000));
+  } else {
+    while (!unmatched_.empty()) {
+      registers.fail(format("clk_sol access %06X=%08X without a request", unmatched_.front().addr,
+                            unmatched_.front().data));
+      unmatched_.pop_front();
+    }
+    registers.expect(!access.error || access.addr != kControl, "write of CONTROL ended with error");
+  }
+}
+
+// clk_sol: timebase, destination side of accesses, commit, captures, model
+
+void Bench::on_sol_edge() {
+  if (!timebase_known_) return;
+  const Probe& before = *previous_;
+  const Probe& after = *current_;
+
+  int64_t offset = now_ - t0_;
+  int64_t step = floor_div(offset, kStep);
+  int64_t in_step = offset - step * kStep;
+  int cycle = int((in_step * 3 + kSolThirds / 2) / kSolThirds);
+  int64_t grid = cycle * kSolThirds / 3;
+  check("timebase").expect(std::abs(in_step - grid) <= 1 && after.tb_sol == cycle,
+                           format("clk_sol edge %" PRId64 " ps into step %" PRId64 ": counter %d, expected %d",
+                                  in_step, step, after.tb_sol, cycle));
+  int ending_cycle = cycle == 0 ? 74 : cycle - 1;
+  int64_t ending_step = cycle == 0 ? step - 1 : step;
+
+  // destination side of the register crossing
+  if (before.sol_valid && !sol_valid_seen_) {
+    Landing landing;
+    landing.time = now_;
+    landing.step = ending_step;
+    landing.cycle = ending_cycle;
+    landings_.push_back(landing);
+    sol_valid_seen_ = true;
+  }
+  if (before.sol_valid && before.sol_ready) {
+    sol_valid_seen_ = false;
+    Landing& landing = landings_.back();
+    landing.addr = (before.sol_region << 20) | before.sol_addr;
+    landing.data = before.sol_wdata;
+    landing.write = before.sol_write;
+    unmatched_.push_back(landing);
+
+    if (landing.write) {
+      Action action;
+      action.kind = Action::kWrite;
+      action.addr = landing.addr;
+      action.data = landing.data;
+      action.rtl_error = before.sol_error;
+      action.tag = landing.step;
+      bool sensitive = timing_sensitive(landing.addr, landing.data);
+      action.sensitive = sensitive;
+      if (landing.addr >> 20 == 3) {
+        // output registers are read by the scaling of the window before
+        action.tag = landing.cycle >= 12 ? landing.step - 1 : landing.step - 2;
+        if (sensitive)
+          check("write_timing").expect(landing.cycle >= 12 || landing.cycle <= 1,
+                                       format("output write %06X landed in cycle %d, during scaling",
+                                              landing.addr, landing.cycle));
+      } else if (sensitive) {
+        check("write_timing").expect(landing.cycle < 68,
+                                     format("tile write %06X landed in cycle %d, too close to the step boundary",
+                                            landing.addr, landing.cycle));
+      }
+      queue_action(action);
+    }
+  }
+
+  // commit, high during cycle 0
+  if (before.commit) {
+    check("timebase").expect(ending_cycle == 0, format("commit high in cycle %d", ending_cycle));
+    Action action;
+    action.kind = Action::kCommit;
+    action.sensitive = true;
+    action.tag = ending_step - 1;
+    queue_action(action);
+    commit_steps_.push_back(ending_step);
+  }
+
+  // count bank capture at the edge that ends cycle 3
+  if (ending_cycle == 3) {
+    compare_counts(before, ending_step - 1);
+    count_capture_ = now_;
+    if (count_change_ >= 0)
+      check("count_bank").expect(3 * (now_ - count_change_) >= 2 * kSolThirds,
+                                 format("count bank changed %" PRId64 " ps before its capture", now_ - count_change_));
+  }
+
+  if (cycle == kModelCycle) model_step(step - 2);
+}
+
+// The count bank at its capture against the counts of the same window taken
+// from the pins
+void Bench::compare_counts(const Probe& probe, int64_t window) {
+  if (model_start_ < 0 || window < model_start_) return;
+  auto found = windows_.find(window);
+  if (found == windows_.end() || !found->second->complete) return;
+  Check& counts = check("counts");
+  for (int j = 0; j < kLegs; j++) {
+    int bit = 23 * j;
+    uint32_t field = 0;
+    for (int b = 0; b < 23; b++) field |= ((probe.count_bank[(bit + b) / 32] >> ((bit + b) % 32)) & 1u) << b;
+    const lunette::LegCount& want = found->second->counts[j];
+    unsigned up = field >> 16 & 127, lo = field >> 9 & 127, off = field >> 2 & 127;
+    bool up_end = field >> 1 & 1, lo_end = field & 1;
+    counts.expect(up == want.n_up && lo == want.n_lo && off == want.n_off && up_end == want.up_end &&
+                      lo_end == want.lo_end,
+                  format("window %" PRId64 " leg %d: bank up %u lo %u off %u end %d%d, pins give up %u lo %u off %u end %d%d",
+                         window, j, up, lo, off, up_end, lo_end, want.n_up, want.n_lo, want.n_off, want.up_end,
+                         want.lo_end));
+  }
+}
+
+bool Bench::timing_sensitive(uint32_t addr, uint32_t data) const {
+  uint32_t offset = addr & 0xFFFFF;
+  if (addr >> 20 == 3) return trip_pin() == false;
+  if (!tile_region(addr)) return false;
+  if (offset == 0) return model_.tile(int(addr >> 20) - 1).run != bool(data & 1);
+  bool table = offset < 0x400 || (offset >= 0x500 && offset < 0x580) || (offset >= 0x800 && offset < 0xC00);
+  return table && model_.tile(int(addr >> 20) - 1).run;
+}
+
+void Bench::queue_action(const Action& action) {
+  Action queued = action;
+  queued.sequence = action_sequence_++;
+  if (queued.tag <= last_model_window_ && queued.sensitive)
+    check("write_timing").fail(format("write %06X for window %" PRId64 " arrived after the model stepped it",
+                                      queued.addr, queued.tag));
+  actions_.push_back(queued);
+}
+
+void Bench::model_step(int64_t window) {
+  if (model_start_ < 0 || window < model_start_) return;
+  auto found = windows_.find(window);
+  if (found == windows_.end() || !found->second->complete) {
+    check("flow").fail(format("counts of window %" PRId64 " are incomplete", window));
+    return;
+  }
+
+  // host actions that take effect in this window, in arrival order
+  std::vector<Action> due;
+  std::deque<Action> later;
+  for (const Action& action : actions_) {
+    if (action.tag <= window)
+      due.push_back(action);
+    else
+      later.push_back(action);
+  }
+  actions_.swap(later);
+  std::sort(due.begin(), due.end(), [](const Action& a, const Action& b) { return a.sequence < b.sequence; });
+  for (const Action& action : due) {
+    switch (action.kind) {
+      case Action::kWrite: {
+        bool was_running = tile_region(action.addr) && model_.tile(int(action.addr >> 20) - 1).run;
+        lunette::BusResult result = model_.write(action.addr, action.data);
+        check("registers").expect(result.error == action.rtl_error,
+                                  format("write %06X=%08X: model error %d, RTL error %d", action.addr, action.data,
+                                         result.error, action.rtl_error));
+        if (tile_region(action.addr) && (action.addr & 0xFFFFF) == 0 && (action.data & 1) && !was_running &&
+            run_window_ < 0)
+          run_window_ = window;
+
+        break;
+      }
+      case Action::kCommit:
+        model_.write(kControl, 1u << lunette::kCommit);
+        break;
+      case Action::kReset:
+        model_.write(kControl, 1u << lunette::kResetSolver);
+        break;
+      case Action::kCorrupt:
+        model_.corrupt_coefficient(0, action.lane, action.word, action.bit);
+        break;
+    }
+  }
+
+  // The trip is judged from the pin, so the model's latch is cleared every
+  // step and its codes are safe only in a step that raises a fault.
+  model_.write(kControl, 1u << lunette::kClearTrip);
+  lunette::StepOutputs out = model_.step(found->second->counts);
+  std::array<uint16_t, 16> safe;
+  for (int n = 0; n < kChannels; n++)
+    safe[size_t(n)] = uint16_t(model_.read(lunette::reg::kOutput + lunette::reg::dac_safe(n)).data);
+  expected_[window] = out;
+  expected_safe_[window] = safe;
+  last_model_window_ = window;
+
+  windows_.erase(windows_.begin(), windows_.lower_bound(window - 4));
+  expected_.erase(expected_.begin(), expected_.lower_bound(window - 8));
+  expected_safe_.erase(expected_safe_.begin(), expected_safe_.lower_bound(window - 8));
+  first_edge_.erase(first_edge_.begin(), first_edge_.lower_bound(window - 8));
+}
+
+const lunette::StepOutputs* Bench::model_output(int64_t window) const {
+  auto found = expected_.find(window);
+  return found == expected_.end() ? nullptr : &found->second;
+}
+
+// clk_dac: timebase and the code bank capture
+
+void Bench::on_dac_edge() {
+  if (!timebase_known_) return;
+  const Probe& after = *current_;
+  int64_t offset = now_ - t0_dac_;
+  int64_t step = floor_div(offset, kStep);
+  int64_t in_step = offset - step * kStep;
+  int cycle = int(in_step / kDacPeriod);
+  check("timebase").expect(in_step % kDacPeriod == 0 && after.tb_dac == cycle,
+                           format("clk_dac edge %" PRId64 " ps into step %" PRId64 ": counter %d, expected %d",
+                                  in_step, step, after.tb_dac, cycle));
+  if (cycle == 14) {
+    code_capture_ = now_;
+    if (code_change_ >= 0)
+      check("code_bank").expect(now_ - code_change_ >= 2 * kDacPeriod,
+                                format("code bank changed %" PRId64 " ps before its capture", now_ - code_change_));
+  }
+}
+
+// pins: trip and the DAC links
+
+bool Bench::trip_pin() const { return !current_->trip_n; }
+
+int Bench::trip_over(int64_t from, int64_t to) const {
+  bool level = true;
+  for (const auto& edge : trip_edges_) {
+    if (edge.first > from) break;
+    level = edge.second;
+  }
+  for (const auto& edge : trip_edges_)
+    if (edge.first > from && edge.first <= to && edge.second != level) return 2;
+  return level ? 1 : 0;
+}
+
+int64_t Bench::trip_fall_after(int64_t time) const {
+  for (const auto& edge : trip_edges_)
+    if (edge.first >= time && edge.second) return edge.first;
+  return kNever;
+}
+
+int64_t Bench::trip_rise_after(int64_t time) const {
+  for (const auto& edge : trip_edges_)
+    if (edge.first >= time && !edge.second) return edge.first;
+  return kNever;
+}
+
+int64_t Bench::reset_fall_after(int64_t time) const {
+  for (const auto& edge : reset_edges_)
+    if (edge.first >= time && !edge.second) return edge.first;
+  return kNever;
+}
+
+int64_t Bench::reset_rise_after(int64_t time) const {
+  for (const auto& edge : reset_edges_)
+    if (edge.first >= time && edge.second) return edge.first;
+  return kNever;
+}
+
+int64_t Bench::commit_step_after(int64_t time) const {
+  for (int64_t step : commit_steps_)
+    if (step_start(step) >= time) return step;
+  return -1;
+}
+
+void Bench::on_pins() {
+  const Probe& before = *previous_;
+  const Probe& after = *current_;
+  if (after.trip_n != before.trip_n) {
+    trip_edges_.push_back({now_, !after.trip_n});
+    note(format("trip %s, FAULT %03X", after.trip_n ? "released" : "asserted", after.fault));
+  }
+  if (!timebase_known_) return;
+
+  for (int g = 0; g < 4; g++) {
+    bool sync_before = (before.dac_sync_n >> g) & 1, sync_after = (after.dac_sync_n >> g) & 1;
+    bool sclk_before = (before.dac_sclk >> g) & 1, sclk_after = (after.dac_sclk >> g) & 1;
+    Frame& frame = building_[g];
+
+    if (sync_before && !sync_after) {
+      frame = Frame();
+      frame.group = g;
+      frame.start = now_;
+      in_frame_[g] = true;
+      if (abort_pending_[g]) {
+        abort_pending_[g] = false;
+        check("frame_structure")
+            .expect(now_ - last_sync_rise_[g] == kDacPeriod,
+                    format("group %d: frame after an abort starts %" PRId64 " ns after it, not one bit period", g,
+                           (now_ - last_sync_rise_[g]) / 1000));
+      }
+    }
+    if (sclk_before && !sclk_after) {
+      if (in_frame_[g]) {
+        for (int i = 0; i < 4; i++) frame.word[i] = (frame.word[i] << 1 | ((after.dac_data >> (4 * g + i)) & 1)) & 0xFFFFFF;
+        frame.bits++;
+      } else {
+        check("frame_structure").fail(format("group %d: clock pulse outside a frame at %" PRId64 " ps", g, now_));
+      }
+    }
+    if (!sync_before && sync_after && in_frame_[g]) {
+      in_frame_[g] = false;
+      frame.end = now_;
+      last_sync_rise_[g] = now_;
+      on_frame(frame);
+    }
+  }
+}
+
+void Bench::on_frame(const Frame& frame) {
+  Check& structure = check("frame_structure");
+  if (frame.bits != 24) {
+    if (frame.bits < 24) {
+      structure.expect(trip_over(frame.start - 200000, frame.end) != 0,
+                       format("group %d: frame of %d bits ended at %" PRId64 " ps without a trip", frame.group,
+                              frame.bits, frame.end));
+      abort_pending_[frame.group] = true;
+    } else {
+      structure.fail(format("group %d: frame of %d bits", frame.group, frame.bits));
+    }
+    return;
+  }
+  frames_.push_back(frame);
+  if (frames_.size() > 4096) frames_.erase(frames_.begin(), frames_.begin() + 2048);
+
+  int64_t offset = frame.end - t0_dac_;
+  int64_t step = floor_div(offset, kStep);
+  int64_t in_step = offset - step * kStep;
+  if (in_step == 41 * kDacPeriod) {
+    structure.expect(frame.start == frame.end - 26 * kDacPeriod,
+                     format("group %d: slot frame starts %" PRId64 " ps before its end", frame.group,
+                            frame.end - frame.start));
+    compare_frame(frame, step - 2);
+    return;
+  }
+
+  // off the slot only a safe frame may be sent, and only while tripped
+  int64_t start_in_step = (frame.start - t0_dac_) - floor_div(frame.start - t0_dac_, kStep) * kStep;
+  structure.expect(trip_over(frame.start - 200000, frame.start) != 0,
+                   format("group %d: frame from clk_dac cycle %.1f to %.1f of step %" PRId64 " is off the slot, without a trip",
+                          frame.group, double(start_in_step) / kDacPeriod, double(in_step) / kDacPeriod, step));
+  Check& frames = check("frames");
+  for (int i = 0; i < 4; i++) {
+    int channel = 4 * frame.group + i;
+    uint16_t safe = uint16_t(model_.read(lunette::reg::kOutput + lunette::reg::dac_safe(channel)).data);
+    uint32_t want = lunette::dac_frame(unsigned(channel), safe);
+    frames.expect(frame.word[i] == want, format("off-slot frame ending %" PRId64 " ps, channel %d: expected safe %06X, got %06X",
+                                                frame.end, channel, want, frame.word[i]));
+  }
+}
+
+void Bench::compare_frame(const Frame& frame, int64_t window) {
+  Check& frames = check("frames");
+  int trip = trip_over(frame.start - 100000, frame.end);
+  const lunette::StepOutputs* out = model_output(window);
+  auto safe_found = expected_safe_.find(window);
+
+  bool matched = true;
+  for (int i = 0; i < 4; i++) {
+    int channel = 4 * frame.group + i;
+    uint16_t safe = safe_found != expected_safe_.end() ? safe_found->second[size_t(channel)] : 0x8000;
+    uint32_t safe_word = lunette::dac_frame(unsigned(channel), safe);
+    uint32_t got = frame.word[i];
+    if (!out) {
+      // before the model starts only the power-on safe frames are known
+      if (trip == 1)
+        frames.expect(got == safe_word, format("window %" PRId64 " channel %d: expected safe %06X, got %06X", window,
+                                               channel, safe_word, got));
+      continue;
+    }
+    uint32_t real_word = out->frame[channel];
+    bool ok = trip == 0 ? got == real_word : trip == 1 ? got == safe_word : (got == real_word || got == safe_word);
+    matched = matched && ok;
+    (trip == 0 ? compared_real_ : trip == 1 ? compared_safe_ : compared_changing_)++;
+    frames.expect(ok, format("window %" PRId64 " (model step %" PRId64 ") channel %d: expected %06X, got %06X%s", window,
+                             run_window_ >= 0 ? window - run_window_ : -1, channel,
+                             trip == 1 ? safe_word : real_word, got,
+                             trip == 1 ? " (tripped)" : trip == 2 ? " (trip changing)" : ""));
+  }
+  if (frame.group != 0 || window < 1) return;
+
+  // latency
+  Check& latency = check("latency");
+  int64_t structural = frame.end - window_start(window);
+  if (structural_latency_ < 0) structural_latency_ = structural;
+  latency.expect(structural == structural_latency_ && structural <= kLatencyLimit,
+                 format("window %" PRId64 ": frame ends %" PRId64 " ps after the first sample, earlier steps %" PRId64,
+                        window, structural, structural_latency_));
+  auto edge = first_edge_.find(window);
+  if (out && trip == 0 && matched && edge != first_edge_.end()) {
+    int64_t edge_latency = frame.end - edge->second;
+    latency.expect(edge_latency <= kLatencyLimit && edge_latency > 0,
+                   format("window %" PRId64 ": gate edge at %" PRId64 " ps reached its frame end %" PRId64 " ps later",
+                          window, edge->second, edge_latency));
+    worst_edge_latency_ = std::max(worst_edge_latency_, edge_latency);
+    edge_latency_steps_++;
+  }
+  latency.summary(format("frame end %.3f us after the window's first sample, %" PRId64
+                         " steps with a gate edge, worst edge %.3f us",
+                         structural_latency_ / 1e6, edge_latency_steps_, worst_edge_latency_ / 1e6));
+}
+
+// host traffic
+
+bool Bench::power_up() {
+  bool ok = wait_for([this] { return timebase_known_; }, 20 * kStep, "PLL lock and timebase alignment");
+  if (ok) check("flow").expect(true, "");
+  return ok;
+}
+
+void Bench::start_gates(const std::vector<lunette::PwmLeg>& legs) {
+  int64_t from = now_ + 1;
+  model_start_ = step_of(from) + 1;
+  while (window_start(model_start_) <= from) model_start_++;
+  gates_.start(legs, window_start(model_start_), from, t0_sys_);
+}
+
+bool Bench::send(const std::vector<Write>& writes, const std::string& what) {
+  for (const std::vector<Write>& part : split_frames(writes)) {
+    const Probe& probe = *current_;
+    uint32_t processed = probe.frames_loaded + probe.frames_rejected + probe.frames_dropped;
+    uint32_t loaded = probe.frames_loaded;
+    size_t landed = landings_.size();
+    std::vector<uint8_t> bytes = load_frame(part);
+    int frame = phy_.send(bytes, now_);
+    int64_t timeout = phy_.frame_length_ps(bytes.size()) + int64_t(part.size()) * 300000 + 20 * kStep;
+    bool ok = wait_for(
+        [&] {
+          const Probe& now = *current_;
+          return phy_.frame_end(frame) != kNever && phy_.idle() && now.loader_idle && !now.bus_valid &&
+                 now.frames_loaded + now.frames_rejected + now.frames_dropped != processed;
+        },
+        timeout, what);
+    if (!ok) return false;
+    last_request_ = phy_.frame_end(frame);
+    check("load").expect(current_->frames_loaded == loaded + 1,
+                         format("%s frame was not loaded (rejected %u, dropped %u)", what.c_str(),
+                                current_->frames_rejected, current_->frames_dropped));
+
+    // frame end to the first landing, for timed frames
+    bool first_to_sol = part.front().addr >> 20 != 0;
+    size_t count = landings_.size() - landed;
+    if (first_to_sol && count > 0) calibrated_latency_ = landings_[landed].time - phy_.frame_end(frame);
+  }
+  return true;
+}
+
+int64_t Bench::send_timed(const std::vector<Write>& writes, int cycle, int64_t first_step, const std::string& what) {
+  int64_t latency = calibrated_latency_ >= 0 ? calibrated_latency_ : 400000;
+  std::vector<uint8_t> bytes = load_frame(writes);
+  int64_t length = phy_.frame_length_ps(bytes.size());
+  int64_t step = std::max(first_step, step_of(now_) + 1);
+  int64_t start = 0;
+  for (;; step++) {
+    int64_t land = step_start(step) + cycle * kSolThirds / 3;
+    start = land - latency - length;
+    if (start > now_ + 2 * kSysPeriod) break;
+  }
+
+  const Probe& probe = *current_;
+  uint32_t processed = probe.frames_loaded + probe.frames_rejected + probe.frames_dropped;
+  int frame = phy_.send(bytes, start);
+  bool ok = wait_for(
+      [&] {
+        const Probe& now = *current_;
+        return phy_.frame_end(frame) != kNever && phy_.idle() && now.loader_idle && !now.bus_valid &&
+               now.frames_loaded + now.frames_rejected + now.frames_dropped != processed;
+      },
+      start - now_ + length + int64_t(writes.size()) * 300000 + 20 * kStep, what);
+  if (!ok) return -1;
+  last_request_ = phy_.frame_end(frame);
+  return step;
+}
+
+bool Bench::load_image(const std::vector<lunette::ImageLine>& lines) {
+  std::vector<Write> writes;
+  for (const lunette::ImageLine& line : lines)
+    writes.push_back(line.commit ? Write{kControl, 1u << lunette::kCommit} : Write{line.addr, line.data});
+
+  // The closing RUN writes go in a frame of their own, timed to land in the
+  // middle of a step, because the model must start in the same step.
+  std::vector<Write> run;
+  while (!writes.empty() && tile_region(writes.back().addr) && (writes.back().addr & 0xFFFFF) == 0) {
+    run.insert(run.begin(), writes.back());
+    writes.pop_back();
+  }
+  if (!send(writes, "load image")) return false;
+  if (!run.empty() && send_timed(run, 30, step_of(now_) + 2, "RUN writes") < 0) return false;
+  run_steps(2);
+  return true;
+}
+
+bool Bench::clear_trip() {
+  if (!send({{kControl, 1u << lunette::kClearTrip}}, "clear trip")) return false;
+  return wait_for([this] { return !trip_pin(); }, 5 * kStep, "trip release");
+}
+
+void Bench::inject_parity(int lane, int word, int bit) {
+  top_->inject_lane = uint8_t(lane);
+  top_->inject_word = uint16_t(word);
+  top_->inject_bit = uint8_t(bit);
+  top_->inject = 1;
+  inject_level_ = true;
+  top_->eval();
+
+  int64_t step = step_of(now_);
+  int cycle = int(((now_ - step_start(step)) * 3) / kSolThirds);
+  check("write_timing").expect(cycle >= 64, format("coefficient flipped in cycle %d, while the tile reads", cycle));
+  Action action;
+  action.kind = Action::kCorrupt;
+  action.sensitive = true;
+  action.tag = step;
+  action.lane = lane;
+  action.word = word;
+  action.bit = bit;
+  queue_action(action);
+
+  // the flip must stay until the next edge turns inject off, so time moves on
+  advance(now_ + 1);
+}
+
+void Bench::lane_latency(int lane, bool ok) {
+  check("lane_latency").expect(ok, format("lane %d: result not exactly 14 cycles after its last column at %" PRId64
+                                          " ps", lane, now_));
+}
+
+void Bench::finish() {
+  note(format("at the end: trip %d, FAULT %03X", trip_pin(), current_->fault));
+  Check& registers = check("registers");
+  registers.expect(unmatched_.empty(), format("%zu clk_sol accesses without a request", unmatched_.size()));
+  const Probe& probe = *current_;
+  check("load").expect(probe.frames_rejected == 0 && probe.frames_dropped == 0,
+                       format("loader rejected %u and dropped %u frames", probe.frames_rejected, probe.frames_dropped));
+  check("load").summary(format("%u frames loaded, %u write errors", probe.frames_loaded, probe.write_errors));
+  check("frames").summary(format("%ld with live codes, %ld tripped, %ld while the trip changed, %ld gate pin changes",
+                                 compared_real_, compared_safe_, compared_changing_, gate_changes_));
+}
+
+}  // namespace tb
+
+extern "C" void tb_lane_latency(int lane, int ok) {
+  if (tb::active_bench) tb::active_bench->lane_latency(lane, ok != 0);
+}

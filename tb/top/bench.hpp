@@ -1,0 +1,202 @@
+// Top-level bench: time loop, pin drivers, observers and the model alongside
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <deque>
+#include <functional>
+#include <map>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include "checks.hpp"
+#include "gates.hpp"
+#include "lunette/model.hpp"
+#include "lunette/pwm.hpp"
+#include "phy.hpp"
+
+class VerilatedContext;
+class Vtb_top;
+
+namespace tb {
+
+constexpr int64_t kStep = 1000000;
+constexpr int64_t kMillisecond = 1000000000;
+constexpr int64_t kSysPeriod = 8000;
+constexpr int64_t kDacPeriod = 20000;
+constexpr int64_t kLatencyLimit = 3000000;
+constexpr uint32_t kControl = 0x000010;
+
+struct Options {
+  std::string cases = "tests/cases";
+  int scale = 1;
+  int lag = 2;
+  bool verbose = false;
+};
+
+// One regular or off-slot DAC frame of a group of four channels
+struct Frame {
+  int group = 0;
+  int64_t start = 0;
+  int64_t end = 0;
+  int bits = 0;
+  uint32_t word[4] = {};
+};
+
+struct Landing {
+  int64_t time = 0;
+  int64_t step = 0;
+  int cycle = 0;
+  uint32_t addr = 0;
+  uint32_t data = 0;
+  bool write = false;
+};
+
+struct Access {
+  int64_t start = 0;
+  int64_t end = 0;
+  uint32_t addr = 0;
+  uint32_t data = 0;
+  bool error = false;
+  bool in_reset = false;
+};
+
+class Bench {
+ public:
+  Bench(const Options& options, Checks& checks, const std::string& scenario);
+  ~Bench();
+
+  // time
+  int64_t now() const { return now_; }
+  void advance(int64_t until);
+  bool wait_for(const std::function<bool()>& done, int64_t timeout, const std::string& what);
+  void run_steps(int64_t steps);
+  int64_t step_of(int64_t time) const;
+  int64_t step_start(int64_t step) const { return t0_ + step * kStep; }
+  int64_t dac_step_start(int64_t step) const { return t0_dac_ + step * kStep; }
+  int64_t window_start(int64_t window) const;
+
+  // setup and traffic
+  bool power_up();
+  void start_gates(const std::vector<lunette::PwmLeg>& legs);
+  bool send(const std::vector<Write>& writes, const std::string& what);
+  int64_t send_timed(const std::vector<Write>& writes, int cycle, int64_t first_step,
+                     const std::string& what);
+  bool load_image(const std::vector<lunette::ImageLine>& lines);
+  bool clear_trip();
+
+  // faults and the PHY clock
+  void inject_parity(int lane, int word, int bit);
+  Rgmii& phy() { return phy_; }
+
+  // observations
+  bool trip_pin() const;
+  bool trip_level_at(int64_t time) const { return trip_over(time, time) == 1; }
+  int64_t last_request() const { return last_request_; }
+  int64_t edge_latency_steps() const { return edge_latency_steps_; }
+  int64_t worst_edge_latency() const { return worst_edge_latency_; }
+  int64_t structural_latency() const { return structural_latency_; }
+  int64_t trip_fall_after(int64_t time) const;
+  int64_t trip_rise_after(int64_t time) const;
+  const std::vector<Frame>& frames() const { return frames_; }
+  const std::vector<Landing>& landings() const { return landings_; }
+  const std::vector<Access>& accesses() const { return accesses_; }
+  int64_t reset_fall_after(int64_t time) const;
+  int64_t reset_rise_after(int64_t time) const;
+  int64_t commit_step_after(int64_t time) const;
+  int64_t run_window() const { return run_window_; }
+  const lunette::StepOutputs* model_output(int64_t window) const;
+
+  // the check of this scenario with the given short name
+  Check& check(const std::string& name);
+  const std::string& scenario() const { return scenario_; }
+  const Options& options() const { return options_; }
+  void note(const std::string& text);
+  void finish();
+
+  void lane_latency(int lane, bool ok);
+
+ private:
+  struct Probe;
+  struct Action;
+  struct Window;
+
+  void observe();
+  void find_origins(const Probe& before, const Probe& after);
+  void read_probe(Probe& probe) const;
+  void on_sys_edge();
+  void on_sol_edge();
+  void on_dac_edge();
+  void on_pins();
+  void on_frame(const Frame& frame);
+  void on_source_done(const Access& access);
+  void model_step(int64_t window);
+  void queue_action(const Action& action);
+  int trip_over(int64_t from, int64_t to) const;
+  bool timing_sensitive(uint32_t addr, uint32_t data) const;
+  void compare_counts(const Probe& probe, int64_t window);
+  void compare_frame(const Frame& frame, int64_t window);
+
+  const Options& options_;
+  Checks& checks_;
+  std::string scenario_;
+  std::unique_ptr<VerilatedContext> context_;
+  std::unique_ptr<Vtb_top> top_;
+  std::unique_ptr<Probe> previous_, current_;
+  int64_t now_ = 0;
+
+  // pin drivers
+  Rgmii phy_;
+  GateDriver gates_;
+  bool inject_level_ = false;
+
+  // timebase
+  bool timebase_known_ = false;
+  int64_t t0_ = 0;
+  int64_t t0_sys_ = 0;
+  int64_t t0_dac_ = 0;
+  int64_t last_zero_[3] = {-1, -1, -1};
+  int64_t model_start_ = -1;
+
+  // windows, counts and the model
+  std::map<int64_t, std::unique_ptr<Window>> windows_;
+  std::map<int64_t, int64_t> first_edge_;
+  lunette::System model_;
+  std::deque<Action> actions_;
+  int64_t action_sequence_ = 0;
+  std::map<int64_t, lunette::StepOutputs> expected_;
+  std::map<int64_t, std::array<uint16_t, 16>> expected_safe_;
+  int64_t last_model_window_ = -1;
+  int64_t run_window_ = -1;
+
+  // register traffic
+  bool sys_valid_seen_ = false;
+  bool sol_valid_seen_ = false;
+  Access pending_access_;
+  std::deque<Landing> unmatched_;
+  std::vector<Landing> landings_;
+  std::vector<Access> accesses_;
+  std::vector<int64_t> commit_steps_;
+  std::vector<std::pair<int64_t, bool>> reset_edges_;
+  int64_t calibrated_latency_ = -1;
+  int64_t last_request_ = -1;
+
+  // banks
+  int64_t count_change_ = -1, count_capture_ = -1;
+  int64_t code_change_ = -1, code_capture_ = -1;
+
+  // DAC links and trip
+  Frame building_[4];
+  bool in_frame_[4] = {};
+  int64_t last_sync_rise_[4] = {-1, -1, -1, -1};
+  bool abort_pending_[4] = {};
+  std::vector<Frame> frames_;
+  std::vector<std::pair<int64_t, bool>> trip_edges_;
+  int64_t structural_latency_ = -1;
+  int64_t worst_edge_latency_ = -1;
+  int64_t edge_latency_steps_ = 0;
+  long compared_real_ = 0, compared_safe_ = 0, compared_changing_ = 0, gate_changes_ = 0;
+};
+
+}  // namespace tb

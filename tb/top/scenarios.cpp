@@ -1,0 +1,449 @@
+// Testbench scenarios
+#include "scenarios.hpp"
+
+#include <cinttypes>
+#include <cmath>
+#include <cstdarg>
+#include <cstring>
+#include <stdexcept>
+
+#include "bench.hpp"
+#include "lunette/reference.hpp"
+
+namespace tb {
+
+namespace {
+
+std::string format(const char* pattern, ...) {
+  char text[512];
+  va_list args;
+  va_start(args, pattern);
+  std::vsnprintf(text, sizeof text, pattern, args);
+  va_end(args);
+  return text;
+}
+
+uint32_t bits(float value) {
+  uint32_t word;
+  std::memcpy(&word, &value, 4);
+  return word;
+}
+
+float value(uint32_t word) {
+  float result;
+  std::memcpy(&result, &word, 4);
+  return result;
+}
+
+struct Case {
+  lunette::CaseFile file;
+  std::vector<lunette::ImageLine> image;
+};
+
+bool read_case(Bench& bench, const std::string& name, Case& out) {
+  std::string path = bench.options().cases + "/" + name + ".json";
+  try {
+    out.file = lunette::load_case(path);
+    out.image = lunette::read_image(out.file.image);
+  } catch (const std::exception& error) {
+    bench.check("flow").fail(error.what());
+    return false;
+  }
+  if (out.image.empty()) {
+    bench.check("flow").fail("load image " + out.file.image + " is empty");
+    return false;
+  }
+  return true;
+}
+
+// last value the image writes to an address, or the given default
+uint32_t image_value(const Case& data, uint32_t addr, uint32_t otherwise) {
+  uint32_t result = otherwise;
+  for (const lunette::ImageLine& line : data.image)
+    if (!line.commit && line.addr == addr) result = line.data;
+  return result;
+}
+
+bool bring_up(Bench& bench, const Case& data) {
+  if (!bench.power_up()) return false;
+  bench.start_gates(data.file.pwm);
+  if (!bench.load_image(data.image)) return false;
+  if (!bench.clear_trip()) return false;
+  bench.check("flow").expect(bench.run_window() >= 0, "the model never saw a tile start");
+  return true;
+}
+
+// frames compared in a stretch, from the frames check before and after it
+struct Stretch {
+  Stretch(Bench& bench) : bench(bench) {
+    Check& frames = bench.check("frames");
+    passed = frames.passed();
+    failed = frames.failed();
+  }
+  long new_passed() { return bench.check("frames").passed() - passed; }
+  long new_failed() { return bench.check("frames").failed() - failed; }
+  Bench& bench;
+  long passed, failed;
+};
+
+int64_t steps(const Options& options, int64_t count) { return count * options.scale; }
+
+// whole cases
+
+void run_case(Bench& bench, const Options& options, const std::string& name, int64_t count) {
+  Case data;
+  if (!read_case(bench, name, data)) return;
+  if (!bring_up(bench, data)) return;
+  bench.run_steps(steps(options, count));
+}
+
+// worst gate edge, 1 ps after the first sample of every window
+
+void latency_probe(Bench& bench, const Options& options) {
+  Case data;
+  if (!read_case(bench, "tb_latency", data)) return;
+  if (!bring_up(bench, data)) return;
+  Stretch stretch(bench);
+  int64_t measured = bench.edge_latency_steps();
+  bench.run_steps(steps(options, 200));
+  measured = bench.edge_latency_steps() - measured;
+
+  // every compared step must carry an edge just after its first sample
+  Check& probe = bench.check("r4_worst_edge");
+  probe.expect(stretch.new_passed() > 0 && stretch.new_failed() == 0,
+               format("%ld frame mismatches in the probe run", stretch.new_failed()));
+  probe.expect(measured * 16 == stretch.new_passed(),
+               format("%" PRId64 " steps with an edge measured, %ld channel frames compared", measured,
+                      stretch.new_passed()));
+  probe.expect(bench.worst_edge_latency() <= kLatencyLimit &&
+                   bench.worst_edge_latency() > bench.structural_latency() - kSysPeriod,
+               format("worst edge latency %.3f us, structural %.3f us", bench.worst_edge_latency() / 1e6,
+                      bench.structural_latency() / 1e6));
+  probe.summary(format("%" PRId64 " steps, worst gate edge to frame end %.3f us", measured,
+                       bench.worst_edge_latency() / 1e6));
+}
+
+// eight live values across a step boundary, then a commit
+
+void commit_across_boundary(Bench& bench, const Options& options) {
+  Case data;
+  if (!read_case(bench, "back_to_back", data)) return;
+  if (!bring_up(bench, data)) return;
+  bench.run_steps(20);
+
+  const uint32_t tile0 = 0x100000, tile1 = 0x200000;
+  auto scaled = [&](uint32_t addr, float factor) {
+    return Write{addr, bits(value(image_value(data, addr, 0)) * factor)};
+  };
+  std::vector<Write> writes = {
+      scaled(tile0 + 0x400, 1.25f),
+      {tile0 + 0x414, bits(1.5f)},
+      {tile0 + 0x418, bits(-2.0f)},
+      {tile0 + 0x440, image_value(data, tile0 + 0x440, 0) + 0x100000},
+      {tile1 + 0x440, image_value(data, tile1 + 0x440, 0) + 0x100000},
+      {tile1 + 0x414, bits(3.0f)},
+      {tile1 + 0x418, bits(0.25f)},
+      scaled(tile1 + 0x400, 1.25f),
+      {kControl, 1u << lunette::kCommit},
+  };
+
+  // One pass with the present values measures the spacing of these writes,
+  // then the boundary is aimed between the fourth and the fifth.
+  std::vector<Write> present(writes.begin(), writes.end() - 1);
+  for (Write& write : present) write.data = image_value(data, write.addr, 0);
+  size_t landed = bench.landings().size();
+  if (!bench.send(present, "present live values")) return;
+  double spacing = 150000;
+  if (bench.landings().size() - landed == 8)
+    spacing = double(bench.landings().back().time - bench.landings()[landed].time) / 7.0;
+  bench.run_steps(2);
+
+  landed = bench.landings().size();
+  int64_t sent = bench.now();
+  int cycle = 75 - int(std::lround(3.5 * spacing * 75.0 / double(kStep)));
+  Stretch stretch(bench);
+  int64_t planned = bench.send_timed(writes, cycle, bench.step_of(bench.now()) + 2, "eight live values");
+  Check& r5 = bench.check("r5_commit");
+  if (planned < 0) {
+    r5.fail("the live values were not sent");
+    return;
+  }
+  bench.run_steps(steps(options, 30));
+
+  std::vector<Landing> live(bench.landings().begin() + long(landed), bench.landings().end());
+  int64_t first = live.empty() ? -1 : live.front().step, last = live.empty() ? -1 : live.back().step;
+  r5.expect(live.size() == 8, format("%zu of the eight writes reached clk_sol", live.size()));
+  r5.expect(first >= 0 && last > first,
+            format("the writes landed in steps %" PRId64 " to %" PRId64 ", not across a boundary", first, last));
+  int64_t commit = bench.commit_step_after(sent);
+  r5.expect(commit > last, format("commit took effect in step %" PRId64 ", last write landed in step %" PRId64,
+                                  commit, last));
+  r5.expect(stretch.new_failed() == 0 && stretch.new_passed() > 0,
+            format("%ld frame mismatches after the commit", stretch.new_failed()));
+  r5.summary(format("writes landed in steps %" PRId64 " to %" PRId64 " (cycles %d to %d), commit in step %" PRId64,
+                    first, last, live.empty() ? -1 : live.front().cycle, live.empty() ? -1 : live.back().cycle,
+                    commit));
+}
+
+// solver reset in the middle of register traffic
+
+void solver_reset(Bench& bench, const Options& options) {
+  Case data;
+  if (!read_case(bench, "buck", data)) return;
+  if (!bring_up(bench, data)) return;
+  bench.run_steps(10);
+  Check& latency = bench.check("latency");
+  long latency_before = latency.passed();
+
+  // An odd number of writes leaves the crossing toggles at 1, a clear-trip
+  // pulse sits in its own crossing, and tile 1 RUN is the last access.
+  const uint32_t tile0 = 0x100000, tile1 = 0x200000;
+  std::vector<Write> writes;
+  for (int i = 0; i < 13; i++) writes.push_back({tile0 + 0x408 + 4u * uint32_t(i % 13), bits(float(i))});
+  writes.push_back({kControl, 1u << lunette::kClearTrip});
+  writes.push_back({tile1, 1});
+  writes.push_back({kControl, 1u << lunette::kResetSolver});
+  for (int i = 0; i < 48; i++) writes.push_back({tile0 + 0x43C, bits(float(100 + i))});
+
+  int64_t sent = bench.now();
+  size_t accessed = bench.accesses().size();
+  if (!bench.send(writes, "reset in traffic")) return;
+  bench.run_steps(2);
+
+  Check& r6 = bench.check("r6_reset");
+  int64_t reset = bench.reset_rise_after(sent);
+  int64_t release = bench.reset_fall_after(sent);
+  int64_t assert_time = bench.trip_fall_after(sent);
+  r6.expect(reset != kNever && release != kNever, "the solver domain never went through a reset");
+  if (reset == kNever || release == kNever) return;
+  r6.expect(assert_time <= reset + 20000,
+            format("trip asserted %.1f ns after the solver reset", (assert_time - reset) / 1000.0));
+  long during = 0;
+  for (const Frame& frame : bench.frames()) {
+    if (frame.end < reset || frame.start > release) continue;
+    during++;
+    for (int i = 0; i < 4; i++)
+      r6.expect(frame.word[i] == lunette::dac_frame(unsigned(4 * frame.group + i), 0x8000),
+                format("frame ending %.3f us during the reset carries %06X", frame.end / 1e6, frame.word[i]));
+  }
+  r6.expect(bench.trip_pin(), "trip released after the solver reset without a clear");
+
+  // first access issued after the release
+  const Access* first = nullptr;
+  long refused = 0;
+  for (size_t i = accessed; i < bench.accesses().size(); i++) {
+    const Access& access = bench.accesses()[i];
+    if (access.in_reset) refused++;
+    if (!first && release != kNever && access.start > release && access.addr >> 20 != 0) first = &access;
+  }
+  r6.expect(refused > 0, "no access met the solver domain in reset");
+  r6.expect(first != nullptr, "no access after the release");
+  if (first) r6.expect(first->end - first->start < 2000000, "the first access after the release hung");
+
+  // reload and run on
+  if (!bench.load_image(data.image)) return;
+  r6.expect(bench.trip_pin(), "trip released before the host cleared it");
+  if (!bench.clear_trip()) return;
+  Stretch stretch(bench);
+  bench.run_steps(steps(options, 100));
+
+  Check& r7 = bench.check("r7_latency_after_reset");
+  r7.expect(stretch.new_passed() > 0 && stretch.new_failed() == 0,
+            format("%ld frame mismatches after the reset", stretch.new_failed()));
+  r7.expect(latency.passed() > latency_before && latency.failed() == 0,
+            "latency differs after the reset or was not measured");
+  r7.summary(format("%ld channel frames after the reload", stretch.new_passed()));
+  r6.summary(format("reset %.0f ns, %ld frames during it, %ld writes refused, first access %.0f ns after the release "
+                    "ended with %s", (release - reset) / 1000.0, during, refused,
+                    first ? (first->start - release) / 1000.0 : -1.0, !first ? "nothing" : first->error ? "error" : "success"));
+}
+
+// RXC stops at offsets within a frame
+
+void rxc_stop(Bench& bench, const Options& options) {
+  Case data;
+  if (!read_case(bench, "buck", data)) return;
+  if (!bring_up(bench, data)) return;
+  bench.run_steps(5);
+
+  std::vector<int> offsets = {3, 12, 14, 16, 25, 40, 42, 47};
+  if (options.scale > 1) {
+    offsets.clear();
+    for (int cycle = 0; cycle < 50; cycle++) offsets.push_back(cycle);
+  }
+
+  for (size_t index = 0; index < offsets.size(); index++) {
+    int offset = offsets[index];
+    Check& check = bench.check(format("r10_rxc_stop_%02d", offset));
+    if (bench.trip_pin()) {
+      check.fail("trip already asserted before RXC stopped");
+      continue;
+    }
+    int64_t step = bench.step_of(bench.now()) + 2;
+    int64_t fine = int64_t(index * 3 % 8) * 1000;
+    bench.advance(bench.dac_step_start(step) + offset * kDacPeriod + fine);
+    bench.phy().stop();
+    bench.advance(bench.now() + 8000);
+    int64_t event = bench.phy().last_rise();
+    bench.advance(event + 2 * kStep);
+
+    int64_t trip = bench.trip_fall_after(event);
+    check.expect(trip != kNever, "trip never asserted");
+    int64_t safe_end = 0;
+    for (int g = 0; g < 4 && trip != kNever; g++) {
+      int64_t end = kNever;
+      for (const Frame& frame : bench.frames()) {
+        if (frame.group != g || frame.start < trip) continue;
+        bool safe = true;
+        for (int i = 0; i < 4; i++) {
+          int channel = 4 * g + i;
+          safe = safe && frame.word[i] == lunette::dac_frame(unsigned(channel), 0x8000);
+        }
+        if (safe) {
+          end = frame.end;
+          break;
+        }
+      }
+      safe_end = std::max(safe_end, end);
+    }
+    if (trip != kNever) {
+      check.expect(trip - event <= kStep, format("trip asserted %.1f ns after the last RXC edge", (trip - event) / 1000.0));
+      check.expect(safe_end != kNever && safe_end - event <= kStep,
+                   format("safe frames ended %.1f ns after the last RXC edge", (safe_end - event) / 1000.0));
+      check.summary(format("trip %.1f ns, safe frame end %.1f ns after the last RXC edge", (trip - event) / 1000.0,
+                           safe_end == kNever ? -1.0 : (safe_end - event) / 1000.0));
+    }
+
+    bench.phy().resume(bench.now() + 1000);
+    bench.run_steps(1);
+    if (!bench.clear_trip()) return;
+    bench.run_steps(3);
+  }
+  bench.run_steps(steps(options, 20));
+}
+
+// RXC off by 100 ppm for a whole run
+
+void rxc_drift(Bench& bench, const Options& options, double ppm) {
+  Case data;
+  if (!read_case(bench, "buck", data)) return;
+  bench.phy().set_period(8000.0 * (1.0 + ppm * 1e-6));
+  if (!bring_up(bench, data)) return;
+  int64_t cleared = bench.now();
+  bench.run_steps(steps(options, 300));
+  Check& check = bench.check("r11_no_false_trip");
+  check.expect(bench.trip_fall_after(cleared) == kNever,
+               format("trip asserted at %.3f us with RXC at %+.0f ppm", bench.trip_fall_after(cleared) / 1e6, ppm));
+  check.summary(format("RXC period %.1f ps", bench.phy().period()));
+}
+
+// a tile fault must trip within the step that computes with it
+
+void expect_trip_in_step(Bench& bench, Check& check, int64_t sent, unsigned fault_bit) {
+  check.expect(bench.trip_fall_after(sent) != kNever && bench.trip_rise_after(sent) == kNever &&
+                   !bench.trip_level_at(sent),
+               "trip was not clear before the fault");
+  int64_t window = -1;
+  for (int64_t w = bench.step_of(sent) - 2; w <= bench.step_of(bench.now()); w++) {
+    const lunette::StepOutputs* out = bench.model_output(w);
+    if (out && (out->faults >> fault_bit & 1)) {
+      window = w;
+      break;
+    }
+  }
+  check.expect(window >= 0, "the model raised no fault");
+  if (window < 0) return;
+  int64_t solve = bench.step_start(window + 1);
+  int64_t trip = bench.trip_fall_after(solve);
+  check.expect(trip != kNever && trip < solve + kStep,
+               format("model fault in window %" PRId64 ", trip %.1f ns after its solve step began", window,
+                      trip == kNever ? -1.0 : (trip - solve) / 1000.0));
+  if (trip == kNever) return;
+
+  // the slot frame of the faulty window must be safe
+  int64_t safe_end = kNever;
+  for (const Frame& frame : bench.frames()) {
+    if (frame.start < trip || frame.group != 0) continue;
+    bool safe = true;
+    for (int i = 0; i < 4; i++) safe = safe && frame.word[i] == lunette::dac_frame(unsigned(i), 0x8000);
+    if (safe) {
+      safe_end = frame.end;
+      break;
+    }
+  }
+  int64_t slot_end = bench.dac_step_start(window + 2) + 41 * kDacPeriod;
+  check.expect(safe_end <= slot_end, format("first safe frame ends %.1f ns after the slot of the faulty window",
+                                            (safe_end - slot_end) / 1000.0));
+  check.summary(format("fault in window %" PRId64 ", trip %.1f ns into the solve step, safe frame ends %.1f ns into it",
+                       window, (trip - solve) / 1000.0, safe_end == kNever ? -1.0 : (safe_end - solve) / 1000.0));
+}
+
+void faults(Bench& bench, const Options& options) {
+  Case data;
+  if (!read_case(bench, "buck", data)) return;
+  if (!bring_up(bench, data)) return;
+  bench.run_steps(10);
+
+  // arithmetic: an infinite live value reaches input formation
+  const uint32_t live0 = 0x100400;
+  uint32_t original = image_value(data, live0, 0);
+  int64_t sent = bench.now();
+  if (bench.send_timed({{live0, 0x7F800000}, {kControl, 1u << lunette::kCommit}}, 30, bench.step_of(sent) + 2,
+                       "infinite live value") < 0)
+    return;
+  bench.run_steps(3);
+  expect_trip_in_step(bench, bench.check("arithmetic_trip"), sent, lunette::kArithmetic0);
+
+  if (!bench.send({{live0, original}, {kControl, 1u << lunette::kCommit}}, "live value restored")) return;
+  bench.run_steps(2);
+  if (!bench.clear_trip()) return;
+  bench.run_steps(steps(options, 20));
+
+  // parity: one data bit of column 0, slot 1, lane 0 in every topology
+  int64_t step = bench.step_of(bench.now()) + 1;
+  bench.advance(bench.step_start(step) + 68 * 40000 / 3);
+  sent = bench.now();
+  for (int topology = 0; topology < 32; topology++) bench.inject_parity(0, topology << 6, 5);
+  bench.run_steps(3);
+  expect_trip_in_step(bench, bench.check("parity_trip"), sent, lunette::kParity0);
+  bench.run_steps(5);
+}
+
+// host silent for 10 ms with the watchdog enabled
+
+void host_silence(Bench& bench, const Options&) {
+  Case data;
+  if (!read_case(bench, "buck", data)) return;
+  if (!bring_up(bench, data)) return;
+  int64_t last = bench.last_request();
+  bench.advance(last + 10 * kMillisecond + 2 * kStep);
+  Check& check = bench.check("host_silence_trip");
+  int64_t trip = bench.trip_fall_after(last);
+  int64_t limit = last + 1250000 * kSysPeriod;
+  check.expect(trip != kNever && trip >= limit - 2 * kSysPeriod && trip <= limit + kStep,
+               format("trip %.3f us after the 10 ms limit", trip == kNever ? -1.0 : (trip - limit) / 1e6));
+  check.summary(format("trip %.1f ns after the 10 ms limit", trip == kNever ? -1.0 : (trip - limit) / 1000.0));
+}
+
+}  // namespace
+
+const std::vector<Scenario>& scenarios() {
+  static const std::vector<Scenario> list = {
+      {"buck", [](Bench& b, const Options& o) { run_case(b, o, "buck", 300); }},
+      {"inverter_rl", [](Bench& b, const Options& o) { run_case(b, o, "inverter_rl", 300); }},
+      {"back_to_back", [](Bench& b, const Options& o) { run_case(b, o, "back_to_back", 300); }},
+      {"ladder", [](Bench& b, const Options& o) { run_case(b, o, "ladder", 300); }},
+      {"ladder_exact", [](Bench& b, const Options& o) { run_case(b, o, "ladder_exact", 200); }},
+      {"latency", latency_probe},
+      {"commit", commit_across_boundary},
+      {"solver_reset", solver_reset},
+      {"rxc_stop", rxc_stop},
+      {"rxc_plus_100ppm", [](Bench& b, const Options& o) { rxc_drift(b, o, 100.0); }},
+      {"rxc_minus_100ppm", [](Bench& b, const Options& o) { rxc_drift(b, o, -100.0); }},
+      {"faults", faults},
+      {"host_silence", host_silence, true},
+  };
+  return list;
+}
+
+}  // namespace tb
