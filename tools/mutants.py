@@ -45,9 +45,15 @@ def op_and_or(line):
 
 
 def op_flip_compare(line):
+    # skip the nonblocking assignment, which reads like a comparison
+    start = 0
+    assignment = re.match(r"\s*[\w\[\]\.:'{},\s]+?\s<=\s", line)
+    if assignment:
+        start = assignment.end()
+    head, tail = line[:start], line[start:]
     for a, b in ((" <= ", " < "), (" >= ", " > "), (" < ", " <= "), (" > ", " >= "), (" == ", " != "), (" != ", " == ")):
-        if a in line and "<=" not in line.split(a)[0][-3:]:
-            return line.replace(a, b, 1)
+        if a in tail:
+            return head + tail.replace(a, b, 1)
     return None
 
 
@@ -106,7 +112,8 @@ def candidate_lines(path, operators):
         text = line.strip()
         occurrence = seen.get(text, 0)
         seen[text] = occurrence + 1
-        if not text or text.startswith(("//", "#", "`", "import", "module", "endmodule", "input", "output", "localparam", "parameter")):
+        if not text or text.startswith(("//", "#", "`", "import", "module", "endmodule", "input", "output", "localparam", "parameter",
+                                        "logic", "wire", "reg", "typedef", "genvar", "assert")):
             continue
         usable = [name for name, op in operators.items() if op(line) not in (None, line)]
         if usable:
