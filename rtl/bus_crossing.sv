@@ -25,20 +25,22 @@ module bus_crossing (
   reset_sync src_link (.clk(clk_src), .rst_async(rst_src | rst_dst), .rst(src_link_rst));
   reset_sync dst_link (.clk(clk_dst), .rst_async(rst_src | rst_dst), .rst(dst_link_rst));
 
-  // source side
+  // toggles, held access and held response
   logic                  req_toggle;
   logic                  ack_toggle;
-  logic [1:0]            ack_sync;
-  logic                  dst_up;
-  logic [1:0]            dst_up_sync;
-  logic                  busy;
-  logic                  abandoned;
   lunette_pkg::reg_req_t held;
   logic [1:0]            held_region;
-  logic                  ack_seen;
-  logic                  start;
   logic [31:0]           rdata_held;
   logic                  error_held;
+  logic                  dst_up;
+
+  // source side
+  logic [1:0] ack_sync;
+  logic [1:0] dst_up_sync;
+  logic       busy;
+  logic       abandoned;
+  logic       ack_seen;
+  logic       start;
 
   assign ack_seen = busy && ack_sync[1] == req_toggle;
   assign start    = !busy && src_req.valid && !src_rsp.ready && dst_up_sync[1];
@@ -112,8 +114,9 @@ module bus_crossing (
     end
   end
 
-  // The access fields come straight from the source registers. They are
-  // stable for at least two destination cycles before valid rises.
+  // The access fields come straight from the source registers. They settle
+  // at least one destination cycle before valid rises, so the routed delay of
+  // this path only has to stay below one clk_dst period.
   always_comb begin
     dst_req       = held;
     dst_req.valid = req_sync[1] != ack_toggle;

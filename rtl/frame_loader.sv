@@ -1,11 +1,9 @@
 // Load-frame receiver and register writer in clk_sys. The receive side drains
-// the RGMII FIFO every cycle, checks the preamble and SFD, and keeps the CRC,
-// the length and the EtherType of each frame while it stores the bytes after
-// the EtherType as big-endian words in one EBR. Only a frame of EtherType
-// 0x88B5 whose FCS, length and receive status are good is replayed. The
-// replay reads the records from the buffer and issues one bus write per data
-// word. A frame that arrives during a replay is checked and counted but not
-// stored.
+// the RGMII FIFO every cycle, checks the preamble, SFD, FCS, length and
+// EtherType, and stores the bytes after the EtherType as big-endian words in
+// one EBR. A good frame of EtherType 0x88B5 is then replayed as one bus write
+// per data word of its records. A frame that arrives during a replay is
+// checked and counted but not stored.
 module frame_loader (
   input  logic                  clk,
   input  logic                  rst,
@@ -184,20 +182,40 @@ module frame_loader (
   logic [31:0]   record_addr;
   logic [31:0]   record_count;
   logic          record_last;
+  logic          payload_end;
+  logic          fetched;
+  logic          word_ready;
+  logic [31:0]   word;
 
   assign replay_busy = replay_state != P_IDLE || replay_start;
   assign record_last = record_count == 32'd1;
+  assign payload_end = read_index == word_limit;
+
+  // The EBR output is registered once more in the fabric, because its
+  // clock-to-output delay leaves too little of the 8 ns for any logic.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      word       <= '0;
+      word_ready <= 1'b0;
+    end else begin
+      word       <= buffer_q;
+      word_ready <= fetched;
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       replay_state <= P_IDLE;
       read_index   <= '0;
       word_limit   <= '0;
+      fetched      <= 1'b0;
       record_addr  <= '0;
       record_count <= '0;
       bus_req      <= '0;
       write_errors <= '0;
     end else begin
+      fetched <= 1'b0;
+
       unique case (replay_state)
         P_IDLE: begin
           read_index <= '0;
@@ -206,43 +224,65 @@ module frame_loader (
         end
 
         P_ADDR_READ: begin
-          read_index   <= read_index + 1'b1;
-          replay_state <= read_index == word_limit ? P_IDLE : P_ADDR;
+          if (payload_end) begin
+            replay_state <= P_IDLE;
+          end else begin
+            read_index   <= read_index + 1'b1;
+            fetched      <= 1'b1;
+            replay_state <= P_ADDR;
+          end
         end
 
         P_ADDR: begin
-          record_addr  <= buffer_q;
-          replay_state <= P_COUNT_READ;
+          if (word_ready) begin
+            record_addr  <= word;
+            replay_state <= P_COUNT_READ;
+          end
         end
 
         P_COUNT_READ: begin
-          read_index   <= read_index + 1'b1;
-          replay_state <= read_index == word_limit ? P_IDLE : P_COUNT;
+          if (payload_end) begin
+            replay_state <= P_IDLE;
+          end else begin
+            read_index   <= read_index + 1'b1;
+            fetched      <= 1'b1;
+            replay_state <= P_COUNT;
+          end
         end
 
         P_COUNT: begin
-          record_count <= buffer_q;
-          replay_state <= buffer_q == 0 ? P_IDLE : P_DATA_READ;
+          if (word_ready) begin
+            record_count <= word;
+            replay_state <= P_DATA_READ;
+          end
         end
 
         P_DATA_READ: begin
-          read_index   <= read_index + 1'b1;
-          replay_state <= read_index == word_limit ? P_IDLE : P_DATA;
+          if (record_count == 0 || payload_end) begin
+            replay_state <= P_IDLE;
+          end else begin
+            read_index   <= read_index + 1'b1;
+            fetched      <= 1'b1;
+            replay_state <= P_DATA;
+          end
         end
 
         P_DATA: begin
-          if (record_addr[31:24] != 0) begin
-            // beyond the 24-bit bus, counted and skipped
-            write_errors <= write_errors + 1'b1;
-            record_addr  <= record_addr + 32'd4;
-            record_count <= record_count - 1'b1;
-            replay_state <= record_last ? P_ADDR_READ : P_DATA_READ;
-          end else begin
-            bus_req.valid <= 1'b1;
-            bus_req.write <= 1'b1;
-            bus_req.addr  <= record_addr[23:0];
-            bus_req.wdata <= buffer_q;
-            replay_state  <= P_WRITE;
+          if (word_ready) begin
+            if (record_addr[31:24] != 0) begin
+              // beyond the 24-bit bus, counted and skipped
+              write_errors <= write_errors + 1'b1;
+              record_addr  <= record_addr + 32'd4;
+              record_count <= record_count - 1'b1;
+              if (record_last) replay_state <= P_ADDR_READ;
+              else             replay_state <= P_DATA_READ;
+            end else begin
+              bus_req.valid <= 1'b1;
+              bus_req.write <= 1'b1;
+              bus_req.addr  <= record_addr[23:0];
+              bus_req.wdata <= word;
+              replay_state  <= P_WRITE;
+            end
           end
         end
 
@@ -252,7 +292,8 @@ module frame_loader (
             if (bus_rsp.error) write_errors <= write_errors + 1'b1;
             record_addr  <= record_addr + 32'd4;
             record_count <= record_count - 1'b1;
-            replay_state <= record_last ? P_ADDR_READ : P_DATA_READ;
+            if (record_last) replay_state <= P_ADDR_READ;
+            else             replay_state <= P_DATA_READ;
           end
         end
 

@@ -1,6 +1,7 @@
 // Reduces the 24 gate pins to per-leg on-time counts once a step. Every pin
-// passes a two-flop synchronizer, and the synchronized samples of timebase
-// cycles 0 to 124 form the window of a step. At the edge that starts cycle 0
+// passes an input register and a two-flop synchronizer, so the samples used in
+// timebase cycles 0 to 124 are the pins 16 ns earlier, and they form the
+// window of a step. At the edge that starts cycle 0
 // the bank takes the counts and the gate states of the last sample and holds
 // them for the whole step. After a reset, the first window banked is the first
 // one that starts at cycle 0.
@@ -15,6 +16,7 @@ module gate_sampler (
 
   localparam int LEGS = lunette_pkg::LEGS;
 
+  (* async_reg = "true" *) logic [23:0] gate_pin;
   (* async_reg = "true" *) logic [23:0] gate_meta;
   (* async_reg = "true" *) logic [23:0] gate;
   logic window_end;
@@ -22,7 +24,8 @@ module gate_sampler (
 
   // pin synchronizer
   always_ff @(posedge clk) begin
-    gate_meta <= gate_in;
+    gate_pin  <= gate_in;
+    gate_meta <= gate_pin;
     gate      <= gate_meta;
   end
 

@@ -49,7 +49,7 @@ module lunette_top
   // resets
   logic reset_sol_request, reset_mem_request, reset_net_request;
   logic rst_tb_sys, rst_tb_sol, rst_tb_dac;
-  logic rst_sys, rst_sol, rst_mem, rst_net_sys, rst_rx;
+  logic rst_sys, rst_sol, rst_mem, rst_net_sys, rst_rx, rst_rx_por;
 
   reset_sync u_rst_tb_sys (.clk(clk_sys), .rst_async(!pll0_locked), .rst(rst_tb_sys));
   reset_sync u_rst_tb_sol (.clk(clk_sol), .rst_async(!pll0_locked), .rst(rst_tb_sol));
@@ -58,6 +58,7 @@ module lunette_top
   reset_sync u_rst_sol    (.clk(clk_sol), .rst_async(!pll0_locked || reset_sol_request), .rst(rst_sol));
   reset_sync u_rst_net    (.clk(clk_sys), .rst_async(!pll0_locked || reset_net_request), .rst(rst_net_sys));
   reset_sync u_rst_rx     (.clk(clk_rx),  .rst_async(!pll0_locked || reset_net_request), .rst(rst_rx));
+  reset_sync u_rst_rx_por (.clk(clk_rx),  .rst_async(!pll0_locked), .rst(rst_rx_por));
   reset_sync u_rst_mem    (.clk(clk_mem), .rst_async(!pll1_locked || reset_mem_request), .rst(rst_mem));
 
   // timebase
@@ -244,8 +245,9 @@ module lunette_top
   // safety
   logic phy_lost, host_silent;
 
+  // the monitor is not part of the network domain, so a network reset does not trip
   phy_clock_monitor u_phy_monitor (
-    .clk_rx, .rst_rx, .clk_sys, .rst_sys, .lost(phy_lost)
+    .clk_rx, .rst_rx(rst_rx_por), .clk_sys, .rst_sys, .lost(phy_lost)
   );
 
   host_watchdog u_watchdog (

@@ -1,15 +1,11 @@
-// RGMII receive at 1 Gb/s. Each data and control pin is captured by an
-// IDDRX1F on RXC. A byte is the rising-edge nibble (low) and the falling-edge
-// nibble (high), and the control pin gives DV on the rising edge and DV xor
-// ER on the falling edge. Bytes with DV set are written to the receive FIFO
-// as {end = 0, error, data}, and the cycle after DV falls writes an end word
-// {end = 1, damaged, 0}.
-//
-// A word that the FIFO refuses marks the frame damaged. Until an end word has
-// been taken, we keep offering end words with damaged set between frames, so
-// the loader always closes a partial frame as bad and never joins two frames
-// unknowingly. Reset starts in that state, because the loader may hold part
-// of a frame from before it.
+// RGMII receive at 1 Gb/s. An IDDRX1F on RXC captures each pin, a byte is the
+// rising-edge nibble (low) with the falling-edge nibble (high), and the
+// control pin gives DV and then DV xor ER. Every byte with DV set is written
+// to the FIFO as {0, error, data}, and the cycle after DV falls writes an end
+// word {1, damaged, 0}. A word that the FIFO refuses marks the frame damaged,
+// and until an end word has been taken we keep offering damaged end words
+// between frames, so the loader closes any partial frame as bad and never
+// joins two frames.
 module rgmii_rx (
   input  logic       clk_rx,
   input  logic       rst_rx,
@@ -68,6 +64,7 @@ module rgmii_rx (
 
   always_ff @(posedge clk_rx or posedge rst_rx) begin
     if (rst_rx) begin
+      // the loader may still hold part of a frame from before the reset
       in_frame   <= 1'b0;
       open_frame <= 1'b1;
       damaged    <= 1'b1;

@@ -1,9 +1,9 @@
 // Fault latch and trip in clk_sol. Every cause latches its FAULT bit, and the
-// trip register follows the OR of the next FAULT value, so the trip rises at
-// the same edge as the latch. A solver domain reset sets bit 8 and the trip
-// asynchronously. A clear request clears every bit whose cause has gone:
-// tile and output faults are single-cycle events, and the PHY and host causes
-// are levels that keep their bits set while present.
+// trip register takes the OR of the next FAULT value, so the trip rises at
+// the same edge as the latch, and a solver domain reset sets bit 8 and the
+// trip asynchronously. A clear request clears every bit whose cause has gone,
+// where tile and output faults are single-cycle events and the PHY and host
+// causes are levels that keep their bits set while present.
 module safety (
   input  logic       clk_sol,
   input  logic       rst_sol,

@@ -2,11 +2,11 @@
 //
 // Once the slot 1 results of a solve are written, we read the twelve sense
 // rows of the four groups, one per cycle, and keep five comparison bits per
-// group. At COUNT_VALID of the next step every group takes its new conduction
-// state from these bits, the gate states and counts of its leg and its
-// previous state, and the states form the key of the topology map, which is
-// read in the following cycle. Sense rows must be slot 1 rows, because slot 2
-// ends too late for the key. A row of L or above reads as zero.
+// group. At COUNT_VALID of the next step every group takes its new state from
+// these bits, the gate states and counts of its leg and its previous state,
+// and the states form the key that is looked up in the following cycle. Sense
+// rows must be slot 1 rows (slot 2 ends too late for the key), and a row of L
+// or above reads as zero.
 module switch_groups
   import lunette_pkg::*;
 (

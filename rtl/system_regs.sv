@@ -1,8 +1,9 @@
 // Register bus decode and system registers in clk_sys. Accesses to regions 1
-// to 3 are passed to the clk_sol crossing with the region on its own port,
-// every other region and every unaligned address ends with an error, and the
-// system registers answer one cycle after valid. Status inputs from other
-// domains are synchronized here.
+// to 3 go to the clk_sol crossing with the region on its own port, every
+// other region and every unaligned address ends with an error, and the system
+// registers answer one cycle after valid. PLL lock and domain reset status
+// are synchronized here, and the trip and FAULT inputs come synchronized from
+// the safety unit.
 module system_regs (
   input  logic                  clk,
   input  logic                  rst,
@@ -112,8 +113,11 @@ module system_regs (
             FAULT:    local_rsp.rdata <= {22'd0, fault};
             STEP:     local_rsp.rdata <= step_count;
             CONTROL: begin
-              local_rsp.error <= 1'b0;
-              if (bus_req.write) begin
+              // clear and commit cross into clk_sol, so they are refused while it is in reset
+              local_rsp.error <= bus_req.write && (bus_req.wdata[0] || bus_req.wdata[4])
+                                 && (status_sync[1][3] || hold_sol != 0);
+              if (bus_req.write && !((bus_req.wdata[0] || bus_req.wdata[4])
+                                     && (status_sync[1][3] || hold_sol != 0))) begin
                 clear_trip <= bus_req.wdata[0];
                 commit     <= bus_req.wdata[4];
                 if (bus_req.wdata[1]) hold_sol <= 5'd16;

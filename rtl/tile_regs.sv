@@ -1,13 +1,12 @@
 // Tile register file
 //
 // Decodes host accesses in the tile region, holds the step tables and routes
-// coefficient accesses to the lanes. Tables that the tile reads one word at a
-// time sit in distributed RAM with a valid bit per word, so that a reset
-// clears them in one cycle. The wide ones are read with an address registered
-// one cycle ahead, which keeps the valid and slot lookups out of every data bit. Every live value has two slots: a commit flips the
-// slot of each word written since the last commit, which copies all shadows
-// to the live copies at once. The topology map is kept in block RAM and keeps
-// its contents through a reset, like the coefficient memories.
+// coefficient accesses to the lanes. Tables read one word at a time sit in
+// distributed RAM with a valid bit per word, so that a reset clears them in one
+// cycle, and the wide ones are read through an address registered a cycle
+// ahead. Every live value has two slots, and a commit flips the slot of each
+// word written since the last commit, which copies all shadows at once. The
+// topology map is block RAM and keeps its contents through a reset.
 module tile_regs
   import lunette_pkg::*;
 (
@@ -75,6 +74,7 @@ module tile_regs
   wire        next_in_table = reg_req.addr[19:12] == 8'd0;
   wire [3:0]  next_lane     = reg_req.addr[16:13];
 
+  logic run_shadow, run_held;
   logic hit_run, hit_status, hit_columns, hit_export, hit_column, hit_mode, hit_input;
   logic hit_live, hit_phase, hit_group, hit_map, hit_coef;
   logic [LANES-1:0] coef_lane;
@@ -109,7 +109,8 @@ module tile_regs
   wire mapped = hit_run || hit_status || hit_columns || hit_export || hit_column || hit_mode
              || hit_input || hit_live || hit_phase || hit_group || hit_map || hit_coef;
   wire access_error = req_addr[1:0] != 2'd0 || !mapped || (req_write && hit_status)
-                   || (req_write && hit_coef && (run || running));
+                   || (hit_coef && (run_shadow || run_held || running))
+                   || (req_write && hit_columns && (req_wdata[5:0] == 6'd0 || req_wdata[5]));
 
   wire decode    = access == DECODE;
   wire do_write  = decode && req_write && !access_error;
@@ -140,7 +141,8 @@ module tile_regs
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      run               <= 1'b0;
+      run_held          <= 1'b0;
+      run_shadow        <= 1'b0;
       columns           <= '0;
       export_row        <= '0;
       row_mode          <= '0;
@@ -148,9 +150,12 @@ module tile_regs
       phase_step_shadow <= '0;
       phase_step        <= '0;
     end else begin
-      if (commit) phase_step <= phase_step_shadow;
+      if (commit) begin
+        phase_step <= phase_step_shadow;
+        run_held   <= run_shadow;
+      end
       if (do_write) begin
-        if (hit_run)     run        <= req_wdata[0];
+        if (hit_run)     run_shadow <= req_wdata[0];
         if (hit_columns) columns    <= req_wdata[5:0];
         if (hit_export)  export_row <= req_wdata[4:0];
         if (hit_mode)    row_mode[offset[6:2]] <= req_wdata[1:0];
@@ -161,7 +166,11 @@ module tile_regs
     end
   end
 
-  assign run_rise = do_write && hit_run && req_wdata[0] && !run;
+  // RUN is committed like a live value, so both tiles start in the same step.
+  // The commit pulse comes at the boundary cycle, where the sequencer decides
+  // the step's mode, so it sees the committed value in that same cycle.
+  assign run      = commit ? run_shadow : run_held;
+  assign run_rise = commit && run_shadow && !run_held;
 
   // sticky fault bits, cleared when the tile starts
   logic status_overrun, status_parity, status_arith;
@@ -321,7 +330,7 @@ module tile_regs
   wire [31:0] group_word = group_field_config ? {3'd0, group_config[group_index]} : threshold_host;
   logic [31:0] read_value, read_data;
 
-  assign read_value = ({31'd0, run}                   & {32{hit_run}})
+  assign read_value = ({31'd0, run_shadow}            & {32{hit_run}})
                     | (status_word                    & {32{hit_status}})
                     | ({26'd0, columns}               & {32{hit_columns}})
                     | ({27'd0, export_row}            & {32{hit_export}})

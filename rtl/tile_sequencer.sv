@@ -43,7 +43,7 @@ module tile_sequencer
 );
 
   localparam int ISSUE_CYCLE     = SOLVE_START - 3;
-  localparam int BOUNDARY        = STEP_SOL - 1;
+  localparam int BOUNDARY        = 0;
   localparam int FANOUT_GROUPS   = 4;
   localparam int LANES_PER_GROUP = (LANES + FANOUT_GROUPS - 1) / FANOUT_GROUPS;
   localparam logic [4:0] INITIAL_COLUMN = 5'd31;
@@ -53,7 +53,7 @@ module tile_sequencer
   mode_t mode;
   logic  restart;
 
-  wire start_initial = run && (restart || mode == HALTED);
+  wire start_initial = run && (restart || run_rise || mode == HALTED);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -66,7 +66,7 @@ module tile_sequencer
         if (!run)               mode <= HALTED;
         else if (start_initial) mode <= INITIAL;
         else                    mode <= NORMAL;
-        restart      <= run_rise;
+        restart      <= 1'b0;
         status_clear <= start_initial;
       end else if (run_rise) begin
         restart <= 1'b1;
@@ -97,7 +97,7 @@ module tile_sequencer
       issue_slot   <= 1'b0;
       issue_column <= '0;
       last_column  <= 5'(step_columns - 6'd1);
-      columns_late <= 2 * int'(step_columns) - 1 + LP >= STEP_SOL;
+      columns_late <= step_columns > 6'(C_MAX);
     end else if (issue_active) begin
       if (issue_column == last_column) begin
         issue_column <= '0;
@@ -219,7 +219,7 @@ module tile_sequencer
     end else begin
       if (solve_done) pending <= 1'b0;
       else if (issue_valid && issue_slot && issue_last) pending <= 1'b1;
-      overrun <= tb_cycle == 7'(SOLVE_START) && mode == NORMAL && (pending || columns_late);
+      overrun <= tb_cycle == 7'(ISSUE_CYCLE - 1) && mode == NORMAL && (pending || columns_late);
     end
   end
 

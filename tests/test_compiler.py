@@ -86,9 +86,9 @@ def test_image_layout(path):
         if write is not None:
             registers.write(*write)
 
-    # commit, then both tiles start, and nothing after
-    assert writes[-2:] == [(0x100000, 1), (0x200000, 1)]
-    assert writes[-3] is None
+    # both tiles start with the commit, and nothing after
+    assert writes[-3:-1] == [(0x100000, 1), (0x200000, 1)]
+    assert writes[-1] is None
 
     for t, tile in enumerate(registers.tile):
         reference = case["reference"][t]
@@ -96,9 +96,13 @@ def test_image_layout(path):
         assert 1 <= columns <= 28
         sources = [tile["column"][c] for c in range(columns)]
         assert sources == reference["columns"]
-        states = [s for s in sources if not s & 0x20]
-        inputs = [s for s in sources if s & 0x20]
-        assert sources == states + inputs
+        first_input = next(c for c, s in enumerate(sources) if s & 0x20)
+        assert first_input >= 12, "an input column is read before input formation ends"
+        width = len(reference["topologies"][0]["a_minus_i"][0])
+        states = sources[:width]
+        inputs = sources[first_input:]
+        assert all(s & 0x20 for s in inputs)
+        assert sources[width:first_input] == [0] * (first_input - width)
         assert states == sorted(states, key=lambda r: r >= 12)
         for row in states:
             assert tile["row_mode"][row] & 1, f"state row {row} does not keep its state"

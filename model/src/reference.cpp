@@ -32,6 +32,7 @@ void Reference::write(uint32_t addr, uint32_t data) {
     if (data & (1u << kResetSolver)) {
       for (TileState& state : state_) {
         state.run = false;
+        state.run_shadow = false;
         state.restart = false;
       }
       commit_pending_ = false;
@@ -42,9 +43,7 @@ void Reference::write(uint32_t addr, uint32_t data) {
   if (region != 1 && region != 2) return;
   TileState& state = state_[region - 1];
   if (offset == reg::kRun) {
-    bool run = data & 1;
-    if (run && !state.run) state.restart = true;
-    state.run = run;
+    state.run_shadow = data & 1;
   } else if (offset >= reg::live(0) && offset < reg::live(kLive)) {
     state.live_shadow[(offset - reg::live(0)) / 4] = double(to_float(data));
   } else if (offset == reg::kPhaseStep) {
@@ -58,6 +57,8 @@ const Reference::Rows& Reference::step(const LegCount counts[kLegs]) {
       std::copy(std::begin(state.live_shadow), std::end(state.live_shadow),
                 std::begin(state.live));
       state.phase_step = state.phase_step_shadow;
+      if (state.run_shadow && !state.run) state.restart = true;
+      state.run = state.run_shadow;
     }
     commit_pending_ = false;
   }

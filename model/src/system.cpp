@@ -96,8 +96,9 @@ void System::control(uint32_t data) {
   if (data & (1u << kCommit)) commit_pending_ = true;
 }
 
-// A solver reset returns every clk_sol register to its reset value. The
-// coefficient and map memories keep their contents.
+// A solver reset returns every tile register to its reset value. The
+// coefficient and map memories keep their contents, and the output region
+// keeps its registers, which only power-on resets.
 void System::reset_solver() {
   for (Tile& tile : tiles_) {
     Tile fresh;
@@ -105,16 +106,6 @@ void System::reset_solver() {
     std::copy(std::begin(tile.map), std::end(tile.map), std::begin(fresh.map));
     tile = std::move(fresh);
   }
-  for (int n = 0; n < kChannels; n++) {
-    dac_source_[n] = 0;
-    dac_gain_[n] = 0;
-    dac_offset_[n] = 0x8000;
-    dac_safe_[n] = 0x8000;
-  }
-  encoder_step_shadow_ = 0;
-  encoder_step_ = 0;
-  encoder_lines_ = 1024;
-  angle_ = 0;
   commit_pending_ = false;
   fault_ |= 1u << kSolverReset;
 }
@@ -137,19 +128,18 @@ BusResult System::write_tile(int t, uint32_t offset, uint32_t data) {
   Tile& tile = tiles_[t];
 
   if (offset >= kCoefficientBase && offset < kCoefficientEnd) {
-    if (tile.run || tile.active) return fail();
+    if (tile.run_shadow || tile.run || tile.active) return fail();
     size_t index = (offset - kCoefficientBase) / 4;
     tile.coefficient[index] = parity_word(data);
     return ok();
   }
 
   if (offset == reg::kRun) {
-    bool run = data & 1;
-    if (run && !tile.run) tile.restart = true;
-    tile.run = run;
+    tile.run_shadow = data & 1;
     return ok();
   }
   if (offset == reg::kColumns) {
+    if ((data & 0x3F) == 0 || (data & 0x20)) return fail();
     tile.columns = data & 0x3F;
     return ok();
   }
@@ -203,10 +193,12 @@ BusResult System::write_tile(int t, uint32_t offset, uint32_t data) {
 BusResult System::read_tile(int t, uint32_t offset) const {
   const Tile& tile = tiles_[t];
 
-  if (offset >= kCoefficientBase && offset < kCoefficientEnd)
+  if (offset >= kCoefficientBase && offset < kCoefficientEnd) {
+    if (tile.run_shadow || tile.run || tile.active) return fail();
     return ok(uint32_t(tile.coefficient[(offset - kCoefficientBase) / 4]));
+  }
 
-  if (offset == reg::kRun) return ok(tile.run ? 1 : 0);
+  if (offset == reg::kRun) return ok(tile.run_shadow ? 1 : 0);
   if (offset == reg::kTileStatus) {
     uint32_t status = tile.active ? 1 : 0;
     status |= ((fault_ >> (kOverrun0 + t)) & 1) << 1;
@@ -416,7 +408,8 @@ void System::solve_step(int t, const LegCount counts[kLegs],
 
   // rows
   unsigned columns = std::min(tile.columns, unsigned(kColumnSlots));
-  if (2 * int(tile.columns) - 1 + kLaneLatency >= kStepCycles)
+  // the output unit reads at a fixed cycle sized for 28 columns
+  if (tile.columns > 28u)
     fault_ |= 1u << (kOverrun0 + t);
 
   uint32_t operand[kColumnSlots];
@@ -456,6 +449,8 @@ StepOutputs System::step(const LegCount counts[kLegs]) {
       std::copy(std::begin(tile.live_shadow), std::end(tile.live_shadow),
                 std::begin(tile.live));
       tile.phase_step = tile.phase_step_shadow;
+      if (tile.run_shadow && !tile.run) tile.restart = true;
+      tile.run = tile.run_shadow;
     }
     encoder_step_ = encoder_step_shadow_;
     commit_pending_ = false;

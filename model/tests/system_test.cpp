@@ -105,8 +105,11 @@ TEST(registers_rejected_accesses) {
 
 TEST(registers_field_masks) {
   System system;
-  write(system, T1 + reg::kColumns, 0xFFFFFFFF);
-  CHECK_EQ(read(system, T1 + reg::kColumns), 0x3Fu);
+  write(system, T1 + reg::kColumns, 0xFFFFFF9F);
+  CHECK_EQ(read(system, T1 + reg::kColumns), 0x1Fu);
+  CHECK(system.write(T1 + reg::kColumns, 0).error);
+  CHECK(system.write(T1 + reg::kColumns, 32).error);
+  CHECK_EQ(read(system, T1 + reg::kColumns), 0x1Fu);
   write(system, T1 + reg::input(7), 0xFFFFFFFF);
   CHECK_EQ(read(system, T1 + reg::input(7)), 0x000FF7FFu);
   write(system, T1 + reg::group_config(3), 0xFFFFFFFF);
@@ -128,9 +131,10 @@ TEST(coefficient_write_to_running_tile_rejected) {
   uint32_t addr = T0 + reg::coefficient(3, 100);
   write(system, addr, 0x11111111);
   write(system, T0 + reg::kRun, 1);
+  write(system, reg::kControl, 1u << kCommit);
   BusResult rejected = system.write(addr, 0x22222222);
   CHECK(rejected.error);
-  CHECK_EQ(read(system, addr), 0x11111111u);
+  CHECK(system.read(addr).error);
 
   // the other tile is halted and accepts
   write(system, T1 + reg::coefficient(3, 100), 0x33333333);
@@ -141,6 +145,7 @@ TEST(coefficient_write_to_running_tile_rejected) {
 
   // halted only at the next step boundary
   write(system, T0 + reg::kRun, 0);
+  write(system, reg::kControl, 1u << kCommit);
   CHECK(system.write(addr, 0x22222222).error);
   step(system);
   CHECK_EQ(read(system, T0 + reg::kTileStatus) & 1, 0u);
@@ -149,6 +154,7 @@ TEST(coefficient_write_to_running_tile_rejected) {
 
   // tables stay writable while running
   write(system, T0 + reg::kRun, 1);
+  write(system, reg::kControl, 1u << kCommit);
   step(system);
   CHECK(!system.write(T0 + reg::column(5), 3).error);
   CHECK(!system.write(T0 + reg::map(7), 3).error);
@@ -163,6 +169,7 @@ TEST(initial_step_loads_column_31) {
   write(system, T0 + reg::group_config(1), kLeg | 2u << 6);
   write(system, T0 + reg::group_config(2), kDiode | 1u << 6);
   write(system, T0 + reg::kRun, 1);
+  write(system, reg::kControl, 1u << kCommit);
 
   StepOutputs out = step(system);
   CHECK(out.initial[0] && out.solved[0]);
@@ -177,9 +184,20 @@ TEST(initial_step_loads_column_31) {
   CHECK(!out.initial[0]);
   CHECK_EQ(out.row[0][3], 0u);
 
-  // cleared and set again before the boundary restarts
+  // cleared and set again before the commit takes effect: no change
   write(system, T0 + reg::kRun, 0);
   write(system, T0 + reg::kRun, 1);
+  write(system, reg::kControl, 1u << kCommit);
+  out = step(system);
+  CHECK(!out.initial[0] && out.solved[0]);
+
+  // halted for one step, then started again with the initial step
+  write(system, T0 + reg::kRun, 0);
+  write(system, reg::kControl, 1u << kCommit);
+  out = step(system);
+  CHECK(!out.solved[0]);
+  write(system, T0 + reg::kRun, 1);
+  write(system, reg::kControl, 1u << kCommit);
   out = step(system);
   CHECK(out.initial[0]);
   CHECK(row(out, 0, 3) == -2.5f);
@@ -201,6 +219,7 @@ TEST(keep_state_rows_integrate) {
   write(system, T0 + reg::live(0), f(2.0f));
   write(system, reg::kControl, 1u << kCommit);
   write(system, T0 + reg::kRun, 1);
+  write(system, reg::kControl, 1u << kCommit);
 
   step(system);
   double x = 1.0, y = 3.0;
@@ -217,6 +236,7 @@ TEST(live_values_take_effect_at_commit) {
   System system;
   pass_through(system, input_config(0, 5, 4, 9));
   write(system, T0 + reg::kRun, 1);
+  write(system, reg::kControl, 1u << kCommit);
   step(system);
 
   write(system, T0 + reg::live(5), f(3.0f));
@@ -256,7 +276,9 @@ TEST(operand_kinds_and_phase) {
   write(system, T1 + reg::row_mode(2), kKeepState);
   write(system, reg::kControl, 1u << kCommit);
   write(system, T0 + reg::kRun, 1);
+  write(system, reg::kControl, 1u << kCommit);
   write(system, T1 + reg::kRun, 1);
+  write(system, reg::kControl, 1u << kCommit);
 
   LegCount counts[kLegs] = {};
   counts[4] = LegCount{30, 90, 5, false, true};
@@ -290,6 +312,7 @@ TEST(groups_select_topology) {
   write(system, T0 + reg::row_mode(1), kKeepState);
   write(system, T0 + reg::row_mode(2), kKeepState);
   write(system, T0 + reg::kRun, 1);
+  write(system, reg::kControl, 1u << kCommit);
   step(system);
 
   LegCount counts[kLegs] = {};
@@ -318,6 +341,7 @@ TEST(dead_time_counts_follow_current_sign) {
   write(system, T0 + reg::row_mode(1), kKeepState);
   coefficient(system, T0, 1, 0, kInitialColumn, -1.0f);
   write(system, T0 + reg::kRun, 1);
+  write(system, reg::kControl, 1u << kCommit);
   write(system, T1 + reg::group_config(0), kLeg | 3u << 2 | 1u << 8);
   step(system);
 
@@ -325,9 +349,11 @@ TEST(dead_time_counts_follow_current_sign) {
   counts[3] = LegCount{40, 75, 10, false, true};
   CHECK(row(step(system, counts), 0, 0) == 50.0f);
   write(system, T0 + reg::kRun, 0);
+  write(system, reg::kControl, 1u << kCommit);
   step(system);
   write(system, T0 + reg::coefficient(1, kInitialColumn), f(1.0f));
   write(system, T0 + reg::kRun, 1);
+  write(system, reg::kControl, 1u << kCommit);
   step(system);
   CHECK(row(step(system, counts), 0, 0) == 40.0f);
 }
@@ -341,6 +367,7 @@ TEST(faults_latch_trip_and_clear) {
   write(system, T0 + reg::live(0), f(2.0f));
   write(system, reg::kControl, 1u << kCommit);
   write(system, T0 + reg::kRun, 1);
+  write(system, reg::kControl, 1u << kCommit);
   step(system);
   StepOutputs out = step(system);
   CHECK(!out.trip);
@@ -374,11 +401,13 @@ TEST(faults_latch_trip_and_clear) {
   write(system, reg::kControl, 1u << kCommit);
   write(system, reg::kOutput + reg::dac_source(1), 1);
   write(system, T1 + reg::kRun, 1);
+  write(system, reg::kControl, 1u << kCommit);
   CHECK(!step(system).trip);
   out = step(system);
   CHECK_EQ(out.row[1][0], 0x7F800000u);
   CHECK_EQ(out.faults, 1u << (kArithmetic0 + 1) | 1u << kOutputArithmetic);
   write(system, T1 + reg::kRun, 0);
+  write(system, reg::kControl, 1u << kCommit);
   step(system);
   write(system, reg::kControl, 1u << kClearTrip);
   CHECK(step(system).trip);
@@ -390,24 +419,27 @@ TEST(faults_latch_trip_and_clear) {
 
   // parity error on a scheduled read
   write(system, T0 + reg::kRun, 0);
+  write(system, reg::kControl, 1u << kCommit);
   step(system);
   system.corrupt_coefficient(0, 0, 0, 33);
   write(system, T0 + reg::kRun, 1);
+  write(system, reg::kControl, 1u << kCommit);
   CHECK_EQ(step(system).faults, 0u);
   CHECK_EQ(step(system).faults, 1u << kParity0);
-  CHECK_EQ(read(system, T0 + reg::coefficient(0, 0)), f(1.0f));
   write(system, T0 + reg::kRun, 0);
+  write(system, reg::kControl, 1u << kCommit);
   step(system);
   write(system, reg::kControl, 1u << kClearTrip);
 
-  // overrun with 31 columns
+  // overrun above 28 columns
   write(system, T1 + reg::live(0), 0);
   write(system, reg::kControl, 1u << kCommit);
   write(system, T1 + reg::kColumns, 31);
   write(system, T1 + reg::kRun, 1);
+  write(system, reg::kControl, 1u << kCommit);
   step(system);
   CHECK_EQ(step(system).faults, 1u << (kOverrun0 + 1));
-  write(system, T1 + reg::kColumns, 30);
+  write(system, T1 + reg::kColumns, 28);
   write(system, reg::kControl, 1u << kClearTrip);
   CHECK_EQ(step(system).faults, 0u);
 
@@ -427,15 +459,20 @@ TEST(dac_channels_and_encoder) {
   coefficient(system, T1, 13, 0, kInitialColumn, -0.5f);
   write(system, T1 + reg::row_mode(13), kKeepState);
   write(system, T1 + reg::kRun, 1);
+  write(system, reg::kControl, 1u << kCommit);
   write(system, reg::kOutput + reg::dac_source(6), 1u | 13u << 1);
   write(system, reg::kOutput + reg::dac_gain(6), f(1000.0f));
   write(system, reg::kOutput + reg::dac_offset(6), 100);
-  write(system, reg::kOutput + reg::kEncoderStep, 0x10000000);
-  write(system, reg::kOutput + reg::kEncoderLines, 4);
   StepOutputs out = step(system);
   CHECK_EQ(out.code[6], 0u);
   CHECK_EQ(out.frame[6], 0x320000u);
   CHECK_EQ(out.code[5], 0x8000u);
+  CHECK_EQ(out.angle, 0u);
+
+  // the encoder step is a shadow too
+  write(system, reg::kOutput + reg::kEncoderStep, 0x10000000);
+  write(system, reg::kOutput + reg::kEncoderLines, 4);
+  out = step(system);
   CHECK_EQ(out.angle, 0u);
 
   write(system, reg::kOutput + reg::dac_offset(6), 0x9000);
@@ -456,6 +493,7 @@ TEST(solver_reset_keeps_coefficients) {
   write(system, T0 + reg::map(4), 9);
   write(system, T0 + reg::kColumns, 4);
   write(system, T0 + reg::kRun, 1);
+  write(system, reg::kControl, 1u << kCommit);
   step(system);
   write(system, reg::kControl, 1u << kResetSolver);
   CHECK_EQ(read(system, reg::kFault), 1u << kSolverReset);

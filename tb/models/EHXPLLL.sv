@@ -1,14 +1,11 @@
 `timescale 1ps/1ps
-// Behavioural ECP5 EHXPLLL for simulation only
-//
-// The VCO period is the measured reference period times CLKI_DIV divided by
-// the feedback ratio. It is rarely a whole number of picoseconds (4/3 ns at
-// 750 MHz), so we place every VCO half period on the exact grid
-// floor(k * P / N) within each reference period. Each output counts VCO half
-// periods, so outputs of one PLL keep their edges exactly aligned (125, 75
-// and 50 MHz rise together every 40 ns). Phase offsets must be whole half
-// periods of the VCO (FPHASE 0 or 4). The dynamic phase, standby and reset
-// inputs are not modelled.
+// Behavioural ECP5 EHXPLLL for simulation only. The VCO runs from the measured
+// reference period, and because its period at 750 MHz (4/3 ns) is not a whole
+// number of picoseconds, every VCO half period is placed on the exact grid
+// floor(k * P / N) of the reference period. Each output counts VCO half
+// periods, so the outputs of one PLL keep their common edges exactly (125, 75
+// and 50 MHz every 40 ns). Phases must be whole VCO half periods (FPHASE 0 or
+// 4), and the dynamic phase, standby and reset inputs are not modelled.
 /* verilator lint_off WIDTHEXPAND */
 /* verilator lint_off BLKSEQ */
 /* verilator lint_off UNUSEDSIGNAL */

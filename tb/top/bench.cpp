@@ -20,7 +20,7 @@ constexpr int kChannels = lunette::kChannels;
 
 // The model steps window k in this clk_sol cycle of step k + 2, after every
 // access that can still affect the window has completed, and before the
-// window's frame ends in cycle 41 of clk_dac.
+// window's frame ends in cycle 42 of clk_dac.
 constexpr int kModelCycle = 24;
 
 // Three clk_sol periods, because one is not a whole number of picoseconds
@@ -104,6 +104,11 @@ Bench::Bench(const Options& options, Checks& checks, const std::string& scenario
   top_->inject_lane = 0;
   top_->inject_word = 0;
   top_->inject_bit = 0;
+  // every standard check is listed, so that one that never runs fails
+  for (const char* name : {"flow", "timebase", "load", "registers", "counts", "count_bank", "code_bank", "lane_latency",
+                           "frames", "frame_structure", "latency"})
+    check(name);
+
   phy_.resume(1000);
   top_->eval();
   read_probe(*current_);
@@ -500,7 +505,8 @@ bool Bench::timing_sensitive(uint32_t addr, uint32_t data) const {
   uint32_t offset = addr & 0xFFFFF;
   if (addr >> 20 == 3) return trip_pin() == false;
   if (!tile_region(addr)) return false;
-  if (offset == 0) return model_.tile(int(addr >> 20) - 1).run != bool(data & 1);
+  // RUN is a shadow taken by the commit, which carries the timing
+  if (offset == 0) return false;
   bool table = offset < 0x400 || (offset >= 0x500 && offset < 0x580) || (offset >= 0x800 && offset < 0xC00);
   return table && model_.tile(int(addr >> 20) - 1).run;
 }
@@ -604,6 +610,8 @@ void Bench::on_dac_edge() {
 // pins: trip and the DAC links
 
 bool Bench::trip_pin() const { return !current_->trip_n; }
+
+uint32_t Bench::fault_register() const { return current_->fault; }
 
 int Bench::trip_over(int64_t from, int64_t to) const {
   bool level = true;
@@ -709,7 +717,7 @@ void Bench::on_frame(const Frame& frame) {
   int64_t offset = frame.end - t0_dac_;
   int64_t step = floor_div(offset, kStep);
   int64_t in_step = offset - step * kStep;
-  if (in_step == 41 * kDacPeriod) {
+  if (in_step == kFrameEndCycle * kDacPeriod) {
     structure.expect(frame.start == frame.end - 26 * kDacPeriod,
                      format("group %d: slot frame starts %" PRId64 " ps before its end", frame.group,
                             frame.end - frame.start));
@@ -734,7 +742,9 @@ void Bench::on_frame(const Frame& frame) {
 
 void Bench::compare_frame(const Frame& frame, int64_t window) {
   Check& frames = check("frames");
-  int trip = trip_over(frame.start - 100000, frame.end);
+  // The codes of a frame are scaled from 20 ns into its step, while the trip
+  // decides between live and safe codes, so the trip is judged from there.
+  int trip = trip_over(frame.start - 340000, frame.end);
   const lunette::StepOutputs* out = model_output(window);
   auto safe_found = expected_safe_.find(window);
 
@@ -875,7 +885,8 @@ bool Bench::load_image(const std::vector<lunette::ImageLine>& lines) {
 
 bool Bench::clear_trip() {
   if (!send({{kControl, 1u << lunette::kClearTrip}}, "clear trip")) return false;
-  return wait_for([this] { return !trip_pin(); }, 5 * kStep, "trip release");
+  cleared_ = wait_for([this] { return !trip_pin(); }, 5 * kStep, "trip release");
+  return cleared_;
 }
 
 void Bench::inject_parity(int lane, int word, int bit) {
@@ -915,6 +926,7 @@ void Bench::finish() {
   check("load").expect(probe.frames_rejected == 0 && probe.frames_dropped == 0,
                        format("loader rejected %u and dropped %u frames", probe.frames_rejected, probe.frames_dropped));
   check("load").summary(format("%u frames loaded, %u write errors", probe.frames_loaded, probe.write_errors));
+  if (cleared_) check("frames").expect(compared_real_ > 0, "no frame with live codes was compared");
   check("frames").summary(format("%ld with live codes, %ld tripped, %ld while the trip changed, %ld gate pin changes",
                                  compared_real_, compared_safe_, compared_changing_, gate_changes_));
 }

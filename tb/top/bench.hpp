@@ -25,6 +25,9 @@ constexpr int64_t kStep = 1000000;
 constexpr int64_t kMillisecond = 1000000000;
 constexpr int64_t kSysPeriod = 8000;
 constexpr int64_t kDacPeriod = 20000;
+// the slot frame ends at the pin on the clk_dac edge that starts this cycle,
+// one cycle after the fabric register because of the output cell
+constexpr int64_t kFrameEndCycle = 42;
 constexpr int64_t kLatencyLimit = 3000000;
 constexpr uint32_t kControl = 0x000010;
 
@@ -92,6 +95,7 @@ class Bench {
 
   // observations
   bool trip_pin() const;
+  uint32_t fault_register() const;
   bool trip_level_at(int64_t time) const { return trip_over(time, time) == 1; }
   int64_t last_request() const { return last_request_; }
   int64_t edge_latency_steps() const { return edge_latency_steps_; }
@@ -196,6 +200,7 @@ class Bench {
   int64_t structural_latency_ = -1;
   int64_t worst_edge_latency_ = -1;
   int64_t edge_latency_steps_ = 0;
+  bool cleared_ = false;
   long compared_real_ = 0, compared_safe_ = 0, compared_changing_ = 0, gate_changes_ = 0;
 };
 

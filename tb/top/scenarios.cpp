@@ -88,13 +88,23 @@ struct Stretch {
 
 int64_t steps(const Options& options, int64_t count) { return count * options.scale; }
 
+// the trip stays clear over a stretch that expects no fault
+void expect_clear(Bench& bench, int64_t from, const std::string& what) {
+  int64_t trip = bench.trip_fall_after(from);
+  bench.check("trip_clear")
+      .expect(trip == kNever, format("trip asserted %.3f us into %s, FAULT %03X at the end", (trip - from) / 1e6,
+                                     what.c_str(), bench.fault_register()));
+}
+
 // whole cases
 
 void run_case(Bench& bench, const Options& options, const std::string& name, int64_t count) {
   Case data;
   if (!read_case(bench, name, data)) return;
   if (!bring_up(bench, data)) return;
+  int64_t from = bench.now();
   bench.run_steps(steps(options, count));
+  expect_clear(bench, from, "the run");
 }
 
 // worst gate edge, 1 ps after the first sample of every window
@@ -105,7 +115,9 @@ void latency_probe(Bench& bench, const Options& options) {
   if (!bring_up(bench, data)) return;
   Stretch stretch(bench);
   int64_t measured = bench.edge_latency_steps();
+  int64_t from = bench.now();
   bench.run_steps(steps(options, 200));
+  expect_clear(bench, from, "the probe run");
   measured = bench.edge_latency_steps() - measured;
 
   // every compared step must carry an edge just after its first sample
@@ -129,6 +141,7 @@ void commit_across_boundary(Bench& bench, const Options& options) {
   Case data;
   if (!read_case(bench, "back_to_back", data)) return;
   if (!bring_up(bench, data)) return;
+  int64_t from = bench.now();
   bench.run_steps(20);
 
   const uint32_t tile0 = 0x100000, tile1 = 0x200000;
@@ -169,6 +182,7 @@ void commit_across_boundary(Bench& bench, const Options& options) {
     return;
   }
   bench.run_steps(steps(options, 30));
+  expect_clear(bench, from, "the commit run");
 
   std::vector<Landing> live(bench.landings().begin() + long(landed), bench.landings().end());
   int64_t first = live.empty() ? -1 : live.front().step, last = live.empty() ? -1 : live.back().step;
@@ -245,7 +259,9 @@ void solver_reset(Bench& bench, const Options& options) {
   r6.expect(bench.trip_pin(), "trip released before the host cleared it");
   if (!bench.clear_trip()) return;
   Stretch stretch(bench);
+  int64_t from = bench.now();
   bench.run_steps(steps(options, 100));
+  expect_clear(bench, from, "the run after the reset");
 
   Check& r7 = bench.check("r7_latency_after_reset");
   r7.expect(stretch.new_passed() > 0 && stretch.new_failed() == 0,
@@ -371,7 +387,7 @@ void expect_trip_in_step(Bench& bench, Check& check, int64_t sent, unsigned faul
       break;
     }
   }
-  int64_t slot_end = bench.dac_step_start(window + 2) + 41 * kDacPeriod;
+  int64_t slot_end = bench.dac_step_start(window + 2) + kFrameEndCycle * kDacPeriod;
   check.expect(safe_end <= slot_end, format("first safe frame ends %.1f ns after the slot of the faulty window",
                                             (safe_end - slot_end) / 1000.0));
   check.summary(format("fault in window %" PRId64 ", trip %.1f ns into the solve step, safe frame ends %.1f ns into it",
@@ -418,6 +434,7 @@ void host_silence(Bench& bench, const Options&) {
   int64_t last = bench.last_request();
   bench.advance(last + 10 * kMillisecond + 2 * kStep);
   Check& check = bench.check("host_silence_trip");
+  check.expect(!bench.trip_level_at(last), "trip already asserted when the host fell silent");
   int64_t trip = bench.trip_fall_after(last);
   int64_t limit = last + 1250000 * kSysPeriod;
   check.expect(trip != kNever && trip >= limit - 2 * kSysPeriod && trip <= limit + kStep,

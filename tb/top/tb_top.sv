@@ -62,7 +62,8 @@ module tb_top (
 );
 
   // 25 MHz oscillator
-  logic clk_osc = 1'b0;
+  logic clk_osc;
+  initial clk_osc = 1'b0;
   always #20000 clk_osc = !clk_osc;
 
   // unused board pins

@@ -4,10 +4,8 @@ TB_TOP_BUILD := $(abspath $(BUILD))/tb_top
 TB_TOP_BIN := $(TB_TOP_BUILD)/obj/Vtb_top
 TB_TOP_MODEL := $(TB_TOP_BUILD)/model/liblunette_model.a
 TB_TOP_CPP := $(addprefix $(abspath tb/top)/,bench.cpp gates.cpp main.cpp phy.cpp scenarios.cpp)
-TB_TOP_RTL ?= rtl
-TB_TOP_SV := $(wildcard tb/models/*.sv) \
-             $(patsubst rtl/%,$(TB_TOP_RTL)/%,$(shell grep -v '^\s*\#' rtl/files.f)) \
-             $(wildcard tb/checks/*.sv) $(TB_TOP_EXTRA) tb/top/tb_top.sv
+TB_TOP_SV := $(wildcard tb/models/*.sv) $(shell grep -v '^\s*\#' rtl/files.f) \
+             $(wildcard tb/checks/*.sv) tb/top/tb_top.sv
 TB_TOP_JOBS ?= 4
 
 .PHONY: tb-top-build tb-short tb-long
@@ -18,10 +16,10 @@ tb-top-build:
 	@# the generated makefile does not track the model library
 	@[ $(TB_TOP_BIN) -nt $(TB_TOP_MODEL) ] || rm -f $(TB_TOP_BIN)
 	verilator --cc --exe --build --timing -O3 --x-assign unique --x-initial unique \
-	  -Wno-fatal -j $(TB_TOP_JOBS) --threads 1 --timescale 1ps/1ps -I$(TB_TOP_RTL) \
+	  -Wno-fatal -j $(TB_TOP_JOBS) --threads 1 --timescale 1ps/1ps -Irtl \
 	  --top-module tb_top -Mdir $(TB_TOP_BUILD)/obj -o Vtb_top \
 	  -CFLAGS "-O2 -I$(abspath model/include) -I$(abspath tb/top)" \
-	  $(TB_TOP_SV) $(TB_TOP_CPP) $(TB_TOP_MODEL) 2>&1 | tee $(TB_TOP_BUILD)/build.log | grep -v '^ ' | grep -v '^%Warning' ; \
+	  $(TB_TOP_SV) $(TB_TOP_CPP) $(TB_TOP_MODEL) 2>&1 | tee $(TB_TOP_BUILD)/build.log | grep -E '^%(Warning|Error)' ; \
 	  test -x $(TB_TOP_BIN) && ! grep -q '^%Error' $(TB_TOP_BUILD)/build.log
 
 # CI run, every scenario at its short length

@@ -63,7 +63,7 @@ def write_tile(image, tile, topologies, table, keep_sums=False):
         keys = " ".join(f"{k:02x}" for k in topology["keys"][:12])
         more = " ..." if len(topology["keys"]) > 12 else ""
         image.comment(f"tile {tile.index} topology {index}, keys {keys}{more}")
-        matrix = stored_matrix(topology, keep_sums)
+        matrix = stored_matrix(topology, keep_sums, tile.padding)
         for lane in range(LANES):
             for slot in range(2):
                 row = matrix[slot * LANES + lane]
@@ -83,12 +83,12 @@ def write_tile(image, tile, topologies, table, keep_sums=False):
     image.write(base + 0x440, tile.phase_step)
 
 
-def stored_matrix(topology, keep_sums=False):
+def stored_matrix(topology, keep_sums=False, padding=0):
     """Coefficients as stored, with the state part of each row rounded to keep its sum if asked."""
     rows = []
     for a, b in zip(topology["a"], topology["b"]):
         a = binary32.round_keeping_sum(a) if keep_sums else list(a)
-        rows.append(list(a) + list(b))
+        rows.append(list(a) + [0.0] * padding + list(b))
     return rows
 
 
@@ -231,10 +231,10 @@ def compile_circuit(circuit, source_name, command):
     for tile, (topologies, table) in zip(circuit.tiles, compiled):
         write_tile(image, tile, topologies, table, circuit.keep_sums)
     write_outputs(image, circuit)
-    image.comment("take the live values, then start both tiles")
-    image.commit()
+    image.comment("start both tiles and take the live values in the same step")
     for tile in circuit.tiles:
         image.write(tile_base(tile.index), 1)
+    image.commit()
 
     full_scale = []
     for tile in circuit.tiles:

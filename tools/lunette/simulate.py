@@ -110,7 +110,12 @@ class TileRun:
             self.matrices[topology["index"]] = np.hstack(
                 [np.array(topology["a_minus_i"]).reshape(24, -1),
                  np.array(topology["b"]).reshape(24, -1)])
-        self.sources = reference["columns"]
+        # padding columns (zero coefficients, ahead of the inputs) are left out
+        widths = [len(np.array(t["a_minus_i"]).reshape(24, -1)[0]) for t in reference["topologies"]]
+        states = widths[0] if widths else 0
+        columns = reference["columns"]
+        first_input = next((c for c, s in enumerate(columns) if s & 0x20), len(columns))
+        self.sources = columns[:states] + columns[first_input:]
         self.export = reference["export"]
         self.topology_trace = [0]
 

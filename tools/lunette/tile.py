@@ -14,6 +14,7 @@ INPUTS = 8
 GROUPS = 4
 LIVE_VALUES = 16
 COLUMN_LIMIT = 28
+INPUT_FIRST_COLUMN = 12
 INITIAL_COLUMN = 31
 STEP = 1e-6
 COUNT_SCALE = 1.0 / 125.0
@@ -131,7 +132,11 @@ class Tile:
         used_inputs = list(range(len(self.inputs))) or [0]
         self.state_columns = state_columns
         self.input_columns = used_inputs
+        # Input formation finishes at solve cycle 12, so inputs are never read
+        # in an earlier column. Padding columns read row 0 with zero coefficients.
+        self.padding = max(0, INPUT_FIRST_COLUMN - len(state_columns))
         self.column_sources = ([self.row_of[s] for s in state_columns]
+                               + [0] * self.padding
                                + [0x20 | i for i in used_inputs])
         if len(self.column_sources) > COLUMN_LIMIT:
             raise LayoutError(f"tile {self.index}: {len(self.column_sources)} columns, "

@@ -1,9 +1,10 @@
--- UDP bridge request pipeline, one rule per clk_sys cycle
+-- UDP bridge request pipeline, cycle by cycle in clk_sys
 
 const
   Bypass: true;
   ParseStall: true;
   BusWait: true;
+  AnyFrame: true;
   SeqCount: 3;
   EpochCount: 2;
   NonceCount: 2;
@@ -245,9 +246,19 @@ end;
 
 -- Host frames
 
+-- With AnyFrame false the frames are limited to those a host can form: one
+-- open per session, and requests with the epoch of an answered open or with
+-- a stale one.
+function HostCanSend(e: Epoch): boolean;
+begin
+  return AnyFrame
+       | (tables.open & e = tables.epoch & e = reference.epoch)
+       | (e != tables.epoch & e != reference.epoch);
+end;
+
 ruleset n: Nonce do
   rule "open arrives"
-    isundefined(parse.kind)
+    isundefined(parse.kind) & (AnyFrame | !reference.open)
   ==>
   begin
     parse.kind := Open;
@@ -259,7 +270,7 @@ end;
 ruleset e: Epoch; s: Seq do
   ruleset d: Bit do
     rule "write arrives"
-      isundefined(parse.kind)
+      isundefined(parse.kind) & HostCanSend(e)
     ==>
     begin
       parse.kind := Write;
@@ -271,7 +282,7 @@ ruleset e: Epoch; s: Seq do
   end;
 
   rule "readout arrives"
-    isundefined(parse.kind)
+    isundefined(parse.kind) & HostCanSend(e)
   ==>
   begin
     parse.kind := Readout;

@@ -263,6 +263,7 @@ struct StepOutputs {
 struct Tile {
   // host registers
   bool run = false;
+  bool run_shadow = false;
   unsigned columns = 0;
   unsigned export_row = 0;
   uint32_t column[kColumnSlots] = {};

@@ -67,6 +67,7 @@ class Reference {
  private:
   struct TileState {
     bool run = false;
+    bool run_shadow = false;
     bool restart = false;
     double live_shadow[kLive] = {};
     double live[kLive] = {};
