@@ -265,8 +265,9 @@ An access ends with ``error`` and no effect when:
 * the address is not mapped, or not word aligned;
 * the register is in a domain that is held in reset, or whose crossing has not
   yet seen it leave reset (about 70 ns after the release);
-* it is a coefficient write while the tile's ``RUN`` shadow or committed
-  ``RUN`` is 1, or while the tile is running;
+* it is a coefficient read or write while the tile's ``RUN`` shadow or
+  committed ``RUN`` is 1, or while the tile is running, because a host read
+  would take the lane's only read port from the schedule;
 * it is a write of ``COLUMNS`` outside 1 to 31;
 * it is a ``CONTROL`` write with bit 0 or bit 4 set while the solver domain is
   in reset or its crossing has not yet seen the release;
@@ -701,7 +702,7 @@ Where requests meet
    * - table write (``COLUMN``, ``ROW_MODE``, ``INPUT``, ``GROUP``, ``MAP``, ``EXPORT``, ``COLUMNS``) to a running tile
      - accepted and used from the next read of that table. A table spread over several words can be read half-written by one step, so the host halts the tile before it changes one
    * - coefficient read while the tile runs
-     - returns the stored word, and the scheduled reads of the step are not disturbed
+     - ends with ``error``, and the scheduled reads of the step are not disturbed
    * - clear trip while a cause is still present
      - that ``FAULT`` bit stays set and the trip stays asserted. A fault raised in the cycle of the clear stays latched
    * - any access to a domain in reset

@@ -211,8 +211,9 @@ With rules 1 and 2 a request that enters parse right behind another sees the
 state that the earlier request will leave, whether that request still waits
 for the transmitter or not. Rule 3 covers the crossing into the register
 domain, which the bridge reset does not clear. An access that was handed to
-the crossing before the reset is finished or dropped by the far side, and the
-next write waits for it. Rule 4 bounds the wait of a response to one readout
+the crossing before the reset completes in clk_sol with its response dropped,
+and the next write waits for it. The model also lets the far side drop the
+access, so the rule holds either way. Rule 4 bounds the wait of a response to one readout
 packet, which is what keeps live writes moving during a long readout.
 
 Models
@@ -538,7 +539,7 @@ access on the crossing.
      - second access starts
    * - 6
      - bus acknowledge released
-     - access for D2, then reply E2, 1, D2
+     - access for D1 completes, then the access for D2 and reply E2, 1, D2
      - two accesses have shared the crossing, the outcome is undefined
 
 Runs
@@ -562,12 +563,12 @@ work is a legal end state. The liveness properties check progress instead.
      - 215 bits
      - 852,227
      - 7,712,097
-     - 107 s
+     - 104 s
    * - pipeline
      - 200 bits
      - 1,061,958
      - 5,252,780
-     - 70 s
+     - 66 s
 
 About two thirds of each run is the liveness check. ``make model-flaw`` runs
 the eight variants behind the counterexamples single-threaded and takes about

@@ -212,6 +212,9 @@ of a tile reads the same column in the same cycle.
    * - frame sync rises, frame end (``DAC_SYNC_RISE``)
      - clk_dac 41 (820 ns)
      - clk_dac 43 (860 ns)
+   * - frame sync rises at the pin, after the output cell
+     - clk_dac 42 (840 ns)
+     - clk_dac 44 (880 ns)
 
 Fixed offsets
 ~~~~~~~~~~~~~
@@ -882,15 +885,20 @@ same in every step and after every domain reset.
    * - lead-in and frame, capture to frame sync rising (27 bit periods)
      - 540
      - 540
+   * - output cell (ODDRX1F) register of data, sync and clock
+     - 20
+     - 20
    * - total
-     - 2,844
-     - 2,884
+     - 2,864
+     - 2,904
    * - margin to 3 µs
-     - 156
-     - 116
+     - 136
+     - 96
 
-From the window's first sample to the frame end is 2,836 ns in the release
-(2,876 ns after growth). An edge later in the window has a shorter latency, by
+From the window's first sample to the frame end at the pins is 2,856 ns in the
+release (2,896 ns after growth). The top-level testbench measures 2,856 ns on
+every step of every case (``latency`` check, run recorded in
+``runs/tb_short/README.md``). An edge later in the window has a shorter latency, by
 8 ns per sample. The measured figure comes from the top-level testbench run,
 whose ``latency`` check reports the frame end after the window's first sample
 and after the first gate edge of each window, for every step.
@@ -1050,9 +1058,9 @@ reset asserts asynchronously and releases on its own clock.
      - system registers, host watchdog, tiles and links
      - frames in flight are lost, the bridge epoch advances, an access already in the register crossing completes in clk_sol and its response is dropped, no trip
 
-A network reset stops the RXC divider, so the PHY clock monitor is held
-cleared during the reset and restarts its count when the receive path leaves
-reset. A network reset alone therefore never latches PHY clock lost.
+The PHY clock monitor is not part of the network domain. Its RXC divider is
+reset only at power-on and lock loss, so a network reset alone never latches
+PHY clock lost.
 
 No port accepts a transfer while the logic behind it is in reset:
 

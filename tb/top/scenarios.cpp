@@ -113,6 +113,8 @@ void latency_probe(Bench& bench, const Options& options) {
   Case data;
   if (!read_case(bench, "tb_latency", data)) return;
   if (!bring_up(bench, data)) return;
+  // let the frames scaled while the trip was being cleared go by
+  bench.run_steps(4);
   Stretch stretch(bench);
   int64_t measured = bench.edge_latency_steps();
   int64_t from = bench.now();

@@ -1,7 +1,8 @@
 # Murphi models of the host protocol (make model, make model-flaw, make model-mutants)
 
 MURPHI_DIR := verif/murphi
-MURPHI_BUILD := build/murphi
+BUILD ?= build
+MURPHI_BUILD := $(BUILD)/murphi
 MURPHI_CC := cc -O2 -mcx16
 MURPHI_RUMUR := rumur --deadlock-detection off
 MURPHI_COMMA := ,
