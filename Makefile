@@ -4,7 +4,7 @@ BUILD ?= build
 export TMPDIR ?= /tmp
 
 .PHONY: test lint model-test lane-test compiler-test ports-test mutants tb-short \
-        full ooc-lane accuracy model help
+        full ooc-lane accuracy accuracy-smoke model help
 
 help:
 	@echo "make test      CI: lint, model tests, lane cross-check, compiler tests, short"
@@ -44,7 +44,7 @@ ports-test: port-test
 mutants:
 	python3 tools/mutants.py run --work $(abspath $(BUILD))/mutants
 
-test: lint model-test lane-test compiler-test tb-short synth ports-test pack mutants
+test: lint model-test lane-test compiler-test accuracy-smoke tb-short synth ports-test pack mutants
 
 pack: synth
 	mkdir -p $(FLOW_DIR)/pack
@@ -52,5 +52,25 @@ pack: synth
 	  --json $(FLOW_DIR)/lunette.json --pack-only -q -l $(FLOW_DIR)/pack/pack.log
 	grep -A40 "Device utilisation" $(FLOW_DIR)/pack/pack.log | head -45
 
--include tb/top/top.mk
--include verif/murphi/model.mk
+# Full-size runs, outside CI: every seed placed and routed, the lane out of
+# context, 100,000-step accuracy runs, the long testbench and unit utilization
+ACCURACY_CASES := $(filter-out tests/cases/tb_%,$(wildcard tests/cases/*.json))
+
+ooc-lane:
+	OUT=$(BUILD)/lane/ooc flow/lane_ooc.sh
+
+accuracy: model-test
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model runner
+	PYTHONPATH=tools python3 -m lunette.accuracy --steps 100000 --work $(BUILD)/accuracy \
+	  --json $(BUILD)/accuracy/figures.json $(ACCURACY_CASES)
+
+accuracy-smoke: model-test
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model runner
+	for c in buck inverter_rl back_to_back; do \
+	  $(BUILD)/model/lunette_model run tests/cases/$$c.json --steps 5000 || exit 1; done
+
+full: seeds ooc-lane accuracy tb-long units
+
+include tb/top/top.mk
+include verif/murphi/model.mk
+-include flow/units.mk

@@ -268,7 +268,7 @@ An access ends with ``error`` and no effect when:
 * it is a coefficient read or write while the tile's ``RUN`` shadow or
   committed ``RUN`` is 1, or while the tile is running, because a host read
   would take the lane's only read port from the schedule;
-* it is a write of ``COLUMNS`` outside 1 to 31;
+* it is a write of ``COLUMNS`` outside 13 to 31;
 * it is a ``CONTROL`` write with bit 0 or bit 4 set while the solver domain is
   in reset or its crossing has not yet seen the release;
 * it is a write to a read-only register.
@@ -352,7 +352,7 @@ given here or to zero, and keeps the coefficient and map memories.
    * - 0x0008
      - ``COLUMNS``
      - RW
-     - [5:0] column count ``C``, 1 to 31. A step has room for 28, and a larger ``C`` sets the overrun fault
+     - [5:0] column count ``C``, 13 to 31. A step has room for 28, and a larger ``C`` sets the overrun fault. Inputs are never read before column 12, so every real row has at least 13 columns
    * - 0x000C
      - ``EXPORT``
      - RW

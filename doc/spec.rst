@@ -429,7 +429,9 @@ where ``shr(v, d)`` is the arithmetic right shift ``v >>> 16 d`` for
 dropped. No overflow check is made in the loop. Every addend is below 2^66 in
 magnitude, and a row has at most 32 addends (at most 31 columns and the
 preload), so the sum stays below 2^71. ``COLUMNS`` is therefore limited to
-31, which also keeps column 31 free for the initial value.
+31, which also keeps column 31 free for the initial value. It is at least 13,
+because input formation ends at solve cycle 12 and a row always reads at
+least one input, so two rows of one lane never end less than 13 cycles apart.
 
 Because ``Q'`` depends only on exponents, the RTL computes it ahead of the
 mantissa loop, which then holds a registered select, the five-way shift of

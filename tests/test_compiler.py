@@ -14,7 +14,7 @@ sys.path.insert(0, os.path.join(REPOSITORY, "tools"))
 import lunette_compile  # noqa: E402
 from lunette import accuracy, bitexact, circuits, simulate  # noqa: E402
 from lunette.expm import discretize, expm  # noqa: E402
-from lunette.tile import Group, LayoutError, Tile  # noqa: E402
+from lunette.tile import Group, LayoutError, Tile, Topology  # noqa: E402
 
 CASES = os.path.join(REPOSITORY, "tests", "cases")
 CIRCUITS = sorted(glob.glob(os.path.join(CASES, "circuits", "*.json")))
@@ -163,6 +163,35 @@ def test_live_load_enters_through_an_input():
     assert case["events"] == [{"step": 50000, "writes": ["W 00100404 3e4ccccd", "C"]}]
 
 
+def test_full_tile_uses_every_row_column_and_input():
+    case = load_case("full_tile")
+    a_kinds, b_kinds = set(), set()
+    for reference in case["reference"]:
+        assert all(reference["row_names"]), "a row of the tile is left unused"
+        assert len(reference["columns"]) == 28
+        assert len(reference["topologies"]) == 24
+        assert [g["config"] & 3 for g in reference["groups"]].count(0) == 0
+        names = reference["input_names"]
+        assert len(names) == 8
+        for word in reference["inputs"]:
+            a_kinds.add(word & 3)
+            b_kinds.add((word >> 8) & 7)
+        sense_rows = {(g["config"] >> shift) & 0x1F
+                      for g in reference["groups"] for shift in (8, 16, 24)}
+        assert max(sense_rows) < 12
+    assert a_kinds == {0, 1, 2}
+    assert b_kinds == {0, 1, 2, 3, 4}
+    assert case["reference"][0]["row_names"][case["reference"][0]["export"]] == "i_link"
+    assert case["reference"][1]["row_names"][case["reference"][1]["export"]] == "v_dc"
+
+
+def test_full_tile_link_splits_the_link():
+    case = load_case("full_tile_link")
+    names = case["reference"][1]["row_names"]
+    assert [n for n in names if n.startswith("v_dc")] == [f"v_dc{k}" for k in range(6)] + ["v_dc"]
+    assert all(names)
+
+
 # bad descriptions
 
 def test_too_many_sense_rows_are_refused():
@@ -173,6 +202,22 @@ def test_too_many_sense_rows_are_refused():
         tile.groups.append(Group("leg", k, f"i_{k}", f"low_{k}", f"high_{k}", 0.1, 1.0))
     with pytest.raises(LayoutError, match="must be in slot 1"):
         tile.layout()
+
+
+def test_more_than_32_topologies_are_refused():
+    # two legs whose upper and lower states differ give 3 x 3 x 2 x 2 = 36
+    tile = Tile(0)
+    for k in range(4):
+        tile.add_state(f"i_{k}")
+    tile.senses = ["v"]
+    for k in range(4):
+        kind = "leg" if k < 2 else "diode"
+        tile.groups.append(Group(kind, k, f"i_{k}", "v", "v", 0.1, 1.0))
+    tile.topology = lambda states: Topology(
+        {f"i_{k}": {f"i_{k}": -float(1 + state)} for k, state in enumerate(states)}, {"v": {}})
+    tile.layout()
+    with pytest.raises(LayoutError, match="36 topologies"):
+        tile.topologies()
 
 
 def test_missing_parameter_is_refused(tmp_path):
@@ -230,6 +275,20 @@ def test_precharge_charges_the_link_through_the_diodes():
     link = trace[:, 0, state_index(case, 0, "v_dc")]
     assert link[0] == 0.0 and link[-1] > 350.0
     assert max(runs[0].topology_trace) > 1
+
+
+def test_full_tile_charges_both_stores_from_the_grid():
+    case = load_case("full_tile")
+    trace, runs = simulate.run(case, 30000)
+    link = trace[10000:, 1, state_index(case, 1, "v_dc")]
+    assert link.mean() == pytest.approx(700.0, rel=0.03)
+    # the last 20 ms are one grid period, so the means are the DC parts
+    battery = trace[10000:, 0, state_index(case, 0, "i_battery")]
+    grid = trace[10000:, 1, state_index(case, 1, "i_line")]
+    assert battery.mean() < -5.0
+    assert np.abs(grid).max() == pytest.approx(47.0, rel=0.1)
+    assert len(set(runs[0].topology_trace[1:])) >= 2
+    assert len(set(runs[1].topology_trace[1:])) >= 2
 
 
 def test_python_model_tracks_the_double_run():

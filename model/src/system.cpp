@@ -139,7 +139,7 @@ BusResult System::write_tile(int t, uint32_t offset, uint32_t data) {
     return ok();
   }
   if (offset == reg::kColumns) {
-    if ((data & 0x3F) == 0 || (data & 0x20)) return fail();
+    if ((data & 0x3F) < 13 || (data & 0x20)) return fail();
     tile.columns = data & 0x3F;
     return ok();
   }

@@ -83,7 +83,7 @@ std::string write_buck(const std::string& folder, unsigned row_mode,
   std::ofstream image(folder + "/buck.img");
   image << "# buck converter\n";
   const uint32_t t0 = reg::tile(0);
-  image << "W " << hex(t0 + reg::kColumns) << " 3\n";
+  image << "W " << hex(t0 + reg::kColumns) << " d\n";
   image << "W " << hex(t0 + reg::column(0)) << " 0\n";
   image << "W " << hex(t0 + reg::column(1)) << " 1\n";
   image << "W " << hex(t0 + reg::column(2)) << " 20\n";
@@ -165,7 +165,7 @@ TEST(image_lines) {
   CHECK(throws("C 1\n"));
 
   System system;
-  std::istringstream bad("W 100008 3\nW 100002 1\nW 100000 1\nW 180000 1\n");
+  std::istringstream bad("W 100008 d\nW 100002 1\nW 100000 1\nW 180000 1\n");
   std::vector<ImageError> errors = apply_image(system, parse_image(bad, "bad"));
   CHECK_EQ(errors.size(), 2u);
   CHECK_EQ(errors[0].line, 2);

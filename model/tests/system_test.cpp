@@ -51,7 +51,7 @@ float row(const StepOutputs& out, int tile, int r) {
 
 // Row 0 of tile 0 reads input 0 through column 0 with a unit coefficient.
 void pass_through(System& system, uint32_t input) {
-  write(system, T0 + reg::kColumns, 1);
+  write(system, T0 + reg::kColumns, 13);
   write(system, T0 + reg::column(0), 0x20);
   write(system, T0 + reg::input(0), input);
   coefficient(system, T0, 0, 0, 0, 1.0f);
@@ -108,6 +108,7 @@ TEST(registers_field_masks) {
   write(system, T1 + reg::kColumns, 0xFFFFFF9F);
   CHECK_EQ(read(system, T1 + reg::kColumns), 0x1Fu);
   CHECK(system.write(T1 + reg::kColumns, 0).error);
+  CHECK(system.write(T1 + reg::kColumns, 12).error);
   CHECK(system.write(T1 + reg::kColumns, 32).error);
   CHECK_EQ(read(system, T1 + reg::kColumns), 0x1Fu);
   write(system, T1 + reg::input(7), 0xFFFFFFFF);
@@ -205,7 +206,7 @@ TEST(initial_step_loads_column_31) {
 
 TEST(keep_state_rows_integrate) {
   System system;
-  write(system, T0 + reg::kColumns, 2);
+  write(system, T0 + reg::kColumns, 13);
   write(system, T0 + reg::column(0), 0);
   write(system, T0 + reg::column(1), 0x20);
   write(system, T0 + reg::input(0), input_config(0, 0, 0));
@@ -258,7 +259,7 @@ TEST(live_values_take_effect_at_commit) {
 
 TEST(operand_kinds_and_phase) {
   System system;
-  write(system, T0 + reg::kColumns, 5);
+  write(system, T0 + reg::kColumns, 13);
   for (int c = 0; c < 5; c++) write(system, T0 + reg::column(c), 0x20u | unsigned(c));
   for (int r = 0; r < 5; r++) coefficient(system, T0, r, 0, unsigned(r), 1.0f);
   write(system, T0 + reg::input(0), input_config(1, 0, 0));
@@ -305,7 +306,7 @@ TEST(groups_select_topology) {
   write(system, T0 + reg::group_voltage(1), f(0.7f));
   for (int key = 0; key < kMapKeys; key++)
     write(system, T0 + reg::map(key), uint32_t(key % 32));
-  write(system, T0 + reg::kColumns, 1);
+  write(system, T0 + reg::kColumns, 13);
   write(system, T0 + reg::column(0), 1);
   coefficient(system, T0, 1, 0, kInitialColumn, 2.0f);
   coefficient(system, T0, 2, 0, kInitialColumn, 1.0f);
@@ -392,7 +393,7 @@ TEST(faults_latch_trip_and_clear) {
   CHECK_EQ(out.code[0], 65535u);
 
   // a row overflow on a DAC source sets the output fault too
-  write(system, T1 + reg::kColumns, 1);
+  write(system, T1 + reg::kColumns, 13);
   write(system, T1 + reg::column(0), 0x20);
   coefficient(system, T1, 0, 0, 0, 1.0f);
   coefficient(system, T1, 0, 0, kInitialColumn, 3e38f);
@@ -491,7 +492,7 @@ TEST(solver_reset_keeps_coefficients) {
   write(system, reg::kControl, 1u << kClearTrip);
   write(system, T0 + reg::coefficient(2, 9), 0x12345678);
   write(system, T0 + reg::map(4), 9);
-  write(system, T0 + reg::kColumns, 4);
+  write(system, T0 + reg::kColumns, 13);
   write(system, T0 + reg::kRun, 1);
   write(system, reg::kControl, 1u << kCommit);
   step(system);

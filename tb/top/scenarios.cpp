@@ -444,6 +444,206 @@ void host_silence(Bench& bench, const Options&) {
   check.summary(format("trip %.1f ns after the 10 ms limit", trip == kNever ? -1.0 : (trip - limit) / 1000.0));
 }
 
+// accesses issued after a time, as the clk_sys side of the bus saw them end
+std::vector<Access> accesses_after(Bench& bench, int64_t from) {
+  std::vector<Access> found;
+  for (const Access& access : bench.accesses())
+    if (access.start >= from) found.push_back(access);
+  return found;
+}
+
+const Access* find_access(const std::vector<Access>& list, uint32_t addr, uint32_t data) {
+  for (const Access& access : list)
+    if (access.addr == addr && access.data == data) return &access;
+  return nullptr;
+}
+
+long landings_after(Bench& bench, int64_t from) {
+  long count = 0;
+  for (const Landing& landing : bench.landings())
+    if (landing.time >= from) count++;
+  return count;
+}
+
+// network domain reset alone, in the middle of a load frame
+
+void network_reset(Bench& bench, const Options& options) {
+  Case data;
+  if (!read_case(bench, "back_to_back", data)) return;
+  if (!bring_up(bench, data)) return;
+  bench.run_steps(10);
+  Check& latency = bench.check("latency");
+  long latency_before = latency.passed();
+
+  // Shadow writes of unused live values carry no effect without a commit.
+  // The ones after the reset carry a marker, so that a landing shows them.
+  const uint32_t tile0 = 0x100000, tile1 = 0x200000;
+  const uint32_t marker = 0x4E455400;
+  std::vector<Write> writes;
+  for (int i = 0; i < 12; i++) writes.push_back({tile1 + 0x43C - 4u * uint32_t(i % 4), bits(float(i))});
+  writes.push_back({kControl, 1u << lunette::kResetNetwork});
+  for (int i = 0; i < 20; i++) writes.push_back({tile0 + 0x43C, marker + uint32_t(i)});
+
+  int64_t sent = bench.now();
+  Stretch stretch(bench);
+  if (bench.send_timed(writes, 20, bench.step_of(sent) + 2, "network reset in traffic") < 0) return;
+  bench.run_steps(3);
+
+  Check& reset = bench.check("network_reset");
+  long landed = 0, marked = 0;
+  for (const Landing& landing : bench.landings()) {
+    if (landing.time < sent) continue;
+    landed++;
+    if ((landing.data & 0xFFFFFF00) == marker) marked++;
+  }
+  reset.expect(landed == 12 && marked == 0,
+               format("%ld writes of the reset frame reached clk_sol, %ld of them after the reset; expected the 12 "
+                      "before it and none after",
+                      landed, marked));
+  expect_clear(bench, sent, "the network reset");
+  reset.expect(!bench.trip_pin() && (bench.fault_register() & (1u << lunette::kPhyClockLost)) == 0,
+               format("FAULT %03X and trip %d after a network reset alone, expected no PHY clock lost and no trip",
+                      bench.fault_register(), bench.trip_pin()));
+
+  // The reset drops the loader's valid in the cycle that answers its CONTROL
+  // write, so the bench never sees that access end. A system register write
+  // closes it before the next tile access is matched against clk_sol.
+  if (!bench.send({{lunette::reg::kWatchdog, 1}}, "watchdog write after the network reset")) return;
+
+  // loading works again, and the model follows a 5 % step of live value 0
+  uint32_t source = tile0 + lunette::reg::live(0);
+  uint32_t stepped = bits(value(image_value(data, source, 0)) * 1.05f);
+  int64_t reload = bench.now();
+  if (!bench.send({{source, stepped}, {kControl, 1u << lunette::kCommit}}, "live value after the network reset"))
+    return;
+  const Landing* live = nullptr;
+  for (const Landing& landing : bench.landings())
+    if (landing.time >= reload && landing.addr == source) live = &landing;
+  reset.expect(live && live->data == stepped, "the live value sent after the network reset never reached clk_sol");
+  int64_t from = bench.now();
+  bench.run_steps(steps(options, 60));
+  reset.expect(bench.commit_step_after(reload) >= 0, "the commit sent after the network reset never reached clk_sol");
+  expect_clear(bench, from, "the run after the network reset");
+
+  Check& after = bench.check("latency_after_network_reset");
+  after.expect(stretch.new_passed() > 0 && stretch.new_failed() == 0,
+               format("%ld frame mismatches from the reset on", stretch.new_failed()));
+  after.expect(latency.passed() > latency_before && latency.failed() == 0,
+               "latency differs after the network reset or was not measured");
+  after.summary(format("%ld channel frames from the reset on", stretch.new_passed()));
+  reset.summary(format("%ld writes landed before the reset, none after, FAULT %03X, live value and commit loaded "
+                       "after it",
+                       landed, bench.fault_register()));
+}
+
+// refused register accesses while the tiles run
+
+void register_rules(Bench& bench, const Options& options) {
+  Case data;
+  if (!read_case(bench, "full_tile", data)) return;
+  if (!bring_up(bench, data)) return;
+  bench.run_steps(10);
+  expect_clear(bench, bench.now() - 8 * kStep, "the run before the refused writes");
+
+  // COLUMNS outside 1 to 31, then the present value as a write that must pass
+  const uint32_t tile0 = 0x100000, tile1 = 0x200000;
+  uint32_t columns0 = image_value(data, tile0 + lunette::reg::kColumns, 0);
+  uint32_t columns1 = image_value(data, tile1 + lunette::reg::kColumns, 0);
+  std::vector<Write> columns = {
+      {tile0 + lunette::reg::kColumns, 0},  {tile0 + lunette::reg::kColumns, 32},
+      {tile1 + lunette::reg::kColumns, 0},  {tile1 + lunette::reg::kColumns, 32},
+      {tile0 + lunette::reg::kColumns, columns0},
+  };
+  int64_t sent = bench.now();
+  Stretch stretch(bench);
+  if (bench.send_timed(columns, 6, bench.step_of(sent) + 2, "COLUMNS writes") < 0) return;
+
+  // a coefficient of every topology that lanes 0 and 11 read in column 0
+  std::vector<Write> coefficients;
+  for (int lane : {0, 11})
+    for (unsigned topology = 0; topology < 32; topology++)
+      coefficients.push_back({tile0 + lunette::reg::coefficient(lane, int(lunette::coefficient_word(topology, 0, 0))),
+                              bits(1000.0f)});
+  if (!bench.send(coefficients, "coefficient writes to a running tile")) return;
+  bench.run_steps(steps(options, 40));
+  expect_clear(bench, sent, "the run after the refused writes");
+
+  std::vector<Access> seen = accesses_after(bench, sent);
+  Check& check = bench.check("columns_refused");
+  for (size_t i = 0; i < columns.size(); i++) {
+    const Access* access = find_access(seen, columns[i].addr, columns[i].data);
+    bool want = i < 4;
+    check.expect(access && access->error == want,
+                 format("COLUMNS write %06X=%u: %s on the clk_sys bus, expected %s", columns[i].addr, columns[i].data,
+                        !access ? "never seen" : access->error ? "ended with error" : "ended without error",
+                        want ? "error" : "no error"));
+  }
+  check.expect(stretch.new_passed() > 0 && stretch.new_failed() == 0,
+               format("%ld frame mismatches after the COLUMNS writes; the model kept COLUMNS at %u and %u",
+                      stretch.new_failed(), columns0, columns1));
+  check.summary(format("0 and 32 refused on both tiles as seen on the clk_sys bus, %ld channel frames after them "
+                       "match the model with COLUMNS kept at %u",
+                       stretch.new_passed(), columns0));
+
+  Check& write = bench.check("coefficient_write_refused");
+  long refused = 0;
+  for (const Write& item : coefficients) {
+    const Access* access = find_access(seen, item.addr, item.data);
+    write.expect(access && access->error,
+                 format("coefficient write %06X while the tile runs: %s on the clk_sys bus", item.addr,
+                        !access ? "never seen" : access->error ? "ended with error" : "ended without error"));
+    refused += access && access->error ? 1 : 0;
+  }
+  write.expect(stretch.new_failed() == 0, "frames changed after the refused coefficient writes");
+  write.summary(format("%ld of %zu writes ended with error on the clk_sys bus, frames unchanged against the model",
+                       refused, coefficients.size()));
+
+  // The loader replays writes only, and the bench has no other master on the
+  // register bus, so a coefficient read cannot be issued yet.
+  bench.check("coefficient_read_refused")
+      .fail("not run: the load-frame receiver issues only writes, so no coefficient read can reach a running tile");
+}
+
+// CONTROL clear and commit while the solver domain is held in reset
+
+void control_in_reset(Bench& bench, const Options& options) {
+  Case data;
+  if (!read_case(bench, "buck", data)) return;
+  if (!bring_up(bench, data)) return;
+  bench.run_steps(steps(options, 30));
+
+  // Each refused write follows its own reset request in the same frame, a few
+  // clk_sys cycles later, because the domain is held for only 16 cycles.
+  Check& check = bench.check("control_refused_in_reset");
+  const uint32_t commit = 1u << lunette::kCommit, clear = 1u << lunette::kClearTrip;
+  int64_t first = bench.now();
+  long refused = 0;
+  for (uint32_t bits_set : {commit, clear, commit | clear}) {
+    int64_t sent = bench.now();
+    if (bench.send_timed({{kControl, 1u << lunette::kResetSolver}, {kControl, bits_set}}, 20,
+                         bench.step_of(sent) + 2, "CONTROL in solver reset") < 0)
+      return;
+    bench.run_steps(3);
+    check.expect(bench.reset_rise_after(sent) != kNever && bench.reset_fall_after(sent) != kNever,
+                 "the solver domain never went through a reset");
+    const Access* access = find_access(accesses_after(bench, sent), kControl, bits_set);
+    bool ok = access && access->in_reset && access->error && access->end - access->start <= 2 * kSysPeriod;
+    check.expect(ok, format("CONTROL write %02X in the solver reset: %s", bits_set,
+                            !access ? "never seen on the clk_sys bus"
+                                    : format("%s, ended with%s error after %" PRId64 " ns",
+                                             access->in_reset ? "issued in the reset" : "issued outside the reset",
+                                             access->error ? "" : "out", (access->end - access->start) / 1000)
+                                          .c_str()));
+    refused += ok ? 1 : 0;
+  }
+  int64_t committed = bench.commit_step_after(first);
+  check.expect(committed < 0, format("a commit reached clk_sol in step %" PRId64, committed));
+  check.expect(bench.trip_pin(), "trip released after the solver resets, so a clear was taken");
+  check.summary(format("%ld of 3 writes (commit, clear, both) refused with error on the clk_sys bus within one "
+                       "cycle while rst_sol was asserted, no commit pulse in clk_sol, trip held",
+                       refused));
+}
+
 }  // namespace
 
 const std::vector<Scenario>& scenarios() {
@@ -453,6 +653,8 @@ const std::vector<Scenario>& scenarios() {
       {"back_to_back", [](Bench& b, const Options& o) { run_case(b, o, "back_to_back", 300); }},
       {"ladder", [](Bench& b, const Options& o) { run_case(b, o, "ladder", 300); }},
       {"ladder_exact", [](Bench& b, const Options& o) { run_case(b, o, "ladder_exact", 200); }},
+      {"full_tile", [](Bench& b, const Options& o) { run_case(b, o, "full_tile", 300); }},
+      {"full_tile_link_sums", [](Bench& b, const Options& o) { run_case(b, o, "full_tile_link_sums", 200); }},
       {"latency", latency_probe},
       {"commit", commit_across_boundary},
       {"solver_reset", solver_reset},
@@ -460,6 +662,9 @@ const std::vector<Scenario>& scenarios() {
       {"rxc_plus_100ppm", [](Bench& b, const Options& o) { rxc_drift(b, o, 100.0); }},
       {"rxc_minus_100ppm", [](Bench& b, const Options& o) { rxc_drift(b, o, -100.0); }},
       {"faults", faults},
+      {"network_reset", network_reset},
+      {"register_rules", register_rules},
+      {"control_in_reset", control_in_reset},
       {"host_silence", host_silence, true},
   };
   return list;

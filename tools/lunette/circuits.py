@@ -320,11 +320,259 @@ def build_ladder(circuit):
     circuit.dac += [(0, name, full_scale) for name in nodes]
 
 
+# full-size tiles: battery and storage converters on a grid-tied link
+
+def add_ladder(tile, prefix, count, initial, current_scale, voltage_scale):
+    """Series L-R, shunt C sections, currents and node voltages in that order."""
+    currents = [f"i_{prefix}{k}" for k in range(1, count + 1)]
+    nodes = [f"v_{prefix}{k}" for k in range(1, count + 1)]
+    for current, node in zip(currents, nodes):
+        tile.add_state(current, 0.0, current_scale)
+        tile.add_state(node, initial, voltage_scale)
+    return currents, nodes
+
+
+def ladder_derivative(derivative, start, currents, nodes, end, inductance, resistance,
+                      capacitance, end_resistance):
+    """Ladder from node start to the store end through end_resistance.
+
+    Returns the current leaving start. With no sections, start feeds end
+    through end_resistance alone.
+    """
+    previous = start
+    for current, node in zip(currents, nodes):
+        derivative[current] = combine((1.0 / inductance, {previous: 1.0, node: -1.0}),
+                                      (-resistance / inductance, current))
+        previous = node
+    into_end = combine((1.0 / end_resistance, {previous: 1.0, end: -1.0}))
+    for k, node in enumerate(nodes):
+        leaving = currents[k + 1] if k + 1 < len(currents) else into_end
+        derivative[node] = combine((1.0 / capacitance, currents[k]), (-1.0 / capacitance, leaving))
+    return currents[0] if currents else into_end, into_end
+
+
+def build_full_tile(circuit):
+    """Both tiles at 20 states, 8 inputs, 4 groups and all 24 rows.
+
+    Tile 0 is a three-leg interleaved battery converter with a bypass diode
+    and a cable ladder to the battery. Tile 1 holds the link, a single-phase
+    grid bridge with an LCL filter, and a two-leg storage converter with a
+    bypass and a clamp diode. The first leg of each converter tells its upper
+    and lower device apart by on-resistance, which gives 3 x 2 x 2 x 2 = 24
+    topologies per tile, and a second such leg would need 36. A blocked leg
+    carries no current, so its terminal sits at its bus capacitor and the
+    voltage senses are that capacitor and its difference to the link.
+    """
+    p = circuit.parameter
+    battery, link = circuit.tiles
+    thresholds = (p("current_threshold"), p("voltage_threshold"))
+    current_scale = p("full_scale_current")
+    voltage_scale = p("full_scale_voltage")
+
+    # tile 0, battery side
+    battery_legs = p("battery_legs")
+    battery_voltage = p("battery_voltage")
+    leg_currents = [f"i_b{k}" for k in range(len(battery_legs))]
+    for name in leg_currents + ["i_bypass"]:
+        battery.add_state(name, 0.0, current_scale)
+    battery.add_state("v_bus", battery_voltage, voltage_scale)
+    cable_currents, cable_nodes = add_ladder(battery, "c", p("cable_sections"), battery_voltage,
+                                             current_scale, voltage_scale)
+    battery.add_state("v_bat", battery_voltage, voltage_scale)
+    battery.senses = ["v_bus_high"]
+    battery.outputs = ["i_link", "i_battery", "i_legs"]
+    battery.export = "i_link"
+    battery.add_live("aux_conductance", 1.0 / p("aux_load_resistance"))
+    for k, leg in enumerate(battery_legs):
+        battery.add_input(f"u_b{k}", ("import",), ("count", leg), COUNT_SCALE)
+    for k, leg in enumerate(battery_legs):
+        battery.add_input(f"p_b{k}", ("row", leg_currents[k]), ("count", leg), COUNT_SCALE)
+    battery.add_input("v_link", ("import",), ("one",))
+    battery.add_input("i_aux", ("row", "v_bus"), ("live", "aux_conductance"))
+    for k, leg in enumerate(battery_legs):
+        battery.groups.append(Group("leg", leg, leg_currents[k], "v_bus", "v_bus_high",
+                                    thresholds[0], thresholds[1], 0))
+    battery.groups.append(Group("diode", 0, "i_bypass", "v_bus", "v_bus_high",
+                                thresholds[0], thresholds[1], 0))
+
+    leg_inductance = p("battery_leg_inductance")
+    leg_resistance = p("battery_leg_resistance")
+    device = (p("upper_device_resistance"), p("lower_device_resistance"))
+    bus_capacitance = p("bus_capacitance")
+    bypass_inductance = p("bypass_inductance")
+    bypass_resistance = p("bypass_resistance")
+
+    def battery_topology(states):
+        derivative = {}
+        zero = set()
+        for k, current in enumerate(leg_currents):
+            if states[k] == 0:
+                zero.add(current)
+                derivative[current] = {}
+                continue
+            resistance = leg_resistance + (device[states[k] - 1] if k == 0 else device[0])
+            derivative[current] = combine((1.0 / leg_inductance, {f"u_b{k}": 1.0, "v_bus": -1.0}),
+                                          (-resistance / leg_inductance, current))
+        if states[3]:
+            derivative["i_bypass"] = combine(
+                (1.0 / bypass_inductance, {"v_bus": 1.0, "v_link": -1.0}),
+                (-bypass_resistance / bypass_inductance, "i_bypass"))
+        else:
+            zero.add("i_bypass")
+            derivative["i_bypass"] = {}
+        cable_in, battery_in = ladder_derivative(
+            derivative, "v_bus", cable_currents, cable_nodes, "v_bat", p("cable_inductance"),
+            p("cable_resistance"), p("cable_capacitance"), p("battery_resistance"))
+        derivative["v_bus"] = combine(
+            *[(1.0 / bus_capacitance, c) for c in leg_currents],
+            (-1.0 / bus_capacitance, "i_bypass"), (-1.0 / bus_capacitance, "i_aux"),
+            (-1.0 / bus_capacitance, cable_in))
+        derivative["v_bat"] = combine((1.0 / p("battery_capacitance"), battery_in))
+        outputs = {
+            "v_bus_high": {"v_bus": 1.0, "v_link": -1.0},
+            "i_link": combine((1.0, "i_bypass"),
+                              *[(-1.0, f"p_b{k}") for k in range(len(battery_legs))]),
+            "i_battery": combine((-1.0, battery_in)),
+            "i_legs": combine(*[(1.0, c) for c in leg_currents]),
+        }
+        return Topology(derivative, outputs, zero)
+
+    battery.topology = battery_topology
+
+    # tile 1, link, grid bridge and storage
+    bridge_legs = p("bridge_legs")
+    storage_legs = p("storage_legs")
+    storage_voltage = p("storage_voltage")
+    link_count = p("link_sections", 1)
+    links = ["v_dc"] if link_count == 1 else [f"v_dc{k}" for k in range(link_count - 1)] + ["v_dc"]
+    storage_currents = [f"i_s{k}" for k in range(len(storage_legs))]
+    for name in storage_currents + ["i_bypass", "i_clamp"]:
+        link.add_state(name, 0.0, current_scale)
+    link.add_state("v_store", storage_voltage, voltage_scale)
+    for name in links:
+        link.add_state(name, p("initial_vdc"), voltage_scale)
+    for name in ("i_grid", "v_filter", "i_line"):
+        link.add_state(name, 0.0, voltage_scale if name == "v_filter" else current_scale)
+    storage_currents_ladder, storage_nodes = add_ladder(
+        link, "u", p("storage_sections"), storage_voltage, current_scale, voltage_scale)
+    link.add_state("v_ucap", storage_voltage, voltage_scale)
+    link.senses = ["v_store_high", "v_clamp"]
+    link.outputs = ["v_bridge", "i_bridge"]
+    link.export = "v_dc"
+    link.add_live("grid_amplitude", p("grid_amplitude"))
+    link.phase_step = phase_step(p("grid_frequency"))
+    bridge = ("difference", bridge_legs[0], bridge_legs[1])
+    link.add_input("u_bridge", ("row", links[0]), bridge, COUNT_SCALE)
+    link.add_input("p_bridge", ("row", "i_grid"), bridge, COUNT_SCALE)
+    link.add_input("e_grid", ("live", "grid_amplitude"), ("sine", SINE_OFFSET[0]))
+    for k, leg in enumerate(storage_legs):
+        link.add_input(f"u_s{k}", ("row", links[0]), ("count", leg), COUNT_SCALE)
+    for k, leg in enumerate(storage_legs):
+        link.add_input(f"p_s{k}", ("row", storage_currents[k]), ("count", leg), COUNT_SCALE)
+    link.add_input("i_battery_side", ("import",), ("one",))
+    for k, leg in enumerate(storage_legs):
+        link.groups.append(Group("leg", leg, storage_currents[k], "v_store", "v_store_high",
+                                 thresholds[0], thresholds[1], 0))
+    link.groups.append(Group("diode", 0, "i_bypass", "v_store", "v_store_high",
+                             thresholds[0], thresholds[1], 0))
+    link.groups.append(Group("diode", 0, "i_clamp", "v_store", "v_clamp",
+                             thresholds[0], thresholds[1], 0))
+
+    storage_inductance = p("storage_leg_inductance")
+    storage_resistance = p("storage_leg_resistance")
+    segment_capacitance = p("link_capacitance") / link_count
+    segment_resistance = p("link_segment_resistance", 1.0)
+    grid_inductance = p("grid_inductance")
+    line_inductance = p("line_inductance")
+    damping = p("damping_resistance")
+    store_capacitance = p("store_capacitance")
+
+    def link_topology(states):
+        derivative = {}
+        zero = set()
+        for k, current in enumerate(storage_currents):
+            if states[k] == 0:
+                zero.add(current)
+                derivative[current] = {}
+                continue
+            resistance = storage_resistance + (device[states[k] - 1] if k == 0 else device[0])
+            derivative[current] = combine(
+                (1.0 / storage_inductance, {f"u_s{k}": 1.0, "v_store": -1.0}),
+                (-resistance / storage_inductance, current))
+        if states[2]:
+            derivative["i_bypass"] = combine(
+                (1.0 / bypass_inductance, {"v_store": 1.0, links[0]: -1.0}),
+                (-bypass_resistance / bypass_inductance, "i_bypass"))
+        else:
+            zero.add("i_bypass")
+            derivative["i_bypass"] = {}
+        if states[3]:
+            derivative["i_clamp"] = combine((-1.0 / bypass_inductance, "v_store"),
+                                            (-bypass_resistance / bypass_inductance, "i_clamp"))
+        else:
+            zero.add("i_clamp")
+            derivative["i_clamp"] = {}
+
+        # grid bridge into an LCL filter with a damped capacitor
+        filter_current = {"i_grid": 1.0, "i_line": -1.0}
+        derivative["i_grid"] = combine(
+            (1.0 / grid_inductance, {"u_bridge": 1.0, "v_filter": -1.0}),
+            (-damping / grid_inductance, filter_current),
+            (-p("grid_resistance") / grid_inductance, "i_grid"))
+        derivative["v_filter"] = combine((1.0 / p("filter_capacitance"), filter_current))
+        derivative["i_line"] = combine(
+            (1.0 / line_inductance, {"v_filter": 1.0, "e_grid": -1.0}),
+            (damping / line_inductance, filter_current),
+            (-p("line_resistance") / line_inductance, "i_line"))
+
+        # link segments, the bridge and storage at the first, the battery side at the last
+        for j, name in enumerate(links):
+            terms = []
+            if j == 0:
+                terms += [(-1.0, "p_bridge"), (1.0, "i_bypass")]
+                terms += [(-1.0, f"p_s{k}") for k in range(len(storage_legs))]
+            if j > 0:
+                terms.append((1.0 / segment_resistance, {links[j - 1]: 1.0, name: -1.0}))
+            if j + 1 < len(links):
+                terms.append((1.0 / segment_resistance, {links[j + 1]: 1.0, name: -1.0}))
+            if j == len(links) - 1:
+                terms += [(1.0, "i_battery_side"), (-1.0 / p("bleeder_resistance"), name)]
+            derivative[name] = combine(*[(f / segment_capacitance, e) for f, e in terms])
+
+        store_in, ucap_in = ladder_derivative(
+            derivative, "v_store", storage_currents_ladder, storage_nodes, "v_ucap",
+            p("storage_section_inductance"), p("storage_section_resistance"),
+            p("storage_section_capacitance"), p("ucap_resistance"))
+        derivative["v_store"] = combine(
+            *[(1.0 / store_capacitance, c) for c in storage_currents],
+            (-1.0 / store_capacitance, "i_bypass"), (1.0 / store_capacitance, "i_clamp"),
+            (-1.0 / store_capacitance, store_in))
+        derivative["v_ucap"] = combine((1.0 / p("ucap_capacitance"), ucap_in))
+        outputs = {
+            "v_store_high": {"v_store": 1.0, links[0]: -1.0},
+            "v_clamp": {"v_store": -1.0},
+            "v_bridge": {"u_bridge": 1.0},
+            "i_bridge": {"p_bridge": 1.0},
+        }
+        return Topology(derivative, outputs, zero)
+
+    link.topology = link_topology
+    circuit.dac += [(0, c, current_scale) for c in leg_currents]
+    circuit.dac += [(0, "v_bus", voltage_scale), (0, "v_bat", voltage_scale),
+                    (0, "i_battery", current_scale), (0, "i_link", current_scale)]
+    circuit.dac += [(1, "v_dc", voltage_scale), (1, "i_grid", current_scale),
+                    (1, "i_line", current_scale), (1, "v_filter", voltage_scale),
+                    (1, "v_bridge", voltage_scale)]
+    circuit.dac += [(1, c, current_scale) for c in storage_currents]
+    circuit.dac += [(1, "v_store", voltage_scale), (1, "v_ucap", voltage_scale)]
+
+
 BUILDERS = {
     "buck": build_buck,
     "inverter_rl": build_inverter,
     "back_to_back": build_back_to_back,
     "ladder": build_ladder,
+    "full_tile": build_full_tile,
 }
 
 

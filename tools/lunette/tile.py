@@ -110,8 +110,11 @@ class Tile:
             if name not in self.states and name not in self.senses:
                 raise LayoutError(f"tile {self.index}: sense row {name} is not defined")
 
-        first = [s for s in self.states if s in current_rows]
-        rest = [s for s in self.states if s not in current_rows]
+        # States read by the switch groups (currents, and capacitor voltages
+        # used as a blocked leg's terminal) must sit in slot 1.
+        group_rows = set(current_rows + sense_rows)
+        first = [s for s in self.states if s in group_rows]
+        rest = [s for s in self.states if s not in group_rows]
         slot_one = first + list(self.senses)
         if len(slot_one) > LANES:
             raise LayoutError(f"tile {self.index}: {len(slot_one)} rows must be in slot 1")

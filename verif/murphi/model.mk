@@ -7,7 +7,7 @@ MURPHI_CC := cc -O2 -mcx16
 MURPHI_RUMUR := rumur --deadlock-detection off
 MURPHI_COMMA := ,
 
-.PHONY: model model-messages model-pipeline model-flaw model-mutants
+.PHONY: model model-messages model-pipeline model-flaw model-mutants murphi-tools
 
 # Passing runs
 # $(1) model name
@@ -21,6 +21,13 @@ define murphi-pass
 endef
 
 model: model-messages model-pipeline
+
+# rumur comes from Debian's package of that name
+murphi-tools:
+	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur > /dev/null; }
+	command -v rumur > /dev/null
+
+model-messages model-pipeline model-flaw model-mutants: murphi-tools
 
 model-messages:
 	$(call murphi-pass,messages)
