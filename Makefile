@@ -73,4 +73,4 @@ full: seeds ooc-lane accuracy tb-long units
 
 include tb/top/top.mk
 include verif/murphi/model.mk
--include flow/units.mk
+include flow/units.mk

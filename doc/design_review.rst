@@ -8,8 +8,8 @@ carries, and the test or run that covers it. A second reading of the plan
 added the cases S1 to S6. Where the covering test does not exist yet, or has
 not passed, the status says so, and the README's known-issues list carries it.
 
-Status words: *open* means the test or run does not exist yet, *passing*
-names the run that passed, and *failing* names the run that failed.
+Status words: *open* means the test or run does not exist yet or has not
+been run, and *passing* names the run that passed.
 
 .. list-table::
    :header-rows: 1
@@ -25,107 +25,107 @@ names the run that passed, and *failing* names the run that failed.
      - A 700 V link on a 10 kΩ bleeder with 1 mF decays by 1.37 ulp per step. One rounding per row adds a same-sign error every step, 2.2 V over 100,000 steps, 22 times the accuracy bar. A steady 1 A charging current drifts the same way.
      - serious
      - Residual feedback: each row's rounding residual is preloaded into the same row next step, enabled per row.
-     - accuracy runs ``bled_link_fb``, ``bled_link_nofb``, ``charge_fb``, ``charge_nofb``
-     - open
+     - accuracy runs ``link_bled``, ``link_bled_no_feedback``, ``link_charging``, ``link_charging_no_feedback`` (100,000 steps)
+     - passing with feedback (3.1e-8 and 3.2e-8 of full scale). Without feedback the bar is missed (1.8e-3 and 9.8e-4), which is the drift the fix removes, ``runs/accuracy``
    * - R2
      - In discontinuous conduction the diode-off topology sets the inductor current to +0.0, whose sign reads as conducting, so the current chatters between 0 and -0.05 A. Reading zero as blocked instead keeps a precharging link at zero.
      - serious
      - A conduction state per switch group, updated from its previous state, a current sense and voltage senses against thresholds.
-     - accuracy runs ``buck_dcm`` and ``precharge``
-     - open
+     - accuracy runs ``buck_dcm`` and ``precharge``, model group unit tests
+     - passing, ``runs/accuracy``
    * - R3
      - A live load step (buck from 10 Ω to 5 Ω) needs a state times a live value, and both were operand-a kinds.
      - serious
      - Operand b may be a live value. The load enters one step late in the model and the double reference alike.
-     - accuracy runs ``buck_load_step``, ``inverter_load_step``
-     - open
+     - accuracy runs ``buck_load_step`` and ``inverter_load_step``
+     - passing in the model against the double run, ``runs/accuracy``. The top-level testbench does not replay case events, so the RTL has not run a live load step
    * - R4
      - The latency budget left out the gate part of the topology key, the map lookup and the input synchronizer, giving 2,957 ns after growth.
      - moderate
      - The hand-off budget holds every stage and scaling uses two pipelines. The schedule gives 2,836 ns.
-     - top-level testbench latency check on every step, with ``Lp <= 14`` asserted
-     - open
+     - top-level testbench ``latency`` and ``r4_worst_edge`` checks on every step, lane latency check on every row
+     - passing, 2,856 ns on every step and 14 cycles on every lane, ``runs/tb_short``
    * - R5
      - Live-value words cross one at a time, so a set of four or eight is split by a step boundary in a quarter to a half of cases.
      - moderate
      - Shadow registers and a commit that copies every shadow at one step boundary.
-     - top-level testbench commit case (eight values across a boundary)
-     - open
+     - top-level testbench ``commit`` scenario (eight values across a boundary)
+     - passing, ``runs/tb_short``
    * - R6
      - After an odd number of accesses both toggles of a crossing are 1. Resetting clk_sol alone clears only the acknowledge side, so the held request runs again. A network reset in mid-readout replays stale FIFO words.
      - serious
      - Every crossing is reset by either domain's reset and each side waits for the other's release. A FIFO whose far side is in reset refuses writes.
-     - top-level testbench domain-reset cases in mid-traffic, with an access in the first cycle after release
-     - open
+     - top-level testbench ``solver_reset`` scenario, crossing and FIFO benches of their units
+     - passing for the solver domain, ``runs/tb_short``. Network and capture resets in mid-traffic are not in the top-level testbench yet
    * - R7
      - A solver reset restarted the clk_sol step counter at an arbitrary cycle, so frames carried the previous step's codes or mixed two steps.
      - serious
      - The step counters form a timebase that only power-on and lock loss reset. A domain leaving reset resumes at the next step 0.
-     - top-level testbench latency after every single-domain reset
-     - open
+     - top-level testbench ``solver_reset`` latency after the reset
+     - passing, ``runs/tb_short``
    * - R8
      - After a bridge reset every later sequence number was rejected, so the watchdog tripped and the trip could not be cleared. Accepting any number instead runs delayed duplicates.
      - serious
      - An open request with a host nonce sets the expected number and returns a bridge epoch carried in every response.
-     - Murphi message model with resets of both ends
-     - open
+     - Murphi message model with resets of both ends (``make model``)
+     - passing, ``doc/protocol.rst``. The bridge is not built, so no testbench case exists
    * - R9
      - A 1 s readout keeps a one-at-a-time bridge busy for 1 s, so the host watchdog trips after 10 ms and a live write waits up to 1 s.
      - serious
      - Readout requests of at most 256 KB, register requests served between readout packets, every well-formed request feeds the watchdog.
-     - Murphi bridge model. The bridge is not built, so no testbench case exists
-     - open
+     - Murphi bridge pipeline model (``make model``)
+     - passing in the model. The bridge is not built
    * - R10
      - A fault latched just after the once-per-step code capture reached the links 1,000 ns later, and the safe frame ended 1,873 ns after a lost RXC.
      - serious
      - A dedicated trip synchronizer into clk_dac, budgets counted from the event, a 128 ns missing-toggle limit. About 870 ns.
-     - top-level testbench: RXC stopped at every clk_dac offset of a frame, each fault type, trip pin and safe-frame end measured from the event
-     - open
+     - top-level testbench ``rxc_stop`` and ``faults`` scenarios
+     - passing, trip and safe frame measured from the event, ``runs/tb_short``
    * - R11
      - A toggle sampled at the receive rate stays inside the synchronizer's uncertainty for tens of cycles at ±100 ppm, so equal samples look like missing edges.
      - moderate
      - RXC is divided by 16 so that each level lasts 64 ns before it crosses.
-     - top-level testbench with RXC at +100 ppm and -100 ppm, no false trip
-     - open
+     - top-level testbench ``rxc_plus_100ppm`` and ``rxc_minus_100ppm``
+     - passing, ``runs/tb_short``
    * - R12
      - A count of the lane gives about 1,570 LUTs, not 1,300, so the design is about 51,500 LUTs.
      - moderate
      - The plan carries the new estimate. Sharing the row-end normalizer between two lanes is allowed.
      - utilization per unit from the first full place and route
-     - open
+     - open, see ``runs/pnr``
    * - S1
      - With 700 V on the link, a leg that is lower-on for 25 samples, off for 50 and upper-on for 50 averages 280 V when its current flows out and 560 V when it flows in. Both give the same counts and end state, so the plan applied one voltage to both.
      - serious
      - The sampler also counts both-off samples per leg. Input formation adds them to the upper count when the leg's current sense is negative.
-     - model unit test of the corrected count, top-level testbench with dead time on the inverter
-     - open
+     - model unit test ``dead_time_counts_follow_current_sign``, inverter cases in the testbench
+     - passing
    * - S2
      - One voltage-sense row cannot decide both diodes of a blocked leg, because the limits ``v = 0`` and ``v = Vdc`` are not parallel. The row ``v - Vdc`` reads -310 V both for ``v = -10``, ``Vdc = 300`` (lower diode on) and for ``v = 90``, ``Vdc = 400`` (blocked).
      - serious
      - Two sense rows per group, the terminal voltage against zero and the terminal voltage minus the link voltage against zero, each with its threshold.
-     - accuracy run ``precharge`` and the model's group unit tests
-     - open
+     - accuracy run ``precharge``, model group unit tests
+     - passing, ``runs/accuracy``
    * - S3
      - A 480 ns gate pulse inside one window of a blocked buck is lost, because the gate is off at the window end. Light-load output then depends on the PWM phase.
      - serious
      - A blocked group whose gate was on during the window enters the freewheeling state for that step.
-     - model group unit test and accuracy run ``buck_dcm`` with a pulse inside one window
-     - open
+     - model group unit test ``group_leg_rules_in_order``, accuracy run ``buck_dcm``
+     - passing
    * - S4
      - A 20-state tile needs rows for its exported current and its sense voltages, so only 16 real states fit when just ``S`` rows are scheduled.
      - serious
      - All ``2L`` rows are scheduled and a column table lists only the states.
-     - top-level testbench cases that use rows 20 to 23
-     - open
+     - lane cross-check over all rows, full-size case in the top-level testbench
+     - lane level passing. No circuit case fills rows 20 to 23 yet
    * - S5
      - A 1 mF link on 6.7 kΩ has a diagonal coefficient of ``1 - 1.493e-7``. Binary32 stores ``1 - 1.788e-7``, so the tile decays 20 % too fast (2.0 V after 100,000 steps), and a double run of the rounded matrices hides it.
      - serious
      - State rows store ``A - I`` and preload the old state with its residual. The double reference runs the unrounded matrices.
-     - accuracy run ``bled_link_fb`` against the unrounded reference
-     - open
+     - accuracy run ``link_bled`` against the unrounded reference
+     - passing, ``runs/accuracy``
    * - S6
      - A late duplicate of an open resets the expected number to 1 without changing the epoch, so a late duplicate of request 1 executes again. A delayed request from before a host restart can do the same.
      - serious
      - Every open with a new nonce advances the epoch. An open that repeats the current nonce is answered from the cached response.
-     - Murphi message model, with the unfixed variant shown to fail
-     - open
+     - Murphi message model, fixed and unfixed (``make model``, ``make model-flaw``)
+     - passing, and the unfixed variant fails as expected, ``doc/protocol.rst``

@@ -545,18 +545,23 @@ void register_rules(Bench& bench, const Options& options) {
   bench.run_steps(10);
   expect_clear(bench, bench.now() - 8 * kStep, "the run before the refused writes");
 
-  // COLUMNS outside 1 to 31, then the present value as a write that must pass
+  // COLUMNS outside 13 to 31 on both tiles. The second frame writes the
+  // present values in the same step as the writes of 12, so that a wrongly
+  // taken 12 never reaches a solve and the rest of the run stays comparable.
   const uint32_t tile0 = 0x100000, tile1 = 0x200000;
-  uint32_t columns0 = image_value(data, tile0 + lunette::reg::kColumns, 0);
-  uint32_t columns1 = image_value(data, tile1 + lunette::reg::kColumns, 0);
-  std::vector<Write> columns = {
-      {tile0 + lunette::reg::kColumns, 0},  {tile0 + lunette::reg::kColumns, 32},
-      {tile1 + lunette::reg::kColumns, 0},  {tile1 + lunette::reg::kColumns, 32},
-      {tile0 + lunette::reg::kColumns, columns0},
+  const uint32_t at0 = tile0 + lunette::reg::kColumns, at1 = tile1 + lunette::reg::kColumns;
+  uint32_t columns0 = image_value(data, at0, 0);
+  uint32_t columns1 = image_value(data, at1, 0);
+  std::vector<std::vector<Write>> frames = {
+      {{at0, 0}, {at0, 32}, {at1, 0}, {at1, 32}},
+      {{at0, 12}, {at1, 12}, {at0, columns0}, {at1, columns1}},
   };
   int64_t sent = bench.now();
   Stretch stretch(bench);
-  if (bench.send_timed(columns, 6, bench.step_of(sent) + 2, "COLUMNS writes") < 0) return;
+  for (const std::vector<Write>& frame : frames)
+    if (bench.send_timed(frame, 6, bench.step_of(bench.now()) + 2, "COLUMNS writes") < 0) return;
+  bench.run_steps(steps(options, 20));
+  long columns_passed = stretch.new_passed(), columns_failed = stretch.new_failed();
 
   // a coefficient of every topology that lanes 0 and 11 read in column 0
   std::vector<Write> coefficients;
@@ -564,26 +569,28 @@ void register_rules(Bench& bench, const Options& options) {
     for (unsigned topology = 0; topology < 32; topology++)
       coefficients.push_back({tile0 + lunette::reg::coefficient(lane, int(lunette::coefficient_word(topology, 0, 0))),
                               bits(1000.0f)});
+  Stretch after(bench);
   if (!bench.send(coefficients, "coefficient writes to a running tile")) return;
-  bench.run_steps(steps(options, 40));
+  bench.run_steps(steps(options, 30));
   expect_clear(bench, sent, "the run after the refused writes");
 
   std::vector<Access> seen = accesses_after(bench, sent);
   Check& check = bench.check("columns_refused");
-  for (size_t i = 0; i < columns.size(); i++) {
-    const Access* access = find_access(seen, columns[i].addr, columns[i].data);
-    bool want = i < 4;
-    check.expect(access && access->error == want,
-                 format("COLUMNS write %06X=%u: %s on the clk_sys bus, expected %s", columns[i].addr, columns[i].data,
-                        !access ? "never seen" : access->error ? "ended with error" : "ended without error",
-                        want ? "error" : "no error"));
-  }
-  check.expect(stretch.new_passed() > 0 && stretch.new_failed() == 0,
+  for (const std::vector<Write>& frame : frames)
+    for (const Write& item : frame) {
+      const Access* access = find_access(seen, item.addr, item.data);
+      bool want = item.data < 13 || item.data > 31;
+      check.expect(access && access->error == want,
+                   format("COLUMNS write %06X=%u: %s on the clk_sys bus, expected %s", item.addr, item.data,
+                          !access ? "never seen" : access->error ? "ended with error" : "ended without error",
+                          want ? "error" : "no error"));
+    }
+  check.expect(columns_passed > 0 && columns_failed == 0,
                format("%ld frame mismatches after the COLUMNS writes; the model kept COLUMNS at %u and %u",
-                      stretch.new_failed(), columns0, columns1));
-  check.summary(format("0 and 32 refused on both tiles as seen on the clk_sys bus, %ld channel frames after them "
-                       "match the model with COLUMNS kept at %u",
-                       stretch.new_passed(), columns0));
+                      columns_failed, columns0, columns1));
+  check.summary(format("0, 12 and 32 refused on both tiles as seen on the clk_sys bus, %ld channel frames after "
+                       "them match the model with COLUMNS kept at %u and %u",
+                       columns_passed, columns0, columns1));
 
   Check& write = bench.check("coefficient_write_refused");
   long refused = 0;
@@ -594,9 +601,11 @@ void register_rules(Bench& bench, const Options& options) {
                         !access ? "never seen" : access->error ? "ended with error" : "ended without error"));
     refused += access && access->error ? 1 : 0;
   }
-  write.expect(stretch.new_failed() == 0, "frames changed after the refused coefficient writes");
-  write.summary(format("%ld of %zu writes ended with error on the clk_sys bus, frames unchanged against the model",
-                       refused, coefficients.size()));
+  write.expect(after.new_passed() > 0 && after.new_failed() == 0,
+               format("%ld frame mismatches after the refused coefficient writes", after.new_failed()));
+  write.summary(format("%ld of %zu writes ended with error on the clk_sys bus, %ld channel frames after them match "
+                       "the model",
+                       refused, coefficients.size(), after.new_passed()));
 
   // The loader replays writes only, and the bench has no other master on the
   // register bus, so a coefficient read cannot be issued yet.

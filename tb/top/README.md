@@ -50,7 +50,7 @@ Each scenario reports these checks, named `scenario.check`.
 | `rxc_stop` | buck | RXC stopped at eight clk_dac offsets, trip and safe frame end within 1 µs of the last RXC edge (`r10_rxc_stop_NN`) |
 | `rxc_plus_100ppm`, `rxc_minus_100ppm` | buck | no trip for a whole run (`r11_no_false_trip`) |
 | `network_reset` | back-to-back | CONTROL bit 3 in the middle of a load frame: the writes before it land and none after, no trip and no PHY clock lost, then a live value and a commit load again (`network_reset`), frames and latency unchanged (`latency_after_network_reset`) |
-| `register_rules` | full tile | COLUMNS writes of 0 and 32 end with error on both tiles and a write of the present value passes, and the frames after them still match the model, which kept the old value (`columns_refused`); coefficient writes to a running tile end with error and change no frame (`coefficient_write_refused`); a coefficient read is not possible through the loader, so `coefficient_read_refused` fails as not run |
+| `register_rules` | full tile | COLUMNS writes of 0, 12 and 32 end with error on both tiles and writes of the present values pass, and the frames after them still match the model, which kept the old value (`columns_refused`); coefficient writes to a running tile end with error and change no frame (`coefficient_write_refused`); a coefficient read is not possible through the loader, so `coefficient_read_refused` fails as not run |
 | `control_in_reset` | buck | CONTROL writes of commit, clear and both, issued while the solver domain is held in reset, end with error in one cycle, and no commit reaches clk_sol (`control_refused_in_reset`) |
 | `faults` | buck | an infinite live value and a flipped coefficient bit each trip within the step that uses them and make the next slot frame safe |
 | `host_silence` | buck | trip 10 ms after the last load frame (long run only) |
