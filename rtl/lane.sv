@@ -53,7 +53,7 @@ module lane #(
   logic [6:1]                 first;
   logic [WINDOW_STAGE:1]      last;
   logic [WINDOW_STAGE:1]      slot;
-  logic [5:1]                 init;
+  logic [6:1]                 init;
   logic [WINDOW_STAGE:1][1:0] mode;
 
   always_ff @(posedge clk) begin
@@ -61,7 +61,7 @@ module lane #(
     first <= {first[5:1], col_first};
     last  <= {last[WINDOW_STAGE-1:1], col_last};
     slot  <= {slot[WINDOW_STAGE-1:1], col_slot};
-    init  <= {init[4:1], col_init};
+    init  <= {init[5:1], col_init};
     mode  <= {mode[WINDOW_STAGE-1:1], col_slot ? mode_slot2 : mode_slot1};
     if (rst) valid <= '0;
   end
@@ -165,7 +165,7 @@ module lane #(
   logic        zero_5;
 
   always_ff @(posedge clk) begin
-    product_5 <= {part_outer_4[47:18] + 30'(part_mid_4), part_outer_4[17:0]};
+    product_5 <= part_outer_4 + 48'({part_mid_4, 18'b0});
     q_5       <= q_4;
     r_5       <= r_4;
     sign_5    <= sign_4;
@@ -186,7 +186,6 @@ module lane #(
   logic [2:0]       window_shift_6;
   logic [2:0]       term_shift_6;
   logic [4:0]       q_6;
-  logic [66:0]      preload_6;
 
   function automatic logic [2:0] clamp_shift(logic [4:0] steps);
     return steps > 5'd4 ? 3'd5 : steps[2:0];
@@ -204,19 +203,14 @@ module lane #(
 
   always_ff @(posedge clk) begin
     if (valid[5]) q_run <= q_next;
-    term_6         <= zero_5 ? '0 : ({15'b0, product_5, 3'b000} << r_5) ^ {66{sign_5}};
+    term_6         <= zero_5 ? '0 : {15'b0, product_5, 3'b000} << r_5;
     sign_6         <= sign_5;
     window_shift_6 <= q_rises ? clamp_shift(q_diff[4:0]) : 3'd0;
     term_shift_6   <= q_rises ? 3'd0 : clamp_shift(q_fall);
     q_6            <= q_next;
-    preload_6      <= init[5] ? '0 : preload_window[slot[5]];
   end
 
   // 6: coarse alignment of the term, loop select
-  //
-  // A negative term arrives as its ones' complement, so the alignment fills
-  // with its sign. The missing one goes in as the carry when no set bit of the
-  // term was shifted out, which gives the floor of the arithmetic shift.
   logic [71:0]        aligned;
   logic               exact;
   logic               negate;
@@ -227,27 +221,30 @@ module lane #(
 
   always_comb begin
     case (term_shift_6)
-      3'd0:    aligned = {{6{sign_6}}, term_6};
-      3'd1:    aligned = {{22{sign_6}}, term_6[65:16]};
-      3'd2:    aligned = {{38{sign_6}}, term_6[65:32]};
-      3'd3:    aligned = {{54{sign_6}}, term_6[65:48]};
-      3'd4:    aligned = {{70{sign_6}}, term_6[65:64]};
+      3'd0:    aligned = 72'(term_6);
+      3'd1:    aligned = 72'(term_6[65:16]);
+      3'd2:    aligned = 72'(term_6[65:32]);
+      3'd3:    aligned = 72'(term_6[65:48]);
+      3'd4:    aligned = 72'(term_6[65:64]);
       default: aligned = '0;
     endcase
 
     case (term_shift_6)
       3'd0:    exact = 1'b1;
-      3'd1:    exact = &term_6[15:0];
-      3'd2:    exact = &term_6[31:0];
-      3'd3:    exact = &term_6[47:0];
-      default: exact = &term_6[63:0];
+      3'd1:    exact = term_6[15:0] == '0;
+      3'd2:    exact = term_6[31:0] == '0;
+      3'd3:    exact = term_6[47:0] == '0;
+      default: exact = term_6[63:0] == '0;
     endcase
 
     negate = sign_6 && term_shift_6 <= 3'd4;
   end
 
+  // A negative term enters the loop as its ones' complement. The missing one
+  // goes in as the carry when no set bit was shifted out, which gives the
+  // floor of the arithmetic shift.
   always_ff @(posedge clk) begin
-    addend_7 <= aligned;
+    addend_7 <= aligned ^ {72{negate}};
     carry_7  <= negate && exact;
     select_7 <= '0;
     if (window_shift_6 <= 4) select_7[window_shift_6] <= 1'b1;
@@ -279,7 +276,7 @@ module lane #(
   assign load = valid[6] && first[6];
 
   always_ff @(posedge clk) begin
-    if (load)          window <= 72'(signed'(preload_6));
+    if (load)          window <= init[6] ? '0 : 72'(signed'(preload_window[slot[6]]));
     else if (valid[7]) window <= sum;
     if (valid[7] && last[7]) final_window <= sum;
     q_8 <= q_7;

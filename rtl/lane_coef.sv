@@ -11,7 +11,6 @@ module lane_coef (
 
   logic [35:0] write_word;
   logic [10:0] read_addr;
-  logic [1:0]  block_1;
   logic [35:0] block_data [4];
 
   // parity per byte
@@ -39,15 +38,19 @@ module lane_coef (
       if (host_write && host_addr[10:9] == 2'(b)) memory[host_addr[8:0]] <= write_word;
     end
 
-    always_ff @(posedge clk) data <= memory[read_addr[8:0]];
+    // An unaddressed block resets its output register, so the block select
+    // below is a plain OR.
+    always_ff @(posedge clk) begin
+      if (read_addr[10:9] != 2'(b)) data <= '0;
+      else                          data <= memory[read_addr[8:0]];
+    end
 
     assign block_data[b] = data;
   end
 
   // block select
   always_ff @(posedge clk) begin
-    block_1 <= read_addr[10:9];
-    word    <= block_data[block_1];
+    word <= block_data[0] | block_data[1] | block_data[2] | block_data[3];
   end
 
 endmodule
