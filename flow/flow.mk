@@ -57,7 +57,9 @@ TIMING_CLOCKS ?= --clock clk_sys=125 --clock clk_sys90=125 --clock clk_sol=75 --
                  --clock clk_mem=100 --clock clk_mem_pin=100 --clock 'clk_rx|rgmii_rxc=125'
 TIMING_CROSSINGS ?=
 
-# The old report is removed first because a failing run may not rewrite it
+# The old report is removed first because a failing run may not rewrite it.
+# The default placer is used: on the whole design the static placer never
+# legalized the block RAMs (RAM overlap stayed at 33 % after 2,400 iterations).
 pnr: synth
 	mkdir -p $(SEED_DIR)
 	$(STAGE) --name pnr-seed$(SEED) --inputs $(FLOW_DIR)/lunette.json $(LPF) \
@@ -65,7 +67,7 @@ pnr: synth
 	  --cmd "rm -f $(SEED_DIR)/lunette.config $(SEED_DIR)/report.json $(SEED_DIR)/pnr.log; \
 	         nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(LPF) \
 	           --json $(FLOW_DIR)/lunette.json --textcfg $(SEED_DIR)/lunette.config \
-	           --report $(SEED_DIR)/report.json --placer static --seed $(SEED) --threads 2 \
+	           --report $(SEED_DIR)/report.json --seed $(SEED) --threads 2 \
 	           -q -l $(SEED_DIR)/pnr.log"
 
 timing: synth

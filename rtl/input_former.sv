@@ -4,7 +4,7 @@
 // multiplier, one input per cycle, and writes them to a small distributed RAM
 // that the column broadcast reads. Counts are corrected for dead time at
 // COUNT_VALID and converted to binary32 just ahead of the multiplier, so input
-// 7 is ready in timebase cycle 18. The sine operand reads a 1024-entry table
+// 7 leaves the multiplier in timebase cycle 17. The sine operand reads a 1024-entry table
 // at the tile phase, which the initial step clears and every normal step
 // advances by the live PHASE_STEP.
 module input_former
@@ -218,7 +218,9 @@ module input_former
   always_ff @(posedge clk)
     if (product_valid) u_memory[product_index] <= product;
 
-  assign u_value = u_memory[u_index];
+  // The column broadcast reads an input in the cycle that writes it, so the
+  // product bypasses the store.
+  assign u_value = product_valid && product_index == u_index ? product : u_memory[u_index];
   assign fault   = product_fault;
 
 endmodule

@@ -108,16 +108,19 @@ module output_unit (
   end
 
   // scaling pipelines
-  // Channel n of pipeline p has its row addressed in cycle OUT_START + n, its
-  // value and registers arrive one cycle later, and its code leaves the
-  // pipeline six cycles after that, so the last code is ready in OUT_BANK.
-  logic [2:0]             slot;
+  // Channel n of pipeline p has its row addressed in cycle OUT_START + n - 1,
+  // a cycle ahead of the tile's read so that the tile can register its row
+  // select. The value and registers arrive in cycle OUT_START + n + 1, and the
+  // code leaves the pipeline six cycles after that, so the last code is ready
+  // in OUT_BANK.
+  logic [2:0]             slot, slot_ahead;
   logic [1:0][4:0]        rd_row;
   logic [1:0][31:0]       value_t0, value_t1;
   logic [1:0]             nan;
   logic [1:0][7:0][15:0]  codes, safes;
 
-  assign slot     = 3'(tb_sol - 7'(OUT_START - 1));
+  assign slot       = 3'(tb_sol - 7'(OUT_START - 1));
+  assign slot_ahead = 3'(tb_sol - 7'(OUT_START - 2));
   assign value_t0 = {value_b_t0, value_a_t0};
   assign value_t1 = {value_b_t1, value_a_t1};
   assign rd_row_a = rd_row[0];
@@ -131,7 +134,7 @@ module output_unit (
     logic        write_here;
     logic [7:0]  source_valid, gain_valid, offset_valid, safe_valid;
     logic [2:0]  slot_row;
-    logic        tile_row, tile_fetch;
+    logic        tile_row, tile_read, tile_fetch;
     logic [31:0] gain_fetch;
     logic [15:0] offset_fetch, safe_fetch;
     logic [15:0] code, code_safe;
@@ -154,16 +157,17 @@ module output_unit (
 
     // row address
     always_ff @(posedge clk_sol) begin
-      slot_row <= slot;
-      if (source_valid[slot])
-        {rd_row[p], tile_row} <= source_copy[slot];
+      slot_row  <= slot;
+      tile_read <= tile_row;
+      if (source_valid[slot_ahead])
+        {rd_row[p], tile_row} <= source_copy[slot_ahead];
       else
         {rd_row[p], tile_row} <= '0;
     end
 
     // gain, offset and safe code
     always_ff @(posedge clk_sol) begin
-      tile_fetch   <= tile_row;
+      tile_fetch   <= tile_read;
       gain_fetch   <= gain_valid[slot_row] ? {gain_copy[slot_row], 6'd0} : '0;
       offset_fetch <= offset_valid[slot_row] ? offset_copy[slot_row] : OFFSET_RESET;
       safe_fetch   <= safe_valid[slot_row] ? safe_copy[slot_row] : SAFE_RESET;

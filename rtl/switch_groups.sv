@@ -19,7 +19,8 @@ module switch_groups
   input  leg_count_t [LEGS-1:0]    counts,
   input  logic [GROUPS-1:0][28:0]  group_config,
 
-  output logic [LANES-1:0]         sense_select,
+  output logic                     sense_request,
+  output logic [4:0]               sense_row,
   input  logic [31:0]              sense_value,
   output logic [2:0]               threshold_request,
   input  logic [31:0]              threshold,
@@ -76,18 +77,16 @@ module switch_groups
   wire [4:0] scan_row = scan_sense == 2'd0 ? sense_rows[scan_group][0]
                       : scan_sense == 2'd1 ? sense_rows[scan_group][1] : sense_rows[scan_group][2];
 
-  // row select, then row read
+  // row request, select registered in the tile, then row read
   logic       select_valid;
   logic [1:0] select_group, select_sense;
 
+  assign sense_request = scan_active;
+  assign sense_row     = scan_row;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      select_valid <= 1'b0;
-      sense_select <= '0;
-    end else begin
-      select_valid <= scan_active;
-      for (int l = 0; l < LANES; l++) sense_select[l] <= scan_active && scan_row == 5'(l);
-    end
+    if (rst) select_valid <= 1'b0;
+    else     select_valid <= scan_active;
     select_group <= scan_group;
     select_sense <= scan_sense;
   end
@@ -115,7 +114,7 @@ module switch_groups
   wire threshold_nan   = compare_threshold[30:23] == 8'hFF && compare_threshold[22:0] != '0;
   wire ordered         = !value_nan && !threshold_nan && !(value_zero && compare_threshold[30:0] == '0);
   wire magnitude_above = compare_value[30:0] > compare_threshold[30:0];
-  wire magnitude_below = compare_value[30:0] < compare_threshold[30:0];
+  wire magnitude_below = !magnitude_above && compare_value[30:0] != compare_threshold[30:0];
 
   // value > threshold, value < -threshold, value < 0
   wire above = ordered && (value_sign != threshold_sign ? threshold_sign

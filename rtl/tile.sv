@@ -145,18 +145,19 @@ module tile
   logic [LANES-1:0]       result_valid, result_slot, parity_error, arith_fault;
   logic [LANES-1:0][31:0] result;
   logic [ROWS-1:0]        service_select;
-  logic [LANES-1:0]       sense_select;
-  logic [31:0]            service_value, sense_value;
-  logic                   row_request;
-  logic [4:0]             row_request_index;
+  logic [31:0]            service_value;
+  logic                   row_request, sense_request;
+  logic [4:0]             row_request_index, sense_row;
 
-  // the export row at EXPORT_CYCLE, input rows from the cycle after COUNT_VALID
+  // One port reads the export row at EXPORT_CYCLE, input rows from the cycle
+  // after COUNT_VALID and sense rows after the slot 1 results, never at once.
   always_ff @(posedge clk) begin
     if (rst) service_select <= '0;
     else begin
       for (int r = 0; r < ROWS; r++)
         service_select[r] <= (tb_cycle == 7'(EXPORT_CYCLE - 1) && export_row == 5'(r))
-                          || (row_request && row_request_index == 5'(r));
+                          || (row_request && row_request_index == 5'(r))
+                          || (r < LANES && sense_request && sense_row == 5'(r));
     end
   end
 
@@ -172,8 +173,6 @@ module tile
     .operand_value  (row_value),
     .service_select,
     .service_value,
-    .sense_select,
-    .sense_value,
     .out_row_a,
     .out_row_b,
     .out_value_a,
@@ -207,8 +206,9 @@ module tile
     .slot1_written,
     .counts,
     .group_config,
-    .sense_select,
-    .sense_value,
+    .sense_request,
+    .sense_row,
+    .sense_value  (service_value),
     .threshold_request,
     .threshold,
     .state        (group_state),

@@ -6,7 +6,8 @@
 // cycle, and the wide ones are read through an address registered a cycle
 // ahead. Every live value has two slots, and a commit flips the slot of each
 // word written since the last commit, which copies all shadows at once. The
-// topology map is block RAM and keeps its contents through a reset.
+// live values and the topology map are block RAM, and only the map keeps its
+// contents through a reset, because the live values have valid bits too.
 module tile_regs
   import lunette_pkg::*;
 (
@@ -110,7 +111,7 @@ module tile_regs
              || hit_input || hit_live || hit_phase || hit_group || hit_map || hit_coef;
   wire access_error = req_addr[1:0] != 2'd0 || !mapped || (req_write && hit_status)
                    || (hit_coef && (run_shadow || run_held || running))
-                   || (req_write && hit_columns && (req_wdata[5:0] == 6'd0 || req_wdata[5]));
+                   || (req_write && hit_columns && (req_wdata[5:0] < 6'd13 || req_wdata[5]));
 
   wire decode    = access == DECODE;
   wire do_write  = decode && req_write && !access_error;
@@ -252,8 +253,12 @@ module tile_regs
   wire [31:0] threshold_host =
       threshold_host_present ? threshold_memory[threshold_host_address] : '0;
 
-  // live values, word {slot, value}
-  logic [31:0] live_memory [32];
+  // live values, word {slot, value}, in block RAM
+  // We keep three copies, one per reader, because a block RAM with a 32-bit
+  // word has only one write and one read port.
+  (* ram_style = "block" *) logic [31:0] live_memory_a    [32];
+  (* ram_style = "block" *) logic [31:0] live_memory_b    [32];
+  (* ram_style = "block" *) logic [31:0] live_memory_host [32];
   logic [31:0] live_valid;
   logic [15:0] live_slot, live_dirty;
 
@@ -262,11 +267,13 @@ module tile_regs
   // A shadow write in the commit cycle must miss the slot that becomes live.
   wire       live_write_slot = (commit && live_dirty[live_word]) ? live_slot[live_word]
                                                                  : !live_slot[live_word];
+  wire [4:0] live_write_address = {live_write_slot, live_word};
 
-  initial for (int i = 0; i < 32; i++) live_memory[i] = '0;
-
-  always_ff @(posedge clk)
-    if (live_write) live_memory[{live_write_slot, live_word}] <= req_wdata;
+  initial begin
+    for (int i = 0; i < 32; i++) live_memory_a[i] = '0;
+    for (int i = 0; i < 32; i++) live_memory_b[i] = '0;
+    for (int i = 0; i < 32; i++) live_memory_host[i] = '0;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -280,13 +287,15 @@ module tile_regs
       end
       if (live_write) begin
         live_dirty[live_word] <= 1'b1;
-        live_valid[{live_write_slot, live_word}] <= 1'b1;
+        live_valid[live_write_address] <= 1'b1;
       end
     end
   end
 
-  logic [4:0] live_address_a, live_address_b, live_address_host;
-  logic       live_present_a, live_present_b, live_present_host;
+  // Operands read the live slot and a write always goes to the other one, so
+  // reading the old word at a write edge gives the same value as the new one.
+  logic [31:0] live_word_a, live_word_b, live_word_host;
+  logic        live_present_a, live_present_b, live_present_host;
   wire  [3:0] next_live_word = next_offset[5:2];
   wire  [4:0] next_address_a = {live_slot[live_request_a], live_request_a};
   wire  [4:0] next_address_b = {live_slot[live_request_b], live_request_b};
@@ -294,19 +303,29 @@ module tile_regs
                                    next_live_word};
 
   always_ff @(posedge clk) begin
-    live_address_a <= next_address_a;
-    live_present_a <= live_valid[next_address_a];
-    live_address_b <= next_address_b;
-    live_present_b <= live_valid[next_address_b];
-    if (access == IDLE) begin
-      live_address_host <= next_address_host;
-      live_present_host <= live_valid[next_address_host];
-    end
+    if (live_write) live_memory_a[live_write_address] <= req_wdata;
+    live_word_a <= live_memory_a[next_address_a];
   end
 
-  assign live_a = live_present_a ? live_memory[live_address_a] : '0;
-  assign live_b = live_present_b ? live_memory[live_address_b] : '0;
-  wire [31:0] live_host = live_present_host ? live_memory[live_address_host] : '0;
+  always_ff @(posedge clk) begin
+    if (live_write) live_memory_b[live_write_address] <= req_wdata;
+    live_word_b <= live_memory_b[next_address_b];
+  end
+
+  always_ff @(posedge clk) begin
+    if (live_write) live_memory_host[live_write_address] <= req_wdata;
+    if (access == IDLE) live_word_host <= live_memory_host[next_address_host];
+  end
+
+  always_ff @(posedge clk) begin
+    live_present_a <= live_valid[next_address_a];
+    live_present_b <= live_valid[next_address_b];
+    if (access == IDLE) live_present_host <= live_valid[next_address_host];
+  end
+
+  assign live_a = live_present_a ? live_word_a : '0;
+  assign live_b = live_present_b ? live_word_b : '0;
+  wire [31:0] live_host = live_present_host ? live_word_host : '0;
 
   // topology map
   (* ram_style = "block" *) logic [4:0] map_memory [256];

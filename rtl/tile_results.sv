@@ -1,10 +1,13 @@
 // Row results of a tile
 //
-// Slot 1 results of a solve are staged until slot 2 of the same solve ends.
-// Both slots then move into the completed set in one cycle, so that every
-// reader sees the rows of the latest completed solve while the next solve
-// already writes its slot 1 results. This is the double buffer of the state
-// vector, with the bank switch done by a copy instead of a pointer.
+// Each lane's slot 1 result is staged until slot 2 of the same solve ends, and
+// then copied to a completed register that only the column broadcast reads,
+// because the next solve's columns still read the old slot 1 rows after the
+// new ones arrive. Every other reader (export, input rows, sense rows, DAC
+// channels) reads the staged rows and the slot 2 rows directly. They read only
+// in cycles where the staged rows equal the completed ones, or where the sense
+// scan wants the new ones, so one read port serves all three service users.
+// Every port is an AND-OR tree under a registered one-hot select.
 module tile_results
   import lunette_pkg::*;
 (
@@ -20,27 +23,26 @@ module tile_results
   output logic [31:0]            operand_value,
   input  logic [ROWS-1:0]        service_select,
   output logic [31:0]            service_value,
-  input  logic [LANES-1:0]       sense_select,
-  output logic [31:0]            sense_value,
   input  logic [4:0]             out_row_a,
   input  logic [4:0]             out_row_b,
   output logic [31:0]            out_value_a,
   output logic [31:0]            out_value_b
 );
 
-  logic [LANES-1:0][31:0] staged;
-  logic [ROWS-1:0][31:0]  completed;
+  // result capture
+  logic [LANES-1:0][31:0] staged, completed, second;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       staged    <= '0;
       completed <= '0;
+      second    <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
         if (result_valid[l] && !result_slot[l]) staged[l] <= result[l];
         if (result_valid[l] && result_slot[l]) begin
-          completed[l]         <= staged[l];
-          completed[LANES + l] <= result[l];
+          completed[l] <= staged[l];
+          second[l]    <= result[l];
         end
       end
     end
@@ -49,27 +51,36 @@ module tile_results
   assign slot1_written = result_valid[0] && !result_slot[0];
   assign solve_done    = result_valid[0] && result_slot[0];
 
-  // Selects are registered one-hot vectors, which map to far fewer LUTs than a binary index.
-  always_comb begin
-    operand_value = '0;
-    service_value = '0;
-    sense_value   = '0;
-    for (int r = 0; r < ROWS; r++) begin
-      operand_value |= completed[r] & {32{operand_select[r]}};
-      service_value |= completed[r] & {32{service_select[r]}};
-    end
+  function automatic logic [31:0] pick(input logic [ROWS-1:0] select,
+                                       input logic [LANES-1:0][31:0] first_rows,
+                                       input logic [LANES-1:0][31:0] second_rows);
+    logic [31:0] value;
+    value = '0;
     for (int l = 0; l < LANES; l++)
-      sense_value |= staged[l] & {32{sense_select[l]}};
-  end
+      value |= (first_rows[l] & {32{select[l]}}) | (second_rows[l] & {32{select[LANES + l]}});
+    return value;
+  endfunction
 
-  // output unit
+  // column broadcast and service port
+  assign operand_value = pick(operand_select, completed, second);
+  assign service_value = pick(service_select, staged, second);
+
+  // output unit, rows given a cycle ahead of the value
+  logic [ROWS-1:0] out_select_a, out_select_b;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_value_a <= '0;
-      out_value_b <= '0;
+      out_select_a <= '0;
+      out_select_b <= '0;
+      out_value_a  <= '0;
+      out_value_b  <= '0;
     end else begin
-      out_value_a <= out_row_a < 5'(ROWS) ? completed[out_row_a] : '0;
-      out_value_b <= out_row_b < 5'(ROWS) ? completed[out_row_b] : '0;
+      for (int r = 0; r < ROWS; r++) begin
+        out_select_a[r] <= out_row_a == 5'(r);
+        out_select_b[r] <= out_row_b == 5'(r);
+      end
+      out_value_a <= pick(out_select_a, staged, second);
+      out_value_b <= pick(out_select_b, staged, second);
     end
   end
 

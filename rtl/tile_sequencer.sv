@@ -1,12 +1,12 @@
 // Step sequencer and column broadcast
 //
 // At every step boundary the tile becomes halted, initial or normal from RUN.
-// A running step issues the column of solve cycle j at timebase cycle j + 4,
+// A running step issues the column of solve cycle j at timebase cycle j + 3,
 // looks up its source in the column table, selects the row operand one cycle
-// later and passes the column through one fanout register per group of three
-// lanes, so that the lanes see it at timebase cycle j + 7. Input operands are
-// read in the fanout stage, one cycle after row operands, which leaves input
-// formation one more cycle.
+// later and the input operand one cycle after that. The column then passes a
+// register per group of three lanes and a register per lane, so that the
+// lanes see it at timebase cycle j + 7. The topology enters at the lane
+// registers, because the map is read only in the cycle before.
 module tile_sequencer
   import lunette_pkg::*;
 (
@@ -42,7 +42,8 @@ module tile_sequencer
   output logic [LANES-1:0][31:0]  operand
 );
 
-  localparam int ISSUE_CYCLE     = SOLVE_START - 3;
+  localparam int ISSUE_CYCLE     = SOLVE_START - 4;
+  localparam int CHECK_CYCLE     = COUNT_VALID - 1;
   localparam int BOUNDARY        = 0;
   localparam int FANOUT_GROUPS   = 4;
   localparam int LANES_PER_GROUP = (LANES + FANOUT_GROUPS - 1) / FANOUT_GROUPS;
@@ -91,13 +92,11 @@ module tile_sequencer
       issue_slot   <= 1'b0;
       issue_column <= '0;
       last_column  <= '0;
-      columns_late <= 1'b0;
     end else if (tb_cycle == 7'(ISSUE_CYCLE - 1)) begin
       issue_active <= mode != HALTED;
       issue_slot   <= 1'b0;
       issue_column <= '0;
       last_column  <= 5'(step_columns - 6'd1);
-      columns_late <= step_columns > 6'(C_MAX);
     end else if (issue_active) begin
       if (issue_column == last_column) begin
         issue_column <= '0;
@@ -158,49 +157,63 @@ module tile_sequencer
 
   assign input_index = root_input_index;
 
-  // fanout registers, one set per group of lanes
-  wire [4:0]  topology_now  = mode == INITIAL ? 5'd0 : map_topology;
-  wire [31:0] operand_now   = root_input ? input_value : root_operand;
+  // group registers, then one register set per lane
+  wire [4:0]  topology_now = mode == INITIAL ? 5'd0 : map_topology;
+  wire [31:0] operand_now  = root_input ? input_value : root_operand;
 
-  logic [FANOUT_GROUPS-1:0]       leaf_valid, leaf_first, leaf_last, leaf_slot, leaf_init;
-  logic [FANOUT_GROUPS-1:0][10:0] leaf_address;
-  logic [FANOUT_GROUPS-1:0][31:0] leaf_operand;
+  logic [FANOUT_GROUPS-1:0]       group_valid, group_first, group_last, group_slot, group_init;
+  logic [FANOUT_GROUPS-1:0][4:0]  group_column;
+  logic [FANOUT_GROUPS-1:0][31:0] group_operand;
 
   // The copies are identical by design, so synthesis must not merge them.
   (* keep *)
   always_ff @(posedge clk) begin
     for (int g = 0; g < FANOUT_GROUPS; g++) begin
       if (rst) begin
-        leaf_valid[g]   <= 1'b0;
-        leaf_first[g]   <= 1'b0;
-        leaf_last[g]    <= 1'b0;
-        leaf_slot[g]    <= 1'b0;
-        leaf_init[g]    <= 1'b0;
-        leaf_address[g] <= '0;
-        leaf_operand[g] <= '0;
+        group_valid[g]   <= 1'b0;
+        group_first[g]   <= 1'b0;
+        group_last[g]    <= 1'b0;
+        group_slot[g]    <= 1'b0;
+        group_init[g]    <= 1'b0;
+        group_column[g]  <= '0;
+        group_operand[g] <= '0;
       end else begin
-        leaf_valid[g] <= root_valid;
+        group_valid[g] <= root_valid;
         if (root_valid) begin
-          leaf_first[g]   <= root_first;
-          leaf_last[g]    <= root_last;
-          leaf_slot[g]    <= root_slot;
-          leaf_init[g]    <= root_init;
-          leaf_address[g] <= {topology_now, root_slot, root_column};
-          leaf_operand[g] <= operand_now;
+          group_first[g]   <= root_first;
+          group_last[g]    <= root_last;
+          group_slot[g]    <= root_slot;
+          group_init[g]    <= root_init;
+          group_column[g]  <= root_column;
+          group_operand[g] <= operand_now;
         end
       end
     end
   end
 
-  always_comb begin
+  (* keep *)
+  always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      col_valid[l] = leaf_valid[l / LANES_PER_GROUP];
-      col_first[l] = leaf_first[l / LANES_PER_GROUP];
-      col_last[l]  = leaf_last[l / LANES_PER_GROUP];
-      col_slot[l]  = leaf_slot[l / LANES_PER_GROUP];
-      col_init[l]  = leaf_init[l / LANES_PER_GROUP];
-      coef_addr[l] = leaf_address[l / LANES_PER_GROUP];
-      operand[l]   = leaf_operand[l / LANES_PER_GROUP];
+      if (rst) begin
+        col_valid[l] <= 1'b0;
+        col_first[l] <= 1'b0;
+        col_last[l]  <= 1'b0;
+        col_slot[l]  <= 1'b0;
+        col_init[l]  <= 1'b0;
+        coef_addr[l] <= '0;
+        operand[l]   <= '0;
+      end else begin
+        col_valid[l] <= group_valid[l / LANES_PER_GROUP];
+        if (group_valid[l / LANES_PER_GROUP]) begin
+          col_first[l] <= group_first[l / LANES_PER_GROUP];
+          col_last[l]  <= group_last[l / LANES_PER_GROUP];
+          col_slot[l]  <= group_slot[l / LANES_PER_GROUP];
+          col_init[l]  <= group_init[l / LANES_PER_GROUP];
+          coef_addr[l] <= {topology_now, group_slot[l / LANES_PER_GROUP],
+                           group_column[l / LANES_PER_GROUP]};
+          operand[l]   <= group_operand[l / LANES_PER_GROUP];
+        end
+      end
     end
   end
 
@@ -209,17 +222,20 @@ module tile_sequencer
     else if (tb_cycle == 7'(SOLVE_START - 1) && mode != HALTED) topology <= topology_now;
   end
 
-  // overrun: the last results of the previous solve are still missing
+  // overrun: the last results of the previous solve are still missing, or it
+  // had more columns than a step holds
   logic pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending <= 1'b0;
-      overrun <= 1'b0;
+      pending      <= 1'b0;
+      overrun      <= 1'b0;
+      columns_late <= 1'b0;
     end else begin
       if (solve_done) pending <= 1'b0;
       else if (issue_valid && issue_slot && issue_last) pending <= 1'b1;
-      overrun <= tb_cycle == 7'(ISSUE_CYCLE - 1) && mode == NORMAL && (pending || columns_late);
+      overrun <= tb_cycle == 7'(CHECK_CYCLE) && mode == NORMAL && (pending || columns_late);
+      if (tb_cycle == 7'(CHECK_CYCLE)) columns_late <= step_columns > 6'(C_MAX);
     end
   end
 

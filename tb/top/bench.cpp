@@ -392,7 +392,10 @@ void Bench::on_source_done(const Access& access) {
                             unmatched_.front().data));
       unmatched_.pop_front();
     }
-    registers.expect(!access.error || access.addr != kControl, "write of CONTROL ended with error");
+    // clear and commit are refused while the solver domain is in reset
+    bool refusable = access.in_reset && (access.data & 0x11) != 0;
+    registers.expect(!access.error || access.addr != kControl || refusable,
+                     "write of CONTROL ended with error");
   }
 }
 

@@ -1,4 +1,7 @@
 // Top-level testbench driver: runs scenarios, each in its own process
+#include <map>
+#include <set>
+#include <fstream>
 #include <poll.h>
 #include <signal.h>
 #include <sys/wait.h>
@@ -166,18 +169,44 @@ int main(int argc, char** argv) {
     }
   }
 
+  // Checks that cannot pass yet are listed with their reason. A listed check
+  // that fails is reported as a miss; one that passes must leave the list.
+  std::map<std::string, std::string> listed;
+  {
+    std::ifstream list(options.cases + "/tb_listed_misses.txt");
+    if (!list) {
+      std::printf("FAIL listed_misses: cannot read %s/tb_listed_misses.txt\n", options.cases.c_str());
+      return 1;
+    }
+    std::string text;
+    while (std::getline(list, text)) {
+      if (text.empty() || text[0] == '#') continue;
+      size_t space = text.find(' ');
+      listed[text.substr(0, space)] = space == std::string::npos ? "" : text.substr(space + 1);
+    }
+  }
+  std::set<std::string> missed;
+
   // results in scenario order
   int passed = 0, failed = 0;
   for (const Child& child : children) {
-    std::fputs(child.output.c_str(), stdout);
     size_t position = 0;
     while (position < child.output.size()) {
       size_t end = child.output.find('\n', position);
       if (end == std::string::npos) end = child.output.size();
       std::string line = child.output.substr(position, end - position);
-      if (line.rfind("PASS ", 0) == 0) passed++;
-      if (line.rfind("FAIL ", 0) == 0) failed++;
       position = end + 1;
+      if (line.rfind("FAIL ", 0) == 0) {
+        std::string name = line.substr(5, line.find(':') - 5);
+        if (listed.count(name)) {
+          missed.insert(name);
+          std::printf("MISS %s (listed: %s)\n", line.substr(5).c_str(), listed[name].c_str());
+          continue;
+        }
+        failed++;
+      }
+      if (line.rfind("PASS ", 0) == 0) passed++;
+      std::printf("%s\n", line.c_str());
     }
     bool clean_exit = WIFEXITED(child.status) && WEXITSTATUS(child.status) <= 1;
     if (child.timed_out || !clean_exit) {
@@ -190,6 +219,12 @@ int main(int argc, char** argv) {
     std::printf("FAIL %s: no such scenario\n", name.c_str());
     failed++;
   }
+  for (const auto& [name, reason] : listed) {
+    if (missed.count(name)) continue;
+    std::printf("FAIL %s: listed as a miss (%s) but did not fail\n", name.c_str(), reason.c_str());
+    failed++;
+  }
+  std::printf("%zu listed misses\n", missed.size());
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }

@@ -458,13 +458,6 @@ const Access* find_access(const std::vector<Access>& list, uint32_t addr, uint32
   return nullptr;
 }
 
-long landings_after(Bench& bench, int64_t from) {
-  long count = 0;
-  for (const Landing& landing : bench.landings())
-    if (landing.time >= from) count++;
-  return count;
-}
-
 // network domain reset alone, in the middle of a load frame
 
 void network_reset(Bench& bench, const Options& options) {
@@ -475,14 +468,14 @@ void network_reset(Bench& bench, const Options& options) {
   Check& latency = bench.check("latency");
   long latency_before = latency.passed();
 
-  // Shadow writes of unused live values carry no effect without a commit.
-  // The ones after the reset carry a marker, so that a landing shows them.
+  // Live values 12 to 15 are read by no input, so these writes change no
+  // frame. The ones after the reset carry a marker, so that a landing shows them.
   const uint32_t tile0 = 0x100000, tile1 = 0x200000;
   const uint32_t marker = 0x4E455400;
   std::vector<Write> writes;
-  for (int i = 0; i < 12; i++) writes.push_back({tile1 + 0x43C - 4u * uint32_t(i % 4), bits(float(i))});
+  for (int i = 0; i < 12; i++) writes.push_back({tile1 + lunette::reg::live(12 + i % 4), bits(float(i))});
   writes.push_back({kControl, 1u << lunette::kResetNetwork});
-  for (int i = 0; i < 20; i++) writes.push_back({tile0 + 0x43C, marker + uint32_t(i)});
+  for (int i = 0; i < 20; i++) writes.push_back({tile0 + lunette::reg::live(15), marker + uint32_t(i)});
 
   int64_t sent = bench.now();
   Stretch stretch(bench);
@@ -531,9 +524,10 @@ void network_reset(Bench& bench, const Options& options) {
   after.expect(latency.passed() > latency_before && latency.failed() == 0,
                "latency differs after the network reset or was not measured");
   after.summary(format("%ld channel frames from the reset on", stretch.new_passed()));
-  reset.summary(format("%ld writes landed before the reset, none after, FAULT %03X, live value and commit loaded "
-                       "after it",
-                       landed, bench.fault_register()));
+  reset.summary(format("%ld writes of the reset frame landed, %ld of them after the reset, FAULT %03X, a live "
+                       "value %s and its commit %s after it",
+                       landed, marked, bench.fault_register(), live ? "landed" : "was lost",
+                       bench.commit_step_after(reload) >= 0 ? "taken" : "lost"));
 }
 
 // refused register accesses while the tiles run
@@ -576,10 +570,12 @@ void register_rules(Bench& bench, const Options& options) {
 
   std::vector<Access> seen = accesses_after(bench, sent);
   Check& check = bench.check("columns_refused");
+  long as_expected = 0;
   for (const std::vector<Write>& frame : frames)
     for (const Write& item : frame) {
       const Access* access = find_access(seen, item.addr, item.data);
       bool want = item.data < 13 || item.data > 31;
+      as_expected += access && access->error == want ? 1 : 0;
       check.expect(access && access->error == want,
                    format("COLUMNS write %06X=%u: %s on the clk_sys bus, expected %s", item.addr, item.data,
                           !access ? "never seen" : access->error ? "ended with error" : "ended without error",
@@ -588,9 +584,9 @@ void register_rules(Bench& bench, const Options& options) {
   check.expect(columns_passed > 0 && columns_failed == 0,
                format("%ld frame mismatches after the COLUMNS writes; the model kept COLUMNS at %u and %u",
                       columns_failed, columns0, columns1));
-  check.summary(format("0, 12 and 32 refused on both tiles as seen on the clk_sys bus, %ld channel frames after "
-                       "them match the model with COLUMNS kept at %u and %u",
-                       columns_passed, columns0, columns1));
+  check.summary(format("%ld of 8 writes (0, 12 and 32 refused, present value taken, both tiles) as expected on the "
+                       "clk_sys bus, %ld channel frames after them match the model with COLUMNS kept at %u and %u",
+                       as_expected, columns_passed, columns0, columns1));
 
   Check& write = bench.check("coefficient_write_refused");
   long refused = 0;
@@ -635,7 +631,8 @@ void control_in_reset(Bench& bench, const Options& options) {
     bench.run_steps(3);
     check.expect(bench.reset_rise_after(sent) != kNever && bench.reset_fall_after(sent) != kNever,
                  "the solver domain never went through a reset");
-    const Access* access = find_access(accesses_after(bench, sent), kControl, bits_set);
+    std::vector<Access> seen = accesses_after(bench, sent);
+    const Access* access = find_access(seen, kControl, bits_set);
     bool ok = access && access->in_reset && access->error && access->end - access->start <= 2 * kSysPeriod;
     check.expect(ok, format("CONTROL write %02X in the solver reset: %s", bits_set,
                             !access ? "never seen on the clk_sys bus"
@@ -649,8 +646,9 @@ void control_in_reset(Bench& bench, const Options& options) {
   check.expect(committed < 0, format("a commit reached clk_sol in step %" PRId64, committed));
   check.expect(bench.trip_pin(), "trip released after the solver resets, so a clear was taken");
   check.summary(format("%ld of 3 writes (commit, clear, both) refused with error on the clk_sys bus within one "
-                       "cycle while rst_sol was asserted, no commit pulse in clk_sol, trip held",
-                       refused));
+                       "cycle while rst_sol was asserted, %s, trip %s",
+                       refused, committed < 0 ? "no commit pulse in clk_sol" : "a commit pulse in clk_sol",
+                       bench.trip_pin() ? "held" : "released"));
 }
 
 }  // namespace

@@ -334,10 +334,10 @@ def add_ladder(tile, prefix, count, initial, current_scale, voltage_scale):
 
 def ladder_derivative(derivative, start, currents, nodes, end, inductance, resistance,
                       capacitance, end_resistance):
-    """Ladder from node start to the store end through end_resistance.
+    """Ladder from node start to the store end, its last node feeding end through end_resistance.
 
-    Returns the current leaving start. With no sections, start feeds end
-    through end_resistance alone.
+    Returns the current leaving start and the current into end. With no
+    sections, start feeds end through end_resistance alone.
     """
     previous = start
     for current, node in zip(currents, nodes):

@@ -22,6 +22,9 @@ We also ran every case on the Python pair (`tools/lunette/bitexact.py` built on 
 | ladder | cancellation | v_0 | 7.00e-04 | miss | 1.3 | 23.6 |
 | ladder_sums | cancellation | v_0 | 2.31e-05 | pass | 1.4 | 23.2 |
 | ladder_exact | cancellation | v_2 | 6.46e-08 | pass | 0.8 | 17.0 |
+| full_tile | full size, `lunette_model run tests/cases/full_tile.json --steps 100000` at cb324b5, tree with uncommitted changes | i_b0 | 2.55e-06 | pass | 7.3 | 156.6 |
+| full_tile_link | full size, cancellation, the same command at cb324b5, tree with uncommitted changes | i_u1 | 1.16e-04 | miss | 7.2 | 153.0 |
+| full_tile_link_sums | full size, cancellation, the same command at cb324b5, tree with uncommitted changes | i_u1 | 7.60e-05 | pass | 7.7 | 167.8 |
 
 The three circuits of the requirement (buck, inverter with RL load, back-to-back drive) pass with at least 60 times margin. No run latched a fault.
 

@@ -8,7 +8,7 @@ We load the design the way a host does until the UDP bridge exists. The load ima
 
 | Target | Contents | Time |
 |---|---|---|
-| `make tb-short` | every scenario below except `host_silence`, a few hundred steps each, four at a time | about 3 min build, 10 s run |
+| `make tb-short` | every scenario below except `host_silence`, a few hundred steps each, four at a time | about 2 min build, under 1 min run |
 | `make tb-long` | ten times the steps, every clk_dac offset for the RXC stop, and `host_silence` | about 1 min run |
 
 The binary is `build/tb_top/obj/Vtb_top`. It takes `--scenario NAME` (repeatable), `--scale N`, `--jobs N`, `--verbose` and `--lag N`. Each scenario runs in its own process from power-on. Every check prints one PASS or FAIL line, and the run ends with `N passed, N failed`. The exit status is nonzero when any check fails, did not run, or a scenario crashed or timed out.
