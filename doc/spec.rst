@@ -167,15 +167,15 @@ of a tile reads the same column in the same cycle.
    * - topology map read
      - cycle 5
      - same
-   * - column ``c`` issued, row operand sampled, fanout
-     - ``c + 4``, ``c + 5``, ``c + 6``
+   * - column ``c`` issued, row operand sampled, fanout to the lanes
+     - ``c + 3``, ``c + 4``, ``c + 5`` and ``c + 6`` (a register per group of three lanes, then one per lane)
      - same
    * - input ``i`` fetched
      - ``4 + i``
      - ``6 + i``
-   * - input ``i`` written, readable from
-     - ``11 + i`` (18 for input 7)
-     - ``13 + i`` (20)
+   * - input ``i`` readable by the column path, through a bypass of the input store
+     - ``10 + i`` (17 for input 7)
+     - ``12 + i`` (19)
    * - slot-1 columns at the lanes, solve cycles 0 to ``C - 1``
      - 7 to 34
      - 7 to 36
@@ -273,10 +273,12 @@ Column order
 Column ``c`` of the vector is selected by ``COLUMN[c]``, a row result of the
 previous solve or an input of this one. The model compiler places the state
 columns that read slot-1 rows first, then those that read slot-2 rows, then
-the inputs. Input 7 is readable from cycle 18, and an input column ``c`` is
-read in cycle ``c + 6``, so no input may sit in a column below 12 (14 after
-growth). The compiler fills the gap with columns that read row 0 against zero
-coefficients.
+the inputs, in input order. Input ``i`` is readable from cycle ``10 + i``,
+and an input column ``c`` is sampled in cycle ``c + 4``, so input ``i`` may
+sit in column ``c`` only when ``c >= 6 + i``. The compiler places no input
+below column 12 and input ``i`` no lower than column ``12 + i``, which always
+holds (14 and ``14 + i`` after growth). It fills the gap with columns that read
+row 0 against zero coefficients.
 
 All ``2L`` rows are scheduled. State rows, sense rows and exported rows share
 them, so a tile holds at most ``2L`` minus its sense and output rows of
@@ -295,9 +297,10 @@ them sees the rows of one solve. The switch-group sense scan reads the staged
 slot-1 rows of the solve that has just written them.
 
 The first read of the completed set by the next solve is the row operand of
-column 0, sampled at the edge that ends cycle 5. The last result is written at
+column 0, sampled at the edge that ends cycle 4. The last result is written at
 the edge that ends cycle ``SOLVE_START + 2C - 1 + Lp - 75``, so the margin is
-``74 - 2C - Lp`` cycles, which is 4 with 28 columns and 0 after growth. After
+``73 - 2C - Lp`` cycles, which is 3 with 28 columns and below zero after
+growth. After
 growth the copy therefore cannot stay. The slot-1 results must go straight
 into a bank chosen by step parity, which the next solve reads from column 0,
 while slot 2 of the same solve still reads the other bank. The first read of a
@@ -321,19 +324,19 @@ first edge that samples it. One is the least that works.
      - After growth
    * - next solve reads rows, column 0 (copy buffer)
      - cycle 1 (5)
-     - cycle 5
-     - 4
-     - 0, so parity banks
+     - cycle 4
+     - 3
+     - none, so parity banks
    * - next solve reads slot-2 rows, column ``n1`` (parity banks)
      - cycle 1 (5)
      - cycle ``5 + n1``
      - 16
      - 13
-   * - input 7 against the first input column ``S``
+   * - input 7 against its earliest column, 19
      - cycle 17 (19)
-     - cycle ``S + 6``
-     - 9
-     - 9
+     - cycle ``12 + 7 + 4 = 23`` at the earliest column of input 7
+     - 6
+     - 6
    * - input operand a kind 2 reads a row
      - cycle 1 (5)
      - fetch start + 1
