@@ -54,7 +54,7 @@ pack: synth
 
 # Full-size runs, outside CI: every seed placed and routed, the lane out of
 # context, 100,000-step accuracy runs, the long testbench and unit utilization
-ACCURACY_CASES := $(filter-out tests/cases/tb_%,$(wildcard tests/cases/*.json))
+ACCURACY_CASES := $(patsubst tests/cases/circuits/%,tests/cases/%,$(wildcard tests/cases/circuits/*.json))
 
 ooc-lane:
 	OUT=$(BUILD)/lane/ooc flow/lane_ooc.sh
@@ -62,7 +62,8 @@ ooc-lane:
 accuracy: model-test
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model runner
 	PYTHONPATH=tools python3 -m lunette.accuracy --steps 100000 --work $(BUILD)/accuracy \
-	  --json $(BUILD)/accuracy/figures.json $(ACCURACY_CASES)
+	  --json $(BUILD)/accuracy/figures.json \
+	  --listed tests/cases/accuracy_listed_misses.txt $(ACCURACY_CASES)
 
 accuracy-smoke: model-test
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model runner

@@ -94,7 +94,16 @@ def main(argv=None):
     parser.add_argument("--python", action="store_true",
                         help="also run the Python pair and compare the model bits")
     parser.add_argument("--json", help="write the figures to this file")
+    parser.add_argument("--listed", help="file of cases expected to miss the bar, one name and reason a line")
     args = parser.parse_args(argv)
+
+    listed = {}
+    if args.listed:
+        with open(args.listed) as handle:
+            for line in handle:
+                if line.strip() and not line.startswith("#"):
+                    name, _, reason = line.strip().partition(" ")
+                    listed[name] = reason
 
     os.makedirs(args.work, exist_ok=True)
     results = {}
@@ -132,7 +141,19 @@ def main(argv=None):
         if args.json:
             with open(args.json, "w") as handle:
                 json.dump(results, handle, indent=1)
-    return 0
+
+    # a listed miss must still miss, and nothing else may
+    status = 0
+    for name, entry in results.items():
+        if entry["verdict"] == "PASS" and name in listed:
+            print(f"{name}: listed as a miss but passed, update the list")
+            status = 1
+        elif entry["verdict"] != "PASS" and name not in listed:
+            print(f"{name}: missed the bar and is not listed")
+            status = 1
+        elif entry["verdict"] != "PASS":
+            print(f"{name}: listed miss ({listed[name]})")
+    return status
 
 
 if __name__ == "__main__":
