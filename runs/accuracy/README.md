@@ -4,7 +4,34 @@ Each case in `tests/cases` is run for 100,000 steps on the bit-exact C++ model a
 
 We also ran every case on the Python pair (`tools/lunette/bitexact.py` built on `tools/lane_ref.py`, and `tools/lunette/simulate.py`). The Python model agreed with the C++ model in every bit of every compared row and step (7,800,000 row results over the 14 cases), the models and both references selected the same topology in every step, and their worst errors agree to four digits, so only one figure is given.
 
-## Results
+## Rerun at a commit
+
+`make accuracy` at commit 057992a reran every compiled case for 100,000
+steps and ended with exit 0: every case passed except the four listed in
+`tests/cases/accuracy_listed_misses.txt`, and each of those missed as listed.
+The figures below agree with the table that follows to the digits shown.
+
+| Case | Worst state | Worst error / full scale | Verdict | C++ run, s |
+|---|---|---|---|---|
+| back_to_back | i_gc | 1.58e-06 | pass | 9.2 |
+| buck | i_L | 3.09e-07 | pass | 1.5 |
+| buck_dcm | i_L | 2.47e-07 | pass | 2.3 |
+| buck_load_step | i_L | 3.47e-07 | pass | 2.5 |
+| full_tile | i_b0 | 2.55e-06 | pass | 7.6 |
+| full_tile_link | i_u1 | 1.16e-04 | listed miss | 8.3 |
+| full_tile_link_sums | i_u1 | 7.60e-05 | pass | 8.2 |
+| inverter_load_step | i_c | 3.59e-06 | pass | 5.0 |
+| inverter_rl | i_c | 6.45e-07 | pass | 5.6 |
+| ladder | v_0 | 7.00e-04 | listed miss | 1.7 |
+| ladder_exact | v_2 | 6.46e-08 | pass | 2.0 |
+| ladder_sums | v_0 | 2.31e-05 | pass | 2.2 |
+| link_bled | v_dc | 3.06e-08 | pass | 3.0 |
+| link_bled_no_feedback | v_dc | 1.84e-03 | listed miss | 3.0 |
+| link_charging | v_dc | 3.23e-08 | pass | 3.0 |
+| link_charging_no_feedback | v_dc | 9.84e-04 | listed miss | 3.0 |
+| precharge | i_ga | 4.15e-07 | pass | 2.6 |
+
+## Results of the first runs
 
 | Case | Review item | Worst state | Worst error / full scale | Result | C++ run, s | Python pair, s |
 |---|---|---|---|---|---|---|
