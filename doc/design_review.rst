@@ -55,8 +55,8 @@ been run, and *passing* names the run that passed.
      - After an odd number of accesses both toggles of a crossing are 1. Resetting clk_sol alone clears only the acknowledge side, so the held request runs again. A network reset in mid-readout replays stale FIFO words.
      - serious
      - Every crossing is reset by either domain's reset and each side waits for the other's release. A FIFO whose far side is in reset refuses writes.
-     - top-level testbench ``solver_reset`` scenario, crossing and FIFO benches of their units
-     - passing for the solver domain, ``runs/tb_short``. Network and capture resets in mid-traffic are not in the top-level testbench yet
+     - top-level testbench ``solver_reset`` and ``network_reset`` scenarios
+     - passing for the solver and network domains, ``runs/tb_short``. The capture domain is not built
    * - R7
      - A solver reset restarted the clk_sol step counter at an arbitrary cycle, so frames carried the previous step's codes or mixed two steps.
      - serious
@@ -115,8 +115,8 @@ been run, and *passing* names the run that passed.
      - A 20-state tile needs rows for its exported current and its sense voltages, so only 16 real states fit when just ``S`` rows are scheduled.
      - serious
      - All ``2L`` rows are scheduled and a column table lists only the states.
-     - lane cross-check over all rows, full-size case in the top-level testbench
-     - lane level passing. No circuit case fills rows 20 to 23 yet
+     - lane cross-check over all rows, ``full_tile`` case (20 states, rows 20 to 23 used) in the accuracy runs and the top-level testbench
+     - passing, ``runs/accuracy`` and ``runs/tb_short``
    * - S5
      - A 1 mF link on 6.7 kΩ has a diagonal coefficient of ``1 - 1.493e-7``. Binary32 stores ``1 - 1.788e-7``, so the tile decays 20 % too fast (2.0 V after 100,000 steps), and a double run of the rounded matrices hides it.
      - serious

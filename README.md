@@ -53,8 +53,40 @@ their inputs changes (`tools/stage.py`), not their dates.
 
 Figures below come from commit `PENDING` unless a run record names another.
 
-STATUS_TABLE
+| Item | State | Evidence |
+|---|---|---|
+| Bit-exact model, unit tests, double reference | met | `make model-test`, 44 unit tests |
+| Lane RTL bit for bit against the model | met | `make lane-test`, 42,952 checks; 202,952 per seed at 100,000 steps, `runs/lane_ooc` |
+| Lane at 100 MHz out of context, speed grade 7 | met, 114 to 125 MHz on three seeds | `runs/lane_ooc` |
+| Accuracy, 100,000 steps, 1e-4 of full scale | met for the buck, the RL inverter, the back-to-back drive and the full-size case | `runs/accuracy`, commit 057992a |
+| Every DAC frame bit for bit against the model at the pins | met in the short run of every scenario | `runs/tb_short` |
+| Gate edge to frame end at most 3 µs and constant | met, 2,856 ns on every step | `runs/tb_short` |
+| Every port placed with its I/O standard, checked in CI | met, 107 port bits | `make port-check`, `doc/pinout.rst` |
+| Whole design synthesized and packed in CI | met | `make synth pack` |
+| Planted faults caught in CI | met, 3 of 3 | `tests/cases/mutants.json` |
+| Protocol models | met, both models pass and the flawed variants fail | `make model`, `doc/protocol.rst` |
+| Whole design placed and routed | PNR_STATE | `runs/pnr` |
+| Every clock met on the committed seed and one other | PNR_TIMING | `runs/pnr` |
+| Unit utilization against the plan | over the plan, see known issues | `make units`, `runs/pnr` |
+| UDP bridge and MAC transmit, SDRAM capture, encoder RTL | not built | known issues |
+
 
 ## Known issues
 
-KNOWN_ISSUES
+1. PNR_ISSUE
+2. The design is larger than the plan. A lane takes 1,840 LUTs against 1,570 planned (1,300 in the customer's table), and the logic of the two tiles around their lanes 10,344 against 4,100 before the last area pass, about 8,900 after it. Sharing the row end between two lanes, which the plan allows, was not built because the lane's latency of 14 cycles leaves no cycle for the stagger.
+3. Not built: the UDP bridge and the MAC transmit path, PHY management (MDIO), the SDRAM controller with the capture ring and trigger, and the encoder emulation RTL (the model has it). Their pins are held idle and safe. Until the bridge exists the register bus is written by a loader on the RGMII receive path that takes raw load frames (EtherType 0x88B5 with a good FCS), gives no response and checks no sender.
+4. No register can be read from outside the board, because there is no transmit path. Synthesis therefore removes the read-back multiplexers, so the utilization will grow when the bridge is added. The testbench check `register_rules.coefficient_read_refused` cannot run for the same reason and stands as a listed miss in `tests/cases/tb_listed_misses.txt`.
+5. Accuracy misses, listed in `tests/cases/accuracy_listed_misses.txt`: `ladder` (7.0e-4) and `full_tile_link` (1.16e-4), stiff capacitor ladders whose coefficients, rounded one by one, move the row sums. The `keep_row_sums` rounding of the compiler passes both (2.3e-5 and 7.6e-5, the second with a thin margin). The two cases without residual feedback miss on purpose (R1).
+6. The testbench does not replay case events, so a live load step has run in the model and the double reference but not on the RTL. Network and capture domain resets are tested alone only for the network domain, the host watchdog's 10 ms runs only in `make tb-long`, and the register access after a solver reset comes 27 ns after the release, not in the first cycle, because the loader gives no finer control.
+7. No circuit case uses all 32 topologies of a tile. The full-size case uses 24 per tile and switches among few of them.
+8. The crossings between the outputs of PLL0 (the clk_sol start detector, the step markers and the stable-bank captures) rely on the fixed phase of the three clocks. Their routed delays have not been bounded from a report yet, and nextpnr does not time them.
+9. Hold timing is reported by nextpnr only as violations, with zero clock skew on the global network, so it has not been checked separately.
+10. The static placer never legalized the block RAMs of the whole design (RAM overlap stuck at 33 %), with or without distributed RAM, so the flow uses the default placer. The lane alone places with the static placer.
+11. Release checks not yet run: the four-state run in Icarus (Icarus 13 does not parse the named assignment patterns in `rtl/lane.sv` and `rtl/lane_round.sv`), coverage of the RTL's lines, the smoke test on the synthesized netlist, full-length Verilator runs and the routed-delay bounds of every crossing.
+12. `TILE_STATUS` sticky bits are cleared when a tile starts in the RTL and follow `FAULT` in the model. An overrun after a `COLUMNS` change is detected one step late.
+13. Sense rows must be slot-1 rows. The RTL reads a sense row above 11 as +0.0, while the model reads the row.
+14. After power-on the PHY clock monitor latches PHY clock lost until RXC runs, so the trip cannot be cleared without a live link.
+15. The phase of clk_mem_pin (180 degrees) is a placeholder until the SDRAM budget is worked out, and the RGMII receiver assumes the PHY adds the clock delay.
+16. The loader's frame counters are not mapped to registers.
+
