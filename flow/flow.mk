@@ -51,6 +51,7 @@ synth:
 
 # Place and route, one seed
 SEED_DIR = $(FLOW_DIR)/seed$(SEED)
+ROUTER ?= --router router2
 
 # Clocks with no interior paths (clk_sys90, clk_mem_pin) are checked against their derived constraint
 TIMING_CLOCKS ?= --clock clk_sys=125 --clock clk_sys90=125 --clock clk_sol=75 --clock clk_dac=50 \
@@ -62,12 +63,13 @@ TIMING_CROSSINGS ?=
 # legalized the block RAMs (RAM overlap stayed at 33 % after 2,400 iterations).
 pnr: synth
 	mkdir -p $(SEED_DIR)
-	$(STAGE) --name pnr-seed$(SEED) --inputs $(FLOW_DIR)/lunette.json $(LPF) \
+	$(STAGE) --name pnr-seed$(SEED) --inputs $(FLOW_DIR)/lunette.json $(LPF) flow/floorplan.py \
 	  --outputs $(SEED_DIR)/lunette.config $(SEED_DIR)/report.json \
 	  --cmd "rm -f $(SEED_DIR)/lunette.config $(SEED_DIR)/report.json $(SEED_DIR)/pnr.log; \
 	         nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(LPF) \
 	           --json $(FLOW_DIR)/lunette.json --textcfg $(SEED_DIR)/lunette.config \
 	           --report $(SEED_DIR)/report.json --seed $(SEED) --threads 2 \
+	           --pre-place flow/floorplan.py --placed-svg $(SEED_DIR)/placed.svg $(ROUTER) \
 	           -q -l $(SEED_DIR)/pnr.log"
 
 timing: synth
@@ -82,13 +84,20 @@ bitstream: pnr
 	  --outputs $(SEED_DIR)/lunette.bit \
 	  --cmd "ecppack --compress $(SEED_DIR)/lunette.config $(SEED_DIR)/lunette.bit"
 
-# Every seed is reported. The first one is the committed seed and must pass, and at
-# least one of the others must pass too.
+# Every seed is reported. The first one is the committed seed and must pass,
+# and at least one of the others must pass too. The seeds run side by side,
+# because nextpnr uses about one core.
+seed-%:
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory timing SEED=$* \
+	  > $(FLOW_DIR)/seed$*.out 2>&1; then echo PASS; else echo FAIL; fi > $(FLOW_DIR)/seed$*.verdict
+
 seeds: synth
+	rm -f $(foreach seed,$(SEEDS),$(FLOW_DIR)/seed$(seed).verdict)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j $(words $(SEEDS)) \
+	  $(addprefix seed-,$(SEEDS))
 	@committed=$(firstword $(SEEDS)); others=0; failed=0; rm -f $(FLOW_DIR)/seeds.txt; \
 	for seed in $(SEEDS); do \
-	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory timing SEED=$$seed > $(FLOW_DIR)/seed$$seed.out 2>&1; \
-	    then result=PASS; else result=FAIL; fi; \
+	  result=$$(cat $(FLOW_DIR)/seed$$seed.verdict 2>/dev/null || echo MISSING); \
 	  echo "seed $$seed: $$result" | tee -a $(FLOW_DIR)/seeds.txt; \
 	  if [ $$seed = $$committed ]; then [ $$result = PASS ] || failed=1; \
 	  elif [ $$result = PASS ]; then others=$$((others + 1)); fi; \
