@@ -51,7 +51,10 @@ synth:
 
 # Place and route, one seed
 SEED_DIR = $(FLOW_DIR)/seed$(SEED)
-ROUTER ?= --router router2
+
+# router1: on the floorplanned design router2 stalled at about 9,000 overused
+# wires while router1 converged
+ROUTER ?=
 
 # Clocks with no interior paths (clk_sys90, clk_mem_pin) are checked against their derived constraint
 TIMING_CLOCKS ?= --clock clk_sys=125 --clock clk_sys90=125 --clock clk_sol=75 --clock clk_dac=50 \

@@ -147,9 +147,23 @@ module lunette_top
     .read_valid(rx_fifo_valid)
   );
 
+  // The loader takes every byte the FIFO offers, so the FIFO reads on its own
+  // valid and the bytes reach the loader through one register. This keeps the
+  // FIFO's pointer logic and the loader, which sits by its RAM, out of one path.
+  logic [9:0] rx_byte;
+  logic       rx_byte_valid, loader_read;
+
+  assign rx_fifo_read = rx_fifo_valid;
+
+  always_ff @(posedge clk_sys) begin
+    rx_byte <= rx_fifo_out;
+    if (rst_net_sys) rx_byte_valid <= 1'b0;
+    else             rx_byte_valid <= rx_fifo_valid;
+  end
+
   frame_loader u_loader (
     .clk(clk_sys), .rst(rst_net_sys),
-    .fifo_data(rx_fifo_out), .fifo_valid(rx_fifo_valid), .fifo_read(rx_fifo_read),
+    .fifo_data(rx_byte), .fifo_valid(rx_byte_valid), .fifo_read(loader_read),
     .bus_req, .bus_rsp, .request_seen(host_request),
     .frames_loaded, .frames_rejected, .frames_dropped, .write_errors
   );
