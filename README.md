@@ -51,7 +51,7 @@ their inputs changes (`tools/stage.py`), not their dates.
 
 ## Status
 
-Figures below come from commit `PENDING` unless a run record names another.
+The figures below come from the run records they name, each of which names its commit. The RTL placed and routed is that of commit a42b989 with the floorplan of dac17f2; the short testbench and the accuracy runs were rerun at 6882299 and 057992a, after which the only RTL change is the register of 99b790e, which the short testbench passed.
 
 | Item | State | Evidence |
 |---|---|---|
@@ -65,15 +65,15 @@ Figures below come from commit `PENDING` unless a run record names another.
 | Whole design synthesized and packed in CI | met | `make synth pack` |
 | Planted faults caught in CI | met, 3 of 3 | `tests/cases/mutants.json` |
 | Protocol models | met, both models pass and the flawed variants fail | `make model`, `doc/protocol.rst` |
-| Whole design placed and routed | PNR_STATE | `runs/pnr` |
-| Every clock met on the committed seed and one other | PNR_TIMING | `runs/pnr` |
+| Whole design placed and routed | met once, seed 1, 68 % of the LUT cells | `runs/pnr` |
+| Every clock met on the committed seed and one other | not met: clk_sol 80.6, clk_dac 134.3 and clk_rx 190.3 MHz pass, clk_sys 122.4 MHz misses 125 by 167 ps | `runs/pnr` |
 | Unit utilization against the plan | over the plan, see known issues | `make units`, `runs/pnr` |
 | UDP bridge and MAC transmit, SDRAM capture, encoder RTL | not built | known issues |
 
 
 ## Known issues
 
-1. PNR_ISSUE
+1. clk_sys misses 125 MHz by 167 ps in the only routed run (122.44 MHz, seed 1), on a handshake loop between the receive FIFO and the loader. Commit 99b790e puts a register in that loop. Its rerun and the other seeds are in `runs/pnr`. Only one seed has routed, so the release rule of four seeds is not met. Routing needed the lane floorplan of `flow/floorplan.py`.
 2. The design is larger than the plan. A lane takes 1,840 LUTs against 1,570 planned (1,300 in the customer's table), and the logic of the two tiles around their lanes 10,344 against 4,100 before the last area pass, about 8,900 after it. Sharing the row end between two lanes, which the plan allows, was not built because the lane's latency of 14 cycles leaves no cycle for the stagger.
 3. Not built: the UDP bridge and the MAC transmit path, PHY management (MDIO), the SDRAM controller with the capture ring and trigger, and the encoder emulation RTL (the model has it). Their pins are held idle and safe. Until the bridge exists the register bus is written by a loader on the RGMII receive path that takes raw load frames (EtherType 0x88B5 with a good FCS), gives no response and checks no sender.
 4. No register can be read from outside the board, because there is no transmit path. Synthesis therefore removes the read-back multiplexers, so the utilization will grow when the bridge is added. The testbench check `register_rules.coefficient_read_refused` cannot run for the same reason and stands as a listed miss in `tests/cases/tb_listed_misses.txt`.
