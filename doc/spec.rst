@@ -1089,6 +1089,23 @@ Each crossing is reset by either of its two domains' resets, and each side
 stays held until it has seen the other side's release, so a toggle left over
 from before a reset is never taken as a new request.
 
+Floorplan
+---------
+
+Each lane's four multipliers and four coefficient RAMs are locked to
+neighbouring sites, the multipliers in one multiplier row (Y = 10, 34 or 58)
+and the RAMs in the RAM row below it (Y = 22, 46 or 70), eight lanes to a row
+from left to right. Tile 0 takes the upper row and the left half of the
+middle one, tile 1 the right half of the middle row and the lower row.
+``flow/floorplan.py`` applies this before placement. The lane logic is not
+constrained, because the placer keeps it next to its blocks. Without the
+floorplan the placer spread one lane's multipliers over the whole die width
+and the design did not route (``runs/pnr``).
+
+The I/O floorplan is the pinout of ``doc/pinout.rst``: the network on the
+left, the SDRAM on the right, and the gates, DAC links, encoder and trip along
+the bottom. PLL0 sits at its lower-left site, next to the oscillator pin.
+
 Figures that disagree
 ---------------------
 
