@@ -29,7 +29,7 @@ committed files:
 ```
 make full      # place and route on four seeds, lane out of context,
                # 100,000-step accuracy runs, long testbench, unit utilization
-make model     # Murphi models of the host protocol (installs nothing: apt rumur)
+make model     # Murphi models of the host protocol (installs Debian's rumur if missing)
 ```
 
 `build/` may be a link to a cache folder. Flow stages rerun when the content of
@@ -78,12 +78,12 @@ The figures below come from the run records they name, each of which names its c
 3. Not built: the UDP bridge and the MAC transmit path, PHY management (MDIO), the SDRAM controller with the capture ring and trigger, and the encoder emulation RTL (the model has it). Their pins are held idle and safe. Until the bridge exists the register bus is written by a loader on the RGMII receive path that takes raw load frames (EtherType 0x88B5 with a good FCS), gives no response and checks no sender.
 4. No register can be read from outside the board, because there is no transmit path. Synthesis therefore removes the read-back multiplexers, so the utilization will grow when the bridge is added. The testbench check `register_rules.coefficient_read_refused` cannot run for the same reason and stands as a listed miss in `tests/cases/tb_listed_misses.txt`.
 5. Accuracy misses, listed in `tests/cases/accuracy_listed_misses.txt`: `ladder` (7.0e-4) and `full_tile_link` (1.16e-4), stiff capacitor ladders whose coefficients, rounded one by one, move the row sums. The `keep_row_sums` rounding of the compiler passes both (2.3e-5 and 7.6e-5, the second with a thin margin). The two cases without residual feedback miss on purpose (R1).
-6. The testbench does not replay case events, so a live load step has run in the model and the double reference but not on the RTL. Network and capture domain resets are tested alone only for the network domain, the host watchdog's 10 ms runs only in `make tb-long`, and the register access after a solver reset comes 27 ns after the release, not in the first cycle, because the loader gives no finer control.
+6. The testbench does not replay case events, so a live load step has run in the model and the double reference but not on the RTL. Of the domain resets, the solver and network resets run alone in the testbench (the capture domain is not built), the host watchdog's 10 ms runs only in `make tb-long`, and the register access after a solver reset comes 27 ns after the release, not in the first cycle, because the loader gives no finer control.
 7. No circuit case uses all 32 topologies of a tile. The full-size case uses 24 per tile and switches among few of them.
-8. The crossings between the outputs of PLL0 (the clk_sol start detector, the step markers and the stable-bank captures) rely on the fixed phase of the three clocks. Their routed delays have not been bounded from a report yet, and nextpnr does not time them.
+8. The crossings between the outputs of PLL0 (the clk_sol start detector, the step markers and the stable-bank captures) rely on the fixed phase of the three clocks, and nextpnr does not time them. Their worst routed delays are checked against bounds that we derived (`TIMING_CROSSINGS` in `flow/flow.mk`), and they passed in the routed run, but the bound is per pair of clocks, not per path.
 9. Hold timing is reported by nextpnr only as violations, with zero clock skew on the global network, so it has not been checked separately.
 10. The static placer never legalized the block RAMs of the whole design (RAM overlap stuck at 33 %), with or without distributed RAM, so the flow uses the default placer. The lane alone places with the static placer.
-11. Release checks not yet run: the four-state run in Icarus (Icarus 13 does not parse the named assignment patterns in `rtl/lane.sv` and `rtl/lane_round.sv`), coverage of the RTL's lines, the smoke test on the synthesized netlist, full-length Verilator runs and the routed-delay bounds of every crossing.
+11. Release checks not yet run: the four-state run in Icarus (Icarus 13 does not parse the named assignment patterns in `rtl/lane.sv` and `rtl/lane_round.sv`), coverage of the RTL's lines, the smoke test on the synthesized netlist, full-length Verilator runs and the timing budgets of the external interfaces.
 12. `TILE_STATUS` sticky bits are cleared when a tile starts in the RTL and follow `FAULT` in the model. An overrun after a `COLUMNS` change is detected one step late.
 13. Sense rows must be slot-1 rows. The RTL reads a sense row above 11 as +0.0, while the model reads the row.
 14. After power-on the PHY clock monitor latches PHY clock lost until RXC runs, so the trip cannot be cleared without a live link.

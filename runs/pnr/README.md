@@ -106,7 +106,7 @@ estimate of clk_sol rose from 45 to 69 MHz.
 | r4 | and the smaller tile, 57,000 LUT cells (68 %) | HeAP, router2 | 917,000 | 76,000 overused wires after 4 iterations, stopped |
 | r7 | r4 with the floorplan | HeAP, router2 | 415,000 | overuse fell to 8,800 and then rose again, stopped after 24 iterations |
 | r8 | r4 with the floorplan | HeAP, router1 | 415,000 | routed in 25 minutes, clk_sys 122.4 MHz of 125, the other clocks met |
-| r10 | r4 with the floorplan, seed 2 | HeAP, router1 | | R10_OUTCOME |
+| r10 | r4 with the floorplan, seed 2 | HeAP, router1 | 391,000 | placed, but router1 still had 220,000 of 255,000 arcs after 23 minutes of routing and slowed to 3 minutes per 1,000 iterations, stopped |
 
 The placement estimates before routing, in MHz:
 
