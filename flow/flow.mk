@@ -53,7 +53,7 @@ synth:
 SEED_DIR = $(FLOW_DIR)/seed$(SEED)
 
 # router1: on the floorplanned design router2 stalled at about 9,000 overused
-# wires while router1 converged
+# wires while router1 routed seed 1 in 25 minutes
 ROUTER ?=
 
 # Clocks with no interior paths (clk_sys90, clk_mem_pin) are checked against

@@ -73,7 +73,7 @@ The figures below come from the run records they name, each of which names its c
 
 ## Known issues
 
-1. clk_sys misses 125 MHz by 167 ps in the only routed run (122.44 MHz, seed 1), on a handshake loop between the receive FIFO and the loader. Commit 99b790e puts a register in that loop. Its rerun and the other seeds are in `runs/pnr`. Only one seed has routed, so the release rule of four seeds is not met. Routing needed the lane floorplan of `flow/floorplan.py`.
+1. clk_sys misses 125 MHz by 167 ps in the only routed run (122.44 MHz, seed 1), on a handshake loop between the receive FIFO and the loader. Commit 99b790e puts a register in that loop, and the testbench passed with it, but its rerun had not finished routing when this was written. Seed 2 did not route within 23 minutes. Only one seed has routed, so the release rule of four seeds is not met. Routing needed the lane floorplan of `flow/floorplan.py`.
 2. The design is larger than the plan in its lanes and tiles. A lane takes 1,840 LUTs against 1,570 planned (1,300 in the customer's table), and the logic of the two tiles around their lanes 9,592 against 4,100 (`make units` at 6882299). The whole flat design is 54,420 LUTs against the plan's 51,500, without the unbuilt bridge and SDRAM units. Sharing the row end between two lanes, which the plan allows, was not built because the lane's latency of 14 cycles leaves no cycle for the stagger.
 3. Not built: the UDP bridge and the MAC transmit path, PHY management (MDIO), the SDRAM controller with the capture ring and trigger, and the encoder emulation RTL (the model has it). Their pins are held idle and safe. Until the bridge exists the register bus is written by a loader on the RGMII receive path that takes raw load frames (EtherType 0x88B5 with a good FCS), gives no response and checks no sender.
 4. No register can be read from outside the board, because there is no transmit path. Synthesis therefore removes the read-back multiplexers, so the utilization will grow when the bridge is added. The testbench check `register_rules.coefficient_read_refused` cannot run for the same reason and stands as a listed miss in `tests/cases/tb_listed_misses.txt`.

@@ -41,7 +41,10 @@ pointer, through the loader, which the placer put next to its RAM 19 columns
 away, and back to a register by the FIFO (8.17 ns, 6.25 ns of it routing).
 The loader takes every byte the FIFO offers, so commit 99b790e makes the FIFO
 read on its own valid and passes the bytes to the loader through one
-register. RERUN_SENTENCE
+register. A rerun at that commit (r11, seed 1, same floorplan) placed with a
+clk_sys estimate of 119.2 MHz against 99.9 before, and was still routing when
+this record was written (109,000 of 255,000 arcs left after 19 minutes), so
+its routed figures are not recorded here.
 
 The crossings between clocks are not timed by nextpnr. Their worst routed
 delays stay inside the bounds that the timebase and the crossings need:
@@ -106,6 +109,7 @@ estimate of clk_sol rose from 45 to 69 MHz.
 | r4 | and the smaller tile, 57,000 LUT cells (68 %) | HeAP, router2 | 917,000 | 76,000 overused wires after 4 iterations, stopped |
 | r7 | r4 with the floorplan | HeAP, router2 | 415,000 | overuse fell to 8,800 and then rose again, stopped after 24 iterations |
 | r8 | r4 with the floorplan | HeAP, router1 | 415,000 | routed in 25 minutes, clk_sys 122.4 MHz of 125, the other clocks met |
+| r11 | commit 99b790e with the floorplan | HeAP, router1 | 392,000 | still routing when this record was written |
 | r10 | r4 with the floorplan, seed 2 | HeAP, router1 | 391,000 | placed, but router1 still had 220,000 of 255,000 arcs after 23 minutes of routing and slowed to 3 minutes per 1,000 iterations, stopped |
 
 The placement estimates before routing, in MHz:
@@ -117,9 +121,11 @@ The placement estimates before routing, in MHz:
 | clk_dac | 50 | 161.8 | 128.1 |
 | clk_rx | 125 | 195.5 | 160.0 |
 
-![placement of r8](placement.png)
+![placement of seed 1](placement.png)
 
-The picture shows the occupancy of every tile (darker is fuller). The white
+The picture (`tools/placement_picture.py` over r7's `--placed-svg`, whose
+placement r8 shares, because the netlist, seed and floorplan are the same)
+shows the occupancy of every tile (darker is fuller). The white
 bands are the multiplier and RAM rows. The lane blocks are visible in the
 upper rows, eight to a band.
 
