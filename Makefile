@@ -23,6 +23,7 @@ lint:
 	verilator --lint-only -Wall --timing -Wno-fatal -Wno-DECLFILENAME -Irtl \
 	  $(SIM_MODELS) $(RTL_LIST) --top-module lunette_top 2>&1 | tee $(BUILD)/lint.log
 	@! grep -q '^%Error' $(BUILD)/lint.log
+	python3 -m pyflakes tools tests
 
 # C++ model
 model-test:

@@ -238,7 +238,6 @@ def assign(balls):
     assignments = []
 
     for group in GROUPS:
-        directions = {name: direction for name, _, direction in group["ports"]}
         placed = {}
 
         for port, function in group["function"].items():
