@@ -24,12 +24,19 @@ yosys -q -l "$out/synth.log" \
 # Ports stay unbuffered out of context, so the clock is constrained from a pre-pack script
 printf 'ctx.addClock("%s", %s)\n' "$clock" "$mhz" > "$out/clock.py"
 
+# further clocks of a unit with several domains, as EXTRA_CLOCKS="name=MHz ..."
+clock_args=(--clock "$clock=$mhz")
+for extra in ${EXTRA_CLOCKS:-}; do
+    printf 'ctx.addClock("%s", %s)\n' "${extra%%=*}" "${extra#*=}" >> "$out/clock.py"
+    clock_args+=(--clock "$extra")
+done
+
 # A timing failure makes nextpnr exit nonzero, but its report is still read below
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
     --json "$out/netlist.json" --pre-pack "$out/clock.py" --report "$out/report.json" \
     --placer static --seed "$seed" --threads 2 -q -l "$out/pnr.log" || true
 
 python3 tools/timing_report.py --report "$out/report.json" --log "$out/pnr.log" \
-    --clock "$clock=$mhz" > "$out/timing.txt" && status=0 || status=$?
+    "${clock_args[@]}" > "$out/timing.txt" && status=0 || status=$?
 cat "$out/timing.txt"
 exit $status
