@@ -71,6 +71,12 @@ accuracy-smoke: model-test
 	for c in buck inverter_rl back_to_back; do \
 	  $(BUILD)/model/lunette_model run tests/cases/$$c.json --steps 5000 || exit 1; done
 
+# Coefficient rounding: nearest against row sums kept, every circuit
+accuracy-rounding: model-test
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model runner
+	PYTHONPATH=tools python3 -m lunette.rounding --work $(BUILD)/rounding \
+	  tests/cases/circuits/*.json | tee $(BUILD)/rounding.txt
+
 full: seeds ooc-lane accuracy tb-long units
 
 include tb/top/top.mk

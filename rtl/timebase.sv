@@ -27,9 +27,17 @@ module step_counter #(
 
   assign lone_sample = phase_sample[0] != phase_sample[1] && phase_sample[1] == phase_sample[2];
 
+  // cycle modulo 3, kept apart so that the check is not a divider
+  logic [1:0] third;
+
+  if (PERIOD % 3 != 0) begin : g_period_check
+    $error("step period %0d is not a multiple of 3", PERIOD);
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       cycle      <= '0;
+      third      <= '0;
       marker     <= 1'b0;
       started    <= 1'b0;
       misaligned <= 1'b0;
@@ -37,10 +45,12 @@ module step_counter #(
       // the common edge is two edges after the lone sample
       if (lone_sample) begin
         cycle   <= 7'(PERIOD - 1);
+        third   <= 2'((PERIOD - 1) % 3);
         started <= 1'b1;
       end
     end else begin
-      misaligned <= lone_sample && (cycle % 7'd3) != 7'd1;
+      misaligned <= lone_sample && third != 2'd1;
+      third      <= third == 2'd2 ? 2'd0 : third + 2'd1;
       if (cycle == 7'(PERIOD - 1)) begin
         cycle  <= '0;
         marker <= ~marker;

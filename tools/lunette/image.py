@@ -155,11 +155,17 @@ def group_word(fields):
             | fields["current_row"] << 8 | fields["low_row"] << 16 | fields["high_row"] << 24)
 
 
-def reference(tile, topologies, table, rounded):
+def reference(tile, topologies, table, rounded, keep_sums=False):
     def numbers(matrix):
         if rounded:
             return [[binary32.rounded(x) for x in row] for row in matrix]
         return [[float(x) for x in row] for row in matrix]
+
+    # a rounded reference takes the state coefficients exactly as stored
+    def state_part(topology):
+        if rounded and keep_sums:
+            return [binary32.round_keeping_sum(row) for row in topology["a"]]
+        return numbers(topology["a"])
 
     return {
         "row_names": tile.rows,
@@ -178,7 +184,7 @@ def reference(tile, topologies, table, rounded):
         "live": live_values(tile),
         "phase_step": tile.phase_step,
         "coefficients_rounded": rounded,
-        "topologies": [{"index": k, "keys": t["keys"], "a_minus_i": numbers(t["a"]),
+        "topologies": [{"index": k, "keys": t["keys"], "a_minus_i": state_part(t),
                         "b": numbers(t["b"])} for k, t in enumerate(topologies)],
     }
 
@@ -248,7 +254,7 @@ def compile_circuit(circuit, source_name, command):
         "pwm": normalize_pwm(circuit),
         "events": event_writes(circuit),
         "full_scale": full_scale,
-        "reference": [reference(tile, topologies, table, circuit.reference_rounded)
+        "reference": [reference(tile, topologies, table, circuit.reference_rounded, circuit.keep_sums)
                       for tile, (topologies, table) in zip(circuit.tiles, compiled)],
     }
     return image.text(), case

@@ -91,3 +91,44 @@ The first accuracy command calls `build/model/lunette_model run tests/cases/<cas
 ## Not covered
 
 The C++ PWM controller drives the lower gate of every leg it lists, while the buck has a diode in place of the lower switch. For the three buck cases the runner therefore took its counts from a counts file (`--counts`) written by the Python PWM model with the lower gate held off, as the case file states with `"lower_gate": false`. The other cases used the C++ controller. DAC codes, frames and the encoder were not compared in these runs.
+
+## Coefficient rounding: nearest or row sums kept
+
+`make accuracy-rounding` compiles every circuit twice, once with each
+coefficient rounded to its nearest binary32 value and once with the state
+coefficients of each row rounded so that their sum stays closest to the exact
+sum (`keep_row_sums`), and runs both for 100,000 steps. The run below is at
+commit 6c3c7e4, whose tools and model are those of the run. It reports the
+worst error of each case over full scale.
+
+| Case | Nearest | Row sums kept | Ratio |
+|---|---|---|---|
+| back_to_back | 1.578e-06 | 1.578e-06 | 1.000 |
+| buck | 3.088e-07 | 2.973e-07 | 0.963 |
+| buck_dcm | 2.474e-07 | 2.474e-07 | 1.000 |
+| buck_load_step | 3.466e-07 | 3.466e-07 | 1.000 |
+| full_tile | 2.545e-06 | 2.578e-06 | 1.013 |
+| full_tile_link | 1.155e-04 | 7.597e-05 | 0.658 |
+| inverter_load_step | 3.594e-06 | 3.594e-06 | 1.000 |
+| inverter_rl | 6.450e-07 | 6.450e-07 | 1.000 |
+| ladder | 6.995e-04 | 2.306e-05 | 0.033 |
+| ladder_exact | 6.455e-08 | 6.214e-08 | 0.963 |
+| link_bled | 3.064e-08 | 3.064e-08 | 1.000 |
+| link_bled_no_feedback | 1.837e-03 | 1.837e-03 | 1.000 |
+| link_charging | 3.229e-08 | 3.229e-08 | 1.000 |
+| link_charging_no_feedback | 9.838e-04 | 9.838e-04 | 1.000 |
+| precharge | 4.154e-07 | 4.154e-07 | 1.000 |
+
+Keeping the row sums is worse on one case, `full_tile`, by 1.3 % (both far
+under the bar), so the compiler keeps rounding to nearest by default and a
+circuit asks for `keep_row_sums` itself. The `_sums` variants of the two
+cancellation cases already do, and they are left out of the table because
+both columns compile them alike. `ladder` and `full_tile_link` stay listed
+misses with the default rounding.
+
+The first form of this comparison showed `ladder_exact` 10,000 times worse
+with the row sums kept. That case runs its reference on the stored binary32
+coefficients, and the compiler rounded the reference's coefficients to nearest
+whatever the circuit asked for, so reference and model no longer held the same
+matrix. The compiler now gives the reference the stored coefficients in both
+roundings.
