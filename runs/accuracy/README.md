@@ -97,8 +97,8 @@ The C++ PWM controller drives the lower gate of every leg it lists, while the bu
 `make accuracy-rounding` compiles every circuit twice, once with each
 coefficient rounded to its nearest binary32 value and once with the state
 coefficients of each row rounded so that their sum stays closest to the exact
-sum (`keep_row_sums`), and runs both for 100,000 steps. The run below is at
-commit 6c3c7e4, whose tools and model are those of the run. It reports the
+sum (`keep_row_sums`), and runs both for 100,000 steps. The run below used
+the tools and model of commit 59e9216. It reports the
 worst error of each case over full scale.
 
 | Case | Nearest | Row sums kept | Ratio |
