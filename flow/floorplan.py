@@ -32,13 +32,16 @@ def share(row, index):
     return [name for _, _, name in row[start:start + 4]]
 
 
-pattern = re.compile(r"u_tile(\d)\.lanes\[(\d+)\]\.")
+# lanes sit in pairs that share a row end, with a lone lane when a tile has an odd count
+pattern = re.compile(r"u_tile(\d)\.(?:pairs\[(\d+)\]\.pair_unit\.g_lane\[(\d)\]|(single))\.lane_unit\.")
+LONE = 12
 blocks = defaultdict(list)
 for item in ctx.cells:
     kind = str(item.second.type)
     match = pattern.search(item.first)
     if match and kind in ("MULT18X18D", "DP16KD"):
-        blocks[(int(match.group(1)), int(match.group(2)), kind)].append(item.first)
+        lane = LONE if match.group(4) else 2 * int(match.group(2)) + int(match.group(3))
+        blocks[(int(match.group(1)), lane, kind)].append(item.first)
 
 locked = 0
 for position, (tile, lane) in enumerate(ORDER):

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# Out-of-context place and route of one lane, several seeds side by side
+# Out-of-context place and route of a lane pair or one lane, several seeds side by side
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+top=${TOP:-lane_pair}
 out=${OUT:-build/lane/ooc}
 seeds=${SEEDS:-1 2 3}
 freq=${FREQ:-100}
@@ -10,8 +11,8 @@ mkdir -p "$out"
 
 # synthesis
 TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
-  read_slang rtl/lunette_pkg.sv rtl/lane_coef.sv rtl/lane_round.sv rtl/lane.sv --top lane
-  synth_ecp5 -top lane -nowidelut -json $out/lane.json
+  read_slang rtl/lunette_pkg.sv rtl/lane_coef.sv rtl/lane_round.sv rtl/lane.sv rtl/lane_pair.sv --top $top
+  synth_ecp5 -top $top -nowidelut -json $out/lane.json
   tee -q -o $out/utilization.txt stat"
 
 # place and route, one thread per seed

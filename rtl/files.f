@@ -2,6 +2,7 @@ rtl/lunette_pkg.sv
 rtl/lane_coef.sv
 rtl/lane_round.sv
 rtl/lane.sv
+rtl/lane_pair.sv
 rtl/fp_mul.sv
 rtl/input_former.sv
 rtl/switch_groups.sv

@@ -6,11 +6,14 @@
 // exponents and is formed two cycles ahead of the mantissa loop, so the loop
 // holds only a registered one-hot select of the shifted window, one carry
 // chain and the preload load. At the row end lane_round rounds the window and
-// forms the preload of the slot's next row.
+// forms the preload of the slot's next row. Without ROW_END the finished
+// window leaves on the row ports and the preload comes back from a row end
+// shared with another lane (lane_pair).
 module lane #(
   /* verilator lint_off UNUSEDPARAM */
-  parameter int INDEX = 0
+  parameter int INDEX = 0,
   /* verilator lint_on UNUSEDPARAM */
+  parameter bit ROW_END = 1'b1
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -36,32 +39,43 @@ module lane #(
   output logic        result_slot,
   output logic [31:0] result,
   output logic        parity_error,
-  output logic        arith_fault
+  output logic        arith_fault,
+
+  // shared row end, only without ROW_END
+  output logic             row_valid,
+  output logic             row_slot,
+  output logic [1:0]       row_mode,
+  output logic [71:0]      row_window,   // held until the next row ends
+  output logic [4:0]       row_q,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0][66:0] preload_window,
+  input  logic [1:0][4:0]  preload_q
+  /* verilator lint_on UNUSEDSIGNAL */
 );
 
-  // The window of a column is final in stage WINDOW_STAGE and lane_round adds
-  // ROUND_STAGES more.
-  localparam int WINDOW_STAGE = 8;
+  // The window of a column is final in stage WINDOW_STAGE, lane_round adds
+  // ROUND_STAGES more, and the result is held one cycle, as in a lane pair.
+  localparam int WINDOW_STAGE = 7;
   localparam int ROUND_STAGES = 6;
 
-  if (WINDOW_STAGE + ROUND_STAGES != lunette_pkg::LP) begin : g_latency_check
-    $error("lane latency %0d differs from LP %0d", WINDOW_STAGE + ROUND_STAGES, lunette_pkg::LP);
+  if (ROW_END && WINDOW_STAGE + ROUND_STAGES + 1 != lunette_pkg::LP) begin : g_latency_check
+    $error("lane latency %0d differs from LP %0d", WINDOW_STAGE + ROUND_STAGES + 1, lunette_pkg::LP);
   end
 
   // column control, one bit per stage
   logic [WINDOW_STAGE:1]      valid;
-  logic [6:1]                 first;
+  logic [5:1]                 first;
   logic [WINDOW_STAGE:1]      last;
   logic [WINDOW_STAGE:1]      slot;
-  logic [6:1]                 init;
+  logic [5:1]                 init;
   logic [WINDOW_STAGE:1][1:0] mode;
 
   always_ff @(posedge clk) begin
     valid <= {valid[WINDOW_STAGE-1:1], col_valid};
-    first <= {first[5:1], col_first};
+    first <= {first[4:1], col_first};
     last  <= {last[WINDOW_STAGE-1:1], col_last};
     slot  <= {slot[WINDOW_STAGE-1:1], col_slot};
-    init  <= {init[5:1], col_init};
+    init  <= {init[4:1], col_init};
     mode  <= {mode[WINDOW_STAGE-1:1], col_slot ? mode_slot2 : mode_slot1};
     if (rst) valid <= '0;
   end
@@ -137,10 +151,13 @@ module lane #(
     if (rst) parity_error <= 1'b0;
   end
 
-  // 3: middle partial sum, coarse exponent
+  // 3: exact product, coarse exponent
+  //
+  // Both partial-product adds share one stage, which keeps a lane pair at the
+  // latency of a lone lane. The middle sum enters the second adder at bit 18,
+  // so the two carry chains mostly overlap.
   logic [8:0]  exp_bias;
-  logic [24:0] part_mid_4;
-  logic [47:0] part_outer_4;
+  logic [47:0] product_4;
   logic [4:0]  q_4;
   logic [3:0]  r_4;
   logic        sign_4;
@@ -149,109 +166,93 @@ module lane #(
   assign exp_bias = exp_sum_3 - 9'd2;
 
   always_ff @(posedge clk) begin
-    part_mid_4   <= 25'(part_lh_3) + 25'(part_hl_3);
-    part_outer_4 <= {part_hh_3, part_ll_3};
-    q_4          <= zero_3 ? 5'd0 : exp_bias[8:4];
-    r_4          <= exp_bias[3:0];
-    sign_4       <= sign_3 && !zero_3;
-    zero_4       <= zero_3;
+    product_4 <= {part_hh_3, part_ll_3} + 48'({25'(part_lh_3) + 25'(part_hl_3), 18'b0});
+    q_4       <= zero_3 ? 5'd0 : exp_bias[8:4];
+    r_4       <= exp_bias[3:0];
+    sign_4    <= sign_3 && !zero_3;
+    zero_4    <= zero_3;
   end
 
-  // 4: exact product
-  logic [47:0] product_5;
-  logic [4:0]  q_5;
-  logic [3:0]  r_5;
-  logic        sign_5;
-  logic        zero_5;
-
-  always_ff @(posedge clk) begin
-    product_5 <= part_outer_4 + 48'({part_mid_4, 18'b0});
-    q_5       <= q_4;
-    r_5       <= r_4;
-    sign_5    <= sign_4;
-    zero_5    <= zero_4;
-  end
-
-  // 5: fine shift and the exponent loop
-  logic [1:0][66:0] preload_window;
-  logic [1:0][4:0]  preload_q;
+  // 4: fine shift and the exponent loop
+  logic [1:0][66:0] stored_window;
+  logic [1:0][4:0]  stored_q;
   logic [4:0]       q_run;
   logic [4:0]       q_prev;
   logic [5:0]       q_diff;
   logic             q_rises;
   logic [4:0]       q_next;
   logic [4:0]       q_fall;
-  logic [65:0]      term_6;
-  logic             sign_6;
-  logic [2:0]       window_shift_6;
-  logic [2:0]       term_shift_6;
-  logic [4:0]       q_6;
+  logic [65:0]      term_5;
+  logic             sign_5;
+  logic [2:0]       window_shift_5;
+  logic [2:0]       term_shift_5;
+  logic [4:0]       q_5;
 
   function automatic logic [2:0] clamp_shift(logic [4:0] steps);
     return steps > 5'd4 ? 3'd5 : steps[2:0];
   endfunction
 
   always_comb begin
-    if (!first[5])    q_prev = q_run;
-    else if (init[5]) q_prev = '0;
-    else                     q_prev = preload_q[slot[5]];
-    q_diff  = {1'b0, q_5} - {1'b0, q_prev};
+    if (!first[4])    q_prev = q_run;
+    else if (init[4]) q_prev = '0;
+    else              q_prev = stored_q[slot[4]];
+    q_diff  = {1'b0, q_4} - {1'b0, q_prev};
     q_rises = !q_diff[5] && q_diff != '0;
-    q_next  = q_rises ? q_5 : q_prev;
-    q_fall  = q_prev - q_5;
+    q_next  = q_rises ? q_4 : q_prev;
+    q_fall  = q_prev - q_4;
   end
 
   always_ff @(posedge clk) begin
-    if (valid[5]) q_run <= q_next;
-    term_6         <= zero_5 ? '0 : {15'b0, product_5, 3'b000} << r_5;
-    sign_6         <= sign_5;
-    window_shift_6 <= q_rises ? clamp_shift(q_diff[4:0]) : 3'd0;
-    term_shift_6   <= q_rises ? 3'd0 : clamp_shift(q_fall);
-    q_6            <= q_next;
+    if (valid[4]) q_run <= q_next;
+    term_5         <= zero_4 ? '0 : {15'b0, product_4, 3'b000} << r_4;
+    sign_5         <= sign_4;
+    window_shift_5 <= q_rises ? clamp_shift(q_diff[4:0]) : 3'd0;
+    term_shift_5   <= q_rises ? 3'd0 : clamp_shift(q_fall);
+    q_5            <= q_next;
   end
 
-  // 6: coarse alignment of the term, loop select
+  // 5: coarse alignment of the term, loop select
   logic [71:0]        aligned;
   logic               exact;
   logic               negate;
-  logic [71:0]        addend_7;
-  logic               carry_7;
-  logic [4:0]         select_7;
-  logic [4:0]         q_7;
+  logic [71:0]        addend_6;
+  logic               carry_6;
+  logic [4:0]         select_6;
+  logic [4:0]         q_6;
 
   always_comb begin
-    case (term_shift_6)
-      3'd0:    aligned = 72'(term_6);
-      3'd1:    aligned = 72'(term_6[65:16]);
-      3'd2:    aligned = 72'(term_6[65:32]);
-      3'd3:    aligned = 72'(term_6[65:48]);
-      3'd4:    aligned = 72'(term_6[65:64]);
+    case (term_shift_5)
+      3'd0:    aligned = 72'(term_5);
+      3'd1:    aligned = 72'(term_5[65:16]);
+      3'd2:    aligned = 72'(term_5[65:32]);
+      3'd3:    aligned = 72'(term_5[65:48]);
+      3'd4:    aligned = 72'(term_5[65:64]);
       default: aligned = '0;
     endcase
 
-    case (term_shift_6)
+    case (term_shift_5)
       3'd0:    exact = 1'b1;
-      3'd1:    exact = term_6[15:0] == '0;
-      3'd2:    exact = term_6[31:0] == '0;
-      3'd3:    exact = term_6[47:0] == '0;
-      default: exact = term_6[63:0] == '0;
+      3'd1:    exact = term_5[15:0] == '0;
+      3'd2:    exact = term_5[31:0] == '0;
+      3'd3:    exact = term_5[47:0] == '0;
+      default: exact = term_5[63:0] == '0;
     endcase
 
-    negate = sign_6 && term_shift_6 <= 3'd4;
+    negate = sign_5 && term_shift_5 <= 3'd4;
   end
 
   // A negative term enters the loop as its ones' complement. The missing one
   // goes in as the carry when no set bit was shifted out, which gives the
   // floor of the arithmetic shift.
   always_ff @(posedge clk) begin
-    addend_7 <= aligned ^ {72{negate}};
-    carry_7  <= negate && exact;
-    select_7 <= '0;
-    if (window_shift_6 <= 4) select_7[window_shift_6] <= 1'b1;
-    q_7      <= q_6;
+    addend_6 <= aligned ^ {72{negate}};
+    carry_6  <= negate && exact;
+    select_6 <= '0;
+    if (window_shift_5 <= 4) select_6[window_shift_5] <= 1'b1;
+    q_6      <= q_5;
   end
 
-  // 7: accumulator loop
+  // 6: accumulator loop
   //
   // The preload is written into the window in the cycle before the row's
   // first column, so the first column shifts it like any other window. The
@@ -263,47 +264,80 @@ module lane #(
   logic               unused_carry;
   logic               load;
   logic [71:0]        final_window;
-  logic [4:0]         q_8;
+  logic [4:0]         final_q;
 
   always_comb begin
     held = '0;
     for (int k = 0; k < 5; k++) begin
-      held |= {72{select_7[k]}} & 72'(window >>> (16 * k));
+      held |= {72{select_6[k]}} & 72'(window >>> (16 * k));
     end
   end
 
-  assign {sum, unused_carry} = {held, 1'b1} + {addend_7, carry_7};
-  assign load = valid[6] && first[6];
+  assign {sum, unused_carry} = {held, 1'b1} + {addend_6, carry_6};
+  assign load = valid[5] && first[5];
 
   always_ff @(posedge clk) begin
-    if (load)          window <= init[6] ? '0 : 72'(signed'(preload_window[slot[6]]));
-    else if (valid[7]) window <= sum;
-    if (valid[7] && last[7]) final_window <= sum;
-    q_8 <= q_7;
+    if (load)          window <= init[5] ? '0 : 72'(signed'(stored_window[slot[5]]));
+    else if (valid[6]) window <= sum;
+    if (valid[6] && last[6]) begin
+      final_window <= sum;
+      final_q      <= q_6;
+    end
   end
 
-  // 8: row end
+  // 7: row end
+  logic operand_fault;
   logic round_overflow;
 
-  lane_round round (
-    .clk,
-    .rst,
-    .row_valid      (valid[8] && last[8]),
-    .row_slot       (slot[8]),
-    .row_mode       (mode[8]),
-    .window         (final_window),
-    .window_q       (q_8),
-    .result_valid,
-    .result_slot,
-    .result,
-    .overflow       (round_overflow),
-    .preload_window,
-    .preload_q
-  );
+  assign row_valid  = valid[7] && last[7];
+  assign row_slot   = slot[7];
+  assign row_mode   = mode[7];
+  assign row_window = final_window;
+  assign row_q      = final_q;
+
+  if (ROW_END) begin : g_row_end
+    logic        round_valid;
+    logic        round_slot;
+    logic [31:0] round_result;
+    logic        round_fault;
+
+    lane_round round (
+      .clk,
+      .rst,
+      .row_valid,
+      .row_lane       (1'b0),
+      .row_slot,
+      .row_mode,
+      .window         (final_window),
+      .window_q       (final_q),
+      .result_valid   (round_valid),
+      .result_slot    (round_slot),
+      .result         (round_result),
+      .overflow       (round_fault),
+      .preload_window (stored_window),
+      .preload_q      (stored_q)
+    );
+
+    always_ff @(posedge clk) begin
+      result_valid   <= round_valid;
+      result_slot    <= round_slot;
+      result         <= round_result;
+      round_overflow <= round_fault;
+      if (rst) begin
+        result_valid   <= 1'b0;
+        round_overflow <= 1'b0;
+      end
+    end
+  end else begin : g_shared_row_end
+    assign result_valid   = 1'b0;
+    assign result_slot    = 1'b0;
+    assign result         = '0;
+    assign round_overflow = 1'b0;
+    assign stored_window  = preload_window;
+    assign stored_q       = preload_q;
+  end
 
   // faults
-  logic operand_fault;
-
   always_ff @(posedge clk) begin
     operand_fault <= valid[2] && special;
     if (rst) operand_fault <= 1'b0;

@@ -1,4 +1,4 @@
-// Coefficient memory of one lane, four 512x36 blocks with byte parity
+// Coefficient memory of one lane, four 2048x9 blocks, one per byte and its parity bit
 module lane_coef (
   input  logic        clk,
   input  logic [10:0] sched_addr,
@@ -9,48 +9,38 @@ module lane_coef (
   output logic [35:0] word        // two cycles after its address
 );
 
-  logic [35:0] write_word;
   logic [10:0] read_addr;
-  logic [35:0] block_data [4];
-
-  // parity per byte
-  assign write_word = {^host_wdata[31:24], ^host_wdata[23:16], ^host_wdata[15:8], ^host_wdata[7:0],
-                       host_wdata};
+  logic [35:0] block_data;
 
   // The host port only reads while the tile is halted, so it simply takes the
   // read address over.
   assign read_addr = host_read ? host_addr : sched_addr;
 
-  // A read and a write never meet on one word, because the tile reads only
-  // while running and the host writes only while it is halted. Dropping the
-  // collision check saves the bypass logic that yosys would otherwise add.
+  // Each block holds one byte of every word with its even parity bit, so the
+  // word needs no block select. A read and a write never meet on one word,
+  // because the tile reads only while running and the host writes only while
+  // it is halted, so the collision bypass is left out.
   for (genvar b = 0; b < 4; b++) begin : g_block
     (* no_rw_check *)
-    logic [35:0] memory [512];
-    logic [35:0] data;
+    logic [8:0] memory [2048];
+    logic [8:0] data;
 
     // configuration clears every block, and zero words have good parity
     initial begin
-      for (int i = 0; i < 512; i++) memory[i] = '0;
+      for (int i = 0; i < 2048; i++) memory[i] = '0;
     end
 
     always_ff @(posedge clk) begin
-      if (host_write && host_addr[10:9] == 2'(b)) memory[host_addr[8:0]] <= write_word;
+      if (host_write) memory[host_addr] <= {^host_wdata[8*b +: 8], host_wdata[8*b +: 8]};
+      data <= memory[read_addr];
     end
 
-    // An unaddressed block resets its output register, so the block select
-    // below is a plain OR.
-    always_ff @(posedge clk) begin
-      if (read_addr[10:9] != 2'(b)) data <= '0;
-      else                          data <= memory[read_addr[8:0]];
-    end
-
-    assign block_data[b] = data;
+    assign block_data[8*b +: 8] = data[7:0];
+    assign block_data[32 + b]   = data[8];
   end
 
-  // block select
   always_ff @(posedge clk) begin
-    word <= block_data[0] | block_data[1] | block_data[2] | block_data[3];
+    word <= block_data;
   end
 
 endmodule

@@ -6,25 +6,31 @@
 // negate only the 24-bit significand, never the window. The result leaves six
 // cycles after the window. One cycle later the preload of the slot's next
 // row, which may carry the rounding residual, is stored here, one per slot,
-// for the lane to read at the start of that row.
-module lane_round (
-  input  logic             clk,
-  input  logic             rst,
-  input  logic             row_valid,
-  input  logic             row_slot,
-  input  logic [1:0]       row_mode,        // {feedback, keep_state}
-  input  logic [71:0]      window,
-  input  logic [4:0]       window_q,
-  output logic             result_valid,
-  output logic             result_slot,
-  output logic [31:0]      result,
-  output logic             overflow,
-  output logic [1:0][66:0] preload_window,
-  output logic [1:0][4:0]  preload_q
+// for the lane to read at the start of that row. With two users the row
+// end serves two lanes, and each user has its own result register and
+// preload store.
+module lane_round #(
+  parameter int USERS = 1
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        row_valid,
+  input  logic                        row_lane,
+  input  logic                        row_slot,
+  input  logic [1:0]                  row_mode,        // {feedback, keep_state}
+  input  logic [71:0]                 window,
+  input  logic [4:0]                  window_q,
+  output logic [USERS-1:0]            result_valid,
+  output logic [USERS-1:0]            result_slot,
+  output logic [USERS-1:0][31:0]      result,
+  output logic [USERS-1:0]            overflow,
+  output logic [USERS-1:0][1:0][66:0] preload_window,
+  output logic [USERS-1:0][1:0][4:0]  preload_q
 );
 
   // row control, one entry per stage
   logic [6:1]      valid;
+  logic [6:1]      user;
   logic [6:1]      slot;
   logic [5:1][1:0] mode;
   logic [6:1][4:0] q;
@@ -32,6 +38,7 @@ module lane_round (
 
   always_ff @(posedge clk) begin
     valid <= {valid[5:1], row_valid};
+    user  <= {user[5:1], USERS > 1 && row_lane};
     slot  <= {slot[5:1], row_slot};
     mode  <= {mode[4:1], row_mode};
     q     <= {q[5:1], window_q};
@@ -255,16 +262,27 @@ module lane_round (
   end
 
   // 6: result
+  logic [31:0] rounded;
+
+  always_comb begin
+    if (zero_5 || under_5) rounded = '0;
+    else if (over_5)       rounded = {sign[5], 8'hff, 23'b0};
+    else                   rounded = {sign[5], exponent_5, fraction_5};
+  end
+
+  // A user's result stays until its next row, so a pair can read it late.
   always_ff @(posedge clk) begin
-    result_valid <= valid[5];
-    result_slot  <= slot[5];
-    overflow     <= valid[5] && over_5;
-    if (zero_5 || under_5) result <= '0;
-    else if (over_5)       result <= {sign[5], 8'hff, 23'b0};
-    else                   result <= {sign[5], exponent_5, fraction_5};
+    for (int u = 0; u < USERS; u++) begin
+      result_valid[u] <= valid[5] && user[5] == u[0];
+      overflow[u]     <= valid[5] && user[5] == u[0] && over_5;
+      if (valid[5] && user[5] == u[0]) begin
+        result_slot[u] <= slot[5];
+        result[u]      <= rounded;
+      end
+    end
     if (rst) begin
-      result_valid <= 1'b0;
-      overflow     <= 1'b0;
+      result_valid <= '0;
+      overflow     <= '0;
     end
   end
 
@@ -320,8 +338,8 @@ module lane_round (
 
   always_ff @(posedge clk) begin
     if (valid[6]) begin
-      preload_window[slot[6]] <= big_6 ? preload_shifted : preload_6[66:0];
-      preload_q[slot[6]]      <= empty_6 ? 5'd0 : big_6 ? q[6] + 5'd1 : q[6];
+      preload_window[user[6]][slot[6]] <= big_6 ? preload_shifted : preload_6[66:0];
+      preload_q[user[6]][slot[6]]      <= empty_6 ? 5'd0 : big_6 ? q[6] + 5'd1 : q[6];
     end
     if (rst) begin
       preload_window <= '0;

@@ -244,31 +244,60 @@ module tile
     .fault        (input_fault)
   );
 
-  // lanes
-  for (genvar l = 0; l < LANES; l++) begin : lanes
-    lane #(.INDEX(l)) lane_unit (
+  // lanes, in pairs that share a row end, and a lone lane when LANES is odd
+  for (genvar p = 0; p < LANES / 2; p++) begin : pairs
+    lane_pair #(.INDEX(p)) pair_unit (
       .clk,
       .rst,
-      .col_valid      (col_valid[l]),
-      .col_first      (col_first[l]),
-      .col_last       (col_last[l]),
-      .col_slot       (col_slot[l]),
-      .col_init       (col_init[l]),
-      .coef_addr      (coef_addr[l]),
-      .operand        (operand[l]),
-      .mode_slot1     (row_mode[l]),
-      .mode_slot2     (row_mode[LANES + l]),
-      .coef_we        (coef_we[l]),
-      .coef_re        (coef_re[l]),
+      .col_valid      (col_valid[2*p +: 2]),
+      .col_first      (col_first[2*p +: 2]),
+      .col_last       (col_last[2*p +: 2]),
+      .col_slot       (col_slot[2*p +: 2]),
+      .col_init       (col_init[2*p +: 2]),
+      .coef_addr      (coef_addr[2*p +: 2]),
+      .operand        (operand[2*p +: 2]),
+      .mode_slot1     (row_mode[2*p +: 2]),
+      .mode_slot2     (row_mode[LANES + 2*p +: 2]),
+      .coef_we        (coef_we[2*p +: 2]),
+      .coef_re        (coef_re[2*p +: 2]),
       .coef_host_addr,
       .coef_wdata,
-      .coef_rvalid    (coef_rvalid[l]),
-      .coef_rdata     (coef_rdata[l]),
-      .result_valid   (result_valid[l]),
-      .result_slot    (result_slot[l]),
-      .result         (result[l]),
-      .parity_error   (parity_error[l]),
-      .arith_fault    (arith_fault[l])
+      .coef_rvalid    (coef_rvalid[2*p +: 2]),
+      .coef_rdata     (coef_rdata[2*p +: 2]),
+      .result_valid   (result_valid[2*p +: 2]),
+      .result_slot    (result_slot[2*p +: 2]),
+      .result         (result[2*p +: 2]),
+      .parity_error   (parity_error[2*p +: 2]),
+      .arith_fault    (arith_fault[2*p +: 2])
+    );
+  end
+
+  if (LANES % 2 == 1) begin : single
+    localparam int L = LANES - 1;
+
+    lane #(.INDEX(L)) lane_unit (
+      .clk,
+      .rst,
+      .col_valid      (col_valid[L]),
+      .col_first      (col_first[L]),
+      .col_last       (col_last[L]),
+      .col_slot       (col_slot[L]),
+      .col_init       (col_init[L]),
+      .coef_addr      (coef_addr[L]),
+      .operand        (operand[L]),
+      .mode_slot1     (row_mode[L]),
+      .mode_slot2     (row_mode[LANES + L]),
+      .coef_we        (coef_we[L]),
+      .coef_re        (coef_re[L]),
+      .coef_host_addr,
+      .coef_wdata,
+      .coef_rvalid    (coef_rvalid[L]),
+      .coef_rdata     (coef_rdata[L]),
+      .result_valid   (result_valid[L]),
+      .result_slot    (result_slot[L]),
+      .result         (result[L]),
+      .parity_error   (parity_error[L]),
+      .arith_fault    (arith_fault[L])
     );
   end
 

@@ -1,4 +1,4 @@
-// Lane testbench, every result and fault against LaneAccumulator
+// Lane and lane pair testbench, every result and fault against LaneAccumulator
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -7,12 +7,21 @@
 #include <random>
 #include <set>
 #include <string>
+#include <type_traits>
 #include <vector>
 
-#include "Vlane.h"
-#include "Vlane___024root.h"
 #include "lunette/model.hpp"
 #include "verilated.h"
+
+#ifdef LANE_PAIR
+#include "Vlane_pair.h"
+#include "Vlane_pair___024root.h"
+using Dut = Vlane_pair;
+#else
+#include "Vlane.h"
+#include "Vlane___024root.h"
+using Dut = Vlane;
+#endif
 
 using namespace lunette;
 
@@ -20,6 +29,11 @@ namespace {
 
 // Delays in cycles from the cycle that drives an input to the cycle in which
 // the output shows it.
+#ifdef LANE_PAIR
+constexpr int kBenchLanes = 2;
+#else
+constexpr int kBenchLanes = 1;
+#endif
 constexpr int kLatency = 14;
 constexpr int kFaultDelay = 3;
 constexpr int kReadDelay = 2;
@@ -41,10 +55,10 @@ struct Expected {
 
 class Bench {
  public:
-  Bench(int argc, char** argv)
-      : context_(new VerilatedContext), dut_(nullptr), memory_(kCoefficientWords, 0) {
+  Bench(int argc, char** argv) : context_(new VerilatedContext), dut_(nullptr) {
     context_->commandArgs(argc, argv);
-    dut_.reset(new Vlane{context_.get()});
+    dut_.reset(new Dut{context_.get()});
+    for (int l = 0; l < kBenchLanes; l++) memory_[l].assign(kCoefficientWords, 0);
     idle();
     dut_->rst = 1;
     for (int i = 0; i < 4; i++) tick();
@@ -62,29 +76,41 @@ class Bench {
   int passed() const { return passed_; }
   int failed() const { return failed_; }
 
+  // The second lane of a pair runs the next mode, so the shared row end
+  // sees different modes in consecutive cycles.
   void set_modes(unsigned slot1, unsigned slot2) {
-    modes_[0] = slot1 & 3;
-    modes_[1] = slot2 & 3;
+    for (int l = 0; l < kBenchLanes; l++) {
+      modes_[l][0] = (slot1 + unsigned(l)) & 3;
+      modes_[l][1] = (slot2 + unsigned(l)) & 3;
+    }
   }
 
-  // host port, only used between steps
+  // host port, only used between steps; the second lane of a pair gets the
+  // negated coefficient unless given its own
   void load(uint32_t word, uint32_t data) {
-    dut_->coef_we = 1;
-    dut_->coef_host_addr = word;
-    dut_->coef_wdata = data;
-    memory_[word] = data;
-    tick();
+    uint32_t data_lanes[2] = {data, data ^ kSignBit};
+    load_lanes(word, data_lanes);
+  }
+
+  void load_lanes(uint32_t word, const uint32_t* data) {
+    for (int l = 0; l < kBenchLanes; l++) {
+      dut_->coef_we = 1u << l;
+      dut_->coef_host_addr = word;
+      dut_->coef_wdata = data[l];
+      memory_[l][word] = data[l];
+      tick();
+    }
   }
 
   void read_back(uint32_t word) {
-    dut_->coef_re = 1;
+    dut_->coef_re = (1u << kBenchLanes) - 1;
     dut_->coef_host_addr = word;
-    reads_[cycle_ + kReadDelay] = memory_[word];
+    for (int l = 0; l < kBenchLanes; l++) reads_[l][cycle_ + kReadDelay] = memory_[l][word];
     tick();
   }
 
   // Flips one stored bit of a word behind the host port.
-  void corrupt(uint32_t word, int bit);
+  void corrupt(int lane, uint32_t word, int bit);
 
   void step(unsigned topology, int columns, const std::vector<uint32_t>& operand,
             bool initial, const std::string& what) {
@@ -96,14 +122,16 @@ class Bench {
 
   void reset(int cycles) {
     uint64_t begin = cycle_ + 1;
-    results_.erase(results_.lower_bound(begin), results_.end());
-    faults_.erase(faults_.lower_bound(begin), faults_.end());
-    parity_.erase(parity_.lower_bound(begin), parity_.end());
-    reads_.erase(reads_.lower_bound(begin), reads_.end());
+    for (int l = 0; l < kBenchLanes; l++) {
+      results_[l].erase(results_[l].lower_bound(begin), results_[l].end());
+      faults_[l].erase(faults_[l].lower_bound(begin), faults_[l].end());
+      parity_[l].erase(parity_[l].lower_bound(begin), parity_[l].end());
+      reads_[l].erase(reads_[l].lower_bound(begin), reads_[l].end());
+      preload_[l][0] = preload_[l][1] = Window();
+    }
     dut_->rst = 1;
     for (int i = 0; i < cycles; i++) tick();
     dut_->rst = 0;
-    preload_[0] = preload_[1] = Window();
   }
 
   void drain() {
@@ -121,12 +149,32 @@ class Bench {
 
   void finish() {
     drain();
-    for (const auto& item : results_) report(item.first, item.second.what + ": no result");
+    for (int l = 0; l < kBenchLanes; l++)
+      for (const auto& item : results_[l])
+        report(item.first, "lane " + std::to_string(l) + ", " + item.second.what +
+                               ": no result");
   }
 
-  uint32_t last_result(unsigned slot) const { return last_[slot]; }
+  uint32_t last_result(unsigned slot) const { return last_[0][slot]; }
 
  private:
+  template <typename T>
+  static T replicate(uint64_t value, int width) {
+    uint64_t all = 0;
+    for (int l = 0; l < kBenchLanes; l++) all |= value << (width * l);
+    return T(all);
+  }
+
+  void drive_modes() {
+    uint64_t slot1 = 0, slot2 = 0;
+    for (int l = 0; l < kBenchLanes; l++) {
+      slot1 |= uint64_t(modes_[l][0]) << (2 * l);
+      slot2 |= uint64_t(modes_[l][1]) << (2 * l);
+    }
+    dut_->mode_slot1 = std::decay_t<decltype(dut_->mode_slot1)>(slot1);
+    dut_->mode_slot2 = std::decay_t<decltype(dut_->mode_slot2)>(slot2);
+  }
+
   void idle() {
     dut_->col_valid = 0;
     dut_->col_first = 0;
@@ -135,60 +183,64 @@ class Bench {
     dut_->col_init = 0;
     dut_->coef_we = 0;
     dut_->coef_re = 0;
-    dut_->mode_slot1 = modes_[0];
-    dut_->mode_slot2 = modes_[1];
+    drive_modes();
   }
 
   void row(unsigned slot, unsigned topology, int columns,
            const std::vector<uint32_t>& operand, bool initial,
            const std::string& what) {
-    LaneAccumulator lane;
-    lane.start(initial ? Window() : preload_[slot]);
+    LaneAccumulator lane[kBenchLanes];
+    for (int l = 0; l < kBenchLanes; l++) lane[l].start(initial ? Window() : preload_[l][slot]);
     int count = initial ? 1 : columns;
     for (int c = 0; c < count; c++) {
       uint32_t word = initial ? coefficient_word(0, slot, kInitialColumn)
                               : coefficient_word(topology, slot, unsigned(c));
       uint32_t x = initial ? kOne : operand[size_t(c)];
-      dut_->col_valid = 1;
-      dut_->col_first = c == 0;
-      dut_->col_last = c == count - 1;
-      dut_->col_slot = slot;
-      dut_->col_init = initial;
-      dut_->coef_addr = word;
-      dut_->operand = x;
-      if (make_term(memory_[word], x).fault) faults_.insert(cycle_ + kFaultDelay);
-      if (corrupted_.count(word)) parity_.insert(cycle_ + kFaultDelay);
-      lane.add(memory_[word], x);
+      dut_->col_valid = replicate<uint8_t>(1, 1);
+      dut_->col_first = replicate<uint8_t>(c == 0, 1);
+      dut_->col_last = replicate<uint8_t>(c == count - 1, 1);
+      dut_->col_slot = replicate<uint8_t>(slot, 1);
+      dut_->col_init = replicate<uint8_t>(initial, 1);
+      dut_->coef_addr = replicate<std::decay_t<decltype(dut_->coef_addr)>>(word, 11);
+      dut_->operand = replicate<std::decay_t<decltype(dut_->operand)>>(x, 32);
+      for (int l = 0; l < kBenchLanes; l++) {
+        if (make_term(memory_[l][word], x).fault) faults_[l].insert(cycle_ + kFaultDelay);
+        if (corrupted_[l].count(word)) parity_[l].insert(cycle_ + kFaultDelay);
+        lane[l].add(memory_[l][word], x);
+      }
       tick();
     }
+    // A pair needs the rows of a lane to end at least two cycles apart.
+    if (kBenchLanes > 1 && count == 1) tick();
 
-    RowResult result = lane.finish(modes_[slot]);
-    RowEnd end = round_window(lane.window());
-    rows_++;
-    overflows_ += end.overflow;
-    underflows_ += end.underflow;
-    renormalised_ += result.preload.q > lane.window().q;
-    term_faults_ += lane.fault();
-    Expected expected;
-    expected.slot = slot;
-    expected.result = result.result;
-    expected.overflow = round_window(lane.window()).overflow;
-    expected.what = what;
-    expected.window = lane.window();
-    results_[cycle_ - 1 + kLatency] = expected;
-    preload_[slot] = result.preload;
-    last_[slot] = result.result;
+    for (int l = 0; l < kBenchLanes; l++) {
+      RowResult result = lane[l].finish(modes_[l][slot]);
+      RowEnd end = round_window(lane[l].window());
+      rows_++;
+      overflows_ += end.overflow;
+      underflows_ += end.underflow;
+      renormalised_ += result.preload.q > lane[l].window().q;
+      term_faults_ += lane[l].fault();
+      Expected expected;
+      expected.slot = slot;
+      expected.result = result.result;
+      expected.overflow = end.overflow;
+      expected.what = what;
+      expected.window = lane[l].window();
+      results_[l][cycle_ - 1 - (count == 1 ? kBenchLanes - 1 : 0) + kLatency] = expected;
+      preload_[l][slot] = result.preload;
+      last_[l][slot] = result.result;
+    }
   }
 
   void tick() {
-    dut_->mode_slot1 = modes_[0];
-    dut_->mode_slot2 = modes_[1];
+    drive_modes();
     dut_->clk = 0;
     dut_->eval();
     dut_->clk = 1;
     dut_->eval();
     cycle_++;
-    check(cycle_);
+    for (int l = 0; l < kBenchLanes; l++) check(l, cycle_);
     context_->timeInc(1);
     idle();
   }
@@ -199,73 +251,82 @@ class Bench {
   }
 
   // Runs after the cycle that ends cycle - 1, so the outputs are those of cycle.
-  void check(uint64_t cycle) {
-    auto found = results_.find(cycle);
-    bool fault = faults_.count(cycle) != 0;
-    if (found != results_.end()) {
+  void check(int l, uint64_t cycle) {
+    bool result_valid = (dut_->result_valid >> l) & 1;
+    unsigned result_slot = (dut_->result_slot >> l) & 1;
+    uint32_t result = uint32_t(uint64_t(dut_->result) >> (32 * l));
+    bool arith_fault = (dut_->arith_fault >> l) & 1;
+    bool parity_error = (dut_->parity_error >> l) & 1;
+    bool coef_rvalid = (dut_->coef_rvalid >> l) & 1;
+    uint32_t coef_rdata = uint32_t(uint64_t(dut_->coef_rdata) >> (32 * l));
+    std::string who = kBenchLanes > 1 ? "lane " + std::to_string(l) + ", " : "";
+
+    auto found = results_[l].find(cycle);
+    bool fault = faults_[l].count(cycle) != 0;
+    if (found != results_[l].end()) {
       const Expected& expected = found->second;
       fault = fault || expected.overflow;
       char text[256];
-      bool good = dut_->result_valid && dut_->result_slot == expected.slot &&
-                  dut_->result == expected.result;
+      bool good = result_valid && result_slot == expected.slot && result == expected.result;
       if (good) {
         passed_++;
       } else {
         std::snprintf(text, sizeof text,
                       "%s: slot %u result %08X valid %d, expected slot %u result %08X "
                       "(window %016llX%016llX q %d)",
-                      expected.what.c_str(), unsigned(dut_->result_slot), dut_->result,
-                      int(dut_->result_valid), expected.slot, expected.result,
+                      expected.what.c_str(), result_slot, result, int(result_valid),
+                      expected.slot, expected.result,
                       (unsigned long long)(uint64_t)(expected.window.value >> 64),
                       (unsigned long long)(uint64_t)expected.window.value,
                       expected.window.q);
-        report(cycle, text);
+        report(cycle, who + text);
       }
-      results_.erase(found);
-    } else if (dut_->result_valid) {
-      report(cycle, "result_valid without a row ending 14 cycles before");
+      results_[l].erase(found);
+    } else if (result_valid) {
+      report(cycle, who + "result_valid without a row ending " + std::to_string(kLatency) +
+                        " cycles before");
     }
 
-    if (bool(dut_->arith_fault) != fault)
-      report(cycle, std::string("arith_fault is ") + (dut_->arith_fault ? "1" : "0") +
-                       ", expected " + (fault ? "1" : "0"));
-    faults_.erase(cycle);
+    if (arith_fault != fault)
+      report(cycle, who + "arith_fault is " + (arith_fault ? "1" : "0") + ", expected " +
+                        (fault ? "1" : "0"));
+    faults_[l].erase(cycle);
 
-    bool parity = parity_.count(cycle) != 0;
-    if (bool(dut_->parity_error) != parity)
-      report(cycle, std::string("parity_error is ") + (dut_->parity_error ? "1" : "0"));
+    bool parity = parity_[l].count(cycle) != 0;
+    if (parity_error != parity)
+      report(cycle, who + "parity_error is " + (parity_error ? "1" : "0"));
     else if (parity)
       passed_++;
-    parity_.erase(cycle);
+    parity_[l].erase(cycle);
 
-    auto read = reads_.find(cycle);
-    if (read != reads_.end()) {
-      if (dut_->coef_rvalid && dut_->coef_rdata == read->second) {
+    auto read = reads_[l].find(cycle);
+    if (read != reads_[l].end()) {
+      if (coef_rvalid && coef_rdata == read->second) {
         passed_++;
       } else {
         char text[128];
-        std::snprintf(text, sizeof text, "host read %08X valid %d, expected %08X",
-                      dut_->coef_rdata, int(dut_->coef_rvalid), read->second);
-        report(cycle, text);
+        std::snprintf(text, sizeof text, "host read %08X valid %d, expected %08X", coef_rdata,
+                      int(coef_rvalid), read->second);
+        report(cycle, who + text);
       }
-      reads_.erase(read);
-    } else if (dut_->coef_rvalid) {
-      report(cycle, "coef_rvalid without a read");
+      reads_[l].erase(read);
+    } else if (coef_rvalid) {
+      report(cycle, who + "coef_rvalid without a read");
     }
   }
 
   std::unique_ptr<VerilatedContext> context_;
-  std::unique_ptr<Vlane> dut_;
+  std::unique_ptr<Dut> dut_;
   uint64_t cycle_ = 0;
-  unsigned modes_[2] = {0, 0};
-  Window preload_[2];
-  uint32_t last_[2] = {0, 0};
-  std::vector<uint32_t> memory_;
-  std::set<uint32_t> corrupted_;
-  std::map<uint64_t, Expected> results_;
-  std::set<uint64_t> faults_;
-  std::set<uint64_t> parity_;
-  std::map<uint64_t, uint32_t> reads_;
+  unsigned modes_[kBenchLanes][2] = {};
+  Window preload_[kBenchLanes][2];
+  uint32_t last_[kBenchLanes][2] = {};
+  std::vector<uint32_t> memory_[kBenchLanes];
+  std::set<uint32_t> corrupted_[kBenchLanes];
+  std::map<uint64_t, Expected> results_[kBenchLanes];
+  std::set<uint64_t> faults_[kBenchLanes];
+  std::set<uint64_t> parity_[kBenchLanes];
+  std::map<uint64_t, uint32_t> reads_[kBenchLanes];
   int passed_ = 0;
   int failed_ = 0;
   int rows_ = 0;
@@ -275,17 +336,27 @@ class Bench {
   int term_faults_ = 0;
 };
 
-void Bench::corrupt(uint32_t word, int bit) {
-  corrupted_.insert(word);
-  if (bit < 32) memory_[word] ^= 1u << bit;
-  uint32_t block = word >> 9;
-  uint32_t index = word & 511;
-  VlUnpacked<QData, 512>* blocks[4] = {
-      &dut_->rootp->lane__DOT__coef__DOT__g_block__BRA__0__KET____DOT__memory,
-      &dut_->rootp->lane__DOT__coef__DOT__g_block__BRA__1__KET____DOT__memory,
-      &dut_->rootp->lane__DOT__coef__DOT__g_block__BRA__2__KET____DOT__memory,
-      &dut_->rootp->lane__DOT__coef__DOT__g_block__BRA__3__KET____DOT__memory};
-  (*blocks[block])[index] ^= QData(1) << bit;
+#ifdef LANE_PAIR
+#define COEF_BLOCK(lane, block)                                                          \
+  &dut_->rootp                                                                           \
+       ->lane_pair__DOT__g_lane__BRA__##lane##__KET____DOT__lane_unit__DOT__coef__DOT__g_block__BRA__##block##__KET____DOT__memory
+#else
+#define COEF_BLOCK(lane, block) \
+  &dut_->rootp->lane__DOT__coef__DOT__g_block__BRA__##block##__KET____DOT__memory
+#endif
+
+void Bench::corrupt(int lane, uint32_t word, int bit) {
+  corrupted_[lane].insert(word);
+  if (bit < 32) memory_[lane][word] ^= 1u << bit;
+  int block = bit < 32 ? bit / 8 : bit - 32;
+  int position = bit < 32 ? bit % 8 : 8;
+  VlUnpacked<SData, 2048>* blocks[2][4] = {
+      {COEF_BLOCK(0, 0), COEF_BLOCK(0, 1), COEF_BLOCK(0, 2), COEF_BLOCK(0, 3)},
+#ifdef LANE_PAIR
+      {COEF_BLOCK(1, 0), COEF_BLOCK(1, 1), COEF_BLOCK(1, 2), COEF_BLOCK(1, 3)},
+#endif
+  };
+  (*blocks[lane][block])[word] ^= SData(1u << position);
 }
 
 // Directed rows
@@ -478,16 +549,24 @@ std::vector<uint32_t> random_operands(std::mt19937_64& random, int columns, unsi
 }
 
 void random_phase(Bench& bench, std::mt19937_64& random, int steps) {
+  // The second lane of a pair draws from a shifted copy of the generator, so
+  // the first lane sees the same rows as a lone lane.
+  std::mt19937_64 other = random;
+  other.discard(1000003);
+
   // every topology gets its own flavor, with paired columns for cancellation
   for (unsigned topology = 0; topology < 32; topology++) {
     unsigned flavor = topology % 7;
     for (unsigned slot = 0; slot < 2; slot++) {
-      uint32_t previous = 0;
+      uint32_t previous[2] = {0, 0};
       for (unsigned c = 0; c < 32; c++) {
-        uint32_t value = random_coefficient(random, flavor);
-        if (topology % 5 == 2 && (c % 2) == 1) value = previous ^ kSignBit;
-        bench.load(coefficient_word(topology, slot, c), value);
-        previous = value;
+        uint32_t value[2] = {random_coefficient(random, flavor),
+                             kBenchLanes > 1 ? random_coefficient(other, flavor) : 0};
+        for (int l = 0; l < 2; l++)
+          if (topology % 5 == 2 && (c % 2) == 1) value[l] = previous[l] ^ kSignBit;
+        bench.load_lanes(coefficient_word(topology, slot, c), value);
+        previous[0] = value[0];
+        previous[1] = value[1];
       }
     }
   }
@@ -567,8 +646,8 @@ int main(int argc, char** argv) {
 
   // parity errors on scheduled reads
   bench.set_modes(0, 0);
-  bench.corrupt(coefficient_word(11, 0, 2), 33);
-  bench.corrupt(coefficient_word(11, 1, 0), 0);
+  bench.corrupt(0, coefficient_word(11, 0, 2), 33);
+  bench.corrupt(kBenchLanes - 1, coefficient_word(11, 1, 0), 0);
   bench.step(11, 4, random_operands(random, 4, 0, bench), false, "parity");
   bench.finish();
 

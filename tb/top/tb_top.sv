@@ -124,9 +124,9 @@ module tb_top (
   for (genvar l = 0; l < 12; l++) begin : g_inject
     for (genvar b = 0; b < 4; b++) begin : g_block
       always @(posedge inject) begin
-        if (inject_lane == 4'(l) && inject_word[10:9] == 2'(b))
-          dut.u_tile0.lanes[l].lane_unit.coef.g_block[b].memory[inject_word[8:0]][inject_bit] =
-            !dut.u_tile0.lanes[l].lane_unit.coef.g_block[b].memory[inject_word[8:0]][inject_bit];
+        if (inject_lane == 4'(l) && inject_bit / 8 == b)
+          dut.u_tile0.pairs[l / 2].pair_unit.g_lane[l % 2].lane_unit.coef.g_block[b].memory[inject_word][inject_bit % 8] =
+            !dut.u_tile0.pairs[l / 2].pair_unit.g_lane[l % 2].lane_unit.coef.g_block[b].memory[inject_word][inject_bit % 8];
       end
     end
   end

@@ -1,39 +1,74 @@
 # Lane out of context
 
-One dot-product lane (`rtl/lane.sv` with `lane_coef.sv` and `lane_round.sv`) was synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with nextpnr-ecp5 out of context on the LFE5U-85F, speed grade 7, CABGA554, with a 100 MHz clock. That is a third above clk_sol, which leaves room for what the full device takes back. Three seeds ran side by side with the static placer.
+A lane pair (`rtl/lane_pair.sv`, two lanes of `rtl/lane.sv` with `lane_coef.sv` and one shared `lane_round.sv`) was synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with nextpnr-ecp5 out of context on the LFE5U-85F, speed grade 7, CABGA554, with a 100 MHz clock. That is a third above clk_sol, which leaves room for what the full device takes back. Three seeds ran side by side with the static placer. `TOP=lane` runs a lone lane with its own row end instead.
 
 ```
-flow/lane_ooc.sh                     # SEEDS="1 2 3" FREQ=100 OUT=build/lane/ooc by default
+flow/lane_ooc.sh                     # TOP=lane_pair SEEDS="1 2 3" FREQ=100 OUT=build/lane/ooc by default
+TOP=lane flow/lane_ooc.sh
 ```
 
-The script fails when a seed gives no routed Fmax, misses the target or runs past 20 minutes.
+The script fails when a seed gives no routed Fmax, misses the target or runs past 20 minutes. The figures below are from the lane RTL of the commit that adds `rtl/lane_pair.sv`.
 
 ## Result
 
-Every seed meets 100 MHz with the current RTL.
+Every seed meets 100 MHz for both tops.
 
-| Seed | Fmax (MHz) |
-|---|---|
-| 1 | 124.98 |
-| 2 | 122.90 |
-| 3 | 114.30 |
-
-| Resource | Per lane | 24 lanes |
-|---|---|---|
-| LUT4 (158 CCU2C count as 316) | 1,840 | 44,160 |
-| Flip-flops | 1,607 | 38,568 |
-| DP16KD, as four 512x36 blocks | 4 | 96 |
-| MULT18X18D | 4 | 96 |
-
-| | LUT4 with CCU2C as two | Flip-flops | Fmax seeds 1, 2, 3 (MHz) |
+| Top | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
 |---|---|---|---|
-| Before the area pass | 2,048 | 1,718 | 120.61, 125.47, 118.43 |
-| After the area pass | 1,840 | 1,607 | 124.98, 122.90, 114.30 |
+| lane_pair | 118.02 | 117.08 | 115.69 |
+| lane | 119.23 | 122.65 | 124.05 |
 
-The plan's estimate was 1,570 LUTs per lane, so the lane is still about 270
-above it, and 24 lanes take 44,160 instead of 37,680.
+| Resource | lane_pair | Per lane in a pair | 24 lanes as 12 pairs | Lone lane |
+|---|---|---|---|---|
+| LUT4 (CCU2C count as two) | 2,804 | 1,402 | 33,648 | 1,803 |
+| Flip-flops | 2,331 | 1,166 | 27,972 | 1,552 |
+| DP16KD, as 2048x9 blocks | 8 | 4 | 96 | 4 |
+| MULT18X18D | 8 | 4 | 96 | 4 |
 
-## Area pass
+| Per lane | LUT4 | FF | Fmax seeds 1, 2, 3 (MHz) |
+|---|---|---|---|
+| Lone lane before the shared row end | 1,840 | 1,607 | 124.98, 122.90, 114.30 |
+| Pair, shared row end | 1,448 | 1,257 | 114.47, 117.87, 117.43 |
+| Pair, 2048x9 coefficient blocks | 1,401 | 1,257 | 105.37, 106.50, 116.84 |
+| Pair, product adds in one stage | 1,406 | 1,166 | 105.14, 117.77, 109.77 |
+| Pair, window select from a flip-flop | 1,402 | 1,166 | 118.02, 117.08, 115.69 |
+
+A lane in a pair is now below the plan's 1,570 LUTs, and 24 lanes take 33,648
+instead of 44,160.
+
+## Shared row end
+
+The row end (normalize, round, residual and preload) was 891 LUTs and 894
+flip-flops of the 1,840 and 1,607 of a lane, and a lane uses it twice a step.
+A pair now shares one. Both lanes run the same columns, so their rows end in
+the same cycle. The first lane's window goes into the row end at once, and
+the second lane's window one cycle later from its own final-window register,
+which holds until that lane's next row ends. The row end keeps a result
+register and a preload store for each lane, and the first lane's result is
+read one cycle late from its register. The rows of a lane must therefore end
+at least two cycles apart, which the tile's rows of C columns always do.
+
+The stagger costs one cycle, which we took back in the multiplier. The two
+partial-product adds (middle sum, then the 48-bit product) now share one
+stage, so a lane's window is final one stage earlier and 91 flip-flops per
+lane are gone. Both lanes of a pair deliver at Lp = 14, like before. A lone
+lane holds its result one extra cycle to stay at 14.
+
+Each coefficient block now holds one byte of every word with its parity bit
+(2048x9) instead of 512 whole words (512x36), so the word needs no block
+select. That removed the 36-bit OR and the per-block output resets, 43 LUTs
+per lane.
+
+The first placement of the pair ran at 105 MHz on two seeds. Its worst path
+went from the first lane's row-end flag through the window select into the
+leading-chunk detection (9.49 ns on seed 1 of the 2048x9 step, eleven LUT
+levels and 6.80 ns of routing). The select is now the registered flag of the
+second lane, which leaves a flip-flop, and the first lane's row end goes in
+whenever that flag is low.
+
+## Earlier area pass
+
+This pass and the ones below were measured on a lone lane with its own row end.
 
 The row end used to take the magnitude of the window with a 72-bit adder and
 carried that magnitude through five pipeline registers. Rounding to nearest
@@ -99,23 +134,22 @@ stay at about 560 LUTs either way, and the lane would still be near 1,740.
 
 ## Critical path
 
-Every seed now ends in the preload incrementer, where the registered rounding
-flags pick the mode bits of the preload and the 73-bit carry chain follows.
+Seeds 1 and 2 of the pair end in the preload incrementer of the shared row
+end, as the lone lane did. Seed 3 ends in the coarse exponent loop of the
+first lane.
 
 ```
 Info: clk-to-q 0.46 0.46 Source round.round_up_5_TRELLIS_FF_Q.Q
-Info: logic 0.21 1.76 Source round.round_up_5_LUT4_D.F
-Info: logic 0.21 3.05 Source round.round_up_5_LUT4_D_Z_LUT4_D.F
-Info: logic 0.21 4.14 Source round.preload_CCU2C_S1_B0_LUT4_Z_D_LUT4_Z.F
-Info: logic 0.21 4.79 Source round.preload_CCU2C_S1_B0_LUT4_Z.F
-Info: logic 0.40 6.23 Source round.preload_CCU2C_S1$CCU2_COMB0.FCO
-  ... carry chain at 0.06 ns a cell ...
-Info: setup 0.00 8.75 Source round.preload_6_TRELLIS_FF_Q_72.DI
-Info: 4.09 ns logic, 4.66 ns routing
+Info: setup 0.00 8.54 Source round.preload_6_TRELLIS_FF_Q_55.DI
+Info: 4.28 ns logic, 4.26 ns routing
+Info: clk-to-q 0.46 0.46 Source g_lane[0].lane_unit.init_TRELLIS_FF_Q.Q
+Info: logic 0.40 4.24 Source g_lane[0].lane_unit.q_diff_CCU2C_S1$CCU2_COMB1.FCO
+Info: setup 0.36 8.64 Source g_lane[0].lane_unit.window_shift_5_TRELLIS_FF_Q_1.LSR
+Info: 3.12 ns logic, 5.52 ns routing
 ```
 
-That is seed 3. Seeds 1 and 2 have the same path at 8.00 ns and 8.14 ns. The
-mode and range decode could move one stage earlier if margin is needed,
+The merged product adds are not on any seed's worst path. The mode and range
+decode of the preload could move one stage earlier if margin is needed,
 because the preload is read no earlier than 44 cycles after it is formed.
 
 ## Earlier iterations
@@ -146,4 +180,17 @@ The first signed row end (E) filled the top of the coarse window with zeros inst
 
 The final RTL passes the lane testbench against the bit-exact model: 20,000 steps (42,952 checks) through `make lane-test`, and 100,000 steps (202,952 checks) for each of seeds 1, 2 and 3. The row end alone was also driven with every power of two from 2^0 to 2^71 and the values up to two either side, both signs, all four modes and 13 coarse exponents, and with 300,000 random windows, and it matched the model's row end and preload in all 337,440 cases.
 
-Not checked here: hold timing, which nextpnr-ecp5 does not report, the port paths, which are unconstrained out of context, clock routing on a global network, and the lane among 24 others in the full device. The reset-to-zero memory outputs are checked in the netlist (RESETMODE SYNC, RSTB driven) but not in a gate-level simulation. The top-level flow synthesizes without `-nowidelut`, so a lane there should look like the widelut row above.
+The pair testbench found nothing on the final RTL. To see that it can fail,
+two faults were planted in copies of the RTL: the first lane's result not
+held (81,806 of 126,806 checks failed, exit status 2 from make) and the two
+lanes' preload exponents swapped (32,342 of 86,034 failed).
+
+The lone lane and the pair pass `make lane-test`, which now runs both: 20,000
+steps give 42,952 checks for the lane and 85,902 for the pair, and 100,000
+steps give 202,952 and 405,902 for each of seeds 1, 2 and 3. The pair bench
+drives both lanes with the same columns and operands, gives the second lane
+its own coefficients and the next row mode, and adds an idle cycle after a
+one-column row. The row-end sweep of powers of two and random windows was not
+rerun, because the row end's arithmetic did not change.
+
+Not checked here: hold timing, which nextpnr-ecp5 does not report, the port paths, which are unconstrained out of context, clock routing on a global network, and the pair in the tile or among 12 others in the full device. The top-level flow synthesizes without `-nowidelut`, so a lane there should look like the widelut row above.
