@@ -73,8 +73,10 @@ module clocks (
     .CLKINTFB     ()
   );
 
-  // PLL1, VCO 600 MHz. The pin clock sits at 180 degrees until the SDRAM
-  // timing budget fixes its phase.
+  // PLL1, VCO 600 MHz. The SDRAM interface budget puts the pin clock 5.0 to
+  // 7.5 ns after clk_mem. CPHASE 8 and FPHASE 4 give 3.5 VCO periods, 5.83 ns
+  // (210 degrees), inside that window and on a half VCO period, the finest
+  // step that our simulation model of the PLL covers.
   (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .PLLRST_ENA      ("DISABLED"),
@@ -95,7 +97,7 @@ module clocks (
     .CLKOS_ENABLE    ("ENABLED"),
     .CLKOS_DIV       (6),
     .CLKOS_CPHASE    (8),
-    .CLKOS_FPHASE    (0),
+    .CLKOS_FPHASE    (4),
     .CLKOS2_ENABLE   ("DISABLED"),
     .CLKOS3_ENABLE   ("DISABLED")
   ) pll1 (

@@ -25,9 +25,26 @@ rtl/system_regs.sv
 rtl/crc32.sv
 rtl/async_fifo.sv
 rtl/rgmii_rx.sv
-rtl/frame_loader.sv
 rtl/phy_clock_monitor.sv
 rtl/host_watchdog.sv
 rtl/safety.sv
 rtl/clocks.sv
+rtl/encoder.sv
+rtl/net_defs.sv
+rtl/mdio_master.sv
+rtl/phy_manager.sv
+rtl/rgmii_tx.sv
+rtl/net_rx.sv
+rtl/net_deliver.sv
+rtl/net_tx.sv
+rtl/net_stack.sv
+rtl/udp_bridge.sv
+rtl/capture_fifo.sv
+rtl/capture_codes.sv
+rtl/capture_ring.sv
+rtl/capture_readout.sv
+rtl/sdram_ctrl.sv
+rtl/capture_core.sv
+rtl/capture_pins.sv
+rtl/capture.sv
 rtl/lunette_top.sv

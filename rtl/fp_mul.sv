@@ -1,6 +1,6 @@
 // Pipelined binary32 multiplier of input formation
 //
-// One product per cycle, four register stages from the operands to the
+// One product per cycle, five register stages from the operands to the
 // result. Operands follow the lane rules, so a zero exponent is zero and an
 // Inf or NaN operand sets the fault and is taken as zero. The exact 48-bit
 // significand product is rounded once to nearest even. A rounded result below
@@ -79,12 +79,19 @@ module fp_mul (
     product          <= {high_high, low_low} + {11'd0, middle, 12'd0};
   end
 
-  // round and pack
-  logic [22:0] fraction, rounded;
+  // round decision and exponent
+  // The carry of the rounding increment is known before the add, because it
+  // happens only for an all-ones fraction, so the exponent and its range
+  // checks are settled here and the last stage holds just the increment.
+  logic        round_valid, round_sign, round_zero, round_special;
+  logic        round_increment, round_overflow, round_underflow;
+  logic [2:0]  round_tag;
+  logic [7:0]  round_exponent;
+  logic [22:0] round_fraction;
+
+  logic [22:0] fraction;
   logic        round_bit, sticky, increment, carry;
   logic signed [10:0] exponent;
-  logic [31:0] packed_result;
-  logic        overflow;
 
   always_comb begin
     if (product[47]) begin
@@ -98,20 +105,37 @@ module fp_mul (
     end
     increment = round_bit && (sticky || fraction[0]);
     // a carry out of the fraction makes the significand 2^24, which is 2^23 one step up
-    {carry, rounded} = {1'b0, fraction} + 24'(increment);
+    carry    = increment && &fraction;
     exponent = $signed({2'b00, product_exponent}) - 11'sd127
                + $signed({10'd0, product[47]}) + $signed({10'd0, carry});
+  end
 
-    overflow = 1'b0;
-    if (product_zero)
-      packed_result = {product_sign, 31'd0};
-    else if (exponent >= 11'sd255) begin
-      packed_result = {product_sign, 8'hFF, 23'd0};
-      overflow = 1'b1;
-    end else if (exponent <= 11'sd0)
-      packed_result = {product_sign, 31'd0};
+  always_ff @(posedge clk) begin
+    if (rst) round_valid <= 1'b0;
+    else     round_valid <= product_valid;
+    round_tag       <= product_tag;
+    round_sign      <= product_sign;
+    round_zero      <= product_zero;
+    round_special   <= product_special;
+    round_increment <= increment;
+    round_fraction  <= fraction;
+    round_exponent  <= exponent[7:0];
+    round_overflow  <= !product_zero && exponent >= 11'sd255;
+    round_underflow <= exponent <= 11'sd0;
+  end
+
+  // increment and pack
+  wire [22:0] rounded = round_fraction + 23'(round_increment);
+
+  logic [31:0] packed_result;
+
+  always_comb begin
+    if (round_zero || round_underflow)
+      packed_result = {round_sign, 31'd0};
+    else if (round_overflow)
+      packed_result = {round_sign, 8'hFF, 23'd0};
     else
-      packed_result = {product_sign, exponent[7:0], rounded};
+      packed_result = {round_sign, round_exponent, rounded};
   end
 
   always_ff @(posedge clk) begin
@@ -119,10 +143,10 @@ module fp_mul (
       out_valid <= 1'b0;
       fault     <= 1'b0;
     end else begin
-      out_valid <= product_valid;
-      fault     <= product_valid && (product_special || overflow);
+      out_valid <= round_valid;
+      fault     <= round_valid && (round_special || round_overflow);
     end
-    out_tag <= product_tag;
+    out_tag <= round_tag;
     result  <= packed_result;
   end
 

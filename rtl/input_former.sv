@@ -4,7 +4,7 @@
 // multiplier, one input per cycle, and writes them to a small distributed RAM
 // that the column broadcast reads. Counts are corrected for dead time at
 // COUNT_VALID and converted to binary32 just ahead of the multiplier, so input
-// 7 leaves the multiplier in timebase cycle 17. The sine operand reads a 1024-entry table
+// 7 leaves the multiplier in timebase cycle 19. The sine operand reads a 1024-entry table
 // at the tile phase, which the initial step clears and every normal step
 // advances by the live PHASE_STEP.
 module input_former
@@ -37,7 +37,7 @@ module input_former
   output logic                  fault
 );
 
-  localparam int FETCH_FIRST = COUNT_VALID;
+  localparam int FETCH_FIRST = INPUT_FETCH;
 
   localparam logic [2:0] B_ONE        = 3'd0;
   localparam logic [2:0] B_COUNT      = 3'd1;
@@ -183,14 +183,30 @@ module input_former
                 : {count_negative, 8'(8'd127 + 8'(count_top)), count_fraction};
   end
 
-  logic [31:0] multiplier_b;
+  logic [31:0] b_selected;
 
   always_comb begin
     unique case (operand_b_source)
-      FROM_COUNT: multiplier_b = count_value;
-      FROM_SINE:  multiplier_b = sine_value;
-      default:    multiplier_b = operand_b;
+      FROM_COUNT: b_selected = count_value;
+      FROM_SINE:  b_selected = sine_value;
+      default:    b_selected = operand_b;
     endcase
+  end
+
+  // multiplier operands
+  // The sine table's block RAM output and the count conversion pass one more
+  // register before the multiplier, because their path into its unpack
+  // stage missed 100 MHz out of context.
+  logic        multiplier_valid;
+  logic [2:0]  multiplier_index;
+  logic [31:0] multiplier_a, multiplier_b;
+
+  always_ff @(posedge clk) begin
+    if (rst) multiplier_valid <= 1'b0;
+    else     multiplier_valid <= operand_valid;
+    multiplier_index <= operand_index;
+    multiplier_a     <= operand_a;
+    multiplier_b     <= b_selected;
   end
 
   // product and input store
@@ -201,9 +217,9 @@ module input_former
   fp_mul multiplier (
     .clk,
     .rst,
-    .in_valid  (operand_valid),
-    .in_tag    (operand_index),
-    .a         (operand_a),
+    .in_valid  (multiplier_valid),
+    .in_tag    (multiplier_index),
+    .a         (multiplier_a),
     .b         (multiplier_b),
     .out_valid (product_valid),
     .out_tag   (product_index),

@@ -336,14 +336,18 @@ module lane_round #(
 
   assign preload_shifted = 67'(signed'(preload_6) >>> 16);
 
-  always_ff @(posedge clk) begin
-    if (valid[6]) begin
-      preload_window[user[6]][slot[6]] <= big_6 ? preload_shifted : preload_6[66:0];
-      preload_q[user[6]][slot[6]]      <= empty_6 ? 5'd0 : big_6 ? q[6] + 5'd1 : q[6];
-    end
-    if (rst) begin
-      preload_window <= '0;
-      preload_q      <= '0;
+  // one process per store, so that every index is a constant
+  for (genvar u = 0; u < USERS; u++) begin : g_user
+    for (genvar s = 0; s < 2; s++) begin : g_slot
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          preload_window[u][s] <= '0;
+          preload_q[u][s]      <= '0;
+        end else if (valid[6] && user[6] == 1'(u) && slot[6] == 1'(s)) begin
+          preload_window[u][s] <= big_6 ? preload_shifted : preload_6[66:0];
+          preload_q[u][s]      <= empty_6 ? 5'd0 : big_6 ? q[6] + 5'd1 : q[6];
+        end
+      end
     end
   end
 

@@ -1,11 +1,16 @@
 // Shared sizes, schedule offsets and bus types
 package lunette_pkg;
 
-  // tile sizes
+  // tile sizes, LUNETTE_GROWN selects 13 lanes for 22 states
+`ifndef LUNETTE_GROWN
   localparam int LANES      = 12;
+  localparam int C_MAX      = 28;
+`else
+  localparam int LANES      = 13;
+  localparam int C_MAX      = 30;
+`endif
   localparam int ROWS       = 2 * LANES;
   localparam int INPUTS     = 8;
-  localparam int C_MAX      = 28;
   localparam int LP         = 14;
   localparam int GROUPS     = 4;
   localparam int LEGS       = 12;
@@ -22,11 +27,16 @@ package lunette_pkg;
   localparam int SOLVE_START = 7;
   localparam int OUT_START   = SOLVE_START + 2 * C_MAX + LP - STEP_SOL;
   localparam int OUT_BANK    = OUT_START + 14;
+  // input rows and the other tile's export are read from the cycle after OUT_START
+  localparam int INPUT_FETCH = OUT_START > COUNT_VALID ? OUT_START : COUNT_VALID;
 
   // clk_dac timebase offsets
-  localparam int DAC_CAPTURE   = 14;
-  localparam int DAC_SYNC_FALL = 15;
-  localparam int DAC_SYNC_RISE = 41;
+  // The code bank is written (OUT_BANK + 1) * 40 / 3 ns into the step and is
+  // captured at the first clk_dac edge 40 ns or more later, the cycle
+  // ((OUT_BANK + 1) * 2 + 6) / 3 rounded up.
+  localparam int DAC_CAPTURE   = ((OUT_BANK + 1) * 2 + 6 + 2) / 3;
+  localparam int DAC_SYNC_FALL = DAC_CAPTURE + 1;
+  localparam int DAC_SYNC_RISE = DAC_SYNC_FALL + 26;
 
   typedef struct packed {
     logic [6:0] n_up;

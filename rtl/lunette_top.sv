@@ -1,7 +1,10 @@
 // Lunette HIL image, board top level
 module lunette_top
   import lunette_pkg::*;
-(
+#(
+  parameter int          PHY_RESET_CYCLES = 1_250_000,
+  parameter logic [47:0] MAC_ADDRESS      = 48'h02_4C_4E_54_00_01
+) (
   input  logic        clk_osc,
 
   output logic        rgmii_txc,
@@ -127,63 +130,77 @@ module lunette_top
     .clk(clk_sol), .capture(tb_sol == 7'(COUNT_VALID - 1)), .d(counts_sys), .q(counts_sol)
   );
 
-  // receive path and loader
-  logic [9:0] rx_fifo_in, rx_fifo_out;
-  logic       rx_fifo_write, rx_fifo_ready, rx_fifo_read, rx_fifo_valid;
-  bus_req_t   bus_req;
-  bus_rsp_t   bus_rsp;
-  logic       host_request;
-  logic [15:0] frames_loaded, frames_rejected, frames_dropped, write_errors;
+  // network stack and bridge
+  logic        rx_valid, rx_last, rx_ready, tx_valid, tx_last, tx_ready;
+  logic [7:0]  rx_data, tx_data;
+  logic [47:0] rx_src_mac, tx_dst_mac;
+  logic [31:0] rx_src_ip, tx_dst_ip;
+  logic [15:0] rx_src_port, rx_length, tx_dst_port, tx_length;
+  logic [31:0] ip_address;
+  logic [31:0] frames_received, frames_dropped, frames_bad, frames_sent;
+  logic [31:0] epoch, requests_executed, rejected_stale, rejected_number, rejected_malformed;
+  logic [31:0] responses_cached;
+  bus_req_t    bus_req;
+  bus_rsp_t    bus_rsp;
+  logic        host_request;
 
-  rgmii_rx u_rgmii_rx (
-    .clk_rx, .rst_rx, .rxd(rgmii_rxd), .rx_ctl(rgmii_rx_ctl),
-    .fifo_data(rx_fifo_in), .fifo_write(rx_fifo_write), .fifo_ready(rx_fifo_ready)
+  logic        readout_req_valid, readout_req_ready, readout_word_valid, readout_word_ready;
+  logic        readout_available;
+  logic [14:0] readout_req_packet;
+  logic [31:0] readout_word;
+
+  net_stack #(.MAC_ADDRESS(MAC_ADDRESS)) u_net (
+    .clk_rx, .rst_rx, .rgmii_rxd, .rgmii_rx_ctl,
+    .clk_sys, .clk_sys90, .rst_net(rst_net_sys),
+    .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .ip_address,
+    .rx_valid, .rx_data, .rx_last, .rx_ready, .rx_src_mac, .rx_src_ip, .rx_src_port, .rx_length,
+    .tx_valid, .tx_data, .tx_last, .tx_ready, .tx_dst_mac, .tx_dst_ip, .tx_dst_port, .tx_length,
+    .frames_received, .frames_dropped, .frames_bad, .frames_sent
   );
 
-  async_fifo #(.WIDTH(10), .ADDR_BITS(4)) u_rx_fifo (
-    .clk_write(clk_rx), .rst_write(rst_rx), .write(rx_fifo_write), .write_data(rx_fifo_in),
-    .write_ready(rx_fifo_ready),
-    .clk_read(clk_sys), .rst_read(rst_net_sys), .read(rx_fifo_read), .read_data(rx_fifo_out),
-    .read_valid(rx_fifo_valid)
+  udp_bridge u_bridge (
+    .clk(clk_sys), .rst(rst_net_sys), .rst_por(rst_sys),
+    .rx_valid, .rx_data, .rx_last, .rx_ready, .rx_src_mac, .rx_src_ip, .rx_src_port, .rx_length,
+    .tx_valid, .tx_data, .tx_last, .tx_ready, .tx_dst_mac, .tx_dst_ip, .tx_dst_port, .tx_length,
+    .bus_req, .bus_rsp, .step_count,
+    .readout_req_valid, .readout_req_packet, .readout_req_ready,
+    .readout_word_valid, .readout_word, .readout_word_ready, .readout_available,
+    .request_seen(host_request), .epoch, .requests_executed, .rejected_stale, .rejected_number,
+    .rejected_malformed, .responses_cached
   );
 
-  // The loader takes every byte the FIFO offers, so the FIFO reads on its own
-  // valid and the bytes reach the loader through one register. This keeps the
-  // FIFO's pointer logic and the loader, which sits by its RAM, out of one path.
-  logic [9:0] rx_byte;
-  logic       rx_byte_valid, loader_read;
+  // PHY reset and management
+  logic       mdio_out, mdio_oe, link_up, phy_status_valid;
+  logic [1:0] link_speed;
 
-  assign rx_fifo_read = rx_fifo_valid;
-
-  always_ff @(posedge clk_sys) begin
-    rx_byte <= rx_fifo_out;
-    if (rst_net_sys) rx_byte_valid <= 1'b0;
-    else             rx_byte_valid <= rx_fifo_valid;
-  end
-
-  frame_loader u_loader (
-    .clk(clk_sys), .rst(rst_net_sys),
-    .fifo_data(rx_byte), .fifo_valid(rx_byte_valid), .fifo_read(loader_read),
-    .bus_req, .bus_rsp, .request_seen(host_request),
-    .frames_loaded, .frames_rejected, .frames_dropped, .write_errors
+  phy_manager #(.RESET_CYCLES(PHY_RESET_CYCLES)) u_phy (
+    .clk(clk_sys), .rst(rst_sys), .phy_reset_n, .mdc(phy_mdc), .mdio_out, .mdio_oe,
+    .mdio_in(phy_mdio), .link_up, .link_speed, .status_valid(phy_status_valid)
   );
+
+  assign phy_mdio = mdio_oe ? mdio_out : 1'bz;
 
   // system registers and the crossing into clk_sol
-  reg_req_t   sys_sol_req, sol_req;
-  reg_rsp_t   sys_sol_rsp, sol_rsp;
+  reg_req_t   sys_sol_req, sol_req, sys_mem_req, mem_req;
+  reg_rsp_t   sys_sol_rsp, sol_rsp, sys_mem_rsp, mem_rsp;
   logic [1:0] sys_sol_region, sol_region;
   logic       clear_trip, commit_sys, commit, watchdog_enable;
   logic       trip, trip_sys;
   logic [9:0] fault_sys;
 
-  system_regs u_sysregs (
+  system_regs #(.MAC_ADDRESS(MAC_ADDRESS)) u_sysregs (
     .clk(clk_sys), .rst(rst_sys), .bus_req, .bus_rsp,
     .sol_req(sys_sol_req), .sol_region(sys_sol_region), .sol_rsp(sys_sol_rsp),
     .pll0_locked, .pll1_locked, .timebase_aligned(sys_aligned && dac_aligned && !sys_slip && !sol_slip_sync[1] && !dac_slip_sync[1]),
     .sol_in_reset(rst_sol), .mem_in_reset(rst_mem), .net_in_reset(rst_net_sys),
     .trip(trip_sys), .fault(fault_sys), .step_count,
     .clear_trip, .commit(commit_sys), .reset_sol(reset_sol_request),
-    .reset_mem(reset_mem_request), .reset_net(reset_net_request), .watchdog_enable
+    .reset_mem(reset_mem_request), .reset_net(reset_net_request), .watchdog_enable,
+    .mem_req(sys_mem_req), .mem_rsp(sys_mem_rsp), .ip_address,
+    .link_up, .link_speed, .phy_status_valid, .phy_reset_released(phy_reset_n),
+    .frames_received, .frames_dropped, .frames_bad, .frames_sent,
+    .epoch, .requests_executed, .rejected_stale, .rejected_number, .rejected_malformed,
+    .responses_cached
   );
 
   bus_crossing u_sol_crossing (
@@ -191,6 +208,16 @@ module lunette_top
     .src_region(sys_sol_region),
     .clk_dst(clk_sol), .rst_dst(rst_sol), .dst_req(sol_req), .dst_region(sol_region),
     .dst_rsp(sol_rsp)
+  );
+
+  // region 4 goes to the capture domain
+  logic [1:0] mem_region_unused;
+
+  bus_crossing u_mem_crossing (
+    .clk_src(clk_sys), .rst_src(rst_sys), .src_req(sys_mem_req), .src_rsp(sys_mem_rsp),
+    .src_region(2'd0),
+    .clk_dst(clk_mem), .rst_dst(rst_mem), .dst_req(mem_req), .dst_region(mem_region_unused),
+    .dst_rsp(mem_rsp)
   );
 
   commit_crossing u_commit (
@@ -234,8 +261,12 @@ module lunette_top
   logic [15:0] dac_data_q;
   logic [3:0]  dac_sync_q, dac_sclk_en;
 
+  logic [15:0][15:0] capture_codes;
+  logic              capture_valid;
+
   output_unit u_output (
-    .clk_sol, .rst_por_sol(rst_tb_sol), .tb_sol, .reg_req(output_req), .reg_rsp(output_rsp),
+    .clk_sol, .rst_por_sol(rst_tb_sol), .tb_sol, .commit, .reg_req(output_req), .reg_rsp(output_rsp),
+    .capture_codes, .capture_valid, .enc_a, .enc_b, .enc_z,
     .rd_row_a(out_row_a), .rd_row_b(out_row_b),
     .value_a_t0, .value_a_t1, .value_b_t0, .value_b_t1,
     .trip_sol(trip), .fault_nan(output_nan),
@@ -278,52 +309,23 @@ module lunette_top
 
   assign trip_n = !trip;
 
-  // idle network transmit and management
-  ODDRX1F u_txc (.D0(1'b1), .D1(1'b0), .SCLK(clk_sys90), .RST(1'b0), .Q(rgmii_txc));
-  ODDRX1F u_tx_ctl (.D0(1'b0), .D1(1'b0), .SCLK(clk_sys), .RST(1'b0), .Q(rgmii_tx_ctl));
-  for (genvar i = 0; i < 4; i++) begin : g_txd
-    ODDRX1F u_txd (.D0(1'b0), .D1(1'b0), .SCLK(clk_sys), .RST(1'b0), .Q(rgmii_txd[i]));
-  end
+  // capture and SDRAM
+  logic [15:0] sdram_dq_out;
+  logic        sdram_dq_oe;
 
-  logic mdio_drive;
-  assign mdio_drive = 1'b0;
-  assign phy_mdc    = 1'b0;
-  assign phy_mdio   = mdio_drive ? 1'b0 : 1'bz;
+  capture u_capture (
+    .clk_sol, .rst_sol(rst_tb_sol), .codes(capture_codes), .codes_valid(capture_valid),
+    .trip_sol(trip),
+    .clk_mem, .rst_mem, .reg_req(mem_req), .reg_rsp(mem_rsp),
+    .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_a,
+    .sdram_dqm, .sdram_dq_out, .sdram_dq_oe, .sdram_dq_in(sdram_dq),
+    .clk_sys, .rst_sys_side(rst_net_sys),
+    .readout_req_valid, .readout_req_packet, .readout_req_ready,
+    .readout_word_valid, .readout_word, .readout_word_ready, .readout_available
+  );
 
-  // PHY reset released 10 ms after lock
-  logic [20:0] phy_reset_count;
-
-  always_ff @(posedge clk_sys)
-    if (rst_sys) begin
-      phy_reset_count <= '0;
-      phy_reset_n     <= 1'b0;
-    end else if (phy_reset_count != 21'd1_250_000) begin
-      phy_reset_count <= phy_reset_count + 21'd1;
-    end else begin
-      phy_reset_n <= 1'b1;
-    end
-
-  // idle SDRAM: deselected with CKE low
-  logic dq_drive;
-  assign dq_drive = 1'b0;
-  assign sdram_dq = dq_drive ? 16'h0000 : 16'hzzzz;
+  assign sdram_dq = sdram_dq_oe ? sdram_dq_out : 16'hzzzz;
 
   ODDRX1F u_sdram_clk (.D0(1'b1), .D1(1'b0), .SCLK(clk_mem_pin), .RST(1'b0), .Q(sdram_clk));
-
-  always_ff @(posedge clk_mem) begin
-    sdram_cke   <= 1'b0 && !rst_mem;
-    sdram_cs_n  <= 1'b1;
-    sdram_ras_n <= 1'b1;
-    sdram_cas_n <= 1'b1;
-    sdram_we_n  <= 1'b1;
-    sdram_ba    <= '0;
-    sdram_a     <= '0;
-    sdram_dqm   <= 2'b11;
-  end
-
-  // encoder emulation is not built
-  assign enc_a = 1'b0;
-  assign enc_b = 1'b0;
-  assign enc_z = 1'b0;
 
 endmodule

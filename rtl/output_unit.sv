@@ -3,12 +3,13 @@
 // tiles, one channel per cycle, and their codes and safe codes are banked in
 // clk_sol at a fixed step cycle. Each group link captures the bank at a fixed
 // clk_dac cycle, and the trip, synchronized on its own path, makes the links
-// send safe frames at once.
+// send safe frames at once. The encoder lines are made here too.
 
 module output_unit (
   input  logic                  clk_sol,
   input  logic                  rst_por_sol,
   input  logic [6:0]            tb_sol,
+  input  logic                  commit,
   input  lunette_pkg::reg_req_t reg_req,
   output lunette_pkg::reg_rsp_t reg_rsp,
   output logic [4:0]            rd_row_a,
@@ -19,6 +20,11 @@ module output_unit (
   input  logic [31:0]           value_b_t1,
   input  logic                  trip_sol,
   output logic                  fault_nan,
+  output logic [15:0][15:0]     capture_codes,
+  output logic                  capture_valid,
+  output logic                  enc_a,
+  output logic                  enc_b,
+  output logic                  enc_z,
 
   input  logic                  clk_dac,
   input  logic                  rst_dac,
@@ -38,14 +44,19 @@ module output_unit (
   // register decode
   logic [3:0] channel;
   logic [1:0] field;
-  logic       mapped, access, write;
+  logic       mapped, encoder_mapped, encoder_writable, access, write, encoder_write;
   logic [3:0] write_field;
 
-  assign channel = reg_req.addr[7:4];
-  assign field   = reg_req.addr[3:2];
-  assign mapped  = reg_req.addr[19:8] == '0 && reg_req.addr[1:0] == '0;
-  assign access  = reg_req.valid && !reg_rsp.ready;
-  assign write   = access && reg_req.write && mapped;
+  assign channel        = reg_req.addr[7:4];
+  assign field          = reg_req.addr[3:2];
+  assign mapped         = reg_req.addr[19:8] == '0 && reg_req.addr[1:0] == '0;
+  assign encoder_mapped = reg_req.addr[19:4] == 16'h0010 && reg_req.addr[1:0] == '0;
+  assign access         = reg_req.valid && !reg_rsp.ready;
+  assign write          = access && reg_req.write && mapped;
+
+  // ENCODER_STATUS and ENCODER_DROPPED are read only
+  assign encoder_writable = encoder_mapped && !reg_req.addr[3];
+  assign encoder_write    = access && reg_req.write && encoder_writable;
 
   always_comb begin
     write_field = '0;
@@ -94,6 +105,50 @@ module output_unit (
     endcase
   end
 
+  // encoder registers
+  logic [31:0] encoder_step;
+  logic [15:0] encoder_lines;
+  logic        lines_written;
+  logic        encoder_overspeed;
+  logic [31:0] encoder_dropped;
+  logic [31:0] encoder_value;
+
+  assign lines_written = encoder_write && reg_req.addr[2];
+
+  always_ff @(posedge clk_sol or posedge rst_por_sol) begin
+    if (rst_por_sol) begin
+      encoder_step  <= '0;
+      encoder_lines <= 16'd1024;
+    end else begin
+      if (encoder_write && !reg_req.addr[2]) encoder_step <= reg_req.wdata;
+      if (lines_written) encoder_lines <= reg_req.wdata[15:0];
+    end
+  end
+
+  encoder u_encoder (
+    .clk           (clk_sol),
+    .rst           (rst_por_sol),
+    .tb_cycle      (tb_sol),
+    .commit,
+    .step_shadow   (encoder_step),
+    .lines         (encoder_lines),
+    .lines_written,
+    .enc_a,
+    .enc_b,
+    .enc_z,
+    .overspeed     (encoder_overspeed),
+    .dropped       (encoder_dropped)
+  );
+
+  always_comb begin
+    case (reg_req.addr[3:2])
+      2'd0:    encoder_value = encoder_step;
+      2'd1:    encoder_value = 32'(encoder_lines);
+      2'd2:    encoder_value = 32'(encoder_overspeed);
+      default: encoder_value = encoder_dropped;
+    endcase
+  end
+
   // register response
   always_ff @(posedge clk_sol or posedge rst_por_sol) begin
     if (rst_por_sol) begin
@@ -101,8 +156,14 @@ module output_unit (
     end else begin
       reg_rsp.ready <= access;
       if (access) begin
-        reg_rsp.error <= !mapped;
-        reg_rsp.rdata <= reg_req.write || !mapped ? '0 : read_value;
+        reg_rsp.error <= reg_req.write ? !mapped && !encoder_writable
+                                       : !mapped && !encoder_mapped;
+        if (reg_req.write || !(mapped || encoder_mapped))
+          reg_rsp.rdata <= '0;
+        else if (encoder_mapped)
+          reg_rsp.rdata <= encoder_value;
+        else
+          reg_rsp.rdata <= read_value;
       end
     end
   end
@@ -205,17 +266,21 @@ module output_unit (
 
   always_ff @(posedge clk_sol or posedge rst_por_sol) begin
     if (rst_por_sol) begin
-      bank_code <= {16{SAFE_RESET}};
-      bank_safe <= {16{SAFE_RESET}};
-      fault_nan <= 1'b0;
+      bank_code     <= {16{SAFE_RESET}};
+      bank_safe     <= {16{SAFE_RESET}};
+      fault_nan     <= 1'b0;
+      capture_valid <= 1'b0;
     end else begin
       if (tb_sol == 7'(OUT_BANK)) begin
         bank_code <= codes;
         bank_safe <= safes;
       end
-      fault_nan <= code_window && |nan;
+      fault_nan     <= code_window && |nan;
+      capture_valid <= tb_sol == 7'(OUT_BANK);
     end
   end
+
+  assign capture_codes = bank_code;
 
   // trip and reset into clk_dac
   // The trip has its own synchronizer, apart from the code bank. The reset

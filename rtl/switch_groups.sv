@@ -5,8 +5,8 @@
 // group. At COUNT_VALID of the next step every group takes its new state from
 // these bits, the gate states and counts of its leg and its previous state,
 // and the states form the key that is looked up in the following cycle. Sense
-// rows must be slot 1 rows (slot 2 ends too late for the key), and a row of L
-// or above reads as zero.
+// rows must be slot 1 rows (slot 2 ends too late for the key), and the
+// register file refuses a group word that names any other row.
 module switch_groups
   import lunette_pkg::*;
 (

@@ -1,17 +1,28 @@
 // Register bus decode and system registers in clk_sys. Accesses to regions 1
-// to 3 go to the clk_sol crossing with the region on its own port, every
-// other region and every unaligned address ends with an error, and the system
-// registers answer one cycle after valid. PLL lock and domain reset status
+// to 3 go to the posted clk_sol crossing with the region on its own port,
+// region 4 to the clk_mem crossing, every other region and every unaligned
+// address ends with an error, and the system registers answer one cycle after
+// valid. A read of POSTED_STATUS is the crossing's fence, and every other
+// access waits until the posted writes ahead of it have run and is refused
+// while a failed one has not been reported. PLL lock and domain reset status
 // are synchronized here, and the trip and FAULT inputs come synchronized from
 // the safety unit.
-module system_regs (
+module system_regs #(
+  parameter logic [47:0] MAC_ADDRESS = 48'h02_4C_4E_54_00_01
+) (
   input  logic                  clk,
   input  logic                  rst,
   input  lunette_pkg::bus_req_t bus_req,
   output lunette_pkg::bus_rsp_t bus_rsp,
   output lunette_pkg::reg_req_t sol_req,
   output logic [1:0]            sol_region,
+  output logic                  sol_fence,
+  output logic [8:0]            sol_index,
   input  lunette_pkg::reg_rsp_t sol_rsp,
+  input  logic                  sol_drained,
+  input  logic                  sol_failed,
+  output lunette_pkg::reg_req_t mem_req,
+  input  lunette_pkg::reg_rsp_t mem_rsp,
   input  logic                  pll0_locked,
   input  logic                  pll1_locked,
   input  logic                  timebase_aligned,
@@ -26,7 +37,24 @@ module system_regs (
   output logic                  reset_sol,
   output logic                  reset_mem,
   output logic                  reset_net,
-  output logic                  watchdog_enable
+  output logic                  watchdog_enable,
+
+  // network status and health, all in clk_sys
+  output logic [31:0]           ip_address,
+  input  logic                  link_up,
+  input  logic [1:0]            link_speed,
+  input  logic                  phy_status_valid,
+  input  logic                  phy_reset_released,
+  input  logic [31:0]           frames_received,
+  input  logic [31:0]           frames_dropped,
+  input  logic [31:0]           frames_bad,
+  input  logic [31:0]           frames_sent,
+  input  logic [31:0]           epoch,
+  input  logic [31:0]           requests_executed,
+  input  logic [31:0]           rejected_stale,
+  input  logic [31:0]           rejected_number,
+  input  logic [31:0]           rejected_malformed,
+  input  logic [31:0]           responses_cached
 );
 
   localparam logic [31:0] ID_VALUE      = 32'h4C4E_5431;
@@ -39,6 +67,24 @@ module system_regs (
   localparam logic [19:0] CONTROL  = 20'h00010;
   localparam logic [19:0] WATCHDOG = 20'h00014;
   localparam logic [19:0] STEP     = 20'h00018;
+
+  localparam logic [19:0] NET_STATUS         = 20'h00020;
+  localparam logic [19:0] IP_ADDRESS         = 20'h00024;
+  localparam logic [19:0] MAC_HIGH           = 20'h00028;
+  localparam logic [19:0] MAC_LOW            = 20'h0002C;
+  localparam logic [19:0] FRAMES_RECEIVED    = 20'h00030;
+  localparam logic [19:0] FRAMES_DROPPED     = 20'h00034;
+  localparam logic [19:0] FRAMES_BAD         = 20'h00038;
+  localparam logic [19:0] FRAMES_SENT        = 20'h0003C;
+  localparam logic [19:0] REQUESTS_EXECUTED  = 20'h00040;
+  localparam logic [19:0] REJECTED_STALE     = 20'h00044;
+  localparam logic [19:0] REJECTED_NUMBER    = 20'h00048;
+  localparam logic [19:0] REJECTED_MALFORMED = 20'h0004C;
+  localparam logic [19:0] RESPONSES_CACHED   = 20'h00050;
+  localparam logic [19:0] EPOCH              = 20'h00054;
+  localparam logic [19:0] POSTED_STATUS      = 20'h00058;
+
+  localparam logic [31:0] IP_DEFAULT = 32'hC0A8_0A14;
 
   // status synchronizers
   logic [1:0][5:0] status_sync;
@@ -53,27 +99,49 @@ module system_regs (
 
   logic [31:0] status_value;
 
-  assign status_value = {25'd0, status_sync[1][5:3], trip, status_sync[1][2:0]};
+  assign status_value = {25'd0, status_sync[1][5:2], trip, status_sync[1][1:0]};
 
   // decode
   logic [3:0]  region;
   logic [19:0] offset;
   logic        aligned;
   logic        to_sol;
+  logic        to_mem;
+  logic        to_fence;
 
   assign region  = bus_req.addr[23:20];
   assign offset  = bus_req.addr[19:0];
   assign aligned = bus_req.addr[1:0] == 2'b00;
   assign to_sol  = aligned && region != 4'd0 && region <= 4'd3;
+  assign to_mem  = aligned && region == 4'd4;
+  assign to_fence = aligned && region == 4'd0 && offset == POSTED_STATUS && !bus_req.write;
 
   always_comb begin
-    sol_req.valid = bus_req.valid && to_sol;
+    sol_req.valid = bus_req.valid && (to_sol || to_fence);
     sol_req.write = bus_req.write;
     sol_req.addr  = offset;
     sol_req.wdata = bus_req.wdata;
   end
 
   assign sol_region = region[1:0];
+  assign sol_fence  = to_fence;
+
+  // position of the access since the last fence, carried by posted writes
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                                sol_index <= '0;
+    else if (bus_req.valid && bus_rsp.ready) sol_index <= to_fence ? 9'd0 : sol_index + 9'd1;
+  end
+
+  // accesses outside the posted crossing wait for it to drain
+  logic refused;
+  assign refused = sol_drained && sol_failed;
+
+  always_comb begin
+    mem_req.valid = bus_req.valid && to_mem && sol_drained && !sol_failed;
+    mem_req.write = bus_req.write;
+    mem_req.addr  = offset;
+    mem_req.wdata = bus_req.wdata;
+  end
 
   // local response
   lunette_pkg::bus_rsp_t local_rsp;
@@ -82,7 +150,8 @@ module system_regs (
   logic [4:0]            hold_mem;
   logic [4:0]            hold_net;
 
-  assign local_access = bus_req.valid && !to_sol && !local_rsp.ready;
+  assign local_access = bus_req.valid && !to_sol && !to_fence && (!to_mem || refused)
+                        && sol_drained && !local_rsp.ready;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -93,6 +162,7 @@ module system_regs (
       hold_mem        <= '0;
       hold_net        <= '0;
       watchdog_enable <= 1'b1;
+      ip_address      <= IP_DEFAULT;
     end else begin
       local_rsp  <= '0;
       clear_trip <= 1'b0;
@@ -104,7 +174,7 @@ module system_regs (
       if (local_access) begin
         local_rsp.ready <= 1'b1;
         local_rsp.error <= 1'b1;
-        if (aligned && region == 4'd0) begin
+        if (aligned && region == 4'd0 && !refused) begin
           local_rsp.error <= bus_req.write;
           unique case (offset)
             ID:       local_rsp.rdata <= ID_VALUE;
@@ -130,7 +200,26 @@ module system_regs (
               local_rsp.rdata <= {31'd0, watchdog_enable};
               if (bus_req.write) watchdog_enable <= bus_req.wdata[0];
             end
-            default:  local_rsp.error <= 1'b1;
+            NET_STATUS: local_rsp.rdata <= {27'd0, phy_reset_released, phy_status_valid,
+                                            link_speed, link_up};
+            IP_ADDRESS: begin
+              local_rsp.error <= 1'b0;
+              local_rsp.rdata <= ip_address;
+              if (bus_req.write) ip_address <= bus_req.wdata;
+            end
+            MAC_HIGH:           local_rsp.rdata <= {16'd0, MAC_ADDRESS[47:32]};
+            MAC_LOW:            local_rsp.rdata <= MAC_ADDRESS[31:0];
+            FRAMES_RECEIVED:    local_rsp.rdata <= frames_received;
+            FRAMES_DROPPED:     local_rsp.rdata <= frames_dropped;
+            FRAMES_BAD:         local_rsp.rdata <= frames_bad;
+            FRAMES_SENT:        local_rsp.rdata <= frames_sent;
+            REQUESTS_EXECUTED:  local_rsp.rdata <= requests_executed;
+            REJECTED_STALE:     local_rsp.rdata <= rejected_stale;
+            REJECTED_NUMBER:    local_rsp.rdata <= rejected_number;
+            REJECTED_MALFORMED: local_rsp.rdata <= rejected_malformed;
+            RESPONSES_CACHED:   local_rsp.rdata <= responses_cached;
+            EPOCH:              local_rsp.rdata <= epoch;
+            default:            local_rsp.error <= 1'b1;
           endcase
         end
       end
@@ -141,6 +230,10 @@ module system_regs (
   assign reset_mem = hold_mem != 0;
   assign reset_net = hold_net != 0;
 
-  assign bus_rsp = local_rsp.ready ? local_rsp : sol_rsp;
+  always_comb begin
+    if (local_rsp.ready) bus_rsp = local_rsp;
+    else if (to_mem)     bus_rsp = mem_rsp;
+    else                 bus_rsp = sol_rsp;
+  end
 
 endmodule

@@ -1,11 +1,12 @@
 // Solver tile
 //
-// Twelve lanes compute the 24 rows of one converter every step. The sequencer
-// broadcasts one column per cycle from the previous rows and this step's
-// inputs, the switch groups choose the topology part of the coefficient
-// address, and input formation builds the inputs from live values, counts,
-// the sine table and the other tile's export. Results of the latest completed
-// solve are held for the output unit, the export and the next step.
+// The lanes compute the rows of one converter every step, 24 rows on 12 lanes
+// in the release and 26 on 13 when grown. The sequencer broadcasts one column
+// per cycle from the previous rows and this step's inputs, the switch groups
+// choose the topology part of the coefficient address, and input formation
+// builds the inputs from live values, counts, the sine table and the other
+// tile's export. Results of the latest completed solve are held for the
+// output unit, the export and the next step.
 module tile
   import lunette_pkg::*;
 #(
@@ -32,7 +33,7 @@ module tile
   output logic                  fault_arith
 );
 
-  // the first cycle after the last result of a 28-column solve is written
+  // the first cycle after the last result of a C_MAX-column solve is written
   localparam int EXPORT_CYCLE = SOLVE_START + 2 * C_MAX + LP - STEP_SOL;
 
   // register file
@@ -164,6 +165,7 @@ module tile
   tile_results results (
     .clk,
     .rst,
+    .boundary       (tb_cycle == '0),
     .result_valid,
     .result_slot,
     .result,

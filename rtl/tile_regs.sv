@@ -109,9 +109,14 @@ module tile_regs
 
   wire mapped = hit_run || hit_status || hit_columns || hit_export || hit_column || hit_mode
              || hit_input || hit_live || hit_phase || hit_group || hit_map || hit_coef;
+  // Sense rows are read from the slot 1 results only, so a group word naming a
+  // row of L or above is refused instead of reading a row that is not there.
+  wire sense_outside = req_wdata[12:8] >= 5'(LANES) || req_wdata[20:16] >= 5'(LANES)
+                    || req_wdata[28:24] >= 5'(LANES);
   wire access_error = req_addr[1:0] != 2'd0 || !mapped || (req_write && hit_status)
                    || (hit_coef && (run_shadow || run_held || running))
-                   || (req_write && hit_columns && (req_wdata[5:0] < 6'd13 || req_wdata[5]));
+                   || (req_write && hit_columns && (req_wdata[5:0] < 6'd13 || req_wdata[5]))
+                   || (req_write && hit_group && group_field_config && sense_outside);
 
   wire decode    = access == DECODE;
   wire do_write  = decode && req_write && !access_error;

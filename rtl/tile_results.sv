@@ -1,18 +1,20 @@
 // Row results of a tile
 //
-// Each lane's slot 1 result is staged until slot 2 of the same solve ends, and
-// then copied to a completed register that only the column broadcast reads,
-// because the next solve's columns still read the old slot 1 rows after the
-// new ones arrive. Every other reader (export, input rows, sense rows, DAC
-// channels) reads the staged rows and the slot 2 rows directly. They read only
-// in cycles where the staged rows equal the completed ones, or where the sense
-// scan wants the new ones, so one read port serves all three service users.
-// Every port is an AND-OR tree under a registered one-hot select.
+// Each lane's slot 1 result is staged as it arrives and copied at the next
+// step boundary to a completed register that only the column broadcast reads,
+// because slot 2 of the same solve still reads the old slot 1 rows after the
+// new ones arrive. The copy is taken at the boundary and not when slot 2
+// ends, since with 30 columns the next solve reads its first column before
+// the last slot 2 result is written. Every other reader (export, input rows,
+// sense rows, DAC channels) reads the staged rows and the slot 2 rows
+// directly, through one service port. Every port is an AND-OR tree under a
+// registered one-hot select.
 module tile_results
   import lunette_pkg::*;
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   boundary,
   input  logic [LANES-1:0]       result_valid,
   input  logic [LANES-1:0]       result_slot,
   input  logic [LANES-1:0][31:0] result,
@@ -40,10 +42,8 @@ module tile_results
     end else begin
       for (int l = 0; l < LANES; l++) begin
         if (result_valid[l] && !result_slot[l]) staged[l] <= result[l];
-        if (result_valid[l] && result_slot[l]) begin
-          completed[l] <= staged[l];
-          second[l]    <= result[l];
-        end
+        if (result_valid[l] && result_slot[l])  second[l] <= result[l];
+        if (boundary)                           completed[l] <= staged[l];
       end
     end
   end

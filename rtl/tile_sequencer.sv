@@ -43,7 +43,7 @@ module tile_sequencer
 );
 
   localparam int ISSUE_CYCLE     = SOLVE_START - 4;
-  localparam int CHECK_CYCLE     = COUNT_VALID - 1;
+  localparam int CHECK_CYCLE     = OUT_START + 1;
   localparam int BOUNDARY        = 0;
   localparam int FANOUT_GROUPS   = 4;
   localparam int LANES_PER_GROUP = (LANES + FANOUT_GROUPS - 1) / FANOUT_GROUPS;
@@ -82,7 +82,6 @@ module tile_sequencer
   // issue counters
   logic       issue_active, issue_slot;
   logic [4:0] issue_column, last_column;
-  logic       columns_late;
 
   wire [5:0] step_columns = columns == 6'd0 ? 6'd1 : columns > 6'd32 ? 6'd32 : columns;
 
@@ -222,20 +221,22 @@ module tile_sequencer
     else if (tb_cycle == 7'(SOLVE_START - 1) && mode != HALTED) topology <= topology_now;
   end
 
-  // overrun: the last results of the previous solve are still missing, or it
-  // had more columns than a step holds
+  // overrun: this solve has more columns than a step holds, or the last
+  // results of the previous solve are still missing
   logic pending;
+
+  wire columns_over  = tb_cycle == 7'(ISSUE_CYCLE - 1) && mode != HALTED
+                    && step_columns > 6'(C_MAX);
+  wire results_late  = tb_cycle == 7'(CHECK_CYCLE) && mode == NORMAL && pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending      <= 1'b0;
-      overrun      <= 1'b0;
-      columns_late <= 1'b0;
+      pending <= 1'b0;
+      overrun <= 1'b0;
     end else begin
       if (solve_done) pending <= 1'b0;
       else if (issue_valid && issue_slot && issue_last) pending <= 1'b1;
-      overrun <= tb_cycle == 7'(CHECK_CYCLE) && mode == NORMAL && (pending || columns_late);
-      if (tb_cycle == 7'(CHECK_CYCLE)) columns_late <= step_columns > 6'(C_MAX);
+      overrun <= columns_over || results_late;
     end
   end
 

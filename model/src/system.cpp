@@ -171,6 +171,11 @@ BusResult System::write_tile(int t, uint32_t offset, uint32_t data) {
     int g = int(offset - reg::group_config(0)) / 32;
     switch (offset - reg::group_config(g)) {
       case 0:
+        // sense rows are read from slot 1 only
+        if (((data >> 8) & 31) >= unsigned(kLanes) ||
+            ((data >> 16) & 31) >= unsigned(kLanes) ||
+            ((data >> 24) & 31) >= unsigned(kLanes))
+          return fail();
         tile.group_config[g] = data & kGroupMask;
         return ok();
       case 4:
@@ -200,10 +205,7 @@ BusResult System::read_tile(int t, uint32_t offset) const {
 
   if (offset == reg::kRun) return ok(tile.run_shadow ? 1 : 0);
   if (offset == reg::kTileStatus) {
-    uint32_t status = tile.active ? 1 : 0;
-    status |= ((fault_ >> (kOverrun0 + t)) & 1) << 1;
-    status |= ((fault_ >> (kParity0 + t)) & 1) << 2;
-    status |= ((fault_ >> (kArithmetic0 + t)) & 1) << 3;
+    uint32_t status = (tile.active ? 1 : 0) | tile.status;
     status |= (tile.topology & 31) << 8;
     for (int g = 0; g < kGroups; g++)
       status |= (tile.group_state[g] & 3) << (16 + 2 * g);
@@ -263,6 +265,9 @@ BusResult System::write_output(uint32_t offset, uint32_t data) {
   }
   if (offset == reg::kEncoderLines) {
     encoder_lines_ = data & 0xFFFF;
+    encoder_restart_ = true;
+    encoder_.dropped = 0;
+    encoder_.overspeed = false;
     return ok();
   }
   return fail();
@@ -284,14 +289,31 @@ BusResult System::read_output(uint32_t offset) const {
   }
   if (offset == reg::kEncoderStep) return ok(encoder_step_shadow_);
   if (offset == reg::kEncoderLines) return ok(encoder_lines_);
+  if (offset == reg::kEncoderStatus) return ok(encoder_.overspeed ? 1u : 0u);
+  if (offset == reg::kEncoderDropped) return ok(encoder_.dropped);
   return fail();
 }
 
 uint32_t System::scheduled_read(int t, int lane, uint32_t word) {
   uint64_t stored =
       tiles_[t].coefficient[size_t(lane) * kCoefficientWords + word];
-  if (!parity_ok(stored)) fault_ |= 1u << (kParity0 + t);
+  if (!parity_ok(stored)) raise_tile_fault(t, kParity0);
   return uint32_t(stored);
+}
+
+void System::raise_tile_fault(int t, unsigned first_bit) {
+  fault_ |= 1u << (first_bit + unsigned(t));
+  switch (first_bit) {
+    case kOverrun0:
+      tiles_[t].status |= 1u << 1;
+      break;
+    case kParity0:
+      tiles_[t].status |= 1u << 2;
+      break;
+    default:
+      tiles_[t].status |= 1u << 3;
+      break;
+  }
 }
 
 void System::initial_step(int t) {
@@ -310,7 +332,9 @@ void System::initial_step(int t) {
     tile.preload[r] = result.preload;
     fault = fault || result.fault;
   }
-  if (fault) fault_ |= 1u << (kArithmetic0 + t);
+  if (fault) raise_tile_fault(t, kArithmetic0);
+  if (tile.columns > kColumnLimit) raise_tile_fault(t, kOverrun0);
+  tile.late = tile.columns > kColumnLimit;
 
   for (int g = 0; g < kGroups; g++)
     tile.group_state[g] = (tile.group_config[g] >> 6) & 3;
@@ -326,6 +350,9 @@ void System::solve_step(int t, const LegCount counts[kLegs],
   const uint32_t* previous = tile.row;
   bool fault = false;
   static const LegCount idle;
+
+  // the previous solve's last results are still missing
+  if (tile.late) raise_tile_fault(t, kOverrun0);
 
   // switch groups
   GroupConfig groups[kGroups];
@@ -408,9 +435,9 @@ void System::solve_step(int t, const LegCount counts[kLegs],
 
   // rows
   unsigned columns = std::min(tile.columns, unsigned(kColumnSlots));
-  // the output unit reads at a fixed cycle sized for 28 columns
-  if (tile.columns > 28u)
-    fault_ |= 1u << (kOverrun0 + t);
+  // the output unit reads at a fixed cycle sized for C_max columns
+  if (tile.columns > kColumnLimit) raise_tile_fault(t, kOverrun0);
+  tile.late = tile.columns > kColumnLimit;
 
   uint32_t operand[kColumnSlots];
   for (unsigned c = 0; c < columns; c++) {
@@ -435,7 +462,7 @@ void System::solve_step(int t, const LegCount counts[kLegs],
     fault = fault || result.fault;
   }
   std::copy(next, next + kRows, tile.row);
-  if (fault) fault_ |= 1u << (kArithmetic0 + t);
+  if (fault) raise_tile_fault(t, kArithmetic0);
 
   tile.exported = row_value(tile.row, tile.export_row);
   tile.phase += tile.phase_step;
@@ -462,11 +489,13 @@ StepOutputs System::step(const LegCount counts[kLegs]) {
     if (!tile.run) {
       tile.active = false;
       tile.restart = false;
+      tile.late = false;
       continue;
     }
     tile.active = true;
     if (tile.restart) {
       tile.restart = false;
+      tile.status = 0;
       initial_step(t);
       out.initial[t] = true;
     } else {
@@ -507,7 +536,14 @@ StepOutputs System::step(const LegCount counts[kLegs]) {
   }
 
   out.angle = angle_;
-  out.encoder = encoder_lines(angle_, encoder_lines_);
+  EncoderStep encoder =
+      encoder_step_lines(encoder_, angle_, encoder_lines_, encoder_restart_);
+  encoder_restart_ = false;
+  std::copy(std::begin(encoder.cycle), std::end(encoder.cycle),
+            std::begin(out.encoder_cycle));
+  out.encoder = encoder.cycle[kStepCycles - 1];
+  out.encoder_position = encoder_.position;
+  out.encoder_backlog = encoder_.backlog;
   angle_ += encoder_step_;
 
   step_count_++;

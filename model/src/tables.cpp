@@ -1,6 +1,8 @@
 // Switch groups, sine table, parity and output scaling
 #include "lunette/model.hpp"
 
+#include <algorithm>
+
 namespace lunette {
 
 const uint32_t kSineTable[kSineEntries] =
@@ -87,14 +89,68 @@ uint32_t dac_frame(unsigned channel, uint16_t code) {
   return 0x3u << 20 | (channel & 3u) << 16 | code;
 }
 
-EncoderLines encoder_lines(uint32_t angle, uint32_t lines) {
+uint32_t encoder_count(uint32_t angle, uint32_t lines) {
+  return uint32_t((uint64_t(angle) * lines) >> 30);
+}
+
+EncoderLines encoder_position(uint32_t position, uint32_t lines) {
   EncoderLines out;
   if (lines == 0) return out;
-  uint64_t count = (uint64_t(angle) * (4ull * lines)) >> 32;
-  unsigned phase = unsigned(count & 3);
+  unsigned phase = position & 3;
   out.a = phase == 1 || phase == 2;
   out.b = phase >= 2;
-  out.z = count == 0;
+  out.z = position == 0;
+  return out;
+}
+
+EncoderLines encoder_lines(uint32_t angle, uint32_t lines) {
+  return encoder_position(encoder_count(angle, lines), lines);
+}
+
+EncoderStep encoder_step_lines(EncoderState& state, uint32_t angle,
+                               uint32_t lines, bool restart) {
+  EncoderStep out;
+  uint32_t target = encoder_count(angle, lines);
+  int32_t modulus = int32_t(4 * lines);
+  int32_t half = int32_t(2 * lines);
+
+  // A restart shows the target at once and may skip states.
+  if (restart || lines == 0) {
+    state.position = target;
+    state.backlog = 0;
+  } else {
+    int32_t delta = int32_t(target) - int32_t(state.target);
+    if (delta > half)
+      delta -= modulus;
+    else if (delta <= -half)
+      delta += modulus;
+    int32_t sum = state.backlog + delta;
+    int32_t backlog = std::clamp(sum, kEncoderBacklogMin, kEncoderBacklogMax);
+    out.dropped = uint32_t(std::abs(sum - backlog));
+    if (out.dropped != 0) {
+      uint64_t dropped = uint64_t(state.dropped) + out.dropped;
+      state.dropped = uint32_t(std::min<uint64_t>(dropped, UINT32_MAX));
+      state.overspeed = true;
+    }
+    out.moves = std::clamp(backlog, -kEncoderMovesMax, kEncoderMovesMax);
+    state.backlog = backlog - out.moves;
+  }
+  state.target = target;
+  out.target = target;
+
+  // move i of n is shown from cycle ceil(75 i / n) - 1
+  uint32_t size = uint32_t(out.moves < 0 ? -out.moves : out.moves);
+  uint32_t start = state.position;
+  for (int c = 0; c < kStepCycles; c++) {
+    uint32_t done = uint32_t(c + 1) * size / kStepCycles;
+    uint32_t position = start;
+    if (done != 0) {
+      uint32_t offset = out.moves < 0 ? uint32_t(modulus) - done : done;
+      position = (start + offset) % uint32_t(modulus);
+    }
+    out.cycle[c] = encoder_position(position, lines);
+    if (c == kStepCycles - 1) state.position = position;
+  }
   return out;
 }
 

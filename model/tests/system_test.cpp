@@ -113,8 +113,8 @@ TEST(registers_field_masks) {
   CHECK_EQ(read(system, T1 + reg::kColumns), 0x1Fu);
   write(system, T1 + reg::input(7), 0xFFFFFFFF);
   CHECK_EQ(read(system, T1 + reg::input(7)), 0x000FF7FFu);
-  write(system, T1 + reg::group_config(3), 0xFFFFFFFF);
-  CHECK_EQ(read(system, T1 + reg::group_config(3)), 0x1F1F1FFFu);
+  write(system, T1 + reg::group_config(3), 0xEBEBEBFF);
+  CHECK_EQ(read(system, T1 + reg::group_config(3)), 0x0B0B0BFFu);
   write(system, T1 + reg::group_voltage(3), 0x3F800001);
   CHECK_EQ(read(system, T1 + reg::group_voltage(3)), 0x3F800001u);
   write(system, T1 + reg::map(255), 0xFF);
@@ -438,9 +438,12 @@ TEST(faults_latch_trip_and_clear) {
   write(system, T1 + reg::kColumns, 31);
   write(system, T1 + reg::kRun, 1);
   write(system, reg::kControl, 1u << kCommit);
-  step(system);
+  CHECK_EQ(step(system).faults, 1u << (kOverrun0 + 1));
   CHECK_EQ(step(system).faults, 1u << (kOverrun0 + 1));
   write(system, T1 + reg::kColumns, 28);
+  write(system, reg::kControl, 1u << kClearTrip);
+  // the last step with 31 columns still has its results missing
+  CHECK_EQ(step(system).faults, 1u << (kOverrun0 + 1));
   write(system, reg::kControl, 1u << kClearTrip);
   CHECK_EQ(step(system).faults, 0u);
 

@@ -58,8 +58,9 @@ struct Bench::Probe {
   bool sol_valid = false, sol_write = false, sol_ready = false, sol_error = false;
   uint32_t sol_region = 0, sol_addr = 0, sol_wdata = 0;
   bool commit = false, rst_sol = false, rst_sys = false;
-  uint32_t frames_loaded = 0, frames_rejected = 0, frames_dropped = 0, write_errors = 0;
-  bool loader_idle = false, phy_lost = false, trip = false;
+  bool rst_net = false, phy_lost = false, trip = false;
+  bool txc = false, tx_ctl = false, mdc = false, mdio = false, phy_reset_n = false;
+  uint32_t txd = 0;
   uint32_t fault = 0;
   uint32_t dac_data = 0, dac_sclk = 0, dac_sync_n = 0;
   bool trip_n = false;
@@ -104,9 +105,14 @@ Bench::Bench(const Options& options, Checks& checks, const std::string& scenario
   top_->inject_lane = 0;
   top_->inject_word = 0;
   top_->inject_bit = 0;
+  top_->mdio_phy_drive = 0;
+  top_->mdio_phy_level = 1;
+  top_->hold_sol = 0;
+  top_->force_network_reset = 0;
+  host_.reset(new Host(*this));
   // every standard check is listed, so that one that never runs fails
   for (const char* name : {"flow", "timebase", "load", "registers", "counts", "count_bank", "code_bank", "lane_latency",
-                           "frames", "frame_structure", "latency"})
+                           "frames", "frame_structure", "latency", "protocol", "board_frames", "mdio"})
     check(name);
 
   phy_.resume(1000);
@@ -134,6 +140,7 @@ void Bench::advance(int64_t until) {
     int64_t next = until;
     if (top_->eventsPending()) next = std::min<int64_t>(next, int64_t(top_->nextTimeSlot()));
     next = std::min(next, phy_.next_event());
+    next = std::min(next, mdio_.next_event());
     next = std::min(next, gates_.next_change());
     if (next <= now_) next = now_ + 1;
     now_ = next;
@@ -144,6 +151,9 @@ void Bench::advance(int64_t until) {
     top_->rgmii_rxc = pins.rxc;
     top_->rgmii_rx_ctl = pins.ctl;
     top_->rgmii_rxd = pins.rxd;
+    mdio_.fire(now_);
+    top_->mdio_phy_drive = mdio_.drive();
+    top_->mdio_phy_level = mdio_.level();
 
     uint32_t before = gates_.value();
     uint32_t after = gates_.apply(now_);
@@ -167,11 +177,11 @@ void Bench::advance(int64_t until) {
   }
 }
 
-bool Bench::wait_for(const std::function<bool()>& done, int64_t timeout, const std::string& what) {
+bool Bench::wait_for(const std::function<bool()>& done, int64_t timeout, const std::string& what, bool quiet) {
   int64_t deadline = now_ + timeout;
   while (!done()) {
     if (now_ >= deadline) {
-      check("flow").fail(format("timeout after %.1f us waiting for %s", timeout / 1e6, what.c_str()));
+      if (!quiet) check("flow").fail(format("timeout after %.1f us waiting for %s", timeout / 1e6, what.c_str()));
       return false;
     }
     advance(std::min(deadline, now_ + kSysPeriod));
@@ -217,11 +227,13 @@ void Bench::read_probe(Probe& probe) const {
   probe.commit = top.commit;
   probe.rst_sol = top.rst_sol;
   probe.rst_sys = top.rst_sys;
-  probe.frames_loaded = top.frames_loaded;
-  probe.frames_rejected = top.frames_rejected;
-  probe.frames_dropped = top.frames_dropped;
-  probe.write_errors = top.write_errors;
-  probe.loader_idle = top.loader_idle;
+  probe.rst_net = top.rst_net;
+  probe.txc = top.rgmii_txc;
+  probe.tx_ctl = top.rgmii_tx_ctl;
+  probe.txd = top.rgmii_txd;
+  probe.mdc = top.phy_mdc;
+  probe.mdio = top.mdio_line;
+  probe.phy_reset_n = top.phy_reset_n;
   probe.phy_lost = top.phy_lost;
   probe.trip = top.trip;
   probe.fault = top.fault;
@@ -272,6 +284,7 @@ void Bench::observe() {
   }
 
   on_pins();
+  on_network();
 }
 
 // Each domain's step origin is the first edge that starts its cycle 0 after
@@ -359,11 +372,30 @@ void Bench::on_sys_edge() {
   }
 }
 
+// An access to clk_sol either lands before its clk_sys side ends, or, when
+// the crossing posts writes, after it. Whichever side comes second matches
+// the two in order.
 void Bench::on_source_done(const Access& access) {
   accesses_.push_back(access);
   uint32_t region = access.addr >> 20;
   bool to_sol = region >= 1 && region <= 3 && (access.addr & 3) == 0;
   Check& registers = check("registers");
+
+  // A fence waits for every posted write, so the ones still waiting were
+  // dropped behind a failed write, which is the only reason allowed.
+  if (access.addr == kPostedStatus && !access.error) {
+    for (const Access& left : awaiting_)
+      registers.expect(dropping_, format("posted write %06X=%08X never reached clk_sol", left.addr, left.data));
+    dropped_writes_ += dropping_ ? long(awaiting_.size()) : 0;
+    awaiting_.clear();
+    dropping_ = false;
+  }
+
+  while (!unmatched_.empty() && !orphans_.empty() && unmatched_.front().addr == (orphans_.front().addr & 0xFFFFFF) &&
+         unmatched_.front().data == orphans_.front().data) {
+    unmatched_.pop_front();
+    orphans_.pop_front();
+  }
 
   if (to_sol) {
     if (!unmatched_.empty()) {
@@ -372,9 +404,8 @@ void Bench::on_source_done(const Access& access) {
       registers.expect(landing.addr == (access.addr & 0xFFFFFF) && landing.data == access.data,
                        format("write %06X=%08X reached clk_sol as %06X=%08X", access.addr, access.data,
                               landing.addr, landing.data));
-    } else {
-      registers.expect(access.error, format("write %06X=%08X ended without error but never reached clk_sol",
-                                            access.addr, access.data));
+    } else if (!access.error) {
+      awaiting_.push_back(access);
     }
     while (!unmatched_.empty()) {
       registers.fail(format("clk_sol access %06X=%08X at step %" PRId64 " without a request", unmatched_.front().addr,
@@ -432,7 +463,17 @@ void Bench::on_sol_edge() {
     landing.addr = (before.sol_region << 20) | before.sol_addr;
     landing.data = before.sol_wdata;
     landing.write = before.sol_write;
-    unmatched_.push_back(landing);
+    landing.error = before.sol_error;
+    if (!awaiting_.empty()) {
+      Access posted = awaiting_.front();
+      awaiting_.pop_front();
+      check("registers").expect(landing.addr == (posted.addr & 0xFFFFFF) && landing.data == posted.data,
+                                format("posted write %06X=%08X reached clk_sol as %06X=%08X", posted.addr,
+                                       posted.data, landing.addr, landing.data));
+      if (landing.error) dropping_ = true;
+    } else {
+      unmatched_.push_back(landing);
+    }
 
     if (landing.write) {
       Action action;
@@ -720,6 +761,28 @@ void Bench::on_frame(const Frame& frame) {
   int64_t offset = frame.end - t0_dac_;
   int64_t step = floor_div(offset, kStep);
   int64_t in_step = offset - step * kStep;
+
+  // A trip in the last bit period of a slot frame raises the frame sync one
+  // period early, after the 24th bit, so the frame may carry either code and
+  // the safe frame follows one bit period later.
+  if (in_step == (kFrameEndCycle - 1) * kDacPeriod && frame.start == frame.end - 25 * kDacPeriod &&
+      trip_over(frame.end - 2 * kDacPeriod, frame.end) != 0) {
+    abort_pending_[frame.group] = true;
+    structure.expect(true, "");
+    Check& frames = check("frames");
+    const lunette::StepOutputs* out = model_output(step - 2);
+    for (int i = 0; i < 4; i++) {
+      int channel = 4 * frame.group + i;
+      uint16_t safe = uint16_t(model_.read(lunette::reg::kOutput + lunette::reg::dac_safe(channel)).data);
+      uint32_t got = frame.word[i];
+      bool ok = got == lunette::dac_frame(unsigned(channel), safe) || (out && got == out->frame[channel]);
+      frames.expect(ok, format("slot frame cut after its last bit at %" PRId64 " ps, channel %d: %06X is neither the "
+                               "model's code nor the safe code", frame.end, channel, got));
+    }
+    compared_changing_++;
+    return;
+  }
+
   if (in_step == kFrameEndCycle * kDacPeriod) {
     structure.expect(frame.start == frame.end - 26 * kDacPeriod,
                      format("group %d: slot frame starts %" PRId64 " ps before its end", frame.group,
@@ -800,8 +863,24 @@ void Bench::compare_frame(const Frame& frame, int64_t window) {
 
 bool Bench::power_up() {
   bool ok = wait_for([this] { return timebase_known_; }, 20 * kStep, "PLL lock and timebase alignment");
+  ok = ok && wait_for([this] { return current_->phy_reset_n; }, 12 * kMillisecond, "PHY reset release");
   if (ok) check("flow").expect(true, "");
-  return ok;
+  advance(now_ + 2 * kStep);
+  return ok && host_->open("open after power-on");
+}
+
+bool Bench::phy_reset_released() const { return current_->phy_reset_n; }
+
+bool Bench::network_in_reset() const { return current_->rst_net; }
+
+int64_t Bench::network_reset_after(int64_t time) const {
+  for (int64_t reset : network_resets_)
+    if (reset >= time) return reset;
+  return kNever;
+}
+
+int Bench::send_frame(const Bytes& bytes, int64_t not_before) {
+  return phy_.send(bytes, std::max(not_before, now_));
 }
 
 void Bench::start_gates(const std::vector<lunette::PwmLeg>& legs) {
@@ -812,39 +891,19 @@ void Bench::start_gates(const std::vector<lunette::PwmLeg>& legs) {
 }
 
 bool Bench::send(const std::vector<Write>& writes, const std::string& what) {
-  for (const std::vector<Write>& part : split_frames(writes)) {
-    const Probe& probe = *current_;
-    uint32_t processed = probe.frames_loaded + probe.frames_rejected + probe.frames_dropped;
-    uint32_t loaded = probe.frames_loaded;
-    size_t landed = landings_.size();
-    std::vector<uint8_t> bytes = load_frame(part);
-    int frame = phy_.send(bytes, now_);
-    int64_t timeout = phy_.frame_length_ps(bytes.size()) + int64_t(part.size()) * 300000 + 20 * kStep;
-    bool ok = wait_for(
-        [&] {
-          const Probe& now = *current_;
-          return phy_.frame_end(frame) != kNever && phy_.idle() && now.loader_idle && !now.bus_valid &&
-                 now.frames_loaded + now.frames_rejected + now.frames_dropped != processed;
-        },
-        timeout, what);
-    if (!ok) return false;
-    last_request_ = phy_.frame_end(frame);
-    check("load").expect(current_->frames_loaded == loaded + 1,
-                         format("%s frame was not loaded (rejected %u, dropped %u)", what.c_str(),
-                                current_->frames_rejected, current_->frames_dropped));
-
-    // frame end to the first landing, for timed frames
-    bool first_to_sol = part.front().addr >> 20 != 0;
-    size_t count = landings_.size() - landed;
-    if (first_to_sol && count > 0) calibrated_latency_ = landings_[landed].time - phy_.frame_end(frame);
-  }
-  return true;
+  size_t landed = landings_.size();
+  bool ok = host_->write(writes, what);
+  bool first_to_sol = !writes.empty() && writes.front().addr >> 20 != 0 && writes.front().addr >> 20 <= 3;
+  if (ok && first_to_sol && landings_.size() > landed && host_->first_end() >= 0)
+    calibrated_latency_ = landings_[landed].time - host_->first_end();
+  return ok;
 }
 
-int64_t Bench::send_timed(const std::vector<Write>& writes, int cycle, int64_t first_step, const std::string& what) {
-  int64_t latency = calibrated_latency_ >= 0 ? calibrated_latency_ : 400000;
-  std::vector<uint8_t> bytes = load_frame(writes);
-  int64_t length = phy_.frame_length_ps(bytes.size());
+int64_t Bench::send_timed(const std::vector<Write>& writes, int cycle, int64_t first_step, const std::string& what,
+                          const Expect& expect) {
+  int64_t latency = calibrated_latency_ >= 0 ? calibrated_latency_ : 2000000;
+  Packet request = write_request(host_->epoch(), host_->number(), writes);
+  int64_t length = phy_.frame_length_ps(host_datagram(encode(request)).size());
   int64_t step = std::max(first_step, step_of(now_) + 1);
   int64_t start = 0;
   for (;; step++) {
@@ -852,36 +911,39 @@ int64_t Bench::send_timed(const std::vector<Write>& writes, int cycle, int64_t f
     start = land - latency - length;
     if (start > now_ + 2 * kSysPeriod) break;
   }
-
-  const Probe& probe = *current_;
-  uint32_t processed = probe.frames_loaded + probe.frames_rejected + probe.frames_dropped;
-  int frame = phy_.send(bytes, start);
-  bool ok = wait_for(
-      [&] {
-        const Probe& now = *current_;
-        return phy_.frame_end(frame) != kNever && phy_.idle() && now.loader_idle && !now.bus_valid &&
-               now.frames_loaded + now.frames_rejected + now.frames_dropped != processed;
-      },
-      start - now_ + length + int64_t(writes.size()) * 300000 + 20 * kStep, what);
-  if (!ok) return -1;
-  last_request_ = phy_.frame_end(frame);
+  host_->send_at(start);
+  Reply reply = host_->write_pairs(writes, expect, what);
+  if (!reply.answered && !expect.judged_by_caller) return -1;
   return step;
 }
 
-bool Bench::load_image(const std::vector<lunette::ImageLine>& lines) {
+bool Bench::send_lines(const std::vector<lunette::ImageLine>& lines, const std::string& what) {
   std::vector<Write> writes;
-  for (const lunette::ImageLine& line : lines)
-    writes.push_back(line.commit ? Write{kControl, 1u << lunette::kCommit} : Write{line.addr, line.data});
-
-  // The closing RUN writes go in a frame of their own, timed to land in the
-  // middle of a step, because the model must start in the same step.
-  std::vector<Write> run;
-  while (!writes.empty() && tile_region(writes.back().addr) && (writes.back().addr & 0xFFFFF) == 0) {
-    run.insert(run.begin(), writes.back());
-    writes.pop_back();
+  for (const lunette::ImageLine& line : lines) {
+    if (!line.commit) {
+      writes.push_back({line.addr, line.data});
+      continue;
+    }
+    if (!writes.empty() && !send(writes, what)) return false;
+    load_words_ += long(writes.size());
+    writes.clear();
+    Reply reply = host_->commit(what + ", commit");
+    if (!reply.answered || reply.packet.status != kDone) return false;
   }
-  if (!send(writes, "load image")) return false;
-  if (!run.empty() && send_timed(run, 30, step_of(now_) + 2, "RUN writes") < 0) return false;
+  load_words_ += long(writes.size());
+  return writes.empty() || send(writes, what);
+}
+
+bool Bench::load_image(const std::vector<lunette::ImageLine>& lines) {
+  int64_t start = now_;
+  long requests = host_->requests();
+  load_words_ = 0;
+  if (!send_lines(lines, "load image")) return false;
+  load_time_ = now_ - start;
+  load_requests_ = host_->requests() - requests;
+  check("load").expect(true, "");
+  check("load").summary(format("%ld words in %ld requests, %.1f us, %.0f ns per word", load_words_, load_requests_,
+                               load_time_ / 1e6, load_words_ ? double(load_time_) / 1000.0 / double(load_words_) : 0.0));
   run_steps(2);
   return true;
 }
@@ -890,6 +952,99 @@ bool Bench::clear_trip() {
   if (!send({{kControl, 1u << lunette::kClearTrip}}, "clear trip")) return false;
   cleared_ = wait_for([this] { return !trip_pin(); }, 5 * kStep, "trip release");
   return cleared_;
+}
+
+// frames from the board and the management interface
+
+void Bench::on_network() {
+  const Probe& before = *previous_;
+  const Probe& after = *current_;
+
+  if (after.rst_net && !before.rst_net) {
+    network_resets_.push_back(now_);
+    note("network domain reset asserted");
+    // The bridge drops the access that it was making, so the bench closes
+    // it here. One bound for clk_sol still lands there later.
+    if (sys_valid_seen_) {
+      sys_valid_seen_ = false;
+      pending_access_.end = now_;
+      accesses_.push_back(pending_access_);
+      uint32_t region = pending_access_.addr >> 20;
+      if (region >= 1 && region <= 3) orphans_.push_back(pending_access_);
+    }
+  }
+
+  if (after.txc != before.txc || after.tx_ctl != before.tx_ctl || after.txd != before.txd)
+    tx_.pins(now_, after.txc, after.tx_ctl, uint8_t(after.txd));
+
+  if (after.mdc != before.mdc || after.phy_reset_n != before.phy_reset_n) {
+    bool rise = after.mdc && !before.mdc;
+    if (rise && after.phy_reset_n) {
+      Check& mdio = check("mdio");
+      mdio.expect(last_mdc_rise_ < 0 || now_ - last_mdc_rise_ >= 400000,
+                  format("MDC period %.1f ns, shorter than 400 ns", (now_ - last_mdc_rise_) / 1000.0));
+      mdio.expect(before.mdio == after.mdio || mdio_.drive(), "MDIO changed on a rising MDC edge");
+      last_mdc_rise_ = now_;
+    }
+    if (after.phy_reset_n && !before.phy_reset_n) phy_reset_time_ = now_;
+    mdio_.pins(now_, after.mdc, before.mdio, after.phy_reset_n);
+  }
+
+  while (tx_.frame_ready()) {
+    TxFrame frame = tx_.take();
+    Check& frames = check("board_frames");
+    board_frames_++;
+    for (const std::string& problem : frame.problems)
+      frames.fail(format("frame at %.3f us: %s", frame.start / 1e6, problem.c_str()));
+    // A network reset cuts the frame being sent, which the link partner
+    // drops for its FCS. Only such a frame may break the rules.
+    bool cut = false;
+    for (int64_t reset : network_resets_) cut = cut || (reset >= frame.start && reset <= frame.end + 100000);
+    if (cut) {
+      cut_frames_++;
+      continue;
+    }
+    Parsed parsed;
+    std::string error;
+    if (!parse_wire(frame.bytes, parsed, error)) {
+      frames.fail(format("frame at %.3f us: %s: %s", frame.start / 1e6, error.c_str(), hex(frame.bytes, 64).c_str()));
+      continue;
+    }
+    bool from_board = parsed.source == kBoardMac &&
+                      (parsed.kind == Parsed::kArp ? parsed.sender_mac == kBoardMac : parsed.source_ip == kBoardIp);
+    frames.expect(from_board, format("frame at %.3f us from %012" PRIX64 ", not from the board's addresses",
+                                     frame.start / 1e6, parsed.source));
+    if (parsed.kind == Parsed::kUdp) {
+      frames.expect(parsed.source_port == kBoardPort && parsed.udp_checksum == 0,
+                    format("datagram at %.3f us from port %u with UDP checksum %04X", frame.start / 1e6,
+                           parsed.source_port, parsed.udp_checksum));
+      if (parsed.destination == kHostMac && parsed.destination_ip == kHostIp && parsed.destination_port == kHostPort) {
+        datagrams_.push_back(parsed.payload);
+        continue;
+      }
+    }
+    other_frames_.push_back(parsed);
+  }
+}
+
+void Bench::hold_register_ack(bool hold) {
+  top_->hold_sol = hold;
+  top_->eval();
+  note(hold ? "register acknowledge held" : "register acknowledge released");
+}
+
+void Bench::pulse_network_reset() {
+  top_->force_network_reset = 1;
+  top_->eval();
+  advance(now_ + 4 * kSysPeriod);
+  top_->force_network_reset = 0;
+  top_->eval();
+}
+
+// The PHY resolves the lower speed and its receive clock follows.
+void Bench::set_link_speed(int mbps) {
+  mdio_.set_speed(mbps);
+  phy_.set_period(mbps == 1000 ? 8000.0 : mbps == 100 ? 40000.0 : 400000.0);
 }
 
 void Bench::inject_parity(int lane, int word, int bit) {
@@ -925,10 +1080,20 @@ void Bench::finish() {
   note(format("at the end: trip %d, FAULT %03X", trip_pin(), current_->fault));
   Check& registers = check("registers");
   registers.expect(unmatched_.empty(), format("%zu clk_sol accesses without a request", unmatched_.size()));
-  const Probe& probe = *current_;
-  check("load").expect(probe.frames_rejected == 0 && probe.frames_dropped == 0,
-                       format("loader rejected %u and dropped %u frames", probe.frames_rejected, probe.frames_dropped));
-  check("load").summary(format("%u frames loaded, %u write errors", probe.frames_loaded, probe.write_errors));
+  registers.expect(awaiting_.empty() || dropping_, format("%zu posted writes never reached clk_sol", awaiting_.size()));
+  if (dropped_writes_ > 0) registers.summary(format("%ld posted writes dropped behind a failed one", dropped_writes_));
+  Check& frames = check("board_frames");
+  for (const std::string& problem : tx_.problems()) frames.fail(problem);
+  frames.summary(format("%ld frames from the board, %zu of them not for the host port, %ld cut by a network reset",
+                        board_frames_, other_frames_.size(), cut_frames_));
+  Check& sdram = check("sdram");
+  sdram.expect(top_->sdram_violations == 0, format("%u SDRAM timing violations", top_->sdram_violations));
+  sdram.summary(format("%u commands, %u violations", top_->sdram_commands, top_->sdram_violations));
+  Check& mdio = check("mdio");
+  for (const std::string& problem : mdio_.problems()) mdio.fail(problem);
+  mdio.summary(format("%ld reads, %ld writes, %ld MDC edges while the PHY was in reset", mdio_.reads(),
+                      mdio_.writes(), mdio_.ignored_in_reset()));
+  check("protocol").summary(format("%ld requests, %ld sent again", host_->requests(), host_->retransmissions()));
   if (cleared_) check("frames").expect(compared_real_ > 0, "no frame with live codes was compared");
   check("frames").summary(format("%ld with live codes, %ld tripped, %ld while the trip changed, %ld gate pin changes",
                                  compared_real_, compared_safe_, compared_changing_, gate_changes_));

@@ -12,6 +12,7 @@
 
 #include "checks.hpp"
 #include "gates.hpp"
+#include "host.hpp"
 #include "lunette/model.hpp"
 #include "lunette/pwm.hpp"
 #include "phy.hpp"
@@ -30,12 +31,15 @@ constexpr int64_t kDacPeriod = 20000;
 constexpr int64_t kFrameEndCycle = 42;
 constexpr int64_t kLatencyLimit = 3000000;
 constexpr uint32_t kControl = 0x000010;
+constexpr uint32_t kPostedStatus = 0x000058;
 
 struct Options {
   std::string cases = "tests/cases";
   int scale = 1;
   int lag = 2;
   bool verbose = false;
+  std::string pipe_case;
+  int pipe_output = -1;
 };
 
 // One regular or off-slot DAC frame of a group of four channels
@@ -54,6 +58,7 @@ struct Landing {
   uint32_t addr = 0;
   uint32_t data = 0;
   bool write = false;
+  bool error = false;
 };
 
 struct Access {
@@ -73,7 +78,7 @@ class Bench {
   // time
   int64_t now() const { return now_; }
   void advance(int64_t until);
-  bool wait_for(const std::function<bool()>& done, int64_t timeout, const std::string& what);
+  bool wait_for(const std::function<bool()>& done, int64_t timeout, const std::string& what, bool quiet = false);
   void run_steps(int64_t steps);
   int64_t step_of(int64_t time) const;
   int64_t step_start(int64_t step) const { return t0_ + step * kStep; }
@@ -85,9 +90,32 @@ class Bench {
   void start_gates(const std::vector<lunette::PwmLeg>& legs);
   bool send(const std::vector<Write>& writes, const std::string& what);
   int64_t send_timed(const std::vector<Write>& writes, int cycle, int64_t first_step,
-                     const std::string& what);
+                     const std::string& what, const Expect& expect = Expect());
   bool load_image(const std::vector<lunette::ImageLine>& lines);
+  bool send_lines(const std::vector<lunette::ImageLine>& lines, const std::string& what);
   bool clear_trip();
+  Host& host() { return *host_; }
+
+  // network: frames to the board and datagrams from it
+  int send_frame(const Bytes& bytes, int64_t not_before);
+  int64_t frame_end(int frame) const { return phy_.frame_end(frame); }
+  int64_t frame_length(size_t bytes) const { return phy_.frame_length_ps(bytes); }
+  std::deque<Bytes>& datagrams() { return datagrams_; }
+  std::deque<Parsed>& other_frames() { return other_frames_; }
+  void request_sent(int64_t end) { last_request_ = std::max(last_request_, end); }
+  MdioPhy& mdio() { return mdio_; }
+  bool phy_reset_released() const;
+  int64_t phy_reset_time() const { return phy_reset_time_; }
+  bool network_in_reset() const;
+  int64_t network_reset_after(int64_t time) const;
+  int64_t load_time() const { return load_time_; }
+  long live_frames() const { return compared_real_; }
+  long tripped_frames() const { return compared_safe_; }
+
+  // held register acknowledge and a network reset outside the protocol
+  void hold_register_ack(bool hold);
+  void pulse_network_reset();
+  void set_link_speed(int mbps);
 
   // faults and the PHY clock
   void inject_parity(int lane, int word, int bit);
@@ -133,6 +161,7 @@ class Bench {
   void on_sol_edge();
   void on_dac_edge();
   void on_pins();
+  void on_network();
   void on_frame(const Frame& frame);
   void on_source_done(const Access& access);
   void model_step(int64_t window);
@@ -152,6 +181,18 @@ class Bench {
 
   // pin drivers
   Rgmii phy_;
+  RgmiiTx tx_;
+  MdioPhy mdio_;
+  std::unique_ptr<Host> host_;
+  std::deque<Bytes> datagrams_;
+  std::deque<Parsed> other_frames_;
+  long board_frames_ = 0;
+  long cut_frames_ = 0;
+  int64_t last_mdc_rise_ = -1;
+  int64_t phy_reset_time_ = -1;
+  std::vector<int64_t> network_resets_;
+  int64_t load_time_ = -1;
+  long load_words_ = 0, load_requests_ = 0;
   GateDriver gates_;
   bool inject_level_ = false;
 
@@ -179,6 +220,10 @@ class Bench {
   bool sol_valid_seen_ = false;
   Access pending_access_;
   std::deque<Landing> unmatched_;
+  std::deque<Access> orphans_;
+  std::deque<Access> awaiting_;
+  bool dropping_ = false;
+  long dropped_writes_ = 0;
   std::vector<Landing> landings_;
   std::vector<Access> accesses_;
   std::vector<int64_t> commit_steps_;

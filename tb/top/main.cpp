@@ -25,7 +25,7 @@ namespace {
 int usage() {
   std::fprintf(stderr,
                "usage: tb_top [--scenario NAME]... [--cases DIR] [--scale N] [--jobs N]\n"
-               "              [--timeout SECONDS] [--lag CYCLES] [--verbose] [--list]\n");
+               "              [--timeout SECONDS] [--lag CYCLES] [--case NAME] [--verbose] [--list]\n");
   return 2;
 }
 
@@ -82,6 +82,8 @@ int main(int argc, char** argv) {
       timeout = std::atoi(value().c_str());
     else if (option == "--lag")
       options.lag = std::atoi(value().c_str());
+    else if (option == "--case")
+      options.pipe_case = value();
     else if (option == "--verbose")
       options.verbose = true;
     else if (option == "--list") {
@@ -98,7 +100,7 @@ int main(int argc, char** argv) {
   std::vector<std::string> unknown;
   if (names.empty())
     for (const Scenario& scenario : scenarios())
-      if (!scenario.long_only || options.scale > 1) selected.push_back(&scenario);
+      if ((!scenario.long_only || options.scale > 1) && !scenario.named_only) selected.push_back(&scenario);
   for (const std::string& name : names) {
     const Scenario* found = nullptr;
     for (const Scenario& scenario : scenarios())
@@ -107,6 +109,15 @@ int main(int argc, char** argv) {
       selected.push_back(found);
     else
       unknown.push_back(name);
+  }
+
+  // A scenario that talks over standard input and output runs alone in this
+  // process, with every print moved to standard error.
+  if (selected.size() == 1 && selected[0]->named_only && unknown.empty()) {
+    std::fflush(stdout);
+    options.pipe_output = ::dup(1);
+    ::dup2(2, 1);
+    return run_one(*selected[0], options);
   }
 
   // fork one child per scenario, at most jobs at a time
@@ -219,8 +230,10 @@ int main(int argc, char** argv) {
     std::printf("FAIL %s: no such scenario\n", name.c_str());
     failed++;
   }
+  std::set<std::string> ran;
+  for (const Child& child : children) ran.insert(child.scenario->name);
   for (const auto& [name, reason] : listed) {
-    if (missed.count(name)) continue;
+    if (missed.count(name) || !ran.count(name.substr(0, name.find('.')))) continue;
     std::printf("FAIL %s: listed as a miss (%s) but did not fail\n", name.c_str(), reason.c_str());
     failed++;
   }

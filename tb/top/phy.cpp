@@ -1,80 +1,10 @@
-// RGMII receive pins and load frames
+// PHY model: RGMII pins and MDIO
 #include "phy.hpp"
 
 #include <cmath>
+#include <cstdio>
 
 namespace tb {
-
-uint32_t crc32(const uint8_t* data, size_t size) {
-  uint32_t crc = 0xFFFFFFFFu;
-  for (size_t i = 0; i < size; i++) {
-    crc ^= data[i];
-    for (int b = 0; b < 8; b++) crc = (crc >> 1) ^ (0xEDB88320u & (0u - (crc & 1u)));
-  }
-  return ~crc;
-}
-
-namespace {
-
-constexpr size_t kPayloadWords = 375;
-
-void put32(std::vector<uint8_t>& out, uint32_t value) {
-  for (int shift = 24; shift >= 0; shift -= 8) out.push_back(uint8_t(value >> shift));
-}
-
-// words a list of writes takes as records, with the closing record
-size_t record_words(const std::vector<Write>& writes) {
-  size_t words = 2;
-  for (size_t i = 0; i < writes.size(); i++) {
-    if (i == 0 || writes[i].addr != writes[i - 1].addr + 4) words += 2;
-    words++;
-  }
-  return words;
-}
-
-}  // namespace
-
-std::vector<std::vector<Write>> split_frames(const std::vector<Write>& writes) {
-  std::vector<std::vector<Write>> frames;
-  std::vector<Write> frame;
-  for (const Write& write : writes) {
-    frame.push_back(write);
-    if (record_words(frame) > kPayloadWords) {
-      frame.pop_back();
-      frames.push_back(frame);
-      frame.assign(1, write);
-    }
-  }
-  if (!frame.empty()) frames.push_back(frame);
-  return frames;
-}
-
-std::vector<uint8_t> load_frame(const std::vector<Write>& writes) {
-  std::vector<uint8_t> body = {0x02, 0x00, 0x00, 0x00, 0x00, 0x01,
-                               0x02, 0x00, 0x00, 0x00, 0x00, 0x02, 0x88, 0xB5};
-
-  // records of consecutive words
-  size_t i = 0;
-  while (i < writes.size()) {
-    size_t end = i + 1;
-    while (end < writes.size() && writes[end].addr == writes[end - 1].addr + 4) end++;
-    put32(body, writes[i].addr);
-    put32(body, uint32_t(end - i));
-    for (size_t k = i; k < end; k++) put32(body, writes[k].data);
-    i = end;
-  }
-  put32(body, 0);
-  put32(body, 0);
-  while (body.size() < 60) body.push_back(0);
-
-  uint32_t fcs = crc32(body.data(), body.size());
-  for (int b = 0; b < 4; b++) body.push_back(uint8_t(fcs >> (8 * b)));
-
-  std::vector<uint8_t> frame(7, 0x55);
-  frame.push_back(0xD5);
-  frame.insert(frame.end(), body.begin(), body.end());
-  return frame;
-}
 
 int Rgmii::send(const std::vector<uint8_t>& bytes, int64_t not_before) {
   int frame = int(frame_ends_.size());
@@ -153,6 +83,236 @@ void Rgmii::fire(int64_t now) {
     cycle_start_ += period_;
   }
   next_time_ = quarter_time(quarter_);
+}
+
+// transmit pins
+
+namespace {
+
+std::string text(const char* pattern, long a = 0, long b = 0, long c = 0) {
+  char buffer[200];
+  std::snprintf(buffer, sizeof buffer, pattern, a, b, c);
+  return buffer;
+}
+
+}  // namespace
+
+void RgmiiTx::problem(const std::string& message) {
+  if (in_frame_)
+    current_.problems.push_back(message);
+  else if (problems_.size() < 64)
+    problems_.push_back(message);
+}
+
+TxFrame RgmiiTx::take() {
+  TxFrame frame = frames_.front();
+  frames_.pop_front();
+  return frame;
+}
+
+void RgmiiTx::pins(int64_t now, bool txc, bool ctl, uint8_t txd) {
+  bool edge = txc != txc_;
+  if (ctl != ctl_ || txd != txd_) {
+    if (last_edge_ >= 0 && now - last_edge_ < 1000 && (in_frame_ || enable_))
+      problem(text("TXD or TX_CTL changed %ld ps after a TXC edge at %ld ps", long(now - last_edge_), long(last_edge_)));
+    data_change_ = now;
+  }
+  ctl_ = ctl;
+  txd_ = txd;
+  if (!edge) return;
+  txc_ = txc;
+  edges_++;
+
+  if (data_change_ >= 0 && now - data_change_ < 1000 && (in_frame_ || ctl))
+    problem(text("TXD or TX_CTL changed %ld ps before a TXC edge at %ld ps", long(now - data_change_), long(now)));
+  last_edge_ = now;
+
+  if (txc) {
+    if (in_frame_ && last_rise_ >= 0 && std::llabs(now - last_rise_ - 8000) > 100)
+      problem(text("TXC period %ld ps in a frame", long(now - last_rise_)));
+    last_rise_ = now;
+    enable_ = ctl;
+    low_ = txd & 15;
+    return;
+  }
+  if (last_rise_ < 0) return;
+
+  bool error = ctl != enable_;
+  uint8_t byte = uint8_t(low_ | (txd & 15) << 4);
+  if (enable_) {
+    if (!in_frame_) {
+      current_ = TxFrame();
+      current_.start = last_rise_;
+      current_.gap = seen_frame_ ? idle_cycles_ : -1;
+      in_frame_ = true;
+      if (current_.gap >= 0 && current_.gap < 12)
+        problem(text("inter-frame gap of %ld TXC cycles, at least 12 expected", current_.gap));
+    }
+    if (error) problem(text("TX_ER asserted in byte %ld", long(current_.bytes.size())));
+    current_.bytes.push_back(byte);
+    return;
+  }
+  if (in_frame_) {
+    current_.end = last_rise_;
+    frames_.push_back(current_);
+    in_frame_ = false;
+    seen_frame_ = true;
+    idle_cycles_ = 0;
+    last_end_ = last_rise_;
+  }
+  idle_cycles_++;
+  if (error) problem(text("TX_CTL high on a falling TXC edge outside a frame at %ld ps", long(now)));
+}
+
+// management
+
+namespace {
+
+constexpr uint16_t kBmcr = 0x1140;          // auto-negotiation on, full duplex, 1000 Mb/s
+constexpr uint16_t kBmsr = 0x7909;  // abilities, extended status, auto-negotiation ability
+constexpr uint16_t kBmsrLink = 0x0004;
+constexpr uint16_t kBmsrComplete = 0x0020;
+constexpr uint16_t kAnar = 0x01E1;
+constexpr uint16_t kGigabitControl = 0x0300;
+
+}  // namespace
+
+MdioPhy::MdioPhy(int address) : address_(address) { set_speed(1000); }
+
+void MdioPhy::set_speed(int mbps) {
+  speed_ = mbps;
+  registers_[0] = kBmcr;
+  registers_[2] = 0x4C4E;
+  registers_[3] = 0x5001;
+  registers_[4] = kAnar;
+  registers_[9] = kGigabitControl;
+  registers_[15] = 0x3000;
+  // partner abilities, so that the highest common one is the chosen speed
+  registers_[5] = mbps >= 100 ? 0x41E1 : 0x4061;
+  registers_[10] = mbps == 1000 ? 0x3C00 : 0x3000;
+  registers_[1] = kBmsr | kBmsrLink | kBmsrComplete;
+}
+
+void MdioPhy::set_link(bool up) {
+  if (!up) link_latched_low_ = true;
+  registers_[1] = uint16_t((registers_[1] & ~(kBmsrLink | kBmsrComplete)) | (up ? kBmsrLink | kBmsrComplete : 0));
+}
+
+void MdioPhy::schedule(int64_t at, bool drive, bool level) {
+  pending_ = true;
+  pending_time_ = at;
+  pending_drive_ = drive;
+  pending_level_ = level;
+}
+
+void MdioPhy::fire(int64_t now) {
+  if (!pending_ || now < pending_time_) return;
+  pending_ = false;
+  drive_ = pending_drive_;
+  level_ = pending_level_;
+}
+
+void MdioPhy::pins(int64_t now, bool mdc, bool line, bool reset_n) {
+  if (!reset_n) {
+    if (reset_n_ || !frame_reset_seen_) {
+      set_speed(speed_);
+      link_latched_low_ = false;
+    }
+    frame_reset_seen_ = true;
+    reset_n_ = false;
+    ones_ = 0;
+    bit_ = -1;
+    start_zero_ = false;
+    pending_ = false;
+    drive_ = false;
+    if (mdc && !mdc_) ignored_in_reset_++;
+    mdc_ = mdc;
+    return;
+  }
+  reset_n_ = true;
+  bool rise = mdc && !mdc_;
+  mdc_ = mdc;
+  if (rise) rising(now, line);
+}
+
+void MdioPhy::rising(int64_t now, bool line) {
+  if (bit_ < 0) {
+    if (start_zero_) {
+      start_zero_ = false;
+      if (line) {
+        bit_ = 0;
+        shift_ = 0;
+      }
+      ones_ = 0;
+      return;
+    }
+    if (line) {
+      ones_++;
+      return;
+    }
+    if (ones_ >= 32) {
+      start_zero_ = true;
+    } else if (ones_ > 0) {
+      problems_.push_back(text("MDIO frame start after %ld preamble bits, 32 expected", ones_));
+    }
+    ones_ = 0;
+    return;
+  }
+
+  bit_++;
+  if (bit_ <= 12) {
+    shift_ = shift_ << 1 | (line ? 1u : 0u);
+    if (bit_ < 12) return;
+    unsigned operation = shift_ >> 10 & 3;
+    ours_ = int(shift_ >> 5 & 31) == address_;
+    read_register_ = int(shift_ & 31);
+    if (operation != 1 && operation != 2) {
+      problems_.push_back(text("MDIO operation %ld is not a clause 22 read or write", long(operation)));
+      bit_ = -1;
+      return;
+    }
+    reading_ = operation == 2;
+    shift_ = 0;
+    return;
+  }
+
+  if (reading_) {
+    if (bit_ == 13) {
+      if (!line) problems_.push_back("MDIO driven low in the first turnaround bit of a read");
+      if (ours_) schedule(now + 10000, true, false);
+      return;
+    }
+    if (bit_ < 30) {
+      int data_bit = 15 - (bit_ - 14);
+      uint16_t value = registers_[read_register_];
+      if (read_register_ == 1 && link_latched_low_) value &= uint16_t(~kBmsrLink);
+      if (ours_) schedule(now + 10000, true, (value >> data_bit) & 1);
+      return;
+    }
+    if (ours_) {
+      reads_++;
+      if (read_register_ == 1) link_latched_low_ = false;
+      schedule(now + 10000, false, true);
+    }
+    bit_ = -1;
+    ones_ = 0;
+    return;
+  }
+
+  // write: turnaround 1 0, then 16 data bits
+  if (bit_ == 13 || bit_ == 14) {
+    if (line != (bit_ == 13)) problems_.push_back("MDIO write turnaround is not 1 0");
+    return;
+  }
+  shift_ = shift_ << 1 | (line ? 1u : 0u);
+  if (bit_ < 30) return;
+  if (ours_) {
+    writes_++;
+    if (read_register_ == 0 || read_register_ == 4 || read_register_ == 9)
+      registers_[read_register_] = uint16_t(shift_ & 0x7FFF);
+  }
+  bit_ = -1;
+  ones_ = 0;
 }
 
 }  // namespace tb

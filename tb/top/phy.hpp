@@ -1,27 +1,18 @@
-// RGMII receive side of the PHY and the load frames that it carries
+// PHY model: RGMII receive and transmit pins and MDIO
 #pragma once
 
 #include <cstddef>
 #include <cstdint>
 #include <deque>
 #include <limits>
+#include <string>
 #include <vector>
+
+#include "net.hpp"
 
 namespace tb {
 
 constexpr int64_t kNever = std::numeric_limits<int64_t>::max();
-
-struct Write {
-  uint32_t addr = 0;
-  uint32_t data = 0;
-};
-
-// Ethernet II frame with EtherType 0x88B5 and its FCS, preamble included.
-// The payload holds the writes as records of consecutive words and ends with
-// an empty record. At most 375 payload words fit in one frame.
-std::vector<uint8_t> load_frame(const std::vector<Write>& writes);
-std::vector<std::vector<Write>> split_frames(const std::vector<Write>& writes);
-uint32_t crc32(const uint8_t* data, std::size_t size);
 
 struct PinState {
   bool rxc = false;
@@ -78,6 +69,103 @@ class Rgmii {
   Byte current_;
   std::deque<Byte> queue_;
   std::vector<int64_t> frame_ends_;
+};
+
+// One frame decoded from the transmit pins, preamble included
+struct TxFrame {
+  int64_t start = 0;
+  int64_t end = 0;
+  int64_t gap = -1;  // idle TXC cycles before it, -1 for the first frame
+  Bytes bytes;
+  std::vector<std::string> problems;
+};
+
+// The board's RGMII transmit pins. TXD and TX_CTL are sampled on both TXC
+// edges: low nibble and TX_EN on the rising edge, high nibble and TX_EN xor
+// TX_ER on the falling edge. Data must be settled 1 ns before and held 1 ns
+// after each edge.
+class RgmiiTx {
+ public:
+  void pins(int64_t now, bool txc, bool ctl, uint8_t txd);
+  bool frame_ready() const { return !frames_.empty(); }
+  const std::deque<TxFrame>& frames() const { return frames_; }
+  TxFrame take();
+  const std::vector<std::string>& problems() const { return problems_; }
+  long edges() const { return edges_; }
+  bool in_frame() const { return in_frame_; }
+  int64_t last_end() const { return last_end_; }
+
+ private:
+  void problem(const std::string& text);
+
+  bool txc_ = false, ctl_ = false;
+  uint8_t txd_ = 0;
+  int64_t data_change_ = -1;
+  int64_t last_edge_ = -1;
+  int64_t last_rise_ = -1;
+  long edges_ = 0;
+  bool enable_ = false;
+  uint8_t low_ = 0;
+  bool in_frame_ = false;
+  long idle_cycles_ = 0;
+  bool seen_frame_ = false;
+  int64_t last_end_ = -1;
+  TxFrame current_;
+  std::deque<TxFrame> frames_;
+  std::vector<std::string> problems_;
+};
+
+// Clause 22 management of a PHY at one address, 1000BASE-T full duplex
+// resolved by default. Reads drive MDIO 10 ns after the rising MDC edge,
+// as the standard allows up to 300 ns. While phy_reset_n is low every
+// frame is ignored.
+class MdioPhy {
+ public:
+  explicit MdioPhy(int address = 1);
+
+  void set_speed(int mbps);
+  void set_link(bool up);
+  void pins(int64_t now, bool mdc, bool line, bool reset_n);
+  int64_t next_event() const { return pending_ ? pending_time_ : kNever; }
+  void fire(int64_t now);
+  bool drive() const { return drive_; }
+  bool level() const { return level_; }
+  uint16_t reg(int index) const { return registers_[index & 31]; }
+
+  long reads() const { return reads_; }
+  long writes() const { return writes_; }
+  long ignored_in_reset() const { return ignored_in_reset_; }
+  const std::vector<std::string>& problems() const { return problems_; }
+  int speed() const { return speed_; }
+
+ private:
+  void rising(int64_t now, bool line);
+  void schedule(int64_t at, bool drive, bool level);
+
+  int address_;
+  int speed_ = 1000;
+  uint16_t registers_[32] = {};
+  bool link_latched_low_ = false;
+  bool mdc_ = false;
+  bool reset_n_ = false;
+  bool frame_reset_seen_ = false;
+
+  // frame receiver
+  int ones_ = 0;
+  int bit_ = -1;  // bits after the start pattern, -1 while waiting for it
+  bool start_zero_ = false;
+  uint32_t shift_ = 0;
+  bool reading_ = false;
+  int read_register_ = 0;
+  bool ours_ = false;
+
+  bool drive_ = false, level_ = true;
+  bool pending_ = false;
+  int64_t pending_time_ = 0;
+  bool pending_drive_ = false, pending_level_ = true;
+
+  long reads_ = 0, writes_ = 0, ignored_in_reset_ = 0;
+  std::vector<std::string> problems_;
 };
 
 }  // namespace tb

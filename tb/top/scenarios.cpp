@@ -12,8 +12,6 @@
 
 namespace tb {
 
-namespace {
-
 std::string format(const char* pattern, ...) {
   char text[512];
   va_list args;
@@ -34,11 +32,6 @@ float value(uint32_t word) {
   std::memcpy(&result, &word, 4);
   return result;
 }
-
-struct Case {
-  lunette::CaseFile file;
-  std::vector<lunette::ImageLine> image;
-};
 
 bool read_case(Bench& bench, const std::string& name, Case& out) {
   std::string path = bench.options().cases + "/" + name + ".json";
@@ -73,18 +66,14 @@ bool bring_up(Bench& bench, const Case& data) {
   return true;
 }
 
-// frames compared in a stretch, from the frames check before and after it
-struct Stretch {
-  Stretch(Bench& bench) : bench(bench) {
-    Check& frames = bench.check("frames");
-    passed = frames.passed();
-    failed = frames.failed();
-  }
-  long new_passed() { return bench.check("frames").passed() - passed; }
-  long new_failed() { return bench.check("frames").failed() - failed; }
-  Bench& bench;
-  long passed, failed;
-};
+Stretch::Stretch(Bench& bench) : bench(bench) {
+  Check& frames = bench.check("frames");
+  passed = frames.passed();
+  failed = frames.failed();
+}
+
+long Stretch::new_passed() { return bench.check("frames").passed() - passed; }
+long Stretch::new_failed() { return bench.check("frames").failed() - failed; }
 
 int64_t steps(const Options& options, int64_t count) { return count * options.scale; }
 
@@ -96,15 +85,99 @@ void expect_clear(Bench& bench, int64_t from, const std::string& what) {
                                      what.c_str(), bench.fault_register()));
 }
 
-// whole cases
+// accesses issued after a time, as the clk_sys side of the bus saw them end
+std::vector<Access> accesses_after(Bench& bench, int64_t from) {
+  std::vector<Access> found;
+  for (const Access& access : bench.accesses())
+    if (access.start >= from) found.push_back(access);
+  return found;
+}
+
+const Access* find_access(const std::vector<Access>& list, uint32_t addr, uint32_t data) {
+  for (const Access& access : list)
+    if (access.addr == addr && access.data == data) return &access;
+  return nullptr;
+}
+
+// the clk_sol side of a write, where a posted write shows its error
+const Landing* find_landing(Bench& bench, int64_t from, uint32_t addr, uint32_t data) {
+  for (const Landing& landing : bench.landings())
+    if (landing.time >= from && landing.addr == (addr & 0xFFFFFF) && landing.data == data) return &landing;
+  return nullptr;
+}
+
+std::vector<Scenario>& registry() {
+  static std::vector<Scenario> list;
+  return list;
+}
+
+Registration::Registration(std::initializer_list<Scenario> list) {
+  registry().insert(registry().end(), list.begin(), list.end());
+}
+
+const std::vector<Scenario>& scenarios() { return registry(); }
+
+namespace {
+
+// Case events lie at step 50,000 and beyond, out of reach of a short run, so
+// they are all moved by one shift that puts the first at this step of the run.
+constexpr int64_t kEventStep = 100;
+
+// whole cases, with their events
 
 void run_case(Bench& bench, const Options& options, const std::string& name, int64_t count) {
   Case data;
   if (!read_case(bench, name, data)) return;
   if (!bring_up(bench, data)) return;
   int64_t from = bench.now();
-  bench.run_steps(steps(options, count));
+  int64_t started = bench.run_window() + 1;
+  int64_t until = bench.step_of(from) + steps(options, count);
+
+  if (!data.file.events.empty()) {
+    Check& events = bench.check("events");
+    int64_t first = data.file.events.front().step;
+    for (const lunette::CaseEvent& event : data.file.events) first = std::min(first, event.step);
+    for (const lunette::CaseEvent& event : data.file.events) {
+      int64_t at = started + kEventStep + event.step - first;
+      events.expect(bench.step_of(bench.now()) < at, format("event of step %" PRId64 " is due in step %" PRId64
+                                                            ", already passed", event.step, at));
+      bench.advance(std::max(bench.now(), bench.step_start(at)));
+      size_t landed = bench.landings().size();
+      int64_t sent = bench.now();
+      bool ok = bench.send_lines(event.writes, format("event of step %" PRId64, event.step));
+      bench.run_steps(3);
+      long writes = 0, seen = 0;
+      for (const lunette::ImageLine& line : event.writes) {
+        if (line.commit) continue;
+        writes++;
+        for (size_t i = landed; i < bench.landings().size(); i++)
+          if (bench.landings()[i].addr == line.addr && bench.landings()[i].data == line.data) {
+            seen++;
+            break;
+          }
+      }
+      bool committed = true;
+      for (const lunette::ImageLine& line : event.writes)
+        if (line.commit) committed = bench.commit_step_after(sent) >= 0;
+      events.expect(ok && seen == writes && committed,
+                    format("event of step %" PRId64 ": %ld of %ld writes landed, commit %s", event.step, seen, writes,
+                           committed ? "taken" : "lost"));
+      until = std::max(until, at + 50);
+    }
+    events.summary(format("%zu events moved from step %" PRId64 " to step %" PRId64 " of the run",
+                          data.file.events.size(), first, kEventStep));
+  }
+
+  // Live frames must outnumber the safe frames sent before the trip was
+  // cleared, so a case with a long load runs longer.
+  until = std::max(until, 2 * bench.step_of(from) + 20);
+  bench.advance(std::max(bench.now(), bench.step_start(until)));
   expect_clear(bench, from, "the run");
+  Check& majority = bench.check("live_majority");
+  majority.expect(bench.live_frames() > bench.tripped_frames(),
+                  format("%ld frames with live codes, %ld safe while tripped", bench.live_frames(), bench.tripped_frames()));
+  majority.summary(format("%ld frames with live codes, %ld safe while tripped, load %.0f us", bench.live_frames(),
+                          bench.tripped_frames(), bench.load_time() / 1e6));
 }
 
 // worst gate edge, 1 ps after the first sample of every window
@@ -214,6 +287,8 @@ void solver_reset(Bench& bench, const Options& options) {
   // An odd number of writes leaves the crossing toggles at 1, a clear-trip
   // pulse sits in its own crossing, and tile 1 RUN is the last access.
   const uint32_t tile0 = 0x100000, tile1 = 0x200000;
+  // All of them go in one register write request, which the first refused
+  // write ends with a bus error.
   std::vector<Write> writes;
   for (int i = 0; i < 13; i++) writes.push_back({tile0 + 0x408 + 4u * uint32_t(i % 13), bits(float(i))});
   writes.push_back({kControl, 1u << lunette::kClearTrip});
@@ -223,10 +298,26 @@ void solver_reset(Bench& bench, const Options& options) {
 
   int64_t sent = bench.now();
   size_t accessed = bench.accesses().size();
-  if (!bench.send(writes, "reset in traffic")) return;
+  Expect judged;
+  judged.judged_by_caller = true;
+  uint32_t reset_number = bench.host().number();
+  Reply reply = bench.host().write_pairs(writes, judged, "reset in traffic");
+
+  // The next request follows the reply at once. It cannot be aimed at the
+  // first cycle after the release, because the reply comes later.
+  Reply next = bench.host().write_pairs({{tile0 + 0x43C, bits(1.0f)}}, Expect(), "first write after the reset");
   bench.run_steps(2);
 
   Check& r6 = bench.check("r6_reset");
+  uint16_t done = reply.packet.count;
+  r6.expect(reply.answered && reply.packet.status == kBusError && done >= 16 && done < writes.size(),
+            format("reply %s, expected status 3 with the index of the first write refused in the reset",
+                   reply.answered ? hex(reply.bytes).c_str() : "missing"));
+  if (reply.answered)
+    bench.host().protocol().expect(
+        reply.bytes == expected_response(write_request(bench.host().epoch(), reset_number, writes),
+                                         bench.host().epoch(), kBusError, done),
+        "reply to the writes across the solver reset: " + hex(reply.bytes));
   int64_t reset = bench.reset_rise_after(sent);
   int64_t release = bench.reset_fall_after(sent);
   int64_t assert_time = bench.trip_fall_after(sent);
@@ -236,7 +327,7 @@ void solver_reset(Bench& bench, const Options& options) {
             format("trip asserted %.1f ns after the solver reset", (assert_time - reset) / 1000.0));
   long during = 0;
   for (const Frame& frame : bench.frames()) {
-    if (frame.end < reset || frame.start > release) continue;
+    if (frame.start < reset || frame.start > release) continue;
     during++;
     for (int i = 0; i < 4; i++)
       r6.expect(frame.word[i] == lunette::dac_frame(unsigned(4 * frame.group + i), 0x8000),
@@ -245,12 +336,17 @@ void solver_reset(Bench& bench, const Options& options) {
   r6.expect(bench.trip_pin(), "trip released after the solver reset without a clear");
 
   // first access issued after the release
+  // a copy, because the reload below grows the list of accesses
+  Access first_access;
   const Access* first = nullptr;
   long refused = 0;
   for (size_t i = accessed; i < bench.accesses().size(); i++) {
     const Access& access = bench.accesses()[i];
     if (access.in_reset) refused++;
-    if (!first && release != kNever && access.start > release && access.addr >> 20 != 0) first = &access;
+    if (!first && release != kNever && access.start > release && access.addr >> 20 != 0) {
+      first_access = access;
+      first = &first_access;
+    }
   }
   r6.expect(refused > 0, "no access met the solver domain in reset");
   r6.expect(first != nullptr, "no access after the release");
@@ -271,8 +367,10 @@ void solver_reset(Bench& bench, const Options& options) {
   r7.expect(latency.passed() > latency_before && latency.failed() == 0,
             "latency differs after the reset or was not measured");
   r7.summary(format("%ld channel frames after the reload", stretch.new_passed()));
-  r6.summary(format("reset %.0f ns, %ld frames during it, %ld writes refused, first access %.0f ns after the release "
-                    "ended with %s", (release - reset) / 1000.0, during, refused,
+  r6.summary(format("reset %.0f ns, %ld frames during it, %ld writes refused, reply %.1f us and next request %.1f us "
+                    "after the release, first access %.0f ns after the release ended with %s",
+                    (release - reset) / 1000.0, during, refused, (reply.received - release) / 1e6,
+                    (next.sent - release) / 1e6,
                     first ? (first->start - release) / 1000.0 : -1.0, !first ? "nothing" : first->error ? "error" : "success"));
 }
 
@@ -433,6 +531,12 @@ void host_silence(Bench& bench, const Options&) {
   Case data;
   if (!read_case(bench, "buck", data)) return;
   if (!bring_up(bench, data)) return;
+
+  // The watchdog stays cleared while the trip is asserted, so the last
+  // request comes after the trip has been released.
+  bench.run_steps(2);
+  uint32_t step = 0;
+  bench.host().read_word(lunette::reg::kStep, step, "last request");
   int64_t last = bench.last_request();
   bench.advance(last + 10 * kMillisecond + 2 * kStep);
   Check& check = bench.check("host_silence_trip");
@@ -442,20 +546,6 @@ void host_silence(Bench& bench, const Options&) {
   check.expect(trip != kNever && trip >= limit - 2 * kSysPeriod && trip <= limit + kStep,
                format("trip %.3f us after the 10 ms limit", trip == kNever ? -1.0 : (trip - limit) / 1e6));
   check.summary(format("trip %.1f ns after the 10 ms limit", trip == kNever ? -1.0 : (trip - limit) / 1000.0));
-}
-
-// accesses issued after a time, as the clk_sys side of the bus saw them end
-std::vector<Access> accesses_after(Bench& bench, int64_t from) {
-  std::vector<Access> found;
-  for (const Access& access : bench.accesses())
-    if (access.start >= from) found.push_back(access);
-  return found;
-}
-
-const Access* find_access(const std::vector<Access>& list, uint32_t addr, uint32_t data) {
-  for (const Access& access : list)
-    if (access.addr == addr && access.data == data) return &access;
-  return nullptr;
 }
 
 // network domain reset alone, in the middle of a load frame
@@ -477,9 +567,15 @@ void network_reset(Bench& bench, const Options& options) {
   writes.push_back({kControl, 1u << lunette::kResetNetwork});
   for (int i = 0; i < 20; i++) writes.push_back({tile0 + lunette::reg::live(15), marker + uint32_t(i)});
 
+  // The request is answered by nobody, because the bridge resets while it
+  // executes the reset write.
   int64_t sent = bench.now();
   Stretch stretch(bench);
-  if (bench.send_timed(writes, 20, bench.step_of(sent) + 2, "network reset in traffic") < 0) return;
+  uint32_t old_epoch = bench.host().epoch(), old_number = bench.host().number();
+  Expect silent;
+  silent.judged_by_caller = true;
+  silent.tries = 1;
+  bench.send_timed(writes, 20, bench.step_of(sent) + 2, "network reset in traffic", silent);
   bench.run_steps(3);
 
   Check& reset = bench.check("network_reset");
@@ -498,10 +594,21 @@ void network_reset(Bench& bench, const Options& options) {
                format("FAULT %03X and trip %d after a network reset alone, expected no PHY clock lost and no trip",
                       bench.fault_register(), bench.trip_pin()));
 
-  // The reset drops the loader's valid in the cycle that answers its CONTROL
-  // write, so the bench never sees that access end. A system register write
-  // closes it before the next tile access is matched against clk_sol.
-  if (!bench.send({{lunette::reg::kWatchdog, 1}}, "watchdog write after the network reset")) return;
+  reset.expect(bench.network_reset_after(sent) != kNever, "the network domain never went through a reset");
+
+  // the host sends the request again and is told that its session is gone
+  Expect stale;
+  stale.status = kStale;
+  stale.count = 0;
+  Reply again = bench.host().call(write_request(old_epoch, old_number, writes), stale, "request repeated after the reset");
+  reset.expect(again.answered && again.packet.status == kStale, "the repeated request was not rejected as stale");
+  bench.host().forget();
+  if (!bench.host().open("open after the network reset")) return;
+  uint32_t epoch = 0;
+  bench.host().read_word(net_reg::kEpoch, epoch, "EPOCH after the network reset");
+  reset.expect(bench.host().epoch() != old_epoch && epoch == bench.host().epoch(),
+               format("epoch %u before the reset, %u in the open reply, EPOCH reads %u", old_epoch,
+                      bench.host().epoch(), epoch));
 
   // loading works again, and the model follows a 5 % step of live value 0
   uint32_t source = tile0 + lunette::reg::live(0);
@@ -524,7 +631,7 @@ void network_reset(Bench& bench, const Options& options) {
   after.expect(latency.passed() > latency_before && latency.failed() == 0,
                "latency differs after the network reset or was not measured");
   after.summary(format("%ld channel frames from the reset on", stretch.new_passed()));
-  reset.summary(format("%ld writes of the reset frame landed, %ld of them after the reset, FAULT %03X, a live "
+  reset.summary(format("%ld writes of the reset request landed, %ld of them after the reset, FAULT %03X, a live "
                        "value %s and its commit %s after it",
                        landed, marked, bench.fault_register(), live ? "landed" : "was lost",
                        bench.commit_step_after(reload) >= 0 ? "taken" : "lost"));
@@ -539,21 +646,26 @@ void register_rules(Bench& bench, const Options& options) {
   bench.run_steps(10);
   expect_clear(bench, bench.now() - 8 * kStep, "the run before the refused writes");
 
-  // COLUMNS outside 13 to 31 on both tiles. The second frame writes the
-  // present values in the same step as the writes of 12, so that a wrongly
-  // taken 12 never reaches a solve and the rest of the run stays comparable.
+  // COLUMNS outside 13 to 31 on both tiles, one request each because the
+  // first refused write ends a request. The last request writes the present
+  // values in the step after the writes of 12.
   const uint32_t tile0 = 0x100000, tile1 = 0x200000;
   const uint32_t at0 = tile0 + lunette::reg::kColumns, at1 = tile1 + lunette::reg::kColumns;
   uint32_t columns0 = image_value(data, at0, 0);
   uint32_t columns1 = image_value(data, at1, 0);
   std::vector<std::vector<Write>> frames = {
-      {{at0, 0}, {at0, 32}, {at1, 0}, {at1, 32}},
-      {{at0, 12}, {at1, 12}, {at0, columns0}, {at1, columns1}},
+      {{at0, 0}}, {{at0, 32}}, {{at1, 0}}, {{at1, 32}}, {{at0, 12}}, {{at1, 12}}, {{at0, columns0}, {at1, columns1}},
   };
   int64_t sent = bench.now();
   Stretch stretch(bench);
-  for (const std::vector<Write>& frame : frames)
-    if (bench.send_timed(frame, 6, bench.step_of(bench.now()) + 2, "COLUMNS writes") < 0) return;
+  for (const std::vector<Write>& frame : frames) {
+    Expect expect;
+    if (frame.size() == 1) {
+      expect.status = kBusError;
+      expect.count = 0;
+    }
+    if (bench.send_timed(frame, 6, bench.step_of(bench.now()) + 1, "COLUMNS writes", expect) < 0) return;
+  }
   bench.run_steps(steps(options, 20));
   long columns_passed = stretch.new_passed(), columns_failed = stretch.new_failed();
 
@@ -564,20 +676,22 @@ void register_rules(Bench& bench, const Options& options) {
       coefficients.push_back({tile0 + lunette::reg::coefficient(lane, int(lunette::coefficient_word(topology, 0, 0))),
                               bits(1000.0f)});
   Stretch after(bench);
-  if (!bench.send(coefficients, "coefficient writes to a running tile")) return;
+  Expect refusal;
+  refusal.status = kBusError;
+  refusal.count = 0;
+  for (const Write& item : coefficients) bench.host().write_pairs({item}, refusal, "coefficient write to a running tile");
   bench.run_steps(steps(options, 30));
   expect_clear(bench, sent, "the run after the refused writes");
 
-  std::vector<Access> seen = accesses_after(bench, sent);
   Check& check = bench.check("columns_refused");
   long as_expected = 0;
   for (const std::vector<Write>& frame : frames)
     for (const Write& item : frame) {
-      const Access* access = find_access(seen, item.addr, item.data);
+      const Landing* access = find_landing(bench, sent, item.addr, item.data);
       bool want = item.data < 13 || item.data > 31;
       as_expected += access && access->error == want ? 1 : 0;
       check.expect(access && access->error == want,
-                   format("COLUMNS write %06X=%u: %s on the clk_sys bus, expected %s", item.addr, item.data,
+                   format("COLUMNS write %06X=%u: %s in clk_sol, expected %s", item.addr, item.data,
                           !access ? "never seen" : access->error ? "ended with error" : "ended without error",
                           want ? "error" : "no error"));
     }
@@ -585,28 +699,48 @@ void register_rules(Bench& bench, const Options& options) {
                format("%ld frame mismatches after the COLUMNS writes; the model kept COLUMNS at %u and %u",
                       columns_failed, columns0, columns1));
   check.summary(format("%ld of 8 writes (0, 12 and 32 refused, present value taken, both tiles) as expected on the "
-                       "clk_sys bus, %ld channel frames after them match the model with COLUMNS kept at %u and %u",
+                       "clk_sol side, %ld channel frames after them match the model with COLUMNS kept at %u and %u",
                        as_expected, columns_passed, columns0, columns1));
 
   Check& write = bench.check("coefficient_write_refused");
   long refused = 0;
   for (const Write& item : coefficients) {
-    const Access* access = find_access(seen, item.addr, item.data);
+    const Landing* access = find_landing(bench, sent, item.addr, item.data);
     write.expect(access && access->error,
-                 format("coefficient write %06X while the tile runs: %s on the clk_sys bus", item.addr,
+                 format("coefficient write %06X while the tile runs: %s in clk_sol", item.addr,
                         !access ? "never seen" : access->error ? "ended with error" : "ended without error"));
     refused += access && access->error ? 1 : 0;
   }
   write.expect(after.new_passed() > 0 && after.new_failed() == 0,
                format("%ld frame mismatches after the refused coefficient writes", after.new_failed()));
-  write.summary(format("%ld of %zu writes ended with error on the clk_sys bus, %ld channel frames after them match "
+  write.summary(format("%ld of %zu writes ended with error in clk_sol, %ld channel frames after them match "
                        "the model",
                        refused, coefficients.size(), after.new_passed()));
 
-  // The loader replays writes only, and the bench has no other master on the
-  // register bus, so a coefficient read cannot be issued yet.
-  bench.check("coefficient_read_refused")
-      .fail("not run: the load-frame receiver issues only writes, so no coefficient read can reach a running tile");
+  // coefficient reads of the words that the lanes read in column 0
+  Check& read = bench.check("coefficient_read_refused");
+  int64_t reads_sent = bench.now();
+  Stretch during(bench);
+  long refused_reads = 0, tried = 0;
+  for (int lane : {0, 11})
+    for (unsigned topology : {0u, 5u, 31u}) {
+      uint32_t addr = tile0 + lunette::reg::coefficient(lane, int(lunette::coefficient_word(topology, 0, 0)));
+      Reply reply = bench.host().read(addr, 1, format("coefficient read %06X while the tile runs", addr), refusal);
+      tried++;
+      refused_reads += reply.answered && reply.packet.status == kBusError && reply.packet.count == 0 ? 1 : 0;
+    }
+  bench.run_steps(steps(options, 20));
+  long bus_errors = 0;
+  for (const Landing& landing : bench.landings())
+    if (landing.time >= reads_sent && !landing.write && (landing.addr & 0xFFFFF) >= 0x80000 && landing.error)
+      bus_errors++;
+  read.expect(refused_reads == tried && bus_errors == tried,
+              format("%ld of %ld reads answered with status 3 and count 0, %ld ended with error on the bus",
+                     refused_reads, tried, bus_errors));
+  read.expect(during.new_passed() > 0 && during.new_failed() == 0,
+              format("%ld frame mismatches after the coefficient reads", during.new_failed()));
+  read.summary(format("%ld of %ld reads refused with status 3, %ld channel frames after them match the model",
+                      refused_reads, tried, during.new_passed()));
 }
 
 // CONTROL clear and commit while the solver domain is held in reset
@@ -625,8 +759,11 @@ void control_in_reset(Bench& bench, const Options& options) {
   long refused = 0;
   for (uint32_t bits_set : {commit, clear, commit | clear}) {
     int64_t sent = bench.now();
+    Expect second_refused;
+    second_refused.status = kBusError;
+    second_refused.count = 1;
     if (bench.send_timed({{kControl, 1u << lunette::kResetSolver}, {kControl, bits_set}}, 20,
-                         bench.step_of(sent) + 2, "CONTROL in solver reset") < 0)
+                         bench.step_of(sent) + 2, "CONTROL in solver reset", second_refused) < 0)
       return;
     bench.run_steps(3);
     check.expect(bench.reset_rise_after(sent) != kNever && bench.reset_fall_after(sent) != kNever,
@@ -651,30 +788,29 @@ void control_in_reset(Bench& bench, const Options& options) {
                        bench.trip_pin() ? "held" : "released"));
 }
 
-}  // namespace
+Registration solver_scenarios({
+    {"buck", [](Bench& b, const Options& o) { run_case(b, o, "buck", 300); }},
+    {"inverter_rl", [](Bench& b, const Options& o) { run_case(b, o, "inverter_rl", 300); }},
+    {"back_to_back", [](Bench& b, const Options& o) { run_case(b, o, "back_to_back", 300); }},
+    {"buck_load_step", [](Bench& b, const Options& o) { run_case(b, o, "buck_load_step", 300); }},
+    {"inverter_load_step", [](Bench& b, const Options& o) { run_case(b, o, "inverter_load_step", 300); }},
+    {"ladder", [](Bench& b, const Options& o) { run_case(b, o, "ladder", 300); }},
+    {"ladder_exact", [](Bench& b, const Options& o) { run_case(b, o, "ladder_exact", 200); }},
+    {"full_tile", [](Bench& b, const Options& o) { run_case(b, o, "full_tile", 300); }},
+    {"full_tile_link_sums", [](Bench& b, const Options& o) { run_case(b, o, "full_tile_link_sums", 200); }},
+    {"latency", latency_probe},
+    {"commit", commit_across_boundary},
+    {"solver_reset", solver_reset},
+    {"rxc_stop", rxc_stop},
+    {"rxc_plus_100ppm", [](Bench& b, const Options& o) { rxc_drift(b, o, 100.0); }},
+    {"rxc_minus_100ppm", [](Bench& b, const Options& o) { rxc_drift(b, o, -100.0); }},
+    {"faults", faults},
+    {"network_reset", network_reset},
+    {"register_rules", register_rules},
+    {"control_in_reset", control_in_reset},
+    {"host_silence", host_silence, true},
+});
 
-const std::vector<Scenario>& scenarios() {
-  static const std::vector<Scenario> list = {
-      {"buck", [](Bench& b, const Options& o) { run_case(b, o, "buck", 300); }},
-      {"inverter_rl", [](Bench& b, const Options& o) { run_case(b, o, "inverter_rl", 300); }},
-      {"back_to_back", [](Bench& b, const Options& o) { run_case(b, o, "back_to_back", 300); }},
-      {"ladder", [](Bench& b, const Options& o) { run_case(b, o, "ladder", 300); }},
-      {"ladder_exact", [](Bench& b, const Options& o) { run_case(b, o, "ladder_exact", 200); }},
-      {"full_tile", [](Bench& b, const Options& o) { run_case(b, o, "full_tile", 300); }},
-      {"full_tile_link_sums", [](Bench& b, const Options& o) { run_case(b, o, "full_tile_link_sums", 200); }},
-      {"latency", latency_probe},
-      {"commit", commit_across_boundary},
-      {"solver_reset", solver_reset},
-      {"rxc_stop", rxc_stop},
-      {"rxc_plus_100ppm", [](Bench& b, const Options& o) { rxc_drift(b, o, 100.0); }},
-      {"rxc_minus_100ppm", [](Bench& b, const Options& o) { rxc_drift(b, o, -100.0); }},
-      {"faults", faults},
-      {"network_reset", network_reset},
-      {"register_rules", register_rules},
-      {"control_in_reset", control_in_reset},
-      {"host_silence", host_silence, true},
-  };
-  return list;
-}
+}  // namespace
 
 }  // namespace tb

@@ -12,11 +12,26 @@ module tb_top (
   output logic [3:0]   dac_sync_n,
   output logic         trip_n,
 
+  // network PHY side
+  output logic         rgmii_txc,
+  output logic         rgmii_tx_ctl,
+  output logic [3:0]   rgmii_txd,
+  output logic         phy_mdc,
+  output logic         phy_reset_n,
+  output logic         mdio_line,
+  input  logic         mdio_phy_drive,
+  input  logic         mdio_phy_level,
+
   // fault injection into the coefficient memory of tile 0
   input  logic         inject,
   input  logic [3:0]   inject_lane,
   input  logic [10:0]  inject_word,
   input  logic [5:0]   inject_bit,
+
+  // hold accesses at the clk_sol side of the register crossing, and a
+  // network domain reset that does not need the bridge
+  input  logic         hold_sol,
+  input  logic         force_network_reset,
 
   // clocks and timebase
   output logic         clk_sys,
@@ -50,12 +65,12 @@ module tb_top (
   output logic         rst_sol,
   output logic         rst_sys,
 
-  // loader and safety
-  output logic [15:0]  frames_loaded,
-  output logic [15:0]  frames_rejected,
-  output logic [15:0]  frames_dropped,
-  output logic [15:0]  write_errors,
-  output logic         loader_idle,
+  // SDRAM model
+  output logic [31:0]  sdram_violations,
+  output logic [31:0]  sdram_commands,
+
+  // network domain and safety
+  output logic         rst_net,
   output logic         phy_lost,
   output logic         trip,
   output logic [9:0]   fault
@@ -66,17 +81,33 @@ module tb_top (
   initial clk_osc = 1'b0;
   always #20000 clk_osc = !clk_osc;
 
-  // unused board pins
-  wire         phy_mdio;
+  // MDIO with the board's pull-up
+  wire phy_mdio;
+
+  pullup (phy_mdio);
+  assign phy_mdio  = mdio_phy_drive ? mdio_phy_level : 1'bz;
+  assign mdio_line = phy_mdio;
+
+  // SDRAM with its timing checks
   wire  [15:0] sdram_dq;
-  logic        rgmii_txc, rgmii_tx_ctl, phy_mdc, phy_reset_n;
-  logic [3:0]  rgmii_txd;
   logic        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
   logic [1:0]  sdram_ba, sdram_dqm;
   logic [12:0] sdram_a;
+  int unsigned violations, refreshes, commands;
+
+  sdram_model u_sdram (
+    .sdram_clk, .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
+    .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq(sdram_dq),
+    .violations, .refreshes, .commands
+  );
+
+  assign sdram_violations = violations;
+  assign sdram_commands   = commands;
+
+  // unused board pins
   logic        enc_a, enc_b, enc_z;
 
-  lunette_top dut (.*);
+  lunette_top #(.PHY_RESET_CYCLES(2000)) dut (.*);
 
   // probes
   assign clk_sys     = dut.clk_sys;
@@ -108,25 +139,31 @@ module tb_top (
   assign rst_sol    = dut.rst_sol;
   assign rst_sys    = dut.rst_sys;
 
-  assign frames_loaded   = dut.frames_loaded;
-  assign frames_rejected = dut.frames_rejected;
-  assign frames_dropped  = dut.frames_dropped;
-  assign write_errors    = dut.write_errors;
-  assign loader_idle     = dut.u_loader.replay_state == '0 && !dut.u_loader.replay_start &&
-                           !dut.u_loader.bus_req.valid;
+  assign rst_net         = dut.rst_net_sys;
   assign phy_lost        = dut.phy_lost;
   assign trip            = dut.trip;
   assign fault           = dut.fault_sys;
 
+  // The tile side sees no access while hold_sol is high, so the crossing
+  // waits for its acknowledge as long as the test needs.
+  always @(hold_sol)
+    if (hold_sol) force dut.sol_req.valid = 1'b0;
+    else          release dut.sol_req.valid;
+
+  always @(force_network_reset)
+    if (force_network_reset) force dut.reset_net_request = 1'b1;
+    else                     release dut.reset_net_request;
+
   // One bit of a stored coefficient word is flipped on each rising edge of
-  // inject. The parity bits stay, so the next scheduled read of the word
-  // sees a parity error.
+  // inject. Each lane keeps a byte and its parity bit per block, so bit n of
+  // the word is bit n % 8 of block n / 8, and the parity stays, so the next
+  // scheduled read of the word sees a parity error.
   for (genvar l = 0; l < 12; l++) begin : g_inject
     for (genvar b = 0; b < 4; b++) begin : g_block
       always @(posedge inject) begin
-        if (inject_lane == 4'(l) && inject_bit / 8 == b)
-          dut.u_tile0.pairs[l / 2].pair_unit.g_lane[l % 2].lane_unit.coef.g_block[b].memory[inject_word][inject_bit % 8] =
-            !dut.u_tile0.pairs[l / 2].pair_unit.g_lane[l % 2].lane_unit.coef.g_block[b].memory[inject_word][inject_bit % 8];
+        if (inject_lane == 4'(l) && inject_bit[5:3] == 3'(b))
+          dut.u_tile0.pairs[l / 2].pair_unit.g_lane[l % 2].lane_unit.coef.g_block[b].memory[inject_word][inject_bit[2:0]] =
+            !dut.u_tile0.pairs[l / 2].pair_unit.g_lane[l % 2].lane_unit.coef.g_block[b].memory[inject_word][inject_bit[2:0]];
       end
     end
   end

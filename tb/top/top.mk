@@ -3,12 +3,13 @@
 TB_TOP_BUILD := $(abspath $(BUILD))/tb_top
 TB_TOP_BIN := $(TB_TOP_BUILD)/obj/Vtb_top
 TB_TOP_MODEL := $(TB_TOP_BUILD)/model/liblunette_model.a
-TB_TOP_CPP := $(addprefix $(abspath tb/top)/,bench.cpp gates.cpp main.cpp phy.cpp scenarios.cpp)
+TB_TOP_CPP := $(addprefix $(abspath tb/top)/,bench.cpp gates.cpp host.cpp main.cpp net.cpp phy.cpp \
+                scenarios.cpp scenarios_net.cpp scenarios_units.cpp capture_check.cpp encoder_check.cpp)
 TB_TOP_SV := $(wildcard tb/models/*.sv) $(shell grep -v '^\s*\#' rtl/files.f) \
-             $(wildcard tb/checks/*.sv) tb/top/tb_top.sv
+             $(wildcard tb/checks/*.sv) tb/top/tb_top.sv tb/top/unit_probes.sv
 TB_TOP_JOBS ?= 4
 
-.PHONY: tb-top-build tb-short tb-long
+.PHONY: tb-top-build tb-short tb-long tb-net-test
 
 tb-top-build:
 	mkdir -p $(TB_TOP_BUILD)
@@ -22,8 +23,15 @@ tb-top-build:
 	  $(TB_TOP_SV) $(TB_TOP_CPP) $(TB_TOP_MODEL) 2>&1 | tee $(TB_TOP_BUILD)/build.log | grep -E '^%(Warning|Error)' ; \
 	  test -x $(TB_TOP_BIN) && ! grep -q '^%Error' $(TB_TOP_BUILD)/build.log
 
+# frame, packet, RGMII transmit and MDIO code of the bench on its own
+tb-net-test:
+	mkdir -p $(TB_TOP_BUILD)
+	g++ -std=c++17 -O1 -Wall -Wextra -Werror -o $(TB_TOP_BUILD)/net_test \
+	  $(addprefix tb/top/,net_test.cpp net.cpp phy.cpp)
+	$(TB_TOP_BUILD)/net_test
+
 # CI run, every scenario at its short length
-tb-short: tb-top-build
+tb-short: tb-net-test tb-top-build
 	{ $(TB_TOP_BIN) --jobs $(TB_TOP_JOBS) --cases tests/cases; echo $$? > $(TB_TOP_BUILD)/short.status; } \
 	  | tee $(TB_TOP_BUILD)/short.log
 	@exit $$(cat $(TB_TOP_BUILD)/short.status)

@@ -21,6 +21,7 @@ constexpr int kLive = 16;
 constexpr int kChannels = 16;
 constexpr int kMapKeys = 256;
 constexpr int kColumnSlots = 32;
+constexpr unsigned kColumnLimit = 28;
 constexpr int kCoefficientWords = 2048;
 constexpr int kLaneLatency = 14;
 constexpr int kStepCycles = 75;
@@ -172,7 +173,35 @@ struct EncoderLines {
   bool z = false;
 };
 
+constexpr int kEncoderMovesMax = 8;
+constexpr int32_t kEncoderBacklogMax = 8 * kEncoderMovesMax;
+constexpr int32_t kEncoderBacklogMin = -kEncoderBacklogMax;
+
+uint32_t encoder_count(uint32_t angle, uint32_t lines);
+EncoderLines encoder_position(uint32_t position, uint32_t lines);
 EncoderLines encoder_lines(uint32_t angle, uint32_t lines);
+
+// The lines show a position that walks toward the count of the angle one
+// quadrature state at a time, at most kEncoderMovesMax a step, spread over
+// the step's clk_sol cycles. Counts that do not fit wait in the backlog, and
+// counts beyond the backlog's limits are dropped and counted.
+struct EncoderState {
+  uint32_t target = 0;
+  uint32_t position = 0;
+  int32_t backlog = 0;
+  uint32_t dropped = 0;  // saturates at 2^32 - 1
+  bool overspeed = false;
+};
+
+struct EncoderStep {
+  EncoderLines cycle[kStepCycles];
+  uint32_t target = 0;
+  int moves = 0;
+  uint32_t dropped = 0;
+};
+
+EncoderStep encoder_step_lines(EncoderState& state, uint32_t angle,
+                               uint32_t lines, bool restart);
 
 // Register map
 
@@ -215,6 +244,8 @@ constexpr uint32_t dac_offset(int n) { return 0x0008u + 16u * uint32_t(n); }
 constexpr uint32_t dac_safe(int n) { return 0x000Cu + 16u * uint32_t(n); }
 constexpr uint32_t kEncoderStep = 0x0100;
 constexpr uint32_t kEncoderLines = 0x0104;
+constexpr uint32_t kEncoderStatus = 0x0108;
+constexpr uint32_t kEncoderDropped = 0x010C;
 }  // namespace reg
 
 enum ControlBit : unsigned {
@@ -255,7 +286,10 @@ struct StepOutputs {
   bool solved[kTiles] = {};
   bool initial[kTiles] = {};
   uint32_t angle = 0;
-  EncoderLines encoder;
+  EncoderLines encoder;  // at the last cycle of the step
+  EncoderLines encoder_cycle[kStepCycles];
+  uint32_t encoder_position = 0;
+  int32_t encoder_backlog = 0;
   uint32_t faults = 0;
   bool trip = false;
 };
@@ -290,6 +324,10 @@ struct Tile {
   unsigned topology = 0;
   uint32_t phase = 0;
   uint32_t exported = 0;
+  // TILE_STATUS bits 1 to 3, set with the tile's faults and cleared when it starts
+  uint32_t status = 0;
+  // this step's solve had more columns than C_max, so its last results come late
+  bool late = false;
 };
 
 class System {
@@ -319,6 +357,7 @@ class System {
   void initial_step(int t);
   void solve_step(int t, const LegCount counts[kLegs], uint32_t other_export);
   uint32_t scheduled_read(int t, int lane, uint32_t word);
+  void raise_tile_fault(int t, unsigned first_bit);
 
   Tile tiles_[kTiles];
   uint32_t dac_source_[kChannels] = {};
@@ -328,6 +367,8 @@ class System {
   uint32_t encoder_step_shadow_ = 0;
   uint32_t encoder_step_ = 0;
   uint32_t encoder_lines_ = 1024;
+  bool encoder_restart_ = false;
+  EncoderState encoder_;
   uint32_t angle_ = 0;
 
   uint32_t fault_ = 0;

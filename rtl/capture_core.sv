@@ -1,0 +1,131 @@
+// Capture unit without its SDRAM pin registers, for out-of-context timing
+module capture_core #(
+  parameter int REFRESH_INTERVAL = 750,
+  parameter int INIT_CYCLES      = 20_000,
+  parameter int RING_STEPS       = 1_000_000
+) (
+  input  logic                  clk_sol,
+  input  logic                  rst_sol,
+  input  logic [15:0][15:0]     codes,
+  input  logic                  codes_valid,
+  input  logic                  trip_sol,
+  input  logic                  clk_mem,
+  input  logic                  rst_mem,
+  input  lunette_pkg::reg_req_t reg_req,
+  output lunette_pkg::reg_rsp_t reg_rsp,
+  output logic                  cke, cs_n, ras_n, cas_n, we_n,
+  output logic [1:0]            ba,
+  output logic [12:0]           a,
+  output logic [1:0]            dqm,
+  output logic [15:0]           dq_out,
+  output logic                  dq_oe,
+  input  logic [15:0]           dq_in,
+  input  logic                  clk_sys,
+  input  logic                  rst_sys_side,
+  input  logic                  readout_req_valid,
+  input  logic [14:0]           readout_req_packet,
+  output logic                  readout_req_ready,
+  output logic                  readout_word_valid,
+  output logic [31:0]           readout_word,
+  input  logic                  readout_word_ready,
+  output logic                  readout_available
+);
+
+  // code FIFO, four steps
+  logic        code_write;
+  logic [16:0] code_write_data;
+  logic        code_write_ready;
+  logic [6:0]  code_free;
+  logic        code_read;
+  logic [16:0] code_head;
+  logic [6:0]  code_fill;
+  logic        step_lost_sol;
+  logic        step_lost;
+
+  capture_codes u_codes (
+    .clk(clk_sol), .rst(rst_sol), .codes, .codes_valid, .trip(trip_sol),
+    .fifo_ready(code_write_ready), .fifo_free(code_free),
+    .fifo_write(code_write), .fifo_data(code_write_data), .step_lost(step_lost_sol)
+  );
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  capture_fifo #(.WIDTH(17), .ADDR_BITS(6)) u_code_fifo (
+    .clk_write(clk_sol), .rst_write(rst_sol), .write(code_write), .write_data(code_write_data),
+    .write_ready(code_write_ready), .write_free(code_free), .write_peer_up(),
+    .clk_read(clk_mem), .rst_read(rst_mem), .read(code_read), .read_data(code_head),
+    .read_valid(), .read_fill(code_fill), .read_peer_up()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  pulse_crossing u_lost (
+    .clk_src(clk_sol), .rst_src(rst_sol), .pulse_src(step_lost_sol),
+    .clk_dst(clk_mem), .rst_dst(rst_mem), .pulse_dst(step_lost)
+  );
+
+  // ring and triggers
+  logic        initialized;
+  logic        code_take;
+  logic        code_drop;
+  logic        write_active;
+  logic        write_request;
+  logic [19:0] write_step;
+
+  assign code_read = code_take || code_drop;
+
+  capture_ring #(.RING_STEPS(RING_STEPS)) u_ring (
+    .clk(clk_mem), .rst(rst_mem), .reg_req, .reg_rsp, .initialized,
+    .code_fill, .code_head, .code_drop, .step_lost,
+    .code_take, .write_active, .write_request, .write_step
+  );
+
+  // readout requests and FIFO
+  logic        read_start;
+  logic [14:0] read_packet;
+  logic        read_abort;
+  logic        readout_write;
+  logic [31:0] readout_data;
+  logic [9:0]  readout_free;
+  logic        readout_fifo_valid;
+  logic [31:0] readout_fifo_data;
+  logic        readout_fifo_read;
+  logic        readout_peer_up;
+
+  capture_readout u_readout (
+    .clk_sys, .rst_sys(rst_sys_side),
+    .request_valid(readout_req_valid), .request_packet(readout_req_packet),
+    .request_ready(readout_req_ready),
+    .word_valid(readout_word_valid), .word(readout_word), .word_ready(readout_word_ready),
+    .available(readout_available),
+    .fifo_valid(readout_fifo_valid), .fifo_data(readout_fifo_data), .fifo_read(readout_fifo_read),
+    .fifo_peer_up(readout_peer_up),
+    .clk_mem, .rst_mem, .initialized, .read_start, .read_packet, .read_abort
+  );
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  capture_fifo #(.WIDTH(32), .ADDR_BITS(9)) u_readout_fifo (
+    .clk_write(clk_mem), .rst_write(rst_mem), .write(readout_write), .write_data(readout_data),
+    .write_ready(), .write_free(readout_free), .write_peer_up(),
+    .clk_read(clk_sys), .rst_read(rst_sys_side), .read(readout_fifo_read), .read_data(readout_fifo_data),
+    .read_valid(readout_fifo_valid), .read_fill(), .read_peer_up(readout_peer_up)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // The room flag is a cycle old. With bursts 8 cycles apart at most two are
+  // in flight (8 words) when the next is issued, so 16 words still cover it.
+  logic read_room;
+
+  always_ff @(posedge clk_mem or posedge rst_mem) begin
+    if (rst_mem) read_room <= 1'b0;
+    else         read_room <= readout_free >= 10'd16;
+  end
+
+  // controller
+  sdram_ctrl #(.REFRESH_INTERVAL(REFRESH_INTERVAL), .INIT_CYCLES(INIT_CYCLES)) u_ctrl (
+    .clk(clk_mem), .rst(rst_mem), .initialized,
+    .write_request, .write_step, .code_data(code_head[15:0]), .code_take, .write_active,
+    .read_start, .read_packet, .read_room, .read_abort,
+    .readout_write, .readout_data,
+    .cke, .cs_n, .ras_n, .cas_n, .we_n, .ba, .a, .dqm, .dq_out, .dq_oe, .dq_in
+  );
+
+endmodule

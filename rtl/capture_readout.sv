@@ -1,0 +1,87 @@
+// Readout requests from clk_sys to the SDRAM controller, one packet at a time.
+// The request crosses as a toggle with the packet number held stable, and the
+// clk_sys side takes no other request until all 256 words of the packet have
+// left the readout FIFO. Both sides are reset by either domain's reset, and
+// readout_available stays low until the clk_mem side is out of reset with the
+// SDRAM initialized.
+module capture_readout (
+  input  logic        clk_sys,
+  input  logic        rst_sys,
+  input  logic        request_valid,
+  input  logic [14:0] request_packet,
+  output logic        request_ready,
+  output logic        word_valid,
+  output logic [31:0] word,
+  input  logic        word_ready,
+  output logic        available,
+  input  logic        fifo_valid,
+  input  logic [31:0] fifo_data,
+  output logic        fifo_read,
+  input  logic        fifo_peer_up,
+  input  logic        clk_mem,
+  input  logic        rst_mem,
+  input  logic        initialized,
+  output logic        read_start,
+  output logic [14:0] read_packet,
+  output logic        read_abort
+);
+
+  // link resets
+  logic sys_link_rst;
+  logic mem_link_rst;
+
+  reset_sync sys_link (.clk(clk_sys), .rst_async(rst_sys | rst_mem), .rst(sys_link_rst));
+  reset_sync mem_link (.clk(clk_mem), .rst_async(rst_sys | rst_mem), .rst(mem_link_rst));
+
+  // clk_sys side
+  logic       request_toggle;
+  logic       busy;
+  logic [8:0] words_left;
+  logic       mem_ready;
+  logic [1:0] mem_ready_sync;
+
+  assign available     = mem_ready_sync[1] && fifo_peer_up;
+  assign request_ready = available && !busy;
+  assign word_valid    = busy && fifo_valid;
+  assign word          = fifo_data;
+  assign fifo_read     = word_valid && word_ready;
+
+  always_ff @(posedge clk_sys or posedge sys_link_rst) begin
+    if (sys_link_rst) begin
+      mem_ready_sync <= '0;
+      request_toggle <= 1'b0;
+      read_packet    <= '0;
+      busy           <= 1'b0;
+      words_left     <= '0;
+    end else begin
+      mem_ready_sync <= {mem_ready_sync[0], mem_ready};
+      if (request_valid && request_ready) begin
+        read_packet    <= request_packet;
+        request_toggle <= !request_toggle;
+        busy           <= 1'b1;
+        words_left     <= 9'd256;
+      end else if (fifo_read) begin
+        words_left <= words_left - 1'b1;
+        if (words_left == 9'd1) busy <= 1'b0;
+      end
+    end
+  end
+
+  // clk_mem side, the packet number has settled long before the toggle is seen
+  logic [2:0] request_sync;
+
+  assign read_start = request_sync[2] != request_sync[1];
+
+  always_ff @(posedge clk_mem or posedge mem_link_rst) begin
+    if (mem_link_rst) begin
+      request_sync <= '0;
+      mem_ready    <= 1'b0;
+      read_abort   <= 1'b1;
+    end else begin
+      request_sync <= {request_sync[1:0], request_toggle};
+      mem_ready    <= initialized;
+      read_abort   <= 1'b0;
+    end
+  end
+
+endmodule

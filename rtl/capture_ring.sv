@@ -1,0 +1,275 @@
+// Capture registers, ring position and triggers in clk_mem. While armed,
+// every whole step in the code FIFO is handed to the SDRAM controller at the
+// ring position, and the trigger conditions are evaluated on the step's words
+// as the controller takes them. Outside armed the steps are dropped from the
+// FIFO. Arm and stop take effect between two step writes.
+module capture_ring #(
+  parameter int RING_STEPS = 1_000_000
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  lunette_pkg::reg_req_t reg_req,
+  output lunette_pkg::reg_rsp_t reg_rsp,
+  input  logic                  initialized,
+
+  // code FIFO head
+  input  logic [6:0]            code_fill,
+  input  logic [16:0]           code_head,
+  output logic                  code_drop,
+  input  logic                  step_lost,
+
+  // controller
+  input  logic                  code_take,
+  input  logic                  write_active,
+  output logic                  write_request,
+  output logic [19:0]           write_step
+);
+
+  // register offsets
+  localparam logic [19:0] CAPTURE_CONTROL  = 20'h00000;
+  localparam logic [19:0] CAPTURE_STATUS   = 20'h00004;
+  localparam logic [19:0] TRIGGER_MODE     = 20'h00008;
+  localparam logic [19:0] TRIGGER_LEVEL    = 20'h0000C;
+  localparam logic [19:0] POST_TRIGGER     = 20'h00010;
+  localparam logic [19:0] WRITE_POSITION   = 20'h00014;
+  localparam logic [19:0] TRIGGER_POSITION = 20'h00018;
+  localparam logic [19:0] STEPS_WRITTEN    = 20'h0001C;
+  localparam logic [19:0] SAMPLES_LOST     = 20'h00020;
+
+  // settings
+  logic        trip_enable;
+  logic        level_enable;
+  logic [3:0]  level_channel;
+  logic        level_falling;
+  logic [15:0] trigger_level;
+  logic [19:0] post_trigger;
+
+  // state
+  logic        armed;
+  logic        triggered;
+  logic        done;
+  logic        wrapped;
+  logic        lost;
+  logic [19:0] position;
+  logic [19:0] trigger_position;
+  logic [19:0] steps_left;
+  logic [31:0] steps_written;
+  logic [31:0] samples_lost;
+
+  // host actions, applied between step writes
+  logic arm_pending;
+  logic stop_pending;
+  logic arm_trigger;
+  logic trigger_request;
+  logic apply;
+
+  logic step_done;
+
+  logic write_request_next;
+
+  assign apply = (arm_pending || stop_pending) && !write_active && !step_done && !write_request;
+
+  // step hand-off
+  logic [3:0] word_index;
+  logic       dropping;
+  logic       drop_next;
+  logic       step_end;
+
+  assign write_request_next = armed && !arm_pending && !stop_pending && !write_active && !step_done && !step_end &&
+                              !dropping && word_index == 4'd0 && code_fill >= 7'd16;
+  assign write_step    = position;
+  assign code_drop     = dropping || (drop_next && !armed);
+  assign step_end      = code_take && word_index == 4'd15;
+
+  // Trigger inputs are reduced to flags as the words pass, and the step is
+  // booked a cycle after its last word, to keep the level compare out of the
+  // bookkeeping path.
+  logic step_trip;
+  logic step_above;
+  logic previous_valid;
+  logic previous_trip;
+  logic previous_above;
+  logic trip_rise;
+  logic level_cross;
+
+  assign trip_rise   = trip_enable && previous_valid && step_trip && !previous_trip;
+  assign level_cross = level_enable && previous_valid &&
+                       (level_falling ? previous_above && !step_above : !previous_above && step_above);
+
+  // register access
+  logic access;
+  assign access = reg_req.valid && !reg_rsp.ready;
+
+  logic [31:0] read_value;
+  logic        mapped;
+  logic        writable;
+
+  always_comb begin
+    mapped     = 1'b1;
+    writable   = 1'b0;
+    read_value = '0;
+    unique case (reg_req.addr)
+      CAPTURE_CONTROL:  writable = 1'b1;
+      CAPTURE_STATUS:   read_value = {26'd0, initialized, lost, wrapped, done, triggered, armed};
+      TRIGGER_MODE: begin
+        writable   = 1'b1;
+        read_value = {23'd0, level_falling, level_channel, 2'd0, level_enable, trip_enable};
+      end
+      TRIGGER_LEVEL: begin
+        writable   = 1'b1;
+        read_value = {16'd0, trigger_level};
+      end
+      POST_TRIGGER: begin
+        writable   = 1'b1;
+        read_value = {12'd0, post_trigger};
+      end
+      WRITE_POSITION:   read_value = {12'd0, position};
+      TRIGGER_POSITION: read_value = {12'd0, trigger_position};
+      STEPS_WRITTEN:    read_value = steps_written;
+      SAMPLES_LOST:     read_value = samples_lost;
+      default:          mapped = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      reg_rsp          <= '0;
+      trip_enable      <= 1'b0;
+      level_enable     <= 1'b0;
+      level_channel    <= '0;
+      level_falling    <= 1'b0;
+      trigger_level    <= '0;
+      post_trigger     <= 20'd500_000;
+      armed            <= 1'b0;
+      triggered        <= 1'b0;
+      done             <= 1'b0;
+      wrapped          <= 1'b0;
+      lost             <= 1'b0;
+      position         <= '0;
+      trigger_position <= '0;
+      steps_left       <= '0;
+      steps_written    <= '0;
+      samples_lost     <= '0;
+      arm_pending      <= 1'b0;
+      stop_pending     <= 1'b0;
+      arm_trigger      <= 1'b0;
+      trigger_request  <= 1'b0;
+      word_index       <= '0;
+      dropping         <= 1'b0;
+      drop_next        <= 1'b0;
+      write_request    <= 1'b0;
+      step_trip        <= 1'b0;
+      step_above       <= 1'b0;
+      step_done        <= 1'b0;
+      previous_valid   <= 1'b0;
+      previous_trip    <= 1'b0;
+      previous_above   <= 1'b0;
+    end else begin
+
+      // register access
+      reg_rsp <= '0;
+      if (access) begin
+        reg_rsp.ready <= 1'b1;
+        reg_rsp.error <= !mapped || (reg_req.write && !writable);
+        reg_rsp.rdata <= reg_req.write ? '0 : read_value;
+        if (reg_req.write && mapped) begin
+          unique case (reg_req.addr)
+            CAPTURE_CONTROL: begin
+              if (reg_req.wdata[0]) begin
+                arm_pending <= 1'b1;
+                arm_trigger <= reg_req.wdata[1];
+              end else if (reg_req.wdata[1] && armed) begin
+                trigger_request <= 1'b1;
+              end
+              if (reg_req.wdata[2]) stop_pending <= 1'b1;
+            end
+            TRIGGER_MODE: begin
+              trip_enable   <= reg_req.wdata[0];
+              level_enable  <= reg_req.wdata[1];
+              level_channel <= reg_req.wdata[7:4];
+              level_falling <= reg_req.wdata[8];
+            end
+            TRIGGER_LEVEL: trigger_level <= reg_req.wdata[15:0];
+            POST_TRIGGER:  post_trigger  <= reg_req.wdata[19:0] < 20'(RING_STEPS) ? reg_req.wdata[19:0]
+                                                                                  : 20'(RING_STEPS - 1);
+            default: ;
+          endcase
+        end
+      end
+
+      // words leaving the FIFO, written or dropped
+      if (code_take || code_drop) begin
+        word_index <= word_index + 1'b1;
+        if (word_index == 4'd0)          step_trip <= code_head[16];
+        if (word_index == level_channel) step_above <= code_head[15:0] >= trigger_level;
+      end
+      if (code_drop) dropping <= word_index != 4'd15;
+
+      // A step is dropped from the cycle after it is seen whole, which keeps
+      // the fill count out of the FIFO's read path.
+      write_request <= write_request_next;
+      drop_next <= !armed && !write_active && !code_drop && word_index == 4'd0 && code_fill >= 7'd16;
+
+      // steps lost in clk_sol
+      if (step_lost && armed) begin
+        lost <= 1'b1;
+        if (samples_lost != '1) samples_lost <= samples_lost + 1'b1;
+      end
+
+      // step written
+      step_done <= step_end;
+      if (step_done) begin
+        previous_valid <= 1'b1;
+        previous_trip  <= step_trip;
+        previous_above <= step_above;
+        if (steps_written != '1) steps_written <= steps_written + 1'b1;
+        if (position == 20'(RING_STEPS - 1)) begin
+          position <= '0;
+          wrapped  <= 1'b1;
+        end else begin
+          position <= position + 1'b1;
+        end
+
+        if (!triggered && (trigger_request || trip_rise || level_cross)) begin
+          triggered        <= 1'b1;
+          trigger_request  <= 1'b0;
+          trigger_position <= position;
+          steps_left       <= post_trigger;
+          if (post_trigger == '0) begin
+            armed <= 1'b0;
+            done  <= 1'b1;
+          end
+        end else if (triggered) begin
+          steps_left <= steps_left - 1'b1;
+          if (steps_left == 20'd1) begin
+            armed <= 1'b0;
+            done  <= 1'b1;
+          end
+        end
+      end
+
+      // arm and stop
+      if (apply) begin
+        arm_pending  <= 1'b0;
+        stop_pending <= 1'b0;
+        if (arm_pending) begin
+          armed           <= 1'b1;
+          trigger_request <= arm_trigger;
+          triggered       <= 1'b0;
+          done            <= 1'b0;
+          wrapped         <= 1'b0;
+          lost            <= 1'b0;
+          position        <= '0;
+          steps_written   <= '0;
+          samples_lost    <= '0;
+          previous_valid  <= 1'b0;
+        end
+        if (stop_pending) begin
+          armed           <= 1'b0;
+          trigger_request <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,110 @@
+// Clause 22 MDIO read master. MDC is clk divided by 64 (1.95 MHz at
+// 125 MHz) and runs freely. Our bits change on the falling edge of MDC, and
+// the PHY's bits are sampled one clk cycle before the rising edge, which
+// leaves the PHY 500 ns for its output delay.
+module mdio_master #(
+  parameter logic [4:0] PHY_ADDRESS = 5'd1
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        start,
+  input  logic [4:0]  register,
+  output logic        busy,
+  output logic        done,
+  output logic [15:0] read_data,
+  output logic        answered,
+  output logic        mdc,
+  output logic        mdio_out,
+  output logic        mdio_oe,
+  input  logic        mdio_in
+);
+
+  localparam int FRAME_BITS = 65;
+
+  // MDC phase
+  logic [5:0] phase;
+  logic       bit_start;
+  logic       bit_sample;
+
+  assign bit_start  = phase == 6'd0;
+  assign bit_sample = phase == 6'd31;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      phase <= '0;
+      mdc   <= 1'b0;
+    end else begin
+      phase <= phase + 1'b1;
+      if (phase == 6'd0)  mdc <= 1'b0;
+      if (phase == 6'd32) mdc <= 1'b1;
+    end
+  end
+
+  // input synchronizer
+  logic [1:0] mdio_sync;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) mdio_sync <= '1;
+    else     mdio_sync <= {mdio_sync[0], mdio_in};
+  end
+
+  // frame: 32 preamble ones, start 01, read 10, PHY and register address,
+  // turnaround, 16 data bits and one idle bit
+  logic [13:0] header;
+  logic [6:0]  bit_index;
+  logic        pending;
+  logic        active;
+
+  assign busy = pending || active;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      header    <= '0;
+      bit_index <= '0;
+      pending   <= 1'b0;
+      active    <= 1'b0;
+      done      <= 1'b0;
+      read_data <= '0;
+      answered  <= 1'b0;
+      mdio_out  <= 1'b1;
+      mdio_oe   <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      if (start && !busy) begin
+        pending <= 1'b1;
+        header  <= {4'b0110, PHY_ADDRESS, register};
+      end
+
+      if (bit_start) begin
+        if (pending) begin
+          pending   <= 1'b0;
+          active    <= 1'b1;
+          bit_index <= '0;
+          mdio_out  <= 1'b1;
+          mdio_oe   <= 1'b1;
+        end else if (active) begin
+          bit_index <= bit_index + 1'b1;
+          if (bit_index + 1'b1 < 7'd32) begin
+            mdio_out <= 1'b1;
+          end else if (bit_index + 1'b1 < 7'd46) begin
+            mdio_out <= header[13];
+            header   <= {header[12:0], 1'b0};
+          end else begin
+            mdio_out <= 1'b1;
+            mdio_oe  <= 1'b0;
+          end
+          if (bit_index + 1'b1 == 7'(FRAME_BITS)) begin
+            active <= 1'b0;
+            done   <= 1'b1;
+          end
+        end
+      end
+
+      if (bit_sample && active) begin
+        if (bit_index == 7'd47) answered <= !mdio_sync[1];
+        if (bit_index >= 7'd48 && bit_index < 7'd64) read_data <= {read_data[14:0], mdio_sync[1]};
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,151 @@
+// PHY reset and status poller. The PHY is held in reset for RESET_CYCLES
+// after power-on or lock, and every POLL_CYCLES afterwards we read BMSR twice
+// (the first read clears its latched link-down bit, so the second gives the
+// current link), the 1000BASE-T control and status registers and both
+// auto-negotiation ability registers. The speed is the highest ability that
+// both ends advertise.
+module phy_manager #(
+  parameter int RESET_CYCLES = 1_250_000,
+  parameter int POLL_CYCLES  = 125_000,
+  parameter logic [4:0] PHY_ADDRESS = 5'd1
+) (
+  input  logic       clk,
+  input  logic       rst,
+  output logic       phy_reset_n,
+  output logic       mdc,
+  output logic       mdio_out,
+  output logic       mdio_oe,
+  input  logic       mdio_in,
+  output logic       link_up,
+  output logic [1:0] link_speed,
+  output logic       status_valid
+);
+
+  localparam int COUNT_BITS = $clog2((RESET_CYCLES > POLL_CYCLES ? RESET_CYCLES : POLL_CYCLES) + 1);
+
+  // register reads of one poll
+  function automatic logic [4:0] poll_register(logic [2:0] index);
+    unique case (index)
+      3'd0, 3'd1: return 5'd1;
+      3'd2:       return 5'd9;
+      3'd3:       return 5'd10;
+      3'd4:       return 5'd4;
+      default:    return 5'd5;
+    endcase
+  endfunction
+
+  typedef enum logic [1:0] {P_RESET, P_WAIT, P_READ, P_RESOLVE} state_t;
+
+  state_t                state;
+  logic [COUNT_BITS-1:0] count;
+  logic [2:0]            read_index;
+
+  logic        start;
+  logic        busy;
+  logic        done;
+  logic [15:0] read_data;
+  logic        answered;
+
+  mdio_master #(.PHY_ADDRESS(PHY_ADDRESS)) u_mdio (
+    .clk, .rst, .start, .register(poll_register(read_index)), .busy, .done, .read_data, .answered,
+    .mdc, .mdio_out, .mdio_oe, .mdio_in
+  );
+
+  logic                  all_answered;
+  logic                  link_status;
+  logic                  negotiated;
+  logic [1:0]            gigabit_control;
+  logic [1:0]            gigabit_status;
+  logic [4:0]            advertised;
+  logic [4:0]            partner;
+
+  // highest common ability, abilities 100BASE-T4, TX full, TX half, 10 full, 10 half
+  logic [4:0] common;
+  logic       gigabit;
+  logic [1:0] resolved;
+
+  assign common  = advertised & partner;
+  assign gigabit = |(gigabit_control & gigabit_status);
+
+  always_comb begin
+    if (!link_status || !negotiated) resolved = 2'd3;
+    else if (gigabit)                resolved = 2'd2;
+    else if (|common[4:2])           resolved = 2'd1;
+    else if (|common[1:0])           resolved = 2'd0;
+    else                             resolved = 2'd3;
+  end
+
+  assign start = state == P_READ && !busy && !done;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state           <= P_RESET;
+      count           <= '0;
+      read_index      <= '0;
+      all_answered    <= 1'b1;
+      link_status     <= 1'b0;
+      negotiated      <= 1'b0;
+      gigabit_control <= '0;
+      gigabit_status  <= '0;
+      advertised      <= '0;
+      partner         <= '0;
+      phy_reset_n     <= 1'b0;
+      link_up         <= 1'b0;
+      link_speed      <= 2'd3;
+      status_valid    <= 1'b0;
+    end else begin
+      unique case (state)
+        P_RESET: begin
+          count <= count + 1'b1;
+          if (count == COUNT_BITS'(RESET_CYCLES - 1)) begin
+            phy_reset_n <= 1'b1;
+            count       <= '0;
+            state       <= P_WAIT;
+          end
+        end
+
+        P_WAIT: begin
+          count <= count + 1'b1;
+          if (count == COUNT_BITS'(POLL_CYCLES - 1)) begin
+            count        <= '0;
+            read_index   <= '0;
+            all_answered <= 1'b1;
+            state        <= P_READ;
+          end
+        end
+
+        P_READ: begin
+          if (done) begin
+            // a floating MDIO line reads all ones, so that is no answer either
+            if (!answered || read_data == 16'hFFFF) all_answered <= 1'b0;
+            unique case (read_index)
+              3'd0, 3'd1: {negotiated, link_status} <= {read_data[5], read_data[2]};
+              3'd2:       gigabit_control <= read_data[9:8];
+              3'd3:       gigabit_status  <= read_data[11:10];
+              3'd4:       advertised      <= read_data[9:5];
+              default:    partner         <= read_data[9:5];
+            endcase
+            read_index <= read_index + 1'b1;
+            if (read_index == 3'd5) state <= P_RESOLVE;
+          end
+        end
+
+        P_RESOLVE: begin
+          // a poll that the PHY did not answer reports no link
+          if (all_answered) begin
+            status_valid <= 1'b1;
+            link_up      <= link_status;
+            link_speed   <= resolved;
+          end else begin
+            link_up    <= 1'b0;
+            link_speed <= 2'd3;
+          end
+          state <= P_WAIT;
+        end
+
+        default: state <= P_RESET;
+      endcase
+    end
+  end
+
+endmodule

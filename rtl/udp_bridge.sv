@@ -1,0 +1,1198 @@
+// Host protocol engine between the network stack and the register bus, in
+// clk_sys. A request passes three stages: parse reads its header and fixed
+// fields and classifies it against the protocol tables, seen through a bypass
+// from the response stage, execute performs its bus accesses, and respond
+// waits for the transmitter and writes the tables in the cycle of its grant.
+// Capture readout packets are sent between responses, and a response always
+// wins the transmitter at a frame boundary.
+module udp_bridge (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  rst_por,
+
+  input  logic                  rx_valid,
+  input  logic [7:0]            rx_data,
+  input  logic                  rx_last,
+  output logic                  rx_ready,
+  input  logic [47:0]           rx_src_mac,
+  input  logic [31:0]           rx_src_ip,
+  input  logic [15:0]           rx_src_port,
+  input  logic [15:0]           rx_length,
+
+  output logic                  tx_valid,
+  output logic [7:0]            tx_data,
+  output logic                  tx_last,
+  input  logic                  tx_ready,
+  output logic [47:0]           tx_dst_mac,
+  output logic [31:0]           tx_dst_ip,
+  output logic [15:0]           tx_dst_port,
+  output logic [15:0]           tx_length,
+
+  output lunette_pkg::bus_req_t bus_req,
+  input  lunette_pkg::bus_rsp_t bus_rsp,
+  input  logic [31:0]           step_count,
+
+  output logic                  readout_req_valid,
+  output logic [14:0]           readout_req_packet,
+  input  logic                  readout_req_ready,
+  input  logic                  readout_word_valid,
+  input  logic [31:0]           readout_word,
+  output logic                  readout_word_ready,
+  input  logic                  readout_available,
+
+  output logic                  request_seen,
+  output logic [31:0]           epoch,
+  output logic [31:0]           requests_executed,
+  output logic [31:0]           rejected_stale,
+  output logic [31:0]           rejected_number,
+  output logic [31:0]           rejected_malformed,
+  output logic [31:0]           responses_cached
+);
+
+  localparam logic [15:0] MAGIC   = 16'h4C4E;
+  localparam logic [7:0]  VERSION = 8'd1;
+
+  localparam logic [7:0] KIND_OPEN    = 8'h01;
+  localparam logic [7:0] KIND_READ    = 8'h02;
+  localparam logic [7:0] KIND_WRITE   = 8'h03;
+  localparam logic [7:0] KIND_BULK    = 8'h04;
+  localparam logic [7:0] KIND_COMMIT  = 8'h05;
+  localparam logic [7:0] KIND_READOUT = 8'h06;
+  localparam logic [7:0] KIND_PACKET  = 8'h87;
+
+  localparam logic [15:0] STATUS_DONE      = 16'd0;
+  localparam logic [15:0] STATUS_STALE     = 16'd1;
+  localparam logic [15:0] STATUS_NUMBER    = 16'd2;
+  localparam logic [15:0] STATUS_BUS_ERROR = 16'd3;
+  localparam logic [15:0] STATUS_MALFORMED = 16'd4;
+
+  localparam logic [23:0] CONTROL_ADDRESS = 24'h00_0010;
+  localparam logic [31:0] CONTROL_COMMIT  = 32'h0000_0010;
+  localparam logic [23:0] FENCE_ADDRESS   = 24'h00_0058;
+  localparam logic [31:0] RING_PACKETS    = 32'd31_250;
+  localparam int          PACKET_WORDS    = 256;
+
+  typedef enum logic [2:0] {
+    NEW_SESSION, REPEAT_OPEN, EXECUTE, REPEAT, STALE, WRONG_NUMBER, MALFORMED
+  } class_t;
+
+  typedef struct packed {
+    logic [31:0] epoch;
+    logic        open;
+    logic [63:0] nonce;
+    logic [31:0] expected;
+    logic        cached;
+    logic [7:0]  cache_kind;
+    logic [31:0] cache_number;
+    logic [15:0] cache_status;
+    logic [15:0] cache_count;
+    logic [8:0]  cache_words;
+    logic        cache_buffer;
+  } tables_t;
+
+  typedef struct packed {
+    class_t      request_class;
+    logic [7:0]  kind;
+    logic [31:0] epoch;
+    logic [31:0] number;
+    logic [15:0] count;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [47:0] mac;
+    logic [31:0] ip;
+    logic [15:0] port;
+    logic        drain;
+    logic        buffer;
+    logic [15:0] status;
+    logic [15:0] result;
+    tables_t     after;
+  } job_t;
+
+  // pipeline registers and tables
+  tables_t table_state;
+  tables_t view, view_held;
+  job_t    execute_job;
+  // the request count and drain flag are not needed once execute is done
+  /* verilator lint_off UNUSEDSIGNAL */
+  job_t    respond_job;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic    execute_valid, respond_valid;
+  logic    execute_done;
+  logic    grant_respond, grant_stream;
+  logic    execute_leaves;
+
+  always_comb begin
+    view       = respond_valid ? respond_job.after : table_state;
+    view.epoch = respond_valid ? respond_job.after.epoch : epoch;
+  end
+
+  // The view cannot change while parse holds a request (execute is empty,
+  // and a grant writes the tables the view already shows), so the compare
+  // and the job use a registered copy. Only the buffer choice at the first
+  // byte needs the live view.
+  always_ff @(posedge clk) view_held <= view;
+
+  assign execute_leaves = execute_valid && execute_done && (!respond_valid || grant_respond);
+
+  // Response and pair RAM: two buffers of 256 words, one holding the cached
+  // response and the other free for the request being parsed or executed.
+  // No word is read in the cycle it is written, in this RAM or the next, so
+  // both skip the synthesized collision bypass, which would put a multiplexer
+  // behind the block RAM output.
+  (* no_rw_check *)
+  logic [31:0] response_ram [512];
+  logic [8:0]  response_read_address, response_write_address;
+  logic [31:0] response_write_data, response_q;
+  logic        response_write;
+
+  always_ff @(posedge clk) begin
+    if (response_write) response_ram[response_write_address] <= response_write_data;
+    response_q <= response_ram[response_read_address];
+  end
+
+  // readout FIFO RAM, one packet deep
+  (* no_rw_check *)
+  logic [31:0] packet_ram [PACKET_WORDS];
+  logic [7:0]  packet_read_address, packet_write_address;
+  logic [31:0] packet_q;
+  logic        packet_write;
+
+  always_ff @(posedge clk) begin
+    if (packet_write) packet_ram[packet_write_address] <= readout_word;
+    packet_q <= packet_ram[packet_read_address];
+  end
+
+  // Both RAM outputs are registered once more before use, because the block
+  // RAM clock-to-out leaves little of a 6 ns cycle. Every reader can wait.
+  logic [31:0] response_hold, packet_hold;
+
+  always_ff @(posedge clk) begin
+    response_hold <= response_q;
+    packet_hold   <= packet_q;
+  end
+
+  // ------------------------------------------------------------------
+  // parse
+
+  typedef enum logic [3:0] {
+    P_IDLE, P_HEADER, P_SHAPE, P_KIND, P_ROUTE, P_FIELDS, P_PAIRS, P_CHECK, P_COMPARE, P_CLASS,
+    P_BUILD, P_DECIDE, P_DROP
+  } parse_t;
+  parse_t parse_state;
+
+  logic [127:0] header;
+  logic [63:0]  fields;
+  logic [10:0]  parse_bytes;
+  logic [10:0]  parse_left;
+  logic         parse_final;
+  logic         parse_malformed;
+  logic         parse_last_seen;
+  logic         parse_buffer;
+  logic [47:0]  parse_mac;
+  logic [31:0]  parse_ip;
+  logic [15:0]  parse_port;
+  logic [15:0]  parse_length;
+  logic [23:0]  pair_word;
+  logic [8:0]   pair_index;
+  logic         parse_take;
+  logic         malformed_drop;
+
+  // header fields as they sit in the shift register once 16 bytes are in
+  logic [15:0] header_magic;
+  logic [7:0]  header_version, header_kind;
+  logic [31:0] header_epoch, header_number;
+  logic [15:0] header_count;
+
+  assign header_magic   = header[127:112];
+  assign header_version = header[111:104];
+  assign header_kind    = header[103:96];
+  assign header_epoch   = header[95:64];
+  assign header_number  = header[63:32];
+  assign header_count   = header[15:0];
+
+  // Shape of the request from its kind, count and datagram length, in two
+  // register stages (P_SHAPE, P_KIND) before P_ROUTE acts on it. The length
+  // is held from the first byte, so its offsets are ready long before.
+  logic [15:0] write_span, bulk_span;
+  logic        count_zero, count_pairs, count_words;
+  logic        length_16, length_20, length_24, length_write, length_bulk;
+  logic        header_good, shape_good;
+  logic [10:0] fields_bytes;
+
+  always_ff @(posedge clk) begin
+    write_span   <= parse_length - 16'd16;
+    bulk_span    <= parse_length - 16'd20;
+
+    count_zero   <= header_count == 0;
+    count_pairs  <= header_count >= 1 && header_count <= 128;
+    count_words  <= header_count >= 1 && header_count <= 256;
+    length_16    <= parse_length == 16'd16;
+    length_20    <= parse_length == 16'd20;
+    length_24    <= parse_length == 16'd24;
+    length_write <= write_span == {header_count[12:0], 3'b000};
+    length_bulk  <= bulk_span == {header_count[13:0], 2'b00};
+    header_good  <= header_magic == MAGIC && header_version == VERSION;
+
+    unique case (header_kind)
+      KIND_OPEN:    shape_good <= count_zero && length_24;
+      KIND_READ:    shape_good <= count_words && length_20;
+      KIND_WRITE:   shape_good <= count_pairs && length_write;
+      KIND_BULK:    shape_good <= count_words && length_bulk;
+      KIND_COMMIT:  shape_good <= count_zero && length_16;
+      KIND_READOUT: shape_good <= count_zero && length_24;
+      default:      shape_good <= 1'b0;
+    endcase
+  end
+
+  always_comb begin
+    unique case (header_kind)
+      KIND_OPEN, KIND_READOUT: fields_bytes = 11'd8;
+      KIND_READ, KIND_BULK:    fields_bytes = 11'd4;
+      default:                 fields_bytes = 11'd0;
+    endcase
+  end
+
+  // field checks once the fixed fields are in
+  logic [31:0] field_first, field_second;
+  logic        fields_ok;
+
+  assign field_first  = fields[63:32];
+  assign field_second = fields[31:0];
+
+  // Packet ranges fit in 15 bits, which keeps the checks short. They are
+  // still registered, and a readout request spends one cycle in P_CHECK for
+  // them, because the carry chains do not fit in front of the class decision.
+  logic [14:0] range_span;
+  logic        range_order, range_inside, range_ok;
+
+  always_ff @(posedge clk) begin
+    range_span   <= field_second[14:0] - field_first[14:0];
+    range_order  <= field_first[14:0] <= field_second[14:0];
+    range_inside <= field_first[31:15] == 0 && field_second[31:15] == 0
+                    && field_second[14:0] < RING_PACKETS[14:0];
+  end
+
+  assign range_ok = range_order && range_inside && range_span < 15'(PACKET_WORDS);
+
+  always_comb begin
+    unique case (header_kind)
+      KIND_READ:    fields_ok = fields[1:0] == 2'b00;
+      KIND_BULK:    fields_ok = fields[1:0] == 2'b00;
+      KIND_READOUT: fields_ok = range_ok;
+      default:      fields_ok = 1'b1;
+    endcase
+  end
+
+  logic parse_ready;
+  assign parse_take = rx_valid && parse_ready;
+
+  // classification in two cycles: equality flags, then the class
+  logic   flag_open, flag_nonce, flag_epoch, flag_cached, flag_expected;
+  logic [31:0] next_epoch, next_number;
+  class_t decided, parse_class;
+
+  always_comb begin
+    if (parse_malformed)
+      decided = MALFORMED;
+    else if (header_kind == KIND_OPEN)
+      decided = flag_open && flag_nonce ? REPEAT_OPEN : NEW_SESSION;
+    else if (!flag_open || !flag_epoch)
+      decided = STALE;
+    else if (flag_cached)
+      decided = REPEAT;
+    else if (flag_expected)
+      decided = EXECUTE;
+    else
+      decided = WRONG_NUMBER;
+  end
+
+  // The job written into execute. Its tables are those the request leaves
+  // when it completes, the cache of an executed request is filled there.
+  job_t parsed;
+
+  always_comb begin
+    parsed               = '0;
+    parsed.request_class = parse_class;
+    parsed.kind          = header_kind;
+    parsed.epoch         = header_epoch;
+    parsed.number        = header_number;
+    parsed.count         = header_count;
+    parsed.first         = header_kind == KIND_READOUT ? field_first : field_second;
+    parsed.second        = field_second;
+    parsed.mac           = parse_mac;
+    parsed.ip            = parse_ip;
+    parsed.port          = parse_port;
+    parsed.drain         = !parse_last_seen;
+    parsed.buffer        = parse_buffer;
+    parsed.after         = view_held;
+    unique case (parse_class)
+      NEW_SESSION: begin
+        parsed.after.epoch    = next_epoch;
+        parsed.after.open     = 1'b1;
+        parsed.after.nonce    = fields;
+        parsed.after.expected = 32'd1;
+        parsed.after.cached   = 1'b0;
+      end
+      EXECUTE:      parsed.after.expected = next_number;
+      STALE:        parsed.status = STATUS_STALE;
+      WRONG_NUMBER: parsed.status = STATUS_NUMBER;
+      MALFORMED:    parsed.status = STATUS_MALFORMED;
+      default: ;
+    endcase
+  end
+
+  // The class is registered in P_CLASS, the job in P_BUILD, and the job is
+  // handed over from its register. The tables it carries cannot change
+  // meanwhile, for the same reason as in the two-cycle compare.
+  job_t parsed_job;
+
+  always_ff @(posedge clk) begin
+    if (parse_state == P_CLASS) parse_class <= decided;
+    if (parse_state == P_BUILD) parsed_job <= parsed;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      parse_state     <= P_IDLE;
+      header          <= '0;
+      fields          <= '0;
+      parse_bytes     <= '0;
+      parse_left      <= '0;
+      parse_final     <= 1'b0;
+      parse_malformed <= 1'b0;
+      parse_last_seen <= 1'b0;
+      parse_buffer    <= 1'b0;
+      parse_mac       <= '0;
+      parse_ip        <= '0;
+      parse_port      <= '0;
+      parse_length    <= '0;
+      pair_word       <= '0;
+      pair_index      <= '0;
+      flag_open       <= 1'b0;
+      flag_nonce      <= 1'b0;
+      flag_epoch      <= 1'b0;
+      flag_cached     <= 1'b0;
+      flag_expected   <= 1'b0;
+      next_epoch      <= '0;
+      next_number     <= '0;
+      malformed_drop  <= 1'b0;
+    end else begin
+      malformed_drop <= 1'b0;
+
+      unique case (parse_state)
+        // The source fields are held with the datagram, so they are loaded in
+        // every idle cycle and the take only has to enable the rest.
+        P_IDLE: begin
+          parse_mac    <= rx_src_mac;
+          parse_ip     <= rx_src_ip;
+          parse_port   <= rx_src_port;
+          parse_length <= rx_length;
+          if (parse_take) begin
+            parse_buffer    <= !view.cache_buffer;
+            parse_malformed <= 1'b0;
+            parse_last_seen <= rx_last;
+            header          <= {header[119:0], rx_data};
+            fields          <= '0;
+            parse_bytes     <= 11'd1;
+            pair_index      <= '0;
+            if (rx_last) begin
+              parse_state    <= P_IDLE;
+              malformed_drop <= 1'b1;
+            end else begin
+              parse_state <= P_HEADER;
+            end
+          end
+        end
+
+        P_HEADER: if (rx_valid) begin
+          header          <= {header[119:0], rx_data};
+          parse_bytes     <= parse_bytes + 11'd1;
+          parse_last_seen <= rx_last;
+          if (parse_bytes == 11'd15) begin
+            parse_state <= P_SHAPE;
+          end else if (rx_last) begin
+            // shorter than a header, nothing to answer
+            parse_state    <= P_IDLE;
+            malformed_drop <= 1'b1;
+          end
+        end
+
+        P_SHAPE: parse_state <= P_KIND;
+
+        P_KIND: parse_state <= P_ROUTE;
+
+        P_ROUTE: begin
+          parse_bytes <= '0;
+          if (!header_good) begin
+            parse_state    <= parse_last_seen ? P_IDLE : P_DROP;
+            malformed_drop <= parse_last_seen;
+          end else if (!shape_good || (parse_last_seen && header_kind != KIND_COMMIT)) begin
+            parse_malformed <= 1'b1;
+            parse_state     <= P_COMPARE;
+          end else if (header_kind == KIND_WRITE) begin
+            parse_left   <= {header_count[7:0], 3'b000};
+            parse_final  <= 1'b0;
+            parse_state  <= P_PAIRS;
+          end else if (fields_bytes != 0) begin
+            parse_left   <= fields_bytes;
+            parse_final  <= 1'b0;
+            parse_state  <= P_FIELDS;
+          end else begin
+            parse_state <= P_COMPARE;
+          end
+        end
+
+        P_FIELDS: if (rx_valid) begin
+          fields          <= {fields[55:0], rx_data};
+          parse_bytes     <= parse_bytes + 11'd1;
+          parse_left      <= parse_left - 11'd1;
+          parse_final     <= parse_left == 11'd2;
+          parse_last_seen <= rx_last;
+          if (parse_final) begin
+            parse_state <= header_kind == KIND_READOUT ? P_CHECK : P_COMPARE;
+          end else if (rx_last) begin
+            parse_malformed <= 1'b1;
+            parse_state     <= P_COMPARE;
+          end
+        end
+
+        P_CHECK: parse_state <= P_COMPARE;
+
+        P_PAIRS: if (rx_valid) begin
+          pair_word       <= {pair_word[15:0], rx_data};
+          parse_bytes     <= parse_bytes + 11'd1;
+          parse_left      <= parse_left - 11'd1;
+          parse_final     <= parse_left == 11'd2;
+          parse_last_seen <= rx_last;
+          if (parse_bytes[1:0] == 2'd3) begin
+            pair_index <= pair_index + 9'd1;
+            if (!pair_index[0] && rx_data[1:0] != 2'b00) parse_malformed <= 1'b1;
+          end
+          if (parse_final) begin
+            parse_state <= P_COMPARE;
+          end else if (rx_last) begin
+            parse_malformed <= 1'b1;
+            parse_state     <= P_COMPARE;
+          end
+        end
+
+        P_COMPARE: begin
+          flag_open       <= view_held.open;
+          flag_nonce      <= view_held.nonce == fields;
+          flag_epoch      <= view_held.epoch == header_epoch;
+          flag_cached     <= view_held.cached && view_held.cache_number == header_number;
+          flag_expected   <= view_held.expected == header_number;
+          next_epoch      <= view_held.epoch + 32'd1;
+          next_number     <= header_number + 32'd1;
+          parse_malformed <= parse_malformed || !fields_ok;
+          parse_state     <= P_CLASS;
+        end
+
+        P_CLASS: parse_state <= P_BUILD;
+
+        P_BUILD: parse_state <= P_DECIDE;
+
+        P_DECIDE: if (!execute_valid || execute_leaves) begin
+          parse_state <= P_IDLE;
+        end
+
+        P_DROP: if (rx_valid && rx_last) begin
+          parse_state    <= P_IDLE;
+          malformed_drop <= 1'b1;
+        end
+
+        default: parse_state <= P_IDLE;
+      endcase
+    end
+  end
+
+  // Parse takes bytes only while execute is empty, so the free buffer and the
+  // receive stream belong to it alone until it hands the request over.
+  logic execute_takes;
+
+  always_comb begin
+    unique case (parse_state)
+      P_IDLE:   parse_ready = !execute_valid;
+      P_HEADER,
+      P_FIELDS,
+      P_PAIRS,
+      P_DROP:   parse_ready = 1'b1;
+      default:  parse_ready = 1'b0;
+    endcase
+  end
+
+  assign rx_ready = parse_ready || execute_takes;
+
+  logic parse_hands_over;
+  assign parse_hands_over = parse_state == P_DECIDE && (!execute_valid || execute_leaves);
+
+  // ------------------------------------------------------------------
+  // execute
+
+  typedef enum logic [3:0] {
+    X_BEGIN, X_FENCE_START, X_ACCESS, X_COMMIT, X_COMMIT_WAIT, X_DRAIN, X_FENCE_END, X_DONE
+  } execute_t;
+  execute_t execute_state;
+
+  logic [8:0]  index;
+  logic [8:0]  error_index;
+  logic        error_seen;
+  logic [31:0] commit_step;
+  logic [31:0] commit_elapsed;
+  logic        commit_due;
+  logic [1:0]  commit_settle;
+
+  // operand of the next access
+  logic [31:0] operand_address, operand_data;
+  logic        operand_ready;
+  logic [1:0]  byte_count;
+  logic [8:0]  words_taken;
+  logic [1:0]  pair_fetch;
+  logic [1:0]  pair_read_pending;
+  logic [1:0]  pair_read_data;
+  logic        tx_reads_response;
+  logic        pair_read;
+
+  // Kind and count flags of the job in execute, kept in registers to keep
+  // the decodes off the access paths. index_end follows index == count and
+  // words_end follows words_taken == count.
+  logic       job_executed, job_readout, job_open, job_commit;
+  logic       job_read, job_write, job_bulk;
+  logic [8:0] count_last;
+  logic       index_end, words_end;
+
+  // bulk data straight from the receive stream
+  assign execute_takes = execute_valid && rx_valid
+                         && ((execute_state == X_ACCESS && job_bulk && !operand_ready && !words_end)
+                             || execute_state == X_DRAIN);
+
+  assign pair_read = execute_valid && execute_state == X_ACCESS && job_write
+                     && !operand_ready && pair_fetch != 2'd2 && !tx_reads_response
+                     && !bus_req.valid && !index_end;
+
+  logic [31:0] read_address;
+  assign read_address = execute_job.first + {21'd0, index, 2'b00};
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      execute_valid     <= 1'b0;
+      execute_job       <= '0;
+      execute_state     <= X_BEGIN;
+      execute_done      <= 1'b0;
+      index             <= '0;
+      error_index       <= '0;
+      error_seen        <= 1'b0;
+      commit_step       <= '0;
+      commit_elapsed    <= '0;
+      commit_due        <= 1'b0;
+      commit_settle     <= '0;
+      operand_address   <= '0;
+      operand_data      <= '0;
+      operand_ready     <= 1'b0;
+      byte_count        <= '0;
+      words_taken       <= '0;
+      job_executed      <= 1'b0;
+      job_readout       <= 1'b0;
+      job_open          <= 1'b0;
+      job_commit        <= 1'b0;
+      job_read          <= 1'b0;
+      job_write         <= 1'b0;
+      job_bulk          <= 1'b0;
+      count_last        <= '0;
+      index_end         <= 1'b0;
+      words_end         <= 1'b0;
+      pair_fetch        <= '0;
+      pair_read_pending <= '0;
+      pair_read_data    <= '0;
+      bus_req           <= '0;
+    end else begin
+      pair_read_pending <= {pair_read_pending[0], pair_read};
+
+      // The step comparison is pipelined over two cycles, and the wait for
+      // it starts once both stages hold the new commit step.
+      commit_elapsed <= step_count - commit_step;
+      commit_due     <= commit_elapsed >= 32'd2;
+      pair_read_data    <= {pair_read_data[0], pair_fetch[0]};
+
+      if (execute_leaves) begin
+        execute_valid <= 1'b0;
+        execute_done  <= 1'b0;
+      end
+
+      if (parse_hands_over) begin
+        execute_valid   <= 1'b1;
+        execute_done    <= 1'b0;
+        execute_job     <= parsed_job;
+        execute_state   <= X_BEGIN;
+        index           <= '0;
+        error_seen      <= 1'b0;
+        error_index     <= '0;
+        operand_ready   <= 1'b0;
+        byte_count      <= '0;
+        words_taken     <= '0;
+        job_executed    <= parsed_job.request_class == EXECUTE;
+        job_readout     <= parsed_job.kind == KIND_READOUT;
+        job_open        <= parsed_job.kind == KIND_OPEN;
+        job_commit      <= parsed_job.kind == KIND_COMMIT;
+        job_read        <= parsed_job.kind == KIND_READ;
+        job_write       <= parsed_job.kind == KIND_WRITE;
+        job_bulk        <= parsed_job.kind == KIND_BULK;
+        count_last      <= parsed_job.count[8:0] - 9'd1;
+        index_end       <= parsed_job.count[8:0] == 0;
+        words_end       <= parsed_job.count[8:0] == 0;
+        pair_fetch      <= '0;
+      end else if (execute_valid && !execute_done) begin
+        unique case (execute_state)
+          X_BEGIN: begin
+            if (job_executed) begin
+              unique case (1'b1)
+                job_readout: begin
+                  execute_job.status <= readout_available ? STATUS_DONE : STATUS_BUS_ERROR;
+                  execute_job.result <= readout_available
+                                        ? 16'(execute_job.second - execute_job.first + 32'd1) : 16'd0;
+                  execute_state      <= X_DONE;
+                end
+                job_open: execute_state <= X_DONE;
+                default: begin
+                  bus_req.valid <= 1'b1;
+                  bus_req.write <= 1'b0;
+                  bus_req.addr  <= FENCE_ADDRESS;
+                  bus_req.wdata <= '0;
+                  execute_state <= X_FENCE_START;
+                end
+              endcase
+            end else begin
+              execute_state <= execute_job.drain ? X_DRAIN : X_DONE;
+            end
+          end
+
+          // A fence drains the posted writes of earlier requests, including
+          // those of a request cut off by a reset, and clears their result.
+          X_FENCE_START: if (bus_rsp.ready) begin
+            bus_req.valid <= 1'b0;
+            execute_state <= job_commit ? X_COMMIT : X_ACCESS;
+          end
+
+          X_ACCESS: begin
+            // operands
+            unique case (1'b1)
+              job_bulk: if (execute_takes) begin
+                operand_data <= {operand_data[23:0], rx_data};
+                byte_count   <= byte_count + 2'd1;
+                if (byte_count == 2'd3) begin
+                  operand_ready   <= 1'b1;
+                  operand_address <= execute_job.first + {21'd0, words_taken, 2'b00};
+                  words_taken     <= words_taken + 9'd1;
+                  words_end       <= words_taken == count_last;
+                end
+              end
+              job_write: begin
+                if (pair_read) pair_fetch <= pair_fetch + 2'd1;
+                if (pair_read_pending[1]) begin
+                  if (!pair_read_data[1]) begin
+                    operand_address <= response_hold;
+                  end else begin
+                    operand_data  <= response_hold;
+                    operand_ready <= 1'b1;
+                  end
+                end
+              end
+              default: begin
+                operand_address <= read_address;
+                operand_ready   <= !bus_req.valid && !index_end;
+              end
+            endcase
+
+            // accesses, one at a time
+            if (bus_req.valid) begin
+              if (bus_rsp.ready) begin
+                bus_req.valid <= 1'b0;
+                if (bus_rsp.error) begin
+                  error_seen  <= 1'b1;
+                  error_index <= index;
+                end else begin
+                  index     <= index + 9'd1;
+                  index_end <= index == count_last;
+                end
+              end
+            end else if (error_seen || index_end) begin
+              if (job_bulk && !words_end) begin
+                execute_state <= X_DRAIN;
+              end else begin
+                bus_req.valid <= 1'b1;
+                bus_req.write <= 1'b0;
+                bus_req.addr  <= FENCE_ADDRESS;
+                execute_state <= X_FENCE_END;
+              end
+            end else if (operand_ready) begin
+              operand_ready <= 1'b0;
+              pair_fetch    <= '0;
+              if (operand_address[31:24] != 0) begin
+                error_seen  <= 1'b1;
+                error_index <= index;
+              end else begin
+                bus_req.valid <= 1'b1;
+                bus_req.write <= !job_read;
+                bus_req.addr  <= operand_address[23:0];
+                bus_req.wdata <= operand_data;
+              end
+            end
+          end
+
+          X_COMMIT: begin
+            if (!bus_req.valid) begin
+              bus_req.valid <= 1'b1;
+              bus_req.write <= 1'b1;
+              bus_req.addr  <= CONTROL_ADDRESS;
+              bus_req.wdata <= CONTROL_COMMIT;
+            end else if (bus_rsp.ready) begin
+              bus_req.valid <= 1'b0;
+              commit_step   <= step_count;
+              commit_settle <= 2'd2;
+              if (bus_rsp.error) begin
+                execute_job.status <= STATUS_BUS_ERROR;
+                execute_state      <= X_DONE;
+              end else begin
+                execute_state <= X_COMMIT_WAIT;
+              end
+            end
+          end
+
+          X_COMMIT_WAIT: begin
+            if (commit_settle != 0) commit_settle <= commit_settle - 2'd1;
+            else if (commit_due)    execute_state <= X_DONE;
+          end
+
+          X_DRAIN: if (execute_takes && rx_last) begin
+            if (job_executed) begin
+              bus_req.valid <= 1'b1;
+              bus_req.write <= 1'b0;
+              bus_req.addr  <= FENCE_ADDRESS;
+              execute_state <= X_FENCE_END;
+            end else begin
+              execute_state <= X_DONE;
+            end
+          end
+
+          // the fence gives the first posted write that failed, if any
+          X_FENCE_END: if (bus_rsp.ready) begin
+            bus_req.valid <= 1'b0;
+            execute_state <= X_DONE;
+            if (bus_rsp.rdata[31]) begin
+              execute_job.status <= STATUS_BUS_ERROR;
+              execute_job.result <= 16'(bus_rsp.rdata[8:0]);
+            end else if (error_seen) begin
+              execute_job.status <= STATUS_BUS_ERROR;
+              execute_job.result <= 16'(error_index);
+            end else begin
+              execute_job.status <= STATUS_DONE;
+              execute_job.result <= execute_job.count;
+            end
+          end
+
+          X_DONE: execute_done <= 1'b1;
+
+          default: execute_state <= X_DONE;
+        endcase
+      end
+    end
+  end
+
+  // the executed request's response becomes the cached one
+  job_t finished;
+
+  always_comb begin
+    finished = execute_job;
+    if (execute_job.request_class == EXECUTE) begin
+      finished.after.cached       = 1'b1;
+      finished.after.cache_kind   = execute_job.kind + 8'h80;
+      finished.after.cache_number = execute_job.number;
+      finished.after.cache_status = execute_job.status;
+      finished.after.cache_count  = execute_job.result;
+      finished.after.cache_words  = execute_job.kind == KIND_READ ? execute_job.result[8:0] : 9'd0;
+      finished.after.cache_buffer = execute_job.kind == KIND_READ ? execute_job.buffer
+                                                                  : execute_job.after.cache_buffer;
+    end
+  end
+
+  // RAM port owners: parse writes pairs, execute writes read data, never at once
+  logic [8:0]  tx_response_address;
+
+  always_comb begin
+    response_write         = 1'b0;
+    response_write_address = '0;
+    response_write_data    = '0;
+    if (parse_state == P_PAIRS && rx_valid && parse_bytes[1:0] == 2'd3) begin
+      response_write         = 1'b1;
+      response_write_address = {parse_buffer, pair_index[7:0]};
+      response_write_data    = {pair_word[23:0], rx_data};
+    end else if (execute_valid && execute_state == X_ACCESS && job_read
+                 && bus_req.valid && bus_rsp.ready && !bus_rsp.error) begin
+      response_write         = 1'b1;
+      response_write_address = {execute_job.buffer, index[7:0]};
+      response_write_data    = bus_rsp.rdata;
+    end
+
+    if (tx_reads_response)
+      response_read_address = tx_response_address;
+    else
+      response_read_address = {execute_job.buffer, index[6:0], pair_fetch[0]};
+  end
+
+  // ------------------------------------------------------------------
+  // respond
+
+  // the response's effect on the stream, decoded when it is loaded
+  logic respond_restarts, respond_stops;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      respond_valid    <= 1'b0;
+      respond_job      <= '0;
+      respond_restarts <= 1'b0;
+      respond_stops    <= 1'b0;
+    end else begin
+      if (grant_respond) respond_valid <= 1'b0;
+      if (execute_leaves) begin
+        respond_valid    <= 1'b1;
+        respond_job      <= finished;
+        respond_restarts <= finished.request_class == EXECUTE && finished.kind == KIND_READOUT
+                            && finished.status == STATUS_DONE;
+        respond_stops    <= finished.request_class == NEW_SESSION
+                            || (finished.request_class == EXECUTE && finished.kind == KIND_READOUT
+                                && finished.status != STATUS_DONE);
+      end
+    end
+  end
+
+  // tables, written in the cycle of a grant
+  logic in_reset, was_in_reset;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) in_reset <= 1'b1;
+    else     in_reset <= 1'b0;
+  end
+
+  // the epoch advances once, in the cycle after the network reset ends
+  always_ff @(posedge clk or posedge rst_por) begin
+    if (rst_por) begin
+      was_in_reset <= 1'b1;
+      epoch        <= '0;
+    end else begin
+      was_in_reset <= in_reset;
+      if (was_in_reset && !in_reset) epoch <= epoch + 32'd1;
+      else if (grant_respond)        epoch <= respond_job.after.epoch;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      table_state <= '0;
+    end else if (grant_respond) begin
+      table_state <= respond_job.after;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // readout stream and its packet FIFO
+
+  logic        stream_active;
+  logic [31:0] stream_epoch, stream_number;
+  logic [14:0] stream_next, stream_last;
+  logic [14:0] fetch_next;
+  logic [8:0]  fetch_owed;
+  logic        fetch_discard;
+  logic [8:0]  fifo_count;
+  logic        fifo_pop;
+  logic        stream_restart, stream_stop;
+
+  assign stream_restart = grant_respond && respond_restarts;
+  assign stream_stop    = grant_respond && respond_stops;
+
+  // fetch_owing follows fetch_owed != 0 and fifo_full follows a full count,
+  // to keep the compares off the path from the word handshake to the count
+  logic fetch_owing, fifo_full;
+
+  assign readout_word_ready = fetch_owing && (fetch_discard || !fifo_full);
+  assign packet_write       = readout_word_valid && readout_word_ready && !fetch_discard;
+  assign readout_req_packet = fetch_next;
+
+  logic word_arrives;
+  assign word_arrives = readout_word_valid && readout_word_ready;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      stream_active        <= 1'b0;
+      stream_epoch         <= '0;
+      stream_number        <= '0;
+      stream_next          <= '0;
+      stream_last          <= '0;
+      fetch_next           <= '0;
+      fetch_owed           <= '0;
+      fetch_owing          <= 1'b0;
+      fetch_discard        <= 1'b0;
+      fifo_count           <= '0;
+      fifo_full            <= 1'b0;
+      packet_write_address <= '0;
+      readout_req_valid    <= 1'b0;
+    end else begin
+      // position, written at grants only
+      if (stream_restart) begin
+        stream_active <= 1'b1;
+        stream_epoch  <= respond_job.epoch;
+        stream_number <= respond_job.number;
+        stream_next   <= respond_job.first[14:0];
+        stream_last   <= respond_job.second[14:0];
+      end else if (stream_stop) begin
+        stream_active <= 1'b0;
+      end else if (grant_stream) begin
+        stream_next <= stream_next + 15'd1;
+        if (stream_next == stream_last) stream_active <= 1'b0;
+      end
+
+      // packet requests, one outstanding
+      if (readout_req_valid && readout_req_ready) begin
+        readout_req_valid <= 1'b0;
+        fetch_owed        <= 9'(PACKET_WORDS);
+        fetch_owing       <= 1'b1;
+        fetch_next        <= fetch_next + 15'd1;
+      end else if (!readout_req_valid && stream_active && !stream_restart && !stream_stop
+                   && !fetch_discard && !fetch_owing && fetch_next <= stream_last) begin
+        readout_req_valid <= 1'b1;
+      end
+      if (word_arrives) begin
+        fetch_owed  <= fetch_owed - 9'd1;
+        fetch_owing <= fetch_owed != 9'd1;
+      end
+
+      if (packet_write) packet_write_address <= packet_write_address + 8'd1;
+      fifo_count <= fifo_count + 9'(packet_write) - 9'(fifo_pop);
+      if (packet_write != fifo_pop) fifo_full <= packet_write && fifo_count == 9'(PACKET_WORDS - 1);
+
+      // A new or stopped stream drops the buffered words and those that the
+      // capture unit still owes for a packet already requested.
+      if (stream_restart || stream_stop) begin
+        fetch_next    <= stream_restart ? respond_job.first[14:0] : fetch_next;
+        fifo_count    <= '0;
+        fifo_full     <= 1'b0;
+        fetch_discard <= readout_req_valid || fetch_owing;
+      end else if (fetch_discard && !readout_req_valid && !fetch_owing) begin
+        fetch_discard <= 1'b0;
+      end
+
+      // The capture side cancels what it owes when it goes away. Words
+      // already buffered stay until the next stream flushes them, so a
+      // packet in flight is not disturbed.
+      if (!readout_available) begin
+        stream_active     <= 1'b0;
+        fetch_owed        <= '0;
+        fetch_owing       <= 1'b0;
+        fetch_discard     <= 1'b0;
+        readout_req_valid <= 1'b0;
+      end
+    end
+  end
+
+  // The read pointer trails the write pointer by the count, so a flush only
+  // has to clear the count.
+  logic [7:0] packet_read_address_base;
+  assign packet_read_address_base = packet_write_address - fifo_count[7:0];
+
+  // ------------------------------------------------------------------
+  // transmitter
+
+  logic        tx_busy;
+  logic [31:0] out_word, next_word;
+  logic [8:0]  word_index, total_words;
+  logic [1:0]  byte_index;
+  logic [2:0]  header_words;
+  logic [5:0][31:0] header_word;
+  logic        from_packet;
+  logic        payload_buffer;
+  logic        next_from_ram;
+  logic        ram_read_issued;
+  logic        transfer;
+  logic        word_end;
+  logic [8:0]  fetch_index;
+
+  // A packet is found ready one cycle ahead of its grant. Every way it can
+  // stop being ready, other than readout_available falling, passes through
+  // a grant, and the transmitter is busy in the cycle after it.
+  logic stream_due;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) stream_due <= 1'b0;
+    else     stream_due <= stream_active && fifo_full && !fetch_discard;
+  end
+
+  assign grant_respond = !tx_busy && respond_valid;
+  assign grant_stream  = !tx_busy && !respond_valid && stream_due && readout_available;
+
+  assign transfer    = tx_busy && tx_ready;
+  assign word_end    = transfer && byte_index == 2'd3;
+
+  // The fetch index runs two words ahead of the word index. Word position
+  // flags are registered from the two. They trail it by
+  // one cycle, which is safe because a word takes four transfers.
+  logic       fetch_payload, fetch_header, word_is_last;
+  logic [7:0] fetch_payload_index;
+
+  always_ff @(posedge clk) begin
+    fetch_payload       <= fetch_index < total_words && fetch_index >= 9'(header_words);
+    fetch_header        <= fetch_index < 9'(header_words);
+    fetch_payload_index <= 8'(fetch_index - 9'(header_words));
+    word_is_last        <= word_index == total_words - 9'd1;
+  end
+
+  assign tx_reads_response   = word_end && !from_packet && fetch_payload;
+  assign fifo_pop            = word_end && from_packet && fetch_payload;
+  assign tx_response_address = {payload_buffer, fetch_payload_index};
+  assign packet_read_address = packet_read_address_base;
+
+  // frame to start at a grant
+  logic [5:0][31:0] grant_header;
+  logic [2:0]       grant_header_words;
+  logic [8:0]       grant_words;
+  logic [15:0]      grant_status, grant_count;
+  logic [7:0]       grant_kind;
+  logic [31:0]      grant_epoch, grant_number;
+
+  always_comb begin
+    grant_kind         = respond_job.kind + 8'h80;
+    grant_epoch        = respond_job.epoch;
+    grant_number       = respond_job.number;
+    grant_status       = respond_job.status;
+    grant_count        = 16'd0;
+    grant_header_words = 3'd4;
+    grant_words        = 9'd4;
+    grant_header       = '0;
+    unique case (respond_job.request_class)
+      NEW_SESSION, REPEAT_OPEN: begin
+        grant_kind         = KIND_OPEN + 8'h80;
+        grant_epoch        = respond_job.after.epoch;
+        grant_number       = 32'd0;
+        grant_header_words = 3'd6;
+        grant_words        = 9'd6;
+      end
+      EXECUTE, REPEAT: begin
+        grant_kind   = respond_job.after.cache_kind;
+        grant_epoch  = respond_job.after.epoch;
+        grant_number = respond_job.after.cache_number;
+        grant_status = respond_job.after.cache_status;
+        grant_count  = respond_job.after.cache_count;
+        grant_words  = 9'd4 + respond_job.after.cache_words;
+      end
+      MALFORMED: grant_epoch = respond_job.after.epoch;
+      default: ;
+    endcase
+    grant_header[0] = {MAGIC, VERSION, grant_kind};
+    grant_header[1] = grant_epoch;
+    grant_header[2] = grant_number;
+    grant_header[3] = {grant_status, grant_count};
+    grant_header[4] = respond_job.after.nonce[63:32];
+    grant_header[5] = respond_job.after.nonce[31:0];
+    if (grant_stream) begin
+      grant_header[0]    = {MAGIC, VERSION, KIND_PACKET};
+      grant_header[1]    = stream_epoch;
+      grant_header[2]    = stream_number;
+      grant_header[3]    = '0;
+      grant_header[4]    = {17'd0, stream_next};
+      grant_header_words = 3'd5;
+      grant_words        = 9'd5 + 9'(PACKET_WORDS);
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      tx_busy        <= 1'b0;
+      out_word       <= '0;
+      next_word      <= '0;
+      word_index     <= '0;
+      fetch_index    <= 9'd2;
+      byte_index     <= '0;
+      total_words    <= '0;
+      header_words   <= '0;
+      header_word    <= '0;
+      from_packet    <= 1'b0;
+      payload_buffer <= 1'b0;
+      next_from_ram  <= 1'b0;
+      ram_read_issued <= 1'b0;
+      tx_dst_mac     <= '0;
+      tx_dst_ip      <= '0;
+      tx_dst_port    <= '0;
+      tx_length      <= '0;
+    end else begin
+      ram_read_issued <= tx_reads_response || fifo_pop;
+      next_from_ram   <= ram_read_issued;
+      if (next_from_ram) next_word <= from_packet ? packet_hold : response_hold;
+
+      if (grant_respond || grant_stream) begin
+        tx_busy        <= 1'b1;
+        header_word    <= grant_header;
+        header_words   <= grant_header_words;
+        total_words    <= grant_words;
+        out_word       <= grant_header[0];
+        next_word      <= grant_header[1];
+        word_index     <= '0;
+        fetch_index    <= 9'd2;
+        byte_index     <= '0;
+        from_packet    <= grant_stream;
+        payload_buffer <= respond_job.after.cache_buffer;
+        tx_length      <= {5'd0, grant_words, 2'b00};
+        if (grant_respond) begin
+          tx_dst_mac  <= respond_job.mac;
+          tx_dst_ip   <= respond_job.ip;
+          tx_dst_port <= respond_job.port;
+        end
+      end else if (transfer) begin
+        byte_index <= byte_index + 2'd1;
+        out_word   <= {out_word[23:0], 8'd0};
+        if (word_end) begin
+          if (word_is_last) begin
+            tx_busy <= 1'b0;
+          end else begin
+            out_word   <= next_word;
+            word_index  <= word_index + 9'd1;
+            fetch_index <= fetch_index + 9'd1;
+            if (fetch_header) next_word <= header_word[fetch_index[2:0]];
+          end
+        end
+      end
+    end
+  end
+
+  assign tx_valid = tx_busy;
+  assign tx_data  = out_word[31:24];
+  assign tx_last  = tx_busy && byte_index == 2'd3 && word_is_last;
+
+  // ------------------------------------------------------------------
+  // watchdog and counters
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) request_seen <= 1'b0;
+    else     request_seen <= parse_hands_over && parsed_job.request_class != MALFORMED;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      requests_executed  <= '0;
+      rejected_stale     <= '0;
+      rejected_number    <= '0;
+      rejected_malformed <= '0;
+      responses_cached   <= '0;
+    end else begin
+      rejected_malformed <= rejected_malformed + 32'(malformed_drop)
+                            + 32'(grant_respond && respond_job.request_class == MALFORMED);
+      if (grant_respond) begin
+        unique case (respond_job.request_class)
+          EXECUTE:      requests_executed <= requests_executed + 32'd1;
+          REPEAT:       responses_cached  <= responses_cached + 32'd1;
+          STALE:        rejected_stale    <= rejected_stale + 32'd1;
+          WRONG_NUMBER: rejected_number   <= rejected_number + 32'd1;
+          default: ;
+        endcase
+      end
+    end
+  end
+
+endmodule

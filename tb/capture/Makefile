@@ -1,0 +1,41 @@
+# Capture unit test with its own SDRAM model
+
+BUILD ?= ../../build/tb_capture
+REFRESH_INTERVAL ?= 750
+JOBS ?= 2
+
+RTL := ../../rtl
+SOURCES := $(RTL)/lunette_pkg.sv $(RTL)/reset_sync.sv $(RTL)/pulse_crossing.sv \
+  $(RTL)/capture_fifo.sv $(RTL)/capture_codes.sv $(RTL)/capture_ring.sv \
+  $(RTL)/capture_readout.sv $(RTL)/sdram_ctrl.sv $(RTL)/capture_core.sv $(RTL)/capture_pins.sv $(RTL)/capture.sv \
+  ../models/ODDRX1F.sv ../models/IDDRX1F.sv sdram_unit_model.sv tb_capture.sv
+
+.PHONY: all build run planted shared clean
+all: run
+
+build:
+	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_capture -GREFRESH_INTERVAL=$(REFRESH_INTERVAL) \
+	  -Mdir $(BUILD) -o Vtb_capture $(SOURCES)
+
+run: build
+	$(BUILD)/Vtb_capture
+
+# A refresh interval of 9 us breaks the 64 ms rule, so this run must fail
+planted:
+	$(MAKE) build BUILD=$(BUILD)/planted REFRESH_INTERVAL=900
+	@if $(BUILD)/planted/Vtb_capture > $(BUILD)/planted/run.log 2>&1; then \
+	  echo "FAIL planted refresh fault not caught"; exit 1; \
+	else \
+	  grep -m 3 "FAIL\|refresh" $(BUILD)/planted/run.log; echo "PASS planted refresh fault caught"; \
+	fi
+
+# The same run against the top-level testbench's SDRAM model
+shared:
+	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_capture +define+SHARED_MODEL -Mdir $(BUILD)/shared -o Vtb_capture \
+	  $(SOURCES) ../models/sdram_model.sv
+	$(BUILD)/shared/Vtb_capture
+
+clean:
+	rm -rf $(BUILD)

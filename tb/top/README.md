@@ -1,25 +1,47 @@
 # Top-level testbench
 
-The testbench runs `lunette_top` in Verilator with `--timing` and the simulation models of the PLL and DDR primitives in `tb/models`. A small SystemVerilog shell (`tb_top.sv`) makes the 25 MHz oscillator and brings out a few internal signals as probes. The C++ bench advances time slot by slot and changes the gate pins and the RGMII receive pins at exact picosecond times. The bit-exact model runs alongside and every DAC frame on the pins is compared with it bit for bit.
+The testbench runs `lunette_top` in Verilator with `--timing`, our simulation models of the PLL and DDR primitives and the SDRAM model in `tb/models`. A small SystemVerilog shell (`tb_top.sv`) makes the 25 MHz oscillator, pulls up MDIO, connects the SDRAM model and brings out a few internal signals as probes. The C++ bench advances time slot by slot and changes the gate pins and the RGMII receive pins at exact picosecond times. The bit-exact model runs alongside and every DAC frame on the pins is compared with it bit for bit.
 
-We load the design the way a host does until the UDP bridge exists. The load image becomes Ethernet II load frames (EtherType 0x88B5, correct FCS) on a 125 MHz RXC, and a `C` line becomes a write of CONTROL bit 4. The closing RUN writes go in a frame of their own, timed to land in the middle of a step. The loader sends no response, so the bench waits for the loader to go idle before it sends the next frame.
+The bench talks to the board only as a host on the network does. It opens a session, loads every case image with bulk and register write requests over UDP, sends the image's commit as a commit request and clears the trip with a register write. Every reply is compared byte for byte with the response that the interface document gives for the outcome expected. The shell sets `PHY_RESET_CYCLES` to 2,000, so the PHY leaves reset 16 µs after lock.
 
 ## Running
 
-| Target | Contents | Time |
+| Target | Contents | Time on 4 jobs |
 |---|---|---|
-| `make tb-short` | every scenario below except `host_silence`, a few hundred steps each, four at a time | about 2 min build, under 1 min run |
-| `make tb-long` | ten times the steps, every clk_dac offset for the RXC stop, and `host_silence` | about 1 min run |
+| `make tb-net-test` | unit tests of the frame, packet, RGMII transmit and MDIO code, no simulator | seconds |
+| `make tb-short` | the unit tests, then every scenario below except the long ones, a few hundred live steps each | about 2 min build, 3 min run |
+| `make tb-long` | ten times the steps, every clk_dac offset for the RXC stop, `host_silence` and `watchdog_fed` | about 10 min run |
 
-The binary is `build/tb_top/obj/Vtb_top`. It takes `--scenario NAME` (repeatable), `--scale N`, `--jobs N`, `--verbose` and `--lag N`. Each scenario runs in its own process from power-on. Every check prints one PASS or FAIL line, and the run ends with `N passed, N failed`. The exit status is nonzero when any check fails, did not run, or a scenario crashed or timed out.
+The binary is `build/tb_top/obj/Vtb_top`. It takes `--scenario NAME` (repeatable), `--scale N`, `--jobs N`, `--verbose`, `--lag N` and `--case NAME`. Each scenario runs in its own process from power-on. Every check prints one PASS or FAIL line, and the run ends with `N passed, N failed`. The exit status is nonzero when any check fails, did not run, or a scenario crashed or timed out. Checks that cannot pass yet are listed with a reason in `tests/cases/tb_listed_misses.txt`; such a check is reported as MISS, and one that passes must leave the list.
+
+## The PHY model
+
+The receive side drives RXC and the DDR data pins, with the data changing a quarter period before each RXC edge. Its period can drift (`rxc_plus_100ppm`) or stop (`rxc_stop`).
+
+The transmit side samples TXD and TX_CTL on both edges of TXC. Data must be settled 1 ns before and held 1 ns after each edge, TX_ER must stay low, TXC must keep its 8 ns period within a frame, and frames must be at least 12 TXC cycles apart. Each frame is then parsed layer by layer: a preamble of exactly seven 0x55 bytes and the SFD, 64 to 1,518 bytes with a good FCS, the board's MAC and IPv4 addresses as the source, IPv4 with no options, no fragment and a good header checksum, ICMP with a good checksum, UDP with a length that matches IPv4, source port 19534 and checksum 0, ARP for Ethernet and IPv4. A frame that breaks any of these fails `board_frames`, except a frame that a network reset cuts short, which the network stack does by design and which is only counted. Datagrams to the host port go to the protocol client, and every other frame (ARP and ICMP replies) to the scenario.
+
+MDIO follows clause 22 at PHY address 1. The PHY samples MDIO on the rising MDC edge and drives read data 10 ns after it. Registers 1, 4, 5, 9 and 10 resolve to 1000BASE-T full duplex, and `Bench::set_link_speed(100)` changes the partner's abilities to 100 Mb/s and slows RXC to 25 MHz. The BMSR link bit is latched low after a link drop until it is read. While `phy_reset_n` is low every MDC edge is ignored and counted.
+
+## The host
+
+| Setting | Value |
+|---|---|
+| host MAC, IPv4, UDP port | 02:00:00:00:00:10, 192.168.10.1, 50000 |
+| board MAC, IPv4, UDP port | 02:4C:4E:54:00:01, 192.168.10.20, 19534 |
+| request time-out | 40 µs plus 0.4 µs per word or pair, plus 4 µs for a commit or a CONTROL write |
+| tries | 3, each time-out and retransmission fails `protocol` unless the scenario expects silence |
+
+A load image is split in its own order into bulk writes of runs of at least four consecutive words (up to 256 words each) and register writes of the scattered words (up to 128 pairs each). A `C` line becomes a commit request, whose reply comes after its step boundary. The bench keeps one request outstanding, as the host rules require. The load figures are printed in the `load` check. With the bridge as it stands a word takes about 240 ns, so the buck image (1,812 words in 91 requests) loads in 434 µs and the full-size image (33,064 words) in about 8 ms. The runs are lengthened so that live frames are the majority, which the `live_majority` check of every converter case enforces.
 
 ## Keeping the model in step
 
 The gate pins follow the PWM controller model (`lunette::PwmController`), with dead time and the `lower_gate` setting of each leg. The bench samples the pins itself at every clk_sys edge. The window of step k holds the pin values two clk_sys edges before cycles 0 to 124 of that step, so its first sample is taken 16 ns before the step starts (`--lag 1` moves this by one edge for diagnosis). The counts go to the model, and they are also compared with the count bank at its capture.
 
-Register writes reach the model in the step where they land in clk_sol. Tile writes land for the window whose solve starts at the next boundary, and output writes for the window scaled next. A commit is applied when the commit pulse is seen in cycle 0, and a solver reset when the reset asserts. Window k is stepped in clk_sol cycle 24 of step k + 2, so every access that can still affect it has landed, and its frame must end in clk_dac cycle 41 of step k + 2. A write that is timed so close to a boundary that its step is ambiguous fails the `write_timing` check.
+Register writes reach the model from what the bench sees at the clk_sol side of the register crossing, whatever sent them, so `host_pipe` needs no copy of the tool's requests. Tile writes land for the window whose solve starts at the next boundary, and output writes for the window scaled next. A commit is applied when the commit pulse is seen in cycle 0, and a solver reset when the reset asserts. Window k is stepped in clk_sol cycle 24 of step k + 2, so every access that can still affect it has landed, and its frame must end in clk_dac cycle 41 of step k + 2. A write that is timed so close to a boundary that its step is ambiguous fails the `write_timing` check.
 
-The trip is judged from `trip_n`. A frame expects live codes when the trip stayed clear from 100 ns before the frame until its end, and safe codes when the trip stayed asserted. A frame during which the trip changed may carry either. The model's own fault latch is cleared before every step, so a step that raises a fault is the only one whose model codes are safe.
+Case events lie at step 50,000 and beyond, out of reach of a short run. Every event of a case is moved by the same shift, which puts the first one at step 100 after the tiles started, and is sent as register writes and a commit request. The model needs no shift, because it takes the writes as they land.
+
+The trip is judged from `trip_n`. A frame expects live codes when the trip stayed clear from 100 ns before the frame until its end, and safe codes when the trip stayed asserted. A frame during which the trip changed may carry either. A trip in the last bit period of a slot frame raises the frame sync one period early, after the 24th bit, and that frame may also carry either code. The model's own fault latch is cleared before every step, so a step that raises a fault is the only one whose model codes are safe.
 
 ## Checks
 
@@ -35,24 +57,52 @@ Each scenario reports these checks, named `scenario.check`.
 | `count_bank`, `code_bank` | no change within two destination cycles of a capture |
 | `timebase` | cycle 0 of clk_sys, clk_sol and clk_dac on the same edge, and every counter on its grid |
 | `registers` | every access that ends without error reached clk_sol once, none arrived without a request, and the model agrees on every error |
-| `load`, `flow` | every load frame taken, every stage finished in time |
+| `protocol` | every reply byte for byte as expected, none missing, none unexpected |
+| `board_frames` | every frame from the board well formed, as above |
+| `mdio` | MDC no faster than 2.5 MHz, MDIO steady on the rising MDC edge, every management frame well formed |
+| `sdram` | no timing violation in the SDRAM model |
+| `load`, `flow` | the image loaded, every stage finished in time |
 
 ## Scenarios
+
+Scenarios sit in a registry. Each file registers its own list with a static `Registration` object, declared in `scenarios.hpp` with the helpers that scenarios share (`bring_up`, `Stretch`, `expect_clear`, `read_case`). `scenarios.cpp` holds the solver scenarios, `scenarios_net.cpp` the network and bridge ones, and `scenarios_units.cpp` the capture, encoder and reset ones. The capture and encoder scenarios also use `unit_probes.sv`, which is bound into the design and reports through DPI calls the encoder lines at every clk_sol edge, the SDRAM model's refresh count, and the first cycle in which each register crossing and clock-crossing FIFO takes transfers again after a reset. It can also hold the solver reset request from the bench, which the boundary sweep needs because the CONTROL path moves a request only in steps of a whole register write.
 
 | Scenario | Case | Also checks |
 |---|---|---|
 | `buck`, `inverter_rl`, `back_to_back` | the converter cases | |
+| `buck_load_step`, `inverter_load_step` | the load-step cases | their events replayed (`events`) |
 | `ladder`, `ladder_exact` | cancellation-heavy matrices | |
 | `full_tile`, `full_tile_link_sums` | both tiles at 20 states, 24 rows and 28 columns, the second with a link split into tightly coupled capacitors | |
 | `latency` | `tb_latency` (buck image, 500 kHz PWM) | a gate edge 1 ps after the first sample of every window (`r4_worst_edge`) |
 | `commit` | back-to-back | eight live values land across a step boundary and take effect together (`r5_commit`) |
-| `solver_reset` | buck | reset in register traffic, trip and safe frames during it, refused accesses, first access after the release (`r6_reset`), frames and latency after reload (`r7_latency_after_reset`) |
+| `solver_reset` | buck | reset in the middle of a register write request, which ends with status 3 at the first refused write, trip and safe frames during it, refused accesses, the next request after the release (`r6_reset`), frames and latency after reload (`r7_latency_after_reset`) |
 | `rxc_stop` | buck | RXC stopped at eight clk_dac offsets, trip and safe frame end within 1 µs of the last RXC edge (`r10_rxc_stop_NN`) |
 | `rxc_plus_100ppm`, `rxc_minus_100ppm` | buck | no trip for a whole run (`r11_no_false_trip`) |
-| `network_reset` | back-to-back | CONTROL bit 3 in the middle of a load frame: the writes before it land and none after, no trip and no PHY clock lost, then a live value and a commit load again (`network_reset`), frames and latency unchanged (`latency_after_network_reset`) |
-| `register_rules` | full tile | COLUMNS writes of 0, 12 and 32 end with error on both tiles and writes of the present values pass, and the frames after them still match the model, which kept the old value (`columns_refused`); coefficient writes to a running tile end with error and change no frame (`coefficient_write_refused`); a coefficient read is not possible through the loader, so `coefficient_read_refused` fails as not run |
+| `network_reset` | back-to-back | CONTROL bit 3 in the middle of a register write request: the writes before it land and none after, no reply, no trip and no PHY clock lost, the request sent again is rejected as stale, a new session with the next epoch, then a live value and a commit load again (`network_reset`), frames and latency unchanged (`latency_after_network_reset`) |
+| `register_rules` | full tile | COLUMNS writes of 0, 12 and 32 end with status 3 on both tiles and writes of the present values pass (`columns_refused`), coefficient writes (`coefficient_write_refused`) and reads (`coefficient_read_refused`) of a running tile end with status 3 and change no frame |
 | `control_in_reset` | buck | CONTROL writes of commit, clear and both, issued while the solver domain is held in reset, end with error in one cycle, and no commit reaches clk_sol (`control_refused_in_reset`) |
 | `faults` | buck | an infinite live value and a flipped coefficient bit each trip within the step that uses them and make the next slot frame safe |
-| `host_silence` | buck | trip 10 ms after the last load frame (long run only) |
+| `arp_icmp` | buck | an ARP request for the board answered and one for another address not (`arp_reply`), ICMP echo of 56 and 1,472 data bytes (`icmp_echo`) |
+| `foreign_frames` | buck | a request to another MAC, to another IP address, to another port and with a bad FCS executes nothing and gets no reply, and FRAMES_RECEIVED, FRAMES_BAD, FRAMES_DROPPED and FRAMES_SENT move by exactly 3, 1, 0 and 1 |
+| `session_rules` | buck | repeated nonce, new nonce, stale epoch, wrong number, cached repeat, six kinds of malformed request, wrong magic and version, and the protocol counters (`session`) |
+| `health` | buck | NET_STATUS after the first status poll, IP_ADDRESS, MAC_HIGH, MAC_LOW, EPOCH and the frame counters (`health`) |
+| `network_reset_load` | buck | network reset halfway through the image, stale reject, new epoch, the whole image again and a clean run (`network_reset_in_load`) |
+| `network_reset_readout` | buck | network reset between two packets of a 256-packet readout, no packet after it, no trip, new epoch, a live value, a commit and a readout again (`network_reset_in_readout`) |
+| `cx_*` | buck | each case of `tests/cases/protocol_counterexamples.json` at the top level, with the register acknowledge held at the clk_sol side of the crossing and the network reset forced where a case asks for it (`counterexample`) |
+| `identity` | buck | ID and VERSION read over the protocol |
+| `capture_ring` | buck | capture registers after power-up, arm, the ring read while capture runs and again after a stop, every ring step against the codes of the slot frames on the pins from the step the arm took effect, no step lost or repeated, WRITE_POSITION and STEPS_WRITTEN against the steps armed and the stop, SDRAM refreshes during it (`capture_ring`) |
+| `capture_triggers` | buck | host trigger with 40 steps after it, trip trigger from an infinite live value on the exact step whose code bank first saw the trip, level trigger rising and falling on channel 7 (gain 0, offset stepped across the level), each with TRIGGER_POSITION, POST_TRIGGER, WRITE_POSITION, writing stopped and the whole ring against the pins (`capture_host_trigger`, `capture_trip_trigger`, `capture_level_rising`, `capture_level_falling`) |
+| `capture_reset` | buck | CONTROL bit 2 between two packets of a 200-packet readout while capture runs: the stream ends, registers at their reset values, readout refused with status 3 until the SDRAM is initialized again, the epoch kept, no trip, frames unchanged, then a capture that matches the pins (`capture_reset`) |
+| `capture_reset_load` | buck | CONTROL bit 2 between two halves of the image: the load starts again and completes, the frames match the model, the session kept, then a capture that matches the pins (`capture_reset_in_load`) |
+| `capture_across_resets` | buck | a solver reset and a network reset in a readout while capture runs: capture stays armed, at most one step lost at the solver reset, every other step against the pins (`capture_across_resets`) |
+| `encoder` | buck | `enc_a`, `enc_b`, `enc_z` against the model in every clk_sol cycle at 3,000 rpm, 8 and 12 counts a step and the catch-up, then at 16 lines backward and forward across the index, ENCODER_STEP committed with each change (`encoder`) |
+| `phy_100` | buck | the PHY at 100 Mb/s with RXC at 25 MHz: trip with PHY clock lost, NET_STATUS 0x1B after a whole status poll, trip cleared back at 1000 Mb/s (`phy_100`) |
+| `reset_boundaries` | buck | for the capture, network and solver domains, an access or a frame met with the first cycle in which the crossing takes transfers again after a domain reset, found by a sweep and shown by a probe on the crossing (`boundary_capture`, `boundary_network`, `boundary_solver`) |
+| `capture_long` | buck | 20 ms of capture with 32 packets read every 1.024 ms (31,250 packets a second), every step against the pins and both rates printed (`capture_rate`, long run only) |
+| `host_silence` | buck | trip 10 ms after the last request (long run only) |
+| `watchdog_fed` | buck | no trip over 16 ms of requests 2 ms apart (long run only) |
+| `host_pipe` | `--case`, buck by default | runs only when named, see below |
 
-Case events (live load steps at step 50,000) lie beyond these runs and are not replayed.
+## Host pipe
+
+`Vtb_top --scenario host_pipe` relays datagrams between the board and a host program. Each message on standard input and output is a 4-byte big-endian length followed by that many bytes of UDP payload. Requests are sent from the host's addresses above, and every datagram that the board sends to the host port is written out. Every other print goes to standard error. The gate pins follow the case of `--case`, and the model follows whatever the requests write, so the program must load an image and clear the trip itself. When standard input ends and the board has been quiet for 100 µs, the checks are printed and the exit status is 0 only if all passed.
