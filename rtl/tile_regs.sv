@@ -109,6 +109,8 @@ module tile_regs
 
   wire mapped = hit_run || hit_status || hit_columns || hit_export || hit_column || hit_mode
              || hit_input || hit_live || hit_phase || hit_group || hit_map || hit_coef;
+  // A tile started with fewer than 13 columns (COLUMNS after a reset) would end
+  // a lane's two rows one cycle apart, which the shared row end cannot take.
   // Sense rows are read from the slot 1 results only, so a group word naming a
   // row of L or above is refused instead of reading a row that is not there.
   wire sense_outside = req_wdata[12:8] >= 5'(LANES) || req_wdata[20:16] >= 5'(LANES)
@@ -116,6 +118,7 @@ module tile_regs
   wire access_error = req_addr[1:0] != 2'd0 || !mapped || (req_write && hit_status)
                    || (hit_coef && (run_shadow || run_held || running))
                    || (req_write && hit_columns && (req_wdata[5:0] < 6'd13 || req_wdata[5]))
+                   || (req_write && hit_run && req_wdata[0] && columns < 6'd13)
                    || (req_write && hit_group && group_field_config && sense_outside);
 
   wire decode    = access == DECODE;

@@ -135,6 +135,7 @@ BusResult System::write_tile(int t, uint32_t offset, uint32_t data) {
   }
 
   if (offset == reg::kRun) {
+    if ((data & 1) && tile.columns < 13) return fail();
     tile.run_shadow = data & 1;
     return ok();
   }

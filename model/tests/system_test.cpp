@@ -131,6 +131,7 @@ TEST(coefficient_write_to_running_tile_rejected) {
   System system;
   uint32_t addr = T0 + reg::coefficient(3, 100);
   write(system, addr, 0x11111111);
+  write(system, T0 + reg::kColumns, 13);
   write(system, T0 + reg::kRun, 1);
   write(system, reg::kControl, 1u << kCommit);
   BusResult rejected = system.write(addr, 0x22222222);
@@ -169,6 +170,7 @@ TEST(initial_step_loads_column_31) {
   coefficient(system, T0, 7, 0, 0, 99.0f);
   write(system, T0 + reg::group_config(1), kLeg | 2u << 6);
   write(system, T0 + reg::group_config(2), kDiode | 1u << 6);
+  write(system, T0 + reg::kColumns, 13);
   write(system, T0 + reg::kRun, 1);
   write(system, reg::kControl, 1u << kCommit);
 
@@ -276,8 +278,10 @@ TEST(operand_kinds_and_phase) {
   coefficient(system, T1, 2, 0, kInitialColumn, -4.0f);
   write(system, T1 + reg::row_mode(2), kKeepState);
   write(system, reg::kControl, 1u << kCommit);
+  write(system, T0 + reg::kColumns, 13);
   write(system, T0 + reg::kRun, 1);
   write(system, reg::kControl, 1u << kCommit);
+  write(system, T1 + reg::kColumns, 13);
   write(system, T1 + reg::kRun, 1);
   write(system, reg::kControl, 1u << kCommit);
 
@@ -462,6 +466,7 @@ TEST(dac_channels_and_encoder) {
   write(system, reg::kControl, 1u << kClearTrip);
   coefficient(system, T1, 13, 0, kInitialColumn, -0.5f);
   write(system, T1 + reg::row_mode(13), kKeepState);
+  write(system, T1 + reg::kColumns, 13);
   write(system, T1 + reg::kRun, 1);
   write(system, reg::kControl, 1u << kCommit);
   write(system, reg::kOutput + reg::dac_source(6), 1u | 13u << 1);

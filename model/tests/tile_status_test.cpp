@@ -134,3 +134,16 @@ TEST(overrun_in_the_step_of_the_solve) {
   CHECK(out.initial[1]);
   CHECK_EQ(out.faults, 1u << (kOverrun0 + 1));
 }
+
+TEST(run_refused_before_columns_written) {
+  System system;
+
+  // COLUMNS is 0 after reset, and a start with it would end rows one cycle apart
+  CHECK(system.write(T0 + reg::kRun, 1).error);
+  CHECK_EQ(read(system, T0 + reg::kRun), 0u);
+  CHECK(!system.write(T0 + reg::kRun, 0).error);
+
+  write(system, T0 + reg::kColumns, 13);
+  CHECK(!system.write(T0 + reg::kRun, 1).error);
+  CHECK_EQ(read(system, T0 + reg::kRun), 1u);
+}
