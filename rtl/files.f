@@ -24,6 +24,7 @@ rtl/sol_decode.sv
 rtl/system_regs.sv
 rtl/crc32.sv
 rtl/async_fifo.sv
+rtl/posted_crossing.sv
 rtl/rgmii_rx.sv
 rtl/phy_clock_monitor.sv
 rtl/host_watchdog.sv

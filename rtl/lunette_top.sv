@@ -184,6 +184,8 @@ module lunette_top
   reg_req_t   sys_sol_req, sol_req, sys_mem_req, mem_req;
   reg_rsp_t   sys_sol_rsp, sol_rsp, sys_mem_rsp, mem_rsp;
   logic [1:0] sys_sol_region, sol_region;
+  logic       sys_sol_fence, sys_sol_drained, sys_sol_failed;
+  logic [8:0] sys_sol_index;
   logic       clear_trip, commit_sys, commit, watchdog_enable;
   logic       trip, trip_sys;
   logic [9:0] fault_sys;
@@ -191,6 +193,8 @@ module lunette_top
   system_regs #(.MAC_ADDRESS(MAC_ADDRESS)) u_sysregs (
     .clk(clk_sys), .rst(rst_sys), .bus_req, .bus_rsp,
     .sol_req(sys_sol_req), .sol_region(sys_sol_region), .sol_rsp(sys_sol_rsp),
+    .sol_fence(sys_sol_fence), .sol_index(sys_sol_index), .sol_drained(sys_sol_drained),
+    .sol_failed(sys_sol_failed),
     .pll0_locked, .pll1_locked, .timebase_aligned(sys_aligned && dac_aligned && !sys_slip && !sol_slip_sync[1] && !dac_slip_sync[1]),
     .sol_in_reset(rst_sol), .mem_in_reset(rst_mem), .net_in_reset(rst_net_sys),
     .trip(trip_sys), .fault(fault_sys), .step_count,
@@ -203,9 +207,10 @@ module lunette_top
     .responses_cached
   );
 
-  bus_crossing u_sol_crossing (
-    .clk_src(clk_sys), .rst_src(rst_sys), .src_req(sys_sol_req), .src_rsp(sys_sol_rsp),
-    .src_region(sys_sol_region),
+  posted_crossing u_sol_crossing (
+    .clk_src(clk_sys), .rst_src(rst_sys), .src_req(sys_sol_req), .src_region(sys_sol_region),
+    .src_fence(sys_sol_fence), .src_index(sys_sol_index), .src_rsp(sys_sol_rsp),
+    .src_drained(sys_sol_drained), .src_failed(sys_sol_failed),
     .clk_dst(clk_sol), .rst_dst(rst_sol), .dst_req(sol_req), .dst_region(sol_region),
     .dst_rsp(sol_rsp)
   );

@@ -286,7 +286,7 @@ module udp_bridge (
   logic parse_ready;
   assign parse_take = rx_valid && parse_ready;
 
-  // classification in two cycles: equality flags, then the class
+  // classification in three cycles: equality flags, the class, then the job
   logic   flag_open, flag_nonce, flag_epoch, flag_cached, flag_expected;
   logic [31:0] next_epoch, next_number;
   class_t decided, parse_class;
@@ -343,7 +343,7 @@ module udp_bridge (
 
   // The class is registered in P_CLASS, the job in P_BUILD, and the job is
   // handed over from its register. The tables it carries cannot change
-  // meanwhile, for the same reason as in the two-cycle compare.
+  // meanwhile, as noted at view_held.
   job_t parsed_job;
 
   always_ff @(posedge clk) begin
@@ -1016,8 +1016,9 @@ module udp_bridge (
   logic [8:0]  fetch_index;
 
   // A packet is found ready one cycle ahead of its grant. Every way it can
-  // stop being ready, other than readout_available falling, passes through
-  // a grant, and the transmitter is busy in the cycle after it.
+  // stop being ready passes through a grant, after which the transmitter is
+  // busy, or through readout_available falling, which also clears
+  // stream_active, so both stay in the grant itself.
   logic stream_due;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -1026,7 +1027,8 @@ module udp_bridge (
   end
 
   assign grant_respond = !tx_busy && respond_valid;
-  assign grant_stream  = !tx_busy && !respond_valid && stream_due && readout_available;
+  assign grant_stream  = !tx_busy && !respond_valid && stream_due && stream_active
+                         && readout_available;
 
   assign transfer    = tx_busy && tx_ready;
   assign word_end    = transfer && byte_index == 2'd3;
