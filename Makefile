@@ -77,8 +77,10 @@ accuracy-rounding: model-test
 	PYTHONPATH=tools python3 -m lunette.rounding --work $(BUILD)/rounding \
 	  tests/cases/circuits/*.json | tee $(BUILD)/rounding.txt
 
-full: seeds ooc-lane accuracy tb-long units
+full: seeds ooc-lane ooc-units accuracy tb-long units
 
 include tb/top/top.mk
 include verif/murphi/model.mk
 include flow/units.mk
+include flow/ooc_units.mk
+include flow/grown.mk

@@ -31,10 +31,12 @@ for extra in ${EXTRA_CLOCKS:-}; do
     clock_args+=(--clock "$extra")
 done
 
+# The static placer never settles the block RAMs of some units (RAM overlap
+# stays at 50 %), so PLACER=heap can be given.
 # A timing failure makes nextpnr exit nonzero, but its report is still read below
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
     --json "$out/netlist.json" --pre-pack "$out/clock.py" --report "$out/report.json" \
-    --placer static --seed "$seed" --threads 2 -q -l "$out/pnr.log" || true
+    --placer "${PLACER:-static}" --seed "$seed" --threads 2 -q -l "$out/pnr.log" || true
 
 python3 tools/timing_report.py --report "$out/report.json" --log "$out/pnr.log" \
     "${clock_args[@]}" > "$out/timing.txt" && status=0 || status=$?

@@ -237,8 +237,10 @@ module net_rx #(
   logic        store_window;
   logic        store_byte;
   logic        room;
+  logic [11:0] free_span;
 
   assign store_byte = word_byte && state == S_FRAME && store_window && !overflow;
+  assign free_span  = release_address - write_address;
 
   // Room is judged from the previous cycle's addresses. At most one byte is
   // written per cycle and the reader only frees space, so two free bytes a
@@ -250,7 +252,7 @@ module net_rx #(
       buffer_address <= '0;
       buffer_data    <= '0;
     end else begin
-      room           <= release_address - write_address - 1'b1 >= 12'd2;
+      room           <= free_span == 12'd0 || free_span >= 12'd3;
       buffer_write   <= store_byte && room;
       buffer_address <= write_address;
       buffer_data    <= data;
