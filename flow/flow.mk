@@ -57,19 +57,22 @@ SEED_DIR = $(FLOW_DIR)/seed$(SEED)
 ROUTER ?=
 
 # Clocks with no interior paths (clk_sys90, clk_mem_pin) are checked against
-# their derived constraint. clk_mem is left out while the SDRAM controller is
-# not built, because nothing else runs on it and synthesis removes its net.
+# their derived constraint.
 TIMING_CLOCKS ?= --clock clk_sys=125 --clock clk_sys90=125 --clock clk_sol=75 --clock clk_dac=50 \
-                 --clock clk_mem_pin=100 --clock 'clk_rx|rgmii_rxc=125'
+                 --clock clk_mem=100 --clock clk_mem_pin=100 --clock 'clk_rx|rgmii_rxc=125'
 
 # Routed delay bounds of the crossings, which nextpnr does not time. The PLL0
 # outputs share one VCO, so the clk_sol start detector needs its clk_dac
 # sample within 6.6 ns and the step marker must reach clk_sys within 8 ns
-# less setup. The held data of the register crossing and the code bank have a
-# destination period or more.
+# less setup. The held data of the register crossings and the code bank have a
+# destination period or more. The Gray pointers of the capture FIFOs and the
+# held packet number must arrive within the shorter period of the two clocks,
+# 10 ns between clk_sol and clk_mem and 8 ns between clk_mem and clk_sys.
 TIMING_CROSSINGS ?= --cross clk_dac:clk_sol=6.0 --cross clk_sol:clk_sys=7.0 \
                     --cross clk_sol:clk_dac=13.0 --cross clk_sys:clk_sol=13.0 \
-                    --cross rgmii_rxc:clk_sys=8.0 --cross clk_sys:rgmii_rxc=8.0
+                    --cross rgmii_rxc:clk_sys=8.0 --cross clk_sys:rgmii_rxc=8.0 \
+                    --cross clk_sol:clk_mem=10.0 \
+                    --cross clk_mem:clk_sys=8.0 --cross clk_sys:clk_mem=8.0
 
 # The old report is removed first because a failing run may not rewrite it.
 # The default placer is used: on the whole design the static placer never
