@@ -898,6 +898,9 @@ module udp_bridge (
 
   logic        stream_active;
   logic [31:0] stream_epoch, stream_number;
+  logic [47:0] stream_mac;
+  logic [31:0] stream_ip;
+  logic [15:0] stream_port;
   logic [14:0] stream_next, stream_last;
   logic [14:0] fetch_next;
   logic [8:0]  fetch_owed;
@@ -925,6 +928,9 @@ module udp_bridge (
       stream_active        <= 1'b0;
       stream_epoch         <= '0;
       stream_number        <= '0;
+      stream_mac           <= '0;
+      stream_ip            <= '0;
+      stream_port          <= '0;
       stream_next          <= '0;
       stream_last          <= '0;
       fetch_next           <= '0;
@@ -941,6 +947,9 @@ module udp_bridge (
         stream_active <= 1'b1;
         stream_epoch  <= respond_job.epoch;
         stream_number <= respond_job.number;
+        stream_mac    <= respond_job.mac;
+        stream_ip     <= respond_job.ip;
+        stream_port   <= respond_job.port;
         stream_next   <= respond_job.first[14:0];
         stream_last   <= respond_job.second[14:0];
       end else if (stream_stop) begin
@@ -1141,10 +1150,16 @@ module udp_bridge (
         from_packet    <= grant_stream;
         payload_buffer <= respond_job.after.cache_buffer;
         tx_length      <= {5'd0, grant_words, 2'b00};
+        // readout packets go to the host of their readout request, whoever
+        // was answered in between
         if (grant_respond) begin
           tx_dst_mac  <= respond_job.mac;
           tx_dst_ip   <= respond_job.ip;
           tx_dst_port <= respond_job.port;
+        end else begin
+          tx_dst_mac  <= stream_mac;
+          tx_dst_ip   <= stream_ip;
+          tx_dst_port <= stream_port;
         end
       end else if (transfer) begin
         byte_index <= byte_index + 2'd1;

@@ -128,6 +128,7 @@ struct Frame {
     Bytes bytes;
     uint64_t cycle;
     uint32_t step;
+    uint32_t ip = 0;
 };
 
 struct Access {
@@ -147,6 +148,7 @@ public:
 
     // receive side
     std::deque<Bytes> rx_queue;
+    std::deque<uint32_t> rx_sources;
     size_t rx_position = 0;
 
     // transmit side
@@ -207,7 +209,12 @@ public:
         return rng;
     }
 
-    void send(const Bytes &b) { rx_queue.push_back(b); }
+    uint32_t source_ip = HOST_IP;
+
+    void send(const Bytes &b) {
+        rx_queue.push_back(b);
+        rx_sources.push_back(source_ip);
+    }
 
     void tick() {
         // inputs for this edge
@@ -219,7 +226,7 @@ public:
             top.rx_last = rx_position + 1 == d.size();
             top.rx_length = uint16_t(d.size());
             top.rx_src_mac = HOST_MAC;
-            top.rx_src_ip = HOST_IP;
+            top.rx_src_ip = rx_sources.front();
             top.rx_src_port = HOST_PORT;
         } else {
             top.rx_data = 0;
@@ -253,6 +260,7 @@ public:
         uint8_t tx_byte = top.tx_data;
         bool tx_end = top.tx_last;
         uint16_t tx_len = top.tx_length;
+        uint32_t tx_ip = top.tx_dst_ip;
         if (tx_in_frame && !top.tx_valid) tx_errors++;
         uint64_t req = top.bus_req;
         bool req_valid = req >> 57 & 1;
@@ -277,6 +285,7 @@ public:
         if (rx_take) {
             if (++rx_position == rx_queue.front().size()) {
                 rx_queue.pop_front();
+                rx_sources.pop_front();
                 rx_position = 0;
             }
         }
@@ -289,7 +298,7 @@ public:
             tx_bytes.push_back(tx_byte);
             if (tx_end) {
                 if (tx_bytes.size() != tx_length_held) tx_errors++;
-                frames.push_back({tx_bytes, cycle, step});
+                frames.push_back({tx_bytes, cycle, step, tx_ip});
                 if (trace) {
                     std::fprintf(trace, "%llu frame", (unsigned long long)cycle);
                     for (uint8_t x : tx_bytes) std::fprintf(trace, " %02X", x);
@@ -403,6 +412,7 @@ public:
         tick();
         top.rst = 0;
         rx_queue.clear();
+        rx_sources.clear();
         rx_position = 0;
         tx_in_frame = false;
         tx_bytes.clear();
@@ -633,6 +643,34 @@ void test_readout(Bench &b, uint32_t e, uint32_t &n) {
         packets_ok = packets_ok && f == packet_frame(e, stream, index++);
     }
     check(packets_ok && index == 18, "readout.packets_in_order", std::to_string(index));
+
+    // a stale request from a second host during a stream is answered to that
+    // host, and the stream's packets still go to the first
+    b.send(readout_request(e, n, 20, 27));
+    b.next_frame(got);
+    n++;
+    b.run_until([&] { return !b.frames.empty(); });
+    b.source_ip = HOST_IP + 1;
+    b.send(read_request(e + 5, 1, 1, 0x000018));
+    b.source_ip = HOST_IP;
+    std::vector<Frame> mixed;
+    b.run_until([&] {
+        while (!b.frames.empty()) {
+            mixed.push_back(b.frames.front());
+            b.frames.pop_front();
+        }
+        return mixed.size() >= 9;
+    });
+    bool to_first = true, stale_to_second = false;
+    for (auto &f : mixed) {
+        if (f.bytes.size() > 16 && f.bytes[3] == 0x87) to_first = to_first && f.ip == HOST_IP;
+        else if (f.bytes.size() >= 4 && f.bytes[3] == 0x82) stale_to_second = f.ip == HOST_IP + 1;
+    }
+    std::string kinds;
+    for (auto &f : mixed)
+        kinds += " " + std::to_string(f.bytes.size() > 3 ? f.bytes[3] : 0) + "@" + std::to_string(f.ip & 0xFF);
+    check(to_first && stale_to_second, "readout.packets_follow_their_request",
+          std::to_string(mixed.size()) + " frames:" + kinds);
 
     // a later readout replaces the stream
     b.send(readout_request(e, n, 100, 199));
