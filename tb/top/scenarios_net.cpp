@@ -599,7 +599,8 @@ void Replay::run(const json& cases, const std::string& name) {
   const json& steps_list = found->at("steps");
   int64_t quiet = 40 * 1000000;
 
-  // steps sent back to back are judged together with the step that follows
+  // Bus writes are counted from the last step that judged them, because a
+  // held write lands in a later step than the one that sent it.
   std::vector<uint32_t> bus_want;
   size_t bus_from = bench_.landings().size();
   bool bus_judged = false;
@@ -665,9 +666,11 @@ void Replay::run(const json& cases, const std::string& name) {
       check_.expect(got == bus_want, format("step %zu: %zu writes of the test data reached clk_sol, expected %zu",
                                             i + 1, got.size(), bus_want.size()));
     }
-    bus_want.clear();
-    bus_from = bench_.landings().size();
-    bus_judged = false;
+    if (bus_judged) {
+      bus_want.clear();
+      bus_from = bench_.landings().size();
+      bus_judged = false;
+    }
   }
 
   // one epoch register write per new nonce

@@ -20,6 +20,8 @@ std::map<std::string, Boundary> boundaries;
 
 // solver reset request held over this span of time
 int64_t reset_from = -1, reset_until = -1;
+// bit 0 the solver domain, bit 1 the capture domain
+int reset_domains = 1;
 }  // namespace units
 
 namespace {
@@ -752,66 +754,6 @@ std::string boundary_names(const std::string& part) {
   return names.empty() ? "none" : names;
 }
 
-// A domain reset through CONTROL, then quick writes of IP_ADDRESS with its
-// present value and slow writes through another crossing, then the target
-// access, all in one request. The target is refused while the crossing is
-// down. The quick writes take 7 or 8 clk_sys cycles each, so the slow ones
-// shift the target by the other residues until it meets the first cycle in
-// which the crossing takes accesses again.
-void sweep_crossing(Bench& bench, Check& check, const std::string& where, unsigned reset_bit, const Write& slow,
-                    const Write& target) {
-  Host& host = bench.host();
-  units::Boundary start = boundary(where);
-  long attempts = 0, refused = 0, accepted = 0;
-  int hit_quick = -1, hit_slow = -1;
-  int64_t nearest = kNever;
-  for (int phase = 0; phase < 5 && hit_quick < 0; phase++)
-    for (int slow_writes = 0; slow_writes <= 3 && hit_quick < 0; slow_writes++)
-      for (int quick = 0; quick <= 6; quick++) {
-        std::vector<Write> writes = {{kControl, 1u << reset_bit}};
-        for (int i = 0; i < slow_writes; i++) writes.push_back(slow);
-        for (int i = 0; i < quick; i++) writes.push_back({net_reg::kIpAddress, kBoardIp});
-        writes.push_back(target);
-        Expect judged;
-        judged.judged_by_caller = true;
-        host.send_at(bench.step_start(bench.step_of(bench.now()) + 2) + phase * kSysPeriod);
-        int64_t sent = bench.now();
-        Reply reply = host.write_pairs(writes, judged, "reset and a first access");
-        bench.advance(bench.now() + 2 * kMicrosecond);
-        attempts++;
-        bool done = reply.answered && reply.packet.status == kDone && reply.packet.count == writes.size();
-        bool refused_target =
-            reply.answered && reply.packet.status == kBusError && reply.packet.count == writes.size() - 1;
-        check.expect(done || refused_target, format("%d slow and %d quick writes: reply %s, expected status 0, or "
-                                                    "status 3 at the target",
-                                                    slow_writes, quick,
-                                                    reply.answered ? hex(reply.bytes).c_str() : "missing"));
-        refused += refused_target ? 1 : 0;
-        accepted += done ? 1 : 0;
-        units::Boundary seen = boundary(where);
-        const Access* access = nullptr;
-        for (const Access& item : bench.accesses())
-          if (item.start >= sent && item.addr == target.addr && item.data == target.data) access = &item;
-        if (access && seen.time >= sent && std::llabs(access->start - seen.time) < std::llabs(nearest))
-          nearest = access->start - seen.time;
-        if (done && seen.time >= sent && seen.last_offered && seen.last_taken) {
-          hit_quick = quick;
-          hit_slow = slow_writes;
-          break;
-        }
-        if (done || !reply.answered) break;
-      }
-  units::Boundary end = boundary(where);
-  check.expect(end.ups > start.ups, format("no release seen at %s (probes: %s)", where.c_str(),
-                                           boundary_names(where).c_str()));
-  check.expect(hit_quick >= 0, format("no access taken in the first cycle after the release in %ld attempts "
-                                      "(%ld releases, %ld with an access offered, nearest %+.0f ns)",
-                                      attempts, end.ups - start.ups, end.offered - start.offered, nearest / 1000.0));
-  check.summary(format("%ld attempts, %ld refused at the target, %ld taken, one taken in the first cycle after %d slow "
-                       "and %d quick writes (%s)",
-                       attempts, refused, accepted, hit_slow, hit_quick, boundary_names(where).c_str()));
-}
-
 void reset_boundaries(Bench& bench, const Options& options) {
   Case data;
   if (!read_case(bench, "buck", data)) return;
@@ -821,11 +763,72 @@ void reset_boundaries(Bench& bench, const Options& options) {
   // capture: TRIGGER_LEVEL through the clk_mem crossing, read back after
   {
     Check& check = bench.check("boundary_capture");
-    sweep_crossing(bench, check, "u_mem_crossing", lunette::kResetCapture,
-                   {lunette::reg::tile(0) + lunette::reg::live(14), 0x4C4E0000}, {kTriggerLevel, 0x1234});
+    // The posted writes leave no access of a request slower than another by
+    // less than a whole write, so the capture reset is held from the bench,
+    // as for the solver below, and moved a clk_sys cycle at a time.
+    const std::string where = "u_mem_crossing";
+    units::Boundary start = boundary(where);
+    host.send_at(bench.step_start(bench.step_of(bench.now()) + 2));
+    Reply dry = host.write_pairs({{kTriggerLevel, 0x1200}}, Expect(), "TRIGGER_LEVEL without a reset");
+    int64_t access_delay = -1;
+    for (const Access& item : bench.accesses())
+      if (item.addr == kTriggerLevel && item.data == 0x1200) access_delay = item.start - dry.sent;
+    check.expect(dry.answered && access_delay > 0, "TRIGGER_LEVEL without a reset was not written");
+
+    long attempts = 0, refused = 0, accepted = 0;
+    int hit = -1, hit_phase = -1;
+    uint32_t last_taken = 0x1200;
+    int phase = 0, shift = -40;
+    bool taken_in_phase = false;
+    units::reset_domains = 2;
+    for (int attempt = 0; phase < 10 && hit < 0 && access_delay > 0; attempt++) {
+      uint32_t value = 0x1300 + uint32_t(attempt & 0xFF);
+      int64_t send = bench.step_start(bench.step_of(bench.now()) + 2) + phase * kSysPeriod;
+      int64_t access = send + access_delay;
+      units::reset_from = access - 360000 + shift * kSysPeriod;
+      units::reset_until = units::reset_from + 16 * kSysPeriod;
+      host.send_at(send);
+      Expect judged;
+      judged.judged_by_caller = true;
+      Reply reply = host.write_pairs({{kTriggerLevel, value}}, judged, "TRIGGER_LEVEL near the end of a capture reset");
+      bench.advance(bench.now() + 2 * kMicrosecond);
+      attempts++;
+      bool done = reply.answered && reply.packet.status == kDone && reply.packet.count == 1;
+      bool refused_write = reply.answered && reply.packet.status == kBusError && reply.packet.count == 0;
+      check.expect(done || refused_write, format("reply %s, expected status 0, or 3 with count 0",
+                                                 reply.answered ? hex(reply.bytes).c_str() : "missing"));
+      refused += refused_write ? 1 : 0;
+      accepted += done ? 1 : 0;
+      if (done) last_taken = value;
+      units::Boundary seen = boundary(where);
+      if (done && seen.time >= send && seen.last_offered && seen.last_taken) {
+        hit = shift;
+        hit_phase = phase;
+      }
+      taken_in_phase = taken_in_phase || done;
+      shift++;
+      if ((refused_write && taken_in_phase) || shift > 60) {
+        phase++;
+        shift = -40;
+        taken_in_phase = false;
+      }
+    }
+    units::reset_from = units::reset_until = -1;
+    units::reset_domains = 1;
+    units::Boundary end = boundary(where);
+    check.expect(hit >= 0, format("no write taken in the first cycle after the release in %ld attempts (%ld releases, "
+                                  "%ld with an access offered, probes %s)",
+                                  attempts, end.ups - start.ups, end.offered - start.offered,
+                                  boundary_names(where).c_str()));
+    check.summary(format("%ld attempts, %ld refused, %ld taken, one taken in the first cycle after the release at "
+                         "request phase %d and reset shift %d",
+                         attempts, refused, accepted, hit_phase, hit));
+
+    // a capture reset clears TRIGGER_LEVEL, so the last taken write must read back
+    bench.advance(bench.now() + 300 * kMicrosecond);
     uint32_t level = 0;
     host.read_word(kTriggerLevel, level, "TRIGGER_LEVEL after the sweep");
-    check.expect(level == 0x1234, format("TRIGGER_LEVEL reads %X after the last taken write", level));
+    check.expect(level == last_taken, format("TRIGGER_LEVEL reads %X, the last taken write was %X", level, last_taken));
     check.expect(!bench.trip_pin(), "trip asserted by capture resets");
   }
 
@@ -901,9 +904,11 @@ void reset_boundaries(Bench& bench, const Options& options) {
     int hit = -1, hit_phase = -1;
     // The release reaches clk_sys through a clk_sol flop, so it lands on
     // three of every five clk_sys edges, and the write is moved over five
-    // request phases to meet one of them.
-    for (int attempt = 0; attempt < 5 * 14 && hit < 0 && access_delay > 0; attempt++) {
-      int phase = attempt / 14, shift = 10 + attempt % 14;
+    // request phases to meet one of them. In each phase the reset moves
+    // later until the write is refused.
+    int phase = 0, shift = -40;
+    bool taken_in_phase = false;
+    for (int attempt = 0; phase < 5 && hit < 0 && access_delay > 0; attempt++) {
       uint32_t marker = 0x53544600 + uint32_t(attempt);
       int64_t send = bench.step_start(bench.step_of(bench.now()) + 2) + phase * kSysPeriod;
       int64_t access = send + access_delay;
@@ -931,6 +936,13 @@ void reset_boundaries(Bench& bench, const Options& options) {
       if (done && seen.time >= send && seen.last_offered && seen.last_taken) {
         hit = shift;
         hit_phase = phase;
+      }
+      taken_in_phase = taken_in_phase || done;
+      shift++;
+      if ((refused_write && taken_in_phase) || shift > 60) {
+        phase++;
+        shift = -40;
+        taken_in_phase = false;
       }
     }
     units::reset_from = units::reset_until = -1;
@@ -966,7 +978,7 @@ Registration unit_scenarios({
 extern "C" void tb_sdram_refreshes(int count) { tb::units::refreshes = unsigned(count); }
 
 extern "C" int tb_solver_reset_request(long long time) {
-  return time >= tb::units::reset_from && time < tb::units::reset_until ? 1 : 0;
+  return time >= tb::units::reset_from && time < tb::units::reset_until ? tb::units::reset_domains : 0;
 }
 
 extern "C" void tb_boundary(const char* where, long long time, int offered, int taken) {

@@ -144,11 +144,23 @@ module tb_top (
   assign trip            = dut.trip;
   assign fault           = dut.fault_sys;
 
-  // The tile side sees no access while hold_sol is high, so the crossing
-  // waits for its acknowledge as long as the test needs.
-  always @(hold_sol)
-    if (hold_sol) force dut.sol_req.valid = 1'b0;
-    else          release dut.sol_req.valid;
+  // The regions see no access while hold_sol is high, so the crossing waits
+  // for its acknowledge as long as the test needs. The valid of each region
+  // is forced to the decode of sol_decode gated by the hold, from the first
+  // hold on, because a released variable would keep the forced value until
+  // its process runs again.
+  logic held, tile0_valid, tile1_valid, output_valid;
+
+  initial held = 1'b0;
+  always @(posedge hold_sol) held = 1'b1;
+
+  assign tile0_valid  = dut.sol_req.valid && dut.sol_region == 2'd1 && !hold_sol;
+  assign tile1_valid  = dut.sol_req.valid && dut.sol_region == 2'd2 && !hold_sol;
+  assign output_valid = dut.sol_req.valid && dut.sol_region == 2'd3 && !hold_sol;
+
+  always @(held or tile0_valid)  if (held) force dut.tile0_req.valid = tile0_valid;
+  always @(held or tile1_valid)  if (held) force dut.tile1_req.valid = tile1_valid;
+  always @(held or output_valid) if (held) force dut.output_req.valid = output_valid;
 
   always @(force_network_reset)
     if (force_network_reset) force dut.reset_net_request = 1'b1;
@@ -158,12 +170,16 @@ module tb_top (
   // inject. Each lane keeps a byte and its parity bit per block, so bit n of
   // the word is bit n % 8 of block n / 8, and the parity stays, so the next
   // scheduled read of the word sees a parity error.
+  logic [3:0] inject_position;
+
+  assign inject_position = {1'b0, inject_bit[2:0]};
+
   for (genvar l = 0; l < 12; l++) begin : g_inject
     for (genvar b = 0; b < 4; b++) begin : g_block
       always @(posedge inject) begin
         if (inject_lane == 4'(l) && inject_bit[5:3] == 3'(b))
-          dut.u_tile0.pairs[l / 2].pair_unit.g_lane[l % 2].lane_unit.coef.g_block[b].memory[inject_word][inject_bit[2:0]] =
-            !dut.u_tile0.pairs[l / 2].pair_unit.g_lane[l % 2].lane_unit.coef.g_block[b].memory[inject_word][inject_bit[2:0]];
+          dut.u_tile0.pairs[l / 2].pair_unit.g_lane[l % 2].lane_unit.coef.g_block[b].memory[inject_word][inject_position] =
+            !dut.u_tile0.pairs[l / 2].pair_unit.g_lane[l % 2].lane_unit.coef.g_block[b].memory[inject_word][inject_position];
       end
     end
   end

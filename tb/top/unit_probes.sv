@@ -66,21 +66,25 @@ module fifo_boundary_probe (
 
 endmodule
 
-// A solver domain reset request held from the bench at chosen clk_sys edges,
-// the same request that a CONTROL write makes for 16 cycles
+// A solver or capture domain reset request held from the bench at chosen
+// clk_sys edges, the same request that a CONTROL write makes for 16 cycles
 module reset_request_driver (
   input logic clk_sys
 );
 
   import "DPI-C" function int tb_solver_reset_request(input longint time_ps);
 
-  logic request = 1'b0;
+  logic [1:0] request = 2'b00;
 
-  always @(posedge clk_sys) request <= tb_solver_reset_request($time) != 0;
+  always @(posedge clk_sys) request <= 2'(tb_solver_reset_request($time));
 
-  always @(request)
-    if (request) force lunette_top.reset_sol_request = 1'b1;
-    else         release lunette_top.reset_sol_request;
+  always @(request[0])
+    if (request[0]) force lunette_top.reset_sol_request = 1'b1;
+    else            release lunette_top.reset_sol_request;
+
+  always @(request[1])
+    if (request[1]) force lunette_top.reset_mem_request = 1'b1;
+    else            release lunette_top.reset_mem_request;
 
 endmodule
 
