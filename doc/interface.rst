@@ -65,56 +65,56 @@ Ports). Directions are seen from the FPGA.
      - left, 7
      - LVCMOS25
      - clk_sys
-     - management clock, held low (not built)
+     - MDIO management clock, clk_sys divided by 64 (1.95 MHz), fabric register
    * - ``phy_mdio``
      - 1
      - inout
      - left, 7
      - LVCMOS25
      - clk_sys
-     - management data, released (not built)
+     - MDIO management data, driven on the falling edge of ``phy_mdc`` and sampled through a two-flop synchronizer, fabric registers
    * - ``phy_reset_n``
      - 1
      - out
      - left, 7
      - LVCMOS25
      - clk_sys
-     - PHY reset, released 10 ms after lock
+     - PHY reset, low for ``PHY_RESET_CYCLES`` (10 ms) after power-on or lock, fabric register
    * - ``sdram_clk``
      - 1
      - out
      - right, 2
      - LVCMOS33
      - clk_mem_pin
-     - SDRAM clock (ODDRX1F)
+     - SDRAM clock (ODDRX1F), clk_mem delayed by 210 degrees
    * - ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``
      - 5
      - out
      - right, 2 and 3
      - LVCMOS33
      - clk_mem
-     - SDRAM command, held at deselect with CKE low (not built)
+     - SDRAM command (ODDRX1F). CKE is low while the capture domain is in reset
    * - ``sdram_ba``, ``sdram_a``
      - 2, 13
      - out
      - right, 2 and 3
      - LVCMOS33
      - clk_mem
-     - SDRAM bank and address, held at zero (not built)
+     - SDRAM bank and address (ODDRX1F)
    * - ``sdram_dq``
      - 16
      - inout
      - right, 2 and 3
      - LVCMOS33
      - clk_mem
-     - SDRAM data, released (not built)
+     - SDRAM data, ODDRX1F out and IDDRX1F in (rising-edge sample only). The output enable comes from a fabric register one cycle behind the data register
    * - ``sdram_dqm``
      - 2
      - out
      - right, 2 and 3
      - LVCMOS33
      - clk_mem
-     - SDRAM byte masks, held high (not built)
+     - SDRAM byte masks (ODDRX1F), high until the mode register is loaded and low afterwards
    * - ``gate_in``
      - 24
      - in
@@ -149,7 +149,7 @@ Ports). Directions are seen from the FPGA.
      - bottom group
      - LVCMOS33
      - clk_sol
-     - encoder emulation, held low (not built)
+     - encoder emulation lines, fabric registers (section Encoder lines)
    * - ``trip_n``
      - 1
      - out
@@ -158,9 +158,15 @@ Ports). Directions are seen from the FPGA.
      - async assert
      - trip output, low when tripped
 
-The bottom group is bank 4 and the lowest ball rows of banks 6 and 3, because
-bank 4 has only 14 general-purpose pins and the group needs 52. The
-specification gives the arithmetic.
+The RGMII, SDRAM and DAC pins leave and enter through I/O registers (ODDRX1F
+and IDDRX1F), so their timing at the balls does not depend on placement. The
+other outputs (``phy_mdc``, ``phy_mdio``, ``phy_reset_n``, the encoder lines and
+``trip_n``) come from fabric flip-flops, and the gate inputs enter a fabric
+register ahead of their synchronizer. The interface timing of the SDRAM is
+budgeted in the specification (section Interface timing budget). The bottom
+group is bank 4 and the lowest ball rows of banks 6 and 3, because bank 4 has
+only 14 general-purpose pins and the group needs 52. The specification gives
+the arithmetic.
 
 Clocks
 ------
@@ -182,7 +188,7 @@ Clocks
      - PLL0 CLKOP, VCO 750 MHz
      - 125
      - 125
-     - register bus, system registers, load-frame receiver (bridge), gate sampler, host watchdog, PHY clock monitor count
+     - register bus, system registers, network stack (``rst_net_sys``), bridge, PHY management, capture readout port, gate sampler, host watchdog, PHY clock monitor count
    * - clk_sys90
      - PLL0 CLKOS, 90 degrees
      - 125
@@ -192,7 +198,7 @@ Clocks
      - PLL0 CLKOS2
      - 75
      - 75
-     - tiles, input formation, DAC scaling, fault latch
+     - tiles, input formation, DAC scaling, encoder, fault latch, capture code FIFO write side
    * - clk_dac
      - PLL0 CLKOS3
      - 50
@@ -202,17 +208,17 @@ Clocks
      - PLL1 CLKOP, VCO 600 MHz
      - 100
      - 100
-     - SDRAM controller and capture (not built)
+     - SDRAM controller, capture ring, triggers and capture registers (``rst_mem``)
    * - clk_mem_pin
      - PLL1 CLKOS
-     - 100, at 180 degrees until the SDRAM budget sets its phase
+     - 100, at 210 degrees (5.83 ns after clk_mem), from the SDRAM interface budget
      - 100
      - ``sdram_clk`` only
    * - clk_rx
      - ``rgmii_rxc``
      - 125
      - not related
-     - RGMII receive, RXC divider
+     - RGMII receive, receive FIFO write side (``rst_rx``), RXC divider (``rst_rx_por``)
 
 Register bus
 ------------
@@ -221,7 +227,7 @@ The register bus is a 32-bit bus in clk_sys with one transfer outstanding.
 A master raises ``valid`` with ``write``, ``addr`` and ``wdata`` and holds them
 until ``ready`` is high for one cycle, which also returns ``rdata`` and
 ``error``. Addresses are byte addresses and must be word aligned. The region is
-selected by ``addr[23:20]``.
+selected by ``addr[23:20]``. The only master is the bridge.
 
 .. list-table::
    :header-rows: 1
@@ -229,36 +235,62 @@ selected by ``addr[23:20]``.
    * - ``addr[23:20]``
      - Region
      - Domain
+     - Crossing
      - ``valid`` to ``ready``
    * - 0
      - system
      - clk_sys
-     - one cycle
+     - none
+     - one cycle once the posted queue is empty
    * - 1
      - tile 0 (grid side)
      - clk_sol
-     - at most 104 ns, 136 ns for a coefficient read
+     - posted
+     - a write one cycle while the queue has room, a read once every entry ahead of it and the read itself have run
    * - 2
      - tile 1 (machine side)
      - clk_sol
+     - posted
      - as tile 0
    * - 3
      - output (DAC channels, encoder)
      - clk_sol
-     - at most 80 ns
+     - posted
+     - as tile 0
    * - 4
-     - capture (not built)
+     - capture
      - clk_mem
-     - one cycle, always with ``error``
+     - request and acknowledge toggles
+     - once the posted queue is empty, up to 9 clk_sys cycles (72 ns)
 
-Accesses to regions 1 to 3 cross into clk_sol with a request and acknowledge
-toggle pair. The crossing takes one clk_sys cycle to start, two clk_sol
-synchronizer flops, the region's own clk_sol cycles (1 for the output region,
-3 for a tile register, 5 for a coefficient read), one clk_sol cycle to toggle
-the acknowledge, and two clk_sys synchronizer flops and the response
-register. At the worst of the five phases between clk_sys and clk_sol edges
-``ready`` rises 80, 104 or 136 ns (10, 13 or 17 clk_sys cycles) after
-``valid``.
+Accesses to regions 1 to 3 cross into clk_sol through the posted crossing, a
+queue of 16 entries that an executor in clk_sol runs in order, one access at
+a time. A tile register takes four clk_sol cycles per access (a coefficient
+read a few more, while the lane answers) and an output register two. A write
+is acknowledged in the cycle after ``valid`` as soon as it is queued, without
+``error``, and it takes effect later in clk_sol. A read is
+queued like a write, so it sees every write queued before it, and is answered
+with the executor's ``rdata`` and ``error``. Every access outside the queue
+(region 0, region 4, unmapped regions and unaligned addresses) first waits
+until the queue is empty, so it is ordered after every write acknowledged
+before it.
+
+Because a posted write is acknowledged before it runs, its own ``error``
+cannot reach the master with the acknowledge. The read of ``POSTED_STATUS``
+is the fence. It waits until the queue is empty and returns the first write
+that ended with ``error`` since the previous fence, with its index. After such
+a write, the executor drops every later entry up to the fence, and a dropped
+read ends with ``error``. Until the fence has reported the failure, every
+access outside the queue other than the fence ends with ``error`` and has no
+effect. The index counts every access answered on the bus since the previous
+fence, starting from 0.
+
+Accesses to region 4 cross into clk_mem with a request and acknowledge toggle
+pair. The crossing takes one clk_sys cycle to start, two clk_mem synchronizer
+flops, one clk_mem cycle in the capture registers, one to toggle the
+acknowledge, and two clk_sys synchronizer flops and the response register,
+which gives the bound in the table. This figure is derived from the RTL, not
+measured.
 
 An access ends with ``error`` and no effect when:
 
@@ -268,10 +300,21 @@ An access ends with ``error`` and no effect when:
 * it is a coefficient read or write while the tile's ``RUN`` shadow or
   committed ``RUN`` is 1, or while the tile is running, because a host read
   would take the lane's only read port from the schedule;
-* it is a write of ``COLUMNS`` outside 13 to 31;
+* it is a write of ``COLUMNS`` outside 13 to 31, or a ``RUN`` write of 1 while
+  ``COLUMNS`` is below 13;
+* it is a write of ``GROUP[g].CONFIG`` whose current, low-side or high-side
+  row is ``L`` (12) or more;
 * it is a ``CONTROL`` write with bit 0 or bit 4 set while the solver domain is
   in reset or its crossing has not yet seen the release;
-* it is a write to a read-only register.
+* it is a write to a read-only register;
+* it is an access outside the posted queue while a failed posted write has not
+  yet been reported by a read of ``POSTED_STATUS``.
+
+For a write to regions 1 to 3, an error that the tile or the output region
+returns (an unmapped offset, a refused coefficient, ``COLUMNS``, ``RUN`` or
+``GROUP`` write, a read-only register) reaches the master only through the
+fence. A read returns its own ``error``. An unaligned address, and an access
+refused because the clk_sol side is in reset, end with ``error`` at once.
 
 System registers
 ~~~~~~~~~~~~~~~~
@@ -311,6 +354,74 @@ System registers
      - ``STEP``
      - R
      - step count of clk_sys, wraps at 2^32
+   * - 0x0020
+     - ``NET_STATUS``
+     - R
+     - 0 link up, [2:1] speed (0 10 Mb/s, 1 100 Mb/s, 2 1000 Mb/s, 3 no link or not resolved), 3 PHY status valid, 4 PHY reset released
+   * - 0x0024
+     - ``IP_ADDRESS``
+     - RW
+     - board IPv4 address (reset value 0xC0A80A14, 192.168.10.20), reset only at power-on and PLL0 lock loss
+   * - 0x0028
+     - ``MAC_HIGH``
+     - R
+     - [15:0] first two bytes of the MAC address (0x024C by default)
+   * - 0x002C
+     - ``MAC_LOW``
+     - R
+     - last four bytes of the MAC address (0x4E540001 by default)
+   * - 0x0030
+     - ``FRAMES_RECEIVED``
+     - R
+     - good frames addressed to the board (unicast or broadcast), whatever became of them
+   * - 0x0034
+     - ``FRAMES_DROPPED``
+     - R
+     - good frames to be kept that found the frame buffer or the descriptor queue full
+   * - 0x0038
+     - ``FRAMES_BAD``
+     - R
+     - frames to any address with a wrong FCS, RX_ER, fewer than 64 or more than 1,518 bytes, or a broken preamble
+   * - 0x003C
+     - ``FRAMES_SENT``
+     - R
+     - frames sent, datagrams and ARP and ICMP replies, counted after the FCS
+   * - 0x0040
+     - ``REQUESTS_EXECUTED``
+     - R
+     - responses with status 0 or 3, repeats not counted
+   * - 0x0044
+     - ``REJECTED_STALE``
+     - R
+     - status 1 responses
+   * - 0x0048
+     - ``REJECTED_NUMBER``
+     - R
+     - status 2 responses
+   * - 0x004C
+     - ``REJECTED_MALFORMED``
+     - R
+     - status 4 responses, and datagrams dropped for a short header, magic or version
+   * - 0x0050
+     - ``RESPONSES_CACHED``
+     - R
+     - repeats answered from the cache
+   * - 0x0054
+     - ``EPOCH``
+     - R
+     - the bridge's epoch, cleared only at power-on
+   * - 0x0058
+     - ``POSTED_STATUS``
+     - R
+     - 31 a posted write failed, [8:0] its index since the previous read. A read waits until the posted queue is empty and clears both
+
+The nine counters from 0x0030 to 0x0050 wrap at 2^32 and are cleared by a
+network reset. A frame filtered out by address, type or port still counts in
+``FRAMES_RECEIVED``, so ``FRAMES_RECEIVED`` minus ``FRAMES_DROPPED`` is not the
+number of datagrams given to the bridge. ``NET_STATUS`` is reset only at
+power-on. Its link and speed come from the PHY polls, one every 1.2 ms (a
+1 ms wait and a 200 µs poll), and bit 3 is set by the first poll in which the PHY answered all six reads. A
+write of ``POSTED_STATUS`` ends with ``error`` like any read-only register.
 
 ``FAULT`` bits are: 0 tile 0 overrun, 1 tile 1 overrun, 2 tile 0 parity,
 3 tile 1 parity, 4 tile 0 arithmetic, 5 tile 1 arithmetic, 6 PHY clock lost,
@@ -344,15 +455,15 @@ given here or to zero, and keeps the coefficient and map memories.
    * - 0x0000
      - ``RUN``
      - RW
-     - [0] run, a shadow taken by the next commit. A committed change to 1 starts the tile with the initial step at the commit's boundary, a change to 0 halts it there. Reads return the shadow
+     - [0] run, a shadow taken by the next commit. A committed change to 1 starts the tile with the initial step at the commit's boundary, a change to 0 halts it there. Reads return the shadow. A write of 1 while ``COLUMNS`` is below 13 (0 after every solver reset) is refused, because the rows of a lane pair would end less than two cycles apart
    * - 0x0004
      - ``TILE_STATUS``
      - R
-     - 0 running, 1 overrun, 2 parity, 3 arithmetic (bits 1 to 3 sticky, cleared when the tile starts), [12:8] present topology, [17:16] group 0 state, up to [23:22] group 3 state
+     - 0 running, 1 overrun, 2 parity, 3 arithmetic, [12:8] present topology, [17:16] group 0 state, up to [23:22] group 3 state. Bits 1 to 3 are set in the cycle that sets the tile's ``FAULT`` bits and are cleared only when the tile starts with its initial step or by a solver reset, so clearing the trip or halting the tile leaves them
    * - 0x0008
      - ``COLUMNS``
      - RW
-     - [5:0] column count ``C``, 13 to 31. A step has room for 28, and a larger ``C`` sets the overrun fault. Inputs are never read before column 12, so every real row has at least 13 columns
+     - [5:0] column count ``C``, 13 to 31, latched for each solve in cycle 2. A step has room for 28, and a larger ``C`` sets the overrun fault in the step that solves with it. Inputs are never read before column 12, so every real row has at least 13 columns. A write outside 13 to 31 is refused
    * - 0x000C
      - ``EXPORT``
      - RW
@@ -380,7 +491,7 @@ given here or to zero, and keeps the coefficient and map memories.
    * - 0x0500 + 32g
      - ``GROUP[g].CONFIG``
      - RW
-     - group ``g`` (0 to 3): [1:0] kind (0 unused, 1 leg, 2 diode), [5:2] leg, [7:6] initial state, [12:8] current row, [20:16] low-side voltage row, [28:24] high-side voltage row. Sense rows must be slot-1 rows, and one of 12 or more reads as +0.0
+     - group ``g`` (0 to 3): [1:0] kind (0 unused, 1 leg, 2 diode), [5:2] leg, [7:6] initial state, [12:8] current row, [20:16] low-side voltage row, [28:24] high-side voltage row. Sense rows must be slot-1 rows (0 to 11). A write naming a row of 12 or more is refused and the register keeps its old value
    * - 0x0504 + 32g
      - ``GROUP[g].CURRENT_THRESHOLD``
      - RW
@@ -442,14 +553,94 @@ register below.
    * - 0x0100
      - ``ENCODER_STEP``
      - RW
-     - shadow of the shaft angle increment per step, unsigned fraction of a turn (not built)
+     - shadow of the shaft angle increment per step in units of 2^-32 turn, taken by the commit (reset value 0). A value of 2^31 or more turns the shaft backward
    * - 0x0104
      - ``ENCODER_LINES``
      - RW
-     - [15:0] encoder lines per turn (reset value 1024, not built)
+     - [15:0] lines per turn (reset value 1024). Every write, of any value, restarts the lines at the angle's count and clears ``ENCODER_STATUS`` and ``ENCODER_DROPPED``. 0 holds A, B and Z low
+   * - 0x0108
+     - ``ENCODER_STATUS``
+     - R
+     - [0] overspeed, set when a count is dropped and held until a write of ``ENCODER_LINES``
+   * - 0x010C
+     - ``ENCODER_DROPPED``
+     - R
+     - counts dropped since the last write of ``ENCODER_LINES``, saturating at 2^32 - 1
 
-The encoder registers exist only in the model. The RTL answers them with
-``error`` until the encoder is built.
+The encoder counts, its backlog and what it drops are defined in the
+specification (section Encoder emulation).
+
+Capture registers
+~~~~~~~~~~~~~~~~~
+
+The capture registers are region 4, bus address ``0x400000`` plus the offset,
+served in clk_mem one cycle after the access arrives there. An unmapped
+offset, or a write to a read-only register, ends with ``error`` and has no
+effect. Every register is reset by the capture reset and by PLL1 lock loss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+   * - 0x0000
+     - ``CAPTURE_CONTROL``
+     - W, reads 0
+     - write 1 to act: 0 arm (clear the trigger state and the counts, write from ring step 0), 1 trigger now, 2 stop. Bits 0 and 1 together arm and trigger on the first step written
+   * - 0x0004
+     - ``CAPTURE_STATUS``
+     - R
+     - 0 armed (writing), 1 triggered, 2 done (the steps after the trigger written, writing stopped), 3 wrapped, 4 samples lost since arm, 5 SDRAM initialized
+   * - 0x0008
+     - ``TRIGGER_MODE``
+     - RW
+     - 0 trip trigger enable, 1 level trigger enable, [7:4] level channel, 8 level direction (0 rising, 1 falling). Reset value 0
+   * - 0x000C
+     - ``TRIGGER_LEVEL``
+     - RW
+     - [15:0] level code. Reset value 0
+   * - 0x0010
+     - ``POST_TRIGGER``
+     - RW
+     - [19:0] steps written after the trigger step, 0 to 999,999, and a larger value is stored as 999,999. Reset value 500,000
+   * - 0x0014
+     - ``WRITE_POSITION``
+     - R
+     - ring step of the next step to be written
+   * - 0x0018
+     - ``TRIGGER_POSITION``
+     - R
+     - ring step of the trigger step
+   * - 0x001C
+     - ``STEPS_WRITTEN``
+     - R
+     - steps written since arm, saturating at 2^32 - 1
+   * - 0x0020
+     - ``SAMPLES_LOST``
+     - R
+     - steps lost since arm, saturating at 2^32 - 1
+
+A rising level trigger fires on a step whose code on the level channel is at
+or above ``TRIGGER_LEVEL`` while that of the step before was below it, and a
+falling one on a step below the level after one at or above it, comparing
+unsigned codes. The trip trigger fires on the first step that carries the
+trip after a step without it. The host trigger works only while armed, and
+its trigger step is the first step whose write completes after the register
+write. The first step after arm never triggers, because it has no step
+before it. Arm and stop take effect between two step writes, at most 25
+clk_mem cycles after the register write. ``POST_TRIGGER`` is taken at the
+trigger step, so a later write changes only the next capture.
+
+Step ``s`` of the ring holds channel ``n`` at ring bytes ``32 s + 2 n`` (high
+byte) and ``32 s + 2 n + 1``. The ring has 1,000,000 steps. With
+``V = min(STEPS_WRITTEN, 1,000,000)`` valid steps, the oldest is ring step
+``(WRITE_POSITION - V) mod 1,000,000``. For example, with a trigger 1,100,017
+steps after arm and ``POST_TRIGGER = 400,000``, ``TRIGGER_POSITION`` reads
+100,017, ``STEPS_WRITTEN`` 1,500,018 and ``WRITE_POSITION`` 500,018, and the
+ring holds the 599,999 steps before the trigger step, the trigger step and
+the 400,000 after it, oldest first from ring step 500,018.
 
 Frames and packets
 ------------------
@@ -484,27 +675,41 @@ for one bit period to abort it and a frame carrying the safe code follows at
 once. A trip between frames starts a safe frame at once. While the trip stays
 asserted, every slot frame carries the safe codes.
 
-Load frames
-~~~~~~~~~~~
+Encoder lines
+~~~~~~~~~~~~~
 
-Until the UDP bridge is built, the register bus is written by a loader on the
-RGMII receive path. It takes Ethernet II frames of 64 to 1,518 bytes with
-EtherType 0x88B5, a correct frame check sequence and no receive error, and
-ignores every other frame. The payload is a list of records, each a 32-bit
-big-endian address, a 32-bit big-endian count ``n`` and ``n`` big-endian data
-words written to consecutive word addresses. A record with ``n = 0`` or the
-end of the payload ends the list. A record address above 24 bits is counted
-as a write error and its words are skipped.
+``enc_a``, ``enc_b`` and ``enc_z`` change only at clk_sol edges and show a
+position from 0 to ``4 * ENCODER_LINES - 1``. A is high at positions 1 and 2
+of every four, B at 2 and 3, and Z at position 0, so A leads B while the
+shaft angle rises, and Z is one count wide with A and B low. A step moves the
+position by at most 8 counts, one count at a time, in one direction. Move
+``i`` of the ``n`` moves of a step appears at the clk_sol edge that starts
+cycle ``ceil(75 i / n) - 1``, so the last move of a step is at cycle 74, and
+two edges of A or B are never less than 9 clk_sol cycles (120 ns) apart.
 
-The loader writes the words of one frame in order, one bus access each. A
-frame that starts while the loader is still writing the previous frame's words
-is checked and counted as dropped, and none of its words is written. Every
-accepted or dropped load frame feeds the host watchdog. The loader gives no
-response, and its counts of loaded, rejected and dropped frames and of write
-errors are not yet mapped to registers. A host must therefore leave the loader
-time to finish before it sends the next frame. A data word written to a tile
-register takes at most 136 ns, three clk_sys cycles to fetch it and the rest
-for its bus access, and each record header takes 6 cycles (48 ns).
+.. list-table::
+   :header-rows: 1
+
+   * - Moves in a step
+     - clk_sol cycles of the moves
+   * - 1
+     - 74
+   * - 2
+     - 37, 74
+   * - 4
+     - 18, 37, 56, 74
+   * - 5
+     - 14, 29, 44, 59, 74
+   * - 8
+     - 9, 18, 28, 37, 46, 56, 65, 74
+
+A commit taken at the boundary that starts step ``s`` sets the angle of step
+``s``, and the lines move toward that angle's count during step ``s + 1``. A
+write of ``ENCODER_LINES`` that lands in step ``s`` (cycles 1 to 74) moves the
+lines straight to the angle's count in cycle 0 of step ``s + 2``, which may
+skip states. One landing in cycle 0 waits a step. With ``ENCODER_LINES = 0``
+the three lines stay low. The encoder is reset only at power-on, so the lines
+keep moving through a solver reset.
 
 Load images
 ~~~~~~~~~~~
@@ -547,14 +752,22 @@ the testbench. Keys not listed are ignored.
 UDP host protocol
 ~~~~~~~~~~~~~~~~~
 
-The bridge is not built. Its session, sequence number and readout rules are
-those of the host protocol document, and this section gives the bytes. The
-bridge takes IPv4 UDP datagrams for the board's address on port 19534
-(0x4C4E) and sends each response and readout packet to the source address and
-port of the request. The board's MAC and IPv4 addresses are parameters of the
-image. A datagram with IP options or fragments, or with a wrong magic or
-version, is dropped without a response and does not feed the watchdog. Every
-field is big-endian, and every packet starts with the same 16-byte header.
+The session, sequence number and readout rules are those of the host protocol
+document, and this section gives the bytes. The board answers with its own
+MAC address, the image parameter ``MAC_ADDRESS`` (02:4C:4E:54:00:01 by
+default), and IPv4 address, the register ``IP_ADDRESS`` (192.168.10.20 after
+power-on). It answers ARP requests for that address, broadcast or unicast, and
+ICMP echo requests to it with up to 1,472 bytes of data. The bridge takes UDP
+datagrams to port 19534 (0x4C4E) and sends each response from port 19534 to
+the source MAC address, IPv4 address and port of its request, with a UDP
+checksum of 0. Readout packets go to the addresses of the latest response
+sent, which are those of the readout request unless a request from another
+sender was answered during the stream. The receive checks are in the
+specification (section Receive path). A frame with IP options or fragments,
+another protocol, another port or another address is dropped silently, and
+so is a datagram shorter than 16 bytes or with a wrong magic or version,
+which does not feed the watchdog. Every field is big-endian, and every packet
+starts with the same 16-byte header.
 
 .. list-table::
    :header-rows: 1
@@ -649,25 +862,35 @@ each.
      - wrong number: neither the expected number nor that of the cached response
      - no
    * - 3
-     - bus error: the access of word (or pair) ``count`` ended with ``error``. The words before it took effect and the rest were not tried. A commit gets it while the solver domain is in reset
+     - bus error: the access of word (or pair) ``count`` ended with ``error``, or was a posted write that failed after its acknowledge, or had an address above 24 bits. The words before it took effect and the rest were not tried. A commit gets it with count 0 while the solver domain is in reset, and a readout with count 0 while capture readout is unavailable
      - yes
    * - 4
-     - malformed: unknown kind, a count out of range, a length that does not match the count, an unaligned address, or a readout range outside the ring, reversed or longer than 256 packets
+     - malformed: unknown kind, a count out of range, a length that does not match the count, an unaligned start or pair address, or a readout range outside the ring, reversed or longer than 256 packets. The response is the 16-byte header with the request's kind + 0x80 and number, the bridge's epoch and count 0
      - no, and the expected number stays
 
 Stale epoch and wrong number are the two rejects of the host protocol. A
 repeated request gets the cached response byte for byte and is not executed
 again. The response to an open is never cached, and an open that repeats the
 session's nonce gets the same epoch and changes nothing. Every request other
-than a malformed one feeds the host watchdog, whatever its status. The commit
-response waits for its step boundary, so a host can write the next set of
-live values as soon as it has the response.
+than a malformed one feeds the host watchdog, whatever its status. The
+commit response goes out once ``STEP`` has advanced by 2 after the
+``CONTROL`` write was acknowledged, so a host can write the next set of live
+values as soon as it has the response. The bridge wraps every executed
+register read, register write, bulk write and commit in reads of
+``POSTED_STATUS`` (section Register bus), so the status of a request covers
+its posted writes too.
 
 A readout response goes out before the first packet of its stream, and the
 packets follow in index order, each with the epoch and number of the readout
-request. A register request that arrives during a stream is executed between
-two packets, and its response goes out before the next packet, so it waits
-for at most one packet. A data packet is 1,044 bytes of UDP payload and 1,110
+request. A readout packet is the 16-byte header with kind 0x87, status 0 and
+count 0, then the packet index in 4 bytes, then the 1,024 ring bytes, with
+ring byte ``1,024 p + j`` at payload byte ``20 + j``. The bridge sends
+a packet only when it holds all of it, so a packet has no gaps on the wire.
+If capture readout becomes unavailable during a stream (a capture or network
+reset), the stream ends without further packets, and a packet already on the
+wire is finished. A register request that arrives during a stream is executed
+between two packets, and its response goes out before the next packet, so it
+waits for at most one packet (8.4 µs). A data packet is 1,044 bytes of UDP payload and 1,110
 bytes on the wire with the UDP, IPv4 and Ethernet headers, the frame check
 sequence, the preamble and the gap, so readout at 32 MB/s (31,250 packets per
 second) takes 277.5 Mb/s.
@@ -690,37 +913,55 @@ Where requests meet
    * - Requests
      - Outcome
    * - host write of ``LIVE``, ``PHASE_STEP``, ``RUN`` or ``ENCODER_STEP`` against the step commit
-     - the shadow changes at once. The live copy changes only at the step boundary that takes a commit, and it takes every shadow written before cycle 0 of that step, even after the commit was requested. A write that lands in cycle 0 waits for the next commit. Over ``CONTROL`` bit 4 a host must therefore see ``STEP`` advance by two before it writes the next set. The commit packet answers after its boundary
+     - the shadow changes when the posted write runs in clk_sol, shortly after its acknowledge. The ``CONTROL`` write of a commit waits until every posted write ahead of it has run, so the commit finds every shadow acknowledged before it. The live copy changes only at the step boundary that takes a commit, and it takes every shadow written before cycle 0 of that step, even one written after the commit was requested. A write that lands in cycle 0 waits for the next commit. Over ``CONTROL`` bit 4 a host must therefore see ``STEP`` advance by two before it writes the next set. The commit packet answers after its boundary
    * - commit against a step boundary
      - a commit that reaches clk_sol in the last cycle of a step takes effect at that boundary, otherwise at the next. The order is free within one cycle. Two commits in one step are one
    * - ``RUN`` against the commit
-     - a ``RUN`` write acknowledged before the commit is requested is taken by that commit, and both tiles of one commit start or halt in the same step. ``RUN`` without a commit does nothing, and of several writes before one commit the last counts
+     - a ``RUN`` write acknowledged before the commit is requested is taken by that commit, and both tiles of one commit start or halt in the same step. ``RUN`` without a commit does nothing, and of several writes before one commit the last counts. A ``RUN`` write of 1 while ``COLUMNS`` is below 13 is refused and leaves the shadow as it was
    * - coefficient write to a running tile
-     - ends with ``error``, memory unchanged. The same holds while the ``RUN`` shadow is 1 and until the tile has halted at the boundary of a commit of ``RUN = 0``
+     - refused, memory unchanged. The same holds while the ``RUN`` shadow is 1 and until the tile has halted at the boundary of a commit of ``RUN = 0``. The host sees status 3 with the index of the word
    * - bulk write to a running tile
-     - words are written in order. The first coefficient word ends the request with status 3 and its index, and no later word is tried. Table and live-value words before it take effect
+     - words are written in order. The first coefficient word is refused, the crossing drops every later word of the request although each was acknowledged, and the response has status 3 and the index of that word. Table and live-value words before it take effect
    * - table write (``COLUMN``, ``ROW_MODE``, ``INPUT``, ``GROUP``, ``MAP``, ``EXPORT``, ``COLUMNS``) to a running tile
-     - accepted and used from the next read of that table. A table spread over several words can be read half-written by one step, so the host halts the tile before it changes one
+     - accepted and used from the next read of that table. ``COLUMNS`` is latched in cycle 2 of each step, so a change applies from the next step. A table spread over several words can be read half-written by one step, so the host halts the tile before it changes one
    * - coefficient read while the tile runs
      - ends with ``error``, and the scheduled reads of the step are not disturbed
+   * - posted write against a later read of the same register
+     - the read is queued behind the write and returns the written value. Accesses to regions 1 to 3 run in the order of their acknowledges
+   * - posted write against a later access to region 0 or 4
+     - the access waits until every posted write ahead of it has run, so it is ordered after them
+   * - posted write that fails, against the later accesses of the same request
+     - later entries up to the next ``POSTED_STATUS`` read are dropped, dropped reads end with ``error``, and accesses to region 0 or 4 are refused until that read. The response has status 3 and the index of the failed write
    * - clear trip while a cause is still present
      - that ``FAULT`` bit stays set and the trip stays asserted. A fault raised in the cycle of the clear stays latched
    * - any access to a domain in reset
-     - ends at once with ``error`` and has no effect, until the crossing has seen the domain leave reset (about 70 ns after the release). ``CONTROL`` bits 0 and 4 are refused in the same way while the solver domain is in reset
-   * - access in flight when its domain enters reset
-     - ends with ``error``. A write may have taken effect. Tile registers are cleared by the reset anyway, but a coefficient, map or output-region write may remain, so the host reads it back
+     - ends at once with ``error`` and has no effect, until the crossing has seen the domain leave reset (about 70 ns after the release for clk_sol). A ``POSTED_STATUS`` read is answered even then. ``CONTROL`` bits 0 and 4 are refused in the same way while the solver domain is in reset
+   * - posted writes queued when the solver domain resets
+     - lost and never replayed. The next ``POSTED_STATUS`` read reports a failure at the index of the first posted write since the previous read, because the number that ran is not known. Tile registers are cleared by the reset anyway, but a coefficient, map or output-region write may remain, so the host reads it back
+   * - region 4 access in flight when the capture domain resets
+     - ends with ``error``. A write may have taken effect, but the reset returns every capture register to its reset value
    * - access in flight when the network domain resets
-     - the access completes in clk_sol and its response is dropped. The bridge's next access waits until it has completed
-   * - load frame arriving while the previous frame's words are still being written
-     - the new frame is dropped whole and counted, and it still feeds the watchdog
-   * - readout against capture overwrite (planned)
-     - each packet carries the ring bytes as they are when the bridge reads them. While capture runs, the steps being written can overtake a long readout, so the host reads a ring that the trigger has stopped, or compares the count of steps written before and after
+     - the posted and region 4 crossings are not in the network domain. Writes already queued still run in clk_sol, and a region 4 access completes and its response is dropped. The first fence of the bridge's next request waits for the queued writes and discards their result
+   * - network reset during a bulk load
+     - the words of the request that were acknowledged before the reset run, the rest of the datagram is lost, and no response is sent. The epoch advances, so the host's retransmission is rejected as stale, and the host opens a new session and sends the request again, which is safe because register and bulk writes are idempotent
+   * - ``ENCODER_LINES`` write against the step
+     - a write that lands in cycles 1 to 74 of step ``s`` is sampled at the start of step ``s + 1`` and restarts the lines at the angle's count in cycle 0 of step ``s + 2``. A write in cycle 0 waits a step. Several writes sampled at one boundary are one restart with the last value. ``ENCODER_STATUS`` and ``ENCODER_DROPPED`` clear as the write runs, and counts dropped in the same step are not counted if the write lands in cycle 23 or earlier and are cleared with the rest if it lands later
+   * - ``ENCODER_LINES`` write against a commit of ``ENCODER_STEP``
+     - independent. ``ENCODER_LINES`` is not a shadow, and the commit changes only the angle increment
+   * - capture arm or stop against a step write
+     - applied between two step writes, at most 25 clk_mem cycles after the register write, so a step is written whole at the position of one arm. A host trigger marks the first step whose write completes after it
+   * - capture readout against capture writes
+     - each packet carries the ring bytes as the controller reads them. A packet that is being written while it is read may hold steps of either age, and a long readout can be overtaken by the steps being written, so the host reads a ring that has stopped (done set), or compares ``STEPS_WRITTEN`` before and after
+   * - capture reset during a readout
+     - the stream ends without further packets, and a packet already on the wire is finished. Readout is unavailable until the SDRAM is initialized again (about 200 µs after the release), and a readout executed meanwhile is answered with status 3 and count 0. The ring contents are not guaranteed afterwards
+   * - network reset during a readout
+     - the stream stops, the readout FIFO and the packet request crossing are emptied, and the controller abandons its packet read. Capture writing goes on. The host opens a new session and asks again for the packets it lacks
    * - register request during a readout
      - executed between two packets, its response before the next packet
    * - readout during a readout
      - the later one replaces the stream once executed. A repeated readout request gets its cached response and does not restart the stream
    * - two hosts
-     - an open with a different nonce starts a new session with a new epoch, clears the cached response and stops the stream. The first host's requests are then stale and are rejected without effect. The host rules make that host open again, so two hosts take the session from each other, and each request's outcome is the one in its own response
+     - an open with a different nonce starts a new session with a new epoch, clears the cached response and stops the stream. The first host's requests are then stale and are rejected without effect. The host rules make that host open again, so two hosts take the session from each other, and each request's outcome is the one in its own response. A stale, wrong-number or malformed request from a second host during a stream is answered to that host, and the packets of the stream that follow go there too
    * - late copy of an open, or an open repeating the session's nonce
      - answered with the session's epoch, nothing changes
    * - repeated request with the number of the cached response

@@ -115,6 +115,21 @@ epoch register is cleared only at power-on. We assume that no frame survives a
 power cycle of the board, which takes far longer than any frame can be held in
 the network.
 
+Malformed requests
+~~~~~~~~~~~~~~~~~~
+
+The rules above take well-formed requests. The bridge gives no answer to a
+datagram shorter than the 16-byte header, or with another magic or version.
+A request with a good header but an unknown kind, a count out of range, a
+length that does not match the count, an unaligned address or a bad readout
+range gets a 16-byte response with status 4, the request's kind + 0x80, its
+number and the bridge's epoch, and count 0. Neither changes a table, so the
+expected number and the cached response stay as they were, and neither feeds
+the host watchdog. Both are counted in ``REJECTED_MALFORMED``. To the session a
+malformed request is the same as a lost one, so the models leave it out. A
+host that receives status 4 for its outstanding request has built it wrongly,
+and it sends its next request with the same number.
+
 Host rules
 ----------
 
@@ -215,6 +230,20 @@ the crossing before the reset completes in clk_sol with its response dropped,
 and the next write waits for it. The model also lets the far side drop the
 access, so the rule holds either way. Rule 4 bounds the wait of a response to one readout
 packet, which is what keeps live writes moving during a long readout.
+
+In the built bridge, writes to regions 1 to 3 are posted: the crossing
+acknowledges a write as soon as it is queued, so an acknowledged write may
+still be on its way into clk_sol. Rule 3 is kept by a fence. Every executed
+register read, register write, bulk write and commit begins with a read of
+``POSTED_STATUS``, which is answered only when every posted write has run,
+including those of a request that a reset cut off, and whose result the
+bridge discards. Every one of these requests except the commit also ends with
+a ``POSTED_STATUS`` read, which gives the first write of the request that
+failed after it had been acknowledged, and the response then carries
+status 3 with that write's index. The region 4 crossing keeps its request and
+acknowledge toggles and takes no new access until the one in flight has
+completed. In Case 6 below the access for D1 therefore completes before the
+first access of the new session starts, whichever crossing it went to.
 
 Models
 ------

@@ -13,7 +13,9 @@ and they exchange one row result per step.
 This document fixes every rule that the bit-exact model (``model/``) and the
 RTL (``rtl/``) must share, and the timing that the testbench checks. Port,
 register and packet layouts are in the interface document. Where a column is
-headed "after growth", it gives the plan for 13 lanes, which is not built yet.
+headed "after growth", it gives the configuration of 13 lanes per tile, which
+the same RTL builds when ``LUNETTE_GROWN`` is defined (section Grown
+configuration).
 
 Sizes
 -----
@@ -57,8 +59,15 @@ Sizes
      - state columns that read slot-1 rows
      - up to 12
      - up to 13
+   * - 
+     - lane pairs and lone lanes per tile
+     - 6 and 0
+     - 6 and 1
 
-A step is 125 cycles of clk_sys, 75 of clk_sol and 50 of clk_dac.
+A step is 125 cycles of clk_sys, 75 of clk_sol and 50 of clk_dac. The
+capture ring holds 1,000,000 steps of 32 bytes in the 256 Mb SDRAM, and the
+bridge's readout packets carry 1,024 of its bytes each. The area of a lane
+and of a tile is given in section Area.
 
 Clocks and timebase
 -------------------
@@ -152,12 +161,15 @@ of a tile reads the same column in the same cycle.
    * - count bank of window ``k`` written in clk_sys
      - edge that starts cycle 0
      - same
-   * - commit taken, step mode set from ``RUN``
+   * - commit taken, step mode set from ``RUN``, staged slot-1 rows copied to the completed set
      - edge that ends cycle 0
      - same
-   * - overrun check of the previous solve (``C > C_max``, last results missing)
+   * - ``COLUMNS`` latched for this solve, overrun check ``C > C_max``
+     - cycle 2
+     - same
+   * - overrun check of the previous solve, last results missing (``OUT_START + 1``)
      - cycle 3
-     - cycle 6 for the missing results
+     - cycle 7
    * - counts captured (``COUNT_VALID = 4``)
      - edge that ends cycle 3
      - same
@@ -167,22 +179,22 @@ of a tile reads the same column in the same cycle.
    * - topology map read
      - cycle 5
      - same
-   * - column ``c`` issued, row operand sampled, fanout to the lanes
+   * - column ``c`` issued, row operand sampled, input operand read, fanout to the lanes
      - ``c + 3``, ``c + 4``, ``c + 5`` and ``c + 6`` (a register per group of three lanes, then one per lane)
      - same
    * - input ``i`` fetched
      - ``4 + i``
      - ``6 + i``
    * - input ``i`` readable by the column path, through a bypass of the input store
-     - ``10 + i`` (17 for input 7)
-     - ``12 + i`` (19)
+     - ``12 + i`` (19 for input 7)
+     - ``14 + i`` (21)
    * - slot-1 columns at the lanes, solve cycles 0 to ``C - 1``
      - 7 to 34
      - 7 to 36
    * - slot-2 columns at the lanes, solve cycles ``C`` to ``2C - 1``
      - 35 to 62
      - 37 to 66
-   * - slot-1 results written, solve cycle ``C - 1 + Lp``
+   * - slot-1 results staged, solve cycle ``C - 1 + Lp``
      - edge that ends 48
      - edge that ends 50
    * - sense rows read, comparison bits ready
@@ -220,7 +232,8 @@ Fixed offsets
 ~~~~~~~~~~~~~
 
 The offsets are derived from ``C_max``, not from the configured ``C``, so the
-codes of every case leave at the same cycle.
+codes of every case leave at the same cycle. ``lunette_pkg`` derives all of
+them from ``LANES`` and ``C_MAX``.
 
 .. list-table::
    :header-rows: 1
@@ -237,13 +250,13 @@ codes of every case leave at the same cycle.
      - ``COUNT_VALID + 3``: group update, map read, fanout
      - 7
      - 7
-   * - input fetch start
-     - ``COUNT_VALID`` in the release. After growth the rows and the export of the previous solve are ready only at the end of cycles 5 and 6, so it moves to 6
-     - 4
-     - 6
    * - ``OUT_START``
      - ``SOLVE_START + 2 C_max + Lp - 75``, the first cycle after the last result
      - 2
+     - 6
+   * - ``INPUT_FETCH``
+     - ``max(COUNT_VALID, OUT_START)``, because the input rows and the other tile's export of the previous solve are ready only after ``OUT_START``
+     - 4
      - 6
    * - ``OUT_BANK``
      - ``OUT_START + 14``: 8 channels per pipeline, one cycle for the row value and 6 for scaling
@@ -273,12 +286,16 @@ Column order
 Column ``c`` of the vector is selected by ``COLUMN[c]``, a row result of the
 previous solve or an input of this one. The model compiler places the state
 columns that read slot-1 rows first, then those that read slot-2 rows, then
-the inputs, in input order. Input ``i`` is readable from cycle ``10 + i``,
-and an input column ``c`` is sampled in cycle ``c + 4``, so input ``i`` may
-sit in column ``c`` only when ``c >= 6 + i``. The compiler places no input
-below column 12 and input ``i`` no lower than column ``12 + i``, which always
-holds (14 and ``14 + i`` after growth). It fills the gap with columns that read
-row 0 against zero coefficients.
+the inputs, in input order. Input ``i`` is fetched in cycle
+``INPUT_FETCH + i`` and is in the multiplier's result register in cycle
+``INPUT_FETCH + 8 + i``. The column path selects the input of column ``c`` in
+cycle ``c + 5`` and samples it at the edge that ends that cycle, so input
+``i`` may sit in column ``c`` only when ``c >= INPUT_FETCH + 3 + i``
+(``7 + i`` in the release, ``9 + i`` after growth). The compiler places no
+input below column 12 and input ``i`` no lower than column ``12 + i``, which
+leaves a margin of ``10 - INPUT_FETCH`` edges, 6 in the release and 4 after
+growth. It fills the gap with columns that read row 0 against zero
+coefficients.
 
 All ``2L`` rows are scheduled. State rows, sense rows and exported rows share
 them, so a tile holds at most ``2L`` minus its sense and output rows of
@@ -289,24 +306,29 @@ State double buffer
 ~~~~~~~~~~~~~~~~~~~
 
 Every column of a solve reads the rows of the previous solve, while the slot-1
-results of the same solve are already arriving. The release keeps two copies.
-Slot-1 results are staged per lane as they arrive, and when a lane writes its
-slot-2 result, both of its rows move into the completed set in one cycle.
-Columns, exports, inputs and DAC channels read the completed set, so each of
-them sees the rows of one solve. The switch-group sense scan reads the staged
-slot-1 rows of the solve that has just written them.
+results of the same solve are already arriving. Slot-1 results are therefore
+staged per lane as they arrive, and at every step boundary (the edge that
+ends cycle 0) the staged rows are copied into the completed set. Only the
+column broadcast reads the completed set. Every other reader (export, input
+rows, sense rows, DAC channels) reads the staged slot-1 rows and the slot-2
+rows directly.
 
-The first read of the completed set by the next solve is the row operand of
-column 0, sampled at the edge that ends cycle 4. The last result is written at
-the edge that ends cycle ``SOLVE_START + 2C - 1 + Lp - 75``, so the margin is
-``73 - 2C - Lp`` cycles, which is 3 with 28 columns and below zero after
-growth. After
-growth the copy therefore cannot stay. The slot-1 results must go straight
-into a bank chosen by step parity, which the next solve reads from column 0,
-while slot 2 of the same solve still reads the other bank. The first read of a
-slot-2 row is then state column ``n1``, and the margin becomes
-``74 + n1 - 2C - Lp``, which is 13 with ``n1 = 13``. The compiler must keep
-``n1 >= 1`` after growth.
+The copy sits between the last column of one solve, sampled at the edge that
+ends cycle ``2C + 3`` (59, or 63 after growth), and column 0 of the next,
+sampled at the edge that ends cycle 4. An earlier version took the copy when
+a lane wrote its slot-2 result. After growth that result comes at the edge
+that ends cycle 5, one edge after column 0 has sampled, so the copy had to
+move to the boundary.
+
+Slot-2 rows have no copy. Column ``c`` samples its row at the edge that ends
+cycle ``c + 4``, the first column that reads a slot-2 row is state column
+``n1``, and the last slot-2 result is written at the edge that ends cycle
+``2C + Lp - 69`` (1, and 5 after growth). The margin is
+``73 + n1 - 2C - Lp`` edges, which is ``n1 + 3`` in the release and
+``n1 - 1`` after growth. With every slot-1 row a state (``n1 = L``) it is 15
+in the release and 12 after growth. The compiler must keep ``n1 >= 2`` after
+growth. The plan wrote this margin as ``75 + L - 2C - Lp`` (17 and 14),
+counting from the cycle of the read rather than from the sampling edge.
 
 Hazard margins
 ~~~~~~~~~~~~~~
@@ -319,37 +341,42 @@ first edge that samples it. One is the least that works.
 
    * - Hazard
      - Written
-     - Read
+     - Sampled
      - Release
      - After growth
-   * - next solve reads rows, column 0 (copy buffer)
-     - cycle 1 (5)
-     - cycle 4
-     - 3
-     - none, so parity banks
-   * - next solve reads slot-2 rows, column ``n1`` (parity banks)
-     - cycle 1 (5)
-     - cycle ``5 + n1``
+   * - next solve reads slot-2 rows, first at state column ``n1``
+     - edge that ends 1 (5)
+     - edge that ends ``4 + n1``
+     - ``n1 + 3``, 15 with ``n1 = 12``
+     - ``n1 - 1``, 12 with ``n1 = 13``
+   * - last column of the solve before, sampled ahead of the copy at the boundary
+     - copy at the edge that ends 0
+     - last sample at the edge that ends 59 (63)
      - 16
-     - 13
+     - 12
+   * - completed slot-1 rows against column 0 of the next solve
+     - edge that ends 0
+     - edge that ends 4
+     - 4
+     - 4
    * - input 7 against its earliest column, 19
-     - cycle 17 (19)
-     - cycle ``12 + 7 + 4 = 23`` at the earliest column of input 7
+     - edge that ends 18 (20)
+     - edge that ends 24
      - 6
-     - 6
-   * - input operand a kind 2 reads a row
-     - cycle 1 (5)
-     - fetch start + 1
+     - 4
+   * - input operand a kind 2 reads a slot-2 row
+     - edge that ends 1 (5)
+     - edge that ends ``INPUT_FETCH + 1``
      - 4
      - 2
    * - input operand a kind 1 reads the other tile's export
-     - cycle 2 (6)
-     - fetch start + 1
+     - edge that ends 2 (6)
+     - edge that ends ``INPUT_FETCH + 1``
      - 3
      - 1
    * - sense comparison bits against the group update
-     - cycle 62 (64)
-     - cycle 4 of the next step
+     - edge that ends 62 (64)
+     - edge that ends 4 of the next step
      - 17
      - 15
    * - last result against the end of the step
@@ -368,17 +395,47 @@ first edge that samples it. One is the least that works.
      - 2.7 clk_dac cycles
      - 2 clk_dac cycles
 
+Lane pairs
+~~~~~~~~~~
+
+The lanes of a tile are built in pairs (``lane_pair``) that share one row end,
+the normalize, round, residual and preload logic that turns a window into a
+result. A lane uses its row end only twice a step, and it was about half of
+the lane. Both lanes of a pair run the same columns, so their rows end in the
+same cycle. The first lane's window enters the row end at once and the
+second lane's window one cycle later, from a register that holds it until
+that lane's next row ends. The row end keeps a result register and a preload
+store for each lane, and holds the first lane's result one extra cycle. To
+pay for the stagger, the two partial-product adds of the multiplier share one
+stage, so both lanes still deliver at ``Lp = 14`` and no offset above moves.
+A tile of 12 lanes holds six pairs. After growth it holds six pairs and one
+lone lane, which keeps a row end of its own and holds its result one extra
+cycle to stay at 14.
+
+The rows of a lane must end at least two cycles apart. Normal rows are ``C``
+columns long, and the initial step ends one row per slot, ``C`` cycles
+apart, so any ``C`` of 2 or more is safe. ``COLUMNS`` is 0 after every solver
+reset, and a tile started in that state would run rows of one column. The
+second lane's slot-1 result and the first lane's slot-2 result would then
+meet in the row end, and a result would be lost in every step. A ``RUN``
+write of 1 is therefore refused while ``COLUMNS`` is below 13, and since a
+``COLUMNS`` write outside 13 to 31 is refused too, a running tile always has
+rows at least 13 cycles long.
+
 Coefficient memory
 ~~~~~~~~~~~~~~~~~~
 
-Each lane holds 2,048 words of 36 bits in four EBR configured as 512x36. The
-address is ``{topology[4:0], slot, column[4:0]}``. A word is the binary32
-coefficient with one even-parity bit per byte (``{p3, p2, p1, p0, data}``,
-``p_i`` the XOR of byte ``i``), generated on write and checked on every
-scheduled read. A parity error sets the tile's parity fault. 32 topologies of
-two rows of 28 columns take 1,792 of the 2,048 words (1,920 with 30 columns),
-and column 31 of topology 0 holds the initial values. A host read of a
-coefficient must not take the lane's read port from a scheduled read.
+Each lane holds 2,048 words of 36 bits in four EBR configured as 2048x9, each
+holding one byte of every word with its parity bit, so a word needs no block
+select. The address is ``{topology[4:0], slot, column[4:0]}``. A word is the
+binary32 coefficient with one even-parity bit per byte
+(``{p3, p2, p1, p0, data}``, ``p_i`` the XOR of byte ``i``), generated on
+write and checked on every scheduled read. The all-zero contents after
+configuration have good parity. A parity error sets the tile's parity fault.
+32 topologies of two rows of 28 columns take 1,792 of the 2,048 words (1,920
+with 30 columns), and column 31 of topology 0 holds the initial values. A
+host read of a coefficient is refused while the tile could run, so it never
+takes the lane's read port from a scheduled read.
 
 Lane arithmetic
 ---------------
@@ -633,8 +690,11 @@ exact binary32 comparisons, so +0.0 and -0.0 are equal, a zero never passes a
 threshold and a NaN passes none. An unused group (kind 0) stays blocked.
 
 The sense rows are read from the slot-1 results of the previous solve, one
-row per cycle after they are written, so every sense row must be a slot-1 row
-(0 to ``L - 1``). A sense row of ``L`` or above reads as +0.0.
+row per cycle after they are staged, so every sense row must be a slot-1 row
+(0 to ``L - 1``). The tile refuses a ``GROUP[g].CONFIG`` write that names a
+current, low-side or high-side row of ``L`` or above, and the register keeps
+its old value. The model refuses the same write, and the model compiler stops
+with an error on a circuit whose sense rows do not all fit in slot 1.
 
 Topology map
 ~~~~~~~~~~~~
@@ -699,6 +759,15 @@ once to nearest even with an unbounded exponent. A rounded exponent of 0 or
 less gives a zero with the product's sign, and one of 255 or more gives Inf
 with the product's sign and sets the arithmetic fault.
 
+The multiplier has five register stages, and the operands pass one more
+register between their selection and the multiplier, because the sine
+table's block RAM output and the count conversion had the slowest path of the
+tile. The rounding decision, the carry of the rounding increment and the
+exponent range checks are registered first, and the last stage only adds the
+increment to the fraction and packs the result. The carry is known before the
+add, because it occurs only for an all-ones fraction. An input is therefore
+ready 8 cycles after its fetch (section Column order).
+
 The sine table has 1,024 entries. Entries 0 to 256 are
 ``sin(2 pi k / 1024)`` rounded to binary32, entries 257 to 512 repeat entry
 ``512 - k``, and entries 513 to 1023 are entry ``k - 512`` negated, so the
@@ -731,7 +800,10 @@ Live values are written to shadow registers: ``LIVE[0]`` to ``LIVE[15]``,
 ``PHASE_STEP`` and ``RUN`` of each tile, and ``ENCODER_STEP`` of the output
 unit. A write of ``CONTROL`` bit 4 (a commit) crosses into clk_sol, and at
 the first step boundary after it arrives every shadow of both tiles and the
-output unit is copied to its live register. A commit that reaches clk_sol in
+output unit is copied to its live register. Shadow writes are posted into
+clk_sol (section Posted writes), and the ``CONTROL`` write waits until every
+posted write ahead of it has run, so a commit always finds the shadows that
+the host wrote before it. A commit that reaches clk_sol in
 cycle 74 is taken at that boundary, otherwise at the next. The commit is high
 in cycle 0, and the copies are made at the edge that ends it. They take every
 shadow written before cycle 0, even one written after the commit request, so
@@ -785,7 +857,8 @@ Code bank and links
 At the edge that ends ``OUT_BANK`` the 16 codes and the 16 safe codes go into
 a bank in clk_sol. While the trip is asserted, the scaling puts the safe codes
 into the code half of the bank too, so that a frame which starts just after
-the trip clears still carries safe codes.
+the trip clears still carries safe codes. The same 16 codes go to the capture
+unit, with a one-cycle pulse in cycle ``OUT_BANK + 1``.
 
 Each group of four channels has one link in clk_dac with its own clock and
 frame sync, and each channel its own data line. The frame is given in the
@@ -809,43 +882,983 @@ is held the links send safe frames in their slots.
 Encoder emulation
 ~~~~~~~~~~~~~~~~~
 
-The encoder is not built in the RTL, which holds ``enc_a``, ``enc_b`` and
-``enc_z`` low and answers its registers with an error. The model defines it.
-The encoder keeps a 32-bit shaft angle in which a full turn is 2^32. The
-lines of a step follow from the angle of that step. With
-``count = (angle * 4 * ENCODER_LINES) >> 32``, A is high when ``count mod 4``
-is 1 or 2, B when it is 2 or 3, and Z while ``count`` is 0, so A leads B for a
-rising angle. With ``ENCODER_LINES = 0`` all three lines are low. After every
-step the angle advances by the live ``ENCODER_STEP``. The lines change once a
-step, so a step of more than one count (``ENCODER_STEP * 4 * lines >= 2^32``)
-skips quadrature states. With 1,024 lines one count per step is
-14,648 rpm. The angle and both registers survive a solver reset, and only
-power-on returns them to their reset values.
+The encoder keeps a 32-bit shaft angle in which a full turn is 2^32 and shows
+it on ``enc_a``, ``enc_b`` and ``enc_z`` as a quadrature encoder of
+``ENCODER_LINES`` lines, which is ``4 * ENCODER_LINES`` counts per turn. Every
+step the angle advances by the committed ``ENCODER_STEP``. The count of an
+angle is ``target = (angle * ENCODER_LINES) >> 30``, which is
+``floor(angle * 4 * lines / 2^32)`` and exact in 48 bits. We form the product
+by shift and add, one bit of ``ENCODER_LINES`` per cycle, because the step has
+cycles to spare and the two multipliers of the output unit serve the scaling.
+
+The lines do not jump to the target. They show a position, a count from 0 to
+``4 * lines - 1``, that walks toward the target one quadrature state at a
+time. A is high when ``position mod 4`` is 1 or 2 and B when it is 2 or 3, so
+A leads B for a rising angle. Z is high while the position is 0, so the index
+pulse is one count wide, comes once per turn with A and B both low, and its
+edges coincide with an edge of A (position 1) or of B (position
+``4 * lines - 1``). With ``ENCODER_LINES = 0`` all three lines are low.
+
+Each step takes the difference between the new target and the previous one,
+reduced to the nearest way round the turn, into ``(-2 lines, 2 lines]``, and
+adds it to a signed backlog. The step then shows ``n = min(|backlog|, 8)``
+moves in the direction of the backlog's sign and takes them off the backlog.
+Move ``i`` of ``n`` is shown from clk_sol cycle ``ceil(75 i / n) - 1``, so the
+moves are spread evenly and the last one is always in cycle 74. Eight moves
+fall in cycles 9, 18, 28, 37, 46, 56, 65 and 74, so two edges of A and B are
+at least 9 cycles (120 ns) apart within a step and at least 10 across a step
+boundary. Every move of a step goes the same way, so a reversal shows first
+in the next step.
+
+Eight counts per step is 2 lines per microsecond, so the lines follow the
+angle without lag up to ``120,000,000 / ENCODER_LINES`` rpm, which is
+117,187 rpm at 1,024 lines. Above that speed the backlog grows, and when the
+speed falls again the encoder shows eight moves per step until the backlog is
+empty. No quadrature state is skipped at any speed.
+
+The backlog is limited to 64 counts either way, which eight moves per step
+clear in 8 steps. The lines therefore lag the angle by at most 8 µs, and a
+stop or a reversal of the shaft shows within 8 steps. A larger backlog would
+only hide an overspeed for longer and then replay it to the customer's drive
+after the shaft has stopped. Counts beyond the limit are dropped, added to
+``ENCODER_DROPPED`` (saturating at 2^32 - 1), and set the sticky overspeed bit
+of ``ENCODER_STATUS``. After a drop the lines keep an offset from the angle's
+count and the index no longer marks angle 0. The offset equals
+``ENCODER_DROPPED`` when every drop went the same way.
+
+A write of ``ENCODER_LINES``, of any value, restarts the encoder at its next
+sample. The position jumps to the target in cycle 0 of the step that shows
+it, the backlog is cleared, and ``ENCODER_STATUS`` and ``ENCODER_DROPPED`` are
+cleared at once. The jump may skip states, so the host should change the line
+count only while the customer's decoder is not counting. Counts dropped in
+the step in which the write lands belong to the old line count. They are not
+counted if the write lands in cycle 23 or earlier, and they are cleared with
+the rest if it lands later, so both registers read 0 after the write until
+the restarted encoder drops a count.
+
+The encoder works one step ahead of the lines it shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge that ends clk_sol cycle
+     - Action
+   * - 0
+     - ``ENCODER_STEP`` copied at a commit, ``ENCODER_LINES`` and a pending restart sampled
+   * - 1
+     - angle advanced by the live step
+   * - 2 to 17
+     - product of angle and lines
+   * - 18 to 20
+     - difference to the previous target, reduced to the nearest way round
+   * - 21
+     - backlog added to the difference
+   * - 22
+     - sum limited to -64 and 64, the excess beyond the limit kept
+   * - 23
+     - backlog split into the moves of the next step, excess added to ``ENCODER_DROPPED`` and overspeed set
+   * - 73 of this step to 72 of the next
+     - positions of the next step's cycles 0 to 74
+   * - 74 of this step to 73 of the next
+     - ``enc_a``, ``enc_b``, ``enc_z`` registered for the next step's cycles 0 to 74
+
+A commit taken at the boundary that starts step ``s`` thus changes the angle
+of step ``s``, and the lines move toward that angle's count during step
+``s + 1``. A write of ``ENCODER_LINES`` that lands in step ``s`` is sampled at
+the start of step ``s + 1`` and shown from step ``s + 2``. A write in cycle 0
+waits a step, like a shadow write in the commit cycle. The angle, the
+position, the backlog and the four registers are reset by power-on only
+(angle 0, position 0, 1,024 lines, step 0, no overspeed, 0 dropped), so they
+survive a solver reset.
+
+For example, 3,000 rpm is 5e-5 of a turn per step, so
+``ENCODER_STEP = 214,748`` (0x000346DC). At 1,024 lines that is 0.2048 counts
+per step, and every fourth or fifth step shows one move, in cycle 74. At
+60,000 rpm, ``ENCODER_STEP = 4,294,967`` (0x00418937) gives 4.096 counts per
+step, and steps show four moves (cycles 18, 37, 56 and 74) or five (cycles
+14, 29, 44, 59 and 74), at least 200 ns apart. At 10,000 lines and
+15,000 rpm (``ENCODER_STEP = 1,073,742``, 10 counts per step) the backlog
+grows by 2 counts a step and reaches 64 in step 28 after the start. From step
+29 on, 2 counts are dropped every step. If the shaft then stops, the lines
+show the 56 counts still waiting in 7 steps and stand still. If it reverses
+at the same speed instead, the lines move forward for 3 more steps and
+backward from the fourth.
+
+The model gives the lines of every clk_sol cycle of a step in
+``StepOutputs::encoder_cycle``, and the testbench compares the pins with it at
+every clk_sol edge (see the README of the bit-exact model).
 
 Capture
 -------
 
-Capture is not built. The planned rules are these. Every step the 16 DAC codes
-of the step, 16 bits each, are written to a ring in the 256 Mb SDRAM, which is
-32 bytes per step or 32 MB/s. One second is 1,000,000 steps or 32,000,000
-bytes of the 33,554,432 in the device, and the ring holds exactly that, as
-31,250 readout packets of 1,024 bytes. Step ``n`` after capture is armed is
-written at byte ``32 (n mod 1,000,000)``. The host arms the ring, and a
-trigger (a host write, or the trip asserting) stops it after a programmed
-number of further steps, so that the ring holds the history on both sides of
-the trigger. The capture registers give the number of steps written and the
-trigger step.
+Every step the 16 DAC codes of that step are written to a ring in the 256 Mb
+SDRAM, and the host reads the ring back in packets of 1,024 bytes while
+capture goes on. The unit spans three clocks. In clk_sol the code bank of
+the output unit is queued one channel per cycle into the code FIFO. In
+clk_mem the ring logic hands each whole step to the SDRAM controller at the
+ring position and evaluates the triggers on it, and the controller also
+serves packet reads into the readout FIFO. In clk_sys the readout port takes
+one packet request at a time and delivers its 256 words to the bridge.
 
-The host reads the ring in requests of at most 256 KB. At 32 MB/s one request
-streams for 8.2 ms, less than the 10 ms host watchdog, and the bridge serves
-register requests between its packets.
+.. list-table::
+   :header-rows: 1
 
-In each microsecond the SDRAM controller has 100 clk_mem cycles. One capture
-burst of 16 words, with its row opened and closed, takes at most 23 of them,
-and one readout burst of 16 words at most 24, because of the read latency. A
-refresh of about 7 cycles every 7.8 µs (8,192 rows in 64 ms) costs under one
-cycle per microsecond. Capture and full-rate readout together therefore keep
-the SDRAM at most 48 % busy.
+   * - Module
+     - Clock
+     - Contents
+   * - ``capture_codes``
+     - clk_sol
+     - code bank into the code FIFO, 16 words a step, with the trip state
+   * - ``capture_fifo``
+     - two
+     - asynchronous FIFO with Gray pointers, registered read, free and fill counts
+   * - ``capture_ring``
+     - clk_mem
+     - registers, arm and stop, ring position, triggers
+   * - ``sdram_ctrl``
+     - clk_mem
+     - power-up, refresh, step writes, packet reads
+   * - ``capture_readout``
+     - clk_sys, clk_mem
+     - packet request crossing, word count, ``readout_available``
+   * - ``capture_pins``
+     - clk_mem
+     - ODDRX1F on every SDRAM output, IDDRX1F on every data input
+   * - ``capture_core``, ``capture``
+     - all
+     - the unit without and with its pin registers
+
+Ring layout
+~~~~~~~~~~~
+
+Capture stores 32 bytes per step, which is 32 MB/s. One second is 1,000,000
+steps or 32,000,000 bytes of the 33,554,432 in the device, and the ring holds
+exactly that, as 31,250 readout packets of 1,024 bytes. Step ``s`` of the ring
+holds channel ``n`` at bytes ``32 s + 2 n`` (high byte) and ``32 s + 2 n + 1``.
+One SDRAM word holds one code, high byte on DQ[15:8], so ring word
+``w = 16 s + n``. A row of 512 words is exactly one readout packet, and the
+packet number gives the bank and row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring word bits
+     - SDRAM address
+   * - [8:0]
+     - column
+   * - [10:9] (packet bits [1:0])
+     - bank
+   * - [23:11] (packet bits [14:2])
+     - row
+
+Packet ``p`` is therefore bank ``p mod 4``, row ``p / 4``, and the ring takes
+rows 0 to 7,812. A step never crosses a row, because it starts on a multiple
+of 16 columns. For example step 1,000 is packet 31, bank 3, row 7, columns
+128 to 143.
+
+Operation
+~~~~~~~~~
+
+Arm clears the trigger state and the counts and starts writing at ring step
+0. Every step then taken from the code FIFO is written at ``WRITE_POSITION``,
+which advances by one and wraps from 999,999 to 0, setting the wrapped bit.
+Steps that arrive while capture is not armed are dropped from the FIFO
+unwritten.
+
+Three triggers can end a capture. The host trigger always works while armed,
+and its trigger step is the first step whose write completes after the
+register write. The trip trigger fires on a step whose trip state is set
+while that of the step before was clear. The trip state is taken in clk_sol
+with the code bank and travels with it in bit 16 of channel 0, so the trigger
+step is exactly the step in which the trip was first seen. The level trigger
+compares the selected channel of each step with the step before, as unsigned
+codes. The first step after arm only provides the step before, so it never
+triggers. ``POST_TRIGGER`` more steps are written after the trigger step,
+and then writing stops with the done bit set. Stop ends writing without a
+trigger.
+
+Arm and stop take effect between two step writes, at most 25 clk_mem cycles
+after the register write, so a step is always written whole. With a trigger
+at ring step ``t`` and ``POST_TRIGGER = n``, ``WRITE_POSITION`` ends at
+``t + n + 1`` (modulo 1,000,000). The oldest step in the ring is at
+``WRITE_POSITION`` once the ring has wrapped, and at 0 otherwise.
+
+Packets are served whether capture is armed or not. A packet that is being
+written while it is read may hold steps of either age, so the host stops or
+triggers the capture and waits for done before a readout that must be
+consistent. Once a packet is running its words come at up to 200 MB/s, but a
+step write and a refresh can hold the stream for up to 40 clk_mem cycles
+(400 ns), so the average is about 136 MB/s with full-rate capture. The bridge
+buffers a whole packet before it sends it (section Bridge).
+
+SDRAM controller
+~~~~~~~~~~~~~~~~
+
+The controller starts all of its work from an idle state with every bank
+closed, in this order of priority: an auto refresh when the refresh timer has
+expired, a step write when a whole step is in the code FIFO, and a packet read
+while the readout FIFO has room for 16 words. A step write opens the step's
+row, writes its 16 words as two chained bursts of 8 and closes the row. A
+packet read opens the packet's row and issues one burst of 8 every 8 cycles
+until the packet has had all 64 bursts, a refresh or a step write is waiting,
+or the readout FIFO has no room, and then closes the row. A preempted packet
+read opens the row again later and carries on with the next burst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Work
+     - Commands (clk_mem cycle)
+     - Cycles until the next command
+   * - step write
+     - ACTIVE 0, WRITE 2 and 10, data 2 to 17, PRECHARGE 19
+     - 21
+   * - packet read, ``k`` bursts
+     - ACTIVE 0, READ 2, 10, ..., PRECHARGE ``2 + 8 k``
+     - ``5 + 8 k``
+   * - packet read opening given up before its first burst
+     - ACTIVE 0, PRECHARGE 5 (tRAS)
+     - 8
+   * - refresh
+     - AUTO REFRESH 0
+     - 7
+
+The cycles count from the controller's command register. The pins follow one
+cycle later through the I/O registers, and read data reaches the controller
+on the IDDRX1F output 6 cycles after its READ: CAS latency 3, one cycle in
+each I/O register and one for the board round trip of the interface budget
+below. The extra cycle after a packet read's PRECHARGE keeps an idle cycle on
+DQ between the SDRAM's last read word and the next write's first word.
+
+Every access opens exactly one row and closes it with an explicit PRECHARGE
+before any other row is opened, so at most one bank is open and auto
+precharge is never used. Bursts of 8 are chained by issuing the next READ or
+WRITE exactly 8 cycles after the previous one, so no burst is truncated and
+BURST TERMINATE is never issued. DQM is held low after power-up. Only these
+commands appear on the pins: COMMAND INHIBIT, NOP, ACTIVE, READ, WRITE,
+PRECHARGE (one bank, or all during power-up), AUTO REFRESH and LOAD MODE
+REGISTER.
+
+Power-up runs in this order. CKE is held low while the capture reset is
+asserted. After the release the controller raises CKE and issues COMMAND
+INHIBIT for ``INIT_CYCLES`` (20,000 cycles, 200 µs), then one PRECHARGE ALL,
+waits tRP, issues eight AUTO REFRESH commands tRFC apart, issues LOAD MODE
+REGISTER with A = 0x033 and BA = 0 (burst length 8, sequential, CAS latency 3,
+burst write), and waits tMRD before any ACTIVE. ``CAPTURE_STATUS`` bit 5 and
+the refresh timer start with the LOAD MODE REGISTER command.
+
+Schedule and busy fraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In each microsecond (100 clk_mem cycles) full-rate capture needs one step
+write (21 cycles), and full-rate readout needs 16 words, two bursts in one
+opening (21 cycles in the worst case, where the row is opened for them
+alone). A refresh costs 7 cycles every 7.5 µs, under one cycle per
+microsecond. Capture and readout at 32 MB/s each therefore keep the SDRAM at
+most 43 % busy, and the idle remainder lets a packet read run ahead.
+
+FIFO depths
+~~~~~~~~~~~
+
+A step write is held up longest when a read burst has just been issued and
+the refresh timer expires during it. The burst runs for 8 cycles, the row is
+closed (3 cycles), the refresh takes 7, and the step write starts 18 cycles
+late. The last word of a step is counted in clk_mem 4 cycles after it was
+queued (two synchronizer stages, the Gray decode register and one cycle of
+slack), the step request is a register (1 cycle), and the write takes its
+last word 18 cycles after its ACTIVE. A step has therefore left the code FIFO
+at most 41 clk_mem cycles (0.41 µs) after its last word was queued. Steps
+arrive 1 µs apart, so two steps of FIFO would do. The code FIFO holds four
+steps (64 words of 17 bits), which fits one 64-deep distributed RAM.
+
+The readout FIFO never overflows, because a read burst is issued only while
+the FIFO has room for 16 words (32 bits each) and at most two bursts (8
+words) are in flight. It needs at least 16 words, plus under 2 words to keep
+a 32 MB/s consumer going through the 40-cycle hold described above. It is
+512 words, because that is one block RAM in its 512x36 shape, and it then
+holds two whole packets.
+
+A step that arrives while the code FIFO has no room for all 16 words, or
+while its far side is in reset, is lost whole and counted in
+``SAMPLES_LOST`` if capture is armed. A lost step leaves no gap in the ring,
+so the ring positions after it are one step early in time. With the depths
+above this happens only around a reset.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Data
+     - Method
+   * - clk_sol, clk_mem
+     - codes and trip state
+     - ``capture_fifo``, Gray pointers, counted in whole steps
+   * - clk_sol, clk_mem
+     - step lost
+     - ``pulse_crossing``, at most one event a step
+   * - clk_mem, clk_sys
+     - packet words
+     - ``capture_fifo``
+   * - clk_sys, clk_mem
+     - packet request
+     - toggle with the packet number held stable, two-flop synchronizer
+   * - clk_mem, clk_sys
+     - SDRAM initialized
+     - two-flop synchronizer
+   * - clk_sys, clk_mem
+     - capture registers
+     - ``bus_crossing``, request and acknowledge toggles
+
+The packet number settles two clk_mem cycles before the request toggle is
+seen, so its routed delay must stay below one clk_mem period.
+
+SDRAM device timing
+~~~~~~~~~~~~~~~~~~~
+
+We design against a generic 256 Mb SDR SDRAM, 4 banks of 8,192 rows of 512
+columns of 16 bits, 3.3 V LVCMOS, in its 133 MHz speed bin and run at
+100 MHz. No particular part is named, so every figure below is assumed, taken
+as a typical data-sheet value for a part of this size and speed. The
+controller counts whole clk_mem cycles, rounded up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Assumed figure
+     - Controller uses
+   * - CAS latency, burst (mode register 0x033)
+     - 3 cycles, 8, sequential, burst write
+     - 3, 8
+   * - tRCD, ACTIVE to READ or WRITE
+     - 20 ns min
+     - 2 cycles
+   * - tRP, PRECHARGE to the next command of the bank
+     - 20 ns min
+     - 2 cycles
+   * - tRAS, ACTIVE to PRECHARGE
+     - 44 ns min, 120 µs max
+     - at least 5 cycles, at most 514 cycles
+   * - tRC, ACTIVE to ACTIVE, same bank
+     - 66 ns min
+     - at least 8 cycles
+   * - tRRD, ACTIVE to ACTIVE, other bank
+     - 15 ns min
+     - only one bank is ever open
+   * - tWR, last write data to PRECHARGE
+     - 15 ns min
+     - 2 cycles
+   * - tRFC, AUTO REFRESH to the next command
+     - 66 ns min
+     - 7 cycles
+   * - tMRD, LOAD MODE REGISTER to the next command
+     - 2 cycles
+     - 2 cycles
+   * - refresh
+     - 8,192 AUTO REFRESH commands in 64 ms (7.8125 µs average)
+     - one every ``REFRESH_INTERVAL`` = 750 cycles (7.5 µs), each delayed by at most 21 cycles
+   * - power-up wait
+     - 200 µs of stable clock with COMMAND INHIBIT or NOP
+     - 20,000 cycles
+   * - tAC (CL 3) and tOH
+     - 6.0 ns max, 3.0 ns min
+     - interface budget
+   * - tHZ, clock to data high impedance
+     - 5.4 ns max
+     - interface budget
+   * - tIS and tIH, command, address and write data
+     - 1.5 ns and 0.8 ns
+     - interface budget
+
+For a READ registered at SDRAM clock edge ``n`` with CAS latency 3, word 0 is
+driven from tAC after edge ``n + 2`` and is the value available at edge
+``n + 3``, and word ``k`` follows ``k`` cycles later. A simulation model
+must drive each word with a delay after edge ``n + 2 + k`` (any delay from 4.2
+to 14 ns works) and hold it until the next word starts. A model that drives
+word 0 only after edge ``n + 3`` is read one cycle late.
+
+Interface timing budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SDRAM output leaves through an ODDRX1F with both data inputs equal,
+clocked by clk_mem, and ``sdram_clk`` leaves through an ODDRX1F clocked by
+clk_mem_pin. Every data input enters through an IDDRX1F clocked by clk_mem,
+and only its rising-edge sample is used. Command, address and data therefore
+leave one clock-to-out after a clk_mem edge, and the SDRAM clock one
+clock-to-out after the same edge delayed by the phase ``φ`` of clk_mem_pin.
+The output enable of the data pads comes from a fabric register one cycle
+behind the data register, so that it changes with the ODDRX1F output. The
+figures are assumed (A) or come from the device timing above (D).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - clock period ``T``
+     - 10.0 ns
+   * - ODDRX1F clock to pad, any output (A)
+     - 2.5 to 4.5 ns
+   * - skew between two ODDRX1F outputs of the bank at one moment (A)
+     - 0.5 ns
+   * - skew between clk_mem and clk_mem_pin at their I/O registers (A)
+     - 0.3 ns
+   * - board flight time, every net (A)
+     - 0.4 to 0.6 ns
+   * - SDRAM tIS, tIH (D)
+     - 1.5 ns, 0.8 ns
+   * - SDRAM tAC (CL 3) and tOH (D)
+     - 6.0 ns, 3.0 ns
+   * - IDDRX1F setup and hold at the pad (A)
+     - 0.5 ns, 1.0 ns
+
+The SDRAM samples a command on the pin clock edge ``φ`` after the clk_mem
+edge that launched it, and both paths have the same kind of output register,
+so only the skews count. The setup margin is
+``φ - 0.5 - 0.2 - 0.3 - 1.5 = φ - 2.5`` ns and the hold margin is
+``T - φ - 0.5 - 0.2 - 0.3 - 0.8 = 8.2 - φ`` ns.
+
+Read word ``j`` is driven by the SDRAM on its clock edge ``E`` with tAC and
+held until tOH after the next edge. Its latest arrival at the FPGA pad is
+``φ + 4.5 + 0.6 + 6.0 + 0.6 = φ + 11.7`` ns after the clk_mem edge that
+launched ``E``, and its earliest change is
+``φ + 10 + 2.5 + 0.4 + 3.0 + 0.4 = φ + 16.3`` ns after it. The clk_mem edge
+20 ns after the launching edge samples it. The setup margin is
+``20 - 0.5 - 0.3 - (φ + 11.7) = 7.5 - φ`` ns and the hold margin is
+``φ + 16.3 - 20 - 1.0 - 0.3 = φ - 5.0`` ns.
+
+All four margins are positive for ``φ`` between 5.0 and 7.5 ns. The centre,
+6.25 ns (225°), is a fine phase step that the simulation model of the PLL
+does not take, so we set 5.83 ns (210°), three and a half VCO periods at
+600 MHz: ``CLKOS_DIV`` 6, ``CLKOS_CPHASE`` 8 (5 is zero phase),
+``CLKOS_FPHASE`` 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, at 210°
+     - Setup margin
+     - Hold margin
+   * - command, address, write data at the SDRAM
+     - 3.33 ns
+     - 2.37 ns
+   * - read data at the FPGA
+     - 1.67 ns
+     - 0.83 ns
+
+The data bus turns round with at least a whole idle cycle each way. After a
+read the SDRAM releases DQ at the latest tHZ (5.4 ns) after the edge
+following the last word, 1.3 cycles before the FPGA's output enable rises for
+the next write at the earliest. The enable path from its fabric register to
+the pads is not an I/O register path and is not in the budget. It only has to
+arrive within the cycle (about 9 ns) before the SDRAM samples the first write
+word. None of these figures has been checked against a board.
+
+What was run
+~~~~~~~~~~~~
+
+The unit testbench (``tb/capture``) runs the unit against its own SDRAM model,
+which checks the command rules of the device timing above, the power-up
+sequence, the refresh rate and bus contention, with the ring shrunk to 640
+steps (``RING_STEPS``, a parameter for this purpose only). Every packet read
+is compared word for word with a pattern from which each byte can be
+predicted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - power-up, status before and after initialization, readout unavailable before it
+     - pass
+   * - write to a read-only register and an unmapped offset end with error
+     - pass
+   * - free capture, packets 0 to 4 read while capture goes on
+     - pass
+   * - host trigger with 40 steps after it, ring content, writing stopped
+     - pass
+   * - trip trigger and level trigger (rising and falling) on the exact step
+     - pass
+   * - wrap and stop, every packet of the wrapped ring
+     - pass
+   * - capture reset during capture and a packet stream, status in the first cycles after it, readout in the first cycle it is available, capture after it
+     - pass
+   * - readout side reset during a packet stream, readout after it
+     - pass
+   * - steps lost counted
+     - pass
+   * - SDRAM model rules, no bus contention (2 ms, 256 refreshes)
+     - pass, 0 violations
+   * - planted refresh interval of 9 µs (``make planted``)
+     - caught, 188 violations
+
+Out of context at 133 MHz on clk_mem (``flow/ooc.sh capture_core``) the unit
+reaches 140.6, 139.8 and 143.0 MHz on seeds 1 to 3. The run reports clk_sys
+and clk_sol at 145 MHz or more, but they had no constraint in it, and the
+script fails the run for that reason alone. The placed unit takes 1,527 logic
+cells (carry and distributed RAM halves included), 921 flip-flops and one
+block RAM. Not checked in the unit testbench: the board delays of the timing
+budget, a solver reset during capture, and the full ring of 1,000,000 steps.
+
+Network stack and PHY management
+--------------------------------
+
+The network stack (``net_stack``) is the board's gigabit MAC with just enough
+IPv4 to serve the bridge. It receives frames from the PHY over RGMII, answers
+ARP and ICMP echo requests itself, and hands the payload of every UDP
+datagram for port 19534 to the bridge. In the other direction it wraps each
+bridge payload in UDP, IPv4 and Ethernet headers and sends it. The receive
+pins run on RXC (clk_rx), and everything else runs on clk_sys. The link runs
+at 1 Gb/s only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Work
+   * - ``rgmii_rx``
+     - clk_rx
+     - IDDRX1F capture of RXD and RX_CTL, one byte per RXC cycle into the FIFO
+   * - ``async_fifo``
+     - clk_rx, clk_sys
+     - 16 words of {end, error, byte}, Gray pointers
+   * - ``net_rx``
+     - clk_sys
+     - checks, payload writes into the frame buffer, descriptor queue, receive counters
+   * - ``net_deliver``
+     - clk_sys
+     - reads the frame buffer out to the bridge or into an echo reply
+   * - ``net_tx``
+     - clk_sys
+     - builds every transmitted frame, FCS, inter-frame gap
+   * - ``rgmii_tx``
+     - clk_sys, clk_sys90
+     - ODDRX1F output of TXD, TX_CTL and TXC
+
+Receive path
+~~~~~~~~~~~~
+
+Every byte that arrives with DV set crosses into clk_sys through the FIFO, and
+the end of each frame crosses as an end word. The parser drains the FIFO every
+cycle and checks the frame as it passes, so it never stalls. It accepts up to
+seven preamble bytes of 0x55 before the SFD. A frame is good when its FCS is
+right, no byte carried RX_ER, and it holds 64 to 1,518 bytes from the
+destination address to the FCS. A good frame is ours when its destination is
+``MAC_ADDRESS`` or the broadcast address, and it is kept only if it is one of
+the three kinds below. Every other frame is dropped silently.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Conditions
+     - Stored
+   * - UDP datagram
+     - EtherType 0x0800, version 4 with IHL 5, MF clear and fragment offset 0, IPv4 header checksum right, destination ``IP_ADDRESS``, protocol 17, destination port 19534, UDP length equal to the IP total length less 20 and above 8, the whole IP datagram inside the frame
+     - the UDP payload
+   * - ICMP echo request
+     - the same IPv4 checks with protocol 1, type 8, code 0, ICMP checksum right, IP total length at least 28
+     - the message from the identifier to the end
+   * - ARP request
+     - EtherType 0x0806, hardware type 1, protocol type 0x0800, lengths 6 and 4, operation 1, target protocol address ``IP_ADDRESS``
+     - nothing
+
+The UDP checksum is not checked, because the FCS already covers the frame on
+its single hop. Padding after the IP datagram is ignored. ``IP_ADDRESS`` is
+compared while the frame passes, so a new address applies from the next
+frame.
+
+The payload bytes are written into a 4 KB frame buffer as they arrive, at
+addresses that are only tentative. At the end of the frame the parser either
+commits it, by pushing a descriptor into an 8-entry queue and moving its base
+past the frame, or forgets it, and the next frame writes over it. A
+descriptor holds the kind, the stored length and the sender's MAC address,
+IPv4 address and UDP port. An ARP request takes a descriptor and no buffer
+space. The buffer is two EBR side by side, one for even and one for odd
+addresses, read together, so the block output reaches a register without a
+multiplexer.
+
+The buffer holds 4,094 bytes of payload. One byte keeps full apart from
+empty, and one is given up because the free space is judged from the previous
+cycle's addresses, which keeps the comparison out of the write path. Two of
+the largest datagrams (2 x 1,472 bytes) therefore wait while the bridge is
+busy, and a third of that size is dropped. A frame that does not fit, or that
+finds the queue full, is counted in ``FRAMES_DROPPED``.
+
+``net_deliver`` takes one descriptor at a time. For a datagram it streams the
+payload to the bridge with the sender's addresses and the payload length held
+from the first byte to the last. The buffer is read two cycles ahead of a
+three-byte output queue, so a bridge that keeps taking gets one byte every
+cycle. The bridge answers each request to the sender's addresses without ARP,
+so the stack keeps no ARP cache. Minimum frames at the shortest gap arrive
+every 84 byte times (672 ns), so the bridge must take a datagram in about
+that time on average to avoid drops, and the buffer and the queue absorb
+bursts.
+
+Transmit path
+~~~~~~~~~~~~~
+
+``net_tx`` sends one frame at a time. A frame starts with seven bytes of 0x55
+and the SFD, during which the IPv4 header checksum is summed from the fields.
+The header bytes are then generated by position, and the payload streams
+straight from the bridge without a buffer. The body is padded with zeros to 60
+bytes, the FCS follows, and 12 idle byte times separate it from the next
+preamble.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - Ethernet source, destination
+     - ``MAC_ADDRESS``, the request's sender
+   * - IPv4 header
+     - version 4, IHL 5, DSCP 0, identification from a counter that advances with every IPv4 frame, don't-fragment set, TTL 64
+   * - IPv4 source, destination
+     - ``IP_ADDRESS``, the request's sender
+   * - UDP ports, length, checksum
+     - source 19534, destination the request's source port, payload length + 8, checksum 0
+
+A datagram starts when the bridge offers it and the transmitter is idle. The
+stack takes the first payload byte 51 cycles later and from then on one byte
+every cycle until the last, because the wire cannot wait. The payload is 1 to
+1,472 bytes. ARP and ICMP replies wait until the transmitter is idle and then
+go ahead of the next datagram, so a datagram is never cut, and a reply delays
+a waiting datagram by at most one reply frame (12.3 µs for the largest echo).
+
+A readout packet of 1,044 bytes of payload takes 1,110 byte times on the wire
+(8 + 42 + 1,044 + 4 + 12), which is 8.88 µs, so back-to-back datagrams can go
+out at 112,613 per second. Readout at 32 MB/s needs 31,250 per second, 28 %
+of that.
+
+TXD and TX_CTL leave through ODDRX1F cells on clk_sys, the low nibble while
+clk_sys is high and the high nibble while it is low. TXC leaves through an
+ODDRX1F on clk_sys90, so it rises and falls 2 ns after each data change, in
+the middle of the 4 ns that every nibble is held. The PHY must have its own
+transmit clock delay turned off and its receive clock delay turned on,
+because the receiver takes RXC as it comes. TXC keeps running through a
+network reset.
+
+ARP and ICMP echo
+~~~~~~~~~~~~~~~~~
+
+An ARP request for ``IP_ADDRESS`` is answered whether it came as a broadcast
+or to our MAC address. The reply goes to the sender's hardware address, with
+our addresses as sender and the requester's as target, padded to 60 bytes.
+
+An echo request to ``IP_ADDRESS`` is answered with an echo reply to the
+sender. The identifier, sequence number and up to 1,472 bytes of data are
+read back from the frame buffer. The reply's ICMP checksum is the request's
+with 0x0800 added in ones' complement, because only the type changes from 8
+to 0. An echo request with a wrong ICMP checksum gets no reply.
+
+PHY management
+~~~~~~~~~~~~~~
+
+``phy_manager`` runs on clk_sys and is reset only at power-on and PLL0 lock
+loss. It holds ``phy_reset_n`` low for ``RESET_CYCLES`` (10 ms, the top-level
+parameter ``PHY_RESET_CYCLES``). It then waits ``POLL_CYCLES`` (1 ms), reads
+six PHY registers over clause 22 MDIO, and waits again after every poll. MDC
+is clk_sys divided by 64 (1.95 MHz), one read frame takes 65 bit times
+(33.3 µs), and a whole poll takes 200 µs. MDIO changes on the falling edge of
+MDC, and the PHY's bits are sampled one clk_sys cycle before the rising edge,
+which leaves the PHY 500 ns for its output delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - Register
+     - Used
+   * - 1, 2
+     - 1 (BMSR)
+     - link status (bit 2) and auto-negotiation complete (bit 5) from the second read
+   * - 3
+     - 9 (1000BASE-T control)
+     - 1000BASE-T full and half duplex advertised (bits 9, 8)
+   * - 4
+     - 10 (1000BASE-T status)
+     - partner's 1000BASE-T full and half duplex (bits 11, 10)
+   * - 5
+     - 4 (auto-negotiation advertisement)
+     - 100BASE-T4, 100BASE-TX full and half, 10BASE-T full and half (bits 9 to 5)
+   * - 6
+     - 5 (link partner ability)
+     - the same bits of the partner
+
+BMSR is read twice because its link bit latches low. The first read clears a
+drop that has already passed, so the link is reported as it is at the second
+read. The speed is the highest ability that both ends advertise: 1000 if
+registers 9 and 10 share a bit, else 100 if registers 4 and 5 share one of
+bits 9 to 7, else 10 if they share bit 6 or 5. It reads 3 while the link is
+down or auto-negotiation is not complete. A read whose turnaround bit is not
+driven low, or that returns 0xFFFF, means that no PHY answered. Such a poll
+reports no link and speed 3, and the status valid bit keeps its value, which
+the first poll with all six reads answered has set.
+
+Links at 10 and 100 Mb/s
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+If auto-negotiation settles at 100 or 10 Mb/s, RXC runs at 25 or 2.5 MHz.
+The PHY clock monitor knows nothing of speeds. It divides RXC by 16 and
+declares the clock lost after 128 ns without a toggle of the divided level
+(section Lost PHY clock).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - RXC
+     - Level of RXC / 16
+     - Clock lost
+   * - 1000 Mb/s
+     - 125 MHz
+     - 64 ns
+     - never
+   * - 100 Mb/s
+     - 25 MHz
+     - 320 ns
+     - from 128 ns to 320 ns of every level, 60 % of the time
+   * - 10 Mb/s
+     - 2.5 MHz
+     - 3.2 µs
+     - from 128 ns of every level, 96 % of the time
+
+The first time the monitor declares the clock lost, ``FAULT`` bit 6 latches
+and the trip is asserted, and because the cause comes back within 320 ns (or
+3.2 µs), a host that clears the trip finds it latched again at once. Received
+frames fail too. At these speeds each RXC cycle carries a single nibble, which
+our receiver takes on both edges, so no frame shows a valid SFD and every
+frame counts in ``FRAMES_BAD``. The transmitter keeps sending 125 MHz RGMII,
+which the PHY cannot use. ``NET_STATUS`` reports the link up with speed 0 or
+1, which tells the host why the board stays tripped. The cure is to restrict
+the PHY's or the partner's advertisement to 1000BASE-T.
+
+What was run
+~~~~~~~~~~~~
+
+The unit testbenches in ``tb/net`` drive ``net_stack`` at its RGMII pins from
+a PHY model whose RXC runs 100 ppm fast at an arbitrary phase, decode every
+transmitted frame from the pins, and play the bridge at both stream ports.
+``phy_manager`` runs against a clause 22 PHY model with ``RESET_CYCLES`` of
+100 and ``POLL_CYCLES`` of 2,000. The checks cover good and broadcast
+datagrams with the bridge stalling 40 % of cycles, bad FCS, receive error,
+runt, oversize, wrong MAC, IP options, fragments, wrong port and address, bad
+IP checksum, UDP length mismatch and other EtherTypes, ARP and ICMP replies
+field by field, 40 shortest frames at the shortest gap, the two largest
+datagrams kept and a third dropped, a 1-byte datagram padded to 60 bytes, 24
+back-to-back 1,044-byte datagrams with an echo between two of them at exactly
+the line rate, a network reset in the middle of a received and a sent frame,
+and the PHY reset, speed resolution, the double BMSR read, a silent PHY and
+MDC at most 2.5 MHz.
+
+Bridge
+------
+
+The bridge (``udp_bridge``) turns host datagrams into register bus accesses
+and sends the responses and the capture readout packets back. It runs in
+clk_sys between the network stack and the system registers, takes one request
+at a time, and follows the session, sequence number and cache rules of the
+host protocol document. Two block RAMs hold its data, one for the response
+buffers and one for the readout packet FIFO.
+
+Request pipeline
+~~~~~~~~~~~~~~~~
+
+A request passes the three stages that the pipeline model of the host
+protocol document checks. Parse reads the 16-byte header, the fixed fields
+(nonce, start address or packet range) and, for a register write, every pair
+into the free response buffer, checks the shape, compares the request with the
+protocol tables and decides its class. Execute performs the bus accesses of
+an executed request, or drains the bytes of one that is not executed. Respond
+waits for the transmitter, sends the response and writes the tables in the
+cycle of its grant.
+
+Parse starts on a datagram only while execute is empty, and execute is filled
+only by parse, so parse never decides a request while another one is in
+execute. Parse reads the tables through a bypass. When the respond stage holds
+a request, parse sees the tables that this request will write, and while
+parse holds its request this view cannot change, because the only change
+possible is the grant of the respond stage, which writes the values that the
+bypass already showed. Parse therefore works from a registered copy of the
+view and spreads its decision over registered states (shape, kind, route,
+the range check of a readout, compare, class and build), so that no state
+decision waits for an adder or a wide compare. This adds four cycles to every
+request and five to a readout, well under a microsecond against the several
+microseconds a request spends on the wire.
+
+A bulk write is not read ahead. Parse stops after the start address, and
+execute takes the data words straight from the receive stream, so the bus
+accesses overlap the reception. Every other request is complete when parse
+hands it over. The shape of a request is checked from the datagram length as
+soon as the header is in, so a long malformed request is refused before its
+payload is read.
+
+Cache
+~~~~~
+
+The cached response is kept as its header fields (kind, number, status,
+count) in registers, and its payload words, if any, in one of two 256-word
+buffers of the response RAM. The tables name the buffer that holds the cache,
+and parse gives each new request the other one, for the pairs of a register
+write or the words of a register read. That buffer is free, because the only
+stage that can still send from a buffer is the respond stage, and it sends
+either the cache (a repeat) or its own read data, both in the buffer that its
+tables name. A repeat is rebuilt from the same fields and words, so it is the
+same byte for byte.
+
+Bus accesses and the fence
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each executed register read, register write, bulk write and commit starts
+with a read of ``POSTED_STATUS`` (the fence), and each except the commit ends
+with one. The first fence waits for any posted write still on its way into
+clk_sol, including one left over from a request that a network reset cut off,
+and its result is discarded. The last fence returns the first write of this
+request that failed after it had been acknowledged. The response then carries
+status 3 and the fence's index when the fence reports a failure, status 3 and
+the index of the access that returned ``error`` when one did, and status 0
+and the request's count otherwise. After an error no later word is tried, and
+the rest of a bulk payload is drained. An address above the 24-bit bus ends
+the request with status 3 at that index without an access.
+
+A commit writes ``CONTROL`` bit 4, notes ``STEP`` when the write is
+acknowledged, and responds once ``STEP`` has advanced by 2. The comparison is
+pipelined over two cycles, so the response can leave up to two cycles after
+the step changes. Because ``CONTROL`` is in region 0, the commit write waits
+until every posted write ahead of it has run.
+
+Posted writes
+~~~~~~~~~~~~~
+
+With a request and acknowledge toggle per access, a tile write took up to
+104 ns, and a 256-word bulk write spent 26.6 µs on the bus. Every access to
+regions 1 to 3 therefore crosses into clk_sol through the posted crossing
+(``posted_crossing``), which queues it in an asynchronous FIFO of 16 entries,
+each holding the region, address, data and index of the access. An executor
+in clk_sol runs the entries one at a time on the region port, taking the next
+entry in the cycle the current one is answered, so a tile sees back-to-back
+accesses and takes four clk_sol cycles per access.
+
+A write is acknowledged in the cycle after valid, as soon as it is queued,
+and waits only when the queue is full. A read is queued like a write and
+answered once the executor has run it, so it sees every write queued before
+it. Every other access, to region 0, to region 4 or unmapped, waits until
+the queue is empty. A read of ``POSTED_STATUS`` waits until the queue is
+empty, returns the first failed write since the previous such read, and
+queues a marker that clears the record in clk_sol. After a write ends with
+``error``, the executor records its index and drops every later entry until
+the marker, and dropped reads are answered with ``error``. While a failure
+waits to be reported, every access outside the crossing other than the
+``POSTED_STATUS`` read is refused with ``error``. The index counts the
+accesses answered on the register bus since the last ``POSTED_STATUS`` read,
+which is the bridge's access index within a request, because every executed
+request starts with a fence.
+
+The completion count that the clk_sys side waits on is a Gray counter
+published one step at a time, at least one clk_sol cycle after the results it
+covers, so the clk_sys side reads the failure record and the read data as
+settled values once it sees the queue drain.
+
+Throughput
+~~~~~~~~~~
+
+A 256-word bulk write is 1,044 bytes of UDP payload and 1,110 bytes on the
+wire (8.88 µs). The stack stores and forwards the frame, and the bridge then
+reads it at one byte per clk_sys cycle (8.35 µs), one word every 4 cycles. In
+clk_sol a tile takes 4 cycles per write, 53.3 ns a word or 13.65 µs for 256
+words. This is the slowest stage, so the queue fills after about 40 words and
+the bridge then follows the executor. The posted crossing's unit testbench
+(``tb/posted``) measures 13.76 µs from the first write to the answer of the
+closing fence (53.8 ns a word).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Per 256-word request
+     - Toggle crossing (derived)
+     - Posted crossing
+   * - wire, stored by the stack
+     - 8.9 µs
+     - 8.9 µs
+   * - bus accesses, overlapping the bridge's 8.35 µs read
+     - 26.6 µs
+     - 13.8 µs (measured)
+   * - response on the wire (16 bytes, 82 on the wire)
+     - 0.7 µs
+     - 0.7 µs
+   * - total, host turnaround excluded
+     - 36.2 µs
+     - 23.4 µs
+   * - 33,000 words (129 requests)
+     - 4.7 ms
+     - 3.0 ms
+
+The wire time of the same 33,000 words is 1.15 ms. With one request
+outstanding and a store-and-forward stack, the floor is about 18 µs a request
+(2.3 ms), because the bridge cannot start before the stack has the whole
+frame. The rest is the tile's fourth cycle per access.
+
+Readout
+~~~~~~~
+
+An executed readout answers status 0 and the packet count when the capture
+unit's ``readout_available`` is high, and status 3 with count 0 otherwise. The
+stream is replaced, or stopped for status 3, in the cycle the reply is
+granted, so the reply always precedes the first packet. The fetcher asks the
+capture port for the next packet whenever no packet is owed and takes words
+into the 256-word packet FIFO while it has room. A packet is granted the
+transmitter only when all 256 of its words are in the FIFO, so a packet never
+waits for data once started, and the next packet fills in behind as words
+leave. When a stream is replaced or stopped, the FIFO is cleared and the words
+still owed for a requested packet are taken and dropped. When
+``readout_available`` falls, the stream stops, the owed words are forgotten,
+and a packet already on the wire is finished from the FIFO. At a frame
+boundary the respond stage always wins the transmitter, so a register request
+waits for at most one packet (1,044 bytes, 8.4 µs at one byte per cycle).
+
+Timing
+~~~~~~
+
+Out of context the bridge is placed and routed alone against a 167 MHz clock,
+a third above clk_sys. We registered the readout range checks in front of the
+class decision, then each path that came next, and marked both block RAMs
+``no_rw_check`` (neither is read at an address in the cycle it is written
+there), which removes the collision multiplexer behind them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Before
+     - After
+     - Worst path after
+   * - 1
+     - 115.8 MHz
+     - 161.7 MHz
+     - packet RAM output to its hold register, 6.18 ns
+   * - 2
+     - 113.2 MHz
+     - 161.8 MHz
+     - response RAM output to its hold register, 6.18 ns
+   * - 3
+     - 109.8 MHz
+     - 159.6 MHz
+     - response RAM output to its hold register, 6.26 ns
+
+The remaining path is a block RAM read without the output register, whose
+clock-to-output alone is 5.05 ns at speed grade 7, so 167 MHz would need the
+routing to the hold register below 0.9 ns. Synthesis never maps a register
+into the block RAM output, and the flow cannot read an instantiated block RAM
+with its output register, because its cell library does not declare that
+primitive. The bridge meets its 125 MHz clock with margin on every seed. The
+posted crossing reaches 180.5 MHz on its clk_sys side and 202.4 MHz on its
+clk_sol side (targets 167 and 100 MHz), and the system registers reach
+187.0 MHz, in the same kind of run.
 
 Gate-to-frame latency
 ---------------------
@@ -928,7 +1941,7 @@ frame. Every fault therefore has its safe frame out within one step.
      - Safe frame ends by
    * - step overrun
      - 0, 1
-     - in cycle 3 of a normal step, the previous step had ``C > C_max`` or its last results are still missing
+     - in cycle 2 of a step whose solve has ``C > C_max`` (the initial step too), and in cycle ``OUT_START + 1`` of the next normal step while that solve's last results are missing
      - 26.7 ns after the check
      - 647 ns
    * - parity
@@ -972,8 +1985,11 @@ frame. Every fault therefore has its safe frame out within one step.
      - asynchronous, with the reset
      - 628 ns after the ``CONTROL`` write
 
-After growth the previous solve ends in cycle 5, so the check for its missing
-results moves to cycle 6 and the overrun trip comes three cycles later.
+A solve with ``C > C_max`` raises the overrun in the step that runs it, and
+its last results then arrive after ``OUT_START``, so the next normal step
+raises it again. The model raises it in the same two steps. After growth the
+previous solve ends in cycle 5, so the check for missing results is in
+cycle 7.
 
 Lost PHY clock
 ~~~~~~~~~~~~~~
@@ -1021,10 +2037,16 @@ A write of ``CONTROL`` bit 0 clears every ``FAULT`` bit whose cause has gone
 and releases the trip when no bit is left. Tile and output faults are
 single-cycle events, and PHY clock lost and host silent are levels that keep
 their bits set while present. A fault raised in the cycle of the clear stays
-latched. The host watchdog counts only while it is enabled and the trip is
+latched. A tile's ``TILE_STATUS`` bits 1 to 3 (overrun, parity, arithmetic)
+are set in the same cycle as its ``FAULT`` bits and stay set until the tile
+starts again with its initial step or the solver domain is reset. Clearing the
+trip and halting the tile leave them, so that after a clear the host can
+still see which tile faulted and why. The host watchdog counts only while it is enabled and the trip is
 clear, so a host that clears the trip gets a whole 10 ms again. After
 power-on bit 8 is set and the PHY is held in reset for 10 ms, so the board
-starts tripped and the host clears the trip once the link is up.
+starts tripped and the host clears the trip once the link is up. The PHY
+clock monitor latches PHY clock lost until RXC runs, so the trip cannot be
+cleared without a live gigabit link (section Links at 10 and 100 Mb/s).
 
 Resets
 ------
@@ -1033,7 +2055,8 @@ Power-on and PLL0 lock loss reset every domain on PLL0 and clk_rx, and PLL1
 lock loss resets clk_mem. The host can reset the solver, capture and network
 domains alone through ``CONTROL``, which holds the domain in reset for 16
 clk_sys cycles and releases it through the domain's own synchronizer. Every
-reset asserts asynchronously and releases on its own clock.
+reset asserts asynchronously and releases on its own clock. The table says
+what each reset does alone.
 
 .. list-table::
    :header-rows: 1
@@ -1043,29 +2066,37 @@ reset asserts asynchronously and releases on its own clock.
      - Kept
      - Seen from the other domains
    * - power-on, PLL0 lock loss
-     - every clk_sys, clk_sol, clk_dac and clk_rx register, the timebase
-     - coefficient and map memories (after lock loss)
-     - trip asserted, ``FAULT`` reads 0x100, the timebase aligns again after lock
+     - every clk_sys, clk_sol, clk_dac and clk_rx register, the timebase, the PHY reset sequencer, ``IP_ADDRESS``, the bridge epoch, the output region and the encoder, the clk_sol side of the capture code FIFO
+     - coefficient and map memories (after lock loss), the clk_mem domain apart from its crossings
+     - trip asserted, ``FAULT`` reads 0x100, the PHY held in reset for 10 ms, the timebase aligns again after lock, capture readout unavailable until both sides of its crossings are out of reset
    * - PLL1 lock loss
-     - clk_mem
+     - clk_mem, as for a capture reset
      - everything else
-     - capture accesses end with error
+     - as for a capture reset
    * - solver (``CONTROL`` bit 1)
-     - both tiles (registers, tables, rows, preloads, group states, phase, live values, ``RUN``), the fault latch, the clk_sol ends of the register, commit and clear crossings
-     - timebase, count capture, coefficient and map memories, the output region registers, code bank and DAC links
-     - trip asserted at once, ``FAULT`` reads 0x100 until the level causes latch again, accesses to regions 1 to 3 end with error, safe frames on every link, tiles halted after the release
+     - both tiles (registers, tables, rows, preloads, group states, phase, live values, ``RUN``, ``COLUMNS``), the fault latch, the clk_sol ends of the posted, commit and clear crossings
+     - timebase, count capture, coefficient and map memories, the output region registers, the encoder, code bank and DAC links, capture
+     - trip asserted at once, ``FAULT`` reads 0x100 until the level causes latch again, accesses to regions 1 to 3 end with error, queued posted writes are lost and reported by the next ``POSTED_STATUS`` read, safe frames on every link, tiles halted after the release, capture goes on and records the safe codes
    * - capture (``CONTROL`` bit 2)
-     - clk_mem
-     - everything else
-     - none, capture is not built
+     - SDRAM controller, ring logic and capture registers, and through their links the code FIFO, the step-lost crossing, the readout request crossing, the readout FIFO and the clk_mem side of the region 4 crossing
+     - everything else. The ring contents are not guaranteed afterwards
+     - CKE driven low during the reset and the whole power-up sequence (200 µs) again after it, capture not armed and its registers at their reset values, region 4 accesses end with error until the crossing has seen the release, ``readout_available`` low from the assertion until the SDRAM is initialized again, a packet stream in progress ends without its remaining words and a readout request is answered with status 3, steps from clk_sol refused and lost
    * - network (``CONTROL`` bit 3)
-     - clk_rx receive path, receive FIFO, load-frame receiver or bridge
-     - system registers, host watchdog, tiles and links
-     - frames in flight are lost, the bridge epoch advances, an access already in the register crossing completes in clk_sol and its response is dropped, no trip
+     - ``rst_rx`` and ``rst_net_sys``: RGMII receive, both sides of the receive FIFO, the parser, frame buffer pointers and descriptor queue, delivery, transmitter, frame counters, the bridge (pipeline, tables, stream, its counters), and the clk_sys side of the capture readout
+     - system registers with ``IP_ADDRESS``, the bridge epoch, PHY management, the PHY clock monitor, the host watchdog, the posted and region 4 crossings, tiles, links, capture writing
+     - frames in flight are lost, the four frame counters and the bridge counters read 0, the epoch advances by one in the second cycle after the release, posted writes already queued still run and the first fence of the next request waits for them, a region 4 access in flight completes and its response is dropped, the readout stream stops and the controller abandons its packet read, no trip
 
-The PHY clock monitor is not part of the network domain. Its RXC divider is
-reset only at power-on and lock loss, so a network reset alone never latches
-PHY clock lost.
+A network reset drops a frame being received, and the rest of it that arrives
+after the release is skipped and may count once in ``FRAMES_BAD``, but it is
+never joined to the next frame. A frame being sent is cut short, so the link
+partner sees a frame with a wrong FCS. TXC keeps running. The PHY clock
+monitor is not part of the network domain. Its RXC divider is reset only at
+power-on and lock loss, so a network reset alone never latches PHY clock lost.
+
+A solver reset leaves the capture code FIFO alone, because the output unit
+that feeds it is reset only at power-on. A step whose 16 words are being
+queued when the clk_sol side of that FIFO is reset at power-on can hold stale
+codes in its last words, and capture goes on with the next whole step.
 
 No port accepts a transfer while the logic behind it is in reset:
 
@@ -1074,20 +2105,272 @@ No port accepts a transfer while the logic behind it is in reset:
 
    * - Port
      - While the far side is in reset
-   * - register crossing, clk_sys to clk_sol
-     - every access ends with error in the next cycle, until the clk_sys side has seen the clk_sol side leave reset, which takes up to about 70 ns after the release
+   * - posted crossing, clk_sys to clk_sol
+     - every access ends with error in the next cycle, until the clk_sys side has seen the clk_sol side leave reset, which takes up to about 70 ns after the release. A ``POSTED_STATUS`` read still answers at once, and reports writes that the reset took as a failure at the index of the first posted write since the previous such read, because the clk_sys side cannot tell how many had run. Queued entries are lost and never replayed
+   * - region 4 crossing, clk_sys to clk_mem
+     - every access ends with error in the next cycle, until the clk_sys side has seen the clk_mem side leave reset
    * - commit and clear-trip crossings
      - a ``CONTROL`` write with bit 0 or bit 4 set ends with error and has no effect
    * - receive FIFO, clk_rx to clk_sys
      - the write side refuses bytes until it has seen the read side leave reset. Both pointers are reset by either side's reset, so no stale word is replayed
-   * - capture and readout FIFOs (planned)
-     - the same rule as the receive FIFO
+   * - capture code FIFO, clk_sol to clk_mem
+     - the same rule. A step that finds the FIFO refusing, or without room for all 16 words, is lost whole and counted in ``SAMPLES_LOST`` while capture is armed
+   * - capture readout port and readout FIFO
+     - the same rule for the FIFO. ``readout_available`` is low and no packet request is taken while either side is in reset or the SDRAM is not initialized
    * - count bank and code bank
      - not gated. A tile in reset is halted, and the links send safe codes
 
 Each crossing is reset by either of its two domains' resets, and each side
 stays held until it has seen the other side's release, so a toggle left over
 from before a reset is never taken as a new request.
+
+Grown configuration
+-------------------
+
+The grown tile has 13 lanes and takes 22 states at the same 1 µs step. It is
+built from the same RTL. Defining ``LUNETTE_GROWN`` in ``rtl/lunette_pkg.sv``
+sets ``LANES = 13`` and ``C_MAX = 30``, every offset is derived from these two
+sizes (section Fixed offsets), and no other file changes. Each tile then
+holds six lane pairs and one lone lane. ``make grown`` synthesizes and packs
+the whole top with the define.
+
+A solve needs ``2C + Lp`` cycles from its first column at the lanes to its
+last result, which is 74 of the 75 cycles of a step after growth (70 in the
+release). Three margins of the hazard table fall to one or near it: the last
+result against the end of the step (1), the other tile's export against the
+input fetch (1), and the slot-2 rows against state column ``n1``
+(``n1 - 1``, so the compiler must place at least two slot-1 state columns
+first). The gate-to-frame latency is 2,904 ns, 96 ns under the limit.
+
+.. list-table:: Whole image after packing, LFE5U-85F, release and grown from the same sources
+   :header-rows: 1
+
+   * - Resource
+     - Release
+     - Grown
+     - Available
+   * - LUT cells (``TRELLIS_COMB``)
+     - 46,343 (55 %)
+     - 50,615 (61 %)
+     - 83,640
+   * - LUT4 plus two per CCU2C, from synthesis
+     - 44,190
+     - 48,298
+     -
+   * - flip-flops
+     - 38,134 (46 %)
+     - 41,444 (50 %)
+     - 83,640
+   * - block RAMs (DP16KD)
+     - 107 (51 %)
+     - 115 (55 %)
+     - 208
+   * - multipliers (MULT18X18D)
+     - 106 (68 %)
+     - 114 (73 %)
+     - 156
+
+Growth adds about 4,100 LUTs, 8 block RAMs and 8 multipliers, which are two
+lanes and the wider row ports of both tiles. These figures were taken before
+the bridge, the MAC transmit path and the capture unit joined the image, and
+before the operand register of input formation (about 70 flip-flops per
+tile), so the image of today is larger in both columns. The grown image was
+synthesized and packed, not placed or routed, and the floorplan has sites for
+24 lanes only. No simulation of the grown image has run against the model,
+because the model and the model compiler are built for 12 lanes. A tile-level
+testbench with stand-in lanes checked the overrun rule and the step mode with
+the define set.
+
+Area
+----
+
+Lane
+~~~~
+
+Before the row end was shared, a lone lane took 1,840 LUT4 and 1,607
+flip-flops, counting a CCU2C as two LUT4. Each sub-block below was
+synthesized with ``synth_ecp5 -nowidelut`` as its own top, with the pipeline
+registers around it as its ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sub-block of a lone lane
+     - LUT4
+     - FF
+   * - coefficient port, parity write and check, host read delay
+     - 80
+     - 39
+   * - operand delay to the memory word
+     - 0
+     - 64
+   * - partial-product adds (two carry chains)
+     - 56
+     - 217
+   * - exponent sum, coarse exponent loop, shift counts, loop select
+     - 82
+     - 65
+   * - fine shift by ``r`` (0 to 15)
+     - 211
+     - 63
+   * - coarse term shift, sticky, ones' complement
+     - 158
+     - 69
+   * - accumulator loop (five-way window select, 72-bit add, preload load, final window)
+     - 369
+     - 144
+   * - column control pipelines
+     - 2
+     - 52
+   * - row end, normalize and round only
+     - 92
+     - 95
+   * - row end, front shared by result and preload
+     - 395
+     - 212
+   * - residual and preload (mask, incrementer, window pipeline, store)
+     - 404
+     - 587
+   * - sum of the rows (flattened lane: 1,840 and 1,607)
+     - 1,849
+     - 1,607
+
+The row end is 891 LUT4 and 894 flip-flops of it, and a lane uses it twice a
+step, which is why two lanes now share one (section Lane pairs). The figures
+below come from flattened synthesis of the pair alone, halved per lane, as in
+the lane out-of-context record (``runs/lane_ooc``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design, per lane
+     - LUT4
+     - FF
+     - 24 lanes, LUT4
+   * - lone lane with its own row end
+     - 1,840
+     - 1,607
+     - 44,160
+   * - pair, shared row end
+     - 1,448
+     - 1,257
+     - 34,740
+   * - plus 2048x9 coefficient blocks
+     - 1,401
+     - 1,257
+     - 33,624
+   * - plus product adds in one stage
+     - 1,406
+     - 1,166
+     - 33,744
+   * - plus the window select from a flip-flop (built)
+     - 1,402
+     - 1,166
+     - 33,648
+   * - lone lane with all changes (after growth)
+     - 1,803
+     - 1,552
+     -
+
+The pair glue is 83 LUT4 (the 72-bit window and 5-bit exponent select) and 6
+flip-flops. The shared row end is 918 LUT4 and 1,081 flip-flops, 187
+flip-flops above a lone one for the second preload store and result
+register. Out of context the pair meets 100 MHz on three seeds (118.02,
+117.08 and 115.69 MHz).
+
+Tile
+~~~~
+
+A tile's own logic, without its lanes, takes about 5,000 LUT4. Each
+sub-block was synthesized on its own with ``synth_ecp5 -nowidelut``, and the
+tile as a whole with stand-ins for its six lane pairs (59 LUT4 a pair, which
+keep every lane port alive), from which the stand-ins were subtracted.
+Coupling is what remains of the whole tile after the sub-blocks. It is
+negative because the whole-tile run optimizes across the block boundaries. No
+placement was run for these figures.
+
+.. list-table:: One tile, release configuration
+   :header-rows: 1
+
+   * - Sub-block
+     - Module
+     - LUT4
+     - FF
+     - DPR16X4
+     - EBR
+     - MULT18
+   * - sequencer and column fanout
+     - ``tile_sequencer``
+     - 131
+     - 802
+     - 0
+     - 0
+     - 0
+   * - switch groups
+     - ``switch_groups``
+     - 561
+     - 119
+     - 0
+     - 0
+     - 0
+   * - input formation
+     - ``input_former``, ``fp_mul``
+     - 875
+     - 552
+     - 8
+     - 2
+     - 4
+   * - registers and tables
+     - ``tile_regs``
+     - 1,278
+     - 647
+     - 34
+     - 5
+     - 0
+   * - row results
+     - ``tile_results``
+     - 2,178
+     - 1,264
+     - 0
+     - 0
+     - 0
+   * - coupling, by difference
+     - ``tile``
+     - -28
+     -
+     -
+     -
+     -
+   * - tile without lanes
+     - ``tile`` minus the stand-ins
+     - 4,995
+     - 4,452
+     - 42
+     - 7
+     - 4
+
+After growth the tile without its 13 lanes takes 5,347 LUT4, because every
+row port and row table grows with ``2L``.
+
+The row results take 44 % of the tile. They hold four read ports over the 24
+rows, each a one-hot AND-OR tree of 32 bits: the column broadcast, the service
+port (export, input rows and sense rows) and the two ports of the DAC
+channels. A 24-way AND-OR costs about 17 LUT4 per bit, so each port is about
+544 LUT4. No port can be shared with another, because each is busy in the
+cycles where the others are (the column port in cycles 4 to 59, the service
+port in 2, 5 to 12 and 49 to 60, the DAC ports in 1 to 9). In the register
+file the host read-back multiplexer is about 370 LUT4, the selection of the
+answering lane's coefficient word about 230, and the valid bits of the tables
+about 65. The read-back stays, because every register is readable through the
+bridge. Input formation is mostly carry logic (158 CCU2C).
+
+Two savings would need a change outside the tile. If each lane returned zero
+coefficient data when it was not read, the lane selection would become a
+plain OR, saving about 115 LUT4 per tile. Feeding the DAC channels through
+one port per tile would save 544 LUT4 per tile, but a channel may name any row
+of either tile, so both channels of a cycle can need the same tile, and
+serializing them adds 8 cycles (107 ns) to the latency, which the grown
+configuration cannot afford (2,904 ns plus 107 is above 3 µs).
 
 Floorplan
 ---------
@@ -1096,13 +2379,16 @@ Each lane's four multipliers and four coefficient RAMs are locked to
 neighbouring sites, the multipliers in one multiplier row (Y = 10, 34 or 58)
 and the RAMs in the RAM row below it (Y = 22, 46 or 70), eight lanes to a row
 from left to right. Tile 0 takes the upper row and the left half of the
-middle one, tile 1 the right half of the middle row and the lower row.
-``flow/floorplan.py`` applies this before placement. The lane logic is not
+middle one, tile 1 the right half of the middle row and the lower row, and
+the two lanes of a pair take neighbouring places in their row.
+``flow/floorplan.py`` applies this before placement and finds the lanes
+under their pair names. The lane logic is not
 constrained, because the placer keeps it next to its blocks. Without the
 floorplan the placer spread one lane's multipliers over the whole die width
-and the design did not route (``runs/pnr``).
+and the design did not route (``runs/pnr``). The floorplan places 24 lanes,
+so the lone lane of each grown tile is not locked.
 
-The I/O floorplan is the pinout of ``doc/pinout.rst``: the network on the
+The I/O floorplan is given by the pinout document: the network on the
 left, the SDRAM on the right, and the gates, DAC links, encoder and trip along
 the bottom. PLL0 sits at its lower-left site, next to the oscillator pin.
 
@@ -1118,11 +2404,11 @@ rows P to W of banks 6 and 3, the balls nearest the bottom edge, which hold 31
 balls in each bank. That is 14 + 31 + 31 = 76 balls, of which one (W2)
 carries the oscillator, so 75 serve the group's 52 signals.
 
-The customer's table gives 1,300 LUTs per lane, 31,200 for 24 lanes and
-44,500 for the image. The plan counted 1,570 per lane. The built lane takes
-2,048 LUT4 out of context, counting each of its 194 CCU2C carry cells as two,
-so 24 lanes take 49,152, more than the customer's figure for the whole image.
-We keep the customer's figures as the target. The lanes miss it by 748 LUTs
-each (17,952 in all), and the known-issues list carries it. With the other
-units at the customer's 13,300 the image needs about 62,452 of the device's
-83,640 LUT4 (75 %), so it still fits.
+The customer's table gives 1,300 LUTs per lane, 31,200 for 24 lanes, 3,600
+for the two tiles' sequencer, topology select and coupling, and 44,500 for
+the image. We keep the customer's figures as the target. A lane in a pair
+takes 1,402 LUT4, so 24 lanes take 33,648 and miss the customer's figure by
+102 LUTs each (2,448 in all). The two tiles around their lanes take about
+9,990 LUT4 (2 x 4,995) against 3,600, because their four row ports alone
+exceed the customer's figure (section Area). Both misses are in the
+known-issues list.

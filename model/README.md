@@ -64,4 +64,19 @@ These points are not settled elsewhere, so the model chooses as follows and the 
 | Solver reset | every clk_sol register returns to its reset value, the coefficient and map memories keep their contents, rows and preloads are cleared and `FAULT` bit 8 is set |
 | `COLUMNS` above 32 | 32 columns are read, and `2C - 1 + 14 >= 75` sets the overrun fault |
 
-The encoder has two registers in the output region. `ENCODER_STEP` (0x0100) is the angle increment per step, a shadow taken at a commit. `ENCODER_LINES` (0x0104, bits [15:0], reset value 1024) is the line count. The 32-bit angle maps to `4 * lines` quadrature counts per turn. A is high on counts 1 and 2 of every four, B on counts 2 and 3, and Z during count 0 of the turn.
+## Encoder
+
+The encoder has four registers in the output region. `ENCODER_STEP` (0x0100) is the angle increment per step, a shadow taken at a commit. `ENCODER_LINES` (0x0104, bits [15:0], reset value 1024) is the line count, and every write restarts the lines and clears the other two. `ENCODER_STATUS` (0x0108, bit 0 overspeed) and `ENCODER_DROPPED` (0x010C, saturating) are read only. The specification (section Encoder emulation) gives the rules.
+
+| Function or field | Contents |
+|---|---|
+| `encoder_count(angle, lines)` | `(angle * lines) >> 30`, the count of an angle out of `4 * lines` per turn |
+| `encoder_position(position, lines)` | the A, B and Z levels of a position |
+| `encoder_lines(angle, lines)` | the levels of the angle's own count, without the walk |
+| `encoder_step_lines(state, angle, lines, restart)` | one step of the walk: the backlog of `state` takes the step's difference, limited to `kEncoderBacklogMax` (64) either way, and up to `kEncoderMovesMax` (8) moves are spread over the step. Returns `EncoderStep` with the levels of every clk_sol cycle (`cycle[75]`), the target, the signed move count and the counts dropped. `restart` jumps to the target |
+| `EncoderState` | target, position, backlog, dropped and overspeed, carried from step to step |
+| `StepOutputs::encoder_cycle[c]` | the lines during clk_sol cycle `c` of the step that begins at the boundary where this model step's commit is taken |
+| `StepOutputs::encoder` | the same at cycle 74 |
+| `StepOutputs::encoder_position`, `encoder_backlog` | the walk after the step |
+
+`System` runs `encoder_step_lines` once per step with the angle before that step's increment is added. A write of `ENCODER_LINES` that lands while the lines of model step `k` are shown reaches the model before step `k + 2`, and the counts of model step `k` are dropped in the clk_sol step before the one that shows its lines. Once the model has taken the `ENCODER_LINES` writes of a clk_sol step, its `ENCODER_STATUS` and `ENCODER_DROPPED` equal the RTL registers at the end of that step. The top-level testbench compares `enc_a`, `enc_b` and `enc_z` with `encoder_cycle` at every clk_sol edge.
