@@ -150,7 +150,7 @@ module net_deliver (
             rx_src_port <= queue_port;
             fetch_count <= queue_length;
             requested   <= 1'b0;
-            state       <= queue_kind == KIND_UDP ? D_STREAM : D_REPLY;
+            state       <= state_t'(queue_kind == KIND_UDP ? D_STREAM : D_REPLY);
           end
         end
 

@@ -295,7 +295,7 @@ module udp_bridge (
     if (parse_malformed)
       decided = MALFORMED;
     else if (header_kind == KIND_OPEN)
-      decided = flag_open && flag_nonce ? REPEAT_OPEN : NEW_SESSION;
+      decided = class_t'(flag_open && flag_nonce ? REPEAT_OPEN : NEW_SESSION);
     else if (!flag_open || !flag_epoch)
       decided = STALE;
     else if (flag_cached)
@@ -424,7 +424,7 @@ module udp_bridge (
         P_ROUTE: begin
           parse_bytes <= '0;
           if (!header_good) begin
-            parse_state    <= parse_last_seen ? P_IDLE : P_DROP;
+            parse_state    <= parse_t'(parse_last_seen ? P_IDLE : P_DROP);
             malformed_drop <= parse_last_seen;
           end else if (!shape_good || (parse_last_seen && header_kind != KIND_COMMIT)) begin
             parse_malformed <= 1'b1;
@@ -449,7 +449,7 @@ module udp_bridge (
           parse_final     <= parse_left == 11'd2;
           parse_last_seen <= rx_last;
           if (parse_final) begin
-            parse_state <= header_kind == KIND_READOUT ? P_CHECK : P_COMPARE;
+            parse_state <= parse_t'(header_kind == KIND_READOUT ? P_CHECK : P_COMPARE);
           end else if (rx_last) begin
             parse_malformed <= 1'b1;
             parse_state     <= P_COMPARE;
@@ -662,7 +662,7 @@ module udp_bridge (
                 end
               endcase
             end else begin
-              execute_state <= execute_job.drain ? X_DRAIN : X_DONE;
+              execute_state <= execute_t'(execute_job.drain ? X_DRAIN : X_DONE);
             end
           end
 
@@ -670,7 +670,7 @@ module udp_bridge (
           // those of a request cut off by a reset, and clears their result.
           X_FENCE_START: if (bus_rsp.ready) begin
             bus_req.valid <= 1'b0;
-            execute_state <= job_commit ? X_COMMIT : X_ACCESS;
+            execute_state <= execute_t'(job_commit ? X_COMMIT : X_ACCESS);
           end
 
           X_ACCESS: begin
