@@ -3,7 +3,7 @@
 BUILD ?= build
 export TMPDIR ?= /tmp
 
-.PHONY: test lint model-test lane-test compiler-test ports-test mutants tb-short \
+.PHONY: test lint model-test lane-test compiler-test ports-test mutants tb-short unit-tests host-e2e \
         full ooc-lane accuracy accuracy-smoke model help
 
 help:
@@ -31,7 +31,7 @@ model-test:
 	$(abspath $(BUILD))/model/lunette_tests
 
 # RTL lane against the model
-lane-test: 
+lane-test: model-test
 	$(MAKE) -C tb/lane BUILD=$(abspath $(BUILD))/tb_lane MODEL_BUILD=$(abspath $(BUILD))/model run
 
 # Model compiler and the Python lane reference
@@ -45,7 +45,23 @@ ports-test: port-test
 mutants:
 	python3 tools/mutants.py run --work $(abspath $(BUILD))/mutants
 
-test: lint model-test lane-test compiler-test accuracy-smoke tb-short synth ports-test pack mutants
+# Unit testbenches, each with its own planted fault where it has one
+UNIT_BUILD = $(abspath $(BUILD))/units_tb
+
+unit-tests:
+	$(MAKE) -C tb/net run BUILD=$(UNIT_BUILD)/net
+	$(MAKE) -C tb/bridge run BUILD=$(UNIT_BUILD)/bridge
+	$(MAKE) -C tb/posted run BUILD=$(UNIT_BUILD)/posted
+	$(MAKE) -C tb/capture run planted BUILD=$(UNIT_BUILD)/capture
+	$(MAKE) -C tb/encoder run fault BUILD=$(UNIT_BUILD)/encoder
+	$(MAKE) -C tb/sdram_model_test run BUILD=$(UNIT_BUILD)/sdram_model
+
+# The host tool against the testbench, through the host pipe
+host-e2e: tb-top-build
+	LUNETTE_TB=$(TB_TOP_BIN) python3 -m pytest -q -p no:cacheprovider tests/test_host_e2e.py
+
+test: lint model-test lane-test compiler-test accuracy-smoke unit-tests tb-short host-e2e four-state \
+      synth ports-test pack mutants
 
 pack: synth
 	mkdir -p $(FLOW_DIR)/pack
@@ -84,3 +100,4 @@ include verif/murphi/model.mk
 include flow/units.mk
 include flow/ooc_units.mk
 include flow/grown.mk
+include tb/icarus/icarus.mk
