@@ -14,6 +14,7 @@ SOURCES := $(RTL)/lunette_pkg.sv $(RTL)/reset_sync.sv $(RTL)/pulse_crossing.sv \
 all: run
 
 build:
+	mkdir -p $(BUILD)
 	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_capture -GREFRESH_INTERVAL=$(REFRESH_INTERVAL) \
 	  -Mdir $(BUILD) -o Vtb_capture $(SOURCES)
@@ -32,6 +33,7 @@ planted:
 
 # The same run against the top-level testbench's SDRAM model
 shared:
+	mkdir -p $(BUILD)/shared
 	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_capture +define+SHARED_MODEL -Mdir $(BUILD)/shared -o Vtb_capture \
 	  $(SOURCES) ../models/sdram_model.sv

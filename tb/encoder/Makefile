@@ -22,6 +22,7 @@ FAULT_CLEAR := s/ && !restart_pending//
 all: build
 
 build:
+	mkdir -p $(BUILD)
 	$(MAKE) -C ../../model lib BUILD=$(MODEL_BUILD)
 	@# the generated makefile does not track the library, so relink by hand
 	@[ $(BUILD)/Vencoder -nt $(MODEL_LIBRARY) ] || rm -f $(BUILD)/Vencoder

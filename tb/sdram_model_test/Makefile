@@ -12,6 +12,7 @@ SCENARIOS := good power_up before_init init_order trcd trp tras_min tras_max trc
 all: run
 
 build:
+	mkdir -p $(BUILD)
 	verilator --binary --timing -O2 -j $(JOBS) -Wall -Wno-fatal --timescale 1ps/1ps \
 	  --top-module tb_sdram_model -Mdir $(BUILD) -o Vtb_sdram_model \
 	  ../models/sdram_model.sv tb_sdram_model.sv
