@@ -2142,7 +2142,7 @@ input fetch (1), and the slot-2 rows against state column ``n1``
 (``n1 - 1``, so the compiler must place at least two slot-1 state columns
 first). The gate-to-frame latency is 2,904 ns, 96 ns under the limit.
 
-.. list-table:: Whole image after packing, LFE5U-85F, release and grown from the same sources
+.. list-table:: Whole image after packing, LFE5U-85F, release at commit f508381 and grown at a0403e5, whose RTL differs only in the receive buffer's free-space check
    :header-rows: 1
 
    * - Resource
@@ -2150,36 +2150,33 @@ first). The gate-to-frame latency is 2,904 ns, 96 ns under the limit.
      - Grown
      - Available
    * - LUT cells (``TRELLIS_COMB``)
-     - 46,343 (55 %)
-     - 50,615 (61 %)
+     - 56,279 (67 %)
+     - 60,546 (72 %)
      - 83,640
    * - LUT4 plus two per CCU2C, from synthesis
-     - 44,190
-     - 48,298
+     - 52,924
+     - 57,027
      -
    * - flip-flops
-     - 38,134 (46 %)
-     - 41,444 (50 %)
+     - 44,414 (53 %)
+     - 47,724 (57 %)
      - 83,640
    * - block RAMs (DP16KD)
-     - 107 (51 %)
      - 115 (55 %)
+     - 123 (59 %)
      - 208
    * - multipliers (MULT18X18D)
      - 106 (68 %)
      - 114 (73 %)
      - 156
 
-Growth adds about 4,100 LUTs, 8 block RAMs and 8 multipliers, which are two
-lanes and the wider row ports of both tiles. These figures were taken before
-the bridge, the MAC transmit path and the capture unit joined the image, and
-before the operand register of input formation (about 70 flip-flops per
-tile), so the image of today is larger in both columns. The grown image was
-synthesized and packed, not placed or routed, and the floorplan has sites for
-24 lanes only. No simulation of the grown image has run against the model,
-because the model and the model compiler are built for 12 lanes. A tile-level
-testbench with stand-in lanes checked the overrun rule and the step mode with
-the define set.
+Growth adds about 4,300 LUT cells, 8 block RAMs and 8 multipliers, which are
+two lanes and the wider row ports of both tiles. Both columns hold every unit
+of the image. The grown image was synthesized and packed, not placed or
+routed, and the floorplan has sites for 24 lanes only. No simulation of the
+grown image has run against the model, because the model and the model
+compiler are built for 12 lanes. A tile-level testbench with stand-in lanes
+checked the overrun rule and the step mode with the define set.
 
 Area
 ----
