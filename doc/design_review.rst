@@ -5,7 +5,10 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. The table keeps each
 fault that was shown, its severity, the fix that the specification now
 carries, and the test or run that covers it. A second reading of the plan
-added the cases S1 to S6. Where the covering test does not exist yet, or has
+added the cases S1 to S6. Later changes of the architecture (the lane pair
+with one row end, the encoder's spread edges, the posted register path into
+clk_sol, the capture unit and the network path) were read in the same way by
+reviewers who did not make them, which added T1 to T10. Where the covering test does not exist yet, or has
 not passed, the status says so, and the README's known-issues list carries it.
 
 Status words: *open* means the test or run does not exist yet or has not
@@ -55,8 +58,8 @@ been run, and *passing* names the run that passed.
      - After an odd number of accesses both toggles of a crossing are 1. Resetting clk_sol alone clears only the acknowledge side, so the held request runs again. A network reset in mid-readout replays stale FIFO words.
      - serious
      - Every crossing is reset by either domain's reset and each side waits for the other's release. A FIFO whose far side is in reset refuses writes.
-     - top-level testbench ``solver_reset`` and ``network_reset`` scenarios
-     - passing for the solver and network domains, ``runs/tb_short``. The capture domain is not built
+     - top-level testbench ``solver_reset``, ``network_reset``, ``network_reset_load``, ``network_reset_readout``, ``capture_reset``, ``capture_reset_load``, ``capture_across_resets`` and ``reset_boundaries`` scenarios
+     - passing for all three domains, ``runs/tb_short``
    * - R7
      - A solver reset restarted the clk_sol step counter at an arbitrary cycle, so frames carried the previous step's codes or mixed two steps.
      - serious
@@ -67,14 +70,14 @@ been run, and *passing* names the run that passed.
      - After a bridge reset every later sequence number was rejected, so the watchdog tripped and the trip could not be cleared. Accepting any number instead runs delayed duplicates.
      - serious
      - An open request with a host nonce sets the expected number and returns a bridge epoch carried in every response.
-     - Murphi message model with resets of both ends (``make model``)
-     - passing, ``doc/protocol.rst``. The bridge is not built, so no testbench case exists
+     - Murphi message model with resets of both ends (``make model``), the bridge unit bench, and the top-level scenarios ``network_reset_load``, ``network_reset_readout`` and ``cx_late_request_after_host_restart``
+     - passing, ``doc/protocol.rst`` and ``runs/tb_short``
    * - R9
      - A 1 s readout keeps a one-at-a-time bridge busy for 1 s, so the host watchdog trips after 10 ms and a live write waits up to 1 s.
      - serious
      - Readout requests of at most 256 KB, register requests served between readout packets, every well-formed request feeds the watchdog.
-     - Murphi bridge pipeline model (``make model``)
-     - passing in the model. The bridge is not built
+     - Murphi bridge pipeline model (``make model``), the bridge unit bench (a register request served between two readout packets), top-level scenario ``capture_long`` (20 ms of readout at 32 MB/s fed only by the readout requests, no trip, ``make tb-long``)
+     - passing in the model and the bench. ``capture_long`` ran once outside the record. The 1 s readout with a live write at 5 ms has not been run
    * - R10
      - A fault latched just after the once-per-step code capture reached the links 1,000 ns later, and the safe frame ended 1,873 ns after a lost RXC.
      - serious
@@ -127,5 +130,65 @@ been run, and *passing* names the run that passed.
      - A late duplicate of an open resets the expected number to 1 without changing the epoch, so a late duplicate of request 1 executes again. A delayed request from before a host restart can do the same.
      - serious
      - Every open with a new nonce advances the epoch. An open that repeats the current nonce is answered from the cached response.
-     - Murphi message model, fixed and unfixed (``make model``, ``make model-flaw``)
-     - passing, and the unfixed variant fails as expected, ``doc/protocol.rst``
+     - Murphi message model, fixed and unfixed (``make model``, ``make model-flaw``), and every counterexample of ``tests/cases/protocol_counterexamples.json`` as a top-level scenario (``cx_*``)
+     - passing, and the unfixed variant fails as expected, ``doc/protocol.rst`` and ``runs/tb_short``
+   * - T1
+     - The encoder changed its lines once a step from the angle's count. Above one count a step (14,648 rpm at 1,024 lines) A and B change together, and at 60,000 rpm (4.1 counts a step) a decoder counts about 96 of the 4,096 counts of a turn and reports no error.
+     - serious
+     - The lines show a position that moves one quadrature state at a time, up to eight a step at cycles spread over the step (at least 120 ns apart), and counts beyond that wait in a backlog.
+     - model encoder unit tests, the encoder cross-check (``tb/encoder``, every clk_sol cycle against the model), top-level scenario ``encoder``
+     - passing, ``runs/tb_short``
+   * - T2
+     - The backlog held up to 2^20 counts. At 10,000 lines and 15,000 rpm it saturates after 0.52 s, and after a stop the lines run on for 131 ms and end 8,566 counts away from the angle, with nothing in any register to show it.
+     - moderate
+     - The backlog is limited to 64 counts (8 steps), the counts beyond it are dropped and counted in ``ENCODER_DROPPED``, and ``ENCODER_STATUS`` bit 0 latches overspeed.
+     - model encoder unit tests (backlog at 64, stop and reversal shown within 8 steps), the encoder cross-check with its registers compared every step and three planted faults
+     - passing in the model and the cross-check. No top-level scenario reads the overspeed registers
+   * - T3
+     - A tile started before ``COLUMNS`` is written runs one column a row (``COLUMNS`` is 0 after a reset), so a lane's two rows end one cycle apart. The shared row end of a pair then loses the even lane's slot-2 result, gives the odd lane its slot-2 window as slot-1 result, and the overrun fault trips every step.
+     - moderate
+     - A ``RUN`` write of 1 is refused while ``COLUMNS`` is below 13, in the RTL and in the model.
+     - model unit test ``run_refused_before_columns_written``
+     - passing in the model. No RTL testbench writes ``RUN`` before ``COLUMNS``
+   * - T4
+     - A ``CONTROL`` commit or clear sent 2 to 6 clk_sys cycles after a solver reset ends is accepted with status 0, because the refusal ends 8 to 16 ns after the release, but the commit and clear crossings drop every pulse until they see clk_sol leave reset, 61 to 69 ns after it. The commit never reaches clk_sol.
+     - moderate
+     - Bits 0 and 4 stay refused for 16 clk_sys cycles (128 ns) after the release is seen in clk_sys.
+     - none yet: a sweep of a commit across the release, like the solver boundary sweep, is not written
+     - open
+   * - T5
+     - A register request behind a readout stream was said to wait at most one packet, 8.4 µs. A packet takes 8.9 µs on the wire, and a waiting ARP or ICMP reply of up to 12.3 µs goes first, so the wait is up to 21.2 µs.
+     - minor
+     - The documents give 21.2 µs.
+     - derivation in the specification (section Bridge, Readout)
+     - corrected
+   * - T6
+     - A capture reset while a row is open drops CKE with the bank active, and the PRECHARGE ALL of the power-up sequence follows 200.2 µs later, beyond the assumed tRAS maximum of 120 µs.
+     - minor
+     - Not fixed. A PRECHARGE ALL before the power-up wait after a capture reset would close the row within tRAS.
+     - none. The SDRAM model treats CKE low as a controller reset and does not check tRAS across it
+     - open
+   * - T7
+     - A read opening given up before its first burst holds the row for tRAS and tRP, so the worst microsecond is 51 % busy, not 43 %, and the device table's tRAS and tRC minimums of 10 and 13 cycles were wrong (5 and 8).
+     - minor
+     - The specification gives 51 % and the built minimums. The rules of the device hold.
+     - SDRAM model on the pins in every top-level scenario, capture unit bench
+     - passing, 0 violations, ``runs/tb_short``
+   * - T8
+     - The output enable of the SDRAM data pads comes from a fabric register, and the first write word must be at the pads 6.3 ns after the clk_mem edge, not the 9 ns the budget allowed. The path has no constraint.
+     - minor
+     - Not fixed. Raising the enable one cycle earlier keeps a 3.1 ns gap after a read.
+     - none
+     - open
+   * - T9
+     - A link negotiated at 100 or 10 Mb/s gives a PHY clock lost 60 % or 96 % of the time and makes every received frame bad, so the board is tripped and cannot be reached, and ``NET_STATUS`` cannot be read to say why.
+     - moderate
+     - The specification states it. Advertising 1000BASE-T only through MDIO, so that such a partner gives no link, is not built.
+     - top-level scenario ``phy_100`` (trip within 175 ns, fault bit 6, speed read back after the return to 1000 Mb/s)
+     - open for the fix, the behaviour is covered
+   * - T10
+     - During the 13.7 µs that a 256-word bulk write holds delivery, about 20 minimum frames arrive at line rate, and the 8-entry descriptor queue keeps 8 of them, so ARP and echo requests among the rest are dropped.
+     - minor
+     - Not changed. The specification gives the 8-frame limit.
+     - network unit bench (two largest datagrams kept and a third dropped while the bridge stalls)
+     - open

@@ -305,7 +305,9 @@ An access ends with ``error`` and no effect when:
 * it is a write of ``GROUP[g].CONFIG`` whose current, low-side or high-side
   row is ``L`` (12) or more;
 * it is a ``CONTROL`` write with bit 0 or bit 4 set while the solver domain is
-  in reset or its crossing has not yet seen the release;
+  in reset or within 16 clk_sys cycles (128 ns) after clk_sys has seen its
+  release, because the commit and clear crossings take up to about 70 ns to
+  see clk_sol leave reset and would drop the pulse before then;
 * it is a write to a read-only register;
 * it is an access outside the posted queue while a failed posted write has not
   yet been reported by a read of ``POSTED_STATUS``.
@@ -890,7 +892,8 @@ If capture readout becomes unavailable during a stream (a capture or network
 reset), the stream ends without further packets, and a packet already on the
 wire is finished. A register request that arrives during a stream is executed
 between two packets, and its response goes out before the next packet, so it
-waits for at most one packet (8.4 µs). A data packet is 1,044 bytes of UDP payload and 1,110
+waits for at most one packet, and an ARP or ICMP reply that was already
+waiting, 21.2 µs at worst. A data packet is 1,044 bytes of UDP payload and 1,110
 bytes on the wire with the UDP, IPv4 and Ethernet headers, the frame check
 sequence, the preamble and the gap, so readout at 32 MB/s (31,250 packets per
 second) takes 277.5 Mb/s.

@@ -1154,8 +1154,12 @@ In each microsecond (100 clk_mem cycles) full-rate capture needs one step
 write (21 cycles), and full-rate readout needs 16 words, two bursts in one
 opening (21 cycles in the worst case, where the row is opened for them
 alone). A refresh costs 7 cycles every 7.5 µs, under one cycle per
-microsecond. Capture and readout at 32 MB/s each therefore keep the SDRAM at
-most 43 % busy, and the idle remainder lets a packet read run ahead.
+microsecond. A read opening can also be given up before its first burst,
+when a refresh or a step write comes due, and it still holds the row for
+tRAS and then tRP (8 cycles). In the worst microsecond that adds one such
+opening, so capture and readout at 32 MB/s each keep the SDRAM at most
+51 % busy (21 + 8 + 21 + 1 cycles), and the idle remainder lets a packet read
+run ahead.
 
 FIFO depths
 ~~~~~~~~~~~
@@ -1487,7 +1491,11 @@ empty, and one is given up because the free space is judged from the previous
 cycle's addresses, which keeps the comparison out of the write path. Two of
 the largest datagrams (2 x 1,472 bytes) therefore wait while the bridge is
 busy, and a third of that size is dropped. A frame that does not fit, or that
-finds the queue full, is counted in ``FRAMES_DROPPED``.
+finds the queue full, is counted in ``FRAMES_DROPPED``. For short frames the
+queue is the limit: a 256-word bulk write holds delivery for about 13.7 µs,
+in which about 20 minimum frames can arrive at line rate, and only 8 are kept,
+so an ARP or echo request among the others is dropped and the host asks
+again.
 
 ``net_deliver`` takes one descriptor at a time. For a datagram it streams the
 payload to the bridge with the sender's addresses and the payload length held
@@ -1634,9 +1642,12 @@ and the trip is asserted, and because the cause comes back within 320 ns (or
 frames fail too. At these speeds each RXC cycle carries a single nibble, which
 our receiver takes on both edges, so no frame shows a valid SFD and every
 frame counts in ``FRAMES_BAD``. The transmitter keeps sending 125 MHz RGMII,
-which the PHY cannot use. ``NET_STATUS`` reports the link up with speed 0 or
-1, which tells the host why the board stays tripped. The cure is to restrict
-the PHY's or the partner's advertisement to 1000BASE-T.
+which the PHY cannot use. The board is therefore tripped and cannot be reached
+from the host at all. ``NET_STATUS`` holds the speed (0 or 1) that the status
+poll read, but no request can read it until the link runs at 1000 Mb/s again.
+The cure is to restrict the PHY's or the partner's advertisement to
+1000BASE-T. The board does not restrict its PHY's advertisement, which is a
+known issue.
 
 What was run
 ~~~~~~~~~~~~
@@ -1819,7 +1830,9 @@ still owed for a requested packet are taken and dropped. When
 ``readout_available`` falls, the stream stops, the owed words are forgotten,
 and a packet already on the wire is finished from the FIFO. At a frame
 boundary the respond stage always wins the transmitter, so a register request
-waits for at most one packet (1,044 bytes, 8.4 µs at one byte per cycle).
+waits for at most one packet. On the wire a packet is 1,110 bytes (8.9 µs),
+and the network stack may send an ARP or ICMP reply that was waiting first
+(up to 1,538 bytes, 12.3 µs), so the worst wait is 21.2 µs.
 
 Timing
 ~~~~~~

@@ -147,6 +147,7 @@ module system_regs #(
   lunette_pkg::bus_rsp_t local_rsp;
   logic                  local_access;
   logic [4:0]            hold_sol;
+  logic [4:0]            sol_settling;
   logic [4:0]            hold_mem;
   logic [4:0]            hold_net;
 
@@ -159,6 +160,7 @@ module system_regs #(
       clear_trip      <= 1'b0;
       commit          <= 1'b0;
       hold_sol        <= '0;
+      sol_settling    <= '0;
       hold_mem        <= '0;
       hold_net        <= '0;
       watchdog_enable <= 1'b1;
@@ -168,6 +170,12 @@ module system_regs #(
       clear_trip <= 1'b0;
       commit     <= 1'b0;
       if (hold_sol != 0) hold_sol <= hold_sol - 1'b1;
+
+      // The commit and clear crossings drop a pulse until each has seen
+      // clk_sol leave reset, up to about 70 ns after the release, so bits 0
+      // and 4 stay refused for 16 cycles (128 ns) after the release is seen.
+      if (status_sync[1][3])     sol_settling <= 5'd16;
+      else if (sol_settling != 0) sol_settling <= sol_settling - 1'b1;
       if (hold_mem != 0) hold_mem <= hold_mem - 1'b1;
       if (hold_net != 0) hold_net <= hold_net - 1'b1;
 
@@ -185,9 +193,9 @@ module system_regs #(
             CONTROL: begin
               // clear and commit cross into clk_sol, so they are refused while it is in reset
               local_rsp.error <= bus_req.write && (bus_req.wdata[0] || bus_req.wdata[4])
-                                 && (status_sync[1][3] || hold_sol != 0);
+                                 && (status_sync[1][3] || hold_sol != 0 || sol_settling != 0);
               if (bus_req.write && !((bus_req.wdata[0] || bus_req.wdata[4])
-                                     && (status_sync[1][3] || hold_sol != 0))) begin
+                                     && (status_sync[1][3] || hold_sol != 0 || sol_settling != 0))) begin
                 clear_trip <= bus_req.wdata[0];
                 commit     <= bus_req.wdata[4];
                 if (bus_req.wdata[1]) hold_sol <= 5'd16;
