@@ -1,68 +1,77 @@
 # Top-level testbench, short run
 
-`make tb-short` at commit 6882299 ran every scenario of the self-checking
-top-level testbench (Verilator 5.046, `--timing`, our own PLL, IDDRX1F and
-ODDRX1F models) against the bit-exact C++ model. It ended with
-`223 passed, 0 failed` and one listed miss, `register_rules.coefficient_read_refused`,
-which cannot run because the board has no read path until the UDP bridge is
-built (`tests/cases/tb_listed_misses.txt`). The build took about 2 minutes on
-4 cores and the run about 2 minutes for 33 ms of simulated time.
+`make tb-short` at commit cb0c57c ran the 42 scenarios of the self-checking
+top-level testbench (Verilator 5.046, `--timing`, our own PLL, IDDRX1F,
+ODDRX1F and SDR SDRAM models) against the bit-exact C++ model. The board is
+driven only through its pins: PWM on the gate inputs, and Ethernet frames on
+the RGMII receive pins carrying the UDP protocol, with every frame the board
+sends decoded from the RGMII transmit pins and checked. It ended with
+`720 passed, 0 failed` and no listed miss (`tests/cases/tb_listed_misses.txt`
+is empty). The run took 80 s of wall time on four processes for 55 ms of
+simulated time, after a build of about 2 minutes.
 
-| Scenario | Simulated | What it checks beyond every frame |
-|---|---|---|
-| buck, inverter_rl, back_to_back | 0.6 to 1.4 ms | three circuits, about 300 live steps each |
-| ladder, ladder_exact | 0.5 ms | cancellation-heavy rows |
-| full_tile, full_tile_link_sums | 6 ms each | 20 states, 8 inputs and all 24 rows per tile, 28 columns, 24 topologies |
-| network_reset | 1.2 ms | network reset alone in mid-traffic, no trip, loading again afterwards |
-| register_rules | 5.7 ms | COLUMNS outside 13 to 31 and coefficient writes to a running tile refused |
-| control_in_reset | 0.4 ms | commit and clear refused while the solver domain is in reset |
-| latency | 0.5 ms | a gate edge 1 ps after the first sample of 200 windows |
-| commit | 1.2 ms | eight live values written across a step boundary |
-| solver_reset | 0.8 ms | solver reset alone, access after release, latency after reset |
-| rxc_stop | 0.4 ms | RXC stopped, trip and safe frame from the event |
-| rxc_plus_100ppm, rxc_minus_100ppm | 0.6 ms each | no false PHY clock loss |
-| faults | 0.4 ms | Inf live value and a parity flip trip within the step |
+| Scenario | What it checks beyond every frame, every count and the SDRAM rules |
+|---|---|
+| buck, inverter_rl, back_to_back, full_tile, full_tile_link_sums, ladder, ladder_exact | the circuits, loaded through bulk writes, live frames the majority |
+| buck_load_step, inverter_load_step | the case's live load step replayed through the bridge, moved from step 50,000 to step 100 of the run |
+| latency, commit, solver_reset, rxc_stop, rxc_plus_100ppm, rxc_minus_100ppm, faults, control_in_reset | as before the bridge, now over UDP |
+| register_rules | COLUMNS and coefficient rules, and coefficient reads refused on a running tile |
+| network_reset, network_reset_load, network_reset_readout | a network reset alone, in a bulk load and in a readout |
+| arp_icmp, foreign_frames, session_rules, health, identity | ARP and ICMP answers, frames not for the board counted, the session rules, the health registers |
+| cx_* (eight) | every counterexample of the protocol models |
+| capture_ring, capture_triggers, capture_reset, capture_reset_load, capture_across_resets | the ring against the DAC pins, each trigger kind, capture resets and the other domains' resets during capture |
+| encoder | the encoder lines at every clk_sol cycle against the model |
+| phy_100 | link at 100 Mb/s: trip and PHY clock lost |
+| reset_boundaries | an access taken in the first cycle after each domain's release |
 
 Figures from the log:
 
 ```
-PASS latency.latency: 724 of 724 held, frame end 2.856 us after the window's first sample, 203 steps with a gate edge, worst edge 2.856 us
+PASS full_tile.load: 1 of 1 held, 33064 words in 1171 requests, 4871.0 us, 147 ns per word
+PASS full_tile.frames: 156897 of 156897 held, 78608 with live codes, 77936 tripped, 16 while the trip changed, 3525 gate pin changes
 PASS latency.r4_worst_edge: 3 of 3 held, 200 steps, worst gate edge to frame end 2.856 us
-PASS commit.r5_commit: 4 of 4 held, writes landed in steps 1163 to 1164 (cycles 29 to 44), commit in step 1165
-PASS back_to_back.frames: 22977 of 22977 held, 4784 with live codes, 18128 tripped, 16 while the trip changed, 346 gate pin changes
-PASS faults.arithmetic_trip: 4 of 4 held, fault in window 332, trip 160.0 ns into the solve step, safe frame ends 780.0 ns into it
-PASS faults.parity_trip: 4 of 4 held, fault in window 360, trip 160.0 ns into the solve step, safe frame ends 780.0 ns into it
-PASS full_tile.frames: 95345 of 95345 held, 4784 with live codes, 90496 tripped, 16 while the trip changed, 2146 gate pin changes
-MISS register_rules.coefficient_read_refused: 0 of 1 held (listed: the board has no read path until the UDP bridge is built, so no coefficient read reaches a running tile)
+PASS commit.r5_commit: 4 of 4 held, writes landed in steps 1148 to 1149 (cycles 64 to 18), commit in step 1150
+PASS buck_load_step.events: 2 of 2 held, 1 events moved from step 50000 to step 100 of the run
+PASS register_rules.coefficient_read_refused: 2 of 2 held, 6 of 6 reads refused with status 3, 480 channel frames after them match the model
+PASS network_reset_readout.network_reset_in_readout: 8 of 8 held, 2 packets before the reset, none after, epoch 2 to 4
+PASS capture_ring.capture_ring: 12 of 12 held, 316 steps written from step 349, 316 match the pins, 16 packets read, 57 refreshes
+PASS encoder.encoder: 261 of 261 held, 256 steps (19200 clk_sol cycles) compared, 0 differ, 840 A or B edges, 6 index pulses, up to 8 moves a step, edges at least 9 cycles apart
+PASS phy_100.phy_100: 6 of 6 held, trip 172.0 ns after the switch, NET_STATUS 1B, FAULT 040
+PASS reset_boundaries.boundary_capture: 66 of 66 held, 62 attempts, 0 refused, 62 taken, one taken in the first cycle after the release at request phase 0 and reset shift 21
+PASS reset_boundaries.boundary_solver: 224 of 224 held, 111 attempts, 1 refused, 110 taken and landed in clk_sol, one taken in the first cycle after the release at request phase 1 and reset shift 14
+PASS faults.arithmetic_trip: 4 of 4 held, fault in window 355, trip 186.7 ns into the solve step, safe frame ends 800.0 ns into it
 ```
 
-The figures of the first lines are from the run at commit 8868208, the last
-two from 6882299. Both runs gave the same latency figures.
-
 The frame end lies 2,856 ns after the first sample of its window on every
-step of every case, which is the specification's figure with the output
-cell's register included. Every lane delivered its result exactly 14 cycles
-after its last column.
+step of every case, as before the network units joined. The arithmetic trip
+comes 26.7 ns later in the step than before, because the input multiplier
+now rounds in two stages, and its safe frame still ends inside the step.
 
-## Fixes that led here
+## Load time
 
-The first full run ended `105 passed, 64 failed`. Later scenarios found two
-more: the RTL accepted a column count of 12, and the testbench expected every
-CONTROL write to succeed, also during a solver reset, where the interface
-refuses clear and commit. Both were fixed. The causes and fixes:
+Loading goes through bulk writes of up to 256 words and the posted path into
+clk_sol. The full-size image of 33,064 words loads in 4.9 ms (147 ns a word),
+against about 240 ns a word through the register crossing alone. Most of
+the time is the round trip of each request, because the image breaks into
+runs of 28 coefficients, one request each. The converter runs are lengthened
+until live frames are the majority (`live_majority` check).
+
+## Failures on the way, and the fixes
 
 | Failure | Cause | Fix |
 |---|---|---|
-| frames off their slot by one clk_dac cycle | data and sync left from fabric flops while the clock went through ODDRX1F | all three through ODDRX1F, slot end at cycle 42 in the testbench and the specification |
-| counts one sample early | two-flop synchronizer gave an 8 ns lead, the window needs 16 ns | input register added in front of the synchronizer |
-| false overrun with one column | overrun checked after the next solve had started issuing | check moved to timebase cycle 3 |
-| inputs used one step late | compiler placed inputs in columns read before input formation ends | inputs never below column 12, padding columns with zero coefficients |
-| tiles started one step apart | two RUN writes could straddle a boundary | RUN is a shadow taken by the commit |
-| frames safe one step longer than the model | trip judged only from 100 ns before the frame, codes are scaled from 20 ns into the step | trip window starts at scaling |
+| `health.status_register`: STATUS 07 with the trip clear | the trip and the timebase bits of STATUS were swapped in the RTL | bit 2 trip, bit 3 timebase aligned, as documented |
+| `capture_across_resets.sdram`: tRAS 20 ns | a packet read given up at once after its ACTIVE precharged two cycles later | the read opening waits for tRAS |
+| `reset_boundaries.boundary_capture`: nearest +8 ns in 80 attempts | the posted path leaves no access of a request slower than another by less than a whole write | the capture reset is held from the bench and moved a clk_sys cycle at a time |
+| `health.registers`: a clk_sol access at 0x58 without a request | the fence read of the posted path was not known to the bench | the bench expects the fence |
 
 ## Not covered by this run
 
-Case events (the live load steps at step 50,000) are not replayed by the
-testbench. The host watchdog's 10 ms runs only in `make tb-long`. The register
-access in the first cycle after a solver reset is placed 27 ns after the
-release, because the loader gives no finer control.
+The host watchdog's 10 ms, `watchdog_fed` and the 20 ms `capture_long` run only
+in `make tb-long`, which was not rerun for this record. The capture ring's
+wrap after one second is not simulated. The PHY model keeps RXC running while
+the PHY is in reset, and at 100 Mb/s it still sends whole bytes. The first
+access after the solver and capture releases comes from a reset request
+forced from the bench, and the cover points sit on the sending side of each
+crossing, because a valid on the destination side in the first cycle after
+the release cannot happen with toggle synchronizers.
