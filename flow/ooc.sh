@@ -17,8 +17,12 @@ export TMPDIR=${TMPDIR:-/tmp}
 mkdir -p "$out"
 rm -f "$out"/netlist.json "$out"/report.json "$out"/pnr.log "$out"/timing.txt
 
+# A unit that brings its own models of the device cells reads no cell library
+cells="-v $(yosys-config --datdir)/lattice/cells_bb_ecp5.v"
+[ "${OOC_OWN_CELLS:-0}" = 1 ] && cells=""
+
 yosys -q -l "$out/synth.log" \
-    -p "read_slang -v $(yosys-config --datdir)/lattice/cells_bb_ecp5.v -f $files --top $module;
+    -p "read_slang $cells -f $files --top $module;
         synth_ecp5 -top $module -json $out/netlist.json; tee -o $out/synth_stat.txt stat"
 
 # Ports stay unbuffered out of context, so the clock is constrained from a pre-pack script

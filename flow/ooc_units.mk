@@ -51,7 +51,8 @@ ooc-unit-%: $(OOC_UNITS_DIR)/tile.f $(OOC_UNITS_DIR)/ddr.f
 	clock=$$(echo $$entry | cut -d: -f2); extra=$$(echo $$entry | cut -d: -f3 | tr ',' ' '); \
 	list=rtl/files.f; [ $* = tile ] && list=$(OOC_UNITS_DIR)/tile.f; \
 	[ $* = net_stack ] && list=$(OOC_UNITS_DIR)/ddr.f; \
-	if PLACER=heap EXTRA_CLOCKS="$$extra" OOC_DIR=$(OOC_UNITS_DIR) flow/ooc.sh $* $$list $${clock%%=*} $${clock#*=} \
+	own=0; [ $* = net_stack ] && own=1; \
+	if OOC_OWN_CELLS=$$own PLACER=heap EXTRA_CLOCKS="$$extra" OOC_DIR=$(OOC_UNITS_DIR) flow/ooc.sh $* $$list $${clock%%=*} $${clock#*=} \
 	  > $(OOC_UNITS_DIR)/$*.out 2>&1; then echo PASS; else echo FAIL; fi > $(OOC_UNITS_DIR)/$*.verdict
 
 ooc-units:

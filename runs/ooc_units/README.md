@@ -1,0 +1,57 @@
+# Every unit out of context
+
+`make ooc-units` (`flow/ooc_units.mk`) synthesized each unit alone with
+`synth_ecp5` and placed and routed it with nextpnr-ecp5 out of context on the
+LFE5U-85F, speed grade 7, seed 1, default placer, with every clock of the
+unit constrained a third above its clock in the image: clk_sol units at
+100 MHz, clk_sys and receive-clock units at 167, clk_mem at 133 and the DAC
+links at 67. The tile ran with stand-in lanes (`flow/ooc_lane_stub.sv`), so
+its row is the sequencer, switch groups, input formation, registers and row
+results, and the lane pair has its own row. The network stack ran with our
+simulation models of the DDR cells, because out of context a DDR output cell
+has no pad to drive. The run is at commit b732d7f, except the network stack,
+which was rerun after the flow learned to leave out the cell library for it
+(same RTL). The whole run took 3 minutes 22 seconds, three units at a time.
+
+| Unit | Clock | Target MHz | Achieved MHz | Result | LUT4 (CCU2C as two) | FF | EBR | MULT18 |
+|---|---|---|---|---|---|---|---|---|
+| lane_pair | clk | 100 | 120.60 | PASS | 2,875 | 2,331 | 8 | 8 |
+| tile | clk | 100 | 111.37 | PASS | 5,274 | 4,527 | 7 | 4 |
+| input_former | clk | 100 | 118.71 | PASS | 875 | 620 | 2 | 4 |
+| switch_groups | clk | 100 | 158.68 | PASS | 669 | 119 | 0 | 0 |
+| output_unit | clk_sol | 100 | 150.42 | PASS | 2,346 | 2,748 | 0 | 2 |
+|  | clk_dac | 67 | 149.61 | PASS | | | | |
+| encoder | clk | 100 | 138.52 | PASS | 834 | 281 | 0 | 0 |
+| dac_link | clk | 67 | 164.96 | PASS | 214 | 145 | 0 | 0 |
+| step_counter | clk | 100 | 268.74 | PASS | 31 | 15 | 0 | 0 |
+| step_follower | clk | 167 | 301.75 | PASS | 26 | 14 | 0 | 0 |
+| gate_sampler | clk | 167 | 223.31 | PASS | 579 | 601 | 0 | 0 |
+| safety | clk_sol | 100 | 335.91 | PASS | 28 | 54 | 0 | 0 |
+|  | clk_sys | 167 | 455.17 | PASS | | | | |
+| system_regs | clk | 167 | 178.25 | PASS | 1,083 | 110 | 0 | 0 |
+| bus_crossing | clk_src | 167 | 306.94 | PASS | 84 | 139 | 0 | 0 |
+|  | clk_dst | 100 | 325.10 | PASS | | | | |
+| commit_crossing | clk_sys | 167 | 478.93 | PASS | 13 | 19 | 0 | 0 |
+|  | clk_sol | 100 | 729.93 | PASS | | | | |
+| phy_clock_monitor | clk_rx | 167 | 701.26 | PASS | 18 | 12 | 0 | 0 |
+|  | clk_sys | 167 | 312.30 | PASS | | | | |
+| net_stack | clk_sys | 167 | 168.46 | PASS | 2,008 | 1,392 | 2 | 0 |
+|  | clk_rx | 167 | 254.26 | PASS | | | | |
+| udp_bridge | clk | 167 | 148.52 | FAIL | 2,873 | 3,352 | 2 | 0 |
+| phy_manager | clk | 167 | 173.07 | PASS | 195 | 102 | 0 | 0 |
+| capture_core | clk_mem | 133 | 140.49 | PASS | 1,337 | 924 | 1 | 0 |
+|  | clk_sol | 100 | 151.31 | PASS | | | | |
+|  | clk_sys | 167 | 171.47 | PASS | | | | |
+| sdram_ctrl | clk | 133 | 194.33 | PASS | 260 | 175 | 0 | 0 |
+
+Every unit meets its target except the UDP bridge, 148.5 MHz against 167.
+Its worst path in this run is the transmit state into the header fetch
+(6.73 ns, 4 levels, 5.44 ns of it routing). With the static placer the same
+RTL reached 159.6 to 161.8 MHz on three seeds, where the worst path was the
+clock-to-output of a block RAM (5.05 ns) into its first register, which only
+the RAM's own output register would remove. The bridge meets its own clock,
+125 MHz, in both runs. The network stack's 168.5 MHz is close to its target,
+and it too ends on a block RAM output.
+
+LUT4 counts a CCU2C carry cell as two. The tile's figure includes its
+stand-in lanes (59 LUTs a pair, 354 a tile).
