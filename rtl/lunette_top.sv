@@ -58,11 +58,18 @@ module lunette_top
   reset_sync u_rst_tb_sol (.clk(clk_sol), .rst_async(!pll0_locked), .rst(rst_tb_sol));
   reset_sync u_rst_tb_dac (.clk(clk_dac), .rst_async(!pll0_locked), .rst(rst_tb_dac));
   reset_sync u_rst_sys    (.clk(clk_sys), .rst_async(!pll0_locked), .rst(rst_sys));
-  reset_sync u_rst_sol    (.clk(clk_sol), .rst_async(!pll0_locked || reset_sol_request), .rst(rst_sol));
+  logic rst_sol_local;
+  reset_sync u_rst_sol    (.clk(clk_sol), .rst_async(!pll0_locked || reset_sol_request), .rst(rst_sol_local));
   reset_sync u_rst_net    (.clk(clk_sys), .rst_async(!pll0_locked || reset_net_request), .rst(rst_net_sys));
   reset_sync u_rst_rx     (.clk(clk_rx),  .rst_async(!pll0_locked || reset_net_request), .rst(rst_rx));
   reset_sync u_rst_rx_por (.clk(clk_rx),  .rst_async(!pll0_locked), .rst(rst_rx_por));
   reset_sync u_rst_mem    (.clk(clk_mem), .rst_async(!pll1_locked || reset_mem_request), .rst(rst_mem));
+
+  // The solver reset reaches about 8,700 flip-flops of both tiles, and in
+  // general routing it was the most congested net of the design, so it goes
+  // out on a global buffer like the clocks. Its release is still timed as a
+  // clk_sol path through the buffer.
+  DCCA u_rst_sol_global (.CLKI(rst_sol_local), .CE(1'b1), .CLKO(rst_sol));
 
   // timebase
   logic [6:0] tb_sol, tb_sys, tb_dac_wide;
