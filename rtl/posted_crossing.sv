@@ -56,11 +56,19 @@ module posted_crossing #(
   // queue
   entry_t queue_in, head;
   logic   queue_write, queue_ready;
+
+  // One register in front of the queue keeps the bus decode and the queue's
+  // distributed RAM out of one path. An entry is taken only while the
+  // register is empty, so the queue always has room for it a cycle later.
+  entry_t stage;
+  logic   stage_valid, fifo_ready;
+
+  assign queue_ready = !stage_valid && fifo_ready;
   logic   head_valid, head_take;
 
   async_fifo #(.WIDTH($bits(entry_t)), .ADDR_BITS(ADDR_BITS)) u_queue (
-    .clk_write(clk_src), .rst_write(rst_src), .write(queue_write), .write_data(queue_in),
-    .write_ready(queue_ready),
+    .clk_write(clk_src), .rst_write(rst_src), .write(stage_valid), .write_data(stage),
+    .write_ready(fifo_ready),
     .clk_read(clk_dst), .rst_read(rst_dst), .read(head_take), .read_data(head),
     .read_valid(head_valid)
   );
@@ -124,8 +132,16 @@ module posted_crossing #(
       done_count_src <= '0;
       drained        <= 1'b1;
       pushed         <= '0;
+      stage_valid    <= 1'b0;
+      stage          <= '0;
       source_state   <= S_IDLE;
     end else begin
+      if (stage_valid && fifo_ready) stage_valid <= 1'b0;
+      if (queue_write && queue_ready) begin
+        stage_valid <= 1'b1;
+        stage       <= queue_in;
+      end
+
       dst_up_sync <= {dst_up_sync[0], dst_up};
       failed_sync <= {failed_sync[0], failed};
       done_sync   <= {done_sync[0], done_gray};
