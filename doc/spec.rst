@@ -213,20 +213,20 @@ of a tile reads the same column in the same cycle.
      - 2 to 9 of step ``k + 2``
      - 6 to 13
    * - code bank written (``OUT_BANK``)
-     - edge that ends 16 of step ``k + 2`` (226.7 ns)
-     - edge that ends 20 (280 ns)
+     - edge that ends 17 of step ``k + 2`` (240 ns)
+     - edge that ends 21 (293.3 ns)
    * - code bank captured in clk_dac (``DAC_CAPTURE``)
      - clk_dac edge that starts 14 (280 ns)
-     - clk_dac 16 (320 ns)
+     - clk_dac 17 (340 ns)
    * - frame sync falls (``DAC_SYNC_FALL``)
      - clk_dac 15 (300 ns)
-     - clk_dac 17 (340 ns)
+     - clk_dac 18 (360 ns)
    * - frame sync rises, frame end (``DAC_SYNC_RISE``)
      - clk_dac 41 (820 ns)
-     - clk_dac 43 (860 ns)
+     - clk_dac 44 (880 ns)
    * - frame sync rises at the pin, after the output cell
      - clk_dac 42 (840 ns)
-     - clk_dac 44 (880 ns)
+     - clk_dac 45 (900 ns)
 
 Fixed offsets
 ~~~~~~~~~~~~~
@@ -259,21 +259,21 @@ them from ``LANES`` and ``C_MAX``.
      - 4
      - 6
    * - ``OUT_BANK``
-     - ``OUT_START + 14``: 8 channels per pipeline, one cycle for the row value and 6 for scaling
-     - 16
-     - 20
+     - ``OUT_START + 15``: 8 channels per pipeline, two cycles for the row value (read per lane pair, then across pairs) and 6 for scaling
+     - 17
+     - 21
    * - ``DAC_CAPTURE``
      - first clk_dac edge at least two clk_dac cycles (40 ns) after the code bank is written
      - 14
-     - 16
+     - 17
    * - ``DAC_SYNC_FALL``
      - ``DAC_CAPTURE + 1``, the link decides the slot frame in the capture cycle
      - 15
-     - 17
+     - 18
    * - ``DAC_SYNC_RISE``
      - ``DAC_SYNC_FALL + 26``, a frame of 26 bit periods
      - 41
-     - 43
+     - 44
 
 In the release the code bank is written at 226.7 ns and captured at 280 ns,
 53.3 ns or 2.7 clk_dac cycles later. After growth the bank is written at
@@ -1907,12 +1907,12 @@ same in every step and after every domain reset.
    * - solve, ``2 C_max + Lp`` cycles (70, 74)
      - 933.3
      - 986.7
-   * - scaling, ``OUT_START`` to the end of ``OUT_BANK`` (15 cycles)
-     - 200
-     - 200
+   * - scaling, ``OUT_START`` to the end of ``OUT_BANK`` (16 cycles)
+     - 213.3
+     - 213.3
    * - hand-off to clk_dac, bank to ``DAC_CAPTURE``
-     - 53.3
      - 40
+     - 46.7
    * - lead-in and frame, capture to frame sync rising (27 bit periods)
      - 540
      - 540
@@ -1921,13 +1921,13 @@ same in every step and after every domain reset.
      - 20
    * - total
      - 2,864
-     - 2,904
+     - 2,924
    * - margin to 3 µs
      - 136
-     - 96
+     - 76
 
 From the window's first sample to the frame end at the pins is 2,856 ns in the
-release (2,896 ns after growth). The top-level testbench measures 2,856 ns on
+release (2,916 ns after growth). The top-level testbench measures 2,856 ns on
 every step of every case (``latency`` check, run recorded in
 ``runs/tb_short/README.md``). An edge later in the window has a shorter latency, by
 8 ns per sample. The measured figure comes from the top-level testbench run,
@@ -2153,7 +2153,7 @@ release). Three margins of the hazard table fall to one or near it: the last
 result against the end of the step (1), the other tile's export against the
 input fetch (1), and the slot-2 rows against state column ``n1``
 (``n1 - 1``, so the compiler must place at least two slot-1 state columns
-first). The gate-to-frame latency is 2,904 ns, 96 ns under the limit.
+first). The gate-to-frame latency is 2,924 ns, 76 ns under the limit.
 
 .. list-table:: Whole image after packing, LFE5U-85F, release at commit f508381 and grown at a0403e5, whose RTL differs only in the receive buffer's free-space check
    :header-rows: 1
@@ -2380,7 +2380,7 @@ plain OR, saving about 115 LUT4 per tile. Feeding the DAC channels through
 one port per tile would save 544 LUT4 per tile, but a channel may name any row
 of either tile, so both channels of a cycle can need the same tile, and
 serializing them adds 8 cycles (107 ns) to the latency, which the grown
-configuration cannot afford (2,904 ns plus 107 is above 3 µs).
+configuration cannot afford (2,924 ns plus 107 is above 3 µs).
 
 Floorplan
 ---------

@@ -26,7 +26,7 @@ package lunette_pkg;
   localparam int COUNT_VALID = 4;
   localparam int SOLVE_START = 7;
   localparam int OUT_START   = SOLVE_START + 2 * C_MAX + LP - STEP_SOL;
-  localparam int OUT_BANK    = OUT_START + 14;
+  localparam int OUT_BANK    = OUT_START + 15;
   // input rows and the other tile's export are read from the cycle after OUT_START
   localparam int INPUT_FETCH = OUT_START > COUNT_VALID ? OUT_START : COUNT_VALID;
 

@@ -171,9 +171,9 @@ module output_unit (
   // scaling pipelines
   // Channel n of pipeline p has its row addressed in cycle OUT_START + n - 1,
   // a cycle ahead of the tile's read so that the tile can register its row
-  // select. The value and registers arrive in cycle OUT_START + n + 1, and the
-  // code leaves the pipeline six cycles after that, so the last code is ready
-  // in OUT_BANK.
+  // select. The tile reads in two stages, so the value and registers arrive in
+  // cycle OUT_START + n + 2, and the code leaves the pipeline six cycles after
+  // that, so the last code is ready in OUT_BANK.
   logic [2:0]             slot, slot_ahead;
   logic [1:0][4:0]        rd_row;
   logic [1:0][31:0]       value_t0, value_t1;
@@ -195,9 +195,9 @@ module output_unit (
     logic        write_here;
     logic [7:0]  source_valid, gain_valid, offset_valid, safe_valid;
     logic [2:0]  slot_row;
-    logic        tile_row, tile_read, tile_fetch;
-    logic [31:0] gain_fetch;
-    logic [15:0] offset_fetch, safe_fetch;
+    logic        tile_row, tile_read, tile_fetch, tile_value;
+    logic [31:0] gain_fetch, gain_value;
+    logic [15:0] offset_fetch, safe_fetch, offset_value, safe_value;
     logic [15:0] code, code_safe;
     logic [6:0][15:0] code_stage, safe_stage;
 
@@ -232,16 +232,20 @@ module output_unit (
       gain_fetch   <= gain_valid[slot_row] ? {gain_copy[slot_row], 6'd0} : '0;
       offset_fetch <= offset_valid[slot_row] ? offset_copy[slot_row] : OFFSET_RESET;
       safe_fetch   <= safe_valid[slot_row] ? safe_copy[slot_row] : SAFE_RESET;
+      tile_value   <= tile_fetch;
+      gain_value   <= gain_fetch;
+      offset_value <= offset_fetch;
+      safe_value   <= safe_fetch;
     end
 
     // While tripped the bank holds safe codes too, so a frame that starts
     // just after the trip clears still sends them.
     dac_scale scale (
       .clk        (clk_sol),
-      .x          (tile_fetch ? value_t1[p] : value_t0[p]),
-      .gain       (gain_fetch),
-      .offset     (offset_fetch),
-      .safe       (safe_fetch),
+      .x          (tile_value ? value_t1[p] : value_t0[p]),
+      .gain       (gain_value),
+      .offset     (offset_value),
+      .safe       (safe_value),
       .force_safe (trip_sol),
       .code       (code),
       .code_safe  (code_safe),

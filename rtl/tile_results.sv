@@ -66,12 +66,39 @@ module tile_results
   assign service_value = pick(service_select, staged, second);
 
   // output unit, rows given a cycle ahead of the value
-  logic [ROWS-1:0] out_select_a, out_select_b;
+  //
+  // Each port is read in two registered stages, first across the four rows
+  // of one lane pair and then across the pairs. A single 24-row tree under
+  // one select register was the most congested logic of the routed design.
+  localparam int PAIRS = (LANES + 1) / 2;
+
+  logic [ROWS-1:0]           out_select_a, out_select_b;
+  logic [PAIRS-1:0][31:0]    part_a, part_b;
+
+  function automatic logic [31:0] pick_pair(input logic [ROWS-1:0] select,
+                                            input logic [LANES-1:0][31:0] first_rows,
+                                            input logic [LANES-1:0][31:0] second_rows,
+                                            input int pair);
+    logic [31:0] value;
+    value = '0;
+    for (int l = 2 * pair; l < 2 * pair + 2 && l < LANES; l++)
+      value |= (first_rows[l] & {32{select[l]}}) | (second_rows[l] & {32{select[LANES + l]}});
+    return value;
+  endfunction
+
+  function automatic logic [31:0] or_parts(input logic [PAIRS-1:0][31:0] parts);
+    logic [31:0] value;
+    value = '0;
+    for (int p = 0; p < PAIRS; p++) value |= parts[p];
+    return value;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_select_a <= '0;
       out_select_b <= '0;
+      part_a       <= '0;
+      part_b       <= '0;
       out_value_a  <= '0;
       out_value_b  <= '0;
     end else begin
@@ -79,8 +106,12 @@ module tile_results
         out_select_a[r] <= out_row_a == 5'(r);
         out_select_b[r] <= out_row_b == 5'(r);
       end
-      out_value_a <= pick(out_select_a, staged, second);
-      out_value_b <= pick(out_select_b, staged, second);
+      for (int p = 0; p < PAIRS; p++) begin
+        part_a[p] <= pick_pair(out_select_a, staged, second, p);
+        part_b[p] <= pick_pair(out_select_b, staged, second, p);
+      end
+      out_value_a <= or_parts(part_a);
+      out_value_b <= or_parts(part_b);
     end
   end
 

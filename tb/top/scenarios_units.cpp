@@ -888,7 +888,10 @@ void reset_boundaries(Bench& bench, const Options& options) {
   // attempt until the write meets the first cycle after the release.
   {
     Check& check = bench.check("boundary_solver");
-    const std::string where = "u_sol_crossing";
+    // The posted crossing takes a write into its staging register in the
+    // first cycle, and its queue one cycle later, so the probe of the
+    // crossing itself marks the boundary.
+    const std::string where = "u_sol_crossing.u_boundary_probe";
     const uint32_t target = lunette::reg::tile(0) + lunette::reg::live(15);
     units::Boundary start = boundary(where);
 

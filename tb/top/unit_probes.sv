@@ -89,6 +89,7 @@ module reset_request_driver (
 endmodule
 
 bind bus_crossing crossing_boundary_probe u_boundary_probe (.clk_src, .dst_up_sync, .start, .src_req, .src_rsp);
+bind posted_crossing crossing_boundary_probe u_boundary_probe (.clk_src, .dst_up_sync, .start, .src_req, .src_rsp);
 bind async_fifo fifo_boundary_probe u_boundary_probe (.clk_write, .read_up_sync, .write, .write_ready);
 bind capture_fifo fifo_boundary_probe u_boundary_probe (.clk_write, .read_up_sync, .write, .write_ready);
 bind lunette_top reset_request_driver u_reset_request_driver (.clk_sys);
