@@ -52,7 +52,7 @@ unit-tests:
 	$(MAKE) -C tb/net run BUILD=$(UNIT_BUILD)/net
 	$(MAKE) -C tb/bridge run BUILD=$(UNIT_BUILD)/bridge
 	$(MAKE) -C tb/posted run BUILD=$(UNIT_BUILD)/posted
-	$(MAKE) -C tb/capture run planted BUILD=$(UNIT_BUILD)/capture
+	$(MAKE) -C tb/capture run planted shared shared-planted BUILD=$(UNIT_BUILD)/capture
 	$(MAKE) -C tb/encoder run fault BUILD=$(UNIT_BUILD)/encoder
 	$(MAKE) -C tb/sdram_model_test run BUILD=$(UNIT_BUILD)/sdram_model
 
@@ -93,7 +93,7 @@ accuracy-rounding: model-test
 	PYTHONPATH=tools python3 -m lunette.rounding --work $(BUILD)/rounding \
 	  tests/cases/circuits/*.json | tee $(BUILD)/rounding.txt
 
-full: seeds ooc-lane ooc-units accuracy tb-long units
+full: seeds ooc-lane ooc-units accuracy tb-long tb-wrap units grown
 
 include tb/top/top.mk
 include verif/murphi/model.mk

@@ -10,7 +10,7 @@ SOURCES := $(RTL)/lunette_pkg.sv $(RTL)/reset_sync.sv $(RTL)/pulse_crossing.sv \
   $(RTL)/capture_readout.sv $(RTL)/sdram_ctrl.sv $(RTL)/capture_core.sv $(RTL)/capture_pins.sv $(RTL)/capture.sv \
   ../models/ODDRX1F.sv ../models/IDDRX1F.sv sdram_unit_model.sv tb_capture.sv
 
-.PHONY: all build run planted shared clean
+.PHONY: all build run planted shared shared-planted clean
 all: run
 
 build:
@@ -29,6 +29,19 @@ planted:
 	  echo "FAIL planted refresh fault not caught"; exit 1; \
 	else \
 	  grep -m 3 "FAIL\|refresh" $(BUILD)/planted/run.log; echo "PASS planted refresh fault caught"; \
+	fi
+
+# The testbench's SDRAM model must catch the same bad refresh interval
+shared-planted:
+	mkdir -p $(BUILD)/shared_planted
+	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_capture +define+SHARED_MODEL -GREFRESH_INTERVAL=900 -Mdir $(BUILD)/shared_planted \
+	  -o Vtb_capture $(SOURCES) ../models/sdram_model.sv
+	@if $(BUILD)/shared_planted/Vtb_capture > $(BUILD)/shared_planted/run.log 2>&1; then \
+	  echo "FAIL planted refresh fault not caught by the testbench's SDRAM model"; exit 1; \
+	else \
+	  grep -m 3 "refresh" $(BUILD)/shared_planted/run.log; \
+	  echo "PASS planted refresh fault caught by the testbench's SDRAM model"; \
 	fi
 
 # The same run against the top-level testbench's SDRAM model

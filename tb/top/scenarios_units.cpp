@@ -404,6 +404,64 @@ void capture_long(Bench& bench, const Options&) {
                        units::refreshes - refreshes));
 }
 
+// The whole ring of one second, written past its wrap. A register read every
+// 5 ms keeps the host watchdog fed. Packets 0 to 19 then hold the steps after
+// the wrap, which are matched with the pins, and the last packet the steps
+// just before it.
+void capture_wrap(Bench& bench, const Options&) {
+  Check& check = bench.check("capture_wrap");
+  CaptureCheck capture(bench, check);
+  Case data;
+  if (!capture_ready(bench, capture, data)) return;
+  Armed armed;
+  if (!arm(bench, capture, armed, "arm")) return;
+  int64_t armed_at = bench.now();
+  capture.advance_to(armed_at + 1200 * kMicrosecond);
+  if (!capture.read(0, 0, "first packet")) return;
+  if (!capture.align(0, armed.from, armed.to)) return;
+
+  const uint32_t after = 20 * kPacketSteps;
+  CaptureRegisters regs;
+  do {
+    capture.advance_to(bench.now() + 5 * kMillisecond);
+    regs = capture.registers("capture registers during the second");
+  } while (regs.ok && regs.steps_written < kRingSteps + after + kPacketSteps);
+  if (!regs.ok) return;
+  check.expect(regs.status == (kArmed | kWrapped | kInitialized) && regs.samples_lost == 0,
+               format("CAPTURE_STATUS %02X, SAMPLES_LOST %u after the wrap", regs.status, regs.samples_lost));
+  check.expect(regs.write_position == regs.steps_written % kRingSteps,
+               format("WRITE_POSITION %u after %u steps", regs.write_position, regs.steps_written));
+
+  capture.forget_ring();
+  if (!capture.read(0, after / kPacketSteps - 1, "packets after the wrap")) return;
+  if (!capture.read(kRingSteps / kPacketSteps - 1, kRingSteps / kPacketSteps - 1, "last packet before the wrap"))
+    return;
+  long compared = 0, mismatched = 0, unchecked = 0, missing = 0;
+  auto match = [&](uint32_t ring_step, int64_t pin_step) {
+    Codes codes;
+    if (!capture.ring_step(ring_step, codes)) {
+      missing++;
+      return;
+    }
+    const PinStep* seen = capture.pins(pin_step);
+    if (!seen || seen->known == 0) {
+      unchecked++;
+      return;
+    }
+    bool same = true;
+    for (int n = 0; n < 16; n++)
+      if ((seen->known >> n & 1) && codes[size_t(n)] != seen->code[size_t(n)]) same = false;
+    (same ? compared : mismatched)++;
+  };
+  for (uint32_t s = 0; s < after; s++) match(s, capture.origin() + kRingSteps + s);
+  for (uint32_t s = kRingSteps - kPacketSteps; s < kRingSteps; s++) match(s, capture.origin() + s);
+  check.expect(mismatched == 0 && missing == 0,
+               format("%ld ring steps around the wrap match the pins, %ld differ, %ld missing, %ld without a slot frame",
+                      compared, mismatched, missing, unchecked));
+  expect_clear(bench, armed_at, "the one-second capture");
+  check.summary(format("%u steps written, %ld steps around the wrap compared", regs.steps_written, compared));
+}
+
 // capture reset in the middle of a capture and a readout stream
 
 void capture_reset(Bench& bench, const Options& options) {
@@ -974,6 +1032,7 @@ Registration unit_scenarios({
     {"phy_100", phy_speed},
     {"reset_boundaries", reset_boundaries},
     {"capture_long", capture_long, true},
+    {"capture_wrap", capture_wrap, true, true},
 });
 
 }  // namespace tb

@@ -9,7 +9,7 @@ TB_TOP_SV := $(wildcard tb/models/*.sv) $(shell grep -v '^\s*\#' rtl/files.f) \
              $(wildcard tb/checks/*.sv) tb/top/tb_top.sv tb/top/unit_probes.sv
 TB_TOP_JOBS ?= 4
 
-.PHONY: tb-top-build tb-short tb-long tb-net-test
+.PHONY: tb-top-build tb-short tb-long tb-wrap tb-net-test
 
 tb-top-build:
 	mkdir -p $(TB_TOP_BUILD)
@@ -41,3 +41,9 @@ tb-long: tb-top-build
 	{ $(TB_TOP_BIN) --jobs $(TB_TOP_JOBS) --scale 10 --cases tests/cases; echo $$? > $(TB_TOP_BUILD)/long.status; } \
 	  | tee $(TB_TOP_BUILD)/long.log
 	@exit $$(cat $(TB_TOP_BUILD)/long.status)
+
+# the whole one-second capture ring past its wrap, an hour or more
+tb-wrap: tb-top-build
+	{ $(TB_TOP_BIN) --scenario capture_wrap --timeout 14400 --cases tests/cases; echo $$? > $(TB_TOP_BUILD)/wrap.status; } \
+	  | tee $(TB_TOP_BUILD)/wrap.log
+	@exit $$(cat $(TB_TOP_BUILD)/wrap.status)

@@ -11,6 +11,7 @@ The bench talks to the board only as a host on the network does. It opens a sess
 | `make tb-net-test` | unit tests of the frame, packet, RGMII transmit and MDIO code, no simulator | seconds |
 | `make tb-short` | the unit tests, then every scenario below except the long ones, a few hundred live steps each | about 2 min build, 3 min run |
 | `make tb-long` | ten times the steps, every clk_dac offset for the RXC stop, `host_silence` and `watchdog_fed` | about 10 min run |
+| `make tb-wrap` | `capture_wrap` alone | an hour or more |
 
 The binary is `build/tb_top/obj/Vtb_top`. It takes `--scenario NAME` (repeatable), `--scale N`, `--jobs N`, `--verbose`, `--lag N` and `--case NAME`. Each scenario runs in its own process from power-on. Every check prints one PASS or FAIL line, and the run ends with `N passed, N failed`. The exit status is nonzero when any check fails, did not run, or a scenario crashed or timed out. Checks that cannot pass yet are listed with a reason in `tests/cases/tb_listed_misses.txt`; such a check is reported as MISS, and one that passes must leave the list.
 
@@ -99,6 +100,7 @@ Scenarios sit in a registry. Each file registers its own list with a static `Reg
 | `phy_100` | buck | the PHY at 100 Mb/s with RXC at 25 MHz: trip with PHY clock lost, NET_STATUS 0x1B after a whole status poll, trip cleared back at 1000 Mb/s (`phy_100`) |
 | `reset_boundaries` | buck | for the capture, network and solver domains, an access or a frame met with the first cycle in which the crossing takes transfers again after a domain reset, found by a sweep and shown by a probe on the crossing (`boundary_capture`, `boundary_network`, `boundary_solver`) |
 | `capture_long` | buck | 20 ms of capture with 32 packets read every 1.024 ms (31,250 packets a second), every step against the pins and both rates printed (`capture_rate`, long run only) |
+| `capture_wrap` | buck | the whole one-second ring written past its wrap with the watchdog fed every 5 ms, CAPTURE_STATUS and WRITE_POSITION after the wrap, and the 640 steps after it and the 32 before it against the pins (`capture_wrap`, only by name, `make tb-wrap`) |
 | `host_silence` | buck | trip 10 ms after the last request (long run only) |
 | `watchdog_fed` | buck | no trip over 16 ms of requests 2 ms apart (long run only) |
 | `host_pipe` | `--case`, buck by default | runs only when named, see below |
