@@ -1398,14 +1398,19 @@ predicted.
      - pass, 0 violations
    * - planted refresh interval of 9 µs (``make planted``)
      - caught, 188 violations
+   * - the same bench against the top-level testbench's SDRAM model (``make shared``)
+     - pass, 32 checks, 0 violations
+   * - planted refresh interval of 9 µs against that model (``make shared-planted``)
+     - caught by its average refresh rule
 
-Out of context at 133 MHz on clk_mem (``flow/ooc.sh capture_core``) the unit
-reaches 140.6, 139.8 and 143.0 MHz on seeds 1 to 3. The run reports clk_sys
-and clk_sol at 145 MHz or more, but they had no constraint in it, and the
-script fails the run for that reason alone. The placed unit takes 1,527 logic
-cells (carry and distributed RAM halves included), 921 flip-flops and one
-block RAM. Not checked in the unit testbench: the board delays of the timing
-budget, a solver reset during capture, and the full ring of 1,000,000 steps.
+Out of context at 133 MHz on clk_mem, with clk_sol at 100 and clk_sys at
+167 MHz constrained too (``make ooc-units``, ``runs/ooc_units``), the core
+reaches 140.5 MHz on clk_mem, 151.3 on clk_sol and 171.5 on clk_sys. The
+placed unit takes about 1,500 logic cells (carry and distributed RAM halves
+included), 920 flip-flops and one block RAM. Not checked in the unit
+testbench: the board delays of the timing budget and the full ring of
+1,000,000 steps, which the top-level scenario ``capture_wrap`` writes past
+its wrap (``make tb-wrap``, part of ``make full``).
 
 Network stack and PHY management
 --------------------------------
