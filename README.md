@@ -69,23 +69,24 @@ and the 128 ns refusal of commit and clear after a solver reset.
 | Bit-exact model, unit tests, double reference | met | `make model-test`, 62 unit tests |
 | Lane RTL bit for bit against the model | met, lone lane and lane pair | `make lane-test`, 42,952 and 85,902 checks |
 | Accuracy, 100,000 steps, 1e-4 of full scale | met for the buck, the RL inverter, the back-to-back drive and the full-size case | `runs/accuracy`, commit 057992a; rounding comparison at 59e9216 |
-| Every DAC frame bit for bit against the model at the pins, board driven over UDP | met in the short run of every scenario | `runs/tb_short`, 720 passed at cb0c57c |
+| Every DAC frame bit for bit against the model at the pins, board driven over UDP | met in the short run of every scenario | `runs/tb_short`, 720 passed at cb0c57c and c89b77c |
 | Gate edge to frame end at most 3 µs and constant | met, 2,856 ns on every step | `runs/tb_short` |
 | Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met for the solver, network and capture domains | `runs/tb_short` (`reset_boundaries` and the reset scenarios) |
 | Host tool end to end against the testbench, with loss and duplication | met, one scenario | `make host-e2e` |
+| Capture and readout at 32 MB/s for 20 ms, no sample lost or doubled | met | `runs/capture`, commit 873b648 |
 | Four-state run, no unknown control output after reset | met, 21 outputs from 2.1 µs to 20 µs | `make four-state` |
 | Every port placed with its I/O standard, checked in CI | met, 107 port bits | `make port-check`, `doc/pinout.rst` |
 | Whole design synthesized and packed in CI | met, 56,279 LUT cells (67 %) | `make synth pack` |
-| Planted faults caught in CI | met, 7 active rows killed, 2 equivalent and 1 not built listed | `tests/cases/mutants.json` |
+| Planted faults caught in CI | met, 7 active rows killed, 2 equivalent and 1 not built listed | `tests/cases/mutants.json`, CI log |
 | Protocol models | met, both models pass and the flawed variants fail | `make model`, `doc/protocol.rst` |
-| Units out of context a third above their clocks | not met for three units, see known issues | `runs/ooc_units` |
+| Units out of context a third above their clocks | met for every unit but the UDP bridge (148.5 MHz against 167, its 125 MHz met) | `runs/ooc_units`, commit b732d7f |
 | Whole design placed and routed, every clock met on the committed seed and one other | not met, see known issues | `runs/pnr` |
 | Grown configuration fill and schedule | known: 60,546 LUT cells (72 %), solve 74 of 75 cycles, latency 2,924 ns | `doc/spec.rst` (section Grown configuration), `make grown` |
 
 ## Known issues
 
 1. PNR_ISSUE
-2. Three units miss a third above their clock out of context: the UDP bridge (159.6 to 161.8 MHz against 167 on three seeds) and the network stack (162.5 MHz against 167), both on the clock-to-output of a block RAM into its first register, which needs the RAM's output register instantiated, and the capture core's clk_sys side (165.2 MHz against 167). Their own clocks (125 and 100 MHz) are met out of context.
+2. The UDP bridge misses a third above its clock out of context: 148.5 MHz against 167 with the default placer (`runs/ooc_units`), 159.6 to 161.8 MHz with the static placer, where the worst path is the clock-to-output of a block RAM into its first register, which needs the RAM's own output register. Its clock, 125 MHz, is met. The network stack reaches 168.5 MHz, just above its target, on the same kind of path.
 3. The design is larger than the plan outside the lanes. Each tile's own logic takes about 5,000 LUTs against 2,050 planned (the row result ports alone 2,178), the network stack and bridge about 4,800 against 3,000, and the output unit with the encoder about 2,700 against 1,500. A lane in a pair takes 1,402 LUTs, under the plan's 1,570 (`doc/spec.rst`, section Area).
 4. The static placer never legalizes the block RAMs of the whole design or of the network stack alone, so the flow and the unit runs use the default placer. router2 stalls on the floorplanned design, so the flow uses router1.
 5. Release checks not yet run: coverage of the RTL's lines, the smoke test on the synthesized netlist, full-length runs of `make tb-long` and the one-second capture ring with its wrap, and the interface timing budget of RGMII (the SDRAM budget is in the specification with its assumed figures marked). Hold is only what nextpnr reports.

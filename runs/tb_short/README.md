@@ -8,7 +8,10 @@ the RGMII receive pins carrying the UDP protocol, with every frame the board
 sends decoded from the RGMII transmit pins and checked. It ended with
 `720 passed, 0 failed` and no listed miss (`tests/cases/tb_listed_misses.txt`
 is empty). The run took 80 s of wall time on four processes for 55 ms of
-simulated time, after a build of about 2 minutes.
+simulated time, after a build of about 2 minutes. The same run at commit
+c89b77c, after the posted queue's staging register, the solver reset's
+global buffer and the DAC row reads in two stages, ended the same way,
+`720 passed, 0 failed`, with the same latency figures.
 
 | Scenario | What it checks beyond every frame, every count and the SDRAM rules |
 |---|---|
