@@ -39,6 +39,7 @@ rtl/net_rx.sv
 rtl/net_deliver.sv
 rtl/net_tx.sv
 rtl/net_stack.sv
+rtl/stream_register.sv
 rtl/udp_bridge.sv
 rtl/capture_fifo.sv
 rtl/capture_codes.sv

@@ -165,9 +165,30 @@ module lunette_top
     .frames_received, .frames_dropped, .frames_bad, .frames_sent
   );
 
+  // The bridge's ready and the stack's read-ahead met in one path across the
+  // die, so the received datagrams pass a register slice, addresses with them.
+  localparam int RX_WIDTH = 1 + 8 + 48 + 32 + 16 + 16;
+
+  logic        bridge_rx_valid, bridge_rx_last, bridge_rx_ready;
+  logic [7:0]  bridge_rx_data;
+  logic [47:0] bridge_rx_src_mac;
+  logic [31:0] bridge_rx_src_ip;
+  logic [15:0] bridge_rx_src_port, bridge_rx_length;
+
+  stream_register #(.WIDTH(RX_WIDTH)) u_rx_slice (
+    .clk(clk_sys), .rst(rst_net_sys),
+    .in_valid(rx_valid), .in_ready(rx_ready),
+    .in_data({rx_last, rx_data, rx_src_mac, rx_src_ip, rx_src_port, rx_length}),
+    .out_valid(bridge_rx_valid), .out_ready(bridge_rx_ready),
+    .out_data({bridge_rx_last, bridge_rx_data, bridge_rx_src_mac, bridge_rx_src_ip, bridge_rx_src_port,
+               bridge_rx_length})
+  );
+
   udp_bridge u_bridge (
     .clk(clk_sys), .rst(rst_net_sys), .rst_por(rst_sys),
-    .rx_valid, .rx_data, .rx_last, .rx_ready, .rx_src_mac, .rx_src_ip, .rx_src_port, .rx_length,
+    .rx_valid(bridge_rx_valid), .rx_data(bridge_rx_data), .rx_last(bridge_rx_last),
+    .rx_ready(bridge_rx_ready), .rx_src_mac(bridge_rx_src_mac), .rx_src_ip(bridge_rx_src_ip),
+    .rx_src_port(bridge_rx_src_port), .rx_length(bridge_rx_length),
     .tx_valid, .tx_data, .tx_last, .tx_ready, .tx_dst_mac, .tx_dst_ip, .tx_dst_port, .tx_length,
     .bus_req, .bus_rsp, .step_count,
     .readout_req_valid, .readout_req_packet, .readout_req_ready,
