@@ -1512,6 +1512,14 @@ every 84 byte times (672 ns), so the bridge must take a datagram in about
 that time on average to avoid drops, and the buffer and the queue absorb
 bursts.
 
+In the top level the datagram bytes and their addresses pass a register
+slice on their way to the bridge (``stream_register``). Its output register
+and a second register that parks the one byte arriving while the bridge
+holds its ready let both directions of the handshake leave from flip-flops,
+because the bridge's ready and the stack's read-ahead otherwise met in one
+path across the die (``runs/pnr``). The slice adds one cycle and keeps one
+byte a cycle when both sides flow.
+
 Transmit path
 ~~~~~~~~~~~~~
 

@@ -1,88 +1,172 @@
 # Whole design, place and route
 
-The whole image (`lunette_top`, both tiles with 24 lanes, the gate sampler,
-the output unit, the receive path and loader, clocks, resets and safety) was
-synthesized with `synth_ecp5 -nowidelut` and placed and routed with
-nextpnr-ecp5 0.11 for the LFE5U-85F, speed grade 7, CABGA554, with the
-committed LPF. No run used `--timing-allow-fail` or an allow-unconstrained
-option.
+The whole image with every unit (`lunette_top`: both tiles with 24 lanes in
+12 pairs, the gate sampler, the output unit with the encoder, the network
+stack, the UDP bridge with its posted path into clk_sol, the capture unit
+with the SDRAM controller, clocks, resets and safety) was synthesized with
+`synth_ecp5 -nowidelut` and placed and routed with nextpnr-ecp5 0.11 for the
+LFE5U-85F, speed grade 7, CABGA554, with the committed LPF, the default
+placer, router1 and the lane floorplan of `flow/floorplan.py`, four seeds
+side by side with two threads each. No run used `--timing-allow-fail` or an
+allow-unconstrained option. `tools/timing_report.py` checked every report
+against the clock targets and the crossing bounds of `flow/flow.mk`.
 
-## Result
+ROUND3
 
-Run r8 routed the whole design at the RTL of commit a42b989 (seed 1, default
-placer, router1, the floorplan of `flow/floorplan.py`, which dac17f2 commits)
-in 41 minutes: 15 for placement and 25 for routing. clk_sol, clk_dac and the
-RGMII receive clock meet their targets. clk_sys missed by 167 ps, so this is
-a routed design that does not meet timing on every clock.
+## Second round, commit c89b77c
 
-| Clock | Target MHz | Achieved MHz | Margin |
+With the three fixes of the first round, all four seeds routed, in 18 to 37
+minutes of routing each, against one of four before. clk_sol,
+clk_mem, clk_dac and clk_rx met their targets on every routed seed, and
+every crossing stayed inside its bound. clk_sys missed 125 MHz on all of them.
+
+| Clock | Target MHz | Seed 1 (r31) | Seed 2 (r32) | Seed 3 (r33) | Seed 4 (r34) |
+|---|---|---|---|---|---|
+| clk_sol | 75 | 84.22 | 82.33 | 85.37 | 84.03 |
+| clk_sys | 125 | 98.09, missed | 97.64, missed | 95.30, missed | 91.84, missed |
+| clk_mem | 100 | 116.31 | 138.05 | 127.65 | 134.34 |
+| clk_dac | 50 | 133.01 | 125.02 | 126.55 | 133.28 |
+| clk_rx (RGMII RXC) | 125 | 182.02 | 167.93 | 172.44 | 163.61 |
+
+nextpnr reported no hold violations on any routed seed. The worst clk_sys
+path on every seed ran from the network stack's delivery state through the
+bridge's ready and back into the stack's read-ahead, 23 rows up the die and
+back:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_net.u_deliver.issue_LUT4_Z_A_TRELLIS_FF_DI_Q_LUT4_Z_B_TRELLIS_FF_Q.Q
+Info:    routing  1.99  4.09 Net u_bridge.pair_read_LUT4_D_C_LUT4_C_Z_TRELLIS_FF_DI_Q_LUT4_C_Z[3] (58,60) -> (59,37)
+Info:    routing  1.61  5.91 Net u_bridge.header_good_LUT4_A_C_LUT4_D_Z[3] (59,37) -> (59,60)
+Info:      setup  0.00 10.49 Source u_net.u_deliver.issue_LUT4_Z_D_LUT4_Z_1_D_TRELLIS_FF_Q_1.DI
+Info: 2.54 ns logic, 7.95 ns routing
+```
+
+The fix is a register slice between the two (`rtl/stream_register.sv`,
+commit 03cd7f9), so both directions of the handshake leave from
+flip-flops. The worst clk_sol paths were a switch-group comparison of tile 0
+(12.15 ns, 9.81 ns of it routing) and the reset of a lane's alignment
+register (11.71 ns), both passing.
+
+| Crossing | r31 | r32 | r33 | r34 | Bound ns |
+|---|---|---|---|---|---|
+| clk_dac to clk_sol | 1.05 | 1.12 | 1.53 | 1.08 | 6.0 |
+| clk_sol to clk_sys | 2.79 | 3.09 | 2.69 | 2.76 | 7.0 |
+| clk_sol to clk_dac | 2.90 | 2.65 | 2.57 | 2.73 | 13.0 |
+| clk_sys to clk_sol | 5.24 | 4.92 | 5.00 | 4.63 | 13.0 |
+| clk_sol to clk_mem | 6.98 | 5.08 | 6.26 | 4.88 | 10.0 |
+| clk_mem to clk_sys | 4.01 | 3.80 | 4.16 | 5.22 | 8.0 |
+| clk_sys to clk_mem | 7.20 | 7.50 | 7.27 | 7.24 | 8.0 |
+| clk_rx to clk_sys | 3.56 | 3.69 | 3.48 | 4.00 | 8.0 |
+| clk_sys to clk_rx | 3.97 | 4.63 | 4.06 | 3.38 | 8.0 |
+
+A fifth run of seed 1 (r35) added region constraints that kept the network
+stack and bridge (10,183 cells) in columns 0 to 40 by the RGMII pins and the
+capture unit (2,305 cells) in columns 86 to 125 by the SDRAM pins. Its first
+analytical placement iteration did not finish in 16 minutes, where the
+other runs take 17 seconds, so it was stopped and the floorplan keeps
+locking only the lane blocks.
+
+
+## First round, commit f508381
+
+Only seed 3 routed (r23, 40 minutes of routing). clk_sys missed 125 MHz by
+20 %, every other clock passed.
+
+| Clock | Target MHz | r23 routed MHz | Margin |
 |---|---|---|---|
-| clk_sol | 75 | 80.63 | +7.5 % |
-| clk_sys | 125 | 122.44 | -2.0 %, missed |
-| clk_dac | 50 | 134.28 | +169 % |
-| clk_rx (RGMII RXC) | 125 | 190.29 | +52 % |
-| clk_sys90, clk_mem_pin | 125, 100 | no internal paths, they only clock output cells | |
+| clk_sol | 75 | 80.80 | +7.7 % |
+| clk_sys | 125 | 100.16 | -19.9 %, missed |
+| clk_mem | 100 | 122.91 | +22.9 % |
+| clk_dac | 50 | 123.92 | +148 % |
+| clk_rx (RGMII RXC) | 125 | 189.79 | +52 % |
 
-nextpnr reported no hold violations. The report excerpt is in
-`r8_timing.txt` (`tools/timing_report.py` over the run's report and log).
+| Seed | Run | Outcome |
+|---|---|---|
+| 1 | r21 | 64,765 of 255,254 arcs left after 959 s of routing and 64,856 after 1,523 s, stopped |
+| 2 | r22 | 166,851 arcs left after 901 s and 167,428 after 1,841 s, stopped |
+| 3 | r23 | routed, clk_sys missed |
+| 4 | r24 | 234,566 arcs left after 211 s and 224,569 after 1,906 s, stopped |
 
-The worst clk_sol path is the rounding of the input-formation multiplier of
-tile 1 (12.40 ns, 4.85 ns of logic and 7.55 ns of routing, 40 levels, most of
-them carry cells):
+The worst clk_sys path ran from the bridge's bus request through the bus
+decode and the posted crossing's entry mux into the queue's distributed RAM:
 
 ```
-Info:   clk-to-q  0.46  0.46 Source u_tile1.inputs.multiplier.product_TRELLIS_FF_Q_47.Q
-Info:      setup  0.36  12.40 Source u_tile1.inputs.multiplier.result_TRELLIS_FF_Q_22.LSR
-Info: 4.85 ns logic, 7.55 ns routing
+Info:   clk-to-q  0.46  0.46 Source u_bridge.bus_req_TRELLIS_FF_Q_40.Q
+Info:      setup  0.00  9.98 Source u_sol_crossing.u_queue.memory.0.13$DPRAM_COMB0.WD
+Info: 2.33 ns logic, 7.65 ns routing
 ```
 
-The clk_sys miss is a loop of handshake logic: the receive FIFO's read
-pointer, through the loader, which the placer put next to its RAM 19 columns
-away, and back to a register by the FIFO (8.17 ns, 6.25 ns of it routing).
-The loader takes every byte the FIFO offers, so commit 99b790e makes the FIFO
-read on its own valid and passes the bytes to the loader through one
-register. A rerun at that commit (r11, seed 1, same floorplan) placed with a
-clk_sys estimate of 119.2 MHz against 99.9 before, and was still routing when
-this record was written (109,000 of 255,000 arcs left after 19 minutes), so
-its routed figures are not recorded here.
+The worst clk_sol path was the topology map's block RAM output to the
+coefficient address register of the sequencer (12.38 ns, 5.05 ns of it the
+RAM's clock-to-output), which passes. The input multiplier's rounding, the
+worst clk_sol path of the first routed run without the new units (12.40 ns),
+is no longer among the worst after its two rounding stages.
 
-The crossings between clocks are not timed by nextpnr. Their worst routed
-delays stay inside the bounds that the timebase and the crossings need:
+A router2 run on the same netlist with its congestion heatmap (r25h,
+iteration 8, 8,236 wires overused) put 3,285 of 16,684 congestion counts in
+the row results of tile 0 and 1,028 in those of tile 1, on the select
+registers of the output unit's two read ports (`out_select_a`, `out_select_b`),
+and the solver reset was the most congested net outside them.
 
-| From | To | Worst routed delay ns | Bound ns | What needs the bound |
+Three fixes followed, each in the next netlist: a register in front of the
+posted queue (3e01c04), the solver reset on a global buffer (8815a14), and
+the output unit's row reads in two stages, per lane pair and then across
+pairs (c89b77c).
+
+Crossings of r23, the worst routed delay per pair of clocks against its
+bound:
+
+| From | To | Worst routed delay ns | Bound ns | Result |
 |---|---|---|---|---|
-| clk_dac | clk_sol | 0.90 | 6.0 | the clk_sol start detector samples a clk_dac toggle directly |
-| clk_sol | clk_sys | 2.80 | 7.0 | the step marker must arrive within one clk_sys period |
-| clk_sol | clk_dac | 2.10 | 13.0 | code bank and trip synchronizer |
-| clk_sys | clk_sol | 7.91 | 13.0 | held data of the register crossing |
-| clk_rx | clk_sys | 4.59 | 8.0 | Gray pointers and the RXC monitor |
-| clk_sys | clk_rx | 4.22 | 8.0 | Gray pointers |
+| clk_dac | clk_sol | 0.90 | 6.0 | pass |
+| clk_sol | clk_sys | 2.63 | 7.0 | pass |
+| clk_sol | clk_dac | 2.93 | 13.0 | pass |
+| clk_sys | clk_sol | 4.18 | 13.0 | pass |
+| clk_sol | clk_mem | 6.82 | 10.0 | pass |
+| clk_mem | clk_sys | 3.72 | 8.0 | pass |
+| clk_sys | clk_mem | 7.41 | 8.0 | pass |
+| clk_rx | clk_sys | 2.00 | 8.0 | pass |
+| clk_sys | clk_rx | 3.99 | 8.0 | pass |
+| clk_mem | clk_sol | 3.80 | none | the reset link of the capture code FIFO, not bounded |
+| clk_dac | clk_sys | 2.39 | none | not bounded |
 
 ### Utilization
 
-After packing, r8 used 57,009 of 83,640 LUT cells (68 %), 48,472 flip-flops
-(58 %), 107 of 208 block RAMs, 106 of 156 multipliers, 2 of 4 PLLs and 107 I/O
-pins. Per unit, from `make units` (each unit synthesized alone at commit
-6882299, whose RTL is that of r8):
+After packing the image used 56,279 of 83,640 LUT cells (67 %), 44,414
+flip-flops (53 %), 115 of 208 block RAMs, 106 of 156 multipliers, 7 global
+buffers and 107 I/O pins. Per unit against the plan, from the out-of-context
+syntheses of `runs/ooc_units` (LUT4 with a CCU2C as two):
 
-| Unit | Count | Measured as | LUTs planned | LUTs | Ratio | DPR16X4 | FFs | EBR planned | EBR | MULT18 planned | MULT18 |
-|---|---|---|---|---|---|---|---|---|---|---|---|
-| Dot-product lane | 24 | lane x 24 | 37,700 | 44,160 | 1.17 | 0 | 38,568 | 96 | 96 | 96 | 96 |
-| Tile sequencer, topology select, input formation, coupling | 2 | (tile - 12 lane) x 2 | 4,100 | 9,592 | 2.34 | 84 | 6,214 | 16 | 14 | 8 | 8 |
-| Gate sampler and duty averaging | 1 | gate_sampler | 1,500 | 579 | 0.39 | 0 | 601 | 0 | 0 | 0 | 0 |
-| DAC links, scaling, encoder emulation, trip | 1 | output_unit | 1,500 | 1,434 | 0.96 | 52 | 2,418 | 0 | 0 | 2 | 2 |
-| Gigabit MAC and UDP bridge | 1 | rgmii_rx + async_fifo + frame_loader | 3,000 | 535 | 0.18 | 3 | 525 | 4 | 1 | 0 | 0 |
-| SDRAM controller, trigger, capture ring | 1 | not built | 2,500 | 0 | n/a | 0 | 0 | 4 | 0 | 0 | 0 |
-| Register bus, clocks, resets, health | 1 | lunette_top - rows above | 1,200 | -1,880 | -1.57 | -52 | 146 | 0 | -4 | 0 | 0 |
-| Total | | lunette_top flat | 51,500 | 54,420 | 1.06 | 87 | 48,472 | 120 | 107 | 106 | 106 |
-| Device share | | | 62 % | 65 % | | | | 58 % | 51 % | 68 % | 68 % |
+| Unit | Count | Measured as | LUTs planned | LUTs | EBR planned | EBR | MULT18 planned | MULT18 |
+|---|---|---|---|---|---|---|---|---|
+| Dot-product lane | 24 | lane pair x 12 | 37,700 | 34,500 | 96 | 96 | 96 | 96 |
+| Tile sequencer, topology select, input formation, coupling | 2 | (tile with stand-in lanes - 354) x 2 | 4,100 | 9,840 | 16 | 14 | 8 | 8 |
+| Gate sampler and duty averaging | 1 | gate_sampler | 1,500 | 579 | 0 | 0 | 0 | 0 |
+| DAC links, scaling, encoder emulation, trip | 1 | output_unit | 1,500 | 2,346 | 0 | 0 | 2 | 2 |
+| Gigabit MAC and UDP bridge | 1 | net_stack + udp_bridge | 3,000 | 4,881 | 4 | 4 | 0 | 0 |
+| SDRAM controller, trigger, capture ring | 1 | capture_core | 2,500 | 1,337 | 4 | 1 | 0 | 0 |
+| Register bus, clocks, resets, health | 1 | system_regs and the crossings | 1,200 | about 1,300 | 0 | 0 | 0 | 0 |
+| Whole image | | lunette_top flat | 51,500 | 52,924 | 120 | 115 | 106 | 106 |
 
-The negative row is the difference between the flat synthesis and the sum of
-the units alone. The flat run removes the read-back multiplexers, because no
-register can be read from outside the board until a transmit path exists.
+The flat figure is smaller than the sum of the rows, because the flat run
+optimizes across the unit boundaries. The tile row figure is from the tile
+before its row reads were split in two stages.
+
+The floorplan was not changed for the new units. The worst paths show
+where the placer put them: the receive path by the RGMII pins on the left
+(x about 25 of 126), the bridge by the register path in the middle of the die
+(x 76 to 79), and the capture core's code FIFO at x 83 to 87, about 40
+columns from the SDRAM pins on the right. Constraining the bridge or the
+capture unit to a region was not tried.
+
+![placement of r23](placement.png)
+
+The picture (`tools/placement_picture.py` over r23's `--placed-svg`) shows
+the occupancy of every tile, darker is fuller. The white bands are the
+multiplier and block RAM rows that hold the locked lane blocks.
 
 
-## How it got here
+## Before the new units
 
 The first attempts did not route. The placer spread the four multipliers of
 a lane over the whole width of the die (one lane had them at columns 5, 9, 74
@@ -109,7 +193,10 @@ estimate of clk_sol rose from 45 to 69 MHz.
 | r4 | and the smaller tile, 57,000 LUT cells (68 %) | HeAP, router2 | 917,000 | 76,000 overused wires after 4 iterations, stopped |
 | r7 | r4 with the floorplan | HeAP, router2 | 415,000 | overuse fell to 8,800 and then rose again, stopped after 24 iterations |
 | r8 | r4 with the floorplan | HeAP, router1 | 415,000 | routed in 25 minutes, clk_sys 122.4 MHz of 125, the other clocks met |
-| r11 | commit 99b790e with the floorplan | HeAP, router1 | 392,000 | still routing when this record was written |
+| r11 | commit 99b790e with the floorplan | HeAP, router1 | 392,000 | 84,000 arcs left after 28 minutes of routing and slowing, stopped |
+| r12 | r11's netlist, seed 2, `--placer-heap-beta 0.75` | HeAP, router1 | 394,000 | 87,000 of 255,000 arcs left after 36 minutes of routing, stopped |
+| r13 | r11's netlist, seed 1, `--placer-heap-beta 0.75` | HeAP | | the placer printed the same figures as r11 at every iteration, so the option changed nothing here, stopped |
+| r13h | r11's netlist, seed 1 | HeAP, router2 with heatmap | 392,000 | 8,400 overused wires at iteration 11, 14,700 at iteration 28, stopped. The heatmap put the congestion in the row results of the tiles |
 | r10 | r4 with the floorplan, seed 2 | HeAP, router1 | 391,000 | placed, but router1 still had 220,000 of 255,000 arcs after 23 minutes of routing and slowed to 3 minutes per 1,000 iterations, stopped |
 
 The placement estimates before routing, in MHz:
@@ -121,21 +208,12 @@ The placement estimates before routing, in MHz:
 | clk_dac | 50 | 161.8 | 128.1 |
 | clk_rx | 125 | 195.5 | 160.0 |
 
-![placement of seed 1](placement.png)
-
-The picture (`tools/placement_picture.py` over r7's `--placed-svg`, whose
-placement r8 shares, because the netlist, seed and floorplan are the same)
-shows the occupancy of every tile (darker is fuller). The white
-bands are the multiplier and RAM rows. The lane blocks are visible in the
-upper rows, eight to a band.
-
 ## Not checked
 
-Only seed 1 has routed at the time of writing, so the release rule of the
-committed seed and one of three others meeting every clock is not met yet.
-The pin paths (`<async>` in the report) have no timing budget, because the
-external interfaces' budgets are not worked out and nextpnr gives no pad
-timing on this device. Hold is only what nextpnr reports, with zero clock
-skew on the global network. No gate-level simulation of the routed design
-was run. `ecppack --compress` packed r8's configuration into a 1,488,782-byte
-bitstream, which is not committed.
+The pin paths (`<async>` in the reports) have no timing budget apart from
+the SDRAM interface, whose budget is worked out in the specification and not
+checked against the routed delays, and nextpnr gives no pad timing on this
+device. Hold is only what nextpnr reports, with zero clock skew on the
+global network. The crossings are bounded per pair of clocks, not per path.
+No gate-level simulation of a routed design was run. The bitstreams are not
+committed.
