@@ -2415,6 +2415,14 @@ The I/O floorplan is given by the pinout document: the network on the
 left, the SDRAM on the right, and the gates, DAC links, encoder and trip along
 the bottom. PLL0 sits at its lower-left site, next to the oscillator pin.
 
+The other units are not constrained. Region constraints that held the
+network stack and the bridge by the RGMII pins and the capture unit by the
+SDRAM pins kept the placer from finishing its first iteration
+(``runs/pnr``), so the placer puts them, and it keeps the bridge near the
+register path in the middle of the die. The solver reset, which reaches
+about 8,700 flip-flops, is driven through a global buffer (DCCA), like the
+seven clocks, because in general routing it was the most congested net.
+
 Figures that disagree
 ---------------------
 
