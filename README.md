@@ -58,10 +58,11 @@ their inputs changes (`tools/stage.py`), not their dates.
 ## Status
 
 The figures below come from the run records they name, each of which names
-its commit. The RTL was last changed in commit cb0c57c. The place-and-route
-runs are of commit f508381, whose RTL differs from cb0c57c in the receive
-buffer's free-space check, the readout destination of the bridge, enum casts
-and the 128 ns refusal of commit and clear after a solver reset.
+its commit. The RTL was last changed in commit 03cd7f9, and the last
+place-and-route round is of that commit. The short testbench record is of
+cb0c57c and c89b77c; the later RTL changes (the solver reset's global
+buffer, the posted queue's staging register, the two-stage DAC reads and the
+stream slice) each passed the short testbench with the same count.
 
 | Item | State | Evidence |
 |---|---|---|
@@ -76,16 +77,17 @@ and the 128 ns refusal of commit and clear after a solver reset.
 | Capture and readout at 32 MB/s for 20 ms, no sample lost or doubled | met | `runs/capture`, commit 873b648 |
 | Four-state run, no unknown control output after reset | met, 21 outputs from 2.1 µs to 20 µs | `make four-state` |
 | Every port placed with its I/O standard, checked in CI | met, 107 port bits | `make port-check`, `doc/pinout.rst` |
-| Whole design synthesized and packed in CI | met, 56,279 LUT cells (67 %) | `make synth pack` |
+| Whole design synthesized and packed in CI | met, 56,795 LUT cells (67 %) at 03cd7f9 | `make synth pack`, `runs/pnr` |
 | Planted faults caught in CI | met, 7 active rows killed, 2 equivalent and 1 not built listed | `tests/cases/mutants.json`, CI log |
 | Protocol models | met, both models pass and the flawed variants fail | `make model`, `doc/protocol.rst` |
 | Units out of context a third above their clocks | met for every unit but the UDP bridge (148.5 MHz against 167, its 125 MHz met) | `runs/ooc_units`, commit b732d7f |
-| Whole design placed and routed, every clock met on the committed seed and one other | not met, see known issues | `runs/pnr` |
+| Whole design with every unit placed and routed | met, all four seeds routed in the last two rounds | `runs/pnr`, commits c89b77c and 03cd7f9 |
+| Every clock met on the committed seed and one other | not met: clk_sys misses on every seed, clk_sol on two of four in the last round | `runs/pnr`, known issue 1 |
 | Grown configuration fill and schedule | known: 60,546 LUT cells (72 %), solve 74 of 75 cycles, latency 2,924 ns | `doc/spec.rst` (section Grown configuration), `make grown` |
 
 ## Known issues
 
-1. PNR_ISSUE
+1. Timing closure is not met. In the last round (commit 03cd7f9, `runs/pnr`) every seed routed with clk_mem, clk_dac and the RGMII receive clock met, but clk_sys reached only 101.7 to 110.6 MHz against 125 on all four seeds, clk_sol 76.1 and 79.3 MHz on seeds 1 and 3 and 72.0 and 69.4 MHz on seeds 2 and 4 against 75, and seed 4 went 0.25 ns over the bound of the clk_sys to clk_mem crossing. The worst clk_sys paths run between the bridge in the middle of the die and the network stack by the RGMII pins (9.0 to 9.8 ns, three quarters routing). The worst clk_sol paths run from one lane's first-column flag to the synchronous reset of another lane's alignment registers, because synthesis merged the identical control registers of the lanes of a tile (12.6 to 14.4 ns); keeping a copy per lane pair is the next fix. In the round before (c89b77c) clk_sol met 75 MHz on all four seeds (82.3 to 85.4) and clk_sys reached 91.8 to 98.1 MHz. Constraining the bridge by its pins was tried and did not place.
 2. The UDP bridge misses a third above its clock out of context: 148.5 MHz against 167 with the default placer (`runs/ooc_units`), 159.6 to 161.8 MHz with the static placer, where the worst path is the clock-to-output of a block RAM into its first register, which needs the RAM's own output register. Its clock, 125 MHz, is met. The network stack reaches 168.5 MHz, just above its target, on the same kind of path.
 3. The design is larger than the plan outside the lanes. Each tile's own logic takes about 5,000 LUTs against 2,050 planned (the row result ports alone 2,178), the network stack and bridge about 4,800 against 3,000, and the output unit with the encoder about 2,700 against 1,500. A lane in a pair takes 1,402 LUTs, under the plan's 1,570 (`doc/spec.rst`, section Area).
 4. The static placer never legalizes the block RAMs of the whole design or of the network stack alone, so the flow and the unit runs use the default placer. router2 stalls on the floorplanned design, so the flow uses router1.

@@ -11,7 +11,60 @@ side by side with two threads each. No run used `--timing-allow-fail` or an
 allow-unconstrained option. `tools/timing_report.py` checked every report
 against the clock targets and the crossing bounds of `flow/flow.mk`.
 
-ROUND3
+## Third round, commit 03cd7f9
+
+With the register slice between the network stack and the bridge, all four
+seeds routed again, in 14 to 19 minutes of routing. clk_sys rose by 7 to 13
+MHz on every seed but still missed, clk_sol met its target on seeds 1 and 3
+and missed on seeds 2 and 4, and seed 4 went 0.25 ns over the bound of the
+clk_sys to clk_mem crossing. This is the last run of the session, so
+neither the committed seed nor any other meets every clock.
+
+| Clock | Target MHz | Seed 1 (r41) | Seed 2 (r42) | Seed 3 (r43) | Seed 4 (r44) |
+|---|---|---|---|---|---|
+| clk_sol | 75 | 76.11 | 72.04, missed | 79.26 | 69.41, missed |
+| clk_sys | 125 | 110.63, missed | 104.65, missed | 110.02, missed | 101.74, missed |
+| clk_mem | 100 | 130.11 | 134.48 | 139.51 | 128.62 |
+| clk_dac | 50 | 121.77 | 132.77 | 126.33 | 122.84 |
+| clk_rx (RGMII RXC) | 125 | 172.92 | 173.07 | 193.50 | 175.53 |
+| clk_sys to clk_mem crossing, bound 8.0 ns | | 7.56 | 7.45 | 7.00 | 8.25, over |
+
+No routed seed had a hold violation, and every other crossing stayed inside
+its bound. After packing the image used 56,795 of 83,640 LUT cells (67 %),
+45,565 flip-flops (54 %), 115 block RAMs, 106 multipliers and 8 global
+buffers.
+
+The worst clk_sys paths moved into the bridge and the slice's own control:
+the bridge's transmit state into its packet read address (r41, 9.04 ns), the
+slice's free flag into the stack's read-ahead (r42, 9.56 ns), the bridge's
+bus request into the posted queue's staging register (r43, 9.09 ns) and the
+bridge's parse hand-over into the slice's enable (r44, 9.83 ns), each with
+three quarters of it routing between the bridge in the middle of the die
+and the stack by the RGMII pins.
+
+The worst clk_sol path on three seeds runs from the first-column flag of one
+lane to the synchronous reset of the alignment registers of another lane of
+the same tile:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_tile1.pairs[2].pair_unit.g_lane[1].lane_unit.first_TRELLIS_FF_Q.Q
+Info:      setup  0.36 14.41 Source u_tile1.pairs[1].pair_unit.g_lane[1].lane_unit.term_shift_5_TRELLIS_FF_Q_1.LSR
+Info: 3.06 ns logic, 11.35 ns routing
+```
+
+The lanes of a tile get identical column control, so synthesis merged their
+identical control registers into one, which then drives lanes on both sides
+of a band. Keeping a copy per lane pair (a keep attribute on the control
+stages, or the flag registered next to its loads) is the next fix, not yet
+made. In the second round the same family of paths limited clk_sol to 82.3
+to 85.4 MHz, so the loss in this round is the placement of seeds 2 and 4,
+not the slice.
+
+![placement of r41](placement.png)
+
+The picture (`tools/placement_picture.py` over r41's `--placed-svg`) shows
+the occupancy of every tile, darker is fuller. The white bands are the
+multiplier and block RAM rows that hold the locked lane blocks.
 
 ## Second round, commit c89b77c
 
@@ -159,11 +212,6 @@ where the placer put them: the receive path by the RGMII pins on the left
 columns from the SDRAM pins on the right. Constraining the bridge or the
 capture unit to a region was not tried.
 
-![placement of r23](placement.png)
-
-The picture (`tools/placement_picture.py` over r23's `--placed-svg`) shows
-the occupancy of every tile, darker is fuller. The white bands are the
-multiplier and block RAM rows that hold the locked lane blocks.
 
 
 ## Before the new units
