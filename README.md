@@ -75,6 +75,7 @@ stream slice) each passed the short testbench with the same count.
 | Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met for the solver, network and capture domains | `runs/tb_short` (`reset_boundaries` and the reset scenarios) |
 | Host tool end to end against the testbench, with loss and duplication | met, one scenario | `make host-e2e` |
 | Capture and readout at 32 MB/s for 20 ms, no sample lost or doubled | met | `runs/capture`, commit 873b648 |
+| The one-second capture ring past its wrap | met, 1,001,745 steps written, the steps around the wrap against the pins | `runs/capture`, `make tb-wrap` |
 | Four-state run, no unknown control output after reset | met, 21 outputs from 2.1 µs to 20 µs | `make four-state` |
 | Every port placed with its I/O standard, checked in CI | met, 107 port bits | `make port-check`, `doc/pinout.rst` |
 | Whole design synthesized and packed in CI | met, 56,795 LUT cells (67 %) at 03cd7f9 | `make synth pack`, `runs/pnr` |
@@ -91,13 +92,13 @@ stream slice) each passed the short testbench with the same count.
 2. The UDP bridge misses a third above its clock out of context: 148.5 MHz against 167 with the default placer (`runs/ooc_units`), 159.6 to 161.8 MHz with the static placer, where the worst path is the clock-to-output of a block RAM into its first register, which needs the RAM's own output register. Its clock, 125 MHz, is met. The network stack reaches 168.5 MHz, just above its target, on the same kind of path.
 3. The design is larger than the plan outside the lanes. Each tile's own logic takes about 5,000 LUTs against 2,050 planned (the row result ports alone 2,178), the network stack and bridge about 4,800 against 3,000, and the output unit with the encoder about 2,700 against 1,500. A lane in a pair takes 1,402 LUTs, under the plan's 1,570 (`doc/spec.rst`, section Area).
 4. The static placer never legalizes the block RAMs of the whole design or of the network stack alone, so the flow and the unit runs use the default placer. router2 stalls on the floorplanned design, so the flow uses router1.
-5. Release checks not yet run: coverage of the RTL's lines, the smoke test on the synthesized netlist, full-length runs of `make tb-long` and the one-second capture ring with its wrap, and the interface timing budget of RGMII (the SDRAM budget is in the specification with its assumed figures marked). Hold is only what nextpnr reports.
+5. Release checks not yet run: coverage of the RTL's lines, the smoke test on the synthesized netlist, the full-length `make tb-long` at the last commit, and the interface timing budget of RGMII (the SDRAM budget is in the specification with its assumed figures marked). Hold is only what nextpnr reports.
 6. The crossings between the outputs of PLL0 rely on the fixed phase of the three clocks, which nextpnr does not time. Their routed delays are checked against bounds per pair of clocks (`TIMING_CROSSINGS` in `flow/flow.mk`), not per path.
 7. A link negotiated at 10 or 100 Mb/s leaves the board tripped and unreachable, because the PHY clock monitor declares the clock lost and every received frame is bad. The PHY's advertisement is not restricted to 1000BASE-T (design review T9).
 8. After power-on the PHY clock monitor latches PHY clock lost until RXC runs, so the trip cannot be cleared without a live gigabit link.
 9. Open rows of the design review: no testbench sends a commit across the end of a solver reset (T4), a capture reset with an open row exceeds the assumed tRAS maximum (T6), the SDRAM data pads' output enable has an unconstrained 6.3 ns path (T8), and the 8-entry descriptor queue drops short frames beyond 8 during a bulk write (T10). The RTL rule that refuses RUN before COLUMNS is checked only in the model (T3).
 10. The overspeed registers of the encoder are checked in the encoder cross-check, not in a top-level scenario. Dropped counts leave a fixed offset of the lines from the angle until `ENCODER_LINES` is written, which the specification states.
-11. Capture leaves no gap in the ring for a lost step, so the positions after it are one step early, and the ring's wrap after one second is not simulated at the top level.
+11. Capture leaves no gap in the ring for a lost step, so the positions after it are one step early. The one-second run read back only the steps around the wrap, not the whole ring.
 12. The testbench ties itself to internal names for a few forces (the network reset request, the held acknowledge of one counterexample, the solver and capture reset requests of the boundary sweep), and its PHY model keeps RXC running while the PHY is in reset. The session scenario accepts REQUESTS_EXECUTED in a range, because the documents do not say whether an open counts.
 13. The host tool's timeouts are wall-clock, so the end-to-end test depends on the speed of the simulation.
 14. Accuracy misses, listed in `tests/cases/accuracy_listed_misses.txt`: `ladder` (7.0e-4) and `full_tile_link` (1.16e-4), stiff capacitor ladders whose coefficients, rounded one by one, move the row sums. Their row-sum-keeping variants pass (2.3e-5 and 7.6e-5). Keeping the row sums is 1.3 % worse on `full_tile`, so it is not the default (`runs/accuracy`). The two cases without residual feedback miss on purpose (R1).

@@ -1,0 +1,43 @@
+# Capture at full rate
+
+The top-level scenario `capture_long` (`make tb-long`) ran alone at commit
+873b648 with `--scale 10`: the buck case loaded over UDP, capture armed, and
+for 20 ms the host read 32 packets every 1.024 ms, which is 31,250 packets
+a second, while the SDRAM model on the pins checked every command. It
+ended `17 passed, 0 failed` after 148 s of wall time for 22 ms of simulated
+time.
+
+```
+# capture_long: capture 32.000 MB/s over 21.604 ms, readout 31250.0 packets/s (32.000 MB/s) over 20.480 ms, 32 packets in 293.6 us at most
+PASS capture_long.capture_rate: 7 of 7 held, capture 32.000 MB/s, readout 31250 packets/s (32.000 MB/s), 20480 steps compared, 2881 refreshes
+PASS capture_long.sdram: 1 of 1 held, 140758 commands, 0 violations
+PASS capture_long.frames: 351249 of 351249 held, 345760 with live codes, 5136 tripped, 16 while the trip changed, 878 gate pin changes
+```
+
+Every one of the 20,480 ring steps read back matched the codes the DAC pins
+carried in its step, none was lost (`SAMPLES_LOST` 0) and none appeared
+twice, and each burst of 32 packets arrived within 293.6 µs of its request.
+
+## The whole ring past its wrap
+
+The scenario `capture_wrap` (`make tb-wrap`, part of `make full`) ran alone
+with the same RTL as above and the testbench of commit 873b648. It armed the
+capture, fed the host watchdog with a register read every 5 ms, and let the
+ring fill and wrap: 1,001,745 steps were written in 1.002 s of simulated
+time, 92.5 minutes of wall time. The 640 steps after the wrap (packets 0 to
+19) and the 32 steps before it (packet 31,249) were read back and matched
+the codes on the DAC pins, and CAPTURE_STATUS showed armed, wrapped and
+initialized with no step lost.
+
+```
+# capture_wrap: 1002.299 ms simulated in 5553.0 s
+PASS capture_wrap.capture_wrap: 4 of 4 held, 1001745 steps written, 672 steps around the wrap compared
+PASS capture_wrap.sdram: 1 of 1 held, 4143192 commands, 0 violations
+PASS capture_wrap.frames: 16036737 of 16036737 held, 16031248 with live codes, 5136 tripped, 16 while the trip changed, 40092 gate pin changes
+PASS capture_wrap.latency: 1042371 of 1042371 held, frame end 2.856 us after the window's first sample, 40078 steps with a gate edge, worst edge 2.606 us
+```
+
+The SDRAM model checked 4,143,192 commands on the pins, among them every
+refresh of the second, against every rule of the device timing, with no
+violation. Only the steps around the wrap were read back, not the whole
+ring.
