@@ -77,7 +77,7 @@ been run, and *passing* names the run that passed.
      - serious
      - Readout requests of at most 256 KB, register requests served between readout packets, every well-formed request feeds the watchdog.
      - Murphi bridge pipeline model (``make model``), the bridge unit bench (a register request served between two readout packets), top-level scenario ``capture_long`` (20 ms of readout at 32 MB/s fed only by the readout requests, no trip, ``make tb-long``)
-     - passing in the model and the bench. ``capture_long`` ran once outside the record. The 1 s readout with a live write at 5 ms has not been run
+     - passing in the model, the bench and ``capture_long`` (``runs/capture``). The 1 s readout with a live write at 5 ms has not been run
    * - R10
      - A fault latched just after the once-per-step code capture reached the links 1,000 ns later, and the safe frame ended 1,873 ns after a lost RXC.
      - serious
