@@ -153,7 +153,8 @@ module net_deliver (
 
         D_STREAM: begin
           if (pop && entry_last[0]) begin
-            release_address <= fetch_address;
+            fetch_address   <= word_start(fetch_address);
+            release_address <= word_start(fetch_address);
             state           <= D_IDLE;
           end
         end
@@ -165,7 +166,8 @@ module net_deliver (
 
         D_FINISH: begin
           // an echo reply takes every stored byte before its FCS
-          release_address <= fetch_address;
+          fetch_address   <= word_start(fetch_address);
+          release_address <= word_start(fetch_address);
           state           <= D_IDLE;
         end
 

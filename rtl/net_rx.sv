@@ -244,8 +244,9 @@ module net_rx #(
   assign free_span  = release_address - write_address;
 
   // Room is judged from the previous cycle's addresses. At most one byte is
-  // written per cycle and the reader only frees space, so two free bytes a
-  // cycle ago leave at least one now, at the cost of one unused byte.
+  // written per cycle and the reader only frees space, so a full buffer
+  // keeps at least four bytes free. The next frame then starts a word short
+  // of the released address, and a free span of 0 always means empty.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       room           <= 1'b0;
@@ -253,7 +254,7 @@ module net_rx #(
       buffer_address <= '0;
       buffer_data    <= '0;
     end else begin
-      room           <= free_span == 12'd0 || free_span >= 12'd3;
+      room           <= free_span == 12'd0 || free_span >= 12'd6;
       buffer_write   <= store_byte && room;
       buffer_address <= write_address;
       buffer_data    <= data;
@@ -406,7 +407,7 @@ module net_rx #(
               queue_push  <= 1'b1;
               push_kind   <= close_kind;
               push_length <= 11'(close_address - frame_base);
-              frame_base  <= close_address;
+              frame_base  <= word_start(close_address);
             end
           end
         end

@@ -65,8 +65,9 @@ module net_stack #(
   // Frame buffer, two EBR of 2,048 bytes, one for each half of the address
   // range, written a byte at a time through the byte enables and read a word
   // of four bytes at a time from both. The reader picks its byte from the EBR
-  // output registers. It only reads committed frames and the writer only
-  // writes past them, so a read never meets a write.
+  // output registers. It only reads committed frames, every frame starts on
+  // a word, and the writer only writes past them, so a read never meets a
+  // write of the same word.
   logic        buffer_write;
   logic [11:0] buffer_address;
   logic [7:0]  buffer_data;

@@ -112,9 +112,16 @@ module PDPW16KD #(
         if (enables[lane]) memory[write_address][9 * lane +: 9] <= write_data[9 * lane +: 9];
   end
 
+  // The device gives no defined data when a read meets a write of the same
+  // word, so the model returns that word inverted, for a bench that uses it
+  // to fail.
+  logic collision;
+
+  assign collision = CEW && {CSW2, CSW1, CSW0} == 3'b000 && enables != 4'b0000 && write_address == read_address;
+
   always_ff @(posedge CLKR) begin
     if (RST)      latch <= '0;
-    else if (CER) latch <= memory[read_address];
+    else if (CER) latch <= collision ? ~memory[read_address] : memory[read_address];
     if (RST)       held <= '0;
     else if (OCER) held <= latch;
   end

@@ -11,7 +11,7 @@ NET_SOURCES := $(MODELS)/IDDRX1F.sv $(MODELS)/ODDRX1F.sv $(MODELS)/PDPW16KD.sv $
 PHY_SOURCES := $(RTL)/mdio_master.sv $(RTL)/phy_manager.sv
 VERILATE := verilator --cc --exe --build -O2 -j $(JOBS) -Wall -Wno-DECLFILENAME -CFLAGS "-std=c++17 -O2"
 
-.PHONY: all build run old-queue clean
+.PHONY: all build run old-queue old-frame-start clean
 all: run
 
 build:
@@ -37,6 +37,28 @@ old-queue:
 	  echo "PASS old queue depth caught"; \
 	else \
 	  echo "FAIL old queue depth not caught"; exit 1; \
+	fi
+
+# With frames stored back to back at byte addresses, a datagram that shares
+# its last word with the next frame must be seen to arrive changed.
+OLD_START := $(BUILD)/old_frame_start
+OLD_START_SOURCES := $(patsubst $(RTL)/net_rx.sv,$(OLD_START)/net_rx.sv, \
+  $(patsubst $(RTL)/net_deliver.sv,$(OLD_START)/net_deliver.sv,$(NET_SOURCES)))
+
+old-frame-start:
+	mkdir -p $(OLD_START)
+	sed 's/word_start(close_address)/close_address/' $(RTL)/net_rx.sv > $(OLD_START)/net_rx.sv
+	sed 's/word_start(fetch_address)/fetch_address/' $(RTL)/net_deliver.sv > $(OLD_START)/net_deliver.sv
+	! cmp -s $(RTL)/net_rx.sv $(OLD_START)/net_rx.sv
+	! cmp -s $(RTL)/net_deliver.sv $(OLD_START)/net_deliver.sv
+	$(VERILATE) --top-module net_stack -Mdir $(OLD_START) -o Vnet_stack \
+	  $(OLD_START_SOURCES) $(abspath tb_net.cpp)
+	@$(OLD_START)/Vnet_stack > $(OLD_START)/run.log 2>&1 || true
+	@if grep -q '^FAIL odd_frames_back_to_back' $(OLD_START)/run.log; then \
+	  grep '^FAIL odd_frames_back_to_back' $(OLD_START)/run.log; \
+	  echo "PASS old frame start caught"; \
+	else \
+	  echo "FAIL old frame start not caught"; exit 1; \
 	fi
 
 clean:

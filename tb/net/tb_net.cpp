@@ -1,6 +1,7 @@
 // Unit testbench of net_stack at its RGMII pins and bridge ports
 #include <verilated.h>
 
+#include <algorithm>
 #include <cmath>
 #include <cstdint>
 #include <cstdio>
@@ -161,8 +162,11 @@ class PhyModel {
   double period = 8000.0 * (1.0 - 100e-6);
   double phase = 1234.0;
   std::deque<WireByte> queue;
+  uint64_t shifted = 0;
 
-  void send(const Bytes& frame, int gap = 12, int error_at = -1) {
+  // returns the wire position of the first preamble byte
+  uint64_t send(const Bytes& frame, int gap = 12, int error_at = -1) {
+    uint64_t start = shifted + queue.size();
     Bytes line(7, 0x55);
     line.push_back(0xD5);
     line.insert(line.end(), frame.begin(), frame.end());
@@ -174,6 +178,7 @@ class PhyModel {
       queue.push_back(byte);
     }
     for (int i = 0; i < gap; i++) queue.push_back(WireByte());
+    return start;
   }
   bool idle() const { return queue.empty() && !current.dv; }
 
@@ -192,6 +197,7 @@ class PhyModel {
         if (!queue.empty()) {
           current = queue.front();
           queue.pop_front();
+          shifted++;
         } else {
           current = WireByte();
         }
@@ -245,6 +251,16 @@ class Bench {
   // a datagram of this length is taken three bytes in five cycles, as the
   // bridge takes a bulk write that follows the posted path into clk_sol
   size_t slow_length = 0;
+  // The bridge stalls before byte `offset` of the datagram numbered `ordinal`
+  // in `received` until the PHY has shifted out wire byte `wire`.
+  struct Hold {
+    size_t ordinal = 0;
+    size_t offset = 0;
+    uint64_t wire = 0;
+    bool applied = false;
+  };
+  std::deque<Hold> holds;
+  size_t holds_applied = 0;
   int64_t now = 0;
   std::mt19937 random{7};
 
@@ -272,6 +288,7 @@ class Bench {
 
   void clear_bridge() {
     to_send.clear();
+    holds.clear();
     tx_index = 0;
     tx_active = false;
     rx_in_frame = false;
@@ -401,6 +418,16 @@ class Bench {
     if (slow_length != 0 && dut.rx_length == slow_length) {
       slow_cycle = (slow_cycle + 1) % 5;
       dut.rx_ready = slow_cycle < 3;
+    }
+    size_t taken = rx_in_frame ? current.payload.size() : 0;
+    while (!holds.empty() && (holds.front().ordinal < received.size() ||
+                              (holds.front().ordinal == received.size() && taken > holds.front().offset)))
+      holds.pop_front();
+    if (!holds.empty() && holds.front().ordinal == received.size() && taken == holds.front().offset &&
+        phy.shifted < holds.front().wire) {
+      dut.rx_ready = 0;
+      if (!holds.front().applied) holds_applied++;
+      holds.front().applied = true;
     }
     if (!to_send.empty()) {
       const Datagram& datagram = to_send.front();
@@ -697,6 +724,101 @@ int main(int argc, char** argv) {
     bool pass = bench.received.size() - first == payloads.size() && counters_moved(before, after, 40, 0, 0);
     for (size_t i = 0; pass && i < payloads.size(); i++) pass = bench.received[first + i].payload == payloads[i];
     check(pass, "back_to_back_minimum", counter_text(before, after));
+  }
+
+  // Pairs of datagrams at the shortest gap, each pair behind a datagram of 1
+  // to 3 bytes and every fifth followed by an echo request of odd size. The
+  // bridge holds back the last six bytes of the first datagram of a pair
+  // until the payload of the second reaches the buffer, so the reader fetches
+  // the last word of one frame while the writer fills the first bytes of the
+  // next. A payload byte is written about seven byte times after it leaves
+  // the PHY, and the release is swept from 4 to 11 byte times to cover that.
+  //
+  // A first datagram of more than about 62 bytes meets nothing at this gap.
+  // The reader starts at the commit and fetches a byte a cycle, so it comes
+  // to the last word only after the next payload has been written there.
+  {
+    const std::vector<int> release_offsets = {4, 5, 6, 7, 8, 9, 10, 11};
+    const size_t payload_on_wire = 8 + 42;
+    Counters before = counters(bench);
+    size_t received_first = bench.received.size();
+    size_t sent_before = bench.sent.size();
+    size_t holds_before = bench.holds_applied;
+    IpOptions icmp;
+    icmp.protocol = 1;
+
+    struct Expected {
+      Bytes payload;
+      int pair;
+      int release;
+    };
+    std::vector<Expected> expected;
+    std::vector<Bytes> echoes;
+    int pair = 0;
+    for (size_t length = 20; length <= 120; length++) {
+      for (int release : release_offsets) {
+        expected.push_back({pattern(1 + pair % 3, 3000 + 3 * pair), pair, release});
+        bench.phy.send(udp_frame(expected.back().payload));
+
+        expected.push_back({pattern(length, 3001 + 3 * pair), pair, release});
+        bench.phy.send(udp_frame(expected.back().payload));
+        size_t ordinal = received_first + expected.size() - 1;
+
+        expected.push_back({pattern(37 + pair % 8, 3002 + 3 * pair), pair, release});
+        uint64_t second = bench.phy.send(udp_frame(expected.back().payload));
+        bench.holds.push_back({ordinal, length - 6, second + payload_on_wire + release});
+
+        if (pair % 5 == 4) {
+          size_t data_size = 1 + 2 * (pair / 5 % 20);
+          echoes.push_back(echo_request(0x0D0D, uint16_t(pair), pattern(data_size, 5000 + pair)));
+          bench.phy.send(ethernet(kBoardMac, kHostMac, 0x0800, ipv4(echoes.back(), icmp)));
+        }
+        pair++;
+      }
+    }
+    bench.settle(400 * int64_t(pair) + 200000);
+    Counters after = counters(bench);
+
+    // every datagram delivered whole, every echo answered
+    size_t delivered = bench.received.size() - received_first;
+    size_t changed = 0;
+    std::string first_changed;
+    for (size_t i = 0; i < std::min(delivered, expected.size()); i++) {
+      const Received& r = bench.received[received_first + i];
+      const Expected& e = expected[i];
+      if (r.payload == e.payload && r.length == e.payload.size() && r.consistent) continue;
+      changed++;
+      if (!first_changed.empty()) continue;
+      size_t at = 0;
+      while (at < std::min(r.payload.size(), e.payload.size()) && r.payload[at] == e.payload[at]) at++;
+      const char* role = i % 3 == 0 ? "leading datagram" : i % 3 == 1 ? "first datagram" : "second datagram";
+      char text[240];
+      std::snprintf(text, sizeof text,
+                    "pair %d (%s of %zu bytes, release %+d), %zu bytes with rx_length %u, first wrong byte %zu",
+                    e.pair, role, e.payload.size(), e.release, r.payload.size(), r.length, at);
+      first_changed = text;
+    }
+    std::string problem;
+    if (delivered != expected.size())
+      problem = std::to_string(delivered) + " of " + std::to_string(expected.size()) + " datagrams delivered";
+    if (changed != 0)
+      problem += (problem.empty() ? "" : ", ") + std::to_string(changed) + " changed, the first in " +
+                 first_changed;
+    size_t replies = bench.sent.size() - sent_before;
+    size_t intact_replies = 0;
+    for (size_t i = 0; i < std::min(replies, echoes.size()); i++) {
+      std::string reply_problem;
+      if (check_echo_reply(bench.sent[sent_before + i], echoes[i], reply_problem)) intact_replies++;
+    }
+    if (replies != echoes.size() || intact_replies != echoes.size())
+      problem += (problem.empty() ? "" : ", ") + std::to_string(intact_replies) + " of " +
+                 std::to_string(echoes.size()) + " echo replies intact";
+    if (!counters_moved(before, after, uint32_t(expected.size() + echoes.size()), 0, 0))
+      problem += (problem.empty() ? "" : ", ") + counter_text(before, after);
+    std::string detail = std::to_string(pair) + " pairs, " + std::to_string(expected.size()) + " datagrams, " +
+                         std::to_string(echoes.size()) + " echoes, bridge held " +
+                         std::to_string(bench.holds_applied - holds_before) + " times";
+    check(problem.empty(), "odd_frames_back_to_back", problem.empty() ? detail : detail + ", " + problem);
   }
 
   // Minimum frames back to back while a 256-word bulk write is delivered. The
