@@ -25,6 +25,7 @@ module lane #(
   input  logic        coef_re,
   input  logic [10:0] coef_host_addr,
   input  logic [31:0] coef_wdata,
+  input  logic [3:0]  coef_wparity,
   output logic        coef_rvalid,
   output logic [31:0] coef_rdata,
 
@@ -65,7 +66,7 @@ module lane #(
   always_ff @(posedge clk) begin
     read_pending <= coef_re;
     coef_rvalid  <= read_pending;
-    if (coef_we) coef_rdata <= coef_wdata ^ {21'd0, coef_host_addr};
+    if (coef_we) coef_rdata <= coef_wdata ^ {21'd0, coef_host_addr} ^ {28'd0, coef_wparity};
   end
 
 endmodule
@@ -93,6 +94,7 @@ module lane_pair #(
   input  logic [1:0]       coef_re,
   input  logic [10:0]      coef_host_addr,
   input  logic [31:0]      coef_wdata,
+  input  logic [3:0]       coef_wparity,
   output logic [1:0]       coef_rvalid,
   output logic [1:0][31:0] coef_rdata,
 
@@ -120,6 +122,7 @@ module lane_pair #(
       .coef_re        (coef_re[k]),
       .coef_host_addr,
       .coef_wdata,
+      .coef_wparity,
       .coef_rvalid    (coef_rvalid[k]),
       .coef_rdata     (coef_rdata[k]),
       .result_valid   (result_valid[k]),

@@ -31,7 +31,7 @@ module capture_core #(
   output logic                  readout_available
 );
 
-  // code FIFO, four steps
+  // code FIFO, four steps, and the buffer beside the ring
   logic        code_write;
   logic [19:0] code_write_data;
   logic        code_write_ready;
@@ -39,6 +39,10 @@ module capture_core #(
   logic        code_read;
   logic [19:0] code_head;
   logic [6:0]  code_fill;
+  logic        fifo_valid;
+  logic [19:0] fifo_data;
+  logic        fifo_read;
+  logic        fifo_reset;
 
   capture_codes u_codes (
     .clk(clk_sol), .rst(rst_sol), .codes, .codes_valid, .trip(trip_sol),
@@ -50,10 +54,17 @@ module capture_core #(
   capture_fifo #(.WIDTH(20), .ADDR_BITS(6)) u_code_fifo (
     .clk_write(clk_sol), .rst_write(rst_sol), .write(code_write), .write_data(code_write_data),
     .write_ready(code_write_ready), .write_free(code_free), .write_peer_up(),
-    .clk_read(clk_mem), .rst_read(rst_mem), .read(code_read), .read_data(code_head),
-    .read_valid(), .read_fill(code_fill), .read_peer_up()
+    .clk_read(clk_mem), .rst_read(rst_mem), .read(fifo_read), .read_data(fifo_data),
+    .read_valid(fifo_valid), .read_fill(), .read_peer_up(), .read_link_reset(fifo_reset)
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // Either side's reset empties the code FIFO, and the buffer with it, so the
+  // ring never sees part of a step ahead of whole ones.
+  capture_prefetch #(.WIDTH(20)) u_code_buffer (
+    .clk(clk_mem), .rst(fifo_reset), .source_valid(fifo_valid), .source_data(fifo_data),
+    .source_read(fifo_read), .fill(code_fill), .head(code_head), .read(code_read)
+  );
 
   // ring and triggers
   logic        initialized;
@@ -85,15 +96,28 @@ module capture_core #(
   logic        readout_fifo_read;
   logic        readout_peer_up;
 
+  logic        word_valid;
+  logic [31:0] word;
+  logic        word_ready;
+
   capture_readout u_readout (
     .clk_sys, .rst_sys(rst_sys_side),
     .request_valid(readout_req_valid), .request_packet(readout_req_packet),
     .request_ready(readout_req_ready),
-    .word_valid(readout_word_valid), .word(readout_word), .word_ready(readout_word_ready),
+    .word_valid, .word, .word_ready,
     .available(readout_available),
     .fifo_valid(readout_fifo_valid), .fifo_data(readout_fifo_data), .fifo_read(readout_fifo_read),
     .fifo_peer_up(readout_peer_up),
     .clk_mem, .rst_mem, .initialized, .read_start, .read_packet, .read_abort
+  );
+
+  // The FIFO's read handshake stays beside it, and the words leave for the
+  // bridge from a register slice. Words still in the slice when the capture
+  // side goes away are dropped, as in the bridge's own slice.
+  stream_register #(.WIDTH(32)) u_word_output (
+    .clk(clk_sys), .rst(rst_sys_side), .clear(!readout_available),
+    .in_valid(word_valid), .in_data(word), .in_ready(word_ready),
+    .out_valid(readout_word_valid), .out_data(readout_word), .out_ready(readout_word_ready)
   );
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -101,7 +125,7 @@ module capture_core #(
     .clk_write(clk_mem), .rst_write(rst_mem), .write(readout_write), .write_data(readout_data),
     .write_ready(), .write_free(readout_free), .write_peer_up(),
     .clk_read(clk_sys), .rst_read(rst_sys_side), .read(readout_fifo_read), .read_data(readout_fifo_data),
-    .read_valid(readout_fifo_valid), .read_fill(), .read_peer_up(readout_peer_up)
+    .read_valid(readout_fifo_valid), .read_fill(), .read_peer_up(readout_peer_up), .read_link_reset()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -20,7 +20,8 @@ module capture_fifo #(
   output logic [WIDTH-1:0]     read_data,
   output logic                 read_valid,
   output logic [ADDR_BITS:0]   read_fill,
-  output logic                 read_peer_up
+  output logic                 read_peer_up,
+  output logic                 read_link_reset
 );
 
   localparam int DEPTH = 1 << ADDR_BITS;
@@ -42,6 +43,8 @@ module capture_fifo #(
 
   reset_sync write_link (.clk(clk_write), .rst_async(rst_write | rst_read), .rst(write_link_rst));
   reset_sync read_link  (.clk(clk_read),  .rst_async(rst_write | rst_read), .rst(read_link_rst));
+
+  assign read_link_reset = read_link_rst;
 
   logic [WIDTH-1:0] memory [DEPTH];
 

@@ -45,6 +45,7 @@ rtl/block_ram.sv
 rtl/bus_register.sv
 rtl/udp_bridge.sv
 rtl/capture_fifo.sv
+rtl/capture_prefetch.sv
 rtl/capture_codes.sv
 rtl/capture_ring.sv
 rtl/capture_readout.sv

@@ -32,6 +32,7 @@ module lane #(
   input  logic        coef_re,
   input  logic [10:0] coef_host_addr,
   input  logic [31:0] coef_wdata,
+  input  logic [3:0]  coef_wparity,
   output logic        coef_rvalid,
   output logic [31:0] coef_rdata,
 
@@ -94,6 +95,7 @@ module lane #(
     .host_read  (coef_re),
     .host_addr  (coef_host_addr),
     .host_wdata (coef_wdata),
+    .host_wparity (coef_wparity),
     .word       (word_2)
   );
 

@@ -6,6 +6,7 @@ module lane_coef (
   input  logic        host_read,
   input  logic [10:0] host_addr,
   input  logic [31:0] host_wdata,
+  input  logic [3:0]  host_wparity,
   output logic [35:0] word        // two cycles after its address
 );
 
@@ -17,7 +18,9 @@ module lane_coef (
   assign read_addr = host_read ? host_addr : sched_addr;
 
   // Each block holds one byte of every word with its even parity bit, so the
-  // word needs no block select. A read and a write never meet on one word,
+  // word needs no block select. The parity comes registered from the tile,
+  // because synthesis shares one parity tree between every lane of a tile,
+  // and a tree placed by one lane reached the far end of the band too late. A read and a write never meet on one word,
   // because the tile reads only while running and the host writes only while
   // it is halted, so the collision bypass is left out.
   for (genvar b = 0; b < 4; b++) begin : g_block
@@ -31,7 +34,7 @@ module lane_coef (
     end
 
     always_ff @(posedge clk) begin
-      if (host_write) memory[host_addr] <= {^host_wdata[8*b +: 8], host_wdata[8*b +: 8]};
+      if (host_write) memory[host_addr] <= {host_wparity[b], host_wdata[8*b +: 8]};
       data <= memory[read_addr];
     end
 

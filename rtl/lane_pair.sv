@@ -30,6 +30,7 @@ module lane_pair #(
   input  logic [1:0]       coef_re,
   input  logic [10:0]      coef_host_addr,
   input  logic [31:0]      coef_wdata,
+  input  logic [3:0]       coef_wparity,
   output logic [1:0]       coef_rvalid,
   output logic [1:0][31:0] coef_rdata,
 
@@ -74,6 +75,7 @@ module lane_pair #(
       .coef_re        (coef_re[l]),
       .coef_host_addr,
       .coef_wdata,
+      .coef_wparity,
       .coef_rvalid    (coef_rvalid[l]),
       .coef_rdata     (coef_rdata[l]),
       .result_valid   (),

@@ -60,6 +60,28 @@ package lunette_pkg;
     logic [31:0] rdata;
   } bus_rsp_t;
 
+  // Target of a bus address. The bus register stage decodes the request as it
+  // takes it, so the system registers start from flip-flops.
+  localparam logic [19:0] FENCE_OFFSET = 20'h00058;
+
+  typedef struct packed {
+    logic to_local;
+    logic to_sol;
+    logic to_mem;
+    logic to_fence;
+  } bus_decode_t;
+
+  function automatic bus_decode_t decode_bus(logic [23:0] addr, logic write);
+    bus_decode_t target;
+    logic        aligned;
+    aligned         = addr[1:0] == 2'b00;
+    target.to_local = aligned && addr[23:20] == 4'd0;
+    target.to_sol   = aligned && addr[23:20] != 4'd0 && addr[23:20] <= 4'd3;
+    target.to_mem   = aligned && addr[23:20] == 4'd4;
+    target.to_fence = target.to_local && addr[19:0] == FENCE_OFFSET && !write;
+    return target;
+  endfunction
+
   // region port, clk_sol or clk_mem side of a crossing
   typedef struct packed {
     logic        valid;

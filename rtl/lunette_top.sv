@@ -148,6 +148,7 @@ module lunette_top
   logic [31:0] epoch, requests_executed, rejected_stale, rejected_number, rejected_malformed;
   logic [31:0] responses_cached;
   bus_req_t    bus_req;
+  bus_decode_t bus_decode;
   bus_rsp_t    bus_rsp;
   logic        host_request;
 
@@ -199,7 +200,7 @@ module lunette_top
 
   bus_register u_bus_stage (
     .clk(clk_sys), .rst(rst_net_sys), .up_req(bridge_bus_req), .up_rsp(bridge_bus_rsp),
-    .down_req(bus_req), .down_rsp(bus_rsp)
+    .down_req(bus_req), .down_decode(bus_decode), .down_rsp(bus_rsp)
   );
 
   udp_bridge u_bridge (
@@ -238,7 +239,7 @@ module lunette_top
   logic [9:0] fault_sys;
 
   system_regs #(.MAC_ADDRESS(MAC_ADDRESS)) u_sysregs (
-    .clk(clk_sys), .rst(rst_sys), .bus_req, .bus_rsp,
+    .clk(clk_sys), .rst(rst_sys), .bus_req, .bus_decode, .bus_rsp,
     .sol_req(sys_sol_req), .sol_region(sys_sol_region), .sol_rsp(sys_sol_rsp),
     .sol_fence(sys_sol_fence), .sol_index(sys_sol_index), .sol_drained(sys_sol_drained),
     .sol_failed(sys_sol_failed),

@@ -24,19 +24,22 @@ module mdio_master #(
   localparam int FRAME_BITS = 65;
 
   // MDC phase
+  // The bit strobes are registered one count ahead, so they leave flip-flops
+  // rather than the compare of the phase counter.
   logic [5:0] phase;
   logic       bit_start;
   logic       bit_sample;
 
-  assign bit_start  = phase == 6'd0;
-  assign bit_sample = phase == 6'd31;
-
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      phase <= '0;
-      mdc   <= 1'b0;
+      phase      <= '0;
+      mdc        <= 1'b0;
+      bit_start  <= 1'b1;
+      bit_sample <= 1'b0;
     end else begin
-      phase <= phase + 1'b1;
+      phase      <= phase + 1'b1;
+      bit_start  <= phase == 6'd63;
+      bit_sample <= phase == 6'd30;
       if (phase == 6'd0)  mdc <= 1'b0;
       if (phase == 6'd32) mdc <= 1'b1;
     end
@@ -63,8 +66,34 @@ module mdio_master #(
 
   assign busy  = pending || active;
   assign load  = start && !busy;
-  assign shift = bit_start && active && bit_index + 1'b1 >= 7'd32
-                 && (bit_index + 1'b1 < 7'd46 || (writing && bit_index + 1'b1 < 7'd64));
+
+  // bit index decode
+  // The index changes only at a bit start, at least 31 cycles before its
+  // next use, so these flags are registered from it.
+  logic preamble_next;
+  logic drive_next;
+  logic frame_end;
+  logic answer_bit;
+  logic data_bit;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      preamble_next <= 1'b0;
+      drive_next    <= 1'b0;
+      frame_end     <= 1'b0;
+      answer_bit    <= 1'b0;
+      data_bit      <= 1'b0;
+    end else begin
+      preamble_next <= bit_index + 1'b1 < 7'd32;
+      drive_next    <= bit_index + 1'b1 >= 7'd32
+                       && (bit_index + 1'b1 < 7'd46 || (writing && bit_index + 1'b1 < 7'd64));
+      frame_end     <= bit_index + 1'b1 == 7'(FRAME_BITS);
+      answer_bit    <= bit_index == 7'd47;
+      data_bit      <= bit_index >= 7'd48 && bit_index < 7'd64;
+    end
+  end
+
+  assign shift = bit_start && active && drive_next;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)        frame <= '0;
@@ -99,7 +128,7 @@ module mdio_master #(
           mdio_oe   <= 1'b1;
         end else if (active) begin
           bit_index <= bit_index + 1'b1;
-          if (bit_index + 1'b1 < 7'd32) begin
+          if (preamble_next) begin
             mdio_out <= 1'b1;
           end else if (shift) begin
             mdio_out <= frame[31];
@@ -107,7 +136,7 @@ module mdio_master #(
             mdio_out <= 1'b1;
             mdio_oe  <= 1'b0;
           end
-          if (bit_index + 1'b1 == 7'(FRAME_BITS)) begin
+          if (frame_end) begin
             active <= 1'b0;
             done   <= 1'b1;
           end
@@ -115,8 +144,8 @@ module mdio_master #(
       end
 
       if (bit_sample && active && !writing) begin
-        if (bit_index == 7'd47) answered <= !mdio_sync[1];
-        if (bit_index >= 7'd48 && bit_index < 7'd64) read_data <= {read_data[14:0], mdio_sync[1]};
+        if (answer_bit) answered <= !mdio_sync[1];
+        if (data_bit)   read_data <= {read_data[14:0], mdio_sync[1]};
       end
     end
   end

@@ -1,7 +1,7 @@
 // Register bus decode and system registers in clk_sys. Accesses to regions 1
 // to 3 go to the posted clk_sol crossing with the region on its own port,
 // region 4 to the clk_mem crossing, every other region and every unaligned
-// address ends with an error, and the system registers answer one cycle after
+// address ends with an error, and the system registers answer two cycles after
 // valid. A read of POSTED_STATUS is the crossing's fence, and every other
 // access waits until the posted writes ahead of it have run and is refused
 // while a failed one has not been reported. PLL lock and domain reset status
@@ -12,8 +12,9 @@ module system_regs #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
-  input  lunette_pkg::bus_req_t bus_req,
-  output lunette_pkg::bus_rsp_t bus_rsp,
+  input  lunette_pkg::bus_req_t    bus_req,
+  input  lunette_pkg::bus_decode_t bus_decode,
+  output lunette_pkg::bus_rsp_t    bus_rsp,
   output lunette_pkg::reg_req_t sol_req,
   output logic [1:0]            sol_region,
   output logic                  sol_fence,
@@ -102,19 +103,21 @@ module system_regs #(
   assign status_value = {25'd0, status_sync[1][5:2], trip, status_sync[1][1:0]};
 
   // decode
-  logic [3:0]  region;
   logic [19:0] offset;
-  logic        aligned;
+  logic        to_local;
   logic        to_sol;
   logic        to_mem;
   logic        to_fence;
 
-  assign region  = bus_req.addr[23:20];
-  assign offset  = bus_req.addr[19:0];
-  assign aligned = bus_req.addr[1:0] == 2'b00;
-  assign to_sol  = aligned && region != 4'd0 && region <= 4'd3;
-  assign to_mem  = aligned && region == 4'd4;
-  assign to_fence = aligned && region == 4'd0 && offset == POSTED_STATUS && !bus_req.write;
+  assign offset   = bus_req.addr[19:0];
+  assign to_local = bus_decode.to_local;
+  assign to_sol   = bus_decode.to_sol;
+  assign to_mem   = bus_decode.to_mem;
+  assign to_fence = bus_decode.to_fence;
+
+  if (POSTED_STATUS != lunette_pkg::FENCE_OFFSET) begin : g_fence_offset
+    $error("POSTED_STATUS differs from the fence offset of the bus decode");
+  end
 
   always_comb begin
     sol_req.valid = bus_req.valid && (to_sol || to_fence);
@@ -123,7 +126,7 @@ module system_regs #(
     sol_req.wdata = bus_req.wdata;
   end
 
-  assign sol_region = region[1:0];
+  assign sol_region = bus_req.addr[21:20];
   assign sol_fence  = to_fence;
 
   // position of the access since the last fence, carried by posted writes
@@ -151,7 +154,51 @@ module system_regs #(
   logic [4:0]            hold_mem;
   logic [4:0]            hold_net;
 
-  assign local_access = bus_req.valid && !to_sol && !to_fence && (!to_mem || refused)
+  // The local register is selected from flip-flops, decoded from the held
+  // request in its first cycle, so a local access is answered one cycle later
+  // than the others and the read multiplexer starts at a one-hot select.
+  typedef struct packed {
+    logic id, version, status, fault, control, watchdog, step;
+    logic net_status, ip_address, mac_high, mac_low;
+    logic frames_received, frames_dropped, frames_bad, frames_sent;
+    logic requests_executed, rejected_stale, rejected_number, rejected_malformed;
+    logic responses_cached, epoch;
+  } local_select_t;
+
+  local_select_t select;
+  logic          valid_seen;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      select     <= '0;
+      valid_seen <= 1'b0;
+    end else begin
+      valid_seen                <= bus_req.valid && !bus_rsp.ready;
+      select.id                 <= to_local && offset == ID;
+      select.version            <= to_local && offset == VERSION;
+      select.status             <= to_local && offset == STATUS;
+      select.fault              <= to_local && offset == FAULT;
+      select.control            <= to_local && offset == CONTROL;
+      select.watchdog           <= to_local && offset == WATCHDOG;
+      select.step               <= to_local && offset == STEP;
+      select.net_status         <= to_local && offset == NET_STATUS;
+      select.ip_address         <= to_local && offset == IP_ADDRESS;
+      select.mac_high           <= to_local && offset == MAC_HIGH;
+      select.mac_low            <= to_local && offset == MAC_LOW;
+      select.frames_received    <= to_local && offset == FRAMES_RECEIVED;
+      select.frames_dropped     <= to_local && offset == FRAMES_DROPPED;
+      select.frames_bad         <= to_local && offset == FRAMES_BAD;
+      select.frames_sent        <= to_local && offset == FRAMES_SENT;
+      select.requests_executed  <= to_local && offset == REQUESTS_EXECUTED;
+      select.rejected_stale     <= to_local && offset == REJECTED_STALE;
+      select.rejected_number    <= to_local && offset == REJECTED_NUMBER;
+      select.rejected_malformed <= to_local && offset == REJECTED_MALFORMED;
+      select.responses_cached   <= to_local && offset == RESPONSES_CACHED;
+      select.epoch              <= to_local && offset == EPOCH;
+    end
+  end
+
+  assign local_access = bus_req.valid && valid_seen && !to_sol && !to_fence && (!to_mem || refused)
                         && sol_drained && !local_rsp.ready;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -182,15 +229,15 @@ module system_regs #(
       if (local_access) begin
         local_rsp.ready <= 1'b1;
         local_rsp.error <= 1'b1;
-        if (aligned && region == 4'd0 && !refused) begin
+        if (to_local && !refused) begin
           local_rsp.error <= bus_req.write;
-          unique case (offset)
-            ID:       local_rsp.rdata <= ID_VALUE;
-            VERSION:  local_rsp.rdata <= VERSION_VALUE;
-            STATUS:   local_rsp.rdata <= status_value;
-            FAULT:    local_rsp.rdata <= {22'd0, fault};
-            STEP:     local_rsp.rdata <= step_count;
-            CONTROL: begin
+          unique case (1'b1)
+            select.id:                 local_rsp.rdata <= ID_VALUE;
+            select.version:            local_rsp.rdata <= VERSION_VALUE;
+            select.status:             local_rsp.rdata <= status_value;
+            select.fault:              local_rsp.rdata <= {22'd0, fault};
+            select.step:               local_rsp.rdata <= step_count;
+            select.control: begin
               // clear and commit cross into clk_sol, so they are refused while it is in reset
               local_rsp.error <= bus_req.write && (bus_req.wdata[0] || bus_req.wdata[4])
                                  && (status_sync[1][3] || hold_sol != 0 || sol_settling != 0);
@@ -203,31 +250,31 @@ module system_regs #(
                 if (bus_req.wdata[3]) hold_net <= 5'd16;
               end
             end
-            WATCHDOG: begin
+            select.watchdog: begin
               local_rsp.error <= 1'b0;
               local_rsp.rdata <= {31'd0, watchdog_enable};
               if (bus_req.write) watchdog_enable <= bus_req.wdata[0];
             end
-            NET_STATUS: local_rsp.rdata <= {27'd0, phy_reset_released, phy_status_valid,
-                                            link_speed, link_up};
-            IP_ADDRESS: begin
+            select.net_status: local_rsp.rdata <= {27'd0, phy_reset_released, phy_status_valid,
+                                                   link_speed, link_up};
+            select.ip_address: begin
               local_rsp.error <= 1'b0;
               local_rsp.rdata <= ip_address;
               if (bus_req.write) ip_address <= bus_req.wdata;
             end
-            MAC_HIGH:           local_rsp.rdata <= {16'd0, MAC_ADDRESS[47:32]};
-            MAC_LOW:            local_rsp.rdata <= MAC_ADDRESS[31:0];
-            FRAMES_RECEIVED:    local_rsp.rdata <= frames_received;
-            FRAMES_DROPPED:     local_rsp.rdata <= frames_dropped;
-            FRAMES_BAD:         local_rsp.rdata <= frames_bad;
-            FRAMES_SENT:        local_rsp.rdata <= frames_sent;
-            REQUESTS_EXECUTED:  local_rsp.rdata <= requests_executed;
-            REJECTED_STALE:     local_rsp.rdata <= rejected_stale;
-            REJECTED_NUMBER:    local_rsp.rdata <= rejected_number;
-            REJECTED_MALFORMED: local_rsp.rdata <= rejected_malformed;
-            RESPONSES_CACHED:   local_rsp.rdata <= responses_cached;
-            EPOCH:              local_rsp.rdata <= epoch;
-            default:            local_rsp.error <= 1'b1;
+            select.mac_high:           local_rsp.rdata <= {16'd0, MAC_ADDRESS[47:32]};
+            select.mac_low:            local_rsp.rdata <= MAC_ADDRESS[31:0];
+            select.frames_received:    local_rsp.rdata <= frames_received;
+            select.frames_dropped:     local_rsp.rdata <= frames_dropped;
+            select.frames_bad:         local_rsp.rdata <= frames_bad;
+            select.frames_sent:        local_rsp.rdata <= frames_sent;
+            select.requests_executed:  local_rsp.rdata <= requests_executed;
+            select.rejected_stale:     local_rsp.rdata <= rejected_stale;
+            select.rejected_number:    local_rsp.rdata <= rejected_number;
+            select.rejected_malformed: local_rsp.rdata <= rejected_malformed;
+            select.responses_cached:   local_rsp.rdata <= responses_cached;
+            select.epoch:              local_rsp.rdata <= epoch;
+            default:                   local_rsp.error <= 1'b1;
           endcase
         end
       end

@@ -59,6 +59,7 @@ module tile
   logic [LANES-1:0]        coef_we, coef_re, coef_rvalid;
   logic [10:0]             coef_host_addr;
   logic [31:0]             coef_wdata;
+  logic [3:0]              coef_wparity;
   logic [LANES-1:0][31:0]  coef_rdata;
 
   tile_regs registers (
@@ -98,6 +99,7 @@ module tile
     .coef_re,
     .coef_addr    (coef_host_addr),
     .coef_wdata,
+    .coef_wparity,
     .coef_rvalid,
     .coef_rdata
   );
@@ -264,6 +266,7 @@ module tile
       .coef_re        (coef_re[2*p +: 2]),
       .coef_host_addr,
       .coef_wdata,
+      .coef_wparity,
       .coef_rvalid    (coef_rvalid[2*p +: 2]),
       .coef_rdata     (coef_rdata[2*p +: 2]),
       .result_valid   (result_valid[2*p +: 2]),
@@ -293,6 +296,7 @@ module tile
       .coef_re        (coef_re[L]),
       .coef_host_addr,
       .coef_wdata,
+      .coef_wparity,
       .coef_rvalid    (coef_rvalid[L]),
       .coef_rdata     (coef_rdata[L]),
       .result_valid   (result_valid[L]),

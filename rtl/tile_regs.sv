@@ -53,6 +53,7 @@ module tile_regs
   output logic [LANES-1:0]              coef_re,
   output logic [10:0]                   coef_addr,
   output logic [31:0]                   coef_wdata,
+  output logic [3:0]                    coef_wparity,
   input  logic [LANES-1:0]              coef_rvalid,
   input  logic [LANES-1:0][31:0]        coef_rdata
 );
@@ -394,6 +395,7 @@ module tile_regs
     if (decode) begin
       coef_addr  <= req_addr[12:2];
       coef_wdata <= req_wdata;
+      for (int b = 0; b < 4; b++) coef_wparity[b] <= ^req_wdata[8*b +: 8];
     end
     if (access == WAIT_LANE) wait_count <= wait_count + 3'd1;
     else                     wait_count <= '0;

@@ -70,7 +70,7 @@ module interface_sweep;
   end
 
   system_regs system_unit (
-    .clk(clk_system), .rst, .bus_req, .bus_rsp, .sol_req, .sol_region(), .sol_fence(), .sol_index(), .sol_rsp,
+    .clk(clk_system), .rst, .bus_req, .bus_decode(decode_bus(bus_req.addr, bus_req.write)), .bus_rsp, .sol_req, .sol_region(), .sol_fence(), .sol_index(), .sol_rsp,
     .sol_drained(1'b1), .sol_failed(1'b0), .mem_req, .mem_rsp('0), .pll0_locked(1'b1), .pll1_locked(1'b1),
     .timebase_aligned(1'b1), .sol_in_reset(1'b0), .mem_in_reset(1'b0), .net_in_reset(1'b0), .trip(1'b0),
     .fault('0), .step_count('0), .clear_trip(), .commit(), .reset_sol(), .reset_mem(), .reset_net(),
@@ -93,7 +93,7 @@ module interface_sweep;
     .columns(), .export_row(), .row_mode(), .group_config(), .phase_step(), .column_index('0),
     .column_source(), .input_index('0), .input_config(), .live_request_a('0), .live_a(), .live_request_b('0),
     .live_b(), .threshold_request('0), .threshold(), .map_lookup(1'b0), .map_key('0), .map_topology(),
-    .coef_we(), .coef_re, .coef_addr(), .coef_wdata(), .coef_rvalid, .coef_rdata('0)
+    .coef_we(), .coef_re, .coef_addr(), .coef_wdata(), .coef_wparity(), .coef_rvalid, .coef_rdata('0)
   );
 
   // output registers

@@ -6,11 +6,11 @@ JOBS ?= 2
 
 RTL := ../../rtl
 SOURCES := $(RTL)/lunette_pkg.sv $(RTL)/reset_sync.sv \
-  $(RTL)/capture_fifo.sv $(RTL)/capture_codes.sv $(RTL)/capture_ring.sv \
+  $(RTL)/capture_fifo.sv $(RTL)/capture_prefetch.sv $(RTL)/stream_register.sv $(RTL)/capture_codes.sv $(RTL)/capture_ring.sv \
   $(RTL)/capture_readout.sv $(RTL)/sdram_ctrl.sv $(RTL)/capture_core.sv $(RTL)/capture_pins.sv $(RTL)/capture.sv \
   ../models/ODDRX1F.sv ../models/IDDRX1F.sv ../models/BB.sv sdram_unit_model.sv tb_capture.sv
 
-.PHONY: all build run planted shared shared-planted arm-early cke-reset cke-reset-listed clean
+.PHONY: all build run planted shared shared-planted arm-early cke-reset cke-reset-listed clean prefetch prefetch-planted
 all: run
 
 build:
@@ -76,3 +76,35 @@ cke-reset-listed:
 	else \
 	  tail -5 $(BUILD)/cke-reset.log; echo "FAIL cke-reset did not run"; exit 1; \
 	fi
+
+# Code buffer alone. The error limit is pinned at 1 so that the buffer's own
+# $error ends the run with a nonzero status.
+PREFETCH_SOURCES := $(RTL)/capture_prefetch.sv tb_capture_prefetch.sv
+
+prefetch:
+	mkdir -p $(BUILD)/prefetch
+	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_capture_prefetch -Mdir $(BUILD)/prefetch -o Vtb $(PREFETCH_SOURCES)
+	$(BUILD)/prefetch/Vtb +verilator+error+limit+1
+
+# Room given up to 31 words overflows the buffer, so both runs must fail. The
+# second lets the buffer's $error pass, so the scoreboard has to catch the
+# overflow by itself.
+prefetch-planted:
+	mkdir -p $(BUILD)/prefetch_planted
+	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_capture_prefetch -GROOM_LIMIT=31 -Mdir $(BUILD)/prefetch_planted -o Vtb $(PREFETCH_SOURCES)
+	@cd $(BUILD)/prefetch_planted; \
+	if ./Vtb +verilator+error+limit+1 > run.log 2>&1; then \
+	  echo "FAIL planted prefetch overflow not caught"; exit 1; \
+	elif ! grep -q "word arrived with the buffer full" run.log; then \
+	  tail -5 run.log; echo "FAIL planted prefetch overflow not caught, the run failed for another reason"; exit 1; \
+	fi; \
+	grep -m 1 "buffer full" run.log; \
+	if ./Vtb +verilator+error+limit+1000000 > scoreboard.log 2>&1; then \
+	  echo "FAIL planted prefetch overflow not caught by the scoreboard"; exit 1; \
+	elif ! grep -q "^FAIL: fill above 32\|^FAIL: head is not the oldest word" scoreboard.log; then \
+	  tail -5 scoreboard.log; echo "FAIL planted prefetch overflow not caught by the scoreboard"; exit 1; \
+	fi; \
+	grep -m 3 "^FAIL" scoreboard.log; \
+	echo "PASS planted prefetch overflow caught"

@@ -92,11 +92,20 @@ class Bench {
     load_lanes(word, data_lanes);
   }
 
+  // even parity of each byte, as the tile registers give it with the data
+  static uint8_t byte_parity(uint32_t data) {
+    uint8_t parity = 0;
+    for (int b = 0; b < 4; b++)
+      parity |= static_cast<uint8_t>(__builtin_parity((data >> (8 * b)) & 0xFFu) << b);
+    return parity;
+  }
+
   void load_lanes(uint32_t word, const uint32_t* data) {
     for (int l = 0; l < kBenchLanes; l++) {
       dut_->coef_we = 1u << l;
       dut_->coef_host_addr = word;
       dut_->coef_wdata = data[l];
+      dut_->coef_wparity = byte_parity(data[l]);
       memory_[l][word] = data[l];
       tick();
     }

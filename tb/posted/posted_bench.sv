@@ -32,7 +32,8 @@ module posted_bench (
 
   /* verilator lint_off PINCONNECTEMPTY */
   system_regs u_sysregs (
-    .clk(clk_sys), .rst(rst_sys), .bus_req, .bus_rsp,
+    .clk(clk_sys), .rst(rst_sys), .bus_req, .bus_decode(lunette_pkg::decode_bus(bus_req.addr, bus_req.write)),
+    .bus_rsp,
     .sol_req(sys_sol_req), .sol_region(sys_sol_region), .sol_fence, .sol_index,
     .sol_rsp(sys_sol_rsp), .sol_drained, .sol_failed,
     .mem_req, .mem_rsp,

@@ -32,7 +32,7 @@ MDIO follows clause 22 at PHY address 1. The PHY samples MDIO on the rising MDC 
 | request time-out | 40 µs plus 0.4 µs per word or pair, plus 4 µs for a commit or a CONTROL write |
 | tries | 3, each time-out and retransmission fails `protocol` unless the scenario expects silence |
 
-A load image is split in its own order into bulk writes of runs of at least four consecutive words (up to 256 words each) and register writes of the scattered words (up to 128 pairs each). A `C` line becomes a commit request, whose reply comes after its step boundary. The bench keeps one request outstanding, as the host rules require. The load figures are printed in the `load` check. With posted writes a word takes 147 to 184 ns, so the buck image (1,812 words in 91 requests) loads in 321 µs and the full-size image (33,064 words in 1,171 requests) in 4.9 ms. The wire carries a word of a 28-word bulk write in 53 ns, and the rest is the round trip of each request, because the full-size image breaks into runs of 28 coefficients. The runs are lengthened so that live frames are the majority, which the `live_majority` check of every converter case enforces.
+A load image is split in its own order into bulk writes of runs of at least four consecutive words (up to 256 words each) and register writes of the scattered words (up to 128 pairs each). A `C` line becomes a commit request, whose reply comes after its step boundary. The bench keeps one request outstanding, as the host rules require. The load figures are printed in the `load` check. With posted writes a word takes 148 to 188 ns, so the buck image (1,812 words in 91 requests) loads in 324 µs and the full-size image (33,064 words in 1,171 requests) in 4.9 ms. The wire carries a word of a 28-word bulk write in 53 ns, and the rest is the round trip of each request, because the full-size image breaks into runs of 28 coefficients. The runs are lengthened so that live frames are the majority, which the `live_majority` check of every converter case enforces.
 
 ## Keeping the model in step
 
