@@ -16,7 +16,11 @@ host-silence and PHY-lost levels registered before their crossing) were read
 in the same way, which added U1 to U6. The network-side timing changes
 (registered links around the bridge, block RAM output registers in the bridge
 and the frame buffer, the bridge's registered hand-over and the 32-entry
-descriptor queue) were read in the same way, which added U7. Where the
+descriptor queue) were read in the same way, which added U7. The changes for
+timing closure that followed (the bus stage's registered response and
+decode, the MDIO strobes from flip-flops, the buffer beside the capture
+ring) and the fix of U7 were read and simulated in the same way, which added
+V1 to V6. Where the
 covering test does not exist yet, or has not passed, the status says so, and
 the README's known-issues list carries it.
 
@@ -164,7 +168,7 @@ been run, and *passing* names the run that passed.
      - moderate
      - Bits 0 and 4 stay refused for 16 clk_sys cycles (128 ns) after the release is seen in clk_sys.
      - top-level scenario ``commit_across_reset``: commit requests with the solver reset release moved one clk_sys cycle at a time towards their ``CONTROL`` write, in five request phases. Every commit answered with status 0 reaches clk_sol and every one answered with status 3 does not
-     - passing in ``make tb-short``. In the sweep an accepted commit's ``CONTROL`` write was answered 80 ns after it was issued and a refused one in the next cycle, so no commit was decided between 101 and 187 ns after the release, and the end of the 128 ns window itself was not met
+     - passing in ``make tb-short``. In the sweep the latest refused commit was answered 133 ns and the closest accepted one 176 ns after the release, so the end of the 128 ns window itself was not met
    * - T5
      - A register request behind a readout stream was said to wait at most one packet, 8.4 µs. A packet takes 8.9 µs on the wire, and a waiting ARP or ICMP reply of up to 12.3 µs goes first, so the wait is up to 21.2 µs.
      - minor
@@ -240,6 +244,42 @@ been run, and *passing* names the run that passed.
    * - U7
      - The frame buffer now keeps four bytes in each EBR word, and frames are stored back to back at byte addresses, so a frame that does not end on a word boundary shares its last word with the first bytes of the next. If the next frame is written while ``net_deliver`` still fetches that word, a read and a write of one word meet at one EBR edge, where the PDPW16KD has no defined read data (the ECP5 memory library of yosys declares no read-during-write behaviour between its two ports), and we found nothing that says the unwritten byte lanes keep theirs. For example, a 60-byte datagram stored from an address 4n + 1 is followed at the shortest gap by a 40-byte one, and byte 59 (lane 0 of word 338 of the upper EBR) is fetched in one of the three cycles in which the first bytes of the second datagram are written to lanes 1 to 3 of that word. The UDP checksum is not checked, so a changed last byte of a register write reaches the bus as a wrong value. One stored length that is not a multiple of 4 (an echo request of odd size, or a stray datagram to port 19534) moves every later frame off the word boundary. The simulation model returns the old word, so no testbench can see this, and the comment at the frame buffer in ``net_stack`` still says that a read never meets a write.
      - moderate
-     - Not fixed. Every stored frame should start on a word boundary. ``net_rx`` would round ``frame_base`` up to a multiple of 4 when it commits a frame, and ``net_deliver`` would round its fetch address up in the same way when it takes the next descriptor. The writer then never writes a word that still holds a byte to be read, also when it wraps up to the released address. This costs up to 3 bytes a frame, and the two largest datagrams still fit. The PDPW16KD model should return a changed word whenever a read meets a write of the same word, so that every bench sees such a meeting if its data is used.
-     - nothing in the repository. A network unit case sends 303 pairs of datagrams at the shortest gap (the first of 20 to 120 bytes, each pair behind a datagram of 1 to 3 bytes) with a PDPW16KD model that inverts the word read when the same word is written at that edge. 7 pairs arrive changed, the first at 60 bytes from byte 59, and the stock model passes all 303. With the rounding above in copies of ``net_rx`` and ``net_deliver`` no pair changes and the rest of the network unit bench passes. In 14 top-level scenarios the same model changes nothing, because every host request is a multiple of 4 bytes long and the only echo requests carry 56 and 1,472 data bytes
+     - Fixed. Every stored frame starts on a word boundary: ``net_rx`` rounds ``frame_base`` up to a multiple of 4 when it commits a frame, and ``net_deliver`` releases the space up to the next boundary and starts its next fetch there. The writer stops while fewer than six bytes are free, so a full buffer keeps four bytes free and a free span of 0 still means only empty. This costs up to 3 bytes a frame, and the two largest datagrams still fit. The PDPW16KD model returns the word inverted when a read meets a write of the same word, so every bench that uses such a word sees it.
+     - network unit case ``odd_frames_back_to_back``: 808 pairs of datagrams at the shortest gap, the first of each pair of 20 to 120 bytes behind a datagram of 1 to 3 bytes, with the bridge held so that it fetches the last word of one frame while the next is written, every byte checked, 161 odd-size echo requests among them. ``make -C tb/net old-frame-start`` builds copies of ``net_rx`` and ``net_deliver`` without the rounding and must see the case fail (102 of 2,424 datagrams and 4 echo replies changed, the first at byte 19 of a 20-byte datagram). At the shortest gap only first datagrams of 20 to 62 bytes can meet the next frame's write, because a longer frame's successor has written its first word before the reader gets there
+     - fixed, passing in ``make unit-tests``
+   * - V1
+     - The bus stage now registers the response, and the bridge registers it again, so the bridge's valid still belongs to the old access for two cycles after the stage sees the response. A chained read (as at the opening fence) has the bridge's valid high in cycles 1 to 5, the stage's in 2 and 3, the answer in 3, the stage's ready in 4 and the bridge sees it in 5. The next read is valid from 6.
+     - none
+     - The stage takes no request in the two cycles after a response. An access takes six clk_sys cycles instead of five, a register read seven. The full-size image loads in 4,903.6 µs instead of 4,871.0 µs.
+     - 2,000 random accesses (local, posted, fence and region 1 reads, chained or not) against the stage and the system registers, each taken once with every read value right, and a bridge reset 0 to 9 cycles into a read followed by a read in the first cycle after the release. These ran in a bench outside the repository. ``make tb-short`` runs every access of the top level through the stage
+     - correct, passing in ``make tb-short``
+   * - V2
+     - The MDIO bit strobes are now registered one count ahead, and the bit index is decoded into registered flags. The waveform must not change.
+     - none
+     - None needed.
+     - the former and the new ``mdio_master`` side by side in Icarus over 2.5 million cycles on 4 seeds (about 594 frames each, reads and writes), a start at each of the 64 divider phases and 6 to 14 asynchronous resets a seed: 0 mismatches on MDC, MDIO, its enable, busy, done, answered and the read data, and two planted faults gave about 1.1 million each. The comparison bench is outside the repository. ``tb/net`` (``phy_manager``) and the ``mdio`` check of every top-level scenario run in ``make test``
+     - correct
+   * - V3
+     - The buffer beside the capture ring computed its fill as ``7'(counted_pointer - read_pointer)``, which is evaluated in 7 bits, so once the counted pointer had wrapped past 63 and the read pointer had not, the fill read 64 too high (counted 2 and read 60 gave 70 instead of 6). The ring compares the fill with 16 only at step boundaries, where the error only raises values already 16 or more, so no run took part of a step.
+     - minor
+     - The difference is taken in 6 bits and extended.
+     - unit bench ``tb_capture_prefetch`` (``make -C tb/capture prefetch``): random bursts, stalls of 150 to 600 cycles, whole-step and random reads, three resets, every word and fill checked; it failed on the 7-bit fill (69,230 of 1,187,202 checks). ``prefetch-planted`` raises the room limit to 31 and must see the overflow
+     - fixed, passing in ``make unit-tests``
+   * - V4
+     - A reset of either side of the code FIFO empties it and the ring's buffer. When it meets a step that the controller is writing, that step takes stale codes in its last words. The former design did the same from a reset two clk_mem cycles earlier, so the change only moves the window. The specification put the stale codes in the step being queued.
+     - none
+     - The specification now names the step being written.
+     - 38 reset phases of the clk_sol side and 11 of the clk_mem side in the capture unit bench, former and new RTL, outside the repository: one step with a stale tail each, every later step whole
+     - corrected
+   * - V5
+     - An end word followed at once by an SFD, with no preamble and a one-byte gap, loads the next frame's start from the old ``frame_base`` in the cycle where the commit moves it, so the next frame overwrites the one just committed. A network bench outside the repository showed the first datagram changed from byte 3. Such input breaks IEEE 802.3 and no PHY forwards it, and the former RTL behaves the same.
+     - minor
+     - Not fixed. When an SFD arrives while a commit is pending, the writer should start from the rounded end of the closing frame if it commits, or skip the frame.
+     - nothing in the repository
      - open
+   * - V6
+     - The specification derived at most 620 ns from a trip to the end of the safe frame and 828 ns from the last RXC edge with a late flop. With the bus stage's extra cycle the short ``rxc_stop`` run lands at clk_dac offset 12 on 838.0 ns, 640 ns after its trip, and the former RTL showed 640 ns from a trip at one offset too. One clk_dac cycle is missing from the stages, and we have not traced it.
+     - minor
+     - The specification gives 640 ns from a trip, 840 ns (848 ns with a late flop) for a lost PHY clock and the fault table's figures 20 ns higher. The requirement of one step is met with room.
+     - top-level scenario ``rxc_stop`` at 8 offsets in ``make tb-short``, whose check is the one-step bound
+     - corrected, the missing stage not traced

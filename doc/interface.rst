@@ -772,9 +772,10 @@ host takes a step as lost only when ``SAMPLES_LOST`` is not zero.
 
 Losses are counted in clk_sol up to 7 in a row. From the 8th lost step in a
 row on, no mark is written and the later ring steps are early by the
-excess. At one step a microsecond and with four steps of code FIFO, that
-needs the SDRAM to take no step for about 12 µs, and the controller never
-holds a step back for more than 40 clk_mem cycles. Steps lost before the first step written after arm leave no mark,
+excess. At one step a microsecond, with four steps in the code FIFO and up
+to 29 words in the ring's buffer, that needs the SDRAM to take no step for
+about 14 µs, and the controller never holds a step back for more than 45
+clk_mem cycles. Steps lost before the first step written after arm leave no mark,
 because the ring starts with that step. A step that was being queued when
 the capture domain reset is lost with the code FIFO and leaves no mark, but
 the reset returns the ring registers to their reset values anyway.

@@ -430,7 +430,11 @@ holding one byte of every word with its parity bit, so a word needs no block
 select. The address is ``{topology[4:0], slot, column[4:0]}``. A word is the
 binary32 coefficient with one even-parity bit per byte
 (``{p3, p2, p1, p0, data}``, ``p_i`` the XOR of byte ``i``), generated on
-write and checked on every scheduled read. The all-zero contents after
+write and checked on every scheduled read. The tile registers generate the
+four parity bits and register them with the write data. Generated in the
+lanes, the parity trees of a tile's 12 lanes were merged into one by
+synthesis, and one seed placed that tree by a lane at one end of the band
+and missed clk_sol on its path to the far end (``runs/pnr``). The all-zero contents after
 configuration have good parity. A parity error sets the tile's parity fault.
 32 topologies of two rows of 28 columns take 1,792 of the 2,048 words (1,920
 with 30 columns), and column 31 of topology 0 holds the initial values. A
@@ -637,9 +641,9 @@ lane's inputs.
    * - ``arith_fault``
      - out
      - pulse 3 cycles after a column with an Inf or NaN operand or coefficient, and with ``result_valid`` when the row overflows
-   * - ``coef_we``, ``coef_re``, ``coef_host_addr``, ``coef_wdata``
+   * - ``coef_we``, ``coef_re``, ``coef_host_addr``, ``coef_wdata``, ``coef_wparity``
      - in
-     - host port, one cycle per access. A write stores the word with its parity
+     - host port, one cycle per access. A write stores the word with the parity bits given with it
    * - ``coef_rvalid``, ``coef_rdata``
      - out
      - 2 cycles after ``coef_re``
@@ -1209,12 +1213,26 @@ closed (3 cycles), the refresh takes 7, and the step write starts 18 cycles
 late. The last word of a step is counted in clk_mem 4 cycles after it was
 queued (two synchronizer stages, the Gray decode register and one cycle of
 slack), the step request is a register (1 cycle), and the write takes its
-last word 18 cycles after its ACTIVE. A step has therefore left the code FIFO
-at most 41 clk_mem cycles (0.41 µs) after its last word was queued. Steps
-arrive 1 µs apart, so two steps of FIFO would do. The code FIFO holds four
-steps (64 words of 20 bits), which fits one 64-deep distributed RAM. A
-wider word would make synthesis take a block RAM, which is why the lost
-count has only three bits.
+last word 18 cycles after its ACTIVE. The words then pass the ring's buffer (below), which adds 4 cycles, so a
+step has left the code FIFO at most 45 clk_mem cycles (0.45 µs) after its
+last word was queued. Steps arrive 1 µs apart, so two steps of FIFO would
+do. The code FIFO holds four steps (64 words of 20 bits), which fits one
+64-deep distributed RAM. A wider word would make synthesis take a block RAM,
+which is why the lost count has only three bits.
+
+The code FIFO's distributed RAM is placed by the output unit that writes it,
+and the ring and the controller by the SDRAM pins and the readout FIFO, up to
+50 columns away. The ring compares the fill and takes words in the cycle it
+decides, so it reads a 32-word buffer beside it (``capture_prefetch``) rather
+than the code FIFO. Words reach the buffer through a register at each end,
+and its room flag goes back through two registers, so no path between the
+two places holds logic. The buffer gives room while it holds at most 24
+words. Five more can then be on their way (two room registers, two data
+registers and the write), so it never holds more than 29. A word is counted
+one cycle after its write, so the ring never uses a head word that was read
+in the cycle of its write. The code FIFO's read-side link reset empties the
+buffer too, so a reset of either side never leaves part of a step ahead of
+whole ones.
 
 The readout FIFO never overflows, because a read burst is issued only while
 the FIFO has room for 16 words (32 bits each) and at most two bursts (8
@@ -1592,11 +1610,18 @@ four bytes at the same word address from both EBR through their output
 registers, two cycles after the address. The reader picks its byte from
 these eight, so no path starts at the bare EBR output.
 
-The buffer holds 4,094 bytes of payload. One byte keeps full apart from
-empty, and one is given up because the free space is judged from the previous
-cycle's addresses, which keeps the comparison out of the write path. Two of
-the largest datagrams (2 x 1,472 bytes) therefore wait while the bridge is
-busy, and a third of that size is dropped. A frame that does not fit, or that
+Every frame is stored from a word boundary, and the reader releases its
+space up to the next boundary. Frames stored back to back at byte addresses
+would share a word whenever a length is not a multiple of 4, and the writer
+could then change a word on the edge where the reader fetches the last bytes
+of the frame before, for which the EBR gives no defined read data. The writer
+stops while fewer than six bytes are free, judged from the previous cycle's
+addresses to keep the comparison out of the write path, so a full buffer
+keeps at least four bytes free. The next frame then starts at least a word
+short of the released space, and a free span of 0 means empty and nothing
+else. The buffer holds at most 4,092 bytes of payload, less up to three bytes
+of padding a frame. Two of the largest datagrams (2 x 1,472 bytes) therefore
+wait while the bridge is busy, and a third of that size is dropped. A frame that does not fit, or that
 finds the queue full, is counted in ``FRAMES_DROPPED``.
 
 For short frames the queue is the limit, and it is sized for the worst case
@@ -1858,7 +1883,13 @@ back-to-back 1,044-byte datagrams with an echo between two of them at exactly
 the line rate, 24 minimum ARP, echo and UDP frames back to back behind a
 1,044-byte datagram that the bridge takes three bytes in five cycles (1,740
 cycles, 13.9 µs) with every frame answered or delivered and none dropped, the
-same case failing with an 8-entry queue (``make -C tb/net old-queue``), a
+same case failing with an 8-entry queue (``make -C tb/net old-queue``), 808
+pairs of datagrams at the shortest gap whose first datagram (every length
+from 20 to 120 bytes) starts off a word boundary, with the bridge held so
+that it fetches the last word of one frame while the next is written, every
+byte checked, and the same case failing with frames stored at byte addresses
+(``make -C tb/net old-frame-start``, 102 of 2,424 datagrams changed, the
+first at byte 19 of a 20-byte datagram), a
 network reset in the middle of a received and a sent frame, and the PHY
 reset, the three advertisement writes ahead of the first read, their
 repetition after a poll that reads them back unrestricted, speed resolution,
@@ -2054,8 +2085,11 @@ by the RGMII pins, the system registers and the capture unit. So that no
 path crosses the die through logic at both ends, every link that leaves the
 bridge starts at a register at one end and ends at a register at the other.
 The only logic left on such a path is the handshake LUT of a slice, the
-response and read multiplexers of the system registers and the valid gating
-of the capture readout. No ready is passed on through logic. Where a ready would otherwise be combinational, a register slice
+read multiplexer of the system registers and the valid gating of the capture
+readout. The bus stage sits beside the system registers. It decodes the
+target of a request (local, posted crossing, fence or region 4) as it takes
+it, so the decode, the posted crossing's start and the response multiplexer
+begin at its flip-flops, and the response ends at its own register. No ready is passed on through logic. Where a ready would otherwise be combinational, a register slice
 (``stream_register``) or a two-entry buffer (``stream_buffer``) takes one
 item more, so a stream still moves one item a cycle.
 
@@ -2081,13 +2115,17 @@ item more, so a stream still moves one item a cycle.
    * - bus request
      - ``u_bridge.bus_req``
      - ``u_bus_stage.down_req``
-     - valid held until the response; the stage takes nothing in the cycle after a response
+     - valid held until the response; the stage takes nothing in the two cycles after a response
    * - bus response
      - ``u_sysregs`` local response or ``u_sol_crossing`` response, through the system registers' multiplexer
+     - ``u_bus_stage.up_rsp``
+     - ready for one cycle
+   * - bus response, stage to bridge
+     - ``u_bus_stage.up_rsp``
      - ``u_bridge.bus_rsp``
      - ready for one cycle
    * - readout words
-     - capture readout FIFO
+     - ``u_capture.u_core.u_word_output``, a register slice beside the readout FIFO
      - ``u_bridge.u_word_input``
      - valid and ready, ready from the parking register; the slice is cleared while ``readout_available`` is low
    * - readout request
@@ -2103,17 +2141,22 @@ item more, so a stream still moves one item a cycle.
      - ``u_sysregs`` read data register
      - levels, read through the system registers' read multiplexer
 
-The bus links add two cycles to every access, one in ``u_bus_stage`` and one
-in the bridge's response register. For a posted write the bridge sees the
-acknowledge three cycles after it raises valid, and its next valid can
-follow two cycles later. A bulk write takes a word every five cycles all the
-same, because the four bytes of the next word arrive while the access is on
-the bus. The pairs of a register write are read from the response RAM while
-the access before them is on the bus, so a scattered word takes six cycles
-(counted from the RTL). A register read waits for each answer, six cycles
-a word. The opening fence and the first write of a request overlap as
-described in section Bus accesses and the fence, so the load times of the
-top-level testbench stay as they were.
+The bus links add three cycles to every access, two in ``u_bus_stage`` (the
+request and the response) and one in the bridge's response register. For a
+posted write the bridge sees the acknowledge four cycles after it raises
+valid, and its next valid can follow two cycles later, so an access takes six
+clk_sys cycles (48 ns). A long bulk write is still paced by the tile's
+53.3 ns a word in clk_sol. The full-size image of 33,064 words loads in
+4.90 ms in the top-level testbench, 33 µs more than with the response
+unregistered, because most of its 1,171 requests are short. The pairs of a register
+write are read from the response RAM while the access before them is on the
+bus, so a scattered word takes seven cycles (counted from the RTL), and a
+register read waits for each answer, seven cycles a word. The system
+registers' own registers answer one cycle later, because their register is
+selected by flip-flops decoded in the first cycle of the request, which
+keeps the 20-bit offset compares out of the read multiplexer's path. The opening fence
+and the first write of a request overlap as described in section Bus
+accesses and the fence.
 
 The received bytes carry their addresses and length through the slice and
 the buffer, because a datagram of one byte can be in the buffer while the
@@ -2652,10 +2695,13 @@ Safety
 
 A fault latches its bit in ``FAULT`` in clk_sol, and the trip register rises
 at the same edge as the latch and drives ``trip_n``. The table counts the trip
-from the event. From the trip the safe frame ends at most 620 ns later: up to
-60 ns through the clk_dac synchronizer and the link state, 20 ns to raise the
-frame sync of an aborted frame, one bit period of abort, and 520 ns of safe
-frame. Every fault therefore has its safe frame out within one step.
+from the event. From the trip the safe frame ends at most 640 ns later. The
+stages add up to 620 ns (up to 60 ns through the clk_dac synchronizer and the
+link state, 20 ns to raise the frame sync of an aborted frame, one bit period
+of abort, and 520 ns of safe frame), but ``rxc_stop`` measured 640 ns from
+the trip to the end of the safe frame at some clk_dac offsets, one clk_dac
+cycle more, which we have not traced to its stage. Every fault still has its
+safe frame out within one step.
 
 .. list-table::
    :header-rows: 1
@@ -2669,7 +2715,7 @@ frame. Every fault therefore has its safe frame out within one step.
      - 0, 1
      - in cycle 2 of a step whose solve has ``C > C_max`` (the initial step too), and in cycle ``OUT_START + 1`` of the next normal step while that solve's last results are missing
      - 26.7 ns after the check
-     - 647 ns
+     - 667 ns
    * - parity
      - 2, 3
      - a scheduled coefficient read with a byte of wrong parity
@@ -2684,27 +2730,27 @@ frame. Every fault therefore has its safe frame out within one step.
      - 4, 5
      - rounded row above the binary32 range
      - 26.7 ns after the result
-     - 647 ns
+     - 667 ns
    * - arithmetic, input product
      - 4, 5
      - Inf or NaN input operand, or product above the range
      - 26.7 ns after the product
-     - 647 ns
+     - 667 ns
    * - output arithmetic
      - 9
      - Inf or NaN row value or gain at a DAC channel
      - 26.7 ns after the channel's code
-     - 647 ns
+     - 667 ns
    * - PHY clock lost
      - 6
      - no toggle of RXC divided by 16 for 16 clk_sys cycles (128 ns)
      - at most 200 ns after the last RXC edge
-     - 820 ns
+     - 840 ns
    * - host silent
      - 7
      - 1,250,000 clk_sys cycles (10 ms) without a well-formed request, while the watchdog is enabled and the trip is clear
      - at most 48 ns after the 10 ms
-     - 10 ms + 668 ns
+     - 10 ms + 688 ns
    * - solver reset
      - 8
      - ``CONTROL`` bit 1, power-on or PLL0 lock loss
@@ -2749,13 +2795,15 @@ then starts as late as it can.
      - 20
    * - safe frame, 26 bit periods
      - 520
+   * - one clk_dac cycle measured but not traced (section Safety)
+     - 20
    * - total, safe frame ended
-     - 820
+     - 840
 
 The trip pin is asserted at most 200 ns after the last RXC edge. A first
 synchronizer flop that resolves late adds one clk_sys cycle, which gives
-828 ns. The ``rxc_stop`` scenario measured at most 196.3 ns to the trip and
-823.0 ns to the end of the safe frame over 50 clk_dac offsets. The plan held 870 ns for this path, with a whole 64 ns level in hand
+848 ns. The short ``rxc_stop`` scenario measured at most 198.0 ns to the trip
+and 838.0 ns to the end of the safe frame (clk_dac offset 12). The plan held 870 ns for this path, with a whole 64 ns level in hand
 for a toggle in progress, which the counter does not need because it counts
 from the last toggle it saw. The link runs at gigabit speed only (section
 Partners without 1000BASE-T).
@@ -2824,9 +2872,10 @@ monitor is not part of the network domain. Its RXC divider is reset only at
 power-on and lock loss, so a network reset alone never latches PHY clock lost.
 
 A solver reset leaves the capture code FIFO alone, because the output unit
-that feeds it is reset only at power-on. A step whose 16 words are being
-queued when the clk_sol side of that FIFO is reset at power-on can hold stale
-codes in its last words, and capture goes on with the next whole step.
+that feeds it is reset only at power-on. A reset of either side empties the
+FIFO and the ring's buffer, so the step being written to the SDRAM at that
+moment can take stale codes in its last words, and capture goes on with the
+next whole step.
 
 No port accepts a transfer while the logic behind it is in reset:
 
@@ -2844,7 +2893,7 @@ No port accepts a transfer while the logic behind it is in reset:
    * - receive FIFO, clk_rx to clk_sys
      - the write side refuses bytes until it has seen the read side leave reset. Both pointers are reset by either side's reset, so no stale word is replayed
    * - capture code FIFO, clk_sol to clk_mem
-     - the same rule. A step that finds the FIFO refusing, or without room for all 16 words, is lost whole and counted in ``SAMPLES_LOST`` while capture is armed
+     - the same rule. A step that finds the FIFO refusing, or without room for all 16 words, is lost whole and counted in ``SAMPLES_LOST`` while capture is armed. The ring's buffer is emptied with the FIFO's read side
    * - capture readout port and readout FIFO
      - the same rule for the FIFO. ``readout_available`` is low and no packet request is taken while either side is in reset or the SDRAM is not initialized
    * - count bank and code bank

@@ -102,8 +102,8 @@ after da7ad8a change documents, run records and one testbench check
 3. The static placer never legalizes the block RAMs of the whole design or of the network stack alone, so the flow and the unit runs use the default placer. router2 stalled on the floorplanned design in an earlier round, so the flow uses router1. Region constraints for whole units do not place with nextpnr 0.11 (its strict legaliser searches around the solver's position of a cell), so units are anchored by their block RAMs instead.
 4. Interface budgets rest on assumed figures. Every ECP5 pad and skew figure, and every PHY, SDRAM and DAC figure, is assumed until the parts and the data sheet are named (`doc/spec.rst`, section Interface timing). The RGMII receive budget takes the insertion delay of the primary clock network from nextpnr's model, which gives every pip a flat placeholder delay, and its hold margin is 0.30 ns with the PHY's receive delay on. The RGMII transmit margin is 0.1 ns, and the frame-abort sync pulse of the DAC links meets the DAC's assumed minimum with no margin. PLL1 takes its reference through general routing, and the jitter this adds is not estimated.
 5. nextpnr models no clock skew on the global nets, so hold is checked as the smallest same-clock arrival against the flip-flop's hold time. The word crossings through distributed RAM (posted queue, receive FIFO, code FIFO) and the PLL lock inputs have no routed figure, because nextpnr has no timing arc through them; their pointers and synchronizers are bounded (`flow/crossings.toml`). The crossing report names the launch clock of only the first arrival at a register, and takes the others at their worst.
-6. Open rows of the design review (`doc/design_review.rst`): U3, a partner with auto-negotiation off can bring up a 100 Mb/s link by parallel detection on some PHYs; U4, a PHY that ignores the advertisement writes gets auto-negotiation restarted every 1.33 ms; U5, a capture reset lets CKE fall inside tRFC or tRP (its directed test is a listed miss in `make unit-tests`, because the counter that passes it keeps a short reset from bringing CKE low at all); U7, two frames stored back to back can share a frame-buffer word, so a fetch of one frame's last bytes can meet the write of the next frame's first bytes on one edge of the PDPW16KD, whose read data is then not defined (host requests are multiples of 4 bytes, so only an odd-size echo or a stray datagram moves frames off the word boundary). Each row carries its proposed fix.
-7. The block RAMs of the network stack and the bridge are PDPW16KD primitives whose byte lanes and read addresses follow the yosys mapping conventions, checked only in simulation against our own model, which returns the old word when a read meets a write.
+6. Open rows of the design review (`doc/design_review.rst`): U3, a partner with auto-negotiation off can bring up a 100 Mb/s link by parallel detection on some PHYs; U4, a PHY that ignores the advertisement writes gets auto-negotiation restarted every 1.33 ms; U5, a capture reset lets CKE fall inside tRFC or tRP (its directed test is a listed miss in `make unit-tests`, because the counter that passes it keeps a short reset from bringing CKE low at all); V5, an end word followed at once by an SFD with no preamble, which IEEE 802.3 does not allow, makes the next frame overwrite the one just committed. Each row carries its proposed fix. U7 (frames sharing a frame-buffer word) is fixed, and V6 corrects the trip-to-safe-frame figures by one clk_dac cycle that the runs show and that we have not traced to its stage.
+7. The block RAMs of the network stack and the bridge are PDPW16KD primitives whose byte lanes and read addresses follow the yosys mapping conventions, checked only in simulation against our own model. The model returns the word inverted when a read meets a write of the same word, so a bench fails if such a word is used, but it does not model the device's read-during-write behaviour itself.
 8. Lost-step marks: at most 7 lost steps in a row are marked, a mark word can equal real data, so the host must also read `SAMPLES_LOST`, and steps lost before the first step after an arm get no mark.
 9. The overspeed registers of the encoder are checked in the encoder cross-check, not in a top-level scenario. Dropped counts leave a fixed offset of the lines from the angle until `ENCODER_LINES` is written, which the specification states. The bench maps an `ENCODER_STEP` write that lands in cycles 1 to 11 of a step to the window two steps back, which would disagree with the RTL only if a commit fell in cycle 0 of that step; no scenario does that.
 10. The testbench ties itself to internal names for a few forces (the network reset request, the held acknowledge of one counterexample, the solver and capture reset requests of the boundary sweeps, the lost steps of `capture_lost`). Its PHY model finishes a negotiation in 20 µs, where a real PHY takes seconds, runs RXC at 2.5 MHz without a link (real PHYs differ), and no longer simulates a 25 MHz RXC at the top level.
