@@ -13,6 +13,54 @@ against the clock targets, hold and the crossing bounds of
 `flow/crossings.toml`. The reports themselves stay outside the repository,
 and this record carries their figures and a few lines of each.
 
+## Sixth round, registered bus response, MDIO strobes, capture buffer (r81 to r84)
+
+The release round's worst paths pointed at three structures, and this round
+changed each of them. The bus stage now registers the response as well as the
+request, and decodes the target of a request as it takes it, so the path
+from the system registers to the bridge starts and ends at flip-flops. The
+MDIO master's bit strobes and bit-index compares come from flip-flops. The
+capture ring reads a 32-word buffer beside it instead of the code FIFO by
+the output unit (``capture_prefetch``). The netlist also has the frame buffer
+fix of design review U7 (frames on word boundaries). It is the RTL of 7a374b2
+without three changes that this round led to (below), and was not committed
+on its own.
+
+| Clock | Target MHz | Seed 1 (r81) | Seed 2 (r82) | Seed 3 (r83) | Seed 4 (r84) |
+|---|---|---|---|---|---|
+| clk_sol | 75 | 85.97 | 85.33 | 73.84, missed | 87.54 |
+| clk_sys and clk_sys90 | 125 | 119.93, missed | 112.92, missed | 114.90, missed | 122.00, missed |
+| clk_mem and clk_mem_pin | 100 | 106.17 | 111.97 | 107.00 | 104.78 |
+| clk_dac | 50 | 124.47 | 130.50 | 135.81 | 130.91 |
+| clk_rx (RGMII RXC) | 125 | 188.22 | 172.29 | 194.40 | 179.15 |
+| worst hold slack, ns | | +0.471 | +0.462 | +0.471 | +0.237 |
+| crossing paths over their bound | | 0 | 0 | 0 | 0 |
+
+clk_mem now meets on every seed, with 4.8 to 12.0 % to spare, against two
+misses in the release round. clk_sys got worse. With the response and the
+decode registered, the placer spread the stage's registers along the line
+from the system registers to the bridge, and the deepest logic left is the
+system registers' own read multiplexer, eight LUTs from the 20-bit offset
+compares to the response register (seeds 2 and 3). Seed 1's worst path runs
+from the readout FIFO's read pointer through the valid and ready of the
+capture readout to a LUT by the bridge's word input and back, and seed 4's
+through the refusal logic of a ``CONTROL`` write into the hold counters.
+
+```
+r82  clk_sys 8.86 ns (6.73 routing, 8 cells)  u_bus_stage.down_req (30,67) -> system register read data (20,53)
+r81  clk_sys 8.34 ns (6.09 routing, 7 cells)  u_readout_fifo read pointer (12,44) -> (13,61) -> u_readout_fifo.read_gray (12,45)
+r83  clk_sol 13.54 ns (12.47 routing)         u_tile1.registers.coef_wdata (100,50) -> parity LUT (7,68) -> lane RAM DIA8 (114,46)
+```
+
+Seed 3 missed clk_sol on the coefficient write of tile 1. Each lane forms
+the parity bit of each byte from the write data, synthesis merged the 12
+identical parity trees of the tile into one, and the placer put that tree
+by the lane at the left end of the band, so the write data crossed the die
+twice. The next round takes the parity from a register in the tile
+registers, selects the system registers' local register from flip-flops
+decoded in the first cycle of a request, and puts a register slice beside
+the readout FIFO, so that its read handshake stays local.
+
 ## Release round, RTL of 8770bcf (r71 to r74)
 
 These are the four seeds of the release run (`runs/release`), `make -k -j4
