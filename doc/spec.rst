@@ -1221,10 +1221,11 @@ do. The code FIFO holds four steps (64 words of 20 bits), which fits one
 which is why the lost count has only three bits.
 
 The code FIFO's distributed RAM is placed by the output unit that writes it,
-and the ring and the controller by the SDRAM pins and the readout FIFO, up to
-50 columns away. The ring compares the fill and takes words in the cycle it
-decides, so it reads a 32-word buffer beside it (``capture_prefetch``) rather
-than the code FIFO. Words reach the buffer through a register at each end,
+and the ring and the controller between the readout FIFO, whose RAM sits by
+the RGMII pins, and the SDRAM pins, up to 50 columns from the code FIFO. The
+ring compares the fill and takes words in the cycle it decides, so it reads
+a 32-word buffer of its own (``capture_prefetch``) rather than the code
+FIFO. Words reach the buffer through a register at each end,
 and its room flag goes back through two registers, so no path between the
 two places holds logic. The buffer gives room while it holds at most 24
 words. Five more can then be on their way (two room registers, two data
@@ -1521,9 +1522,14 @@ is left.
 
 Out of context at 133 MHz on clk_mem, with clk_sol at 100 and clk_sys at
 167 MHz constrained too (``make ooc-units``, ``runs/ooc_units``), the core
-reaches 140.5 MHz on clk_mem, 151.3 on clk_sol and 171.5 on clk_sys. The
-placed unit takes about 1,500 logic cells (carry and distributed RAM halves
-included), 920 flip-flops and one block RAM. Not checked in the unit
+of the release run reaches 126.28 MHz on clk_mem, 144.07 on clk_sol and
+151.01 on clk_sys, below the targets of 133 and 167 MHz on clk_mem and
+clk_sys. Its worst clk_mem path ends at the code FIFO's read data register
+(7.92 ns). On clk_sys the register slice after the readout FIFO takes the
+block RAM's bare output, whose 5.05 ns clock-to-output is most of a 6.62 ns
+path. That path has the whole 8 ns period in the image. The placed unit
+takes about 1,700 logic cells (carry and distributed RAM halves included),
+1,128 flip-flops and one block RAM. Not checked in the unit
 testbench: the board delays of the timing budget and the full ring of
 1,000,000 steps, which the top-level scenario ``capture_wrap`` writes past
 its wrap (``make tb-wrap``, part of ``make full``).
@@ -2210,10 +2216,10 @@ In these trial runs the bridge did not reach 167 MHz out of context. Its
 worst paths started at the transmitter's grant or the execute state, with
 about 5 ns of routing each, because the unit's logic was spread over about 40
 columns. In the release run's stage (``runs/ooc_units``, seed 1) it reached
-173.25 MHz with 2,968 LUT4 and 3,778 flip-flops. The posted crossing, which is unchanged,
-reached 180.5 MHz on its clk_sys side and 202.4 MHz on its clk_sol side
-(targets 167 and 100 MHz), and the system registers 187.0 MHz, in an earlier
-run of the same kind.
+173.25 MHz with 2,968 LUT4 and 3,778 flip-flops, and the system registers
+reached 236.85 MHz. The posted crossing, which is unchanged, reached
+180.5 MHz on its clk_sys side and 202.4 MHz on its clk_sol side (targets 167
+and 100 MHz) in an earlier run of the same kind.
 
 Gate-to-frame latency
 ---------------------
@@ -2289,8 +2295,9 @@ a fabric register. Figures are marked as follows:
 * (A) assumed, because the board and the PHY, SDRAM and DAC parts are not
   named, or because no tool here reports the figure
 * (D) from a standard named in the row, or from section SDRAM device timing
-* (R) routed, from the release run r71 to r74 (seeds 1 to 4 at commit
-  8770bcf, recorded in ``runs/pnr``), in that order
+* (R) routed, from the release run r91 to r94 (seeds 1 to 4 at commit
+  77f600d, whose RTL is that of 7a374b2, recorded in ``runs/pnr``), in that
+  order
 
 Every (A) figure is to be replaced by the data sheet of the part once it is
 named. The timing report gives the worst path of each entry of the crossing
@@ -2308,10 +2315,10 @@ bound.
      - met on the routed model, which has no real clock network delay
    * - RGMII transmit
      - 0.1 ns (setup and hold at the PHY)
-     - met on assumed figures, clk_sys met on r74 only
+     - met on assumed figures, clk_sys met on r91, r93 and r94
    * - SDRAM, I/O register paths
      - 0.83 ns (read data hold)
-     - met on assumed figures, clk_mem met on r73 and r74 only
+     - met on assumed figures, clk_mem met on every run
    * - SDRAM, data output enable
      - 3.33 ns (first write word setup, enable register in the I/O cell)
      - met on assumed figures
@@ -2460,7 +2467,7 @@ below 0.2 ns, and each data pin then gets a DELAYG with a fixed
 near the centre of the window, 0.069 ns. The step must come from the same
 data sheet. A ``d`` between 1.24 and 2.90 ns can instead be met with the
 PHY's receive delay off and no DELAYG. The routed receive logic behind the
-cells met 125 MHz on every run (R: 191.09, 161.76, 176.37 and 194.36 MHz).
+cells met 125 MHz on every run (R: 201.01, 150.88, 171.73 and 165.73 MHz).
 
 RGMII transmit
 ~~~~~~~~~~~~~~
@@ -2492,11 +2499,14 @@ margin is the same because the nibble is held 2.0 ns after the TXC edge. This
 is too thin to rest on assumed skews. If the data sheet's output skews leave
 no margin, the alternative is TXC at zero phase with the PHY's transmit delay
 on, which changes only ``CLKOS_CPHASE`` and ``CLKOS_FPHASE`` of PLL0. The
-data reaching the cells are clk_sys paths, and clk_sys met 125 MHz on seed 4
-only (R: 122.80, 121.83, 122.35 and 130.36 MHz). The worst paths of the other
-seeds run from the bus register stage into the bridge and through the MDIO
-bit timer. The transmit path is not among them, but on those seeds it is not
-shown to pass.
+data reaching the cells are clk_sys paths, and clk_sys met 125 MHz on seeds
+1, 3 and 4 (R: 126.09, 121.57, 126.18 and 135.34 MHz). Seed 2 misses at a
+single register input in the network transmitter, whose header byte
+multiplexer goes out to a LUT placed 20 rows away and back (8.23 ns, with two
+routing hops of 2.0 ns). The registers that drive the transmit cells are not
+on that path, and on that seed they reach the cells within 2.52 ns. On the
+other seeds the worst clk_sys path (7.39 to 7.93 ns) runs through the decode
+of a local access into the reset hold counters of ``CONTROL``.
 
 SDRAM
 ~~~~~
@@ -2524,10 +2534,10 @@ enter only through the clk_mem paths into and out of the pin registers.
      - enable register in the I/O cell, no routed part
    * - clk_mem paths
      - 100 MHz
-     - 98.53, 96.92, 105.97, 114.97 MHz
+     - 112.51, 117.21, 116.24, 113.95 MHz
    * - clk_mem paths into the enable registers (``TSDATA0``), worst bit
      - within the 10 ns period
-     - 7.59, 4.92, 5.20, 5.54 ns
+     - 5.24, 5.84, 5.38, 4.95 ns
 
 The controller registers the WRITE command, the first write word and
 ``write_cycle`` at one clk_mem edge. At the next edge the command and the
@@ -2550,10 +2560,13 @@ word has left. The simulation models of the ODDRX1F and of the enable
 register both take one clock, which is what the controller's timing is built
 on, and the testbench does not model pad delays.
 
-clk_mem missed 100 MHz on r71 and r72. Its worst paths there run between the
-capture code FIFO's read side and the capture ring, not into or out of the
-pin registers, and the slowest path into an enable register (7.59 ns on r71)
-is within the period on every seed.
+clk_mem met 100 MHz on every run. Its worst paths (8.53 to 8.89 ns, about
+three quarters of each in routing) stay in the capture core. They run from the
+ring's step end through the buffer's read pointer into its room flag (r91
+and r94), and from the ring's copy of the register address through its
+decode into the register response (r92 and r93). None of them goes into or
+out of the pin registers, and the slowest path into an enable register
+(5.84 ns on r92) is within the period on every seed.
 
 DAC links
 ~~~~~~~~~
@@ -2596,8 +2609,8 @@ period only, 20 ns, which is exactly the assumed minimum and leaves nothing
 for pulse distortion in the output buffer and on the board. The DAC that the
 board carries must accept a shorter sync high time, or the abort must last
 two bit periods, which adds 20 ns to the worst safe-frame time (section
-Safety). The clk_dac logic met 50 MHz on every run (R: 128.09, 126.74,
-116.77 and 128.12 MHz).
+Safety). The clk_dac logic met 50 MHz on every run (R: 122.97, 136.46,
+129.87 and 126.21 MHz).
 
 MDIO
 ~~~~
@@ -2621,18 +2634,18 @@ that rising edge at the registers.
    * - PHY setup and hold to the rising MDC edge (D, clause 22)
      - 10 ns, 10 ns
    * - register to pad, MDC, MDIO with its enable, and PHY reset (R, worst of the four)
-     - 2.54, 2.54, 2.45, 1.97 ns
+     - 2.34, 2.18, 2.03, 1.92 ns
    * - pad to the first synchronizer flop, MDIO (R)
-     - 1.27, 1.31, 1.19, 1.03 ns
+     - 1.26, 1.01, 1.28, 1.26 ns
    * - input buffer (A), board flight and skew (A)
      - 1.0 ns, 1.0 ns
 
 On a read, the setup margin is
-``488 - 2.54 - 300 - 1.0 - 1.0 - 1.31 = 182`` ns. The PHY changes its bit no
+``488 - 2.34 - 300 - 1.0 - 1.0 - 1.28 = 182`` ns. The PHY changes its bit no
 earlier than the next rising edge, which comes 24 ns after the sample, so the
 hold margin is at least 24 ns. On a write the data has 256 ns on each side of
-the rising edge, less the 2.54 ns routed skew and 1.0 ns of board skew, which
-leaves 242 ns over the PHY's 10 ns. The sample falls three clk_sys cycles
+the rising edge, less the 2.34 ns routed skew and 1.0 ns of board skew, which
+leaves 243 ns over the PHY's 10 ns. The sample falls three clk_sys cycles
 before the rising edge, not one, because of the synchronizer.
 
 Gate inputs
@@ -2645,9 +2658,9 @@ stage two periods (16 ns) to settle. A gate edge is taken at the first clk_sys
 edge after it has reached the flop, and sometimes at the one after that, so
 its arrival is known only to within one period. The section Gate-to-frame
 latency counts this as 8 ns between the edge and the first sample of the
-window. Over the 24 pins the routed pad-to-flop delay is 0.95 to 3.03, 0.76
-to 3.62, 1.64 to 3.36 and 0.93 to 3.01 ns (R). Pins thus differ by up to
-2.86 ns (r72), and two edges that arrive together may fall into adjacent
+window. Over the 24 pins the routed pad-to-flop delay is 0.89 to 3.37, 0.69
+to 2.39, 0.45 to 2.99 and 0.79 to 3.16 ns (R). Pins thus differ by up to
+2.54 ns (r93), and two edges that arrive together may fall into adjacent
 samples.
 
 The latency table of that section stops at the registers. At the balls it
@@ -2666,9 +2679,9 @@ frame sync's ODDRX1F:
    * - input buffer (A)
      - 1.0
      - 1.0
-   * - pad to ``gate_pin``, worst run (R, r72)
-     - 3.6
-     - 3.6
+   * - pad to ``gate_pin``, worst run (R, r91)
+     - 3.4
+     - 3.4
    * - ODDRX1F clock to pad of ``dac_sync_n`` (A)
      - 4.5
      - 4.5
@@ -2685,10 +2698,10 @@ Other outputs
 ``trip_n``, ``phy_reset_n`` and the encoder lines come from fabric
 registers and are asynchronous to whatever reads them. Their routed delays
 only add to the times given elsewhere. The trip register reaches ``trip_n``
-in 5.84, 7.17, 7.28 and 7.19 ns (R), which is small against the one step
+in 6.63, 7.34, 6.83 and 6.77 ns (R), which is small against the one step
 allowed for a trip. The encoder lines are clk_sol registers too and reach
-their pins in at most 2.97, 3.78, 2.97 and 1.82 ns (R), so A and B can differ
-by at most 3.78 ns, against at least 120 ns between their edges.
+their pins in at most 3.18, 2.54, 2.50 and 2.78 ns (R), so A and B can differ
+by at most 3.18 ns, against at least 120 ns between their edges.
 
 Safety
 ------
@@ -2972,12 +2985,13 @@ the register crossings is listed. The check fails when:
      - pin read by the controller or the PHY without a clock
      - the pin
 
-On commit 8770bcf the check finds 1,485 crossing paths, each matched by one
+On commit 77f600d the check finds 1,485 crossing paths, each matched by one
 of the 70 entries, and 436 of them pass logic: the posted queue entries (140),
 the code FIFO words (80), the posted read results (42), the receive FIFO words
 (40) and the region 4 response (33), each through the read multiplexer of its
-memory or register set, and the resets (101), through the request decode or
-the reset OR of a link. On fbc84b4 it found 3,401 paths, 2,365 through logic,
+memory or register set, the resets (99), through the request decode or the
+reset OR of a link, and the clk_dac aligned status and the trip pin (one
+each). On fbc84b4 it found 3,401 paths, 2,365 through logic,
 because the held region 4 access fields fed the capture register decode
 (1,915 paths) and the PHY-lost and host-silent levels came from counter
 decodes (26 paths). Both now leave a flip-flop directly.
@@ -3054,14 +3068,14 @@ from the report. The bounds follow these rules:
      - synchronizer, three flops
      - nothing, every sample counts
      - 8.0
-     - 3.62, r72
+     - 3.37, r91
    * - MDIO input
      - async, clk_sys
      - ``u_phy.u_mdio.mdio_sync``
      - synchronizer
      - the PHY, about 500 ns before the sample
      - none, MDC runs at 1.95 MHz
-     - 1.31, r72
+     - 1.28, r93
    * - PLL lock status
      - async, clk_sys
      - ``u_sysregs.status_sync``
@@ -3082,70 +3096,70 @@ from the report. The bounds follow these rules:
      - reset
      - ``CONTROL`` holds the request for 16 clk_sys cycles
      - none, asynchronous assertion
-     - 7.72, r72
+     - 7.27, r93
    * - link resets
      - both ways between clk_sys and clk_sol, clk_mem and RXC, and between clk_sol and clk_mem
      - ``*_link.stages`` of every crossing
      - reset
      - reset synchronizer
      - none, asynchronous assertion
-     - 6.83, r71 (clk_mem into clk_sol)
+     - 5.03, r94 (clk_sol into clk_mem)
    * - clk_dac phase samples
      - clk_dac, clk_sol
      - ``u_tb_sol.phase_sample``
      - phase
      - fixed phase of the PLL0 outputs
      - 6.0
-     - 1.09, r72
+     - 1.09, r92
    * - step marker
      - clk_sol, clk_sys
      - ``u_tb_sys.marker_sync``
      - synchronizer
      - toggles once a step
      - 7.0
-     - 1.86, r74
+     - 1.80, r91
    * - step marker
      - clk_sol, clk_dac
      - ``u_tb_dac.marker_sync``
      - synchronizer
      - toggles once a step
      - 19.0
-     - 2.74, r71
+     - 2.14, r93
    * - slip flags
      - clk_sol and clk_dac, clk_sys
      - ``sol_slip_sync``, ``dac_slip_sync``
      - synchronizer
      - sticky level
      - 8.0
-     - 1.78, r74
+     - 1.86, r94
    * - clk_dac aligned status
      - clk_dac, clk_sys
      - ``u_sysregs.status_sync``
      - synchronizer, through logic
      - level
      - 8.0
-     - 2.29, r72
+     - 2.27, r94
    * - gate count bank
      - clk_sys, clk_sol
      - ``counts_sol``
      - held
      - timebase, written at clk_sys cycle 0 and captured 53.3 ns later, held for the step
      - 13.3
-     - 2.79, r73
+     - 2.52, r91
    * - solver and capture reset status
      - clk_sol and clk_mem, clk_sys
      - ``u_sysregs.status_sync``
      - synchronizer
      - level
      - 8.0
-     - 2.45, r74
+     - 2.73, r92
    * - posted queue write pointer
      - clk_sys, clk_sol
      - ``u_sol_crossing.u_queue.write_gray_sync``
      - gray
      - Gray code
      - 8.0
-     - 1.59, r71
+     - 1.59, r91
    * - posted queue entries
      - clk_sys, clk_sol
      - executor registers of ``posted_crossing``
@@ -3159,77 +3173,77 @@ from the report. The bounds follow these rules:
      - gray
      - Gray code
      - 8.0
-     - 1.64, r72
+     - 1.41, r92
    * - posted failure flag, clk_sol side up
      - clk_sol, clk_sys
      - ``failed_sync``, ``dst_up_sync``
      - synchronizer
      - level
      - 8.0
-     - 1.59, r74
+     - 1.36, r94
    * - posted read results
      - clk_sol, clk_sys
      - ``src_rsp`` of ``posted_crossing``
      - held, through logic
      - completion count, a clk_sol cycle before it moves until the next read
      - 8.0
-     - 3.27, r73
+     - 2.65, r92
    * - commit and clear-trip requests
      - clk_sys, clk_sol
      - ``req_sync`` of ``u_commit.crossing`` and ``u_safety.clear_crossing``
      - synchronizer
      - toggle, held until acknowledged
      - 13.3
-     - 1.36, r73
+     - 1.94, r94
    * - commit and clear-trip acknowledges, clk_sol side up
      - clk_sol, clk_sys
      - ``ack_sync``, ``dst_up_sync``
      - synchronizer
      - toggle, held until the next request
      - 8.0
-     - 1.38, r74
+     - 1.66, r94
    * - PHY lost and host silent
      - clk_sys, clk_sol
      - ``u_safety.cause_sync``
-     - synchronizer, through logic
-     - level, decoded from a clk_sys counter
+     - synchronizer
+     - level, registered in clk_sys after its decode
      - 13.3
-     - 2.57, r74
+     - 1.88, r94
    * - trip and ``FAULT`` view
      - clk_sol, clk_sys
      - ``u_safety.view_sync``
      - synchronizer, one per bit
      - levels
      - 8.0
-     - 1.84, r72
+     - 1.58, r94
    * - trip into the links
      - clk_sol, clk_dac
      - ``u_output.trip_sync``
      - synchronizer
      - level
      - 20.0
-     - 3.91, r73
+     - 4.04, r92
    * - code bank
      - clk_sol, clk_dac
      - ``u_output.group[*].link.bank.q``
      - held
      - timebase, written at 240 ns and captured at 280 ns, held for the step
      - 20.0
-     - 2.96, r71
+     - 2.84, r94
    * - PHY receive clock level
      - RXC, clk_sys
      - ``u_phy_monitor.level_sync``
      - synchronizer, three flops
      - each level lasts 64 ns
      - 8.0
-     - 1.31, r71
+     - 1.55, r93
    * - receive FIFO write pointer
      - RXC, clk_sys
      - ``u_net.u_rx_fifo.write_gray_sync``
      - gray
      - Gray code
      - 8.0
-     - 1.53, r74
+     - 1.48, r93
    * - receive FIFO words
      - RXC, clk_sys
      - parser registers of ``u_net.u_rx``
@@ -3243,42 +3257,42 @@ from the report. The bounds follow these rules:
      - gray, synchronizer
      - Gray code, level
      - 8.0
-     - 1.66, r73
+     - 1.37, r94
    * - region 4 request
      - clk_sys, clk_mem
      - ``u_mem_crossing.req_sync``
      - synchronizer
      - toggle, held until acknowledged
      - 10.0
-     - 1.78, r71
+     - 1.58, r92
    * - region 4 access
      - clk_sys, clk_mem
      - registers of ``capture_ring``
      - held, through logic
      - request toggle, set with it and held until the acknowledge is seen
      - 10.0
-     - 2.09, r71
+     - 2.43, r92
    * - region 4 acknowledge, clk_mem side up
      - clk_mem, clk_sys
      - ``ack_sync``, ``dst_up_sync``
      - synchronizer
      - toggle, held until the next request
      - 8.0
-     - 1.42, r72
+     - 1.62, r92
    * - region 4 response
      - clk_mem, clk_sys
      - ``src_rsp`` of ``bus_crossing``
      - held, through logic
      - acknowledge toggle, until the next request
      - 8.0
-     - 2.55, r74
+     - 2.39, r94
    * - code FIFO write pointer
      - clk_sol, clk_mem
      - ``u_code_fifo.write_gray_sync``
      - gray
      - Gray code
      - 10.0
-     - 1.85, r71
+     - 1.83, r94
    * - code FIFO words
      - clk_sol, clk_mem
      - ``u_code_fifo.read_data``
@@ -3292,42 +3306,42 @@ from the report. The bounds follow these rules:
      - gray
      - Gray code
      - 10.0
-     - 2.38, r71
+     - 2.09, r92
    * - code FIFO read side up
      - clk_mem, clk_sol
      - ``read_up_sync``
      - synchronizer
      - level
      - 13.3
-     - 1.57, r71
+     - 1.33, r94
    * - readout request
      - clk_sys, clk_mem
      - ``u_readout.request_sync``
      - synchronizer
      - toggle, one packet at a time
      - 10.0
-     - 2.12, r72
+     - 2.15, r94
    * - readout packet number
      - clk_sys, clk_mem
      - registers of ``sdram_ctrl``
      - held
      - request toggle, until the packet has left the readout FIFO
      - 10.0
-     - 2.41, r72
+     - 2.40, r93
    * - SDRAM ready, readout FIFO write side up
      - clk_mem, clk_sys
      - ``mem_ready_sync``, ``write_up_sync``
      - synchronizer
      - level
      - 8.0
-     - 1.33, r71
+     - 1.41, r94
    * - readout FIFO write pointer
      - clk_mem, clk_sys
      - ``u_readout_fifo.write_gray_sync``
      - gray
      - Gray code
      - 8.0
-     - 1.58, r71
+     - 1.62, r91
    * - readout FIFO words
      - clk_mem, clk_sys
      - ``u_readout_fifo.memory`` (block RAM)
@@ -3341,39 +3355,41 @@ from the report. The bounds follow these rules:
      - gray, synchronizer
      - Gray code, level
      - 8.0 and 10.0
-     - 1.62, r73
+     - 1.79, r93
    * - trip and encoder pins
      - clk_sol, async
      - ``trip_n``, ``enc_a``, ``enc_b``, ``enc_z``
      - output
      - levels
      - none, read by the controller at its own pace
-     - 3.78, r72
+     - 7.34, r92
    * - PHY management pins
      - clk_sys, async
      - ``phy_mdc``, ``phy_mdio``, ``phy_reset_n``
      - output
      - MDIO changes half an MDC period from the sampling edge
      - none, 256 ns half period of MDC
-     - 2.54, r71
+     - 2.34, r91
 
 Each routed figure is the worst arrival of that crossing over the four seeds
-of the release run (r71 to r74, commit 8770bcf), with the run that gave it,
+of the release run (r91 to r94, commit 77f600d), with the run that gave it,
 from nextpnr's detailed timing. A row that joins several entries of
 ``flow/crossings.toml`` gives the worst of them.
 
 On r44, a run of the third round, the region 4 access took 8.25 ns through
 the capture register decode, against the pair's tightest bound of 8.0 ns.
 The ring now copies the held fields straight into its own registers, and in
-the release run the region 4 access took at most 2.1 ns against its own
+the release run the region 4 access took at most 2.4 ns against its own
 bound of 10.0 ns. No crossing path of the release run exceeded its bound.
 
 We ran the per-entry check on seed 1 of commit e50e447 (clk_sys reached 105.76
 MHz there). All 94,361 endpoints of the report were matched, 177 of them are
 reached from more than one clock, and every bounded entry with a path stayed
 inside its bound. The smallest margins were 3.04 ns for the region 4 access
-(6.96 ns) and 3.67 ns for the SDRAM data output enable (5.33 ns). Four bounded
-entries have no path in the report, so the check fails on them:
+(6.96 ns) and 3.67 ns for the SDRAM data output enable (5.33 ns). Four
+entries that were bounded then had no path in the report, so the check
+failed on them, and they now carry no bound of their own (their pointers and
+synchronizers are bounded instead):
 
 * PLL lock status, because nextpnr does not time the LOCK output of the PLL.
 * Posted queue entries, receive FIFO words and code FIFO words, because
@@ -3421,16 +3437,16 @@ can leave metastable, and two flops follow it.
 Crossings through logic
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Three levels reach their synchronizer through logic. The clk_dac aligned status is ANDed with clk_sys levels ahead of
+Two levels reach their synchronizer through logic. The clk_dac aligned status is ANDed with clk_sys levels ahead of
 ``status_sync``, which is safe, because only one input of the AND is
-asynchronous. The PHY lost level (``quiet == 16``) and the host silent level
-(``count == TIMEOUT``) are decoded from clk_sys counters ahead of
-``u_safety.cause_sync``. The decode of the 21-bit watchdog count can glitch
-while the count carries, and a clk_sol flop that catches the glitch latches
-``FAULT`` bit host silent and trips the board. The fix is a clk_sys register
-after each decode, and it is not yet made. The reset requests of ``CONTROL``
-(``hold != 0``) also reach the reset synchronizers through a decode, which can
-glitch low only while the request is asserted.
+asynchronous. The reset requests of ``CONTROL`` (``hold != 0``) reach the
+reset synchronizers through a decode, which can glitch low only while the
+request is asserted. The PHY lost level (``quiet == 16``) and the host silent
+level (``count == TIMEOUT``) used to be decoded from clk_sys counters ahead
+of ``u_safety.cause_sync``, where a glitch of the 21-bit watchdog count
+while it carries could latch ``FAULT`` bit host silent. Each now passes a
+clk_sys register after its decode, and the structural check finds no path
+through logic into ``cause_sync``.
 
 Grown configuration
 -------------------
@@ -3450,7 +3466,7 @@ input fetch (1), and the slot-2 rows against state column ``n1``
 (``n1 - 1``, so the compiler must place at least two slot-1 state columns
 first). The gate-to-frame latency is 2,924 ns, 76 ns under the limit.
 
-.. list-table:: Whole image after packing, LFE5U-85F, both configurations at commit 8770bcf in the release run
+.. list-table:: Whole image after packing, LFE5U-85F, both configurations at commit 77f600d in the release run
    :header-rows: 1
 
    * - Resource
@@ -3458,16 +3474,16 @@ first). The gate-to-frame latency is 2,924 ns, 76 ns under the limit.
      - Grown
      - Available
    * - LUT cells (``TRELLIS_COMB``)
-     - 57,445 (69 %)
-     - 61,684 (74 %)
+     - 57,629 (69 %)
+     - 61,899 (74 %)
      - 83,640
    * - LUT4 plus two per CCU2C, from synthesis
-     - 53,922
-     - 58,003
+     - 54,026
+     - 58,136
      -
    * - flip-flops
-     - 46,663 (56 %)
-     - 50,185 (60 %)
+     - 46,881 (56 %)
+     - 50,403 (60 %)
      - 83,640
    * - block RAMs (DP16KD, 4 of them PDPW16KD in the netlist)
      - 115 (55 %)
@@ -3478,7 +3494,7 @@ first). The gate-to-frame latency is 2,924 ns, 76 ns under the limit.
      - 114 (73 %)
      - 156
 
-Growth adds 4,239 LUT cells, 8 block RAMs and 8 multipliers, which are two
+Growth adds 4,270 LUT cells, 8 block RAMs and 8 multipliers, which are two
 lanes and the wider row ports of both tiles. Both columns hold every unit
 of the image. The grown image was synthesized and packed, not placed or
 routed, and the floorplan has sites for 24 lanes only. No simulation of the
@@ -3587,7 +3603,7 @@ Tile
 ~~~~
 
 A tile's own logic, without its lanes, takes about 5,000 LUT4 in the
-sub-block synthesis below and 5,185 in the release run (section Units). Each
+sub-block synthesis below and 5,212 in the release run (section Units). Each
 sub-block was synthesized on its own with ``synth_ecp5 -nowidelut``, and the
 tile as a whole with stand-ins for its six lane pairs (59 LUT4 a pair, which
 keep every lane port alive), from which the stand-ins were subtracted.
@@ -3684,11 +3700,11 @@ Units
 In the release run every unit was synthesized alone with plain
 ``synth_ecp5`` and placed and routed out of context (``runs/ooc_units``).
 That flow allows wide-LUT muxes and ran at the release commit, so its figures
-differ a little from the ``-nowidelut`` figures above (a lane pair takes 2,867
+differ a little from the ``-nowidelut`` figures above (a lane pair takes 2,853
 LUT4 there and 2,804 above). The tile ran with stand-in lanes, and its 354
 stand-in LUT4 are taken off.
 
-.. list-table:: Units against the customer's table, release run at commit 8770bcf
+.. list-table:: Units against the customer's table, release run at commit 77f600d
    :header-rows: 1
 
    * - Customer's unit
@@ -3697,12 +3713,12 @@ stand-in LUT4 are taken off.
      - Units out of context
    * - dot-product lanes (24)
      - 31,200
-     - 34,404
-     - ``lane_pair``, 12 x 2,867
+     - 34,236
+     - ``lane_pair``, 12 x 2,853
    * - tile sequencer, topology select, coupling (2)
      - 3,600
-     - 10,370
-     - ``tile`` less stand-ins, 2 x 5,185
+     - 10,424
+     - ``tile`` less stand-ins, 2 x 5,212
    * - gate sampler and duty averaging
      - 1,500
      - 579
@@ -3713,22 +3729,24 @@ stand-in LUT4 are taken off.
      - ``output_unit``
    * - gigabit MAC and UDP bridge
      - 3,000
-     - 5,113
-     - ``net_stack`` 2,145, ``udp_bridge`` 2,968
+     - 5,174
+     - ``net_stack`` 2,206, ``udp_bridge`` 2,968
    * - SDRAM controller, trigger, capture ring
      - 2,500
-     - 1,413
+     - 1,430
      - ``capture_core``
    * - register bus, clocks, resets, health
      - 1,200
-     - 1,553, in part
-     - ``system_regs`` 1,083, ``phy_manager`` 244, ``safety``, ``bus_crossing``, ``commit_crossing``, ``phy_clock_monitor``, ``step_counter``, two ``step_follower``
+     - 1,000, in part
+     - ``system_regs`` 553, ``phy_manager`` 221, ``safety``, ``bus_crossing``, ``commit_crossing``, ``phy_clock_monitor``, ``step_counter``, two ``step_follower``
 
 The last row leaves out the posted crossing, the bus register stage, the
 clk_sol region decode, the gate count capture register, the host watchdog,
 the clocks and the reset synchronizers, which have no run of their own. The
-lanes, the tiles, the output unit, the network side and the register units
-are above the plan, and the capture side and the gate sampler below it.
+lanes, the tiles, the output unit and the network side are above the plan,
+and the capture side and the gate sampler below it. The register units that
+have a run take 1,000 LUT4 against the 1,200 planned, but their row is
+incomplete.
 
 Floorplan
 ---------
@@ -3777,7 +3795,7 @@ bridge's handshake across the die (``runs/pnr``, fourth and fifth rounds).
      - their five RAMs, by the RGMII pins
    * - capture core and SDRAM controller
      - the ring and the controller beside the bridge, the code FIFO's read side by the output unit
-     - nothing, it follows its readout FIFO and code FIFO, which sets the worst clk_mem paths of the release run
+     - nothing, it follows its readout FIFO and code FIFO, and its ring and buffer hold the worst clk_mem paths of the release run
    * - output unit, gate sampler
      - the middle, near the tiles' result ports
      - nothing
@@ -3809,6 +3827,6 @@ for the two tiles' sequencer, topology select and coupling, and 44,500 for
 the image. We keep the customer's figures as the target. A lane in a pair
 takes 1,402 LUT4, so 24 lanes take 33,648 and miss the customer's figure by
 102 LUTs each (2,448 in all). The two tiles around their lanes take about
-10,370 LUT4 (2 x 5,185, release run) against 3,600, because their four row
+10,424 LUT4 (2 x 5,212, release run) against 3,600, because their four row
 ports alone exceed the customer's figure (section Area). Both misses are in the
 known-issues list.

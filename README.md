@@ -63,12 +63,11 @@ their inputs changes (`tools/stage.py`), not their dates.
 
 ## Status
 
-The RTL was last changed in commit 8770bcf. The release run (`runs/release`)
-is `make -k -j4 full` from a clean checkout of da7ad8a, the release commit,
-whose RTL and flow are those of 8770bcf, with an empty `build/`. The figures
+The RTL was last changed in commit 7a374b2. The release run (`runs/release`)
+is `make -k -j4 full` from a clean checkout of 77f600d, the release commit,
+whose RTL and flow are those of 7a374b2, with an empty `build/`. The figures
 below come from that run unless the row names another record. The commits
-after da7ad8a change documents, run records and one testbench check
-(03273a6, below).
+after 77f600d change documents and run records only.
 
 | Item | State | Evidence |
 |---|---|---|
@@ -76,29 +75,29 @@ after da7ad8a change documents, run records and one testbench check
 | Bit-exact model, unit tests, double reference | met | `make model-test`, 62 unit tests |
 | Lane RTL bit for bit against the model | met, lone lane and lane pair | `make lane-test`, 42,952 and 85,902 checks |
 | Accuracy, 100,000 steps, 1e-4 of full scale | met for every converter case, the full-size case and the 32-topology case; the listed misses stay listed | `runs/accuracy`, release run |
-| Every DAC frame bit for bit against the model at the pins, board driven over UDP | met in every scenario, short and long | `make tb-short` 923 passed in CI at 8770bcf and 7b55854, `make tb-long` 1,014 passed in the release run |
-| Full-length rates | met: 75 clk_sol cycles a step, every frame of every channel in its slot at 50 MHz, capture and readout at 32.000 MB/s, the host watchdog trips 403 ns after its 10 ms, latency constant | `runs/release` |
+| Every DAC frame bit for bit against the model at the pins, board driven over UDP | met in every scenario, short and long | `make tb-short` 923 passed at 7a374b2, `make tb-long` 1,014 passed in the release run |
+| Full-length rates | met: 75 clk_sol cycles a step, every frame of every channel in its slot at 50 MHz, capture and readout at 32.000 MB/s, the host watchdog trips 400.3 ns after its 10 ms, latency constant | `runs/release` |
 | Gate edge to frame end at most 3 µs and constant | met, 2,856 ns on every step of every scenario | `runs/release` |
 | All 32 topologies of a tile loaded and switched at the top level | met, `all_topologies` | `tb/top/README.md` |
 | Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met for the solver, network and capture domains | `reset_boundaries` and the reset scenarios |
 | The one-second capture ring past its wrap | met: 1,001,801 steps written, the 672 steps around the wrap against the pins, 0 SDRAM violations in 4,143,584 commands; in the release run one check raced the running capture (`WRITE_POSITION` read one step behind `STEPS_WRITTEN`), which the check allows since 03273a6, and `make tb-wrap` at 03273a6 passed every check | `runs/capture`, release run and its rerun |
-| Line coverage of the RTL, 90 % | met, 97.9 % of 3,478 counted lines, every uncovered block listed | `runs/coverage` |
-| Netlist smoke test | met: the buck image over UDP, ID and VERSION, 28,273 frames of 300 steps against the model | `runs/netlist_smoke`, `make netlist-smoke` in the release run |
+| Line coverage of the RTL, 90 % | met, 98.0 % of 3,559 counted lines, every uncovered block listed | `runs/coverage` |
+| Netlist smoke test | met: the buck image over UDP, ID and VERSION, 28,289 frames of 300 steps against the model | `runs/netlist_smoke`, `make netlist-smoke` in the release run |
 | Four-state run, no unknown control output after reset | met, 21 outputs from 2.1 µs to 20 µs | `make four-state`, in CI |
 | Every port placed with its ball, bank, I/O standard, drive, slew and pull, checked in CI | met, 107 port bits | `make port-check pinout-check`, `doc/pinout.rst` |
 | Every clock-domain crossing of the netlist listed | met, 1,485 crossing paths against 70 entries, in CI | `make cdc-check`, `flow/crossings.toml` |
 | Planted faults caught in CI, killed only by a test failure | met, 7 active rows killed, 2 equivalent and 1 not built listed | `tests/cases/mutants.json`, `tests/test_mutants.py` |
 | Protocol models | met, both models pass and the flawed variants fail | `make model`, `doc/protocol.rst` |
-| Units out of context a third above their clocks | met for every unit, the UDP bridge at 173.25 MHz against 167 | `runs/ooc_units`, release run |
-| Whole design placed and routed, every clock and hold met on the committed seed and one other | not met: seed 4 meets every clock and hold, seeds 1 to 3 miss clk_sys by 1.8 to 2.6 % and seeds 1 and 2 clk_mem by 1.5 and 3.1 % | `runs/pnr`, release round, known issue 1 |
+| Units out of context a third above their clocks | met for every unit but two: the network stack at 142.01 MHz on clk_sys against 167, and the capture unit at 126.28 MHz on clk_mem against 133 and 151.01 MHz on clk_sys against 167; both meet their clocks in the image | `runs/ooc_units`, release run, known issue 2 |
+| Whole design placed and routed, every clock and hold met on the committed seed and one other | met: seeds 1 (committed), 3 and 4 meet every clock, hold and crossing bound; seed 2 misses clk_sys by 2.7 % (121.57 MHz) | `runs/pnr`, release round, known issue 1 |
 | Every crossing path inside its own bound, hold met | met on all four seeds, hold slack at least +0.46 ns (nextpnr models no clock skew) | `runs/pnr`, `doc/spec.rst` (section Clock-domain crossings) |
 | Interface timing budgets | written for RGMII receive and transmit, SDRAM, DAC links, MDIO and the gate inputs; every device and board figure assumed, RGMII receive on the model's clock delay | `doc/spec.rst`, section Interface timing |
-| Grown configuration fill and schedule | known: 61,684 LUT cells (73 %), solve 74 of 75 cycles, latency 2,924 ns | `doc/spec.rst` (section Grown configuration), `make grown` in the release run |
+| Grown configuration fill and schedule | known: 61,899 LUT cells (74 %), solve 74 of 75 cycles, latency 2,924 ns | `doc/spec.rst` (section Grown configuration), `make grown` in the release run |
 
 ## Known issues
 
-1. Timing closure is met on one seed of four, not on the committed seed. In the release run (RTL of 8770bcf, `runs/pnr`, r71 to r74) seed 4 meets every clock, hold and every crossing bound (clk_sys 130.36 MHz, clk_sol 86.52, clk_mem 114.97). Seeds 1 to 3 miss clk_sys, at 122.80, 121.83 and 122.35 MHz against 125, and seeds 1 and 2 miss clk_mem, at 98.53 and 96.92 MHz against 100. clk_sol meets 75 MHz on every seed with 13 to 18 % to spare, and clk_dac and the RGMII receive clock with much more. The worst clk_sys paths now run from the bus register stage into the bridge's view of the response (8.1 to 8.2 ns, three quarters routing) and through the MDIO master's bit timer (12 logic cells on a carry chain); the worst clk_mem paths run between the capture code FIFO's read side and the capture ring, 40 to 50 columns apart, because the readout FIFO's RAM, anchored by the RGMII pins, draws the ring to the left while the code FIFO stays by the output unit. clk_sys was attempted three times, each from the reports: the register slice between the stack and the bridge (101.7 to 110.6 MHz), the block RAM anchors (104.2 to 112.9) and the registered links with the RAM output registers (121.8 to 130.4). The fixes that the paths point to (the bus register stage placed by the bridge, a down-counting MDIO bit timer, registers around the code FIFO's read handshake) are not made. The growth to 13 lanes and 22 states will need them.
-2. Units larger than the plan outside the lanes. Each tile's own logic takes about 5,200 LUTs against 2,050 planned (the row result ports alone 2,178), the network stack and bridge 5,113 against 3,000, and the output unit with the encoder about 2,400 against 1,500 (`runs/ooc_units`). A lane in a pair takes 1,402 LUTs, under the plan's 1,570 (`doc/spec.rst`, section Area).
+1. Timing closure is met on three seeds of four, not on every seed. In the release run (RTL of 7a374b2, `runs/pnr`, r91 to r94) seeds 1 (the committed seed), 3 and 4 meet every clock, hold and every crossing bound, with clk_sys at 126.09, 126.18 and 135.34 MHz, clk_sol at 85.79 MHz or more and clk_mem at 112.51 MHz or more. Seed 2 misses clk_sys at 121.57 MHz, 2.7 % short, on the network transmitter's header multiplexer, whose LUTs for the `IP_ADDRESS` bits were placed by the system registers 20 rows away. A registered copy of `IP_ADDRESS` in the transmitter would keep that multiplexer in the stack; it is not made. The clk_sys margin of the passing seeds is 0.9 to 8.3 %, thin for the growth to 13 lanes and 22 states, which adds logic to the tiles rather than to clk_sys.
+2. Units larger than the plan outside the lanes, and two units below a third above their clocks out of context. Each tile's own logic takes about 5,200 LUTs against 2,050 planned (the row result ports alone 2,178), the network stack and bridge 5,174 against 3,000, and the output unit with the encoder about 2,400 against 1,500 (`runs/ooc_units`). A lane in a pair takes 1,402 LUTs, under the plan's 1,570 (`doc/spec.rst`, section Area). Out of context the network stack reaches 142.01 MHz on clk_sys against 167, because the word rounding of frame starts sits on the fetch address's path from the consumer's ready, and the capture unit 126.28 MHz on clk_mem against 133 (the code FIFO's valid now gates the buffer's read before the distributed RAM address) and 151.01 MHz on clk_sys against 167 (the new register slice takes the readout FIFO's bare EBR output, 5.05 ns clock-to-output). All three meet their clocks in the image.
 3. The static placer never legalizes the block RAMs of the whole design or of the network stack alone, so the flow and the unit runs use the default placer. router2 stalled on the floorplanned design in an earlier round, so the flow uses router1. Region constraints for whole units do not place with nextpnr 0.11 (its strict legaliser searches around the solver's position of a cell), so units are anchored by their block RAMs instead.
 4. Interface budgets rest on assumed figures. Every ECP5 pad and skew figure, and every PHY, SDRAM and DAC figure, is assumed until the parts and the data sheet are named (`doc/spec.rst`, section Interface timing). The RGMII receive budget takes the insertion delay of the primary clock network from nextpnr's model, which gives every pip a flat placeholder delay, and its hold margin is 0.30 ns with the PHY's receive delay on. The RGMII transmit margin is 0.1 ns, and the frame-abort sync pulse of the DAC links meets the DAC's assumed minimum with no margin. PLL1 takes its reference through general routing, and the jitter this adds is not estimated.
 5. nextpnr models no clock skew on the global nets, so hold is checked as the smallest same-clock arrival against the flip-flop's hold time. The word crossings through distributed RAM (posted queue, receive FIFO, code FIFO) and the PLL lock inputs have no routed figure, because nextpnr has no timing arc through them; their pointers and synchronizers are bounded (`flow/crossings.toml`). The crossing report names the launch clock of only the first arrival at a register, and takes the others at their worst.
@@ -113,5 +112,5 @@ after da7ad8a change documents, run records and one testbench check
 14. The grown configuration is synthesized and packed only. It is not placed, the floorplan has sites for 24 lanes, and the model and the compiler are built for 12 lanes, so it has not been simulated against the model.
 15. Planted faults M6 and M7 are equivalent and M4 does not build; they stay in the table with their reasons. A row of the lane bench counts as killed on its failed count line rather than a FAIL line, and a check that exits 1 with no recognized tool or crash message also counts.
 16. A clk_sol reset that takes queued posted writes with it makes the next fence report a failure at the first of them, even when some of them ran.
-17. A first release run at 8770bcf stopped three stages on faults outside the RTL: our PDPW16KD simulation model lacked the netlist's initial-value parameters (netlist smoke test), a coverage waiver named a bridge line that no longer exists, and the per-unit synthesis script still measured the frame loader that the network stack replaced. They were fixed (6e35c33, d8f5ab3, 040ed65; the per-unit script is gone, `make ooc-units` gives the same counts) and the release run repeated at da7ad8a with the same RTL; its place and route, accuracy and out-of-context figures are the same as the first run's to the digit. The one-second ring failed one check in both runs through a race of the testbench: it reads `WRITE_POSITION` two bus accesses before `STEPS_WRITTEN` while capture runs, and one step was written between them. The check allows that step since 03273a6, and `make tb-wrap` at that commit passed every check (`runs/capture`).
+17. Some checks of this round's changes ran only in benches outside the repository (design review V1 to V5): the former and the new MDIO master side by side over 2.5 million cycles, 2,000 random accesses through the bus stage, the reset phases of the capture buffer against the former RTL, and the frame-buffer checker that found the SFD case of V5. The committed tests cover the same changes through `make tb-short`, the capture buffer's unit bench and the network bench's `odd_frames_back_to_back`, but not cycle for cycle against the former RTL.
 18. Line coverage counts the lines that Verilator gives a coverage point, which leaves out continuous assignments and port connections, and the function of `phy_manager` called in a port connection counts as uncovered although it runs. The one-second ring's wrap is driven only by `make tb-wrap`, which runs without coverage. The 29 uncovered blocks are listed in `runs/coverage` with what would drive each.

@@ -4,37 +4,39 @@ Each case in `tests/cases` is run for 100,000 steps on the bit-exact C++ model a
 
 We also ran every case on the Python pair (`tools/lunette/bitexact.py` built on `tools/lane_ref.py`, and `tools/lunette/simulate.py`). The Python model agreed with the C++ model in every bit of every compared row and step (7,800,000 row results over the 14 cases), the models and both references selected the same topology in every step, and their worst errors agree to four digits, so only one figure is given.
 
-## Release run, commit da7ad8a
+## Release run, commit 77f600d
 
 `make accuracy`, one stage of the release run (`runs/release`, a clean
-checkout of da7ad8a, whose RTL and model are those of 8770bcf), ran every
-compiled case for 100,000 steps in 102 s and ended with exit 0. Every case
+checkout of 77f600d, whose RTL is that of 7a374b2 and whose model is that of
+8770bcf), ran every compiled case for 100,000 steps in 91 s and ended with
+exit 0. Every case
 passed except the four of `tests/cases/accuracy_listed_misses.txt`, which
-missed as listed. The model has not changed since 057992a, so every case of
-the earlier rerun gives the same figures to the digits shown. The new case,
-`all_topologies`, a three-phase inverter with a diode charger that goes
-through all 32 topologies of tile 0, is within 2.13e-07 of full scale.
+missed as listed. The model has not changed since 057992a, so every case
+gives the same figures as in the previous release run to the digits shown,
+and only the run times differ. `all_topologies`, a three-phase inverter with
+a diode charger that goes through all 32 topologies of tile 0, is within
+2.13e-07 of full scale.
 
 | Case | Worst state | Worst error / full scale | Verdict | C++ run, s |
 |---|---|---|---|---|
-| all_topologies | i_charger | 2.13e-07 | pass | 2.3 |
-| back_to_back | i_gc | 1.58e-06 | pass | 7.0 |
-| buck | i_L | 3.09e-07 | pass | 2.3 |
-| buck_dcm | i_L | 2.47e-07 | pass | 2.2 |
-| buck_load_step | i_L | 3.47e-07 | pass | 1.8 |
-| full_tile | i_b0 | 2.55e-06 | pass | 7.4 |
-| full_tile_link | i_u1 | 1.16e-04 | listed miss | 6.2 |
-| full_tile_link_sums | i_u1 | 7.60e-05 | pass | 6.3 |
-| inverter_load_step | i_c | 3.59e-06 | pass | 5.5 |
-| inverter_rl | i_c | 6.45e-07 | pass | 4.1 |
-| ladder | v_0 | 7.00e-04 | listed miss | 2.1 |
-| ladder_exact | v_2 | 6.46e-08 | pass | 1.9 |
-| ladder_sums | v_0 | 2.31e-05 | pass | 1.6 |
-| link_bled | v_dc | 3.06e-08 | pass | 2.9 |
-| link_bled_no_feedback | v_dc | 1.84e-03 | listed miss | 2.8 |
-| link_charging | v_dc | 3.23e-08 | pass | 1.8 |
-| link_charging_no_feedback | v_dc | 9.84e-04 | listed miss | 2.0 |
-| precharge | i_ga | 4.15e-07 | pass | 2.7 |
+| all_topologies | i_charger | 2.13e-07 | pass | 1.7 |
+| back_to_back | i_gc | 1.58e-06 | pass | 8.4 |
+| buck | i_L | 3.09e-07 | pass | 1.4 |
+| buck_dcm | i_L | 2.47e-07 | pass | 1.5 |
+| buck_load_step | i_L | 3.47e-07 | pass | 1.5 |
+| full_tile | i_b0 | 2.55e-06 | pass | 5.1 |
+| full_tile_link | i_u1 | 1.16e-04 | listed miss | 4.9 |
+| full_tile_link_sums | i_u1 | 7.60e-05 | pass | 4.4 |
+| inverter_load_step | i_c | 3.59e-06 | pass | 3.0 |
+| inverter_rl | i_c | 6.45e-07 | pass | 3.5 |
+| ladder | v_0 | 7.00e-04 | listed miss | 1.9 |
+| ladder_exact | v_2 | 6.46e-08 | pass | 1.2 |
+| ladder_sums | v_0 | 2.31e-05 | pass | 1.1 |
+| link_bled | v_dc | 3.06e-08 | pass | 1.7 |
+| link_bled_no_feedback | v_dc | 1.84e-03 | listed miss | 1.6 |
+| link_charging | v_dc | 3.23e-08 | pass | 1.5 |
+| link_charging_no_feedback | v_dc | 9.84e-04 | listed miss | 1.5 |
+| precharge | i_ga | 4.15e-07 | pass | 1.8 |
 
 ## Rerun at a commit
 

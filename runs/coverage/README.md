@@ -19,27 +19,26 @@ the line. The report fails below 90 % of the counted lines, when a run's
 exit status is not 0, and when its input is missing, unparsed or stale (a
 point past the end of its file, or a waiver that matches nothing).
 
-## Release run, commit da7ad8a
+## Release run, commit 77f600d
 
-The release run (`runs/release`, a clean checkout of da7ad8a, whose RTL is
-that of 8770bcf) built the coverage binary, ran the short scenarios (923
+The release run (`runs/release`, a clean checkout of 77f600d, whose RTL is
+that of 7a374b2) built the coverage binary, ran the short scenarios (923
 passed, 0 failed) and the long ones (`--scale 10`, 1,014 passed, 0 failed)
-on 4 jobs, and its report passed in 748 s: 3,406 of 3,478 counted lines,
-97.9 %, with 29 uncovered blocks and 14 waived lines. A first run at 8770bcf
-had stopped in the report on a waiver that named a line of the bridge which
-the bridge pipeline no longer has; the report refuses a waiver that matches
-nothing, and the waiver was removed in d8f5ab3.
+on 4 jobs, and its report passed in 493 s: 3,487 of 3,559 counted lines,
+98.0 %, with 29 uncovered blocks and 14 waived lines. The counted lines grew
+by 81 with the capture buffer, the system registers' select and the other
+changes of this round, and every new line was covered.
 
 | File | Lines | Covered | Waived | Coverage |
 |---|---|---|---|---|
-| lane_coef.sv | 8 | 8 | 0 | 100.0 % |
+| lane_coef.sv | 9 | 9 | 0 | 100.0 % |
 | lane_round.sv | 116 | 116 | 0 | 100.0 % |
 | lane.sv | 82 | 82 | 0 | 100.0 % |
 | lane_pair.sv | 11 | 11 | 0 | 100.0 % |
 | fp_mul.sv | 71 | 71 | 0 | 100.0 % |
 | input_former.sv | 74 | 74 | 0 | 100.0 % |
 | switch_groups.sv | 98 | 97 | 0 | 99.0 % |
-| tile_regs.sv | 170 | 170 | 4 | 100.0 % |
+| tile_regs.sv | 171 | 171 | 4 | 100.0 % |
 | tile_results.sv | 44 | 44 | 0 | 100.0 % |
 | tile_sequencer.sv | 108 | 108 | 1 | 100.0 % |
 | tile.sv | 24 | 24 | 0 | 100.0 % |
@@ -54,7 +53,7 @@ nothing, and the waiver was removed in d8f5ab3.
 | bus_crossing.sv | 51 | 48 | 0 | 94.1 % |
 | commit_crossing.sv | 10 | 10 | 0 | 100.0 % |
 | sol_decode.sv | 15 | 15 | 0 | 100.0 % |
-| system_regs.sv | 84 | 84 | 0 | 100.0 % |
+| system_regs.sv | 111 | 111 | 0 | 100.0 % |
 | crc32.sv | 4 | 4 | 0 | 100.0 % |
 | async_fifo.sv | 28 | 28 | 0 | 100.0 % |
 | posted_crossing.sv | 143 | 136 | 1 | 95.1 % |
@@ -63,17 +62,18 @@ nothing, and the waiver was removed in d8f5ab3.
 | host_watchdog.sv | 7 | 7 | 0 | 100.0 % |
 | safety.sv | 13 | 13 | 0 | 100.0 % |
 | encoder.sv | 106 | 103 | 0 | 97.2 % |
-| mdio_master.sv | 53 | 53 | 0 | 100.0 % |
+| mdio_master.sv | 71 | 71 | 0 | 100.0 % |
 | phy_manager.sv | 84 | 68 | 1 | 81.0 % |
 | net_rx.sv | 296 | 284 | 1 | 95.9 % |
-| net_deliver.sv | 64 | 64 | 1 | 100.0 % |
+| net_deliver.sv | 66 | 66 | 1 | 100.0 % |
 | net_tx.sv | 222 | 221 | 2 | 99.5 % |
 | stream_register.sv | 20 | 20 | 0 | 100.0 % |
 | stream_buffer.sv | 13 | 13 | 0 | 100.0 % |
 | block_ram.sv | 6 | 6 | 0 | 100.0 % |
-| bus_register.sv | 15 | 15 | 0 | 100.0 % |
+| bus_register.sv | 18 | 18 | 0 | 100.0 % |
 | udp_bridge.sv | 653 | 634 | 2 | 97.1 % |
 | capture_fifo.sv | 44 | 44 | 0 | 100.0 % |
+| capture_prefetch.sv | 29 | 29 | 0 | 100.0 % |
 | capture_codes.sv | 23 | 23 | 0 | 100.0 % |
 | capture_ring.sv | 150 | 143 | 0 | 95.3 % |
 | capture_readout.sv | 26 | 26 | 0 | 100.0 % |
@@ -81,7 +81,7 @@ nothing, and the waiver was removed in d8f5ab3.
 | capture_core.sv | 3 | 3 | 0 | 100.0 % |
 | capture_pins.sv | 2 | 2 | 0 | 100.0 % |
 | lunette_top.sv | 20 | 20 | 0 | 100.0 % |
-| total | 3478 | 3406 | | 97.9 % |
+| total | 3559 | 3487 | | 98.0 % |
 
 | File | Lines | Code |
 |---|---|---|
@@ -98,10 +98,10 @@ nothing, and the waiver was removed in d8f5ab3.
 | phy_manager.sv | 54-58 | `3'd0, 3'd1: return 5'd1;` |
 | phy_manager.sv | 110-111 | `else if (\|common[4:2])           resolved = 2'd1;` |
 | phy_manager.sv | 189-191 | `end else begin` |
-| net_rx.sv | 403-404 | `if (close_overflow \|\| !queue_room) begin` |
-| net_rx.sv | 423-425 | `end else if (word_error \|\| !(is_preamble \|\| is_sfd) \|\|` |
-| net_rx.sv | 538 | `if (!room) overflow <= 1'b1;` |
-| net_rx.sv | 544-549 | `S_SKIP: begin` |
+| net_rx.sv | 404-405 | `if (close_overflow \|\| !queue_room) begin` |
+| net_rx.sv | 424-426 | `end else if (word_error \|\| !(is_preamble \|\| is_sfd) \|\|` |
+| net_rx.sv | 539 | `if (!room) overflow <= 1'b1;` |
+| net_rx.sv | 545-550 | `S_SKIP: begin` |
 | net_tx.sv | 325 | `else if (source_done \|\| !tx_valid)         body_byte <= 8'h00;` |
 | udp_bridge.sv | 441-443 | `if (rx_last) begin` |
 | udp_bridge.sv | 458-459 | `parse_state    <= P_IDLE;` |
@@ -129,7 +129,6 @@ nothing, and the waiver was removed in d8f5ab3.
 | udp_bridge.sv | `default: parse_state <= P_IDLE;` | Every state of the enum has its own case item and every assignment names a state, so the 3 spare encodings of the 4-bit register never occur. |
 | udp_bridge.sv | `default: execute_state <= X_DONE;` | Every state of the enum has its own case item and every assignment names a state, so the 8 spare encodings of the 4-bit register never occur. |
 | sdram_ctrl.sv | `default: state <= IDLE;` | Every state of the enum has its own case item and every assignment names a state, so the 8 spare encodings of the 4-bit register never occur. |
-
 
 The blocks that the first measurement below also found keep its reasons.
 The new ones are in the network stack and the bridge after their pipeline

@@ -10,29 +10,26 @@ with every DAC frame compared with the bit-exact model.
 
 ## Release run
 
-In the release run (`runs/release`, a clean checkout of da7ad8a, whose RTL
-is that of 8770bcf) `make netlist-smoke` passed in 1,536 s: 15 checks passed
+In the release run (`runs/release`, a clean checkout of 77f600d, whose RTL
+is that of 7a374b2) `make netlist-smoke` passed in 1,441 s: 15 checks passed
 and the one expected failure, `lane_latency: did not run`, because that check
 is bound into RTL lanes that the netlist does not have. The buck image loaded
-over UDP in 322.6 µs (178 ns a word), ID and VERSION read back, and all
-28,273 frames of 1.77 ms matched the model (4,832 live codes, about 300
+over UDP in 323.6 µs (179 ns a word), ID and VERSION read back, and all
+28,289 frames of 1.77 ms matched the model (4,832 live codes, about 300
 steps of 16 channels), with the gate-to-frame latency at 2,856 ns as in the
-RTL runs. A first run at 8770bcf had stopped in Verilator's elaboration: the
-bridge's and the frame buffer's PDPW16KD instances carry INITVAL_00 to
-INITVAL_3F and INIT_DATA, which our model did not declare (fixed in
-6e35c33), and the 16 bidirectional SDRAM data pads, which synthesis maps to
-TRELLIS_IO, need our BB model, because Verilator refuses the z test in the
-library's model; the smoke synthesis also runs the flow's keep script now
-(040ed65).
+RTL runs. Our PDPW16KD model now returns a word inverted when a read meets a
+write of it, and no frame changed, so the netlist uses no such word in this
+run. The previous release run, at 8770bcf, had 28,273 frames with the same
+result.
 
 | Cell | `make synth` | smoke netlist |
 |---|---|---|
-| LUT4 | 44,948 | 44,940 |
-| TRELLIS_FF | 46,679 | 46,675 |
-| CCU2C | 4,487 | 4,485 |
+| LUT4 | 45,020 | 44,988 |
+| TRELLIS_FF | 46,897 | 46,895 |
+| CCU2C | 4,503 | 4,501 |
 | DP16KD, PDPW16KD | 111, 4 | 111, 4 |
 | MULT18X18D | 106 | 106 |
-| TRELLIS_DPR16X4 | 232 | 232 |
+| TRELLIS_DPR16X4 | 242 | 242 |
 
 The first measurement follows.
 

@@ -11,7 +11,61 @@ results, and the lane pair has its own row. The network stack runs with our
 simulation models of the DDR cells, because out of context a DDR output cell
 has no pad to drive.
 
-## Release run, commit da7ad8a
+## Release run, commit 77f600d
+
+The stage took 150 s in the release run (`runs/release`, a clean checkout
+of 77f600d, whose RTL is that of 7a374b2). Every unit passed a third above
+its clock except two that this round's changes pushed below it, both of
+which meet their clocks in the image (`runs/pnr`).
+
+- The network stack reaches 142.01 MHz on clk_sys against 167 (167.22
+  before). Its worst path runs from the descriptor queue through the
+  consumer's ready into the fetch address, which now also takes the word
+  rounding of design review U7 at the release of a frame.
+- The capture unit reaches 126.28 MHz on clk_mem against 133 and 151.01 MHz
+  on clk_sys against 167. On clk_mem the code FIFO's read side now answers
+  the ring's buffer, whose read adds a gate to the FIFO's valid before the
+  distributed RAM's read address. On clk_sys the new register slice after
+  the readout FIFO takes the EBR's bare output, whose clock-to-output alone
+  is 5.05 ns, so 167 MHz cannot be met there without the EBR's output
+  register. In the image the same path has 8 ns.
+
+| Unit | Clock | Target MHz | Achieved MHz | Result | LUT4 (CCU2C as two) | FF | EBR | MULT18 |
+|---|---|---|---|---|---|---|---|---|
+| lane_pair | clk | 100 | 121.34 | PASS | 2,853 | 2,331 | 8 | 8 |
+| tile | clk | 100 | 107.67 | PASS | 5,566 | 5,104 | 7 | 4 |
+| input_former | clk | 100 | 118.71 | PASS | 875 | 620 | 2 | 4 |
+| switch_groups | clk | 100 | 158.68 | PASS | 669 | 119 | 0 | 0 |
+| output_unit | clk_sol | 100 | 149.41 | PASS | 2,382 | 2,866 | 0 | 2 |
+|  | clk_dac | 67 | 142.35 | PASS | | | | |
+| encoder | clk | 100 | 138.52 | PASS | 834 | 281 | 0 | 0 |
+| dac_link | clk | 67 | 164.96 | PASS | 214 | 145 | 0 | 0 |
+| step_counter | clk | 100 | 268.74 | PASS | 31 | 15 | 0 | 0 |
+| step_follower | clk | 167 | 301.75 | PASS | 26 | 14 | 0 | 0 |
+| gate_sampler | clk | 167 | 223.31 | PASS | 579 | 601 | 0 | 0 |
+| safety | clk_sol | 100 | 335.91 | PASS | 28 | 54 | 0 | 0 |
+|  | clk_sys | 167 | 455.17 | PASS | | | | |
+| system_regs | clk | 167 | 236.85 | PASS | 553 | 132 | 0 | 0 |
+| bus_crossing | clk_src | 167 | 306.94 | PASS | 84 | 139 | 0 | 0 |
+|  | clk_dst | 100 | 325.10 | PASS | | | | |
+| commit_crossing | clk_sys | 167 | 478.93 | PASS | 13 | 19 | 0 | 0 |
+|  | clk_sol | 100 | 729.93 | PASS | | | | |
+| phy_clock_monitor | clk_rx | 167 | 654.02 | PASS | 18 | 13 | 0 | 0 |
+|  | clk_sys | 167 | 311.14 | PASS | | | | |
+| net_stack | clk_sys | 167 | 142.01 | FAIL | 2,206 | 1,382 | 2 | 0 |
+|  | clk_rx | 167 | 244.50 | PASS | | | | |
+| udp_bridge | clk | 167 | 173.25 | PASS | 2,968 | 3,778 | 2 | 0 |
+| phy_manager | clk | 167 | 214.27 | PASS | 221 | 132 | 0 | 0 |
+| capture_core | clk_mem | 133 | 126.28 | FAIL | 1,430 | 1,128 | 1 | 0 |
+|  | clk_sol | 100 | 144.07 | PASS | | | | |
+|  | clk_sys | 167 | 151.01 | FAIL | | | | |
+| sdram_ctrl | clk | 133 | 207.08 | PASS | 291 | 184 | 0 | 0 |
+
+The units' LUT counts against the plan are in the specification (section
+Area). The bridge and the network stack take 5,174 LUT4 together, against
+3,000 planned.
+
+## Previous release run, commit da7ad8a
 
 The stage took 138 s in the release run (`runs/release`, a clean checkout
 of da7ad8a, whose RTL is that of 8770bcf) and every unit passed a third above

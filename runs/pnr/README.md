@@ -13,6 +13,67 @@ against the clock targets, hold and the crossing bounds of
 `flow/crossings.toml`. The reports themselves stay outside the repository,
 and this record carries their figures and a few lines of each.
 
+## Release round, RTL of 7a374b2 (r91 to r94)
+
+These are the four seeds of the release run (`runs/release`), `make -k -j4
+full` from a clean checkout of 77f600d, whose RTL and flow are those of
+7a374b2. The same netlist had been placed and routed from the working tree
+before the release run, and the release run gave the same report on every
+seed, to the last figure of `tools/timing_report.py`. This round made the
+three changes that the sixth round's paths pointed to.
+The tile registers send the four coefficient parity bits from registers
+with the write data, so no shared parity tree sits between a register and
+the lane RAMs. The system registers select their own register from
+flip-flops decoded in the first cycle of a request, so their read
+multiplexer is three LUTs deep instead of eight, and a local register
+answers one cycle later. A register slice beside the capture readout FIFO
+keeps the FIFO's read handshake local, and the words reach the bridge from
+its output register. Seeds 1, 3 and 4 met every clock, hold and every
+crossing bound. Seed 2 missed clk_sys by 2.7 %.
+
+| Clock | Target MHz | Seed 1 (r91) | Seed 2 (r92) | Seed 3 (r93) | Seed 4 (r94) |
+|---|---|---|---|---|---|
+| clk_sol | 75 | 90.22 | 97.02 | 85.79 | 92.82 |
+| clk_sys and clk_sys90 | 125 | 126.09 | 121.57, missed | 126.18 | 135.34 |
+| clk_mem and clk_mem_pin | 100 | 112.51 | 117.21 | 116.24 | 113.95 |
+| clk_dac | 50 | 122.97 | 136.46 | 129.87 | 126.21 |
+| clk_rx (RGMII RXC) | 125 | 201.01 | 150.88 | 171.73 | 165.73 |
+| worst hold slack, ns | | +0.464 | +0.471 | +0.471 | +0.471 |
+| crossing paths over their bound | | 0 | 0 | 0 | 0 |
+| verdict of `tools/timing_report.py` | | pass | fail | pass | pass |
+
+Against the sixth round clk_sys gained 6 to 13 MHz on every seed, clk_sol
+came back to 86 to 97 MHz, and clk_mem kept its margin. The worst clk_sys
+path of seeds 1, 3 and 4 is now the refusal logic of a `CONTROL` write into
+the domain reset hold counters (7.4 to 7.9 ns, 7 cells). Seed 2's runs
+through the network transmitter's header multiplexer, whose LUTs for the
+IP address bits were placed 20 rows away by the system registers that hold
+`IP_ADDRESS`, so the path leaves the stack and comes back (two 2.0 ns hops).
+
+```
+r92  clk_sys 8.23 ns (6.52 routing, 6 cells)  u_net.u_tx header word (19,47) -> (9,69) -> u_net.u_tx.lookahead (21,52)
+r91  clk_sys 7.93 ns (6.02 routing, 7 cells)  status synchronizer (34,45) -> CONTROL refusal -> hold counter (33,45)
+r93  clk_sol 11.66 ns (9.53 routing, 8 cells) u_tile1.registers.req_addr (91,36) -> u_tile1.registers.row_mode (77,55)
+r91  clk_mem 8.89 ns (6.64 routing, 7 cells)  u_ring.step_end (43,47) -> u_code_buffer.room_near (67,41)
+```
+
+A registered copy of `IP_ADDRESS` inside the transmitter would keep the
+header multiplexer in the stack. It is not made, because the committed seed
+and two others meet every clock at this RTL.
+
+![placement of r91 by unit](placement.png)
+
+The picture (`tools/placement_picture.py --units` over the placement dump of
+r91, the committed seed, from `flow/placement_dump.py`) gives each tile of
+the die the colour of the unit with most cells in it: lanes dark blue, tile
+logic light blue, network stack and bridge green, posted crossing light
+green, capture orange, output unit with the encoder purple, gate sampler
+red, clocks, resets, system registers and safety grey. The white rows are
+the multiplier and block RAM rows that hold the lane blocks. The capture
+unit's tiles (orange) form two groups, one by the network stack and one by
+the output unit, which the code FIFO's writer and the buffer's registers
+join.
+
 ## Sixth round, registered bus response, MDIO strobes, capture buffer (r81 to r84)
 
 The release round's worst paths pointed at three structures, and this round
@@ -61,7 +122,7 @@ registers, selects the system registers' local register from flip-flops
 decoded in the first cycle of a request, and puts a register slice beside
 the readout FIFO, so that its read handshake stays local.
 
-## Release round, RTL of 8770bcf (r71 to r74)
+## Previous release round, RTL of 8770bcf (r71 to r74)
 
 These are the four seeds of the release run (`runs/release`), `make -k -j4
 full` from a clean checkout of da7ad8a, whose RTL and flow are those of
@@ -126,16 +187,6 @@ register slice between the stack and the bridge (third round, 101.7 to
 110.6 MHz), the block RAM anchors by the RGMII pins (fifth round, 104.2 to
 112.9 MHz) and the registered links with the RAM output registers (this
 round, 121.8 to 130.4 MHz).
-
-![placement of r71 by unit](placement.png)
-
-The picture (`tools/placement_picture.py --units` over r71's placement dump
-from `flow/placement_dump.py`) gives each tile of the die the colour of the
-unit with most cells in it: lanes dark blue, tile logic light blue, network
-stack and bridge green, posted crossing light green, capture orange, output
-unit with the encoder purple, gate sampler red, clocks, resets, system
-registers and safety grey. The white rows are the multiplier and block RAM
-rows that hold the lane blocks.
 
 ## Fifth round, netlist of 93f60f5 with the floorplan of 839f803 (r61 to r64)
 

@@ -1,15 +1,16 @@
 # Top-level testbench, short run
 
-At the release commit 8770bcf, `make tb-short` in CI (a clean clone, an
-empty HOME, `.ci/run`) ran 54 scenarios and ended with `923 passed,
-0 failed` and no listed miss. The scenarios added since the run below cover
-the requests that meet on one register or resource, all 32 topologies of a
-tile, the register and coefficient read-backs for coverage, lost steps in
-the capture ring, the PHY's power-on and a partner without gigabit (which
-replaces `phy_100`), RUN before COLUMNS and a commit across the end of a
-solver reset. Every scenario now waits about 1.1 ms of simulated time for
-the gigabit link after power-on. The long run of the release
-(`make tb-long`, `runs/release`) passed 1,014 checks.
+At 7a374b2, the RTL of the release, `make tb-short` ran 54 scenarios and
+ended with `923 passed, 0 failed` and no listed miss, the same count as at
+the previous release commit 8770bcf. The changes between them (the bus
+stage's registered response, the system registers' select, the MDIO strobes,
+the capture buffer and readout slice, the frame layout and the registered
+coefficient parity) added no scenario and changed three figures: a load
+takes a little longer (below), the latest refused commit of
+`commit_across_reset` is answered 133 ns after the release instead of 117 ns,
+and `rxc_stop` ends the safe frame at most 838.0 ns after the last RXC edge
+(design review V6). The long run of the release (`make tb-long`,
+`runs/release`) passed 1,014 checks.
 
 ## Earlier run, commit cb0c57c
 
@@ -66,7 +67,9 @@ now rounds in two stages, and its safe frame still ends inside the step.
 ## Load time
 
 Loading goes through bulk writes of up to 256 words and the posted path into
-clk_sol. The full-size image of 33,064 words loads in 4.9 ms (147 ns a word),
+clk_sol. The full-size image of 33,064 words loads in 4.90 ms (148 ns a
+word, 4,903.6 µs at 7a374b2 against 4,871.0 µs at 8770bcf, because every bus
+access now takes one cycle more),
 against about 240 ns a word through the register crossing alone. Most of
 the time is the round trip of each request, because the image breaks into
 runs of 28 coefficients, one request each. The converter runs are lengthened
