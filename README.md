@@ -80,7 +80,7 @@ after 77f600d change documents and run records only.
 | Gate edge to frame end at most 3 µs and constant | met, 2,856 ns on every step of every scenario | `runs/release` |
 | All 32 topologies of a tile loaded and switched at the top level | met, `all_topologies` | `tb/top/README.md` |
 | Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met for the solver, network and capture domains | `reset_boundaries` and the reset scenarios |
-| The one-second capture ring past its wrap | met: 1,001,801 steps written, the 672 steps around the wrap against the pins, 0 SDRAM violations in 4,143,584 commands; in the release run one check raced the running capture (`WRITE_POSITION` read one step behind `STEPS_WRITTEN`), which the check allows since 03273a6, and `make tb-wrap` at 03273a6 passed every check | `runs/capture`, release run and its rerun |
+| The one-second capture ring past its wrap | met: 1,001,805 steps written, the 672 steps around the wrap against the pins, 0 SDRAM violations in 4,143,601 commands, every check passed | `runs/capture`, release run |
 | Line coverage of the RTL, 90 % | met, 98.0 % of 3,559 counted lines, every uncovered block listed | `runs/coverage` |
 | Netlist smoke test | met: the buck image over UDP, ID and VERSION, 28,289 frames of 300 steps against the model | `runs/netlist_smoke`, `make netlist-smoke` in the release run |
 | Four-state run, no unknown control output after reset | met, 21 outputs from 2.1 µs to 20 µs | `make four-state`, in CI |
@@ -97,7 +97,7 @@ after 77f600d change documents and run records only.
 ## Known issues
 
 1. Timing closure is met on three seeds of four, not on every seed. In the release run (RTL of 7a374b2, `runs/pnr`, r91 to r94) seeds 1 (the committed seed), 3 and 4 meet every clock, hold and every crossing bound, with clk_sys at 126.09, 126.18 and 135.34 MHz, clk_sol at 85.79 MHz or more and clk_mem at 112.51 MHz or more. Seed 2 misses clk_sys at 121.57 MHz, 2.7 % short, on the network transmitter's header multiplexer, whose LUTs for the `IP_ADDRESS` bits were placed by the system registers 20 rows away. A registered copy of `IP_ADDRESS` in the transmitter would keep that multiplexer in the stack; it is not made. The clk_sys margin of the passing seeds is 0.9 to 8.3 %, thin for the growth to 13 lanes and 22 states, which adds logic to the tiles rather than to clk_sys.
-2. Units larger than the plan outside the lanes, and two units below a third above their clocks out of context. Each tile's own logic takes about 5,200 LUTs against 2,050 planned (the row result ports alone 2,178), the network stack and bridge 5,174 against 3,000, and the output unit with the encoder about 2,400 against 1,500 (`runs/ooc_units`). A lane in a pair takes 1,402 LUTs, under the plan's 1,570 (`doc/spec.rst`, section Area). Out of context the network stack reaches 142.01 MHz on clk_sys against 167, because the word rounding of frame starts sits on the fetch address's path from the consumer's ready, and the capture unit 126.28 MHz on clk_mem against 133 (the code FIFO's valid now gates the buffer's read before the distributed RAM address) and 151.01 MHz on clk_sys against 167 (the new register slice takes the readout FIFO's bare EBR output, 5.05 ns clock-to-output). All three meet their clocks in the image.
+2. Units larger than the plan outside the lanes, and two units below a third above their clocks out of context. Each tile's own logic takes about 5,200 LUTs against 2,050 planned (the row result ports alone 2,178), the network stack and bridge 5,174 against 3,000, and the output unit with the encoder about 2,400 against 1,500 (`runs/ooc_units`). A lane in a pair takes 1,402 LUTs, under the plan's 1,570 (`doc/spec.rst`, section Area). Out of context the network stack reaches 142.01 MHz on clk_sys against 167, because the word rounding of frame starts sits on the fetch address's path from the consumer's ready, and the capture unit 126.28 MHz on clk_mem against 133 (the code FIFO's valid now gates the buffer's read before the distributed RAM address) and 151.01 MHz on clk_sys against 167 (the new register slice takes the readout FIFO's bare EBR output, 5.05 ns clock-to-output). All three meet their clocks in the image. A trial with the rounding moved to the descriptor take and a registered code FIFO valid reached 163.45 and 132.71 MHz, still short, and is not committed; the capture unit's clk_sys figure needs the EBR's output register.
 3. The static placer never legalizes the block RAMs of the whole design or of the network stack alone, so the flow and the unit runs use the default placer. router2 stalled on the floorplanned design in an earlier round, so the flow uses router1. Region constraints for whole units do not place with nextpnr 0.11 (its strict legaliser searches around the solver's position of a cell), so units are anchored by their block RAMs instead.
 4. Interface budgets rest on assumed figures. Every ECP5 pad and skew figure, and every PHY, SDRAM and DAC figure, is assumed until the parts and the data sheet are named (`doc/spec.rst`, section Interface timing). The RGMII receive budget takes the insertion delay of the primary clock network from nextpnr's model, which gives every pip a flat placeholder delay, and its hold margin is 0.30 ns with the PHY's receive delay on. The RGMII transmit margin is 0.1 ns, and the frame-abort sync pulse of the DAC links meets the DAC's assumed minimum with no margin. PLL1 takes its reference through general routing, and the jitter this adds is not estimated.
 5. nextpnr models no clock skew on the global nets, so hold is checked as the smallest same-clock arrival against the flip-flop's hold time. The word crossings through distributed RAM (posted queue, receive FIFO, code FIFO) and the PLL lock inputs have no routed figure, because nextpnr has no timing arc through them; their pointers and synchronizers are bounded (`flow/crossings.toml`). The crossing report names the launch clock of only the first arrival at a register, and takes the others at their worst.

@@ -1,51 +1,40 @@
 # Capture at full rate
 
-## Release run, commit da7ad8a
+## Release run, commit 77f600d
 
 In the release run's `make tb-long` (`runs/release`, a clean checkout of
-da7ad8a, whose RTL is that of 8770bcf) `capture_long` passed with the RTL of
-the release: the ring's held register fields, the lost-step
-marks, the row closed at a capture reset and the registered readout links
-to the bridge. Capture ran at 32.000 MB/s over 21.604 ms and the host read
-31,250 packets a second (32.000 MB/s) over 20.480 ms, every one of the
-20,480 ring steps read back matched the DAC pins, each burst of 32 packets
-arrived within 293.7 µs of its request, and the SDRAM model saw 140,934
-commands with no violation.
+77f600d, whose RTL is that of 7a374b2) `capture_long` passed with the RTL of
+the release, in which the ring reads its code words from a buffer of its own
+and the readout words leave through a register slice. Capture ran at
+32.000 MB/s over 21.604 ms and the host read 31,250 packets a second
+(32.000 MB/s) over 20.480 ms, every one of the 20,480 ring steps read back
+matched the DAC pins, each burst of 32 packets arrived within 293.7 µs of its
+request, and the SDRAM model saw 140,922 commands with no violation.
 
 ```
 # capture_long: capture 32.000 MB/s over 21.604 ms, readout 31250.0 packets/s (32.000 MB/s) over 20.480 ms, 32 packets in 293.7 us at most
 PASS capture_long.capture_rate: 7 of 7 held, capture 32.000 MB/s, readout 31250 packets/s (32.000 MB/s), 20480 steps compared, 2881 refreshes
-PASS capture_long.sdram: 1 of 1 held, 140934 commands, 0 violations
+PASS capture_long.sdram: 1 of 1 held, 140922 commands, 0 violations
 ```
 
 ### The whole ring past its wrap
 
-`capture_wrap` ran in the release run, from a clean checkout of da7ad8a,
-for 3,902 s of wall time (5,136 s in the first run from 8770bcf, with the
-same result). It wrote 1,001,801 steps in 1.003 s of
-simulated time, the 640 steps after the wrap and the 32 before it matched
-the codes on the DAC pins, and the SDRAM model checked 4,143,584 commands
-with no violation. One of the scenario's four checks failed:
+`capture_wrap` ran in the release run for 4,010 s of wall time. It wrote
+1,001,805 steps in 1.003 s of simulated time, the 640 steps after the wrap
+and the 32 before it matched the codes on the DAC pins, the SDRAM model
+checked 4,143,601 commands with no violation, and all four checks passed.
 
 ```
-FAIL capture_wrap.capture_wrap: 3 of 4 held, 1001801 steps written, 672 steps around the wrap compared
-    WRITE_POSITION 1800 after 1001801 steps
-PASS capture_wrap.sdram: 1 of 1 held, 4143584 commands, 0 violations
-PASS capture_wrap.frames: 16055649 of 16055649 held, 16032208 with live codes, 5168 tripped, 0 while the trip changed, 40094 gate pin changes
+PASS capture_wrap.capture_wrap: 4 of 4 held, 1001805 steps written, 672 steps around the wrap compared
+PASS capture_wrap.sdram: 1 of 1 held, 4143601 commands, 0 violations
+PASS capture_wrap.frames: 16055729 of 16055729 held, 16032272 with live codes, 5184 tripped, 0 while the trip changed, 40094 gate pin changes
 ```
 
-The scenario reads the capture registers as eight words while capture
-still runs, and each word is a bus access of its own, so `WRITE_POSITION`
-is taken two accesses before `STEPS_WRITTEN`. One step was written between
-the two, and the check, which wanted them equal, failed. The registers are
-right; the check now allows one step between the reads (03273a6). `make
-tb-wrap` from a clean clone of 03273a6, with the RTL of the release, then
-passed every check in 3,958 s:
-
-```
-PASS capture_wrap.capture_wrap: 4 of 4 held, 1001801 steps written, 672 steps around the wrap compared
-PASS capture_wrap.sdram: 1 of 1 held, 4143584 commands, 0 violations
-```
+In the previous release run, at 8770bcf, one of the four checks failed on a
+race of the testbench: the scenario reads the capture registers as eight
+words while capture still runs, so `WRITE_POSITION` is taken two bus
+accesses before `STEPS_WRITTEN`, and one step was written between them. The
+check allows one step between the reads since 03273a6.
 
 ## First run, commit 873b648
 

@@ -30,6 +30,13 @@ which meet their clocks in the image (`runs/pnr`).
   is 5.05 ns, so 167 MHz cannot be met there without the EBR's output
   register. In the image the same path has 8 ns.
 
+A trial after the release run took the word rounding of the fetch address
+at the descriptor take instead of the release and registered the code
+FIFO's valid from its next pointers. Out of context it gave 163.45 MHz for
+the network stack on clk_sys and 132.71 MHz for the capture unit on clk_mem
+(140.77 MHz on clk_sys, the EBR path above), still short of the targets, so
+it was not taken into the release and its RTL is not committed.
+
 | Unit | Clock | Target MHz | Achieved MHz | Result | LUT4 (CCU2C as two) | FF | EBR | MULT18 |
 |---|---|---|---|---|---|---|---|---|
 | lane_pair | clk | 100 | 121.34 | PASS | 2,853 | 2,331 | 8 | 8 |
