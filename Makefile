@@ -103,7 +103,7 @@ accuracy-rounding: model-test
 	  tests/cases/circuits/*.json | tee $(BUILD)/rounding.txt
 
 # the longest stages first, so that make -j starts them first
-FULL_STAGES := seeds tb-wrap coverage netlist-smoke tb-long accuracy ooc-units ooc-lane grown
+FULL_STAGES := seeds tb-wrap coverage netlist-smoke tb-long accuracy ooc-units ooc-lane
 
 # Each stage of make full is timed, and its time and exit status go to
 # $(BUILD)/full_times.txt. Run it with -k so that one failing stage does not
@@ -122,7 +122,6 @@ timed-%:
 include tb/top/top.mk
 include verif/murphi/model.mk
 include flow/ooc_units.mk
-include flow/grown.mk
 include flow/rgmii_probe/probe.mk
 include tb/icarus/icarus.mk
 include tb/top/coverage.mk

@@ -1,19 +1,23 @@
 # Lane floorplan, run by nextpnr-ecp5 before placement (--pre-place)
 #
 # Each lane's four multipliers and four coefficient RAMs are locked to
-# neighbouring sites of one multiplier row and the RAM row below it, eight
-# lanes to a row. Without this the placer spread the multipliers of one lane
-# across the whole die width, and the partial-product nets made the router
-# congest. Only these blocks are locked. The lane logic follows them, and
-# constraining it to regions split carry chains, which the placer could not
-# legalize.
+# neighbouring sites of one multiplier row and the RAM row below it. Without
+# this the placer spread the multipliers of one lane across the whole die
+# width, and the partial-product nets made the router congest. Only these
+# blocks are locked. The lane logic follows them, and constraining it to
+# regions split carry chains, which the placer could not legalize.
 import re
 from collections import defaultdict
 
-LANES_PER_ROW = 8
-
-# tile 0 fills the upper rows and half of the middle one, tile 1 the rest
-ORDER = [(0, k) for k in range(12)] + [(1, k) for k in range(12)]
+# Thirteen lanes a tile, six pairs and the lone lane 12. Tile 0 fills the
+# upper band and the left of the middle one, tile 1 the right of the middle
+# band and the lower one. No pair is split across two bands.
+LONE = 12
+BANDS = [
+    [(0, k) for k in range(8)] + [(0, LONE)],
+    [(0, k) for k in range(8, 12)] + [(1, LONE)] + [(1, k) for k in range(4)],
+    [(1, k) for k in range(4, 12)],
+]
 
 sites = defaultdict(list)
 for bel in ctx.getBels():
@@ -31,15 +35,14 @@ ram_rows = sorted(y for kind, y in sites if kind == "DP16KD")
 RESERVED_LEFT = {1: 8}
 
 
-def share(row, index, reserved=0):
+def share(row, index, count, reserved=0):
     row = sorted(row)[reserved:]
-    start = round(index * (len(row) - 4) / (LANES_PER_ROW - 1))
+    start = round(index * (len(row) - 4) / (count - 1))
     return [name for _, _, name in row[start:start + 4]]
 
 
 # lanes sit in pairs that share a row end, with a lone lane when a tile has an odd count
 pattern = re.compile(r"u_tile(\d)\.(?:pairs\[(\d+)\]\.pair_unit\.g_lane\[(\d)\]|(single))\.lane_unit\.")
-LONE = 12
 blocks = defaultdict(list)
 for item in ctx.cells:
     kind = str(item.second.type)
@@ -49,13 +52,14 @@ for item in ctx.cells:
         blocks[(int(match.group(1)), lane, kind)].append(item.first)
 
 locked = 0
-for position, (tile, lane) in enumerate(ORDER):
-    band, index = divmod(position, LANES_PER_ROW)
+for band, index, (tile, lane) in [(b, i, place) for b, row in enumerate(BANDS)
+                                  for i, place in enumerate(row)]:
     multiplier_y = multiplier_rows[band]
     ram_y = min(y for y in ram_rows if y > multiplier_y)
     for kind, y in (("MULT18X18D", multiplier_y), ("DP16KD", ram_y)):
         cells = sorted(blocks[(tile, lane, kind)])
-        targets = share(sites[(kind, y)], index, RESERVED_LEFT.get(band, 0) if kind == "DP16KD" else 0)
+        targets = share(sites[(kind, y)], index, len(BANDS[band]),
+                        RESERVED_LEFT.get(band, 0) if kind == "DP16KD" else 0)
         if len(cells) != 4:
             raise RuntimeError(f"tile {tile} lane {lane} has {len(cells)} {kind} cells, expected 4")
         for cell, bel in zip(cells, targets):

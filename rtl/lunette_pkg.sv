@@ -1,14 +1,9 @@
 // Shared sizes, schedule offsets and bus types
 package lunette_pkg;
 
-  // tile sizes, LUNETTE_GROWN selects 13 lanes for 22 states
-`ifndef LUNETTE_GROWN
-  localparam int LANES      = 12;
-  localparam int C_MAX      = 28;
-`else
+  // tile sizes, 13 lanes for 22 states
   localparam int LANES      = 13;
   localparam int C_MAX      = 30;
-`endif
   localparam int ROWS       = 2 * LANES;
   localparam int INPUTS     = 8;
   localparam int LP         = 14;
