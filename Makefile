@@ -69,7 +69,7 @@ host-e2e: tb-top-build
 	LUNETTE_TB=$(TB_TOP_BIN) python3 -m pytest -q -p no:cacheprovider tests/test_host_e2e.py
 
 test: lint model-test lane-test compiler-test accuracy-smoke unit-tests tb-short host-e2e four-state \
-      synth cdc-check ports-test pack rgmii-probe-test mutants
+      synth cdc-check ports-test pinout-check pack rgmii-probe-test mutants
 
 pack: synth
 	mkdir -p $(FLOW_DIR)/pack

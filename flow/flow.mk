@@ -27,6 +27,7 @@ pinout-check:
 	  --lpf $(FLOW_DIR)/pinout/lunette.lpf --rst $(FLOW_DIR)/pinout/pinout.rst
 	diff -u $(LPF) $(FLOW_DIR)/pinout/lunette.lpf
 	diff -u doc/pinout.rst $(FLOW_DIR)/pinout/pinout.rst
+	python3 tools/frozen_pins.py --frozen constraints/release_1_0_pins.txt $(LPF) $(FLOW_DIR)/pinout/lunette.lpf
 
 # Top-level ports against the LPF
 ports:
