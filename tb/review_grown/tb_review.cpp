@@ -1,5 +1,6 @@
 // Directed cases of the grown schedule on both tiles, against a reference of the row values
 #include "Vreview_top.h"
+#include "Vreview_top___024root.h"
 #include "verilated.h"
 
 #include <cinttypes>
@@ -917,6 +918,27 @@ void case_run_edges() {
   run_steps(6);
 }
 
+
+// A parity error in the lone lane's word for column 12 must reach the tile's parity fault and the trip.
+void case_lone_lane_parity() {
+  auto& block = top->rootp->review_top__DOT__u_tile0__DOT__single__DOT__lane_unit__DOT__coef__DOT__g_block__BRA__0__KET____DOT__memory;
+  run_to_cycle(40);
+  std::vector<long> pulses;
+  for (int topology = 1; topology <= 2; topology++) block[(topology << 6) | 12] ^= 0x100;
+  long start = cycle;
+  while (cycle < start + 2 * STEP) {
+    next_cycle();
+    if (top->fault_parity & 1) pulses.push_back(cycle);
+  }
+  for (int topology = 1; topology <= 2; topology++) block[(topology << 6) | 12] ^= 0x100;
+  Check& parity = check("lone_lane_parity");
+  parity.expect(pulses.size() == 2, format("%zu parity pulses in two steps", pulses.size()));
+  for (long at : pulses) parity.expect(cycle_of(at) == 23, format("parity fault in cycle %d", cycle_of(at)));
+  parity.expect(top->trip && (top->fault_sys & 0x3FF) == 0x004, format("trip %d, FAULT %03x", top->trip, top->fault_sys));
+  clear_trip_now();
+  run_steps(3);
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -940,6 +962,7 @@ int main(int argc, char** argv) {
   case_columns_and_run();
   case_commit_sweep();
   case_run_edges();
+  case_lone_lane_parity();
   const int reset_cycles[13] = {70, 71, 72, 73, 74, 0, 1, 2, 3, 4, 5, 6, 7};
   for (int at : reset_cycles) case_solver_reset(at);
   case_n1_one();
