@@ -389,7 +389,11 @@ void monitor() {
           // column 1 samples row 25 at the edge that writes it, so it sees the solve before the last
           auto older = history[0].find(solve.step - 2);
           auto last = history[0].find(solve.step - 1);
-          if (older != history[0].end() && last != history[0].end() && !last->second.initial && !older->second.initial)
+          bool ready = older != history[0].end() && last != history[0].end() && !last->second.initial && !older->second.initial;
+          if (ready && !check("n1_one_reads_older_row").passed)
+            std::printf("n1 = 1: row %d of the solve of step %ld reads %g, row 25 of the solve before the last; the last gave %g\n",
+                        row, solve.step, float_of(got), last->second.rows[25]);
+          if (ready)
             check("n1_one_reads_older_row").expect(got == bits_of(older->second.rows[25]) && got != want,
                                                    format("row %d of the solve of step %ld: %g, solve before the last %g, spec %g",
                                                           row, solve.step, float_of(got), older->second.rows[25], float_of(want)));
