@@ -435,6 +435,10 @@ void monitor() {
       if (expect_no_overrun) check("no_overrun").expect(false, format("tile %d overrun in cycle %d of step %ld", t, tb, step_of(cycle)));
     }
   }
+  // one pass per running tile and step without an overrun
+  if (tb == 74 && expect_no_overrun)
+    for (int t = 0; t < 2; t++)
+      if (top->running >> t & 1) check("no_overrun").expect(true, "");
   if (top->trip && !trip_last) trip_rises.push_back(cycle);
   if (top->trip != trip_last) trip_changed = cycle;
   trip_last = top->trip;
@@ -882,11 +886,12 @@ void case_n1_one() {
 }
 
 
-// Commits requested in the last 25 clk_sys cycles of a step, so that some reach
-// clk_sol in cycle 74 and some in cycle 0, each with a live write landing in cycle 73.
+// Commits requested from clk_sys cycle 100 of a step to cycle 8 of the next, so that
+// they reach clk_sol in every cycle from 63 to 74 and 0 to 7, each with a live write
+// landing in cycle 73.
 void case_commit_sweep() {
   float value = 20.0f;
-  for (int k = 0; k < 25; k++) {
+  for (int k = 0; k < 34; k++) {
     run_to_cycle(40);
     long step = step_of(cycle);
     access(0, true, LIVE, bits_of(value), "sweep_live_write", 0, step * STEP + 73);
@@ -899,7 +904,9 @@ void case_commit_sweep() {
   std::printf("commit arrivals by clk_sol cycle:");
   for (auto& entry : arrivals) std::printf(" %d:%d", entry.first, entry.second);
   std::printf("\n");
-  check("commit_reaches_74_and_0").expect(arrivals.count(74) && arrivals.count(0), "no arrival in cycle 74 or in cycle 0");
+  bool every = true;
+  for (int tb = 63; tb < STEP + 8; tb++) every = every && arrivals.count(tb % STEP);
+  check("commit_arrivals_63_to_7").expect(every, "a cycle from 63 to 7 without an arrival");
 }
 
 // RUN written in the commit cycle waits, RUN written in cycle 74 is taken.
