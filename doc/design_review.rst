@@ -289,13 +289,14 @@ Grown schedule
 
 Release 2.0 grows each tile to 13 lanes (six lane pairs and one lone lane),
 26 rows, 30 columns and 22 states at the same step of 75 clk_sol cycles. A
-solve now takes ``2C + Lp = 74`` cycles, so the last slot-2 result is written
-at the edge that ends cycle 5 of the next step, ``OUT_START`` and
+solve now takes ``2C + Lp = 74`` cycles, and its last slot-2 result is
+written at the edge that ends cycle 5 of the next step. ``OUT_START`` and
 ``INPUT_FETCH`` both move to 6, ``OUT_BANK`` to 21 and ``DAC_CAPTURE`` to 17.
-We read ``lunette_pkg``, the tile with its sequencer, results, register file
-and switch groups, the lanes and lane pairs, input formation, the output unit
-with its scaling and links, the commit crossing and the fault latch against
-the specification, and worked the cases below cycle by cycle. The RTL was not
+This is a change of the architecture, so it was read in the same way as the
+plan, against the requirements and the specification's schedule, by working
+concrete cases through ``lunette_pkg``, the tile with its sequencer, results,
+register file and switch groups, the lanes and lane pairs, input formation,
+the output unit, the commit crossing and the fault latch. The RTL was not
 changed.
 
 Where reading was not enough we ran a directed bench, ``tb/review_grown``. It
@@ -305,45 +306,45 @@ and compares every row result, export, code bank and DAC frame with a
 reference of the row values. The rows are whole numbers, so binary32 holds
 them exactly and the reference needs no rounding. Row 12, the lone lane's
 slot-1 row, is the current sense of a leg group and changes sign every step,
-so the topology alternates between two maps every step of every case. The
+so the topology alternates between two topologies in every case. The
 bench is not yet part of ``make test``.
 
-.. list-table:: Review bench, ``make -C tb/review_grown run`` at commit ddbd973 (RTL of 9f0ae4f)
+.. list-table:: Review bench, ``make -C tb/review_grown run`` at commit 2348e17 (RTL of 9f0ae4f)
    :header-rows: 1
 
    * - Check
      - Passed
      - Failed
    * - row results in the cycle the schedule gives, all 13 lanes together
-     - 1,122
+     - 1,194
      - 0
    * - row values against the reference, slot 1 and slot 2
-     - 14,290
+     - 15,226
      - 0
    * - exports, topologies, code banks and DAC frames against the reference
-     - 8,274
+     - 8,922
      - 0
    * - safe codes in every frame while tripped
      - 2,752
      - 0
    * - bank written to capture in clk_dac, 46.7 ns
-     - 460
+     - 478
      - 0
-   * - all checks, 464 steps
-     - 64,500
+   * - all checks, 482 steps
+     - 68,301
      - 0
 
 ``make -C tb/review_grown planted`` builds two copies with one planted fault
 each and fails unless the bench fails on both. Leaving the lone lane out of
-the DAC row ports gives 832 wrong codes, and loading the export one cycle
-late gives 527 wrong exports and 1,389 wrong rows.
+the DAC row ports gives 904 wrong codes, and loading the export one cycle
+late gives 563 wrong exports and 1,497 wrong rows.
 
 The budgets we recomputed from their definitions close. ``OUT_START`` is
 ``7 + 2 x 30 + 14 - 75 = 6``, ``INPUT_FETCH`` is ``max(4, 6) = 6`` and
 ``OUT_BANK`` is 21. The bank is written at the edge that ends cycle 21
-(293.3 ns), and the first clk_dac edge 40 ns later starts cycle 17 (340 ns),
-so the frame sync is low from clk_dac 18 to 44 and rises at the pin at
-900 ns. The gate-to-frame latency adds up to 2,924 ns as the specification
+(293.3 ns). The first clk_dac edge at least 40 ns later starts cycle 17
+(340 ns), so the frame sync is low from clk_dac 18 to 44 and rises at the
+pin at 900 ns. The gate-to-frame latency adds up to 2,924 ns as the specification
 gives (8 + 16 + 1,000 + 53.3 + 40 + 986.7 + 213.3 + 46.7 + 540 + 20), 76 ns
 under 3 µs. The bench has no gate sampler, so it shows the offsets and not
 the latency itself. The hazard margins are one edge from the last result to
@@ -366,7 +367,7 @@ columns and its preload is 32 addends, so the window stays below 2^71.
      - Covered by
      - Status
    * - W1
-     - The rule ``n1 >= 2`` is nowhere enforced. With column 1 reading row 25 (``n1 = 1``) and row 10, a slot-1 row, reading column 1 alone, column 1 samples row 25 at the edge that ends cycle 5, which is the edge that writes the slot-2 results. Row 10 of the solve of step 443 is then 30, row 25 of the solve before the last, where the specification gives 32. The slot-2 pass reads the same column 31 cycles later and gets 32, so one column holds two values in one solve. The tile takes any ``COLUMN`` table, and the model compiler at this commit places the slot-1 states first without a check, so a tile whose slot 1 holds twelve sense and output rows and one state gets ``n1 = 1`` (with no slot-1 state, column 0 reads a slot-2 row one edge before it is written).
+     - The rule ``n1 >= 2`` is nowhere enforced. With column 1 reading row 25 (``n1 = 1``) and row 10, a slot-1 row, reading column 1 alone, column 1 samples row 25 at the edge that ends cycle 5, which is the edge that writes the slot-2 results. Row 10 of the solve of step 461 is then 30, row 25 of the solve before the last, where the specification gives 32. The slot-2 pass reads the same column 30 cycles later and gets 32, so one column holds two values in one solve. The tile takes any ``COLUMN`` table, and the model compiler at this commit places the slot-1 states first without a check, so a tile whose slot 1 holds twelve sense and output rows and one state gets ``n1 = 1`` (with no slot-1 state, column 0 reads a slot-2 row one edge before it is written).
      - moderate
      - Not fixed. The model compiler stops with a layout error when ``n1 < 2``, or places zero-coefficient columns reading row 0 ahead of the slot-2 state columns. Such a tile holds at most 14 states, so the padding fits in 30 columns.
      - review bench ``n1_one_reads_older_row`` (7 solves, shows the hazard). Proposed: a compiler unit test whose slot 1 holds twelve sense rows, and a top-level scenario with slot-2 rows at state column ``n1 = 2``
@@ -375,13 +376,13 @@ columns and its preload is 32 addends, so the window stays below 2^71.
      - The interface document still describes tiles of 12 lanes and 28 columns. A ``GROUP[g].CONFIG`` naming row 12 is documented as refused and the grown tile takes it (the bench's sense row is row 12). A coefficient of lane 12 is documented as unmapped and is written and read back. Rows 24 and 25 are documented as reading +0.0 and ``ROW_MODE[24]`` and ``[25]`` as unmapped, and all four are live. ``COLUMNS`` of 29 or 30 is documented to set the overrun fault and runs without one. The top-level scenario ``columns_running`` writes 29 and expects a trip in the next step, so it fails against the grown image.
      - moderate
      - Not fixed. The interface document gives 13 lanes, rows 0 to 25, sense rows 0 to 12, lanes 0 to 12, room for 30 columns and an overrun above 30, and ``columns_running`` writes 31.
-     - review bench ``lone_lane_read_back``, ``access_lane_13_unmapped``, ``no_overrun`` over 460 steps at 30 columns and ``overrun_twice`` at 31. ``columns_running`` once it writes 31
+     - review bench ``lone_lane_read_back``, ``access_lane_13_unmapped``, ``no_overrun`` (588 running tile steps, most with 30 columns) and ``overrun_twice`` at 31. ``columns_running`` once it writes 31
      - open
    * - W3
      - The specification's section Fixed offsets says that the grown bank is written at 280 ns and captured at clk_dac 16 (320 ns), exactly two clk_dac cycles later, and that the frame ends 140 ns before the step, and the hazard table gives 280 ns and 320 ns. The RTL writes the bank at the edge that ends cycle 21 (293.3 ns) and captures it at the edge that starts clk_dac 17 (340 ns), 46.7 ns later, and the frame sync rises at clk_dac 44 (880 ns), 120 ns before the step ends. A capture at clk_dac 16, as the text has it, would come 26.7 ns after the write and break the two-cycle rule. The release figures of the same paragraph are wrong too: the bank is written at 240 ns, 40 ns or exactly two clk_dac cycles before its capture.
      - minor
      - Not fixed. The paragraph and the hazard table give 240 ns and 280 ns for the release, 293.3 ns and 340 ns (46.7 ns) after growth, and 120 ns. The schedule and latency tables already agree with the RTL.
-     - review bench ``bank_to_capture`` (46.7 ns on 460 steps) and ``frame_sync`` (low from clk_dac 18 to 44 on 924 frames)
+     - review bench ``bank_to_capture`` (46.7 ns on 478 steps) and ``frame_sync`` (low from clk_dac 18 to 44 in 996 group frames)
      - open
    * - W4
      - Other text still describes the release. The specification says that the grown tile is built by defining ``LUNETTE_GROWN`` and by ``make grown``, but the package fixes 13 lanes and 30 columns and no such target exists. It says that a fanout register serves a group of three lanes, but the sequencer builds four groups of ``ceil(13 / 4) = 4`` lanes, so three group registers drive four lanes each and the fourth drives the lone lane alone. It says that a source row or input row of 24 or more reads as +0.0, where the RTL has 26. In the RTL comments, input 7 leaves the multiplier in cycle 19 (it is 21) and the service port serves input rows from the cycle after ``COUNT_VALID`` (it is from ``INPUT_FETCH``, cycle 6).
@@ -394,28 +395,28 @@ columns and its preload is 32 addends, so the window stays below 2^71.
      - none
      - None needed.
      - review bench ``result_cycle``, ``export``, ``codes_value``, ``frame_code``
-     - passing, review bench at ddbd973
+     - passing, review bench at 2348e17
    * - W6
      - Both tiles take the same ``tb_sol``, so both exports load at the edge that ends cycle 6 and input 0 of either tile samples the other's at the edge that ends cycle 7, one edge later. The export select is registered in cycle 5 and input rows are requested from cycle 6, so the service port never serves two readers in one cycle.
      - none
      - None needed.
      - review bench, where row 0 of each tile copies the other's export every step, and the planted late export, which the bench catches
-     - passing, review bench at ddbd973
+     - passing, review bench at 2348e17
    * - W7
      - The lone lane rounds in its own row end and registers its result once more, so it delivers 14 cycles after its last column, in the same cycle as the pairs. Its rows reach every reader: row 25 at state column 2 (``n1 = 2``), rows 12, 24 and 25 as input rows, row 12 as the sense row, row 25 as the export, and rows 12 and 25 of both tiles on four DAC channels through the port of pair 6, which holds lane 12 alone. Its row modes, preloads and coefficient words (lane 12 at bits 16 to 13 of the address, lane 13 refused) behave as in a pair. A bad parity bit planted in its word for column 12 gives the tile parity fault in cycle 23 and the trip with ``FAULT`` 0x004.
      - none
      - None needed.
      - review bench ``results_together``, ``topology``, ``lone_lane_read_back``, ``lone_lane_parity``, and the planted lone-lane fault, which the bench catches
-     - passing, review bench at ddbd973
+     - passing, review bench at 2348e17
    * - W8
-     - Control in the last cycles of a step. Commits that reached clk_sol in each of cycles 63 to 74 and 0 to 7 were taken at the boundary the specification gives. Live writes landing in cycles 73 and 74 were taken by the commit at the next boundary, and one landing in cycle 0 waited for the next commit. A ``RUN`` of 0 landing in the commit cycle waited, and a ``RUN`` of 1 landing in cycle 74 started the tile. ``COLUMNS`` of 20 landing in cycle 1 applied to that step and 30 landing in cycle 2 to the next, and 13 columns ran on tile 1. A solver reset asserted in each of cycles 70 to 74 and 0 to 7 halted both tiles, cleared the exports, tripped with ``FAULT`` 0x100, refused ``RUN`` before ``COLUMNS`` and kept the coefficients, and the restart matched the reference.
+     - Control in the last cycles of a step. Commits that reached clk_sol in each of cycles 63 to 74 and 0 to 7 were taken at the next boundary, as the specification gives. Live writes landing in cycles 73 and 74 were taken by the commit at the next boundary, and one landing in cycle 0 waited for the next commit. A ``RUN`` of 0 landing in the commit cycle waited, and a ``RUN`` of 1 landing in cycle 74 started the tile. ``COLUMNS`` of 20 landing in cycle 1 applied to that step and 30 landing in cycle 2 to the next, and 13 columns ran on tile 1. A solver reset asserted in each of cycles 70 to 74 and 0 to 7 halted both tiles, cleared the exports, tripped with ``FAULT`` 0x100, refused ``RUN`` before ``COLUMNS`` and kept the coefficients, and the restart matched the reference.
      - none
      - None needed.
-     - review bench ``commit_at_boundary``, ``landing``, ``run_in_commit_cycle_waits``, ``run_in_cycle_74_taken``, ``reset_halts``, and the row values of every case
-     - passing, review bench at ddbd973
+     - review bench ``commit_at_boundary``, ``commit_arrivals_63_to_7``, ``landing``, ``run_in_commit_cycle_waits``, ``run_in_cycle_74_taken``, ``reset_halts``, and the row values of every case
+     - passing, review bench at 2348e17
    * - W9
-     - A tile with 31 columns overruns. ``COLUMNS`` of 31 landing in cycle 1 raises the overrun from the check in cycle 2, seen as the tile fault in cycle 4 and the trip in cycle 5. The slot-2 results of that solve land in cycle 7 of the next step, where the check still sees them missing, because the pending flag clears only at the edge that ends cycle 7. This gives the fault in cycle 9 and the trip in cycle 10 (133 ns), before that step's frame starts at 340 ns. Thirty columns raised no overrun in 460 steps.
+     - A tile with 31 columns overruns. ``COLUMNS`` of 31 landing in cycle 1 raises the overrun from the check in cycle 2, seen as the tile fault in cycle 4 and the trip in cycle 5. The slot-2 results of that solve land in cycle 7 of the next step, where the check still sees them missing, because the pending flag clears only at the edge that ends cycle 7. This gives the fault in cycle 9 and the trip in cycle 10 (133 ns), before that step's frame starts at 340 ns. Thirty columns raised no overrun in 588 running tile steps.
      - none
      - None needed.
      - review bench ``overrun_twice``, ``overrun_trip`` and ``frame_safe``
-     - passing, review bench at ddbd973
+     - passing, review bench at 2348e17
