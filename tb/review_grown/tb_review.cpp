@@ -797,10 +797,11 @@ void case_solver_reset(int at_cycle) {
   for (auto& solves : history) solves.erase(solves.lower_bound(step_of(reset_cycle)), solves.end());
   std::memset(last_rows, 0, sizeof last_rows);
   run_steps(2);
-  check("reset_halts").expect(top->running == 0 && export_of(0) == 0 && export_of(1) == 0 && top->trip,
-                              format("after a reset in cycle %d: running %d, export %08x %08x, trip %d",
+  check("reset_halts").expect(top->running == 0 && export_of(0) == 0 && export_of(1) == 0 && top->trip &&
+                                  (top->fault_sys & 0x3FF) == 0x100,
+                              format("after a reset in cycle %d: running %d, export %08x %08x, trip %d, FAULT %03x",
                                      cycle_of(reset_cycle), top->running, export_of(0), export_of(1),
-                                     top->trip));
+                                     top->trip, top->fault_sys));
   case_reset_and_refusal();
   for (int t = 0; t < 2; t++) load_tables(t, 30);
   wait_host();
