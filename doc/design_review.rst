@@ -344,17 +344,17 @@ The budgets we recomputed from their definitions close. ``OUT_START`` is
 ``OUT_BANK`` is 21. The bank is written at the edge that ends cycle 21
 (293.3 ns). The first clk_dac edge at least 40 ns later starts cycle 17
 (340 ns), so the frame sync is low from clk_dac 18 to 44 and rises at the
-pin at 900 ns. The gate-to-frame latency adds up to 2,924 ns as the specification
-gives (8 + 16 + 1,000 + 53.3 + 40 + 986.7 + 213.3 + 46.7 + 540 + 20), 76 ns
-under 3 µs. The bench has no gate sampler, so it shows the offsets and not
-the latency itself. The hazard margins are one edge from the last result to
-the export and the first DAC row read, two to an input row, one from the
-other tile's export to input 0, ``n1 - 1`` to the first slot-2 state
-column, 12 from the last column to the copy at the boundary and 4 from the
-copy to column 0, 4 from input 7 to column 19 and 15 from the sense bits to
-the group update. Thirty columns take 1,920 of the 2,048 coefficient words
-with column 31 of topology 0 left for the initial values, and a row of 31
-columns and its preload is 32 addends, so the window stays below 2^71.
+pin at 900 ns. The gate-to-frame latency adds up to 2,924 ns as the
+specification gives (8 + 16 + 1,000 + 53.3 + 40 + 986.7 + 213.3 + 46.7 +
+540 + 20), 76 ns under 3 µs. The bench has no gate sampler, so it shows the
+offsets and not the latency itself. The hazard margins are one edge from the
+last result to the export and the first DAC row read, two to an input row,
+one from the other tile's export to input 0, ``n1 - 1`` to the first slot-2
+state column, 12 from the last column to the copy at the boundary and 4 from
+the copy to column 0, 4 from input 7 to column 19 and 15 from the sense bits
+to the group update. Thirty columns take 1,920 of the 2,048 coefficient
+words with column 31 of topology 0 left for the initial values, and a row of
+31 columns and its preload is 32 addends, so the window stays below 2^71.
 
 .. list-table::
    :header-rows: 1
@@ -367,13 +367,13 @@ columns and its preload is 32 addends, so the window stays below 2^71.
      - Covered by
      - Status
    * - W1
-     - The rule ``n1 >= 2`` is nowhere enforced. With column 1 reading row 25 (``n1 = 1``) and row 10, a slot-1 row, reading column 1 alone, column 1 samples row 25 at the edge that ends cycle 5, which is the edge that writes the slot-2 results. Row 10 of the solve of step 461 is then 30, row 25 of the solve before the last, where the specification gives 32. The slot-2 pass reads the same column 30 cycles later and gets 32, so one column holds two values in one solve. The tile takes any ``COLUMN`` table, and the model compiler at this commit places the slot-1 states first without a check, so a tile whose slot 1 holds twelve sense and output rows and one state gets ``n1 = 1`` (with no slot-1 state, column 0 reads a slot-2 row one edge before it is written).
+     - The rule ``n1 >= 2`` is nowhere enforced. With column 1 reading row 25 (``n1 = 1``) and row 10, a slot-1 row, reading column 1 alone, column 1 samples row 25 at the edge that ends cycle 5, which is the edge that writes the slot-2 results. Row 10 of the solve of step 461 is then 30, row 25 of the solve before the last, where the rule that every column reads the previous solve gives 32. The slot-2 pass reads the same column 30 cycles later and gets 32, so one column holds two values in one solve. The tile takes any ``COLUMN`` table, and the model compiler at this commit places the slot-1 states first without a check, so a tile whose slot 1 holds twelve sense and output rows and one state gets ``n1 = 1`` (with no slot-1 state, column 0 reads a slot-2 row one edge before it is written).
      - moderate
      - Not fixed. The model compiler stops with a layout error when ``n1 < 2``, or places zero-coefficient columns reading row 0 ahead of the slot-2 state columns. Such a tile holds at most 14 states, so the padding fits in 30 columns.
      - review bench ``n1_one_reads_older_row`` (7 solves, shows the hazard). Proposed: a compiler unit test whose slot 1 holds twelve sense rows, and a top-level scenario with slot-2 rows at state column ``n1 = 2``
      - open
    * - W2
-     - The interface document still describes tiles of 12 lanes and 28 columns. A ``GROUP[g].CONFIG`` naming row 12 is documented as refused and the grown tile takes it (the bench's sense row is row 12). A coefficient of lane 12 is documented as unmapped and is written and read back. Rows 24 and 25 are documented as reading +0.0 and ``ROW_MODE[24]`` and ``[25]`` as unmapped, and all four are live. ``COLUMNS`` of 29 or 30 is documented to set the overrun fault and runs without one. The top-level scenario ``columns_running`` writes 29 and expects a trip in the next step, so it fails against the grown image.
+     - The interface document still describes tiles of 12 lanes and 28 columns. A ``GROUP[g].CONFIG`` naming row 12 is documented as refused and the grown tile takes it (the bench's sense row is row 12). A coefficient of lane 12 is documented as unmapped and is written and read back. Rows 24 and 25 are documented as reading +0.0 and ``ROW_MODE[24]`` and ``[25]`` as unmapped, and the grown tile uses all of them. ``COLUMNS`` of 29 or 30 is documented to set the overrun fault and runs without one. The top-level scenario ``columns_running`` writes 29 and expects a trip in the next step, so it fails against the grown image.
      - moderate
      - Not fixed. The interface document gives 13 lanes, rows 0 to 25, sense rows 0 to 12, lanes 0 to 12, room for 30 columns and an overrun above 30, and ``columns_running`` writes 31.
      - review bench ``lone_lane_read_back``, ``access_lane_13_unmapped``, ``no_overrun`` (588 running tile steps, most with 30 columns) and ``overrun_twice`` at 31. ``columns_running`` once it writes 31
