@@ -33,7 +33,6 @@ module review_top
   output logic [1:0][12:0] result_slot,
   output logic [1:0][12:0][31:0] result,
   output logic [1:0][4:0]  topology,
-  output logic [1:0]       solve_done,
   output logic [1:0][31:0] export_value,
   output logic [1:0][4:0]  out_row,
   output logic [15:0][15:0] codes,
@@ -113,7 +112,6 @@ module review_top
   assign result_slot     = {u_tile1.result_slot, u_tile0.result_slot};
   assign result          = {u_tile1.result, u_tile0.result};
   assign topology        = {u_tile1.topology, u_tile0.topology};
-  assign solve_done      = {u_tile1.solve_done, u_tile0.solve_done};
 
   // output unit and fault latch
   logic output_nan;

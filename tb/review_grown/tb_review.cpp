@@ -3,7 +3,6 @@
 #include "Vreview_top___024root.h"
 #include "verilated.h"
 
-#include <cinttypes>
 #include <cmath>
 #include <cstdarg>
 #include <cstdint>
@@ -11,7 +10,6 @@
 #include <cstdlib>
 #include <cstring>
 #include <deque>
-#include <functional>
 #include <map>
 #include <string>
 #include <vector>
@@ -21,7 +19,6 @@ namespace {
 constexpr int LANES = 13;
 constexpr int ROWS = 2 * LANES;
 constexpr int STEP = 75;
-constexpr int C_MAX = 30;
 constexpr int OUT_BANK = 21;
 
 uint32_t bits_of(float value) {
@@ -322,13 +319,10 @@ struct Access {
 std::deque<Access> queue;
 bool busy = false;
 Access current;
-long raised = -1;
 uint32_t last_read = 0;
 
 bool commit_request = false;
-bool commit_high = false;
 bool clear_request = false;
-bool clear_high = false;
 long rst_sol_until = -1;
 
 // frames on the DAC pins
@@ -536,7 +530,6 @@ void drive_host() {
   current = next;
   queue.pop_front();
   busy = true;
-  raised = cycle;
   top->host_valid = 1u << current.port;
   top->host_write = current.write;
   top->host_addr = current.address;
