@@ -309,7 +309,7 @@ slot-1 row, is the current sense of a leg group and changes sign every step,
 so the topology alternates between two topologies in every case. The
 bench is not yet part of ``make test``.
 
-.. list-table:: Review bench, ``make -C tb/review_grown run`` at commit ff3060a (RTL of 9f0ae4f)
+.. list-table:: Review bench, ``make -C tb/review_grown run`` at commit bb41f77 (RTL of 9f0ae4f)
    :header-rows: 1
 
    * - Check
@@ -395,28 +395,28 @@ words with column 31 of topology 0 left for the initial values, and a row of
      - none
      - None needed.
      - review bench ``result_cycle``, ``export``, ``codes_value``, ``frame_code``
-     - passing, review bench at ff3060a
+     - passing, review bench at bb41f77
    * - W6
      - Both tiles take the same ``tb_sol``, so both exports load at the edge that ends cycle 6 and input 0 of either tile samples the other's at the edge that ends cycle 7, one edge later. The export select is registered in cycle 5 and input rows are requested from cycle 6, so the service port never serves two readers in one cycle.
      - none
      - None needed.
      - review bench, where row 0 of each tile copies the other's export every step, and the planted late export, which the bench catches
-     - passing, review bench at ff3060a
+     - passing, review bench at bb41f77
    * - W7
      - The lone lane rounds in its own row end and registers its result once more, so it delivers 14 cycles after its last column, in the same cycle as the pairs. Its rows reach every reader: row 25 at state column 2 (``n1 = 2``), rows 12, 24 and 25 as input rows, row 12 as the sense row, row 25 as the export, and rows 12 and 25 of both tiles on four DAC channels through the port of pair 6, which holds lane 12 alone. Its row modes, preloads and coefficient words (lane 12 at bits 16 to 13 of the address, lane 13 refused) behave as in a pair. A bad parity bit planted in its word for column 12 gives the tile parity fault in cycle 23 and the trip with ``FAULT`` 0x004.
      - none
      - None needed.
      - review bench ``results_together``, ``topology``, ``lone_lane_read_back``, ``lone_lane_parity``, and the planted lone-lane fault, which the bench catches
-     - passing, review bench at ff3060a
+     - passing, review bench at bb41f77
    * - W8
      - Control in the last cycles of a step. Commits that reached clk_sol in each of cycles 63 to 74 and 0 to 7 were taken at the next boundary, as the specification gives. Live writes landing in cycles 73 and 74 were taken by the commit at the next boundary, and one landing in cycle 0 waited for the next commit. A ``RUN`` of 0 landing in the commit cycle waited, and a ``RUN`` of 1 landing in cycle 74 started the tile. ``COLUMNS`` of 20 landing in cycle 1 applied to that step and 30 landing in cycle 2 to the next, and 13 columns ran on tile 1. A solver reset asserted in each of cycles 70 to 74 and 0 to 7 halted both tiles, cleared the exports, tripped with ``FAULT`` 0x100, refused ``RUN`` before ``COLUMNS`` and kept the coefficients, and the restart matched the reference.
      - none
      - None needed.
      - review bench ``commit_at_boundary``, ``commit_arrivals_63_to_7``, ``landing``, ``run_in_commit_cycle_waits``, ``run_in_cycle_74_taken``, ``reset_halts``, and the row values of every case
-     - passing, review bench at ff3060a
+     - passing, review bench at bb41f77
    * - W9
      - A tile with 31 columns overruns. ``COLUMNS`` of 31 landing in cycle 1 raises the overrun from the check in cycle 2, seen as the tile fault in cycle 4 and the trip in cycle 5. The slot-2 results of that solve land in cycle 7 of the next step, where the check still sees them missing, because the pending flag clears only at the edge that ends cycle 7. This gives the fault in cycle 9 and the trip in cycle 10 (133 ns), before that step's frame starts at 340 ns. Thirty columns raised no overrun in 588 running tile steps.
      - none
      - None needed.
      - review bench ``overrun_twice``, ``overrun_trip`` and ``frame_safe``
-     - passing, review bench at ff3060a
+     - passing, review bench at bb41f77
