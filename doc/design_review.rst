@@ -391,7 +391,7 @@ words with column 31 of topology 0 left for the initial values, and a row of
      - reading only
      - open
    * - W5
-     - The last result of a 30-column solve is written at the edge that ends cycle 5. The export reads it at the edge that ends cycle 6, the first DAC row read (channels 0 and 8) at the same edge, input rows at the edge that ends cycle 7, and the overrun check looks in cycle 7. Every one of them sees the new rows.
+     - The last result of a 30-column solve is written at the edge that ends cycle 5. The export reads it at the edge that ends cycle 6, the first DAC row read (channels 0 and 8) at the same edge, input rows at the edge that ends cycle 7, and the overrun check looks in cycle 7. Every one of them sees the new rows. The copy at the boundary takes only the slot-1 rows, which are final from the edge that ends cycle 50.
      - none
      - None needed.
      - review bench ``result_cycle``, ``export``, ``codes_value``, ``frame_code``
