@@ -395,6 +395,73 @@ first edge that samples it. One is the least that works.
      - 2.7 clk_dac cycles
      - 2 clk_dac cycles
 
+Two margins of one edge are fixed by the hardware, and no image can break
+them while ``C <= 30``. The last slot-2 result of a 30-column solve is
+written at the edge that ends cycle 5 of the next step, and every reader of
+that step samples it at the edge that ends cycle 6 or later: the export and
+the first two DAC channels at the edge that ends cycle 6, an input whose
+operand a is a row (kind 2) at the edge that ends cycle 7. The other tile's
+export is registered at the edge that ends cycle 6, and input 0 samples it
+(operand a kind 1) at the edge that ends cycle 7. Every lane writes its
+results at ``Lp = 14``, the lone lane as well as a pair, and every reader's
+cycle is derived from ``C_max``, so the choice of export row, DAC rows and
+input rows moves none of these edges. A smaller ``C`` writes the results
+earlier. Only a solve of more than 30 columns writes them late, which the
+compiler refuses (rule C2 below) and the tile flags as an overrun.
+
+Compiler rules
+~~~~~~~~~~~~~~
+
+The model compiler checks every tile of a description against the rules
+below before it writes any file. A tile that breaks one stops the compile
+with a ``LayoutError`` whose message starts with ``tile T:`` (``T`` the tile
+index) and contains the text in the last column, with the numbers and the
+row name of the case. The compiler then exits with status 1 and writes no
+image and no case file for that description.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Limit
+     - Error text
+   * - R1
+     - every state, sense and output row has a row of its own, 26 in all
+     - ``N rows, at most 26``
+   * - R2
+     - sense rows and the states that a switch group reads are slot-1 rows
+       (0 to 12)
+     - ``N rows must be in slot 1``
+   * - R3
+     - a switch group word names no row of 13 or above
+     - ``sense row NAME is row R, not in slot 1``
+   * - C1
+     - at most 8 inputs, 16 live values, 4 switch groups and 32 topologies
+     - ``more than 8 inputs``, ``more than 16 live values``,
+       ``N switch groups, at most 4``, ``N topologies, at most 32``
+   * - C2
+     - ``C``, the states, the padding and the inputs, is at most 30
+     - ``N columns, at most 30``
+   * - C3
+     - a column that reads a slot-2 row (13 to 25) is column 2 or above,
+       which keeps the margin ``n1 - 1`` at one edge or more
+     - ``column K reads slot-2 row R before it is written``
+   * - C4
+     - input ``i`` is in column ``12 + i`` or above
+     - ``input I in column K, below column M`` (``M = 12 + I``)
+   * - C5
+     - the exported row is a row of the tile
+     - ``export NAME is not a row``
+
+The compiler places the states in row order, slot-1 rows first, and pads the
+columns up to 12 before the inputs, so C4 holds by construction and ``C`` is
+never below 13. C3 can only fail when slot 1 holds fewer than two states,
+for example a tile with 12 sense rows and one current read by a group,
+whose other states then go to slot 2. The tile itself refuses a group word
+of R3, a ``COLUMNS`` above 31 and ``RUN`` with fewer than 13 columns, and
+flags ``COLUMNS`` of 31 as an overrun. The other rules are the compiler's
+own.
+
 Lane pairs
 ~~~~~~~~~~
 
