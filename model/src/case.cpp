@@ -41,7 +41,8 @@ void fill_words(const json& list, uint32_t* out, size_t size,
 std::vector<std::vector<double>> matrix(const json& value,
                                         const std::string& where) {
   if (!value.is_array() || value.size() > size_t(kRows))
-    throw std::runtime_error(where + ": expected at most 24 rows");
+    throw std::runtime_error(where + ": expected at most " +
+                             std::to_string(kRows) + " rows");
   std::vector<std::vector<double>> out;
   for (size_t r = 0; r < value.size(); r++) {
     std::string row_where = where + "[" + std::to_string(r) + "]";
@@ -90,7 +91,8 @@ ReferenceTile reference_tile(const json& value, const std::string& where) {
 
   const json& initial = need(value, "initial", where);
   if (!initial.is_array() || initial.size() > size_t(kRows))
-    throw std::runtime_error(where + ".initial: expected at most 24 values");
+    throw std::runtime_error(where + ".initial: expected at most " +
+                             std::to_string(kRows) + " values");
   for (size_t r = 0; r < initial.size(); r++)
     tile.initial[r] = number(initial[r], where + ".initial");
 
@@ -194,7 +196,8 @@ CaseFile load_case(const std::string& path) {
     const json& rows = full_scale[size_t(t)];
     if (rows.is_null()) continue;
     if (!rows.is_array() || rows.size() > size_t(kRows))
-      throw std::runtime_error(path + ".full_scale: at most 24 rows per tile");
+      throw std::runtime_error(path + ".full_scale: at most " +
+                               std::to_string(kRows) + " rows per tile");
     for (size_t r = 0; r < rows.size(); r++)
       out.full_scale[t][r] = rows[r].is_null() ? 0.0 : number(rows[r], path);
   }

@@ -119,12 +119,12 @@ TEST(registers_field_masks) {
   CHECK_EQ(read(system, T1 + reg::group_voltage(3)), 0x3F800001u);
   write(system, T1 + reg::map(255), 0xFF);
   CHECK_EQ(read(system, T1 + reg::map(255)), 31u);
-  write(system, T1 + reg::row_mode(23), 7);
-  CHECK_EQ(read(system, T1 + reg::row_mode(23)), 3u);
+  write(system, T1 + reg::row_mode(25), 7);
+  CHECK_EQ(read(system, T1 + reg::row_mode(25)), 3u);
   write(system, reg::kOutput + reg::dac_source(9), 0xFF);
   CHECK_EQ(read(system, reg::kOutput + reg::dac_source(9)), 0x3Fu);
-  write(system, T1 + reg::coefficient(11, 2047), 0xDEADBEEF);
-  CHECK_EQ(read(system, T1 + reg::coefficient(11, 2047)), 0xDEADBEEFu);
+  write(system, T1 + reg::coefficient(12, 2047), 0xDEADBEEF);
+  CHECK_EQ(read(system, T1 + reg::coefficient(12, 2047)), 0xDEADBEEFu);
 }
 
 TEST(coefficient_write_to_running_tile_rejected) {
@@ -436,7 +436,7 @@ TEST(faults_latch_trip_and_clear) {
   step(system);
   write(system, reg::kControl, 1u << kClearTrip);
 
-  // overrun above 28 columns
+  // overrun above 30 columns
   write(system, T1 + reg::live(0), 0);
   write(system, reg::kControl, 1u << kCommit);
   write(system, T1 + reg::kColumns, 31);
@@ -444,7 +444,7 @@ TEST(faults_latch_trip_and_clear) {
   write(system, reg::kControl, 1u << kCommit);
   CHECK_EQ(step(system).faults, 1u << (kOverrun0 + 1));
   CHECK_EQ(step(system).faults, 1u << (kOverrun0 + 1));
-  write(system, T1 + reg::kColumns, 28);
+  write(system, T1 + reg::kColumns, 30);
   write(system, reg::kControl, 1u << kClearTrip);
   // the last step with 31 columns still has its results missing
   CHECK_EQ(step(system).faults, 1u << (kOverrun0 + 1));

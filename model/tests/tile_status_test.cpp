@@ -40,14 +40,14 @@ uint32_t group_word(unsigned current, unsigned low, unsigned high) {
 
 TEST(sense_row_outside_slot_one_refused) {
   System system;
-  write(system, T0 + reg::group_config(1), group_word(11, 3, 0));
-  CHECK_EQ(read(system, T0 + reg::group_config(1)), group_word(11, 3, 0));
+  write(system, T0 + reg::group_config(1), group_word(12, 3, 0));
+  CHECK_EQ(read(system, T0 + reg::group_config(1)), group_word(12, 3, 0));
 
-  const uint32_t outside[] = {group_word(12, 0, 0), group_word(0, 23, 0),
+  const uint32_t outside[] = {group_word(13, 0, 0), group_word(0, 25, 0),
                               group_word(0, 0, 31)};
   for (uint32_t word : outside) {
     CHECK(system.write(T0 + reg::group_config(1), word).error);
-    CHECK_EQ(read(system, T0 + reg::group_config(1)), group_word(11, 3, 0));
+    CHECK_EQ(read(system, T0 + reg::group_config(1)), group_word(12, 3, 0));
   }
 
   // thresholds are plain words
@@ -95,28 +95,28 @@ TEST(tile_status_sticky_until_start) {
 TEST(overrun_in_the_step_of_the_solve) {
   System system;
   write(system, reg::kControl, 1u << kClearTrip);
-  write(system, T1 + reg::kColumns, 28);
+  write(system, T1 + reg::kColumns, 30);
   run(system, T1, true);
   step(system);
   CHECK_EQ(step(system).faults, 0u);
 
-  // a COLUMNS change above 28 trips in the step that solves with it
-  write(system, T1 + reg::kColumns, 29);
+  // a COLUMNS change above 30 trips in the step that solves with it
+  write(system, T1 + reg::kColumns, 31);
   StepOutputs out = step(system);
   CHECK_EQ(out.faults, 1u << (kOverrun0 + 1));
   CHECK_EQ(read(system, T1 + reg::kTileStatus) & kStatusFaults, 0x2u);
 
   // its last results are still missing at the next step's check
-  write(system, T1 + reg::kColumns, 28);
+  write(system, T1 + reg::kColumns, 30);
   write(system, reg::kControl, 1u << kClearTrip);
   CHECK_EQ(step(system).faults, 1u << (kOverrun0 + 1));
   write(system, reg::kControl, 1u << kClearTrip);
   CHECK_EQ(step(system).faults, 0u);
 
   // a step that halts the tile does not check the previous solve
-  write(system, T1 + reg::kColumns, 30);
+  write(system, T1 + reg::kColumns, 31);
   CHECK_EQ(step(system).faults, 1u << (kOverrun0 + 1));
-  write(system, T1 + reg::kColumns, 28);
+  write(system, T1 + reg::kColumns, 30);
   run(system, T1, false);
   write(system, reg::kControl, 1u << kClearTrip);
   CHECK_EQ(step(system).faults, 0u);

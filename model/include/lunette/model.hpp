@@ -12,7 +12,7 @@ namespace lunette {
 using int128 = __int128;
 
 constexpr int kTiles = 2;
-constexpr int kLanes = 12;
+constexpr int kLanes = 13;
 constexpr int kRows = 2 * kLanes;
 constexpr int kInputs = 8;
 constexpr int kGroups = 4;
@@ -21,7 +21,7 @@ constexpr int kLive = 16;
 constexpr int kChannels = 16;
 constexpr int kMapKeys = 256;
 constexpr int kColumnSlots = 32;
-constexpr unsigned kColumnLimit = 28;
+constexpr unsigned kColumnLimit = 30;
 constexpr int kCoefficientWords = 2048;
 constexpr int kLaneLatency = 14;
 constexpr int kStepCycles = 75;
