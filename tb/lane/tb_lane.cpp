@@ -479,6 +479,22 @@ void directed(Bench& bench) {
   bench.step(7, 4, {0x7F800000, kOne, kOne, f(4.0f)}, false, "special operands");
   bench.step(7, 1, {0xFFFFFFFF}, false, "NaN operand alone");
 
+  // both slots at C_max = 30 columns, the longest rows of a step, with
+  // the previous results fed back as the first operands
+  std::vector<uint32_t> wide[2];
+  for (unsigned c = 0; c < 30; c++) {
+    wide[0].push_back(make_float(c % 3 == 0, 112 + c % 9, 0x5A5A5 * (c + 1)));
+    wide[1].push_back(make_float(c % 4 == 1, 118 - c % 7, 0x3C3C3 * (c + 3)));
+  }
+  load_row(bench, 13, 0, wide[0]);
+  load_row(bench, 13, 1, wide[1]);
+  bench.set_modes(kKeepState | kFeedback, kFeedback);
+  for (int k = 0; k < 40; k++) {
+    std::vector<uint32_t> operand = {bench.last_result(0), bench.last_result(1)};
+    for (int c = 2; c < 30; c++) operand.push_back(make_float(c & 1, 126 + c % 4, 0x1234 * k));
+    bench.step(13, 30, operand, false, "30 columns in both slots");
+  }
+
   // slow state with A - I and feedback
   load_row(bench, 8, 0, {f(-1.493e-7f)});
   load_row(bench, 8, 1, {f(-1.493e-7f)});
@@ -580,7 +596,7 @@ void random_phase(Bench& bench, std::mt19937_64& random, int steps) {
     }
   }
 
-  int columns = 28;
+  int columns = 30;
   unsigned previous_topology = 0;
   std::vector<uint32_t> previous_operand;
   for (int k = 0; k < steps; k++) {
