@@ -295,7 +295,9 @@ cycle ``c + 5`` and samples it at the edge that ends that cycle, so input
 input below column 12 and input ``i`` no lower than column ``12 + i``, which
 leaves a margin of ``10 - INPUT_FETCH`` edges, 6 in the release and 4 after
 growth. It fills the gap with columns that read row 0 against zero
-coefficients.
+coefficients. A circuit description can ask for more of these padding columns
+(``columns``, one count or null per tile), so that a small circuit runs the
+full 30-column step, as the 32-topology case does.
 
 All ``2L`` rows are scheduled. State rows, sense rows and exported rows share
 them, so a tile holds at most ``2L`` minus its sense and output rows of
@@ -415,9 +417,10 @@ Compiler rules
 The model compiler checks every tile of a description against the rules
 below before it writes any file. A tile that breaks one stops the compile
 with a ``LayoutError`` whose message starts with ``tile T:`` (``T`` the tile
-index) and contains the text in the last column, with the numbers and the
-row name of the case. The compiler then exits with status 1 and writes no
-image and no case file for that description.
+index) and ends with the text in the last column and the rule in
+parentheses, with the numbers and the row name of the case (for example
+``tile 1: 31 columns, at most 30 (rule C2)``). The compiler then exits with
+status 1 and writes no image and no case file for that description.
 
 .. list-table::
    :header-rows: 1

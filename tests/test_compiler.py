@@ -14,7 +14,7 @@ sys.path.insert(0, os.path.join(REPOSITORY, "tools"))
 import lunette_compile  # noqa: E402
 from lunette import accuracy, bitexact, circuits, simulate  # noqa: E402
 from lunette.expm import discretize, expm  # noqa: E402
-from lunette.tile import Group, LayoutError, Tile, Topology  # noqa: E402
+from lunette.tile import COLUMN_LIMIT, LANES, ROWS, Group, LayoutError, Tile, Topology  # noqa: E402
 
 CASES = os.path.join(REPOSITORY, "tests", "cases")
 CIRCUITS = sorted(glob.glob(os.path.join(CASES, "circuits", "*.json")))
@@ -93,7 +93,7 @@ def test_image_layout(path):
     for t, tile in enumerate(registers.tile):
         reference = case["reference"][t]
         columns = tile["columns"]
-        assert 1 <= columns <= 28
+        assert 13 <= columns <= COLUMN_LIMIT
         sources = [tile["column"][c] for c in range(columns)]
         assert sources == reference["columns"]
         first_input = next(c for c, s in enumerate(sources) if s & 0x20)
@@ -103,7 +103,9 @@ def test_image_layout(path):
         inputs = sources[first_input:]
         assert all(s & 0x20 for s in inputs)
         assert sources[width:first_input] == [0] * (first_input - width)
-        assert states == sorted(states, key=lambda r: r >= 12)
+        assert states == sorted(states, key=lambda r: r >= LANES)
+        assert all(c >= 2 for c, s in enumerate(sources) if LANES <= s < ROWS)
+        assert all(c >= 12 + (s & 7) for c, s in enumerate(sources) if s & 0x20)
         for row in states:
             assert tile["row_mode"][row] & 1, f"state row {row} does not keep its state"
 
@@ -111,12 +113,12 @@ def test_image_layout(path):
             config = tile["group"][32 * g]
             if config & 3:
                 for shift in (8, 16, 24):
-                    assert (config >> shift) & 0x1F < 12, "sense row outside slot 1"
+                    assert (config >> shift) & 0x1F < LANES, "sense row outside slot 1"
 
         topologies = len(reference["topologies"])
         assert max(tile["map"][k] for k in range(256)) < topologies
         written = tile["coefficient"]
-        for lane in range(12):
+        for lane in range(LANES):
             for slot in range(2):
                 assert lane * 2048 + (slot << 5) + 31 in written
                 for topology in range(topologies):
@@ -163,11 +165,11 @@ def test_live_load_enters_through_an_input():
     assert case["events"] == [{"step": 50000, "writes": ["W 00100404 3e4ccccd", "C"]}]
 
 
-def test_full_tile_uses_every_row_column_and_input():
+def test_full_tile_uses_20_states_and_every_input():
     case = load_case("full_tile")
     a_kinds, b_kinds = set(), set()
     for reference in case["reference"]:
-        assert all(reference["row_names"]), "a row of the tile is left unused"
+        assert len([n for n in reference["row_names"] if n]) == 24
         assert len(reference["columns"]) == 28
         assert len(reference["topologies"]) == 24
         assert [g["config"] & 3 for g in reference["groups"]].count(0) == 0
@@ -178,7 +180,7 @@ def test_full_tile_uses_every_row_column_and_input():
             b_kinds.add((word >> 8) & 7)
         sense_rows = {(g["config"] >> shift) & 0x1F
                       for g in reference["groups"] for shift in (8, 16, 24)}
-        assert max(sense_rows) < 12
+        assert max(sense_rows) < LANES
     assert a_kinds == {0, 1, 2}
     assert b_kinds == {0, 1, 2, 3, 4}
     assert case["reference"][0]["row_names"][case["reference"][0]["export"]] == "i_link"
@@ -189,7 +191,7 @@ def test_full_tile_link_splits_the_link():
     case = load_case("full_tile_link")
     names = case["reference"][1]["row_names"]
     assert [n for n in names if n.startswith("v_dc")] == [f"v_dc{k}" for k in range(6)] + ["v_dc"]
-    assert all(names)
+    assert len([n for n in names if n]) == 24
 
 
 # bad descriptions
@@ -218,6 +220,97 @@ def test_more_than_32_topologies_are_refused():
     tile.layout()
     with pytest.raises(LayoutError, match="36 topologies"):
         tile.topologies()
+
+
+def tile_of(states, senses=(), inputs=0, groups=()):
+    tile = Tile(0)
+    for name in states:
+        tile.add_state(name)
+    tile.senses = list(senses)
+    for k in range(inputs):
+        tile.add_input(f"u_{k}", ("live", tile.add_live("one", 1.0)), ("one",))
+    tile.groups = list(groups)
+    return tile
+
+
+def test_22_states_and_8_inputs_fill_30_columns():
+    tile = tile_of([f"x_{k}" for k in range(22)], inputs=8)
+    rows, sources = tile.layout()
+    assert len(sources) == COLUMN_LIMIT == 30
+    assert sources[:22] == list(range(22))
+    assert sources[22:] == [0x20 | i for i in range(8)]
+    assert rows[12] == "x_12" and rows[13] == "x_13" and rows[25] == ""
+
+
+def test_more_than_26_rows_are_refused():
+    tile = tile_of([f"x_{k}" for k in range(20)], senses=["a", "b", "c", "d", "e", "f", "g"])
+    with pytest.raises(LayoutError, match=r"^tile 0: 27 rows, at most 26 \(rule R1\)$"):
+        tile.layout()
+
+
+def test_more_than_30_columns_are_refused():
+    tile = tile_of([f"x_{k}" for k in range(23)], inputs=8)
+    with pytest.raises(LayoutError, match=r"^tile 0: 31 columns, at most 30 \(rule C2\)$"):
+        tile.layout()
+
+
+def test_slot_two_row_in_column_1_is_refused():
+    # a group current and 12 sense rows fill slot 1, so state column 1 reads row 13
+    senses = [f"s_{k}" for k in range(12)]
+    group = Group("leg", 0, "i_0", "s_0", "s_1", 0.1, 1.0)
+    tile = tile_of(["i_0", "x_1", "x_2"], senses=senses, inputs=1, groups=[group])
+    with pytest.raises(LayoutError, match=r"^tile 0: column 1 reads slot-2 row 13 before it "
+                                          r"is written \(rule C3\)$"):
+        tile.layout()
+
+    # with two slot-1 states first, the same rows pass
+    tile = tile_of(["i_0", "x_1", "x_2"], senses=senses[:11], inputs=1, groups=[group])
+    rows, sources = tile.layout()
+    assert sources[:3] == [0, 1, 13]
+
+
+def test_input_below_its_earliest_column_is_refused():
+    tile = tile_of(["x_0"], inputs=4)
+    tile.layout()
+    tile.column_sources = [0] * 10 + [0x20, 0x21, 0x22, 0x23]
+    with pytest.raises(LayoutError, match=r"^tile 0: input 0 in column 10, below column 12 "
+                                          r"\(rule C4\)$"):
+        tile.check_schedule()
+    tile.column_sources = [0] * 12 + [0x20, 0x21, 0x23, 0x22]
+    with pytest.raises(LayoutError, match=r"input 3 in column 14, below column 15"):
+        tile.check_schedule()
+    tile.column_sources = [0] * 12 + [0x20, 0x21, 0x22, 0x23]
+    tile.check_schedule()
+
+
+def test_export_of_a_missing_row_is_refused():
+    tile = tile_of(["x_0"], inputs=1)
+    tile.export = "v_dc"
+    with pytest.raises(LayoutError, match=r"^tile 0: export v_dc is not a row \(rule C5\)$"):
+        tile.layout()
+
+
+def test_padding_asked_by_the_description():
+    tile = tile_of(["x_0", "x_1"], inputs=2)
+    tile.column_count = 30
+    rows, sources = tile.layout()
+    assert sources == [0, 1] + [0] * 26 + [0x20, 0x21]
+    tile.column_count = 13
+    with pytest.raises(LayoutError, match="13 columns asked, the layout needs 14"):
+        tile.layout()
+
+
+def test_compiler_writes_nothing_on_a_broken_rule(tmp_path):
+    description = json.load(open(os.path.join(CASES, "circuits", "all_topologies.json")))
+    description["columns"] = [31, None]
+    path = tmp_path / "wide.json"
+    path.write_text(json.dumps(description))
+    compiler = os.path.join(REPOSITORY, "tools", "lunette_compile.py")
+    result = subprocess.run([sys.executable, compiler, str(path), "--output", str(tmp_path)],
+                            capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "tile 0: 31 columns, at most 30 (rule C2)" in result.stderr
+    assert sorted(os.listdir(tmp_path)) == ["wide.json"]
 
 
 def test_missing_parameter_is_refused(tmp_path):

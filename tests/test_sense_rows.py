@@ -28,7 +28,7 @@ def tile_from(path):
 
 def test_sense_rows_beyond_slot_one_are_refused():
     tile = tile_from(os.path.join(CASES, "bad", "sense_outside_slot_one.json"))
-    with pytest.raises(LayoutError, match="13 rows must be in slot 1"):
+    with pytest.raises(LayoutError, match="14 rows must be in slot 1"):
         tile.layout()
 
 
@@ -42,7 +42,7 @@ def test_group_word_with_a_slot_two_row_is_refused():
 
     # a layout that moved a sense row into slot 2 must not reach the image
     tile.row_of["v_sw_high"] = LANES
-    with pytest.raises(LayoutError, match="sense row v_sw_high is row 12, not in slot 1"):
+    with pytest.raises(LayoutError, match="sense row v_sw_high is row 13, not in slot 1"):
         image.group_fields(tile)
 
 

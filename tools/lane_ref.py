@@ -176,7 +176,7 @@ def random_operand(generator, spread, center=127):
     return (sign << 31) | (exponent << 23) | generator.getrandbits(23)
 
 
-def random_row(generator, columns=28, spread=12, center=127):
+def random_row(generator, columns=30, spread=12, center=127):
     coefficients = [random_operand(generator, spread, center) for _ in range(columns)]
     operands = [random_operand(generator, spread, center) for _ in range(columns)]
     if columns > 1 and generator.random() < 0.3:

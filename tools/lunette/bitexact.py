@@ -7,6 +7,7 @@ import numpy as np
 
 from . import binary32
 from .simulate import SINE_OFFSETS, apply_writes, events_by_step, update_group, windows
+from .tile import INITIAL_COLUMN, LANES, ROWS
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 import lane_ref  # noqa: E402
@@ -56,7 +57,7 @@ class Registers:
             tile["export"] = data & 0x1F
         elif 0x100 <= offset < 0x180:
             tile["column"][(offset - 0x100) >> 2] = data
-        elif 0x200 <= offset < 0x260:
+        elif 0x200 <= offset < 0x200 + 4 * ROWS:
             tile["row_mode"][(offset - 0x200) >> 2] = data
         elif 0x300 <= offset < 0x320:
             tile["input"][(offset - 0x300) >> 2] = data
@@ -77,7 +78,7 @@ class TileModel:
         self.registers = registers
         self.columns = registers["columns"]
         self.sources = [registers["column"][c] for c in range(self.columns)]
-        self.modes = [registers["row_mode"].get(r, 0) for r in range(24)]
+        self.modes = [registers["row_mode"].get(r, 0) for r in range(ROWS)]
         self.inputs = []
         for i in range(8):
             word = registers["input"].get(i, 3)
@@ -101,8 +102,8 @@ class TileModel:
         if topology not in self.rows_terms:
             table = []
             memory = self.registers["coefficient"]
-            for r in range(24):
-                lane, slot = r % 12, r // 12
+            for r in range(ROWS):
+                lane, slot = r % LANES, r // LANES
                 base = lane * 2048 + (topology << 6) + (slot << 5)
                 table.append([(c, memory.get(base + c, 0)) for c in range(self.columns)
                               if memory.get(base + c, 0) & 0x7FFFFFFF])
@@ -111,11 +112,11 @@ class TileModel:
 
     def start(self, live):
         memory = self.registers["coefficient"]
-        self.rows = [0] * 24
-        self.preload = [(0, 0)] * 24
-        for r in range(24):
-            lane, slot = r % 12, r // 12
-            word = memory.get(lane * 2048 + (slot << 5) + 31, 0)
+        self.rows = [0] * ROWS
+        self.preload = [(0, 0)] * ROWS
+        for r in range(ROWS):
+            lane, slot = r % LANES, r // LANES
+            word = memory.get(lane * 2048 + (slot << 5) + INITIAL_COLUMN, 0)
             self.finish_row(r, lane_ref.run_row([word], [ONE]))
         self.states = [g["initial_state"] for g in self.groups]
         self.phase = 0
@@ -128,8 +129,11 @@ class TileModel:
         self.preload[r] = lane_ref.next_preload(row["window"], row["coarse"], row["residual"],
                                                 row["overflow"], keep, feedback)
 
+    def row(self, r):
+        return self.rows[r] if r < ROWS else 0
+
     def value(self, r):
-        return binary32.value(self.rows[r])
+        return binary32.value(self.row(r))
 
     def corrected(self, counts, leg):
         for group in self.groups:
@@ -149,7 +153,7 @@ class TileModel:
 
         inputs = []
         for a_kind, a_index, b_kind, b_index, b_second in self.inputs:
-            a = (self.live[a_index], imported, self.rows[a_index & 0x1F], 0)[a_kind]
+            a = (self.live[a_index] if a_index < 16 else 0, imported, self.row(a_index), 0)[a_kind]
             if b_kind == 0:
                 b = ONE
             elif b_kind == 1:
@@ -165,7 +169,7 @@ class TileModel:
             self.fault |= fault
             inputs.append(product)
 
-        vector = [inputs[s & 7] if s & 0x20 else self.rows[s & 0x1F] for s in self.sources]
+        vector = [inputs[s & 7] if s & 0x20 else self.row(s & 0x1F) for s in self.sources]
         previous = self.rows
         self.rows = list(previous)
         for r, terms in enumerate(self.terms(topology)):
@@ -180,7 +184,7 @@ class TileModel:
 
 
 def run(case, image_text, steps=None, chunk=5000):
-    """Row bits of both tiles after every step, shape (steps, 2, 24). Step 0 is the initial step."""
+    """Row bits of both tiles after every step, shape (steps, 2, ROWS). Step 0 is the initial step."""
     steps = case["steps"] if steps is None else steps
     registers = Registers()
     for write in parse_image(image_text):
@@ -196,7 +200,7 @@ def run(case, image_text, steps=None, chunk=5000):
 
     table = [binary32.bits(v) for v in binary32.sine_table()]
     events = events_by_step(case)
-    trace = np.zeros((steps, 2, 24), dtype=np.uint32)
+    trace = np.zeros((steps, 2, ROWS), dtype=np.uint32)
     topologies = np.zeros((steps, 2), dtype=np.uint8)
     trace[0] = [tile.rows for tile in tiles]
     for step, counts in windows(case, steps, chunk):
@@ -204,7 +208,7 @@ def run(case, image_text, steps=None, chunk=5000):
             apply_writes(live, phase_steps, events[step])
         if step == 0:
             continue
-        exports = [tile.rows[tile.registers["export"]] for tile in tiles]
+        exports = [tile.row(tile.registers["export"]) for tile in tiles]
         for t, tile in enumerate(tiles):
             topologies[step, t] = tile.step(counts, exports[1 - t], table, phase_steps[t])
             trace[step, t] = tile.rows

@@ -35,6 +35,8 @@ class Circuit:
         self.dac = []
         self.reference_rounded = False
         self.keep_sums = bool(self.parameters.get("keep_row_sums", False))
+        for tile, count in zip(self.tiles, description.get("columns", [])):
+            tile.column_count = count
 
     def parameter(self, name, default=None):
         if name in self.parameters:

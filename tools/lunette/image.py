@@ -102,12 +102,13 @@ def group_fields(tile):
     # The tile refuses a group word whose sense row lies outside slot 1, so a
     # layout that got one there must stop here rather than leave a failed write.
     if len(tile.groups) > GROUPS:
-        raise LayoutError(f"tile {tile.index}: {len(tile.groups)} switch groups, at most {GROUPS}")
+        raise LayoutError(f"tile {tile.index}: {len(tile.groups)} switch groups, "
+                          f"at most {GROUPS} (rule C1)")
     for group in tile.groups:
         for name in (group.current, group.low, group.high):
             if tile.row_of[name] >= LANES:
                 raise LayoutError(f"tile {tile.index}: sense row {name} is row "
-                                  f"{tile.row_of[name]}, not in slot 1")
+                                  f"{tile.row_of[name]}, not in slot 1 (rule R3)")
     fields = []
     for group in tile.groups:
         fields.append({

@@ -5,6 +5,7 @@ import math
 import numpy as np
 
 from . import binary32
+from .tile import ROWS
 
 SAMPLES = 125
 SAMPLE_NS = 8
@@ -108,10 +109,10 @@ class TileRun:
         self.matrices = [None] * 32
         for topology in reference["topologies"]:
             self.matrices[topology["index"]] = np.hstack(
-                [np.array(topology["a_minus_i"]).reshape(24, -1),
-                 np.array(topology["b"]).reshape(24, -1)])
+                [np.array(topology["a_minus_i"]).reshape(ROWS, -1),
+                 np.array(topology["b"]).reshape(ROWS, -1)])
         # padding columns (zero coefficients, ahead of the inputs) are left out
-        widths = [len(np.array(t["a_minus_i"]).reshape(24, -1)[0]) for t in reference["topologies"]]
+        widths = [len(np.array(t["a_minus_i"]).reshape(ROWS, -1)[0]) for t in reference["topologies"]]
         states = widths[0] if widths else 0
         columns = reference["columns"]
         first_input = next((c for c, s in enumerate(columns) if s & 0x20), len(columns))
@@ -204,13 +205,13 @@ def windows(case, steps, chunk):
 
 
 def run(case, steps=None, chunk=5000):
-    """Rows of both tiles after every step, shape (steps, 2, 24). Row 0 holds the initial values."""
+    """Rows of both tiles after every step, shape (steps, 2, ROWS). Row 0 holds the initial values."""
     steps = case["steps"] if steps is None else steps
     runs = [TileRun(reference) for reference in case["reference"]]
     table = binary32.sine_table()
     events = events_by_step(case)
 
-    trace = np.zeros((steps, len(runs), 24))
+    trace = np.zeros((steps, len(runs), ROWS))
     trace[0] = [r.rows for r in runs]
     for step, counts in windows(case, steps, chunk):
         if step in events:

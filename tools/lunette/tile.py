@@ -8,13 +8,15 @@ import numpy as np
 from . import binary32
 from .expm import discretize
 
-LANES = 12
+LANES = 13
 ROWS = 2 * LANES
 INPUTS = 8
 GROUPS = 4
 LIVE_VALUES = 16
-COLUMN_LIMIT = 28
+COLUMN_LIMIT = 30
 INPUT_FIRST_COLUMN = 12
+# the first column that may read a slot-2 row, n1 >= 2
+SLOT_TWO_FIRST_COLUMN = 2
 INITIAL_COLUMN = 31
 STEP = 1e-6
 COUNT_SCALE = 1.0 / 125.0
@@ -77,6 +79,7 @@ class Tile:
         self.initial = {}
         self.feedback = {}
         self.full_scale = {}
+        self.column_count = None
         self.topology = lambda states: Topology({}, {})
 
     # description
@@ -84,7 +87,8 @@ class Tile:
     def add_live(self, name, number):
         if name not in self.live:
             if len(self.live) >= LIVE_VALUES:
-                raise LayoutError(f"tile {self.index}: more than {LIVE_VALUES} live values")
+                raise LayoutError(f"tile {self.index}: more than {LIVE_VALUES} live values "
+                                  f"(rule C1)")
             self.live[name] = (len(self.live), number)
         return name
 
@@ -97,7 +101,7 @@ class Tile:
 
     def add_input(self, name, a, b, scale=1.0):
         if len(self.inputs) >= INPUTS:
-            raise LayoutError(f"tile {self.index}: more than {INPUTS} inputs")
+            raise LayoutError(f"tile {self.index}: more than {INPUTS} inputs (rule C1)")
         self.inputs.append(Input(name, a, b, scale))
 
     # layout
@@ -110,6 +114,10 @@ class Tile:
             if name not in self.states and name not in self.senses:
                 raise LayoutError(f"tile {self.index}: sense row {name} is not defined")
 
+        total = len(self.states) + len(self.senses) + len(self.outputs)
+        if total > ROWS:
+            raise LayoutError(f"tile {self.index}: {total} rows, at most {ROWS} (rule R1)")
+
         # States read by the switch groups (currents, and capacitor voltages
         # used as a blocked leg's terminal) must sit in slot 1.
         group_rows = set(current_rows + sense_rows)
@@ -117,14 +125,13 @@ class Tile:
         rest = [s for s in self.states if s not in group_rows]
         slot_one = first + list(self.senses)
         if len(slot_one) > LANES:
-            raise LayoutError(f"tile {self.index}: {len(slot_one)} rows must be in slot 1")
+            raise LayoutError(f"tile {self.index}: {len(slot_one)} rows must be in slot 1 "
+                              f"(rule R2)")
         room = LANES - len(slot_one)
         slot_one = first + rest[:room] + list(self.senses)
         slot_two = rest[room:]
         for name in self.outputs:
             (slot_two if len(slot_two) < LANES else slot_one).append(name)
-        if len(slot_one) > LANES:
-            raise LayoutError(f"tile {self.index}: more than {ROWS} rows")
 
         rows = slot_one + [""] * (LANES - len(slot_one)) + slot_two
         rows += [""] * (ROWS - len(rows))
@@ -138,17 +145,48 @@ class Tile:
         # Input formation finishes at solve cycle 12, so inputs are never read
         # in an earlier column. Padding columns read row 0 with zero coefficients.
         self.padding = max(0, INPUT_FIRST_COLUMN - len(state_columns))
+        laid_out = len(state_columns) + self.padding + len(used_inputs)
+        if self.column_count is not None:
+            if self.column_count < laid_out:
+                raise LayoutError(f"tile {self.index}: {self.column_count} columns asked, "
+                                  f"the layout needs {laid_out}")
+            self.padding += self.column_count - laid_out
         self.column_sources = ([self.row_of[s] for s in state_columns]
                                + [0] * self.padding
                                + [0x20 | i for i in used_inputs])
-        if len(self.column_sources) > COLUMN_LIMIT:
-            raise LayoutError(f"tile {self.index}: {len(self.column_sources)} columns, "
-                              f"the tile reads at most {COLUMN_LIMIT}")
+        self.check_schedule()
+        return rows, self.column_sources
+
+    def check_schedule(self):
+        """Rules of the grown schedule on the rows and the column table."""
         for group in self.groups:
             for name in (group.current, group.low, group.high):
                 if self.row_of[name] >= LANES:
-                    raise LayoutError(f"tile {self.index}: sense row {name} is not in slot 1")
-        return rows, self.column_sources
+                    raise LayoutError(f"tile {self.index}: sense row {name} is row "
+                                      f"{self.row_of[name]}, not in slot 1 (rule R3)")
+
+        columns = len(self.column_sources)
+        if columns > COLUMN_LIMIT:
+            raise LayoutError(f"tile {self.index}: {columns} columns, at most {COLUMN_LIMIT} "
+                              f"(rule C2)")
+
+        # The last slot-2 result of a 30-column solve is written one edge
+        # before column 1 of the next solve samples its row.
+        for column, source in enumerate(self.column_sources):
+            reads_slot_two = not source & 0x20 and LANES <= source < ROWS
+            if reads_slot_two and column < SLOT_TWO_FIRST_COLUMN:
+                raise LayoutError(f"tile {self.index}: column {column} reads slot-2 row "
+                                  f"{source} before it is written (rule C3)")
+
+        for column, source in enumerate(self.column_sources):
+            if source & 0x20:
+                earliest = INPUT_FIRST_COLUMN + (source & 7)
+                if column < earliest:
+                    raise LayoutError(f"tile {self.index}: input {source & 7} in column "
+                                      f"{column}, below column {earliest} (rule C4)")
+
+        if self.export and self.export not in self.row_of:
+            raise LayoutError(f"tile {self.index}: export {self.export} is not a row (rule C5)")
 
     def row_mode(self, name):
         if name in self.states:
@@ -253,7 +291,8 @@ class Tile:
             key_topology[key] = index_of[signature]
             found[index_of[signature]]["keys"].append(key)
         if len(found) > 32:
-            raise LayoutError(f"tile {self.index}: {len(found)} topologies, at most 32")
+            raise LayoutError(f"tile {self.index}: {len(found)} topologies, at most 32 "
+                              f"(rule C1)")
 
         groups = self.groups + [None] * (GROUPS - len(self.groups))
         table = []
