@@ -308,7 +308,7 @@ An access ends with ``error`` and no effect when:
 * it is a write of ``COLUMNS`` outside 13 to 31, or a ``RUN`` write of 1 while
   ``COLUMNS`` is below 13;
 * it is a write of ``GROUP[g].CONFIG`` whose current, low-side or high-side
-  row is ``L`` (12) or more;
+  row is ``L`` (13) or more;
 * it is a ``CONTROL`` write with bit 0 or bit 4 set while the solver domain is
   in reset or within 16 clk_sys cycles (128 ns) after clk_sys has seen its
   release, because the commit and clear crossings take up to about 70 ns to
@@ -491,7 +491,7 @@ A write of ``CONTROL`` bit 0 clears every ``FAULT`` bit whose cause has gone
 and releases the trip when no bit is left. PHY clock lost is a level and keeps
 its bit while RXC is missing. Tile and output faults, and host silence, are
 events of a few cycles at most, so a clear always removes their bits, and a
-cause that is still configured (a ``COLUMNS`` above 28, say) sets the bit
+cause that is still configured (a ``COLUMNS`` above 30, say) sets the bit
 again at its next event. For an overrun that is the next step.
 
 A domain reset bit holds that domain in reset for 16 clk_sys cycles and is
@@ -506,7 +506,7 @@ Tile registers
 ~~~~~~~~~~~~~~
 
 Offsets are within the tile region (tile ``t`` at ``0x100000 * (t + 1)``).
-``L`` is the lane count of a tile (12), and rows ``0`` to ``L - 1`` are computed
+``L`` is the lane count of a tile (13), and rows ``0`` to ``L - 1`` are computed
 in slot 1 by lanes ``0`` to ``L - 1``, rows ``L`` to ``2L - 1`` in slot 2 by the
 same lanes. A solver reset returns every tile register and table to the value
 in the reset column, and keeps the coefficient and map memories, which start
@@ -534,7 +534,7 @@ at zero after configuration.
      - ``COLUMNS``
      - RW
      - 0
-     - [5:0] column count ``C``, 13 to 31, sampled in cycle 2 of every step for the solve that starts then. A step has room for 28, and a larger ``C`` sets the overrun fault in the step that solves with it. Inputs are never read before column 12, so every real row has at least 13 columns. A write whose [5:0] lies outside 13 to 31 is refused, and bits 31 to 6 are ignored
+     - [5:0] column count ``C``, 13 to 31, sampled in cycle 2 of every step for the solve that starts then. A step has room for 30, and a larger ``C`` sets the overrun fault in the step that solves with it. Inputs are never read before column 12, so every real row has at least 13 columns. A write whose [5:0] lies outside 13 to 31 is refused, and bits 31 to 6 are ignored
    * - 0x000C
      - ``EXPORT``
      - RW
@@ -544,8 +544,8 @@ at zero after configuration.
      - ``COLUMN[c]``
      - RW
      - 0
-     - source of column ``c``: [4:0] row, or with bit 5 set, input ``[2:0]``. A row of 24 or more reads as +0.0
-   * - ``0x0200 + 4r`` (r = 0 to 23)
+     - source of column ``c``: [4:0] row, or with bit 5 set, input ``[2:0]``. A row of 26 or more reads as +0.0
+   * - ``0x0200 + 4r`` (r = 0 to 25)
      - ``ROW_MODE[r]``
      - RW
      - 0
@@ -569,7 +569,7 @@ at zero after configuration.
      - ``GROUP[g].CONFIG``
      - RW
      - 0
-     - group ``g``: [1:0] kind (0 unused, 1 leg, 2 diode), [5:2] leg, [7:6] initial state, [12:8] current row, [20:16] low-side voltage row, [28:24] high-side voltage row. Sense rows must be slot-1 rows (0 to 11). A write naming a row of 12 or more in any of the three fields is refused and the register keeps its old value, whatever the kind
+     - group ``g``: [1:0] kind (0 unused, 1 leg, 2 diode), [5:2] leg, [7:6] initial state, [12:8] current row, [20:16] low-side voltage row, [28:24] high-side voltage row. Sense rows must be slot-1 rows (0 to 12). A write naming a row of 13 or more in any of the three fields is refused and the register keeps its old value, whatever the kind
    * - ``0x0504 + 32g`` (g = 0 to 3)
      - ``GROUP[g].CURRENT_THRESHOLD``
      - RW
@@ -585,14 +585,14 @@ at zero after configuration.
      - RW
      - not reset
      - [4:0] topology for key ``k``, where key bits ``[2g+1:2g]`` are the state of group ``g``
-   * - ``0x80000 + 0x2000 l + 4w`` (l = 0 to 11, w = 0 to 2047)
+   * - ``0x80000 + 0x2000 l + 4w`` (l = 0 to 12, w = 0 to 2047)
      - ``COEFFICIENT[l][w]``
      - RW, only while halted
      - not reset
      - binary32 coefficient of lane ``l``, word ``w = {topology[4:0], slot, column[4:0]}``
 
 Every other offset of a tile region is unmapped, including the words between
-the three registers of a group and the lane numbers from 12 to 15. A write
+the three registers of a group and the lane numbers from 13 to 15. A write
 keeps only the bits listed, and reads return 0 in the others, except that
 ``GROUP[g]`` thresholds, ``LIVE``, ``PHASE_STEP`` and the coefficients keep all
 32 bits.
@@ -603,7 +603,7 @@ value 1.0, 1 the on-time count of leg ``b index``, 2 the count of leg
 ``b index`` minus the count of leg ``b second index``, 3 the sine table at the
 tile phase plus offset ``b index`` (0, 1/3, 2/3 or 1/4 turn), 4 live value
 ``LIVE[b index]``. The counts are the dead-time corrected counts of the
-specification. Kinds 5 to 7, a live index of 16 or more, a row of 24 or more,
+specification. Kinds 5 to 7, a live index of 16 or more, a row of 26 or more,
 a leg of 12 or more and a sine offset index of 4 or more all give +0.0.
 
 Group states are 0 blocked, 1 upper conducting, 2 lower conducting. Column 31
@@ -629,7 +629,7 @@ is in reset, because they pass the same crossing as the tiles.
      - ``DAC[n].SOURCE``
      - RW
      - 0
-     - channel ``n``: [0] tile, [5:1] row. A row of 24 or more reads as +0.0
+     - channel ``n``: [0] tile, [5:1] row. A row of 26 or more reads as +0.0
    * - ``0x0004 + 16n`` (n = 0 to 15)
      - ``DAC[n].GAIN``
      - RW
@@ -884,7 +884,7 @@ the testbench. Keys not listed are ignored.
    * - ``events``
      - optional list of ``{step, writes}``, where ``writes`` are load-image lines applied before the given step
    * - ``full_scale``
-     - one list per tile of up to 24 full-scale values for the accuracy bar. A value of 0 or null skips a row, and null skips a tile
+     - one list per tile of up to 26 full-scale values for the accuracy bar. A value of 0 or null skips a row, and null skips a tile
    * - ``reference``
      - one entry per tile, null for an unused tile, else ``columns``, ``row_mode``, ``inputs``, ``map`` and ``export`` as register words, ``groups`` (each ``config``, ``current_threshold``, ``voltage_threshold``), ``initial`` (row values of the initial step) and ``topologies`` (each ``index``, then ``a_minus_i`` or ``a`` by rows and state columns, and ``b`` by rows and inputs)
 
@@ -1082,7 +1082,7 @@ says so where nothing does.
      - words are written in order. The first coefficient word is refused, the crossing drops every later word of the request although each was acknowledged, and the response has status 3 and the index of that word. Table and live-value words before it take effect
      - no top-level test. The drop rule is covered by the posted crossing's unit testbench
    * - ``COLUMNS`` write to a running tile
-     - a value from 13 to 31 is accepted and is used from the first solve that starts after it, because ``COLUMNS`` is sampled in cycle 2 of every step. A write that lands in cycle 40 of step ``s`` changes the solve of step ``s + 1``, and a value above 28 sets the overrun fault in that step. Other values are refused and change nothing
+     - a value from 13 to 31 is accepted and is used from the first solve that starts after it, because ``COLUMNS`` is sampled in cycle 2 of every step. A write that lands in cycle 40 of step ``s`` changes the solve of step ``s + 1``, and a value above 30 sets the overrun fault in that step. Other values are refused and change nothing
      - ``columns_running`` (29, overrun in the next step, the old value written back and the trip cleared), ``register_rules`` (``columns_refused``)
    * - other table writes (``COLUMN``, ``ROW_MODE``, ``INPUT``, ``GROUP``, ``MAP``, ``EXPORT``) to a running tile
      - accepted and used from the next read of that table. A table spread over several words can be read half-written by one step, so the host halts the tile before it changes one

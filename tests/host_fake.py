@@ -328,7 +328,7 @@ class FakeBoard:
 
     @staticmethod
     def coefficient(offset):
-        return 0x80000 <= offset < 0x80000 + 0x2000 * 12
+        return 0x80000 <= offset < 0x80000 + 0x2000 * 13
 
     def coefficient_locked(self, tile):
         return bool(self.run_shadow[tile] or self.running[tile])
@@ -336,7 +336,7 @@ class FakeBoard:
     def tile_mapped(self, offset):
         if offset in (0x000, 0x004, 0x008, 0x00C, 0x440) or self.coefficient(offset):
             return True
-        spans = [(0x100, 32), (0x200, 24), (0x300, 8), (0x400, 16), (0x800, 256)]
+        spans = [(0x100, 32), (0x200, 26), (0x300, 8), (0x400, 16), (0x800, 256)]
         if any(base <= offset < base + 4 * size for base, size in spans):
             return True
         return 0x500 <= offset < 0x580 and offset % 32 in (0, 4, 8)

@@ -56,8 +56,8 @@ DOC_EDITS = {
      - 500,000""", """     - ``POST_TRIGGER``
      - RW
      - 50,000""", "POST_TRIGGER at 0x00010 resets to 0xC350 in the document, 0x7A120 in the RTL"),
-    "range_too_long": ("``0x0200 + 4r`` (r = 0 to 23)", "``0x0200 + 4r`` (r = 0 to 31)",
-                       "ROW_MODE[24] at 0x00260: the RTL refuses every access there"),
+    "range_too_long": ("``0x0200 + 4r`` (r = 0 to 25)", "``0x0200 + 4r`` (r = 0 to 31)",
+                       "ROW_MODE[26] at 0x00268: the RTL refuses every access there"),
     "name_wrong": ("""     - ``STEP``
      - R""", """     - ``STEPS``
      - R""", "offset 0x00018 is STEPS in the document, STEP in the RTL"),
@@ -107,7 +107,7 @@ def test_unknown_read_data(tmp_path):
     source.write_text(text.replace(old, "next_offset[7:2] < 6'(ROWS + 2)"))
     code, output = run("--rtl", str(rtl))
     assert code != 0, output
-    assert "tile offset 0x00260: the read was answered with unknown bits" in output, output
+    assert "tile offset 0x00268: the read was answered with unknown bits" in output, output
 
 
 def test_missing_simulator(tmp_path):
