@@ -3568,8 +3568,12 @@ Growth adds 4,270 LUT cells, 8 block RAMs and 8 multipliers, which are two
 lanes and the wider row ports of both tiles. Both columns hold every unit
 of the image. The grown image was synthesized and packed, not placed or
 routed, and the floorplan has sites for 24 lanes only. No simulation of the
-grown image has run against the model, because the model and the model
-compiler are built for 12 lanes. A tile-level testbench with stand-in lanes
+grown image has run against the model in the top-level testbench. The
+bit-exact model, the double reference and the model compiler are built at 13
+lanes, 26 rows and 30 columns, with rows 12 and 25 on the lone lane. The lone
+lane (``lane`` with its own row end) and a lane pair run bit for bit against
+the model in ``make lane-test`` (43,032 and 86,062 checks at commit 35d8db7),
+both slots at 30 columns included. A tile-level testbench with stand-in lanes
 checked the overrun rule and the step mode with the define set.
 
 Area

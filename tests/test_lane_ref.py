@@ -347,6 +347,10 @@ def random_rows(count, seed):
 @pytest.mark.crosscheck
 def test_rows_match_the_model_library(harness):
     rows = random_rows(4000, seed=11)
+    # rows of C_max = 30 columns, the longest that a grown tile runs
+    generator = random.Random(30)
+    rows += [(mode, (0, 0), *lane_ref.random_row(generator, 30)) for mode in range(4)
+             for _ in range(50)]
     rows += [(3, (0, 0), [0x407FFFFF] * 2, [0x40FFFFFF] * 2),
              (3, (0, 0), [0x7F7FFFFF] * 32, [0x3F7FFFFF] * 32),
              (2, (0, 0), [bits(2.0 ** -100)], [bits(2.0 ** -30)])]
