@@ -297,7 +297,8 @@ leaves a margin of ``10 - INPUT_FETCH`` edges, 6 in the release and 4 after
 growth. It fills the gap with columns that read row 0 against zero
 coefficients. A circuit description can ask for more of these padding columns
 (``columns``, one count or null per tile), so that a small circuit runs the
-full 30-column step, as the 32-topology case does.
+full 30-column step, as the 32-topology case does. A count below what the
+layout needs stops the compiler with ``N columns asked, the layout needs M``.
 
 All ``2L`` rows are scheduled. State rows, sense rows and exported rows share
 them, so a tile holds at most ``2L`` minus its sense and output rows of
