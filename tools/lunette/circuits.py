@@ -354,7 +354,7 @@ def ladder_derivative(derivative, start, currents, nodes, end, inductance, resis
 
 
 def build_full_tile(circuit):
-    """Both tiles at 20 states, 8 inputs, 4 groups and all 24 rows.
+    """Both tiles at 20 states, 8 inputs, 4 groups and 24 of the 26 rows.
 
     Tile 0 is a three-leg interleaved battery converter with a bypass diode
     and a cable ladder to the battery. Tile 1 holds the link, a single-phase
