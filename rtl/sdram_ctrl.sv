@@ -5,8 +5,10 @@
 // of a packet read (row opened, bursts of 8 until the packet ends or other
 // work waits, row closed). The pins lag the command registers by one cycle
 // through the I/O registers, and read data is back READ_LATENCY cycles after
-// its READ. A reset that finds a row open closes it with PRECHARGE ALL before
-// CKE falls.
+// its READ. A reset that finds a row open closes it with PRECHARGE ALL, and
+// CKE falls only once the last PRECHARGE, AUTO REFRESH or LOAD MODE REGISTER
+// at the pins has had its tRP, tRFC or tMRD, and then stays low for
+// CKE_LOW_MIN cycles however short the reset was.
 module sdram_ctrl #(
   parameter int REFRESH_INTERVAL = 750,
   parameter int INIT_CYCLES      = 20_000
@@ -98,15 +100,19 @@ module sdram_ctrl #(
   logic [12:0] address;
   logic        clock_enable;
 
-  // row closing at a reset, below
-  logic row_open  = 1'b0;
-  logic close_now = 1'b0;
-  logic holding;
+  // row closing and CKE at a reset, below
+  localparam int CKE_LOW_MIN = 4;
+
+  logic       row_open   = 1'b0;
+  logic       close_now  = 1'b0;
+  logic [2:0] busy_count = '0;
+  logic [2:0] low_count  = '0;
+  logic       holding;
 
   assign {cs_n, ras_n, cas_n, we_n} = close_now ? PRECHARGE : command;
   assign a       = {address[12:11], address[10] || close_now, address[9:0]};
-  assign cke     = clock_enable || row_open;
-  assign holding = state == INIT_WAIT && row_open;
+  assign cke     = clock_enable || row_open || busy_count != 0;
+  assign holding = !clock_enable && (row_open || busy_count != 0 || low_count != 3'(CKE_LOW_MIN));
 
   // A register of its own keeps the FIFO pop off the state decode. A mark
   // of lost steps is written like a step, from MARK instead of the FIFO.
@@ -329,6 +335,29 @@ module sdram_ctrl #(
     end else if (command == PRECHARGE) begin
       row_open <= 1'b0;
     end
+  end
+
+  // CKE at a reset. The hold counts from the command as it enters the pin
+  // registers, so a command cut off by the reset's asynchronous assertion
+  // holds nothing, and neither does one that the device ignores because CKE
+  // was low on the edge before. The low count makes a reset of one or two
+  // cycles still take CKE low long enough for the device and the models to
+  // see it.
+  logic cke_last = 1'b0;
+
+  always_ff @(posedge clk) begin
+    cke_last <= cke;
+    if (cke_last && {cs_n, ras_n, cas_n, we_n} == PRECHARGE)
+      busy_count <= 3'(T_RP - 1);
+    else if (cke_last && {cs_n, ras_n, cas_n, we_n} == REFRESH)
+      busy_count <= 3'(T_RFC - 1);
+    else if (cke_last && {cs_n, ras_n, cas_n, we_n} == LOAD_MODE)
+      busy_count <= 3'(T_MRD - 1);
+    else if (busy_count != 0)
+      busy_count <= busy_count - 1'b1;
+
+    if (cke) low_count <= '0;
+    else if (low_count != 3'(CKE_LOW_MIN)) low_count <= low_count + 1'b1;
   end
 
   // read data return

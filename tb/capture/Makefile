@@ -10,7 +10,7 @@ SOURCES := $(RTL)/lunette_pkg.sv $(RTL)/reset_sync.sv \
   $(RTL)/capture_readout.sv $(RTL)/sdram_ctrl.sv $(RTL)/capture_core.sv $(RTL)/capture_pins.sv $(RTL)/capture.sv \
   ../models/ODDRX1F.sv ../models/IDDRX1F.sv ../models/BB.sv sdram_unit_model.sv tb_capture.sv
 
-.PHONY: all build run planted shared shared-planted arm-early cke-reset cke-reset-listed clean prefetch prefetch-planted
+.PHONY: all build run planted shared shared-planted arm-early cke-reset cke-reset-planted clean prefetch prefetch-planted
 all: run
 
 build:
@@ -65,16 +65,23 @@ arm-early cke-reset:
 	  --top-module tb_capture_$(subst -,_,$@) -Mdir $(BUILD)/$@ -o Vtb $(DIRECTED_SOURCES) tb_capture_$(subst -,_,$@).sv
 	$(BUILD)/$@/Vtb
 
-# CKE still falls inside tRFC or tRP at a capture reset (design review U5),
-# so this run is a listed miss: it must fail for that reason, and once it
-# passes it must leave the list.
-cke-reset-listed:
-	@if $(MAKE) --no-print-directory cke-reset > $(BUILD)/cke-reset.log 2>&1; then \
-	  echo "FAIL cke-reset passes, take it off the list of misses"; exit 1; \
-	elif grep -q "resets with CKE low inside tRFC or tRP" $(BUILD)/cke-reset.log; then \
-	  grep -m 1 "resets with CKE low" $(BUILD)/cke-reset.log; echo "MISS cke-reset, listed (design review U5)"; \
+# Without the hold after a PRECHARGE or AUTO REFRESH, CKE falls inside tRP or
+# tRFC again, and the directed test must see it.
+PLANTED_CKE := $(BUILD)/cke_reset_planted
+
+cke-reset-planted:
+	mkdir -p $(PLANTED_CKE)
+	sed 's/ || busy_count != 0;/;/' $(RTL)/sdram_ctrl.sv > $(PLANTED_CKE)/sdram_ctrl.sv
+	! cmp -s $(RTL)/sdram_ctrl.sv $(PLANTED_CKE)/sdram_ctrl.sv
+	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_capture_cke_reset -Mdir $(PLANTED_CKE) -o Vtb \
+	  $(patsubst $(RTL)/sdram_ctrl.sv,$(PLANTED_CKE)/sdram_ctrl.sv,$(DIRECTED_SOURCES)) tb_capture_cke_reset.sv
+	@if $(PLANTED_CKE)/Vtb > $(PLANTED_CKE)/run.log 2>&1; then \
+	  echo "FAIL planted CKE fall not caught"; exit 1; \
+	elif grep -q "^FAIL: [1-9][0-9]* resets with CKE low inside tRFC or tRP" $(PLANTED_CKE)/run.log; then \
+	  grep -m 1 "resets with CKE low" $(PLANTED_CKE)/run.log; echo "PASS planted CKE fall caught"; \
 	else \
-	  tail -5 $(BUILD)/cke-reset.log; echo "FAIL cke-reset did not run"; exit 1; \
+	  tail -5 $(PLANTED_CKE)/run.log; echo "FAIL planted CKE fall not caught, the run failed for another reason"; exit 1; \
 	fi
 
 # Code buffer alone. The error limit is pinned at 1 so that the buffer's own

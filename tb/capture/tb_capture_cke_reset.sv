@@ -1,5 +1,6 @@
 `timescale 1ps/1ps
-// CKE at a capture reset that comes during a refresh or after a precharge
+// CKE at a capture reset that comes during a refresh or after a precharge,
+// long or short
 module tb_capture_cke_reset;
 
   localparam int RING_STEPS = 640;
@@ -74,12 +75,12 @@ module tb_capture_cke_reset;
 
   assign sdram_dq = model_drive ? model_dq : 16'hzzzz;
 
-  // Commands as the SDRAM samples them, and the cycles from the last
-  // AUTO REFRESH or PRECHARGE to CKE sampled low.
+  // Commands as the SDRAM samples them, the cycles from the last
+  // AUTO REFRESH or PRECHARGE to CKE sampled low, and how long CKE stays low.
   longint cycle = 0;
-  longint refresh_cycle = -100, precharge_cycle = -100;
+  longint refresh_cycle = -100, precharge_cycle = -100, low_cycle = 0;
   bit     cke_before = 0;
-  int     refresh_gap = -1, precharge_gap = -1;
+  int     refresh_gap = -1, precharge_gap = -1, low_length = -1;
 
   always @(posedge sdram_clk) begin
     cycle++;
@@ -90,7 +91,9 @@ module tb_capture_cke_reset;
     if (cke_before && !sdram_cke) begin
       refresh_gap   = int'(cycle - refresh_cycle);
       precharge_gap = int'(cycle - precharge_cycle);
+      low_cycle     = cycle;
     end
+    if (!cke_before && sdram_cke) low_length = int'(cycle - low_cycle);
     cke_before = sdram_cke;
   end
 
@@ -99,18 +102,30 @@ module tb_capture_cke_reset;
     while (!(cke_before && {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} == code));
   endtask
 
-  task automatic reset_after(logic [3:0] code, string name, output int refresh, output int precharge);
+  // A reset of 200 ns, or of 16 ns (two clk_sys cycles), 1 ns after the command
+  task automatic reset_after(logic [3:0] code, string name, longint length,
+                             output int refresh, output int precharge, output int low);
     wait_command(code);
     #1_000;
     reset_mem_request = 1;
-    #200_000;
+    #(length);
     reset_mem_request = 0;
-    wait (!sdram_cke);
-    @(posedge sdram_clk);
-    refresh = refresh_gap;
-    precharge = precharge_gap;
-    $display("reset after %s: CKE low %0d cycles after the AUTO REFRESH, %0d after the PRECHARGE", name,
-             refresh, precharge);
+    for (int n = 0; n < 200 && sdram_cke; n++) @(posedge sdram_clk);
+    if (sdram_cke) begin
+      refresh = -1;
+      precharge = -1;
+      low = 0;
+      $display("%0d ns reset after %s: CKE never fell", length / 1000, name);
+    end else begin
+      @(negedge sdram_clk);
+      refresh = refresh_gap;
+      precharge = precharge_gap;
+      wait (sdram_cke);
+      @(negedge sdram_clk);
+      low = low_length;
+      $display("%0d ns reset after %s: CKE low %0d cycles after the AUTO REFRESH, %0d after the PRECHARGE, for %0d cycles",
+               length / 1000, name, refresh, precharge, low);
+    end
     wait (readout_available);
   endtask
 
@@ -124,8 +139,9 @@ module tb_capture_cke_reset;
     reg_req = '0;
   endtask
 
-  localparam int T_RP = 2, T_RFC = 7;
-  int refresh, precharge, failures = 0;
+  // CKE low for at least CKE_LOW_MIN cycles of the controller
+  localparam int T_RP = 2, T_RFC = 7, CKE_LOW_MIN = 4;
+  int refresh, precharge, low, failures = 0, short_failures = 0;
 
   initial begin
     #100_000;
@@ -135,17 +151,34 @@ module tb_capture_cke_reset;
     wait (readout_available);
 
     // CKE must stay high until tRFC and tRP have passed
-    reset_after(4'b0001, "an AUTO REFRESH", refresh, precharge);
+    reset_after(4'b0001, "an AUTO REFRESH", 200_000, refresh, precharge, low);
     if (refresh < T_RFC) failures++;
     arm();
-    reset_after(4'b0010, "a PRECHARGE", refresh, precharge);
+    reset_after(4'b0010, "a PRECHARGE", 200_000, refresh, precharge, low);
     if (precharge < T_RP) failures++;
     arm();
-    reset_after(4'b0100, "a WRITE, row closed by the reset", refresh, precharge);
+    reset_after(4'b0100, "a WRITE, row closed by the reset", 200_000, refresh, precharge, low);
     if (precharge < T_RP) failures++;
 
+    // A short reset must still take CKE low, after the same waits
+    reset_after(4'b0001, "an AUTO REFRESH", 16_000, refresh, precharge, low);
+    if (refresh < T_RFC) failures++;
+    if (low < CKE_LOW_MIN) short_failures++;
+    arm();
+    reset_after(4'b0010, "a PRECHARGE", 16_000, refresh, precharge, low);
+    if (precharge < T_RP) failures++;
+    if (low < CKE_LOW_MIN) short_failures++;
+    arm();
+    reset_after(4'b0100, "a WRITE, row closed by the reset", 16_000, refresh, precharge, low);
+    if (precharge < T_RP) failures++;
+    if (low < CKE_LOW_MIN) short_failures++;
+
     $display("%s: %0d resets with CKE low inside tRFC or tRP", failures == 0 ? "PASS" : "FAIL", failures);
+    $display("%s: %0d short resets with CKE low for less than %0d cycles", short_failures == 0 ? "PASS" : "FAIL",
+             short_failures, CKE_LOW_MIN);
+    $display("%s: %0d SDRAM model violations", violations == 0 ? "PASS" : "FAIL", violations);
     if (failures != 0) $fatal(1, "CKE low during a refresh or precharge");
+    if (short_failures != 0 || violations != 0) $fatal(1, "short reset");
     $finish;
   end
 
