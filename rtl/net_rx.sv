@@ -308,11 +308,19 @@ module net_rx #(
   logic [11:0] close_address;
   logic        queue_room;
 
+  logic        commit;
+  logic [11:0] next_base;
+
   assign ip_ok      = type_ip && header_ok && ip_match && header_sum_ok && ip_complete && total_ok;
   assign udp_ok     = ip_ok && is_udp && udp_length_ok;
   assign icmp_ok    = ip_ok && is_icmp && message_sum_ok;
   assign arp_ok     = type_arp && header_ok && ip_match;
   assign queue_room = queue_count != (QUEUE_BITS + 1)'(QUEUE_DEPTH);
+
+  // An SFD straight after an end word, with no preamble, arrives in the
+  // commit cycle, so the new frame takes the base that the commit sets.
+  assign commit    = close && close_good && close_for_us && close_kept && !close_overflow && queue_room;
+  assign next_base = commit ? word_start(close_address) : frame_base;
 
   // counters, one cycle behind their events
   logic count_received;
@@ -400,15 +408,12 @@ module net_rx #(
           count_bad <= 1'b1;
         end else if (close_for_us) begin
           count_received <= 1'b1;
-          if (close_kept) begin
-            if (close_overflow || !queue_room) begin
-              count_dropped <= 1'b1;
-            end else begin
-              queue_push  <= 1'b1;
-              push_kind   <= close_kind;
-              push_length <= 11'(close_address - frame_base);
-              frame_base  <= word_start(close_address);
-            end
+          if (close_kept && !commit) count_dropped <= 1'b1;
+          if (commit) begin
+            queue_push  <= 1'b1;
+            push_kind   <= close_kind;
+            push_length <= 11'(close_address - frame_base);
+            frame_base  <= next_base;
           end
         end
       end
@@ -455,7 +460,7 @@ module net_rx #(
               message_high  <= '0;
               message_low   <= '0;
               overflow      <= 1'b0;
-              write_address <= frame_base;
+              write_address <= next_base;
             end
           end
 

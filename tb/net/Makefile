@@ -11,7 +11,7 @@ NET_SOURCES := $(MODELS)/IDDRX1F.sv $(MODELS)/ODDRX1F.sv $(MODELS)/PDPW16KD.sv $
 PHY_SOURCES := $(RTL)/mdio_master.sv $(RTL)/phy_manager.sv
 VERILATE := verilator --cc --exe --build -O2 -j $(JOBS) -Wall -Wno-DECLFILENAME -CFLAGS "-std=c++17 -O2"
 
-.PHONY: all build run old-queue old-frame-start clean
+.PHONY: all build run old-queue old-frame-start old-sfd-start clean
 all: run
 
 build:
@@ -59,6 +59,25 @@ old-frame-start:
 	  echo "PASS old frame start caught"; \
 	else \
 	  echo "FAIL old frame start not caught"; exit 1; \
+	fi
+
+# A frame whose SFD arrives in the commit cycle of the one before must be
+# seen to overwrite it when it starts from the former base.
+OLD_SFD := $(BUILD)/old_sfd_start
+OLD_SFD_SOURCES := $(patsubst $(RTL)/net_rx.sv,$(OLD_SFD)/net_rx.sv,$(NET_SOURCES))
+
+old-sfd-start:
+	mkdir -p $(OLD_SFD)
+	sed 's/write_address <= next_base;/write_address <= frame_base;/' $(RTL)/net_rx.sv > $(OLD_SFD)/net_rx.sv
+	! cmp -s $(RTL)/net_rx.sv $(OLD_SFD)/net_rx.sv
+	$(VERILATE) --top-module net_stack -Mdir $(OLD_SFD) -o Vnet_stack \
+	  $(OLD_SFD_SOURCES) $(abspath tb_net.cpp)
+	@$(OLD_SFD)/Vnet_stack > $(OLD_SFD)/run.log 2>&1 || true
+	@if grep -q '^FAIL sfd_after_end_word' $(OLD_SFD)/run.log; then \
+	  grep '^FAIL sfd_after_end_word' $(OLD_SFD)/run.log; \
+	  echo "PASS old start after an SFD in the commit cycle caught"; \
+	else \
+	  echo "FAIL old start after an SFD in the commit cycle not caught"; exit 1; \
 	fi
 
 clean:

@@ -165,16 +165,16 @@ class PhyModel {
   uint64_t shifted = 0;
 
   // returns the wire position of the first preamble byte
-  uint64_t send(const Bytes& frame, int gap = 12, int error_at = -1) {
+  uint64_t send(const Bytes& frame, int gap = 12, int error_at = -1, int preamble = 7) {
     uint64_t start = shifted + queue.size();
-    Bytes line(7, 0x55);
+    Bytes line(preamble, 0x55);
     line.push_back(0xD5);
     line.insert(line.end(), frame.begin(), frame.end());
     for (size_t i = 0; i < line.size(); i++) {
       WireByte byte;
       byte.data = line[i];
       byte.dv = true;
-      byte.er = error_at >= 0 && int(i) - 8 == error_at;
+      byte.er = error_at >= 0 && int(i) - preamble - 1 == error_at;
       queue.push_back(byte);
     }
     for (int i = 0; i < gap; i++) queue.push_back(WireByte());
@@ -819,6 +819,52 @@ int main(int argc, char** argv) {
                          std::to_string(echoes.size()) + " echoes, bridge held " +
                          std::to_string(bench.holds_applied - holds_before) + " times";
     check(problem.empty(), "odd_frames_back_to_back", problem.empty() ? detail : detail + ", " + problem);
+  }
+
+  // A frame whose SFD comes straight after the end word of the one before,
+  // with a one-byte gap and no preamble. IEEE 802.3 does not allow this, but
+  // the second frame must still not be written over the first. The bridge
+  // holds the first datagram until the second has left the PHY, so an
+  // overwrite is seen whatever the reader's speed. A first frame with a bad
+  // FCS is forgotten, and the second must then take its place.
+  {
+    Counters before = counters(bench);
+    size_t received_first = bench.received.size();
+    std::vector<Bytes> expected;
+    int pairs = 0;
+    std::string problem;
+    for (size_t length = 17; length <= 24; length++) {
+      for (int bad_first = 0; bad_first < 2; bad_first++) {
+        Bytes first_payload = pattern(length, 4000 + pairs);
+        Bytes first = udp_frame(first_payload);
+        if (bad_first) first[30] ^= 0x40;
+        else expected.push_back(first_payload);
+        bench.phy.send(first, 1);
+
+        expected.push_back(pattern(30 + pairs % 7, 4100 + pairs));
+        Bytes second = udp_frame(expected.back());
+        uint64_t start = bench.phy.send(second, 12, -1, 0);
+        bench.holds.push_back({bench.received.size(), 0, start + second.size() + 12});
+        bench.settle();
+        pairs++;
+      }
+    }
+    Counters after = counters(bench);
+    size_t delivered = bench.received.size() - received_first;
+    if (delivered != expected.size())
+      problem = std::to_string(delivered) + " of " + std::to_string(expected.size()) + " datagrams delivered";
+    for (size_t i = 0; problem.empty() && i < expected.size(); i++) {
+      const Bytes& got = bench.received[received_first + i].payload;
+      if (got == expected[i]) continue;
+      size_t at = 0;
+      while (at < std::min(got.size(), expected[i].size()) && got[at] == expected[i][at]) at++;
+      problem = "datagram " + std::to_string(i) + " of " + std::to_string(expected[i].size()) +
+                " bytes changed from byte " + std::to_string(at);
+    }
+    if (!counters_moved(before, after, uint32_t(expected.size()), 0, uint32_t(pairs / 2)))
+      problem += (problem.empty() ? "" : ", ") + counter_text(before, after);
+    check(problem.empty(), "sfd_after_end_word",
+          std::to_string(pairs) + " pairs" + (problem.empty() ? "" : ", " + problem));
   }
 
   // Minimum frames back to back while a 256-word bulk write is delivered. The
