@@ -3,11 +3,14 @@
 // restrict its advertisement to 1000BASE-T full duplex and restart
 // auto-negotiation, so a partner without gigabit gives no link. Every poll
 // reads BMSR twice (the first read clears its latched link-down bit), the
-// 1000BASE-T control and status registers and both ability registers, and a
-// poll that finds the advertisement changed writes it again.
+// 1000BASE-T control and status registers and both ability registers. A
+// poll that finds a link at any other speed powers the PHY down, and one that
+// finds no link and the advertisement changed writes it again, both subject
+// to a hold-off of HOLD_OFF_POLLS polls so that a negotiation can finish.
 module phy_manager #(
   parameter int RESET_CYCLES = 1_250_000,
   parameter int POLL_CYCLES  = 125_000,
+  parameter int HOLD_OFF_POLLS = 3_400,
   parameter logic [4:0] PHY_ADDRESS = 5'd1
 ) (
   input  logic       clk,
@@ -32,6 +35,9 @@ module phy_manager #(
   localparam logic [15:0] ADVERTISEMENT   = 16'h0001;
   localparam logic [15:0] CONTROL_RESTART = 16'h1340;
 
+  // BMCR with the power-down bit, written alone as index 3
+  localparam logic [15:0] CONTROL_DOWN = 16'h1940;
+
   function automatic logic [4:0] configure_register(logic [1:0] index);
     unique case (index)
       2'd0:    return 5'd9;
@@ -44,7 +50,8 @@ module phy_manager #(
     unique case (index)
       2'd0:    return GIGABIT_CONTROL;
       2'd1:    return ADVERTISEMENT;
-      default: return CONTROL_RESTART;
+      2'd2:    return CONTROL_RESTART;
+      default: return CONTROL_DOWN;
     endcase
   endfunction
 
@@ -66,6 +73,11 @@ module phy_manager #(
   logic [2:0]            read_index;
   logic [1:0]            configure_index;
   logic                  configure_due;
+  logic                  power_down_due;
+  logic                  written;
+
+  localparam int HOLD_OFF_BITS = $clog2(HOLD_OFF_POLLS + 1);
+  logic [HOLD_OFF_BITS-1:0] hold_off;
 
   logic        start;
   logic        busy;
@@ -121,6 +133,9 @@ module phy_manager #(
       read_index      <= '0;
       configure_index <= '0;
       configure_due   <= 1'b1;
+      power_down_due  <= 1'b0;
+      written         <= 1'b0;
+      hold_off        <= '0;
       all_answered    <= 1'b1;
       link_status     <= 1'b0;
       negotiated      <= 1'b0;
@@ -146,12 +161,20 @@ module phy_manager #(
         P_WAIT: begin
           count <= count + 1'b1;
           if (count == COUNT_BITS'(POLL_CYCLES - 1)) begin
-            count           <= '0;
-            read_index      <= '0;
-            configure_index <= '0;
-            configure_due   <= 1'b0;
-            all_answered    <= 1'b1;
-            state           <= state_t'(configure_due ? P_CONFIGURE : P_READ);
+            count        <= '0;
+            read_index   <= '0;
+            all_answered <= 1'b1;
+            if (power_down_due) begin
+              power_down_due  <= 1'b0;
+              configure_index <= 2'd3;
+              state           <= P_CONFIGURE;
+            end else if (configure_due && hold_off == 0) begin
+              configure_due   <= 1'b0;
+              configure_index <= 2'd0;
+              state           <= P_CONFIGURE;
+            end else begin
+              state <= P_READ;
+            end
           end
         end
 
@@ -159,7 +182,8 @@ module phy_manager #(
         P_CONFIGURE: begin
           if (done) begin
             configure_index <= configure_index + 1'b1;
-            if (configure_index == 2'd2) state <= P_READ;
+            if (configure_index == 2'd2) written <= 1'b1;
+            if (configure_index[1]) state <= P_READ;
           end
         end
 
@@ -180,12 +204,32 @@ module phy_manager #(
         end
 
         P_RESOLVE: begin
+          if (hold_off != 0) hold_off <= hold_off - 1'b1;
+
           // a poll that the PHY did not answer reports no link
           if (all_answered) begin
-            status_valid  <= 1'b1;
-            link_up       <= link_status;
-            link_speed    <= resolved;
-            configure_due <= !restricted;
+            status_valid <= 1'b1;
+            link_up      <= link_status;
+            link_speed   <= resolved;
+            written      <= 1'b0;
+
+            // A partner that forces 100 Mb/s is taken by parallel detection
+            // on some PHYs whatever the advertisement says, so a link at any
+            // speed but 1000 Mb/s is dropped by powering the PHY down until
+            // the hold-off ends and the writes bring it up again.
+            if (link_status && resolved != 2'd2) begin
+              power_down_due <= 1'b1;
+              configure_due  <= 1'b1;
+              hold_off       <= HOLD_OFF_BITS'(HOLD_OFF_POLLS);
+            end else if (!link_status && !restricted) begin
+              configure_due <= 1'b1;
+
+              // Writes that did not take are not repeated before a whole
+              // negotiation could finish, because every restart starts it over.
+              if (written) hold_off <= HOLD_OFF_BITS'(HOLD_OFF_POLLS);
+            end else if (link_status) begin
+              configure_due <= 1'b0;
+            end
           end else begin
             link_up    <= 1'b0;
             link_speed <= 2'd3;

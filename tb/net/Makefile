@@ -11,14 +11,14 @@ NET_SOURCES := $(MODELS)/IDDRX1F.sv $(MODELS)/ODDRX1F.sv $(MODELS)/PDPW16KD.sv $
 PHY_SOURCES := $(RTL)/mdio_master.sv $(RTL)/phy_manager.sv
 VERILATE := verilator --cc --exe --build -O2 -j $(JOBS) -Wall -Wno-DECLFILENAME -CFLAGS "-std=c++17 -O2"
 
-.PHONY: all build run old-queue old-frame-start old-sfd-start clean
+.PHONY: all build run old-queue old-frame-start old-sfd-start phy-planted clean
 all: run
 
 build:
 	mkdir -p $(BUILD)
 	$(VERILATE) --top-module net_stack -Mdir $(BUILD)/net -o Vnet_stack \
 	  $(NET_SOURCES) $(abspath tb_net.cpp)
-	$(VERILATE) --top-module phy_manager -GRESET_CYCLES=100 -GPOLL_CYCLES=2000 \
+	$(VERILATE) --top-module phy_manager -GRESET_CYCLES=100 -GPOLL_CYCLES=2000 -GHOLD_OFF_POLLS=4 \
 	  -Mdir $(BUILD)/phy -o Vphy_manager $(PHY_SOURCES) $(abspath tb_phy.cpp)
 
 run: build
@@ -78,6 +78,25 @@ old-sfd-start:
 	  echo "PASS old start after an SFD in the commit cycle caught"; \
 	else \
 	  echo "FAIL old start after an SFD in the commit cycle not caught"; exit 1; \
+	fi
+
+# Without the power-down and the hold-off, a forced 100 Mb/s partner keeps
+# its link and a PHY that loses the advertisement writes never gets one.
+PHY_PLANTED := $(BUILD)/phy_planted
+
+phy-planted:
+	mkdir -p $(PHY_PLANTED)
+	sed -e "s/power_down_due <= 1'b1;/power_down_due <= 1'b0;/" -e "s/if (written) hold_off/if (1'b0) hold_off/" \
+	  $(RTL)/phy_manager.sv > $(PHY_PLANTED)/phy_manager.sv
+	test $$(diff $(RTL)/phy_manager.sv $(PHY_PLANTED)/phy_manager.sv | grep -c '^>') -eq 2
+	$(VERILATE) -Wno-UNUSEDSIGNAL --top-module phy_manager -GRESET_CYCLES=100 -GPOLL_CYCLES=2000 -GHOLD_OFF_POLLS=4 \
+	  -Mdir $(PHY_PLANTED) -o Vphy_manager $(RTL)/mdio_master.sv $(PHY_PLANTED)/phy_manager.sv $(abspath tb_phy.cpp)
+	@$(PHY_PLANTED)/Vphy_manager > $(PHY_PLANTED)/run.log 2>&1 || true
+	@if grep -q '^FAIL forced_100_partner' $(PHY_PLANTED)/run.log && grep -q '^FAIL advertisement_ignored:' $(PHY_PLANTED)/run.log; then \
+	  grep '^FAIL forced_100_partner\|^FAIL advertisement_ignored:' $(PHY_PLANTED)/run.log; \
+	  echo "PASS planted PHY manager without power-down and hold-off caught"; \
+	else \
+	  echo "FAIL planted PHY manager without power-down and hold-off not caught"; exit 1; \
 	fi
 
 clean:
