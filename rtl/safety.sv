@@ -3,7 +3,9 @@
 // the same edge as the latch, and a solver domain reset sets bit 8 and the
 // trip asynchronously. A clear request clears every bit whose cause has gone,
 // where tile and output faults are single-cycle events and the PHY and host
-// causes are levels that keep their bits set while present.
+// causes are levels that keep their bits set while present. The trip is held
+// for one step after a clear, so that an event that comes back every step
+// latches again before the trip could fall.
 module safety (
   input  logic       clk_sol,
   input  logic       rst_sol,
@@ -49,13 +51,24 @@ module safety (
   assign cause = {output_arithmetic, 1'b0, cause_sync[1], tile_arithmetic, tile_parity, tile_overrun};
   assign fault_next = (clear ? '0 : fault) | cause;
 
+  // Hold after a clear. An event whose cause is still there comes back
+  // within one step, and without the hold the trip would fall until then and
+  // a frame with codes from the faulty step could leave.
+  localparam int CLEAR_HOLD = lunette_pkg::STEP_SOL;
+  localparam int HOLD_BITS  = $clog2(CLEAR_HOLD + 1);
+
+  logic [HOLD_BITS-1:0] hold_count;
+
   always_ff @(posedge clk_sol or posedge rst_sol) begin
     if (rst_sol) begin
-      fault <= RESET_FAULT;
-      trip  <= 1'b1;
+      fault      <= RESET_FAULT;
+      trip       <= 1'b1;
+      hold_count <= '0;
     end else begin
       fault <= fault_next;
-      trip  <= |fault_next;
+      trip  <= |fault_next || clear || hold_count != 0;
+      if (clear)                hold_count <= HOLD_BITS'(CLEAR_HOLD);
+      else if (hold_count != 0) hold_count <= hold_count - 1'b1;
     end
   end
 
