@@ -62,6 +62,7 @@ unit-tests:
 	$(MAKE) -C tb/capture run planted shared shared-planted arm-early cke-reset cke-reset-planted prefetch prefetch-planted \
 	  BUILD=$(UNIT_BUILD)/capture
 	$(MAKE) -C tb/encoder run fault BUILD=$(UNIT_BUILD)/encoder
+	$(MAKE) -C tb/output run planted BUILD=$(UNIT_BUILD)/output
 	$(MAKE) -C tb/sdram_model_test run BUILD=$(UNIT_BUILD)/sdram_model
 
 # The host tool against the testbench, through the host pipe

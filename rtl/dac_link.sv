@@ -1,9 +1,9 @@
 // Serial link of one group of four DAC channels. Once a step the link captures
 // its channels' codes and safe codes from the clk_sol bank and sends one
 // 24-bit frame per channel in the fixed slot. A trip or a held reset makes the
-// frames safe. A normal frame in flight is then aborted with one bit period of
-// frame sync high and a safe frame follows at once, and a trip between frames
-// starts a safe frame at once instead of waiting for the slot.
+// frames safe. A normal frame in flight is then aborted with two bit periods
+// of frame sync high and a safe frame follows at once, and a trip between
+// frames starts a safe frame at once instead of waiting for the slot.
 
 module dac_link (
   input  logic             clk,
@@ -21,9 +21,14 @@ module dac_link (
   localparam logic [4:0] TRAIL = 5'd25;
   localparam int SLOT_START = lunette_pkg::DAC_SYNC_FALL - 2;
 
-  logic             active, gap, safe_frame, safe_sent;
+  // The abort holds the frame sync high for two bit periods, so the DAC's
+  // assumed 20 ns minimum keeps a whole bit period of margin.
+  localparam logic [1:0] ABORT_PERIODS = 2'd2;
+
+  logic             active, safe_frame, safe_sent;
+  logic [1:0]       gap, gap_next;
   logic [4:0]       position;
-  logic             active_next, gap_next, safe_frame_next, safe_sent_next;
+  logic             active_next, safe_frame_next, safe_sent_next;
   logic [4:0]       position_next;
   logic             hold_last;
   logic             loaded;
@@ -63,7 +68,7 @@ module dac_link (
     safe_sent_next  = safe_sent;
     position_next   = position;
     if (hold) begin
-      gap_next        = 1'b0;
+      gap_next        = '0;
       safe_frame_next = 1'b1;
       safe_sent_next  = 1'b0;
       if (!hold_last) begin
@@ -73,13 +78,13 @@ module dac_link (
         active_next   = tb >= 6'(SLOT_START) && tb <= 6'(SLOT_START + 25);
         position_next = 5'(tb - 6'(SLOT_START));
       end
-    end else if (gap) begin
-      active_next     = 1'b1;
-      gap_next        = 1'b0;
+    end else if (gap != 0) begin
+      active_next     = gap == 2'd1;
+      gap_next        = gap - 2'd1;
       position_next   = '0;
     end else if (active && force_safe && !safe_frame) begin
       active_next     = 1'b0;
-      gap_next        = 1'b1;
+      gap_next        = ABORT_PERIODS;
       safe_frame_next = 1'b1;
       position_next   = '0;
     end else if (active) begin

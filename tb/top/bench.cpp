@@ -737,8 +737,8 @@ void Bench::on_pins() {
       if (abort_pending_[g]) {
         abort_pending_[g] = false;
         check("frame_structure")
-            .expect(now_ - last_sync_rise_[g] == kDacPeriod,
-                    format("group %d: frame after an abort starts %" PRId64 " ns after it, not one bit period", g,
+            .expect(now_ - last_sync_rise_[g] == 2 * kDacPeriod,
+                    format("group %d: frame after an abort starts %" PRId64 " ns after it, not two bit periods", g,
                            (now_ - last_sync_rise_[g]) / 1000));
       }
     }
@@ -781,7 +781,7 @@ void Bench::on_frame(const Frame& frame) {
 
   // A trip in the last bit period of a slot frame raises the frame sync one
   // period early, after the 24th bit, so the frame may carry either code and
-  // the safe frame follows one bit period later.
+  // the safe frame follows two bit periods later.
   if (in_step == (kFrameEndCycle - 1) * kDacPeriod && frame.start == frame.end - 25 * kDacPeriod &&
       trip_over(frame.end - 2 * kDacPeriod, frame.end) != 0) {
     abort_pending_[frame.group] = true;
