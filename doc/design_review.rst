@@ -20,7 +20,9 @@ descriptor queue) were read in the same way, which added U7. The changes for
 timing closure that followed (the bus stage's registered response and
 decode, the MDIO strobes from flip-flops, the buffer beside the capture
 ring) and the fix of U7 were read and simulated in the same way, which added
-V1 to V6. Where the
+V1 to V6. Two known issues, a trip clear under a cause that is still present
+and the width of the DAC frame abort, were worked through as failing cases,
+which added W1 and W2. Where the
 covering test does not exist yet, or has not passed, the status says so, and
 the README's known-issues list carries it.
 
@@ -220,21 +222,21 @@ been run, and *passing* names the run that passed.
    * - U3
      - A partner with auto-negotiation off and its speed forced to 100 Mb/s sends no advertisement, so the board's PHY decides the link by parallel detection. Some PHYs then bring up the detected half-duplex link whatever register 4 holds, and others only when that ability is advertised. With the first kind the link comes up at 100 Mb/s, the poll reads registers 4 and 9 as written and writes nothing, and the board is back in the state that T9 removed: RXC at 25 MHz, a trip within 320 ns of every clear and no reply. The specification says such a link can only come from a PHY that ignores the writes.
      - moderate
-     - Not fixed. A poll that finds a link at any speed but 1000 Mb/s could power the PHY down (BMCR bit 11) and start a new negotiation some seconds later, so that the partner sees no link, as with an auto-negotiating 100 Mb/s partner. The specification should state that the result depends on the PHY.
-     - nothing. The PHY model resolves every partner through the advertisement and has no partner without auto-negotiation
-     - open
+     - Fixed. A poll that finds a link at any speed but 1000 Mb/s, or a link with no resolved speed, writes BMCR 0x1940 (power-down) before the next poll and starts a hold-off of 3,400 polls (at least 4.08 s). The three advertisement writes at its end bring the PHY up and restart negotiation, so a forced partner sees a link for at most two polls (about 2.7 ms) in every hold-off and the board never answers over it. The specification says that the result depends on the PHY.
+     - ``tb/net`` PHY manager bench, whose PHY model now negotiates and takes a partner with auto-negotiation off by parallel detection whatever register 4 holds: ``forced_100_partner`` (link up 12.2 % of the time, at most 26,209 cycles in a row, with a hold-off of 4 polls), then ``forced_100_then_gigabit``. On the former manager the forced partner kept its link all the time. ``make -C tb/net phy-planted`` removes the power-down and the hold-off and must see the case fail. The top-level PHY model has no partner without auto-negotiation
+     - fixed, passing in ``make unit-tests``
    * - U4
      - A PHY that keeps registers 4 and 9 at their defaults but obeys the restart bit in BMCR reads back unrestricted at every poll. The board then writes the three registers again and restarts auto-negotiation every 1.33 ms (1 ms wait, 100 µs of writes, 200 µs of reads). A 1000BASE-T negotiation needs several fast link pulse bursts 8 to 24 ms apart, so it never completes and the board gets no link even with a gigabit partner. The specification says that such a PHY keeps what it negotiated.
      - minor
-     - Not fixed. After a rewrite that the next poll still reads back unrestricted, the manager should wait longer than a negotiation (4 s, for example) before it writes again, and the specification should describe that.
-     - nothing. The PHY model takes every write, and its restart completes in 20 µs, so a restart after every poll still gives a link in the testbench
-     - open
+     - Fixed. When the writes came straight before a poll that still reads the advertisement unrestricted with no link, the next writes wait for the hold-off of 3,400 polls (at least 4.08 s), longer than a negotiation. A link up at 1000 Mb/s is left alone even with the advertisement unrestricted. The specification describes both.
+     - ``tb/net`` PHY manager bench ``advertisement_ignored``: a PHY that loses the writes to registers 4 and 9, a gigabit partner and a negotiation of 60,000 cycles, longer than a poll with the writes. The link comes up and stays. On the former manager negotiation restarted 21 times 40,000 cycles apart and no link came up. ``advertisement_ignored_hundred`` keeps the restarts a hold-off apart with a 100 Mb/s partner, and ``advertisement_after_hold_off`` checks the wait in the static model. ``phy-planted`` must see ``advertisement_ignored`` fail
+     - fixed, passing in ``make unit-tests``
    * - U5
      - A capture reset lets CKE fall on the edge after the last command at the pins. A reset straight after an AUTO REFRESH brings CKE low 1 cycle into the 7 cycles of tRFC, and one after a PRECHARGE, or after the PRECHARGE ALL that closes a row at a reset, 1 cycle into the 2 cycles of tRP. The device enters power-down only with no access in progress, so its behaviour there is not defined. LOAD MODE REGISTER and tMRD during power-up are the same case. The SDRAM models take CKE low as a reset and do not check the gap.
      - minor
-     - Not fixed. A counter outside the reset that holds CKE high for tRP after every PRECHARGE and for tRFC after every AUTO REFRESH passes the directed test, but then a 16 ns capture reset no longer brings CKE low at all, and the power-up sequence that follows runs 200 µs without refresh on a device that was never reset (the capture unit bench's short reset fails with 20 refresh violations). The fix must also hold CKE low for a minimum time once the hold ends.
-     - capture unit test ``tb_capture_cke_reset`` (``make -C tb/capture cke-reset``): resets 1 ns after an AUTO REFRESH, a PRECHARGE and a WRITE at the pins. CKE falls 1 cycle after each command. It runs in ``make unit-tests`` as a listed miss (``cke-reset-listed``), which fails if the test starts to pass
-     - open, listed miss
+     - Fixed. Two counters outside the reset follow the commands as they enter the pin registers. One holds CKE high for tRP after a PRECHARGE, tRFC after an AUTO REFRESH and tMRD after a LOAD MODE REGISTER. The other keeps the controller waiting until CKE has been low for ``CKE_LOW_MIN + 1`` (5) cycles, however short the reset. A command that the reset cuts off before the pin registers, or that the device ignores because CKE was low, holds nothing.
+     - capture unit test ``tb_capture_cke_reset`` (``make -C tb/capture cke-reset``): resets of 200 ns and 16 ns, each 1 ns after an AUTO REFRESH, a PRECHARGE and a WRITE at the pins. CKE falls 7 cycles after the AUTO REFRESH and 2 after the PRECHARGE and stays low 5 to 23 cycles, with no SDRAM model violation. On the former controller it fell 1 cycle after each (6 resets inside tRFC or tRP) and stayed low 1 cycle after the short reset that closed a row. ``cke-reset-planted`` removes the hold and must see the test fail. The capture unit bench's short reset in a packet read passes with 0 violations
+     - fixed, passing in ``make unit-tests``
    * - U6
      - The power-on table says that the first poll that sees the link ends at most 1.2 ms after the link came up. A link that comes up just after the second BMSR read of a poll (about 65 µs into it) is first seen by the next poll, which ends 135 µs + 1 ms + 200 µs later, at 1.33 ms, or 1.43 ms when the advertisement writes are due.
      - minor
@@ -251,14 +253,14 @@ been run, and *passing* names the run that passed.
      - The bus stage now registers the response, and the bridge registers it again, so the bridge's valid still belongs to the old access for two cycles after the stage sees the response. A chained read (as at the opening fence) has the bridge's valid high in cycles 1 to 5, the stage's in 2 and 3, the answer in 3, the stage's ready in 4 and the bridge sees it in 5. The next read is valid from 6.
      - none
      - The stage takes no request in the two cycles after a response. An access takes six clk_sys cycles instead of five, a register read seven. The full-size image loads in 4,903.6 µs instead of 4,871.0 µs.
-     - 2,000 random accesses (local, posted, fence and region 1 reads, chained or not) against the stage and the system registers, each taken once with every read value right, and a bridge reset 0 to 9 cycles into a read followed by a read in the first cycle after the release. These ran in a bench outside the repository. ``make tb-short`` runs every access of the top level through the stage
+     - ``make tb-short`` runs every access of the top level through the stage. No bench in the repository takes random or chained accesses against the stage alone, or a bridge reset 0 to 9 cycles into a read followed by a read in the first cycle after the release, so the case rests on the top-level runs
      - correct, passing in ``make tb-short``
    * - V2
      - The MDIO bit strobes are now registered one count ahead, and the bit index is decoded into registered flags. The waveform must not change.
      - none
      - None needed.
-     - the former and the new ``mdio_master`` side by side in Icarus over 2.5 million cycles on 4 seeds (about 594 frames each, reads and writes), a start at each of the 64 divider phases and 6 to 14 asynchronous resets a seed: 0 mismatches on MDC, MDIO, its enable, busy, done, answered and the read data, and two planted faults gave about 1.1 million each. The comparison bench is outside the repository. ``tb/net`` (``phy_manager``) and the ``mdio`` check of every top-level scenario run in ``make test``
-     - correct
+     - no bench in the repository compares the former and the new ``mdio_master``. ``tb/net`` (``phy_manager``) and the ``mdio`` check of every top-level scenario check the MDIO frames against the PHY models, not cycle for cycle against the former RTL
+     - correct, not compared in the repository
    * - V3
      - The buffer beside the capture ring computed its fill as ``7'(counted_pointer - read_pointer)``, which is evaluated in 7 bits, so once the counted pointer had wrapped past 63 and the read pointer had not, the fill read 64 too high (counted 2 and read 60 gave 70 instead of 6). The ring compares the fill with 16 only at step boundaries, where the error only raises values already 16 or more, so no run took part of a step.
      - minor
@@ -269,17 +271,29 @@ been run, and *passing* names the run that passed.
      - A reset of either side of the code FIFO empties it and the ring's buffer. When it meets a step that the controller is writing, that step takes stale codes in its last words. The former design did the same from a reset two clk_mem cycles earlier, so the change only moves the window. The specification put the stale codes in the step being queued.
      - none
      - The specification now names the step being written.
-     - 38 reset phases of the clk_sol side and 11 of the clk_mem side in the capture unit bench, former and new RTL, outside the repository: one step with a stale tail each, every later step whole
-     - corrected
+     - no bench in the repository sweeps the reset phases or runs the former RTL. The capture unit bench takes one capture reset during capture and readout and one readout-side reset, and checks the ring after them
+     - corrected, not swept in the repository
    * - V5
-     - An end word followed at once by an SFD, with no preamble and a one-byte gap, loads the next frame's start from the old ``frame_base`` in the cycle where the commit moves it, so the next frame overwrites the one just committed. A network bench outside the repository showed the first datagram changed from byte 3. Such input breaks IEEE 802.3 and no PHY forwards it, and the former RTL behaves the same.
+     - An end word followed at once by an SFD, with no preamble and a one-byte gap, loaded the next frame's start from the old ``frame_base`` in the cycle where the commit moves it, so the next frame overwrote the one just committed (the first datagram changed from byte 3). Such input breaks IEEE 802.3 and no PHY forwards it.
      - minor
-     - Not fixed. When an SFD arrives while a commit is pending, the writer should start from the rounded end of the closing frame if it commits, or skip the frame.
-     - nothing in the repository
-     - open
+     - Fixed. A frame that starts in the commit cycle takes ``next_base``, the rounded end of the closing frame when it commits and ``frame_base`` when it does not.
+     - network unit case ``sfd_after_end_word``: 16 pairs, a first datagram of 17 to 24 bytes (every second one with a bad FCS), a one-byte gap and a frame with no preamble, the bridge held until the second frame has left the PHY, every byte checked. ``make -C tb/net old-sfd-start`` builds the former start and must see the case fail
+     - fixed, passing in ``make unit-tests``
    * - V6
      - The specification derived at most 620 ns from a trip to the end of the safe frame and 828 ns from the last RXC edge with a late flop. With the bus stage's extra cycle the short ``rxc_stop`` run lands at clk_dac offset 12 on 838.0 ns, 640 ns after its trip, and the former RTL showed 640 ns from a trip at one offset too. One clk_dac cycle is missing from the stages, and we have not traced it.
      - minor
-     - The specification gives 640 ns from a trip, 840 ns (848 ns with a late flop) for a lost PHY clock and the fault table's figures 20 ns higher. The requirement of one step is met with room.
-     - top-level scenario ``rxc_stop`` at 8 offsets in ``make tb-short``, whose check is the one-step bound
-     - corrected, the missing stage not traced
+     - Traced. Every frame pin leaves through an ODDRX1F cell on clk_dac, one cycle after its fabric register, and the stage list had counted that cycle for the slot frame end but not for the abort. With the abort widened to two bit periods (W2) the specification gives 660 ns from a trip, 860 ns (868 ns with a late flop) for a lost PHY clock and the fault table's figures 20 ns higher again.
+     - unit bench ``tb/output`` (``make -C tb/output run``) at each of the 75 clk_sol cycles of a step: the two synchronizer flops at most 20 and 40 ns after the trip, the link state 60 ns, the frame sync register 80 ns, the pin 100 ns, the safe frame end 660 ns (640 ns on the former link). ``make -C tb/output planted`` adds a third synchronizer flop and must fail the 660 ns limit. Top-level scenario ``rxc_stop`` at 8 offsets, whose check is the one-step bound
+     - corrected and traced, passing in ``make unit-tests``
+   * - W1
+     - A trip clear written while a fault's cause was still present released the trip until the next event, up to one step later. A parity error in the last slot-2 column of tile 0 (``full_tile``, column 27) raises its fault about 893 ns into the step, after the slot frame, so a clear landing in the next 200 ns let the next step's codes out in whole frames: 60 of them after 75 clears, one in each cycle of a step. The requirement of safe codes within one step of the cause was not met.
+     - serious
+     - Fixed. The trip is held for 97 clk_sol cycles (one step and ``OUT_BANK + 1``) after every clear, until the codes of the solve that raised the last event are banked. An event that recurs every step latches its bit again inside the hold, so the trip never falls. A clear of a fault whose cause has gone releases the trip 1.29 µs later than before.
+     - top-level scenario ``clear_under_cause``: 75 clears under the parity error with no release and every whole frame safe, then a clear after the repair and a restart of both tiles that releases the trip. On the former latch it found 73 releases and 60 live frames
+     - fixed. The scenario's own check passes at the merged 13-lane model, while other checks of the top-level testbench wait for it to be grown
+   * - W2
+     - The abort of a DAC frame raised the frame sync for one bit period, 20 ns, exactly the DAC's assumed minimum high time, which left nothing for pulse distortion in the output buffer and on the board.
+     - minor
+     - Fixed. The abort lasts two bit periods (40 ns), and the safe frame ends 20 ns later.
+     - ``tb/output`` checks 40 ns of frame sync high at each of its 39 aborts and fails on the former link. The top-level check of the gap after an abort expects two bit periods, and ``rxc_stop`` has 16 aborts that pass it
+     - fixed, passing in ``make unit-tests``

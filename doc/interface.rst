@@ -488,11 +488,13 @@ synchronized into clk_sys and lag the clk_sol latch by up to three clk_sys
 cycles.
 
 A write of ``CONTROL`` bit 0 clears every ``FAULT`` bit whose cause has gone
-and releases the trip when no bit is left. PHY clock lost is a level and keeps
-its bit while RXC is missing. Tile and output faults, and host silence, are
-events of a few cycles at most, so a clear always removes their bits, and a
-cause that is still configured (a ``COLUMNS`` above 30, say) sets the bit
-again at its next event. For an overrun that is the next step.
+and releases the trip 97 clk_sol cycles (1.29 µs) later when no bit is left.
+PHY clock lost is a level and keeps its bit while RXC is missing. Tile and
+output faults, and host silence, are events of a few cycles at most, so a
+clear always removes their bits, and a cause that is still configured (a
+``COLUMNS`` above 30, say) sets the bit again at its next event. That event
+comes within a step, so the trip stays asserted throughout and the DAC links
+keep sending safe codes. ``FAULT`` can read 0 during the 1.29 µs.
 
 A domain reset bit holds that domain in reset for 16 clk_sys cycles and is
 then released through the domain's own synchronizer. The specification says
@@ -809,7 +811,7 @@ kind of output register, so they keep this relation at the pins.
      - code, offset binary
 
 When the trip is asserted in the middle of a frame, ``dac_sync_n`` is raised
-for one bit period to abort it and a frame carrying the safe code follows at
+for two bit periods to abort it and a frame carrying the safe code follows at
 once. A trip between frames starts a safe frame at once. While the trip stays
 asserted, every slot frame carries the safe codes.
 

@@ -943,7 +943,7 @@ on its own two-flop synchronizer, apart from the bank, with these rules:
 
 * while the synchronized trip is asserted, every frame carries the safe codes;
 * a normal frame in flight when the trip arrives is aborted by raising the
-  frame sync for one bit period, and a safe frame follows at once;
+  frame sync for two bit periods, and a safe frame follows at once;
 * a trip that arrives between frames starts a safe frame at once instead of
   waiting for the slot, and no further frame leaves off the slot until the
   trip clears;
@@ -1236,7 +1236,8 @@ PRECHARGE (one bank, or all during power-up), AUTO REFRESH and LOAD MODE
 REGISTER.
 
 Power-up runs in this order. CKE is held low while the capture reset is
-asserted. After the release the controller raises CKE and issues COMMAND
+asserted, and for at least ``CKE_LOW_MIN + 1`` (5) cycles, however short the
+reset. After that the controller raises CKE and issues COMMAND
 INHIBIT for ``INIT_CYCLES`` (20,000 cycles, 200 µs), then one PRECHARGE ALL,
 waits tRP, issues eight AUTO REFRESH commands tRFC apart, issues LOAD MODE
 REGISTER with A = 0x033 and BA = 0 (burst length 8, sequential, CAS latency 3,
@@ -1250,15 +1251,28 @@ left out of the reset for this: a two-flop synchronizer of the reset and a
 flag that follows ACTIVE and PRECHARGE as they go to the pin registers. When
 the synchronized reset finds the flag set, CKE stays high, COMMAND INHIBIT
 goes out for ``CLOSE_WAIT`` (8) more cycles, then PRECHARGE ALL, and CKE falls
-in the cycle after it. A reset that ends sooner leaves the controller
-waiting with CKE low until the PRECHARGE ALL has gone out, and the power-up
-sequence starts after that. The PRECHARGE ALL reaches the pins on the 13th or
+once its tRP is over. A reset that ends sooner leaves the controller
+waiting until the PRECHARGE ALL has gone out and CKE has been low for its
+minimum, and the power-up sequence starts after that. The PRECHARGE ALL reaches the pins on the 13th or
 14th clk_mem edge after the reset asserts. The last WRITE was on the pins at
 the latest on the edge before, so its burst (7 more words) and tWR (2 cycles)
 are over, and tRAS min holds too. DQM goes high with the reset, so the rest of
-an interrupted write burst is masked. A reset with every bank closed drops CKE
-at once. The row is only closed if clk_mem keeps running, so a
-PLL1 lock loss that stops the clock can still leave a row open past tRAS max.
+an interrupted write burst is masked. The row is only closed if clk_mem keeps
+running, so a PLL1 lock loss that stops the clock can still leave a row open
+past tRAS max.
+
+The device may enter power-down only with no access in progress, so CKE must
+not fall inside the tRP, tRFC or tMRD of the last command. Two more counters
+are left out of the reset for this. The first is loaded as a PRECHARGE, AUTO
+REFRESH or LOAD MODE REGISTER enters the pin registers and holds CKE high
+until its wait is over. A command that the reset's asynchronous assertion
+cuts off before the pin registers holds nothing, and neither does one sent
+with CKE low on the edge before, which the device ignores. The second counts
+the cycles with CKE low and keeps the controller waiting until there are
+``CKE_LOW_MIN + 1``. For example, a reset 1 ns after an AUTO REFRESH at the
+pins lets CKE fall 7 cycles after the command, and a 16 ns reset after a
+PRECHARGE holds it low for 5 cycles before the power-up sequence raises it.
+A reset with every bank closed and no wait running drops CKE at once.
 
 Schedule and busy fraction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1423,6 +1437,9 @@ controller counts whole clk_mem cycles, rounded up.
    * - tMRD, LOAD MODE REGISTER to the next command
      - 2 cycles
      - 2 cycles
+   * - power-down entry (CKE low), no access in progress, CKE low for at least one cycle
+     - tRP, tRFC and tMRD over, 1 cycle
+     - CKE held high until the wait of the last command is over, then low for at least 5 cycles
    * - refresh
      - 8,192 AUTO REFRESH commands in 64 ms (7.8125 µs average)
      - one every ``REFRESH_INTERVAL`` = 750 cycles (7.5 µs), each delayed by at most 21 cycles
@@ -1572,6 +1589,10 @@ predicted.
      - caught by its average refresh rule
    * - both capture resets with the row closing removed from the controller (run once, by hand)
      - caught by both models, CKE low with the row open and tRAS max 120 µs later
+   * - capture resets of 200 ns and 16 ns, each 1 ns after an AUTO REFRESH, a PRECHARGE and a WRITE at the pins (``make cke-reset``)
+     - pass, CKE falls 7 cycles after the AUTO REFRESH and 2 after the PRECHARGE and stays low 5 to 23 cycles, 0 violations
+   * - the same resets without the CKE hold (``make cke-reset-planted``)
+     - caught, 6 resets with CKE low inside tRFC or tRP
 
 The SDRAM model's own test (``tb/sdram_model_test``) has a sequence that
 drops CKE with a row open and initializes the device again, and the model
@@ -1861,14 +1882,45 @@ driven low, or that returns 0xFFFF, means that no PHY answered. Such a poll
 reports no link and speed 3, and the status valid bit keeps its value, which
 the first poll with all six reads answered has set.
 
-A poll that is answered in full but reads bits 9 and 8 of register 9 as
-anything but 10, or any of bits 9 to 5 of register 4 set, schedules the three
-writes again before the next poll. This covers a PHY that was not ready for
-the first writes or lost its registers later, and each such rewrite restarts
-negotiation. A PHY that ignores the writes keeps whatever it negotiated, and
-the writes go out again after every poll. With the advertisement in place
-the speed can only resolve to 1000 Mb/s, and ``NET_STATUS`` shows speed 2
-with a link and 3 without one.
+Each poll that is answered in full ends with one of these decisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Poll finds
+     - Action
+   * - link up at 1000 Mb/s
+     - nothing, even if the advertisement reads back changed, and any writes still due are dropped
+   * - link up at any other speed, or up with no resolved speed
+     - BMCR written 0x1940 (power-down) before the next poll, then the hold-off, then the three writes
+   * - no link, bits 9 and 8 of register 9 anything but 10 or any of bits 9 to 5 of register 4 set
+     - the three writes before the next poll, or after the hold-off if the writes came straight before this poll
+   * - no link, advertisement in place
+     - nothing
+
+The hold-off is ``HOLD_OFF_POLLS`` (3,400) polls, counted in polls to keep a
+wide counter off clk_sys. A poll takes at least 1.2 ms, so the hold-off lasts
+at least 4.08 s, longer than a 1000BASE-T negotiation. Writes wait for it,
+and a power-down starts it again.
+
+The rewrite covers a PHY that was not ready for the first writes or lost its
+registers later. A PHY that ignores the writes to registers 4 and 9 still
+obeys the restart bit, so writes that did not take are not repeated for a
+whole hold-off, and the negotiation that they started can finish. Without the
+hold-off such a PHY was restarted every 1.33 ms and never got a link. Such a
+PHY can negotiate 100 or 10 Mb/s with a partner that offers them, and that
+link is then powered down like the one below.
+
+The power-down covers a partner with auto-negotiation off. It sends no
+advertisement, so the board's PHY decides the link by parallel detection, and
+some PHYs then bring up a 100 Mb/s half-duplex link whatever register 4
+holds. The poll that finds it reports the link as read, and the next poll
+writes the power-down, so the partner sees a link for at most two polls
+(about 2.7 ms) every hold-off. The three writes at the end of the hold-off
+clear the power-down bit and restart negotiation. Whether such a partner
+gets a link at all therefore depends on the PHY. With the advertisement in
+place and the PHY obeying it, the speed can only resolve to 1000 Mb/s, and
+``NET_STATUS`` shows speed 2 with a link and 3 without one.
 
 Power-on
 ~~~~~~~~
@@ -1907,7 +1959,7 @@ the following, in order.
      - 0x140
      - 0x1D
      - yes
-   * - ``CONTROL`` bit 0 written
+   * - ``CONTROL`` bit 0 written, 1.29 µs later
      - clear
      - 0x000
      - 0x1D
@@ -1915,8 +1967,9 @@ the following, in order.
 
 ``STATUS`` reads 0x0F until the clear and 0x0B after it. A host therefore
 waits for the board to answer an open, which it does as soon as the link is
-up, and then clears the trip. The clear takes at once, because RXC has been
-running since the link came up and bit 8 only records the power-on reset.
+up, and then clears the trip. The clear takes after the 1.29 µs hold of
+section Clearing, because RXC has been running since the link came up and
+bit 8 only records the power-on reset.
 A clear sent while RXC is still missing cannot arrive, since the board
 receives nothing without a link.
 
@@ -1933,14 +1986,16 @@ PHY negotiates 1000BASE-T and the host can open a session. It reads ``FAULT``
 0x140 and ``NET_STATUS`` 0x1E (link down, speed 3, status valid, PHY out of
 reset) until the next poll shows the link, and a clear of the trip takes.
 
-The advertisement keeps the board out of the state that a 100 or 10 Mb/s
-link would give. There RXC runs at 25 or 2.5 MHz and each RXC cycle carries
+The advertisement and the power-down of section PHY management keep the
+board out of the state that a 100 or 10 Mb/s link would give. There RXC runs at 25 or 2.5 MHz and each RXC cycle carries
 a single nibble, which our receiver takes on both edges, so every frame
 counts in ``FRAMES_BAD``. The PHY clock monitor divides RXC by 16 and
 declares it lost after 128 ns without a toggle of the divided level (section
 Lost PHY clock), so it would trip the board again within 320 ns (or 3.2 µs)
-of every clear. Such a link can now arise only from a PHY that ignores the
-advertisement writes.
+of every clear. A partner that forces 100 Mb/s can still bring up such a link
+by parallel detection on some PHYs, and a PHY that ignores the writes can
+negotiate one, but each is powered down at the next poll and lasts at most
+about 2.7 ms in every hold-off.
 
 What was run
 ~~~~~~~~~~~~
@@ -1966,10 +2021,30 @@ that it fetches the last word of one frame while the next is written, every
 byte checked, and the same case failing with frames stored at byte addresses
 (``make -C tb/net old-frame-start``, 102 of 2,424 datagrams changed, the
 first at byte 19 of a 20-byte datagram), a
-network reset in the middle of a received and a sent frame, and the PHY
-reset, the three advertisement writes ahead of the first read, their
-repetition after a poll that reads them back unrestricted, speed resolution,
-the double BMSR read, a silent PHY and MDC at most 2.5 MHz.
+network reset in the middle of a received and a sent frame, 16 frames whose
+SFD follows the end word of the frame before with a one-byte gap and no
+preamble (``sfd_after_end_word``, the first of each pair held by the bridge
+until the second has arrived, every byte checked), and the same case failing
+when the new frame starts from the former base (``make -C tb/net
+old-sfd-start``, the first datagram changed from byte 3).
+
+The PHY manager bench checks the PHY reset, the three advertisement writes
+ahead of the first read, speed resolution, the double BMSR read, a silent PHY
+and MDC at most 2.5 MHz, the power-down after a poll that finds 100 or 10 Mb/s,
+and writes that did not take repeated only after the hold-off. It runs with
+``HOLD_OFF_POLLS`` of 4. A second pair of managers runs against a PHY model
+that negotiates for 60,000 cycles, longer than a poll with the writes, and
+resolves the link when the negotiation ends. A partner that forces 100 Mb/s
+(``forced_100_partner``) is taken by parallel detection and must see its link
+for at most two polls and less than a quarter of the time (12.2 % at commit
+c55d89c), and a gigabit partner plugged in after it must get a link that
+stays. A PHY that loses the writes to registers 4 and 9
+(``advertisement_ignored``) must get a gigabit link, and with a 100 Mb/s
+partner its restarts must stay a hold-off apart. With the former manager the
+forced partner kept its link all the time and the PHY that lost the writes
+was restarted 21 times, 40,000 cycles apart, without a link. ``make -C tb/net
+phy-planted`` removes the power-down and the hold-off and must see both cases
+fail.
 
 In the top-level testbench the PHY model stops RXC while ``phy_reset_n`` is
 low, runs it at 2.5 MHz without a link, and resolves the link from the
@@ -2674,13 +2749,11 @@ margin is the same, because the next bit follows 10 ns after the falling
 edge. The clock is high and low for at least 9.5 ns, 1.5 ns above the DAC's
 minimum. The frame sync falls one bit period before the first clock pulse, so
 the first falling edge comes 30 ns after it, and the sync rises 30 ns after
-the last falling edge. The abort of a frame raises the sync for one bit
-period only, 20 ns, which is exactly the assumed minimum and leaves nothing
-for pulse distortion in the output buffer and on the board. The DAC that the
-board carries must accept a shorter sync high time, or the abort must last
-two bit periods, which adds 20 ns to the worst safe-frame time (section
-Safety). The clk_dac logic met 50 MHz on every run (R: 122.97, 136.46,
-129.87 and 126.21 MHz).
+the last falling edge. The abort of a frame raises the sync for two bit
+periods, 40 ns, which leaves 20 ns over the assumed minimum for pulse
+distortion in the output buffer and on the board, and costs 20 ns in the
+worst safe-frame time (section Safety). The clk_dac logic met 50 MHz on
+every run (R: 122.97, 136.46, 129.87 and 126.21 MHz).
 
 MDIO
 ~~~~
@@ -2778,13 +2851,38 @@ Safety
 
 A fault latches its bit in ``FAULT`` in clk_sol, and the trip register rises
 at the same edge as the latch and drives ``trip_n``. The table counts the trip
-from the event. From the trip the safe frame ends at most 640 ns later. The
-stages add up to 620 ns (up to 60 ns through the clk_dac synchronizer and the
-link state, 20 ns to raise the frame sync of an aborted frame, one bit period
-of abort, and 520 ns of safe frame), but ``rxc_stop`` measured 640 ns from
-the trip to the end of the safe frame at some clk_dac offsets, one clk_dac
-cycle more, which we have not traced to its stage. Every fault still has its
-safe frame out within one step.
+from the event. From the trip the safe frame ends at most 660 ns later, as
+the stages below add up. Every fault still has its safe frame out within one
+step.
+
+.. list-table:: Trip register to the end of the safe frame at the pins
+   :header-rows: 1
+
+   * - Stage
+     - ns, at most
+   * - first clk_dac synchronizer flop
+     - 20
+   * - second flop
+     - 40
+   * - link state, frame marked safe
+     - 60
+   * - frame sync register in the fabric
+     - 80
+   * - frame sync at the pin, through its ODDRX1F output cell
+     - 100
+   * - abort, frame sync high for two bit periods, safe frame starts
+     - 140
+   * - safe frame, 26 bit periods
+     - 660
+
+The output cell adds a clk_dac cycle after the fabric register on every
+frame pin. An earlier version of this list counted it for the slot frame end
+but not for the abort, and gave 620 ns where the runs showed 640 ns with the
+former one-period abort. The unit bench ``tb/output`` (``make -C tb/output
+run`` at commit 720ce7c) traces each stage for a trip in every clk_sol cycle
+of a step and finds the figures above, with the worst case for a trip in
+cycle 23. A trip between frames starts the safe frame at once and ends it
+sooner.
 
 .. list-table::
    :header-rows: 1
@@ -2798,47 +2896,47 @@ safe frame out within one step.
      - 0, 1
      - in cycle 2 of a step whose solve has ``C > C_max`` (the initial step too), and in cycle ``OUT_START + 1`` of the next normal step while that solve's last results are missing
      - 26.7 ns after the check
-     - 667 ns
+     - 687 ns
    * - parity
      - 2, 3
      - a scheduled coefficient read with a byte of wrong parity
      - 66.7 ns after the column reached the lane
-     - 687 ns
+     - 727 ns
    * - arithmetic, lane operand
      - 4, 5
      - Inf or NaN coefficient or operand in a scheduled column
      - 66.7 ns after the column
-     - 687 ns
+     - 727 ns
    * - arithmetic, row overflow
      - 4, 5
      - rounded row above the binary32 range
      - 26.7 ns after the result
-     - 667 ns
+     - 687 ns
    * - arithmetic, input product
      - 4, 5
      - Inf or NaN input operand, or product above the range
      - 26.7 ns after the product
-     - 667 ns
+     - 687 ns
    * - output arithmetic
      - 9
      - Inf or NaN row value or gain at a DAC channel
      - 26.7 ns after the channel's code
-     - 667 ns
+     - 687 ns
    * - PHY clock lost
      - 6
      - no toggle of RXC divided by 16 for 16 clk_sys cycles (128 ns)
      - at most 200 ns after the last RXC edge
-     - 840 ns
+     - 860 ns
    * - host silent
      - 7
      - 1,250,000 clk_sys cycles (10 ms) without a well-formed request, while the watchdog is enabled and the trip is clear
      - at most 48 ns after the 10 ms
-     - 10 ms + 688 ns
+     - 10 ms + 708 ns
    * - solver reset
      - 8
      - ``CONTROL`` bit 1, power-on or PLL0 lock loss
      - asynchronous, with the reset
-     - 628 ns after the ``CONTROL`` write
+     - 648 ns after the ``CONTROL`` write
 
 A solve with ``C > C_max`` raises the overrun in the step that runs it, and
 its last results then arrive after ``OUT_START``, so the next normal step
@@ -2872,21 +2970,24 @@ then starts as late as it can.
      - 40
    * - two clk_dac synchronizer flops and the link state
      - 60
-   * - frame sync raised to abort the frame in flight
+   * - frame sync register raised to abort the frame in flight
      - 20
-   * - abort bit period, frame sync falls for the safe frame
+   * - frame sync at the pin, through its output cell
      - 20
+   * - abort, two bit periods, frame sync falls for the safe frame
+     - 40
    * - safe frame, 26 bit periods
      - 520
-   * - one clk_dac cycle measured but not traced (section Safety)
-     - 20
    * - total, safe frame ended
-     - 840
+     - 860
 
 The trip pin is asserted at most 200 ns after the last RXC edge. A first
 synchronizer flop that resolves late adds one clk_sys cycle, which gives
-848 ns. The short ``rxc_stop`` scenario measured at most 198.0 ns to the trip
-and 838.0 ns to the end of the safe frame (clk_dac offset 12). The plan held 870 ns for this path, with a whole 64 ns level in hand
+868 ns. The short ``rxc_stop`` scenario at commit 720ce7c (eight clk_dac
+offsets, with the testbench not yet grown to 13 lanes, so that other checks
+of the run fail) measured at most 192.3 ns to the trip and 844.0 ns to the
+end of the safe frame (clk_dac offset 16). The plan held 870 ns for this
+path, with a whole 64 ns level in hand
 for a toggle in progress, which the counter does not need because it counts
 from the last toggle it saw. The link runs at gigabit speed only (section
 Partners without 1000BASE-T).
@@ -2898,7 +2999,28 @@ A write of ``CONTROL`` bit 0 clears every ``FAULT`` bit whose cause has gone
 and releases the trip when no bit is left. Tile and output faults are
 single-cycle events, and PHY clock lost and host silent are levels that keep
 their bits set while present. A fault raised in the cycle of the clear stays
-latched. A tile's ``TILE_STATUS`` bits 1 to 3 (overrun, parity, arithmetic)
+latched.
+
+The trip is held after the clear for ``CLEAR_HOLD`` clk_sol cycles, even
+when no bit is left. The hold is one step and ``OUT_BANK + 1`` cycles (97
+cycles, 1.29 µs), because the solve that raised the last event before the
+clear has its codes banked at ``OUT_BANK`` of the next step at the latest, and
+they must be scaled as safe codes. A tile or output fault whose cause is
+still there, such as a coefficient of bad parity or a ``COLUMNS`` above 30,
+comes back at the same cycle of every step, so it latches its bit again
+inside the hold and the trip never falls. Without the hold the trip fell
+until that next event, and a step whose codes were scaled in the gap sent
+them live. For
+example, a parity error in the last slot-2 column of ``full_tile``
+(column 27) raises its fault at about 893 ns into the step, after the slot
+frame has ended, so a clear that lands in the next 200 ns let the next
+step's codes out in whole frames. The top-level scenario
+``clear_under_cause`` clears in each of the 75 cycles of a step under that
+error and finds the trip held and every whole frame safe. At commit 7c3e31e,
+before the hold, it found 73 releases and 60 whole frames with live codes.
+A clear of a fault whose cause has gone releases the trip 1.29 µs later than
+without the hold, so ``FAULT`` can read 0 for that long while ``trip_n`` is
+still low. A tile's ``TILE_STATUS`` bits 1 to 3 (overrun, parity, arithmetic)
 are set in the same cycle as its ``FAULT`` bits and stay set until the tile
 starts again with its initial step or the solver domain is reset. Clearing the
 trip and halting the tile leave them, so that after a clear the host can

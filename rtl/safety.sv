@@ -4,8 +4,9 @@
 // trip asynchronously. A clear request clears every bit whose cause has gone,
 // where tile and output faults are single-cycle events and the PHY and host
 // causes are levels that keep their bits set while present. The trip is held
-// for one step after a clear, so that an event that comes back every step
-// latches again before the trip could fall.
+// after a clear until the codes of every solve that ran before it are banked,
+// so that an event that comes back every step latches again before the trip
+// could fall, and no faulty solve's codes are scaled live.
 module safety (
   input  logic       clk_sol,
   input  logic       rst_sol,
@@ -52,9 +53,10 @@ module safety (
   assign fault_next = (clear ? '0 : fault) | cause;
 
   // Hold after a clear. An event whose cause is still there comes back
-  // within one step, and without the hold the trip would fall until then and
-  // a frame with codes from the faulty step could leave.
-  localparam int CLEAR_HOLD = lunette_pkg::STEP_SOL;
+  // within one step, and the solve that raised the last event has its codes
+  // banked at OUT_BANK of the next step at the latest. Without the hold the
+  // trip fell in between and those codes could leave live.
+  localparam int CLEAR_HOLD = lunette_pkg::STEP_SOL + lunette_pkg::OUT_BANK + 1;
   localparam int HOLD_BITS  = $clog2(CLEAR_HOLD + 1);
 
   logic [HOLD_BITS-1:0] hold_count;

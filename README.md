@@ -99,18 +99,18 @@ after 77f600d change documents and run records only.
 1. Timing closure is met on three seeds of four, not on every seed. In the release run (RTL of 7a374b2, `runs/pnr`, r91 to r94) seeds 1 (the committed seed), 3 and 4 meet every clock, hold and every crossing bound, with clk_sys at 126.09, 126.18 and 135.34 MHz, clk_sol at 85.79 MHz or more and clk_mem at 112.51 MHz or more. Seed 2 misses clk_sys at 121.57 MHz, 2.7 % short, on the network transmitter's header multiplexer, whose LUTs for the `IP_ADDRESS` bits were placed by the system registers 20 rows away. A registered copy of `IP_ADDRESS` in the transmitter would keep that multiplexer in the stack; it is not made. The clk_sys margin of the passing seeds is 0.9 to 8.3 %, thin for the growth to 13 lanes and 22 states, which adds logic to the tiles rather than to clk_sys.
 2. Units larger than the plan outside the lanes, and two units below a third above their clocks out of context. Each tile's own logic takes about 5,200 LUTs against 2,050 planned (the row result ports alone 2,178), the network stack and bridge 5,174 against 3,000, and the output unit with the encoder about 2,400 against 1,500 (`runs/ooc_units`). A lane in a pair takes 1,402 LUTs, under the plan's 1,570 (`doc/spec.rst`, section Area). Out of context the network stack reaches 142.01 MHz on clk_sys against 167, because the word rounding of frame starts sits on the fetch address's path from the consumer's ready, and the capture unit 126.28 MHz on clk_mem against 133 (the code FIFO's valid now gates the buffer's read before the distributed RAM address) and 151.01 MHz on clk_sys against 167 (the new register slice takes the readout FIFO's bare EBR output, 5.05 ns clock-to-output). All three meet their clocks in the image. A trial with the rounding moved to the descriptor take and a registered code FIFO valid reached 163.45 and 132.71 MHz, still short, and is not committed; the capture unit's clk_sys figure needs the EBR's output register.
 3. The static placer never legalizes the block RAMs of the whole design or of the network stack alone, so the flow and the unit runs use the default placer. router2 stalled on the floorplanned design in an earlier round, so the flow uses router1. Region constraints for whole units do not place with nextpnr 0.11 (its strict legaliser searches around the solver's position of a cell), so units are anchored by their block RAMs instead.
-4. Interface budgets rest on assumed figures. Every ECP5 pad and skew figure, and every PHY, SDRAM and DAC figure, is assumed until the parts and the data sheet are named (`doc/spec.rst`, section Interface timing). The RGMII receive budget takes the insertion delay of the primary clock network from nextpnr's model, which gives every pip a flat placeholder delay, and its hold margin is 0.30 ns with the PHY's receive delay on. The RGMII transmit margin is 0.1 ns, and the frame-abort sync pulse of the DAC links meets the DAC's assumed minimum with no margin. PLL1 takes its reference through general routing, and the jitter this adds is not estimated.
+4. Interface budgets rest on assumed figures. Every ECP5 pad and skew figure, and every PHY, SDRAM and DAC figure, is assumed until the parts and the data sheet are named (`doc/spec.rst`, section Interface timing). The RGMII receive budget takes the insertion delay of the primary clock network from nextpnr's model, which gives every pip a flat placeholder delay, and its hold margin is 0.30 ns with the PHY's receive delay on. The RGMII transmit margin is 0.1 ns. The frame-abort sync pulse of the DAC links lasts two bit periods (40 ns) against the DAC's assumed 20 ns minimum. PLL1 takes its reference through general routing, and the jitter this adds is not estimated.
 5. nextpnr models no clock skew on the global nets, so hold is checked as the smallest same-clock arrival against the flip-flop's hold time. The word crossings through distributed RAM (posted queue, receive FIFO, code FIFO) and the PLL lock inputs have no routed figure, because nextpnr has no timing arc through them; their pointers and synchronizers are bounded (`flow/crossings.toml`). The crossing report names the launch clock of only the first arrival at a register, and takes the others at their worst.
-6. Open rows of the design review (`doc/design_review.rst`): U3, a partner with auto-negotiation off can bring up a 100 Mb/s link by parallel detection on some PHYs; U4, a PHY that ignores the advertisement writes gets auto-negotiation restarted every 1.33 ms; U5, a capture reset lets CKE fall inside tRFC or tRP (its directed test is a listed miss in `make unit-tests`, because the counter that passes it keeps a short reset from bringing CKE low at all); V5, an end word followed at once by an SFD with no preamble, which IEEE 802.3 does not allow, makes the next frame overwrite the one just committed. Each row carries its proposed fix. U7 (frames sharing a frame-buffer word) is fixed, and V6 corrects the trip-to-safe-frame figures by one clk_dac cycle that the runs show and that we have not traced to its stage.
+6. Design review rows U3, U4, U5 and V5 are fixed and V6 is traced to the output cell of the frame pins (`doc/design_review.rst`). Two limits remain. A partner that forces 100 Mb/s still gets a link by parallel detection on some PHYs for up to two polls (about 2.7 ms) in every 4 s hold-off before the PHY is powered down, and the top-level PHY model has no partner without auto-negotiation, so the power-down and the hold-off are checked only in the PHY manager's unit bench. Advertisement writes that a PHY does not take are repeated only every 4 s.
 7. The block RAMs of the network stack and the bridge are PDPW16KD primitives whose byte lanes and read addresses follow the yosys mapping conventions, checked only in simulation against our own model. The model returns the word inverted when a read meets a write of the same word, so a bench fails if such a word is used, but it does not model the device's read-during-write behaviour itself.
 8. Lost-step marks: at most 7 lost steps in a row are marked, a mark word can equal real data, so the host must also read `SAMPLES_LOST`, and steps lost before the first step after an arm get no mark.
 9. The overspeed registers of the encoder are checked in the encoder cross-check, not in a top-level scenario. Dropped counts leave a fixed offset of the lines from the angle until `ENCODER_LINES` is written, which the specification states. The bench maps an `ENCODER_STEP` write that lands in cycles 1 to 11 of a step to the window two steps back, which would disagree with the RTL only if a commit fell in cycle 0 of that step; no scenario does that.
 10. The testbench ties itself to internal names for a few forces (the network reset request, the held acknowledge of one counterexample, the solver and capture reset requests of the boundary sweeps, the lost steps of `capture_lost`). Its PHY model finishes a negotiation in 20 µs, where a real PHY takes seconds, runs RXC at 2.5 MHz without a link (real PHYs differ), and no longer simulates a 25 MHz RXC at the top level.
-11. A trip clear written while a fault's cause is still present releases the trip for up to one step before the next event sets it again, as the specification describes. Whether a DAC frame can leave with live codes in that gap is not checked.
+11. A trip clear holds the trip for 97 clk_sol cycles (design review W1), so a fault whose cause is still present keeps it asserted and a clear of a fault that has gone takes 1.29 µs. The top-level scenario `clear_under_cause` checks a parity error that recurs every step. A single fault with a clear landing within one step of it is covered by the derivation in the specification (section Clearing), not by a scenario.
 12. The host tool's timeouts are wall-clock, so the end-to-end test depends on the speed of the simulation.
 13. Accuracy misses, listed in `tests/cases/accuracy_listed_misses.txt`: `ladder` (7.0e-4) and `full_tile_link` (1.16e-4), stiff capacitor ladders whose coefficients, rounded one by one, move the row sums. Their row-sum-keeping variants pass (2.3e-5 and 7.6e-5). Keeping the row sums is 1.3 % worse on `full_tile`, so it is not the default (`runs/accuracy`). The two cases without residual feedback miss on purpose (R1).
 14. The grown configuration is synthesized and packed only. It is not placed, the floorplan has sites for 24 lanes, and the model and the compiler are built for 12 lanes, so it has not been simulated against the model.
 15. Planted faults M6 and M7 are equivalent and M4 does not build; they stay in the table with their reasons. A row of the lane bench counts as killed on its failed count line rather than a FAIL line, and a check that exits 1 with no recognized tool or crash message also counts.
 16. A clk_sol reset that takes queued posted writes with it makes the next fence report a failure at the first of them, even when some of them ran.
-17. Some checks of this round's changes ran only in benches outside the repository (design review V1 to V5): the former and the new MDIO master side by side over 2.5 million cycles, 2,000 random accesses through the bus stage, the reset phases of the capture buffer against the former RTL, and the frame-buffer checker that found the SFD case of V5. The committed tests cover the same changes through `make tb-short`, the capture buffer's unit bench and the network bench's `odd_frames_back_to_back`, but not cycle for cycle against the former RTL.
+17. Three checks of an earlier round ran only in benches outside the repository, and the design review rows no longer claim them as evidence: the former and the new MDIO master side by side (V2), 2,000 random accesses through the bus stage (V1) and the reset phases of the capture buffer against the former RTL (V4). The committed tests cover the same changes through `make tb-short` and the capture buffer's unit bench, but not cycle for cycle against the former RTL. The frame-buffer case of V5 is now the network bench's `sfd_after_end_word`.
 18. Line coverage counts the lines that Verilator gives a coverage point, which leaves out continuous assignments and port connections, and the function of `phy_manager` called in a port connection counts as uncovered although it runs. The one-second ring's wrap is driven only by `make tb-wrap`, which runs without coverage. The 29 uncovered blocks are listed in `runs/coverage` with what would drive each.
