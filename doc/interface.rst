@@ -472,7 +472,10 @@ polls, one every 1.2 ms (a 1 ms wait and a 200 µs poll). Bit 3 is set by the
 first poll in which the PHY answered all six reads and then stays set. A poll
 that is not answered in full reports no link and speed 3. The board
 advertises 1000BASE-T full duplex only, so the speed reads 2 with a link and
-3 without one. A write of ``POSTED_STATUS`` ends with ``error`` like any
+3 without one. A PHY that brings up a link at another speed all the same (by
+parallel detection with a partner that forces 100 Mb/s, or because it ignores
+the advertisement) shows that link and its speed (1, 0 or 3) for one poll and
+is then powered down for at least 4 s, during which the link reads down. A write of ``POSTED_STATUS`` ends with ``error`` like any
 read-only register.
 
 The host watchdog trips after 10 ms (1,250,000 clk_sys cycles) without a
