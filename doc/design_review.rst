@@ -271,8 +271,8 @@ been run, and *passing* names the run that passed.
      - A reset of either side of the code FIFO empties it and the ring's buffer. When it meets a step that the controller is writing, that step takes stale codes in its last words. The former design did the same from a reset two clk_mem cycles earlier, so the change only moves the window. The specification put the stale codes in the step being queued.
      - none
      - The specification now names the step being written.
-     - no bench in the repository sweeps the reset phases or runs the former RTL. The capture unit bench takes one capture reset during capture and readout and one readout-side reset, and checks the ring after them
-     - corrected, not swept in the repository
+     - capture unit test ``tb_capture_reset_phases`` (``make -C tb/capture reset-phases``): 38 resets of the clk_sol side two cycles apart over a step and 11 of the clk_mem side nine clk_mem cycles apart, every ring step a mark, a whole step or a torn one, at most one torn step per reset and whole steps in order. 7 of the 38 clk_sol resets leave a step with its first words and a stale tail, and the clk_mem resets leave none. ``reset-phases-planted`` keeps the buffer across a clk_sol reset and must fail (136 torn steps). The former RTL is not run
+     - corrected, passing in ``make unit-tests``
    * - V5
      - An end word followed at once by an SFD, with no preamble and a one-byte gap, loaded the next frame's start from the old ``frame_base`` in the cycle where the commit moves it, so the next frame overwrote the one just committed (the first datagram changed from byte 3). Such input breaks IEEE 802.3 and no PHY forwards it.
      - minor

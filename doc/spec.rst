@@ -1593,6 +1593,10 @@ predicted.
      - pass, CKE falls 7 cycles after the AUTO REFRESH and 2 after the PRECHARGE and stays low 5 to 23 cycles, 0 violations
    * - the same resets without the CKE hold (``make cke-reset-planted``)
      - caught, 6 resets with CKE low inside tRFC or tRP
+   * - 38 resets of the clk_sol side two cycles apart over a step, and 11 of the clk_mem side nine cycles apart, each followed by a new arm (``make reset-phases``)
+     - pass, 7 steps with a stale tail, one at most per reset, every other ring step whole or a mark and in order
+   * - the same with the code buffer kept across a clk_sol reset (``make reset-phases-planted``)
+     - caught, 136 torn steps
 
 The SDRAM model's own test (``tb/sdram_model_test``) has a sequence that
 drops CKE with a row open and initializes the device again, and the model

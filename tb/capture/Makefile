@@ -10,7 +10,7 @@ SOURCES := $(RTL)/lunette_pkg.sv $(RTL)/reset_sync.sv \
   $(RTL)/capture_readout.sv $(RTL)/sdram_ctrl.sv $(RTL)/capture_core.sv $(RTL)/capture_pins.sv $(RTL)/capture.sv \
   ../models/ODDRX1F.sv ../models/IDDRX1F.sv ../models/BB.sv sdram_unit_model.sv tb_capture.sv
 
-.PHONY: all build run planted shared shared-planted arm-early cke-reset cke-reset-planted clean prefetch prefetch-planted
+.PHONY: all build run planted shared shared-planted arm-early cke-reset cke-reset-planted reset-phases reset-phases-planted clean prefetch prefetch-planted
 all: run
 
 build:
@@ -56,10 +56,11 @@ clean:
 	rm -rf $(BUILD)
 
 # An arm written straight after a capture reset, before the SDRAM is
-# initialized, and a capture reset right after a refresh or precharge
+# initialized, a capture reset right after a refresh or precharge, and resets
+# of either side of the code FIFO at phases spread over a step
 DIRECTED_SOURCES := $(filter-out tb_capture.sv,$(SOURCES))
 
-arm-early cke-reset:
+arm-early cke-reset reset-phases:
 	mkdir -p $(BUILD)/$@
 	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_capture_$(subst -,_,$@) -Mdir $(BUILD)/$@ -o Vtb $(DIRECTED_SOURCES) tb_capture_$(subst -,_,$@).sv
@@ -82,6 +83,26 @@ cke-reset-planted:
 	  grep -m 1 "resets with CKE low" $(PLANTED_CKE)/run.log; echo "PASS planted CKE fall caught"; \
 	else \
 	  tail -5 $(PLANTED_CKE)/run.log; echo "FAIL planted CKE fall not caught, the run failed for another reason"; exit 1; \
+	fi
+
+# A buffer that only the clk_mem reset empties keeps part of a step across a
+# clk_sol reset, so every later step is torn, and the sweep must see it.
+PLANTED_PHASES := $(BUILD)/reset_phases_planted
+
+reset-phases-planted:
+	mkdir -p $(PLANTED_PHASES)
+	sed 's/.clk(clk_mem), .rst(fifo_reset), .source_valid/.clk(clk_mem), .rst(rst_mem), .source_valid/' \
+	  $(RTL)/capture_core.sv > $(PLANTED_PHASES)/capture_core.sv
+	! cmp -s $(RTL)/capture_core.sv $(PLANTED_PHASES)/capture_core.sv
+	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_capture_reset_phases -Mdir $(PLANTED_PHASES) -o Vtb \
+	  $(patsubst $(RTL)/capture_core.sv,$(PLANTED_PHASES)/capture_core.sv,$(DIRECTED_SOURCES)) tb_capture_reset_phases.sv
+	@if $(PLANTED_PHASES)/Vtb > $(PLANTED_PHASES)/run.log 2>&1; then \
+	  echo "FAIL planted buffer kept across a clk_sol reset not caught"; exit 1; \
+	elif grep -q "^FAIL clk_sol side: [0-9]* torn steps at the reset" $(PLANTED_PHASES)/run.log; then \
+	  grep -m 1 "^clk_sol side:" $(PLANTED_PHASES)/run.log; echo "PASS planted buffer kept across a clk_sol reset caught"; \
+	else \
+	  tail -5 $(PLANTED_PHASES)/run.log; echo "FAIL planted buffer kept across a clk_sol reset not caught, the run failed for another reason"; exit 1; \
 	fi
 
 # Code buffer alone. The error limit is pinned at 1 so that the buffer's own

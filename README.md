@@ -112,5 +112,5 @@ after 77f600d change documents and run records only.
 14. The grown configuration is synthesized and packed only. It is not placed, the floorplan has sites for 24 lanes, and the model and the compiler are built for 12 lanes, so it has not been simulated against the model.
 15. Planted faults M6 and M7 are equivalent and M4 does not build; they stay in the table with their reasons. A row of the lane bench counts as killed on its failed count line rather than a FAIL line, and a check that exits 1 with no recognized tool or crash message also counts.
 16. A clk_sol reset that takes queued posted writes with it makes the next fence report a failure at the first of them, even when some of them ran.
-17. Three checks of an earlier round ran only in benches outside the repository, and the design review rows no longer claim them as evidence: the former and the new MDIO master side by side (V2), 2,000 random accesses through the bus stage (V1) and the reset phases of the capture buffer against the former RTL (V4). The committed tests cover the same changes through `make tb-short` and the capture buffer's unit bench, but not cycle for cycle against the former RTL. The frame-buffer case of V5 is now the network bench's `sfd_after_end_word`.
+17. Two checks of an earlier round ran only in benches outside the repository, and the design review rows no longer claim them as evidence: the former and the new MDIO master side by side (V2) and 2,000 random accesses through the bus stage (V1). The committed tests cover these changes through `make tb-short` and the PHY manager bench, but not cycle for cycle against the former RTL. The reset phases of the capture buffer (V4) are now the capture bench's `reset-phases`, run on the present RTL only, and the frame-buffer case of V5 is the network bench's `sfd_after_end_word`.
 18. Line coverage counts the lines that Verilator gives a coverage point, which leaves out continuous assignments and port connections, and the function of `phy_manager` called in a port connection counts as uncovered although it runs. The one-second ring's wrap is driven only by `make tb-wrap`, which runs without coverage. The 29 uncovered blocks are listed in `runs/coverage` with what would drive each.
