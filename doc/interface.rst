@@ -472,7 +472,10 @@ polls, one every 1.2 ms (a 1 ms wait and a 200 µs poll). Bit 3 is set by the
 first poll in which the PHY answered all six reads and then stays set. A poll
 that is not answered in full reports no link and speed 3. The board
 advertises 1000BASE-T full duplex only, so the speed reads 2 with a link and
-3 without one. A write of ``POSTED_STATUS`` ends with ``error`` like any
+3 without one. A PHY that brings up a link at another speed all the same (by
+parallel detection with a partner that forces 100 Mb/s, or because it ignores
+the advertisement) shows that link and its speed (1, 0 or 3) for one poll and
+is then powered down for at least 4 s, during which the link reads down. A write of ``POSTED_STATUS`` ends with ``error`` like any
 read-only register.
 
 The host watchdog trips after 10 ms (1,250,000 clk_sys cycles) without a
@@ -488,11 +491,13 @@ synchronized into clk_sys and lag the clk_sol latch by up to three clk_sys
 cycles.
 
 A write of ``CONTROL`` bit 0 clears every ``FAULT`` bit whose cause has gone
-and releases the trip when no bit is left. PHY clock lost is a level and keeps
-its bit while RXC is missing. Tile and output faults, and host silence, are
-events of a few cycles at most, so a clear always removes their bits, and a
-cause that is still configured (a ``COLUMNS`` above 30, say) sets the bit
-again at its next event. For an overrun that is the next step.
+and releases the trip 97 clk_sol cycles (1.29 µs) later when no bit is left.
+PHY clock lost is a level and keeps its bit while RXC is missing. Tile and
+output faults, and host silence, are events of a few cycles at most, so a
+clear always removes their bits, and a cause that is still configured (a
+``COLUMNS`` above 30, say) sets the bit again at its next event. That event
+comes within a step, so the trip stays asserted throughout and the DAC links
+keep sending safe codes. ``FAULT`` can read 0 during the 1.29 µs.
 
 A domain reset bit holds that domain in reset for 16 clk_sys cycles and is
 then released through the domain's own synchronizer. The specification says
@@ -809,7 +814,7 @@ kind of output register, so they keep this relation at the pins.
      - code, offset binary
 
 When the trip is asserted in the middle of a frame, ``dac_sync_n`` is raised
-for one bit period to abort it and a frame carrying the safe code follows at
+for two bit periods to abort it and a frame carrying the safe code follows at
 once. A trip between frames starts a safe frame at once. While the trip stays
 asserted, every slot frame carries the safe codes.
 
