@@ -64,6 +64,7 @@ unit-tests:
 	$(MAKE) -C tb/encoder run fault BUILD=$(UNIT_BUILD)/encoder
 	$(MAKE) -C tb/output run planted BUILD=$(UNIT_BUILD)/output
 	$(MAKE) -C tb/sdram_model_test run BUILD=$(UNIT_BUILD)/sdram_model
+	$(MAKE) -C tb/review_grown run planted BUILD=$(UNIT_BUILD)/review_grown
 
 # The host tool against the testbench, through the host pipe
 host-e2e: tb-top-build

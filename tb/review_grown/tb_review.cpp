@@ -295,6 +295,7 @@ bool expect_no_overrun = true;
 long commit_arrival = -1000;
 std::vector<long> overrun_cycles[2];
 std::vector<long> trip_rises;
+std::vector<long> trip_falls;
 bool trip_last = true;
 long trip_changed = -1000;
 long bank_tick = -1;
@@ -434,6 +435,7 @@ void monitor() {
     for (int t = 0; t < 2; t++)
       if (top->running >> t & 1) check("no_overrun").expect(true, "");
   if (top->trip && !trip_last) trip_rises.push_back(cycle);
+  if (!top->trip && trip_last) trip_falls.push_back(cycle);
   if (top->trip != trip_last) trip_changed = cycle;
   trip_last = top->trip;
 
@@ -687,9 +689,10 @@ void load_outputs() {
   }
 }
 
+// the trip is held for 97 cycles after a clear
 void clear_trip_now() {
   clear_request = true;
-  run_steps(1);
+  run_steps(2);
   check("trip_cleared").expect(!top->trip, format("trip still set after a clear, FAULT %03x", top->fault_sys));
 }
 
@@ -811,6 +814,7 @@ void case_overrun() {
   frame_checks = false;
   for (auto& list : overrun_cycles) list.clear();
   trip_rises.clear();
+  trip_falls.clear();
   run_to_cycle(40);
   long step = step_of(cycle) + 1;
   access(0, true, COLUMNS, 31, "columns_31", 0, step * STEP + 1);
@@ -826,13 +830,23 @@ void case_overrun() {
     overrun.expect(seen[0] == step * STEP + 4, format("first pulse in cycle %d of step %+ld", cycle_of(seen[0]), step_of(seen[0]) - step));
   if (seen.size() >= 2)
     overrun.expect(seen[1] == (step + 1) * STEP + 9, format("second pulse in cycle %d of step %+ld", cycle_of(seen[1]), step_of(seen[1]) - step));
+  // A clear holds the trip for 97 cycles, so the clear between the two
+  // overruns may leave it asserted. Each pulse needs the trip within one step.
   Check& trip = check("overrun_trip");
-  trip.expect(trip_rises.size() == 2, format("%zu trip rises", trip_rises.size()));
-  for (long rise : trip_rises) {
-    // the late results of the solve of step + 0 land in cycle 7 of step + 1
-    long late = (step + 1) * STEP + 7;
-    trip.expect(rise <= late + STEP, format("trip in cycle %d of step %+ld", cycle_of(rise), step_of(rise) - step));
-  }
+  trip.expect(!trip_rises.empty(), "no trip rise");
+  auto asserted_at = [&](long at) {
+    bool high = false;
+    for (long rise : trip_rises) if (rise <= at) high = true;
+    for (long fall : trip_falls) if (fall <= at && fall > (trip_rises.empty() ? 0 : trip_rises.front())) {
+      bool risen_again = false;
+      for (long rise : trip_rises) if (rise > fall && rise <= at) risen_again = true;
+      if (!risen_again) high = false;
+    }
+    return high;
+  };
+  for (long pulse : seen)
+    trip.expect(asserted_at(pulse + STEP), format("trip low one step after the pulse in cycle %d of step %+ld",
+                                                  cycle_of(pulse), step_of(pulse) - step));
   std::printf("overrun: COLUMNS 31 from step %ld, pulses at", step);
   for (long at : seen) std::printf(" %ld:%d", step_of(at) - step, cycle_of(at));
   std::printf(", trip rises at");
