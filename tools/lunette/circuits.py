@@ -692,3 +692,10 @@ def build(description):
         raise LayoutError(f"{description.get('name')}: unknown circuit kind {kind}")
     BUILDERS[kind](circuit)
     return circuit
+
+
+# kinds of the grown tile, registered last because they build on the helpers above
+from .networks import build_lcl_drive, build_state_space  # noqa: E402
+
+BUILDERS["lcl_drive"] = build_lcl_drive
+BUILDERS["state_space"] = build_state_space
