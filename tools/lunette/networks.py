@@ -163,6 +163,7 @@ def build_lcl_drive(circuit):
     filter_l = p("sine_filter_inductance")
     filter_r = p("sine_filter_resistance")
     sine_c = p("sine_filter_capacitance")
+    bleed_r = p("sine_filter_bleeder_resistance", math.inf)
     cable_l = p("cable_inductance")
     cable_r = p("cable_resistance")
     cable_c = p("cable_capacitance")
@@ -188,7 +189,8 @@ def build_lcl_drive(circuit):
         derivative, _, zero = bridge(states, legs, machine_voltages, filter_emf,
                                      {"u_vdc": 1.0}, filter_r, filter_l)
         for k in range(3):
-            derivative[outputs_c[k]] = combine((1.0 / sine_c, legs[k]), (-1.0 / sine_c, first[k]))
+            derivative[outputs_c[k]] = combine((1.0 / sine_c, legs[k]), (-1.0 / sine_c, first[k]),
+                                               (-1.0 / (sine_c * bleed_r), outputs_c[k]))
             derivative[first[k]] = combine((1.0 / cable_l, {outputs_c[k]: 1.0, first_node[k]: -1.0}),
                                            (-cable_r / cable_l, first[k]))
             derivative[first_node[k]] = combine((1.0 / cable_c, first[k]),
