@@ -105,8 +105,9 @@ def test_bad_description_is_refused(name, tmp_path):
 
     assert "Traceback" not in result.stderr, f"{rule}: the compiler crashed\n{result.stderr}"
     assert result.returncode == 1, f"{rule}: exit {result.returncode}\n{result.stdout}"
-    assert re.search(r"tile 0: .*" + re.escape(text), result.stderr), \
-        f"{rule}: expected '{text}', got:\n{result.stderr}"
+    pattern = r"tile 0: (.* )?" + re.escape(f"{text} (rule {rule})") + "$"
+    assert re.search(pattern, result.stderr, re.MULTILINE), \
+        f"{rule}: expected '{text} (rule {rule})', got:\n{result.stderr}"
     written = sorted(os.listdir(output)) if output.exists() else []
     assert written == [], f"{rule}: files written {written}"
 
@@ -134,7 +135,8 @@ def test_tile_of_23_states_is_refused(tmp_path):
 
     result = compile_description(path, tmp_path / "out")
     assert result.returncode == 1
-    assert re.search(r"tile 0: .*31 columns, at most 30", result.stderr), result.stderr
+    assert re.search(r"tile 0: 31 columns, at most 30 \(rule C2\)$", result.stderr, re.MULTILINE), \
+        result.stderr
     assert not (tmp_path / "out").exists()
 
 
@@ -150,7 +152,7 @@ def compiled_cases():
     for name in sorted(os.listdir(CASES)):
         if name.endswith(".json"):
             case = load(os.path.join(CASES, name))
-            if "reference" in case:
+            if all(isinstance(reference, dict) for reference in case.get("reference") or [None]):
                 names.append(name)
     return names
 

@@ -36,6 +36,13 @@ def build_lcl_drive(circuit):
     frame (stator current and rotor flux). The rotor speed is a live value, so
     the speed voltage terms are inputs that enter one step late.
 
+    Every star on the machine side floats, so the zero-sequence parts of its
+    capacitor voltages and cable currents are zero. Their equations pull
+    those parts back to zero with their own time constant, which leaves the
+    exact solution alone. Without it the common-mode voltage has an
+    eigenvalue of exactly 1 and gathers the coefficient rounding, 0.2 V in
+    100,000 steps.
+
     Six sense rows of three legs do not fit beside 22 states in 26 rows. The
     legs of a bridge therefore share one pair of voltage senses, the link
     midpoint and its difference to the upper rail, as the all-blocked bridge
@@ -163,7 +170,6 @@ def build_lcl_drive(circuit):
     filter_l = p("sine_filter_inductance")
     filter_r = p("sine_filter_resistance")
     sine_c = p("sine_filter_capacitance")
-    bleed_r = p("sine_filter_bleeder_resistance", math.inf)
     cable_l = p("cable_inductance")
     cable_r = p("cable_resistance")
     cable_c = p("cable_capacitance")
@@ -175,6 +181,13 @@ def build_lcl_drive(circuit):
     coupling = magnetizing / rotor_l
     transient_l = stator_l - magnetizing * coupling
     rotor_tau = rotor_l / rotor_r
+
+    zero_tau = p("zero_sequence_time_constant")
+
+    def differential(near, far, k):
+        """Voltage across a cable inductor between two floating stars."""
+        return combine((1.0, near[k]), (-1.0, far[k]),
+                       *[(-1.0 / 3.0, {a: 1.0, b: -1.0}) for a, b in zip(near, far)])
 
     # machine phase currents from the stationary-frame stator current
     phase_current = [{"i_s_alpha": 1.0},
@@ -189,16 +202,21 @@ def build_lcl_drive(circuit):
         derivative, _, zero = bridge(states, legs, machine_voltages, filter_emf,
                                      {"u_vdc": 1.0}, filter_r, filter_l)
         for k in range(3):
-            derivative[outputs_c[k]] = combine((1.0 / sine_c, legs[k]), (-1.0 / sine_c, first[k]),
-                                               (-1.0 / (sine_c * bleed_r), outputs_c[k]))
-            derivative[first[k]] = combine((1.0 / cable_l, {outputs_c[k]: 1.0, first_node[k]: -1.0}),
-                                           (-cable_r / cable_l, first[k]))
+            derivative[outputs_c[k]] = combine((1.0 / sine_c, legs[k]), (-1.0 / sine_c, first[k]))
+            derivative[first[k]] = combine(
+                (1.0 / cable_l, differential(outputs_c, first_node, k)),
+                (-cable_r / cable_l, first[k]))
             derivative[first_node[k]] = combine((1.0 / cable_c, first[k]),
                                                 (-1.0 / cable_c, second[k]))
-            derivative[second[k]] = combine((1.0 / cable_l, {first_node[k]: 1.0, terminals[k]: -1.0}),
-                                            (-cable_r / cable_l, second[k]))
+            derivative[second[k]] = combine(
+                (1.0 / cable_l, differential(first_node, terminals, k)),
+                (-cable_r / cable_l, second[k]))
             derivative[terminals[k]] = combine((1.0 / cable_c, second[k]),
                                                (-1.0 / cable_c, phase_current[k]))
+        for names in (outputs_c, first, first_node, second, terminals):
+            for name in names:
+                derivative[name] = combine((1.0, derivative[name]),
+                                           *[(-1.0 / (3.0 * zero_tau), other) for other in names])
 
         # stator current and rotor flux, J psi = (-psi_beta, psi_alpha)
         loss = stator_r + coupling * coupling * rotor_r
