@@ -46,8 +46,8 @@ def build_lcl_drive(circuit):
     Six sense rows of three legs do not fit beside 22 states in 26 rows. The
     legs of a bridge therefore share one pair of voltage senses, the link
     midpoint and its difference to the upper rail, as the all-blocked bridge
-    takes its star point. A blocked leg turns on by voltage only while the
-    link is below twice the threshold.
+    takes its star point. A blocked leg then never turns on by voltage while
+    the link is positive, only by its gates and counts.
     """
     p = circuit.parameter
     grid, machine = circuit.tiles
