@@ -69,6 +69,12 @@ def output_to_sense(name):
     return repair
 
 
+def ask_columns(count):
+    def repair(description):
+        description["columns"][0] = count
+    return repair
+
+
 def export(name):
     def repair(description):
         tile_zero(description)["export"] = name
@@ -85,6 +91,7 @@ RULES = {
     "groups_over_4": ("C1", "5 switch groups, at most 4", drop_last("groups")),
     "topologies_over_32": ("C1", "81 topologies, at most 32", drop_last("groups")),
     "columns_over_30": ("C2", "31 columns, at most 30", drop_last("inputs")),
+    "columns_asked_over_30": ("C2", "31 columns, at most 30", ask_columns(30)),
     "slot_two_read_in_column_1": ("C3", "column 1 reads slot-2 row 13 before it is written",
                                   drop_sense("spare_9")),
     "export_not_a_row": ("C5", "export v_link is not a row", export("v_C")),
