@@ -16,7 +16,11 @@ def rounded(number):
 
 
 def sine_table():
-    return [rounded(math.sin(2.0 * math.pi * k / 1024.0)) for k in range(1024)]
+    # Build from a quarter wave by symmetry, as the tiles' table is, so that
+    # entry 512 is +0.0 rather than sin(pi) of the library (1.2e-16).
+    first = [rounded(math.sin(2.0 * math.pi * k / 1024.0)) for k in range(257)]
+    table = first + [first[512 - k] for k in range(257, 513)]
+    return table + [-table[k - 512] for k in range(513, 1024)]
 
 
 def neighbour(number, direction):
