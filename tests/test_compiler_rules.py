@@ -12,7 +12,6 @@ COMPILER = os.path.join(REPOSITORY, "tools", "lunette_compile.py")
 CASES = os.path.join(REPOSITORY, "tests", "cases")
 BAD = os.path.join(CASES, "bad")
 
-LANES = 13
 ROWS = 26
 COLUMNS = 30
 STATES = 22

@@ -90,6 +90,26 @@ hand, not committed) stays within 1.45e-06, so the lane arithmetic is not the
 cause. `grown_tile_link_sums`, which keeps the row sums, passes with 6.85e-05.
 `grown_tile_link` stays in the list of misses.
 
+### Python pair
+
+`lunette.accuracy --python` compared the C++ model with the Python bit-exact
+model on `lcl_drive`, `grown_tile_link` and `back_to_back` for 100,000 steps.
+Its first run parted on `lcl_drive` at step 10,002, one window bit in rows
+`v_pc` and `i_ta` of tile 0, which grew into 1,867,304 differing row results
+of 4,400,000. The cause was the Python sine table, which took sin(pi) of the
+library for entry 512 (1.2e-16) where the specification and the C++ table
+have +0.0, so input `e_a` was nonzero in that step. With the table built by
+symmetry (commit e6ba1d2) the two models agree in every bit.
+
+| Case | Rows compared | Rows that differ, old table | Rows that differ, table by symmetry |
+|---|---|---|---|
+| lcl_drive | 4,400,000 | 1,867,304 | 0 |
+| grown_tile_link | 4,400,000 | not run | 0 |
+| back_to_back | 700,000 | not run | 0 |
+
+Both runs selected the same topology as the double reference in every step.
+The pair was not run on the other cases at the grown size.
+
 ### Not run
 
 DAC codes and frames of the new cases were not compared, because the
