@@ -2,7 +2,7 @@
 
 Each case in `tests/cases` is run for 100,000 steps on the bit-exact C++ model and on the double-precision reference of the same discrete system, both built from the case file and its load image. The reference uses the unrounded discretized matrices, keeps `A - I` on state rows and adds the old state, so what we measure is binary32 storage of the coefficients plus the lane arithmetic. A state passes when its largest error over the run is below 1e-4 of its full scale. Step 0 is the initial step, so 99,999 solve steps are compared.
 
-We also ran every case on the Python pair (`tools/lunette/bitexact.py` built on `tools/lane_ref.py`, and `tools/lunette/simulate.py`). The Python model agreed with the C++ model in every bit of every compared row and step (7,800,000 row results over the 14 cases), the models and both references selected the same topology in every step, and their worst errors agree to four digits, so only one figure is given.
+At the release we also ran every case on the Python pair (`tools/lunette/bitexact.py` built on `tools/lane_ref.py`, and `tools/lunette/simulate.py`). The Python model agreed with the C++ model in every bit of every compared row and step (7,800,000 row results over the 14 cases), the models and both references selected the same topology in every step, and their worst errors agree to four digits, so only one figure is given.
 
 ## Grown tile, commit f99f48f
 
@@ -107,8 +107,8 @@ symmetry (commit e6ba1d2) the two models agree in every bit.
 | grown_tile_link | 4,400,000 | not run | 0 |
 | back_to_back | 700,000 | not run | 0 |
 
-Both runs selected the same topology as the double reference in every step.
-The pair was not run on the other cases at the grown size.
+The models and the double reference selected the same topology in every step
+of these cases. The pair was not run on the other cases at the grown size.
 
 ### Not run
 
