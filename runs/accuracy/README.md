@@ -13,7 +13,9 @@ passed except the five of `tests/cases/accuracy_listed_misses.txt`, and each
 of those missed as listed. The 18 cases of the release give the same figures
 as in the release run to the digits shown. Three cases are new and hold 22
 states in both tiles, which is the most the grown tile takes with its 8
-inputs in 30 columns.
+inputs in 30 columns. A second `make accuracy` at commit 53b7498, after the
+Python sine table fix below, gave the same worst figure for every case and
+also ended with exit 0. The run times in the table are those of f99f48f.
 
 | Case | States per tile | Worst state | Worst error / full scale | Verdict | C++ run, s |
 |---|---|---|---|---|---|
