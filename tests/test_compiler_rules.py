@@ -187,6 +187,23 @@ def state_matrices(reference):
         yield np.eye(len(keep)) + a[np.ix_(keep, range(len(keep)))]
 
 
+def unstable_topologies(reference):
+    return [k for k, matrix in enumerate(state_matrices(reference))
+            if max(abs(np.linalg.eigvals(matrix))) >= 1.0 + 1e-9]
+
+
+def test_stability_check_flags_a_growing_state(tmp_path):
+    description = load(os.path.join(BAD, "export_not_a_row.json"))
+    export("v_C")(description)
+    tile_zero(description)["derivative"]["v_C"]["v_C"] = 1000.0
+    path = tmp_path / "growing.json"
+    path.write_text(json.dumps(description))
+    assert compile_description(path, tmp_path).returncode == 0
+
+    reference = load(tmp_path / "export_not_a_row.json")["reference"][0]
+    assert unstable_topologies(reference) == [0]
+
+
 @pytest.mark.parametrize("name", GROWN_CASES)
 def test_grown_case_compiles_at_22_states(name, tmp_path):
     result = compile_description(os.path.join(CASES, "circuits", f"{name}.json"), tmp_path)
@@ -201,5 +218,4 @@ def test_grown_case_compiles_at_22_states(name, tmp_path):
         assert len(reference["columns"]) == COLUMNS
 
         # state columns come in row order, so the state part is square
-        for matrix in state_matrices(reference):
-            assert max(abs(np.linalg.eigvals(matrix))) < 1.0 + 1e-9
+        assert unstable_topologies(reference) == []
