@@ -197,11 +197,13 @@ def test_full_tile_link_splits_the_link():
 # bad descriptions
 
 def test_too_many_sense_rows_are_refused():
+    # four groups with a current and two senses each, and two more senses: 14 slot-1 rows
     tile = Tile(0)
-    for k in range(5):
+    for k in range(4):
         tile.add_state(f"i_{k}")
         tile.senses += [f"low_{k}", f"high_{k}"]
         tile.groups.append(Group("leg", k, f"i_{k}", f"low_{k}", f"high_{k}", 0.1, 1.0))
+    tile.senses += ["extra_0", "extra_1"]
     with pytest.raises(LayoutError, match="must be in slot 1"):
         tile.layout()
 

@@ -108,10 +108,14 @@ class Tile:
 
     def layout(self):
         """Assign rows and columns. Returns (row names, column sources)."""
+        if len(self.groups) > GROUPS:
+            raise LayoutError(f"tile {self.index}: {len(self.groups)} switch groups, at most {GROUPS} "
+                              f"(rule C1)")
         current_rows = [g.current for g in self.groups]
         sense_rows = [name for g in self.groups for name in (g.low, g.high)]
+        # an output row read by a group is laid out first and refused by R3 if it lands in slot 2
         for name in current_rows + sense_rows:
-            if name not in self.states and name not in self.senses:
+            if name not in self.states and name not in self.senses and name not in self.outputs:
                 raise LayoutError(f"tile {self.index}: sense row {name} is not defined")
 
         total = len(self.states) + len(self.senses) + len(self.outputs)
