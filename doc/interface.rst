@@ -349,7 +349,7 @@ the register, and it is left empty for constants and live status.
      - ``VERSION``
      - R
      -
-     - [31:16] major, [15:0] minor image version, 0x00010000 (1.0) in this release
+     - [31:16] major, [15:0] minor image version, 0x00020000 (2.0) in this release
    * - 0x0008
      - ``STATUS``
      - R
@@ -375,6 +375,11 @@ the register, and it is left empty for constants and live status.
      - R
      - 0
      - step count of clk_sys, wraps at 2^32
+   * - 0x001C
+     - ``TX_PHASE``
+     - RW
+     - 0x0C0C
+     - [4:0] TXC delay after the data change in eighths of the VCO period (166.7 ps), 0 to 23. [12:8] the delay that TXC has reached. A write of [4:0] above 23 is refused, and bits 31 to 5 are ignored
    * - 0x0020
      - ``NET_STATUS``
      - R
@@ -501,6 +506,25 @@ write and can be combined in one write. A ``CONTROL`` write with bit 0 or
 bit 4 set is refused as a whole while the solver domain is in reset, and up
 to 128 ns after it (section Register bus), so none of its bits act. Reads of
 ``CONTROL`` return 0.
+
+``TX_PHASE`` places the TXC edges within the 4 ns nibbles of the RGMII
+transmit pins. Its setting counts eighths of the 750 MHz VCO period of PLL0
+from the data change to the TXC edge, so the reset value 12 puts TXC 2.0 ns
+after the data change, in the middle of the nibble. A setting of 0 aligns
+TXC with the data for a PHY that adds its own transmit clock delay. After a
+write, the system registers step PLL0's TXC output by one eighth at a time
+until bits [12:8] equal the setting, one step every 20 clk_sys cycles
+(160 ns). A move from 12 to 20 therefore takes 1.28 µs, and the host can
+poll the register until both fields agree. Each step lengthens or shortens a
+single TXC period by 166.7 ps, so it can be made while frames are sent.
+
+A write while steps are running replaces the setting at once. The step in
+progress finishes, and the sequence then heads for the new setting from the
+delay it has reached, turning round if needed. The setting is not kept
+anywhere else, so it is lost at power-on and at a PLL0 lock loss, which
+return both fields to 12. PLL0 is not reset by a lock loss, and we have not
+found whether it keeps a stepped phase through one, so after a lock loss the
+TXC delay is known only if the setting was 12.
 
 Tile registers
 ~~~~~~~~~~~~~~

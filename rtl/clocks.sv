@@ -2,6 +2,8 @@
 /* verilator lint_off PINCONNECTEMPTY */
 module clocks (
   input  logic clk_osc,
+  input  logic txc_phase_step,
+  input  logic txc_phase_direction,
   output logic clk_sys,
   output logic clk_sys90,
   output logic clk_sol,
@@ -18,13 +20,16 @@ module clocks (
   // PLL0, VCO 750 MHz, feedback from CLKOP. It is placed at the lower-left
   // PLL because the oscillator ball (LLC_GPLL0T_IN) feeds only that one
   // directly, and nextpnr would otherwise give the dedicated input to PLL1.
+  // CLKOS starts at its static phase and is then stepped from clk_sys.
+  // PHASESEL stays at CLKOS (00) so the feedback output is never stepped, and
+  // PHASELOADREG is held low because only PHASESTEP is used.
   (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   (* BEL = "X2/Y94/EHXPLL_LL" *)
   EHXPLLL #(
     .PLLRST_ENA      ("DISABLED"),
     .INTFB_WAKE      ("DISABLED"),
     .STDBY_ENABLE    ("DISABLED"),
-    .DPHASE_SOURCE   ("DISABLED"),
+    .DPHASE_SOURCE   ("ENABLED"),
     .OUTDIVIDER_MUXA ("DIVA"),
     .OUTDIVIDER_MUXB ("DIVB"),
     .OUTDIVIDER_MUXC ("DIVC"),
@@ -53,9 +58,9 @@ module clocks (
     .CLKFB        (clk_sys),
     .PHASESEL1    (1'b0),
     .PHASESEL0    (1'b0),
-    .PHASEDIR     (1'b1),
-    .PHASESTEP    (1'b1),
-    .PHASELOADREG (1'b1),
+    .PHASEDIR     (txc_phase_direction),
+    .PHASESTEP    (txc_phase_step),
+    .PHASELOADREG (1'b0),
     .STDBY        (1'b0),
     .PLLWAKESYNC  (1'b0),
     .RST          (1'b0),
@@ -75,8 +80,7 @@ module clocks (
 
   // PLL1, VCO 600 MHz. The SDRAM interface budget puts the pin clock 5.0 to
   // 7.5 ns after clk_mem. CPHASE 8 and FPHASE 4 give 3.5 VCO periods, 5.83 ns
-  // (210 degrees), inside that window and on a half VCO period, the finest
-  // step that our simulation model of the PLL covers.
+  // (210 degrees), inside that window.
   (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .PLLRST_ENA      ("DISABLED"),

@@ -41,9 +41,11 @@ module lunette_top
   // clocks
   logic clk_sys, clk_sys90, clk_sol, clk_dac, clk_mem, clk_mem_pin, clk_rx;
   logic pll0_locked, pll1_locked;
+  logic txc_phase_step, txc_phase_direction;
 
   clocks u_clocks (
-    .clk_osc, .clk_sys, .clk_sys90, .clk_sol, .clk_dac, .clk_mem, .clk_mem_pin,
+    .clk_osc, .txc_phase_step, .txc_phase_direction,
+    .clk_sys, .clk_sys90, .clk_sol, .clk_dac, .clk_mem, .clk_mem_pin,
     .pll0_locked, .pll1_locked
   );
 
@@ -248,6 +250,7 @@ module lunette_top
     .trip(trip_sys), .fault(fault_sys), .step_count,
     .clear_trip, .commit(commit_sys), .reset_sol(reset_sol_request),
     .reset_mem(reset_mem_request), .reset_net(reset_net_request), .watchdog_enable,
+    .txc_phase_step, .txc_phase_direction,
     .mem_req(sys_mem_req), .mem_rsp(sys_mem_rsp), .ip_address,
     .link_up, .link_speed, .phy_status_valid, .phy_reset_released(phy_reset_n),
     .frames_received, .frames_dropped, .frames_bad, .frames_sent,

@@ -6,7 +6,8 @@
 // access waits until the posted writes ahead of it have run and is refused
 // while a failed one has not been reported. PLL lock and domain reset status
 // are synchronized here, and the trip and FAULT inputs come synchronized from
-// the safety unit.
+// the safety unit. A small state machine steps PLL0's TXC output, one eighth
+// of a VCO period at a time, until it sits at the phase that TX_PHASE asks for.
 module system_regs #(
   parameter logic [47:0] MAC_ADDRESS = 48'h02_4C_4E_54_00_01
 ) (
@@ -39,6 +40,8 @@ module system_regs #(
   output logic                  reset_mem,
   output logic                  reset_net,
   output logic                  watchdog_enable,
+  output logic                  txc_phase_step,
+  output logic                  txc_phase_direction,
 
   // network status and health, all in clk_sys
   output logic [31:0]           ip_address,
@@ -59,7 +62,7 @@ module system_regs #(
 );
 
   localparam logic [31:0] ID_VALUE      = 32'h4C4E_5431;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [31:0] VERSION_VALUE = 32'h0002_0000;
 
   localparam logic [19:0] ID       = 20'h00000;
   localparam logic [19:0] VERSION  = 20'h00004;
@@ -68,6 +71,7 @@ module system_regs #(
   localparam logic [19:0] CONTROL  = 20'h00010;
   localparam logic [19:0] WATCHDOG = 20'h00014;
   localparam logic [19:0] STEP     = 20'h00018;
+  localparam logic [19:0] TX_PHASE = 20'h0001C;
 
   localparam logic [19:0] NET_STATUS         = 20'h00020;
   localparam logic [19:0] IP_ADDRESS         = 20'h00024;
@@ -86,6 +90,10 @@ module system_regs #(
   localparam logic [19:0] POSTED_STATUS      = 20'h00058;
 
   localparam logic [31:0] IP_DEFAULT = 32'hC0A8_0A14;
+
+  // TXC 12 eighths of a 750 MHz VCO period (2.0 ns) after the data change
+  localparam logic [4:0] TXC_DEFAULT = 5'd12;
+  localparam logic [4:0] TXC_LAST    = 5'd23;
 
   // status synchronizers
   logic [1:0][5:0] status_sync;
@@ -149,16 +157,23 @@ module system_regs #(
   // local response
   lunette_pkg::bus_rsp_t local_rsp;
   logic                  local_access;
-  logic [4:0]            hold_sol;
+  logic [3:0]            hold_sol;
   logic [4:0]            sol_settling;
-  logic [4:0]            hold_mem;
-  logic [4:0]            hold_net;
+  logic [3:0]            hold_mem;
+  logic [3:0]            hold_net;
+  logic [2:0]            reset_request;
+  logic                  control_blocked;
+  logic                  control_access;
+  logic                  control_refused;
+  logic                  control_accepted;
+  logic [4:0]            txc_setting;
+  logic [4:0]            txc_present;
 
   // The local register is selected from flip-flops, decoded from the held
   // request in its first cycle, so a local access is answered one cycle later
   // than the others and the read multiplexer starts at a one-hot select.
   typedef struct packed {
-    logic id, version, status, fault, control, watchdog, step;
+    logic id, version, status, fault, control, watchdog, step, tx_phase;
     logic net_status, ip_address, mac_high, mac_low;
     logic frames_received, frames_dropped, frames_bad, frames_sent;
     logic requests_executed, rejected_stale, rejected_number, rejected_malformed;
@@ -181,6 +196,7 @@ module system_regs #(
       select.control            <= to_local && offset == CONTROL;
       select.watchdog           <= to_local && offset == WATCHDOG;
       select.step               <= to_local && offset == STEP;
+      select.tx_phase           <= to_local && offset == TX_PHASE;
       select.net_status         <= to_local && offset == NET_STATUS;
       select.ip_address         <= to_local && offset == IP_ADDRESS;
       select.mac_high           <= to_local && offset == MAC_HIGH;
@@ -201,30 +217,66 @@ module system_regs #(
   assign local_access = bus_req.valid && valid_seen && !to_sol && !to_fence && (!to_mem || refused)
                         && sol_drained && !local_rsp.ready;
 
+  // CONTROL write decision
+  assign control_access   = local_access && to_local && !refused && select.control;
+  assign control_refused  = bus_req.write && (bus_req.wdata[0] || bus_req.wdata[4]) && control_blocked;
+  assign control_accepted = control_access && bus_req.write && !control_refused;
+
+  // The refusal of bits 0 and 4 is kept in a flop that holds, in every cycle,
+  // the solver reset status, the solver hold and the settling count of that
+  // cycle. It is computed from their next values, so a CONTROL write sees
+  // exactly what it saw when the terms were decoded in its own cycle.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) control_blocked <= 1'b0;
+    else     control_blocked <= status_sync[0][3] || status_sync[1][3]
+                                || (control_accepted && bus_req.wdata[1]) || reset_request[0]
+                                || hold_sol > 4'd1 || sol_settling > 5'd1;
+  end
+
+  // Domain resets. An accepted write is registered first and the hold
+  // counters load from that register a cycle later with one count less, so
+  // each reset still rises in the cycle after the write and lasts 16 cycles.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      reset_request <= '0;
+      hold_sol      <= '0;
+      hold_mem      <= '0;
+      hold_net      <= '0;
+    end else begin
+      reset_request <= control_accepted ? bus_req.wdata[3:1] : 3'd0;
+
+      if (reset_request[0])  hold_sol <= 4'd15;
+      else if (hold_sol != 0) hold_sol <= hold_sol - 1'b1;
+      if (reset_request[1])  hold_mem <= 4'd15;
+      else if (hold_mem != 0) hold_mem <= hold_mem - 1'b1;
+      if (reset_request[2])  hold_net <= 4'd15;
+      else if (hold_net != 0) hold_net <= hold_net - 1'b1;
+    end
+  end
+
+  assign reset_sol = reset_request[0] || hold_sol != 0;
+  assign reset_mem = reset_request[1] || hold_mem != 0;
+  assign reset_net = reset_request[2] || hold_net != 0;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       local_rsp       <= '0;
       clear_trip      <= 1'b0;
       commit          <= 1'b0;
-      hold_sol        <= '0;
       sol_settling    <= '0;
-      hold_mem        <= '0;
-      hold_net        <= '0;
       watchdog_enable <= 1'b1;
       ip_address      <= IP_DEFAULT;
+      txc_setting     <= TXC_DEFAULT;
     end else begin
       local_rsp  <= '0;
-      clear_trip <= 1'b0;
-      commit     <= 1'b0;
-      if (hold_sol != 0) hold_sol <= hold_sol - 1'b1;
+      clear_trip <= control_accepted && bus_req.wdata[0];
+      commit     <= control_accepted && bus_req.wdata[4];
 
       // The commit and clear crossings drop a pulse until each has seen
       // clk_sol leave reset, up to about 70 ns after the release, so bits 0
       // and 4 stay refused for 16 cycles (128 ns) after the release is seen.
       if (status_sync[1][3])     sol_settling <= 5'd16;
       else if (sol_settling != 0) sol_settling <= sol_settling - 1'b1;
-      if (hold_mem != 0) hold_mem <= hold_mem - 1'b1;
-      if (hold_net != 0) hold_net <= hold_net - 1'b1;
 
       if (local_access) begin
         local_rsp.ready <= 1'b1;
@@ -237,23 +289,16 @@ module system_regs #(
             select.status:             local_rsp.rdata <= status_value;
             select.fault:              local_rsp.rdata <= {22'd0, fault};
             select.step:               local_rsp.rdata <= step_count;
-            select.control: begin
-              // clear and commit cross into clk_sol, so they are refused while it is in reset
-              local_rsp.error <= bus_req.write && (bus_req.wdata[0] || bus_req.wdata[4])
-                                 && (status_sync[1][3] || hold_sol != 0 || sol_settling != 0);
-              if (bus_req.write && !((bus_req.wdata[0] || bus_req.wdata[4])
-                                     && (status_sync[1][3] || hold_sol != 0 || sol_settling != 0))) begin
-                clear_trip <= bus_req.wdata[0];
-                commit     <= bus_req.wdata[4];
-                if (bus_req.wdata[1]) hold_sol <= 5'd16;
-                if (bus_req.wdata[2]) hold_mem <= 5'd16;
-                if (bus_req.wdata[3]) hold_net <= 5'd16;
-              end
-            end
+            select.control:            local_rsp.error <= control_refused;
             select.watchdog: begin
               local_rsp.error <= 1'b0;
               local_rsp.rdata <= {31'd0, watchdog_enable};
               if (bus_req.write) watchdog_enable <= bus_req.wdata[0];
+            end
+            select.tx_phase: begin
+              local_rsp.error <= bus_req.write && bus_req.wdata[4:0] > TXC_LAST;
+              local_rsp.rdata <= {19'd0, txc_present, 3'd0, txc_setting};
+              if (bus_req.write && bus_req.wdata[4:0] <= TXC_LAST) txc_setting <= bus_req.wdata[4:0];
             end
             select.net_status: local_rsp.rdata <= {27'd0, phy_reset_released, phy_status_valid,
                                                    link_speed, link_up};
@@ -281,9 +326,53 @@ module system_regs #(
     end
   end
 
-  assign reset_sol = hold_sol != 0;
-  assign reset_mem = hold_mem != 0;
-  assign reset_net = hold_net != 0;
+  // TXC phase steps. PLL0 moves CLKOS by one eighth of a VCO period on each
+  // falling edge of PHASESTEP, later with PHASEDIR low and earlier with it
+  // high. PHASEDIR is set two cycles before the pulse and the pulse is two
+  // cycles long, both above the 5 ns that the PLL needs.
+  typedef enum logic [1:0] {PHASE_IDLE, PHASE_SETUP, PHASE_PULSE, PHASE_SETTLE} phase_state_t;
+
+  phase_state_t phase_state;
+  logic [3:0]   phase_count;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      phase_state         <= PHASE_IDLE;
+      phase_count         <= '0;
+      txc_phase_step      <= 1'b0;
+      txc_phase_direction <= 1'b0;
+      txc_present         <= TXC_DEFAULT;
+    end else begin
+      unique case (phase_state)
+        PHASE_IDLE: begin
+          if (txc_setting != txc_present) begin
+            txc_phase_direction <= txc_setting < txc_present;
+            phase_state         <= PHASE_SETUP;
+          end
+        end
+        PHASE_SETUP: begin
+          txc_phase_step <= 1'b1;
+          phase_count    <= 4'd1;
+          phase_state    <= PHASE_PULSE;
+        end
+        PHASE_PULSE: begin
+          if (phase_count != 0) begin
+            phase_count <= phase_count - 1'b1;
+          end else begin
+            txc_phase_step <= 1'b0;
+            txc_present    <= txc_phase_direction ? txc_present - 1'b1 : txc_present + 1'b1;
+            phase_count    <= 4'd15;
+            phase_state    <= PHASE_SETTLE;
+          end
+        end
+        PHASE_SETTLE: begin
+          if (phase_count != 0) phase_count <= phase_count - 1'b1;
+          else                  phase_state <= PHASE_IDLE;
+        end
+        default: phase_state <= PHASE_IDLE;
+      endcase
+    end
+  end
 
   always_comb begin
     if (local_rsp.ready) bus_rsp = local_rsp;

@@ -1,11 +1,18 @@
 `timescale 1ps/1ps
 // Behavioural ECP5 EHXPLLL for simulation only. The VCO runs from the measured
-// reference period, and because its period at 750 MHz (4/3 ns) is not a whole
-// number of picoseconds, every VCO half period is placed on the exact grid
-// floor(k * P / N) of the reference period. Each output counts VCO half
-// periods, so the outputs of one PLL keep their common edges exactly (125, 75
-// and 50 MHz every 40 ns). Phases must be whole VCO half periods (FPHASE 0 or
-// 4), and the dynamic phase, standby and reset inputs are not modelled.
+// reference period in eighths of a VCO period (the FPHASE step), and because
+// these are not whole picoseconds at 750 MHz, tick k of a reference period is
+// placed at floor(k * P / N). Every output counts ticks, so the outputs of one
+// PLL keep their common edges exactly (125, 75 and 50 MHz every 40 ns). The
+// model wakes only at output edges, and with dynamic phase enabled also one
+// tick before each edge, so that a step that advances an edge is honoured.
+//
+// Dynamic phase follows the port notes of Project Trellis's ecppll: PHASESEL
+// 00, 01, 10 and 11 select CLKOS, CLKOS2, CLKOS3 and CLKOP, PHASEDIR 0 delays
+// and 1 advances, and each falling edge of PHASESTEP moves the selected output
+// by one eighth of a VCO period. Steps count only while LOCK is high. Stepping
+// the feedback output and PHASELOADREG are not modelled and stop the run, as
+// do standby and reset.
 /* verilator lint_off WIDTHEXPAND */
 /* verilator lint_off BLKSEQ */
 /* verilator lint_off UNUSEDSIGNAL */
@@ -70,27 +77,65 @@ module EHXPLLL #(
       (FEEDBK_PATH == "CLKOS"  || FEEDBK_PATH == "INT_OS")  ? CLKOS_DIV  :
       (FEEDBK_PATH == "CLKOS2" || FEEDBK_PATH == "INT_OS2") ? CLKOS2_DIV :
       (FEEDBK_PATH == "CLKOS3" || FEEDBK_PATH == "INT_OS3") ? CLKOS3_DIV : CLKOP_DIV;
-  localparam longint HALF_STEPS = 2 * CLKFB_DIV * FEEDBACK_OUT_DIV;
+  localparam longint TICKS = 8 * CLKFB_DIV * FEEDBACK_OUT_DIV;
+  localparam bit     DYNAMIC = DPHASE_SOURCE == "ENABLED";
 
-  // output phase in VCO half periods, 0 to 2 DIV - 1
-  function automatic int half_offset(int div, int cphase, int fphase);
-    int offset = 2 * (cphase - div + 1) + fphase / 4;
-    return ((offset % (2 * div)) + 2 * div) % (2 * div);
+  // output phase in ticks, 0 to 8 DIV - 1
+  function automatic int tick_offset(int div, int cphase, int fphase);
+    int offset = 8 * (cphase - div + 1) + fphase;
+    return ((offset % (8 * div)) + 8 * div) % (8 * div);
   endfunction
 
-  localparam int OFFSET_OP  = half_offset(CLKOP_DIV,  CLKOP_CPHASE,  CLKOP_FPHASE);
-  localparam int OFFSET_OS  = half_offset(CLKOS_DIV,  CLKOS_CPHASE,  CLKOS_FPHASE);
-  localparam int OFFSET_OS2 = half_offset(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE);
-  localparam int OFFSET_OS3 = half_offset(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE);
+  // outputs by index: CLKOP, CLKOS, CLKOS2, CLKOS3
+  function automatic int div_of(int index);
+    case (index)
+      0:       return CLKOP_DIV;
+      1:       return CLKOS_DIV;
+      2:       return CLKOS2_DIV;
+      default: return CLKOS3_DIV;
+    endcase
+  endfunction
+
+  function automatic bit enabled_of(int index);
+    case (index)
+      0:       return CLKOP_ENABLE == "ENABLED";
+      1:       return CLKOS_ENABLE == "ENABLED";
+      2:       return CLKOS2_ENABLE == "ENABLED";
+      default: return CLKOS3_ENABLE == "ENABLED";
+    endcase
+  endfunction
+
+  int offset [4];
 
   initial begin
-    if (CLKOP_FPHASE % 4 != 0 || CLKOS_FPHASE % 4 != 0 || CLKOS2_FPHASE % 4 != 0 || CLKOS3_FPHASE % 4 != 0)
-      $fatal(1, "EHXPLLL model: FPHASE must be 0 or 4");
+    offset[0] = tick_offset(CLKOP_DIV,  CLKOP_CPHASE,  CLKOP_FPHASE);
+    offset[1] = tick_offset(CLKOS_DIV,  CLKOS_CPHASE,  CLKOS_FPHASE);
+    offset[2] = tick_offset(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE);
+    offset[3] = tick_offset(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE);
   end
 
-  function automatic logic divided(longint count, int div, int offset);
-    longint span = 64'(2 * div);
-    return ((count + span - 64'(offset)) % span) < 64'(div);
+  function automatic longint wrap(longint value, longint span);
+    return ((value % span) + span) % span;
+  endfunction
+
+  function automatic logic divided(longint count, int index);
+    longint span = 64'(8 * div_of(index));
+    return wrap(count - 64'(offset[index]), span) < 64'(4 * div_of(index));
+  endfunction
+
+  // first tick after count at which some output may change
+  function automatic longint next_wake(longint count);
+    longint best = count + TICKS;
+    for (int index = 0; index < 4; index++) begin
+      longint half, edge_tick;
+      if (enabled_of(index)) begin
+        half      = 64'(4 * div_of(index));
+        edge_tick = count + wrap(64'(offset[index]) - count - 1, half) + 1;
+        if (edge_tick < best) best = edge_tick;
+        if (DYNAMIC && edge_tick - 1 > count && edge_tick - 1 < best) best = edge_tick - 1;
+      end
+    end
+    return best;
   endfunction
 
   // reference edges
@@ -105,18 +150,18 @@ module EHXPLLL #(
   end
 
   // VCO and output dividers
-  longint half;
+  longint tick;
   bit     running;
 
   task automatic set_outputs();
-    CLKOP  = running && CLKOP_ENABLE  == "ENABLED" && divided(half, CLKOP_DIV,  OFFSET_OP);
-    CLKOS  = running && CLKOS_ENABLE  == "ENABLED" && divided(half, CLKOS_DIV,  OFFSET_OS);
-    CLKOS2 = running && CLKOS2_ENABLE == "ENABLED" && divided(half, CLKOS2_DIV, OFFSET_OS2);
-    CLKOS3 = running && CLKOS3_ENABLE == "ENABLED" && divided(half, CLKOS3_DIV, OFFSET_OS3);
+    CLKOP  = running && enabled_of(0) && divided(tick, 0);
+    CLKOS  = running && enabled_of(1) && divided(tick, 1);
+    CLKOS2 = running && enabled_of(2) && divided(tick, 2);
+    CLKOS3 = running && enabled_of(3) && divided(tick, 3);
   endtask
 
   initial begin
-    longint period, start, lock_time, step_time, previous;
+    longint period, start, lock_time, step_time, previous, position, target;
     LOCK = 1'b0;
     set_outputs();
     forever begin
@@ -126,18 +171,22 @@ module EHXPLLL #(
       @(posedge CLKI);
       period = ($time - start) * CLKI_DIV;
       lock_time = $time + LOCK_DELAY_PS;
-      half = 0;
+      tick = 0;
       running = 1'b1;
       set_outputs();
 
       // one reference period per pass, stop when the reference goes quiet
       while (running) begin
         previous = 0;
-        for (longint k = 1; k <= HALF_STEPS; k++) begin
-          step_time = k * period / HALF_STEPS;
+        position = 0;
+        while (position < TICKS) begin
+          target = next_wake(tick) - tick + position;
+          if (target > TICKS) target = TICKS;
+          step_time = target * period / TICKS;
           #(step_time - previous);
           previous = step_time;
-          half = half + 1;
+          tick = tick + target - position;
+          position = target;
           set_outputs();
         end
         if ($time - last_edge > ref_period + ref_period / 4) begin
@@ -150,6 +199,32 @@ module EHXPLLL #(
         end
       end
     end
+  end
+
+  // dynamic phase
+  always @(negedge PHASESTEP) begin
+    if (DYNAMIC && LOCK) begin
+      int index;
+      case ({PHASESEL1, PHASESEL0})
+        2'b00:   index = 1;
+        2'b01:   index = 2;
+        2'b10:   index = 3;
+        default: index = 0;
+      endcase
+      if (index == 0 && FEEDBK_PATH == "CLKOP")
+        $fatal(1, "EHXPLLL model: a phase step of the feedback output is not modelled");
+      offset[index] = int'(wrap(64'(offset[index] + (PHASEDIR ? -1 : 1)), 64'(8 * div_of(index))));
+    end
+  end
+
+  always @(negedge PHASELOADREG) begin
+    if (DYNAMIC && LOCK) $fatal(1, "EHXPLLL model: PHASELOADREG is not modelled");
+  end
+
+  initial begin
+    #1;
+    if (STDBY_ENABLE == "ENABLED" || PLLRST_ENA == "ENABLED")
+      $fatal(1, "EHXPLLL model: standby and reset are not modelled");
   end
 
   assign INTLOCK  = LOCK;
