@@ -49,7 +49,7 @@ Clocks
      - PLL0 CLKOS
      - 125
      - 8
-     - 90°, 2.0 ns after clk_sys
+     - 90°, 2.0 ns after clk_sys after power-on, 0 to 3.83 ns by ``TX_PHASE``
      - DCCA, global net
      - ``rgmii_txc`` ODDRX1F only
    * - clk_sol
@@ -146,8 +146,11 @@ own divider. Both VCOs lie inside the data sheet's range of 400 to 800 MHz.
    * - loop filter
      - ``ICP_CURRENT`` 12, ``LPF_RESISTOR`` 8, ``MFG_ENABLE_FILTEROPAMP`` 1, ``MFG_GMCREF_SEL`` 2
      - the same
-   * - dynamic phase, standby, PLL reset input
-     - not used (``DPHASE_SOURCE``, ``STDBY_ENABLE``, ``PLLRST_ENA`` disabled)
+   * - dynamic phase
+     - CLKOS only (``DPHASE_SOURCE`` enabled, ``PHASESEL`` 00), stepped from clk_sys
+     - not used
+   * - standby, PLL reset input
+     - not used (``STDBY_ENABLE``, ``PLLRST_ENA`` disabled)
      - the same
 
 A ``CPHASE`` of ``DIV - 1`` is zero phase. Each further ``CPHASE`` step
@@ -156,8 +159,17 @@ one. For clk_sys90 that is ``(6 - 5) + 4/8 = 1.5`` VCO periods, or 2.0 ns,
 which is 90° at 125 MHz. For clk_mem_pin it is ``(8 - 5) + 4/8 = 3.5``
 periods of 1.667 ns, or 5.83 ns, which is 210° at 100 MHz. The SDRAM
 interface budget in the specification (section Interface timing budget)
-derives that phase. We use only whole and half VCO steps, because the simulation
-model of the PLL covers no finer step.
+derives that phase.
+
+CLKOS of PLL0 starts at its static phase and is then moved by the dynamic
+phase ports. Each falling edge of ``PHASESTEP`` moves it by one eighth of a
+VCO period (166.7 ps), later with ``PHASEDIR`` low and earlier with it high.
+A state machine in the system registers issues these steps until the TXC
+delay equals ``TX_PHASE`` (interface document, section System registers).
+``PHASELOADREG`` is held low and ``PHASESEL`` stays at CLKOS, so the
+feedback output and the other three clocks keep their static phase. Our
+simulation model of the PLL counts eighths of a VCO period and moves CLKOS
+on every step.
 
 PLL0 sits at the lower-left site because the oscillator ball feeds only that
 PLL directly, and nextpnr would otherwise give the dedicated input to PLL1.

@@ -190,7 +190,7 @@ Clocks
      - 125
      - register bus, system registers, network stack (``rst_net_sys``), bridge, PHY management, capture readout port, gate sampler, host watchdog, PHY clock monitor count
    * - clk_sys90
-     - PLL0 CLKOS, 90 degrees
+     - PLL0 CLKOS, 90 degrees after power-on, moved by ``TX_PHASE``
      - 125
      - 125
      - ``rgmii_txc`` only

@@ -1767,7 +1767,8 @@ of that.
 TXD and TX_CTL leave through ODDRX1F cells on clk_sys, the low nibble while
 clk_sys is high and the high nibble while it is low. TXC leaves through an
 ODDRX1F on clk_sys90, so it rises and falls 2 ns after each data change, in
-the middle of the 4 ns that every nibble is held. The PHY must have its own
+the middle of the 4 ns that every nibble is held, unless ``TX_PHASE`` moves
+it. The PHY must have its own
 transmit clock delay turned off and its receive clock delay turned on,
 because the receiver takes RXC as it comes. TXC keeps running through a
 network reset.
@@ -2381,8 +2382,8 @@ bound.
      - 0.30 ns (hold at the IDDRX1F, PHY receive delay on)
      - met on the routed model, which has no real clock network delay
    * - RGMII transmit
-     - 0.1 ns (setup and hold at the PHY)
-     - met on assumed figures, clk_sys met on r91, r93 and r94
+     - 0.1 ns (setup and hold at the PHY, ``TX_PHASE`` at its default)
+     - met on assumed figures, TXC movable from 0 to 3.83 ns by ``TX_PHASE``, clk_sys met on r91, r93 and r94
    * - SDRAM, I/O register paths
      - 0.83 ns (read data hold)
      - met on assumed figures, clk_mem met on every run
@@ -2541,17 +2542,24 @@ RGMII transmit
 
 TXD and TX_CTL leave through ODDRX1F cells on clk_sys, the low nibble from
 the rising edge and the high nibble from the falling edge. TXC leaves through
-an ODDRX1F on clk_sys90 with ``D0`` high and ``D1`` low, so it changes 2.0 ns
-after every data change, in the middle of each 4 ns nibble. The PHY's own
-transmit delay must be off.
+an ODDRX1F on clk_sys90 with ``D0`` high and ``D1`` low, so each TXC edge
+follows a data change by the phase of clk_sys90 against clk_sys. That delay
+is ``d = n × 166.7 ps``, where ``n`` is the ``TX_PHASE`` setting (0 to 23),
+so ``d`` can be set from 0 to 3.83 ns in steps of an eighth of the VCO
+period without a new image. After power-on ``n`` is 12 and TXC changes
+2.0 ns after the data, in the middle of each 4 ns nibble, which needs the
+PHY's own transmit delay off. A setting of 0 puts TXC on the data change for
+a PHY with its transmit delay on.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - nibble period, nominal TXC delay after the data change
-     - 4.0 ns, 2.0 ns
+   * - nibble period
+     - 4.0 ns
+   * - TXC delay after the data change, ``TX_PHASE`` step and range (A, PLL step not measured)
+     - 2.0 ns after power-on, 0.1667 ns, 0 to 3.83 ns
    * - skew between two ODDRX1F outputs of the bank (A)
      - 0.5 ns
    * - skew between clk_sys and clk_sys90 at their I/O registers, with the PLL's phase and duty error (A)
@@ -2561,19 +2569,34 @@ transmit delay must be off.
    * - PHY setup and hold at its pins, transmit delay off (A, RGMII 2.0 TsetupR, TholdR)
      - 1.0 ns, 1.0 ns
 
-The setup margin is ``2.0 - 0.5 - 0.3 - 0.1 - 1.0 = 0.1`` ns, and the hold
-margin is the same because the nibble is held 2.0 ns after the TXC edge. This
-is too thin to rest on assumed skews. If the data sheet's output skews leave
-no margin, the alternative is TXC at zero phase with the PHY's transmit delay
-on, which changes only ``CLKOS_CPHASE`` and ``CLKOS_FPHASE`` of PLL0. The
-data reaching the cells are clk_sys paths, and clk_sys met 125 MHz on seeds
+With the figures assumed today, the setup margin is
+``d - 0.5 - 0.3 - 0.1 - 1.0 = d - 1.9`` ns and the hold margin is
+``(4.0 - d) - 1.9 = 2.1 - d`` ns. At the default ``d = 2.0`` ns both are
+0.1 ns, which is too thin to rest on assumed skews. The two margins always
+add up to 0.2 ns, so the setting cannot widen the window, but it lets the
+board put TXC where its real skews leave the window centred, to within
+83 ps. For example, a PHY with 0.8 ns of setup and 1.2 ns of hold misses
+hold by 0.1 ns at the default, while setting 11 (1.83 ns) leaves 0.13 ns of
+setup and 0.07 ns of hold. Each step lengthens or shortens one TXC period by
+166.7 ps.
+
+The data reaching the cells are clk_sys paths, and clk_sys met 125 MHz on seeds
 1, 3 and 4 (R: 126.09, 121.57, 126.18 and 135.34 MHz). Seed 2 misses at a
 single register input in the network transmitter, whose header byte
 multiplexer goes out to a LUT placed 20 rows away and back (8.23 ns, with two
 routing hops of 2.0 ns). The registers that drive the transmit cells are not
 on that path, and on that seed they reach the cells within 2.52 ns. On the
-other seeds the worst clk_sys path (7.39 to 7.93 ns) runs through the decode
-of a local access into the reset hold counters of ``CONTROL``.
+other seeds the worst clk_sys path (7.39 to 7.93 ns) ran through the decode
+of a local access into the reset hold counters of ``CONTROL``. The hold
+counters now load from a flop that holds the accepted write, and the refusal
+of bits 0 and 4 comes from one flop, with the same behaviour at the ports.
+Out of context (``flow/ooc.sh`` as ``make ooc-unit-system_regs`` runs it,
+on seeds 1 to 4) the system registers reached 236.85, 228.21, 227.01 and
+224.32 MHz at 9f0ae4f and 221.04, 240.73, 215.52 and 222.07 MHz at e3210cf,
+which is within the spread of the placer, and no worst path
+ends at a hold counter any more. The unit's worst paths are now its read
+multiplexer and the ``IP_ADDRESS`` write enable. The whole design has not
+been placed and routed with this change.
 
 SDRAM
 ~~~~~
