@@ -219,18 +219,19 @@ module system_regs #(
 
   // CONTROL write decision
   assign control_access   = local_access && to_local && !refused && select.control;
-  assign control_refused  = bus_req.write && (bus_req.wdata[0] || bus_req.wdata[4]) && control_blocked;
+  assign control_refused  = bus_req.write && (bus_req.wdata[0] || bus_req.wdata[4])
+                            && (control_blocked || status_sync[1][3]);
   assign control_accepted = control_access && bus_req.write && !control_refused;
 
-  // The refusal of bits 0 and 4 is kept in a flop that holds, in every cycle,
-  // the solver reset status, the solver hold and the settling count of that
-  // cycle. It is computed from their next values, so a CONTROL write sees
-  // exactly what it saw when the terms were decoded in its own cycle.
+  // The solver hold and the settling count that refuse bits 0 and 4 are
+  // decoded a cycle early from their next values into one flop, so a CONTROL
+  // write sees exactly what the counters hold in its own cycle. The
+  // synchronized reset status joins it directly, because its next value is
+  // the first synchronizer flop, which must feed no logic.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) control_blocked <= 1'b0;
-    else     control_blocked <= status_sync[0][3] || status_sync[1][3]
-                                || (control_accepted && bus_req.wdata[1]) || reset_request[0]
-                                || hold_sol > 4'd1 || sol_settling > 5'd1;
+    else     control_blocked <= status_sync[1][3] || (control_accepted && bus_req.wdata[1])
+                                || reset_request[0] || hold_sol > 4'd1 || sol_settling > 5'd1;
   end
 
   // Domain resets. An accepted write is registered first and the hold
