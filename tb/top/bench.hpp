@@ -120,6 +120,7 @@ class Bench {
   // faults and the PHY clock
   void inject_parity(int lane, int word, int bit);
   Rgmii& phy() { return phy_; }
+  RgmiiTx& phy_tx() { return tx_; }
 
   // observations
   bool trip_pin() const;

@@ -1,6 +1,7 @@
 // PHY model: RGMII pins and MDIO
 #include "phy.hpp"
 
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 
@@ -139,10 +140,17 @@ void RgmiiTx::pins(int64_t now, bool txc, bool ctl, uint8_t txd) {
 
   if (data_change_ >= 0 && now - data_change_ < 1000 && (in_frame_ || ctl))
     problem(text("TXD or TX_CTL changed %ld ps before a TXC edge at %ld ps", long(now - data_change_), long(now)));
+  if (data_change_ >= 0 && now - data_change_ < 4000 && (in_frame_ || ctl)) {
+    int64_t lead = now - data_change_;
+    leads_.least = leads_.count ? std::min(leads_.least, lead) : lead;
+    leads_.most = leads_.count ? std::max(leads_.most, lead) : lead;
+    leads_.count++;
+  }
   last_edge_ = now;
 
+  // A TX_PHASE step moves one TXC edge by an eighth of the VCO period (167 ps)
   if (txc) {
-    if (in_frame_ && last_rise_ >= 0 && std::llabs(now - last_rise_ - 8000) > 100)
+    if (in_frame_ && last_rise_ >= 0 && std::llabs(now - last_rise_ - 8000) > 200)
       problem(text("TXC period %ld ps in a frame", long(now - last_rise_)));
     last_rise_ = now;
     enable_ = ctl;

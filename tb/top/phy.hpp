@@ -107,6 +107,15 @@ class RgmiiTx {
   bool in_frame() const { return in_frame_; }
   int64_t last_end() const { return last_end_; }
 
+  // time from a data change to the next TXC edge, over the edges in frames
+  // that follow a change by less than a nibble
+  struct Leads {
+    long count = 0;
+    int64_t least = 0, most = 0;
+  };
+  const Leads& leads() const { return leads_; }
+  void clear_leads() { leads_ = Leads(); }
+
  private:
   void problem(const std::string& text);
 
@@ -125,6 +134,7 @@ class RgmiiTx {
   TxFrame current_;
   std::deque<TxFrame> frames_;
   std::vector<std::string> problems_;
+  Leads leads_;
 };
 
 // Clause 22 management and auto-negotiation of a PHY at one address. Reads
