@@ -1129,6 +1129,9 @@ says so where nothing does.
    * - ``CONTROL`` write during a solver reset
      - a write with bit 0 or bit 4 set ends with ``error`` within one cycle and none of its bits act, until 128 ns after clk_sys has seen the release. Bits 1 to 3 alone are accepted, and bit 1 starts the 16-cycle hold again
      - ``control_in_reset`` (``control_refused_in_reset``) for bits 0 and 4. No test writes bits 1 to 3 during a solver reset
+   * - ``TX_PHASE`` write while its steps run
+     - the new setting replaces the old one at once, the step in progress finishes, and the steps then head for the new setting from the delay reached. Two writes in one request end at the second value
+     - ``txc_phase``, a write of 0 followed by 16 in one request, ending at 16 with TXC measured at the pins
    * - any other access to a domain in reset
      - ends at once with ``error`` and has no effect, until the crossing has seen the domain leave reset (about 70 ns after the release for clk_sol). A ``POSTED_STATUS`` read is answered even then
      - ``solver_reset`` (``r6_reset``), ``capture_reset``, ``reset_boundaries`` (``boundary_solver``, ``boundary_capture``)

@@ -66,7 +66,7 @@ Each scenario reports these checks, named `scenario.check`.
 
 ## Scenarios
 
-Scenarios sit in a registry. Each file registers its own list with a static `Registration` object, declared in `scenarios.hpp` with the helpers that scenarios share (`bring_up`, `Stretch`, `expect_clear`, `read_case`). `scenarios.cpp` holds the solver scenarios, `scenarios_net.cpp` the network and bridge ones, `scenarios_units.cpp` the capture, encoder and reset ones, and `scenarios_meet.cpp` those where two requests meet on one register or resource. The capture and encoder scenarios also use `unit_probes.sv`, which is bound into the design and reports through DPI calls the encoder lines at every clk_sol edge, the SDRAM model's refresh count, and the first cycle in which each register crossing and clock-crossing FIFO takes transfers again after a reset. It can also hold the solver and capture reset requests from the bench, which the boundary sweeps need because the CONTROL path moves a request only in steps of a whole register write.
+Scenarios sit in a registry. Each file registers its own list with a static `Registration` object, declared in `scenarios.hpp` with the helpers that scenarios share (`bring_up`, `Stretch`, `expect_clear`, `read_case`). `scenarios.cpp` holds the solver scenarios, `scenarios_net.cpp` the network and bridge ones, `scenarios_units.cpp` the capture, encoder and reset ones, `scenarios_meet.cpp` those where two requests meet on one register or resource, and `scenarios_txphase.cpp` the TXC phase setting. The capture and encoder scenarios also use `unit_probes.sv`, which is bound into the design and reports through DPI calls the encoder lines at every clk_sol edge, the SDRAM model's refresh count, and the first cycle in which each register crossing and clock-crossing FIFO takes transfers again after a reset. It can also hold the solver and capture reset requests from the bench, which the boundary sweeps need because the CONTROL path moves a request only in steps of a whole register write.
 
 | Scenario | Case | Also checks |
 |---|---|---|
@@ -95,6 +95,7 @@ Scenarios sit in a registry. Each file registers its own list with a static `Reg
 | `network_reset_readout` | buck | network reset between two packets of a 256-packet readout, no packet after it, no trip, new epoch, a live value, a commit and a readout again (`network_reset_in_readout`) |
 | `cx_*` | buck | each case of `tests/cases/protocol_counterexamples.json` at the top level, with the register acknowledge held at the clk_sol side of the crossing and the network reset forced where a case asks for it (`counterexample`) |
 | `identity` | buck | ID and VERSION read over the protocol |
+| `txc_phase` | buck | TX_PHASE after power-on, settings 12, 16 (written while stepping towards 0), 9 and 12 each measured as the TXC lead over the data change at the pins within 2 ps, a refused 24 (`txc_phase`) |
 | `capture_ring` | buck | capture registers after power-up, arm, the ring read while capture runs and again after a stop, every ring step against the codes of the slot frames on the pins from the step the arm took effect, no step lost or repeated, WRITE_POSITION and STEPS_WRITTEN against the steps armed and the stop, SDRAM refreshes during it (`capture_ring`) |
 | `capture_triggers` | buck | host trigger with 40 steps after it, trip trigger from an infinite live value on the exact step whose code bank first saw the trip, level trigger rising and falling on channel 7 (gain 0, offset stepped across the level), each with TRIGGER_POSITION, POST_TRIGGER, WRITE_POSITION, writing stopped and the whole ring against the pins (`capture_host_trigger`, `capture_trip_trigger`, `capture_level_rising`, `capture_level_falling`) |
 | `capture_reset` | buck | CONTROL bit 2 between two packets of a 200-packet readout while capture runs: the stream ends, registers at their reset values, readout refused with status 3 until the SDRAM is initialized again, the epoch kept, no trip, frames unchanged, then a capture that matches the pins (`capture_reset`) |
