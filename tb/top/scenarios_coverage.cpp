@@ -24,7 +24,7 @@ void register_reads(Bench& bench, const Options& options) {
   Expect refusal;
   refusal.status = kBusError;
   refusal.count = 0;
-  Reply reply = bench.host().read(0x00001C, 1, "unmapped system register", refusal);
+  Reply reply = bench.host().read(0x00005C, 1, "unmapped system register", refusal);
   check.expect(reply.answered && reply.packet.status == kBusError, "the unmapped system register was not refused");
 
   const uint32_t tile0 = lunette::reg::tile(0);
