@@ -41,6 +41,7 @@ module posted_bench (
     .sol_in_reset(rst_sol), .mem_in_reset(1'b0), .net_in_reset(1'b0),
     .trip(1'b0), .fault('0), .step_count('0),
     .clear_trip(), .commit(), .reset_sol(), .reset_mem(), .reset_net(), .watchdog_enable(),
+    .txc_phase_step(), .txc_phase_direction(),
     .ip_address(), .link_up(1'b1), .link_speed(2'd2), .phy_status_valid(1'b1),
     .phy_reset_released(1'b1), .frames_received('0), .frames_dropped('0), .frames_bad('0),
     .frames_sent('0), .epoch('0), .requests_executed('0), .rejected_stale('0),
