@@ -2597,10 +2597,10 @@ counters now load from a flop that holds the accepted write, and the refusal
 of bits 0 and 4 comes from one flop, with the same behaviour at the ports.
 Out of context (``flow/ooc.sh`` as ``make ooc-unit-system_regs`` runs it,
 on seeds 1 to 4) the system registers reached 236.85, 228.21, 227.01 and
-224.32 MHz at 9f0ae4f and 221.04, 240.73, 215.52 and 222.07 MHz at e3210cf,
-which is within the spread of the placer, and no worst path
-ends at a hold counter any more. The unit's worst paths are now its read
-multiplexer and the ``IP_ADDRESS`` write enable. The whole design has not
+224.32 MHz at 9f0ae4f and 220.36, 224.16, 226.09 and 214.18 MHz at 364eb31.
+The unit did not get faster alone, but no worst path ends at a hold counter
+any more. Its worst paths are now the read multiplexer, which gained
+``TX_PHASE``, and the commit pulse, both starting from flops. The whole design has not
 been placed and routed with this change.
 
 SDRAM
