@@ -2601,10 +2601,11 @@ counters now load from a flop that holds the accepted write, and the refusal
 of bits 0 and 4 comes from one flop, with the same behaviour at the ports.
 Out of context (``flow/ooc.sh`` as ``make ooc-unit-system_regs`` runs it,
 on seeds 1 to 4) the system registers reached 236.85, 228.21, 227.01 and
-224.32 MHz at 9f0ae4f and 220.36, 224.16, 226.09 and 214.18 MHz at 364eb31.
-The unit did not get faster alone, but no worst path ends at a hold counter
-any more. Its worst paths are now the read multiplexer, which gained
-``TX_PHASE``, and the commit pulse, both starting from flops. The whole design has not
+224.32 MHz at 9f0ae4f and 222.87, 223.96, 214.09 and 225.58 MHz at 92d355d.
+The unit did not get faster alone, because it gained the ``TX_PHASE`` logic,
+but no worst path ends at a hold counter any more. Its worst paths now end
+at the registered reset requests, the read multiplexer and the
+``IP_ADDRESS`` write enable, all starting from flops. The whole design has not
 been placed and routed with this change.
 
 SDRAM
