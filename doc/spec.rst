@@ -2584,7 +2584,7 @@ hold by 0.1 ns at the default, while setting 11 (1.83 ns) leaves 0.13 ns of
 setup and 0.07 ns of hold. Each step lengthens or shortens one TXC period by
 166.7 ps. The top-level scenario ``txc_phase`` writes the setting over UDP
 and measures TXC against the data change at the pins, with our model of the
-PLL. At 3ef27bb (``Vtb_top --scenario txc_phase``) it measured 2000, 2666,
+PLL. At 92d355d (``Vtb_top --scenario txc_phase``) it measured 2000, 2666,
 1500 and 2000 ps for settings 12, 16, 9 and 12, and with ``PHASEDIR``
 inverted in a copy of the design it measured 1333 and 2500 ps for 16 and 9
 and failed.
