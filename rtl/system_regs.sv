@@ -255,19 +255,9 @@ module system_regs #(
     end
   end
 
-  // Each reset output comes straight from a flop, because it asserts its
-  // domain's reset asynchronously and a decoded counter could glitch.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      reset_sol <= 1'b0;
-      reset_mem <= 1'b0;
-      reset_net <= 1'b0;
-    end else begin
-      reset_sol <= (control_accepted && bus_req.wdata[1]) || reset_request[0] || hold_sol > 4'd1;
-      reset_mem <= (control_accepted && bus_req.wdata[2]) || reset_request[1] || hold_mem > 4'd1;
-      reset_net <= (control_accepted && bus_req.wdata[3]) || reset_request[2] || hold_net > 4'd1;
-    end
-  end
+  assign reset_sol = reset_request[0] || hold_sol != 0;
+  assign reset_mem = reset_request[1] || hold_mem != 0;
+  assign reset_net = reset_request[2] || hold_net != 0;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
