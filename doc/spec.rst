@@ -2598,15 +2598,21 @@ on that path, and on that seed they reach the cells within 2.52 ns. On the
 other seeds the worst clk_sys path (7.39 to 7.93 ns) ran through the decode
 of a local access into the reset hold counters of ``CONTROL``. The hold
 counters now load from a flop that holds the accepted write, and the refusal
-of bits 0 and 4 comes from one flop, with the same behaviour at the ports.
+of bits 0 and 4 from one flop and the synchronized reset status, with the
+same behaviour at the ports.
 Out of context (``flow/ooc.sh`` as ``make ooc-unit-system_regs`` runs it,
 on seeds 1 to 4) the system registers reached 236.85, 228.21, 227.01 and
-224.32 MHz at 9f0ae4f and 222.87, 223.96, 214.09 and 225.58 MHz at 92d355d.
-The unit did not get faster alone, because it gained the ``TX_PHASE`` logic,
-but no worst path ends at a hold counter any more. Its worst paths now end
-at the registered reset requests, the read multiplexer and the
-``IP_ADDRESS`` write enable, all starting from flops. The whole design has not
-been placed and routed with this change.
+224.32 MHz at 9f0ae4f and 220.36, 224.16, 226.09 and 214.18 MHz at 364eb31,
+whose system registers are those of 73a7e0e. The unit did not get faster alone,
+because it gained the ``TX_PHASE`` logic, but no worst path ends at a hold
+counter any more. Its worst paths are now the read multiplexer and the commit
+pulse. The whole grown design, placed and routed on seed 1 at 364eb31 (the
+``pnr`` recipe of the flow), met clk_sys at 131.58 MHz, clk_sol at
+81.93 MHz and clk_mem at 117.62 MHz, with every crossing bound and hold met
+(``tools/timing_report.py`` passes, hold slack +0.47 ns at least). Its worst
+clk_sys path runs in the network stack's delivery. A variant that also registered the three reset
+outputs reached only 119.09 MHz on seed 1, because the ``CONTROL`` decision
+then fed a flop placed at the solver reset synchronizer, so it was dropped.
 
 SDRAM
 ~~~~~
