@@ -190,7 +190,7 @@ Clocks
      - 125
      - register bus, system registers, network stack (``rst_net_sys``), bridge, PHY management, capture readout port, gate sampler, host watchdog, PHY clock monitor count
    * - clk_sys90
-     - PLL0 CLKOS, 90 degrees
+     - PLL0 CLKOS, 90 degrees after power-on, moved by ``TX_PHASE``
      - 125
      - 125
      - ``rgmii_txc`` only
@@ -349,7 +349,7 @@ the register, and it is left empty for constants and live status.
      - ``VERSION``
      - R
      -
-     - [31:16] major, [15:0] minor image version, 0x00010000 (1.0) in this release
+     - [31:16] major, [15:0] minor image version, 0x00020000 (2.0) in this release
    * - 0x0008
      - ``STATUS``
      - R
@@ -375,6 +375,11 @@ the register, and it is left empty for constants and live status.
      - R
      - 0
      - step count of clk_sys, wraps at 2^32
+   * - 0x001C
+     - ``TX_PHASE``
+     - RW
+     - 0x0C0C
+     - [4:0] TXC delay after the data change in eighths of the VCO period (166.7 ps), 0 to 23. [12:8] the delay that TXC has reached. A write of [4:0] above 23 is refused, and bits 31 to 5 are ignored
    * - 0x0020
      - ``NET_STATUS``
      - R
@@ -506,6 +511,25 @@ write and can be combined in one write. A ``CONTROL`` write with bit 0 or
 bit 4 set is refused as a whole while the solver domain is in reset, and up
 to 128 ns after it (section Register bus), so none of its bits act. Reads of
 ``CONTROL`` return 0.
+
+``TX_PHASE`` places the TXC edges within the 4 ns nibbles of the RGMII
+transmit pins. Its setting counts eighths of the 750 MHz VCO period of PLL0
+from the data change to the TXC edge, so the reset value 12 puts TXC 2.0 ns
+after the data change, in the middle of the nibble. A setting of 0 aligns
+TXC with the data for a PHY that adds its own transmit clock delay. After a
+write, the system registers step PLL0's TXC output by one eighth at a time
+until bits [12:8] equal the setting, one step every 20 clk_sys cycles
+(160 ns). A move from 12 to 20 therefore takes 1.28 µs, and the host can
+poll the register until both fields agree. Each step lengthens or shortens a
+single TXC period by 166.7 ps, so it can be made while frames are sent.
+
+A write while steps are running replaces the setting at once. The step in
+progress finishes, and the sequence then heads for the new setting from the
+delay it has reached, turning round if needed. The setting is not kept
+anywhere else, so it is lost at power-on and at a PLL0 lock loss, which
+return both fields to 12. PLL0 is not reset by a lock loss, and we have not
+found whether it keeps a stepped phase through one, so after a lock loss the
+TXC delay is known only if the setting was 12.
 
 Tile registers
 ~~~~~~~~~~~~~~
@@ -1110,6 +1134,9 @@ says so where nothing does.
    * - ``CONTROL`` write during a solver reset
      - a write with bit 0 or bit 4 set ends with ``error`` within one cycle and none of its bits act, until 128 ns after clk_sys has seen the release. Bits 1 to 3 alone are accepted, and bit 1 starts the 16-cycle hold again
      - ``control_in_reset`` (``control_refused_in_reset``) for bits 0 and 4. No test writes bits 1 to 3 during a solver reset
+   * - ``TX_PHASE`` write while its steps run
+     - the new setting replaces the old one at once, the step in progress finishes, and the steps then head for the new setting from the delay reached. Two writes in one request end at the second value
+     - ``txc_phase``, a write of 0 followed by 16 in one request, ending at 16 with TXC measured at the pins
    * - any other access to a domain in reset
      - ends at once with ``error`` and has no effect, until the crossing has seen the domain leave reset (about 70 ns after the release for clk_sol). A ``POSTED_STATUS`` read is answered even then
      - ``solver_reset`` (``r6_reset``), ``capture_reset``, ``reset_boundaries`` (``boundary_solver``, ``boundary_capture``)
