@@ -48,7 +48,7 @@ def command_status(board, arguments):
               f"{address >> 8 & 255}.{address & 255}")
         mac = (network[2] & 0xFFFF) << 32 | network[3]
         print(f"{'MAC':<19} " + ":".join(f"{mac >> s & 255:02X}" for s in range(40, -8, -8)))
-        for (name, _), value in zip(host.SYSTEM_REGISTERS[11:], network[4:]):
+        for (name, _), value in zip(host.SYSTEM_REGISTERS[12:], network[4:]):
             print(f"{name:<19} {value}")
 
     for tile in range(host.TILES):
