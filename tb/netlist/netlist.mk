@@ -2,6 +2,9 @@
 
 NETLIST_BUILD := $(abspath $(BUILD))/netlist
 NETLIST_BIN := $(NETLIST_BUILD)/obj/Vtb_top
+# the model library is built in this folder, so that make full, which runs
+# this stage beside the other testbench stages, never builds it twice at once
+NETLIST_MODEL := $(NETLIST_BUILD)/model/liblunette_model.a
 YOSYS_SHARE := $(shell yosys-config --datdir)
 
 .PHONY: netlist-synth netlist-verilog netlist-build netlist-smoke
@@ -49,22 +52,21 @@ NETLIST_SV := $(wildcard tb/models/*.sv) $(YOSYS_SHARE)/simcells.v tb/netlist/ce
 NETLIST_CPP := $(TB_TOP_CPP) $(abspath tb/netlist/scenarios_netlist.cpp)
 
 netlist-build: netlist-verilog
-	$(MAKE) -C model lib BUILD=$(TB_TOP_BUILD)/model JOBS=$(TB_TOP_JOBS)
-	@[ $(NETLIST_BIN) -nt $(TB_TOP_MODEL) ] || rm -f $(NETLIST_BIN)
+	$(MAKE) -C model lib BUILD=$(NETLIST_BUILD)/model JOBS=$(TB_TOP_JOBS)
+	@[ $(NETLIST_BIN) -nt $(NETLIST_MODEL) ] || rm -f $(NETLIST_BIN)
 	verilator --cc --exe --build --timing -O3 --x-assign unique --x-initial unique \
 	  -Wno-fatal -Wno-lint -Wno-style -j $(TB_TOP_JOBS) --threads 1 --timescale 1ps/1ps -I$(YOSYS_SHARE)/lattice \
 	  --top-module tb_top -Mdir $(NETLIST_BUILD)/obj -o Vtb_top \
 	  -CFLAGS "-O1 -I$(abspath model/include) -I$(abspath tb/top)" \
-	  $(NETLIST_SV) $(NETLIST_CPP) $(TB_TOP_MODEL) 2>&1 | tee $(NETLIST_BUILD)/build.log | grep -E '^%Error' ; \
+	  $(NETLIST_SV) $(NETLIST_CPP) $(NETLIST_MODEL) 2>&1 | tee $(NETLIST_BUILD)/build.log | grep -E '^%Error' ; \
 	  test -x $(NETLIST_BIN) && ! grep -q '^%Error' $(NETLIST_BUILD)/build.log
 
-# lane_latency is bound into the lanes of the RTL, which the netlist no
-# longer has, so that check alone is allowed to end as "did not run". Every
-# other check must pass, and the frames and the ID read must be among them.
+# Every check must pass, and the frames and the ID read must be among them.
 netlist-smoke: netlist-build
-	$(NETLIST_BIN) --scenario netlist_smoke --cases tests/cases > $(NETLIST_BUILD)/smoke.log 2>&1 || true
+	$(NETLIST_BIN) --scenario netlist_smoke --cases tests/cases > $(NETLIST_BUILD)/smoke.log 2>&1; \
+	  echo $$? > $(NETLIST_BUILD)/smoke.status
 	cat $(NETLIST_BUILD)/smoke.log
-	! grep '^FAIL' $(NETLIST_BUILD)/smoke.log | grep -v '^FAIL netlist_smoke.lane_latency: did not run$$'
 	grep -q '^PASS netlist_smoke.frames:' $(NETLIST_BUILD)/smoke.log
 	grep -q '^PASS netlist_smoke.identity:' $(NETLIST_BUILD)/smoke.log
-	grep -q '^[0-9]* passed, 1 failed$$' $(NETLIST_BUILD)/smoke.log
+	grep -q '^[1-9][0-9]* passed, 0 failed$$' $(NETLIST_BUILD)/smoke.log
+	test "$$(cat $(NETLIST_BUILD)/smoke.status)" = 0

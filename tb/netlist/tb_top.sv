@@ -70,7 +70,8 @@ module tb_top (
   output logic         rst_net,
   output logic         phy_lost,
   output logic         trip,
-  output logic [9:0]   fault
+  output logic [9:0]   fault,
+  output logic         lane_checks
 );
 
   // 25 MHz oscillator
@@ -144,5 +145,9 @@ module tb_top (
   assign phy_lost = dut.phy_lost;
   assign trip     = dut.trip;
   assign fault    = dut.fault_sys;
+
+  // The netlist has no lanes to bind the lane latency check into, so the
+  // bench does not register that check.
+  assign lane_checks = 1'b0;
 
 endmodule

@@ -20,11 +20,14 @@ constexpr int kChannels = lunette::kChannels;
 
 // The model steps window k in this clk_sol cycle of step k + 2, after every
 // access that can still affect the window has completed, and before the
-// window's frame ends in cycle 42 of clk_dac.
+// window's frame ends at the pins.
 constexpr int kModelCycle = 24;
 
 // Three clk_sol periods, because one is not a whole number of picoseconds
 constexpr int64_t kSolThirds = 40000;
+
+static_assert(kModelCycle > kOutStart + 10 && kModelCycle * kSolThirds < kFrameEndCycle * 3 * kDacPeriod,
+              "the model must step between the last output write of a window and its frame end");
 
 std::string format(const char* pattern, ...) {
   char text[512];
@@ -110,13 +113,14 @@ Bench::Bench(const Options& options, Checks& checks, const std::string& scenario
   top_->hold_sol = 0;
   top_->force_network_reset = 0;
   host_.reset(new Host(*this));
-  // every standard check is listed, so that one that never runs fails
-  for (const char* name : {"flow", "timebase", "load", "registers", "counts", "count_bank", "code_bank", "lane_latency",
-                           "frames", "frame_structure", "latency", "protocol", "board_frames", "mdio"})
-    check(name);
-
   follow_phy();
   top_->eval();
+
+  // every standard check is listed, so that one that never runs fails
+  for (const char* name : {"flow", "timebase", "load", "registers", "counts", "count_bank", "code_bank", "frames",
+                           "frame_structure", "latency", "protocol", "board_frames", "mdio"})
+    check(name);
+  if (top_->lane_checks) check("lane_latency");
   read_probe(*current_);
   *previous_ = *current_;
   trip_edges_.push_back({0, true});
@@ -328,6 +332,7 @@ void Bench::on_sys_edge() {
   check("timebase").expect(in_step % kSysPeriod == 0 && after.tb_sys == cycle,
                            format("clk_sys edge %" PRId64 " ps into step %" PRId64 ": counter %d, expected %d",
                                   in_step, step, after.tb_sys, cycle));
+  count_cycles(0, cycle, 125);
 
   // gate sample taken at this edge
   int position = cycle + options_.lag;
@@ -452,6 +457,7 @@ void Bench::on_sol_edge() {
   check("timebase").expect(std::abs(in_step - grid) <= 1 && after.tb_sol == cycle,
                            format("clk_sol edge %" PRId64 " ps into step %" PRId64 ": counter %d, expected %d",
                                   in_step, step, after.tb_sol, cycle));
+  count_cycles(1, cycle, lunette::kStepCycles);
   int ending_cycle = cycle == 0 ? 74 : cycle - 1;
   int64_t ending_step = cycle == 0 ? step - 1 : step;
 
@@ -493,12 +499,12 @@ void Bench::on_sol_edge() {
       action.sensitive = sensitive;
       if (landing.addr >> 20 == 3) {
         // output registers are read by the scaling of the window before
-        action.tag = landing.cycle >= 12 ? landing.step - 1 : landing.step - 2;
+        action.tag = landing.cycle >= kOutStart + 10 ? landing.step - 1 : landing.step - 2;
         // A line write is sampled at the next boundary and restarts the lines
         // of the step after, which are those of window landing.step + 1.
         if (landing.addr == lunette::reg::kOutput + lunette::reg::kEncoderLines) action.tag = landing.step + 1;
         if (sensitive)
-          check("write_timing").expect(landing.cycle >= 12 || landing.cycle <= 1,
+          check("write_timing").expect(landing.cycle >= kOutStart + 10 || landing.cycle < kOutStart,
                                        format("output write %06X landed in cycle %d, during scaling",
                                               landing.addr, landing.cycle));
       } else if (sensitive) {
@@ -653,7 +659,8 @@ void Bench::on_dac_edge() {
   check("timebase").expect(in_step % kDacPeriod == 0 && after.tb_dac == cycle,
                            format("clk_dac edge %" PRId64 " ps into step %" PRId64 ": counter %d, expected %d",
                                   in_step, step, after.tb_dac, cycle));
-  if (cycle == 14) {
+  count_cycles(2, cycle, 50);
+  if (cycle == kDacCapture) {
     code_capture_ = now_;
     if (code_change_ >= 0)
       check("code_bank").expect(now_ - code_change_ >= 2 * kDacPeriod,
@@ -825,9 +832,9 @@ void Bench::on_frame(const Frame& frame) {
 
 void Bench::compare_frame(const Frame& frame, int64_t window) {
   Check& frames = check("frames");
-  // The codes of a frame are scaled from 20 ns into its step, while the trip
-  // decides between live and safe codes, so the trip is judged from there.
-  int trip = trip_over(frame.start - 340000, frame.end);
+  // The trip decides between live and safe codes from the start of the
+  // scaling, so it is judged from 20 ns before the step of the frame.
+  int trip = trip_over(frame.start - (kDacSyncFall + 2) * kDacPeriod, frame.end);
   const lunette::StepOutputs* out = model_output(window);
   auto safe_found = expected_safe_.find(window);
 
@@ -1110,6 +1117,136 @@ void Bench::lane_latency(int lane, bool ok) {
                                           " ps", lane, now_));
 }
 
+// Cycles of each domain between two cycle-0 edges, which the timebase check
+// holds to the step
+void Bench::count_cycles(int domain, int cycle, int per_step) {
+  if (cycle == 0 && step_cycles_[domain] >= 0) {
+    static const char* const names[3] = {"clk_sys", "clk_sol", "clk_dac"};
+    check("timebase").expect(step_cycles_[domain] == per_step,
+                             format("%s step of %d cycles", names[domain], step_cycles_[domain]));
+    whole_steps_[domain]++;
+  }
+  if (cycle == 0) step_cycles_[domain] = 0;
+  if (step_cycles_[domain] >= 0) step_cycles_[domain]++;
+}
+
+// Schedule events of the tiles. A solve is closed when the next one starts,
+// and a slot-2 result earlier than Lp cycles into a solve still belongs to
+// the one before.
+void Bench::tile_event(int tile, int kind, int cycle, int index, uint32_t value) {
+  TileEvent event;
+  event.time = now_;
+  event.step = step_of(now_ - 1);
+  event.tile = tile;
+  event.kind = kind;
+  event.cycle = cycle;
+  event.index = index;
+  event.value = value;
+  tile_events_.push_back(event);
+  while (tile_events_.size() > 200000) tile_events_.pop_front();
+
+  Solve& solving = solving_[tile];
+  Solve& finishing = finishing_[tile];
+  int64_t edge = event.edge();
+  switch (kind) {
+    case TileEvent::kFirstColumn:
+      end_solve(tile, finishing);
+      finishing = solving;
+      solving = Solve();
+      solving.first = edge;
+      solving.columns = int(value);
+      solving.normal = index != 0;
+      break;
+    case TileEvent::kSlot2Result: {
+      Solve& owner = solving.first >= 0 && edge >= solving.first + lunette::kLaneLatency ? solving : finishing;
+      owner.last = std::max(owner.last, edge);
+      break;
+    }
+    case TileEvent::kSlot2Read:
+      if (solving.first_slot2_read < 0) {
+        solving.first_slot2_read = edge;
+        solving.slot2_column = index;
+      }
+      break;
+    case TileEvent::kExport: {
+      last_export_[tile] = event;
+      // an input of the other tile that read the export earlier in this step
+      const TileEvent& early = early_exchange_[1 - tile];
+      if (early.time != 0 && early.step == event.step)
+        check("export_margin").fail(format("tile %d input %d read the export at the edge ending cycle %d, before tile %d "
+                                           "wrote it at the edge ending cycle %d",
+                                           1 - tile, early.index, early.cycle, tile, cycle));
+      break;
+    }
+    case TileEvent::kExchange: {
+      const TileEvent& other = last_export_[1 - tile];
+      if (other.time == 0 || other.step != event.step) {
+        early_exchange_[tile] = event;
+        break;
+      }
+      Check& exchange = check("export_margin");
+      int64_t margin = edge - other.edge();
+      exchange.expect(margin >= 1 && value == other.value,
+                      format("tile %d input %d took %08X at the edge ending cycle %d, tile %d exported %08X at the edge "
+                             "ending cycle %d",
+                             tile, index, value, cycle, 1 - tile, other.value, other.cycle));
+      if (smallest_export_margin_ < 0 || margin < smallest_export_margin_) {
+        smallest_export_margin_ = margin;
+        export_input_ = index;
+      }
+      exchange.summary(format("smallest margin %" PRId64 " edge%s, input %d, from the export at the edge ending cycle %d",
+                              smallest_export_margin_, smallest_export_margin_ == 1 ? "" : "s", export_input_,
+                              other.cycle));
+      break;
+    }
+    default:
+      break;
+  }
+}
+
+// A solve that fits its step has its first column at the lanes in cycle
+// SOLVE_START, takes 2C + Lp cycles, and writes its last result before cycle
+// OUT_START of the next step reads it.
+void Bench::end_solve(int tile, const Solve& solve) {
+  if (!solve.normal || solve.first < 0 || solve.last < 0) return;
+  solves_[tile].push_back(solve);
+  if (solves_[tile].size() > 4096) solves_[tile].erase(solves_[tile].begin(), solves_[tile].begin() + 2048);
+  if (solve.columns > int(lunette::kColumnLimit)) return;
+
+  Check& check_solve = check("solve");
+  const int64_t length = solve.last - solve.first + 1;
+  const int64_t step = solve.first / lunette::kStepCycles;
+  const int64_t read = (step + 1) * lunette::kStepCycles + kOutStart;
+  check_solve.expect(solve.first % lunette::kStepCycles == kSolveStart && length == 2 * solve.columns + lunette::kLaneLatency &&
+                         solve.last < read,
+                     format("tile %d, C = %d: first column in cycle %" PRId64 ", %" PRId64 " cycles to the last result, "
+                            "which is written %" PRId64 " edges before cycle %d of the next step reads it",
+                            tile, solve.columns, solve.first % lunette::kStepCycles, length, read - solve.last,
+                            kOutStart));
+  if (length > longest_.last - longest_.first + 1) longest_ = solve;
+  const int64_t longest = longest_.last - longest_.first + 1;
+  const bool spills = longest_.last / lunette::kStepCycles > longest_.first / lunette::kStepCycles;
+  check_solve.summary(format("longest solve %" PRId64 " of %d clk_sol cycles (C = %d), last result at the edge ending "
+                             "cycle %" PRId64 " of %s step, first read in cycle %d of the next",
+                             longest, lunette::kStepCycles, longest_.columns, longest_.last % lunette::kStepCycles,
+                             spills ? "the next" : "its own", kOutStart));
+
+  // the next solve, which reads the slot-2 rows of this one, has read them all
+  const Solve& next = solving_[tile];
+  if (next.normal && next.first_slot2_read >= 0 && next.first > solve.first) {
+    Check& slot2 = check("slot2_margin");
+    int64_t margin = next.first_slot2_read - solve.last;
+    slot2.expect(margin >= 1, format("tile %d: column %d sampled a slot-2 row %" PRId64 " edges after it was written",
+                                     tile, next.slot2_column, margin));
+    if (smallest_slot2_margin_ < 0 || margin < smallest_slot2_margin_) {
+      smallest_slot2_margin_ = margin;
+      slot2_column_ = next.slot2_column;
+    }
+    slot2.summary(format("smallest margin %" PRId64 " edge%s, at column %d", smallest_slot2_margin_,
+                         smallest_slot2_margin_ == 1 ? "" : "s", slot2_column_));
+  }
+}
+
 void Bench::finish() {
   note(format("at the end: trip %d, FAULT %03X", trip_pin(), current_->fault));
   Check& registers = check("registers");
@@ -1131,6 +1268,8 @@ void Bench::finish() {
   mdio.summary(format("%ld reads, %ld writes, %ld negotiations, %ld MDC edges while the PHY was in reset",
                       mdio_.reads(), mdio_.writes(), mdio_.negotiations(), mdio_.ignored_in_reset()));
   check("protocol").summary(format("%ld requests, %ld sent again", host_->requests(), host_->retransmissions()));
+  check("timebase").summary(format("%ld steps of %d clk_sol cycles, %ld of 125 clk_sys and %ld of 50 clk_dac cycles",
+                                   whole_steps_[1], lunette::kStepCycles, whole_steps_[0], whole_steps_[2]));
   if (cleared_) check("frames").expect(compared_real_ > 0, "no frame with live codes was compared");
   check("frames").summary(format("%ld with live codes, %ld tripped, %ld while the trip changed, %ld gate pin changes",
                                  compared_real_, compared_safe_, compared_changing_, gate_changes_));
@@ -1140,4 +1279,8 @@ void Bench::finish() {
 
 extern "C" void tb_lane_latency(int lane, int ok) {
   if (tb::active_bench) tb::active_bench->lane_latency(lane, ok != 0);
+}
+
+extern "C" void tb_tile_event(int tile, int kind, int cycle, int index, int value) {
+  if (tb::active_bench) tb::active_bench->tile_event(tile, kind, cycle, index, uint32_t(value));
 }

@@ -26,9 +26,18 @@ constexpr int64_t kStep = 1000000;
 constexpr int64_t kMillisecond = 1000000000;
 constexpr int64_t kSysPeriod = 8000;
 constexpr int64_t kDacPeriod = 20000;
+
+// schedule offsets, derived from C_max and Lp as lunette_pkg derives them
+constexpr int kSolveStart = 7;
+constexpr int kOutStart = kSolveStart + 2 * int(lunette::kColumnLimit) + lunette::kLaneLatency - lunette::kStepCycles;
+constexpr int kOutBank = kOutStart + 15;
+constexpr int kDacCapture = ((kOutBank + 1) * 2 + 6 + 2) / 3;
+constexpr int kDacSyncFall = kDacCapture + 1;
+constexpr int kDacSyncRise = kDacSyncFall + 26;
+
 // the slot frame ends at the pin on the clk_dac edge that starts this cycle,
 // one cycle after the fabric register because of the output cell
-constexpr int64_t kFrameEndCycle = 42;
+constexpr int64_t kFrameEndCycle = kDacSyncRise + 1;
 constexpr int64_t kLatencyLimit = 3000000;
 constexpr uint32_t kControl = 0x000010;
 constexpr uint32_t kPostedStatus = 0x000058;
@@ -59,6 +68,29 @@ struct Landing {
   uint32_t data = 0;
   bool write = false;
   bool error = false;
+};
+
+// A schedule event of a tile, at the clk_sol edge that ends its cycle
+struct TileEvent {
+  enum Kind { kFirstColumn, kSlot2Result, kSlot2Read, kExport, kExchange, kOverrun };
+  int64_t time = 0;
+  int64_t step = 0;
+  int tile = 0;
+  int kind = 0;
+  int cycle = 0;
+  int index = 0;
+  uint32_t value = 0;
+  int64_t edge() const { return step * lunette::kStepCycles + cycle; }
+};
+
+// One solve of a tile as the schedule probe saw it, in absolute clk_sol cycles
+struct Solve {
+  int64_t first = -1;
+  int64_t last = -1;
+  int columns = 0;
+  bool normal = false;
+  int64_t first_slot2_read = -1;
+  int slot2_column = -1;
 };
 
 struct Access {
@@ -149,6 +181,9 @@ class Bench {
   void finish();
 
   void lane_latency(int lane, bool ok);
+  void tile_event(int tile, int kind, int cycle, int index, uint32_t value);
+  const std::deque<TileEvent>& tile_events() const { return tile_events_; }
+  const std::vector<Solve>& solves(int tile) const { return solves_[tile]; }
 
  private:
   struct Probe;
@@ -172,6 +207,8 @@ class Bench {
   bool timing_sensitive(uint32_t addr, uint32_t data) const;
   void compare_counts(const Probe& probe, int64_t window);
   void compare_frame(const Frame& frame, int64_t window);
+  void end_solve(int tile, const Solve& solve);
+  void count_cycles(int domain, int cycle, int per_step);
 
   const Options& options_;
   Checks& checks_;
@@ -205,6 +242,8 @@ class Bench {
   int64_t t0_sys_ = 0;
   int64_t t0_dac_ = 0;
   int64_t last_zero_[3] = {-1, -1, -1};
+  int step_cycles_[3] = {-1, -1, -1};
+  long whole_steps_[3] = {};
   int64_t model_start_ = -1;
 
   // windows, counts and the model
@@ -250,6 +289,15 @@ class Bench {
   int64_t worst_edge_latency_ = -1;
   int64_t edge_latency_steps_ = 0;
   bool cleared_ = false;
+
+  // schedule probe
+  std::deque<TileEvent> tile_events_;
+  Solve solving_[2], finishing_[2];
+  std::vector<Solve> solves_[2];
+  TileEvent last_export_[2], early_exchange_[2];
+  Solve longest_;
+  int64_t smallest_slot2_margin_ = -1, smallest_export_margin_ = -1;
+  int slot2_column_ = -1, export_input_ = -1;
   long compared_real_ = 0, compared_safe_ = 0, compared_changing_ = 0, gate_changes_ = 0;
 };
 

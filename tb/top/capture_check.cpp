@@ -9,9 +9,9 @@ namespace tb {
 
 namespace {
 
-// The code bank is written at the clk_sol edge that ends cycle 16, 226.7 ns
-// into the step, and the trip state travels with it.
-constexpr int64_t kBankEdge = 226667;
+// The code bank is written at the clk_sol edge that ends cycle OUT_BANK, and
+// the trip state travels with it.
+constexpr int64_t kBankEdge = (kOutBank + 1) * 40000 / 3;
 
 constexpr int64_t kSlotEnd = kFrameEndCycle * kDacPeriod;
 

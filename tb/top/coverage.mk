@@ -2,6 +2,8 @@
 
 COVERAGE_BUILD := $(abspath $(BUILD))/coverage
 COVERAGE_BIN := $(COVERAGE_BUILD)/obj/Vtb_top
+# own model library, as for the netlist bench
+COVERAGE_MODEL := $(COVERAGE_BUILD)/model/liblunette_model.a
 COVERAGE_DATA := $(COVERAGE_BUILD)/data
 COVERAGE_TIMEOUT ?= 3600
 COVERAGE_CPP := $(filter-out %/scenarios_coverage.cpp,$(TB_TOP_CPP)) \
@@ -11,13 +13,13 @@ COVERAGE_CPP := $(filter-out %/scenarios_coverage.cpp,$(TB_TOP_CPP)) \
 
 coverage-build:
 	mkdir -p $(COVERAGE_BUILD)
-	$(MAKE) -C model lib BUILD=$(TB_TOP_BUILD)/model JOBS=$(TB_TOP_JOBS)
-	@[ $(COVERAGE_BIN) -nt $(TB_TOP_MODEL) ] || rm -f $(COVERAGE_BIN)
+	$(MAKE) -C model lib BUILD=$(COVERAGE_BUILD)/model JOBS=$(TB_TOP_JOBS)
+	@[ $(COVERAGE_BIN) -nt $(COVERAGE_MODEL) ] || rm -f $(COVERAGE_BIN)
 	verilator --cc --exe --build --timing -O3 --x-assign unique --x-initial unique --coverage-line \
 	  -Wno-fatal -j $(TB_TOP_JOBS) --threads 1 --timescale 1ps/1ps -Irtl \
 	  --top-module tb_top -Mdir $(COVERAGE_BUILD)/obj -o Vtb_top \
 	  -CFLAGS "-O2 -I$(abspath model/include) -I$(abspath tb/top)" \
-	  $(TB_TOP_SV) tb/top/coverage_writer.sv $(COVERAGE_CPP) $(TB_TOP_MODEL) \
+	  $(TB_TOP_SV) tb/top/coverage_writer.sv $(COVERAGE_CPP) $(COVERAGE_MODEL) \
 	  2>&1 | tee $(COVERAGE_BUILD)/build.log | grep -E '^%(Warning|Error)' ; \
 	  test -x $(COVERAGE_BIN) && ! grep -q '^%Error' $(COVERAGE_BUILD)/build.log
 
@@ -27,7 +29,7 @@ coverage-short coverage-long: coverage-%: coverage-build
 	rm -rf $(COVERAGE_DATA)/$*
 	mkdir -p $(COVERAGE_DATA)/$*
 	{ LUNETTE_COVERAGE_DIR=$(COVERAGE_DATA)/$* $(COVERAGE_BIN) --jobs $(TB_TOP_JOBS) \
-	    --timeout $(COVERAGE_TIMEOUT) $(if $(filter long,$*),--scale 10) --cases tests/cases; \
+	    --timeout $(COVERAGE_TIMEOUT) $(if $(filter long,$*),--scale 10) --cases tests/cases 2>&1; \
 	  echo $$? > $(COVERAGE_DATA)/$*.status; } | tee $(COVERAGE_DATA)/$*.log
 
 coverage-report:

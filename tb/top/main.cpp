@@ -113,7 +113,7 @@ int main(int argc, char** argv) {
 
   // A scenario that talks over standard input and output runs alone in this
   // process, with every print moved to standard error.
-  if (selected.size() == 1 && selected[0]->named_only && unknown.empty()) {
+  if (selected.size() == 1 && selected[0]->pipe && unknown.empty()) {
     std::fflush(stdout);
     options.pipe_output = ::dup(1);
     ::dup2(2, 1);

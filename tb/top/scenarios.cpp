@@ -674,9 +674,9 @@ void register_rules(Bench& bench, const Options& options) {
   bench.run_steps(steps(options, 20));
   long columns_passed = stretch.new_passed(), columns_failed = stretch.new_failed();
 
-  // a coefficient of every topology that lanes 0 and 11 read in column 0
+  // a coefficient of every topology that the first and the last lane read in column 0
   std::vector<Write> coefficients;
-  for (int lane : {0, 11})
+  for (int lane : {0, lunette::kLanes - 1})
     for (unsigned topology = 0; topology < 32; topology++)
       coefficients.push_back({tile0 + lunette::reg::coefficient(lane, int(lunette::coefficient_word(topology, 0, 0))),
                               bits(1000.0f)});
@@ -727,7 +727,7 @@ void register_rules(Bench& bench, const Options& options) {
   int64_t reads_sent = bench.now();
   Stretch during(bench);
   long refused_reads = 0, tried = 0;
-  for (int lane : {0, 11})
+  for (int lane : {0, lunette::kLanes - 1})
     for (unsigned topology : {0u, 5u, 31u}) {
       uint32_t addr = tile0 + lunette::reg::coefficient(lane, int(lunette::coefficient_word(topology, 0, 0)));
       Reply reply = bench.host().read(addr, 1, format("coefficient read %06X while the tile runs", addr), refusal);

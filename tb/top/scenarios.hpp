@@ -16,6 +16,7 @@ struct Scenario {
   std::function<void(Bench&, const Options&)> run;
   bool long_only = false;
   bool named_only = false;  // runs only when asked for by name
+  bool pipe = false;        // talks to a host program over standard input and output
 };
 
 // Every scenario file registers its own list with a static object:

@@ -49,7 +49,7 @@ void register_reads(Bench& bench, const Options& options) {
 }
 
 // Tile 0 halted by a RUN write and a commit, coefficients that the image
-// loads into lanes 0 and 11 read back through the lanes, then RUN set again
+// loads into the first and the last lane read back through the lanes, then RUN set again
 void coefficient_readback(Bench& bench, const Options& options) {
   Case data;
   if (!read_case(bench, "buck", data)) return;
@@ -58,7 +58,7 @@ void coefficient_readback(Bench& bench, const Options& options) {
   const uint32_t tile0 = lunette::reg::tile(0);
 
   std::vector<lunette::ImageLine> words;
-  for (int lane : {0, 11}) {
+  for (int lane : {0, lunette::kLanes - 1}) {
     int taken = 0;
     for (const lunette::ImageLine& line : data.image) {
       uint32_t first = tile0 + lunette::reg::coefficient(lane, 0);

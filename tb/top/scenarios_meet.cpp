@@ -307,13 +307,15 @@ void columns_running(Bench& bench, const Options& options) {
   Check& check = bench.check("columns_running");
   const uint32_t address = lunette::reg::tile(0) + lunette::reg::kColumns;
   const uint32_t columns = image_value(data, address, 0);
+  const uint32_t over = lunette::kColumnLimit + 1;
 
   int64_t sent = bench.now();
-  if (bench.send_timed({{address, 29}}, 40, bench.step_of(sent) + 2, "COLUMNS 29 on the running tile") < 0) return;
+  if (bench.send_timed({{address, over}}, 40, bench.step_of(sent) + 2, format("COLUMNS %u on the running tile", over)) < 0)
+    return;
   bench.run_steps(4);
   int64_t landed = -1;
   for (const Landing& landing : bench.landings())
-    if (landing.time >= sent && landing.addr == address && landing.data == 29) landed = landing.step;
+    if (landing.time >= sent && landing.addr == address && landing.data == over) landed = landing.step;
   int64_t trip = bench.trip_fall_after(sent);
   uint32_t fault = bench.fault_register();
   check.expect(landed >= 0 && trip != kNever && bench.step_of(trip) == landed + 1 &&
@@ -332,9 +334,9 @@ void columns_running(Bench& bench, const Options& options) {
   expect_clear(bench, from, "the run after COLUMNS was restored");
   check.expect(stretch.new_passed() > 0 && stretch.new_failed() == 0,
                format("%ld frame mismatches after COLUMNS was restored", stretch.new_failed()));
-  check.summary(format("COLUMNS 29 (%u before) landed in step %" PRId64 ", trip in step %" PRId64
+  check.summary(format("COLUMNS %u (%u before) landed in step %" PRId64 ", trip in step %" PRId64
                        ", %ld channel frames after the restore",
-                       columns, landed, trip == kNever ? -1 : bench.step_of(trip), stretch.new_passed()));
+                       over, columns, landed, trip == kNever ? -1 : bench.step_of(trip), stretch.new_passed()));
 }
 
 Registration meet_scenarios({

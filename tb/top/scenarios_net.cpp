@@ -980,7 +980,7 @@ Registration network_scenarios({
     {"cx_write_after_reset_with_access_in_flight",
      [](Bench& b, const Options& o) { counterexample(b, o, "write_after_reset_with_access_in_flight"); }},
     {"watchdog_fed", watchdog_fed, true},
-    {"host_pipe", host_pipe, true, true},
+    {"host_pipe", host_pipe, true, true, true},
 });
 
 }  // namespace

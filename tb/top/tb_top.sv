@@ -73,7 +73,8 @@ module tb_top (
   output logic         rst_net,
   output logic         phy_lost,
   output logic         trip,
-  output logic [9:0]   fault
+  output logic [9:0]   fault,
+  output logic         lane_checks
 );
 
   // 25 MHz oscillator
@@ -174,7 +175,7 @@ module tb_top (
 
   assign inject_position = {1'b0, inject_bit[2:0]};
 
-  for (genvar l = 0; l < 12; l++) begin : g_inject
+  for (genvar l = 0; l < lunette_pkg::LANES - 1; l++) begin : g_inject
     for (genvar b = 0; b < 4; b++) begin : g_block
       always @(posedge inject) begin
         if (inject_lane == 4'(l) && inject_bit[5:3] == 3'(b))
@@ -183,5 +184,17 @@ module tb_top (
       end
     end
   end
+
+  // the lone lane of an odd lane count
+  for (genvar b = 0; b < 4; b++) begin : g_inject_single
+    always @(posedge inject) begin
+      if (inject_lane == 4'(lunette_pkg::LANES - 1) && inject_bit[5:3] == 3'(b))
+        dut.u_tile0.single.lane_unit.coef.g_block[b].memory[inject_word][inject_position] =
+          !dut.u_tile0.single.lane_unit.coef.g_block[b].memory[inject_word][inject_position];
+    end
+  end
+
+  // lane latency checks bound into the lanes
+  assign lane_checks = 1'b1;
 
 endmodule

@@ -6,7 +6,7 @@ TB_TOP_MODEL := $(TB_TOP_BUILD)/model/liblunette_model.a
 TB_TOP_CPP := $(addprefix $(abspath tb/top)/,bench.cpp gates.cpp host.cpp main.cpp net.cpp phy.cpp \
                 capture_check.cpp encoder_check.cpp) $(abspath $(wildcard tb/top/scenarios*.cpp))
 TB_TOP_SV := $(wildcard tb/models/*.sv) $(shell grep -v '^\s*\#' rtl/files.f) \
-             $(wildcard tb/checks/*.sv) tb/top/tb_top.sv tb/top/unit_probes.sv
+             $(wildcard tb/checks/*.sv) tb/top/tb_top.sv tb/top/unit_probes.sv tb/top/schedule_probe.sv
 TB_TOP_JOBS ?= 8
 
 # make full builds the binary once and then runs its stages side by side,
@@ -36,18 +36,18 @@ tb-net-test:
 
 # CI run, every scenario at its short length
 tb-short: tb-net-test tb-top-build
-	{ $(TB_TOP_BIN) --jobs $(TB_TOP_JOBS) --cases tests/cases; echo $$? > $(TB_TOP_BUILD)/short.status; } \
+	{ $(TB_TOP_BIN) --jobs $(TB_TOP_JOBS) --cases tests/cases 2>&1; echo $$? > $(TB_TOP_BUILD)/short.status; } \
 	  | tee $(TB_TOP_BUILD)/short.log
 	@exit $$(cat $(TB_TOP_BUILD)/short.status)
 
 # ten times the steps and every clk_dac offset of the RXC stop
 tb-long: $(TB_TOP_DEP)
-	{ $(TB_TOP_BIN) --jobs $(TB_TOP_JOBS) --scale 10 --cases tests/cases; echo $$? > $(TB_TOP_BUILD)/long.status; } \
+	{ $(TB_TOP_BIN) --jobs $(TB_TOP_JOBS) --scale 10 --cases tests/cases 2>&1; echo $$? > $(TB_TOP_BUILD)/long.status; } \
 	  | tee $(TB_TOP_BUILD)/long.log
 	@exit $$(cat $(TB_TOP_BUILD)/long.status)
 
 # the whole one-second capture ring past its wrap, an hour or more
 tb-wrap: $(TB_TOP_DEP)
-	{ $(TB_TOP_BIN) --scenario capture_wrap --timeout 14400 --cases tests/cases; echo $$? > $(TB_TOP_BUILD)/wrap.status; } \
+	{ $(TB_TOP_BIN) --scenario capture_wrap --timeout 14400 --cases tests/cases 2>&1; echo $$? > $(TB_TOP_BUILD)/wrap.status; } \
 	  | tee $(TB_TOP_BUILD)/wrap.log
 	@exit $$(cat $(TB_TOP_BUILD)/wrap.status)
