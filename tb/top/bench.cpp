@@ -161,14 +161,7 @@ void Bench::advance(int64_t until) {
 
     uint32_t before = gates_.value();
     uint32_t after = gates_.apply(now_);
-    if (after != before && timebase_known_) {
-      // window of the first sample that sees this change
-      int64_t sample = t0_sys_ + (floor_div(now_ - t0_sys_, kSysPeriod) + 1) * kSysPeriod;
-      int64_t step = floor_div(sample - t0_sys_, kStep);
-      int cycle = int((sample - t0_sys_ - step * kStep) / kSysPeriod);
-      int64_t window = cycle + options_.lag >= 125 ? step + 1 : step;
-      first_edge_.emplace(window, now_);
-    }
+    if (after != before && timebase_known_) first_edge_.emplace(window_of_change(now_), now_);
     if (after != before) gate_changes_++;
     top_->gate_in = after;
 
@@ -197,6 +190,14 @@ bool Bench::wait_for(const std::function<bool()>& done, int64_t timeout, const s
 void Bench::run_steps(int64_t steps) { advance(now_ + steps * kStep); }
 
 int64_t Bench::step_of(int64_t time) const { return floor_div(time - t0_, kStep); }
+
+// window of the first sample that sees a pin change at this time
+int64_t Bench::window_of_change(int64_t time) const {
+  int64_t sample = t0_sys_ + (floor_div(time - t0_sys_, kSysPeriod) + 1) * kSysPeriod;
+  int64_t step = floor_div(sample - t0_sys_, kStep);
+  int cycle = int((sample - t0_sys_ - step * kStep) / kSysPeriod);
+  return cycle + options_.lag >= 125 ? step + 1 : step;
+}
 
 int64_t Bench::window_start(int64_t window) const {
   return t0_sys_ + window * kStep - options_.lag * kSysPeriod;
@@ -1155,7 +1156,13 @@ void Bench::tile_event(int tile, int kind, int cycle, int index, uint32_t value)
       solving = Solve();
       solving.first = edge;
       solving.columns = int(value);
-      solving.normal = index != 0;
+      solving.normal = (index & 1) != 0;
+      solving.topology = index >> 1;
+      if (early_read_[tile].time != 0 && early_read_[tile].step == event.step) {
+        solving.first_slot2_read = early_read_[tile].edge();
+        solving.slot2_column = early_read_[tile].index;
+      }
+      early_read_[tile] = TileEvent();
       break;
     case TileEvent::kSlot2Result: {
       Solve& owner = solving.first >= 0 && edge >= solving.first + lunette::kLaneLatency ? solving : finishing;
@@ -1163,6 +1170,12 @@ void Bench::tile_event(int tile, int kind, int cycle, int index, uint32_t value)
       break;
     }
     case TileEvent::kSlot2Read:
+      // Column c is looked up in cycle c + 4, so the reads of columns 0 to 2
+      // come before their solve's first column reaches the lanes.
+      if (cycle < kSolveStart) {
+        if (early_read_[tile].time == 0) early_read_[tile] = event;
+        break;
+      }
       if (solving.first_slot2_read < 0) {
         solving.first_slot2_read = edge;
         solving.slot2_column = index;

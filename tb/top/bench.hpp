@@ -88,6 +88,7 @@ struct Solve {
   int64_t first = -1;
   int64_t last = -1;
   int columns = 0;
+  int topology = 0;
   bool normal = false;
   int64_t first_slot2_read = -1;
   int slot2_column = -1;
@@ -120,6 +121,11 @@ class Bench {
   // setup and traffic
   bool power_up();
   void start_gates(const std::vector<lunette::PwmLeg>& legs);
+  int64_t window_of_change(int64_t time) const;
+  // gate pins at the last sample of a window, which the switch groups take
+  uint32_t gates_at_window_end(int64_t window) const {
+    return gates_.word_at(window_start(window) + 124 * kSysPeriod);
+  }
   bool send(const std::vector<Write>& writes, const std::string& what);
   int64_t send_timed(const std::vector<Write>& writes, int cycle, int64_t first_step,
                      const std::string& what, const Expect& expect = Expect());
@@ -295,6 +301,7 @@ class Bench {
   Solve solving_[2], finishing_[2];
   std::vector<Solve> solves_[2];
   TileEvent last_export_[2], early_exchange_[2];
+  TileEvent early_read_[2];
   Solve longest_;
   int64_t smallest_slot2_margin_ = -1, smallest_export_margin_ = -1;
   int slot2_column_ = -1, export_input_ = -1;

@@ -23,9 +23,9 @@ class GateDriver {
   int64_t next_change();
   uint32_t apply(int64_t now);
   uint32_t value() const { return value_; }
+  uint32_t word_at(int64_t time) const;
 
  private:
-  uint32_t word_at(int64_t time) const;
   void generate(int64_t until);
   int64_t off_edge(int64_t time) const;
 

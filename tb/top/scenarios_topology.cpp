@@ -108,6 +108,24 @@ void all_topologies(Bench& bench, const Options& options) {
   status_check.summary(format("%ld reads in cycles %d to %d against the model's topology and group states",
                               compared, kFirstSteadyCycle, kLastSteadyCycle));
 
+  // the case must fill the grown row, and every solve of the tile must run at it
+  Check& columns = bench.check("columns");
+  const uint32_t image_columns = image_value(data, lunette::reg::tile(0) + lunette::reg::kColumns, 0);
+  long solves = 0, full = 0;
+  std::set<int> solved;
+  for (const Solve& solve : bench.solves(0)) {
+    if (solve.first < bench.step_of(from) * lunette::kStepCycles) continue;
+    solves++;
+    if (solve.columns == int(lunette::kColumnLimit)) full++;
+    solved.insert(solve.topology);
+  }
+  columns.expect(image_columns == lunette::kColumnLimit,
+                 format("the image sets COLUMNS of tile 0 to %u, not %u", image_columns, lunette::kColumnLimit));
+  columns.expect(solves > 0 && full == solves, format("%ld of %ld solves of tile 0 at %u columns", full, solves,
+                                                      lunette::kColumnLimit));
+  columns.summary(format("COLUMNS %u in the image, %ld of %ld solves at %u columns, %zu topologies solved", image_columns,
+                         full, solves, lunette::kColumnLimit, solved.size()));
+
   expect_clear(bench, from, "the run");
   Check& majority = bench.check("live_majority");
   majority.expect(bench.live_frames() > bench.tripped_frames(),

@@ -9,6 +9,7 @@ module tile_schedule_probe
   input logic [6:0]       tb_cycle,
   input logic             step_normal,
   input logic [5:0]       columns,
+  input logic [4:0]       topology,
   input logic             first_valid,
   input logic             first_first,
   input logic             first_slot,
@@ -40,7 +41,7 @@ module tile_schedule_probe
   always @(posedge clk) begin
     if (!rst) begin
       if (first_valid && first_first && !first_slot)
-        tb_tile_event(TILE, FIRST_COLUMN, int'(tb_cycle), int'(step_normal), int'(columns));
+        tb_tile_event(TILE, FIRST_COLUMN, int'(tb_cycle), int'({topology, step_normal}), int'(columns));
       for (int l = 0; l < LANES; l++)
         if (result_valid[l] && result_slot[l]) tb_tile_event(TILE, SLOT2_RESULT, int'(tb_cycle), l, 0);
       if (lookup_valid && |row_select[ROWS-1:LANES])
@@ -55,7 +56,7 @@ module tile_schedule_probe
 endmodule
 
 bind tile tile_schedule_probe #(.TILE(TILE)) u_schedule_probe (
-  .clk, .rst, .tb_cycle, .step_normal, .columns,
+  .clk, .rst, .tb_cycle, .step_normal, .columns, .topology,
   .first_valid    (col_valid[0]),
   .first_first    (col_first[0]),
   .first_slot     (col_slot[0]),
