@@ -295,7 +295,10 @@ cycle ``c + 5`` and samples it at the edge that ends that cycle, so input
 input below column 12 and input ``i`` no lower than column ``12 + i``, which
 leaves a margin of ``10 - INPUT_FETCH`` edges, 6 in the release and 4 after
 growth. It fills the gap with columns that read row 0 against zero
-coefficients.
+coefficients. A circuit description can ask for more of these padding columns
+(``columns``, one count or null per tile), so that a small circuit runs the
+full 30-column step, as the 32-topology case does. A count below what the
+layout needs stops the compiler with ``N columns asked, the layout needs M``.
 
 All ``2L`` rows are scheduled. State rows, sense rows and exported rows share
 them, so a tile holds at most ``2L`` minus its sense and output rows of
@@ -415,9 +418,10 @@ Compiler rules
 The model compiler checks every tile of a description against the rules
 below before it writes any file. A tile that breaks one stops the compile
 with a ``LayoutError`` whose message starts with ``tile T:`` (``T`` the tile
-index) and contains the text in the last column, with the numbers and the
-row name of the case. The compiler then exits with status 1 and writes no
-image and no case file for that description.
+index) and ends with the text in the last column and the rule in
+parentheses, with the numbers and the row name of the case (for example
+``tile 1: 31 columns, at most 30 (rule C2)``). The compiler then exits with
+status 1 and writes no image and no case file for that description.
 
 .. list-table::
    :header-rows: 1
@@ -3565,8 +3569,12 @@ Growth adds 4,270 LUT cells, 8 block RAMs and 8 multipliers, which are two
 lanes and the wider row ports of both tiles. Both columns hold every unit
 of the image. The grown image was synthesized and packed, not placed or
 routed, and the floorplan has sites for 24 lanes only. No simulation of the
-grown image has run against the model, because the model and the model
-compiler are built for 12 lanes. A tile-level testbench with stand-in lanes
+grown image has run against the model in the top-level testbench. The
+bit-exact model, the double reference and the model compiler are built at 13
+lanes, 26 rows and 30 columns, with rows 12 and 25 on the lone lane. The lone
+lane (``lane`` with its own row end) and a lane pair run bit for bit against
+the model in ``make lane-test`` (43,032 and 86,062 checks at commit 35d8db7),
+both slots at 30 columns included. A tile-level testbench with stand-in lanes
 checked the overrun rule and the step mode with the define set.
 
 Area
