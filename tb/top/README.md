@@ -13,6 +13,8 @@ The bench talks to the board only as a host on the network does. It opens a sess
 | `make tb-long` | ten times the steps, every clk_dac offset for the RXC stop, `host_silence` and `watchdog_fed` | about 5 min run on 4 jobs |
 | `make tb-wrap` | `capture_wrap` alone | about 90 minutes |
 
+Each rule keeps the run's output and its standard error in `build/tb_top/short.log`, `long.log` or `wrap.log`.
+
 The binary is `build/tb_top/obj/Vtb_top`. It takes `--scenario NAME` (repeatable), `--scale N`, `--jobs N` (8 by default from `make`), `--timeout SECONDS`, `--verbose`, `--lag N`, `--case NAME` and `--list`. Each scenario runs in its own process from power-on. Every check prints one PASS or FAIL line, and the run ends with `N passed, N failed`. The exit status is nonzero when any check fails, did not run, or a scenario crashed or timed out. Checks that cannot pass yet are listed with a reason in `tests/cases/tb_listed_misses.txt`; such a check is reported as MISS, and one that passes must leave the list.
 
 ## The PHY model
@@ -54,9 +56,12 @@ Each scenario reports these checks, named `scenario.check`.
 | `frame_structure` | 24 bits between frame sync edges, slot frames in clk_dac cycles 15 to 41, a frame cut short only by a trip and followed one bit period later |
 | `counts` | the count bank at its capture against the counts from the pins |
 | `latency` | frame end minus the window's first sample is the same every step and at most 3 µs, and so is every first gate edge of a window to its frame end |
-| `lane_latency` | bound into every lane: a result exactly 14 cycles after the last column of its row |
+| `lane_latency` | bound into every lane: a result exactly 14 cycles after the last column of its row (not registered by the netlist bench, which has no lanes to bind it into) |
+| `solve` | every solve of a running tile with `C` up to C_max has its first column at the lanes in cycle 7, takes `2C + 14` cycles to its last result and writes it before cycle `OUT_START` of the next step reads it |
+| `slot2_margin` | every slot-2 row that a solve reads was written at least one edge before, by the solve before it |
+| `export_margin` | every input with operand a kind 1 takes the other tile's export of its own step, written at least one edge before |
 | `count_bank`, `code_bank` | no change within two destination cycles of a capture |
-| `timebase` | cycle 0 of clk_sys, clk_sol and clk_dac on the same edge, and every counter on its grid |
+| `timebase` | cycle 0 of clk_sys, clk_sol and clk_dac on the same edge, every counter on its grid, and 125, 75 and 50 cycles between two cycle-0 edges |
 | `registers` | every access that ends without error reached clk_sol once and in order, posted or not, none arrived without a request, a posted write went missing only behind a failed one, and the model agrees on every error |
 | `protocol` | every reply byte for byte as expected, none missing, none unexpected |
 | `board_frames` | every frame from the board well formed, as above |
@@ -66,14 +71,18 @@ Each scenario reports these checks, named `scenario.check`.
 
 ## Scenarios
 
-Scenarios sit in a registry. Each file registers its own list with a static `Registration` object, declared in `scenarios.hpp` with the helpers that scenarios share (`bring_up`, `Stretch`, `expect_clear`, `read_case`). `scenarios.cpp` holds the solver scenarios, `scenarios_net.cpp` the network and bridge ones, `scenarios_units.cpp` the capture, encoder and reset ones, and `scenarios_meet.cpp` those where two requests meet on one register or resource. The capture and encoder scenarios also use `unit_probes.sv`, which is bound into the design and reports through DPI calls the encoder lines at every clk_sol edge, the SDRAM model's refresh count, and the first cycle in which each register crossing and clock-crossing FIFO takes transfers again after a reset. It can also hold the solver and capture reset requests from the bench, which the boundary sweeps need because the CONTROL path moves a request only in steps of a whole register write.
+A probe bound into each tile (`schedule_probe.sv`) reports to the bench the cycle of the first column at the lanes, every slot-2 result and slot-2 row read, the export and every input read of it, and the overrun, with the step's column count and topology. The `solve`, `slot2_margin` and `export_margin` checks are built from these, and a scenario that has no running tile does not report them.
+
+The grown-schedule scenarios build their own images from the committed cases. `solve_74` and `slot2_column_two` raise `COLUMNS` to 30 where a case has fewer, and the extra columns read row 0 against zero coefficients. `slot2_column_two` moves the first state column that reads a slot-2 row to column 2 and moves its coefficients in every lane, slot and topology with it, so the rows sum the same products in another order and the model follows. Inputs are never moved, because input `i` must sit in column `12 + i` or above.
+
+Scenarios sit in a registry. Each file registers its own list with a static `Registration` object, declared in `scenarios.hpp` with the helpers that scenarios share (`bring_up`, `Stretch`, `expect_clear`, `read_case`). `scenarios.cpp` holds the solver scenarios, `scenarios_net.cpp` the network and bridge ones, `scenarios_units.cpp` the capture, encoder and reset ones, `scenarios_meet.cpp` those where two requests meet on one register or resource, and `scenarios_grown.cpp` those at the tightest points of the grown schedule. The capture and encoder scenarios also use `unit_probes.sv`, which is bound into the design and reports through DPI calls the encoder lines at every clk_sol edge, the SDRAM model's refresh count, and the first cycle in which each register crossing and clock-crossing FIFO takes transfers again after a reset. It can also hold the solver and capture reset requests from the bench, which the boundary sweeps need because the CONTROL path moves a request only in steps of a whole register write.
 
 | Scenario | Case | Also checks |
 |---|---|---|
 | `buck`, `inverter_rl`, `back_to_back` | the converter cases | |
 | `buck_load_step`, `inverter_load_step` | the load-step cases | their events replayed (`events`) |
 | `ladder`, `ladder_exact` | cancellation-heavy matrices | |
-| `full_tile`, `full_tile_link_sums` | both tiles at 20 states, 24 rows and 28 columns, the second with a link split into tightly coupled capacitors | |
+| `full_tile`, `full_tile_link_sums` | both tiles with most of their 26 rows in use, the second with a link split into tightly coupled capacitors | |
 | `latency` | `tb_latency` (buck image, 500 kHz PWM) | a gate edge 1 ps after the first sample of every window (`r4_worst_edge`) |
 | `commit` | back-to-back | eight live values land across a step boundary and take effect together (`r5_commit`) |
 | `solver_reset` | buck | reset in the middle of a register write request, which ends with status 3 at the first refused write, trip and safe frames during it, refused accesses, the next request after the release (`r6_reset`), frames and latency after reload (`r7_latency_after_reset`) |
@@ -107,11 +116,16 @@ Scenarios sit in a registry. Each file registers its own list with a static `Reg
 | `two_hosts` | buck | a second host on another UDP port during the first host's readout stream: the stream's packets keep going to the host that asked for it |
 | `trigger_in_readout` | buck | a host trigger while a readout stream runs, with TRIGGER_POSITION on the step it took effect |
 | `readout_in_readout` | buck | a readout that replaces a running stream, and its cached repeat, which does not restart the stream |
-| `columns_running` | full tile | COLUMNS above the step's room written to a running tile, refused with status 3 and no frame changed |
+| `columns_running` | buck | COLUMNS of C_max + 1 written to a running tile: overrun in the next step, then the count restored and a clean run |
 | `capture_long` | buck | 20 ms of capture with 32 packets read every 1.024 ms (31,250 packets a second), every step against the pins and both rates printed (`capture_rate`, long run only) |
 | `capture_wrap` | buck | the whole one-second ring written past its wrap with the watchdog fed every 5 ms, CAPTURE_STATUS and WRITE_POSITION after the wrap, and the 640 steps after it and the 32 before it against the pins (`capture_wrap`, only by name, `make tb-wrap`) |
 | `host_silence` | buck | trip 10 ms after the last request (long run only) |
 | `watchdog_fed` | buck | no trip over 16 ms of requests 2 ms apart (long run only) |
+| `solve_74` | full tile, both tiles at C_max = 30 | every solve of 74 cycles with its last result at the edge that ends cycle 5 of the next step, one edge before `OUT_START` (`solve_74`) |
+| `export_input_zero` | back-to-back | input 0 of tile 1 reads the other tile's export at the edge that ends cycle 7, one edge after it is written (`export_one_edge`) |
+| `slot2_column_two` | full tile, the first slot-2 row moved to column 2 and the tile at 30 columns | the row read at the edge that ends cycle 6, one edge after the last slot-2 result (`slot2_n1`) |
+| `commit_at_switch` | all_topologies | a live value and a commit aimed at the solve in which the topology switches, most of them meeting it, frames unchanged (`commit_switch`) |
+| `overrun_in_step` | back-to-back | COLUMNS of C_max + 1 on a running tile: the trip pin and a safe frame on every link within one step of the overrun check in cycle 2 (`overrun_trip`) |
 | `host_pipe` | `--case`, buck by default | runs only when named, see below |
 
 ## Host pipe
