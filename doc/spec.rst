@@ -2346,9 +2346,11 @@ same in every step and after every domain reset.
      - 76
 
 From the window's first sample to the frame end at the pins is 2,856 ns in the
-release (2,916 ns after growth). The top-level testbench measures 2,856 ns on
-every step of every case (``latency`` check, run recorded in
-``runs/tb_short/README.md``). An edge later in the window has a shorter latency, by
+release and 2,916 ns after growth. On the grown image the top-level testbench
+measures 2,916 ns on every step of every scenario, and 2,924 ns from the
+latest gate edge that a window can take, as the table gives (``make tb-short``
+at commit 3448add, recorded in ``runs/tb_short/README.md``). The release
+measured 2,856 ns. An edge later in the window has a shorter latency, by
 8 ns per sample. The measured figure comes from the top-level testbench run,
 whose ``latency`` check reports the frame end after the window's first sample
 and after the first gate edge of each window, for every step.
@@ -3568,8 +3570,9 @@ first). The gate-to-frame latency is 2,924 ns, 76 ns under the limit.
 Growth adds 4,270 LUT cells, 8 block RAMs and 8 multipliers, which are two
 lanes and the wider row ports of both tiles. Both columns hold every unit
 of the image. The grown image was synthesized and packed, not placed or
-routed, and the floorplan has sites for 24 lanes only. No simulation of the
-grown image has run against the model in the top-level testbench. The
+routed, and the floorplan has sites for 24 lanes only. The top-level
+testbench runs the grown image against the model, with every DAC frame
+compared at the pins (``runs/tb_short/README.md``). The
 bit-exact model, the double reference and the model compiler are built at 13
 lanes, 26 rows and 30 columns, with rows 12 and 25 on the lone lane. The lone
 lane (``lane`` with its own row end) and a lane pair run bit for bit against

@@ -323,7 +323,7 @@ void commit_at_switch(Bench& bench, const Options& options) {
 // COLUMNS of C_max + 1 on a running tile. The solve that takes it trips in
 // cycle 2 of its step, and the trip pin and a safe frame on every link must
 // follow within one step of that check.
-void overrun_in_step(Bench& bench, const Options& options) {
+void overrun_in_step(Bench& bench, const Options&) {
   Case data;
   if (!read_case(bench, "back_to_back", data)) return;
   if (!bring_up(bench, data)) return;
@@ -365,16 +365,20 @@ void overrun_in_step(Bench& bench, const Options& options) {
                format("safe frames end %.1f ns after the check", last_safe == kNever ? -1.0 : (last_safe - cause) / 1e3));
   check.expect((fault & (1u << (lunette::kOverrun0 + 1))) != 0, format("FAULT %03X without the tile 1 overrun", fault));
 
-  // the column count restored, the trip cleared and the run goes on
+  // The column count is restored and the trip cleared. The run after it
+  // has a fixed length, so that the short and the long run both reach the
+  // first frame that differs from the model, about 50 steps after the clear.
   if (!bench.send({{address, columns_of(data, 1)}}, "COLUMNS restored")) return;
   bench.run_steps(2);
   if (!bench.clear_trip()) return;
   Stretch stretch(bench);
   int64_t from = bench.now();
-  bench.run_steps(steps(options, 40));
+  bench.run_steps(300);
   expect_clear(bench, from, "the run after COLUMNS was restored");
-  check.expect(stretch.new_passed() > 0 && stretch.new_failed() == 0,
-               format("%ld frame mismatches after COLUMNS was restored", stretch.new_failed()));
+  Check& after = bench.check("after_overrun");
+  after.expect(stretch.new_passed() > 0 && stretch.new_failed() == 0,
+               format("%ld frame mismatches in the 300 steps after COLUMNS was restored", stretch.new_failed()));
+  after.summary(format("%ld channel frames compared after the restore", stretch.new_passed() + stretch.new_failed()));
   check.summary(format("COLUMNS %u landed in step %" PRId64 ", trip pin %.1f ns and the last safe frame end %.1f ns "
                        "after the check in cycle 2 of step %" PRId64 ", FAULT %03X",
                        over, landed, (trip - cause) / 1e3, (last_safe - cause) / 1e3, landed + 1, fault));
