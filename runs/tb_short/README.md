@@ -1,5 +1,55 @@
 # Top-level testbench, short run
 
+## Grown image, commit 3448add
+
+The grown image (13 lanes, 26 rows, C_max = 30) ran under the top-level
+testbench for the first time at 3448add, with the model at 13 lanes and the
+cases regenerated for 26 rows. `make tb-short` ran 59 scenarios and ended with
+`1084 passed, 0 failed`. `make tb-long` at e34c99b, which changes only the
+testbench README, ran 62 scenarios and ended with `1176 passed, 2 failed`.
+
+The bench had assumed the release schedule in four places: the slot frame end
+at clk_dac 42, the code bank capture at clk_dac 14, the window of the output
+register writes around cycle 2 and the code bank edge of the capture check.
+All of them now follow `OUT_START` as `lunette_pkg` derives it from C_max, so
+the frames end at clk_dac 45 at the pins. The fault injection reaches the
+lone lane (lane 12) too.
+
+| Figure | Release (7a374b2) | Grown |
+|---|---|---|
+| clk_sol cycles a step | 75 | 75, every step of every scenario (`timebase`) |
+| longest solve, `2C + Lp` | 70 of 75 | 74 of 75 (C = 30), last result at the edge that ends cycle 5 of the next step (`solve`) |
+| window's first sample to frame end | 2,856 ns | 2,916 ns on every step (`latency`) |
+| latest gate edge to frame end | | 2,924 ns (`full_tile`, `full_tile_link_sums`) |
+| other tile's export to input 0 | 3 edges | 1 edge (`export_margin`) |
+| slot-2 row at column n1 = 2 | | 1 edge (`slot2_column_two`) |
+| capture and readout, `tb-long` | 32.000 MB/s | 32.000 MB/s, 31,250 packets a second |
+| host watchdog trip after 10 ms, `tb-long` | 400.3 ns | 400.3 ns |
+| overrun check to trip pin, to last safe frame end | | 26.7 ns, 640.0 ns (`overrun_in_step`) |
+
+The two failures of the long run are the frames of `overrun_in_step` after
+its overrun is cleared. After two solves of C = 31 on tile 1 of back_to_back
+the codes of channels 3, 8 and 9 differ from the model by one, 13 frames in
+the 300 steps after the restore, from step 73 of the run on:
+
+```
+FAIL overrun_in_step.frames: 44175 of 44193 held
+    window 2404 (model step 73) channel 3: expected 33D998, got 33D999
+    window 2405 (model step 74) channel 8: expected 302668, got 302667
+```
+
+The short run checked only 40 steps after the restore and missed them. The
+scenario now runs 300 steps in both runs, and the check is listed in
+`tests/cases/tb_listed_misses.txt`. The cause is not traced. back_to_back
+without the overrun matches over the whole long run.
+
+`commit_at_switch` meets the topology switch with 10 of its 12 commits in the
+short run. The two others land in a solve whose topology does not change,
+because a switch group that follows its sense rows can switch some steps
+after its gates. `solve_74` and `slot2_column_two` raise the full tile to 30
+columns themselves, because the regenerated `full_tile` case has 28.
+
+
 At 7a374b2, the RTL of the release, `make tb-short` ran 54 scenarios and
 ended with `923 passed, 0 failed` and no listed miss, the same count as at
 the previous release commit 8770bcf. The changes between them (the bus
