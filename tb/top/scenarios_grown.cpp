@@ -2,7 +2,6 @@
 #include <algorithm>
 #include <cinttypes>
 #include <map>
-#include <numeric>
 
 #include "scenarios.hpp"
 
