@@ -19,6 +19,17 @@ the line. The report fails below 90 % of the counted lines, when a run's
 exit status is not 0, and when its input is missing, unparsed or stale (a
 point past the end of its file, or a waiver that matches nothing).
 
+## Grown image, commit 2d66d65
+
+`make coverage TB_TOP_JOBS=2` at 2d66d65, the first run on the grown image
+(13 lanes, C_max = 30), ran the short scenarios (1,083 passed, 0 failed, two
+listed misses) and the long ones (1,177 passed, 0 failed, the same two
+misses), and its report passed: 3,497 of 3,567 counted lines, 98.0 %, with
+28 uncovered blocks. Against the release, `lane.sv` counts 8 more lines
+(90), for the lone lane with its own row end, and all of them are covered.
+The block of `dac_scale.sv` at lines 121 and 122 is now covered too, and
+every other file counts and covers the same lines as below.
+
 ## Release run, commit 77f600d
 
 The release run (`runs/release`, a clean checkout of 77f600d, whose RTL is
