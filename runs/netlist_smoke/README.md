@@ -8,6 +8,19 @@ it with the ECP5 cell models and a second testbench shell. The bench then
 loads the buck image over UDP, reads ID and VERSION, and runs 300 live steps
 with every DAC frame compared with the bit-exact model.
 
+## Grown image, commit 2d66d65
+
+`make netlist-smoke TB_TOP_JOBS=1` at 2d66d65 ran the grown netlist (13 lanes
+a tile) in about 35 minutes, most of it the Verilator build on one job. The
+bench no longer registers `lane_latency` when the shell says it has no
+lanes, so the summary reads `15 passed, 0 failed` and the make rule takes it
+as it is, with the exit status. The buck image loaded over UDP in 342.6 µs
+(180 ns a word), ID and VERSION read back, and all 28,593 frames of 1.79 ms
+matched the model (4,832 with live codes), with the frame end 2,916 ns after
+the window's first sample, as in the RTL runs. The smoke netlist holds
+48,411 LUT4, 50,417 TRELLIS_FF, 4,835 CCU2C, 119 DP16KD with 4 PDPW16KD and
+114 MULT18X18D.
+
 ## Release run
 
 In the release run (`runs/release`, a clean checkout of 77f600d, whose RTL
