@@ -64,7 +64,7 @@ bind tile tile_schedule_probe #(.TILE(TILE)) u_schedule_probe (
   .lookup_valid   (sequencer.lookup_valid),
   .lookup_column  (sequencer.lookup_column),
   .row_select,
-  .export_write   (tb_cycle == 7'(lunette_pkg::OUT_START) && export_pending),
+  .export_write   (tb_cycle == 7'(EXPORT_CYCLE) && export_pending),
   .export_next    (service_value),
   .fetch_valid    (inputs.fetch_valid),
   .fetch_kind     (inputs.fetch_config[1:0]),
