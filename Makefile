@@ -95,7 +95,7 @@ accuracy: model-test
 
 accuracy-smoke: model-test
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model runner
-	for c in buck inverter_rl back_to_back; do \
+	for c in buck inverter_rl back_to_back lcl_drive; do \
 	  $(BUILD)/model/lunette_model run tests/cases/$$c.json --steps 5000 || exit 1; done
 
 # Coefficient rounding: nearest against row sums kept, every circuit

@@ -961,6 +961,8 @@ Registration solver_scenarios({
     {"ladder_exact", [](Bench& b, const Options& o) { run_case(b, o, "ladder_exact", 200); }},
     {"full_tile", [](Bench& b, const Options& o) { run_case(b, o, "full_tile", 300); }},
     {"full_tile_link_sums", [](Bench& b, const Options& o) { run_case(b, o, "full_tile_link_sums", 200); }},
+    {"lcl_drive", [](Bench& b, const Options& o) { run_case(b, o, "lcl_drive", 300); }},
+    {"grown_tile_link_sums", [](Bench& b, const Options& o) { run_case(b, o, "grown_tile_link_sums", 200); }},
     {"latency", latency_probe},
     {"commit", commit_across_boundary},
     {"solver_reset", solver_reset},

@@ -83,6 +83,7 @@ Scenarios sit in a registry. Each file registers its own list with a static `Reg
 | `buck_load_step`, `inverter_load_step` | the load-step cases | their events replayed (`events`) |
 | `ladder`, `ladder_exact` | cancellation-heavy matrices | |
 | `full_tile`, `full_tile_link_sums` | both tiles with most of their 26 rows in use, the second with a link split into tightly coupled capacitors | |
+| `lcl_drive`, `grown_tile_link_sums` | both tiles at 22 states, the back-to-back drive with an LCL grid filter and the split link grown to 26 rows | |
 | `latency` | `tb_latency` (buck image, 500 kHz PWM) | a gate edge 1 ps after the first sample of every window (`r4_worst_edge`) |
 | `commit` | back-to-back | eight live values land across a step boundary and take effect together (`r5_commit`) |
 | `solver_reset` | buck | reset in the middle of a register write request, which ends with status 3 at the first refused write, trip and safe frames during it, refused accesses, the next request after the release (`r6_reset`), frames and latency after reload (`r7_latency_after_reset`) |
