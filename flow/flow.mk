@@ -42,6 +42,8 @@ port-test: ports
 	tools/test_check_ports.sh $(FLOW_DIR)/ports.json $(LPF)
 
 # Synthesis
+LANES := $(shell sed -n 's/^ *localparam int LANES *= *\([0-9]*\);.*/\1/p' rtl/lunette_pkg.sv)
+
 synth:
 	mkdir -p $(FLOW_DIR)
 	$(STAGE) --name synth --list $(RTL_FILES) --inputs $(RTL_HEADERS) flow/keep_copies.ys \
@@ -49,7 +51,7 @@ synth:
 	  --cmd "yosys -q -l $(FLOW_DIR)/synth.log -p 'read_slang -v $(YOSYS_LIB) -f $(RTL_FILES) --top $(TOP); \
 	         script flow/keep_copies.ys; synth_ecp5 -nowidelut -top $(TOP) -json $(FLOW_DIR)/lunette.json; tee -o $(FLOW_DIR)/synth_stat.txt stat'"
 	python3 tools/check_ports.py --netlist $(FLOW_DIR)/lunette.json --lpf $(LPF) --top $(TOP)
-	python3 tools/check_copies.py $(FLOW_DIR)/lunette.json
+	python3 tools/check_copies.py --lanes $(LANES) $(FLOW_DIR)/lunette.json
 
 # Clock-domain crossings of the netlist against the crossing list
 cdc-check: synth
