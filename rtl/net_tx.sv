@@ -74,6 +74,10 @@ module net_tx #(
   logic        payload_started;
 
   // frame fields
+  // The source address is copied from IP_ADDRESS as a frame starts, so the
+  // header multiplexer reads a register of its own beside it and a frame
+  // never carries two addresses.
+  logic [31:0] source_ip;
   logic [47:0] destination_mac;
   logic [31:0] destination_ip;
   logic [15:0] destination_port;
@@ -95,8 +99,8 @@ module net_tx #(
       3'd1:    checksum_word = ip_total;
       3'd2:    checksum_word = identification;
       3'd3:    checksum_word = {8'd64, protocol};
-      3'd4:    checksum_word = ip_address[31:16];
-      3'd5:    checksum_word = ip_address[15:0];
+      3'd4:    checksum_word = source_ip[31:16];
+      3'd5:    checksum_word = source_ip[15:0];
       3'd6:    checksum_word = destination_ip[31:16];
       default: checksum_word = destination_ip[15:0];
     endcase
@@ -141,42 +145,42 @@ module net_tx #(
         group_byte[0] = destination_mac[31:24];
         group_byte[1] = MAC_ADDRESS[15:8];
         group_byte[2] = kind_arp ? 8'h06 : identification[15:8];
-        group_byte[3] = kind_arp ? MAC_ADDRESS[15:8] : ip_address[31:24];
+        group_byte[3] = kind_arp ? MAC_ADDRESS[15:8] : source_ip[31:24];
         group_byte[4] = kind_arp ? destination_mac[31:24] : kind_udp ? UDP_PORT[15:8] : 8'h00;
       end
       3'd3: begin
         group_byte[0] = destination_mac[23:16];
         group_byte[1] = MAC_ADDRESS[7:0];
         group_byte[2] = kind_arp ? 8'h04 : identification[7:0];
-        group_byte[3] = kind_arp ? MAC_ADDRESS[7:0] : ip_address[23:16];
+        group_byte[3] = kind_arp ? MAC_ADDRESS[7:0] : source_ip[23:16];
         group_byte[4] = kind_arp ? destination_mac[23:16] : kind_udp ? UDP_PORT[7:0] : 8'h00;
       end
       3'd4: begin
         group_byte[0] = destination_mac[15:8];
         group_byte[1] = 8'h08;
         group_byte[2] = kind_arp ? 8'h00 : 8'h40;
-        group_byte[3] = kind_arp ? ip_address[31:24] : ip_address[15:8];
+        group_byte[3] = kind_arp ? source_ip[31:24] : source_ip[15:8];
         group_byte[4] = kind_arp ? destination_mac[15:8] : kind_udp ? destination_port[15:8] : echo_checksum[15:8];
       end
       3'd5: begin
         group_byte[0] = destination_mac[7:0];
         group_byte[1] = kind_arp ? 8'h06 : 8'h00;
         group_byte[2] = kind_arp ? 8'h02 : 8'h00;
-        group_byte[3] = kind_arp ? ip_address[23:16] : ip_address[7:0];
+        group_byte[3] = kind_arp ? source_ip[23:16] : source_ip[7:0];
         group_byte[4] = kind_arp ? destination_mac[7:0] : kind_udp ? destination_port[7:0] : echo_checksum[7:0];
       end
       3'd6: begin
         group_byte[0] = MAC_ADDRESS[47:40];
         group_byte[1] = kind_arp ? 8'h00 : 8'h45;
         group_byte[2] = kind_arp ? MAC_ADDRESS[47:40] : 8'd64;
-        group_byte[3] = kind_arp ? ip_address[15:8] : destination_ip[31:24];
+        group_byte[3] = kind_arp ? source_ip[15:8] : destination_ip[31:24];
         group_byte[4] = kind_arp ? destination_ip[31:24] : udp_length[15:8];
       end
       3'd7: begin
         group_byte[0] = MAC_ADDRESS[39:32];
         group_byte[1] = kind_arp ? 8'h01 : 8'h00;
         group_byte[2] = kind_arp ? MAC_ADDRESS[39:32] : protocol;
-        group_byte[3] = kind_arp ? ip_address[7:0] : destination_ip[23:16];
+        group_byte[3] = kind_arp ? source_ip[7:0] : destination_ip[23:16];
         group_byte[4] = kind_arp ? destination_ip[23:16] : udp_length[7:0];
       end
       default: ;
@@ -224,6 +228,7 @@ module net_tx #(
       checksum_fold   <= '0;
       ip_checksum     <= '0;
       echo_sum        <= '0;
+      source_ip       <= '0;
       destination_mac <= '0;
       destination_ip  <= '0;
       destination_port <= '0;
@@ -260,6 +265,7 @@ module net_tx #(
 
       unique case (state)
         T_IDLE: begin
+          source_ip       <= ip_address;
           preamble_count  <= '0;
           position        <= '0;
           checksum_sum    <= '0;
