@@ -1,9 +1,9 @@
 // Frame buffer reader. It takes one descriptor at a time and streams the
 // stored bytes either to the bridge (UDP) or to the transmitter as the body of
 // an ICMP echo reply, and asks the transmitter for an ARP reply. Buffer space
-// is released when the frame has been fully taken. Reads run two cycles ahead
-// of a three-entry output queue, so a consumer that is always ready gets one
-// byte every cycle.
+// is released when the frame has been fully taken. Reads run three cycles
+// ahead of a five-entry output queue, so a consumer that is always ready gets
+// one byte every cycle.
 module net_deliver (
   input  logic        clk,
   input  logic        rst,
@@ -60,22 +60,29 @@ module net_deliver (
   logic        staged_valid;
   logic        staged_last;
   logic [2:0]  staged_lane;
+  logic        picked_valid;
+  logic        picked_last;
+  logic [7:0]  picked_byte;
 
   // output queue, entry 0 is the head
-  logic [2:0][7:0] entry_data;
-  logic [2:0]      entry_last;
-  logic [1:0]      count;
+  logic [4:0][7:0] entry_data;
+  logic [4:0]      entry_last;
+  logic [2:0]      count;
   logic            pop;
   logic            consumer_ready;
-  logic [1:0]      kept;
+  logic [2:0]      kept;
 
+  // A fetch is issued on the queue's own count, not on this cycle's pop, so
+  // the consumer's ready never reaches the fetch address. The byte is picked
+  // from the word in a stage of its own, and the fifth entry keeps one byte a
+  // cycle with three in flight.
   assign read_address   = fetch_address[10:2];
   assign consumer_ready = kind == KIND_UDP ? state == D_STREAM && rx_ready
                                            : state == D_REPLY && reply_ready;
   assign pop            = count != 0 && consumer_ready;
-  assign kept           = count - 2'(pop);
-  assign issue          = fetch_count != 0 &&
-                          3'(kept) + 3'(issued) + 3'(staged_valid) < 3'd3;
+  assign kept           = count - 3'(pop);
+  assign issue          = fetch_count != 0
+                          && count + 3'(issued) + 3'(staged_valid) + 3'(picked_valid) < 3'd5;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -85,6 +92,9 @@ module net_deliver (
       staged_valid <= 1'b0;
       staged_last  <= 1'b0;
       staged_lane  <= '0;
+      picked_valid <= 1'b0;
+      picked_last  <= 1'b0;
+      picked_byte  <= '0;
       entry_data   <= '0;
       entry_last   <= '0;
       count        <= '0;
@@ -95,16 +105,19 @@ module net_deliver (
       staged_valid <= issued;
       staged_last  <= issued_last;
       staged_lane  <= issued_lane;
+      picked_valid <= staged_valid;
+      picked_last  <= staged_last;
+      picked_byte  <= read_data[8 * staged_lane +: 8];
 
       if (pop) begin
-        entry_data[1:0] <= entry_data[2:1];
-        entry_last[1:0] <= entry_last[2:1];
+        entry_data[3:0] <= entry_data[4:1];
+        entry_last[3:0] <= entry_last[4:1];
       end
-      if (staged_valid) begin
-        entry_data[kept] <= read_data[8 * staged_lane +: 8];
-        entry_last[kept] <= staged_last;
+      if (picked_valid) begin
+        entry_data[kept] <= picked_byte;
+        entry_last[kept] <= picked_last;
       end
-      count <= kept + 2'(staged_valid);
+      count <= kept + 3'(picked_valid);
     end
   end
 
@@ -138,8 +151,12 @@ module net_deliver (
       end
 
       unique case (state)
+        // Frames start on words, so the fetch address is rounded up here
+        // rather than at the last byte, where the rounding sat behind the
+        // consumer's ready.
         D_IDLE: begin
           if (queue_valid) begin
+            fetch_address <= word_start(fetch_address);
             kind        <= queue_kind;
             length      <= queue_length;
             rx_src_mac  <= queue_mac;
@@ -153,7 +170,6 @@ module net_deliver (
 
         D_STREAM: begin
           if (pop && entry_last[0]) begin
-            fetch_address   <= word_start(fetch_address);
             release_address <= word_start(fetch_address);
             state           <= D_IDLE;
           end
@@ -166,7 +182,6 @@ module net_deliver (
 
         D_FINISH: begin
           // an echo reply takes every stored byte before its FCS
-          fetch_address   <= word_start(fetch_address);
           release_address <= word_start(fetch_address);
           state           <= D_IDLE;
         end
