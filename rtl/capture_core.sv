@@ -55,7 +55,7 @@ module capture_core #(
     .clk_write(clk_sol), .rst_write(rst_sol), .write(code_write), .write_data(code_write_data),
     .write_ready(code_write_ready), .write_free(code_free), .write_peer_up(),
     .clk_read(clk_mem), .rst_read(rst_mem), .read(fifo_read), .read_data(fifo_data),
-    .read_valid(fifo_valid), .read_fill(), .read_peer_up(), .read_link_reset(fifo_reset)
+    .read_valid(fifo_valid), .read_peer_up(), .read_link_reset(fifo_reset)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -121,11 +121,11 @@ module capture_core #(
   );
 
   /* verilator lint_off PINCONNECTEMPTY */
-  capture_fifo #(.WIDTH(32), .ADDR_BITS(9)) u_readout_fifo (
+  capture_fifo #(.WIDTH(32), .ADDR_BITS(9), .BLOCK_RAM(1'b1)) u_readout_fifo (
     .clk_write(clk_mem), .rst_write(rst_mem), .write(readout_write), .write_data(readout_data),
     .write_ready(), .write_free(readout_free), .write_peer_up(),
     .clk_read(clk_sys), .rst_read(rst_sys_side), .read(readout_fifo_read), .read_data(readout_fifo_data),
-    .read_valid(readout_fifo_valid), .read_fill(), .read_peer_up(readout_peer_up), .read_link_reset()
+    .read_valid(readout_fifo_valid), .read_peer_up(readout_peer_up), .read_link_reset()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -1,11 +1,13 @@
-// Asynchronous FIFO of the capture unit, with a registered memory read so
-// that it can map to block RAM. It keeps the Gray pointers and the reset rules of
-// async_fifo (either side's reset empties it, writes are refused until the
-// write side has seen the read side leave reset) and adds the free count on
-// the write side and the fill count on the read side, both conservative.
+// Asynchronous FIFO of the capture unit. It keeps the Gray pointers and the
+// reset rules of async_fifo (either side's reset empties it, writes are
+// refused until the write side has seen the read side leave reset) and adds a
+// conservative free count on the write side. The read side fetches words from
+// distributed RAM, or from an EBR read through its output register, into a
+// short queue that the reader sees.
 module capture_fifo #(
   parameter int WIDTH     = 16,
-  parameter int ADDR_BITS = 6
+  parameter int ADDR_BITS = 6,
+  parameter bit BLOCK_RAM = 1'b0
 ) (
   input  logic                 clk_write,
   input  logic                 rst_write,
@@ -19,7 +21,6 @@ module capture_fifo #(
   input  logic                 read,
   output logic [WIDTH-1:0]     read_data,
   output logic                 read_valid,
-  output logic [ADDR_BITS:0]   read_fill,
   output logic                 read_peer_up,
   output logic                 read_link_reset
 );
@@ -45,8 +46,6 @@ module capture_fifo #(
   reset_sync read_link  (.clk(clk_read),  .rst_async(rst_write | rst_read), .rst(read_link_rst));
 
   assign read_link_reset = read_link_rst;
-
-  logic [WIDTH-1:0] memory [DEPTH];
 
   // write side
   logic [ADDR_BITS:0]      write_bin;
@@ -83,45 +82,128 @@ module capture_fifo #(
     end
   end
 
-  always_ff @(posedge clk_write) begin
-    if (write && write_ready) memory[write_bin[ADDR_BITS-1:0]] <= write_data;
-  end
 
   // read side
-  logic [ADDR_BITS:0]      read_bin;
-  logic [ADDR_BITS:0]      read_bin_plus;
-  logic [ADDR_BITS:0]      read_next;
+  // Words are fetched into a four-entry queue, and the reader sees only the
+  // queue, so its valid and data leave flip-flops and its read never reaches
+  // the memory address. A word is freed to the writer when it is fetched.
+  logic [ADDR_BITS:0]      fetch_bin;
   logic [1:0][ADDR_BITS:0] write_gray_sync;
   logic [ADDR_BITS:0]      write_seen;
+  logic                    issue;
+  logic                    arrive;
+  logic [WIDTH-1:0]        fetch_data;
+  logic [3:0][WIDTH-1:0]   entry_data;
+  logic [2:0]              count;
+  logic [2:0]              in_flight;
+  logic                    pop;
+  logic [2:0]              kept;
 
-  assign read_fill    = write_seen - read_bin;
-  assign read_valid   = write_seen != read_bin;
-  assign read_next    = read && read_valid ? read_bin_plus : read_bin;
+  assign read_valid   = count != 0;
+  assign read_data    = entry_data[0];
   assign read_peer_up = write_up_sync[1];
+  assign pop          = read && read_valid;
+  assign kept         = count - 3'(pop);
+  assign issue        = fetch_bin != write_seen && count + in_flight < 3'd4;
 
   always_ff @(posedge clk_read or posedge read_link_rst) begin
     if (read_link_rst) begin
       read_up         <= 1'b0;
-      read_bin        <= '0;
-      read_bin_plus   <= 1;
+      fetch_bin       <= '0;
       read_gray       <= '0;
       write_gray_sync <= '0;
       write_seen      <= '0;
       write_up_sync   <= '0;
+      count           <= '0;
     end else begin
       read_up         <= 1'b1;
       write_gray_sync <= {write_gray_sync[0], write_gray};
       write_seen      <= to_binary(write_gray_sync[1]);
       write_up_sync   <= {write_up_sync[0], write_up};
-      read_bin        <= read_next;
-      read_bin_plus   <= read_next + 1'b1;
-      read_gray       <= to_gray(read_next);
+      if (issue) begin
+        fetch_bin <= fetch_bin + 1'b1;
+        read_gray <= to_gray(fetch_bin + 1'b1);
+      end
+      count <= kept + 3'(arrive);
     end
   end
 
-  // The head word is read again every cycle. A word is counted in read_fill
-  // only three read cycles after its write, so the registered copy is never
-  // taken while that address is being written.
-  always_ff @(posedge clk_read) read_data <= memory[read_next[ADDR_BITS-1:0]];
+  always_ff @(posedge clk_read) begin
+    if (pop) entry_data[2:0] <= entry_data[3:1];
+    if (arrive) entry_data[kept[1:0]] <= fetch_data;
+  end
+
+  if (BLOCK_RAM) begin : g_block
+    // The EBR is read through its output register, two cycles after the
+    // address, because its bare clock-to-output takes most of a clk_sys
+    // cycle. A word is counted three read cycles after its write and is
+    // never written again before it is fetched, so a fetch never meets a
+    // write of its word.
+    logic [1:0]  flight;
+    logic        write_enable;
+    logic [35:0] write_word;
+    // the ninth bit of every lane is left unread
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [35:0] read_word;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always_ff @(posedge clk_read or posedge read_link_rst) begin
+      if (read_link_rst) flight <= '0;
+      else               flight <= {flight[0], issue};
+    end
+
+    assign in_flight    = 3'(flight[0]) + 3'(flight[1]);
+    assign arrive       = flight[1];
+    assign write_enable = write && write_ready;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      assign write_word[9 * lane +: 9] = {1'b0, write_data[8 * lane +: 8]};
+      assign fetch_data[8 * lane +: 8] = read_word[9 * lane +: 8];
+    end
+
+    // the 36-bit ports take their word address on ADW8 to ADW0 and ADR13 to ADR5
+    PDPW16KD #(
+      .DATA_WIDTH_W(36), .DATA_WIDTH_R(36), .REGMODE("OUTREG"), .RESETMODE("SYNC"),
+      .CSDECODE_W("0b000"), .CSDECODE_R("0b000"), .GSR("DISABLED")
+    ) u_ebr (
+      .CLKW(clk_write), .CEW(1'b1), .CSW0(1'b0), .CSW1(1'b0), .CSW2(1'b0),
+      .BE0(write_enable), .BE1(write_enable), .BE2(write_enable), .BE3(write_enable),
+      .ADW0(write_bin[0]), .ADW1(write_bin[1]), .ADW2(write_bin[2]), .ADW3(write_bin[3]),
+      .ADW4(write_bin[4]), .ADW5(write_bin[5]), .ADW6(write_bin[6]), .ADW7(write_bin[7]),
+      .ADW8(write_bin[8]),
+      .DI0(write_word[0]), .DI1(write_word[1]), .DI2(write_word[2]), .DI3(write_word[3]),
+      .DI4(write_word[4]), .DI5(write_word[5]), .DI6(write_word[6]), .DI7(write_word[7]),
+      .DI8(write_word[8]), .DI9(write_word[9]), .DI10(write_word[10]), .DI11(write_word[11]),
+      .DI12(write_word[12]), .DI13(write_word[13]), .DI14(write_word[14]), .DI15(write_word[15]),
+      .DI16(write_word[16]), .DI17(write_word[17]), .DI18(write_word[18]), .DI19(write_word[19]),
+      .DI20(write_word[20]), .DI21(write_word[21]), .DI22(write_word[22]), .DI23(write_word[23]),
+      .DI24(write_word[24]), .DI25(write_word[25]), .DI26(write_word[26]), .DI27(write_word[27]),
+      .DI28(write_word[28]), .DI29(write_word[29]), .DI30(write_word[30]), .DI31(write_word[31]),
+      .DI32(write_word[32]), .DI33(write_word[33]), .DI34(write_word[34]), .DI35(write_word[35]),
+      .CLKR(clk_read), .CER(1'b1), .OCER(1'b1), .RST(1'b0), .CSR0(1'b0), .CSR1(1'b0), .CSR2(1'b0),
+      .ADR0(1'b0), .ADR1(1'b0), .ADR2(1'b0), .ADR3(1'b0), .ADR4(1'b0), .ADR5(fetch_bin[0]),
+      .ADR6(fetch_bin[1]), .ADR7(fetch_bin[2]), .ADR8(fetch_bin[3]), .ADR9(fetch_bin[4]),
+      .ADR10(fetch_bin[5]), .ADR11(fetch_bin[6]), .ADR12(fetch_bin[7]), .ADR13(fetch_bin[8]),
+      .DO0(read_word[0]), .DO1(read_word[1]), .DO2(read_word[2]), .DO3(read_word[3]),
+      .DO4(read_word[4]), .DO5(read_word[5]), .DO6(read_word[6]), .DO7(read_word[7]),
+      .DO8(read_word[8]), .DO9(read_word[9]), .DO10(read_word[10]), .DO11(read_word[11]),
+      .DO12(read_word[12]), .DO13(read_word[13]), .DO14(read_word[14]), .DO15(read_word[15]),
+      .DO16(read_word[16]), .DO17(read_word[17]), .DO18(read_word[18]), .DO19(read_word[19]),
+      .DO20(read_word[20]), .DO21(read_word[21]), .DO22(read_word[22]), .DO23(read_word[23]),
+      .DO24(read_word[24]), .DO25(read_word[25]), .DO26(read_word[26]), .DO27(read_word[27]),
+      .DO28(read_word[28]), .DO29(read_word[29]), .DO30(read_word[30]), .DO31(read_word[31]),
+      .DO32(read_word[32]), .DO33(read_word[33]), .DO34(read_word[34]), .DO35(read_word[35])
+    );
+  end else begin : g_distributed
+    logic [WIDTH-1:0] memory [DEPTH];
+
+    always_ff @(posedge clk_write) begin
+      if (write && write_ready) memory[write_bin[ADDR_BITS-1:0]] <= write_data;
+    end
+
+    assign in_flight  = '0;
+    assign arrive     = issue;
+    assign fetch_data = memory[fetch_bin[ADDR_BITS-1:0]];
+  end
 
 endmodule

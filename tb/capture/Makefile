@@ -8,7 +8,7 @@ RTL := ../../rtl
 SOURCES := $(RTL)/lunette_pkg.sv $(RTL)/reset_sync.sv \
   $(RTL)/capture_fifo.sv $(RTL)/capture_prefetch.sv $(RTL)/stream_register.sv $(RTL)/capture_codes.sv $(RTL)/capture_ring.sv \
   $(RTL)/capture_readout.sv $(RTL)/sdram_ctrl.sv $(RTL)/capture_core.sv $(RTL)/capture_pins.sv $(RTL)/capture.sv \
-  ../models/ODDRX1F.sv ../models/IDDRX1F.sv ../models/BB.sv sdram_unit_model.sv tb_capture.sv
+  ../models/ODDRX1F.sv ../models/IDDRX1F.sv ../models/BB.sv ../models/PDPW16KD.sv sdram_unit_model.sv tb_capture.sv
 
 .PHONY: all build run planted shared shared-planted arm-early cke-reset cke-reset-listed clean prefetch prefetch-planted
 all: run

@@ -445,16 +445,17 @@ module tb_capture;
     write_register(CONTROL, 1);
     wait_steps(5);
     begin
-      int violations_before;
+      int violations_before, precharges_before;
       violations_before = violations;
+      precharges_before = precharge_all_in_reset;
       wait_command(4'b0100);
       reset_mem_request = 1;
       #150_000_000;
       reset_mem_request = 0;
       wait (readout_available);
-      check(precharge_all_in_reset == 1 && cke_low_with_row == 0 && violations == violations_before && masked <= 7,
+      check(precharge_all_in_reset - precharges_before == 1 && cke_low_with_row == 0 && violations == violations_before && masked <= 7,
             $sformatf("long capture reset after a WRITE: %0d PRECHARGE ALL, CKE low %0d times with the row open, %0d violations, %0d words masked",
-                      precharge_all_in_reset, cke_low_with_row, violations - violations_before, masked));
+                      precharge_all_in_reset - precharges_before, cke_low_with_row, violations - violations_before, masked));
       fork
         read_packet(2, complete);
         begin
@@ -467,9 +468,9 @@ module tb_capture;
       join
       wait (readout_available);
       read_register(STATUS, status);
-      check(precharge_all_in_reset == 2 && cke_low_with_row == 0 && violations == violations_before && status == 32'h20,
+      check(precharge_all_in_reset - precharges_before == 2 && cke_low_with_row == 0 && violations == violations_before && status == 32'h20,
             $sformatf("short capture reset in a packet read: %0d PRECHARGE ALL, CKE low %0d times with the row open, %0d violations, status %02h",
-                      precharge_all_in_reset, cke_low_with_row, violations - violations_before, status));
+                      precharge_all_in_reset - precharges_before, cke_low_with_row, violations - violations_before, status));
     end
 
     // Steps lost while the code FIFO cannot take them. Each leaves a mark,
