@@ -80,6 +80,7 @@ module tile_regs
   logic hit_run, hit_status, hit_columns, hit_export, hit_column, hit_mode, hit_input;
   logic hit_live, hit_phase, hit_group, hit_map, hit_coef;
   logic [LANES-1:0] coef_lane;
+  logic sense_outside, columns_short;
 
   always_ff @(posedge clk) begin
     if (access == IDLE) begin
@@ -99,6 +100,9 @@ module tile_regs
       hit_map     <= next_in_table && next_offset[11:10] == 2'b10;
       hit_coef    <= reg_req.addr[19] && reg_req.addr[18:17] == 2'b00 && next_lane < 4'(LANES);
       for (int l = 0; l < LANES; l++) coef_lane[l] <= next_lane == 4'(l);
+      sense_outside <= reg_req.wdata[12:8] >= 5'(LANES) || reg_req.wdata[20:16] >= 5'(LANES)
+                    || reg_req.wdata[28:24] >= 5'(LANES);
+      columns_short <= reg_req.wdata[5:0] < 6'd13 || reg_req.wdata[5];
     end
   end
 
@@ -114,11 +118,11 @@ module tile_regs
   // a lane's two rows one cycle apart, which the shared row end cannot take.
   // Sense rows are read from the slot 1 results only, so a group word naming a
   // row of L or above is refused instead of reading a row that is not there.
-  wire sense_outside = req_wdata[12:8] >= 5'(LANES) || req_wdata[20:16] >= 5'(LANES)
-                    || req_wdata[28:24] >= 5'(LANES);
+  // Both data checks are taken with the request, because with 13 lanes the
+  // row compare needs a carry chain in front of every table's write enable.
   wire access_error = req_addr[1:0] != 2'd0 || !mapped || (req_write && hit_status)
                    || (hit_coef && (run_shadow || run_held || running))
-                   || (req_write && hit_columns && (req_wdata[5:0] < 6'd13 || req_wdata[5]))
+                   || (req_write && hit_columns && columns_short)
                    || (req_write && hit_run && req_wdata[0] && columns < 6'd13)
                    || (req_write && hit_group && group_field_config && sense_outside);
 
