@@ -36,6 +36,22 @@ Every seed meets 100 MHz for both tops.
 A lane in a pair is now below the plan's 1,570 LUTs, and 24 lanes take 33,648
 instead of 44,160.
 
+## Grown tile, commit e4e23bd
+
+The growth does not change the lane RTL, which is that of the release
+commit 77f600d. `make ooc-lane` and `TOP=lane flow/lane_ooc.sh` were run
+again at e4e23bd, and both tops meet 100 MHz on every seed. The figures
+differ from the table above because the lane has changed since the pair was
+first built.
+
+| Top | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | LUT4 (CCU2C as two) | FF |
+|---|---|---|---|---|---|
+| lane_pair | 119.27 | 114.25 | 119.22 | 2,796 | 2,331 |
+| lane (the lone lane of a tile) | 127.19 | 117.30 | 125.28 | 1,792 | 1,552 |
+
+26 lanes as 12 pairs and two lone lanes take 12 x 2,796 + 2 x 1,792 =
+37,136 LUT4 and 31,076 flip-flops.
+
 ## Shared row end
 
 The row end (normalize, round, residual and preload) was 891 LUTs and 894

@@ -11,6 +11,71 @@ results, and the lane pair has its own row. The network stack runs with our
 simulation models of the DDR cells, because out of context a DDR output cell
 has no pad to drive.
 
+## Grown image, commit e4e23bd
+
+This is `make ooc-units` on the grown image (13 lanes a tile) at commit
+e4e23bd. Every unit now passes a third above its clock, including the
+three that missed in the release run. The tile runs with its stand-in lanes,
+six pairs and the lone lane.
+
+The first run of the grown tile at 9f0ae4f reached 94.14 MHz. Its worst
+path went from the request data through the sense-row compare of a group
+word into the write enable of the column table (10.62 ns, 12 levels). With
+13 lanes that compare (a row number of 13 or more) needs a carry chain,
+where 12 needed two bits. The tile registers now take the sense-row and
+`COLUMNS` checks with the request, one cycle before the decode uses them,
+and the tile reaches 101.86 MHz.
+
+The network stack missed at 142.01 MHz in the release run on the word
+rounding of the frame start, which sat on the fetch address behind the
+consumer's ready. The reader now rounds the fetch address when it takes the
+next descriptor and issues fetches on its queue count alone, which gave
+154.13 MHz. The next path ran from the frame buffer's EBR output through the
+byte select into the queue (6.49 ns), so the byte is now picked in a stage
+of its own and the queue has a fifth entry. The stack reaches 175.01 MHz.
+
+Both capture FIFOs now fetch into a four-entry queue that the reader sees,
+so the reader's valid and data leave flip-flops and its read no longer
+reaches the memory address. The readout FIFO reads its EBR through the
+output register, which takes the 5.05 ns clock-to-output off the clk_sys
+path. The capture unit went from 126.28 to 136.07 MHz on clk_mem and from
+151.01 to 173.82 MHz on clk_sys. Its worst clk_mem path is now the readout
+FIFO's free count into the EBR write enable (7.35 ns).
+
+| Unit | Clock | Target MHz | Achieved MHz | Result | LUT4 (CCU2C as two) | FF | EBR | MULT18 |
+|---|---|---|---|---|---|---|---|---|
+| lane_pair | clk | 100 | 121.34 | PASS | 2,853 | 2,331 | 8 | 8 |
+| tile | clk | 100 | 101.86 | PASS | 5,822 | 5,425 | 7 | 4 |
+| input_former | clk | 100 | 112.47 | PASS | 880 | 620 | 2 | 4 |
+| switch_groups | clk | 100 | 158.68 | PASS | 669 | 119 | 0 | 0 |
+| output_unit | clk_sol | 100 | 140.69 | PASS | 2,402 | 2,866 | 0 | 2 |
+|  | clk_dac | 67 | 146.09 | PASS | | | | |
+| encoder | clk | 100 | 138.52 | PASS | 834 | 281 | 0 | 0 |
+| dac_link | clk | 67 | 163.59 | PASS | 192 | 145 | 0 | 0 |
+| step_counter | clk | 100 | 268.74 | PASS | 31 | 15 | 0 | 0 |
+| step_follower | clk | 167 | 301.75 | PASS | 26 | 14 | 0 | 0 |
+| gate_sampler | clk | 167 | 223.31 | PASS | 579 | 601 | 0 | 0 |
+| safety | clk_sol | 100 | 335.91 | PASS | 28 | 54 | 0 | 0 |
+|  | clk_sys | 167 | 455.17 | PASS | | | | |
+| system_regs | clk | 167 | 236.85 | PASS | 553 | 132 | 0 | 0 |
+| bus_crossing | clk_src | 167 | 306.94 | PASS | 84 | 139 | 0 | 0 |
+|  | clk_dst | 100 | 325.10 | PASS | | | | |
+| commit_crossing | clk_sys | 167 | 478.93 | PASS | 13 | 19 | 0 | 0 |
+|  | clk_sol | 100 | 729.93 | PASS | | | | |
+| phy_clock_monitor | clk_rx | 167 | 654.02 | PASS | 18 | 13 | 0 | 0 |
+|  | clk_sys | 167 | 311.14 | PASS | | | | |
+| net_stack | clk_sys | 167 | 175.01 | PASS | 2,256 | 1,443 | 2 | 0 |
+|  | clk_rx | 167 | 256.61 | PASS | | | | |
+| udp_bridge | clk | 167 | 173.25 | PASS | 2,968 | 3,778 | 2 | 0 |
+| phy_manager | clk | 167 | 214.27 | PASS | 221 | 132 | 0 | 0 |
+| capture_core | clk_mem | 133 | 136.07 | PASS | 1,708 | 1,307 | 1 | 0 |
+|  | clk_sol | 100 | 140.83 | PASS | | | | |
+|  | clk_sys | 167 | 173.82 | PASS | | | | |
+| sdram_ctrl | clk | 133 | 207.08 | PASS | 291 | 184 | 0 | 0 |
+
+The lane pair and the lone lane were also run on their own with
+`make ooc-lane` (`runs/lane_ooc`).
+
 ## Release run, commit 77f600d
 
 The stage took 150 s in the release run (`runs/release`, a clean checkout
