@@ -104,13 +104,16 @@ module capture_ring #(
                        (level_falling ? previous_above && !step_above : !previous_above && step_above);
 
   // The request fields come straight from clk_sys registers of the bus
-  // crossing. They are copied here with no logic in front of the copy, and an
-  // access starts only in the cycle after valid is first seen, so the fields
-  // have been stable for two clk_mem periods when the copy is taken.
+  // crossing. They are copied here with no logic in front of the copy, and
+  // the copy is decoded into one flag per register in the next cycle. An
+  // access starts only two cycles after valid is first seen, so the fields
+  // have been stable for two clk_mem periods when the copy is taken and the
+  // flags are those of the copy.
   logic        request_write;
   logic [19:0] request_address;
   logic [19:0] request_data;
   logic        valid_seen;
+  logic        valid_decoded;
 
   always_ff @(posedge clk) begin
     request_write   <= reg_req.write;
@@ -119,44 +122,50 @@ module capture_ring #(
   end
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) valid_seen <= 1'b0;
-    else     valid_seen <= reg_req.valid;
+    if (rst) begin
+      valid_seen    <= 1'b0;
+      valid_decoded <= 1'b0;
+    end else begin
+      valid_seen    <= reg_req.valid;
+      valid_decoded <= valid_seen && reg_req.valid;
+    end
+  end
+
+  // register decode
+  struct packed {
+    logic control, status, mode, level, post, position, trigger_at, written, lost;
+  } select;
+
+  always_ff @(posedge clk) begin
+    select.control    <= request_address == CAPTURE_CONTROL;
+    select.status     <= request_address == CAPTURE_STATUS;
+    select.mode       <= request_address == TRIGGER_MODE;
+    select.level      <= request_address == TRIGGER_LEVEL;
+    select.post       <= request_address == POST_TRIGGER;
+    select.position   <= request_address == WRITE_POSITION;
+    select.trigger_at <= request_address == TRIGGER_POSITION;
+    select.written    <= request_address == STEPS_WRITTEN;
+    select.lost       <= request_address == SAMPLES_LOST;
   end
 
   // register access
   logic access;
-  assign access = reg_req.valid && valid_seen && !reg_rsp.ready;
+  assign access = reg_req.valid && valid_decoded && !reg_rsp.ready;
 
   logic [31:0] read_value;
   logic        mapped;
   logic        writable;
 
-  always_comb begin
-    mapped     = 1'b1;
-    writable   = 1'b0;
-    read_value = '0;
-    unique case (request_address)
-      CAPTURE_CONTROL:  writable = 1'b1;
-      CAPTURE_STATUS:   read_value = {26'd0, initialized, lost, wrapped, done, triggered, armed};
-      TRIGGER_MODE: begin
-        writable   = 1'b1;
-        read_value = {23'd0, level_falling, level_channel, 2'd0, level_enable, trip_enable};
-      end
-      TRIGGER_LEVEL: begin
-        writable   = 1'b1;
-        read_value = {16'd0, trigger_level};
-      end
-      POST_TRIGGER: begin
-        writable   = 1'b1;
-        read_value = {12'd0, post_trigger};
-      end
-      WRITE_POSITION:   read_value = {12'd0, position};
-      TRIGGER_POSITION: read_value = {12'd0, trigger_position};
-      STEPS_WRITTEN:    read_value = steps_written;
-      SAMPLES_LOST:     read_value = samples_lost;
-      default:          mapped = 1'b0;
-    endcase
-  end
+  assign mapped     = |select;
+  assign writable   = select.control || select.mode || select.level || select.post;
+  assign read_value = ({26'd0, initialized, lost, wrapped, done, triggered, armed} & {32{select.status}})
+                    | ({23'd0, level_falling, level_channel, 2'd0, level_enable, trip_enable} & {32{select.mode}})
+                    | ({16'd0, trigger_level}    & {32{select.level}})
+                    | ({12'd0, post_trigger}     & {32{select.post}})
+                    | ({12'd0, position}         & {32{select.position}})
+                    | ({12'd0, trigger_position} & {32{select.trigger_at}})
+                    | (steps_written             & {32{select.written}})
+                    | (samples_lost              & {32{select.lost}});
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -202,29 +211,24 @@ module capture_ring #(
         reg_rsp.ready <= 1'b1;
         reg_rsp.error <= !mapped || (request_write && !writable);
         reg_rsp.rdata <= request_write ? '0 : read_value;
-        if (request_write && mapped) begin
-          unique case (request_address)
-            CAPTURE_CONTROL: begin
-              if (request_data[0]) begin
-                arm_pending <= 1'b1;
-                arm_trigger <= request_data[1];
-              end else if (request_data[1] && armed) begin
-                trigger_request <= 1'b1;
-              end
-              if (request_data[2]) stop_pending <= 1'b1;
-            end
-            TRIGGER_MODE: begin
-              trip_enable   <= request_data[0];
-              level_enable  <= request_data[1];
-              level_channel <= request_data[7:4];
-              level_falling <= request_data[8];
-            end
-            TRIGGER_LEVEL: trigger_level <= request_data[15:0];
-            POST_TRIGGER:  post_trigger  <= request_data[19:0] < 20'(RING_STEPS) ? request_data[19:0]
-                                                                                  : 20'(RING_STEPS - 1);
-            default: ;
-          endcase
+        if (request_write && select.control) begin
+          if (request_data[0]) begin
+            arm_pending <= 1'b1;
+            arm_trigger <= request_data[1];
+          end else if (request_data[1] && armed) begin
+            trigger_request <= 1'b1;
+          end
+          if (request_data[2]) stop_pending <= 1'b1;
         end
+        if (request_write && select.mode) begin
+          trip_enable   <= request_data[0];
+          level_enable  <= request_data[1];
+          level_channel <= request_data[7:4];
+          level_falling <= request_data[8];
+        end
+        if (request_write && select.level) trigger_level <= request_data[15:0];
+        if (request_write && select.post)
+          post_trigger <= request_data[19:0] < 20'(RING_STEPS) ? request_data[19:0] : 20'(RING_STEPS - 1);
       end
 
       // words leaving the FIFO, written or dropped

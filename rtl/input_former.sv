@@ -20,7 +20,7 @@ module input_former
   input  leg_count_t [LEGS-1:0] counts,
   input  logic [LEGS-1:0]       leg_negative,
 
-  output logic [2:0]            config_index,
+  (* keep *) output logic [2:0] config_index,
   input  logic [19:0]           input_config,
   output logic [3:0]            live_request_a,
   input  logic [31:0]           live_a,
@@ -73,6 +73,9 @@ module input_former
 
   wire fetch_now = step_normal && tb_cycle >= 7'(FETCH_FIRST) && tb_cycle < 7'(FETCH_FIRST + INPUTS);
 
+  // Both tiles compute the same index, and synthesis merged the two copies,
+  // so one tile's input table was addressed from the other tile. The keep
+  // attribute holds a copy in each tile.
   always_ff @(posedge clk) config_index <= 3'(tb_cycle + 7'd1 - 7'(FETCH_FIRST));
 
   // row, live values and counts are requested one cycle ahead of their read

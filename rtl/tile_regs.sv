@@ -80,7 +80,7 @@ module tile_regs
   logic hit_run, hit_status, hit_columns, hit_export, hit_column, hit_mode, hit_input;
   logic hit_live, hit_phase, hit_group, hit_map, hit_coef;
   logic [LANES-1:0] coef_lane;
-  logic sense_outside, columns_short;
+  logic sense_outside, columns_short, columns_low;
 
   always_ff @(posedge clk) begin
     if (access == IDLE) begin
@@ -120,10 +120,12 @@ module tile_regs
   // row of L or above is refused instead of reading a row that is not there.
   // Both data checks are taken with the request, because with 13 lanes the
   // row compare needs a carry chain in front of every table's write enable.
+  // A COLUMNS write is taken only at 13 or more, so COLUMNS stays below 13
+  // from a reset until its first write, which columns_low follows.
   wire access_error = req_addr[1:0] != 2'd0 || !mapped || (req_write && hit_status)
                    || (hit_coef && (run_shadow || run_held || running))
                    || (req_write && hit_columns && columns_short)
-                   || (req_write && hit_run && req_wdata[0] && columns < 6'd13)
+                   || (req_write && hit_run && req_wdata[0] && columns_low)
                    || (req_write && hit_group && group_field_config && sense_outside);
 
   wire decode    = access == DECODE;
@@ -158,6 +160,7 @@ module tile_regs
       run_held          <= 1'b0;
       run_shadow        <= 1'b0;
       columns           <= '0;
+      columns_low       <= 1'b1;
       export_row        <= '0;
       row_mode          <= '0;
       group_config      <= '0;
@@ -171,6 +174,7 @@ module tile_regs
       if (do_write) begin
         if (hit_run)     run_shadow <= req_wdata[0];
         if (hit_columns) columns    <= req_wdata[5:0];
+        if (hit_columns) columns_low <= 1'b0;
         if (hit_export)  export_row <= req_wdata[4:0];
         if (hit_mode)    row_mode[offset[6:2]] <= req_wdata[1:0];
         if (hit_phase)   phase_step_shadow <= req_wdata;
