@@ -1,17 +1,90 @@
 # Whole design, place and route
 
-The whole image with every unit (`lunette_top`: both tiles with 24 lanes in
-12 pairs, the gate sampler, the output unit with the encoder, the network
-stack, the UDP bridge with its posted path into clk_sol, the capture unit
-with the SDRAM controller, clocks, resets and safety) was synthesized with
+The whole image with every unit (`lunette_top`: both tiles, the gate
+sampler, the output unit with the encoder, the network stack, the UDP bridge
+with its posted path into clk_sol, the capture unit with the SDRAM
+controller, clocks, resets and safety) is synthesized with
 `synth_ecp5 -nowidelut` and placed and routed with nextpnr-ecp5 0.11 for the
 LFE5U-85F, speed grade 7, CABGA554, with the committed LPF, the default
 placer, router1 and the floorplan of `flow/floorplan.py`, four seeds side
-by side with two threads each. No run used `--timing-allow-fail` or an
-allow-unconstrained option. `tools/timing_report.py` checked every report
-against the clock targets, hold and the crossing bounds of
-`flow/crossings.toml`. The reports themselves stay outside the repository,
-and this record carries their figures and a few lines of each.
+by side with two threads each (`make -j4 seeds`). No run used
+`--timing-allow-fail` or an allow-unconstrained option.
+`tools/timing_report.py` checked every report against the clock targets,
+hold and the crossing bounds of `flow/crossings.toml`. The reports stay
+outside the repository, and this record carries their figures and a few
+lines of each.
+
+Release 2.0 grows each tile to 13 lanes, six pairs and a lone lane, so the
+image holds 26 lanes. Its rounds come first. The rounds of release 1.0, with
+12 lanes a tile in six pairs, follow from the release round on.
+
+## Grown image, first round (r101 to r104), RTL of e4e23bd
+
+A baseline round of the grown image at 9f0ae4f (r100) stopped after
+synthesis. `tools/check_copies.py` still counted 12 lanes a tile, so it
+failed the netlist on the thirteenth column control copy and no seed was
+placed. The check now reads the lane count from `rtl/lunette_pkg.sv`
+(bed76fa), and this round is the first placement of the grown image. It
+keeps the floorplan of 9f0ae4f, which locks the 26 lanes in the three bands
+(9, 9 and 8 lanes) with the lone lane of tile 0 at the right end of the
+upper band and that of tile 1 between the two tiles in the middle band.
+
+The netlist also carries the fixes that the release round and the
+out-of-context runs named (`runs/ooc_units`). The network transmitter takes
+its own copy of `IP_ADDRESS` at the start of a frame, so the header
+multiplexer no longer reaches into the system registers (seed 2's path in
+the release round). The frame buffer reader rounds a frame start at the
+descriptor take and issues its fetches on the queue count. Both capture
+FIFOs are read through a fetch queue, the readout FIFO from its EBR output
+register. The tile registers take their data checks with the request.
+
+Every seed met every clock, hold and every crossing bound, so the committed
+seed and the three others pass. The committed seed misses the 5 % aim on
+clk_sys (4.8 %) and clk_mem (4.0 %).
+
+| Clock | Target MHz | Seed 1 (r101) | Seed 2 (r102) | Seed 3 (r103) | Seed 4 (r104) |
+|---|---|---|---|---|---|
+| clk_sol | 75 | 85.03 | 84.12 | 78.65 | 82.58 |
+| clk_sys and clk_sys90 | 125 | 130.94 | 133.51 | 134.26 | 127.21 |
+| clk_mem and clk_mem_pin | 100 | 103.97 | 107.91 | 119.73 | 105.94 |
+| clk_dac | 50 | 124.67 | 114.47 | 125.44 | 121.27 |
+| clk_rx (RGMII RXC) | 125 | 198.97 | 187.83 | 200.12 | 182.08 |
+| worst hold slack, ns | | +0.237 | +0.237 | +0.462 | +0.462 |
+| crossing paths over their bound | | 0 | 0 | 0 | 0 |
+| verdict of `tools/timing_report.py` | | pass | pass | pass | pass |
+
+Against the release round on the committed seed, clk_sol fell from 90.22 to
+85.03 MHz with two more lanes, clk_sys rose from 126.09 to 130.94 MHz, and
+clk_mem went from 112.51 to 103.97 MHz. After packing the image uses 62,239
+of 83,640 LUT cells (74 %), 50,647 flip-flops (61 %), 123 block RAMs, 114
+multipliers and 8 global buffers, the same on every seed.
+
+The worst clk_sol path of seeds 1, 2 and 3 runs from the input table index
+of the input former through the tile's input table and the live-value
+request into the address of a live-value block RAM. On seeds 1 and 2 the
+index register is tile 1's, and the RAM is tile 0's. Both tiles compute the
+same index from the timebase, and synthesis merged the two registers, so
+one register drives the input tables of both tiles. On seed 3 the path
+stays in tile 1, but the RAM was given a site in row 46 while the tile's
+logic sat by row 80. Seed 4's path is the `COLUMNS` compare in front of the
+refusal of a `RUN` write.
+
+```
+r101 clk_sol 11.76 ns (9.24 routing) u_tile1.inputs.config_index (57,61) -> (51,37) -> u_tile0.registers.live_memory_b (69,22)
+r103 clk_sol 12.72 ns (10.61 routing) u_tile1.inputs.config_index (63,53) -> (87,83) -> u_tile1.registers.live_memory_b (78,46)
+r104 clk_sol 12.11 ns (9.14 routing) u_tile1.registers.columns (86,72) -> access_error -> live_dirty (89,87)
+r101 clk_mem 9.62 ns (7.08 routing)  u_capture.u_core.u_ring.request_address (29,60) -> u_ring.reg_rsp (42,51)
+r101 clk_sys 7.64 ns (5.20 routing)  u_bridge.word_is_last (11,77) -> u_bridge.packet_read_address (9,68)
+r102 clk_sys 7.49 ns (5.57 routing)  status synchronizer (32,50) -> CONTROL refusal -> u_rst_net hold counter (22,45)
+```
+
+The worst clk_mem path of every seed is the capture registers' read
+multiplexer, ten levels from the copied request address to the response.
+On clk_sys the bridge's packet read address (seeds 1 and 3) and the
+`CONTROL` refusal into the reset hold counters (seed 2) lead, each with
+margin. The second round takes the capture address decode a cycle ahead,
+keeps a config index in each tile, keeps the `COLUMNS` floor as a flag, and
+moves the capture readout FIFO's EBR to the SDRAM side.
 
 ## Release round, RTL of 7a374b2 (r91 to r94)
 
