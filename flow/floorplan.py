@@ -30,14 +30,13 @@ multiplier_rows = sorted(y for kind, y in sites if kind == "MULT18X18D")
 ram_rows = sorted(y for kind, y in sites if kind == "DP16KD")
 
 
-# The middle band's RAM row, level with the RGMII pins on the left and the
-# centre of the SDRAM pins on the right, leaves its first eight sites to the
-# network stack and the bridge and its last two to the capture readout FIFO.
-RESERVED = {1: (8, 2)}
+# The middle band, next to the RGMII pins, leaves its first eight RAM sites
+# to the network stack, the bridge and the capture readout FIFO.
+RESERVED_LEFT = {1: 8}
 
 
-def share(row, index, count, reserved=(0, 0)):
-    row = sorted(row)[reserved[0]:len(row) - reserved[1]]
+def share(row, index, count, reserved=0):
+    row = sorted(row)[reserved:]
     start = round(index * (len(row) - 4) / (count - 1))
     return [name for _, _, name in row[start:start + 4]]
 
@@ -60,7 +59,7 @@ for band, index, (tile, lane) in [(b, i, place) for b, row in enumerate(BANDS)
     for kind, y in (("MULT18X18D", multiplier_y), ("DP16KD", ram_y)):
         cells = sorted(blocks[(tile, lane, kind)])
         targets = share(sites[(kind, y)], index, len(BANDS[band]),
-                        RESERVED.get(band, (0, 0)) if kind == "DP16KD" else (0, 0))
+                        RESERVED_LEFT.get(band, 0) if kind == "DP16KD" else 0)
         if len(cells) != 4:
             raise RuntimeError(f"tile {tile} lane {lane} has {len(cells)} {kind} cells, expected 4")
         for cell, bel in zip(cells, targets):
@@ -71,15 +70,16 @@ print(f"floorplan: {locked} blocks locked")
 
 # Block RAMs outside the lanes
 #
-# The block RAMs of the network stack and the bridge go to the free RAM sites
-# nearest the RGMII pins on the left edge, and the capture readout FIFO to
-# those nearest the SDRAM pins on the right. Each tile's own RAMs (its
+# The block RAMs of the network stack, the bridge and the capture readout
+# FIFO (whose read port is on clk_sys and feeds the bridge) go to the free RAM
+# sites nearest the RGMII pins on the left edge. Each tile's own RAMs (its
 # register, map and live-value memories) go to the free sites nearest the
 # centre of its lane blocks. The analytical placer then pulls the logic of
 # each unit towards its RAMs. Left free, the tile RAMs landed up to 50 rows
-# from their logic. The readout FIFO's clk_sys side reads the EBR through
-# its output register into a queue, so its handshake with the bridge no
-# longer crosses the die in one cycle when the EBR sits by the SDRAM.
+# from their logic. A readout FIFO placed by the SDRAM pins took only its
+# clk_sys read side to the right edge, while the rest of the capture unit
+# stayed by the bridge, and the readout request crossed the die and back in
+# one clk_sys cycle.
 #
 # Region constraints would say the first of these directly, but the strict
 # legaliser of nextpnr 0.11 looks for a site around the solver's position of
@@ -106,27 +106,11 @@ def tile_centre(tile):
     return (sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots))
 
 
-def pin_centre(prefix):
-    spots = []
-    for item in ctx.cells:
-        if item.first.startswith(prefix) and str(item.second.type) == "TRELLIS_IO":
-            if item.second.bel is not None:
-                loc = ctx.getBelLocation(item.second.bel)
-                spots.append((loc.x, loc.y))
-            elif "BEL" in item.second.attrs:
-                match = re.match(r"X(\d+)/Y(\d+)/", str(item.second.attrs["BEL"]))
-                if match:
-                    spots.append((int(match.group(1)), int(match.group(2))))
-    if not spots:
-        raise RuntimeError(f"no placed I/O cells named {prefix}*")
-    return (sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots))
-
-
 # nearest sites first, in this order
 anchors = [
     ("u_net.", (0, 40)),
     ("u_bridge.", (0, 40)),
-    ("u_capture.u_core.u_readout_fifo.", pin_centre("sdram_")),
+    ("u_capture.u_core.u_readout_fifo.", (0, 40)),
     ("u_tile0.", tile_centre(0)),
     ("u_tile1.", tile_centre(1)),
 ]
@@ -136,4 +120,4 @@ for prefix, (target_x, target_y) in anchors:
     for cell in rams:
         x, y, bel = free_rams.pop(0)
         ctx.cells[cell].setAttr("BEL", bel)
-        print(f"floorplan {cell}: RAM at x {x}, y {y}, aimed at x {target_x:.0f}, y {target_y:.0f}")
+        print(f"floorplan {cell}: RAM at x {x}, y {y}")

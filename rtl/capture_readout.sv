@@ -40,11 +40,18 @@ module capture_readout (
   logic       mem_ready;
   logic [1:0] mem_ready_sync;
 
-  assign available     = mem_ready_sync[1] && fifo_peer_up;
-  assign request_ready = available && !busy;
-  assign word_valid    = busy && fifo_valid;
-  assign word          = fifo_data;
-  assign fifo_read     = word_valid && word_ready;
+  // Both flags that the bridge sees leave flip-flops, because the bridge
+  // and this side can sit on opposite edges of the die. available rises a
+  // cycle after the two sides are up, and either side's reset clears it at
+  // once through the link reset.
+  logic take;
+  logic finish;
+
+  assign take       = request_valid && request_ready;
+  assign finish     = fifo_read && words_left == 9'd1;
+  assign word_valid = busy && fifo_valid;
+  assign word       = fifo_data;
+  assign fifo_read  = word_valid && word_ready;
 
   always_ff @(posedge clk_sys or posedge sys_link_rst) begin
     if (sys_link_rst) begin
@@ -53,16 +60,20 @@ module capture_readout (
       read_packet    <= '0;
       busy           <= 1'b0;
       words_left     <= '0;
+      available      <= 1'b0;
+      request_ready  <= 1'b0;
     end else begin
       mem_ready_sync <= {mem_ready_sync[0], mem_ready};
-      if (request_valid && request_ready) begin
+      available      <= mem_ready_sync[1] && fifo_peer_up;
+      request_ready  <= mem_ready_sync[1] && fifo_peer_up && (busy ? finish : !take);
+      if (take) begin
         read_packet    <= request_packet;
         request_toggle <= !request_toggle;
         busy           <= 1'b1;
         words_left     <= 9'd256;
       end else if (fifo_read) begin
         words_left <= words_left - 1'b1;
-        if (words_left == 9'd1) busy <= 1'b0;
+        if (finish) busy <= 1'b0;
       end
     end
   end

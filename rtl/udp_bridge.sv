@@ -1071,7 +1071,10 @@ module udp_bridge (
       end
 
       if (packet_write) packet_write_address <= packet_write_address + 8'd1;
-      fifo_count <= fifo_count + 9'(packet_write) - 9'(fifo_pop);
+      // The count steps from its own incremented and decremented copies, so
+      // the late word handshakes only pick one of them.
+      if (packet_write && !fifo_pop)      fifo_count <= fifo_count + 9'd1;
+      else if (!packet_write && fifo_pop) fifo_count <= fifo_count - 9'd1;
       if (packet_write != fifo_pop) fifo_full <= packet_write && fifo_count == 9'(PACKET_WORDS - 1);
 
       // A new or stopped stream drops the buffered words and those that the
