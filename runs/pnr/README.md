@@ -18,6 +18,52 @@ Release 2.0 grows each tile to 13 lanes, six pairs and a lone lane, so the
 image holds 26 lanes. Its rounds come first. The rounds of release 1.0, with
 12 lanes a tile in six pairs, follow from the release round on.
 
+## Grown image, second round (r111 to r114), commit ea10a65
+
+This round made the changes that the first round's paths named. The capture
+registers decode the copied request address into one flag per register in
+the cycle after the copy, and an access starts a cycle later, so the
+response is an AND-OR of flags. The tile registers keep `COLUMNS` below 13
+as a flag that a reset sets and a `COLUMNS` write clears. Each tile keeps
+its own input table index (a keep attribute, and the netlist now has
+`u_tile0.inputs.config_index` and `u_tile1.inputs.config_index`). The
+floorplan also tried the capture unit by the right edge: the readout FIFO's
+EBR took the last two RAM sites of the middle band, level with the centre of
+the SDRAM pins.
+
+clk_mem rose to 111 to 117 MHz, and the capture register path left the
+worst paths. clk_sys failed on every seed, so no seed of this round passes.
+
+| Clock | Target MHz | Seed 1 (r111) | Seed 2 (r112) | Seed 3 (r113) | Seed 4 (r114) |
+|---|---|---|---|---|---|
+| clk_sol | 75 | 84.35 | 81.08 | 83.95 | 83.64 |
+| clk_sys and clk_sys90 | 125 | 104.33, missed | 100.83, missed | 109.76, missed | 117.05, missed |
+| clk_mem and clk_mem_pin | 100 | 116.52 | 114.09 | 110.99 | 115.11 |
+| clk_dac | 50 | 136.69 | 128.44 | 126.02 | 132.80 |
+| clk_rx (RGMII RXC) | 125 | 169.38 | 189.90 | 177.71 | 184.50 |
+| worst hold slack, ns | | +0.237 | +0.237 | +0.237 | +0.464 |
+| crossing paths over their bound | | 0 | 0 | 0 | 0 |
+| verdict of `tools/timing_report.py` | | fail | fail | fail | fail |
+
+Only the EBR and the FIFO's clk_sys read side went to the right edge. The
+ring, the buffer and most of the SDRAM controller stayed by the bridge,
+held there by the code FIFO and the register crossing. The worst clk_sys
+path of every seed runs from a bridge register to a LUT of the readout side
+by the EBR and back into the bridge, where synthesis had merged the
+readout request handshake of the two sides.
+
+```
+r111 clk_sys 9.59 ns (8.71 routing)  u_bridge (36,51) -> readout request LUT (105,54) -> u_bridge (30,53)
+r112 clk_sys 9.92 ns (9.04 routing)  u_bridge (31,47) -> readout request LUT (101,55) -> u_bridge (23,49)
+r111 clk_mem 8.58 ns (6.87 routing)  u_capture.u_core.u_ctrl.first_word (122,50) -> (51,50)
+r112 clk_sol 12.33 ns (10.00 routing) u_tile1.registers.req_addr (65,91) -> access_error (61,57) -> live_dirty (68,92)
+```
+
+The third round puts the readout FIFO's EBR back by the RGMII pins and
+keeps the other changes. The capture readout side now gives the bridge its
+ready and available flags from flip-flops, so that a handshake between the
+two sides cannot cross the die twice, wherever they are placed.
+
 ## Grown image, first round (r101 to r104), RTL of e4e23bd
 
 A baseline round of the grown image at 9f0ae4f (r100) stopped after
