@@ -95,16 +95,17 @@ module capture_fifo #(
   logic [WIDTH-1:0]        fetch_data;
   logic [3:0][WIDTH-1:0]   entry_data;
   logic [2:0]              count;
-  logic [2:0]              in_flight;
+  logic [2:0]              reserved;
   logic                    pop;
   logic [2:0]              kept;
 
+  // reserved counts the queue's words and those in flight, at most four
   assign read_valid   = count != 0;
   assign read_data    = entry_data[0];
   assign read_peer_up = write_up_sync[1];
   assign pop          = read && read_valid;
   assign kept         = count - 3'(pop);
-  assign issue        = fetch_bin != write_seen && count + in_flight < 3'd4;
+  assign issue        = fetch_bin != write_seen && !reserved[2];
 
   always_ff @(posedge clk_read or posedge read_link_rst) begin
     if (read_link_rst) begin
@@ -115,6 +116,7 @@ module capture_fifo #(
       write_seen      <= '0;
       write_up_sync   <= '0;
       count           <= '0;
+      reserved        <= '0;
     end else begin
       read_up         <= 1'b1;
       write_gray_sync <= {write_gray_sync[0], write_gray};
@@ -125,6 +127,8 @@ module capture_fifo #(
         read_gray <= to_gray(fetch_bin + 1'b1);
       end
       count <= kept + 3'(arrive);
+      if (issue && !pop)      reserved <= reserved + 1'b1;
+      else if (!issue && pop) reserved <= reserved - 1'b1;
     end
   end
 
@@ -152,7 +156,6 @@ module capture_fifo #(
       else               flight <= {flight[0], issue};
     end
 
-    assign in_flight    = 3'(flight[0]) + 3'(flight[1]);
     assign arrive       = flight[1];
     assign write_enable = write && write_ready;
 
@@ -201,7 +204,6 @@ module capture_fifo #(
       if (write && write_ready) memory[write_bin[ADDR_BITS-1:0]] <= write_data;
     end
 
-    assign in_flight  = '0;
     assign arrive     = issue;
     assign fetch_data = memory[fetch_bin[ADDR_BITS-1:0]];
   end
