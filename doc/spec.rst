@@ -3496,8 +3496,8 @@ first). The gate-to-frame latency is 2,924 ns, 76 ns under the limit.
 
 Growth adds 4,270 LUT cells, 8 block RAMs and 8 multipliers, which are two
 lanes and the wider row ports of both tiles. Both columns hold every unit
-of the image. The grown image was synthesized and packed, not placed or
-routed, and the floorplan has sites for 24 lanes only. No simulation of the
+of the image. The grown image is placed and routed with all 26 lanes
+locked (section Floorplan, ``runs/pnr``). No simulation of the
 grown image has run against the model, because the model and the model
 compiler are built for 12 lanes. A tile-level testbench with stand-in lanes
 checked the overrun rule and the step mode with the define set.
@@ -3752,17 +3752,44 @@ Floorplan
 ---------
 
 Each lane's four multipliers and four coefficient RAMs are locked to
-neighbouring sites, the multipliers in one multiplier row (Y = 10, 34 or 58)
-and the RAMs in the RAM row below it (Y = 22, 46 or 70), eight lanes to a row
-from left to right. Tile 0 takes the upper row and the left half of the
-middle one, tile 1 the right half of the middle row and the lower row, and
-the two lanes of a pair take neighbouring places in their row.
+neighbouring sites, the multipliers in one multiplier row and the RAMs in
+the RAM row below it, so the lane's logic lies in the twelve rows between
+them. The die has three multiplier rows (Y = 10, 34 and 58) and four RAM rows
+(Y = 22, 46, 70 and 82) of 52 sites each, and a lane takes four sites of
+each kind. The 26 lanes fill three bands with 9, 9 and 8 lanes, which uses
+104 of the 156 multipliers. Within a band the lanes are spread evenly over
+the width of the die, and the free sites between them are left to the
+other units. The two lanes of a pair
+take neighbouring places, and the lone lane of each tile is locked like any
+other lane.
+
+.. list-table:: Lane bands
+   :header-rows: 1
+
+   * - Band
+     - Multiplier row
+     - RAM row
+     - Lanes from left to right
+   * - upper
+     - 10
+     - 22
+     - tile 0 pairs 0 to 3, tile 0 lone lane
+   * - middle
+     - 34
+     - 46
+     - tile 0 pairs 4 and 5, tile 1 lone lane, tile 1 pairs 0 and 1
+   * - lower
+     - 58
+     - 70
+     - tile 1 pairs 2 to 5
+
 ``flow/floorplan.py`` applies this before placement and finds the lanes
-under their pair names. The lane logic is not
+under their pair and lone-lane names. No pair is split across two bands.
+The middle band's RAM row leaves its first eight sites free for the units by
+the RGMII pins, so its nine lanes share the other 44. The lane logic is not
 constrained, because the placer keeps it next to its blocks. Without the
 floorplan the placer spread one lane's multipliers over the whole die width
-and the design did not route (``runs/pnr``). The floorplan places 24 lanes,
-so the lone lane of each grown tile is not locked.
+and the design did not route (``runs/pnr``).
 
 The I/O floorplan is given by the pinout document: the network on the
 left, the SDRAM on the right, and the gates, DAC links, encoder and trip along
@@ -3771,44 +3798,52 @@ the bottom. PLL0 sits at its lower-left site, next to the oscillator pin.
 The block RAMs outside the lanes are placed by the same script, and the
 logic of their units follows them. Each tile's own RAMs (register, map,
 live-value and sine memories, seven a tile) take the free RAM sites nearest
-the centre of that tile's lane blocks. The four RAMs of the network stack and
-the bridge and the capture readout FIFO take the sites nearest the RGMII pins,
-and the middle band leaves its first eight RAM sites free for them. Left to
-the placer, the tile RAMs landed up to 50 rows from their logic and set the
-worst clk_sol paths, and a readout FIFO placed by the SDRAM pins drew the
-bridge's handshake across the die (``runs/pnr``, fourth and fifth rounds).
+the centre of that tile's lane blocks, which is near x = 56, y = 29 for tile
+0 and x = 73, y = 61 for tile 1. The four RAMs of the network stack and the
+bridge and the EBR of the capture readout FIFO take the reserved sites of
+the middle band by the RGMII pins.
 
-.. list-table:: Units in the placement
+.. list-table:: Units in the placement of the committed seed
    :header-rows: 1
 
    * - Unit
      - Where
      - Constrained by
    * - lanes
-     - the three multiplier and RAM bands, tile 0 above, tile 1 below
+     - the three bands, tile 0 above, tile 1 below
      - their multipliers and RAMs, locked
    * - tile logic (sequencer, registers, inputs, results)
-     - the middle of the die, between the bands
+     - tile 0 in the middle of the upper half, tile 1 to the right of the lower half
      - its seven RAMs, near the centre of its lane blocks
-   * - network stack, bridge, capture readout
+   * - network stack, bridge
      - the left edge by the RGMII and MDIO pins
-     - their five RAMs, by the RGMII pins
-   * - capture core and SDRAM controller
-     - the ring and the controller beside the bridge, the code FIFO's read side by the output unit
-     - nothing, it follows its readout FIFO and code FIFO, and its ring and buffer hold the worst clk_mem paths of the release run
-   * - output unit, gate sampler
-     - the middle, near the tiles' result ports
+     - their four RAMs, by the RGMII pins
+   * - capture unit
+     - beside the bridge, left of the centre, with the SDRAM pads on the right edge
+     - the readout FIFO's EBR, by the RGMII pins
+   * - output unit
+     - the middle, between the two tiles' result ports
+     - nothing
+   * - gate sampler
+     - the bottom, near the gate pins
      - nothing
 
-The picture in ``runs/pnr`` shows the placement of the release run coloured
-by unit. Region constraints for whole units were tried once and kept the
-placer from finishing its first iteration. The strict legaliser of nextpnr
-0.11 looks for a site in a window around the cell's solved position and only
-clamps that window to the region, so a cell solved far outside its region is
-tried many thousands of times before the window reaches it. The solver reset,
-which reaches about 8,700 flip-flops, is driven through a global buffer
-(DCCA), like the seven clocks, because in general routing it was the most
-congested net.
+The capture unit does not sit by the SDRAM pins. In the second round of the
+grown image its readout FIFO's EBR was placed by them, at the right end of
+the middle band. Only the EBR and the FIFO's clk_sys read side followed, the
+ring and the controller stayed by the bridge, and a readout handshake that
+crossed the die twice in one clk_sys cycle missed 125 MHz on every seed (100.8
+to 117.1 MHz). The EBR went back by the RGMII pins (``runs/pnr``).
+
+The picture in ``runs/pnr`` shows the placement of the committed seed
+coloured by unit. Region constraints for whole units were tried once and kept
+the placer from finishing its first iteration. The strict legaliser of
+nextpnr 0.11 looks for a site in a window around the cell's solved position
+and only clamps that window to the region, so a cell solved far outside its
+region is tried many thousands of times before the window reaches it. The
+solver reset, which reaches about 8,700 flip-flops, is driven through a
+global buffer (DCCA), like the seven clocks, because in general routing it
+was the most congested net.
 
 Figures that disagree
 ---------------------

@@ -11,12 +11,13 @@ results, and the lane pair has its own row. The network stack runs with our
 simulation models of the DDR cells, because out of context a DDR output cell
 has no pad to drive.
 
-## Grown image, commit e4e23bd
+## Grown image, commit 2f373ef
 
 This is `make ooc-units` on the grown image (13 lanes a tile) at commit
-e4e23bd. Every unit now passes a third above its clock, including the
-three that missed in the release run. The tile runs with its stand-in lanes,
-six pairs and the lone lane.
+2f373ef, the RTL of the last place-and-route round (`runs/pnr`). Every unit
+passes a third above its clock, including the three that missed in the
+release run. The tile runs with its stand-in lanes, six pairs and the lone
+lane.
 
 The first run of the grown tile at 9f0ae4f reached 94.14 MHz. Its worst
 path went from the request data through the sense-row compare of a group
@@ -24,7 +25,7 @@ word into the write enable of the column table (10.62 ns, 12 levels). With
 13 lanes that compare (a row number of 13 or more) needs a carry chain,
 where 12 needed two bits. The tile registers now take the sense-row and
 `COLUMNS` checks with the request, one cycle before the decode uses them,
-and the tile reaches 101.86 MHz.
+and the tile reached 101.86 MHz at e4e23bd and 106.12 MHz here.
 
 The network stack missed at 142.01 MHz in the release run on the word
 rounding of the frame start, which sat on the fetch address behind the
@@ -38,15 +39,19 @@ Both capture FIFOs now fetch into a four-entry queue that the reader sees,
 so the reader's valid and data leave flip-flops and its read no longer
 reaches the memory address. The readout FIFO reads its EBR through the
 output register, which takes the 5.05 ns clock-to-output off the clk_sys
-path. The capture unit went from 126.28 to 136.07 MHz on clk_mem and from
-151.01 to 173.82 MHz on clk_sys. Its worst clk_mem path is now the readout
-FIFO's free count into the EBR write enable (7.35 ns).
+path. At e4e23bd the capture unit went from 126.28 to 136.07 MHz on clk_mem
+and from 151.01 to 173.82 MHz on clk_sys. At aedfc40 it fell to 163.69 MHz
+on clk_sys, on the FIFO's fetch decision, which added the queue and flight
+counts in front of its compare. The FIFO now keeps that sum as a register of
+its own, and the unit reaches 134.16 MHz on clk_mem and 168.98 MHz on
+clk_sys, both with little to spare. Its worst clk_mem path is the readout
+FIFO's free count into the EBR write enable (7.45 ns).
 
 | Unit | Clock | Target MHz | Achieved MHz | Result | LUT4 (CCU2C as two) | FF | EBR | MULT18 |
 |---|---|---|---|---|---|---|---|---|
 | lane_pair | clk | 100 | 121.34 | PASS | 2,853 | 2,331 | 8 | 8 |
-| tile | clk | 100 | 101.86 | PASS | 5,822 | 5,425 | 7 | 4 |
-| input_former | clk | 100 | 112.47 | PASS | 880 | 620 | 2 | 4 |
+| tile | clk | 100 | 106.12 | PASS | 5,826 | 5,426 | 7 | 4 |
+| input_former | clk | 100 | 116.35 | PASS | 876 | 620 | 2 | 4 |
 | switch_groups | clk | 100 | 158.68 | PASS | 669 | 119 | 0 | 0 |
 | output_unit | clk_sol | 100 | 140.69 | PASS | 2,402 | 2,866 | 0 | 2 |
 |  | clk_dac | 67 | 146.09 | PASS | | | | |
@@ -66,11 +71,11 @@ FIFO's free count into the EBR write enable (7.35 ns).
 |  | clk_sys | 167 | 311.14 | PASS | | | | |
 | net_stack | clk_sys | 167 | 175.01 | PASS | 2,256 | 1,443 | 2 | 0 |
 |  | clk_rx | 167 | 256.61 | PASS | | | | |
-| udp_bridge | clk | 167 | 173.25 | PASS | 2,968 | 3,778 | 2 | 0 |
+| udp_bridge | clk | 167 | 169.18 | PASS | 2,953 | 3,778 | 2 | 0 |
 | phy_manager | clk | 167 | 214.27 | PASS | 221 | 132 | 0 | 0 |
-| capture_core | clk_mem | 133 | 136.07 | PASS | 1,708 | 1,307 | 1 | 0 |
-|  | clk_sol | 100 | 140.83 | PASS | | | | |
-|  | clk_sys | 167 | 173.82 | PASS | | | | |
+| capture_core | clk_mem | 133 | 134.16 | PASS | 1,714 | 1,325 | 1 | 0 |
+|  | clk_sol | 100 | 135.78 | PASS | | | | |
+|  | clk_sys | 167 | 168.98 | PASS | | | | |
 | sdram_ctrl | clk | 133 | 207.08 | PASS | 291 | 184 | 0 | 0 |
 
 The lane pair and the lone lane were also run on their own with
