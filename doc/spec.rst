@@ -1024,7 +1024,7 @@ one packet request at a time and delivers its 256 words to the bridge.
      - code bank into the code FIFO, 16 words a step, with the trip state and the count of steps lost before it
    * - ``capture_fifo``
      - two
-     - asynchronous FIFO with Gray pointers, registered read, free and fill counts
+     - asynchronous FIFO with Gray pointers, a free count, and a four-entry read queue fetched from distributed RAM or from an EBR through its output register
    * - ``capture_ring``
      - clk_mem
      - registers, arm and stop, ring position, lost-step marks, triggers
@@ -1212,10 +1212,11 @@ the refresh timer expires during it. The burst runs for 8 cycles, the row is
 closed (3 cycles), the refresh takes 7, and the step write starts 18 cycles
 late. The last word of a step is counted in clk_mem 4 cycles after it was
 queued (two synchronizer stages, the Gray decode register and one cycle of
-slack), the step request is a register (1 cycle), and the write takes its
-last word 18 cycles after its ACTIVE. The words then pass the ring's buffer (below), which adds 4 cycles, so a
-step has left the code FIFO at most 45 clk_mem cycles (0.45 µs) after its
-last word was queued. Steps arrive 1 µs apart, so two steps of FIFO would
+slack) and fetched into the FIFO's read queue in the next cycle, the step
+request is a register (1 cycle), and the write takes its last word 18 cycles
+after its ACTIVE. The words then pass the ring's buffer (below), which adds
+4 cycles, so a step has left the code FIFO at most 46 clk_mem cycles
+(0.46 µs) after its last word was queued. Steps arrive 1 µs apart, so two steps of FIFO would
 do. The code FIFO holds four steps (64 words of 20 bits), which fits one
 64-deep distributed RAM. A wider word would make synthesis take a block RAM,
 which is why the lost count has only three bits.
@@ -1283,8 +1284,9 @@ seen, so its routed delay must stay below one clk_mem period.
 
 The capture registers take their request (write, offset and data) from the
 clk_sys registers in which ``bus_crossing`` holds it, with no logic on the
-way. ``capture_ring`` copies the fields into clk_mem registers every cycle
-and starts an access only in the cycle after it first sees ``valid``. The
+way. ``capture_ring`` copies the fields into clk_mem registers every cycle,
+decodes the copied offset into one flag per register in the next cycle, and
+starts an access only two cycles after it first sees ``valid``. The
 fields and the request toggle change on the same clk_sys edge at time 0, and
 they are held until the acknowledge comes back. The first clk_mem edge that
 can take the toggle comes at some time ``e > 0``, ``valid`` rises after the
@@ -2985,13 +2987,15 @@ the register crossings is listed. The check fails when:
      - pin read by the controller or the PHY without a clock
      - the pin
 
-On commit 77f600d the check finds 1,485 crossing paths, each matched by one
-of the 70 entries, and 436 of them pass logic: the posted queue entries (140),
-the code FIFO words (80), the posted read results (42), the receive FIFO words
-(40) and the region 4 response (33), each through the read multiplexer of its
-memory or register set, the resets (99), through the request decode or the
-reset OR of a link, and the clk_dac aligned status and the trip pin (one
-each). On fbc84b4 it found 3,401 paths, 2,365 through logic,
+On commit 2f373ef, the grown image, the check finds 1,725 crossing paths,
+each matched by one of the 70 entries, and 676 of them pass logic: the code
+FIFO words (320), the posted queue entries (140), the posted read results
+(42), the receive FIFO words (40) and the region 4 response (33), each
+through the read multiplexer of its memory or register set, the resets (99),
+through the request decode or the reset OR of a link, and the clk_dac
+aligned status and the trip pin (one each). The code FIFO words pass logic
+four times as often as on commit 77f600d (80), because the read side now
+takes each word into any of the four entries of its queue. On fbc84b4 it found 3,401 paths, 2,365 through logic,
 because the held region 4 access fields fed the capture register decode
 (1,915 paths) and the PHY-lost and host-silent levels came from counter
 decodes (26 paths). Both now leave a flip-flop directly.
@@ -3295,9 +3299,9 @@ from the report. The bounds follow these rules:
      - 1.83, r94
    * - code FIFO words
      - clk_sol, clk_mem
-     - ``u_code_fifo.read_data``
+     - ``u_code_fifo.entry_data``
      - held, through logic
-     - write pointer, counted three clk_mem cycles after the write, until the read pointer passes
+     - write pointer, counted three clk_mem cycles after the write, until it is fetched into the read queue
      - none, no timing arc through distributed RAM; the write pointer is bounded
      - no routed path
    * - code FIFO read pointer
@@ -3344,9 +3348,9 @@ from the report. The bounds follow these rules:
      - 1.62, r91
    * - readout FIFO words
      - clk_mem, clk_sys
-     - ``u_readout_fifo.memory`` (block RAM)
+     - ``u_readout_fifo.g_block.u_ebr`` (block RAM)
      - memory
-     - write pointer, counted three clk_sys cycles after the write, until the read pointer passes
+     - write pointer, counted three clk_sys cycles after the write, until it is fetched into the read queue
      - none, inside the RAM
      - inside the block RAM
    * - readout FIFO read pointer, read side up
@@ -3747,6 +3751,53 @@ lanes, the tiles, the output unit and the network side are above the plan,
 and the capture side and the gate sampler below it. The register units that
 have a run take 1,000 LUT4 against the 1,200 planned, but their row is
 incomplete.
+
+Grown image
+~~~~~~~~~~~
+
+The grown image was measured the same way at commit 2f373ef. The lanes are
+counted from the lane runs of ``runs/lane_ooc`` (``-nowidelut``), twelve
+pairs of 2,796 LUT4 and two lone lanes of 1,792, and each tile from
+``tile`` less its stand-ins (six pairs of 57 LUT4 and a lone lane of 34,
+each synthesized alone). The customer's lane figure is taken for 26 lanes.
+
+.. list-table:: Units of the grown image against the customer's table, ``make ooc-units`` and ``make ooc-lane`` at commit 2f373ef
+   :header-rows: 1
+
+   * - Customer's unit
+     - Planned LUTs
+     - LUT4, CCU2C as two
+     - Units out of context
+   * - dot-product lanes (26)
+     - 33,800
+     - 37,136
+     - ``lane_pair`` 12 x 2,796, ``lane`` 2 x 1,792
+   * - tile sequencer, topology select, coupling (2)
+     - 3,600
+     - 10,900
+     - ``tile`` less stand-ins, 2 x 5,450
+   * - gate sampler and duty averaging
+     - 1,500
+     - 579
+     - ``gate_sampler``
+   * - DAC links, scaling, encoder emulation
+     - 1,500
+     - 2,402
+     - ``output_unit``
+   * - gigabit MAC and UDP bridge
+     - 3,000
+     - 5,209
+     - ``net_stack`` 2,256, ``udp_bridge`` 2,953
+   * - SDRAM controller, trigger, capture ring
+     - 2,500
+     - 1,714
+     - ``capture_core``
+   * - register bus, clocks, resets, health
+     - 1,200
+     - 1,000, in part
+     - as in the release table
+
+PLACEHOLDER_GROWN_TOTALS
 
 Floorplan
 ---------
