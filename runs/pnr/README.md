@@ -18,6 +18,80 @@ Release 2.0 grows each tile to 13 lanes, six pairs and a lone lane, so the
 image holds 26 lanes. Its rounds come first. The rounds of release 1.0, with
 12 lanes a tile in six pairs, follow from the release round on.
 
+## Grown image, third round (r121 to r124), commit 2f373ef
+
+The readout FIFO's EBR is back by the RGMII pins, so the floorplan is that
+of the first round again. The capture readout side gives the bridge its
+ready and available flags from flip-flops, the bridge steps its packet count
+from precomputed copies, and the capture FIFO keeps its reserved count as a
+register (`runs/ooc_units`). The second round's RTL changes stay. A third
+round at aedfc40 was stopped during synthesis to take the FIFO change, and
+never placed.
+
+Every seed met every clock, hold and every crossing bound, so the committed
+seed and the three others pass. The committed seed has 6.5 % on clk_sys and
+26 % on clk_mem, but only 2.0 % on clk_sol, short of the 5 % aim.
+
+| Clock | Target MHz | Seed 1 (r121) | Seed 2 (r122) | Seed 3 (r123) | Seed 4 (r124) |
+|---|---|---|---|---|---|
+| clk_sol | 75 | 76.52 | 80.63 | 82.49 | 84.20 |
+| clk_sys and clk_sys90 | 125 | 133.07 | 135.54 | 133.62 | 134.55 |
+| clk_mem and clk_mem_pin | 100 | 126.31 | 122.00 | 126.86 | 126.49 |
+| clk_dac | 50 | 122.93 | 116.21 | 123.61 | 133.56 |
+| clk_rx (RGMII RXC) | 125 | 193.87 | 188.57 | 169.52 | 184.57 |
+| worst hold slack, ns | | +0.464 | +0.471 | +0.237 | +0.471 |
+| crossing paths over their bound | | 0 | 0 | 0 | 0 |
+| verdict of `tools/timing_report.py` | | pass | pass | pass | pass |
+
+The committed seed against the first round and the release round:
+
+| Clock | Release, r91 | First round, r101 | Third round, r121 |
+|---|---|---|---|
+| clk_sol | 90.22 | 85.03 | 76.52 |
+| clk_sys | 126.09 | 130.94 | 133.07 |
+| clk_mem | 112.51 | 103.97 | 126.31 |
+| clk_dac | 122.97 | 124.67 | 122.93 |
+| clk_rx | 201.01 | 198.97 | 193.87 |
+
+clk_mem gained 19 to 22 MHz on every seed over the first round, from the
+decoded capture registers, and clk_sys 2 to 7 MHz. After packing the image
+uses 62,173 of 83,640 LUT cells (74 %), 50,694 flip-flops (61 %), 123
+block RAMs, 114 multipliers and 8 global buffers. The worst clk_sol path of
+every seed is still the live-value request: from the input table index
+through the tile's input table and the live slot lookup into the address of
+a live-value RAM, nine LUTs with 10 ns of routing between the tile logic
+and a RAM in the next band. Each tile now has its own index register, so
+the path stays in one tile. On clk_sys the leading paths are the `CONTROL`
+refusal into the reset hold counters and into the bus response (seeds 1 and
+3), the posted crossing's failure flag into the bus response (seed 2) and a
+bridge fence into its response RAM (seed 4).
+
+```
+r121 clk_sol 13.07 ns (10.55 routing) u_tile0.inputs.config_index (58,50) -> input table (51,47) -> live slot (40,30) -> u_tile0.registers.live_memory_a (53,46)
+r121 clk_sys 7.52 ns (5.39 routing)  u_safety.clear_crossing.dst_up_sync (37,67) -> u_bus_stage.down_rsp (33,66)
+r123 clk_sys 7.48 ns (5.57 routing)  u_safety.clear_crossing.dst_up_sync (35,69) -> CONTROL refusal -> u_rst_mem hold counter (32,55)
+r122 clk_mem 8.20 ns (5.80 routing)  u_capture.u_core.u_readout_fifo.write_bin (25,52) -> EBR write enable (13,46)
+```
+
+The `CONTROL` refusal path is the one that the release round named. Its fix
+belongs to the system registers and is not in this netlist. The clk_sol
+margin of the committed seed moved from 13.4 % in the first round to 2.0 %
+here on the same path, so it is placement noise on a path that leaves the
+tile for a RAM in the next band, and the live slot lookup in front of the
+RAM address is what a fix would take off. No round with that fix was run.
+
+![placement of r121 by unit](placement.png)
+
+The picture (`tools/placement_picture.py --units` over the placement dump of
+r121, the committed seed, from `flow/placement_dump.py`) gives each tile of
+the die the colour of the unit with most cells in it: lanes dark blue, tile
+logic light blue, network stack and bridge green, posted crossing light
+green, capture orange, output unit with the encoder purple, gate sampler
+red, clocks, resets, system registers and safety grey. The white rows are
+the multiplier and block RAM rows. Tile 0's logic sits in the middle of the
+upper half, tile 1's to the right of the lower half, the capture unit
+beside the bridge and the sampler by the gate pins at the bottom.
+
 ## Grown image, second round (r111 to r114), commit ea10a65
 
 This round made the changes that the first round's paths named. The capture
@@ -180,18 +254,7 @@ A registered copy of `IP_ADDRESS` inside the transmitter would keep the
 header multiplexer in the stack. It is not made, because the committed seed
 and two others meet every clock at this RTL.
 
-![placement of r91 by unit](placement.png)
-
-The picture (`tools/placement_picture.py --units` over the placement dump of
-r91, the committed seed, from `flow/placement_dump.py`) gives each tile of
-the die the colour of the unit with most cells in it: lanes dark blue, tile
-logic light blue, network stack and bridge green, posted crossing light
-green, capture orange, output unit with the encoder purple, gate sampler
-red, clocks, resets, system registers and safety grey. The white rows are
-the multiplier and block RAM rows that hold the lane blocks. The capture
-unit's tiles (orange) form two groups, one by the network stack and one by
-the output unit, which the code FIFO's writer and the buffer's registers
-join.
+The release round's picture of r91 is replaced by that of r121 above.
 
 ## Sixth round, registered bus response, MDIO strobes, capture buffer (r81 to r84)
 
