@@ -53,14 +53,15 @@ The committed seed against the first round and the release round:
 | clk_dac | 122.97 | 124.67 | 122.93 |
 | clk_rx | 201.01 | 198.97 | 193.87 |
 
-clk_mem gained 19 to 22 MHz on every seed over the first round, from the
-decoded capture registers, and clk_sys 2 to 7 MHz. After packing the image
+clk_mem rose from 104 to 120 MHz in the first round to 122 to 127 MHz,
+from the decoded capture registers, and clk_sys now lies between 133 and 136
+MHz on every seed. After packing the image
 uses 62,173 of 83,640 LUT cells (74 %), 50,694 flip-flops (61 %), 123
 block RAMs, 114 multipliers and 8 global buffers. The worst clk_sol path of
 every seed is still the live-value request: from the input table index
 through the tile's input table and the live slot lookup into the address of
-a live-value RAM, nine LUTs with 10 ns of routing between the tile logic
-and a RAM in the next band. Each tile now has its own index register, so
+a live-value RAM, nine LUTs with 10.55 ns of routing on the committed seed,
+whose last hop goes to a RAM 16 rows from the logic. Each tile now has its own index register, so
 the path stays in one tile. On clk_sys the leading paths are the `CONTROL`
 refusal into the reset hold counters and into the bus response (seeds 1 and
 3), the posted crossing's failure flag into the bus response (seed 2) and a
@@ -76,9 +77,9 @@ r122 clk_mem 8.20 ns (5.80 routing)  u_capture.u_core.u_readout_fifo.write_bin (
 The `CONTROL` refusal path is the one that the release round named. Its fix
 belongs to the system registers and is not in this netlist. The clk_sol
 margin of the committed seed moved from 13.4 % in the first round to 2.0 %
-here on the same path, so it is placement noise on a path that leaves the
-tile for a RAM in the next band, and the live slot lookup in front of the
-RAM address is what a fix would take off. No round with that fix was run.
+here on the same path, so it is placement noise on a path that ends at a
+RAM away from its logic, and the live slot lookup in front of the RAM
+address is what a fix would take off. No round with that fix was run.
 
 ![placement of r121 by unit](placement.png)
 
