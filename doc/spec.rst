@@ -3072,14 +3072,14 @@ from the report. The bounds follow these rules:
      - synchronizer, three flops
      - nothing, every sample counts
      - 8.0
-     - 3.37, r91
+     - 3.84, r123
    * - MDIO input
      - async, clk_sys
      - ``u_phy.u_mdio.mdio_sync``
      - synchronizer
      - the PHY, about 500 ns before the sample
      - none, MDC runs at 1.95 MHz
-     - 1.28, r93
+     - 2.01, r124
    * - PLL lock status
      - async, clk_sys
      - ``u_sysregs.status_sync``
@@ -3100,70 +3100,70 @@ from the report. The bounds follow these rules:
      - reset
      - ``CONTROL`` holds the request for 16 clk_sys cycles
      - none, asynchronous assertion
-     - 7.27, r93
+     - 7.34, r124
    * - link resets
      - both ways between clk_sys and clk_sol, clk_mem and RXC, and between clk_sol and clk_mem
      - ``*_link.stages`` of every crossing
      - reset
      - reset synchronizer
      - none, asynchronous assertion
-     - 5.03, r94 (clk_sol into clk_mem)
+     - 4.59, r121 (clk_mem into clk_sol)
    * - clk_dac phase samples
      - clk_dac, clk_sol
      - ``u_tb_sol.phase_sample``
      - phase
      - fixed phase of the PLL0 outputs
      - 6.0
-     - 1.09, r92
+     - 1.08, r122
    * - step marker
      - clk_sol, clk_sys
      - ``u_tb_sys.marker_sync``
      - synchronizer
      - toggles once a step
      - 7.0
-     - 1.80, r91
+     - 1.47, r124
    * - step marker
      - clk_sol, clk_dac
      - ``u_tb_dac.marker_sync``
      - synchronizer
      - toggles once a step
      - 19.0
-     - 2.14, r93
+     - 2.06, r122
    * - slip flags
      - clk_sol and clk_dac, clk_sys
      - ``sol_slip_sync``, ``dac_slip_sync``
      - synchronizer
      - sticky level
      - 8.0
-     - 1.86, r94
+     - 2.43, r121
    * - clk_dac aligned status
      - clk_dac, clk_sys
      - ``u_sysregs.status_sync``
      - synchronizer, through logic
      - level
      - 8.0
-     - 2.27, r94
+     - 2.35, r124
    * - gate count bank
      - clk_sys, clk_sol
      - ``counts_sol``
      - held
      - timebase, written at clk_sys cycle 0 and captured 53.3 ns later, held for the step
      - 13.3
-     - 2.52, r91
+     - 2.46, r123
    * - solver and capture reset status
      - clk_sol and clk_mem, clk_sys
      - ``u_sysregs.status_sync``
      - synchronizer
      - level
      - 8.0
-     - 2.73, r92
+     - 2.43, r124
    * - posted queue write pointer
      - clk_sys, clk_sol
      - ``u_sol_crossing.u_queue.write_gray_sync``
      - gray
      - Gray code
      - 8.0
-     - 1.59, r91
+     - 1.59, r123
    * - posted queue entries
      - clk_sys, clk_sol
      - executor registers of ``posted_crossing``
@@ -3177,77 +3177,77 @@ from the report. The bounds follow these rules:
      - gray
      - Gray code
      - 8.0
-     - 1.41, r92
+     - 1.36, r121
    * - posted failure flag, clk_sol side up
      - clk_sol, clk_sys
      - ``failed_sync``, ``dst_up_sync``
      - synchronizer
      - level
      - 8.0
-     - 1.36, r94
+     - 1.29, r122
    * - posted read results
      - clk_sol, clk_sys
      - ``src_rsp`` of ``posted_crossing``
      - held, through logic
      - completion count, a clk_sol cycle before it moves until the next read
      - 8.0
-     - 2.65, r92
+     - 2.55, r124
    * - commit and clear-trip requests
      - clk_sys, clk_sol
      - ``req_sync`` of ``u_commit.crossing`` and ``u_safety.clear_crossing``
      - synchronizer
      - toggle, held until acknowledged
      - 13.3
-     - 1.94, r94
+     - 1.86, r123
    * - commit and clear-trip acknowledges, clk_sol side up
      - clk_sol, clk_sys
      - ``ack_sync``, ``dst_up_sync``
      - synchronizer
      - toggle, held until the next request
      - 8.0
-     - 1.66, r94
+     - 1.51, r121
    * - PHY lost and host silent
      - clk_sys, clk_sol
      - ``u_safety.cause_sync``
      - synchronizer
      - level, registered in clk_sys after its decode
      - 13.3
-     - 1.88, r94
+     - 2.08, r124
    * - trip and ``FAULT`` view
      - clk_sol, clk_sys
      - ``u_safety.view_sync``
      - synchronizer, one per bit
      - levels
      - 8.0
-     - 1.58, r94
+     - 1.58, r121
    * - trip into the links
      - clk_sol, clk_dac
      - ``u_output.trip_sync``
      - synchronizer
      - level
      - 20.0
-     - 4.04, r92
+     - 2.90, r122
    * - code bank
      - clk_sol, clk_dac
      - ``u_output.group[*].link.bank.q``
      - held
      - timebase, written at 240 ns and captured at 280 ns, held for the step
      - 20.0
-     - 2.84, r94
+     - 2.70, r123
    * - PHY receive clock level
      - RXC, clk_sys
      - ``u_phy_monitor.level_sync``
      - synchronizer, three flops
      - each level lasts 64 ns
      - 8.0
-     - 1.55, r93
+     - 1.58, r121
    * - receive FIFO write pointer
      - RXC, clk_sys
      - ``u_net.u_rx_fifo.write_gray_sync``
      - gray
      - Gray code
      - 8.0
-     - 1.48, r93
+     - 1.35, r121
    * - receive FIFO words
      - RXC, clk_sys
      - parser registers of ``u_net.u_rx``
@@ -3261,42 +3261,42 @@ from the report. The bounds follow these rules:
      - gray, synchronizer
      - Gray code, level
      - 8.0
-     - 1.37, r94
+     - 1.39, r123
    * - region 4 request
      - clk_sys, clk_mem
      - ``u_mem_crossing.req_sync``
      - synchronizer
      - toggle, held until acknowledged
      - 10.0
-     - 1.58, r92
+     - 2.00, r121
    * - region 4 access
      - clk_sys, clk_mem
      - registers of ``capture_ring``
      - held, through logic
      - request toggle, set with it and held until the acknowledge is seen
      - 10.0
-     - 2.43, r92
+     - 2.10, r121
    * - region 4 acknowledge, clk_mem side up
      - clk_mem, clk_sys
      - ``ack_sync``, ``dst_up_sync``
      - synchronizer
      - toggle, held until the next request
      - 8.0
-     - 1.62, r92
+     - 2.39, r121
    * - region 4 response
      - clk_mem, clk_sys
      - ``src_rsp`` of ``bus_crossing``
      - held, through logic
      - acknowledge toggle, until the next request
      - 8.0
-     - 2.39, r94
+     - 2.43, r121
    * - code FIFO write pointer
      - clk_sol, clk_mem
      - ``u_code_fifo.write_gray_sync``
      - gray
      - Gray code
      - 10.0
-     - 1.83, r94
+     - 1.53, r123
    * - code FIFO words
      - clk_sol, clk_mem
      - ``u_code_fifo.entry_data``
@@ -3310,42 +3310,42 @@ from the report. The bounds follow these rules:
      - gray
      - Gray code
      - 10.0
-     - 2.09, r92
+     - 1.81, r121
    * - code FIFO read side up
      - clk_mem, clk_sol
      - ``read_up_sync``
      - synchronizer
      - level
      - 13.3
-     - 1.33, r94
+     - 1.50, r123
    * - readout request
      - clk_sys, clk_mem
      - ``u_readout.request_sync``
      - synchronizer
      - toggle, one packet at a time
      - 10.0
-     - 2.15, r94
+     - 1.37, r121
    * - readout packet number
      - clk_sys, clk_mem
      - registers of ``sdram_ctrl``
      - held
      - request toggle, until the packet has left the readout FIFO
      - 10.0
-     - 2.40, r93
+     - 2.26, r121
    * - SDRAM ready, readout FIFO write side up
      - clk_mem, clk_sys
      - ``mem_ready_sync``, ``write_up_sync``
      - synchronizer
      - level
      - 8.0
-     - 1.41, r94
+     - 1.54, r124
    * - readout FIFO write pointer
      - clk_mem, clk_sys
      - ``u_readout_fifo.write_gray_sync``
      - gray
      - Gray code
      - 8.0
-     - 1.62, r91
+     - 1.59, r122
    * - readout FIFO words
      - clk_mem, clk_sys
      - ``u_readout_fifo.g_block.u_ebr`` (block RAM)
@@ -3359,32 +3359,34 @@ from the report. The bounds follow these rules:
      - gray, synchronizer
      - Gray code, level
      - 8.0 and 10.0
-     - 1.79, r93
+     - 1.54, r122
    * - trip and encoder pins
      - clk_sol, async
      - ``trip_n``, ``enc_a``, ``enc_b``, ``enc_z``
      - output
      - levels
      - none, read by the controller at its own pace
-     - 7.34, r92
+     - 7.47, r122
    * - PHY management pins
      - clk_sys, async
      - ``phy_mdc``, ``phy_mdio``, ``phy_reset_n``
      - output
      - MDIO changes half an MDC period from the sampling edge
      - none, 256 ns half period of MDC
-     - 2.34, r91
+     - 2.91, r121
 
 Each routed figure is the worst arrival of that crossing over the four seeds
-of the release run (r91 to r94, commit 77f600d), with the run that gave it,
-from nextpnr's detailed timing. A row that joins several entries of
-``flow/crossings.toml`` gives the worst of them.
+of the third round of the grown image (r121 to r124, commit 2f373ef,
+``make -j4 seeds``), with the run that gave it, from nextpnr's detailed
+timing. A row that joins several entries of ``flow/crossings.toml`` gives
+the worst of them. No crossing path of that round exceeded its bound on any
+seed, and all 103,393 endpoints of each report were matched.
 
 On r44, a run of the third round, the region 4 access took 8.25 ns through
 the capture register decode, against the pair's tightest bound of 8.0 ns.
 The ring now copies the held fields straight into its own registers, and in
-the release run the region 4 access took at most 2.4 ns against its own
-bound of 10.0 ns. No crossing path of the release run exceeded its bound.
+the third round of the grown image the region 4 access took at most 2.10 ns
+against its own bound of 10.0 ns.
 
 We ran the per-entry check on seed 1 of commit e50e447 (clk_sys reached 105.76
 MHz there). All 94,361 endpoints of the report were matched, 177 of them are
@@ -3797,7 +3799,15 @@ each synthesized alone). The customer's lane figure is taken for 26 lanes.
      - 1,000, in part
      - as in the release table
 
-PLACEHOLDER_GROWN_TOTALS
+The rows add up to 58,940 LUT4. After packing, the grown image takes 62,173
+of 83,640 LUT cells (74 %), 50,694 flip-flops (61 %), 123 of 208 block RAMs
+and 114 of 156 multipliers (r121, commit 2f373ef), and synthesis gives
+58,432 LUT4 with a CCU2C as two. The plan carried about 54,600 LUTs, 128
+block RAMs and 114 multipliers after growth, so the image is about 3,800
+LUT4 (7 %) above it and 5 block RAMs below. The excess is in the tiles' own
+logic (10,900 against 3,600 in the customer's table) and the network side
+(5,209 against 3,000). The lanes take 37,136, which is 3,336 above the
+customer's 1,300 a lane and under the plan's 1,570 a lane (40,820).
 
 Floorplan
 ---------
