@@ -696,6 +696,11 @@ The placement estimates before routing, in MHz:
 
 ## Not checked
 
+The grown image's rounds ran on this branch's RTL alone. The system
+registers' own fix of the `CONTROL` refusal path and the other RTL changes
+made beside this work are not in any of these netlists, so their effect on
+timing is not measured here.
+
 nextpnr gives no pad timing on this device, so the pin paths are covered by
 the interface budgets of the specification (section Interface timing), whose
 device and board figures are assumed. Hold is checked from nextpnr's minimum
