@@ -696,10 +696,9 @@ The placement estimates before routing, in MHz:
 
 ## Not checked
 
-The grown image's rounds ran on this branch's RTL alone. The system
-registers' own fix of the `CONTROL` refusal path and the other RTL changes
-made beside this work are not in any of these netlists, so their effect on
-timing is not measured here.
+The `CONTROL` refusal path that the release round named is not changed in
+the netlists of the grown rounds, so the effect of its fix on timing is not
+measured here.
 
 nextpnr gives no pad timing on this device, so the pin paths are covered by
 the interface budgets of the specification (section Interface timing), whose
