@@ -1095,7 +1095,7 @@ one packet request at a time and delivers its 256 words to the bridge.
      - code bank into the code FIFO, 16 words a step, with the trip state and the count of steps lost before it
    * - ``capture_fifo``
      - two
-     - asynchronous FIFO with Gray pointers, registered read, free and fill counts
+     - asynchronous FIFO with Gray pointers, a free count, and a four-entry read queue fetched from distributed RAM or from an EBR through its output register
    * - ``capture_ring``
      - clk_mem
      - registers, arm and stop, ring position, lost-step marks, triggers
@@ -1297,10 +1297,11 @@ the refresh timer expires during it. The burst runs for 8 cycles, the row is
 closed (3 cycles), the refresh takes 7, and the step write starts 18 cycles
 late. The last word of a step is counted in clk_mem 4 cycles after it was
 queued (two synchronizer stages, the Gray decode register and one cycle of
-slack), the step request is a register (1 cycle), and the write takes its
-last word 18 cycles after its ACTIVE. The words then pass the ring's buffer (below), which adds 4 cycles, so a
-step has left the code FIFO at most 45 clk_mem cycles (0.45 µs) after its
-last word was queued. Steps arrive 1 µs apart, so two steps of FIFO would
+slack) and fetched into the FIFO's read queue in the next cycle, the step
+request is a register (1 cycle), and the write takes its last word 18 cycles
+after its ACTIVE. The words then pass the ring's buffer (below), which adds
+4 cycles, so a step has left the code FIFO at most 46 clk_mem cycles
+(0.46 µs) after its last word was queued. Steps arrive 1 µs apart, so two steps of FIFO would
 do. The code FIFO holds four steps (64 words of 20 bits), which fits one
 64-deep distributed RAM. A wider word would make synthesis take a block RAM,
 which is why the lost count has only three bits.
@@ -1368,8 +1369,9 @@ seen, so its routed delay must stay below one clk_mem period.
 
 The capture registers take their request (write, offset and data) from the
 clk_sys registers in which ``bus_crossing`` holds it, with no logic on the
-way. ``capture_ring`` copies the fields into clk_mem registers every cycle
-and starts an access only in the cycle after it first sees ``valid``. The
+way. ``capture_ring`` copies the fields into clk_mem registers every cycle,
+decodes the copied offset into one flag per register in the next cycle, and
+starts an access only two cycles after it first sees ``valid``. The
 fields and the request toggle change on the same clk_sys edge at time 0, and
 they are held until the acknowledge comes back. The first clk_mem edge that
 can take the toggle comes at some time ``e > 0``, ``valid`` rises after the
@@ -3219,13 +3221,15 @@ the register crossings is listed. The check fails when:
      - pin read by the controller or the PHY without a clock
      - the pin
 
-On commit 77f600d the check finds 1,485 crossing paths, each matched by one
-of the 70 entries, and 436 of them pass logic: the posted queue entries (140),
-the code FIFO words (80), the posted read results (42), the receive FIFO words
-(40) and the region 4 response (33), each through the read multiplexer of its
-memory or register set, the resets (99), through the request decode or the
-reset OR of a link, and the clk_dac aligned status and the trip pin (one
-each). On fbc84b4 it found 3,401 paths, 2,365 through logic,
+On commit 2f373ef, the grown image, the check finds 1,725 crossing paths,
+each matched by one of the 70 entries, and 676 of them pass logic: the code
+FIFO words (320), the posted queue entries (140), the posted read results
+(42), the receive FIFO words (40) and the region 4 response (33), each
+through the read multiplexer of its memory or register set, the resets (99),
+through the request decode or the reset OR of a link, and the clk_dac
+aligned status and the trip pin (one each). The code FIFO words pass logic
+four times as often as on commit 77f600d (80), because the read side now
+takes each word into any of the four entries of its queue. On fbc84b4 it found 3,401 paths, 2,365 through logic,
 because the held region 4 access fields fed the capture register decode
 (1,915 paths) and the PHY-lost and host-silent levels came from counter
 decodes (26 paths). Both now leave a flip-flop directly.
@@ -3302,14 +3306,14 @@ from the report. The bounds follow these rules:
      - synchronizer, three flops
      - nothing, every sample counts
      - 8.0
-     - 3.37, r91
+     - 3.84, r123
    * - MDIO input
      - async, clk_sys
      - ``u_phy.u_mdio.mdio_sync``
      - synchronizer
      - the PHY, about 500 ns before the sample
      - none, MDC runs at 1.95 MHz
-     - 1.28, r93
+     - 2.01, r124
    * - PLL lock status
      - async, clk_sys
      - ``u_sysregs.status_sync``
@@ -3330,70 +3334,70 @@ from the report. The bounds follow these rules:
      - reset
      - ``CONTROL`` holds the request for 16 clk_sys cycles
      - none, asynchronous assertion
-     - 7.27, r93
+     - 7.34, r124
    * - link resets
      - both ways between clk_sys and clk_sol, clk_mem and RXC, and between clk_sol and clk_mem
      - ``*_link.stages`` of every crossing
      - reset
      - reset synchronizer
      - none, asynchronous assertion
-     - 5.03, r94 (clk_sol into clk_mem)
+     - 4.59, r121 (clk_mem into clk_sol)
    * - clk_dac phase samples
      - clk_dac, clk_sol
      - ``u_tb_sol.phase_sample``
      - phase
      - fixed phase of the PLL0 outputs
      - 6.0
-     - 1.09, r92
+     - 1.08, r122
    * - step marker
      - clk_sol, clk_sys
      - ``u_tb_sys.marker_sync``
      - synchronizer
      - toggles once a step
      - 7.0
-     - 1.80, r91
+     - 1.47, r124
    * - step marker
      - clk_sol, clk_dac
      - ``u_tb_dac.marker_sync``
      - synchronizer
      - toggles once a step
      - 19.0
-     - 2.14, r93
+     - 2.06, r122
    * - slip flags
      - clk_sol and clk_dac, clk_sys
      - ``sol_slip_sync``, ``dac_slip_sync``
      - synchronizer
      - sticky level
      - 8.0
-     - 1.86, r94
+     - 2.43, r121
    * - clk_dac aligned status
      - clk_dac, clk_sys
      - ``u_sysregs.status_sync``
      - synchronizer, through logic
      - level
      - 8.0
-     - 2.27, r94
+     - 2.35, r124
    * - gate count bank
      - clk_sys, clk_sol
      - ``counts_sol``
      - held
      - timebase, written at clk_sys cycle 0 and captured 53.3 ns later, held for the step
      - 13.3
-     - 2.52, r91
+     - 2.46, r123
    * - solver and capture reset status
      - clk_sol and clk_mem, clk_sys
      - ``u_sysregs.status_sync``
      - synchronizer
      - level
      - 8.0
-     - 2.73, r92
+     - 2.43, r124
    * - posted queue write pointer
      - clk_sys, clk_sol
      - ``u_sol_crossing.u_queue.write_gray_sync``
      - gray
      - Gray code
      - 8.0
-     - 1.59, r91
+     - 1.59, r123
    * - posted queue entries
      - clk_sys, clk_sol
      - executor registers of ``posted_crossing``
@@ -3407,77 +3411,77 @@ from the report. The bounds follow these rules:
      - gray
      - Gray code
      - 8.0
-     - 1.41, r92
+     - 1.36, r121
    * - posted failure flag, clk_sol side up
      - clk_sol, clk_sys
      - ``failed_sync``, ``dst_up_sync``
      - synchronizer
      - level
      - 8.0
-     - 1.36, r94
+     - 1.29, r122
    * - posted read results
      - clk_sol, clk_sys
      - ``src_rsp`` of ``posted_crossing``
      - held, through logic
      - completion count, a clk_sol cycle before it moves until the next read
      - 8.0
-     - 2.65, r92
+     - 2.55, r124
    * - commit and clear-trip requests
      - clk_sys, clk_sol
      - ``req_sync`` of ``u_commit.crossing`` and ``u_safety.clear_crossing``
      - synchronizer
      - toggle, held until acknowledged
      - 13.3
-     - 1.94, r94
+     - 1.86, r123
    * - commit and clear-trip acknowledges, clk_sol side up
      - clk_sol, clk_sys
      - ``ack_sync``, ``dst_up_sync``
      - synchronizer
      - toggle, held until the next request
      - 8.0
-     - 1.66, r94
+     - 1.51, r121
    * - PHY lost and host silent
      - clk_sys, clk_sol
      - ``u_safety.cause_sync``
      - synchronizer
      - level, registered in clk_sys after its decode
      - 13.3
-     - 1.88, r94
+     - 2.08, r124
    * - trip and ``FAULT`` view
      - clk_sol, clk_sys
      - ``u_safety.view_sync``
      - synchronizer, one per bit
      - levels
      - 8.0
-     - 1.58, r94
+     - 1.58, r121
    * - trip into the links
      - clk_sol, clk_dac
      - ``u_output.trip_sync``
      - synchronizer
      - level
      - 20.0
-     - 4.04, r92
+     - 2.90, r122
    * - code bank
      - clk_sol, clk_dac
      - ``u_output.group[*].link.bank.q``
      - held
      - timebase, written at 240 ns and captured at 280 ns, held for the step
      - 20.0
-     - 2.84, r94
+     - 2.70, r123
    * - PHY receive clock level
      - RXC, clk_sys
      - ``u_phy_monitor.level_sync``
      - synchronizer, three flops
      - each level lasts 64 ns
      - 8.0
-     - 1.55, r93
+     - 1.58, r121
    * - receive FIFO write pointer
      - RXC, clk_sys
      - ``u_net.u_rx_fifo.write_gray_sync``
      - gray
      - Gray code
      - 8.0
-     - 1.48, r93
+     - 1.35, r121
    * - receive FIFO words
      - RXC, clk_sys
      - parser registers of ``u_net.u_rx``
@@ -3491,47 +3495,47 @@ from the report. The bounds follow these rules:
      - gray, synchronizer
      - Gray code, level
      - 8.0
-     - 1.37, r94
+     - 1.39, r123
    * - region 4 request
      - clk_sys, clk_mem
      - ``u_mem_crossing.req_sync``
      - synchronizer
      - toggle, held until acknowledged
      - 10.0
-     - 1.58, r92
+     - 2.00, r121
    * - region 4 access
      - clk_sys, clk_mem
      - registers of ``capture_ring``
      - held, through logic
      - request toggle, set with it and held until the acknowledge is seen
      - 10.0
-     - 2.43, r92
+     - 2.10, r121
    * - region 4 acknowledge, clk_mem side up
      - clk_mem, clk_sys
      - ``ack_sync``, ``dst_up_sync``
      - synchronizer
      - toggle, held until the next request
      - 8.0
-     - 1.62, r92
+     - 2.39, r121
    * - region 4 response
      - clk_mem, clk_sys
      - ``src_rsp`` of ``bus_crossing``
      - held, through logic
      - acknowledge toggle, until the next request
      - 8.0
-     - 2.39, r94
+     - 2.43, r121
    * - code FIFO write pointer
      - clk_sol, clk_mem
      - ``u_code_fifo.write_gray_sync``
      - gray
      - Gray code
      - 10.0
-     - 1.83, r94
+     - 1.53, r123
    * - code FIFO words
      - clk_sol, clk_mem
-     - ``u_code_fifo.read_data``
+     - ``u_code_fifo.entry_data``
      - held, through logic
-     - write pointer, counted three clk_mem cycles after the write, until the read pointer passes
+     - write pointer, counted three clk_mem cycles after the write, until it is fetched into the read queue
      - none, no timing arc through distributed RAM; the write pointer is bounded
      - no routed path
    * - code FIFO read pointer
@@ -3540,47 +3544,47 @@ from the report. The bounds follow these rules:
      - gray
      - Gray code
      - 10.0
-     - 2.09, r92
+     - 1.81, r121
    * - code FIFO read side up
      - clk_mem, clk_sol
      - ``read_up_sync``
      - synchronizer
      - level
      - 13.3
-     - 1.33, r94
+     - 1.50, r123
    * - readout request
      - clk_sys, clk_mem
      - ``u_readout.request_sync``
      - synchronizer
      - toggle, one packet at a time
      - 10.0
-     - 2.15, r94
+     - 1.37, r121
    * - readout packet number
      - clk_sys, clk_mem
      - registers of ``sdram_ctrl``
      - held
      - request toggle, until the packet has left the readout FIFO
      - 10.0
-     - 2.40, r93
+     - 2.26, r121
    * - SDRAM ready, readout FIFO write side up
      - clk_mem, clk_sys
      - ``mem_ready_sync``, ``write_up_sync``
      - synchronizer
      - level
      - 8.0
-     - 1.41, r94
+     - 1.54, r124
    * - readout FIFO write pointer
      - clk_mem, clk_sys
      - ``u_readout_fifo.write_gray_sync``
      - gray
      - Gray code
      - 8.0
-     - 1.62, r91
+     - 1.59, r122
    * - readout FIFO words
      - clk_mem, clk_sys
-     - ``u_readout_fifo.memory`` (block RAM)
+     - ``u_readout_fifo.g_block.u_ebr`` (block RAM)
      - memory
-     - write pointer, counted three clk_sys cycles after the write, until the read pointer passes
+     - write pointer, counted three clk_sys cycles after the write, until it is fetched into the read queue
      - none, inside the RAM
      - inside the block RAM
    * - readout FIFO read pointer, read side up
@@ -3589,32 +3593,34 @@ from the report. The bounds follow these rules:
      - gray, synchronizer
      - Gray code, level
      - 8.0 and 10.0
-     - 1.79, r93
+     - 1.54, r122
    * - trip and encoder pins
      - clk_sol, async
      - ``trip_n``, ``enc_a``, ``enc_b``, ``enc_z``
      - output
      - levels
      - none, read by the controller at its own pace
-     - 7.34, r92
+     - 7.47, r122
    * - PHY management pins
      - clk_sys, async
      - ``phy_mdc``, ``phy_mdio``, ``phy_reset_n``
      - output
      - MDIO changes half an MDC period from the sampling edge
      - none, 256 ns half period of MDC
-     - 2.34, r91
+     - 2.91, r121
 
 Each routed figure is the worst arrival of that crossing over the four seeds
-of the release run (r91 to r94, commit 77f600d), with the run that gave it,
-from nextpnr's detailed timing. A row that joins several entries of
-``flow/crossings.toml`` gives the worst of them.
+of the third round of the grown image (r121 to r124, commit 2f373ef,
+``make -j4 seeds``), with the run that gave it, from nextpnr's detailed
+timing. A row that joins several entries of ``flow/crossings.toml`` gives
+the worst of them. No crossing path of that round exceeded its bound on any
+seed, and all 103,393 endpoints of each report were matched.
 
 On r44, a run of the third round, the region 4 access took 8.25 ns through
 the capture register decode, against the pair's tightest bound of 8.0 ns.
 The ring now copies the held fields straight into its own registers, and in
-the release run the region 4 access took at most 2.4 ns against its own
-bound of 10.0 ns. No crossing path of the release run exceeded its bound.
+the third round of the grown image the region 4 access took at most 2.10 ns
+against its own bound of 10.0 ns.
 
 We ran the per-entry check on seed 1 of commit e50e447 (clk_sys reached 105.76
 MHz there). All 94,361 endpoints of the report were matched, 177 of them are
@@ -3730,16 +3736,14 @@ first). The gate-to-frame latency is 2,924 ns, 76 ns under the limit.
 
 Growth adds 4,270 LUT cells, 8 block RAMs and 8 multipliers, which are two
 lanes and the wider row ports of both tiles. Both columns hold every unit
-of the image. The grown image was synthesized and packed, not placed or
-routed, and the floorplan has sites for 24 lanes only. The top-level
-testbench runs the grown image against the model, with every DAC frame
-compared at the pins (``runs/tb_short/README.md``). The
-bit-exact model, the double reference and the model compiler are built at 13
-lanes, 26 rows and 30 columns, with rows 12 and 25 on the lone lane. The lone
-lane (``lane`` with its own row end) and a lane pair run bit for bit against
-the model in ``make lane-test`` (43,032 and 86,062 checks at commit 35d8db7),
-both slots at 30 columns included. A tile-level testbench with stand-in lanes
-checked the overrun rule and the step mode with the define set.
+of the image. The grown image is placed and routed with all 26 lanes
+locked (section Floorplan, ``runs/pnr``). The top-level testbench runs it
+against the model, with every DAC frame compared at the pins
+(``runs/tb_short/README.md``). The bit-exact model, the double reference and
+the model compiler are built at 13 lanes, 26 rows and 30 columns, with rows
+12 and 25 on the lone lane. The lone lane (``lane`` with its own row end) and
+a lane pair run bit for bit against the model in ``make lane-test`` (43,032
+and 86,062 checks at commit 35d8db7), both slots at 30 columns included.
 
 Area
 ----
@@ -3987,21 +3991,103 @@ and the capture side and the gate sampler below it. The register units that
 have a run take 1,000 LUT4 against the 1,200 planned, but their row is
 incomplete.
 
+Grown image
+~~~~~~~~~~~
+
+The grown image was measured the same way at commit 2f373ef. The lanes are
+counted from the lane runs of ``runs/lane_ooc`` (``-nowidelut``), twelve
+pairs of 2,796 LUT4 and two lone lanes of 1,792, and each tile from
+``tile`` less its stand-ins (six pairs of 57 LUT4 and a lone lane of 34,
+each synthesized alone). The customer's lane figure is taken for 26 lanes.
+
+.. list-table:: Units of the grown image against the customer's table, ``make ooc-units`` and ``make ooc-lane`` at commit 2f373ef
+   :header-rows: 1
+
+   * - Customer's unit
+     - Planned LUTs
+     - LUT4, CCU2C as two
+     - Units out of context
+   * - dot-product lanes (26)
+     - 33,800
+     - 37,136
+     - ``lane_pair`` 12 x 2,796, ``lane`` 2 x 1,792
+   * - tile sequencer, topology select, coupling (2)
+     - 3,600
+     - 10,900
+     - ``tile`` less stand-ins, 2 x 5,450
+   * - gate sampler and duty averaging
+     - 1,500
+     - 579
+     - ``gate_sampler``
+   * - DAC links, scaling, encoder emulation
+     - 1,500
+     - 2,402
+     - ``output_unit``
+   * - gigabit MAC and UDP bridge
+     - 3,000
+     - 5,209
+     - ``net_stack`` 2,256, ``udp_bridge`` 2,953
+   * - SDRAM controller, trigger, capture ring
+     - 2,500
+     - 1,714
+     - ``capture_core``
+   * - register bus, clocks, resets, health
+     - 1,200
+     - 1,000, in part
+     - as in the release table
+
+The rows add up to 58,940 LUT4. After packing, the grown image takes 62,173
+of 83,640 LUT cells (74 %), 50,694 flip-flops (61 %), 123 of 208 block RAMs
+and 114 of 156 multipliers (r121, commit 2f373ef), and synthesis gives
+58,432 LUT4 with a CCU2C as two. The plan carried about 54,600 LUTs, 128
+block RAMs and 114 multipliers after growth, so the image is about 3,800
+LUT4 (7 %) above it and 5 block RAMs below. The excess is in the tiles' own
+logic (10,900 against 3,600 in the customer's table) and the network side
+(5,209 against 3,000). The lanes take 37,136, which is 3,336 above the
+customer's 1,300 a lane and under the plan's 1,570 a lane (40,820).
+
 Floorplan
 ---------
 
 Each lane's four multipliers and four coefficient RAMs are locked to
-neighbouring sites, the multipliers in one multiplier row (Y = 10, 34 or 58)
-and the RAMs in the RAM row below it (Y = 22, 46 or 70), eight lanes to a row
-from left to right. Tile 0 takes the upper row and the left half of the
-middle one, tile 1 the right half of the middle row and the lower row, and
-the two lanes of a pair take neighbouring places in their row.
+neighbouring sites, the multipliers in one multiplier row and the RAMs in
+the RAM row below it, so the lane's logic lies in the twelve rows between
+them. The die has three multiplier rows (Y = 10, 34 and 58) and four RAM rows
+(Y = 22, 46, 70 and 82) of 52 sites each, and a lane takes four sites of
+each kind. The 26 lanes fill three bands with 9, 9 and 8 lanes, which uses
+104 of the 156 multipliers. Within a band the lanes are spread evenly over
+the width of the die, and the free sites between them are left to the
+other units. The two lanes of a pair
+take neighbouring places, and the lone lane of each tile is locked like any
+other lane.
+
+.. list-table:: Lane bands
+   :header-rows: 1
+
+   * - Band
+     - Multiplier row
+     - RAM row
+     - Lanes from left to right
+   * - upper
+     - 10
+     - 22
+     - tile 0 pairs 0 to 3, tile 0 lone lane
+   * - middle
+     - 34
+     - 46
+     - tile 0 pairs 4 and 5, tile 1 lone lane, tile 1 pairs 0 and 1
+   * - lower
+     - 58
+     - 70
+     - tile 1 pairs 2 to 5
+
 ``flow/floorplan.py`` applies this before placement and finds the lanes
-under their pair names. The lane logic is not
+under their pair and lone-lane names. No pair is split across two bands.
+The middle band's RAM row leaves its first eight sites free for the units by
+the RGMII pins, so its nine lanes share the other 44. The lane logic is not
 constrained, because the placer keeps it next to its blocks. Without the
 floorplan the placer spread one lane's multipliers over the whole die width
-and the design did not route (``runs/pnr``). The floorplan places 24 lanes,
-so the lone lane of each grown tile is not locked.
+and the design did not route (``runs/pnr``).
 
 The I/O floorplan is given by the pinout document: the network on the
 left, the SDRAM on the right, and the gates, DAC links, encoder and trip along
@@ -4010,44 +4096,52 @@ the bottom. PLL0 sits at its lower-left site, next to the oscillator pin.
 The block RAMs outside the lanes are placed by the same script, and the
 logic of their units follows them. Each tile's own RAMs (register, map,
 live-value and sine memories, seven a tile) take the free RAM sites nearest
-the centre of that tile's lane blocks. The four RAMs of the network stack and
-the bridge and the capture readout FIFO take the sites nearest the RGMII pins,
-and the middle band leaves its first eight RAM sites free for them. Left to
-the placer, the tile RAMs landed up to 50 rows from their logic and set the
-worst clk_sol paths, and a readout FIFO placed by the SDRAM pins drew the
-bridge's handshake across the die (``runs/pnr``, fourth and fifth rounds).
+the centre of that tile's lane blocks, which is near x = 56, y = 29 for tile
+0 and x = 73, y = 61 for tile 1. The four RAMs of the network stack and the
+bridge and the EBR of the capture readout FIFO take the reserved sites of
+the middle band by the RGMII pins.
 
-.. list-table:: Units in the placement
+.. list-table:: Units in the placement of the committed seed
    :header-rows: 1
 
    * - Unit
      - Where
      - Constrained by
    * - lanes
-     - the three multiplier and RAM bands, tile 0 above, tile 1 below
+     - the three bands, tile 0 above, tile 1 below
      - their multipliers and RAMs, locked
    * - tile logic (sequencer, registers, inputs, results)
-     - the middle of the die, between the bands
+     - tile 0 in the middle of the upper half, tile 1 to the right of the lower half
      - its seven RAMs, near the centre of its lane blocks
-   * - network stack, bridge, capture readout
+   * - network stack, bridge
      - the left edge by the RGMII and MDIO pins
-     - their five RAMs, by the RGMII pins
-   * - capture core and SDRAM controller
-     - the ring and the controller beside the bridge, the code FIFO's read side by the output unit
-     - nothing, it follows its readout FIFO and code FIFO, and its ring and buffer hold the worst clk_mem paths of the release run
-   * - output unit, gate sampler
-     - the middle, near the tiles' result ports
+     - their four RAMs, by the RGMII pins
+   * - capture unit
+     - beside the bridge, left of the centre, with the SDRAM pads on the right edge
+     - the readout FIFO's EBR, by the RGMII pins
+   * - output unit
+     - the middle, between the two tiles' result ports
+     - nothing
+   * - gate sampler
+     - the bottom, near the gate pins
      - nothing
 
-The picture in ``runs/pnr`` shows the placement of the release run coloured
-by unit. Region constraints for whole units were tried once and kept the
-placer from finishing its first iteration. The strict legaliser of nextpnr
-0.11 looks for a site in a window around the cell's solved position and only
-clamps that window to the region, so a cell solved far outside its region is
-tried many thousands of times before the window reaches it. The solver reset,
-which reaches about 8,700 flip-flops, is driven through a global buffer
-(DCCA), like the seven clocks, because in general routing it was the most
-congested net.
+The capture unit does not sit by the SDRAM pins. In the second round of the
+grown image its readout FIFO's EBR was placed by them, at the right end of
+the middle band. Only the EBR and the FIFO's clk_sys read side followed, the
+ring and the controller stayed by the bridge, and a readout handshake that
+crossed the die twice in one clk_sys cycle missed 125 MHz on every seed (100.8
+to 117.1 MHz). The EBR went back by the RGMII pins (``runs/pnr``).
+
+The picture in ``runs/pnr`` shows the placement of the committed seed
+coloured by unit. Region constraints for whole units were tried once and kept
+the placer from finishing its first iteration. The strict legaliser of
+nextpnr 0.11 looks for a site in a window around the cell's solved position
+and only clamps that window to the region, so a cell solved far outside its
+region is tried many thousands of times before the window reaches it. The
+solver reset, which reaches about 8,700 flip-flops, is driven through a
+global buffer (DCCA), like the seven clocks, because in general routing it
+was the most congested net.
 
 Figures that disagree
 ---------------------

@@ -76,8 +76,10 @@ print(f"floorplan: {locked} blocks locked")
 # register, map and live-value memories) go to the free sites nearest the
 # centre of its lane blocks. The analytical placer then pulls the logic of
 # each unit towards its RAMs. Left free, the tile RAMs landed up to 50 rows
-# from their logic, and the readout FIFO, once placed by the SDRAM pins, put
-# its clk_sys handshake with the bridge across the die.
+# from their logic. A readout FIFO placed by the SDRAM pins took only its
+# clk_sys read side to the right edge, while the rest of the capture unit
+# stayed by the bridge, and the readout request crossed the die and back in
+# one clk_sys cycle.
 #
 # Region constraints would say the first of these directly, but the strict
 # legaliser of nextpnr 0.11 looks for a site around the solver's position of

@@ -1,17 +1,211 @@
 # Whole design, place and route
 
-The whole image with every unit (`lunette_top`: both tiles with 24 lanes in
-12 pairs, the gate sampler, the output unit with the encoder, the network
-stack, the UDP bridge with its posted path into clk_sol, the capture unit
-with the SDRAM controller, clocks, resets and safety) was synthesized with
+The whole image with every unit (`lunette_top`: both tiles, the gate
+sampler, the output unit with the encoder, the network stack, the UDP bridge
+with its posted path into clk_sol, the capture unit with the SDRAM
+controller, clocks, resets and safety) is synthesized with
 `synth_ecp5 -nowidelut` and placed and routed with nextpnr-ecp5 0.11 for the
 LFE5U-85F, speed grade 7, CABGA554, with the committed LPF, the default
 placer, router1 and the floorplan of `flow/floorplan.py`, four seeds side
-by side with two threads each. No run used `--timing-allow-fail` or an
-allow-unconstrained option. `tools/timing_report.py` checked every report
-against the clock targets, hold and the crossing bounds of
-`flow/crossings.toml`. The reports themselves stay outside the repository,
-and this record carries their figures and a few lines of each.
+by side with two threads each (`make -j4 seeds`). No run used
+`--timing-allow-fail` or an allow-unconstrained option.
+`tools/timing_report.py` checked every report against the clock targets,
+hold and the crossing bounds of `flow/crossings.toml`. The reports stay
+outside the repository, and this record carries their figures and a few
+lines of each.
+
+Release 2.0 grows each tile to 13 lanes, six pairs and a lone lane, so the
+image holds 26 lanes. Its rounds come first. The rounds of release 1.0, with
+12 lanes a tile in six pairs, follow from the release round on.
+
+## Grown image, third round (r121 to r124), commit 2f373ef
+
+The readout FIFO's EBR is back by the RGMII pins, so the floorplan is that
+of the first round again. The capture readout side gives the bridge its
+ready and available flags from flip-flops, the bridge steps its packet count
+from precomputed copies, and the capture FIFO keeps its reserved count as a
+register (`runs/ooc_units`). The second round's RTL changes stay. A third
+round at aedfc40 was stopped during synthesis to take the FIFO change, and
+never placed.
+
+Every seed met every clock, hold and every crossing bound, so the committed
+seed and the three others pass. The committed seed has 6.5 % on clk_sys and
+26 % on clk_mem, but only 2.0 % on clk_sol, short of the 5 % aim.
+
+| Clock | Target MHz | Seed 1 (r121) | Seed 2 (r122) | Seed 3 (r123) | Seed 4 (r124) |
+|---|---|---|---|---|---|
+| clk_sol | 75 | 76.52 | 80.63 | 82.49 | 84.20 |
+| clk_sys and clk_sys90 | 125 | 133.07 | 135.54 | 133.62 | 134.55 |
+| clk_mem and clk_mem_pin | 100 | 126.31 | 122.00 | 126.86 | 126.49 |
+| clk_dac | 50 | 122.93 | 116.21 | 123.61 | 133.56 |
+| clk_rx (RGMII RXC) | 125 | 193.87 | 188.57 | 169.52 | 184.57 |
+| worst hold slack, ns | | +0.464 | +0.471 | +0.237 | +0.471 |
+| crossing paths over their bound | | 0 | 0 | 0 | 0 |
+| verdict of `tools/timing_report.py` | | pass | pass | pass | pass |
+
+The committed seed against the first round and the release round:
+
+| Clock | Release, r91 | First round, r101 | Third round, r121 |
+|---|---|---|---|
+| clk_sol | 90.22 | 85.03 | 76.52 |
+| clk_sys | 126.09 | 130.94 | 133.07 |
+| clk_mem | 112.51 | 103.97 | 126.31 |
+| clk_dac | 122.97 | 124.67 | 122.93 |
+| clk_rx | 201.01 | 198.97 | 193.87 |
+
+clk_mem rose from 104 to 120 MHz in the first round to 122 to 127 MHz,
+from the decoded capture registers, and clk_sys now lies between 133 and 136
+MHz on every seed. After packing the image
+uses 62,173 of 83,640 LUT cells (74 %), 50,694 flip-flops (61 %), 123
+block RAMs, 114 multipliers and 8 global buffers. The worst clk_sol path of
+every seed is still the live-value request: from the input table index
+through the tile's input table and the live slot lookup into the address of
+a live-value RAM, nine LUTs with 10.55 ns of routing on the committed seed,
+whose last hop goes to a RAM 16 rows from the logic. Each tile now has its own index register, so
+the path stays in one tile. On clk_sys the leading paths are the `CONTROL`
+refusal into the reset hold counters and into the bus response (seeds 1 and
+3), the posted crossing's failure flag into the bus response (seed 2) and a
+bridge fence into its response RAM (seed 4).
+
+```
+r121 clk_sol 13.07 ns (10.55 routing) u_tile0.inputs.config_index (58,50) -> input table (51,47) -> live slot (40,30) -> u_tile0.registers.live_memory_a (53,46)
+r121 clk_sys 7.52 ns (5.39 routing)  u_safety.clear_crossing.dst_up_sync (37,67) -> u_bus_stage.down_rsp (33,66)
+r123 clk_sys 7.48 ns (5.57 routing)  u_safety.clear_crossing.dst_up_sync (35,69) -> CONTROL refusal -> u_rst_mem hold counter (32,55)
+r122 clk_mem 8.20 ns (5.80 routing)  u_capture.u_core.u_readout_fifo.write_bin (25,52) -> EBR write enable (13,46)
+```
+
+The `CONTROL` refusal path is the one that the release round named. Its fix
+belongs to the system registers and is not in this netlist. The clk_sol
+margin of the committed seed moved from 13.4 % in the first round to 2.0 %
+here on the same path, so it is placement noise on a path that ends at a
+RAM away from its logic, and the live slot lookup in front of the RAM
+address is what a fix would take off. No round with that fix was run.
+
+![placement of r121 by unit](placement.png)
+
+The picture (`tools/placement_picture.py --units` over the placement dump of
+r121, the committed seed, from `flow/placement_dump.py`) gives each tile of
+the die the colour of the unit with most cells in it: lanes dark blue, tile
+logic light blue, network stack and bridge green, posted crossing light
+green, capture orange, output unit with the encoder purple, gate sampler
+red, clocks, resets, system registers and safety grey. The white rows are
+the multiplier and block RAM rows. Tile 0's logic sits in the middle of the
+upper half, tile 1's to the right of the lower half, the capture unit
+beside the bridge and the sampler by the gate pins at the bottom.
+
+## Grown image, second round (r111 to r114), commit ea10a65
+
+This round made the changes that the first round's paths named. The capture
+registers decode the copied request address into one flag per register in
+the cycle after the copy, and an access starts a cycle later, so the
+response is an AND-OR of flags. The tile registers keep `COLUMNS` below 13
+as a flag that a reset sets and a `COLUMNS` write clears. Each tile keeps
+its own input table index (a keep attribute, and the netlist now has
+`u_tile0.inputs.config_index` and `u_tile1.inputs.config_index`). The
+floorplan also tried the capture unit by the right edge: the readout FIFO's
+EBR took the last two RAM sites of the middle band, level with the centre of
+the SDRAM pins.
+
+clk_mem rose to 111 to 117 MHz, and the capture register path left the
+worst paths. clk_sys failed on every seed, so no seed of this round passes.
+
+| Clock | Target MHz | Seed 1 (r111) | Seed 2 (r112) | Seed 3 (r113) | Seed 4 (r114) |
+|---|---|---|---|---|---|
+| clk_sol | 75 | 84.35 | 81.08 | 83.95 | 83.64 |
+| clk_sys and clk_sys90 | 125 | 104.33, missed | 100.83, missed | 109.76, missed | 117.05, missed |
+| clk_mem and clk_mem_pin | 100 | 116.52 | 114.09 | 110.99 | 115.11 |
+| clk_dac | 50 | 136.69 | 128.44 | 126.02 | 132.80 |
+| clk_rx (RGMII RXC) | 125 | 169.38 | 189.90 | 177.71 | 184.50 |
+| worst hold slack, ns | | +0.237 | +0.237 | +0.237 | +0.464 |
+| crossing paths over their bound | | 0 | 0 | 0 | 0 |
+| verdict of `tools/timing_report.py` | | fail | fail | fail | fail |
+
+Only the EBR and the FIFO's clk_sys read side went to the right edge. The
+ring, the buffer and most of the SDRAM controller stayed by the bridge,
+held there by the code FIFO and the register crossing. The worst clk_sys
+path of every seed runs from a bridge register to a LUT of the readout side
+by the EBR and back into the bridge, where synthesis had merged the
+readout request handshake of the two sides.
+
+```
+r111 clk_sys 9.59 ns (8.71 routing)  u_bridge (36,51) -> readout request LUT (105,54) -> u_bridge (30,53)
+r112 clk_sys 9.92 ns (9.04 routing)  u_bridge (31,47) -> readout request LUT (101,55) -> u_bridge (23,49)
+r111 clk_mem 8.58 ns (6.87 routing)  u_capture.u_core.u_ctrl.first_word (122,50) -> (51,50)
+r112 clk_sol 12.33 ns (10.00 routing) u_tile1.registers.req_addr (65,91) -> access_error (61,57) -> live_dirty (68,92)
+```
+
+The third round puts the readout FIFO's EBR back by the RGMII pins and
+keeps the other changes. The capture readout side now gives the bridge its
+ready and available flags from flip-flops, so that a handshake between the
+two sides cannot cross the die twice, wherever they are placed.
+
+## Grown image, first round (r101 to r104), RTL of e4e23bd
+
+A baseline round of the grown image at 9f0ae4f (r100) stopped after
+synthesis. `tools/check_copies.py` still counted 12 lanes a tile, so it
+failed the netlist on the thirteenth column control copy and no seed was
+placed. The check now reads the lane count from `rtl/lunette_pkg.sv`
+(bed76fa), and this round is the first placement of the grown image. It
+keeps the floorplan of 9f0ae4f, which locks the 26 lanes in the three bands
+(9, 9 and 8 lanes) with the lone lane of tile 0 at the right end of the
+upper band and that of tile 1 between the two tiles in the middle band.
+
+The netlist also carries the fixes that the release round and the
+out-of-context runs named (`runs/ooc_units`). The network transmitter takes
+its own copy of `IP_ADDRESS` at the start of a frame, so the header
+multiplexer no longer reaches into the system registers (seed 2's path in
+the release round). The frame buffer reader rounds a frame start at the
+descriptor take and issues its fetches on the queue count. Both capture
+FIFOs are read through a fetch queue, the readout FIFO from its EBR output
+register. The tile registers take their data checks with the request.
+
+Every seed met every clock, hold and every crossing bound, so the committed
+seed and the three others pass. The committed seed misses the 5 % aim on
+clk_sys (4.8 %) and clk_mem (4.0 %).
+
+| Clock | Target MHz | Seed 1 (r101) | Seed 2 (r102) | Seed 3 (r103) | Seed 4 (r104) |
+|---|---|---|---|---|---|
+| clk_sol | 75 | 85.03 | 84.12 | 78.65 | 82.58 |
+| clk_sys and clk_sys90 | 125 | 130.94 | 133.51 | 134.26 | 127.21 |
+| clk_mem and clk_mem_pin | 100 | 103.97 | 107.91 | 119.73 | 105.94 |
+| clk_dac | 50 | 124.67 | 114.47 | 125.44 | 121.27 |
+| clk_rx (RGMII RXC) | 125 | 198.97 | 187.83 | 200.12 | 182.08 |
+| worst hold slack, ns | | +0.237 | +0.237 | +0.462 | +0.462 |
+| crossing paths over their bound | | 0 | 0 | 0 | 0 |
+| verdict of `tools/timing_report.py` | | pass | pass | pass | pass |
+
+Against the release round on the committed seed, clk_sol fell from 90.22 to
+85.03 MHz with two more lanes, clk_sys rose from 126.09 to 130.94 MHz, and
+clk_mem went from 112.51 to 103.97 MHz. After packing the image uses 62,239
+of 83,640 LUT cells (74 %), 50,647 flip-flops (61 %), 123 block RAMs, 114
+multipliers and 8 global buffers, the same on every seed.
+
+The worst clk_sol path of seeds 1, 2 and 3 runs from the input table index
+of the input former through the tile's input table and the live-value
+request into the address of a live-value block RAM. On seeds 1 and 2 the
+index register is tile 1's, and the RAM is tile 0's. Both tiles compute the
+same index from the timebase, and synthesis merged the two registers, so
+one register drives the input tables of both tiles. On seed 3 the path
+stays in tile 1, but the RAM was given a site in row 46 while the tile's
+logic sat by row 80. Seed 4's path is the `COLUMNS` compare in front of the
+refusal of a `RUN` write.
+
+```
+r101 clk_sol 11.76 ns (9.24 routing) u_tile1.inputs.config_index (57,61) -> (51,37) -> u_tile0.registers.live_memory_b (69,22)
+r103 clk_sol 12.72 ns (10.61 routing) u_tile1.inputs.config_index (63,53) -> (87,83) -> u_tile1.registers.live_memory_b (78,46)
+r104 clk_sol 12.11 ns (9.14 routing) u_tile1.registers.columns (86,72) -> access_error -> live_dirty (89,87)
+r101 clk_mem 9.62 ns (7.08 routing)  u_capture.u_core.u_ring.request_address (29,60) -> u_ring.reg_rsp (42,51)
+r101 clk_sys 7.64 ns (5.20 routing)  u_bridge.word_is_last (11,77) -> u_bridge.packet_read_address (9,68)
+r102 clk_sys 7.49 ns (5.57 routing)  status synchronizer (32,50) -> CONTROL refusal -> u_rst_net hold counter (22,45)
+```
+
+The worst clk_mem path of every seed is the capture registers' read
+multiplexer, ten levels from the copied request address to the response.
+On clk_sys the bridge's packet read address (seeds 1 and 3) and the
+`CONTROL` refusal into the reset hold counters (seed 2) lead, each with
+margin. The second round takes the capture address decode a cycle ahead,
+keeps a config index in each tile, keeps the `COLUMNS` floor as a flag, and
+moves the capture readout FIFO's EBR to the SDRAM side.
 
 ## Release round, RTL of 7a374b2 (r91 to r94)
 
@@ -61,18 +255,7 @@ A registered copy of `IP_ADDRESS` inside the transmitter would keep the
 header multiplexer in the stack. It is not made, because the committed seed
 and two others meet every clock at this RTL.
 
-![placement of r91 by unit](placement.png)
-
-The picture (`tools/placement_picture.py --units` over the placement dump of
-r91, the committed seed, from `flow/placement_dump.py`) gives each tile of
-the die the colour of the unit with most cells in it: lanes dark blue, tile
-logic light blue, network stack and bridge green, posted crossing light
-green, capture orange, output unit with the encoder purple, gate sampler
-red, clocks, resets, system registers and safety grey. The white rows are
-the multiplier and block RAM rows that hold the lane blocks. The capture
-unit's tiles (orange) form two groups, one by the network stack and one by
-the output unit, which the code FIFO's writer and the buffer's registers
-join.
+The release round's picture of r91 is replaced by that of r121 above.
 
 ## Sixth round, registered bus response, MDIO strobes, capture buffer (r81 to r84)
 
@@ -512,6 +695,10 @@ The placement estimates before routing, in MHz:
 | clk_rx | 125 | 195.5 | 160.0 |
 
 ## Not checked
+
+The `CONTROL` refusal path that the release round named is not changed in
+the netlists of the grown rounds, so the effect of its fix on timing is not
+measured here.
 
 nextpnr gives no pad timing on this device, so the pin paths are covered by
 the interface budgets of the specification (section Interface timing), whose
