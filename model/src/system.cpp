@@ -320,6 +320,7 @@ void System::raise_tile_fault(int t, unsigned first_bit) {
 void System::initial_step(int t) {
   Tile& tile = tiles_[t];
   bool fault = false;
+  std::copy(std::begin(tile.row), std::end(tile.row), std::begin(tile.earlier_row));
   for (int r = 0; r < kRows; r++) {
     int lane = r % kLanes;
     unsigned slot = unsigned(r / kLanes);
@@ -335,6 +336,7 @@ void System::initial_step(int t) {
   }
   if (fault) raise_tile_fault(t, kArithmetic0);
   if (tile.columns > kColumnLimit) raise_tile_fault(t, kOverrun0);
+  bool was_late = tile.late;
   tile.late = tile.columns > kColumnLimit;
 
   for (int g = 0; g < kGroups; g++)
@@ -342,7 +344,7 @@ void System::initial_step(int t) {
   tile.topology = 0;
   tile.phase = 0;
   std::fill(std::begin(tile.input_value), std::end(tile.input_value), 0u);
-  tile.exported = row_value(tile.row, tile.export_row);
+  update_export(tile, was_late);
 }
 
 void System::solve_step(int t, const LegCount counts[kLegs],
@@ -353,7 +355,8 @@ void System::solve_step(int t, const LegCount counts[kLegs],
   static const LegCount idle;
 
   // the previous solve's last results are still missing
-  if (tile.late) raise_tile_fault(t, kOverrun0);
+  const bool was_late = tile.late;
+  if (was_late) raise_tile_fault(t, kOverrun0);
 
   // switch groups
   GroupConfig groups[kGroups];
@@ -403,7 +406,11 @@ void System::solve_step(int t, const LegCount counts[kLegs],
         a = other_export;
         break;
       case 2:
-        a = row_value(previous, a_index);
+        // input 0 is sampled at the edge that writes the late slot-2 rows
+        a = row_value(i == 0 && was_late && a_index >= unsigned(kLanes)
+                          ? tile.earlier_row
+                          : previous,
+                      a_index);
         break;
       default:
         break;
@@ -440,11 +447,17 @@ void System::solve_step(int t, const LegCount counts[kLegs],
   if (tile.columns > kColumnLimit) raise_tile_fault(t, kOverrun0);
   tile.late = tile.columns > kColumnLimit;
 
-  uint32_t operand[kColumnSlots];
+  // After a late solve its slot-2 rows are written at the edge that ends
+  // cycle OUT_START + 1, so slot-1 columns 0 to 3 still sample the slot-2
+  // rows of the solve before it.
+  uint32_t operand[2][kColumnSlots];
   for (unsigned c = 0; c < columns; c++) {
     uint32_t source = tile.column[c];
-    operand[c] = (source & 0x20) ? tile.input_value[source & 7]
-                                 : row_value(previous, source & 31);
+    unsigned row = source & 31;
+    operand[1][c] = (source & 0x20) ? tile.input_value[source & 7]
+                                    : row_value(previous, row);
+    bool stale = was_late && !(source & 0x20) && c < kLateColumns && row >= unsigned(kLanes);
+    operand[0][c] = stale ? row_value(tile.earlier_row, row) : operand[1][c];
   }
 
   uint32_t next[kRows];
@@ -456,17 +469,29 @@ void System::solve_step(int t, const LegCount counts[kLegs],
     for (unsigned c = 0; c < columns; c++)
       lane_accumulator.add(
           scheduled_read(t, lane, coefficient_word(tile.topology, slot, c)),
-          operand[c]);
+          operand[slot][c]);
     RowResult result = lane_accumulator.finish(tile.row_mode[r]);
     next[r] = result.result;
     tile.preload[r] = result.preload;
     fault = fault || result.fault;
   }
+  std::copy(std::begin(tile.row), std::end(tile.row), std::begin(tile.earlier_row));
   std::copy(next, next + kRows, tile.row);
   if (fault) raise_tile_fault(t, kArithmetic0);
 
-  tile.exported = row_value(tile.row, tile.export_row);
+  update_export(tile, was_late);
   tile.phase += tile.phase_step;
+}
+
+// The export register takes the export row at OUT_START only when a solve
+// has completed since the last export. A late solve completes after that
+// cycle, so it is exported one step later, and a slot-2 export row then
+// still holds the solve before it.
+void System::update_export(Tile& tile, bool was_late) {
+  if (tile.late && !was_late) return;
+  const uint32_t* rows =
+      tile.late && tile.export_row >= unsigned(kLanes) ? tile.earlier_row : tile.row;
+  tile.exported = row_value(rows, tile.export_row);
 }
 
 StepOutputs System::step(const LegCount counts[kLegs]) {
@@ -488,6 +513,8 @@ StepOutputs System::step(const LegCount counts[kLegs]) {
   for (int t = 0; t < kTiles; t++) {
     Tile& tile = tiles_[t];
     if (!tile.run) {
+      // a late solve still completes and is exported in the next step
+      if (tile.late) tile.exported = row_value(tile.row, tile.export_row);
       tile.active = false;
       tile.restart = false;
       tile.late = false;

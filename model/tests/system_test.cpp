@@ -514,3 +514,53 @@ TEST(solver_reset_keeps_coefficients) {
   write(system, reg::kControl, 1u << kClearTrip);
   CHECK(!step(system).trip);
 }
+
+TEST(rows_and_export_after_a_late_solve) {
+  System system;
+  const int counter = kLanes;
+  write(system, T0 + reg::kColumns, 13);
+  write(system, T0 + reg::column(0), 0x20);
+  write(system, T0 + reg::column(1), 0x21);
+  write(system, T0 + reg::column(2), uint32_t(counter));
+  write(system, T0 + reg::input(0), input_config(2, unsigned(counter), 0));
+  write(system, T0 + reg::input(1), input_config(0, 0, 0));
+  write(system, T0 + reg::kExport, uint32_t(counter));
+  write(system, T0 + reg::row_mode(counter), kKeepState);
+  coefficient(system, T0, counter, 0, 1, 1.0f);
+  coefficient(system, T0, 1, 0, 2, 1.0f);
+  coefficient(system, T0, counter + 1, 0, 2, 1.0f);
+  coefficient(system, T0, 2, 0, 0, 1.0f);
+  write(system, T0 + reg::live(0), f(1.0f));
+  write(system, T0 + reg::kRun, 1);
+  write(system, reg::kControl, 1u << kCommit);
+
+  // the counter row gains 1 every solve
+  step(system);
+  for (int k = 1; k <= 3; k++) {
+    StepOutputs out = step(system);
+    CHECK(row(out, 0, counter) == float(k));
+    CHECK(row(out, 0, 1) == float(k - 1));
+    CHECK(row(out, 0, 2) == float(k - 1));
+    CHECK(to_float(system.tile(0).exported) == float(k));
+  }
+
+  // two late solves, counter 4 and 5: the export holds, then lags one solve
+  write(system, T0 + reg::kColumns, 31);
+  step(system);
+  CHECK(to_float(system.tile(0).exported) == 3.0f);
+  StepOutputs out = step(system);
+  CHECK(row(out, 0, counter) == 5.0f);
+  CHECK(row(out, 0, 1) == 3.0f);
+  CHECK(row(out, 0, counter + 1) == 4.0f);
+  CHECK(to_float(system.tile(0).exported) == 4.0f);
+  write(system, T0 + reg::kColumns, 13);
+
+  // the solve after a late one reads its slot-2 rows early in slot-1 columns
+  // 0 to 3 and input 0 as they stood before it, and in slot 2 as written
+  out = step(system);
+  CHECK(row(out, 0, counter) == 6.0f);
+  CHECK(row(out, 0, 1) == 4.0f);
+  CHECK(row(out, 0, counter + 1) == 5.0f);
+  CHECK(row(out, 0, 2) == 4.0f);
+  CHECK(to_float(system.tile(0).exported) == 6.0f);
+}

@@ -22,6 +22,8 @@ constexpr int kChannels = 16;
 constexpr int kMapKeys = 256;
 constexpr int kColumnSlots = 32;
 constexpr unsigned kColumnLimit = 30;
+// slot-1 columns that sample their row before the late slot-2 results of a C = 31 solve land
+constexpr unsigned kLateColumns = 4;
 constexpr int kCoefficientWords = 2048;
 constexpr int kLaneLatency = 14;
 constexpr int kStepCycles = 75;
@@ -328,6 +330,8 @@ struct Tile {
   uint32_t status = 0;
   // this step's solve had more columns than C_max, so its last results come late
   bool late = false;
+  // rows before the latest solve, whose slot-2 part the first readers after a late solve still see
+  uint32_t earlier_row[kRows] = {};
 };
 
 class System {
@@ -355,6 +359,7 @@ class System {
   void control(uint32_t data);
   void reset_solver();
   void initial_step(int t);
+  void update_export(Tile& tile, bool was_late);
   void solve_step(int t, const LegCount counts[kLegs], uint32_t other_export);
   uint32_t scheduled_read(int t, int lane, uint32_t word);
   void raise_tile_fault(int t, unsigned first_bit);
