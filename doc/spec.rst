@@ -2849,6 +2849,62 @@ raises it again. The model raises it in the same two steps. After growth the
 previous solve ends in cycle 5, so the check for missing results is in
 cycle 7.
 
+Late results
+~~~~~~~~~~~~
+
+A solve of 31 columns is not cut short. The tile keeps every result and its
+preload, and the rows of the next solve start from them, whether the trip is
+still asserted or has been cleared. Only the time at which the slot-2 rows
+arrive differs. They are written at the edge that ends cycle 7 of the next
+step, two edges later than after a 30-column solve, so the readers of the
+next solve that sample before that edge still see the slot-2 rows of the
+solve before the late one.
+
+.. list-table:: Rows seen by the solve after a late one
+   :header-rows: 1
+
+   * - Reader
+     - Sampled at the edge that ends
+     - Slot-2 rows seen
+   * - slot-1 columns 0 to 3
+     - cycles 4 to 7
+     - of the solve before the late one
+   * - input 0, when it reads a row
+     - cycle 7
+     - of the solve before the late one
+   * - slot-1 columns 4 and up, slot-2 columns, inputs 1 to 7
+     - cycle 8 or later
+     - of the late solve
+   * - export register (``OUT_START``)
+     - cycle 6
+     - see below
+
+Slot-1 rows are staged within the late solve's own step, so every reader sees
+the new ones. The export register takes the export row only when a solve has
+completed since the previous export, and a late solve completes after
+``OUT_START``. In the step after the first late solve the export therefore
+holds the value of the solve before it. While solves stay late, each export
+is taken one step later than normal, with a slot-2 export row from the solve
+before the last and a slot-1 export row from the last. A tile halted after a
+late solve still exports it in the following step. For example, with tile 1
+of ``back_to_back`` at ``C = 31`` for several steps, tile 0 receives each of
+tile 1's exports one step late, and this alone shifts the plant states by a
+few units in the last place.
+
+The model follows these rules, so after the trip is cleared and ``COLUMNS``
+is restored the states continue bit for bit from the rows the tile holds. The
+DAC channels read slot-2 rows at ``OUT_START + n`` and may see old ones too,
+but the codes of a late solve are never sent, because the steps that solve
+and read them both raise the overrun. The ``overrun_in_step`` scenario of the
+top-level testbench matched every frame of the 300 steps after the restore
+(``Vtb_top --scenario overrun_in_step``, commit 0c9ef2a). It exercises the
+export rule with a slot-2 export row only. The column and input rules were
+compared against the tile's row results once, with a temporary change of
+that scenario that made column 2 and input 0 of tile 1 read row 13 during
+the late solves. A slot-1 export row during late solves and a halt after a
+late solve follow from the RTL and have not been simulated. The model's unit
+test ``rows_and_export_after_a_late_solve`` holds the model to the rules.
+
 Lost PHY clock
 ~~~~~~~~~~~~~~
 
