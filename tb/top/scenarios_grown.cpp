@@ -365,8 +365,8 @@ void overrun_in_step(Bench& bench, const Options&) {
   check.expect((fault & (1u << (lunette::kOverrun0 + 1))) != 0, format("FAULT %03X without the tile 1 overrun", fault));
 
   // The column count is restored and the trip cleared. The run after it
-  // has a fixed length, so that the short and the long run both reach the
-  // first frame that differs from the model, about 50 steps after the clear.
+  // has a fixed length, so that the short and the long run compare the
+  // same 300 steps, in which the states carry the late solves' rows.
   if (!bench.send({{address, columns_of(data, 1)}}, "COLUMNS restored")) return;
   bench.run_steps(2);
   if (!bench.clear_trip()) return;
