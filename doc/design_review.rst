@@ -383,27 +383,27 @@ words with column 31 of topology 0 left for the initial values, and a row of
    * - W1
      - The rule ``n1 >= 2`` is nowhere enforced. With column 1 reading row 25 (``n1 = 1``) and row 10, a slot-1 row, reading column 1 alone, column 1 samples row 25 at the edge that ends cycle 5, which is the edge that writes the slot-2 results. Row 10 of the solve of step 461 is then 30, row 25 of the solve before the last, where the rule that every column reads the previous solve gives 32. The slot-2 pass reads the same column 30 cycles later and gets 32, so one column holds two values in one solve. The tile takes any ``COLUMN`` table, and the model compiler at this commit places the slot-1 states first without a check, so a tile whose slot 1 holds twelve sense and output rows and one state gets ``n1 = 1`` (with no slot-1 state, column 0 reads a slot-2 row one edge before it is written).
      - moderate
-     - Not fixed. The model compiler stops with a layout error when ``n1 < 2``, or places zero-coefficient columns reading row 0 ahead of the slot-2 state columns. Such a tile holds at most 14 states, so the padding fits in 30 columns.
-     - review bench ``n1_one_reads_older_row`` (7 solves, shows the hazard). Proposed: a compiler unit test whose slot 1 holds twelve sense rows, and a top-level scenario with slot-2 rows at state column ``n1 = 2``
-     - open
+     - Fixed. The model compiler refuses a column below 2 that reads a slot-2 row (rule C3 of the specification's hazard table).
+     - review bench ``n1_one_reads_older_row`` (shows the hazard on the RTL), compiler rule test ``tests/test_compiler_rules.py`` with its bad description for C3, and the top-level scenario ``slot2_column_two`` (a slot-2 row read at column 2, one edge after its last result, bit for bit)
+     - fixed, passing in ``make test``
    * - W2
      - The interface document still describes tiles of 12 lanes and 28 columns. A ``GROUP[g].CONFIG`` naming row 12 is documented as refused and the grown tile takes it (the bench's sense row is row 12). A coefficient of lane 12 is documented as unmapped and is written and read back. Rows 24 and 25 are documented as reading +0.0 and ``ROW_MODE[24]`` and ``[25]`` as unmapped, and the grown tile uses all of them. ``COLUMNS`` of 29 or 30 is documented to set the overrun fault and runs without one. The top-level scenario ``columns_running`` writes 29 and expects a trip in the next step, so it fails against the grown image.
      - moderate
-     - Not fixed. The interface document gives 13 lanes, rows 0 to 25, sense rows 0 to 12, lanes 0 to 12, room for 30 columns and an overrun above 30, and ``columns_running`` writes 31.
-     - review bench ``lone_lane_read_back``, ``access_lane_13_unmapped``, ``no_overrun`` (588 running tile steps, most with 30 columns) and ``overrun_twice`` at 31. ``columns_running`` once it writes 31
-     - open
+     - Fixed. The interface document gives 13 lanes, rows 0 to 25, sense rows 0 to 12, lanes 0 to 12, room for 30 columns and an overrun above 30, and ``columns_running`` writes ``kColumnLimit + 1``, which is 31.
+     - review bench ``lone_lane_read_back``, ``access_lane_13_unmapped``, ``no_overrun`` and ``overrun_twice``, the interface check against the RTL decode in ``make lint``, and ``columns_running`` in ``make tb-short``
+     - fixed, passing in ``make test``
    * - W3
      - The specification's section Fixed offsets says that the grown bank is written at 280 ns and captured at clk_dac 16 (320 ns), exactly two clk_dac cycles later, and that the frame ends 140 ns before the step, and the hazard table gives 280 ns and 320 ns. The RTL writes the bank at the edge that ends cycle 21 (293.3 ns) and captures it at the edge that starts clk_dac 17 (340 ns), 46.7 ns later, and the frame sync rises at clk_dac 44 (880 ns), 120 ns before the step ends. A capture at clk_dac 16, as the text has it, would come 26.7 ns after the write and break the two-cycle rule. The release figures of the same paragraph are wrong too: the bank is written at 240 ns, 40 ns or exactly two clk_dac cycles before its capture.
      - minor
-     - Not fixed. The paragraph and the hazard table give 240 ns and 280 ns for the release, 293.3 ns and 340 ns (46.7 ns) after growth, and 120 ns. The schedule and latency tables already agree with the RTL.
+     - Fixed. The section Fixed offsets and the hazard table give 240 ns and 280 ns for the release, 293.3 ns and 340 ns (46.7 ns) after growth, and a frame end 120 ns before the step.
      - review bench ``bank_to_capture`` (46.7 ns on 478 steps) and ``frame_sync`` (low from clk_dac 18 to 44 in 996 group frames)
-     - open
+     - corrected
    * - W4
      - Other text still describes the release. The specification says that the grown tile is built by defining ``LUNETTE_GROWN`` and by ``make grown``, but the package fixes 13 lanes and 30 columns and no such target exists. It says that a fanout register serves a group of three lanes, but the sequencer builds four groups of ``ceil(13 / 4) = 4`` lanes, so three group registers drive four lanes each and the fourth drives the lone lane alone. It says that a source row or input row of 24 or more reads as +0.0, where the RTL has 26. In the RTL comments, input 7 leaves the multiplier in cycle 19 (it is 21) and the service port serves input rows from the cycle after ``COUNT_VALID`` (it is from ``INPUT_FETCH``, cycle 6).
      - minor
-     - Not fixed. The text and comments follow the RTL. The grown image has not been placed, so whether the column path from a group register to four lanes closes at clk_sol is not known.
+     - Fixed in the text and the comments. The grown image is placed and routed (``runs/pnr``), and the column path from a group register to its four lanes meets clk_sol on every seed there.
      - reading only
-     - open
+     - corrected
    * - W5
      - The last result of a 30-column solve is written at the edge that ends cycle 5. The export reads it at the edge that ends cycle 6, the first DAC row read (channels 0 and 8) at the same edge, input rows at the edge that ends cycle 7, and the overrun check looks in cycle 7. Every one of them sees the new rows. The copy at the boundary takes only the slot-1 rows, which are final from the edge that ends cycle 50.
      - none

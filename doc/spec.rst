@@ -14,8 +14,8 @@ This document fixes every rule that the bit-exact model (``model/``) and the
 RTL (``rtl/``) must share, and the timing that the testbench checks. Port,
 register and packet layouts are in the interface document. Where a column is
 headed "after growth", it gives the configuration of 13 lanes per tile, which
-the same RTL builds when ``LUNETTE_GROWN`` is defined (section Grown
-configuration).
+is the image of release 2.0 and the only one the RTL builds (section Grown
+configuration). The release column gives the 12-lane image of release 1.0.
 
 Sizes
 -----
@@ -148,7 +148,7 @@ The solve of window ``k`` runs in step ``k + 1`` and its codes go out in step
 A column is issued 3 cycles before it reaches the lanes. In the first of
 these cycles the column table is read, in the second the row operand is
 sampled from the previous solve's rows, and in the third an input operand is
-read and the column passes a fanout register, one per group of three lanes,
+read and the column passes a fanout register, one per group of up to four lanes,
 together with the coefficient address ``{topology, slot, column}``. Every lane
 of a tile reads the same column in the same cycle.
 
@@ -180,7 +180,7 @@ of a tile reads the same column in the same cycle.
      - cycle 5
      - same
    * - column ``c`` issued, row operand sampled, input operand read, fanout to the lanes
-     - ``c + 3``, ``c + 4``, ``c + 5`` and ``c + 6`` (a register per group of three lanes, then one per lane)
+     - ``c + 3``, ``c + 4``, ``c + 5`` and ``c + 6`` (a register per group of up to four lanes, then one per lane)
      - same
    * - input ``i`` fetched
      - ``4 + i``
@@ -275,10 +275,10 @@ them from ``LANES`` and ``C_MAX``.
      - 41
      - 44
 
-In the release the code bank is written at 226.7 ns and captured at 280 ns,
-53.3 ns or 2.7 clk_dac cycles later. After growth the bank is written at
-280 ns, and the capture at clk_dac cycle 16 (320 ns) leaves exactly two
-clk_dac cycles. The frame still ends 140 ns before the step does.
+In the release the code bank is written at 240 ns and captured at 280 ns,
+exactly two clk_dac cycles later. After growth the bank is written at
+293.3 ns and captured at clk_dac cycle 17 (340 ns), 46.7 ns later. The frame
+then ends 120 ns before the step does.
 
 Column order
 ~~~~~~~~~~~~
@@ -393,10 +393,10 @@ first edge that samples it. One is the least that works.
      - 4 clk_sol cycles
      - same
    * - code bank, clk_sol to clk_dac
-     - 226.7 ns (280 ns)
-     - 280 ns (320 ns)
-     - 2.7 clk_dac cycles
+     - 240 ns (293.3 ns)
+     - 280 ns (340 ns)
      - 2 clk_dac cycles
+     - 2.3 clk_dac cycles
 
 Two margins of one edge are fixed by the hardware, and no image can break
 them while ``C <= 30``. The last slot-2 result of a 30-column solve is
@@ -800,7 +800,7 @@ multiplier per tile, one input per cycle, during normal steps only.
      - the other tile's export of its previous solve
    * - a
      - 2
-     - row ``a index`` of this tile's previous solve, +0.0 for a row of 24 or more
+     - row ``a index`` of this tile's previous solve, +0.0 for a row of 26 or more
    * - a
      - 3
      - +0.0
@@ -922,7 +922,7 @@ product ``P = mx * mg``. With ``sh = e_x + e_g - 288``, the value ``x * g`` is
     code = min(max(v, 0), 65535)
 
 An Inf or NaN in ``x`` or ``g`` sends the channel's safe code and sets the
-output arithmetic fault. A source row of 24 or more reads as +0.0. Two
+output arithmetic fault. A source row of 26 or more reads as +0.0. Two
 pipelines serve channels 0 to 7 and 8 to 15, one channel per cycle each, from
 ``OUT_START`` on, with 6 cycles of scaling after the row value.
 
@@ -3748,11 +3748,11 @@ Grown configuration
 -------------------
 
 The grown tile has 13 lanes and takes 22 states at the same 1 µs step. It is
-built from the same RTL. Defining ``LUNETTE_GROWN`` in ``rtl/lunette_pkg.sv``
-sets ``LANES = 13`` and ``C_MAX = 30``, every offset is derived from these two
-sizes (section Fixed offsets), and no other file changes. Each tile then
-holds six lane pairs and one lone lane. ``make grown`` synthesizes and packs
-the whole top with the define.
+the image of release 2.0. ``rtl/lunette_pkg.sv`` sets ``LANES = 13`` and
+``C_MAX = 30``, and every offset is derived from these two sizes (section
+Fixed offsets). Each tile holds six lane pairs and one lone lane. The
+12-lane image of release 1.0 is not kept as a build option. It rebuilds from
+the release 1.0 commit, 77f600d.
 
 A solve needs ``2C + Lp`` cycles from its first column at the lanes to its
 last result, which is 74 of the 75 cycles of a step after growth (70 in the

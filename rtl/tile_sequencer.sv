@@ -4,7 +4,7 @@
 // A running step issues the column of solve cycle j at timebase cycle j + 3,
 // looks up its source in the column table, selects the row operand one cycle
 // later and the input operand one cycle after that. The column then passes a
-// register per group of three lanes and a register per lane, so that the
+// register per group of up to four lanes and a register per lane, so that the
 // lanes see it at timebase cycle j + 7. The topology enters at the lane
 // registers, because the map is read only in the cycle before.
 module tile_sequencer
