@@ -2,13 +2,19 @@
 
 This repository holds the production FPGA image of the Lunette power-electronics
 HIL board on an LFE5U-85F, speed grade 7, in the CABGA554 package: two coupled
-single-precision solver tiles of 12 dot-product lanes each, a 125 MHz gate
+single-precision solver tiles of 13 dot-product lanes each, a 125 MHz gate
 sampler, 16 DAC links with encoder emulation, gigabit Ethernet with the UDP
 register and bulk protocol, an SDRAM capture ring, and the board's clocking,
 resets and safety trips. Each 1 µs step the tiles select a topology from their
-switch groups, form eight inputs and compute 24 rows of binary32 dot products
-in an accumulator that rounds once per row. The RTL matches the C++ model bit
-for bit. The host end of the protocol is `tools/lunette_host.py`.
+switch groups, form eight inputs and compute 26 rows of binary32 dot products
+over up to 30 columns (22 states and 8 inputs) in an accumulator that rounds
+once per row. The RTL matches the C++ model bit for bit. The host end of the
+protocol is `tools/lunette_host.py`.
+
+This is release 2.0, in which each tile grew from 12 lanes and 20 states to
+13 lanes and 22 states at the same step, on the pins of release 1.0. The
+12-lane image of release 1.0 is not a build option any more; it rebuilds
+from commit 77f600d, whose record is `runs/release` (section Release 1.0).
 
 ## Test command
 
@@ -21,13 +27,15 @@ and then calls that command. It lints the RTL and the Python tools and checks
 the interface document's register tables against the RTL decode, builds and
 runs the model's unit tests, the lane cross-check, the compiler, host tool,
 coverage report, crossing, timing report and Python lane reference tests, a
-short accuracy run, the unit testbenches of the network stack, bridge, posted
-crossing, capture, encoder and SDRAM model, the short top-level testbench, the
+short accuracy run, the unit testbenches of the network stack, PHY manager,
+bridge, posted crossing, capture, encoder, output unit, SDRAM model and the
+grown schedule, the short top-level testbench, the
 host tool end to end through the testbench and the four-state run in Icarus.
 It then synthesizes the whole design with `synth_ecp5`, checks that every lane
 keeps its own column control, checks every clock-domain crossing of the
 netlist against `flow/crossings.toml`, checks every top-level port's pin and
-I/O standard, packs the design with nextpnr for the LFE5U-85F, places and
+I/O standard, compares the pin assignments with the frozen pinout of release
+1.0 (`constraints/release_1_0_pins.txt`), packs the design with nextpnr for the LFE5U-85F, places and
 routes the RGMII receive probe for its budget, and runs the planted faults of
 `tests/cases/mutants.json`.
 
@@ -39,7 +47,7 @@ running; each stage's time and exit status go to `build/full_times.txt`.
 make -k -j4 full   # place and route on four seeds, the one-second capture ring,
                    # line coverage, the netlist smoke test, the long testbench,
                    # 100,000-step accuracy runs, every unit and the lane out of
-                   # context with its utilization, the grown configuration
+                   # context with its utilization
 make model         # Murphi models of the host protocol (installs Debian's rumur if missing)
 ```
 
