@@ -3762,26 +3762,26 @@ input fetch (1), and the slot-2 rows against state column ``n1``
 (``n1 - 1``, so the compiler must place at least two slot-1 state columns
 first). The gate-to-frame latency is 2,924 ns, 76 ns under the limit.
 
-.. list-table:: Whole image after packing, LFE5U-85F, both configurations at commit 77f600d in the release run
+.. list-table:: Whole image after packing, LFE5U-85F, release 1.0 (commit 77f600d, release run) and release 2.0 (commit c6ff75d, round r131)
    :header-rows: 1
 
    * - Resource
-     - Release
-     - Grown
+     - Release 1.0
+     - Release 2.0
      - Available
    * - LUT cells (``TRELLIS_COMB``)
      - 57,629 (69 %)
-     - 61,899 (74 %)
+     - 62,320 (74.5 %)
      - 83,640
    * - LUT4 plus two per CCU2C, from synthesis
      - 54,026
-     - 58,136
+     - 58,571
      -
    * - flip-flops
      - 46,881 (56 %)
-     - 50,403 (60 %)
+     - 50,750 (61 %)
      - 83,640
-   * - block RAMs (DP16KD, 4 of them PDPW16KD in the netlist)
+   * - block RAMs (DP16KD, 5 of them PDPW16KD in the netlist)
      - 115 (55 %)
      - 123 (59 %)
      - 208
@@ -3790,16 +3790,17 @@ first). The gate-to-frame latency is 2,924 ns, 76 ns under the limit.
      - 114 (73 %)
      - 156
 
-Growth adds 4,270 LUT cells, 8 block RAMs and 8 multipliers, which are two
-lanes and the wider row ports of both tiles. Both columns hold every unit
-of the image. The grown image is placed and routed with all 26 lanes
-locked (section Floorplan, ``runs/pnr``). The top-level testbench runs it
-against the model, with every DAC frame compared at the pins
-(``runs/tb_short/README.md``). The bit-exact model, the double reference and
-the model compiler are built at 13 lanes, 26 rows and 30 columns, with rows
-12 and 25 on the lone lane. The lone lane (``lane`` with its own row end) and
-a lane pair run bit for bit against the model in ``make lane-test`` (43,032
-and 86,062 checks at commit 35d8db7), both slots at 30 columns included.
+Growth adds about 4,700 LUT cells, 8 block RAMs and 8 multipliers. Two
+lanes and the wider row ports of both tiles take most of it, and the timing
+and design-review changes of release 2.0 the rest. The grown image is placed
+and routed with all 26 lanes locked (section Floorplan, ``runs/pnr``). The
+top-level testbench runs it against the model, with every DAC frame compared
+at the pins (``runs/tb_short/README.md``). The bit-exact model, the double
+reference and the model compiler are built at 13 lanes, 26 rows and 30
+columns, with rows 12 and 25 on the lone lane. The lone lane (``lane`` with
+its own row end) and a lane pair run bit for bit against the model in
+``make lane-test`` (43,032 and 86,062 checks at commit 35d8db7), both slots
+at 30 columns included.
 
 Area
 ----

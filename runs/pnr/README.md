@@ -15,8 +15,76 @@ outside the repository, and this record carries their figures and a few
 lines of each.
 
 Release 2.0 grows each tile to 13 lanes, six pairs and a lone lane, so the
-image holds 26 lanes. Its rounds come first. The rounds of release 1.0, with
+image holds 26 lanes. Its rounds come first, the latest on top. The rounds of release 1.0, with
 12 lanes a tile in six pairs, follow from the release round on.
+
+## Grown image, fourth round with every change (r131 to r134), commit c6ff75d
+
+The third round placed the timing changes alone. This round placed the
+image as it is released: the timing changes with the system registers'
+`CONTROL` path and `TX_PHASE` (PLL0 with dynamic phase), the PHY manager,
+SDRAM controller, frame writer, trip clear and frame-abort changes of the
+design review rows, all at c6ff75d. A trial of the same combination before
+it was merged had missed clk_sys on seeds 1 and 2 (112.5 and 105.6 MHz)
+through the `CONTROL` decision into the solver reset hold register. In this
+netlist no worst path runs there, and every seed meets every clock, hold and
+every crossing bound.
+
+| Clock | Target MHz | Seed 1 (r131) | Seed 2 (r132) | Seed 3 (r133) | Seed 4 (r134) |
+|---|---|---|---|---|---|
+| clk_sol | 75 | 86.80 | 84.67 | 79.87 | 82.46 |
+| clk_sys and clk_sys90 | 125 | 129.77 | 140.55 | 130.72 | 129.75 |
+| clk_mem and clk_mem_pin | 100 | 123.55 | 115.38 | 111.97 | 125.02 |
+| clk_dac | 50 | 128.40 | 123.26 | 125.66 | 124.61 |
+| clk_rx (RGMII RXC) | 125 | 168.49 | 170.88 | 181.88 | 183.25 |
+| worst hold slack, ns | | +0.471 | +0.437 | +0.462 | +0.237 |
+| crossing paths over their bound | | 0 | 0 | 0 | 0 |
+| verdict of `tools/timing_report.py` | | pass | pass | pass | pass |
+
+The committed seed has 15.7 % on clk_sol, 23.5 % on clk_mem and 3.8 % on
+clk_sys, so clk_sys is the one clock below the 5 % aim. Its worst path is
+the system registers' local access decode, fed by the posted crossing's
+synchronized failure flag and the capture crossing's handshake (nine LUTs,
+5.79 ns of routing). The other seeds' worst clk_sys paths are the posted
+queue's write pointer into the bus response (seed 2), the bridge's response
+grant (seed 3) and the capture readout's request flag into the bridge
+(seed 4). The worst clk_sol path of every seed is still the live-value
+request of the third round, and on seed 4 it runs from tile 0's input table
+index to a live-value RAM of tile 1, so synthesis still shares part of that
+path between the tiles despite the kept copy of the index.
+
+```
+r131 clk_sys 7.71 ns (5.79 routing)  u_safety.clear_crossing.dst_up_sync -> u_sol_crossing failed flag -> u_sysregs.local_access -> local response
+r131 clk_sol 11.52 ns (9.00 routing) u_tile0.inputs.config_index -> u_tile0.registers.live_memory_a address
+r134 clk_sol 12.13 ns (10.02 routing) u_tile0.inputs.config_index -> u_tile1.registers.live_memory_b address
+r133 clk_mem 8.93 ns (6.47 routing)  u_capture.u_core.u_ctrl.writing -> u_code_buffer.room_near
+```
+
+After packing the image uses 62,320 of 83,640 LUT cells (74.5 %), 50,750
+flip-flops (60.7 %), 123 block RAMs, 114 multipliers and 8 global buffers.
+
+## Trial, domain resets from flip-flops (r141 to r144), not taken
+
+The domain reset requests leave the system registers as a combinational OR
+of the request register and the hold counter, which drives asynchronous
+resets. This trial (branch commit 3d834e7, on c6ff75d) registered that OR,
+so the reset decision stays in the unit and the output cannot glitch while
+a counter steps, at the cost of one clk_sys cycle before each reset. The
+short testbench passed on it (1,161 checks). Seed 2 missed clk_sys at
+116.08 MHz and clk_sol at 72.47 MHz, and the committed seed fell to
+127.08 MHz on clk_sys and 76.83 MHz on clk_sol, so the trial was not taken.
+
+| Clock | Seed 1 (r141) | Seed 2 (r142) | Seed 3 (r143) | Seed 4 (r144) |
+|---|---|---|---|---|
+| clk_sol | 76.83 | 72.47, missed | 79.67 | 84.09 |
+| clk_sys | 127.08 | 116.08, missed | 140.17 | 138.18 |
+| clk_mem | 122.80 | 106.83 | 111.58 | 115.47 |
+
+The worst clk_sys path of seeds 1 and 2 is the posted queue's write pointer
+into the bus response and into the clear crossing, and seed 2's clk_sol path
+is a tile register's address into the column table's write enable (13.80
+ns, 11.35 of routing). Neither touches the registered resets, so the trial
+moved placement rather than removing a path.
 
 ## Grown image, third round (r121 to r124), commit 2f373ef
 

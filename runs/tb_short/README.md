@@ -27,9 +27,9 @@ lone lane (lane 12) too.
 | host watchdog trip after 10 ms, `tb-long` | 400.3 ns | 400.3 ns |
 | overrun check to trip pin, to last safe frame end | | 26.7 ns, 640.0 ns (`overrun_in_step`) |
 
-The two failures of the long run are the frames of `overrun_in_step` after
+The two failures of that long run were the frames of `overrun_in_step` after
 its overrun is cleared. After two solves of C = 31 on tile 1 of back_to_back
-the codes of channels 3, 8 and 9 differ from the model by one, 13 frames in
+the codes of channels 3, 8 and 9 differed from the model by one, 13 frames in
 the 300 steps after the restore, from step 73 of the run on:
 
 ```
@@ -38,10 +38,16 @@ FAIL overrun_in_step.frames: 44175 of 44193 held
     window 2405 (model step 74) channel 8: expected 302668, got 302667
 ```
 
-The short run checked only 40 steps after the restore and missed them. The
-scenario now runs 300 steps in both runs, and the check is listed in
-`tests/cases/tb_listed_misses.txt`. The cause is not traced. back_to_back
-without the overrun matches over the whole long run.
+The short run checked only 40 steps after the restore and missed them, so the
+scenario now runs 300 steps in both runs. The cause was in the model. After a
+31-column solve the tile keeps its late slot-2 rows and writes them two edges
+later. Slot-1 columns 0 to 3 and input 0 of the next solve therefore still
+see the rows of the solve before the late one, and the export is taken a step
+later, where the model had given both the late rows at once. The model
+now follows the RTL, the specification states the rule (section Late results),
+and the check left `tests/cases/tb_listed_misses.txt`. In the release 2.0 run
+`make tb-long` ended with `1257 passed, 0 failed` and no listed miss
+(`runs/release`).
 
 `commit_at_switch` meets the topology switch with 10 of its 12 commits in the
 short run. The two others land in a solve whose topology does not change,
