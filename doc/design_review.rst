@@ -247,7 +247,7 @@ been run, and *passing* names the run that passed.
      - The frame buffer now keeps four bytes in each EBR word, and frames are stored back to back at byte addresses, so a frame that does not end on a word boundary shares its last word with the first bytes of the next. If the next frame is written while ``net_deliver`` still fetches that word, a read and a write of one word meet at one EBR edge, where the PDPW16KD has no defined read data (the ECP5 memory library of yosys declares no read-during-write behaviour between its two ports), and we found nothing that says the unwritten byte lanes keep theirs. For example, a 60-byte datagram stored from an address 4n + 1 is followed at the shortest gap by a 40-byte one, and byte 59 (lane 0 of word 338 of the upper EBR) is fetched in one of the three cycles in which the first bytes of the second datagram are written to lanes 1 to 3 of that word. The UDP checksum is not checked, so a changed last byte of a register write reaches the bus as a wrong value. One stored length that is not a multiple of 4 (an echo request of odd size, or a stray datagram to port 19534) moves every later frame off the word boundary. The simulation model returns the old word, so no testbench can see this, and the comment at the frame buffer in ``net_stack`` still says that a read never meets a write.
      - moderate
      - Fixed. Every stored frame starts on a word boundary: ``net_rx`` rounds ``frame_base`` up to a multiple of 4 when it commits a frame, and ``net_deliver`` releases the space up to the next boundary and starts its next fetch there. The writer stops while fewer than six bytes are free, so a full buffer keeps four bytes free and a free span of 0 still means only empty. This costs up to 3 bytes a frame, and the two largest datagrams still fit. The PDPW16KD model returns the word inverted when a read meets a write of the same word, so every bench that uses such a word sees it.
-     - network unit case ``odd_frames_back_to_back``: 808 pairs of datagrams at the shortest gap, the first of each pair of 20 to 120 bytes behind a datagram of 1 to 3 bytes, with the bridge held so that it fetches the last word of one frame while the next is written, every byte checked, 161 odd-size echo requests among them. ``make -C tb/net old-frame-start`` builds copies of ``net_rx`` and ``net_deliver`` without the rounding and must see the case fail (102 of 2,424 datagrams and 4 echo replies changed, the first at byte 19 of a 20-byte datagram). At the shortest gap only first datagrams of 20 to 62 bytes can meet the next frame's write, because a longer frame's successor has written its first word before the reader gets there
+     - network unit case ``odd_frames_back_to_back``: 808 pairs of datagrams at the shortest gap, the first of each pair of 20 to 120 bytes behind a datagram of 1 to 3 bytes, with the bridge held so that it fetches the last word of one frame while the next is written, every byte checked, 161 odd-size echo requests among them. ``make -C tb/net old-frame-start`` builds copies of ``net_rx`` and ``net_deliver`` without the rounding and must see the case fail (77 of 2,424 datagrams and 9 echo replies changed at 808ef6d, the first at byte 19 of a 20-byte datagram). At the shortest gap only first datagrams of 20 to 62 bytes can meet the next frame's write, because a longer frame's successor has written its first word before the reader gets there
      - fixed, passing in ``make unit-tests``
    * - V1
      - The bus stage now registers the response, and the bridge registers it again, so the bridge's valid still belongs to the old access for two cycles after the stage sees the response. A chained read (as at the opening fence) has the bridge's valid high in cycles 1 to 5, the stage's in 2 and 3, the answer in 3, the stage's ready in 4 and the bridge sees it in 5. The next read is valid from 6.
@@ -274,7 +274,7 @@ been run, and *passing* names the run that passed.
      - capture unit test ``tb_capture_reset_phases`` (``make -C tb/capture reset-phases``): 38 resets of the clk_sol side two cycles apart over a step and 11 of the clk_mem side nine clk_mem cycles apart, every ring step a mark, a whole step or a torn one, at most one torn step per reset and whole steps in order. 7 of the 38 clk_sol resets leave a step with its first words and a stale tail, and the clk_mem resets leave none. ``reset-phases-planted`` keeps the buffer across a clk_sol reset and must fail (136 torn steps). The former RTL is not run
      - corrected, passing in ``make unit-tests``
    * - V5
-     - An end word followed at once by an SFD, with no preamble and a one-byte gap, loaded the next frame's start from the old ``frame_base`` in the cycle where the commit moves it, so the next frame overwrote the one just committed (the first datagram changed from byte 3). Such input breaks IEEE 802.3 and no PHY forwards it.
+     - An end word followed at once by an SFD, with no preamble and a one-byte gap, loaded the next frame's start from the old ``frame_base`` in the cycle where the commit moves it, so the next frame overwrote the one just committed (the first datagram changed from byte 5 when the former start is built into the RTL of 808ef6d). Such input breaks IEEE 802.3 and no PHY forwards it.
      - minor
      - Fixed. A frame that starts in the commit cycle takes ``next_base``, the rounded end of the closing frame when it commits and ``frame_base`` when it does not.
      - network unit case ``sfd_after_end_word``: 16 pairs, a first datagram of 17 to 24 bytes (every second one with a bad FCS), a one-byte gap and a frame with no preamble, the bridge held until the second frame has left the PHY, every byte checked. ``make -C tb/net old-sfd-start`` builds the former start and must see the case fail

@@ -2027,14 +2027,14 @@ pairs of datagrams at the shortest gap whose first datagram (every length
 from 20 to 120 bytes) starts off a word boundary, with the bridge held so
 that it fetches the last word of one frame while the next is written, every
 byte checked, and the same case failing with frames stored at byte addresses
-(``make -C tb/net old-frame-start``, 102 of 2,424 datagrams changed, the
-first at byte 19 of a 20-byte datagram), a
+(``make -C tb/net old-frame-start``, 77 of 2,424 datagrams and 9 echo
+replies changed at 808ef6d, the first at byte 19 of a 20-byte datagram), a
 network reset in the middle of a received and a sent frame, 16 frames whose
 SFD follows the end word of the frame before with a one-byte gap and no
 preamble (``sfd_after_end_word``, the first of each pair held by the bridge
 until the second has arrived, every byte checked), and the same case failing
 when the new frame starts from the former base (``make -C tb/net
-old-sfd-start``, the first datagram changed from byte 3).
+old-sfd-start``, the first datagram changed from byte 5 at 808ef6d).
 
 The PHY manager bench checks the PHY reset, the three advertisement writes
 ahead of the first read, speed resolution, the double BMSR read, a silent PHY
