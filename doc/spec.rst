@@ -4075,13 +4075,14 @@ incomplete.
 Grown image
 ~~~~~~~~~~~
 
-The grown image was measured the same way at commit 2f373ef. The lanes are
+The grown image was measured the same way in the release 2.0 run (commit
+808ef6d, RTL of c6ff75d). The lanes are
 counted from the lane runs of ``runs/lane_ooc`` (``-nowidelut``), twelve
 pairs of 2,796 LUT4 and two lone lanes of 1,792, and each tile from
 ``tile`` less its stand-ins (six pairs of 57 LUT4 and a lone lane of 34,
 each synthesized alone). The customer's lane figure is taken for 26 lanes.
 
-.. list-table:: Units of the grown image against the customer's table, ``make ooc-units`` and ``make ooc-lane`` at commit 2f373ef
+.. list-table:: Units of the grown image against the customer's table, ``make ooc-units`` in the release 2.0 run and the lane runs of ``runs/lane_ooc``
    :header-rows: 1
 
    * - Customer's unit
@@ -4102,29 +4103,29 @@ each synthesized alone). The customer's lane figure is taken for 26 lanes.
      - ``gate_sampler``
    * - DAC links, scaling, encoder emulation
      - 1,500
-     - 2,402
+     - 2,443
      - ``output_unit``
    * - gigabit MAC and UDP bridge
      - 3,000
-     - 5,209
-     - ``net_stack`` 2,256, ``udp_bridge`` 2,953
+     - 5,251
+     - ``net_stack`` 2,298, ``udp_bridge`` 2,953
    * - SDRAM controller, trigger, capture ring
      - 2,500
-     - 1,714
+     - 1,731
      - ``capture_core``
    * - register bus, clocks, resets, health
      - 1,200
      - 1,000, in part
      - as in the release table
 
-The rows add up to 58,940 LUT4. After packing, the grown image takes 62,173
-of 83,640 LUT cells (74 %), 50,694 flip-flops (61 %), 123 of 208 block RAMs
-and 114 of 156 multipliers (r121, commit 2f373ef), and synthesis gives
-58,432 LUT4 with a CCU2C as two. The plan carried about 54,600 LUTs, 128
-block RAMs and 114 multipliers after growth, so the image is about 3,800
+The rows add up to 59,040 LUT4. After packing, the grown image takes 62,320
+of 83,640 LUT cells (74.5 %), 50,750 flip-flops (61 %), 123 of 208 block
+RAMs and 114 of 156 multipliers (r151, the release 2.0 run), and synthesis
+gives 58,571 LUT4 with a CCU2C as two. The plan carried about 54,600 LUTs,
+128 block RAMs and 114 multipliers after growth, so the image is about 4,000
 LUT4 (7 %) above it and 5 block RAMs below. The excess is in the tiles' own
 logic (10,900 against 3,600 in the customer's table) and the network side
-(5,209 against 3,000). The lanes take 37,136, which is 3,336 above the
+(5,251 against 3,000). The lanes take 37,136, which is 3,336 above the
 customer's 1,300 a lane and under the plan's 1,570 a lane (40,820).
 
 Floorplan

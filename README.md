@@ -71,54 +71,73 @@ their inputs changes (`tools/stage.py`), not their dates.
 
 ## Status
 
-The RTL was last changed in commit 7a374b2. The release run (`runs/release`)
-is `make -k -j4 full` from a clean checkout of 77f600d, the release commit,
-whose RTL and flow are those of 7a374b2, with an empty `build/`. The figures
-below come from that run unless the row names another record. The commits
-after 77f600d change documents and run records only.
+The release 2.0 run (`runs/release`) is `make -k -j4 full` from a clean
+checkout of 808ef6d, the release commit, with an empty `build/`. Its RTL and
+flow are those of c6ff75d, whose placement round r131 to r134 it repeats to
+the last figure (0c8dbd0 changed one RTL comment). The figures below come
+from that run unless the row names another record. The commits after 808ef6d
+change documents, run records and the tool that collects routed figures
+(`tools/routed_figures.py`, with its test), not the RTL, the flow or the
+testbenches.
 
 | Item | State | Evidence |
 |---|---|---|
-| Every unit built and in the top level | met: tiles with lane pairs, gate sampler, output unit with encoder, network stack and PHY management, UDP bridge with posted writes, capture with SDRAM controller | `rtl/files.f`, `doc/spec.rst` |
-| Bit-exact model, unit tests, double reference | met | `make model-test`, 62 unit tests |
-| Lane RTL bit for bit against the model | met, lone lane and lane pair | `make lane-test`, 42,952 and 85,902 checks |
-| Accuracy, 100,000 steps, 1e-4 of full scale | met for every converter case, the full-size case and the 32-topology case; the listed misses stay listed | `runs/accuracy`, release run |
-| Every DAC frame bit for bit against the model at the pins, board driven over UDP | met in every scenario, short and long | `make tb-short` 923 passed at 7a374b2, `make tb-long` 1,014 passed in the release run |
-| Full-length rates | met: 75 clk_sol cycles a step, every frame of every channel in its slot at 50 MHz, capture and readout at 32.000 MB/s, the host watchdog trips 400.3 ns after its 10 ms, latency constant | `runs/release` |
-| Gate edge to frame end at most 3 µs and constant | met, 2,856 ns on every step of every scenario | `runs/release` |
-| All 32 topologies of a tile loaded and switched at the top level | met, `all_topologies` | `tb/top/README.md` |
+| Grown image the only build: 13 lanes a tile (six pairs and a lone lane), 26 rows, 30 columns, 22 states | met; the 12-lane image rebuilds from 77f600d | `rtl/lunette_pkg.sv`, `doc/spec.rst` (section Grown configuration) |
+| Bit-exact model, unit tests, double reference at 13 lanes and 30 columns | met | `make model-test`, 65 unit tests |
+| Lane RTL bit for bit against the model | met, lone lane and lane pair at 30 columns, a planted late result caught | `make lane-test`, 43,032 and 86,062 checks |
+| Compiler rules of the grown schedule | met, every rule of the hazard table refused with its own error, one bad description each | `tests/test_compiler_rules.py`, `tests/cases/bad` |
+| Accuracy, 100,000 steps, 1e-4 of full scale | met for buck, inverter_rl, back_to_back, the two 22-state cases `lcl_drive` (8.5e-6) and `grown_tile_link_sums` (6.9e-5) and every other case but the listed misses | `runs/accuracy`, release run |
+| Every DAC frame bit for bit against the model at the pins, board driven over UDP | met in every scenario, 22-state cases included | `make tb-short` 1,163 passed at 0c8dbd0 (CI), `make tb-long` 1,257 passed in the release run |
+| Grown schedule at its tightest points | met: last result at the edge ending cycle 5 of the next step (solve 74 of 75), export read one edge after it is written, slot-2 row at column 2, commit with a topology switch, overrun trip 26.7 ns after the check | `solve_74`, `export_input_zero`, `slot2_column_two`, `commit_at_switch`, `overrun_in_step` |
+| Full-length rates | met: 75 clk_sol cycles a step, every frame in its slot, capture and readout at 32.000 MB/s, host watchdog trip 405.7 ns after its 10 ms | `tb-long` log, `runs/release` |
+| Gate edge to frame end at most 3 µs and constant | met, 2,916 ns from the window's first sample on every step, 2,924 ns from the worst gate edge | `tb-long` log |
+| All 32 topologies of a tile at 30 columns loaded and switched at the top level | met, 2,673 solves at 30 columns, 32 of 32 topologies seen | `all_topologies` |
 | Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met for the solver, network and capture domains | `reset_boundaries` and the reset scenarios |
-| The one-second capture ring past its wrap | met: 1,001,805 steps written, the 672 steps around the wrap against the pins, 0 SDRAM violations in 4,143,601 commands, every check passed | `runs/capture`, release run |
-| Line coverage of the RTL, 90 % | met, 98.0 % of 3,559 counted lines, every uncovered block listed | `runs/coverage` |
-| Netlist smoke test | met: the buck image over UDP, ID and VERSION, 28,289 frames of 300 steps against the model | `runs/netlist_smoke`, `make netlist-smoke` in the release run |
-| Four-state run, no unknown control output after reset | met, 21 outputs from 2.1 µs to 20 µs | `make four-state`, in CI |
-| Every port placed with its ball, bank, I/O standard, drive, slew and pull, checked in CI | met, 107 port bits | `make port-check pinout-check`, `doc/pinout.rst` |
-| Every clock-domain crossing of the netlist listed | met, 1,485 crossing paths against 70 entries, in CI | `make cdc-check`, `flow/crossings.toml` |
-| Planted faults caught in CI, killed only by a test failure | met, 7 active rows killed, 2 equivalent and 1 not built listed | `tests/cases/mutants.json`, `tests/test_mutants.py` |
-| Protocol models | met, both models pass and the flawed variants fail | `make model`, `doc/protocol.rst` |
-| Units out of context a third above their clocks | met for every unit but two: the network stack at 142.01 MHz on clk_sys against 167, and the capture unit at 126.28 MHz on clk_mem against 133 and 151.01 MHz on clk_sys against 167; both meet their clocks in the image | `runs/ooc_units`, release run, known issue 2 |
-| Whole design placed and routed, every clock and hold met on the committed seed and one other | met: seeds 1 (committed), 3 and 4 meet every clock, hold and crossing bound; seed 2 misses clk_sys by 2.7 % (121.57 MHz) | `runs/pnr`, release round, known issue 1 |
-| Every crossing path inside its own bound, hold met | met on all four seeds, hold slack at least +0.46 ns (nextpnr models no clock skew) | `runs/pnr`, `doc/spec.rst` (section Clock-domain crossings) |
-| Interface timing budgets | written for RGMII receive and transmit, SDRAM, DAC links, MDIO and the gate inputs; every device and board figure assumed, RGMII receive on the model's clock delay | `doc/spec.rst`, section Interface timing |
-| Grown configuration fill and schedule | known: 61,899 LUT cells (74 %), solve 74 of 75 cycles, latency 2,924 ns | `doc/spec.rst` (section Grown configuration), `make grown` in the release run |
+| The one-second capture ring past its wrap | met: 1,001,825 steps written, the 672 steps around the wrap against the pins, 0 SDRAM violations in 4,143,672 commands, 18 checks passed | `runs/capture`, release run |
+| Line coverage of the RTL, 90 % | met, 97.8 % of 3,659 counted lines | `runs/coverage`, release run |
+| Netlist smoke test | met on the grown netlist, 15 passed, 0 failed | `runs/netlist_smoke`, release run |
+| Four-state run, no unknown control output after reset | met | `make four-state`, in CI |
+| Pins of release 1.0 kept | met: the committed and the regenerated LPF match the frozen pinout, 107 port bits, a swapped pin fails | `make pinout-check`, `tests/test_frozen_pins.py`, in CI |
+| Every clock-domain crossing of the netlist listed | met, 1,725 crossing paths against 70 entries | `make cdc-check`, in CI |
+| Planted faults caught in CI | met, 7 active rows killed, 2 equivalent and 1 not built listed | `tests/cases/mutants.json` |
+| Whole design placed and routed, every clock and hold met on the committed seed and one other | met on all four seeds; the committed seed has 3.8 % on clk_sys, short of the 5 % aim | `runs/pnr`, r151 to r154, known issue 1 |
+| Every crossing path inside its own bound, hold met | met on all four seeds, hold slack at least +0.237 ns | `runs/pnr` |
+| Units out of context a third above their clocks | met for every unit but two: the network stack (161.08 MHz on clk_sys against 167) and the capture unit (129.43 on clk_mem against 133, 161.19 on clk_sys against 167) | `runs/ooc_units`, release run, known issue 2 |
+| RGMII transmit clock settable without a new image | met: `TX_PHASE` steps PLL0's TXC phase in 166.7 ps, default 2.0 ns, measured at the pins | `txc_phase`, `doc/interface.rst` |
+| Design review of the grown schedule | done, rows W1 to W9, every fault fixed with its test | `doc/design_review.rst`, `make -C tb/review_grown run planted` in CI |
+| `VERSION` | reads 2.0 | `identity` |
+
+Release 2.0 clock figures on the four seeds (MHz), from the release run:
+
+| Clock | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_sol | 75 | 86.80 | 84.67 | 79.87 | 82.46 |
+| clk_sys, clk_sys90 | 125 | 129.77 | 140.55 | 130.72 | 129.75 |
+| clk_mem, clk_mem_pin | 100 | 123.55 | 115.38 | 111.97 | 125.02 |
+| clk_dac | 50 | 128.40 | 123.26 | 125.66 | 124.61 |
+| RGMII receive clock | 125 | 168.49 | 170.88 | 181.88 | 183.25 |
 
 ## Known issues
 
-1. Timing closure is met on three seeds of four, not on every seed. In the release run (RTL of 7a374b2, `runs/pnr`, r91 to r94) seeds 1 (the committed seed), 3 and 4 meet every clock, hold and every crossing bound, with clk_sys at 126.09, 126.18 and 135.34 MHz, clk_sol at 85.79 MHz or more and clk_mem at 112.51 MHz or more. Seed 2 misses clk_sys at 121.57 MHz, 2.7 % short, on the network transmitter's header multiplexer, whose LUTs for the `IP_ADDRESS` bits were placed by the system registers 20 rows away. A registered copy of `IP_ADDRESS` in the transmitter would keep that multiplexer in the stack; it is not made. The clk_sys margin of the passing seeds is 0.9 to 8.3 %, thin for the growth to 13 lanes and 22 states, which adds logic to the tiles rather than to clk_sys.
-2. Units larger than the plan outside the lanes, and two units below a third above their clocks out of context. Each tile's own logic takes about 5,200 LUTs against 2,050 planned (the row result ports alone 2,178), the network stack and bridge 5,174 against 3,000, and the output unit with the encoder about 2,400 against 1,500 (`runs/ooc_units`). A lane in a pair takes 1,402 LUTs, under the plan's 1,570 (`doc/spec.rst`, section Area). Out of context the network stack reaches 142.01 MHz on clk_sys against 167, because the word rounding of frame starts sits on the fetch address's path from the consumer's ready, and the capture unit 126.28 MHz on clk_mem against 133 (the code FIFO's valid now gates the buffer's read before the distributed RAM address) and 151.01 MHz on clk_sys against 167 (the new register slice takes the readout FIFO's bare EBR output, 5.05 ns clock-to-output). All three meet their clocks in the image. A trial with the rounding moved to the descriptor take and a registered code FIFO valid reached 163.45 and 132.71 MHz, still short, and is not committed; the capture unit's clk_sys figure needs the EBR's output register.
-3. The static placer never legalizes the block RAMs of the whole design or of the network stack alone, so the flow and the unit runs use the default placer. router2 stalled on the floorplanned design in an earlier round, so the flow uses router1. Region constraints for whole units do not place with nextpnr 0.11 (its strict legaliser searches around the solver's position of a cell), so units are anchored by their block RAMs instead.
-4. Interface budgets rest on assumed figures. Every ECP5 pad and skew figure, and every PHY, SDRAM and DAC figure, is assumed until the parts and the data sheet are named (`doc/spec.rst`, section Interface timing). The RGMII receive budget takes the insertion delay of the primary clock network from nextpnr's model, which gives every pip a flat placeholder delay, and its hold margin is 0.30 ns with the PHY's receive delay on. The RGMII transmit margin is 0.1 ns. The frame-abort sync pulse of the DAC links lasts two bit periods (40 ns) against the DAC's assumed 20 ns minimum. PLL1 takes its reference through general routing, and the jitter this adds is not estimated.
-5. nextpnr models no clock skew on the global nets, so hold is checked as the smallest same-clock arrival against the flip-flop's hold time. The word crossings through distributed RAM (posted queue, receive FIFO, code FIFO) and the PLL lock inputs have no routed figure, because nextpnr has no timing arc through them; their pointers and synchronizers are bounded (`flow/crossings.toml`). The crossing report names the launch clock of only the first arrival at a register, and takes the others at their worst.
-6. Design review rows U3, U4, U5 and V5 are fixed and V6 is traced to the output cell of the frame pins (`doc/design_review.rst`). Two limits remain. A partner that forces 100 Mb/s still gets a link by parallel detection on some PHYs for up to two polls (about 2.7 ms) in every 4 s hold-off before the PHY is powered down, and the top-level PHY model has no partner without auto-negotiation, so the power-down and the hold-off are checked only in the PHY manager's unit bench. Advertisement writes that a PHY does not take are repeated only every 4 s.
-7. The block RAMs of the network stack and the bridge are PDPW16KD primitives whose byte lanes and read addresses follow the yosys mapping conventions, checked only in simulation against our own model. The model returns the word inverted when a read meets a write of the same word, so a bench fails if such a word is used, but it does not model the device's read-during-write behaviour itself.
-8. Lost-step marks: at most 7 lost steps in a row are marked, a mark word can equal real data, so the host must also read `SAMPLES_LOST`, and steps lost before the first step after an arm get no mark.
-9. The overspeed registers of the encoder are checked in the encoder cross-check, not in a top-level scenario. Dropped counts leave a fixed offset of the lines from the angle until `ENCODER_LINES` is written, which the specification states. The bench maps an `ENCODER_STEP` write that lands in cycles 1 to 11 of a step to the window two steps back, which would disagree with the RTL only if a commit fell in cycle 0 of that step; no scenario does that.
-10. The testbench ties itself to internal names for a few forces (the network reset request, the held acknowledge of one counterexample, the solver and capture reset requests of the boundary sweeps, the lost steps of `capture_lost`). Its PHY model finishes a negotiation in 20 µs, where a real PHY takes seconds, runs RXC at 2.5 MHz without a link (real PHYs differ), and no longer simulates a 25 MHz RXC at the top level.
-11. A trip clear holds the trip for 97 clk_sol cycles (design review X1), so a fault whose cause is still present keeps it asserted and a clear of a fault that has gone takes 1.29 µs. The top-level scenario `clear_under_cause` checks a parity error that recurs every step. A single fault with a clear landing within one step of it is covered by the derivation in the specification (section Clearing), not by a scenario.
-12. The host tool's timeouts are wall-clock, so the end-to-end test depends on the speed of the simulation.
-13. Accuracy misses, listed in `tests/cases/accuracy_listed_misses.txt`: `ladder` (7.0e-4) and `full_tile_link` (1.16e-4), stiff capacitor ladders whose coefficients, rounded one by one, move the row sums. Their row-sum-keeping variants pass (2.3e-5 and 7.6e-5). Keeping the row sums is 1.3 % worse on `full_tile`, so it is not the default (`runs/accuracy`). The two cases without residual feedback miss on purpose (R1).
-14. The grown configuration is synthesized and packed only. It is not placed, the floorplan has sites for 24 lanes, and the model and the compiler are built for 12 lanes, so it has not been simulated against the model.
-15. Planted faults M6 and M7 are equivalent and M4 does not build; they stay in the table with their reasons. A row of the lane bench counts as killed on its failed count line rather than a FAIL line, and a check that exits 1 with no recognized tool or crash message also counts.
-16. A clk_sol reset that takes queued posted writes with it makes the next fence report a failure at the first of them, even when some of them ran.
-17. Two checks of an earlier round ran only in benches outside the repository, and the design review rows no longer claim them as evidence: the former and the new MDIO master side by side (V2) and 2,000 random accesses through the bus stage (V1). The committed tests cover these changes through `make tb-short` and the PHY manager bench, but not cycle for cycle against the former RTL. The reset phases of the capture buffer (V4) are now the capture bench's `reset-phases`, run on the present RTL only, and the frame-buffer case of V5 is the network bench's `sfd_after_end_word`.
-18. Line coverage counts the lines that Verilator gives a coverage point, which leaves out continuous assignments and port connections, and the function of `phy_manager` called in a port connection counts as uncovered although it runs. The one-second ring's wrap is driven only by `make tb-wrap`, which runs without coverage. The 29 uncovered blocks are listed in `runs/coverage` with what would drive each.
+1. The committed seed has 3.8 % of margin on clk_sys (129.77 MHz), short of the 5 % aim, although every seed of the release 2.0 run meets every clock, hold and crossing bound (r151 to r154, `runs/pnr`). Its worst path runs from the posted crossing's synchronized failure flag through the system registers' local access decode into the local response (7.71 ns, 5.79 ns of it routing, nine LUTs). The other seeds' worst clk_sys paths differ (the posted queue's write pointer into the bus response, the bridge's response grant, the capture readout's request flag), and seed 4 has 3.8 % too. The worst clk_sol path of every seed is the live-value request from a tile's input table index to its live-value RAM address, and on seed 4 it runs from tile 0's index into a RAM of tile 1, so synthesis still shares part of that path between the tiles. A round with five changes for margin after the release run (r161 to r164) raised clk_sys to 131.58 to 139.78 MHz on three seeds, but missed clk_sol on seed 2 (74.55 MHz, the tile registers' write side into the distributed RAM that took the live values) and clk_sys on seed 4 (121.29 MHz, a registered solver reset placed far from both its decode and its synchronizer), so it was not taken.
+2. Two units are below a third above their clocks out of context in the release 2.0 run, although both meet their clocks in the image: the network stack at 161.08 MHz on clk_sys against 167, on the frame start of the receive parser that the V5 fix widened, and the capture unit at 129.43 MHz on clk_mem against 133 (the readout FIFO's write pointer into its EBR address) and 161.19 MHz on clk_sys against 167 (the readout FIFO's fetch decision). Both reached their targets at 2f373ef, before the design review fixes. Changes made after the release run bring them back above their targets out of context (the frame start from the word and the state alone, 182.45 MHz, and registered capture FIFO flags, 139.96 and 181.13 MHz), but they were placed only within the round r161 to r164, which was not taken, so they are not in release 2.0. The units are larger than the plan outside the lanes: each tile's own logic takes 5,450 LUT4 against a share of 1,800 of the customer's 3,600, the network stack and the bridge 5,251 against 3,000, and the output unit with the encoder about 2,440 against 1,500. The image takes 58,571 LUT4 after synthesis against about 54,600 in the plan (`doc/spec.rst`, section Area).
+3. The static placer never legalizes the block RAMs of the whole design or of the network stack alone, so the flow and the unit runs use the default placer. router2 stalled on the floorplanned design in an earlier round, so the flow uses router1. Region constraints for whole units do not place with nextpnr 0.11 (its strict legaliser searches around the solver's position of a cell), so units are anchored by their block RAMs and lanes by their multipliers and coefficient RAMs instead.
+4. The floorplan keeps the network stack and the bridge by the left bank and the gate sampler by the gate pins, but not the capture unit by the right bank or the output unit by the bottom. The capture unit sits beside the bridge, because its readout FIFO's EBR shares the reserved RAM sites by the RGMII pins. With that EBR by the SDRAM pins in the second grown round, a readout handshake crossed the die twice in one clk_sys cycle and every seed missed 125 MHz (100.8 to 117.1 MHz). The output unit sits in the middle between the two tiles' result ports, and nothing constrains it (`doc/spec.rst`, section Floorplan).
+5. Interface budgets rest on assumed figures. Every ECP5 pad and skew figure, and every PHY, SDRAM and DAC figure, is assumed until the parts and the data sheet are named (`doc/spec.rst`, section Interface timing), among them the SDRAM's tCKE and the DAC's 20 ns minimum frame sync width, against which the abort now gives 40 ns. The RGMII receive budget takes the insertion delay of the primary clock network from nextpnr's model, which gives every pip a flat placeholder delay. The RGMII transmit window has 0.1 ns of setup and of hold at the default `TX_PHASE`. The setting moves TXC but cannot widen the window. PLL1 takes its reference through general routing, and the jitter this adds is not estimated.
+6. `TX_PHASE` steps PLL0 through `PHASESEL`, `PHASEDIR` and `PHASESTEP` as the Trellis database documents them. Our PLL model moves the output by an eighth of the VCO period at each step, one step every 160 ns. Whether the device takes a step that closely, whether the output glitches during a step, what `PHASELOADREG` does, and whether a stepped phase survives a PLL0 lock loss were not found, and the host must write the setting again after a lock loss.
+7. Each domain reset leaves the system registers as a combinational OR of the request flop and a nonzero decode of the 4-bit hold counter (`reset_sol`, `reset_mem`, `reset_net`), which drives the asynchronous inputs of the domain's reset synchronizers. While the counter steps down from 15, a step that changes several bits at once (8 to 7, for example) may glitch the OR low for a moment although it stays high in logic. A clock edge of the domain inside such a glitch could start its release early. No simulation can show this, and it is not excluded by construction. Two registered forms were placed and not taken (`runs/pnr`): one cycle later behind a flop (r141 to r144, which lost clk_sys and clk_sol on seed 2), and a flop loaded with the next request-or-hold value, proved equal at the ports to today's decode (within r161 to r164, where its path into the solver reset synchronizer missed clk_sys on seed 4). A Gray-coded or one-hot hold count would remove the hazard without a register stage, and has not been tried.
+8. nextpnr models no clock skew on the global nets, so hold is checked as the smallest same-clock arrival against the flip-flop's hold time. The word crossings through distributed RAM (posted queue, receive FIFO, code FIFO) and the PLL lock inputs have no routed figure, because nextpnr has no timing arc through them. Their pointers and synchronizers are bounded (`flow/crossings.toml`). The crossing report names the launch clock of only the first arrival at a register, and takes the others at their worst.
+9. Design review rows U3 and U4 are fixed with two limits. A partner that forces 100 Mb/s still gets a link by parallel detection on some PHYs for up to two polls (about 2.7 ms) in every 4 s hold-off before the PHY is powered down, and the top-level PHY model has no partner without auto-negotiation, so the power-down and the hold-off are checked only in the PHY manager's unit bench. Advertisement writes that a PHY does not take are repeated only every 4 s.
+10. The block RAMs of the network stack and the bridge are PDPW16KD primitives whose byte lanes and read addresses follow the yosys mapping conventions, checked only in simulation against our own model. The model returns the word inverted when a read meets a write of the same word, so a bench fails if such a word is used, but it does not model the device's read-during-write behaviour itself.
+11. Lost-step marks: at most 7 lost steps in a row are marked, a mark word can equal real data, so the host must also read `SAMPLES_LOST`, and steps lost before the first step after an arm get no mark.
+12. The overspeed registers of the encoder are checked in the encoder cross-check, not in a top-level scenario. Dropped counts leave a fixed offset of the lines from the angle until `ENCODER_LINES` is written, which the specification states. The bench maps an `ENCODER_STEP` write that lands in cycles 1 to 11 of a step to the window two steps back, which would disagree with the RTL only if a commit fell in cycle 0 of that step. No scenario does that.
+13. The testbench ties itself to internal names for a few forces and probes: the network reset request, the held acknowledge of one counterexample, the solver and capture reset requests of the boundary sweeps, the lost steps of `capture_lost`, and the schedule probe bound into each tile for the `solve`, `slot2_margin` and `export_margin` checks. Its PHY model finishes a negotiation in 20 µs, where a real PHY takes seconds, runs RXC at 2.5 MHz without a link (real PHYs differ), and no longer simulates a 25 MHz RXC at the top level.
+14. A trip clear holds the trip for 97 clk_sol cycles (design review X1), so a fault whose cause is still present keeps it asserted and a clear of a fault that has gone takes 1.29 µs. The top-level scenario `clear_under_cause` checks a parity error that recurs every step. A single fault with a clear landing within one step of it is covered by the derivation in the specification (section Clearing), not by a scenario.
+15. The host tool's timeouts are wall-clock, so the end-to-end test depends on the speed of the simulation.
+16. Accuracy misses, listed in `tests/cases/accuracy_listed_misses.txt`: `ladder` (7.0e-4), `full_tile_link` (1.16e-4) and the 22-state `grown_tile_link` (1.05e-4), stiff capacitor ladders whose coefficients, rounded one by one, move the row sums. Their row-sum-keeping variants pass (2.3e-5, 7.6e-5 and 6.9e-5). Keeping the row sums is 1.3 % worse on `full_tile`, so it is not the default (`runs/accuracy`). The two cases without residual feedback miss on purpose (R1).
+17. Late 31-column solves. The model follows the tile's rows and export after a late solve (specification, section Late results), and `overrun_in_step` matches every frame after the restore, but it exercises a slot-2 export row only. A slot-1 export row during late solves, a halt after a late solve and a late solve in the first step after a release have not been simulated.
+18. Coverage of the grown schedule's extremes. `full_tile` compiles to 28 columns and `all_topologies` holds 5 states, so `solve_74`, `slot2_column_two` and `all_topologies` reach C_max = 30 through columns of zero coefficients. The 22-state cases `lcl_drive` and `grown_tile_link_sums` fill all 30 columns with their own states and inputs. `commit_at_switch` meets the topology switch with most of its commits, not every one (10 of 12 short, 105 of 120 long), because a switch group that follows its sense rows can switch some steps after its gates. The `slot2_margin` check has not been seen to fail on a bad schedule at the top level. `lcl_drive` shares one pair of voltage senses among the legs of each bridge, so a blocked leg turns on only by its gates and counts.
+19. Planted faults M6 and M7 are equivalent and M4 does not build. They stay in the table with their reasons. A row of the lane bench counts as killed on its failed count line rather than a FAIL line, and a check that exits 1 with no recognized tool or crash message also counts.
+20. A clk_sol reset that takes queued posted writes with it makes the next fence report a failure at the first of them, even when some of them ran.
+21. Two checks of an earlier round ran only in benches outside the repository, and the design review rows no longer claim them as evidence: the former and the new MDIO master side by side (V2) and 2,000 random accesses through the bus stage (V1). The committed tests cover these changes through `make tb-short` and the PHY manager bench, but not cycle for cycle against the former RTL.
+22. Line coverage counts the lines that Verilator gives a coverage point, which leaves out continuous assignments and port connections, and the register tables of `phy_manager`, functions called in continuous assignments, count as uncovered although they run. The spare state of the `TX_PHASE` stepper is unreachable and not yet waived. The one-second ring's wrap is driven only by `make tb-wrap`, which runs without coverage. The uncovered blocks are listed in `runs/coverage` with what would drive each.

@@ -4,6 +4,20 @@ Each case in `tests/cases` is run for 100,000 steps on the bit-exact C++ model a
 
 At the release we also ran every case on the Python pair (`tools/lunette/bitexact.py` built on `tools/lane_ref.py`, and `tools/lunette/simulate.py`). The Python model agreed with the C++ model in every bit of every compared row and step (7,800,000 row results over the 14 cases), the models and both references selected the same topology in every step, and their worst errors agree to four digits, so only one figure is given.
 
+## Release 2.0 run, commit 808ef6d
+
+`make accuracy`, one stage of the release 2.0 run (`runs/release`, a clean
+checkout of 808ef6d, whose model and cases are those of f99f48f and the
+later model fix for late solves), ran the 21 compiled cases for 100,000
+steps in 104 s and ended with exit 0. Every case passed except the five of
+`tests/cases/accuracy_listed_misses.txt`, each of which missed as listed.
+Every worst state and figure equals the table of f99f48f below to the digits
+shown: buck 3.09e-07, inverter_rl 6.45e-07 and back_to_back 1.58e-06 of full
+scale, the 22-state cases lcl_drive 8.53e-06 and grown_tile_link_sums
+6.85e-05, and the listed misses ladder 7.00e-04, full_tile_link 1.16e-04,
+grown_tile_link 1.05e-04, link_bled_no_feedback 1.84e-03 and
+link_charging_no_feedback 9.84e-04.
+
 ## Grown tile, commit f99f48f
 
 `make accuracy` at commit f99f48f, with the model and the compiler at 13
@@ -112,10 +126,13 @@ symmetry (commit e6ba1d2) the two models agree in every bit.
 The models and the double reference selected the same topology in every step
 of these cases. The pair was not run on the other cases at the grown size.
 
-### Not run
+### DAC codes of the new cases
 
-DAC codes and frames of the new cases were not compared, because the
-top-level testbench has no scenario for them yet.
+`lcl_drive` and `grown_tile_link_sums` later became scenarios of the
+top-level testbench, where every DAC frame of both is compared with the
+model at the pins (`make tb-short` and `make tb-long`, 1,257 checks passed
+in the release 2.0 run). `grown_tile_link`, the listed miss, is not a
+scenario of the top-level testbench.
 
 ## Release run, commit 77f600d
 

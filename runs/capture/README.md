@@ -1,8 +1,40 @@
 # Capture at full rate
 
-## Release run, commit 77f600d
+## Release 2.0 run, commit 808ef6d
 
-In the release run's `make tb-long` (`runs/release`, a clean checkout of
+In the release 2.0 run (`runs/release`, RTL of c6ff75d) `capture_long`
+passed in `make tb-long` on the grown image. Capture ran at 32.000 MB/s over
+21.604 ms and the host read 31,250 packets a second (32.000 MB/s) over
+20.480 ms, every one of the 20,480 ring steps read back matched the DAC
+pins, each burst of 32 packets arrived within 293.7 µs of its request, and
+the SDRAM model saw 140,897 commands with no violation.
+
+```
+# capture_long: capture 32.000 MB/s over 21.604 ms, readout 31250.0 packets/s (32.000 MB/s) over 20.480 ms, 32 packets in 293.7 us at most
+PASS capture_long.capture_rate: 7 of 7 held, capture 32.000 MB/s, readout 31250 packets/s (32.000 MB/s), 20480 steps compared, 2882 refreshes
+PASS capture_long.sdram: 1 of 1 held, 140897 commands, 0 violations
+```
+
+### The whole ring past its wrap
+
+`make tb-wrap` ran `capture_wrap` in 3,125 s of wall time, and its record
+reached `build/tb_top/wrap.log`. It wrote 1,001,825 steps in 1.0035 s of
+simulated time, the 640 steps after the wrap and the 32 before it matched
+the codes on the DAC pins, the SDRAM model checked 4,143,672 commands with
+no violation, and all 18 checks passed, among them every DAC frame against
+the model (16,056,321 frames) and the frame end 2,916 ns after the window's
+first sample on each of the 1,003,520 steps.
+
+```
+PASS capture_wrap.capture_wrap: 4 of 4 held, 1001825 steps written, 672 steps around the wrap compared
+PASS capture_wrap.sdram: 1 of 1 held, 4143672 commands, 0 violations
+PASS capture_wrap.frames: 16056321 of 16056321 held, 16032512 with live codes, 5520 tripped, 16 while the trip changed, 40096 gate pin changes
+18 passed, 0 failed
+```
+
+## Release 1.0 run, commit 77f600d
+
+In the release 1.0 run's `make tb-long` (`runs/release`, a clean checkout of
 77f600d, whose RTL is that of 7a374b2) `capture_long` passed with the RTL of
 the release, in which the ring reads its code words from a buffer of its own
 and the readout words leave through a register slice. Capture ran at

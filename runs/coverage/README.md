@@ -19,6 +19,18 @@ the line. The report fails below 90 % of the counted lines, when a run's
 exit status is not 0, and when its input is missing, unparsed or stale (a
 point past the end of its file, or a waiver that matches nothing).
 
+## Release 2.0 run, commit 808ef6d
+
+The `coverage` stage of the release 2.0 run (`runs/release`, RTL of
+c6ff75d) built the coverage binary, ran the short scenarios (1,163 passed,
+0 failed) and the long ones (`--scale 10`, 1,257 passed, 0 failed) on 4
+jobs, and its report passed in 607 s: 3,580 of 3,659 counted lines, 97.8 %,
+with 30 uncovered blocks and 14 waived lines. The counted lines grew by 92
+with the design review fixes and `TX_PHASE`. Most of the new uncovered
+lines are the PHY manager's power-down and hold-off after a link below
+1000 Mb/s, which only its unit bench drives (README, known issue 9). The
+blocks below are those of this run.
+
 ## Grown image, commit 2d66d65
 
 `make coverage TB_TOP_JOBS=2` at 2d66d65, the first run on the grown image
@@ -238,45 +250,49 @@ The cause was not looked into. The check is not in
 ## Uncovered blocks
 
 Every block below is real behaviour that no scenario drives, except the ring
-wrap, which only `capture_wrap` drives, and the poll register table, which
-is a limit of the measurement. None of them is waived. New scenarios for
-them have not been written.
+wrap, which only `capture_wrap` drives, the functions of the PHY manager,
+which are a limit of the measurement, and the spare state of the `TX_PHASE`
+stepper. None of them is waived. New scenarios for them have not been
+written. The list is that of the release 2.0 run.
 
 | File | Lines | Code | What would drive it |
 |---|---|---|---|
 | switch_groups.sv | 164 | `return BLOCKED;` | a leg with both switches off, no current, no voltage across it and no pulse |
-| dac_scale.sv | 121-122 | `else if (value_5[19])` | a scaled value below zero, clamped to code 0 |
 | pulse_crossing.sv | 47 | `pending <= 1'b1;` | a second pulse while the crossing is still busy with the first |
 | bus_crossing.sv | 84-86 | `if (!busy && !dst_up_sync[1]) begin` | a capture register access while the capture domain is in reset, refused at once |
+| system_regs.sv | 373 | `default: phase_state <= PHASE_IDLE;` | nothing, because the four states of the `TX_PHASE` stepper fill its two bits; not yet waived |
 | posted_crossing.sv | 197-198 | `lost <= 1'b1;` | a posted write still outstanding when the solver domain enters reset |
 | posted_crossing.sv | 227 | `if (loss) src_rsp.rdata <= {1'b1, 22'd0, loss_index};` | the fence after such a loss |
 | posted_crossing.sv | 300-303 | `end else if (drop_now) begin` | a read queued behind a failed posted write |
 | encoder.sv | 134-136 | `end else if (delta < -20'(BACKLOG_LIMIT)) begin` | a backward jump larger than the backlog limit |
-| phy_manager.sv | 29-33 | `3'd0, 3'd1: return 5'd1;` | measurement limit, see below |
-| phy_manager.sv | 74 | `else if (\|common[1:0]) resolved = 2'd0;` | a link partner at 10 Mb/s |
-| phy_manager.sv | 139-141 | `end else begin` | a status poll in which a read gets no answer |
-| net_rx.sv | 401-402 | `if (close_overflow \|\| !queue_room) begin` | a frame for the board dropped for lack of room |
-| net_rx.sv | 421-423 | `end else if (word_error \|\| !(is_preamble \|\| is_sfd) \|\|` | a broken or over-long preamble |
-| net_rx.sv | 536 | `if (!room) overflow <= 1'b1;` | a payload that overflows the receive buffer |
-| net_rx.sv | 542-547 | `S_SKIP: begin` | the rest of a frame skipped after a bad preamble |
-| net_tx.sv | 325 | `else if (source_done \|\| !tx_valid) body_byte <= 8'h00;` | a UDP source that ends before the length it announced |
-| udp_bridge.sv | 398-400 | `if (rx_last) begin` | a one-byte datagram |
-| udp_bridge.sv | 415-416 | `parse_state <= P_IDLE;` | a datagram shorter than the 16-byte header |
-| udp_bridge.sv | 454-455 | `parse_malformed <= 1'b1;` | a datagram that ends inside its fields |
-| udp_bridge.sv | 474-475 | `parse_malformed <= 1'b1;` | a datagram that ends inside its pairs |
-| udp_bridge.sv | 719-720 | `if (job_bulk && !words_end) begin` | a bulk write that fails before its last word |
-| udp_bridge.sv | 730-732 | `if (operand_address[31:24] != 0) begin` | a pair whose address has a nonzero top byte |
-| udp_bridge.sv | 752-754 | `if (bus_rsp.error) begin` | a commit request whose CONTROL write ends with error |
-| udp_bridge.sv | 767-771 | `if (job_executed) begin` | the drain and fence after such a failed bulk write |
-| udp_bridge.sv | 989 | `fetch_discard <= 1'b0;` | a readout restarted or stopped while the capture unit still owes words |
-| capture_ring.sv | 194 | `: 20'(RING_STEPS - 1);` | a POST_TRIGGER write at or above the ring length |
-| capture_ring.sv | 195 | `default: ;` | a write to an unassigned capture register |
-| capture_ring.sv | 215-216 | `lost <= 1'b1;` | a step lost while capture is armed |
-| capture_ring.sv | 226-228 | `if (position == 20'(RING_STEPS - 1)) begin` | the ring wrap, driven by `capture_wrap` only |
-| capture_ring.sv | 239-240 | `armed <= 1'b0;` | a trigger with POST_TRIGGER at 0 |
+| phy_manager.sv | 43-45, 51-54, 61-65 | `2'd0: return 5'd9;` and the other register tables | measurement limit, see below |
+| phy_manager.sv | 122-123 | `else if (\|common[4:2]) resolved = 2'd1;` | a link resolved below 1000 Mb/s by the status poll, which the top-level PHY model at 100 Mb/s does not reach; the cause was not traced |
+| phy_manager.sv | 167-170, 220-225, 229 | `if (power_down_due) begin` | the power-down and hold-off after a link below 1000 Mb/s, and the hold-off after writes that did not take |
+| phy_manager.sv | 233-235 | `end else begin` | a status poll in which a read gets no answer |
+| net_rx.sv | 429-431 | `end else if (word_error \|\| !(is_preamble \|\| is_sfd) \|\|` | a broken or over-long preamble |
+| net_rx.sv | 544 | `if (!room) overflow <= 1'b1;` | a payload that overflows the receive buffer |
+| net_rx.sv | 550-555 | `S_SKIP: begin` | the rest of a frame skipped after a bad preamble |
+| net_tx.sv | 331 | `else if (source_done \|\| !tx_valid) body_byte <= 8'h00;` | a UDP source that ends before the length it announced |
+| udp_bridge.sv | 441-443 | `if (rx_last) begin` | a one-byte datagram |
+| udp_bridge.sv | 458-459 | `parse_state <= P_IDLE;` | a datagram shorter than the 16-byte header |
+| udp_bridge.sv | 497-498 | `parse_malformed <= 1'b1;` | a datagram that ends inside its fields |
+| udp_bridge.sv | 517-518 | `parse_malformed <= 1'b1;` | a datagram that ends inside its pairs |
+| udp_bridge.sv | 538-539 | `P_DECIDE: if (!execute_valid \|\| execute_leaves) begin` | a job built while the executor is still busy with the one before |
+| udp_bridge.sv | 788-789 | `if (job_bulk && !words_end) begin` | a bulk write that fails before its last word |
+| udp_bridge.sv | 799-801 | `if (operand_address[31:24] != 0) begin` | a pair whose address has a nonzero top byte |
+| udp_bridge.sv | 835-837 | `X_DRAIN_END: begin` | the closing fence after a drained job that executed writes |
+| capture_ring.sv | 275-277 | `if (position == 20'(RING_STEPS - 1)) begin` | the ring wrap, driven by `capture_wrap` only |
+| capture_ring.sv | 288-289 | `armed <= 1'b0;` | a trigger with POST_TRIGGER at 0 |
 
-The poll register table of `phy_manager.sv` is a function called in a port
-connection. Verilator counts the lines of such a function only at its first
+The blocks of the release 1.0 list that no longer appear (the clamp of
+`dac_scale.sv`, a 10 Mb/s partner, a frame dropped for lack of room, the
+failed commit and bulk fences of the bridge, a readout restarted while words
+are owed, and the capture register writes out of range and lost steps) are
+covered by scenarios added since, or moved with their lines into the rows
+above.
+
+The register tables of `phy_manager.sv` are functions called in the
+continuous assignments of `register` and `write_data`. Verilator counts the lines of such a function only at its first
 evaluation, which a four-line module with the same shape also shows, so its
 case items read as never taken although every poll reads registers 1, 9, 10,
 4 and 5 and the NET_STATUS values that the `health` and `phy_100` checks compare depend on them. We left it in the

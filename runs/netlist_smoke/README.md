@@ -8,6 +8,24 @@ it with the ECP5 cell models and a second testbench shell. The bench then
 loads the buck image over UDP, reads ID and VERSION, and runs 300 live steps
 with every DAC frame compared with the bit-exact model.
 
+## Release 2.0 run, commit 808ef6d
+
+In the release 2.0 run (`runs/release`, RTL of c6ff75d) `make netlist-smoke`
+passed in 1,354 s with `15 passed, 0 failed` on the grown netlist. The buck
+image loaded over UDP in 343.6 µs (180 ns a word), ID and VERSION read
+back, and all 28,625 frames of 1.79 ms matched the model (4,816 with live
+codes), with the frame end 2,916 ns after the window's first sample, as in
+the RTL runs. The SDRAM model saw 221 commands with no violation.
+
+| Cell | `make synth` | smoke netlist |
+|---|---|---|
+| LUT4 | 48,895 | 48,945 |
+| TRELLIS_FF | 50,766 | 50,764 |
+| CCU2C | 4,838 | 4,835 |
+| DP16KD, PDPW16KD | 118, 5 | 118, 5 |
+| MULT18X18D | 114 | 114 |
+| TRELLIS_DPR16X4 | 242 | 242 |
+
 ## Grown image, commit 2d66d65
 
 `make netlist-smoke TB_TOP_JOBS=1` at 2d66d65 ran the grown netlist (13 lanes
@@ -21,9 +39,9 @@ the window's first sample, as in the RTL runs. The smoke netlist holds
 48,411 LUT4, 50,417 TRELLIS_FF, 4,835 CCU2C, 119 DP16KD with 4 PDPW16KD and
 114 MULT18X18D.
 
-## Release run
+## Release 1.0 run
 
-In the release run (`runs/release`, a clean checkout of 77f600d, whose RTL
+In the release 1.0 run (`runs/release`, a clean checkout of 77f600d, whose RTL
 is that of 7a374b2) `make netlist-smoke` passed in 1,441 s: 15 checks passed
 and the one expected failure, `lane_latency: did not run`, because that check
 is bound into RTL lanes that the netlist does not have. The buck image loaded

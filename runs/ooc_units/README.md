@@ -11,6 +11,76 @@ results, and the lane pair has its own row. The network stack runs with our
 simulation models of the DDR cells, because out of context a DDR output cell
 has no pad to drive.
 
+## Release 2.0 run, commit 808ef6d
+
+The `ooc-units` stage of the release 2.0 run (`runs/release`, RTL of
+c6ff75d) took 138 s. Every unit passes a third above its clock except two,
+which had passed at 2f373ef and lost their margin to the design review
+fixes merged after it. Both meet their clocks in the image on every seed
+(`runs/pnr`, r151 to r154).
+
+The network stack reaches 161.08 MHz on clk_sys against 167. nextpnr names
+the path after `u_rx.close_kind`, but it starts at the receive parser's
+input word register and ends at the frame start, which enables most of the
+parser's registers. The V5 fix loads the next frame's base there from
+`next_base`, which depends on the commit of the frame before, and synthesis
+then put two LUTs and a multiplexer in front of those loads where 2f373ef
+had one LUT. With that one line taken back the unit reaches 170.77 MHz.
+
+The capture unit reaches 129.43 MHz on clk_mem against 133, from the
+readout FIFO's write pointer through its free count into the EBR write
+enable, and 161.19 MHz on clk_sys against 167, from the FIFO's read pointer
+into its fetch decision. The only change inside the unit since 2f373ef is
+the SDRAM controller's CKE counter (U5), and the readout FIFO did not
+change, so the unit, which had 1 % to spare at 2f373ef, lost it to
+placement.
+
+Changes that bring both units back above their targets were made after the
+release run: the frame start decoded from the word and the state alone
+(182.45 MHz), and the capture FIFO's ready and word flags from registers
+(139.96 MHz on clk_mem, 181.13 MHz on clk_sys). A further change, the code
+buffer's room limit picked ahead of the ring's read, reached 144.07 and
+186.29 MHz out of context and was not placed. The first two were placed only
+in a round that also carried three other changes and lost clk_sol and
+clk_sys on two seeds (`runs/pnr`, r161 to r164), so they are not in release
+2.0 (README, known issue 2).
+
+| Unit | Clock | Target MHz | Achieved MHz | Result | LUT4 (CCU2C as two) | FF | EBR | MULT18 |
+|---|---|---|---|---|---|---|---|---|
+| lane_pair | clk | 100 | 121.34 | PASS | 2,853 | 2,331 | 8 | 8 |
+| tile | clk | 100 | 106.12 | PASS | 5,826 | 5,426 | 7 | 4 |
+| input_former | clk | 100 | 116.35 | PASS | 876 | 620 | 2 | 4 |
+| switch_groups | clk | 100 | 158.68 | PASS | 669 | 119 | 0 | 0 |
+| output_unit | clk_sol | 100 | 134.14 | PASS | 2,443 | 2,870 | 0 | 2 |
+|  | clk_dac | 67 | 136.78 | PASS | | | | |
+| encoder | clk | 100 | 138.52 | PASS | 834 | 281 | 0 | 0 |
+| dac_link | clk | 67 | 165.67 | PASS | 194 | 146 | 0 | 0 |
+| step_counter | clk | 100 | 268.74 | PASS | 31 | 15 | 0 | 0 |
+| step_follower | clk | 167 | 301.75 | PASS | 26 | 14 | 0 | 0 |
+| gate_sampler | clk | 167 | 223.31 | PASS | 579 | 601 | 0 | 0 |
+| safety | clk_sol | 100 | 300.30 | PASS | 43 | 61 | 0 | 0 |
+|  | clk_sys | 167 | 461.89 | PASS | | | | |
+| system_regs | clk | 167 | 220.36 | PASS | 618 | 154 | 0 | 0 |
+| bus_crossing | clk_src | 167 | 306.94 | PASS | 84 | 139 | 0 | 0 |
+|  | clk_dst | 100 | 325.10 | PASS | | | | |
+| commit_crossing | clk_sys | 167 | 478.93 | PASS | 13 | 19 | 0 | 0 |
+|  | clk_sol | 100 | 729.93 | PASS | | | | |
+| phy_clock_monitor | clk_rx | 167 | 654.02 | PASS | 18 | 13 | 0 | 0 |
+|  | clk_sys | 167 | 311.14 | PASS | | | | |
+| net_stack | clk_sys | 167 | 161.08 | FAIL | 2,298 | 1,445 | 2 | 0 |
+|  | clk_rx | 167 | 244.98 | PASS | | | | |
+| udp_bridge | clk | 167 | 169.18 | PASS | 2,953 | 3,778 | 2 | 0 |
+| phy_manager | clk | 167 | 200.60 | PASS | 304 | 146 | 0 | 0 |
+| capture_core | clk_mem | 133 | 129.43 | FAIL | 1,731 | 1,332 | 1 | 0 |
+|  | clk_sol | 100 | 133.90 | PASS | | | | |
+|  | clk_sys | 167 | 161.19 | FAIL | | | | |
+| sdram_ctrl | clk | 133 | 201.41 | PASS | 353 | 191 | 0 | 0 |
+
+Against the last round, the output unit (134.14 MHz on clk_sol), the DAC
+link, the safety unit, the system registers (220.36 MHz, with `TX_PHASE`)
+and the PHY manager (200.60 MHz) changed with their design review and
+`TX_PHASE` fixes, and all of them still pass.
+
 ## Grown image, commit 2f373ef
 
 This is `make ooc-units` on the grown image (13 lanes a tile) at commit

@@ -18,6 +18,96 @@ Release 2.0 grows each tile to 13 lanes, six pairs and a lone lane, so the
 image holds 26 lanes. Its rounds come first, the latest on top. The rounds of release 1.0, with
 12 lanes a tile in six pairs, follow from the release round on.
 
+## Release 2.0 run (r151 to r154), commit 808ef6d
+
+The `seeds` stage of the release 2.0 run (`runs/release`, a clean clone of
+808ef6d, whose RTL and flow are those of c6ff75d) placed and routed the four
+seeds in 1,789 s. Every seed meets every clock, hold and every crossing
+bound, and `tools/timing_report.py` passes on each. Every figure equals
+that of the fourth round below to the last digit, so placement and routing
+repeat exactly from the same netlist and seed. The worst paths are those of
+the fourth round.
+
+| Clock | Target MHz | Seed 1 (r151, committed) | Seed 2 (r152) | Seed 3 (r153) | Seed 4 (r154) |
+|---|---|---|---|---|---|
+| clk_sol | 75 | 86.80 (+15.7 %) | 84.67 | 79.87 | 82.46 |
+| clk_sys and clk_sys90 | 125 | 129.77 (+3.8 %) | 140.55 | 130.72 | 129.75 |
+| clk_mem and clk_mem_pin | 100 | 123.55 (+23.5 %) | 115.38 | 111.97 | 125.02 |
+| clk_dac | 50 | 128.40 | 123.26 | 125.66 | 124.61 |
+| clk_rx (RGMII RXC) | 125 | 168.49 | 170.88 | 181.88 | 183.25 |
+| worst hold slack, ns | | +0.471 | +0.437 | +0.462 | +0.237 |
+| crossing paths over their bound | | 0 | 0 | 0 | 0 |
+| verdict | | pass | pass | pass | pass |
+
+`tools/routed_figures.py` takes the worst routed figure of every crossing
+entry over these seeds, which the specification quotes (section
+Clock-domain crossings). The smallest margin is 4.50 ns, on the gate pins of
+r152. The committed seed still has only 3.8 % on clk_sys (README, known
+issue 1).
+
+![placement of r151 by unit](placement.png)
+
+The picture (`tools/placement_picture.py --units` over the placement dump of
+r151, the committed seed) gives each tile of the die the colour of the unit
+with most cells in it: lanes dark blue, tile logic light blue, network stack
+and bridge green, posted crossing light green, capture orange, output unit
+with the encoder purple, gate sampler red, clocks, resets, system registers
+and safety grey. The white rows are the multiplier and block RAM rows. The
+26 lanes fill the three bands, tile 0's logic lies in the upper middle and
+tile 1's to the right of the lower half. The network side holds the left
+edge by the RGMII pins with the capture unit beside it, and the sampler and
+the output unit lie in the lower middle between the two tiles.
+
+## Trial, five changes for margin (r161 to r164), not taken
+
+After the release run we placed one more round with five changes on
+808ef6d. The combined image passed the short testbench (1,163 passed, 0
+failed) and the unit testbenches, its crossing check failed as described
+below, and the four-state run and the lane cross-check were not run on it.
+The changes were:
+
+* the receive parser's frame start decoded from the input word and the
+  state alone (network stack out of context 161.08 to 182.45 MHz)
+* the capture FIFO's write ready and read-side word flag from registers
+  (capture unit 129.43 to 139.96 MHz on clk_mem and 161.19 to 181.13 MHz on
+  clk_sys)
+* the system registers' local error and wait flag decoded from the held
+  request, with the posted crossing's drained and failed flags registered
+  (system registers 220.36 to 242.42 MHz)
+* the domain resets from flip-flops loaded with the next request-or-hold
+  value, proved equal at the ports to the former decode (yosys
+  `equiv_simple -seq 4`, and unproven on a planted `hold_sol > 2`)
+* the operand copies of the live values in distributed RAM, to take the
+  live-value request of the fourth round off its block RAM
+
+clk_sys gained on three seeds, but seed 2 missed clk_sol and seed 4 missed
+clk_sys, and every verdict also failed because the capture FIFO's changed
+synchronizer left two crossing endpoints that match no entry of
+`flow/crossings.toml`.
+
+| Clock | Seed 1 (r161) | Seed 2 (r162) | Seed 3 (r163) | Seed 4 (r164) |
+|---|---|---|---|---|
+| clk_sol | 78.11 | 74.55, missed | 79.11 | 80.32 |
+| clk_sys | 139.06 | 139.78 | 131.58 | 121.29, missed |
+| clk_mem | 131.84 | 126.18 | 117.05 | 123.18 |
+| clk_dac | 135.85 | 136.31 | 132.40 | 132.63 |
+
+```
+r162 clk_sol 13.41 ns  u_tile1.registers.req_addr -> u_tile1.registers.live_memory_a write port (distributed RAM)
+r164 clk_sol 12.45 ns  u_tile1.registers.req_addr -> u_tile1.registers.column_memory write port
+r164 clk_sys  8.25 ns  u_sysregs reset flop -> u_rst_sol.rst_async
+```
+
+The live-value read left the worst paths, but the write side of the tile
+registers took its place: the host request's address now reaches the
+distributed RAMs of the live values and the column table placed by the
+input former, 12.45 to 13.41 ns. The registered solver reset was placed
+between the system registers and the solver reset synchronizer, so its
+decode and its output both became long, as in the variant of the third
+round. The round was not taken, and release 2.0 stays at 808ef6d. The
+first three changes were not placed without the last two, so their effect
+on the whole image is not known.
+
 ## Grown image, fourth round with every change (r131 to r134), commit c6ff75d
 
 The third round placed the timing changes alone. This round placed the
@@ -67,7 +157,7 @@ flip-flops (60.7 %), 123 block RAMs, 114 multipliers and 8 global buffers.
 
 The domain reset requests leave the system registers as a combinational OR
 of the request register and the hold counter, which drives asynchronous
-resets. This trial (branch commit 3d834e7, on c6ff75d) registered that OR,
+resets. This trial, on c6ff75d and not merged, registered that OR,
 so the reset decision stays in the unit and the output cannot glitch while
 a counter steps, at the cost of one clk_sys cycle before each reset. The
 short testbench passed on it (1,161 checks). Seed 2 missed clk_sys at
@@ -149,17 +239,10 @@ here on the same path, so it is placement noise on a path that ends at a
 RAM away from its logic, and the live slot lookup in front of the RAM
 address is what a fix would take off. No round with that fix was run.
 
-![placement of r121 by unit](placement.png)
-
-The picture (`tools/placement_picture.py --units` over the placement dump of
-r121, the committed seed, from `flow/placement_dump.py`) gives each tile of
-the die the colour of the unit with most cells in it: lanes dark blue, tile
-logic light blue, network stack and bridge green, posted crossing light
-green, capture orange, output unit with the encoder purple, gate sampler
-red, clocks, resets, system registers and safety grey. The white rows are
-the multiplier and block RAM rows. Tile 0's logic sits in the middle of the
-upper half, tile 1's to the right of the lower half, the capture unit
-beside the bridge and the sampler by the gate pins at the bottom.
+The third round's picture of r121 was replaced by that of r151 above. In
+r121 tile 0's logic sat in the middle of the upper half, tile 1's to the
+right of the lower half, the capture unit beside the bridge and the sampler
+by the gate pins at the bottom.
 
 ## Grown image, second round (r111 to r114), commit ea10a65
 
