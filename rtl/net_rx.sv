@@ -55,14 +55,16 @@ module net_rx #(
   endfunction
 
   // FIFO word register, with the byte compared against every constant the
-  // parser looks for, so that no comparator sits in the parser's own cycle
+  // parser looks for, so that no comparator sits in the parser's own cycle.
+  // word_sfd is a whole word: a byte of D5 with no error flag, so that the
+  // start of a frame in S_IDLE needs no further term.
   logic       word_valid;
   logic       word_end;
   logic       word_byte;
   logic       word_error;
   logic [7:0] data;
   logic       is_preamble;
-  logic       is_sfd;
+  logic       word_sfd;
   logic       is_ones;
   logic       is_00;
   logic       is_01;
@@ -87,7 +89,7 @@ module net_rx #(
       word_error  <= 1'b0;
       data        <= '0;
       is_preamble <= 1'b0;
-      is_sfd      <= 1'b0;
+      word_sfd    <= 1'b0;
       is_ones     <= 1'b0;
       is_00       <= 1'b0;
       is_01       <= 1'b0;
@@ -108,7 +110,7 @@ module net_rx #(
       word_error  <= fifo_data[8];
       data        <= fifo_data[7:0];
       is_preamble <= fifo_data[7:0] == 8'h55;
-      is_sfd      <= fifo_data[7:0] == 8'hD5;
+      word_sfd    <= fifo_valid && fifo_data[9:0] == 10'h0D5;
       is_ones     <= fifo_data[7:0] == 8'hFF;
       is_00       <= fifo_data[7:0] == 8'h00;
       is_01       <= fifo_data[7:0] == 8'h01;
@@ -340,6 +342,10 @@ module net_rx #(
   end
 
   // parser
+  logic frame_start;
+
+  assign frame_start = word_sfd && state == S_IDLE;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state           <= S_IDLE;
@@ -426,41 +432,14 @@ module net_rx #(
               if (preamble_seen) count_bad <= 1'b1;
               preamble_count <= '0;
               preamble_seen  <= 1'b0;
-            end else if (word_error || !(is_preamble || is_sfd) ||
-                         (is_preamble && preamble_count == 3'd7)) begin
+            end else if (word_sfd) begin
+              // the frame's registers are set by frame_start below
+              state <= S_FRAME;
+            end else if (word_error || !is_preamble || preamble_count == 3'd7) begin
               state <= S_SKIP;
-            end else if (is_preamble) begin
+            end else begin
               preamble_count <= preamble_count + 1'b1;
               preamble_seen  <= 1'b1;
-            end else begin
-              state         <= S_FRAME;
-              position      <= '0;
-              hot           <= 42'd1;
-              has_message   <= 1'b0;
-              crc           <= '1;
-              frame_error   <= 1'b0;
-              mac_ours      <= 1'b1;
-              mac_broadcast <= 1'b1;
-              type_ip       <= 1'b0;
-              type_arp      <= 1'b0;
-              header_ok     <= 1'b1;
-              ip_match      <= 1'b1;
-              is_udp        <= 1'b0;
-              is_icmp       <= 1'b0;
-              ip_end        <= '0;
-              store_window  <= 1'b0;
-              ip_complete   <= 1'b0;
-              length_ok     <= 1'b0;
-              udp_length_ok <= 1'b0;
-              total_ok      <= 1'b0;
-              in_header     <= 1'b0;
-              in_message    <= 1'b0;
-              header_high   <= '0;
-              header_low    <= '0;
-              message_high  <= '0;
-              message_low   <= '0;
-              overflow      <= 1'b0;
-              write_address <= next_base;
             end
           end
 
@@ -558,6 +537,39 @@ module net_rx #(
 
           default: state <= S_IDLE;
         endcase
+      end
+
+      // A frame starts on an SFD word in S_IDLE. The start enables most of
+      // the parser's registers, so it is decoded from the word and the
+      // state alone.
+      if (frame_start) begin
+        position      <= '0;
+        hot           <= 42'd1;
+        has_message   <= 1'b0;
+        crc           <= '1;
+        frame_error   <= 1'b0;
+        mac_ours      <= 1'b1;
+        mac_broadcast <= 1'b1;
+        type_ip       <= 1'b0;
+        type_arp      <= 1'b0;
+        header_ok     <= 1'b1;
+        ip_match      <= 1'b1;
+        is_udp        <= 1'b0;
+        is_icmp       <= 1'b0;
+        ip_end        <= '0;
+        store_window  <= 1'b0;
+        ip_complete   <= 1'b0;
+        length_ok     <= 1'b0;
+        udp_length_ok <= 1'b0;
+        total_ok      <= 1'b0;
+        in_header     <= 1'b0;
+        in_message    <= 1'b0;
+        header_high   <= '0;
+        header_low    <= '0;
+        message_high  <= '0;
+        message_low   <= '0;
+        overflow      <= 1'b0;
+        write_address <= next_base;
       end
     end
   end
