@@ -14,10 +14,10 @@ has no pad to drive.
 ## Grown image, commit 2f373ef
 
 This is `make ooc-units` on the grown image (13 lanes a tile) at commit
-2f373ef, the RTL of the last place-and-route round (`runs/pnr`). Every unit
-passes a third above its clock, including the three that missed in the
-release run. The tile runs with its stand-in lanes, six pairs and the lone
-lane.
+2f373ef, the RTL of the last place-and-route round (`runs/pnr`), except the
+network stack, whose row is from d287b84 (below). Every unit passes a third
+above its clock, including the three that missed in the release run. The
+tile runs with its stand-in lanes, six pairs and the lone lane.
 
 The first run of the grown tile at 9f0ae4f reached 94.14 MHz. Its worst
 path went from the request data through the sense-row compare of a group
@@ -34,6 +34,29 @@ next descriptor and issues fetches on its queue count alone, which gave
 154.13 MHz. The next path ran from the frame buffer's EBR output through the
 byte select into the queue (6.49 ns), so the byte is now picked in a stage
 of its own and the queue has a fifth entry. The stack reaches 175.01 MHz.
+
+The release run at 808ef6d took the stack back down to 161.08 MHz on
+clk_sys. Its worst path ran from the parser's word register into the clock
+enable of `message_low` (6.21 ns, 5 levels, 4.75 ns of it routing; nextpnr
+names its start after `u_rx.close_kind`, which it does not pass). That
+enable is the start of a frame, which sets most of the parser's registers.
+It was decoded in the `S_IDLE` branch from the word's valid, end and error
+flags, the SFD and preamble compares and the state, and since the fix of
+design review V5 the start also loads `next_base`, which depends on the
+commit, into the write address. Synthesis then put two LUTs and a PFUMX in
+front of the start's 87 loads, where 2f373ef had one LUT and the slice's
+wide multiplexers, and with the former start (`write_address <= frame_base`)
+the same RTL reaches 170.77 MHz. The word register now holds `word_sfd`, a
+valid byte of D5 without the error flag, in place of `is_sfd`, and the
+frame's registers are set from it and the state alone, one LUT in front of
+the fanout. No register is added, the start and its base are unchanged cycle
+for cycle, and the stack reaches 182.45 MHz at d287b84 with 53 LUT4 fewer.
+Its worst path is now the UDP length check, the carry chain of
+`ip_total - 20` into the compare with `udp_length` (5.48 ns). On seeds 2 to
+4 the stack reaches 180.18, 163.27 and 176.87 MHz (154.13, 172.56 and 154.80
+at 808ef6d). Seed 3 ends on the descriptor queue's count through the
+reader's pop into its fetch address (6.12 ns, 4.54 ns of it routing), the
+path that limited 2f373ef.
 
 Both capture FIFOs now fetch into a four-entry queue that the reader sees,
 so the reader's valid and data leave flip-flops and its read no longer
@@ -69,8 +92,8 @@ FIFO's free count into the EBR write enable (7.45 ns).
 |  | clk_sol | 100 | 729.93 | PASS | | | | |
 | phy_clock_monitor | clk_rx | 167 | 654.02 | PASS | 18 | 13 | 0 | 0 |
 |  | clk_sys | 167 | 311.14 | PASS | | | | |
-| net_stack | clk_sys | 167 | 175.01 | PASS | 2,256 | 1,443 | 2 | 0 |
-|  | clk_rx | 167 | 256.61 | PASS | | | | |
+| net_stack | clk_sys | 167 | 182.45 | PASS | 2,245 | 1,445 | 2 | 0 |
+|  | clk_rx | 167 | 265.39 | PASS | | | | |
 | udp_bridge | clk | 167 | 169.18 | PASS | 2,953 | 3,778 | 2 | 0 |
 | phy_manager | clk | 167 | 214.27 | PASS | 221 | 132 | 0 | 0 |
 | capture_core | clk_mem | 133 | 134.16 | PASS | 1,714 | 1,325 | 1 | 0 |
