@@ -52,7 +52,10 @@ module capture_fifo #(
   logic [ADDR_BITS:0]      write_gray;
   logic [ADDR_BITS:0]      read_gray;
   logic [1:0][ADDR_BITS:0] read_gray_sync;
+  logic [ADDR_BITS:0]      write_gray_ahead;
   logic [ADDR_BITS:0]      read_seen;
+  logic [ADDR_BITS:0]      full_gray;
+  logic                    write_take;
   logic                    write_up;
   logic                    read_up;
   logic [1:0]              read_up_sync;
@@ -60,24 +63,36 @@ module capture_fifo #(
 
   assign write_free    = (ADDR_BITS+1)'(DEPTH) - (write_bin - read_seen);
   assign write_peer_up = read_up_sync[1];
-  assign write_ready   = write_peer_up && write_free != 0;
+  assign write_take    = write && write_ready;
+
+  // The ready flag is a register, so the block RAM's write enable leaves a
+  // flip-flop. It compares the next cycle's write pointer in Gray code with
+  // the synchronized read pointer one lap on, whose two top Gray bits are
+  // those of the read pointer inverted. This is the free count of zero that
+  // the next cycle would show.
+  assign full_gray = read_gray_sync[1] ^ {2'b11, (ADDR_BITS-1)'(0)};
 
   always_ff @(posedge clk_write or posedge write_link_rst) begin
     if (write_link_rst) begin
-      write_up       <= 1'b0;
-      write_bin      <= '0;
-      write_gray     <= '0;
-      read_gray_sync <= '0;
-      read_seen      <= '0;
-      read_up_sync   <= '0;
+      write_up         <= 1'b0;
+      write_bin        <= '0;
+      write_gray       <= '0;
+      write_gray_ahead <= to_gray(1);
+      read_gray_sync   <= '0;
+      read_seen        <= '0;
+      read_up_sync     <= '0;
+      write_ready      <= 1'b0;
     end else begin
       write_up       <= 1'b1;
       read_gray_sync <= {read_gray_sync[0], read_gray};
       read_seen      <= to_binary(read_gray_sync[1]);
       read_up_sync   <= {read_up_sync[0], read_up};
-      if (write && write_ready) begin
-        write_bin  <= write_bin + 1'b1;
-        write_gray <= to_gray(write_bin + 1'b1);
+      write_ready    <= read_up_sync[0] &&
+                        (write_take ? write_gray_ahead != full_gray : write_gray != full_gray);
+      if (write_take) begin
+        write_bin        <= write_bin + 1'b1;
+        write_gray       <= write_gray_ahead;
+        write_gray_ahead <= to_gray(write_bin + (ADDR_BITS+1)'(2));
       end
     end
   end
@@ -89,7 +104,8 @@ module capture_fifo #(
   // the memory address. A word is freed to the writer when it is fetched.
   logic [ADDR_BITS:0]      fetch_bin;
   logic [1:0][ADDR_BITS:0] write_gray_sync;
-  logic [ADDR_BITS:0]      write_seen;
+  logic [ADDR_BITS:0]      read_gray_ahead;
+  logic                    waiting;
   logic                    issue;
   logic                    arrive;
   logic [WIDTH-1:0]        fetch_data;
@@ -105,26 +121,32 @@ module capture_fifo #(
   assign read_peer_up = write_up_sync[1];
   assign pop          = read && read_valid;
   assign kept         = count - 3'(pop);
-  assign issue        = fetch_bin != write_seen && !reserved[2];
+  assign issue        = waiting && !reserved[2];
 
   always_ff @(posedge clk_read or posedge read_link_rst) begin
     if (read_link_rst) begin
       read_up         <= 1'b0;
       fetch_bin       <= '0;
       read_gray       <= '0;
+      read_gray_ahead <= to_gray(1);
       write_gray_sync <= '0;
-      write_seen      <= '0;
+      waiting         <= 1'b0;
       write_up_sync   <= '0;
       count           <= '0;
       reserved        <= '0;
     end else begin
       read_up         <= 1'b1;
       write_gray_sync <= {write_gray_sync[0], write_gray};
-      write_seen      <= to_binary(write_gray_sync[1]);
       write_up_sync   <= {write_up_sync[0], write_up};
+
+      // A word waits while the fetch pointer is behind the synchronized
+      // write pointer. Both Gray compares are made for the next cycle's
+      // pointer and registered, so the issue decision is a single gate.
+      waiting <= issue ? read_gray_ahead != write_gray_sync[1] : read_gray != write_gray_sync[1];
       if (issue) begin
-        fetch_bin <= fetch_bin + 1'b1;
-        read_gray <= to_gray(fetch_bin + 1'b1);
+        fetch_bin       <= fetch_bin + 1'b1;
+        read_gray       <= read_gray_ahead;
+        read_gray_ahead <= to_gray(fetch_bin + (ADDR_BITS+1)'(2));
       end
       count <= kept + 3'(arrive);
       if (issue && !pop)      reserved <= reserved + 1'b1;
