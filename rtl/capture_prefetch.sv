@@ -56,12 +56,14 @@ module capture_prefetch #(
   logic [5:0]       write_pointer;
   logic [5:0]       counted_pointer;
   logic [5:0]       read_pointer;
+  logic             read_step;
   logic [5:0]       read_next;
-  logic [5:0]       held_next;
+  logic [5:0]       held;
 
   assign fill      = {1'b0, 6'(counted_pointer - read_pointer)};
-  assign read_next = read && counted_pointer != read_pointer ? read_pointer + 1'b1 : read_pointer;
-  assign held_next = write_pointer - read_next;
+  assign read_step = read && counted_pointer != read_pointer;
+  assign read_next = read_step ? read_pointer + 1'b1 : read_pointer;
+  assign held      = write_pointer - read_pointer;
 
   always_ff @(posedge clk) begin
     if (arrive_valid) memory[write_pointer[4:0]] <= arrive_data;
@@ -77,7 +79,9 @@ module capture_prefetch #(
       if (arrive_valid) write_pointer <= write_pointer + 1'b1;
       counted_pointer <= write_pointer;
       read_pointer    <= read_next;
-      room_near       <= held_next <= 6'(ROOM_LIMIT);
+      // The ring's read arrives late, so it picks between two limits on the
+      // words held before it rather than entering the subtraction.
+      room_near       <= read_step ? held <= 6'(ROOM_LIMIT + 1) : held <= 6'(ROOM_LIMIT);
     end
   end
 
