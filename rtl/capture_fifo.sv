@@ -55,6 +55,7 @@ module capture_fifo #(
   logic [ADDR_BITS:0]      write_gray_ahead;
   logic [ADDR_BITS:0]      read_seen;
   logic [ADDR_BITS:0]      full_gray;
+  logic                    write_room;
   logic                    write_take;
   logic                    write_up;
   logic                    read_up;
@@ -63,13 +64,16 @@ module capture_fifo #(
 
   assign write_free    = (ADDR_BITS+1)'(DEPTH) - (write_bin - read_seen);
   assign write_peer_up = read_up_sync[1];
+  assign write_ready   = write_peer_up && write_room;
   assign write_take    = write && write_ready;
 
-  // The ready flag is a register, so the block RAM's write enable leaves a
-  // flip-flop. It compares the next cycle's write pointer in Gray code with
-  // the synchronized read pointer one lap on, whose two top Gray bits are
-  // those of the read pointer inverted. This is the free count of zero that
-  // the next cycle would show.
+  // The room flag is a register, so the block RAM's write enable is a single
+  // gate after flip-flops. It compares the next cycle's write pointer in Gray
+  // code with the synchronized read pointer one lap on, whose two top Gray
+  // bits are those of the read pointer inverted, and so it is low exactly
+  // when the next cycle's free count is zero. The peer flag is ANDed in
+  // afterwards, because its next value would come from the first
+  // synchronizer stage.
   assign full_gray = read_gray_sync[1] ^ {2'b11, (ADDR_BITS-1)'(0)};
 
   always_ff @(posedge clk_write or posedge write_link_rst) begin
@@ -81,14 +85,13 @@ module capture_fifo #(
       read_gray_sync   <= '0;
       read_seen        <= '0;
       read_up_sync     <= '0;
-      write_ready      <= 1'b0;
+      write_room       <= 1'b1;
     end else begin
       write_up       <= 1'b1;
       read_gray_sync <= {read_gray_sync[0], read_gray};
       read_seen      <= to_binary(read_gray_sync[1]);
       read_up_sync   <= {read_up_sync[0], read_up};
-      write_ready    <= read_up_sync[0] &&
-                        (write_take ? write_gray_ahead != full_gray : write_gray != full_gray);
+      write_room     <= write_take ? write_gray_ahead != full_gray : write_gray != full_gray;
       if (write_take) begin
         write_bin        <= write_bin + 1'b1;
         write_gray       <= write_gray_ahead;
