@@ -113,6 +113,7 @@ module capture_fifo #(
   logic                    arrive;
   logic [WIDTH-1:0]        fetch_data;
   logic [3:0][WIDTH-1:0]   entry_data;
+  logic [3:0][WIDTH-1:0]   shifted;
   logic [2:0]              count;
   logic [2:0]              reserved;
   logic                    pop;
@@ -157,9 +158,16 @@ module capture_fifo #(
     end
   end
 
+  // Each entry takes its word for either case of the pop, and the pop, which
+  // comes late from the reader, picks between them last. A word arrives only
+  // into a queue of three or fewer.
+  assign shifted = {entry_data[3], entry_data[3:1]};
+
   always_ff @(posedge clk_read) begin
-    if (pop) entry_data[2:0] <= entry_data[3:1];
-    if (arrive) entry_data[kept[1:0]] <= fetch_data;
+    for (int i = 0; i < 4; i++) begin
+      if (pop)                           entry_data[i] <= arrive && count == 3'(i + 1) ? fetch_data : shifted[i];
+      else if (arrive && count == 3'(i)) entry_data[i] <= fetch_data;
+    end
   end
 
   if (BLOCK_RAM) begin : g_block

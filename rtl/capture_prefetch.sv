@@ -56,13 +56,18 @@ module capture_prefetch #(
   logic [5:0]       write_pointer;
   logic [5:0]       counted_pointer;
   logic [5:0]       read_pointer;
+  logic [5:0]       read_ahead;
+  logic             counted_any;
   logic             read_step;
   logic [5:0]       read_next;
   logic [5:0]       held;
 
+  // The ring's read arrives late, so it only picks between values prepared
+  // in registers: the next read pointer, whether a counted word waits, and
+  // the room for either case.
   assign fill      = {1'b0, 6'(counted_pointer - read_pointer)};
-  assign read_step = read && counted_pointer != read_pointer;
-  assign read_next = read_step ? read_pointer + 1'b1 : read_pointer;
+  assign read_step = read && counted_any;
+  assign read_next = read_step ? read_ahead : read_pointer;
   assign held      = write_pointer - read_pointer;
 
   always_ff @(posedge clk) begin
@@ -74,13 +79,15 @@ module capture_prefetch #(
       write_pointer   <= '0;
       counted_pointer <= '0;
       read_pointer    <= '0;
+      read_ahead      <= 6'd1;
+      counted_any     <= 1'b0;
       room_near       <= 1'b0;
     end else begin
       if (arrive_valid) write_pointer <= write_pointer + 1'b1;
       counted_pointer <= write_pointer;
+      counted_any     <= read_step ? write_pointer != read_ahead : write_pointer != read_pointer;
       read_pointer    <= read_next;
-      // The ring's read arrives late, so it picks between two limits on the
-      // words held before it rather than entering the subtraction.
+      if (read_step) read_ahead <= read_ahead + 1'b1;
       room_near       <= read_step ? held <= 6'(ROOM_LIMIT + 1) : held <= 6'(ROOM_LIMIT);
     end
   end
