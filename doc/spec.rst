@@ -2450,13 +2450,11 @@ a fabric register. Figures are marked as follows:
 * (A) assumed, because the board and the PHY, SDRAM and DAC parts are not
   named, or because no tool here reports the figure
 * (D) from a standard named in the row, or from section SDRAM device timing
-* (R) routed, from the release 2.0 run r151 to r154 (seeds 1 to 4 of
-  ``make -k -j4 full`` at commit 808ef6d), in that order
+* (R) routed, from the release 2.0 run r171 to r174 (seeds 1 to 4 at commit
+  6c601aa), in that order
 
 Every (A) figure is to be replaced by the data sheet of the part once it is
-named. The release 2.0 run has the RTL and flow of c6ff75d, and its figures
-equal those of round r131 to r134 on that commit (place and route record,
-section Grown image, fourth round with every change).
+named. The (R) figures come from the release 2.0 run at 6c601aa.
 ``tools/routed_figures.py`` gathers the (R) figures from the seeds' reports
 (section Routed bounds). The timing report gives the worst path of each
 entry of the crossing list, so a pin that is not the worst of its entry has
@@ -2473,10 +2471,10 @@ that figure as its bound.
      - met on the routed model, which has no real clock network delay
    * - RGMII transmit
      - 0.1 ns (setup and hold at the PHY, ``TX_PHASE`` at its default)
-     - met on assumed figures, TXC movable from 0 to 3.83 ns by ``TX_PHASE``, clk_sys met on every seed, r151 to r154
+     - met on assumed figures, TXC movable from 0 to 3.83 ns by ``TX_PHASE``, clk_sys met on every seed, r171 to r174
    * - SDRAM, I/O register paths
      - 0.83 ns (read data hold)
-     - met on assumed figures, clk_mem met on every seed, r151 to r154
+     - met on assumed figures, clk_mem met on every seed, r171 to r174
    * - SDRAM, data output enable
      - 3.33 ns (first write word setup, enable register in the I/O cell)
      - met on assumed figures
@@ -2625,7 +2623,7 @@ below 0.2 ns, and each data pin then gets a DELAYG with a fixed
 near the centre of the window, 0.069 ns. The step must come from the same
 data sheet. A ``d`` between 1.24 and 2.90 ns can instead be met with the
 PHY's receive delay off and no DELAYG. The routed receive logic behind the
-cells met 125 MHz on every seed (R: 168.49, 170.88, 181.88 and 183.25 MHz).
+cells met 125 MHz on every seed (R: 177.18, 200.08, 215.24 and 206.53 MHz).
 
 RGMII transmit
 ~~~~~~~~~~~~~~
@@ -2676,14 +2674,14 @@ inverted in a copy of the design it measured 1333 and 2500 ps for 16 and 9
 and failed.
 
 The data reaching the cells are clk_sys paths, and clk_sys met 125 MHz on
-every seed (R: 129.77, 140.55, 130.72 and 129.75 MHz). The worst clk_sys
-paths (7.12 to 7.71 ns, 5.0 to 6.0 ns of each in routing) stay on the bus
-side of the image, and none of them ends at a transmit cell. They run from
-a synchronizer of the clear-trip crossing through the local access decode of
-the system registers (r151), from the posted queue's write pointer into the
-bus response (r152), from the bridge's response grant through the capture
-readout's flags back into the bridge (r153) and from the capture readout's
-request flag into the bridge (r154).
+every seed (R: 128.97, 131.49, 131.06 and 133.26 MHz). The worst clk_sys
+paths take 7.50 to 7.75 ns, 5.6 to 6.3 ns of each in routing, and none of
+them ends at a transmit cell. They run from a synchronizer of the clear-trip
+crossing through the local access decode of the system registers (r171),
+from the gate sampler's window end through the clk_sys timebase's alignment
+check and back (r172), from the local access flag of the system registers
+through the bus stage's response (r173) and within the delivery queue of the
+network stack (r174).
 
 In release 1.0 clk_sys missed on seed 2 (121.57 MHz, r92) at a register
 input in the network transmitter, whose header byte multiplexer went out to
@@ -2732,10 +2730,10 @@ enter only through the clk_mem paths into and out of the pin registers.
      - enable register in the I/O cell, no routed part
    * - clk_mem paths
      - 100 MHz
-     - 123.55, 115.38, 111.97, 125.02 MHz
+     - 126.79, 142.33, 113.90, 130.28 MHz
    * - clk_mem paths into the enable registers (``TSDATA0``), worst bit
      - within the 10 ns period
-     - 5.81, 5.62, 5.70, 5.63 ns
+     - 4.84, 5.51, 4.88, 5.49 ns
 
 The controller registers the WRITE command, the first write word and
 ``write_cycle`` at one clk_mem edge. At the next edge the command and the
@@ -2758,14 +2756,16 @@ word has left. The simulation models of the ODDRX1F and of the enable
 register both take one clock, which is what the controller's timing is built
 on, and the testbench does not model pad delays.
 
-clk_mem met 100 MHz on every seed. Its worst paths (8.00 to 8.93 ns, about
-three quarters of each in routing) stay in the capture core. On r151, r152
-and r154 they start in the ring's step-end logic and end at a clock enable
-of the ring (r151 and r152) or at the controller's address register (r154).
-On r153 the path runs from the controller's write flag through the code
-buffer's read step into its room flag. None of them goes into or out of the
-pin registers, and the slowest path into an enable register (5.81 ns on
-r151) is within the period on every seed.
+clk_mem met 100 MHz on every seed. Its worst paths (7.03 to 8.78 ns, three
+quarters to four fifths of each in routing) stay in the capture core. On
+r171, r172 and r173 they start in the write side of the readout FIFO and
+pass the ring's step-end logic to a clock enable of the controller's address
+logic (r171), of the ring (r172) or of the controller's address register
+(r173). On r174 the path runs from a register of the controller's address
+logic through the readout FIFO's write side to the clock enable of the
+controller's write data register. None of them goes into or out of the pin
+registers, and the slowest path into an enable register (5.51 ns on r172) is
+within the period on every seed.
 
 DAC links
 ~~~~~~~~~
@@ -2807,7 +2807,7 @@ the last falling edge. The abort of a frame raises the sync for two bit
 periods, 40 ns, which leaves 20 ns over the assumed minimum for pulse
 distortion in the output buffer and on the board, and costs 20 ns in the
 worst safe-frame time (section Safety). The clk_dac logic met 50 MHz on
-every seed (R: 128.40, 123.26, 125.66 and 124.61 MHz).
+every seed (R: 120.93, 124.56, 117.74 and 127.32 MHz).
 
 MDIO
 ~~~~
@@ -2831,18 +2831,18 @@ that rising edge at the registers.
    * - PHY setup and hold to the rising MDC edge (D, clause 22)
      - 10 ns, 10 ns
    * - register to pad, MDC, MDIO with its enable, and PHY reset (R, worst of the four)
-     - 2.37, 3.07, 2.70, 1.92 ns
+     - 3.53, 3.20, 3.15, 2.30 ns
    * - pad to the first synchronizer flop, MDIO (R)
-     - 1.15, 1.54, 1.34, 1.19 ns
+     - 1.65, 2.15, 1.61, 1.50 ns
    * - input buffer (A), board flight and skew (A)
      - 1.0 ns, 1.0 ns
 
 On a read, the setup margin is
-``488 - 3.07 - 300 - 1.0 - 1.0 - 1.54 = 181`` ns. The PHY changes its bit no
+``488 - 3.53 - 300 - 1.0 - 1.0 - 2.15 = 180`` ns. The PHY changes its bit no
 earlier than the next rising edge, which comes 24 ns after the sample, so the
 hold margin is at least 24 ns. On a write the data has 256 ns on each side of
-the rising edge, less the 3.07 ns routed skew and 1.0 ns of board skew, which
-leaves 242 ns over the PHY's 10 ns. The sample falls three clk_sys cycles
+the rising edge, less the 3.53 ns routed skew and 1.0 ns of board skew, which
+leaves 241 ns over the PHY's 10 ns. The sample falls three clk_sys cycles
 before the rising edge, not one, because of the synchronizer.
 
 Gate inputs
@@ -2855,9 +2855,9 @@ stage two periods (16 ns) to settle. A gate edge is taken at the first clk_sys
 edge after it has reached the flop, and sometimes at the one after that, so
 its arrival is known only to within one period. The section Gate-to-frame
 latency counts this as 8 ns between the edge and the first sample of the
-window. Over the 24 pins the routed pad-to-flop delay is 0.51 to 3.00, 0.78
-to 3.50, 0.76 to 3.40 and 0.56 to 3.04 ns (R). Pins thus differ by up to
-2.72 ns (r152), and two edges that arrive together may fall into adjacent
+window. Over the 24 pins the routed pad-to-flop delay is 0.69 to 3.08, 0.44
+to 2.87, 0.51 to 3.13 and 0.44 to 3.52 ns (R). Pins thus differ by up to
+3.07 ns (r174), and two edges that arrive together may fall into adjacent
 samples.
 
 The latency table of that section stops at the registers. At the balls it
@@ -2876,7 +2876,7 @@ frame sync's ODDRX1F:
    * - input buffer (A)
      - 1.0
      - 1.0
-   * - pad to ``gate_pin``, worst seed (R, r91 of release 1.0, r152 after growth)
+   * - pad to ``gate_pin``, worst seed (R, r91 of release 1.0, r174 after growth)
      - 3.4
      - 3.5
    * - ODDRX1F clock to pad of ``dac_sync_n`` (A)
@@ -2895,10 +2895,10 @@ Other outputs
 ``trip_n``, ``phy_reset_n`` and the encoder lines come from fabric
 registers and are asynchronous to whatever reads them. Their routed delays
 only add to the times given elsewhere. The trip register reaches ``trip_n``
-in 6.91, 7.62, 6.92 and 7.13 ns (R), which is small against the one step
+in 7.18, 8.24, 7.93 and 6.99 ns (R), which is small against the one step
 allowed for a trip. The encoder lines are clk_sol registers too and reach
-their pins in at most 4.12, 4.09, 2.37 and 2.37 ns (R), so A and B can differ
-by at most 4.12 ns, against at least 120 ns between their edges.
+their pins in at most 2.08, 3.54, 2.68 and 3.32 ns (R), so A and B can differ
+by at most 3.54 ns, against at least 120 ns between their edges.
 
 Safety
 ------
@@ -3372,14 +3372,14 @@ from the report. The bounds follow these rules:
      - synchronizer, three flops
      - nothing, every sample counts
      - 8.0
-     - 3.50, r152
+     - 3.52, r174
    * - MDIO input
      - async, clk_sys
      - ``u_phy.u_mdio.mdio_sync``
      - synchronizer
      - the PHY, about 500 ns before the sample
      - none, MDC runs at 1.95 MHz
-     - 1.54, r152
+     - 2.15, r172
    * - PLL lock status
      - async, clk_sys
      - ``u_sysregs.status_sync``
@@ -3400,70 +3400,70 @@ from the report. The bounds follow these rules:
      - reset
      - ``CONTROL`` holds the request for 16 clk_sys cycles
      - none, asynchronous assertion
-     - 8.56, r153
+     - 7.62, r173
    * - link resets
      - both ways between clk_sys and clk_sol, clk_mem and RXC, and between clk_sol and clk_mem
      - ``*_link.stages`` of every crossing
      - reset
      - reset synchronizer
      - none, asynchronous assertion
-     - 4.49, r154 (clk_sys into clk_mem)
+     - 4.66, r174 (clk_sys into clk_mem)
    * - clk_dac phase samples
      - clk_dac, clk_sol
      - ``u_tb_sol.phase_sample``
      - phase
      - fixed phase of the PLL0 outputs
      - 6.0
-     - 1.31, r154
+     - 1.12, r171
    * - step marker
      - clk_sol, clk_sys
      - ``u_tb_sys.marker_sync``
      - synchronizer
      - toggles once a step
      - 7.0
-     - 1.41, r154
+     - 1.63, r172
    * - step marker
      - clk_sol, clk_dac
      - ``u_tb_dac.marker_sync``
      - synchronizer
      - toggles once a step
      - 19.0
-     - 1.53, r151
+     - 1.85, r172
    * - slip flags
      - clk_sol and clk_dac, clk_sys
      - ``sol_slip_sync``, ``dac_slip_sync``
      - synchronizer
      - sticky level
      - 8.0
-     - 2.46, r151
+     - 1.41, r172 and r173
    * - clk_dac aligned status
      - clk_dac, clk_sys
      - ``u_sysregs.status_sync``
      - synchronizer, through logic
      - level
      - 8.0
-     - 2.62, r154
+     - 2.38, r172
    * - gate count bank
      - clk_sys, clk_sol
      - ``counts_sol``
      - held
      - timebase, written at clk_sys cycle 0 and captured 53.3 ns later, held for the step
      - 13.3
-     - 2.23, r154
+     - 2.53, r173
    * - solver and capture reset status
      - clk_sol and clk_mem, clk_sys
      - ``u_sysregs.status_sync``
      - synchronizer
      - level
      - 8.0
-     - 2.18, r154
+     - 2.29, r174
    * - posted queue write pointer
      - clk_sys, clk_sol
      - ``u_sol_crossing.u_queue.write_gray_sync``
      - gray
      - Gray code
      - 8.0
-     - 1.51, r154
+     - 1.83, r173
    * - posted queue entries
      - clk_sys, clk_sol
      - executor registers of ``posted_crossing``
@@ -3477,77 +3477,77 @@ from the report. The bounds follow these rules:
      - gray
      - Gray code
      - 8.0
-     - 1.44, r153
+     - 1.62, r174
    * - posted failure flag, clk_sol side up
      - clk_sol, clk_sys
      - ``failed_sync``, ``dst_up_sync``
      - synchronizer
      - level
      - 8.0
-     - 1.59, r152
+     - 1.38, r172
    * - posted read results
      - clk_sol, clk_sys
      - ``src_rsp`` of ``posted_crossing``
      - held, through logic
      - completion count, a clk_sol cycle before it moves until the next read
      - 8.0
-     - 3.00, r151
+     - 3.58, r173
    * - commit and clear-trip requests
      - clk_sys, clk_sol
      - ``req_sync`` of ``u_commit.crossing`` and ``u_safety.clear_crossing``
      - synchronizer
      - toggle, held until acknowledged
      - 13.3
-     - 1.51, r154
+     - 1.53, r173
    * - commit and clear-trip acknowledges, clk_sol side up
      - clk_sol, clk_sys
      - ``ack_sync``, ``dst_up_sync``
      - synchronizer
      - toggle, held until the next request
      - 8.0
-     - 1.59, r152
+     - 1.37, r173
    * - PHY lost and host silent
      - clk_sys, clk_sol
      - ``u_safety.cause_sync``
      - synchronizer
      - level, registered in clk_sys after its decode
      - 13.3
-     - 2.30, r153
+     - 1.84, r172
    * - trip and ``FAULT`` view
      - clk_sol, clk_sys
      - ``u_safety.view_sync``
      - synchronizer, one per bit
      - levels
      - 8.0
-     - 1.59, r151
+     - 1.60, r172
    * - trip into the links
      - clk_sol, clk_dac
      - ``u_output.trip_sync``
      - synchronizer
      - level
      - 20.0
-     - 3.17, r153
+     - 3.13, r174
    * - code bank
      - clk_sol, clk_dac
      - ``u_output.group[*].link.bank.q``
      - held
      - timebase, written at 240 ns and captured at 280 ns, held for the step
      - 20.0
-     - 3.03, r154
+     - 2.87, r174
    * - PHY receive clock level
      - RXC, clk_sys
      - ``u_phy_monitor.level_sync``
      - synchronizer, three flops
      - each level lasts 64 ns
      - 8.0
-     - 1.82, r154
+     - 1.38, r172
    * - receive FIFO write pointer
      - RXC, clk_sys
      - ``u_net.u_rx_fifo.write_gray_sync``
      - gray
      - Gray code
      - 8.0
-     - 1.52, r153
+     - 1.85, r171
    * - receive FIFO words
      - RXC, clk_sys
      - parser registers of ``u_net.u_rx``
@@ -3561,42 +3561,42 @@ from the report. The bounds follow these rules:
      - gray, synchronizer
      - Gray code, level
      - 8.0
-     - 1.59, r151
+     - 1.82, r174
    * - region 4 request
      - clk_sys, clk_mem
      - ``u_mem_crossing.req_sync``
      - synchronizer
      - toggle, held until acknowledged
      - 10.0
-     - 1.82, r154
+     - 1.28, r172 and r174
    * - region 4 access
      - clk_sys, clk_mem
      - registers of ``capture_ring``
      - held, through logic
      - request toggle, set with it and held until the acknowledge is seen
      - 10.0
-     - 2.21, r152
+     - 2.66, r173
    * - region 4 acknowledge, clk_mem side up
      - clk_mem, clk_sys
      - ``ack_sync``, ``dst_up_sync``
      - synchronizer
      - toggle, held until the next request
      - 8.0
-     - 1.62, r153
+     - 1.87, r172
    * - region 4 response
      - clk_mem, clk_sys
      - ``src_rsp`` of ``bus_crossing``
      - held, through logic
      - acknowledge toggle, until the next request
      - 8.0
-     - 2.41, r154
+     - 2.55, r173
    * - code FIFO write pointer
      - clk_sol, clk_mem
      - ``u_code_fifo.write_gray_sync``
      - gray
      - Gray code
      - 10.0
-     - 1.64, r154
+     - 1.52, r171
    * - code FIFO words
      - clk_sol, clk_mem
      - ``u_code_fifo.entry_data``
@@ -3610,42 +3610,42 @@ from the report. The bounds follow these rules:
      - gray
      - Gray code
      - 10.0
-     - 1.41, r153
+     - 2.00, r174
    * - code FIFO read side up
      - clk_mem, clk_sol
      - ``read_up_sync``
      - synchronizer
      - level
      - 13.3
-     - 1.30, r153
+     - 1.39, r171
    * - readout request
      - clk_sys, clk_mem
      - ``u_readout.request_sync``
      - synchronizer
      - toggle, one packet at a time
      - 10.0
-     - 1.42, r151
+     - 1.82, r171
    * - readout packet number
      - clk_sys, clk_mem
      - registers of ``sdram_ctrl``
      - held
      - request toggle, until the packet has left the readout FIFO
      - 10.0
-     - 2.90, r154
+     - 2.78, r174
    * - SDRAM ready, readout FIFO write side up
      - clk_mem, clk_sys
      - ``mem_ready_sync``, ``write_up_sync``
      - synchronizer
      - level
      - 8.0
-     - 1.57, r153 and r154
+     - 1.71, r171
    * - readout FIFO write pointer
      - clk_mem, clk_sys
      - ``u_readout_fifo.write_gray_sync``
      - gray
      - Gray code
      - 8.0
-     - 1.80, r154
+     - 1.83, r171
    * - readout FIFO words
      - clk_mem, clk_sys
      - ``u_readout_fifo.g_block.u_ebr`` (block RAM)
@@ -3659,29 +3659,29 @@ from the report. The bounds follow these rules:
      - gray, synchronizer
      - Gray code, level
      - 8.0 and 10.0
-     - 1.64, r152
+     - 1.85, r172
    * - trip and encoder pins
      - clk_sol, async
      - ``trip_n``, ``enc_a``, ``enc_b``, ``enc_z``
      - output
      - levels
      - none, read by the controller at its own pace
-     - 7.62, r152
+     - 8.24, r172
    * - PHY management pins
      - clk_sys, async
      - ``phy_mdc``, ``phy_mdio``, ``phy_reset_n``
      - output
      - MDIO changes half an MDC period from the sampling edge
      - none, 256 ns half period of MDC
-     - 3.07, r152
+     - 3.53, r171
 
 Each routed figure is the worst arrival plus setup of that crossing over the
-four seeds of the release 2.0 run (r151 to r154, ``make -k -j4 full`` at
-commit 808ef6d), with the seed that gave it, from nextpnr's detailed timing.
+four seeds of the release 2.0 run (r171 to r174, seeds 1 to 4 at commit
+6c601aa), with the seed that gave it, from nextpnr's detailed timing.
 A row that joins several entries of ``flow/crossings.toml`` gives the worst
 of them. No crossing path of that run exceeded its bound on any seed, and
-all 103,567 endpoints of each report were matched. The smallest margin is
-4.50 ns, on the gate pins (r152).
+all 103,728 endpoints of each report were matched. The smallest margin is
+4.42 ns, on the posted read results (r173).
 
 ``tools/routed_figures.py`` reads these figures from the timing report of
 each seed folder and prints the worst of every entry with its seed, bound
@@ -3689,7 +3689,7 @@ and margin, and the clocks of each seed. With ``--pins`` it also gives the
 gate pin and SDRAM data enable arrivals of section Interface timing from
 each detailed report::
 
-    python3 tools/routed_figures.py --names r151,r152,r153,r154 --pins \
+    python3 tools/routed_figures.py --names r171,r172,r173,r174 --pins \
       build/flow/seed1 build/flow/seed2 build/flow/seed3 build/flow/seed4
 
 It fails when a folder, a report or its crossing table is missing, when a
@@ -3699,7 +3699,7 @@ list is missing from a report, and when a crossing is above its bound.
 On r44, a run of the third round, the region 4 access took 8.25 ns through
 the capture register decode, against the pair's tightest bound of 8.0 ns.
 The ring now copies the held fields straight into its own registers, and in
-the release 2.0 run the region 4 access took at most 2.21 ns (r152) against
+the release 2.0 run the region 4 access took at most 2.66 ns (r173) against
 its own bound of 10.0 ns.
 
 We ran the per-entry check on seed 1 of commit e50e447 (clk_sys reached 105.76
