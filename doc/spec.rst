@@ -2028,13 +2028,13 @@ from 20 to 120 bytes) starts off a word boundary, with the bridge held so
 that it fetches the last word of one frame while the next is written, every
 byte checked, and the same case failing with frames stored at byte addresses
 (``make -C tb/net old-frame-start``, 77 of 2,424 datagrams and 9 echo
-replies changed at 808ef6d, the first at byte 19 of a 20-byte datagram), a
+replies changed at 6c601aa, the first at byte 19 of a 20-byte datagram), a
 network reset in the middle of a received and a sent frame, 16 frames whose
 SFD follows the end word of the frame before with a one-byte gap and no
 preamble (``sfd_after_end_word``, the first of each pair held by the bridge
 until the second has arrived, every byte checked), and the same case failing
 when the new frame starts from the former base (``make -C tb/net
-old-sfd-start``, the first datagram changed from byte 5 at 808ef6d).
+old-sfd-start``, the first datagram changed from byte 5 at 6c601aa).
 
 The PHY manager bench checks the PHY reset, the three advertisement writes
 ahead of the first read, speed resolution, the double BMSR read, a silent PHY
@@ -2454,8 +2454,7 @@ a fabric register. Figures are marked as follows:
   6c601aa), in that order
 
 Every (A) figure is to be replaced by the data sheet of the part once it is
-named. The (R) figures come from the release 2.0 run at 6c601aa.
-``tools/routed_figures.py`` gathers the (R) figures from the seeds' reports
+named. ``tools/routed_figures.py`` gathers the (R) figures from the seeds' reports
 (section Routed bounds). The timing report gives the worst path of each
 entry of the crossing list, so a pin that is not the worst of its entry has
 that figure as its bound.
@@ -3786,7 +3785,7 @@ input fetch (1), and the slot-2 rows against state column ``n1``
 (``n1 - 1``, so the compiler must place at least two slot-1 state columns
 first). The gate-to-frame latency is 2,924 ns, 76 ns under the limit.
 
-.. list-table:: Whole image after packing, LFE5U-85F, release 1.0 (commit 77f600d, release run) and release 2.0 (commit c6ff75d, round r131)
+.. list-table:: Whole image after packing, LFE5U-85F, release 1.0 (commit 77f600d, release run) and release 2.0 (commit 6c601aa, release run, r171)
    :header-rows: 1
 
    * - Resource
@@ -3795,15 +3794,15 @@ first). The gate-to-frame latency is 2,924 ns, 76 ns under the limit.
      - Available
    * - LUT cells (``TRELLIS_COMB``)
      - 57,629 (69 %)
-     - 62,320 (74.5 %)
+     - 62,569 (74.8 %)
      - 83,640
    * - LUT4 plus two per CCU2C, from synthesis
      - 54,026
-     - 58,571
+     - 58,798
      -
    * - flip-flops
      - 46,881 (56 %)
-     - 50,750 (61 %)
+     - 50,782 (61 %)
      - 83,640
    * - block RAMs (DP16KD, 5 of them PDPW16KD in the netlist)
      - 115 (55 %)
@@ -3814,7 +3813,7 @@ first). The gate-to-frame latency is 2,924 ns, 76 ns under the limit.
      - 114 (73 %)
      - 156
 
-Growth adds about 4,700 LUT cells, 8 block RAMs and 8 multipliers. Two
+Growth adds about 4,900 LUT cells, 8 block RAMs and 8 multipliers. Two
 lanes and the wider row ports of both tiles take most of it, and the timing
 and design-review changes of release 2.0 the rest. The grown image is placed
 and routed with all 26 lanes locked (section Floorplan, ``runs/pnr``). The
@@ -4076,7 +4075,7 @@ Grown image
 ~~~~~~~~~~~
 
 The grown image was measured the same way in the release 2.0 run (commit
-808ef6d, RTL of c6ff75d). The lanes are
+6c601aa). The lanes are
 counted from the lane runs of ``runs/lane_ooc`` (``-nowidelut``), twelve
 pairs of 2,796 LUT4 and two lone lanes of 1,792, and each tile from
 ``tile`` less its stand-ins (six pairs of 57 LUT4 and a lone lane of 34,
@@ -4107,25 +4106,25 @@ each synthesized alone). The customer's lane figure is taken for 26 lanes.
      - ``output_unit``
    * - gigabit MAC and UDP bridge
      - 3,000
-     - 5,251
-     - ``net_stack`` 2,298, ``udp_bridge`` 2,953
+     - 5,198
+     - ``net_stack`` 2,245, ``udp_bridge`` 2,953
    * - SDRAM controller, trigger, capture ring
      - 2,500
-     - 1,731
+     - 1,879
      - ``capture_core``
    * - register bus, clocks, resets, health
      - 1,200
      - 1,000, in part
      - as in the release table
 
-The rows add up to 59,040 LUT4. After packing, the grown image takes 62,320
-of 83,640 LUT cells (74.5 %), 50,750 flip-flops (61 %), 123 of 208 block
-RAMs and 114 of 156 multipliers (r151, the release 2.0 run), and synthesis
-gives 58,571 LUT4 with a CCU2C as two. The plan carried about 54,600 LUTs,
-128 block RAMs and 114 multipliers after growth, so the image is about 4,000
-LUT4 (7 %) above it and 5 block RAMs below. The excess is in the tiles' own
+The rows add up to 59,135 LUT4. After packing, the grown image takes 62,569
+of 83,640 LUT cells (74.8 %), 50,782 flip-flops (61 %), 123 of 208 block
+RAMs and 114 of 156 multipliers (r171, the release 2.0 run), and synthesis
+gives 58,798 LUT4 with a CCU2C as two. The plan carried about 54,600 LUTs,
+128 block RAMs and 114 multipliers after growth, so the image is about 4,200
+LUT4 (8 %) above it and 5 block RAMs below. The excess is in the tiles' own
 logic (10,900 against 3,600 in the customer's table) and the network side
-(5,251 against 3,000). The lanes take 37,136, which is 3,336 above the
+(5,198 against 3,000). The lanes take 37,136, which is 3,336 above the
 customer's 1,300 a lane and under the plan's 1,570 a lane (40,820).
 
 Floorplan

@@ -72,13 +72,11 @@ their inputs changes (`tools/stage.py`), not their dates.
 ## Status
 
 The release 2.0 run (`runs/release`) is `make -k -j4 full` from a clean
-checkout of 808ef6d, the release commit, with an empty `build/`. Its RTL and
-flow are those of c6ff75d, whose placement round r131 to r134 it repeats to
-the last figure (0c8dbd0 changed one RTL comment). The figures below come
-from that run unless the row names another record. The commits after 808ef6d
-change documents, run records and the tool that collects routed figures
-(`tools/routed_figures.py`, with its test), not the RTL, the flow or the
-testbenches.
+checkout of 6c601aa, the release commit, with an empty `build/`. The figures
+below come from that run unless the row names another record. A first full
+run at 808ef6d, before the network stack's and the capture unit's timing
+changes, passed every stage too and is kept in the same record. The commits
+after 6c601aa change documents and run records only.
 
 | Item | State | Evidence |
 |---|---|---|
@@ -87,7 +85,7 @@ testbenches.
 | Lane RTL bit for bit against the model | met, lone lane and lane pair at 30 columns, a planted late result caught | `make lane-test`, 43,032 and 86,062 checks |
 | Compiler rules of the grown schedule | met, every rule of the hazard table refused with its own error, one bad description each | `tests/test_compiler_rules.py`, `tests/cases/bad` |
 | Accuracy, 100,000 steps, 1e-4 of full scale | met for buck, inverter_rl, back_to_back, the two 22-state cases `lcl_drive` (8.5e-6) and `grown_tile_link_sums` (6.9e-5) and every other case but the listed misses | `runs/accuracy`, release run |
-| Every DAC frame bit for bit against the model at the pins, board driven over UDP | met in every scenario, 22-state cases included | `make tb-short` 1,163 passed at 0c8dbd0 (CI), `make tb-long` 1,257 passed in the release run |
+| Every DAC frame bit for bit against the model at the pins, board driven over UDP | met in every scenario, 22-state cases included | `make tb-short` 1,163 passed on the RTL of 6c601aa, `make tb-long` 1,257 passed in the release run |
 | Grown schedule at its tightest points | met: last result at the edge ending cycle 5 of the next step (solve 74 of 75), export read one edge after it is written, slot-2 row at column 2, commit with a topology switch, overrun trip 26.7 ns after the check | `solve_74`, `export_input_zero`, `slot2_column_two`, `commit_at_switch`, `overrun_in_step` |
 | Full-length rates | met: 75 clk_sol cycles a step, every frame in its slot, capture and readout at 32.000 MB/s, host watchdog trip 405.7 ns after its 10 ms | `tb-long` log, `runs/release` |
 | Gate edge to frame end at most 3 µs and constant | met, 2,916 ns from the window's first sample on every step, 2,924 ns from the worst gate edge | `tb-long` log |
@@ -100,9 +98,9 @@ testbenches.
 | Pins of release 1.0 kept | met: the committed and the regenerated LPF match the frozen pinout, 107 port bits, a swapped pin fails | `make pinout-check`, `tests/test_frozen_pins.py`, in CI |
 | Every clock-domain crossing of the netlist listed | met, 1,725 crossing paths against 70 entries | `make cdc-check`, in CI |
 | Planted faults caught in CI | met, 7 active rows killed, 2 equivalent and 1 not built listed | `tests/cases/mutants.json` |
-| Whole design placed and routed, every clock and hold met on the committed seed and one other | met on all four seeds; the committed seed has 3.8 % on clk_sys, short of the 5 % aim | `runs/pnr`, r151 to r154, known issue 1 |
-| Every crossing path inside its own bound, hold met | met on all four seeds, hold slack at least +0.237 ns | `runs/pnr` |
-| Units out of context a third above their clocks | met for every unit but two: the network stack (161.08 MHz on clk_sys against 167) and the capture unit (129.43 on clk_mem against 133, 161.19 on clk_sys against 167) | `runs/ooc_units`, release run, known issue 2 |
+| Whole design placed and routed, every clock and hold met on the committed seed and one other | met on all four seeds; the committed seed has 3.2 % on clk_sys, short of the 5 % aim | `runs/pnr`, r171 to r174, known issue 1 |
+| Every crossing path inside its own bound, hold met | met on all four seeds, hold slack at least +0.462 ns | `runs/pnr` |
+| Units out of context a third above their clocks | met for every unit, the network stack at 182.45 MHz on clk_sys and the capture unit at 158.50 on clk_mem and 208.77 on clk_sys | `runs/ooc_units`, release run |
 | RGMII transmit clock settable without a new image | met: `TX_PHASE` steps PLL0's TXC phase in 166.7 ps, default 2.0 ns, measured at the pins | `txc_phase`, `doc/interface.rst` |
 | Design review of the grown schedule | done, rows W1 to W9, every fault fixed with its test | `doc/design_review.rst`, `make -C tb/review_grown run planted` in CI |
 | `VERSION` | reads 2.0 | `identity` |
@@ -111,16 +109,16 @@ Release 2.0 clock figures on the four seeds (MHz), from the release run:
 
 | Clock | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| clk_sol | 75 | 86.80 | 84.67 | 79.87 | 82.46 |
-| clk_sys, clk_sys90 | 125 | 129.77 | 140.55 | 130.72 | 129.75 |
-| clk_mem, clk_mem_pin | 100 | 123.55 | 115.38 | 111.97 | 125.02 |
-| clk_dac | 50 | 128.40 | 123.26 | 125.66 | 124.61 |
-| RGMII receive clock | 125 | 168.49 | 170.88 | 181.88 | 183.25 |
+| clk_sol | 75 | 86.57 | 87.12 | 85.57 | 86.16 |
+| clk_sys, clk_sys90 | 125 | 128.97 | 131.49 | 131.06 | 133.26 |
+| clk_mem, clk_mem_pin | 100 | 126.79 | 142.33 | 113.90 | 130.28 |
+| clk_dac | 50 | 120.93 | 124.56 | 117.74 | 127.32 |
+| RGMII receive clock | 125 | 177.18 | 200.08 | 215.24 | 206.53 |
 
 ## Known issues
 
-1. The committed seed has 3.8 % of margin on clk_sys (129.77 MHz), short of the 5 % aim, although every seed of the release 2.0 run meets every clock, hold and crossing bound (r151 to r154, `runs/pnr`). Its worst path runs from the posted crossing's synchronized failure flag through the system registers' local access decode into the local response (7.71 ns, 5.79 ns of it routing, nine LUTs). The other seeds' worst clk_sys paths differ (the posted queue's write pointer into the bus response, the bridge's response grant, the capture readout's request flag), and seed 4 has 3.8 % too. The worst clk_sol path of every seed is the live-value request from a tile's input table index to its live-value RAM address, and on seed 4 it runs from tile 0's index into a RAM of tile 1, so synthesis still shares part of that path between the tiles. A round with five changes for margin after the release run (r161 to r164) raised clk_sys to 131.58 to 139.78 MHz on three seeds, but missed clk_sol on seed 2 (74.55 MHz, the tile registers' write side into the distributed RAM that took the live values) and clk_sys on seed 4 (121.29 MHz, a registered solver reset placed far from both its decode and its synchronizer), so it was not taken.
-2. Two units are below a third above their clocks out of context in the release 2.0 run, although both meet their clocks in the image: the network stack at 161.08 MHz on clk_sys against 167, on the frame start of the receive parser that the V5 fix widened, and the capture unit at 129.43 MHz on clk_mem against 133 (the readout FIFO's write pointer into its EBR address) and 161.19 MHz on clk_sys against 167 (the readout FIFO's fetch decision). Both reached their targets at 2f373ef, before the design review fixes. Changes made after the release run bring them back above their targets out of context (the frame start from the word and the state alone, 182.45 MHz, and registered capture FIFO flags, 139.96 and 181.13 MHz), but they were placed only within the round r161 to r164, which was not taken, so they are not in release 2.0. The units are larger than the plan outside the lanes: each tile's own logic takes 5,450 LUT4 against a share of 1,800 of the customer's 3,600, the network stack and the bridge 5,251 against 3,000, and the output unit with the encoder about 2,440 against 1,500. The image takes 58,571 LUT4 after synthesis against about 54,600 in the plan (`doc/spec.rst`, section Area).
+1. The committed seed has 3.2 % of margin on clk_sys (128.97 MHz), short of the 5 % aim, although every seed of the release 2.0 run meets every clock, hold and crossing bound (r171 to r174, `runs/pnr`). Its worst path runs from the clear crossing's synchronizer through the system registers' local access decode (7.75 ns, seven levels). The other seeds' worst clk_sys paths differ (the gate sampler's window end, the bus stage's response, the network delivery's queue kind), with 4.8 to 6.6 %. The committed seed's worst clk_sol path is the live-value request from tile 0's input table index into a live-value RAM of tile 1, so synthesis still shares part of that path between the tiles, and the other seeds' is the host read of a live value from a block RAM without its output register; every seed has at least 14.1 % on clk_sol. A round with five changes for margin (r161 to r164) raised clk_sys to 131.58 to 139.78 MHz on three seeds, but missed clk_sol on seed 2 (74.55 MHz, the tile registers' write side into the distributed RAM that took the live values) and clk_sys on seed 4 (121.29 MHz, a registered solver reset placed far from both its decode and its synchronizer). Its system register change, which shortened the decode of the committed seed's path, was not placed alone.
+2. The units are larger than the plan outside the lanes. Each tile's own logic takes 5,450 LUT4 against a share of 1,800 of the customer's 3,600, the network stack and the bridge 5,198 against 3,000, and the output unit with the encoder about 2,440 against 1,500. The image takes 58,798 LUT4 after synthesis against about 54,600 in the plan (`doc/spec.rst`, section Area). Out of context the bridge has 1.3 % above its 167 MHz (169.18 MHz), the least of any unit.
 3. The static placer never legalizes the block RAMs of the whole design or of the network stack alone, so the flow and the unit runs use the default placer. router2 stalled on the floorplanned design in an earlier round, so the flow uses router1. Region constraints for whole units do not place with nextpnr 0.11 (its strict legaliser searches around the solver's position of a cell), so units are anchored by their block RAMs and lanes by their multipliers and coefficient RAMs instead.
 4. The floorplan keeps the network stack and the bridge by the left bank and the gate sampler by the gate pins, but not the capture unit by the right bank or the output unit by the bottom. The capture unit sits beside the bridge, because its readout FIFO's EBR shares the reserved RAM sites by the RGMII pins. With that EBR by the SDRAM pins in the second grown round, a readout handshake crossed the die twice in one clk_sys cycle and every seed missed 125 MHz (100.8 to 117.1 MHz). The output unit sits in the middle between the two tiles' result ports, and nothing constrains it (`doc/spec.rst`, section Floorplan).
 5. Interface budgets rest on assumed figures. Every ECP5 pad and skew figure, and every PHY, SDRAM and DAC figure, is assumed until the parts and the data sheet are named (`doc/spec.rst`, section Interface timing), among them the SDRAM's tCKE and the DAC's 20 ns minimum frame sync width, against which the abort now gives 40 ns. The RGMII receive budget takes the insertion delay of the primary clock network from nextpnr's model, which gives every pip a flat placeholder delay. The RGMII transmit window has 0.1 ns of setup and of hold at the default `TX_PHASE`. The setting moves TXC but cannot widen the window. PLL1 takes its reference through general routing, and the jitter this adds is not estimated.

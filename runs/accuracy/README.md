@@ -4,12 +4,13 @@ Each case in `tests/cases` is run for 100,000 steps on the bit-exact C++ model a
 
 At the release we also ran every case on the Python pair (`tools/lunette/bitexact.py` built on `tools/lane_ref.py`, and `tools/lunette/simulate.py`). The Python model agreed with the C++ model in every bit of every compared row and step (7,800,000 row results over the 14 cases), the models and both references selected the same topology in every step, and their worst errors agree to four digits, so only one figure is given.
 
-## Release 2.0 run, commit 808ef6d
+## Release 2.0 run, commit 6c601aa
 
 `make accuracy`, one stage of the release 2.0 run (`runs/release`, a clean
-checkout of 808ef6d, whose model and cases are those of f99f48f and the
-later model fix for late solves), ran the 21 compiled cases for 100,000
-steps in 104 s and ended with exit 0. Every case passed except the five of
+checkout of 6c601aa, whose cases are those of f99f48f and whose model adds
+the later fix for late solves), ran the 21 compiled cases for 100,000 steps
+in 116 s and ended with exit 0. The first full run at 808ef6d, with the same
+model and cases, gave the same figure for every case in 104 s. Every case passed except the five of
 `tests/cases/accuracy_listed_misses.txt`, each of which missed as listed.
 Every worst state and figure equals the table of f99f48f below to the digits
 shown: buck 3.09e-07, inverter_rl 6.45e-07 and back_to_back 1.58e-06 of full

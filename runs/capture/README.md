@@ -1,9 +1,29 @@
 # Capture at full rate
 
-## Release 2.0 run, commit 808ef6d
+## Release 2.0 run, commit 6c601aa
 
-In the release 2.0 run (`runs/release`, RTL of c6ff75d) `capture_long`
-passed in `make tb-long` on the grown image. Capture ran at 32.000 MB/s over
+In the release 2.0 run (`runs/release`) `capture_long` and `capture_wrap`
+passed on the release commit, whose capture FIFOs keep their room and word
+flags in registers. Every check printed the same line as in the first full
+run at 808ef6d below: capture at 32.000 MB/s over 21.604 ms, readout at
+31,250 packets a second (32.000 MB/s), the 20,480 ring steps read back
+against the DAC pins, 140,897 SDRAM commands with no violation, and the
+one-second ring with 1,001,825 steps written, the 672 steps around the wrap
+against the pins and 4,143,672 SDRAM commands with no violation. `make
+tb-wrap` took 3,511 s of wall time and its record reached
+`build/tb_top/wrap.log`.
+
+```
+PASS capture_long.capture_rate: 7 of 7 held, capture 32.000 MB/s, readout 31250 packets/s (32.000 MB/s), 20480 steps compared, 2882 refreshes
+PASS capture_wrap.capture_wrap: 4 of 4 held, 1001825 steps written, 672 steps around the wrap compared
+PASS capture_wrap.sdram: 1 of 1 held, 4143672 commands, 0 violations
+18 passed, 0 failed
+```
+
+## First release 2.0 run, commit 808ef6d
+
+In the first full run for release 2.0 (`runs/release`, RTL of c6ff75d)
+`capture_long` passed in `make tb-long` on the grown image. Capture ran at 32.000 MB/s over
 21.604 ms and the host read 31,250 packets a second (32.000 MB/s) over
 20.480 ms, every one of the 20,480 ring steps read back matched the DAC
 pins, each burst of 32 packets arrived within 293.7 µs of its request, and

@@ -19,17 +19,28 @@ the line. The report fails below 90 % of the counted lines, when a run's
 exit status is not 0, and when its input is missing, unparsed or stale (a
 point past the end of its file, or a waiver that matches nothing).
 
-## Release 2.0 run, commit 808ef6d
+## Release 2.0 run, commit 6c601aa
 
-The `coverage` stage of the release 2.0 run (`runs/release`, RTL of
-c6ff75d) built the coverage binary, ran the short scenarios (1,163 passed,
+The `coverage` stage of the release 2.0 run (`runs/release`) built the
+coverage binary, ran the short scenarios (1,163 passed, 0 failed) and the
+long ones (`--scale 10`, 1,257 passed, 0 failed) on 4 jobs, and its report
+passed in 644 s: 3,592 of 3,670 counted lines, 97.9 %, with 30 uncovered
+blocks and 14 waived lines. Against the first full run at 808ef6d below, the
+capture FIFO and the code buffer count 11 lines more, all covered, and the
+receive parser counts the same lines with one more covered. The uncovered
+blocks are the same, with the parser's three at new line numbers, and are
+listed below.
+
+## First release 2.0 run, commit 808ef6d
+
+The `coverage` stage of the first full run for release 2.0 (`runs/release`,
+RTL of c6ff75d) built the coverage binary, ran the short scenarios (1,163 passed,
 0 failed) and the long ones (`--scale 10`, 1,257 passed, 0 failed) on 4
 jobs, and its report passed in 607 s: 3,580 of 3,659 counted lines, 97.8 %,
 with 30 uncovered blocks and 14 waived lines. The counted lines grew by 92
 with the design review fixes and `TX_PHASE`. Most of the new uncovered
 lines are the PHY manager's power-down and hold-off after a link below
-1000 Mb/s, which only its unit bench drives (README, known issue 9). The
-blocks below are those of this run.
+1000 Mb/s, which only its unit bench drives (README, known issue 9).
 
 ## Grown image, commit 2d66d65
 
@@ -269,9 +280,9 @@ written. The list is that of the release 2.0 run.
 | phy_manager.sv | 122-123 | `else if (\|common[4:2]) resolved = 2'd1;` | a link resolved below 1000 Mb/s by the status poll, which the top-level PHY model at 100 Mb/s does not reach; the cause was not traced |
 | phy_manager.sv | 167-170, 220-225, 229 | `if (power_down_due) begin` | the power-down and hold-off after a link below 1000 Mb/s, and the hold-off after writes that did not take |
 | phy_manager.sv | 233-235 | `end else begin` | a status poll in which a read gets no answer |
-| net_rx.sv | 429-431 | `end else if (word_error \|\| !(is_preamble \|\| is_sfd) \|\|` | a broken or over-long preamble |
-| net_rx.sv | 544 | `if (!room) overflow <= 1'b1;` | a payload that overflows the receive buffer |
-| net_rx.sv | 550-555 | `S_SKIP: begin` | the rest of a frame skipped after a bad preamble |
+| net_rx.sv | 438-439 | `end else if (word_error \|\| !is_preamble \|\| preamble_count == 3'd7) begin` | a broken or over-long preamble |
+| net_rx.sv | 523 | `if (!room) overflow <= 1'b1;` | a payload that overflows the receive buffer |
+| net_rx.sv | 529-534 | `S_SKIP: begin` | the rest of a frame skipped after a bad preamble |
 | net_tx.sv | 331 | `else if (source_done \|\| !tx_valid) body_byte <= 8'h00;` | a UDP source that ends before the length it announced |
 | udp_bridge.sv | 441-443 | `if (rx_last) begin` | a one-byte datagram |
 | udp_bridge.sv | 458-459 | `parse_state <= P_IDLE;` | a datagram shorter than the 16-byte header |

@@ -8,10 +8,29 @@ it with the ECP5 cell models and a second testbench shell. The bench then
 loads the buck image over UDP, reads ID and VERSION, and runs 300 live steps
 with every DAC frame compared with the bit-exact model.
 
-## Release 2.0 run, commit 808ef6d
+## Release 2.0 run, commit 6c601aa
 
-In the release 2.0 run (`runs/release`, RTL of c6ff75d) `make netlist-smoke`
-passed in 1,354 s with `15 passed, 0 failed` on the grown netlist. The buck
+In the release 2.0 run (`runs/release`) `make netlist-smoke` passed in
+1,418 s with `15 passed, 0 failed` on the grown netlist of the release
+commit. Every figure of the first full run at 808ef6d below repeats: the
+buck image loaded over UDP in 343.6 µs (180 ns a word), ID and VERSION read
+back, all 28,625 frames of 1.79 ms matched the model (4,816 with live
+codes), the frame end came 2,916 ns after the window's first sample, and
+the SDRAM model saw 221 commands with no violation.
+
+| Cell | `make synth` | smoke netlist |
+|---|---|---|
+| LUT4 | 49,086 | 49,073 |
+| TRELLIS_FF | 50,798 | 50,796 |
+| CCU2C | 4,856 | 4,854 |
+| DP16KD, PDPW16KD | 118, 5 | 118, 5 |
+| MULT18X18D | 114 | 114 |
+| TRELLIS_DPR16X4 | 242 | 242 |
+
+## First release 2.0 run, commit 808ef6d
+
+In the first full run for release 2.0 (`runs/release`, RTL of c6ff75d)
+`make netlist-smoke` passed in 1,354 s with `15 passed, 0 failed` on the grown netlist. The buck
 image loaded over UDP in 343.6 µs (180 ns a word), ID and VERSION read
 back, and all 28,625 frames of 1.79 ms matched the model (4,816 with live
 codes), with the frame end 2,916 ns after the window's first sample, as in

@@ -11,10 +11,80 @@ results, and the lane pair has its own row. The network stack runs with our
 simulation models of the DDR cells, because out of context a DDR output cell
 has no pad to drive.
 
-## Release 2.0 run, commit 808ef6d
+## Release 2.0 run, commit 6c601aa
 
-The `ooc-units` stage of the release 2.0 run (`runs/release`, RTL of
-c6ff75d) took 138 s. Every unit passes a third above its clock except two,
+The `ooc-units` stage of the release 2.0 run (`runs/release`) took 138 s,
+and every unit passes a third above its clock. Against the first full run
+at 808ef6d (section below) only the network stack and the capture unit
+changed, and both missed there.
+
+The network stack had fallen to 161.08 MHz on clk_sys. nextpnr names that
+path after `u_rx.close_kind`, but it starts at the receive parser's input
+word register and ends at the frame start, which enables most of the
+parser's registers (87 loads). Since the V5 fix the start also loads
+`next_base`, which depends on the commit of the frame before, and synthesis
+put two LUTs and a multiplexer in front of the loads where 2f373ef had one
+LUT. The word register now holds `word_sfd`, a valid D5 byte without the
+error flag, and the frame's registers are set from it and the state alone.
+No register is added and the start and its base are the same cycle for
+cycle, so the unit bench cases, `sfd_after_end_word` among them, pass
+unchanged and the planted former start still fails. The stack reaches
+182.45 MHz with 53 LUT4 fewer, and its worst path is now the UDP length
+check (`ip_total - 20` against `udp_length`, 5.48 ns).
+
+The capture unit had fallen to 129.43 MHz on clk_mem and 161.19 MHz on
+clk_sys, in the readout FIFO: the write pointer through the free count and
+its zero test into the EBR's write enable, and the read pointer's compare
+into the fetch decision. Each FIFO now keeps Gray copies of its pointers one
+word ahead and sets a room flag and a word-waiting flag in registers from
+Gray compares, so the write enable and the fetch decision are one gate
+after flip-flops. The room flag leaves the synchronized peer flag out, which
+is ANDed in afterwards, so the first synchronizer stage still feeds nothing
+but the second (`make cdc-check` passes with the same 70 entries). With
+only the FIFO changed the unit swung between 126.74 and 147.04 MHz on
+clk_mem over three seeds, on the ring's take into the code buffer's head
+read and the readout's pop into its queue select. The code buffer now keeps
+its next read pointer and counted-word flag in registers and picks between
+two room limits, and each readout queue entry prepares its word for either
+case of the pop. The unit reaches 158.50 MHz on clk_mem and 208.77 MHz on
+clk_sys (161.84 and 161.42, 191.68 and 214.87 on seeds 2 and 3), for 32
+flip-flops and about 150 LUT4 more.
+
+| Unit | Clock | Target MHz | Achieved MHz | Result | LUT4 (CCU2C as two) | FF | EBR | MULT18 |
+|---|---|---|---|---|---|---|---|---|
+| lane_pair | clk | 100 | 121.34 | PASS | 2,853 | 2,331 | 8 | 8 |
+| tile | clk | 100 | 106.12 | PASS | 5,826 | 5,426 | 7 | 4 |
+| input_former | clk | 100 | 116.35 | PASS | 876 | 620 | 2 | 4 |
+| switch_groups | clk | 100 | 158.68 | PASS | 669 | 119 | 0 | 0 |
+| output_unit | clk_sol | 100 | 134.14 | PASS | 2,443 | 2,870 | 0 | 2 |
+|  | clk_dac | 67 | 136.78 | PASS | | | | |
+| encoder | clk | 100 | 138.52 | PASS | 834 | 281 | 0 | 0 |
+| dac_link | clk | 67 | 165.67 | PASS | 194 | 146 | 0 | 0 |
+| step_counter | clk | 100 | 268.74 | PASS | 31 | 15 | 0 | 0 |
+| step_follower | clk | 167 | 301.75 | PASS | 26 | 14 | 0 | 0 |
+| gate_sampler | clk | 167 | 223.31 | PASS | 579 | 601 | 0 | 0 |
+| safety | clk_sol | 100 | 300.30 | PASS | 43 | 61 | 0 | 0 |
+|  | clk_sys | 167 | 461.89 | PASS | | | | |
+| system_regs | clk | 167 | 220.36 | PASS | 618 | 154 | 0 | 0 |
+| bus_crossing | clk_src | 167 | 306.94 | PASS | 84 | 139 | 0 | 0 |
+|  | clk_dst | 100 | 325.10 | PASS | | | | |
+| commit_crossing | clk_sys | 167 | 478.93 | PASS | 13 | 19 | 0 | 0 |
+|  | clk_sol | 100 | 729.93 | PASS | | | | |
+| phy_clock_monitor | clk_rx | 167 | 654.02 | PASS | 18 | 13 | 0 | 0 |
+|  | clk_sys | 167 | 311.14 | PASS | | | | |
+| net_stack | clk_sys | 167 | 182.45 | PASS | 2,245 | 1,445 | 2 | 0 |
+|  | clk_rx | 167 | 265.39 | PASS | | | | |
+| udp_bridge | clk | 167 | 169.18 | PASS | 2,953 | 3,778 | 2 | 0 |
+| phy_manager | clk | 167 | 200.60 | PASS | 304 | 146 | 0 | 0 |
+| capture_core | clk_mem | 133 | 158.50 | PASS | 1,879 | 1,364 | 1 | 0 |
+|  | clk_sol | 100 | 130.29 | PASS | | | | |
+|  | clk_sys | 167 | 208.77 | PASS | | | | |
+| sdram_ctrl | clk | 133 | 201.41 | PASS | 353 | 191 | 0 | 0 |
+
+## First release 2.0 run, commit 808ef6d
+
+The `ooc-units` stage of the first full run for release 2.0
+(`runs/release`, RTL of c6ff75d) took 138 s. Every unit passes a third above its clock except two,
 which had passed at 2f373ef and lost their margin to the design review
 fixes merged after it. Both meet their clocks in the image on every seed
 (`runs/pnr`, r151 to r154).
@@ -35,15 +105,8 @@ the SDRAM controller's CKE counter (U5), and the readout FIFO did not
 change, so the unit, which had 1 % to spare at 2f373ef, lost it to
 placement.
 
-Changes that bring both units back above their targets were made after the
-release run: the frame start decoded from the word and the state alone
-(182.45 MHz), and the capture FIFO's ready and word flags from registers
-(139.96 MHz on clk_mem, 181.13 MHz on clk_sys). A further change, the code
-buffer's room limit picked ahead of the ring's read, reached 144.07 and
-186.29 MHz out of context and was not placed. The first two were placed only
-in a round that also carried three other changes and lost clk_sol and
-clk_sys on two seeds (`runs/pnr`, r161 to r164), so they are not in release
-2.0 (README, known issue 2).
+Both units were brought back above their targets for 6c601aa, the release
+commit (section above).
 
 | Unit | Clock | Target MHz | Achieved MHz | Result | LUT4 (CCU2C as two) | FF | EBR | MULT18 |
 |---|---|---|---|---|---|---|---|---|
@@ -84,10 +147,10 @@ and the PHY manager (200.60 MHz) changed with their design review and
 ## Grown image, commit 2f373ef
 
 This is `make ooc-units` on the grown image (13 lanes a tile) at commit
-2f373ef, the RTL of the last place-and-route round (`runs/pnr`), except the
-network stack, whose row is from d287b84 (below). Every unit passes a third
-above its clock, including the three that missed in the release run. The
-tile runs with its stand-in lanes, six pairs and the lone lane.
+2f373ef, the RTL of the last place-and-route round (`runs/pnr`). Every unit
+passes a third above its clock, including the three that missed in the
+release run. The tile runs with its stand-in lanes, six pairs and the lone
+lane.
 
 The first run of the grown tile at 9f0ae4f reached 94.14 MHz. Its worst
 path went from the request data through the sense-row compare of a group
@@ -104,29 +167,6 @@ next descriptor and issues fetches on its queue count alone, which gave
 154.13 MHz. The next path ran from the frame buffer's EBR output through the
 byte select into the queue (6.49 ns), so the byte is now picked in a stage
 of its own and the queue has a fifth entry. The stack reaches 175.01 MHz.
-
-The release run at 808ef6d took the stack back down to 161.08 MHz on
-clk_sys. Its worst path ran from the parser's word register into the clock
-enable of `message_low` (6.21 ns, 5 levels, 4.75 ns of it routing; nextpnr
-names its start after `u_rx.close_kind`, which it does not pass). That
-enable is the start of a frame, which sets most of the parser's registers.
-It was decoded in the `S_IDLE` branch from the word's valid, end and error
-flags, the SFD and preamble compares and the state, and since the fix of
-design review V5 the start also loads `next_base`, which depends on the
-commit, into the write address. Synthesis then put two LUTs and a PFUMX in
-front of the start's 87 loads, where 2f373ef had one LUT and the slice's
-wide multiplexers, and with the former start (`write_address <= frame_base`)
-the same RTL reaches 170.77 MHz. The word register now holds `word_sfd`, a
-valid byte of D5 without the error flag, in place of `is_sfd`, and the
-frame's registers are set from it and the state alone, one LUT in front of
-the fanout. No register is added, the start and its base are unchanged cycle
-for cycle, and the stack reaches 182.45 MHz at d287b84 with 53 LUT4 fewer.
-Its worst path is now the UDP length check, the carry chain of
-`ip_total - 20` into the compare with `udp_length` (5.48 ns). On seeds 2 to
-4 the stack reaches 180.18, 163.27 and 176.87 MHz (154.13, 172.56 and 154.80
-at 808ef6d). Seed 3 ends on the descriptor queue's count through the
-reader's pop into its fetch address (6.12 ns, 4.54 ns of it routing), the
-path that limited 2f373ef.
 
 Both capture FIFOs now fetch into a four-entry queue that the reader sees,
 so the reader's valid and data leave flip-flops and its read no longer
@@ -162,8 +202,8 @@ FIFO's free count into the EBR write enable (7.45 ns).
 |  | clk_sol | 100 | 729.93 | PASS | | | | |
 | phy_clock_monitor | clk_rx | 167 | 654.02 | PASS | 18 | 13 | 0 | 0 |
 |  | clk_sys | 167 | 311.14 | PASS | | | | |
-| net_stack | clk_sys | 167 | 182.45 | PASS | 2,245 | 1,445 | 2 | 0 |
-|  | clk_rx | 167 | 265.39 | PASS | | | | |
+| net_stack | clk_sys | 167 | 175.01 | PASS | 2,256 | 1,443 | 2 | 0 |
+|  | clk_rx | 167 | 256.61 | PASS | | | | |
 | udp_bridge | clk | 167 | 169.18 | PASS | 2,953 | 3,778 | 2 | 0 |
 | phy_manager | clk | 167 | 214.27 | PASS | 221 | 132 | 0 | 0 |
 | capture_core | clk_mem | 133 | 134.16 | PASS | 1,714 | 1,325 | 1 | 0 |

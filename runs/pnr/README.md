@@ -18,11 +18,71 @@ Release 2.0 grows each tile to 13 lanes, six pairs and a lone lane, so the
 image holds 26 lanes. Its rounds come first, the latest on top. The rounds of release 1.0, with
 12 lanes a tile in six pairs, follow from the release round on.
 
-## Release 2.0 run (r151 to r154), commit 808ef6d
+## Release 2.0 run (r171 to r174), commit 6c601aa
 
-The `seeds` stage of the release 2.0 run (`runs/release`, a clean clone of
-808ef6d, whose RTL and flow are those of c6ff75d) placed and routed the four
-seeds in 1,789 s. Every seed meets every clock, hold and every crossing
+Release 2.0 is 6c601aa. It adds two changes to 808ef6d, both inside their
+units and with the same behaviour at the ports: the receive parser decodes
+the frame start from its input word and state alone, and the capture FIFOs
+keep their room and word flags in registers, with the queue words of the
+readout and the code buffer's next read prepared a cycle ahead
+(`runs/ooc_units`). They are the first two changes of the trial r161 to
+r164 below, without the three that lost clocks there.
+
+The `seeds` stage of the release 2.0 run (`runs/release`) placed and routed
+the four seeds in 2,218 s. Their timing reports equal line for line those
+of a round placed from the same RTL before the release commit was made. Every seed meets every clock, hold and every crossing
+bound, and `tools/timing_report.py` passes on each. clk_sol, which had
+6.5 % on seed 3 of the previous netlist, has at least 14.1 % on every seed.
+The committed seed has 3.2 % on clk_sys, still short of the 5 % aim (README,
+known issue 1).
+
+| Clock | Target MHz | Seed 1 (r171, committed) | Seed 2 (r172) | Seed 3 (r173) | Seed 4 (r174) |
+|---|---|---|---|---|---|
+| clk_sol | 75 | 86.57 (+15.4 %) | 87.12 | 85.57 | 86.16 |
+| clk_sys and clk_sys90 | 125 | 128.97 (+3.2 %) | 131.49 | 131.06 | 133.26 |
+| clk_mem and clk_mem_pin | 100 | 126.79 (+26.8 %) | 142.33 | 113.90 | 130.28 |
+| clk_dac | 50 | 120.93 | 124.56 | 117.74 | 127.32 |
+| clk_rx (RGMII RXC) | 125 | 177.18 | 200.08 | 215.24 | 206.53 |
+| worst hold slack, ns | | +0.471 | +0.471 | +0.462 | +0.462 |
+| crossing paths over their bound | | 0 | 0 | 0 | 0 |
+| verdict | | pass | pass | pass | pass |
+
+```
+r171 clk_sys 7.75 ns  u_safety.clear_crossing.dst_up_sync -> u_sysregs.local_access decode (7 levels)
+r171 clk_sol 11.55 ns u_tile0.inputs.config_index -> u_tile1.registers.live_memory_b address
+r172 clk_sol 11.48 ns u_tile1.registers.live_memory_host (EBR output, 6.31 ns of logic) -> u_tile1.registers.read_data
+r174 clk_sys 7.50 ns  u_net.u_deliver.queue_kind -> u_net.u_deliver.queue_kind
+```
+
+The committed seed's clk_sys path is the local access decode of the
+previous round, and its clk_sol path is still the live-value request, again
+from tile 0's index into a RAM of tile 1. On the other seeds the worst
+clk_sol path is the host read of a live value, which starts at the block
+RAM's output without its output register. After packing the image uses
+62,569 of 83,640 LUT cells (74.8 %), 50,782 flip-flops (60.7 %), 123 block
+RAMs, 114 multipliers and 8 global buffers, and every one of the 103,728
+routed endpoints matches its crossing entry or its own clock.
+
+![placement of r171 by unit](placement.png)
+
+The picture (`tools/placement_picture.py --units` over the placement dump of
+r171, the committed seed) gives each tile of the die the colour of the unit
+with most cells in it: lanes dark blue, tile logic light blue, network stack
+and bridge green, posted crossing light green, capture orange, output unit
+with the encoder purple, gate sampler red, clocks, resets, system registers
+and safety grey. The white rows are the multiplier and block RAM rows. The
+26 lanes fill the three bands, tile 0's logic lies in the upper middle and
+tile 1's to the right of the lower half. The network side holds the left
+edge by the RGMII pins with the capture unit beside it, the sampler sits by
+the gate pins at the bottom, and the output unit lies in the lower middle
+between the two tiles.
+
+## Release candidate run (r151 to r154), commit 808ef6d
+
+
+A first full run for release 2.0, from a clean clone of 808ef6d (RTL and
+flow of c6ff75d), passed every stage (`runs/release`), and its `seeds`
+stage placed and routed the four seeds in 1,789 s. Every seed meets every clock, hold and every crossing
 bound, and `tools/timing_report.py` passes on each. Every figure equals
 that of the fourth round below to the last digit, so placement and routing
 repeat exactly from the same netlist and seed. The worst paths are those of
@@ -39,28 +99,15 @@ the fourth round.
 | crossing paths over their bound | | 0 | 0 | 0 | 0 |
 | verdict | | pass | pass | pass | pass |
 
-`tools/routed_figures.py` takes the worst routed figure of every crossing
-entry over these seeds, which the specification quotes (section
-Clock-domain crossings). The smallest margin is 4.50 ns, on the gate pins of
-r152. The committed seed still has only 3.8 % on clk_sys (README, known
-issue 1).
-
-![placement of r151 by unit](placement.png)
-
-The picture (`tools/placement_picture.py --units` over the placement dump of
-r151, the committed seed) gives each tile of the die the colour of the unit
-with most cells in it: lanes dark blue, tile logic light blue, network stack
-and bridge green, posted crossing light green, capture orange, output unit
-with the encoder purple, gate sampler red, clocks, resets, system registers
-and safety grey. The white rows are the multiplier and block RAM rows. The
-26 lanes fill the three bands, tile 0's logic lies in the upper middle and
-tile 1's to the right of the lower half. The network side holds the left
-edge by the RGMII pins with the capture unit beside it, and the sampler and
-the output unit lie in the lower middle between the two tiles.
+The smallest crossing margin was 4.50 ns, on the gate pins of r152, and the
+committed seed had 3.8 % on clk_sys. The release moved on to 6c601aa, whose
+unit changes had been placed only inside the trial below, and whose own
+seeds r171 to r174 are the release figures. The placement picture of r151
+is replaced by that of r171.
 
 ## Trial, five changes for margin (r161 to r164), not taken
 
-After the release run we placed one more round with five changes on
+After the first full run we placed one more round with five changes on
 808ef6d. The combined image passed the short testbench (1,163 passed, 0
 failed) and the unit testbenches, its crossing check failed as described
 below, and the four-state run and the lane cross-check were not run on it.
@@ -104,9 +151,11 @@ distributed RAMs of the live values and the column table placed by the
 input former, 12.45 to 13.41 ns. The registered solver reset was placed
 between the system registers and the solver reset synchronizer, so its
 decode and its output both became long, as in the variant of the third
-round. The round was not taken, and release 2.0 stays at 808ef6d. The
-first three changes were not placed without the last two, so their effect
-on the whole image is not known.
+round. The round was not taken. The first two changes, with the capture
+unit's queue and code buffer reads prepared a cycle ahead as well, were then
+placed without the other three and became release 2.0 (r171 to r174 above).
+The system registers' change was not placed alone, so its effect on the
+whole image is not known.
 
 ## Grown image, fourth round with every change (r131 to r134), commit c6ff75d
 

@@ -6,11 +6,71 @@ exit status below come from the run's `build/full_times.txt`. The stages ran
 four at a time, so the times overlap, and the reports of each run stay
 outside the repository while these records carry their figures.
 
-## Release 2.0, commit 808ef6d
+## Release 2.0, commit 6c601aa
 
-Release 2.0 is the grown image, 13 lanes and 22 states a tile. Its RTL and
-flow are those of c6ff75d (0c8dbd0 changed one RTL comment, 808ef6d the
-README). The run started at 2026-12-22T12:55:48Z and ended at
+Release 2.0 is the grown image, 13 lanes and 22 states a tile, on the pins
+of release 1.0. The release commit 6c601aa adds to 808ef6d the network
+stack's frame start and the capture unit's registered FIFO flags, which
+bring both units back above their out-of-context targets (`runs/ooc_units`).
+The run started at 2026-12-22T16:26:06Z and ended at 2026-12-22T17:34:20Z,
+68 minutes, with exit status 0, and rebuilt every result from the
+committed files.
+
+| Stage | Wall time, s | Exit | Result |
+|---|---|---|---|
+| `tb-top-build` | 139 | 0 | the top-level testbench binary, for `tb-long` and `tb-wrap` |
+| `accuracy` | 116 | 0 | 21 cases over 100,000 steps, every case within 1e-4 of full scale but the five listed misses (`runs/accuracy`) |
+| `ooc-units` | 138 | 0 | every unit a third above its clock out of context (`runs/ooc_units`) |
+| `ooc-lane` | 47 | 0 | the lane pair out of context on three seeds, 119.27, 114.25 and 119.22 MHz against 100 (`runs/lane_ooc`) |
+| `coverage` | 644 | 0 | 97.9 % of 3,670 counted RTL lines, short and long runs 1,163 and 1,257 passed (`runs/coverage`) |
+| `tb-long` | 185 | 0 | 66 scenarios at ten times the steps, 1,257 passed, 0 failed, no listed miss |
+| `netlist-smoke` | 1,418 | 0 | the synthesized grown netlist, 15 passed, 0 failed (`runs/netlist_smoke`) |
+| `seeds` | 2,218 | 0 | r171 to r174: every seed meets every clock, hold and crossing bound, the same figures as the round before the release commit (`runs/pnr`) |
+| `tb-wrap` | 3,511 | 0 | the one-second ring past its wrap, 18 passed, 0 failed (`runs/capture`) |
+
+### Figures
+
+| Figure | Value | Record |
+|---|---|---|
+| clk_sol (75 MHz), seeds 1 to 4 | 86.57, 87.12, 85.57, 86.16 MHz | `runs/pnr` |
+| clk_sys and clk_sys90 (125 MHz) | 128.97, 131.49, 131.06, 133.26 MHz | `runs/pnr` |
+| clk_mem and clk_mem_pin (100 MHz) | 126.79, 142.33, 113.90, 130.28 MHz | `runs/pnr` |
+| clk_dac (50 MHz) | 120.93, 124.56, 117.74, 127.32 MHz | `runs/pnr` |
+| RGMII receive clock (125 MHz) | 177.18, 200.08, 215.24, 206.53 MHz | `runs/pnr` |
+| worst hold slack | +0.471, +0.471, +0.462, +0.462 ns | `runs/pnr` |
+| crossing paths over their own bound | none on any seed, 4.42 ns the smallest margin (posted read results, r173) | `doc/spec.rst` (section Clock-domain crossings) |
+| packed image | 62,569 LUT cells (74.8 %), 50,782 flip-flops (60.7 %), 123 block RAMs, 114 multipliers, 8 global buffers, 107 pins | `runs/pnr` |
+| synthesis against the plan | 58,798 LUT4 with a CCU2C as two, about 54,600 planned | `doc/spec.rst` (section Area) |
+| units out of context | every unit a third above its clock, the network stack at 182.45 MHz and the capture unit at 158.50 and 208.77 MHz | `runs/ooc_units` |
+| accuracy, 100,000 steps | buck 3.09e-7, inverter_rl 6.45e-7, back_to_back 1.58e-6, lcl_drive 8.53e-6, grown_tile_link_sums 6.85e-5 of full scale; listed misses ladder 7.00e-4, full_tile_link 1.16e-4, grown_tile_link 1.05e-4, the two cases without feedback 1.84e-3 and 9.84e-4 | `runs/accuracy` |
+| steps and clocks in the long run | 75 clk_sol cycles in every step (`timebase`), longest solve 74 of 75 cycles at C = 30 with its last result at the edge ending cycle 5 of the next step (`solve_74`, `all_topologies`) | `tb-long` log |
+| gate edge to frame end | 2,916 ns from the window's first sample on every step of every scenario, worst gate edge 2,924 ns | `tb-long` log |
+| capture and readout | 32.000 MB/s each, 20,480 ring steps against the pins, 0 SDRAM violations in 140,897 commands | `runs/capture` |
+| host watchdog | trip 405.7 ns after the 10 ms limit, no trip over 16 ms of requests 2 ms apart | `tb-long` log |
+| all 32 topologies at 30 columns | 32 of 32 read from `TILE_STATUS`, 7,437 reads against the model | `tb-long` log |
+| overrun | trip pin 26.7 ns and last safe frame end 640.0 ns after the check | `overrun_in_step` |
+| line coverage | 97.9 %, 3,592 of 3,670 lines, 30 uncovered blocks listed | `runs/coverage` |
+| netlist smoke test | 28,625 frames against the model, ID and VERSION read, 0 SDRAM violations | `runs/netlist_smoke` |
+| one-second capture ring | 1,001,825 steps in 1.003 s simulated, 672 steps around the wrap against the pins, 0 SDRAM violations in 4,143,672 commands | `runs/capture` |
+
+Every check of `tb-long`, `tb-wrap` and the netlist smoke test printed the
+same line as in the first full run at 808ef6d below, and every accuracy
+figure is the same.
+
+### Not run or not met
+
+The committed seed has 3.2 % of margin on clk_sys, short of the 5 % aim
+(README, known issue 1). The run does not include the protocol models
+(`make model`), the short testbench or the other CI checks, which CI runs
+on every commit; the short testbench passed 1,163 checks on this RTL before
+the run. The machine was shared with other jobs during the run.
+
+## Release 2.0, first full run at 808ef6d
+
+
+This run was made first, at 808ef6d, whose RTL and flow are those of
+c6ff75d (0c8dbd0 changed one RTL comment, 808ef6d the README). The run
+started at 2026-12-22T12:55:48Z and ended at
 2026-12-22T13:57:03Z, 61 minutes, with exit status 0, and rebuilt every
 result from the committed files. Other jobs shared the machine during the
 run, so the wall times are longer than on an idle machine.
@@ -53,15 +113,14 @@ run, so the wall times are longer than on an idle machine.
 
 ### Not run or not met
 
-The committed seed has 3.8 % of margin on clk_sys, short of the 5 % aim
-(README, known issue 1). The network stack and the capture unit are below a
-third above their clocks out of context, although both meet their clocks in
+The committed seed had 3.8 % of margin on clk_sys, short of the 5 % aim.
+The network stack and the capture unit were below a third above their clocks out of context, although both meet their clocks in
 the image (`runs/ooc_units`). The run does not include the protocol models
 (`make model`), the short testbench or the other CI checks, which CI runs on
-every commit. The short testbench passed 1,163 checks in CI at 0c8dbd0. A
-placement round with five changes for margin, made after this run
-(`runs/pnr`, r161 to r164), lost clk_sol and clk_sys on two seeds and was
-not taken, so 808ef6d stays the release commit.
+every commit. The short testbench passed 1,163 checks in CI at 0c8dbd0.
+After this run a placement round with five changes for margin (`runs/pnr`,
+r161 to r164) lost clk_sol and clk_sys on two seeds, and two of its changes
+alone became 6c601aa, the release commit.
 
 ## Release 1.0, commit 77f600d
 
@@ -112,7 +171,7 @@ The run ended with exit status 0: every stage passed.
 ### Not run or not met
 
 Seed 2 misses clk_sys at 121.57 MHz, so three seeds of four meet every
-clock (README, known issue 1). The network stack and the capture unit are
+clock. The network stack and the capture unit are
 below a third above their clocks out of context (`runs/ooc_units`). The run
 does not include the protocol models (`make model`), the short testbench or
 the other CI checks, which CI runs on every commit; the short testbench
