@@ -3286,10 +3286,10 @@ the register crossings is listed. The check fails when:
      - pin read by the controller or the PHY without a clock
      - the pin
 
-On commit 2f373ef, the grown image, the check finds 1,725 crossing paths,
-each matched by one of the 70 entries, and 676 of them pass logic: the code
-FIFO words (320), the posted queue entries (140), the posted read results
-(42), the receive FIFO words (40) and the region 4 response (33), each
+On commit 6c601aa, the release 2.0 image, the check finds 1,726 crossing
+paths, each matched by one of the 70 entries, and 677 of them pass logic:
+the code FIFO words (320), the posted queue entries (140), the posted read
+results (42), the receive FIFO words (41, one more than at 2f373ef) and the region 4 response (33), each
 through the read multiplexer of its memory or register set, the resets (99),
 through the request decode or the reset OR of a link, and the clk_dac
 aligned status and the trip pin (one each). The code FIFO words pass logic

@@ -96,7 +96,7 @@ after 6c601aa change documents and run records only.
 | Netlist smoke test | met on the grown netlist, 15 passed, 0 failed | `runs/netlist_smoke`, release run |
 | Four-state run, no unknown control output after reset | met | `make four-state`, in CI |
 | Pins of release 1.0 kept | met: the committed and the regenerated LPF match the frozen pinout, 107 port bits, a swapped pin fails | `make pinout-check`, `tests/test_frozen_pins.py`, in CI |
-| Every clock-domain crossing of the netlist listed | met, 1,725 crossing paths against 70 entries | `make cdc-check`, in CI |
+| Every clock-domain crossing of the netlist listed | met, 1,726 crossing paths against 70 entries | `make cdc-check`, in CI |
 | Planted faults caught in CI | met, 7 active rows killed, 2 equivalent and 1 not built listed | `tests/cases/mutants.json` |
 | Whole design placed and routed, every clock and hold met on the committed seed and one other | met on all four seeds; the committed seed has 3.2 % on clk_sys, short of the 5 % aim | `runs/pnr`, r171 to r174, known issue 1 |
 | Every crossing path inside its own bound, hold met | met on all four seeds, hold slack at least +0.462 ns | `runs/pnr` |
