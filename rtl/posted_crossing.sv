@@ -230,8 +230,19 @@ module posted_crossing #(
     end
   end
 
-  assign src_drained = drained && source_state == S_IDLE;
-  assign src_failed  = loss || failed_sync[1];
+  // Both flags leave on flip-flops of the same cycle, so the system registers
+  // see them one cycle late but never one without the other. They are reset
+  // with the source alone, because a clk_sol reset raises drained and the
+  // loss together, and a link reset here would clear the loss first.
+  always_ff @(posedge clk_src or posedge rst_src) begin
+    if (rst_src) begin
+      src_drained <= 1'b1;
+      src_failed  <= 1'b0;
+    end else begin
+      src_drained <= drained && source_state == S_IDLE;
+      src_failed  <= loss || failed_sync[1];
+    end
+  end
 
   // ------------------------------------------------------------------
   // executor, clk_sol

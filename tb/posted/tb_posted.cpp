@@ -375,6 +375,22 @@ void test_fence_in_reset(Bench &b) {
     b.fence();
 }
 
+// A clk_sol reset that comes while a region 0 access waits for the queue
+// takes the queued writes with it, so the access must be refused.
+void test_reset_while_waiting(Bench &b) {
+    b.fence();
+    for (uint32_t i = 0; i < 30; i++) b.write(address(3, 0xB00 + 4 * i), i);
+    size_t queued = b.log.size();
+    b.at(b.time + 3 * SYS_PERIOD, [&] { b.top.rst_sol = 1; });
+    Response id = b.read(ID_ADDRESS);
+    bool waited = b.log.size() - queued < 10;
+    b.top.rst_sol = 0;
+    b.run_sys(40);
+    Response f = b.fence();
+    check(waited && id.error && f.rdata == FAILED, "reset_sol.waiting_access_refused",
+          std::string(id.error ? "refused" : "taken") + ", fence " + hex(f.rdata));
+}
+
 void test_reset_sys(Bench &b) {
     b.fence();
     size_t from = b.log.size();
@@ -430,6 +446,7 @@ int main(int argc, char **argv) {
     test_read_after_write(b);
     test_reset_sol(b);
     test_fence_in_reset(b);
+    test_reset_while_waiting(b);
     test_reset_sys(b);
     test_throughput(b, 0, "throughput.bulk_256_back_to_back");
     test_throughput(b, 2, "throughput.bulk_256_bridge_pace");
