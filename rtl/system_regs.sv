@@ -157,13 +157,13 @@ module system_regs #(
   // local response
   lunette_pkg::bus_rsp_t local_rsp;
   logic                  local_access;
+  logic                  local_accept;
   logic [3:0]            hold_sol;
   logic [4:0]            sol_settling;
   logic [3:0]            hold_mem;
   logic [3:0]            hold_net;
   logic [2:0]            reset_request;
   logic                  control_blocked;
-  logic                  control_access;
   logic                  control_refused;
   logic                  control_accepted;
   logic [4:0]            txc_setting;
@@ -171,7 +171,9 @@ module system_regs #(
 
   // The local register is selected from flip-flops, decoded from the held
   // request in its first cycle, so a local access is answered one cycle later
-  // than the others and the read multiplexer starts at a one-hot select.
+  // than the others and the read multiplexer starts at a one-hot select. The
+  // error of the access is decoded with it, and only the CONTROL refusal and
+  // the posted crossing's flags are left for the cycle that answers.
   typedef struct packed {
     logic id, version, status, fault, control, watchdog, step, tx_phase;
     logic net_status, ip_address, mac_high, mac_low;
@@ -181,14 +183,40 @@ module system_regs #(
   } local_select_t;
 
   local_select_t select;
-  logic          valid_seen;
+  logic          local_error;
+  logic          control_guarded;
+  logic          local_wait;
+
+  // The registers fill the words from ID to EPOCH, so the error decode looks
+  // up the word index in constant masks instead of the selects, which keeps
+  // it a short path.
+  if ($bits(local_select_t) != int'(EPOCH) / 4 + 1) begin : g_register_range
+    $error("the local registers do not fill the words from ID to EPOCH");
+  end
+
+  localparam logic [31:0] MAPPED_WORDS   = (32'd2 << EPOCH[6:2]) - 32'd1;
+  localparam logic [31:0] WRITABLE_WORDS = 32'd1 << CONTROL[6:2] | 32'd1 << WATCHDOG[6:2]
+                                           | 32'd1 << TX_PHASE[6:2] | 32'd1 << IP_ADDRESS[6:2];
+
+  logic local_word;
+  logic mapped;
+  logic writable;
+  logic control_word;
+  logic tx_phase_word;
+
+  assign local_word    = to_local && offset[19:7] == '0;
+  assign mapped        = local_word && MAPPED_WORDS[offset[6:2]];
+  assign writable      = local_word && WRITABLE_WORDS[offset[6:2]];
+  assign control_word  = local_word && offset[6:2] == CONTROL[6:2];
+  assign tx_phase_word = local_word && offset[6:2] == TX_PHASE[6:2];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      select     <= '0;
-      valid_seen <= 1'b0;
+      select          <= '0;
+      local_error     <= 1'b0;
+      control_guarded <= 1'b0;
+      local_wait      <= 1'b0;
     end else begin
-      valid_seen                <= bus_req.valid && !bus_rsp.ready;
       select.id                 <= to_local && offset == ID;
       select.version            <= to_local && offset == VERSION;
       select.status             <= to_local && offset == STATUS;
@@ -211,17 +239,25 @@ module system_regs #(
       select.rejected_malformed <= to_local && offset == REJECTED_MALFORMED;
       select.responses_cached   <= to_local && offset == RESPONSES_CACHED;
       select.epoch              <= to_local && offset == EPOCH;
+
+      local_error     <= !mapped || bus_req.write && !writable
+                         || bus_req.write && tx_phase_word && bus_req.wdata[4:0] > TXC_LAST;
+      control_guarded <= control_word && bus_req.write && (bus_req.wdata[0] || bus_req.wdata[4]);
+      local_wait      <= bus_req.valid && !bus_rsp.ready && !local_access && !to_sol && !to_fence;
     end
   end
 
-  assign local_access = bus_req.valid && valid_seen && !to_sol && !to_fence && (!to_mem || refused)
-                        && sol_drained && !local_rsp.ready;
+  // The request is held until its response, so whether it waits here is
+  // known a cycle ahead, and only valid is taken in the access cycle because
+  // the bus stage drops it at once when the bridge is reset. local_accept
+  // leaves out to_mem and is used only together with a select, which implies
+  // region 0.
+  assign local_access = bus_req.valid && local_wait && sol_drained && (!to_mem || refused);
+  assign local_accept = bus_req.valid && local_wait && sol_drained && !sol_failed;
 
   // CONTROL write decision
-  assign control_access   = local_access && to_local && !refused && select.control;
-  assign control_refused  = bus_req.write && (bus_req.wdata[0] || bus_req.wdata[4])
-                            && (control_blocked || status_sync[1][3]);
-  assign control_accepted = control_access && bus_req.write && !control_refused;
+  assign control_refused  = control_guarded && (control_blocked || status_sync[1][3]);
+  assign control_accepted = local_accept && select.control && bus_req.write && !control_refused;
 
   // The solver hold and the settling count that refuse bits 0 and 4 are
   // decoded a cycle early from their next values into one flop, so a CONTROL
@@ -281,47 +317,41 @@ module system_regs #(
 
       if (local_access) begin
         local_rsp.ready <= 1'b1;
-        local_rsp.error <= 1'b1;
-        if (to_local && !refused) begin
-          local_rsp.error <= bus_req.write;
-          unique case (1'b1)
-            select.id:                 local_rsp.rdata <= ID_VALUE;
-            select.version:            local_rsp.rdata <= VERSION_VALUE;
-            select.status:             local_rsp.rdata <= status_value;
-            select.fault:              local_rsp.rdata <= {22'd0, fault};
-            select.step:               local_rsp.rdata <= step_count;
-            select.control:            local_rsp.error <= control_refused;
-            select.watchdog: begin
-              local_rsp.error <= 1'b0;
-              local_rsp.rdata <= {31'd0, watchdog_enable};
-              if (bus_req.write) watchdog_enable <= bus_req.wdata[0];
-            end
-            select.tx_phase: begin
-              local_rsp.error <= bus_req.write && bus_req.wdata[4:0] > TXC_LAST;
-              local_rsp.rdata <= {19'd0, txc_present, 3'd0, txc_setting};
-              if (bus_req.write && bus_req.wdata[4:0] <= TXC_LAST) txc_setting <= bus_req.wdata[4:0];
-            end
-            select.net_status: local_rsp.rdata <= {27'd0, phy_reset_released, phy_status_valid,
-                                                   link_speed, link_up};
-            select.ip_address: begin
-              local_rsp.error <= 1'b0;
-              local_rsp.rdata <= ip_address;
-              if (bus_req.write) ip_address <= bus_req.wdata;
-            end
-            select.mac_high:           local_rsp.rdata <= {16'd0, MAC_ADDRESS[47:32]};
-            select.mac_low:            local_rsp.rdata <= MAC_ADDRESS[31:0];
-            select.frames_received:    local_rsp.rdata <= frames_received;
-            select.frames_dropped:     local_rsp.rdata <= frames_dropped;
-            select.frames_bad:         local_rsp.rdata <= frames_bad;
-            select.frames_sent:        local_rsp.rdata <= frames_sent;
-            select.requests_executed:  local_rsp.rdata <= requests_executed;
-            select.rejected_stale:     local_rsp.rdata <= rejected_stale;
-            select.rejected_number:    local_rsp.rdata <= rejected_number;
-            select.rejected_malformed: local_rsp.rdata <= rejected_malformed;
-            select.responses_cached:   local_rsp.rdata <= responses_cached;
-            select.epoch:              local_rsp.rdata <= epoch;
-            default:                   local_rsp.error <= 1'b1;
-          endcase
+        local_rsp.error <= refused || local_error || control_refused;
+      end
+
+      if (local_accept) begin
+        unique case (1'b1)
+          select.id:                 local_rsp.rdata <= ID_VALUE;
+          select.version:            local_rsp.rdata <= VERSION_VALUE;
+          select.status:             local_rsp.rdata <= status_value;
+          select.fault:              local_rsp.rdata <= {22'd0, fault};
+          select.step:               local_rsp.rdata <= step_count;
+          select.watchdog:           local_rsp.rdata <= {31'd0, watchdog_enable};
+          select.tx_phase:           local_rsp.rdata <= {19'd0, txc_present, 3'd0, txc_setting};
+          select.net_status:         local_rsp.rdata <= {27'd0, phy_reset_released, phy_status_valid,
+                                                        link_speed, link_up};
+          select.ip_address:         local_rsp.rdata <= ip_address;
+          select.mac_high:           local_rsp.rdata <= {16'd0, MAC_ADDRESS[47:32]};
+          select.mac_low:            local_rsp.rdata <= MAC_ADDRESS[31:0];
+          select.frames_received:    local_rsp.rdata <= frames_received;
+          select.frames_dropped:     local_rsp.rdata <= frames_dropped;
+          select.frames_bad:         local_rsp.rdata <= frames_bad;
+          select.frames_sent:        local_rsp.rdata <= frames_sent;
+          select.requests_executed:  local_rsp.rdata <= requests_executed;
+          select.rejected_stale:     local_rsp.rdata <= rejected_stale;
+          select.rejected_number:    local_rsp.rdata <= rejected_number;
+          select.rejected_malformed: local_rsp.rdata <= rejected_malformed;
+          select.responses_cached:   local_rsp.rdata <= responses_cached;
+          select.epoch:              local_rsp.rdata <= epoch;
+          default:                   local_rsp.rdata <= '0;
+        endcase
+
+        // register writes
+        if (bus_req.write) begin
+          if (select.watchdog) watchdog_enable <= bus_req.wdata[0];
+          if (select.tx_phase && bus_req.wdata[4:0] <= TXC_LAST) txc_setting <= bus_req.wdata[4:0];
+          if (select.ip_address) ip_address <= bus_req.wdata;
         end
       end
     end
