@@ -11,6 +11,24 @@ results, and the lane pair has its own row. The network stack runs with our
 simulation models of the DDR cells, because out of context a DDR output cell
 has no pad to drive.
 
+## System registers, commit 3892d90
+
+The posted crossing now gives its drained and failed flags from flip-flops,
+and the system registers decode a local access's error, its `CONTROL` guard
+and its wait flag with the select, from the held request. Out of context the
+system registers see those flags as ports, so the gain here is the decode
+alone (`make ooc-unit-system_regs`, worst path 4.54 ns over 5 levels before
+and 4.12 ns over 4 after). In a synthesis of the whole image that keeps the
+flip-flop names, the error bit of the local response is now 2 LUT levels
+behind the flag registers, where it was 6 behind the crossing's
+synchronizers. The bridge is unchanged.
+
+| Unit | Commit | Achieved MHz | Result | LUT4 (CCU2C as two) | FF |
+|---|---|---|---|---|---|
+| system_regs | 808ef6d | 220.36 | PASS | 618 | 154 |
+| system_regs | 3892d90 | 242.42 | PASS | 579 | 156 |
+| udp_bridge | 808ef6d and 3892d90 | 169.18 | PASS | 2,953 | 3,778 |
+
 ## Grown image, commit 2f373ef
 
 This is `make ooc-units` on the grown image (13 lanes a tile) at commit
