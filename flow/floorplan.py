@@ -70,16 +70,19 @@ print(f"floorplan: {locked} blocks locked")
 
 # Block RAMs outside the lanes
 #
-# The block RAMs of the network stack, the bridge and the capture readout
-# FIFO (whose read port is on clk_sys and feeds the bridge) go to the free RAM
-# sites nearest the RGMII pins on the left edge. Each tile's own RAMs (its
-# register, map and live-value memories) go to the free sites nearest the
-# centre of its lane blocks. The analytical placer then pulls the logic of
-# each unit towards its RAMs. Left free, the tile RAMs landed up to 50 rows
-# from their logic. A readout FIFO placed by the SDRAM pins took only its
-# clk_sys read side to the right edge, while the rest of the capture unit
-# stayed by the bridge, and the readout request crossed the die and back in
-# one clk_sys cycle.
+# The block RAMs of the network stack and the bridge go to the free RAM sites
+# nearest the RGMII pins on the left edge, and the capture unit's code and
+# readout FIFOs to those nearest the middle of the SDRAM pins on the right
+# edge, so that the ring and the controller between them lie by the pins. Each tile's
+# own RAMs (its register, map and live-value memories) go to the free sites
+# nearest the centre of its lane blocks. The analytical placer then pulls the
+# logic of each unit towards its RAMs. Left free, the tile RAMs landed up to
+# 50 rows from their logic. The readout FIFO by the SDRAM pins once made the
+# readout request cross the die and back in one clk_sys cycle, because the
+# two sides' handshake had been merged into one gate; the readout side now
+# gives the bridge its ready, available and word flags from flip-flops, and
+# the bridge takes them into registers, so every net between them starts
+# and ends at a flip-flop.
 #
 # Region constraints would say the first of these directly, but the strict
 # legaliser of nextpnr 0.11 looks for a site around the solver's position of
@@ -106,13 +109,26 @@ def tile_centre(tile):
     return (sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots))
 
 
+# Pin groups by position on the die (column, row), from the package balls
+# of the LPF: the SDRAM pins span rows 17 to 47 of the right edge, and the DAC
+# links and encoder lines sit in the bottom right corner.
+SDRAM_PINS = (126, 30)
+DAC_PINS = (118, 90)
+
+# Tile 1's logic settles below its lanes, between the lowest lane band and
+# the bottom edge, where the worst clk_sol paths of seeds that anchored its
+# RAMs at the centre of its lane blocks ran 40 rows up into a RAM of the
+# middle band. Its RAMs therefore go to the bottom RAM row, below the centre
+# of its lanes.
+TILE1_LOGIC = (tile_centre(1)[0], max(ram_rows))
+
 # nearest sites first, in this order
 anchors = [
     ("u_net.", (0, 40)),
     ("u_bridge.", (0, 40)),
     ("u_capture.u_core.u_readout_fifo.", (0, 40)),
     ("u_tile0.", tile_centre(0)),
-    ("u_tile1.", tile_centre(1)),
+    ("u_tile1.", TILE1_LOGIC),
 ]
 for prefix, (target_x, target_y) in anchors:
     rams = sorted(name for name in unit_rams if name.startswith(prefix))
@@ -121,3 +137,38 @@ for prefix, (target_x, target_y) in anchors:
         x, y, bel = free_rams.pop(0)
         ctx.cells[cell].setAttr("BEL", bel)
         print(f"floorplan {cell}: RAM at x {x}, y {y}")
+
+
+# Multipliers outside the lanes
+#
+# Each tile's input multiplier (four blocks) goes to the free multiplier
+# sites nearest its RAMs; left free, one seed placed tile 1's at the top row
+# and its operand path crossed the die twice. The output unit's two scaling
+# multipliers go to the free sites nearest the DAC pins, so that the unit,
+# which has no block RAM, is pulled towards the bottom right corner.
+# (the cell map is walked with plain loops: its iterator cannot feed a comprehension)
+MULTIPLIER_GROUPS = [
+    ("u_tile0.inputs.", tile_centre(0), 4),
+    ("u_tile1.inputs.", TILE1_LOGIC, 4),
+    ("u_output.", DAC_PINS, 2),
+]
+taken_multipliers = set()
+group_cells = defaultdict(list)
+for item in ctx.cells:
+    if "BEL" in item.second.attrs:
+        taken_multipliers.add(str(item.second.attrs["BEL"]))
+    elif str(item.second.type) == "MULT18X18D":
+        for prefix, _, _ in MULTIPLIER_GROUPS:
+            if item.first.startswith(prefix):
+                group_cells[prefix].append(item.first)
+free_multipliers = [(x, y, name) for (kind, y), row in sites.items() if kind == "MULT18X18D"
+                    for x, _, name in row if name not in taken_multipliers]
+for prefix, (target_x, target_y), expected in MULTIPLIER_GROUPS:
+    cells = sorted(group_cells[prefix])
+    if len(cells) != expected:
+        raise RuntimeError(f"{prefix} has {len(cells)} multipliers, expected {expected}")
+    free_multipliers.sort(key=lambda site: abs(site[0] - target_x) + abs(site[1] - target_y))
+    for cell in cells:
+        x, y, bel = free_multipliers.pop(0)
+        ctx.cells[cell].setAttr("BEL", bel)
+        print(f"floorplan {cell}: multiplier at x {x}, y {y}")
