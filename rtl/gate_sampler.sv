@@ -1,7 +1,8 @@
 // Reduces the 24 gate pins to per-leg on-time counts once a step. Every pin
 // passes an input register and a two-flop synchronizer, so the samples used in
 // timebase cycles 0 to 124 are the pins 16 ns earlier, and they form the
-// window of a step. At the edge that starts cycle 0
+// window of a step. window_end is the timebase's flag of cycle 124. At the
+// edge that starts cycle 0
 // the bank takes the counts and the gate states of the last sample and holds
 // them for the whole step. After a reset, the first window banked is the first
 // one that starts at cycle 0.
@@ -9,7 +10,7 @@
 module gate_sampler (
   input  logic                            clk,
   input  logic                            rst,
-  input  logic [6:0]                      tb_cycle,
+  input  logic                            window_end,
   input  logic [23:0]                     gate_in,
   output lunette_pkg::leg_count_t [11:0]  bank
 );
@@ -19,7 +20,6 @@ module gate_sampler (
   (* async_reg = "true" *) logic [23:0] gate_pin;
   (* async_reg = "true" *) logic [23:0] gate_meta;
   (* async_reg = "true" *) logic [23:0] gate;
-  logic window_end;
   logic primed;
 
   // pin synchronizer
@@ -28,8 +28,6 @@ module gate_sampler (
     gate_meta <= gate_pin;
     gate      <= gate_meta;
   end
-
-  assign window_end = tb_cycle == 7'(lunette_pkg::STEP_SYS - 1);
 
   // The first window end after a reset only primes the bank, because that
   // window started before the reset ended.

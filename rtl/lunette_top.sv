@@ -75,6 +75,7 @@ module lunette_top
 
   // timebase
   logic [6:0] tb_sol, tb_sys, tb_dac_wide;
+  logic       tb_sys_last, tb_dac_last;  // tb_sys is read by the testbench, tb_dac_last unused
   logic [5:0] tb_dac;
   logic       marker;
   logic       sys_aligned, dac_aligned, sys_misaligned, dac_misaligned;
@@ -92,12 +93,12 @@ module lunette_top
   );
 
   step_follower #(.PERIOD(STEP_SYS), .LOAD(3)) u_tb_sys (
-    .clk(clk_sys), .rst(rst_tb_sys), .marker_async(marker), .cycle(tb_sys),
+    .clk(clk_sys), .rst(rst_tb_sys), .marker_async(marker), .cycle(tb_sys), .last(tb_sys_last),
     .aligned(sys_aligned), .misaligned(sys_misaligned)
   );
 
   step_follower #(.PERIOD(STEP_DAC), .LOAD(3)) u_tb_dac (
-    .clk(clk_dac), .rst(rst_tb_dac), .marker_async(marker), .cycle(tb_dac_wide),
+    .clk(clk_dac), .rst(rst_tb_dac), .marker_async(marker), .cycle(tb_dac_wide), .last(tb_dac_last),
     .aligned(dac_aligned), .misaligned(dac_misaligned)
   );
 
@@ -125,14 +126,14 @@ module lunette_top
   always_ff @(posedge clk_sys)
     if (rst_tb_sys)
       step_count <= '0;
-    else if (tb_sys == 7'(STEP_SYS - 1))
+    else if (tb_sys_last)
       step_count <= step_count + 32'd1;
 
   // gate sampler and count hand-off
   leg_count_t [LEGS-1:0] counts_sys, counts_sol;
 
   gate_sampler u_sampler (
-    .clk(clk_sys), .rst(rst_tb_sys), .tb_cycle(tb_sys), .gate_in, .bank(counts_sys)
+    .clk(clk_sys), .rst(rst_tb_sys), .window_end(tb_sys_last), .gate_in, .bank(counts_sys)
   );
 
   bank_capture #(.WIDTH($bits(counts_sys))) u_counts_capture (

@@ -78,6 +78,11 @@ endmodule
 // clk_sys (8 ns) and clk_dac (20 ns) coincide with cycle 0 of clk_sol. This
 // holds while the routed marker path is shorter than one period of this clock
 // minus setup.
+//
+// last marks the step's last cycle (cycle == PERIOD - 1) from a flip-flop,
+// loaded from the same next value as the counter, so the users of that cycle
+// (the gate sampler's window end, the step count) take one flop output and
+// no comparator that synthesis could share with the misalignment check.
 
 module step_follower #(
   parameter int PERIOD = 125,
@@ -87,6 +92,7 @@ module step_follower #(
   input  logic       rst,
   input  logic       marker_async,
   output logic [6:0] cycle,
+  output logic       last,
   output logic       aligned,
   output logic       misaligned
 );
@@ -111,6 +117,7 @@ module step_follower #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       cycle      <= '0;
+      last       <= 1'b0;
       aligned    <= 1'b0;
       misaligned <= 1'b0;
       settle     <= '0;
@@ -120,11 +127,20 @@ module step_follower #(
       misaligned <= toggle && aligned && cycle_next != 7'(LOAD);
       if (toggle && !aligned) begin
         cycle   <= 7'(LOAD);
+        last    <= LOAD == PERIOD - 1;
         aligned <= 1'b1;
       end else begin
         cycle <= cycle_next;
+        last  <= cycle_next == 7'(PERIOD - 1);
       end
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && last != (cycle == 7'(PERIOD - 1)))
+      $error("step_follower: last flag disagrees with cycle %0d", cycle);
+  end
+`endif
 
 endmodule
