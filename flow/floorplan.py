@@ -70,19 +70,18 @@ print(f"floorplan: {locked} blocks locked")
 
 # Block RAMs outside the lanes
 #
-# The block RAMs of the network stack and the bridge go to the free RAM sites
-# nearest the RGMII pins on the left edge, and the capture unit's code and
-# readout FIFOs to those nearest the middle of the SDRAM pins on the right
-# edge, so that the ring and the controller between them lie by the pins. Each tile's
-# own RAMs (its register, map and live-value memories) go to the free sites
-# nearest the centre of its lane blocks. The analytical placer then pulls the
-# logic of each unit towards its RAMs. Left free, the tile RAMs landed up to
-# 50 rows from their logic. The readout FIFO by the SDRAM pins once made the
-# readout request cross the die and back in one clk_sys cycle, because the
-# two sides' handshake had been merged into one gate; the readout side now
-# gives the bridge its ready, available and word flags from flip-flops, and
-# the bridge takes them into registers, so every net between them starts
-# and ends at a flip-flop.
+# The block RAMs of the network stack, the bridge and the capture readout
+# FIFO (whose read port is on clk_sys and feeds the bridge) go to the free RAM
+# sites nearest the RGMII pins on the left edge. Each tile's own RAMs (its
+# register, map and live-value memories) go to the free sites nearest the
+# centre of its lane blocks, tile 1's to the bottom row below them. The
+# analytical placer then pulls the logic of each unit towards its RAMs. Left
+# free, the tile RAMs landed up to 50 rows from their logic. Placed by the
+# SDRAM pins, the capture FIFOs took the controller and the readout with them
+# but not the ring's register side, which the region 4 crossing holds by the
+# system registers, and on some seeds the clk_sys readout handshake or the
+# clk_mem path from the ring into the code buffer then crossed the die
+# (runs/pnr, the capture trials of release 2.0).
 #
 # Region constraints would say the first of these directly, but the strict
 # legaliser of nextpnr 0.11 looks for a site around the solver's position of
@@ -109,10 +108,8 @@ def tile_centre(tile):
     return (sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots))
 
 
-# Pin groups by position on the die (column, row), from the package balls
-# of the LPF: the SDRAM pins span rows 17 to 47 of the right edge, and the DAC
-# links and encoder lines sit in the bottom right corner.
-SDRAM_PINS = (126, 30)
+# The DAC links and encoder lines sit in the bottom right corner of the die
+# (column, row), from the package balls of the LPF.
 DAC_PINS = (118, 90)
 
 # Tile 1's logic settles below its lanes, between the lowest lane band and
