@@ -65,6 +65,7 @@ unit-tests:
 	$(MAKE) -C tb/output run planted BUILD=$(UNIT_BUILD)/output
 	$(MAKE) -C tb/sdram_model_test run BUILD=$(UNIT_BUILD)/sdram_model
 	$(MAKE) -C tb/review_grown run planted BUILD=$(UNIT_BUILD)/review_grown
+	$(MAKE) -C tb/timebase run planted BUILD=$(UNIT_BUILD)/timebase
 
 # The host tool against the testbench, through the host pipe
 host-e2e: tb-top-build
