@@ -22,7 +22,9 @@ decode, the MDIO strobes from flip-flops, the buffer beside the capture
 ring) and the fix of U7 were read and simulated in the same way, which added
 V1 to V6. Two known issues, a trip clear under a cause that is still present
 and the width of the DAC frame abort, were worked through as failing cases,
-which added X1 and X2. Where the
+which added X1 and X2. The clk_sys changes of the last timing round (the
+timebase's flag of the step's last cycle, the posted crossing's registered
+flags) were read in the same way, which added Y1 and Y2. Where the
 covering test does not exist yet, or has not passed, the status says so, and
 the README's known-issues list carries it.
 
@@ -297,6 +299,19 @@ been run, and *passing* names the run that passed.
      - Fixed. The abort lasts two bit periods (40 ns), and the safe frame ends 20 ns later.
      - ``tb/output`` checks 40 ns of frame sync high at each of its 39 aborts and fails on the former link. The top-level check of the gap after an abort expects two bit periods, and ``rxc_stop`` has 16 aborts that pass it
      - fixed, passing in ``make unit-tests``
+   * - Y1
+     - The gate sampler's window end and the step count compared the clk_sys step count with 124 themselves, and synthesis shared that compare with the timebase's own. With the timebase placed by the output unit and the sampler by the gate pins, the window end ran across the die and back in one clk_sys cycle (9.76 ns on r212). The timebase now gives a flag of cycle 124 from a flip-flop, loaded from the same next value as the count. A flag that disagreed with the count in any cycle, at the load of the first marker toggle above all, would move the sampler's window by a cycle and change every gate count.
+     - none
+     - The flag is loaded with ``LOAD == PERIOD - 1`` at the first toggle and with ``cycle_next == PERIOD - 1`` otherwise, and cleared by reset with the count, so it equals ``cycle == PERIOD - 1`` in every cycle.
+     - unit bench ``tb/timebase`` (``make -C tb/timebase run``): the flag against the count after every reset, with the first marker toggle at every seventh of the 125 phases and a reset inside a step, 8,577 cycles. ``make -C tb/timebase planted`` loads the flag a cycle early and must fail (120 disagreements). ``step_follower`` also checks the flag against the count in every simulated cycle, and ``make tb-short`` checks every gate count against the pins
+     - fixed, passing in ``make unit-tests``
+   * - Y2
+     - The posted crossing now gives its drained and failed flags from flip-flops, one cycle later than before, and the system registers decode a local access's error and wait flag from the held request. A posted write taken in cycle t clears the internal drained flag from cycle t + 1 and the registered one from t + 2, so an access that looked at the flag in cycle t + 1 would see the crossing drained while the write is still queued, and could overtake it into the capture domain or a local register.
+     - none
+     - None needed. Through the bus stage the next access reaches the system registers no earlier than three cycles after the response to the write (row V1), the response comes no earlier than cycle t, and the flags are used from the access's first cycle (``mem_req``) or its second (local access), so the earliest use is at t + 3. Both flags change in the same cycle, so no access sees one without the other.
+     - reading of the bus stage and the crossing, unit bench ``tb/posted`` with the case ``reset_sol.waiting_access_refused`` (a region 0 access that waits while clk_sol is reset is refused), and ``make tb-short``, which takes every register access of its scenarios through the bus stage, the system registers and the crossing. No bench drives an access in the cycle after a posted write, because the bus stage cannot
+     - correct by reading, passing in ``make unit-tests`` and ``make tb-short``
+
 
 Grown schedule
 --------------
