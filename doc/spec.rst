@@ -2450,8 +2450,8 @@ a fabric register. Figures are marked as follows:
 * (A) assumed, because the board and the PHY, SDRAM and DAC parts are not
   named, or because no tool here reports the figure
 * (D) from a standard named in the row, or from section SDRAM device timing
-* (R) routed, from the release 2.0 run r171 to r174 (seeds 1 to 4 at commit
-  6c601aa), in that order
+* (R) routed, from the release 2.0 round r241 to r244 (seeds 1 to 4 at
+  commit 7671459), in that order
 
 Every (A) figure is to be replaced by the data sheet of the part once it is
 named. ``tools/routed_figures.py`` gathers the (R) figures from the seeds' reports
@@ -2470,10 +2470,10 @@ that figure as its bound.
      - met on the routed model, which has no real clock network delay
    * - RGMII transmit
      - 0.1 ns (setup and hold at the PHY, ``TX_PHASE`` at its default)
-     - met on assumed figures, TXC movable from 0 to 3.83 ns by ``TX_PHASE``, clk_sys met on every seed, r171 to r174
+     - met on assumed figures, TXC movable from 0 to 3.83 ns by ``TX_PHASE``, clk_sys met on every seed, r241 to r244
    * - SDRAM, I/O register paths
      - 0.83 ns (read data hold)
-     - met on assumed figures, clk_mem met on every seed, r171 to r174
+     - met on assumed figures, clk_mem met on every seed, r241 to r244
    * - SDRAM, data output enable
      - 3.33 ns (first write word setup, enable register in the I/O cell)
      - met on assumed figures
@@ -2622,7 +2622,7 @@ below 0.2 ns, and each data pin then gets a DELAYG with a fixed
 near the centre of the window, 0.069 ns. The step must come from the same
 data sheet. A ``d`` between 1.24 and 2.90 ns can instead be met with the
 PHY's receive delay off and no DELAYG. The routed receive logic behind the
-cells met 125 MHz on every seed (R: 177.18, 200.08, 215.24 and 206.53 MHz).
+cells met 125 MHz on every seed (R: 203.42, 175.78, 214.41 and 211.06 MHz).
 
 RGMII transmit
 ~~~~~~~~~~~~~~
@@ -2673,14 +2673,43 @@ inverted in a copy of the design it measured 1333 and 2500 ps for 16 and 9
 and failed.
 
 The data reaching the cells are clk_sys paths, and clk_sys met 125 MHz on
-every seed (R: 128.97, 131.49, 131.06 and 133.26 MHz). The worst clk_sys
-paths take 7.50 to 7.75 ns, 5.6 to 6.3 ns of each in routing, and none of
-them ends at a transmit cell. They run from a synchronizer of the clear-trip
-crossing through the local access decode of the system registers (r171),
-from the gate sampler's window end through the clk_sys timebase's alignment
-check and back (r172), from the local access flag of the system registers
-through the bus stage's response (r173) and within the delivery queue of the
-network stack (r174).
+every seed (R: 137.48, 127.70, 140.33 and 133.08 MHz). The worst clk_sys
+paths take 7.13 to 7.83 ns, 5.4 to 6.3 ns of each in routing, and none of
+them ends at a transmit cell. Two stay in the network stack, one in the
+bridge, and one runs from the bus stage through the local access decode of
+the system registers into the posted crossing. The table gives each end as
+nextpnr names it, without the suffixes of synthesis. Those names come from a
+nearby net, so the register block of each end is taken from the source
+line that the synthesized netlist gives the cell.
+
+.. list-table:: Worst clk_sys path of each seed (R)
+   :header-rows: 1
+
+   * - Run
+     - ns, in routing
+     - Start
+     - End
+     - Path
+   * - r241
+     - 7.27, 5.36
+     - ``u_net.u_deliver.queue_kind``
+     - ``u_net.u_deliver.queue_kind``, clock enable
+     - between two registers of the network transmitter (``net_tx``), 12 rows apart
+   * - r242
+     - 7.83, 6.33
+     - ``u_net.u_deliver.issued``
+     - ``u_net.u_rx.overflow``, clock enable
+     - from the delivery queue's issue register through the receive slice's ready logic (``u_rx_slice.output_free``) 17 rows away, back, and through the queue pop (``u_net.u_rx.queue_pop``) to a descriptor register of the delivery queue (``net_deliver``)
+   * - r243
+     - 7.13, 5.42
+     - ``u_bridge.view``
+     - ``u_bus_stage.down_rsp``
+     - from a register of the bus stage (``bus_register``) through logic named after the clear-trip crossing's up flag and the local access decode (``u_sysregs.local_access``) to the response register of the posted crossing (``src_rsp``)
+   * - r244
+     - 7.51, 5.81
+     - ``u_bridge.parsed_fences``
+     - ``u_bridge.parsed_fences``, clock enable
+     - within the bridge, through its pair read and last-word logic, 24 rows away and 15 back, to a register of its execute stage
 
 In release 1.0 clk_sys missed on seed 2 (121.57 MHz, r92) at a register
 input in the network transmitter, whose header byte multiplexer went out to
@@ -2729,10 +2758,10 @@ enter only through the clk_mem paths into and out of the pin registers.
      - enable register in the I/O cell, no routed part
    * - clk_mem paths
      - 100 MHz
-     - 126.79, 142.33, 113.90, 130.28 MHz
+     - 128.04, 136.35, 128.40, 124.25 MHz
    * - clk_mem paths into the enable registers (``TSDATA0``), worst bit
      - within the 10 ns period
-     - 4.84, 5.51, 4.88, 5.49 ns
+     - 5.80, 5.90, 5.39, 5.79 ns
 
 The controller registers the WRITE command, the first write word and
 ``write_cycle`` at one clk_mem edge. At the next edge the command and the
@@ -2755,16 +2784,44 @@ word has left. The simulation models of the ODDRX1F and of the enable
 register both take one clock, which is what the controller's timing is built
 on, and the testbench does not model pad delays.
 
-clk_mem met 100 MHz on every seed. Its worst paths (7.03 to 8.78 ns, three
-quarters to four fifths of each in routing) stay in the capture core. On
-r171, r172 and r173 they start in the write side of the readout FIFO and
-pass the ring's step-end logic to a clock enable of the controller's address
-logic (r171), of the ring (r172) or of the controller's address register
-(r173). On r174 the path runs from a register of the controller's address
-logic through the readout FIFO's write side to the clock enable of the
-controller's write data register. None of them goes into or out of the pin
-registers, and the slowest path into an enable register (5.51 ns on r172) is
-within the period on every seed.
+clk_mem met 100 MHz on every seed. Its worst paths take 7.33 to 8.05 ns,
+about four fifths of each in routing, and stay in the SDRAM controller
+(``sdram_ctrl``). Each ends at a clock enable of the controller's main
+register block, which the CKE hold at a reset (``holding``) drives for every
+register of the block. The names are those of nextpnr, and the register
+blocks come from the netlist as in section RGMII transmit.
+
+.. list-table:: Worst clk_mem path of each seed (R)
+   :header-rows: 1
+
+   * - Run
+     - ns, in routing
+     - Start
+     - End
+     - Path
+   * - r241
+     - 7.81, 6.31
+     - ``u_capture.a``
+     - ``u_capture.u_core.u_ctrl.dq_out``, clock enable
+     - from a register of the main block through the clock enable logic to the write data register, 34 columns to the right
+   * - r242
+     - 7.33, 5.83
+     - ``u_capture.a``
+     - ``u_capture.u_core.u_ctrl.dq_out``, clock enable
+     - as on r241, 38 columns to the right
+   * - r243
+     - 7.79, 6.08
+     - ``u_capture.u_core.u_ctrl.low_count``
+     - ``u_capture.a``, clock enable
+     - from the CKE low count through ``holding`` to a register of the main block that drives the address output
+   * - r244
+     - 8.05, 6.34
+     - ``u_capture.u_core.u_ctrl.busy_count``
+     - ``u_capture.u_core.u_ctrl.address``, clock enable
+     - from the busy count through ``holding`` to the address register
+
+None of them goes into or out of the pin registers, and the slowest path into
+an enable register (5.90 ns on r242) is within the period on every seed.
 
 DAC links
 ~~~~~~~~~
@@ -2806,7 +2863,7 @@ the last falling edge. The abort of a frame raises the sync for two bit
 periods, 40 ns, which leaves 20 ns over the assumed minimum for pulse
 distortion in the output buffer and on the board, and costs 20 ns in the
 worst safe-frame time (section Safety). The clk_dac logic met 50 MHz on
-every seed (R: 120.93, 124.56, 117.74 and 127.32 MHz).
+every seed (R: 129.35, 132.57, 129.08 and 125.30 MHz).
 
 MDIO
 ~~~~
@@ -2830,18 +2887,18 @@ that rising edge at the registers.
    * - PHY setup and hold to the rising MDC edge (D, clause 22)
      - 10 ns, 10 ns
    * - register to pad, MDC, MDIO with its enable, and PHY reset (R, worst of the four)
-     - 3.53, 3.20, 3.15, 2.30 ns
+     - 2.89, 3.01, 2.60, 2.55 ns
    * - pad to the first synchronizer flop, MDIO (R)
-     - 1.65, 2.15, 1.61, 1.50 ns
+     - 1.27, 1.34, 1.27, 1.22 ns
    * - input buffer (A), board flight and skew (A)
      - 1.0 ns, 1.0 ns
 
 On a read, the setup margin is
-``488 - 3.53 - 300 - 1.0 - 1.0 - 2.15 = 180`` ns. The PHY changes its bit no
+``488 - 3.01 - 300 - 1.0 - 1.0 - 1.34 = 182`` ns. The PHY changes its bit no
 earlier than the next rising edge, which comes 24 ns after the sample, so the
 hold margin is at least 24 ns. On a write the data has 256 ns on each side of
-the rising edge, less the 3.53 ns routed skew and 1.0 ns of board skew, which
-leaves 241 ns over the PHY's 10 ns. The sample falls three clk_sys cycles
+the rising edge, less the 3.01 ns routed skew and 1.0 ns of board skew, which
+leaves 242 ns over the PHY's 10 ns. The sample falls three clk_sys cycles
 before the rising edge, not one, because of the synchronizer.
 
 Gate inputs
@@ -2854,9 +2911,9 @@ stage two periods (16 ns) to settle. A gate edge is taken at the first clk_sys
 edge after it has reached the flop, and sometimes at the one after that, so
 its arrival is known only to within one period. The section Gate-to-frame
 latency counts this as 8 ns between the edge and the first sample of the
-window. Over the 24 pins the routed pad-to-flop delay is 0.69 to 3.08, 0.44
-to 2.87, 0.51 to 3.13 and 0.44 to 3.52 ns (R). Pins thus differ by up to
-3.07 ns (r174), and two edges that arrive together may fall into adjacent
+window. Over the 24 pins the routed pad-to-flop delay is 0.57 to 2.37, 0.64
+to 3.90, 0.56 to 2.75 and 0.44 to 3.76 ns (R). Pins thus differ by up to
+3.31 ns (r244), and two edges that arrive together may fall into adjacent
 samples.
 
 The latency table of that section stops at the registers. At the balls it
@@ -2875,9 +2932,9 @@ frame sync's ODDRX1F:
    * - input buffer (A)
      - 1.0
      - 1.0
-   * - pad to ``gate_pin``, worst seed (R, r91 of release 1.0, r174 after growth)
+   * - pad to ``gate_pin``, worst seed (R, r91 of release 1.0, r242 after growth)
      - 3.4
-     - 3.5
+     - 3.9
    * - ODDRX1F clock to pad of ``dac_sync_n`` (A)
      - 4.5
      - 4.5
@@ -2894,10 +2951,10 @@ Other outputs
 ``trip_n``, ``phy_reset_n`` and the encoder lines come from fabric
 registers and are asynchronous to whatever reads them. Their routed delays
 only add to the times given elsewhere. The trip register reaches ``trip_n``
-in 7.18, 8.24, 7.93 and 6.99 ns (R), which is small against the one step
+in 6.97, 6.91, 6.65 and 6.70 ns (R), which is small against the one step
 allowed for a trip. The encoder lines are clk_sol registers too and reach
-their pins in at most 2.08, 3.54, 2.68 and 3.32 ns (R), so A and B can differ
-by at most 3.54 ns, against at least 120 ns between their edges.
+their pins in at most 4.19, 5.29, 5.35 and 4.96 ns (R), so A and B can differ
+by at most 5.35 ns, against at least 120 ns between their edges.
 
 Safety
 ------
@@ -3286,8 +3343,9 @@ the register crossings is listed. The check fails when:
      - pin read by the controller or the PHY without a clock
      - the pin
 
-On commit 6c601aa, the release 2.0 image, the check finds 1,726 crossing
-paths, each matched by one of the 70 entries, and 677 of them pass logic:
+On commit 7671459 of release 2.0 the check passes. It finds 1,726 crossing
+paths, each matched by one of the 70 entries, and 677 of them pass logic,
+the same counts as on 6c601aa:
 the code FIFO words (320), the posted queue entries (140), the posted read
 results (42), the receive FIFO words (41, one more than at 2f373ef) and the region 4 response (33), each
 through the read multiplexer of its memory or register set, the resets (99),
@@ -3371,14 +3429,14 @@ from the report. The bounds follow these rules:
      - synchronizer, three flops
      - nothing, every sample counts
      - 8.0
-     - 3.52, r174
+     - 3.90, r242
    * - MDIO input
      - async, clk_sys
      - ``u_phy.u_mdio.mdio_sync``
      - synchronizer
      - the PHY, about 500 ns before the sample
      - none, MDC runs at 1.95 MHz
-     - 2.15, r172
+     - 1.34, r242
    * - PLL lock status
      - async, clk_sys
      - ``u_sysregs.status_sync``
@@ -3399,70 +3457,70 @@ from the report. The bounds follow these rules:
      - reset
      - ``CONTROL`` holds the request for 16 clk_sys cycles
      - none, asynchronous assertion
-     - 7.62, r173
+     - 7.77, r242
    * - link resets
      - both ways between clk_sys and clk_sol, clk_mem and RXC, and between clk_sol and clk_mem
      - ``*_link.stages`` of every crossing
      - reset
      - reset synchronizer
      - none, asynchronous assertion
-     - 4.66, r174 (clk_sys into clk_mem)
+     - 4.93, r243 (clk_sys into clk_mem)
    * - clk_dac phase samples
      - clk_dac, clk_sol
      - ``u_tb_sol.phase_sample``
      - phase
      - fixed phase of the PLL0 outputs
      - 6.0
-     - 1.12, r171
+     - 1.06, r242 and r244
    * - step marker
      - clk_sol, clk_sys
      - ``u_tb_sys.marker_sync``
      - synchronizer
      - toggles once a step
      - 7.0
-     - 1.63, r172
+     - 1.67, r244
    * - step marker
      - clk_sol, clk_dac
      - ``u_tb_dac.marker_sync``
      - synchronizer
      - toggles once a step
      - 19.0
-     - 1.85, r172
+     - 1.53, r244
    * - slip flags
      - clk_sol and clk_dac, clk_sys
      - ``sol_slip_sync``, ``dac_slip_sync``
      - synchronizer
      - sticky level
      - 8.0
-     - 1.41, r172 and r173
+     - 1.56, r244
    * - clk_dac aligned status
      - clk_dac, clk_sys
      - ``u_sysregs.status_sync``
      - synchronizer, through logic
      - level
      - 8.0
-     - 2.38, r172
+     - 2.31, r242
    * - gate count bank
      - clk_sys, clk_sol
      - ``counts_sol``
      - held
      - timebase, written at clk_sys cycle 0 and captured 53.3 ns later, held for the step
      - 13.3
-     - 2.53, r173
+     - 2.30, r243
    * - solver and capture reset status
      - clk_sol and clk_mem, clk_sys
      - ``u_sysregs.status_sync``
      - synchronizer
      - level
      - 8.0
-     - 2.29, r174
+     - 2.49, r241
    * - posted queue write pointer
      - clk_sys, clk_sol
      - ``u_sol_crossing.u_queue.write_gray_sync``
      - gray
      - Gray code
      - 8.0
-     - 1.83, r173
+     - 1.53, r243
    * - posted queue entries
      - clk_sys, clk_sol
      - executor registers of ``posted_crossing``
@@ -3476,77 +3534,77 @@ from the report. The bounds follow these rules:
      - gray
      - Gray code
      - 8.0
-     - 1.62, r174
+     - 1.59, r243
    * - posted failure flag, clk_sol side up
      - clk_sol, clk_sys
      - ``failed_sync``, ``dst_up_sync``
      - synchronizer
      - level
      - 8.0
-     - 1.38, r172
+     - 1.37, r241
    * - posted read results
      - clk_sol, clk_sys
      - ``src_rsp`` of ``posted_crossing``
      - held, through logic
      - completion count, a clk_sol cycle before it moves until the next read
      - 8.0
-     - 3.58, r173
+     - 3.27, r244
    * - commit and clear-trip requests
      - clk_sys, clk_sol
      - ``req_sync`` of ``u_commit.crossing`` and ``u_safety.clear_crossing``
      - synchronizer
      - toggle, held until acknowledged
      - 13.3
-     - 1.53, r173
+     - 1.56, r242
    * - commit and clear-trip acknowledges, clk_sol side up
      - clk_sol, clk_sys
      - ``ack_sync``, ``dst_up_sync``
      - synchronizer
      - toggle, held until the next request
      - 8.0
-     - 1.37, r173
+     - 1.34, r241
    * - PHY lost and host silent
      - clk_sys, clk_sol
      - ``u_safety.cause_sync``
      - synchronizer
      - level, registered in clk_sys after its decode
      - 13.3
-     - 1.84, r172
+     - 2.14, r241
    * - trip and ``FAULT`` view
      - clk_sol, clk_sys
      - ``u_safety.view_sync``
      - synchronizer, one per bit
      - levels
      - 8.0
-     - 1.60, r172
+     - 1.88, r242
    * - trip into the links
      - clk_sol, clk_dac
      - ``u_output.trip_sync``
      - synchronizer
      - level
      - 20.0
-     - 3.13, r174
+     - 4.91, r243
    * - code bank
      - clk_sol, clk_dac
      - ``u_output.group[*].link.bank.q``
      - held
      - timebase, written at 240 ns and captured at 280 ns, held for the step
      - 20.0
-     - 2.87, r174
+     - 4.15, r244
    * - PHY receive clock level
      - RXC, clk_sys
      - ``u_phy_monitor.level_sync``
      - synchronizer, three flops
      - each level lasts 64 ns
      - 8.0
-     - 1.38, r172
+     - 1.18, r243
    * - receive FIFO write pointer
      - RXC, clk_sys
      - ``u_net.u_rx_fifo.write_gray_sync``
      - gray
      - Gray code
      - 8.0
-     - 1.85, r171
+     - 1.46, r243
    * - receive FIFO words
      - RXC, clk_sys
      - parser registers of ``u_net.u_rx``
@@ -3560,42 +3618,42 @@ from the report. The bounds follow these rules:
      - gray, synchronizer
      - Gray code, level
      - 8.0
-     - 1.82, r174
+     - 1.30, r243
    * - region 4 request
      - clk_sys, clk_mem
      - ``u_mem_crossing.req_sync``
      - synchronizer
      - toggle, held until acknowledged
      - 10.0
-     - 1.28, r172 and r174
+     - 1.63, r243
    * - region 4 access
      - clk_sys, clk_mem
      - registers of ``capture_ring``
      - held, through logic
      - request toggle, set with it and held until the acknowledge is seen
      - 10.0
-     - 2.66, r173
+     - 2.34, r244
    * - region 4 acknowledge, clk_mem side up
      - clk_mem, clk_sys
      - ``ack_sync``, ``dst_up_sync``
      - synchronizer
      - toggle, held until the next request
      - 8.0
-     - 1.87, r172
+     - 2.10, r242
    * - region 4 response
      - clk_mem, clk_sys
      - ``src_rsp`` of ``bus_crossing``
      - held, through logic
      - acknowledge toggle, until the next request
      - 8.0
-     - 2.55, r173
+     - 2.39, r243
    * - code FIFO write pointer
      - clk_sol, clk_mem
      - ``u_code_fifo.write_gray_sync``
      - gray
      - Gray code
      - 10.0
-     - 1.52, r171
+     - 1.79, r242
    * - code FIFO words
      - clk_sol, clk_mem
      - ``u_code_fifo.entry_data``
@@ -3609,42 +3667,42 @@ from the report. The bounds follow these rules:
      - gray
      - Gray code
      - 10.0
-     - 2.00, r174
+     - 1.80, r244
    * - code FIFO read side up
      - clk_mem, clk_sol
      - ``read_up_sync``
      - synchronizer
      - level
      - 13.3
-     - 1.39, r171
+     - 1.31, r242 and r243
    * - readout request
      - clk_sys, clk_mem
      - ``u_readout.request_sync``
      - synchronizer
      - toggle, one packet at a time
      - 10.0
-     - 1.82, r171
+     - 2.11, r241
    * - readout packet number
      - clk_sys, clk_mem
      - registers of ``sdram_ctrl``
      - held
      - request toggle, until the packet has left the readout FIFO
      - 10.0
-     - 2.78, r174
+     - 2.54, r243
    * - SDRAM ready, readout FIFO write side up
      - clk_mem, clk_sys
      - ``mem_ready_sync``, ``write_up_sync``
      - synchronizer
      - level
      - 8.0
-     - 1.71, r171
+     - 2.14, r242 and r243
    * - readout FIFO write pointer
      - clk_mem, clk_sys
      - ``u_readout_fifo.write_gray_sync``
      - gray
      - Gray code
      - 8.0
-     - 1.83, r171
+     - 1.62, r241
    * - readout FIFO words
      - clk_mem, clk_sys
      - ``u_readout_fifo.g_block.u_ebr`` (block RAM)
@@ -3658,29 +3716,29 @@ from the report. The bounds follow these rules:
      - gray, synchronizer
      - Gray code, level
      - 8.0 and 10.0
-     - 1.85, r172
+     - 2.05, r241
    * - trip and encoder pins
      - clk_sol, async
      - ``trip_n``, ``enc_a``, ``enc_b``, ``enc_z``
      - output
      - levels
      - none, read by the controller at its own pace
-     - 8.24, r172
+     - 6.97, r241
    * - PHY management pins
      - clk_sys, async
      - ``phy_mdc``, ``phy_mdio``, ``phy_reset_n``
      - output
      - MDIO changes half an MDC period from the sampling edge
      - none, 256 ns half period of MDC
-     - 3.53, r171
+     - 3.01, r242
 
 Each routed figure is the worst arrival plus setup of that crossing over the
-four seeds of the release 2.0 run (r171 to r174, seeds 1 to 4 at commit
-6c601aa), with the seed that gave it, from nextpnr's detailed timing.
+four seeds of the release 2.0 round r241 to r244 (seeds 1 to 4 at commit
+7671459), with the seed that gave it, from nextpnr's detailed timing.
 A row that joins several entries of ``flow/crossings.toml`` gives the worst
-of them. No crossing path of that run exceeded its bound on any seed, and
-all 103,728 endpoints of each report were matched. The smallest margin is
-4.42 ns, on the posted read results (r173).
+of them. No crossing path of that round exceeded its bound on any seed, and
+all 103,738 endpoints of each report were matched. The smallest margin is
+4.10 ns, on the gate pins (r242).
 
 ``tools/routed_figures.py`` reads these figures from the timing report of
 each seed folder and prints the worst of every entry with its seed, bound
@@ -3688,7 +3746,7 @@ and margin, and the clocks of each seed. With ``--pins`` it also gives the
 gate pin and SDRAM data enable arrivals of section Interface timing from
 each detailed report::
 
-    python3 tools/routed_figures.py --names r171,r172,r173,r174 --pins \
+    python3 tools/routed_figures.py --names r241,r242,r243,r244 --pins \
       build/flow/seed1 build/flow/seed2 build/flow/seed3 build/flow/seed4
 
 It fails when a folder, a report or its crossing table is missing, when a
@@ -3698,8 +3756,8 @@ list is missing from a report, and when a crossing is above its bound.
 On r44, a run of the third round, the region 4 access took 8.25 ns through
 the capture register decode, against the pair's tightest bound of 8.0 ns.
 The ring now copies the held fields straight into its own registers, and in
-the release 2.0 run the region 4 access took at most 2.66 ns (r173) against
-its own bound of 10.0 ns.
+the release 2.0 round r241 to r244 the region 4 access took at most 2.34 ns
+(r244) against its own bound of 10.0 ns.
 
 We ran the per-entry check on seed 1 of commit e50e447 (clk_sys reached 105.76
 MHz there). All 94,361 endpoints of the report were matched, 177 of them are
@@ -3785,7 +3843,7 @@ input fetch (1), and the slot-2 rows against state column ``n1``
 (``n1 - 1``, so the compiler must place at least two slot-1 state columns
 first). The gate-to-frame latency is 2,924 ns, 76 ns under the limit.
 
-.. list-table:: Whole image after packing, LFE5U-85F, release 1.0 (commit 77f600d, release run) and release 2.0 (commit 6c601aa, release run, r171)
+.. list-table:: Whole image after packing, LFE5U-85F, release 1.0 (commit 77f600d, release run) and release 2.0 (commit 7671459, r241)
    :header-rows: 1
 
    * - Resource
@@ -3794,15 +3852,15 @@ first). The gate-to-frame latency is 2,924 ns, 76 ns under the limit.
      - Available
    * - LUT cells (``TRELLIS_COMB``)
      - 57,629 (69 %)
-     - 62,569 (74.8 %)
+     - 62,523 (74.8 %)
      - 83,640
    * - LUT4 plus two per CCU2C, from synthesis
      - 54,026
-     - 58,798
+     - 58,752
      -
    * - flip-flops
      - 46,881 (56 %)
-     - 50,782 (61 %)
+     - 50,787 (61 %)
      - 83,640
    * - block RAMs (DP16KD, 5 of them PDPW16KD in the netlist)
      - 115 (55 %)
@@ -4117,12 +4175,12 @@ each synthesized alone). The customer's lane figure is taken for 26 lanes.
      - 1,000, in part
      - as in the release table
 
-The rows add up to 59,135 LUT4. After packing, the grown image takes 62,569
-of 83,640 LUT cells (74.8 %), 50,782 flip-flops (61 %), 123 of 208 block
-RAMs and 114 of 156 multipliers (r171, the release 2.0 run), and synthesis
-gives 58,798 LUT4 with a CCU2C as two. The plan carried about 54,600 LUTs,
-128 block RAMs and 114 multipliers after growth, so the image is about 4,200
-LUT4 (8 %) above it and 5 block RAMs below. The excess is in the tiles' own
+The rows add up to 59,135 LUT4. After packing, the grown image takes 62,523
+of 83,640 LUT cells (74.8 %), 50,787 flip-flops (61 %), 123 of 208 block
+RAMs and 114 of 156 multipliers (r241, commit 7671459), and synthesis of the
+same commit gives 58,752 LUT4 with a CCU2C as two. The plan carried about
+54,600 LUTs, 128 block RAMs and 114 multipliers after growth, so the image is
+about 4,200 LUT4 (8 %) above it and 5 block RAMs below. The excess is in the tiles' own
 logic (10,900 against 3,600 in the customer's table) and the network side
 (5,198 against 3,000). The lanes take 37,136, which is 3,336 above the
 customer's 1,300 a lane and under the plan's 1,570 a lane (40,820).
@@ -4174,55 +4232,87 @@ The I/O floorplan is given by the pinout document: the network on the
 left, the SDRAM on the right, and the gates, DAC links, encoder and trip along
 the bottom. PLL0 sits at its lower-left site, next to the oscillator pin.
 
-The block RAMs outside the lanes are placed by the same script, and the
-logic of their units follows them. Each tile's own RAMs (register, map,
-live-value and sine memories, seven a tile) take the free RAM sites nearest
-the centre of that tile's lane blocks, which is near x = 56, y = 29 for tile
-0 and x = 73, y = 61 for tile 1. The four RAMs of the network stack and the
-bridge and the EBR of the capture readout FIFO take the reserved sites of
-the middle band by the RGMII pins.
+The block RAMs and multipliers outside the lanes are placed by the same
+script, and the logic of their units follows them. The four RAMs of the
+network stack and the bridge and the EBR of the capture readout FIFO take the
+reserved sites of the middle band by the RGMII pins. Tile 0's own RAMs
+(register, map, live-value and sine memories, seven a tile) take the free RAM
+sites nearest the centre of its lane blocks, near x = 56, y = 29. Tile 1's
+seven take the bottom RAM row (y = 82) under the centre of its lanes, near
+x = 73. Tile 1's logic settles between the lowest band and the bottom edge,
+and on seeds that anchored its RAMs at the centre of its lane blocks (y = 61)
+the worst clk_sol paths ran 40 rows up into a RAM of the middle band.
 
-.. list-table:: Units in the placement of the committed seed
+Each tile's input multiplier (four blocks) takes the free multiplier sites
+nearest that tile's RAMs, which are in row 34 for tile 0 and row 58 for
+tile 1. Left free, one seed placed tile 1's in the top row, and its operand
+path crossed the die twice. The output unit's two scaling multipliers take
+the free sites nearest the DAC pins in the bottom right corner, which are at
+x = 109 and 110 of row 58. They pull the unit, which has no block RAM,
+towards its pins. With the 104 lane multipliers this makes 114 of the 156.
+
+The table gives the placement of r241, the committed seed, from its
+placement dump. The centre is the mean position of a unit's cells, with x
+from 0 to 126 left to right and y from 0 to 95 top to bottom.
+
+.. list-table:: Units in the placement of r241
    :header-rows: 1
 
    * - Unit
      - Where
+     - Centre (x, y)
      - Constrained by
    * - lanes
      - the three bands, tile 0 above, tile 1 below
+     - 70, 40
      - their multipliers and RAMs, locked
    * - tile logic (sequencer, registers, inputs, results)
-     - tile 0 in the middle of the upper half, tile 1 to the right of the lower half
-     - its seven RAMs, near the centre of its lane blocks
+     - next to the lanes of each tile, with a third of the cells of both tiles in rows 70 and below
+     - 68, 54
+     - each tile's seven RAMs and four input multipliers
    * - network stack, bridge
-     - the left edge by the RGMII and MDIO pins
+     - by the left bank, mostly below the RGMII pins (rows 35 to 44)
+     - 13, 64
      - their four RAMs, by the RGMII pins
    * - capture unit
-     - beside the bridge, left of the centre, with the SDRAM pads on the right edge
+     - beside the bridge, left of the centre, with 5 % of its cells in the right quarter of the die
+     - 45, 60
      - the readout FIFO's EBR, by the RGMII pins
+   * - posted crossing
+     - between the bridge and the centre
+     - 35, 55
+     - nothing
    * - output unit
-     - the middle, between the two tiles' result ports
-     - nothing
+     - the lower right, on the lowest multiplier row above the DAC pins (rows 83 to 95)
+     - 98, 58
+     - its two multipliers, nearest the DAC pins
    * - gate sampler
-     - the bottom, near the gate pins
+     - the bottom left, level with the gate pins (rows 74 to 92 of the left edge)
+     - 39, 87
      - nothing
 
-The capture unit does not sit by the SDRAM pins. In the second round of the
-grown image its readout FIFO's EBR was placed by them, at the right end of
-the middle band. Only the EBR and the FIFO's clk_sys read side followed, the
-ring and the controller stayed by the bridge, and a readout handshake that
-crossed the die twice in one clk_sys cycle missed 125 MHz on every seed (100.8
-to 117.1 MHz). The EBR went back by the RGMII pins (``runs/pnr``).
+The output unit cannot sit lower, because its multipliers must be in a
+multiplier row (y = 10, 34 or 58), and 58 is the lowest. Nine in ten of its
+cells lie between rows 46 and 69.
 
-The picture in ``runs/pnr`` shows the placement of the committed seed
-coloured by unit. Region constraints for whole units were tried once and kept
-the placer from finishing its first iteration. The strict legaliser of
-nextpnr 0.11 looks for a site in a window around the cell's solved position
-and only clamps that window to the region, so a cell solved far outside its
-region is tried many thousands of times before the window reaches it. The
-solver reset, which reaches about 8,700 flip-flops, is driven through a
-global buffer (DCCA), like the seven clocks, because in general routing it
-was the most congested net.
+The capture unit is placed beside the bridge and not by the SDRAM pins.
+Three placements with the capture FIFOs by the SDRAM pins (rounds r111 to
+r114, r191 to r194 and r221 to r234, recorded in ``runs/pnr``) lost clk_sys
+or clk_mem margin. The region 4 crossing holds the ring's register side next
+to the system registers, so with the FIFOs at the right edge the clk_mem path
+from the ring into the code buffer or the clk_sys readout handshake crossed
+the die. On r111 to r114 the handshake crossed it twice in one clk_sys cycle,
+and clk_sys missed 125 MHz on every seed (100.8 to 117.1 MHz).
+
+The picture in ``runs/pnr`` shows the placement of r241 coloured by unit.
+Region constraints for whole units were tried once and kept the placer from
+finishing its first iteration. The strict legaliser of nextpnr 0.11 looks for
+a site in a window around the cell's solved position and only clamps that
+window to the region, so a cell solved far outside its region is tried many
+thousands of times before the window reaches it. The solver reset, which
+reaches about 8,700 flip-flops, is driven through a global buffer (DCCA),
+like the seven clocks, because in general routing it was the most congested
+net.
 
 Figures that disagree
 ---------------------
