@@ -28,8 +28,8 @@ the interface document's register tables against the RTL decode, builds and
 runs the model's unit tests, the lane cross-check, the compiler, host tool,
 coverage report, crossing, timing report and Python lane reference tests, a
 short accuracy run, the unit testbenches of the network stack, PHY manager,
-bridge, posted crossing, capture, encoder, output unit, SDRAM model and the
-grown schedule, the short top-level testbench, the
+bridge, posted crossing, capture, encoder, output unit, SDRAM model, timebase
+and the grown schedule, the short top-level testbench, the
 host tool end to end through the testbench and the four-state run in Icarus.
 It then synthesizes the whole design with `synth_ecp5`, checks that every lane
 keeps its own column control, checks every clock-domain crossing of the
@@ -72,11 +72,11 @@ their inputs changes (`tools/stage.py`), not their dates.
 ## Status
 
 The release 2.0 run (`runs/release`) is `make -k -j4 full` from a clean
-checkout of 6c601aa, the release commit, with an empty `build/`. The figures
-below come from that run unless the row names another record. A first full
-run at 808ef6d, before the network stack's and the capture unit's timing
-changes, passed every stage too and is kept in the same record. The commits
-after 6c601aa change documents and run records only.
+checkout of 7671459, the release commit, with an empty `build/`. The figures
+below come from that run unless the row names another record. Two earlier
+full runs of release 2.0, at 808ef6d and at 6c601aa, passed every stage too
+and are kept in the same record. The commits after 7671459 add the
+timebase's unit bench and change documents and run records only.
 
 | Item | State | Evidence |
 |---|---|---|
@@ -85,42 +85,43 @@ after 6c601aa change documents and run records only.
 | Lane RTL bit for bit against the model | met, lone lane and lane pair at 30 columns, a planted late result caught | `make lane-test`, 43,032 and 86,062 checks |
 | Compiler rules of the grown schedule | met, every rule of the hazard table refused with its own error, one bad description each | `tests/test_compiler_rules.py`, `tests/cases/bad` |
 | Accuracy, 100,000 steps, 1e-4 of full scale | met for buck, inverter_rl, back_to_back, the two 22-state cases `lcl_drive` (8.5e-6) and `grown_tile_link_sums` (6.9e-5) and every other case but the listed misses | `runs/accuracy`, release run |
-| Every DAC frame bit for bit against the model at the pins, board driven over UDP | met in every scenario, 22-state cases included | `make tb-short` 1,163 passed on the RTL of 6c601aa, `make tb-long` 1,257 passed in the release run |
+| Every DAC frame bit for bit against the model at the pins, board driven over UDP | met in every scenario, 22-state cases included | `make tb-short` 1,163 passed on the RTL of 7671459, `make tb-long` 1,257 passed in the release run |
 | Grown schedule at its tightest points | met: last result at the edge ending cycle 5 of the next step (solve 74 of 75), export read one edge after it is written, slot-2 row at column 2, commit with a topology switch, overrun trip 26.7 ns after the check | `solve_74`, `export_input_zero`, `slot2_column_two`, `commit_at_switch`, `overrun_in_step` |
 | Full-length rates | met: 75 clk_sol cycles a step, every frame in its slot, capture and readout at 32.000 MB/s, host watchdog trip 405.7 ns after its 10 ms | `tb-long` log, `runs/release` |
 | Gate edge to frame end at most 3 µs and constant | met, 2,916 ns from the window's first sample on every step, 2,924 ns from the worst gate edge | `tb-long` log |
 | All 32 topologies of a tile at 30 columns loaded and switched at the top level | met, 2,673 solves at 30 columns, 32 of 32 topologies seen | `all_topologies` |
 | Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met for the solver, network and capture domains | `reset_boundaries` and the reset scenarios |
 | The one-second capture ring past its wrap | met: 1,001,825 steps written, the 672 steps around the wrap against the pins, 0 SDRAM violations in 4,143,672 commands, 18 checks passed | `runs/capture`, release run |
-| Line coverage of the RTL, 90 % | met, 97.8 % of 3,659 counted lines | `runs/coverage`, release run |
+| Line coverage of the RTL, 90 % | met, 98.0 % of 3,680 counted lines | `runs/coverage`, release run |
 | Netlist smoke test | met on the grown netlist, 15 passed, 0 failed | `runs/netlist_smoke`, release run |
 | Four-state run, no unknown control output after reset | met | `make four-state`, in CI |
 | Pins of release 1.0 kept | met: the committed and the regenerated LPF match the frozen pinout, 107 port bits, a swapped pin fails | `make pinout-check`, `tests/test_frozen_pins.py`, in CI |
 | Every clock-domain crossing of the netlist listed | met, 1,726 crossing paths against 70 entries | `make cdc-check`, in CI |
 | Planted faults caught in CI | met, 7 active rows killed, 2 equivalent and 1 not built listed | `tests/cases/mutants.json` |
-| Whole design placed and routed, every clock and hold met on the committed seed and one other | met on all four seeds; the committed seed has 3.2 % on clk_sys, short of the 5 % aim | `runs/pnr`, r171 to r174, known issue 1 |
-| Every crossing path inside its own bound, hold met | met on all four seeds, hold slack at least +0.462 ns | `runs/pnr` |
+| Whole design placed and routed, every clock and hold met on the committed seed and one other | met on all four seeds, the committed seed with at least 10.0 % on every clock (clk_sys), the other seeds with 2.2 % or more | `runs/pnr`, r241 to r244, known issue 1 |
+| Every crossing path inside its own bound, hold met | met on all four seeds, hold slack at least +0.237 ns, crossing margin at least 4.10 ns | `runs/pnr`, `doc/spec.rst` (section Clock-domain crossings) |
 | Units out of context a third above their clocks | met for every unit, the network stack at 182.45 MHz on clk_sys and the capture unit at 158.50 on clk_mem and 208.77 on clk_sys | `runs/ooc_units`, release run |
 | RGMII transmit clock settable without a new image | met: `TX_PHASE` steps PLL0's TXC phase in 166.7 ps, default 2.0 ns, measured at the pins | `txc_phase`, `doc/interface.rst` |
 | Design review of the grown schedule | done, rows W1 to W9, every fault fixed with its test | `doc/design_review.rst`, `make -C tb/review_grown run planted` in CI |
+| Design review of the last timing round | done, rows Y1 and Y2, Y1 with a unit bench and a planted fault, Y2 by reading | `doc/design_review.rst`, `make -C tb/timebase run planted` in CI, known issue 23 |
 | `VERSION` | reads 2.0 | `identity` |
 
 Release 2.0 clock figures on the four seeds (MHz), from the release run:
 
 | Clock | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| clk_sol | 75 | 86.57 | 87.12 | 85.57 | 86.16 |
-| clk_sys, clk_sys90 | 125 | 128.97 | 131.49 | 131.06 | 133.26 |
-| clk_mem, clk_mem_pin | 100 | 126.79 | 142.33 | 113.90 | 130.28 |
-| clk_dac | 50 | 120.93 | 124.56 | 117.74 | 127.32 |
-| RGMII receive clock | 125 | 177.18 | 200.08 | 215.24 | 206.53 |
+| clk_sol | 75 | 89.04 | 86.40 | 86.72 | 87.87 |
+| clk_sys, clk_sys90 | 125 | 137.48 | 127.70 | 140.33 | 133.08 |
+| clk_mem, clk_mem_pin | 100 | 128.04 | 136.35 | 128.40 | 124.25 |
+| clk_dac | 50 | 129.35 | 132.57 | 129.08 | 125.30 |
+| RGMII receive clock | 125 | 203.42 | 175.78 | 214.41 | 211.06 |
 
 ## Known issues
 
-1. The committed seed has 3.2 % of margin on clk_sys (128.97 MHz), short of the 5 % aim, although every seed of the release 2.0 run meets every clock, hold and crossing bound (r171 to r174, `runs/pnr`). Its worst path runs from the clear crossing's synchronizer through the system registers' local access decode (7.75 ns, seven levels). The other seeds' worst clk_sys paths differ (the gate sampler's window end, the bus stage's response, the network delivery's queue kind), with 4.8 to 6.6 %. The committed seed's worst clk_sol path is the live-value request from tile 0's input table index into a live-value RAM of tile 1, so synthesis still shares part of that path between the tiles, and the other seeds' is the host read of a live value from a block RAM without its output register; every seed has at least 14.1 % on clk_sol. A round with five changes for margin (r161 to r164) raised clk_sys to 131.58 to 139.78 MHz on three seeds, but missed clk_sol on seed 2 (74.55 MHz, the tile registers' write side into the distributed RAM that took the live values) and clk_sys on seed 4 (121.29 MHz, a registered solver reset placed far from both its decode and its synchronizer). Its system register change, which shortened the decode of the committed seed's path, was not placed alone.
-2. The units are larger than the plan outside the lanes. Each tile's own logic takes 5,450 LUT4 against a share of 1,800 of the customer's 3,600, the network stack and the bridge 5,198 against 3,000, and the output unit with the encoder about 2,440 against 1,500. The image takes 58,798 LUT4 after synthesis against about 54,600 in the plan (`doc/spec.rst`, section Area). Out of context the bridge has 1.3 % above its 167 MHz (169.18 MHz), the least of any unit.
+1. Every seed of the release 2.0 run meets every clock, hold and crossing bound (r241 to r244, `runs/pnr`), and the committed seed has at least 10.0 % on every clock (clk_sys 137.48 MHz, clk_sol 89.04 MHz). The other seeds fall short of the 5 % aim on clk_sys on seed 2 (127.70 MHz, 2.2 %, 7.83 ns inside the network stack from the delivery queue's issue count into the receive side). The worst clk_sol path of every seed lies inside one tile, from a switch group's compare value into its current flags (seeds 1 and 4) or from the host request's address into the column table's write enable (seeds 2 and 3), 11.23 to 11.57 ns, with 15.2 % or more. Before this round the system registers' change was placed alone (r181 to r184), where seed 4 missed clk_sol through tile 1's input multiplier, which nothing anchored then; the floorplan now anchors it. Earlier rounds that were not taken are in `runs/pnr` with their causes.
+2. The units are larger than the plan outside the lanes. Each tile's own logic takes 5,450 LUT4 against a share of 1,800 of the customer's 3,600, the network stack and the bridge 5,198 against 3,000, and the output unit with the encoder about 2,440 against 1,500. The image takes 58,752 LUT4 after synthesis (r241 netlist) against about 54,600 in the plan (`doc/spec.rst`, section Area). Out of context the bridge has 1.3 % above its 167 MHz (169.18 MHz), the least of any unit.
 3. The static placer never legalizes the block RAMs of the whole design or of the network stack alone, so the flow and the unit runs use the default placer. router2 stalled on the floorplanned design in an earlier round, so the flow uses router1. Region constraints for whole units do not place with nextpnr 0.11 (its strict legaliser searches around the solver's position of a cell), so units are anchored by their block RAMs and lanes by their multipliers and coefficient RAMs instead.
-4. The floorplan keeps the network stack and the bridge by the left bank and the gate sampler by the gate pins, but not the capture unit by the right bank or the output unit by the bottom. The capture unit sits beside the bridge, because its readout FIFO's EBR shares the reserved RAM sites by the RGMII pins. With that EBR by the SDRAM pins in the second grown round, a readout handshake crossed the die twice in one clk_sys cycle and every seed missed 125 MHz (100.8 to 117.1 MHz). The output unit sits in the middle between the two tiles' result ports, and nothing constrains it (`doc/spec.rst`, section Floorplan).
+4. The floorplan keeps the network stack and the bridge by the left bank, the gate sampler by the gate pins and the output unit in the lower right, on the lowest multiplier row (row 58, the nearest its two scaling multipliers can be to the DAC pins), but not the capture unit by the right bank. The capture unit sits beside the bridge (r241, centroid at column 45 of 126), because its readout FIFO's EBR shares the reserved RAM sites by the RGMII pins. Three placements with the capture FIFOs by the SDRAM pins each cost a clock: in the second grown round (r111 to r114) the readout handshake crossed the die twice in one clk_sys cycle and every seed missed 125 MHz, with both FIFOs there (r191 to r194) three seeds missed clk_sys, and with the readout request registered first (r221 to r234) the committed seed missed clk_sys on two of three netlists while clk_mem fell to 105 to 120 MHz on the ring's step end into the code buffer. The ring's register side stays by the system registers through the region 4 crossing, so the capture unit splits across the die when its FIFOs move (`doc/spec.rst`, section Floorplan).
 5. Interface budgets rest on assumed figures. Every ECP5 pad and skew figure, and every PHY, SDRAM and DAC figure, is assumed until the parts and the data sheet are named (`doc/spec.rst`, section Interface timing), among them the SDRAM's tCKE and the DAC's 20 ns minimum frame sync width, against which the abort now gives 40 ns. The RGMII receive budget takes the insertion delay of the primary clock network from nextpnr's model, which gives every pip a flat placeholder delay. The RGMII transmit window has 0.1 ns of setup and of hold at the default `TX_PHASE`. The setting moves TXC but cannot widen the window. PLL1 takes its reference through general routing, and the jitter this adds is not estimated.
 6. `TX_PHASE` steps PLL0 through `PHASESEL`, `PHASEDIR` and `PHASESTEP` as the Trellis database documents them. Our PLL model moves the output by an eighth of the VCO period at each step, one step every 160 ns. Whether the device takes a step that closely, whether the output glitches during a step, what `PHASELOADREG` does, and whether a stepped phase survives a PLL0 lock loss were not found, and the host must write the setting again after a lock loss.
 7. Each domain reset leaves the system registers as a combinational OR of the request flop and a nonzero decode of the 4-bit hold counter (`reset_sol`, `reset_mem`, `reset_net`), which drives the asynchronous inputs of the domain's reset synchronizers. While the counter steps down from 15, a step that changes several bits at once (8 to 7, for example) may glitch the OR low for a moment although it stays high in logic. A clock edge of the domain inside such a glitch could start its release early. No simulation can show this, and it is not excluded by construction. Two registered forms were placed and not taken (`runs/pnr`): one cycle later behind a flop (r141 to r144, which lost clk_sys and clk_sol on seed 2), and a flop loaded with the next request-or-hold value, proved equal at the ports to today's decode (within r161 to r164, where its path into the solver reset synchronizer missed clk_sys on seed 4). A Gray-coded or one-hot hold count would remove the hazard without a register stage, and has not been tried.
@@ -139,3 +140,5 @@ Release 2.0 clock figures on the four seeds (MHz), from the release run:
 20. A clk_sol reset that takes queued posted writes with it makes the next fence report a failure at the first of them, even when some of them ran.
 21. Two checks of an earlier round ran only in benches outside the repository, and the design review rows no longer claim them as evidence: the former and the new MDIO master side by side (V2) and 2,000 random accesses through the bus stage (V1). The committed tests cover these changes through `make tb-short` and the PHY manager bench, but not cycle for cycle against the former RTL.
 22. Line coverage counts the lines that Verilator gives a coverage point, which leaves out continuous assignments and port connections, and the register tables of `phy_manager`, functions called in continuous assignments, count as uncovered although they run. The spare state of the `TX_PHASE` stepper is unreachable and not yet waived. The one-second ring's wrap is driven only by `make tb-wrap`, which runs without coverage. The uncovered blocks are listed in `runs/coverage` with what would drive each.
+23. Design review row Y2 (the posted crossing's flags a cycle later) rests on reading. No bench drives an access in the cycle after a posted write, because the bus stage cannot, and no assertion checks the bus stage's spacing at the system registers.
+24. The reports of the trial rounds r181 to r204 were lost with the machine that ran them, so `runs/pnr` gives only the figures taken from them at the time, with some cells not kept.

@@ -4,7 +4,15 @@ Each case in `tests/cases` is run for 100,000 steps on the bit-exact C++ model a
 
 At the release we also ran every case on the Python pair (`tools/lunette/bitexact.py` built on `tools/lane_ref.py`, and `tools/lunette/simulate.py`). The Python model agreed with the C++ model in every bit of every compared row and step (7,800,000 row results over the 14 cases), the models and both references selected the same topology in every step, and their worst errors agree to four digits, so only one figure is given.
 
-## Release 2.0 run, commit 6c601aa
+## Release 2.0 run, commit 7671459
+
+`make accuracy`, one stage of the release 2.0 run at 7671459 (`runs/release`),
+ran the same 21 compiled cases with the same model for 100,000 steps in
+107 s and ended with exit 0. Every case passed except the five listed
+misses, and every worst figure equals that of the run at 6c601aa below to
+the digits shown.
+
+## Earlier release 2.0 run, commit 6c601aa
 
 `make accuracy`, one stage of the release 2.0 run (`runs/release`, a clean
 checkout of 6c601aa, whose cases are those of f99f48f and whose model adds

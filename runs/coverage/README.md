@@ -19,7 +19,21 @@ the line. The report fails below 90 % of the counted lines, when a run's
 exit status is not 0, and when its input is missing, unparsed or stale (a
 point past the end of its file, or a waiver that matches nothing).
 
-## Release 2.0 run, commit 6c601aa
+## Release 2.0 run, commit 7671459
+
+The `coverage` stage of the release 2.0 run at 7671459 (`runs/release`)
+built the coverage binary, ran the short scenarios (1,163 passed, 0 failed)
+and the long ones (`--scale 10`, 1,257 passed, 0 failed) on 4 jobs, and its
+report passed in 654 s: 3,605 of 3,680 counted lines, 98.0 %, with 29
+uncovered blocks and 14 waived lines. Against 6c601aa the changed timebase,
+gate sampler, system registers and posted crossing count 10 lines more, all
+covered. The capture register access refused at once while the capture
+domain is in reset (`bus_crossing.sv`) is now reached by the scenarios,
+whose access timing moved with the system registers' change. We did not
+trace which access reaches it. The other uncovered blocks are those of
+6c601aa, two at new line numbers, and are listed below.
+
+## Earlier release 2.0 run, commit 6c601aa
 
 The `coverage` stage of the release 2.0 run (`runs/release`) built the
 coverage binary, ran the short scenarios (1,163 passed, 0 failed) and the
@@ -264,17 +278,16 @@ Every block below is real behaviour that no scenario drives, except the ring
 wrap, which only `capture_wrap` drives, the functions of the PHY manager,
 which are a limit of the measurement, and the spare state of the `TX_PHASE`
 stepper. None of them is waived. New scenarios for them have not been
-written. The list is that of the release 2.0 run.
+written. The list is that of the release 2.0 run at 7671459.
 
 | File | Lines | Code | What would drive it |
 |---|---|---|---|
 | switch_groups.sv | 164 | `return BLOCKED;` | a leg with both switches off, no current, no voltage across it and no pulse |
 | pulse_crossing.sv | 47 | `pending <= 1'b1;` | a second pulse while the crossing is still busy with the first |
-| bus_crossing.sv | 84-86 | `if (!busy && !dst_up_sync[1]) begin` | a capture register access while the capture domain is in reset, refused at once |
-| system_regs.sv | 373 | `default: phase_state <= PHASE_IDLE;` | nothing, because the four states of the `TX_PHASE` stepper fill its two bits; not yet waived |
+| system_regs.sv | 403 | `default: phase_state <= PHASE_IDLE;` | nothing, because the four states of the `TX_PHASE` stepper fill its two bits; not yet waived |
 | posted_crossing.sv | 197-198 | `lost <= 1'b1;` | a posted write still outstanding when the solver domain enters reset |
 | posted_crossing.sv | 227 | `if (loss) src_rsp.rdata <= {1'b1, 22'd0, loss_index};` | the fence after such a loss |
-| posted_crossing.sv | 300-303 | `end else if (drop_now) begin` | a read queued behind a failed posted write |
+| posted_crossing.sv | 311-314 | `end else if (drop_now) begin` | a read queued behind a failed posted write |
 | encoder.sv | 134-136 | `end else if (delta < -20'(BACKLOG_LIMIT)) begin` | a backward jump larger than the backlog limit |
 | phy_manager.sv | 43-45, 51-54, 61-65 | `2'd0: return 5'd9;` and the other register tables | measurement limit, see below |
 | phy_manager.sv | 122-123 | `else if (\|common[4:2]) resolved = 2'd1;` | a link resolved below 1000 Mb/s by the status poll, which the top-level PHY model at 100 Mb/s does not reach; the cause was not traced |

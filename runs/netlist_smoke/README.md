@@ -8,7 +8,26 @@ it with the ECP5 cell models and a second testbench shell. The bench then
 loads the buck image over UDP, reads ID and VERSION, and runs 300 live steps
 with every DAC frame compared with the bit-exact model.
 
-## Release 2.0 run, commit 6c601aa
+## Release 2.0 run, commit 7671459
+
+In the release 2.0 run at 7671459 (`runs/release`) `make netlist-smoke`
+passed in 1,512 s with `15 passed, 0 failed` on the netlist of the release
+commit. The figures of the run at 6c601aa below repeat: the buck image
+loaded over UDP in 343.6 µs (180 ns a word), ID and VERSION read back, all
+28,625 frames of 1.79 ms matched the model (4,816 with live codes), the
+frame end came 2,916 ns after the window's first sample, and the SDRAM model
+saw 221 commands with no violation.
+
+| Cell | `make synth` | smoke netlist |
+|---|---|---|
+| LUT4 | 49,040 | 49,041 |
+| TRELLIS_FF | 50,803 | 50,801 |
+| CCU2C | 4,856 | 4,854 |
+| DP16KD, PDPW16KD | 118, 5 | 118, 5 |
+| MULT18X18D | 114 | 114 |
+| TRELLIS_DPR16X4 | 242 | 242 |
+
+## Earlier release 2.0 run, commit 6c601aa
 
 In the release 2.0 run (`runs/release`) `make netlist-smoke` passed in
 1,418 s with `15 passed, 0 failed` on the grown netlist of the release

@@ -18,9 +18,156 @@ Release 2.0 grows each tile to 13 lanes, six pairs and a lone lane, so the
 image holds 26 lanes. Its rounds come first, the latest on top. The rounds of release 1.0, with
 12 lanes a tile in six pairs, follow from the release round on.
 
-## Release 2.0 run (r171 to r174), commit 6c601aa
+## Release 2.0 run (r241 to r244), commit 7671459
 
-Release 2.0 is 6c601aa. It adds two changes to 808ef6d, both inside their
+Release 2.0 is 7671459. It adds to 6c601aa three changes of clk_sys logic
+and a floorplan of the multipliers, each taken from the reports of the
+trials below:
+
+* The timebase gives the step's last clk_sys cycle from a flip-flop, and the
+  gate sampler's window end and the step count take it. Before, both
+  compared the count with 124, and synthesis shared that compare with the
+  timebase's own. In r211 to r214 this path ran from the timebase by the
+  output unit to the sampler by the gate pins and back, and three seeds
+  missed clk_sys on it (design review Y1).
+* The posted crossing gives its drained and failed flags from flip-flops,
+  and the system registers decode a local access's error and wait flag from
+  the held request, which shortened the committed seed's worst path of
+  r171 (design review Y2).
+* Each tile's input multiplier goes to the free multiplier sites nearest
+  its tile's RAMs, tile 1's own RAMs go to the bottom RAM row under its
+  lanes, and the output unit's two scaling multipliers go to the free sites
+  nearest the DAC pins. The first removed r184's clk_sol miss. The last
+  moves the output unit from the middle of the die to its lower right.
+
+The `seeds` stage of the release 2.0 run (`runs/release`) placed and routed
+the four seeds in 2,456 s. Their timing reports equal line for line
+those of the same round placed from the branch before the merge. Every seed
+meets every clock, hold and every crossing bound, and the committed seed has
+at least 10.0 % on every clock, so the 5 % aim is met there. Seed 2 has
+2.2 % on clk_sys.
+
+| Clock | Target MHz | Seed 1 (r241, committed) | Seed 2 (r242) | Seed 3 (r243) | Seed 4 (r244) |
+|---|---|---|---|---|---|
+| clk_sol | 75 | 89.04 (+18.7 %) | 86.40 | 86.72 | 87.87 |
+| clk_sys and clk_sys90 | 125 | 137.48 (+10.0 %) | 127.70 | 140.33 | 133.08 |
+| clk_mem and clk_mem_pin | 100 | 128.04 (+28.0 %) | 136.35 | 128.40 | 124.25 |
+| clk_dac | 50 | 129.35 | 132.57 | 129.08 | 125.30 |
+| clk_rx (RGMII RXC) | 125 | 203.42 | 175.78 | 214.41 | 211.06 |
+| worst hold slack, ns | | +0.462 | +0.462 | +0.237 | +0.237 |
+| crossing paths over their bound | | 0 | 0 | 0 | 0 |
+| verdict | | pass | pass | pass | pass |
+
+Against r171 to r174 the committed seed gained 8.51 MHz on clk_sys and
+2.47 MHz on clk_sol. The lowest clk_sys figure of the four seeds fell from
+128.97 MHz (r171) to 127.70 MHz (r242), so the spread between seeds grew.
+
+```
+r241 clk_sys  7.27 ns u_net.u_deliver.queue_kind -> u_net.u_deliver.queue_kind
+r241 clk_sol 11.23 ns u_tile0.groups.compare_value -> u_tile0.groups.current_below
+r241 clk_mem  7.81 ns u_capture SDRAM address output register -> u_capture.u_core.u_ctrl.dq_out enable
+r242 clk_sys  7.83 ns u_net.u_deliver.issued -> u_net.u_rx (receive side)
+r242 clk_sol 11.57 ns u_tile0.registers.req_addr -> u_tile0.registers.column_memory write enable
+```
+
+No worst path of any seed runs through the gate sampler, the system
+registers' local decode or a tile's input multiplier any more. The worst
+clk_sys paths now lie inside the network stack and the bridge, and the worst
+clk_sol paths inside one tile, between its registers and its switch groups.
+After packing the image uses 62,523 of 83,640 LUT cells (74.8 %), 50,787
+flip-flops (60.7 %), 123 block RAMs, 114 multipliers and 8 global buffers,
+and every one of the 103,738 routed endpoints matches its crossing entry or
+its own clock.
+
+![placement of r241 by unit](placement.png)
+
+The picture (`tools/placement_picture.py --units` over the placement dump of
+r241, the committed seed) gives each tile of the die the colour of the unit
+with most cells in it: lanes dark blue, tile logic light blue, network stack
+and bridge green, posted crossing light green, capture orange, output unit
+with the encoder purple, gate sampler red, clocks, resets, system registers
+and safety grey. The white rows are the multiplier and block RAM rows. The
+26 lanes fill the three bands. The network side holds the left edge by the
+RGMII pins with the capture unit beside it (centroid at column 45, row 60),
+the sampler sits by the gate pins at the bottom left (column 39, row 87),
+and the output unit lies in the lower right on the lowest multiplier row
+(column 98, row 58), above the DAC pins.
+
+## Trials after the release run at 6c601aa (r181 to r234), not taken
+
+After the release run at 6c601aa, six rounds of four seeds each tried to
+raise the committed seed's clk_sys margin to the 5 % aim and to place the
+capture unit by the SDRAM pins and the output unit by the DAC pins. All six
+started from 6c601aa. The reports of r181 to r204 were lost with the machine
+that ran them before this record was written, so their rows carry only the
+figures taken from the reports at the time; the reports of r211 to r234 and
+r241 to r244 were read for this record. Every round used the flow of the
+release, and none used `--timing-allow-fail`.
+
+| Round | Change from 6c601aa | clk_sys, seeds 1 to 4 (MHz) | clk_sol | clk_mem | Verdicts |
+|---|---|---|---|---|---|
+| r181 to r184 | system registers' local decode from the held request, posted crossing's drained and failed flags from flip-flops | 130.46, 131.37, 131.70, not kept | 88.58, 83.40, 77.08, 73.77 (missed) | not kept | seeds 1 to 3 pass |
+| (not placed) | readout FIFO's block RAM by the SDRAM pins, output multipliers by the DAC pins | - | - | - | the floorplan script stopped on a cell map walk, fixed and folded into the next round |
+| r191 to r194 | the round above with the capture code FIFO in a block RAM, both capture FIFOs by the SDRAM pins | 122.10 (missed), 131.63, 121.57 (missed), 111.57 (missed) | not kept | 102 to 107 | seed 2 passes |
+| r201 to r204 | r191 with r181's RTL, tile input multipliers by their tiles, tile 1 RAMs in the bottom RAM row | 127.67, 126.52, 120.99 (missed), 132.54 | 86.21, 85.48, not kept, 85.41 | 114.81, 114.53, not kept, 111.76 | seeds 1, 2 and 4 pass |
+| r211 to r214 | r201 with both capture FIFOs back by the RGMII pins (code FIFO in distributed RAM again) | 100.50 (missed), 102.46 (missed), 137.23, 95.61 (missed) | 90.12, 84.72, 89.04, 89.29 | 139.74, 136.20, 133.23, 135.12 | seed 3 passes |
+| r221 to r224 | r201 with the capture readout taking the bridge's request into flip-flops first | 127.60, 117.10 (missed), 132.21, 122.26 (missed) | 86.59, 85.29, 87.54, 90.79 | 118.04, 119.82, 116.69, 105.17 | seeds 1 and 3 pass |
+| r231 to r234 | r221 with the timebase's last-cycle flag of r241 | 124.01 (missed), 125.99, 131.79, 135.87 | 80.59, 87.60, 86.04, 79.57 | 108.44, 109.27, 107.75, 119.66 | seeds 2 to 4 pass |
+
+Hold met on every seed of every round whose report was read (+0.237 ns or
+more), and no crossing path was over its bound in any of them.
+
+What the reports showed:
+
+* r181 to r184. The system register change raised the committed seed's
+  clk_sys from 128.97 to 130.46 MHz. Seed 4 missed clk_sol because tile 1's
+  input multiplier, which nothing anchored, was placed in the top multiplier
+  row while its logic sat 66 rows lower. The worst clk_sys path moved to the
+  bridge's grant into its header fetch (7.67 ns, six levels, mostly
+  routing).
+* r191 to r194. With both capture FIFOs by the SDRAM pins the controller and
+  the FIFOs moved to the right edge, but the ring's register side stayed by
+  the system registers, held there by the region 4 crossing. The readout's
+  ready logic was then split between the bridge's request on the left and
+  the FIFO on the right (3.1 ns and 3.15 ns of routing in one clk_sys
+  cycle), and clk_mem fell to 102 to 107 MHz.
+* r201 to r204. Anchoring the tile input multipliers removed r184's clk_sol
+  miss. Seed 3 missed clk_sys on the capture readout's available flag into
+  the bridge's view logic, with the bridge spread over rows 52 to 79.
+* r211 to r214. Three seeds missed clk_sys on one path: the gate sampler's
+  window end, `tb_cycle == 124`, which synthesis had shared with the clk_sys
+  timebase's own count compare. The timebase followed the output unit to the
+  right half (x 95) while the sampler stayed by the gate pins (x 45 to 50,
+  rows 81 to 84), so the path ran across the die and back (3.6 ns and 3.5 ns
+  of routing, 9.76 to 10.46 ns).
+* r221 to r224. Registering the readout request let the capture unit's
+  centroid move to x 69 to 73, but seed 2 missed clk_sys on the same window
+  end path and seed 4 on the posted queue's write pointer into the bus
+  stage's response. The ring's register side still sat left of the middle,
+  and clk_mem fell to 105 to 120 MHz.
+* r231 to r234. With the window end from a flip-flop the capture unit sat
+  further right (centroid x 77 to 79, rows 39 to 40), but every seed's worst
+  clk_mem path was the ring's step end into the code buffer beside the FIFO
+  (8.36 to 9.28 ns), and the committed seed missed clk_sys on the system
+  registers' local access into the bus stage's response (8.06 ns).
+
+```
+r212 clk_sys  9.76 ns u_sampler.window_end (95,62) -> (49,81) -> u_tb_sys compare (95,63) -> u_sampler.window_end flop
+r224 clk_sys  8.18 ns u_sol_crossing.u_queue.write_gray -> u_bus_stage.down_rsp
+r231 clk_sys  8.06 ns u_sysregs.local_access -> u_bus_stage.down_rsp
+r231 clk_mem  9.22 ns u_capture.u_core.u_ring.step_end -> u_capture.u_core.u_code_buffer.head
+```
+
+Three placements of the capture unit by the SDRAM pins (the second grown
+round r111 to r114, r191 to r194, and r221 to r234) each left the committed
+seed or most seeds short of clk_sys, or cut clk_mem's margin, so the
+readout FIFO stays by the RGMII pins (README, known issue 4). The timebase
+flag of r231 and the multiplier anchors of r201, without the capture moves,
+became the next round.
+
+## Earlier release 2.0 run (r171 to r174), commit 6c601aa
+
+This run made release 2.0 at 6c601aa until 7671459 replaced it. 6c601aa adds two changes to 808ef6d, both inside their
 units and with the same behaviour at the ports: the receive parser decodes
 the frame start from its input word and state alone, and the capture FIFOs
 keep their room and word flags in registers, with the queue words of the
@@ -63,19 +210,10 @@ RAM's output without its output register. After packing the image uses
 RAMs, 114 multipliers and 8 global buffers, and every one of the 103,728
 routed endpoints matches its crossing entry or its own clock.
 
-![placement of r171 by unit](placement.png)
-
-The picture (`tools/placement_picture.py --units` over the placement dump of
-r171, the committed seed) gives each tile of the die the colour of the unit
-with most cells in it: lanes dark blue, tile logic light blue, network stack
-and bridge green, posted crossing light green, capture orange, output unit
-with the encoder purple, gate sampler red, clocks, resets, system registers
-and safety grey. The white rows are the multiplier and block RAM rows. The
-26 lanes fill the three bands, tile 0's logic lies in the upper middle and
-tile 1's to the right of the lower half. The network side holds the left
-edge by the RGMII pins with the capture unit beside it, the sampler sits by
-the gate pins at the bottom, and the output unit lies in the lower middle
-between the two tiles.
+The placement of r171 had the capture unit beside the bridge, the sampler by
+the gate pins at the bottom and the output unit in the lower middle between
+the two tiles (centroid at column 59, row 64). Its picture was replaced by
+that of r241.
 
 ## Release candidate run (r151 to r154), commit 808ef6d
 
