@@ -87,11 +87,11 @@ timebase's unit bench and change documents and run records only.
 | Accuracy, 100,000 steps, 1e-4 of full scale | met for buck, inverter_rl, back_to_back, the two 22-state cases `lcl_drive` (8.5e-6) and `grown_tile_link_sums` (6.9e-5) and every other case but the listed misses | `runs/accuracy`, release run |
 | Every DAC frame bit for bit against the model at the pins, board driven over UDP | met in every scenario, 22-state cases included | `make tb-short` 1,163 passed on the RTL of 7671459, `make tb-long` 1,257 passed in the release run |
 | Grown schedule at its tightest points | met: last result at the edge ending cycle 5 of the next step (solve 74 of 75), export read one edge after it is written, slot-2 row at column 2, commit with a topology switch, overrun trip 26.7 ns after the check | `solve_74`, `export_input_zero`, `slot2_column_two`, `commit_at_switch`, `overrun_in_step` |
-| Full-length rates | met: 75 clk_sol cycles a step, every frame in its slot, capture and readout at 32.000 MB/s, host watchdog trip 405.7 ns after its 10 ms | `tb-long` log, `runs/release` |
+| Full-length rates | met: 75 clk_sol cycles a step, every frame in its slot, capture and readout at 32.000 MB/s, host watchdog trip 403.0 ns after its 10 ms | `tb-long` log, `runs/release` |
 | Gate edge to frame end at most 3 µs and constant | met, 2,916 ns from the window's first sample on every step, 2,924 ns from the worst gate edge | `tb-long` log |
 | All 32 topologies of a tile at 30 columns loaded and switched at the top level | met, 2,673 solves at 30 columns, 32 of 32 topologies seen | `all_topologies` |
 | Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met for the solver, network and capture domains | `reset_boundaries` and the reset scenarios |
-| The one-second capture ring past its wrap | met: 1,001,825 steps written, the 672 steps around the wrap against the pins, 0 SDRAM violations in 4,143,672 commands, 18 checks passed | `runs/capture`, release run |
+| The one-second capture ring past its wrap | met: 1,001,828 steps written, the 672 steps around the wrap against the pins, 0 SDRAM violations in 4,143,703 commands, 18 checks passed | `runs/capture`, release run |
 | Line coverage of the RTL, 90 % | met, 98.0 % of 3,680 counted lines | `runs/coverage`, release run |
 | Netlist smoke test | met on the grown netlist, 15 passed, 0 failed | `runs/netlist_smoke`, release run |
 | Four-state run, no unknown control output after reset | met | `make four-state`, in CI |

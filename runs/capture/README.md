@@ -1,6 +1,27 @@
 # Capture at full rate
 
-## Release 2.0 run, commit 6c601aa
+## Release 2.0 run, commit 7671459
+
+In the release 2.0 run at 7671459 (`runs/release`) `capture_long` and
+`capture_wrap` passed on the release commit, whose capture unit is that of
+6c601aa. Capture ran at 32.000 MB/s over 21.604 ms and readout at 31,250
+packets a second (32.000 MB/s), the 20,480 ring steps read back against the
+DAC pins, and the SDRAM model saw 140,941 commands with no violation. The
+one-second ring wrote 1,001,828 steps in 1.004 s simulated, the 672 steps
+around the wrap matched the pins, and 4,143,703 SDRAM commands had no
+violation. The step and command counts differ slightly from 6c601aa. They
+depend on the cycles in which the host's register accesses land, which the
+system registers' change can move, and we have not traced the difference.
+`make tb-wrap` took 3,682 s of wall time.
+
+```
+PASS capture_long.capture_rate: 7 of 7 held, capture 32.000 MB/s, readout 31250 packets/s (32.000 MB/s), 20480 steps compared, 2882 refreshes
+PASS capture_wrap.capture_wrap: 4 of 4 held, 1001828 steps written, 672 steps around the wrap compared
+PASS capture_wrap.sdram: 1 of 1 held, 4143703 commands, 0 violations
+18 passed, 0 failed
+```
+
+## Earlier release 2.0 run, commit 6c601aa
 
 In the release 2.0 run (`runs/release`) `capture_long` and `capture_wrap`
 passed on the release commit, whose capture FIFOs keep their room and word

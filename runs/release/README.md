@@ -6,10 +6,74 @@ exit status below come from the run's `build/full_times.txt`. The stages ran
 four at a time, so the times overlap, and the reports of each run stay
 outside the repository while these records carry their figures.
 
-## Release 2.0, commit 6c601aa
+## Release 2.0, commit 7671459
 
 Release 2.0 is the grown image, 13 lanes and 22 states a tile, on the pins
-of release 1.0. The release commit 6c601aa adds to 808ef6d the network
+of release 1.0. The release commit 7671459 adds to 6c601aa the timebase's
+flag of the step's last clk_sys cycle, the posted crossing's registered
+flags with the system registers' decode from the held request, and the
+multiplier anchors of the floorplan (`runs/pnr`, design review Y1 and Y2).
+The run started at 2026-12-22T22:16:24Z and ended at 2026-12-22T23:27:23Z, 71 minutes, with exit
+status 0, and rebuilt every result from the committed files.
+
+| Stage | Wall time, s | Exit | Result |
+|---|---|---|---|
+| `tb-top-build` | 145 | 0 | the top-level testbench binary, for `tb-long` and `tb-wrap` |
+| `accuracy` | 107 | 0 | 21 cases over 100,000 steps, every case within 1e-4 of full scale but the five listed misses (`runs/accuracy`) |
+| `ooc-units` | 153 | 0 | every unit a third above its clock out of context (`runs/ooc_units`) |
+| `ooc-lane` | 48 | 0 | the lane pair out of context on three seeds, 119.27, 114.25 and 119.22 MHz against 100 (`runs/lane_ooc`) |
+| `coverage` | 654 | 0 | 98.0 % of 3,680 counted RTL lines, short and long runs 1,163 and 1,257 passed (`runs/coverage`) |
+| `tb-long` | 264 | 0 | 66 scenarios at ten times the steps, 1,257 passed, 0 failed, no listed miss |
+| `netlist-smoke` | 1,512 | 0 | the synthesized grown netlist, 15 passed, 0 failed (`runs/netlist_smoke`) |
+| `seeds` | 2,456 | 0 | r241 to r244: every seed meets every clock, hold and crossing bound, the same figures as the round before the release commit (`runs/pnr`) |
+| `tb-wrap` | 3,682 | 0 | the one-second ring past its wrap, 18 passed, 0 failed (`runs/capture`) |
+
+### Figures
+
+| Figure | Value | Record |
+|---|---|---|
+| clk_sol (75 MHz), seeds 1 to 4 | 89.04, 86.40, 86.72, 87.87 MHz | `runs/pnr` |
+| clk_sys and clk_sys90 (125 MHz) | 137.48, 127.70, 140.33, 133.08 MHz | `runs/pnr` |
+| clk_mem and clk_mem_pin (100 MHz) | 128.04, 136.35, 128.40, 124.25 MHz | `runs/pnr` |
+| clk_dac (50 MHz) | 129.35, 132.57, 129.08, 125.30 MHz | `runs/pnr` |
+| RGMII receive clock (125 MHz) | 203.42, 175.78, 214.41, 211.06 MHz | `runs/pnr` |
+| worst hold slack | +0.462, +0.462, +0.237, +0.237 ns | `runs/pnr` |
+| crossing paths over their own bound | none on any seed, 4.10 ns the smallest margin (gate pins, r242) | `doc/spec.rst` (section Clock-domain crossings) |
+| packed image | 62,523 LUT cells (74.8 %), 50,787 flip-flops (60.7 %), 123 block RAMs, 114 multipliers, 8 global buffers, 107 pins | `runs/pnr` |
+| synthesis against the plan | 58,752 LUT4 with a CCU2C as two, about 54,600 planned | `doc/spec.rst` (section Area) |
+| units out of context | every unit a third above its clock, the system registers at 242.42 MHz, the gate sampler at 231.64 MHz and the clk_sys step follower at 234.80 MHz against 167 | `runs/ooc_units` |
+| accuracy, 100,000 steps | buck 3.09e-7, inverter_rl 6.45e-7, back_to_back 1.58e-6, lcl_drive 8.53e-6, grown_tile_link_sums 6.85e-5 of full scale; listed misses ladder 7.00e-4, full_tile_link 1.16e-4, grown_tile_link 1.05e-4, the two cases without feedback 1.84e-3 and 9.84e-4 | `runs/accuracy` |
+| steps and clocks in the long run | 75 clk_sol cycles in every step (`timebase`), longest solve 74 of 75 cycles at C = 30 (`solve_74`) | `tb-long` log |
+| gate edge to frame end | 2,916 ns from the window's first sample on every step of every scenario, worst gate edge 2,924 ns | `tb-long` log |
+| capture and readout | 32.000 MB/s each, 20,480 ring steps against the pins, 0 SDRAM violations in 140,941 commands | `runs/capture` |
+| host watchdog | trip 403.0 ns after the 10 ms limit, no trip over 16 ms of requests 2 ms apart | `tb-long` log |
+| all 32 topologies at 30 columns | 32 of 32 read from `TILE_STATUS`, 7,437 reads against the model | `tb-long` log |
+| overrun | trip pin 26.7 ns and last safe frame end 640.0 ns after the check | `overrun_in_step` |
+| line coverage | 98.0 %, 3,605 of 3,680 lines, 29 uncovered blocks listed | `runs/coverage` |
+| netlist smoke test | 28,625 frames against the model, ID and VERSION read, 0 SDRAM violations | `runs/netlist_smoke` |
+| one-second capture ring | 1,001,828 steps in 1.004 s simulated, 672 steps around the wrap against the pins, 0 SDRAM violations in 4,143,703 commands | `runs/capture` |
+
+Against the run at 6c601aa below, the host watchdog's trip came 403.0 ns
+after its limit instead of 405.7 ns and the capture run gave 140,941 SDRAM
+commands instead of 140,897, and the one-second ring wrote 1,001,828 steps
+with 4,143,703 commands instead of 1,001,825 and 4,143,672. All depend on the cycles in which the host's
+register accesses land, which the changes of the system registers and the
+posted crossing can move, but we have not traced the difference to one
+access. Every other figure of `tb-long` and the accuracy runs is the same.
+
+### Not run or not met
+
+Seed 2 has 2.2 % of margin on clk_sys, short of the 5 % aim that the
+committed seed meets (README, known issue 1). The capture unit is not by the
+right bank (known issue 4). The run does not include the protocol models
+(`make model`), the short testbench or the other CI checks, which CI runs
+on every commit. `.ci/run` passed on a clean clone of 7671459 with an empty
+HOME before the run ended, and its short testbench passed 1,163 checks. The
+machine also ran that CI job during the run.
+
+## Earlier release 2.0 run, commit 6c601aa
+
+This run made release 2.0 until the run at 7671459 above. Commit 6c601aa adds to 808ef6d the network
 stack's frame start and the capture unit's registered FIFO flags, which
 bring both units back above their out-of-context targets (`runs/ooc_units`).
 The run started at 2026-12-22T16:26:06Z and ended at 2026-12-22T17:34:20Z,
