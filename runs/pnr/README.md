@@ -70,10 +70,14 @@ r242 clk_sys  7.83 ns u_net.u_deliver.issued -> u_net.u_rx (receive side)
 r242 clk_sol 11.57 ns u_tile0.registers.req_addr -> u_tile0.registers.column_memory write enable
 ```
 
-No worst path of any seed runs through the gate sampler, the system
-registers' local decode or a tile's input multiplier any more. The worst
-clk_sys paths now lie inside the network stack and the bridge, and the worst
-clk_sol paths inside one tile, between its registers and its switch groups.
+The cell names are nextpnr's, which follow a nearby net. By the netlist's
+source attributes, r241's clk_sys path runs between registers of the
+transmitter (`net_tx`). No worst path of any seed runs through the gate
+sampler, the system registers' local decode or a tile's input multiplier any
+more. The worst clk_sys paths lie inside the network stack, inside the
+bridge, or from the bridge into the bus stage, and the worst clk_sol paths
+inside one tile, in its switch groups or from its registers into the column
+table.
 After packing the image uses 62,523 of 83,640 LUT cells (74.8 %), 50,787
 flip-flops (60.7 %), 123 block RAMs, 114 multipliers and 8 global buffers,
 and every one of the 103,738 routed endpoints matches its crossing entry or
