@@ -66,6 +66,10 @@ module tb_top (
   output logic [31:0]  sdram_violations,
   output logic [31:0]  sdram_commands,
 
+  // not observable in the flattened netlist
+  output logic [31:0]  posted_decisions,
+  output logic [31:0]  posted_stale,
+
   // network domain and safety
   output logic         rst_net,
   output logic         phy_lost,
@@ -101,6 +105,8 @@ module tb_top (
 
   assign sdram_violations = violations;
   assign sdram_commands   = commands;
+  assign posted_decisions = '0;
+  assign posted_stale     = '0;
 
   // unused board pins
   logic        enc_a, enc_b, enc_z;

@@ -1265,7 +1265,13 @@ void Bench::finish() {
   Check& registers = check("registers");
   registers.expect(unmatched_.empty(), format("%zu clk_sol accesses without a request", unmatched_.size()));
   registers.expect(awaiting_.empty() || dropping_, format("%zu posted writes never reached clk_sol", awaiting_.size()));
-  if (dropped_writes_ > 0) registers.summary(format("%ld posted writes dropped behind a failed one", dropped_writes_));
+  registers.expect(top_->posted_stale == 0, format("%u of %u local or capture-region accesses went on a stale drained "
+                                                   "flag of the posted crossing", top_->posted_stale,
+                                                   top_->posted_decisions));
+  std::string posted = format("%u local or capture-region accesses on the posted crossing's drained flag",
+                              top_->posted_decisions);
+  if (dropped_writes_ > 0) posted = format("%ld posted writes dropped behind a failed one, ", dropped_writes_) + posted;
+  registers.summary(posted);
   Check& frames = check("board_frames");
   for (const std::string& problem : tx_.problems()) frames.fail(problem);
   frames.summary(format("%ld frames from the board, %zu of them not for the host port, %ld cut by a network reset",

@@ -69,6 +69,10 @@ module tb_top (
   output logic [31:0]  sdram_violations,
   output logic [31:0]  sdram_commands,
 
+  // system register decisions on the posted crossing's drained flag
+  output logic [31:0]  posted_decisions,
+  output logic [31:0]  posted_stale,
+
   // network domain and safety
   output logic         rst_net,
   output logic         phy_lost,
@@ -104,6 +108,25 @@ module tb_top (
 
   assign sdram_violations = violations;
   assign sdram_commands   = commands;
+
+  // The posted crossing's drained flag reaches the system registers a cycle
+  // late. Every cycle in which they let a local or capture-region access go
+  // on that flag, the crossing itself must be drained, which holds while the
+  // bus stage leaves at least two cycles between a posted write and the next
+  // access.
+  logic [31:0] decisions = '0;
+  logic [31:0] stale = '0;
+
+  always @(posedge dut.clk_sys) begin
+    if (dut.u_sysregs.mem_req.valid || dut.u_sysregs.local_access) begin
+      decisions <= decisions + 32'd1;
+      if (!(dut.u_sol_crossing.drained && dut.u_sol_crossing.source_state == 2'd0))
+        stale <= stale + 32'd1;
+    end
+  end
+
+  assign posted_decisions = decisions;
+  assign posted_stale     = stale;
 
   // unused board pins
   logic        enc_a, enc_b, enc_z;
