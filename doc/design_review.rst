@@ -309,8 +309,8 @@ been run, and *passing* names the run that passed.
      - The posted crossing now gives its drained and failed flags from flip-flops, one cycle later than before, and the system registers decode a local access's error and wait flag from the held request. A posted write taken in cycle t clears the internal drained flag from cycle t + 1 and the registered one from t + 2, so an access that looked at the flag in cycle t + 1 would see the crossing drained while the write is still queued, and could overtake it into the capture domain or a local register.
      - none
      - None needed. Through the bus stage the next access reaches the system registers no earlier than three cycles after the response to the write (row V1), the response comes no earlier than cycle t, and the flags are used from the access's first cycle (``mem_req``) or its second (local access), so the earliest use is at t + 3. Both flags change in the same cycle, so no access sees one without the other.
-     - reading of the bus stage and the crossing, unit bench ``tb/posted`` with the case ``reset_sol.waiting_access_refused`` (a region 0 access that waits while clk_sol is reset is refused), and ``make tb-short``, which takes every register access of its scenarios through the bus stage, the system registers and the crossing. No bench drives an access in the cycle after a posted write, because the bus stage cannot
-     - correct by reading, passing in ``make unit-tests`` and ``make tb-short``
+     - top-level check in every scenario of ``make tb-short``: in every cycle in which the system registers let a local or capture-region access go on the registered drained flag, the crossing itself must be drained (5,955 such cycles over 63 scenarios on the RTL of 7671459, none stale). A planted flag that always reads drained failed the check in all 63 scenarios. Unit bench ``tb/posted`` with the case ``reset_sol.waiting_access_refused`` (a region 0 access that waits while clk_sol is reset is refused)
+     - correct, passing in ``make tb-short`` and ``make unit-tests``
 
 
 Grown schedule

@@ -103,7 +103,7 @@ timebase's unit bench and change documents and run records only.
 | Units out of context a third above their clocks | met for every unit, the network stack at 182.45 MHz on clk_sys and the capture unit at 158.50 on clk_mem and 208.77 on clk_sys | `runs/ooc_units`, release run |
 | RGMII transmit clock settable without a new image | met: `TX_PHASE` steps PLL0's TXC phase in 166.7 ps, default 2.0 ns, measured at the pins | `txc_phase`, `doc/interface.rst` |
 | Design review of the grown schedule | done, rows W1 to W9, every fault fixed with its test | `doc/design_review.rst`, `make -C tb/review_grown run planted` in CI |
-| Design review of the last timing round | done, rows Y1 and Y2, Y1 with a unit bench and a planted fault, Y2 by reading | `doc/design_review.rst`, `make -C tb/timebase run planted` in CI, known issue 23 |
+| Design review of the last timing round | done, rows Y1 and Y2, each with a check seen to fail on a planted fault | `doc/design_review.rst`, `make -C tb/timebase run planted` and `make tb-short` in CI |
 | `VERSION` | reads 2.0 | `identity` |
 
 Release 2.0 clock figures on the four seeds (MHz), from the release run:
@@ -140,5 +140,5 @@ Release 2.0 clock figures on the four seeds (MHz), from the release run:
 20. A clk_sol reset that takes queued posted writes with it makes the next fence report a failure at the first of them, even when some of them ran.
 21. Two checks of an earlier round ran only in benches outside the repository, and the design review rows no longer claim them as evidence: the former and the new MDIO master side by side (V2) and 2,000 random accesses through the bus stage (V1). The committed tests cover these changes through `make tb-short` and the PHY manager bench, but not cycle for cycle against the former RTL.
 22. Line coverage counts the lines that Verilator gives a coverage point, which leaves out continuous assignments and port connections, and the register tables of `phy_manager`, functions called in continuous assignments, count as uncovered although they run. The spare state of the `TX_PHASE` stepper is unreachable and not yet waived. The one-second ring's wrap is driven only by `make tb-wrap`, which runs without coverage. The uncovered blocks are listed in `runs/coverage` with what would drive each.
-23. Design review row Y2 (the posted crossing's flags a cycle later) rests on reading. No bench drives an access in the cycle after a posted write, because the bus stage cannot, and no assertion checks the bus stage's spacing at the system registers.
+23. The check of design review Y2 (no access goes on a stale drained flag of the posted crossing) runs in every scenario of the top-level testbench, but not in the netlist smoke test, whose flattened netlist has no names for the system registers' decision or the crossing's own flag there, so it reports no access.
 24. The reports of the trial rounds r181 to r204 were lost with the machine that ran them, so `runs/pnr` gives only the figures taken from them at the time, with some cells not kept.

@@ -62,7 +62,7 @@ Each scenario reports these checks, named `scenario.check`.
 | `export_margin` | every input with operand a kind 1 takes the other tile's export of its own step, written at least one edge before |
 | `count_bank`, `code_bank` | no change within two destination cycles of a capture |
 | `timebase` | cycle 0 of clk_sys, clk_sol and clk_dac on the same edge, every counter on its grid, and 125, 75 and 50 cycles between two cycle-0 edges |
-| `registers` | every access that ends without error reached clk_sol once and in order, posted or not, none arrived without a request, a posted write went missing only behind a failed one, and the model agrees on every error |
+| `registers` | every access that ends without error reached clk_sol once and in order, posted or not, none arrived without a request, a posted write went missing only behind a failed one, the model agrees on every error, and no local or capture-region access went on a stale drained flag of the posted crossing |
 | `protocol` | every reply byte for byte as expected, none missing, none unexpected |
 | `board_frames` | every frame from the board well formed, as above |
 | `mdio` | MDC no faster than 2.5 MHz, MDIO steady on the rising MDC edge, every management frame well formed, BMCR never written with reset, loopback, power-down or isolate, every negotiation run with 1000BASE-T full duplex as the only ability, and that advertisement in place at the end |
