@@ -76,7 +76,9 @@ checkout of 7671459, the release commit, with an empty `build/`. The figures
 below come from that run unless the row names another record. Two earlier
 full runs of release 2.0, at 808ef6d and at 6c601aa, passed every stage too
 and are kept in the same record. The commits after 7671459 add the
-timebase's unit bench and change documents and run records only.
+timebase's unit bench and the top-level check of the posted crossing's
+drained flag, and change documents and run records. The RTL is that of
+7671459.
 
 | Item | State | Evidence |
 |---|---|---|
