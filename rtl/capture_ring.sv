@@ -103,22 +103,58 @@ module capture_ring #(
   assign level_cross = level_enable && previous_valid &&
                        (level_falling ? previous_above && !step_above : !previous_above && step_above);
 
-  // The request fields come straight from clk_sys registers of the bus
-  // crossing. They are copied here with no logic in front of the copy, and
-  // the copy is decoded into one flag per register in the next cycle. An
-  // access starts only two cycles after valid is first seen, so the fields
-  // have been stable for two clk_mem periods when the copy is taken and the
-  // flags are those of the copy.
+  // Transport registers. The crossing's held request sits by the system
+  // registers at the left edge, while the ring belongs by the SDRAM pins and
+  // the code buffer at the right. The request passes TRANSPORT clk_mem
+  // registers on its way here and the response as many on its way back, so
+  // that the placer can spread the distance over them instead of pulling the
+  // ring towards the crossing. They hold no logic, and the request's valid
+  // passes the same number of registers as its fields, so the ring sees each
+  // access as the crossing gives it, TRANSPORT cycles later. The first
+  // transport register takes the fields straight from clk_sys registers of
+  // the crossing; they settle a clk_mem period before valid rises there.
+  localparam int TRANSPORT = 2;
+  localparam int FIELDS    = 1 + 20 + 20;
+
+  logic [TRANSPORT-1:0]             near_valid;
+  logic [TRANSPORT-1:0][FIELDS-1:0] near_fields;
+  lunette_pkg::reg_rsp_t            response;
+  lunette_pkg::reg_rsp_t [TRANSPORT-1:0] far_response;
+
+  always_ff @(posedge clk) begin
+    near_fields[0] <= {reg_req.write, reg_req.addr[19:0], reg_req.wdata[19:0]};
+    for (int stage = 1; stage < TRANSPORT; stage++) near_fields[stage] <= near_fields[stage - 1];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      near_valid   <= '0;
+      far_response <= '0;
+    end else begin
+      near_valid      <= {near_valid[TRANSPORT-2:0], reg_req.valid};
+      far_response[0] <= response;
+      for (int stage = 1; stage < TRANSPORT; stage++) far_response[stage] <= far_response[stage - 1];
+    end
+  end
+
+  assign reg_rsp = far_response[TRANSPORT - 1];
+
+  // The request fields are copied from the last transport register with no
+  // logic in front of the copy, and the copy is decoded into one flag per
+  // register in the next cycle. An access starts only two cycles after valid
+  // is first seen, so the fields have been stable for two clk_mem periods
+  // when the copy is taken and the flags are those of the copy.
+  logic        request_valid;
   logic        request_write;
   logic [19:0] request_address;
   logic [19:0] request_data;
   logic        valid_seen;
   logic        valid_decoded;
 
+  assign request_valid = near_valid[TRANSPORT - 1];
+
   always_ff @(posedge clk) begin
-    request_write   <= reg_req.write;
-    request_address <= reg_req.addr;
-    request_data    <= reg_req.wdata[19:0];
+    {request_write, request_address, request_data} <= near_fields[TRANSPORT - 1];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -126,8 +162,8 @@ module capture_ring #(
       valid_seen    <= 1'b0;
       valid_decoded <= 1'b0;
     end else begin
-      valid_seen    <= reg_req.valid;
-      valid_decoded <= valid_seen && reg_req.valid;
+      valid_seen    <= request_valid;
+      valid_decoded <= valid_seen && request_valid;
     end
   end
 
@@ -149,8 +185,12 @@ module capture_ring #(
   end
 
   // register access
+  // The response reaches the crossing TRANSPORT cycles after it is given, and
+  // the crossing's valid falls a cycle after that, so each access is served
+  // once: served is set with the response and held while valid is seen.
   logic access;
-  assign access = reg_req.valid && valid_decoded && !reg_rsp.ready;
+  logic served;
+  assign access = request_valid && valid_decoded && !served;
 
   logic [31:0] read_value;
   logic        mapped;
@@ -169,7 +209,8 @@ module capture_ring #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      reg_rsp          <= '0;
+      response         <= '0;
+      served           <= 1'b0;
       trip_enable      <= 1'b0;
       level_enable     <= 1'b0;
       level_channel    <= '0;
@@ -206,11 +247,12 @@ module capture_ring #(
     end else begin
 
       // register access
-      reg_rsp <= '0;
+      response <= '0;
+      served   <= request_valid && (served || access);
       if (access) begin
-        reg_rsp.ready <= 1'b1;
-        reg_rsp.error <= !mapped || (request_write && !writable);
-        reg_rsp.rdata <= request_write ? '0 : read_value;
+        response.ready <= 1'b1;
+        response.error <= !mapped || (request_write && !writable);
+        response.rdata <= request_write ? '0 : read_value;
         if (request_write && select.control) begin
           if (request_data[0]) begin
             arm_pending <= 1'b1;
