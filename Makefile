@@ -59,7 +59,7 @@ unit-tests:
 	$(MAKE) -C tb/net run old-queue old-frame-start old-sfd-start phy-planted BUILD=$(UNIT_BUILD)/net
 	$(MAKE) -C tb/bridge run BUILD=$(UNIT_BUILD)/bridge
 	$(MAKE) -C tb/posted run BUILD=$(UNIT_BUILD)/posted
-	$(MAKE) -C tb/capture run planted shared shared-planted arm-early cke-reset cke-reset-planted reset-phases reset-phases-planted prefetch prefetch-planted \
+	$(MAKE) -C tb/capture run planted shared shared-planted arm-early cke-reset cke-reset-planted reset-phases reset-phases-planted prefetch prefetch-planted served-planted \
 	  BUILD=$(UNIT_BUILD)/capture
 	$(MAKE) -C tb/encoder run fault BUILD=$(UNIT_BUILD)/encoder
 	$(MAKE) -C tb/output run planted BUILD=$(UNIT_BUILD)/output

@@ -10,7 +10,7 @@ SOURCES := $(RTL)/lunette_pkg.sv $(RTL)/reset_sync.sv \
   $(RTL)/capture_readout.sv $(RTL)/sdram_ctrl.sv $(RTL)/capture_core.sv $(RTL)/capture_pins.sv $(RTL)/capture.sv \
   ../models/ODDRX1F.sv ../models/IDDRX1F.sv ../models/BB.sv ../models/PDPW16KD.sv sdram_unit_model.sv tb_capture.sv
 
-.PHONY: all build run planted shared shared-planted arm-early cke-reset cke-reset-planted reset-phases reset-phases-planted clean prefetch prefetch-planted
+.PHONY: all build run planted shared shared-planted arm-early cke-reset cke-reset-planted reset-phases reset-phases-planted clean prefetch prefetch-planted served-planted
 all: run
 
 build:
@@ -65,6 +65,27 @@ arm-early cke-reset reset-phases:
 	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_capture_$(subst -,_,$@) -Mdir $(BUILD)/$@ -o Vtb $(DIRECTED_SOURCES) tb_capture_$(subst -,_,$@).sv
 	$(BUILD)/$@/Vtb
+
+# A ring that serves every cycle in which it sees valid, without the served
+# flag, answers an access again while the response is still on its way
+# through the transport registers, and the response count must see it.
+PLANTED_SERVED := $(BUILD)/served_planted
+
+served-planted:
+	mkdir -p $(PLANTED_SERVED)
+	sed 's/ && !served;/;/' $(RTL)/capture_ring.sv > $(PLANTED_SERVED)/capture_ring.sv
+	! cmp -s $(RTL)/capture_ring.sv $(PLANTED_SERVED)/capture_ring.sv
+	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_capture -GREFRESH_INTERVAL=$(REFRESH_INTERVAL) -Mdir $(PLANTED_SERVED) -o Vtb \
+	  $(patsubst $(RTL)/capture_ring.sv,$(PLANTED_SERVED)/capture_ring.sv,$(SOURCES))
+	@if $(PLANTED_SERVED)/Vtb > $(PLANTED_SERVED)/run.log 2>&1; then \
+	  echo "FAIL planted second service of an access not caught"; exit 1; \
+	elif grep -q "^FAIL one response per register access" $(PLANTED_SERVED)/run.log; then \
+	  grep -m 1 "one response per register access" $(PLANTED_SERVED)/run.log; \
+	  echo "PASS planted second service of an access caught"; \
+	else \
+	  tail -5 $(PLANTED_SERVED)/run.log; echo "FAIL planted second service of an access not caught, the run failed for another reason"; exit 1; \
+	fi
 
 # Without the hold after a PRECHARGE or AUTO REFRESH, CKE falls inside tRP or
 # tRFC again, and the directed test must see it.

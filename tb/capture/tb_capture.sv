@@ -169,16 +169,25 @@ module tb_capture;
     end
   endtask
 
-  // register access in clk_mem
+  // Register access in clk_mem. Like the region 4 crossing, valid stays up
+  // for the cycle after the response, and every response must belong to an
+  // access of its own.
+  int accesses = 0;
+  int responses = 0;
+
+  always @(posedge clk_mem) if (reg_rsp.ready) responses++;
+
   task automatic access(bit write, logic [19:0] address, logic [31:0] wdata,
                         output logic [31:0] rdata, output bit error);
     @(posedge clk_mem); #1;
     reg_req = '{valid: 1'b1, write: write, addr: address, wdata: wdata};
+    accesses++;
     do begin
       @(posedge clk_mem); #1;
     end while (!reg_rsp.ready);
     rdata = reg_rsp.rdata;
     error = reg_rsp.error;
+    @(posedge clk_mem); #1;
     reg_req = '0;
   endtask
 
@@ -523,6 +532,8 @@ module tb_capture;
                                      violations, refreshes, writes, reads));
     check(masked <= 7, $sformatf("%0d write words masked, all in the reset straight after a WRITE", masked));
     check(contention == 0, "no data bus contention");
+    check(responses == accesses, $sformatf("one response per register access: %0d accesses, %0d responses",
+                                           accesses, responses));
     $display("%s: %0d checks, %0d failed", failures == 0 ? "PASS" : "FAIL", checks, failures);
     if (failures != 0) $fatal(1, "capture unit test failed");
     $finish;
