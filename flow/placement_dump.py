@@ -28,3 +28,28 @@ with open(path, "w") as handle:
     for (x, y, unit), count in sorted(counts.items()):
         handle.write(f"{x}\t{y}\t{unit}\t{count}\n")
 print(f"placement: {sum(counts.values())} cells by unit in {path}")
+
+# Centroid of each instance up to three levels deep (u_capture.u_core.u_ring),
+# so that a report can say where the parts of a unit lie, not only the unit.
+parts = collections.defaultdict(lambda: [0, 0, 0])
+for item in ctx.cells:
+    cell = item.second
+    if cell.bel is None:
+        continue
+    loc = ctx.getBelLocation(cell.bel)
+    names = []
+    for name in item.first.split(".")[:3]:
+        if not name.startswith("u_"):
+            break
+        names.append(name)
+    part = parts[".".join(names) or "top"]
+    part[0] += loc.x
+    part[1] += loc.y
+    part[2] += 1
+
+path = os.path.join(os.environ.get("PLACEMENT_DIR", "."), "parts.tsv")
+with open(path, "w") as handle:
+    handle.write("part\tcells\tx\ty\n")
+    for name, (x, y, count) in sorted(parts.items()):
+        handle.write(f"{name}\t{count}\t{x / count:.1f}\t{y / count:.1f}\n")
+print(f"placement: centroids of {len(parts)} instances in {path}")
