@@ -261,7 +261,7 @@ selected by ``addr[23:20]``. The only master is the bridge.
      - capture
      - clk_mem
      - request and acknowledge toggles
-     - once the posted queue is empty, up to 11 clk_sys cycles (88 ns)
+     - once the posted queue is empty, up to 16 clk_sys cycles (128 ns)
    * - 5 to 15
      - not mapped
      - clk_sys
@@ -292,11 +292,14 @@ fence, starting from 0.
 
 Accesses to region 4 cross into clk_mem with a request and acknowledge toggle
 pair. The crossing takes one clk_sys cycle to start, two clk_mem synchronizer
-flops, two clk_mem cycles in the capture registers (the copied offset is
-decoded before the access), one to toggle the acknowledge, and two clk_sys
-synchronizer flops and the response register. That is 82 ns, or the bound
-in the table in whole clk_sys cycles. This figure is derived from the RTL, not
-measured.
+flops, two clk_mem transport registers on the way to the capture registers,
+two clk_mem cycles in the capture registers (the copied offset is decoded
+before the access), two transport registers on the way back, one cycle to
+toggle the acknowledge, and two clk_sys synchronizer flops and the response
+register. That is 122 ns, or the bound in the table in whole clk_sys cycles.
+The transport registers hold no logic; they let the capture registers sit by
+the SDRAM pins, at the other edge of the die from the crossing's clk_sys
+side. This figure is derived from the RTL, not measured.
 
 An access ends with ``error`` and no effect when:
 
