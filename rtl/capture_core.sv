@@ -100,6 +100,12 @@ module capture_core #(
   logic [31:0] word;
   logic        word_ready;
 
+  // transport to the readout FIFO, below
+  logic [1:0]       readout_write_near;
+  logic [1:0][31:0] readout_data_near;
+  logic             room_far;
+  logic             read_room;
+
   capture_readout u_readout (
     .clk_sys, .rst_sys(rst_sys_side),
     .request_valid(readout_req_valid), .request_packet(readout_req_packet),
@@ -122,7 +128,7 @@ module capture_core #(
 
   /* verilator lint_off PINCONNECTEMPTY */
   capture_fifo #(.WIDTH(32), .ADDR_BITS(9), .BLOCK_RAM(1'b1)) u_readout_fifo (
-    .clk_write(clk_mem), .rst_write(rst_mem), .write(readout_write), .write_data(readout_data),
+    .clk_write(clk_mem), .rst_write(rst_mem), .write(readout_write_near[1]), .write_data(readout_data_near[1]),
     .write_ready(), .write_free(readout_free), .write_peer_up(),
     .clk_read(clk_sys), .rst_read(rst_sys_side), .read(readout_fifo_read), .read_data(readout_fifo_data),
     .read_valid(readout_fifo_valid), .read_peer_up(readout_peer_up), .read_link_reset()
@@ -131,12 +137,34 @@ module capture_core #(
 
   // The room flag is a cycle old. With bursts 8 cycles apart at most two are
   // in flight (8 words) when the next is issued, so 16 words still cover it.
-  logic read_room;
-
+  // The readout FIFO's block RAM sits by the RGMII pins and the controller by
+  // the SDRAM pins, so the words pass two clk_mem transport registers to the
+  // FIFO, and the room flag two back. An abort empties the transport, so no
+  // word of an abandoned packet reaches the FIFO after its reset. Words that
+  // the room flag does not yet count: up to three bursts of four issued in
+  // the 18 cycles from issue to the flag (read latency, eight beats, the
+  // transport and the two room registers), and the burst that the flag lets
+  // go, 16 in all, so the flag asks for 24.
   always_ff @(posedge clk_mem or posedge rst_mem) begin
-    if (rst_mem) read_room <= 1'b0;
-    else         read_room <= readout_free >= 10'd16;
+    if (rst_mem) begin
+      readout_write_near <= '0;
+      room_far           <= 1'b0;
+      read_room          <= 1'b0;
+    end else begin
+      readout_write_near <= read_abort ? 2'b00 : {readout_write_near[0], readout_write};
+      room_far           <= readout_free >= 10'd24;
+      read_room          <= room_far;
+    end
   end
+
+  always_ff @(posedge clk_mem) readout_data_near <= {readout_data_near[0], readout_data};
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_mem) begin
+    if (readout_write_near[1] && readout_free == '0)
+      $error("capture_core: readout word arrived with the readout FIFO full");
+  end
+`endif
 
   // controller
   sdram_ctrl #(.REFRESH_INTERVAL(REFRESH_INTERVAL), .INIT_CYCLES(INIT_CYCLES)) u_ctrl (

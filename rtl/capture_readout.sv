@@ -39,6 +39,7 @@ module capture_readout (
   logic [8:0] words_left;
   logic       mem_ready;
   logic [1:0] mem_ready_sync;
+  logic [14:0] held_packet;
 
   // Both flags that the bridge sees leave flip-flops, because the bridge
   // and this side can sit on opposite edges of the die. available rises a
@@ -57,7 +58,7 @@ module capture_readout (
     if (sys_link_rst) begin
       mem_ready_sync <= '0;
       request_toggle <= 1'b0;
-      read_packet    <= '0;
+      held_packet    <= '0;
       busy           <= 1'b0;
       words_left     <= '0;
       available      <= 1'b0;
@@ -67,7 +68,7 @@ module capture_readout (
       available      <= mem_ready_sync[1] && fifo_peer_up;
       request_ready  <= mem_ready_sync[1] && fifo_peer_up && (busy ? finish : !take);
       if (take) begin
-        read_packet    <= request_packet;
+        held_packet    <= request_packet;
         request_toggle <= !request_toggle;
         busy           <= 1'b1;
         words_left     <= 9'd256;
@@ -78,10 +79,20 @@ module capture_readout (
     end
   end
 
-  // clk_mem side, the packet number has settled long before the toggle is seen
-  logic [2:0] request_sync;
+  // clk_mem side. The controller sits by the SDRAM pins, at the other edge
+  // of the die from this side's clk_sys registers, so the packet number
+  // passes two clk_mem transport registers on its way, and the toggle two
+  // more flops than its synchronizer needs. The number settles a clk_mem
+  // period before the toggle is first sampled, so the second transport
+  // register holds it two cycles before the start that the controller
+  // takes it with.
+  logic [4:0]       request_sync;
+  logic [1:0][14:0] packet_near;
 
-  assign read_start = request_sync[2] != request_sync[1];
+  assign read_start  = request_sync[4] != request_sync[3];
+  assign read_packet = packet_near[1];
+
+  always_ff @(posedge clk_mem) packet_near <= {packet_near[0], held_packet};
 
   always_ff @(posedge clk_mem or posedge mem_link_rst) begin
     if (mem_link_rst) begin
@@ -89,7 +100,7 @@ module capture_readout (
       mem_ready    <= 1'b0;
       read_abort   <= 1'b1;
     end else begin
-      request_sync <= {request_sync[1:0], request_toggle};
+      request_sync <= {request_sync[3:0], request_toggle};
       mem_ready    <= initialized;
       read_abort   <= 1'b0;
     end
