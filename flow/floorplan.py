@@ -111,6 +111,7 @@ def tile_centre(tile):
 # The DAC links and encoder lines sit in the bottom right corner of the die
 # (column, row), from the package balls of the LPF.
 DAC_PINS = (118, 90)
+SDRAM_PINS = (126, 30)
 
 # Tile 1's logic settles below its lanes, between the lowest lane band and
 # the bottom edge, where the worst clk_sol paths of seeds that anchored its
@@ -124,6 +125,7 @@ anchors = [
     ("u_net.", (0, 40)),
     ("u_bridge.", (0, 40)),
     ("u_capture.u_core.u_readout_fifo.", (0, 40)),
+    ("u_capture.u_core.u_code_fifo.", SDRAM_PINS),
     ("u_tile0.", tile_centre(0)),
     ("u_tile1.", TILE1_LOGIC),
 ]

@@ -31,7 +31,7 @@ module capture_core #(
   output logic                  readout_available
 );
 
-  // code FIFO, four steps, and the buffer beside the ring
+  // code FIFO, four steps in a block RAM, and the buffer beside the ring
   logic        code_write;
   logic [19:0] code_write_data;
   logic        code_write_ready;
@@ -51,7 +51,7 @@ module capture_core #(
   );
 
   /* verilator lint_off PINCONNECTEMPTY */
-  capture_fifo #(.WIDTH(20), .ADDR_BITS(6)) u_code_fifo (
+  capture_fifo #(.WIDTH(20), .ADDR_BITS(6), .BLOCK_RAM(1'b1)) u_code_fifo (
     .clk_write(clk_sol), .rst_write(rst_sol), .write(code_write), .write_data(code_write_data),
     .write_ready(code_write_ready), .write_free(code_free), .write_peer_up(),
     .clk_read(clk_mem), .rst_read(rst_mem), .read(fifo_read), .read_data(fifo_data),

@@ -176,13 +176,28 @@ module capture_fifo #(
     // cycle. A word is counted three read cycles after its write and is
     // never written again before it is fetched, so a fetch never meets a
     // write of its word.
+    // The 36-bit port holds four 8-bit lanes, so a word of up to 32 bits
+    // takes one EBR, and a FIFO of up to 512 words takes its low addresses.
     logic [1:0]  flight;
     logic        write_enable;
+    logic [31:0] write_padded;
     logic [35:0] write_word;
-    // the ninth bit of every lane is left unread
+    logic [8:0]  write_address;
+    logic [8:0]  fetch_address;
+    // the ninth bit of every lane, and the lanes above WIDTH, are left unread
     /* verilator lint_off UNUSEDSIGNAL */
     logic [35:0] read_word;
+    logic [31:0] fetch_word;
     /* verilator lint_on UNUSEDSIGNAL */
+
+    if (WIDTH > 32 || ADDR_BITS > 9) begin : g_too_large
+      $error("capture_fifo: the block RAM form holds at most 512 words of 32 bits");
+    end
+
+    assign write_padded  = 32'(write_data);
+    assign write_address = 9'(write_bin[ADDR_BITS-1:0]);
+    assign fetch_address = 9'(fetch_bin[ADDR_BITS-1:0]);
+    assign fetch_data    = fetch_word[WIDTH-1:0];
 
     always_ff @(posedge clk_read or posedge read_link_rst) begin
       if (read_link_rst) flight <= '0;
@@ -193,8 +208,8 @@ module capture_fifo #(
     assign write_enable = write && write_ready;
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-      assign write_word[9 * lane +: 9] = {1'b0, write_data[8 * lane +: 8]};
-      assign fetch_data[8 * lane +: 8] = read_word[9 * lane +: 8];
+      assign write_word[9 * lane +: 9] = {1'b0, write_padded[8 * lane +: 8]};
+      assign fetch_word[8 * lane +: 8] = read_word[9 * lane +: 8];
     end
 
     // the 36-bit ports take their word address on ADW8 to ADW0 and ADR13 to ADR5
@@ -204,9 +219,9 @@ module capture_fifo #(
     ) u_ebr (
       .CLKW(clk_write), .CEW(1'b1), .CSW0(1'b0), .CSW1(1'b0), .CSW2(1'b0),
       .BE0(write_enable), .BE1(write_enable), .BE2(write_enable), .BE3(write_enable),
-      .ADW0(write_bin[0]), .ADW1(write_bin[1]), .ADW2(write_bin[2]), .ADW3(write_bin[3]),
-      .ADW4(write_bin[4]), .ADW5(write_bin[5]), .ADW6(write_bin[6]), .ADW7(write_bin[7]),
-      .ADW8(write_bin[8]),
+      .ADW0(write_address[0]), .ADW1(write_address[1]), .ADW2(write_address[2]), .ADW3(write_address[3]),
+      .ADW4(write_address[4]), .ADW5(write_address[5]), .ADW6(write_address[6]), .ADW7(write_address[7]),
+      .ADW8(write_address[8]),
       .DI0(write_word[0]), .DI1(write_word[1]), .DI2(write_word[2]), .DI3(write_word[3]),
       .DI4(write_word[4]), .DI5(write_word[5]), .DI6(write_word[6]), .DI7(write_word[7]),
       .DI8(write_word[8]), .DI9(write_word[9]), .DI10(write_word[10]), .DI11(write_word[11]),
@@ -217,9 +232,9 @@ module capture_fifo #(
       .DI28(write_word[28]), .DI29(write_word[29]), .DI30(write_word[30]), .DI31(write_word[31]),
       .DI32(write_word[32]), .DI33(write_word[33]), .DI34(write_word[34]), .DI35(write_word[35]),
       .CLKR(clk_read), .CER(1'b1), .OCER(1'b1), .RST(1'b0), .CSR0(1'b0), .CSR1(1'b0), .CSR2(1'b0),
-      .ADR0(1'b0), .ADR1(1'b0), .ADR2(1'b0), .ADR3(1'b0), .ADR4(1'b0), .ADR5(fetch_bin[0]),
-      .ADR6(fetch_bin[1]), .ADR7(fetch_bin[2]), .ADR8(fetch_bin[3]), .ADR9(fetch_bin[4]),
-      .ADR10(fetch_bin[5]), .ADR11(fetch_bin[6]), .ADR12(fetch_bin[7]), .ADR13(fetch_bin[8]),
+      .ADR0(1'b0), .ADR1(1'b0), .ADR2(1'b0), .ADR3(1'b0), .ADR4(1'b0), .ADR5(fetch_address[0]),
+      .ADR6(fetch_address[1]), .ADR7(fetch_address[2]), .ADR8(fetch_address[3]), .ADR9(fetch_address[4]),
+      .ADR10(fetch_address[5]), .ADR11(fetch_address[6]), .ADR12(fetch_address[7]), .ADR13(fetch_address[8]),
       .DO0(read_word[0]), .DO1(read_word[1]), .DO2(read_word[2]), .DO3(read_word[3]),
       .DO4(read_word[4]), .DO5(read_word[5]), .DO6(read_word[6]), .DO7(read_word[7]),
       .DO8(read_word[8]), .DO9(read_word[9]), .DO10(read_word[10]), .DO11(read_word[11]),
