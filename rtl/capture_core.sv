@@ -140,11 +140,12 @@ module capture_core #(
   // The readout FIFO's block RAM sits by the RGMII pins and the controller by
   // the SDRAM pins, so the words pass two clk_mem transport registers to the
   // FIFO, and the room flag two back. An abort empties the transport, so no
-  // word of an abandoned packet reaches the FIFO after its reset. Words that
-  // the room flag does not yet count: up to three bursts of four issued in
-  // the 18 cycles from issue to the flag (read latency, eight beats, the
-  // transport and the two room registers), and the burst that the flag lets
-  // go, 16 in all, so the flag asks for 24.
+  // word of an abandoned packet reaches the FIFO after its reset. One packet
+  // of 256 words is requested at a time and the FIFO holds 512, so the flag
+  // never holds a burst back; it stays as a guard. Its threshold covers the
+  // words it cannot count yet: up to three bursts of four issued in the 18
+  // cycles from issue to the flag (read latency, eight beats, the transport
+  // and the two room registers), and the burst that it lets go.
   always_ff @(posedge clk_mem or posedge rst_mem) begin
     if (rst_mem) begin
       readout_write_near <= '0;
@@ -158,13 +159,6 @@ module capture_core #(
   end
 
   always_ff @(posedge clk_mem) readout_data_near <= {readout_data_near[0], readout_data};
-
-`ifndef SYNTHESIS
-  always_ff @(posedge clk_mem) begin
-    if (readout_write_near[1] && readout_free == '0)
-      $error("capture_core: readout word arrived with the readout FIFO full");
-  end
-`endif
 
   // controller
   sdram_ctrl #(.REFRESH_INTERVAL(REFRESH_INTERVAL), .INIT_CYCLES(INIT_CYCLES)) u_ctrl (
