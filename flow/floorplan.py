@@ -171,3 +171,25 @@ for prefix, (target_x, target_y), expected in MULTIPLIER_GROUPS:
         x, y, bel = free_multipliers.pop(0)
         ctx.cells[cell].setAttr("BEL", bel)
         print(f"floorplan {cell}: multiplier at x {x}, y {y}")
+
+
+# Capture by the SDRAM pins
+#
+# The capture ring, the SDRAM controller and the code buffer are kept in a
+# region by the SDRAM pins on the right edge. Without it they settled left of
+# the centre, beside the region 4 crossing, even with the code FIFO's block
+# RAM by the pins and transport registers on every link to the left side. The
+# transport registers themselves stay free, so that they can spread over the
+# distance.
+CAPTURE_REGION = (88, 4, 125, 56)
+ctx.createRectangularRegion("capture_right", *CAPTURE_REGION)
+capture_part = re.compile(r"^u_capture\.u_core\.(u_ring|u_ctrl|u_code_buffer)\.")
+transport = re.compile(r"near_|far_response")
+constrained = []
+for item in ctx.cells:
+    if capture_part.match(item.first) and not transport.search(item.first):
+        constrained.append(item.first)
+for cell in constrained:
+    ctx.constrainCellToRegion(cell, "capture_right")
+print(f"floorplan: {len(constrained)} capture cells in columns {CAPTURE_REGION[0]} to {CAPTURE_REGION[2]}, "
+      f"rows {CAPTURE_REGION[1]} to {CAPTURE_REGION[3]}")
