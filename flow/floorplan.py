@@ -72,22 +72,22 @@ print(f"floorplan: {locked} blocks locked")
 #
 # The block RAMs of the network stack, the bridge and the capture readout
 # FIFO (whose read port is on clk_sys and feeds the bridge) go to the free RAM
-# sites nearest the RGMII pins on the left edge. Each tile's own RAMs (its
-# register, map and live-value memories) go to the free sites nearest the
-# centre of its lane blocks, tile 1's to the bottom row below them. The
-# analytical placer then pulls the logic of each unit towards its RAMs. Left
-# free, the tile RAMs landed up to 50 rows from their logic. Placed by the
-# SDRAM pins, the capture FIFOs took the controller and the readout with them
-# but not the ring's register side, which the region 4 crossing holds by the
-# system registers, and on some seeds the clk_sys readout handshake or the
-# clk_mem path from the ring into the code buffer then crossed the die
-# (runs/pnr, the capture trials of release 2.0).
+# sites nearest the RGMII pins on the left edge, and the capture code FIFO's
+# to those nearest the middle of the SDRAM pins on the right edge. Each
+# tile's own RAMs (its register, map and live-value memories) go to the free
+# sites nearest the centre of its lane blocks, tile 1's to the bottom row
+# below them. The analytical placer then pulls the logic of each unit
+# towards its RAMs. Left free, the tile RAMs landed up to 50 rows from their
+# logic. The code FIFO by the SDRAM pins did not take the capture ring and
+# the controller with it: they settled left of the centre, by the region 4
+# crossing, until a region kept them by the pins (the end of this script).
 #
-# Region constraints would say the first of these directly, but the strict
-# legaliser of nextpnr 0.11 looks for a site around the solver's position of
-# a cell and only clamps that window to the region, so a cell solved far
-# outside its region is tried thousands of times before the window reaches
-# it, and 10,000 such cells did not place.
+# Region constraints for whole units are not used: the strict legaliser of
+# nextpnr 0.11 looks for a site around the solver's position of a cell and
+# only clamps that window to the region, so a cell solved far outside its
+# region is tried thousands of times before the window reaches it, and
+# 10,000 such cells did not place. The 1,394 cells of the capture region
+# place in the same time as without it.
 taken = set()
 unit_rams = []
 for item in ctx.cells:
@@ -108,8 +108,9 @@ def tile_centre(tile):
     return (sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots))
 
 
-# The DAC links and encoder lines sit in the bottom right corner of the die
-# (column, row), from the package balls of the LPF.
+# Pin groups by position on the die (column, row), from the package balls
+# of the LPF: the SDRAM pins span rows 17 to 47 of the right edge, and the DAC
+# links and encoder lines sit in the bottom right corner.
 DAC_PINS = (118, 90)
 SDRAM_PINS = (126, 30)
 
@@ -175,12 +176,13 @@ for prefix, (target_x, target_y), expected in MULTIPLIER_GROUPS:
 
 # Capture by the SDRAM pins
 #
-# The capture ring, the SDRAM controller and the code buffer are kept in a
-# region by the SDRAM pins on the right edge. Without it they settled left of
-# the centre, beside the region 4 crossing, even with the code FIFO's block
-# RAM by the pins and transport registers on every link to the left side. The
-# transport registers themselves stay free, so that they can spread over the
-# distance.
+# The capture ring with its trigger and registers, the SDRAM controller and
+# the code buffer are kept in a region by the SDRAM pins on the right edge.
+# Without it they settled left of the centre, beside the region 4 crossing,
+# even with the code FIFO's block RAM by the pins and transport registers on
+# every link to the left side (runs/pnr, the capture rounds of release 2.0).
+# The transport registers themselves stay free, so that they spread over the
+# distance. The readout's clk_sys side stays by the bridge with its FIFO.
 CAPTURE_REGION = (88, 4, 125, 56)
 ctx.createRectangularRegion("capture_right", *CAPTURE_REGION)
 capture_part = re.compile(r"^u_capture\.u_core\.(u_ring|u_ctrl|u_code_buffer)\.")
