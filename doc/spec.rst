@@ -1297,19 +1297,24 @@ the refresh timer expires during it. The burst runs for 8 cycles, the row is
 closed (3 cycles), the refresh takes 7, and the step write starts 18 cycles
 late. The last word of a step is counted in clk_mem 4 cycles after it was
 queued (two synchronizer stages, the Gray decode register and one cycle of
-slack) and fetched into the FIFO's read queue in the next cycle, the step
+slack) and fetched into the FIFO's read queue two cycles later, through the block
+RAM's output register, the step
 request is a register (1 cycle), and the write takes its last word 18 cycles
 after its ACTIVE. The words then pass the ring's buffer (below), which adds
-4 cycles, so a step has left the code FIFO at most 46 clk_mem cycles
-(0.46 µs) after its last word was queued. Steps arrive 1 µs apart, so two steps of FIFO would
-do. The code FIFO holds four steps (64 words of 20 bits), which fits one
-64-deep distributed RAM. A wider word would make synthesis take a block RAM,
-which is why the lost count has only three bits.
+4 cycles, so a step has left the code FIFO at most 47 clk_mem cycles
+(0.47 µs) after its last word was queued. Steps arrive 1 µs apart, so two steps of FIFO would
+do. The code FIFO holds four steps (64 words of 20 bits) in a block RAM of
+its own, in the 512x36 shape with 64 words used, which the floorplan places
+by the SDRAM pins. The lost count has only three bits because the FIFO was
+first a 64-deep distributed RAM, where a wider word cost more LUTs.
 
-The code FIFO's distributed RAM is placed by the output unit that writes it,
-and the ring and the controller between the readout FIFO, whose RAM sits by
-the RGMII pins, and the SDRAM pins, up to 50 columns from the code FIFO. The
-ring compares the fill and takes words in the cycle it decides, so it reads
+The code FIFO's block RAM, the ring, the controller and the ring's buffer
+are placed by the SDRAM pins on the right edge, and the readout FIFO's block
+RAM by the RGMII pins on the left, by the bridge that reads it (section
+Floorplan). The links between the two sides pass clk_mem transport
+registers with no logic: two each way for the region 4 request and
+response, two for the readout words, the packet number and the room flag.
+The ring compares the fill and takes words in the cycle it decides, so it reads
 a 32-word buffer of its own (``capture_prefetch``) rather than the code
 FIFO. Words reach the buffer through a register at each end,
 and its room flag goes back through two registers, so no path between the
@@ -1321,12 +1326,16 @@ in the cycle of its write. The code FIFO's read-side link reset empties the
 buffer too, so a reset of either side never leaves part of a step ahead of
 whole ones.
 
-The readout FIFO never overflows, because a read burst is issued only while
-the FIFO has room for 16 words (32 bits each) and at most two bursts (8
-words) are in flight. It needs at least 16 words, plus under 2 words to keep
-a 32 MB/s consumer going through the 40-cycle hold described above. It is
-512 words, because that is one block RAM in its 512x36 shape, and it then
-holds two whole packets.
+The readout FIFO never overflows, because the clk_sys side requests one
+packet of 256 words at a time and the FIFO holds 512. A read burst is also
+issued only while the FIFO has room for 24 words (32 bits each), which
+covers the words that the room flag cannot count yet: up to three bursts of
+four issued in the 18 cycles from issue to the flag (read latency, eight
+beats, the two transport registers and the two room registers) and the
+burst that the flag lets go. The FIFO needs at least 16 words, plus under 2
+words to keep a 32 MB/s consumer going through the 40-cycle hold described
+above. It is 512 words, because that is one block RAM in its 512x36 shape,
+and it then holds two whole packets.
 
 A step that arrives while the code FIFO has no room for all 16 words, or
 while its far side is in reset, is lost whole, and a step that arrives while
@@ -1383,20 +1392,13 @@ can be metastable but are never used. Note that the flow checks one bound
 per pair of clocks, and the pair clk_sys to clk_mem stays at 8 ns because of
 the readout FIFO's Gray pointers and the packet number.
 
-In the other capture crossings the data leaves a register of the source
-clock and reaches a register of the destination clock directly, or crosses
-inside a block RAM with a port on each clock (the readout FIFO's words). The
-exception is the code FIFO. Its words are read through the read multiplexer of
-its distributed RAM, so the path from the clk_sol write to the clk_mem read
-register passes through that LUT logic. A word is counted on the read side
-only three clk_mem cycles after its write, so the register that takes it has
-had at least two clk_mem periods. We checked this once in the
-synthesized netlist, with a script that is not part of the flow, by tracing
-the data input of every capture flip-flop back through LUTs to the registers
-that feed it. The only paths from another clock that pass through LUTs are
-the code FIFO's reads (one or two LUT levels after the distributed RAM), and
-the request copies in ``capture_ring`` take the ``bus_crossing`` registers
-with no LUT between.
+In the capture crossings the data leaves a register of the source clock and
+reaches a register of the destination clock directly, or crosses inside a
+block RAM with a port on each clock (the code FIFO's and the readout FIFO's
+words). The region 4 request reaches the ring's first transport registers
+from the ``bus_crossing`` registers, and the readout packet number the
+readout's clk_mem transport registers from its clk_sys register, with no
+LUT between (``make cdc-check``).
 
 SDRAM device timing
 ~~~~~~~~~~~~~~~~~~~

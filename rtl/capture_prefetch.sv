@@ -1,8 +1,9 @@
 // Buffer of code words beside the capture ring. The ring compares the fill
 // and takes words in the same cycle that it decides, so it reads this
-// buffer rather than the clock-crossing code FIFO, which sits by its clk_sol
-// writer. Words come over through a register at each end and the room flag
-// goes back through two, so no path between the two places holds logic.
+// buffer rather than the clock-crossing code FIFO, whose block RAM may sit
+// apart from the ring. Words come over through a register at each end and
+// the room flag goes back through two, so no path between the two places
+// holds logic.
 module capture_prefetch #(
   parameter int WIDTH      = 20,
   parameter int ROOM_LIMIT = 24
