@@ -4,7 +4,32 @@ Each case in `tests/cases` is run for 100,000 steps on the bit-exact C++ model a
 
 At the release we also ran every case on the Python pair (`tools/lunette/bitexact.py` built on `tools/lane_ref.py`, and `tools/lunette/simulate.py`). The Python model agreed with the C++ model in every bit of every compared row and step (7,800,000 row results over the 14 cases), the models and both references selected the same topology in every step, and their worst errors agree to four digits, so only one figure is given.
 
-## Release 2.0 run, commit 7671459
+## Release 2.0 run, commit e889c86
+
+`make accuracy`, one stage of the release 2.0 run at e889c86 (`runs/release`),
+ran the 21 compiled cases for 100,000 steps in 115 s and ended with exit 0.
+Every case passed except the five listed misses, and the worst state of
+every case, its figure and the step at which it occurs equal those of the
+run at 7671459 to the four digits printed. The count files that the run writes for
+`all_topologies`, `buck`, `buck_dcm` and `buck_load_step` are identical to
+those of 7671459. This is as expected, because e889c86 changes the capture
+unit, its benches and the floorplan, and not the model, the compiler or the
+cases.
+
+| Case | Worst state | Worst error / full scale | Verdict |
+|---|---|---|---|
+| buck | i_L | 3.09e-07 | pass |
+| inverter_rl | i_c | 6.45e-07 | pass |
+| back_to_back | i_gc | 1.58e-06 | pass |
+| lcl_drive | i_tc | 8.53e-06 | pass |
+| grown_tile_link_sums | i_u1 | 6.85e-05 | pass |
+| ladder | v_0 | 7.00e-04 | listed miss |
+| full_tile_link | i_u1 | 1.16e-04 | listed miss |
+| grown_tile_link | i_u2 | 1.05e-04 | listed miss |
+| link_bled_no_feedback | v_dc | 1.84e-03 | listed miss |
+| link_charging_no_feedback | v_dc | 9.84e-04 | listed miss |
+
+## Earlier release 2.0 run, commit 7671459
 
 `make accuracy`, one stage of the release 2.0 run at 7671459 (`runs/release`),
 ran the same 21 compiled cases with the same model for 100,000 steps in

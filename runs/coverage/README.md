@@ -19,7 +19,34 @@ the line. The report fails below 90 % of the counted lines, when a run's
 exit status is not 0, and when its input is missing, unparsed or stale (a
 point past the end of its file, or a waiver that matches nothing).
 
-## Release 2.0 run, commit 7671459
+## Release 2.0 run, commit e889c86
+
+The `coverage` stage of the release 2.0 run at e889c86 (`runs/release`)
+built the coverage binary, ran the short scenarios (1,163 passed, 0 failed)
+and the long ones (`--scale 10`, 1,257 passed, 0 failed), each with
+`--jobs 8`, and its report passed in 594 s: 3,622 of 3,697 counted lines,
+98.0 %, with 29 uncovered blocks and 14 waived lines. Against 7671459 only
+the capture files count differently, and every line they gained is covered.
+
+| File | Lines at 7671459 | Covered | Lines at e889c86 | Covered |
+|---|---|---|---|---|
+| capture_fifo.sv | 59 | 59 | 57 | 57 |
+| capture_ring.sv | 140 | 135 | 151 | 146 |
+| capture_readout.sv | 30 | 30 | 31 | 31 |
+| capture_core.sv | 3 | 3 | 10 | 10 |
+| total | 3,680 | 3,605 | 3,697 | 3,622 |
+
+The ring's transport registers and served flag add 11 lines, the transport
+and room flag registers of `capture_core.sv` 7, and the packet number's
+transport register in `capture_readout.sv` 1. Both FIFOs of the unit are
+now block RAMs, so no instance elaborates the distributed-RAM branch of
+`capture_fifo.sv` and its 2 lines leave the count. The uncovered blocks are
+those of 7671459, with the ring's two moved from lines 275-277 and 288-289
+to 317-319 and 330-331, and are listed below. The room flag's compare has no
+branch of its own, so line coverage cannot show whether the flag ever fell
+below its 24 words.
+
+## Earlier release 2.0 run, commit 7671459
 
 The `coverage` stage of the release 2.0 run at 7671459 (`runs/release`)
 built the coverage binary, ran the short scenarios (1,163 passed, 0 failed)
@@ -31,7 +58,7 @@ covered. The capture register access refused at once while the capture
 domain is in reset (`bus_crossing.sv`) is now reached by the scenarios,
 whose access timing moved with the system registers' change. We did not
 trace which access reaches it. The other uncovered blocks are those of
-6c601aa, two at new line numbers, and are listed below.
+6c601aa, two at new line numbers.
 
 ## Earlier release 2.0 run, commit 6c601aa
 
@@ -278,7 +305,7 @@ Every block below is real behaviour that no scenario drives, except the ring
 wrap, which only `capture_wrap` drives, the functions of the PHY manager,
 which are a limit of the measurement, and the spare state of the `TX_PHASE`
 stepper. None of them is waived. New scenarios for them have not been
-written. The list is that of the release 2.0 run at 7671459.
+written. The list is that of the release 2.0 run at e889c86.
 
 | File | Lines | Code | What would drive it |
 |---|---|---|---|
@@ -305,8 +332,8 @@ written. The list is that of the release 2.0 run at 7671459.
 | udp_bridge.sv | 788-789 | `if (job_bulk && !words_end) begin` | a bulk write that fails before its last word |
 | udp_bridge.sv | 799-801 | `if (operand_address[31:24] != 0) begin` | a pair whose address has a nonzero top byte |
 | udp_bridge.sv | 835-837 | `X_DRAIN_END: begin` | the closing fence after a drained job that executed writes |
-| capture_ring.sv | 275-277 | `if (position == 20'(RING_STEPS - 1)) begin` | the ring wrap, driven by `capture_wrap` only |
-| capture_ring.sv | 288-289 | `armed <= 1'b0;` | a trigger with POST_TRIGGER at 0 |
+| capture_ring.sv | 317-319 | `if (position == 20'(RING_STEPS - 1)) begin` | the ring wrap, driven by `capture_wrap` only |
+| capture_ring.sv | 330-331 | `armed <= 1'b0;` | a trigger with POST_TRIGGER at 0 |
 
 The blocks of the release 1.0 list that no longer appear (the clamp of
 `dac_scale.sv`, a 10 Mb/s partner, a frame dropped for lack of room, the

@@ -7,9 +7,27 @@ flow/lane_ooc.sh                     # TOP=lane_pair SEEDS="1 2 3" FREQ=100 OUT=
 TOP=lane flow/lane_ooc.sh
 ```
 
-The script fails when a seed gives no routed Fmax, misses the target or runs past 20 minutes. The figures below are from the lane RTL of the commit that adds `rtl/lane_pair.sv`.
+The script fails when a seed gives no routed Fmax, misses the target or runs past 20 minutes.
+
+## Release 2.0 run, commit e889c86
+
+The `ooc-lane` stage of the release 2.0 run at e889c86 (`runs/release`) ran `flow/lane_ooc.sh` with its defaults, the lane pair on seeds 1 to 3 at 100 MHz, in 48 s, and every seed meets 100 MHz. The lane files have not changed since e4e23bd, and the figures equal those of the grown tile below and of the release 2.0 run at 7671459.
+
+```
+seed 1: 119.27 MHz
+seed 2: 114.25 MHz
+seed 3: 119.22 MHz
+```
+
+| Top | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | LUT4 (CCU2C as two) | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| lane_pair | 119.27 | 114.25 | 119.22 | 2,796 | 2,331 | 8 | 8 |
+
+The lone lane (`TOP=lane`) is not part of the stage and was not run.
 
 ## Result
+
+The figures of this section are from the lane RTL of the commit that adds `rtl/lane_pair.sv`.
 
 Every seed meets 100 MHz for both tops.
 

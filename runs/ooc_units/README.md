@@ -11,7 +11,92 @@ results, and the lane pair has its own row. The network stack runs with our
 simulation models of the DDR cells, because out of context a DDR output cell
 has no pad to drive.
 
-## Release 2.0 run, commit 7671459
+## Release 2.0 run, commit e889c86
+
+The `ooc-units` stage of the release 2.0 run at e889c86 (`runs/release`)
+took 135 s, and every unit passes a third above its clock. Only the capture
+unit changed since 7671459. Every other unit gives the same figures and the
+same synthesis counts as there, and the smallest margin is still the UDP
+bridge's (169.18 MHz against 167, 1.3 %). The capture region of the
+floorplan is not used out of context (`flow/ooc.sh` gives nextpnr only the
+clocks), so the capture unit's row shows the RTL change alone.
+
+In e889c86 the capture ring takes its region 4 accesses through two clk_mem
+transport registers each way and marks each access served. The readout
+words, the room flag and the packet number pass two transport registers
+between the SDRAM controller and the readout side, and the code FIFO is a
+block RAM instead of distributed RAM. The unit has 254 flip-flops more,
+nearly all of them in the transport registers, 40 LUT4 fewer and a second
+EBR, and its TRELLIS_DPR16X4 cells go from 30 to 10.
+
+```
+Clock    Target MHz  Constraint MHz  Achieved MHz  Margin  Result
+clk_mem  133.00      133.01          150.08        +12.8%  PASS
+clk_sol  100.00      100.00          159.92        +59.9%  PASS
+clk_sys  167.00      167.00          230.36        +37.9%  PASS
+```
+
+On clk_sol the worst path at 7671459 started at the code FIFO's write
+pointer (`write_bin`, 7.68 ns, seven levels). It now runs from a register
+that nextpnr names after `codes_valid` through four LUTs of the code word
+(`code_write_data`) into the data input of the FIFO's EBR (6.25 ns, 1.84 ns
+of it the last route), so clk_sol rises from 130.29 to 159.92 MHz. clk_mem
+falls from 158.50 to 150.08 MHz and keeps 12.8 % over its 133 MHz. Its
+worst path starts at a controller register that nextpnr names after
+`u_ctrl.writing`, passes a LUT named after the ring's `write_request_next`
+and ends at the clock enable of an SDRAM address register (6.66 ns, six
+levels, 1.71 ns of logic). At 7671459 it ended in the `dq_out` register
+(6.31 ns, five levels). clk_sys goes from 208.77 to 230.36 MHz, and its
+worst path still starts at the readout FIFO's flight count (4.34 ns, against
+4.79 ns at 7671459). We did not trace why the clk_mem and clk_sys paths
+moved.
+
+| capture_core | 7671459 | e889c86 |
+|---|---|---|
+| clk_mem, MHz (target 133) | 158.50 | 150.08 |
+| clk_sol, MHz (target 100) | 130.29 | 159.92 |
+| clk_sys, MHz (target 167) | 208.77 | 230.36 |
+| LUT4 (CCU2C as two) | 1,879 | 1,839 |
+| Flip-flops | 1,364 | 1,618 |
+| EBR | 1 | 2 |
+| TRELLIS_DPR16X4 | 30 | 10 |
+
+Hold is not checked out of context (`--hold` is not given), and the four
+clock-domain pairs of the capture unit are reported without a bound
+(1.17 to 1.35 ns).
+
+| Unit | Clock | Target MHz | Achieved MHz | Result | LUT4 (CCU2C as two) | FF | EBR | MULT18 |
+|---|---|---|---|---|---|---|---|---|
+| lane_pair | clk | 100 | 121.34 | PASS | 2,853 | 2,331 | 8 | 8 |
+| tile | clk | 100 | 106.12 | PASS | 5,826 | 5,426 | 7 | 4 |
+| input_former | clk | 100 | 116.35 | PASS | 876 | 620 | 2 | 4 |
+| switch_groups | clk | 100 | 158.68 | PASS | 669 | 119 | 0 | 0 |
+| output_unit | clk_sol | 100 | 134.14 | PASS | 2,443 | 2,870 | 0 | 2 |
+|  | clk_dac | 67 | 136.78 | PASS | | | | |
+| encoder | clk | 100 | 138.52 | PASS | 834 | 281 | 0 | 0 |
+| dac_link | clk | 67 | 165.67 | PASS | 194 | 146 | 0 | 0 |
+| step_counter | clk | 100 | 268.74 | PASS | 31 | 15 | 0 | 0 |
+| step_follower | clk | 167 | 234.80 | PASS | 32 | 15 | 0 | 0 |
+| gate_sampler | clk | 167 | 231.64 | PASS | 577 | 601 | 0 | 0 |
+| safety | clk_sol | 100 | 300.30 | PASS | 43 | 61 | 0 | 0 |
+|  | clk_sys | 167 | 461.89 | PASS | | | | |
+| system_regs | clk | 167 | 242.42 | PASS | 579 | 156 | 0 | 0 |
+| bus_crossing | clk_src | 167 | 306.94 | PASS | 84 | 139 | 0 | 0 |
+|  | clk_dst | 100 | 325.10 | PASS | | | | |
+| commit_crossing | clk_sys | 167 | 478.93 | PASS | 13 | 19 | 0 | 0 |
+|  | clk_sol | 100 | 729.93 | PASS | | | | |
+| phy_clock_monitor | clk_rx | 167 | 654.02 | PASS | 18 | 13 | 0 | 0 |
+|  | clk_sys | 167 | 311.14 | PASS | | | | |
+| net_stack | clk_sys | 167 | 182.45 | PASS | 2,245 | 1,445 | 2 | 0 |
+|  | clk_rx | 167 | 265.39 | PASS | | | | |
+| udp_bridge | clk | 167 | 169.18 | PASS | 2,953 | 3,778 | 2 | 0 |
+| phy_manager | clk | 167 | 200.60 | PASS | 304 | 146 | 0 | 0 |
+| capture_core | clk_mem | 133 | 150.08 | PASS | 1,839 | 1,618 | 2 | 0 |
+|  | clk_sol | 100 | 159.92 | PASS | | | | |
+|  | clk_sys | 167 | 230.36 | PASS | | | | |
+| sdram_ctrl | clk | 133 | 201.41 | PASS | 353 | 191 | 0 | 0 |
+
+## Earlier release 2.0 run, commit 7671459
 
 The `ooc-units` stage of the release 2.0 run at 7671459 (`runs/release`)
 took 153 s, and every unit passes a third above its clock. Three units
