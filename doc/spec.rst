@@ -2241,8 +2241,9 @@ and the network stack may send an ARP or ICMP reply that was waiting first
 Links
 ~~~~~
 
-The bridge is placed in the middle of the die, away from the network stack
-by the RGMII pins, the system registers and the capture unit. So that no
+The bridge is placed at the left edge below the network stack (r311), but
+earlier placements put it in the middle of the die, away from the network
+stack by the RGMII pins, the system registers and the capture unit. So that no
 path crosses the die through logic at both ends, every link that leaves the
 bridge starts at a register at one end and ends at a register at the other.
 The only logic left on such a path is the handshake LUT of a slice, the
@@ -2452,8 +2453,8 @@ a fabric register. Figures are marked as follows:
 * (A) assumed, because the board and the PHY, SDRAM and DAC parts are not
   named, or because no tool here reports the figure
 * (D) from a standard named in the row, or from section SDRAM device timing
-* (R) routed, from the release 2.0 round r241 to r244 (seeds 1 to 4 at
-  commit 7671459), in that order
+* (R) routed, from the release 2.0 round r311 to r314 (seeds 1 to 4 at
+  commit e889c86), in that order
 
 Every (A) figure is to be replaced by the data sheet of the part once it is
 named. ``tools/routed_figures.py`` gathers the (R) figures from the seeds' reports
@@ -2472,10 +2473,10 @@ that figure as its bound.
      - met on the routed model, which has no real clock network delay
    * - RGMII transmit
      - 0.1 ns (setup and hold at the PHY, ``TX_PHASE`` at its default)
-     - met on assumed figures, TXC movable from 0 to 3.83 ns by ``TX_PHASE``, clk_sys met on every seed, r241 to r244
+     - met on assumed figures, TXC movable from 0 to 3.83 ns by ``TX_PHASE``, clk_sys met on every seed, r311 to r314
    * - SDRAM, I/O register paths
      - 0.83 ns (read data hold)
-     - met on assumed figures, clk_mem met on every seed, r241 to r244
+     - met on assumed figures, clk_mem met on every seed, r311 to r314
    * - SDRAM, data output enable
      - 3.33 ns (first write word setup, enable register in the I/O cell)
      - met on assumed figures
@@ -2624,7 +2625,7 @@ below 0.2 ns, and each data pin then gets a DELAYG with a fixed
 near the centre of the window, 0.069 ns. The step must come from the same
 data sheet. A ``d`` between 1.24 and 2.90 ns can instead be met with the
 PHY's receive delay off and no DELAYG. The routed receive logic behind the
-cells met 125 MHz on every seed (R: 203.42, 175.78, 214.41 and 211.06 MHz).
+cells met 125 MHz on every seed (R: 221.53, 209.42, 184.77 and 198.49 MHz).
 
 RGMII transmit
 ~~~~~~~~~~~~~~
@@ -2675,11 +2676,12 @@ inverted in a copy of the design it measured 1333 and 2500 ps for 16 and 9
 and failed.
 
 The data reaching the cells are clk_sys paths, and clk_sys met 125 MHz on
-every seed (R: 137.48, 127.70, 140.33 and 133.08 MHz). The worst clk_sys
-paths take 7.13 to 7.83 ns, 5.4 to 6.3 ns of each in routing, and none of
-them ends at a transmit cell. Two stay in the network stack, one in the
-bridge, and one runs from the bus stage through the local access decode of
-the system registers into the posted crossing. The table gives each end as
+every seed (R: 132.14, 128.06, 135.92 and 139.57 MHz). The worst clk_sys
+paths take 7.16 to 7.81 ns, 5.0 to 5.7 ns of each in routing, and none of
+them ends at a transmit cell. All four lie in the clk_sys side of the posted
+crossing. They start at a pointer of the posted queue and pass the queue's
+full compare and the choice of response on their way to the response
+register (``src_rsp``). The table gives each end as
 nextpnr names it, without the suffixes of synthesis. Those names come from a
 nearby net, so the register block of each end is taken from the source
 line that the synthesized netlist gives the cell.
@@ -2692,26 +2694,26 @@ line that the synthesized netlist gives the cell.
      - Start
      - End
      - Path
-   * - r241
-     - 7.27, 5.36
-     - ``u_net.u_deliver.queue_kind``
-     - ``u_net.u_deliver.queue_kind``, clock enable
-     - between two registers of the network transmitter (``net_tx``), 12 rows apart
-   * - r242
-     - 7.83, 6.33
-     - ``u_net.u_deliver.issued``
-     - ``u_net.u_rx.overflow``, clock enable
-     - from the delivery queue's issue register through the receive slice's ready logic (``u_rx_slice.output_free``) 17 rows away, back, and through the queue pop (``u_net.u_rx.queue_pop``) to a descriptor register of the delivery queue (``net_deliver``)
-   * - r243
-     - 7.13, 5.42
-     - ``u_bridge.view``
+   * - r311
+     - 7.57, 5.44
+     - ``u_safety.clear_crossing.dst_up_sync``
      - ``u_bus_stage.down_rsp``
-     - from a register of the bus stage (``bus_register``) through logic named after the clear-trip crossing's up flag and the local access decode (``u_sysregs.local_access``) to the response register of the posted crossing (``src_rsp``)
-   * - r244
-     - 7.51, 5.81
-     - ``u_bridge.parsed_fences``
-     - ``u_bridge.parsed_fences``, clock enable
-     - within the bridge, through its pair read and last-word logic, 24 rows away and 15 back, to a register of its execute stage
+     - from the second stage of the posted queue's read pointer synchronizer (``read_gray_sync``) through the full compare and the choice of response to the response register of the posted crossing, columns 33 to 40
+   * - r312
+     - 7.81, 5.68
+     - ``u_sol_crossing.u_queue.write_gray``
+     - ``u_safety.clear_crossing.dst_up_sync``
+     - from the posted queue's write pointer through the same logic to the same register, columns 33 to 41
+   * - r313
+     - 7.36, 5.23
+     - ``u_safety.clear_crossing.dst_up_sync``
+     - ``u_safety.clear_crossing.dst_up_sync``
+     - as on r311, columns 43 to 47
+   * - r314
+     - 7.16, 5.04
+     - ``u_sol_crossing.u_queue.write_gray``
+     - ``u_bus_stage.down_rsp``
+     - as on r312, columns 35 to 41
 
 In release 1.0 clk_sys missed on seed 2 (121.57 MHz, r92) at a register
 input in the network transmitter, whose header byte multiplexer went out to
@@ -2760,10 +2762,10 @@ enter only through the clk_mem paths into and out of the pin registers.
      - enable register in the I/O cell, no routed part
    * - clk_mem paths
      - 100 MHz
-     - 128.04, 136.35, 128.40, 124.25 MHz
+     - 134.17, 112.36, 114.30, 127.62 MHz
    * - clk_mem paths into the enable registers (``TSDATA0``), worst bit
      - within the 10 ns period
-     - 5.80, 5.90, 5.39, 5.79 ns
+     - 4.41, 4.62, 4.35, 5.03 ns
 
 The controller registers the WRITE command, the first write word and
 ``write_cycle`` at one clk_mem edge. At the next edge the command and the
@@ -2786,12 +2788,18 @@ word has left. The simulation models of the ODDRX1F and of the enable
 register both take one clock, which is what the controller's timing is built
 on, and the testbench does not model pad delays.
 
-clk_mem met 100 MHz on every seed. Its worst paths take 7.33 to 8.05 ns,
-about four fifths of each in routing, and stay in the SDRAM controller
-(``sdram_ctrl``). Each ends at a clock enable of the controller's main
-register block, which the CKE hold at a reset (``holding``) drives for every
-register of the block. The names are those of nextpnr, and the register
-blocks come from the netlist as in section RGMII transmit.
+clk_mem met 100 MHz on every seed. Its worst paths take 7.45 to 8.90 ns,
+three quarters to four fifths of each in routing. On three seeds the path
+stays by the SDRAM pins. On r311 it runs between two registers of the
+capture ring, and on r313 and r314 from a register of the ring through its
+drop decision (``code_drop``) and the read pointer of the code buffer into
+the buffer's distributed RAM and its head register. On r312 the path starts
+at the readout's abort flag (``read_abort`` in ``capture_readout``), a
+clk_mem register of the readout side, which was placed at column 27, row 53,
+on the left of the die. The flag drives the controller's read logic at
+column 96 with no transport register between, and that one hop takes
+3.71 ns of routing. The names are those of nextpnr, and the register blocks
+come from the netlist as in section RGMII transmit.
 
 .. list-table:: Worst clk_mem path of each seed (R)
    :header-rows: 1
@@ -2801,29 +2809,29 @@ blocks come from the netlist as in section RGMII transmit.
      - Start
      - End
      - Path
-   * - r241
-     - 7.81, 6.31
-     - ``u_capture.a``
-     - ``u_capture.u_core.u_ctrl.dq_out``, clock enable
-     - from a register of the main block through the clock enable logic to the write data register, 34 columns to the right
-   * - r242
-     - 7.33, 5.83
-     - ``u_capture.a``
-     - ``u_capture.u_core.u_ctrl.dq_out``, clock enable
-     - as on r241, 38 columns to the right
-   * - r243
-     - 7.79, 6.08
-     - ``u_capture.u_core.u_ctrl.low_count``
+   * - r311
+     - 7.45, 5.54
+     - ``u_capture.u_core.u_ring.step_above``
+     - ``u_capture.u_core.u_ring.step_trip``
+     - between two registers of the ring's main block (``capture_ring``), through logic named after its trigger and mark, columns 89 to 91 and rows 40 to 50
+   * - r312
+     - 8.90, 7.19
+     - ``u_capture.u_core.room_far``
      - ``u_capture.a``, clock enable
-     - from the CKE low count through ``holding`` to a register of the main block that drives the address output
-   * - r244
-     - 8.05, 6.34
-     - ``u_capture.u_core.u_ctrl.busy_count``
-     - ``u_capture.u_core.u_ctrl.address``, clock enable
-     - from the busy count through ``holding`` to the address register
+     - from the readout's abort flag (``read_abort``) at column 27, 69 columns to the right into the controller's read logic, to a register of the controller's main block
+   * - r313
+     - 8.75, 7.04
+     - ``u_capture.u_core.u_ring.step_end``
+     - ``u_capture.u_core.u_code_buffer.head``
+     - from a register of the ring's main block through the drop decision, the code buffer's read pointer and its distributed RAM to the buffer's head register, up to 18 columns to the right and 21 rows up
+   * - r314
+     - 7.84, 6.13
+     - ``u_capture.u_core.u_ring.step_end``
+     - ``u_capture.u_core.u_code_buffer.head``
+     - as on r313, up to 10 columns to the right and 11 rows up
 
 None of them goes into or out of the pin registers, and the slowest path into
-an enable register (5.90 ns on r242) is within the period on every seed.
+an enable register (5.03 ns on r314) is within the period on every seed.
 
 DAC links
 ~~~~~~~~~
@@ -2865,7 +2873,7 @@ the last falling edge. The abort of a frame raises the sync for two bit
 periods, 40 ns, which leaves 20 ns over the assumed minimum for pulse
 distortion in the output buffer and on the board, and costs 20 ns in the
 worst safe-frame time (section Safety). The clk_dac logic met 50 MHz on
-every seed (R: 129.35, 132.57, 129.08 and 125.30 MHz).
+every seed (R: 126.68, 134.05, 131.01 and 130.28 MHz).
 
 MDIO
 ~~~~
@@ -2889,18 +2897,18 @@ that rising edge at the registers.
    * - PHY setup and hold to the rising MDC edge (D, clause 22)
      - 10 ns, 10 ns
    * - register to pad, MDC, MDIO with its enable, and PHY reset (R, worst of the four)
-     - 2.89, 3.01, 2.60, 2.55 ns
+     - 2.54, 2.46, 2.49, 3.55 ns
    * - pad to the first synchronizer flop, MDIO (R)
-     - 1.27, 1.34, 1.27, 1.22 ns
+     - 1.56, 1.35, 1.56, 1.29 ns
    * - input buffer (A), board flight and skew (A)
      - 1.0 ns, 1.0 ns
 
 On a read, the setup margin is
-``488 - 3.01 - 300 - 1.0 - 1.0 - 1.34 = 182`` ns. The PHY changes its bit no
+``488 - 3.55 - 300 - 1.0 - 1.0 - 1.56 = 181`` ns. The PHY changes its bit no
 earlier than the next rising edge, which comes 24 ns after the sample, so the
 hold margin is at least 24 ns. On a write the data has 256 ns on each side of
-the rising edge, less the 3.01 ns routed skew and 1.0 ns of board skew, which
-leaves 242 ns over the PHY's 10 ns. The sample falls three clk_sys cycles
+the rising edge, less the 3.55 ns routed skew and 1.0 ns of board skew, which
+leaves 241 ns over the PHY's 10 ns. The sample falls three clk_sys cycles
 before the rising edge, not one, because of the synchronizer.
 
 Gate inputs
@@ -2913,9 +2921,9 @@ stage two periods (16 ns) to settle. A gate edge is taken at the first clk_sys
 edge after it has reached the flop, and sometimes at the one after that, so
 its arrival is known only to within one period. The section Gate-to-frame
 latency counts this as 8 ns between the edge and the first sample of the
-window. Over the 24 pins the routed pad-to-flop delay is 0.57 to 2.37, 0.64
-to 3.90, 0.56 to 2.75 and 0.44 to 3.76 ns (R). Pins thus differ by up to
-3.31 ns (r244), and two edges that arrive together may fall into adjacent
+window. Over the 24 pins the routed pad-to-flop delay is 1.07 to 3.01, 0.82
+to 2.82, 1.07 to 2.86 and 0.78 to 2.88 ns (R). Pins thus differ by up to
+2.10 ns (r314), and two edges that arrive together may fall into adjacent
 samples.
 
 The latency table of that section stops at the registers. At the balls it
@@ -2934,9 +2942,9 @@ frame sync's ODDRX1F:
    * - input buffer (A)
      - 1.0
      - 1.0
-   * - pad to ``gate_pin``, worst seed (R, r91 of release 1.0, r242 after growth)
+   * - pad to ``gate_pin``, worst seed (R, r91 of release 1.0, r311 after growth)
      - 3.4
-     - 3.9
+     - 3.0
    * - ODDRX1F clock to pad of ``dac_sync_n`` (A)
      - 4.5
      - 4.5
@@ -2953,10 +2961,10 @@ Other outputs
 ``trip_n``, ``phy_reset_n`` and the encoder lines come from fabric
 registers and are asynchronous to whatever reads them. Their routed delays
 only add to the times given elsewhere. The trip register reaches ``trip_n``
-in 6.97, 6.91, 6.65 and 6.70 ns (R), which is small against the one step
+in 7.54, 7.25, 8.35 and 7.63 ns (R), which is small against the one step
 allowed for a trip. The encoder lines are clk_sol registers too and reach
-their pins in at most 4.19, 5.29, 5.35 and 4.96 ns (R), so A and B can differ
-by at most 5.35 ns, against at least 120 ns between their edges.
+their pins in at most 4.64, 3.64, 4.06 and 2.84 ns (R), so A and B can differ
+by at most 4.64 ns, against at least 120 ns between their edges.
 
 Safety
 ------
@@ -3345,16 +3353,20 @@ the register crossings is listed. The check fails when:
      - pin read by the controller or the PHY without a clock
      - the pin
 
-On commit 7671459 of release 2.0 the check passes. It finds 1,726 crossing
-paths, each matched by one of the 70 entries, and 677 of them pass logic,
-the same counts as on 6c601aa:
-the code FIFO words (320), the posted queue entries (140), the posted read
-results (42), the receive FIFO words (41, one more than at 2f373ef) and the region 4 response (33), each
-through the read multiplexer of its memory or register set, the resets (99),
-through the request decode or the reset OR of a link, and the clk_dac
-aligned status and the trip pin (one each). The code FIFO words pass logic
-four times as often as on commit 77f600d (80), because the read side now
-takes each word into any of the four entries of its queue. On fbc84b4 it found 3,401 paths, 2,365 through logic,
+On commit e889c86 of release 2.0 the check passes. It finds 1,407 crossing
+paths, each matched by one of the 70 entries, and 357 of them pass logic:
+the posted queue entries (140), the posted read results (42), the receive
+FIFO words (41, one more than at 2f373ef) and the region 4 response (33),
+each through the read multiplexer of its memory or register set, the resets
+(99), through the request decode or the reset OR of a link, and the clk_dac
+aligned status and the trip pin (one each). The code FIFO words now cross
+inside the FIFO's block RAM, which the check counts as one path of kind
+memory. On 7671459 they still passed the read multiplexer of a distributed
+RAM in 320 paths, and the check found 1,726 paths, 677 of them through
+logic. The readout packet number now runs from its clk_sys register
+(``held_packet``) to the readout's first clk_mem transport register
+(``packet_near``) in 15 paths with no logic, as before. On fbc84b4 the check
+found 3,401 paths, 2,365 through logic,
 because the held region 4 access fields fed the capture register decode
 (1,915 paths) and the PHY-lost and host-silent levels came from counter
 decodes (26 paths). Both now leave a flip-flop directly.
@@ -3431,14 +3443,14 @@ from the report. The bounds follow these rules:
      - synchronizer, three flops
      - nothing, every sample counts
      - 8.0
-     - 3.90, r242
+     - 3.01, r311
    * - MDIO input
      - async, clk_sys
      - ``u_phy.u_mdio.mdio_sync``
      - synchronizer
      - the PHY, about 500 ns before the sample
      - none, MDC runs at 1.95 MHz
-     - 1.34, r242
+     - 1.56, r311 and r313
    * - PLL lock status
      - async, clk_sys
      - ``u_sysregs.status_sync``
@@ -3459,70 +3471,70 @@ from the report. The bounds follow these rules:
      - reset
      - ``CONTROL`` holds the request for 16 clk_sys cycles
      - none, asynchronous assertion
-     - 7.77, r242
+     - 7.14, r313
    * - link resets
      - both ways between clk_sys and clk_sol, clk_mem and RXC, and between clk_sol and clk_mem
      - ``*_link.stages`` of every crossing
      - reset
      - reset synchronizer
      - none, asynchronous assertion
-     - 4.93, r243 (clk_sys into clk_mem)
+     - 7.68, r313 (clk_mem into clk_sol)
    * - clk_dac phase samples
      - clk_dac, clk_sol
      - ``u_tb_sol.phase_sample``
      - phase
      - fixed phase of the PLL0 outputs
      - 6.0
-     - 1.06, r242 and r244
+     - 1.06, r312
    * - step marker
      - clk_sol, clk_sys
      - ``u_tb_sys.marker_sync``
      - synchronizer
      - toggles once a step
      - 7.0
-     - 1.67, r244
+     - 1.56, r312
    * - step marker
      - clk_sol, clk_dac
      - ``u_tb_dac.marker_sync``
      - synchronizer
      - toggles once a step
      - 19.0
-     - 1.53, r244
+     - 1.53, r311
    * - slip flags
      - clk_sol and clk_dac, clk_sys
      - ``sol_slip_sync``, ``dac_slip_sync``
      - synchronizer
      - sticky level
      - 8.0
-     - 1.56, r244
+     - 1.78, r314
    * - clk_dac aligned status
      - clk_dac, clk_sys
      - ``u_sysregs.status_sync``
      - synchronizer, through logic
      - level
      - 8.0
-     - 2.31, r242
+     - 3.29, r312
    * - gate count bank
      - clk_sys, clk_sol
      - ``counts_sol``
      - held
      - timebase, written at clk_sys cycle 0 and captured 53.3 ns later, held for the step
      - 13.3
-     - 2.30, r243
+     - 2.13, r314
    * - solver and capture reset status
      - clk_sol and clk_mem, clk_sys
      - ``u_sysregs.status_sync``
      - synchronizer
      - level
      - 8.0
-     - 2.49, r241
+     - 2.74, r311
    * - posted queue write pointer
      - clk_sys, clk_sol
      - ``u_sol_crossing.u_queue.write_gray_sync``
      - gray
      - Gray code
      - 8.0
-     - 1.53, r243
+     - 1.59, r313
    * - posted queue entries
      - clk_sys, clk_sol
      - executor registers of ``posted_crossing``
@@ -3536,77 +3548,77 @@ from the report. The bounds follow these rules:
      - gray
      - Gray code
      - 8.0
-     - 1.59, r243
+     - 1.39, r314
    * - posted failure flag, clk_sol side up
      - clk_sol, clk_sys
      - ``failed_sync``, ``dst_up_sync``
      - synchronizer
      - level
      - 8.0
-     - 1.37, r241
+     - 1.30, r312 and r313
    * - posted read results
      - clk_sol, clk_sys
      - ``src_rsp`` of ``posted_crossing``
      - held, through logic
      - completion count, a clk_sol cycle before it moves until the next read
      - 8.0
-     - 3.27, r244
+     - 2.57, r311
    * - commit and clear-trip requests
      - clk_sys, clk_sol
      - ``req_sync`` of ``u_commit.crossing`` and ``u_safety.clear_crossing``
      - synchronizer
      - toggle, held until acknowledged
      - 13.3
-     - 1.56, r242
+     - 1.35, r312 and r314
    * - commit and clear-trip acknowledges, clk_sol side up
      - clk_sol, clk_sys
      - ``ack_sync``, ``dst_up_sync``
      - synchronizer
      - toggle, held until the next request
      - 8.0
-     - 1.34, r241
+     - 1.32, r314
    * - PHY lost and host silent
      - clk_sys, clk_sol
      - ``u_safety.cause_sync``
      - synchronizer
      - level, registered in clk_sys after its decode
      - 13.3
-     - 2.14, r241
+     - 2.22, r311
    * - trip and ``FAULT`` view
      - clk_sol, clk_sys
      - ``u_safety.view_sync``
      - synchronizer, one per bit
      - levels
      - 8.0
-     - 1.88, r242
+     - 1.61, r313
    * - trip into the links
      - clk_sol, clk_dac
      - ``u_output.trip_sync``
      - synchronizer
      - level
      - 20.0
-     - 4.91, r243
+     - 5.09, r313
    * - code bank
      - clk_sol, clk_dac
      - ``u_output.group[*].link.bank.q``
      - held
      - timebase, written at 240 ns and captured at 280 ns, held for the step
      - 20.0
-     - 4.15, r244
+     - 3.70, r311
    * - PHY receive clock level
      - RXC, clk_sys
      - ``u_phy_monitor.level_sync``
      - synchronizer, three flops
      - each level lasts 64 ns
      - 8.0
-     - 1.18, r243
+     - 1.13, r311
    * - receive FIFO write pointer
      - RXC, clk_sys
      - ``u_net.u_rx_fifo.write_gray_sync``
      - gray
      - Gray code
      - 8.0
-     - 1.46, r243
+     - 1.39, r311
    * - receive FIFO words
      - RXC, clk_sys
      - parser registers of ``u_net.u_rx``
@@ -3620,91 +3632,91 @@ from the report. The bounds follow these rules:
      - gray, synchronizer
      - Gray code, level
      - 8.0
-     - 1.30, r243
+     - 1.61, r314
    * - region 4 request
      - clk_sys, clk_mem
      - ``u_mem_crossing.req_sync``
      - synchronizer
      - toggle, held until acknowledged
      - 10.0
-     - 1.63, r243
+     - 1.81, r311
    * - region 4 access
      - clk_sys, clk_mem
      - registers of ``capture_ring``
      - held, through logic
      - request toggle, set with it and held until the acknowledge is seen
      - 10.0
-     - 2.34, r244
+     - 2.92, r313
    * - region 4 acknowledge, clk_mem side up
      - clk_mem, clk_sys
      - ``ack_sync``, ``dst_up_sync``
      - synchronizer
      - toggle, held until the next request
      - 8.0
-     - 2.10, r242
+     - 2.21, r312
    * - region 4 response
      - clk_mem, clk_sys
      - ``src_rsp`` of ``bus_crossing``
      - held, through logic
      - acknowledge toggle, until the next request
      - 8.0
-     - 2.39, r243
+     - 2.74, r313
    * - code FIFO write pointer
      - clk_sol, clk_mem
      - ``u_code_fifo.write_gray_sync``
      - gray
      - Gray code
      - 10.0
-     - 1.79, r242
+     - 2.10, r314
    * - code FIFO words
      - clk_sol, clk_mem
-     - ``u_code_fifo.entry_data``
-     - held, through logic
+     - ``u_code_fifo.g_block.u_ebr`` (block RAM)
+     - memory
      - write pointer, counted three clk_mem cycles after the write, until it is fetched into the read queue
-     - none, no timing arc through distributed RAM; the write pointer is bounded
-     - no routed path
+     - none, inside the RAM
+     - inside the block RAM
    * - code FIFO read pointer
      - clk_mem, clk_sol
      - ``u_code_fifo.read_gray_sync``
      - gray
      - Gray code
      - 10.0
-     - 1.80, r244
+     - 1.50, r314
    * - code FIFO read side up
      - clk_mem, clk_sol
      - ``read_up_sync``
      - synchronizer
      - level
      - 13.3
-     - 1.31, r242 and r243
+     - 1.29, r312
    * - readout request
      - clk_sys, clk_mem
      - ``u_readout.request_sync``
      - synchronizer
      - toggle, one packet at a time
      - 10.0
-     - 2.11, r241
+     - 2.89, r314
    * - readout packet number
      - clk_sys, clk_mem
-     - registers of ``sdram_ctrl``
+     - ``u_readout.packet_near``, the first clk_mem transport register
      - held
      - request toggle, until the packet has left the readout FIFO
      - 10.0
-     - 2.54, r243
+     - 2.55, r312
    * - SDRAM ready, readout FIFO write side up
      - clk_mem, clk_sys
      - ``mem_ready_sync``, ``write_up_sync``
      - synchronizer
      - level
      - 8.0
-     - 2.14, r242 and r243
+     - 1.56, r311
    * - readout FIFO write pointer
      - clk_mem, clk_sys
      - ``u_readout_fifo.write_gray_sync``
      - gray
      - Gray code
      - 8.0
-     - 1.62, r241
+     - 1.61, r311
    * - readout FIFO words
      - clk_mem, clk_sys
      - ``u_readout_fifo.g_block.u_ebr`` (block RAM)
@@ -3718,29 +3730,30 @@ from the report. The bounds follow these rules:
      - gray, synchronizer
      - Gray code, level
      - 8.0 and 10.0
-     - 2.05, r241
+     - 1.80, r311
    * - trip and encoder pins
      - clk_sol, async
      - ``trip_n``, ``enc_a``, ``enc_b``, ``enc_z``
      - output
      - levels
      - none, read by the controller at its own pace
-     - 6.97, r241
+     - 8.35, r313
    * - PHY management pins
      - clk_sys, async
      - ``phy_mdc``, ``phy_mdio``, ``phy_reset_n``
      - output
      - MDIO changes half an MDC period from the sampling edge
      - none, 256 ns half period of MDC
-     - 3.01, r242
+     - 3.55, r314
 
 Each routed figure is the worst arrival plus setup of that crossing over the
-four seeds of the release 2.0 round r241 to r244 (seeds 1 to 4 at commit
-7671459), with the seed that gave it, from nextpnr's detailed timing.
+four seeds of the release 2.0 round r311 to r314 (seeds 1 to 4 at commit
+e889c86), with the seed that gave it, from nextpnr's detailed timing.
 A row that joins several entries of ``flow/crossings.toml`` gives the worst
 of them. No crossing path of that round exceeded its bound on any seed, and
-all 103,738 endpoints of each report were matched. The smallest margin is
-4.10 ns, on the gate pins (r242).
+all 103,626 endpoints of each report were matched. The smallest margin is
+4.71 ns, on the clk_dac aligned status (r312), and the gate pins follow with
+4.99 ns (r311).
 
 ``tools/routed_figures.py`` reads these figures from the timing report of
 each seed folder and prints the worst of every entry with its seed, bound
@@ -3748,7 +3761,7 @@ and margin, and the clocks of each seed. With ``--pins`` it also gives the
 gate pin and SDRAM data enable arrivals of section Interface timing from
 each detailed report::
 
-    python3 tools/routed_figures.py --names r241,r242,r243,r244 --pins \
+    python3 tools/routed_figures.py --names r311,r312,r313,r314 --pins \
       build/flow/seed1 build/flow/seed2 build/flow/seed3 build/flow/seed4
 
 It fails when a folder, a report or its crossing table is missing, when a
@@ -3757,9 +3770,9 @@ list is missing from a report, and when a crossing is above its bound.
 
 On r44, a run of the third round, the region 4 access took 8.25 ns through
 the capture register decode, against the pair's tightest bound of 8.0 ns.
-The ring now copies the held fields straight into its own registers, and in
-the release 2.0 round r241 to r244 the region 4 access took at most 2.34 ns
-(r244) against its own bound of 10.0 ns.
+The ring now takes the held fields straight into the first of its two clk_mem
+transport registers, and in the release 2.0 round r311 to r314 the region 4
+access took at most 2.92 ns (r313) against its own bound of 10.0 ns.
 
 We ran the per-entry check on seed 1 of commit e50e447 (clk_sys reached 105.76
 MHz there). All 94,361 endpoints of the report were matched, 177 of them are
@@ -3845,7 +3858,7 @@ input fetch (1), and the slot-2 rows against state column ``n1``
 (``n1 - 1``, so the compiler must place at least two slot-1 state columns
 first). The gate-to-frame latency is 2,924 ns, 76 ns under the limit.
 
-.. list-table:: Whole image after packing, LFE5U-85F, release 1.0 (commit 77f600d, release run) and release 2.0 (commit 7671459, r241)
+.. list-table:: Whole image after packing, LFE5U-85F, release 1.0 (commit 77f600d, release run) and release 2.0 (commit e889c86, r311)
    :header-rows: 1
 
    * - Resource
@@ -3854,31 +3867,33 @@ first). The gate-to-frame latency is 2,924 ns, 76 ns under the limit.
      - Available
    * - LUT cells (``TRELLIS_COMB``)
      - 57,629 (69 %)
-     - 62,523 (74.8 %)
+     - 62,301 (74.5 %)
      - 83,640
    * - LUT4 plus two per CCU2C, from synthesis
      - 54,026
-     - 58,752
+     - 58,650
      -
    * - flip-flops
      - 46,881 (56 %)
-     - 50,787 (61 %)
+     - 51,041 (61 %)
      - 83,640
-   * - block RAMs (DP16KD, 5 of them PDPW16KD in the netlist)
+   * - block RAMs (DP16KD, 6 of them PDPW16KD in the release 2.0 netlist)
      - 115 (55 %)
-     - 123 (59 %)
+     - 124 (60 %)
      - 208
    * - multipliers (MULT18X18D)
      - 106 (68 %)
      - 114 (73 %)
      - 156
 
-Growth adds about 4,900 LUT cells, 8 block RAMs and 8 multipliers. Two
-lanes and the wider row ports of both tiles take most of it, and the timing
-and design-review changes of release 2.0 the rest. The grown image is placed
-and routed with all 26 lanes locked (section Floorplan, ``runs/pnr``). The
-top-level testbench runs it against the model, with every DAC frame compared
-at the pins (``runs/tb_short/README.md``). The bit-exact model, the double
+Release 2.0 takes about 4,700 LUT cells, 9 block RAMs and 8 multipliers more
+than release 1.0. The two added lanes bring 8 of the block RAMs and all 8
+multipliers, and with the wider row ports of both tiles they take most of
+the LUT cells. The ninth block RAM holds the capture code FIFO, and the
+timing, design-review and capture changes of release 2.0 take the rest of
+the LUT cells. The grown image is placed and routed with all 26 lanes locked
+(section Floorplan, ``runs/pnr``). The top-level testbench runs it against
+the model, with every DAC frame compared at the pins (``runs/tb_short/README.md``). The bit-exact model, the double
 reference and the model compiler are built at 13 lanes, 26 rows and 30
 columns, with rows 12 and 25 on the lone lane. The lone lane (``lane`` with
 its own row end) and a lane pair run bit for bit against the model in
@@ -4177,12 +4192,12 @@ each synthesized alone). The customer's lane figure is taken for 26 lanes.
      - 1,000, in part
      - as in the release table
 
-The rows add up to 59,135 LUT4. After packing, the grown image takes 62,523
-of 83,640 LUT cells (74.8 %), 50,787 flip-flops (61 %), 123 of 208 block
-RAMs and 114 of 156 multipliers (r241, commit 7671459), and synthesis of the
-same commit gives 58,752 LUT4 with a CCU2C as two. The plan carried about
+The rows add up to 59,135 LUT4. After packing, the grown image takes 62,301
+of 83,640 LUT cells (74.5 %), 51,041 flip-flops (61 %), 124 of 208 block
+RAMs and 114 of 156 multipliers (r311, commit e889c86), and synthesis of the
+same commit gives 58,650 LUT4 with a CCU2C as two. The plan carried about
 54,600 LUTs, 128 block RAMs and 114 multipliers after growth, so the image is
-about 4,200 LUT4 (8 %) above it and 5 block RAMs below. The excess is in the tiles' own
+about 4,050 LUT4 (7 %) above it and 4 block RAMs below. The excess is in the tiles' own
 logic (10,900 against 3,600 in the customer's table) and the network side
 (5,198 against 3,000). The lanes take 37,136, which is 3,336 above the
 customer's 1,300 a lane and under the plan's 1,570 a lane (40,820).
@@ -4237,9 +4252,11 @@ the bottom. PLL0 sits at its lower-left site, next to the oscillator pin.
 The block RAMs and multipliers outside the lanes are placed by the same
 script, and the logic of their units follows them. The four RAMs of the
 network stack and the bridge and the EBR of the capture readout FIFO take the
-reserved sites of the middle band by the RGMII pins. Tile 0's own RAMs
-(register, map, live-value and sine memories, seven a tile) take the free RAM
-sites nearest the centre of its lane blocks, near x = 56, y = 29. Tile 1's
+reserved sites of the middle band by the RGMII pins. The EBR of the capture
+code FIFO takes the free site nearest the middle of the SDRAM pins, which is
+at x = 111 of row 22. Tile 0's own RAMs (register, map, live-value and sine
+memories, seven a tile) take the free RAM sites nearest the centre of its
+lane blocks, near x = 56, y = 29. Tile 1's
 seven take the bottom RAM row (y = 82) under the centre of its lanes, near
 x = 73. Tile 1's logic settles between the lowest band and the bottom edge,
 and on seeds that anchored its RAMs at the centre of its lane blocks (y = 61)
@@ -4253,11 +4270,11 @@ the free sites nearest the DAC pins in the bottom right corner, which are at
 x = 109 and 110 of row 58. They pull the unit, which has no block RAM,
 towards its pins. With the 104 lane multipliers this makes 114 of the 156.
 
-The table gives the placement of r241, the committed seed, from its
+The table gives the placement of r311, the committed seed, from its
 placement dump. The centre is the mean position of a unit's cells, with x
 from 0 to 126 left to right and y from 0 to 95 top to bottom.
 
-.. list-table:: Units in the placement of r241
+.. list-table:: Units in the placement of r311
    :header-rows: 1
 
    * - Unit
@@ -4266,55 +4283,73 @@ from 0 to 126 left to right and y from 0 to 95 top to bottom.
      - Constrained by
    * - lanes
      - the three bands, tile 0 above, tile 1 below
-     - 70, 40
+     - 69, 40
      - their multipliers and RAMs, locked
    * - tile logic (sequencer, registers, inputs, results)
      - next to the lanes of each tile, with a third of the cells of both tiles in rows 70 and below
-     - 68, 54
+     - 67, 53
      - each tile's seven RAMs and four input multipliers
    * - network stack, bridge
      - by the left bank, mostly below the RGMII pins (rows 35 to 44)
-     - 13, 64
+     - 16, 70
      - their four RAMs, by the RGMII pins
    * - capture unit
-     - beside the bridge, left of the centre, with 5 % of its cells in the right quarter of the die
-     - 45, 60
-     - the readout FIFO's EBR, by the RGMII pins
+     - in two parts, the clk_mem side by the SDRAM pins (96, 41) and the readout side by the bridge (18, 77)
+     - 68, 54
+     - a region by the SDRAM pins for the ring, the controller and the code buffer, the code FIFO's EBR by the SDRAM pins and the readout FIFO's EBR by the RGMII pins
    * - posted crossing
      - between the bridge and the centre
-     - 35, 55
+     - 42, 52
      - nothing
    * - output unit
      - the lower right, on the lowest multiplier row above the DAC pins (rows 83 to 95)
-     - 98, 58
+     - 95, 57
      - its two multipliers, nearest the DAC pins
    * - gate sampler
      - the bottom left, level with the gate pins (rows 74 to 92 of the left edge)
-     - 39, 87
+     - 45, 90
      - nothing
 
 The output unit cannot sit lower, because its multipliers must be in a
 multiplier row (y = 10, 34 or 58), and 58 is the lowest. Nine in ten of its
 cells lie between rows 46 and 69.
 
-The capture unit is placed beside the bridge and not by the SDRAM pins.
-Three placements with the capture FIFOs by the SDRAM pins (rounds r111 to
-r114, r191 to r194 and r221 to r234, recorded in ``runs/pnr``) lost clk_sys
-or clk_mem margin. The region 4 crossing holds the ring's register side next
-to the system registers, so with the FIFOs at the right edge the clk_mem path
-from the ring into the code buffer or the clk_sys readout handshake crossed
-the die. On r111 to r114 the handshake crossed it twice in one clk_sys cycle,
-and clk_sys missed 125 MHz on every seed (100.8 to 117.1 MHz).
+The capture unit is placed in two parts. Its clk_mem side, the ring
+(``u_capture.u_core.u_ring``), the controller (``u_ctrl``), the code buffer
+(``u_code_buffer``) and the code FIFO (``u_code_fifo``), holds 2,011 cells
+and lies by the SDRAM pins, with the ring at column 87, the controller at 95,
+the code buffer at 103 and the code FIFO at 113, next to its EBR. The
+readout side (``u_readout``, ``u_readout_fifo`` and ``u_word_output``, 1,370
+cells, most of them clk_sys logic that feeds the bridge) lies by the bridge
+at column 18, next to the readout FIFO's EBR. The whole unit's centre therefore
+falls between the two, at column 68, row 54. The transport registers between
+the two sides are left free, so that they spread over the distance.
 
-The picture in ``runs/pnr`` shows the placement of r241 coloured by unit.
-Region constraints for whole units were tried once and kept the placer from
-finishing its first iteration. The strict legaliser of nextpnr 0.11 looks for
-a site in a window around the cell's solved position and only clamps that
-window to the region, so a cell solved far outside its region is tried many
-thousands of times before the window reaches it. The solver reset, which
-reaches about 8,700 flip-flops, is driven through a global buffer (DCCA),
-like the seven clocks, because in general routing it was the most congested
-net.
+The region of columns 88 to 125 and rows 4 to 56 holds the ring, the
+controller and the code buffer, because without it they settled left of the
+centre. The five trial rounds r251 to r294 in ``runs/pnr`` had no region,
+and wherever their record gives the place, the ring lay at columns 31 to 54
+and the controller at 46 to 59, even with the code FIFO's EBR by the SDRAM
+pins and transport registers on every link to the left side. The readout
+FIFO stays by the bridge that reads it. With the readout FIFO by the SDRAM
+pins, clk_sys missed 125 MHz on every seed of r111 to r114 (100.8 to
+117.1 MHz), where the readout handshake crossed the die twice in one clk_sys
+cycle, and on three seeds of r261 to r264, where the readout's clk_sys logic
+followed its FIFO to the right edge.
+
+The picture in ``runs/pnr`` shows the placement of r311 coloured by unit.
+The capture region is the only region constraint. Its 1,394 cells, without
+the transport registers, place in the same time as without it. The analytic
+placer took 279 to 344 s on r311 to r314, against 325 to 474 s on r241 to
+r244 without the region. Regions for whole units were tried once and kept
+the placer from finishing its first iteration. The strict legaliser of
+nextpnr 0.11 looks for a site in a window around the cell's solved position
+and only clamps that window to the region, so a cell solved far outside its
+region is tried many thousands of times before the window reaches it.
+
+The solver reset, which reaches about 8,700 flip-flops, is driven through a
+global buffer (DCCA), like the seven clocks, because in general routing it
+was the most congested net.
 
 Figures that disagree
 ---------------------

@@ -72,13 +72,12 @@ their inputs changes (`tools/stage.py`), not their dates.
 ## Status
 
 The release 2.0 run (`runs/release`) is `make -k -j4 full` from a clean
-checkout of 7671459, the release commit, with an empty `build/`. The figures
-below come from that run unless the row names another record. Two earlier
-full runs of release 2.0, at 808ef6d and at 6c601aa, passed every stage too
-and are kept in the same record. The commits after 7671459 add the
-timebase's unit bench and the top-level check of the posted crossing's
-drained flag, and change documents and run records. The RTL is that of
-7671459.
+checkout of e889c86, the release commit, with an empty `build/`. The figures
+below come from that run unless the row names another record. Three earlier
+full runs of release 2.0, at 808ef6d, 6c601aa and 7671459, passed every
+stage too and are kept in the same record. The commits after e889c86 change
+documents and run records, and one comment of `rtl/capture_prefetch.sv`.
+The rest of the RTL is that of e889c86.
 
 | Item | State | Evidence |
 |---|---|---|
@@ -87,47 +86,49 @@ drained flag, and change documents and run records. The RTL is that of
 | Lane RTL bit for bit against the model | met, lone lane and lane pair at 30 columns, a planted late result caught | `make lane-test`, 43,032 and 86,062 checks |
 | Compiler rules of the grown schedule | met, every rule of the hazard table refused with its own error, one bad description each | `tests/test_compiler_rules.py`, `tests/cases/bad` |
 | Accuracy, 100,000 steps, 1e-4 of full scale | met for buck, inverter_rl, back_to_back, the two 22-state cases `lcl_drive` (8.5e-6) and `grown_tile_link_sums` (6.9e-5) and every other case but the listed misses | `runs/accuracy`, release run |
-| Every DAC frame bit for bit against the model at the pins, board driven over UDP | met in every scenario, 22-state cases included | `make tb-short` 1,163 passed on the RTL of 7671459, `make tb-long` 1,257 passed in the release run |
+| Every DAC frame bit for bit against the model at the pins, board driven over UDP | met in every scenario, 22-state cases included | `make tb-short` 1,163 passed on the RTL of e889c86, `make tb-long` 1,257 passed in the release run |
 | Grown schedule at its tightest points | met: last result at the edge ending cycle 5 of the next step (solve 74 of 75), export read one edge after it is written, slot-2 row at column 2, commit with a topology switch, overrun trip 26.7 ns after the check | `solve_74`, `export_input_zero`, `slot2_column_two`, `commit_at_switch`, `overrun_in_step` |
 | Full-length rates | met: 75 clk_sol cycles a step, every frame in its slot, capture and readout at 32.000 MB/s, host watchdog trip 403.0 ns after its 10 ms | `tb-long` log, `runs/release` |
 | Gate edge to frame end at most 3 µs and constant | met, 2,916 ns from the window's first sample on every step, 2,924 ns from the worst gate edge | `tb-long` log |
 | All 32 topologies of a tile at 30 columns loaded and switched at the top level | met, 2,673 solves at 30 columns, 32 of 32 topologies seen | `all_topologies` |
 | Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met for the solver, network and capture domains | `reset_boundaries` and the reset scenarios |
 | The one-second capture ring past its wrap | met: 1,001,828 steps written, the 672 steps around the wrap against the pins, 0 SDRAM violations in 4,143,703 commands, 18 checks passed | `runs/capture`, release run |
-| Line coverage of the RTL, 90 % | met, 98.0 % of 3,680 counted lines | `runs/coverage`, release run |
+| Line coverage of the RTL, 90 % | met, 98.0 % of 3,697 counted lines | `runs/coverage`, release run |
 | Netlist smoke test | met on the grown netlist, 15 passed, 0 failed | `runs/netlist_smoke`, release run |
 | Four-state run, no unknown control output after reset | met | `make four-state`, in CI |
 | Pins of release 1.0 kept | met: the committed and the regenerated LPF match the frozen pinout, 107 port bits, a swapped pin fails | `make pinout-check`, `tests/test_frozen_pins.py`, in CI |
-| Every clock-domain crossing of the netlist listed | met, 1,726 crossing paths against 70 entries | `make cdc-check`, in CI |
+| Every clock-domain crossing of the netlist listed | met, 1,407 crossing paths against 70 entries | `make cdc-check`, in CI |
 | Planted faults caught in CI | met, 7 active rows killed, 2 equivalent and 1 not built listed | `tests/cases/mutants.json` |
-| Whole design placed and routed, every clock and hold met on the committed seed and one other | met on all four seeds, the committed seed with at least 10.0 % on every clock (clk_sys), the other seeds with 2.2 % or more | `runs/pnr`, r241 to r244, known issue 1 |
-| Every crossing path inside its own bound, hold met | met on all four seeds, hold slack at least +0.237 ns, crossing margin at least 4.10 ns | `runs/pnr`, `doc/spec.rst` (section Clock-domain crossings) |
-| Units out of context a third above their clocks | met for every unit, the network stack at 182.45 MHz on clk_sys and the capture unit at 158.50 on clk_mem and 208.77 on clk_sys | `runs/ooc_units`, release run |
+| Whole design placed and routed, every clock and hold met on the committed seed and one other | met on all four seeds, the committed seed with at least 5.7 % on every clock (clk_sys), the other seeds with 1.3 % or more | `runs/pnr`, r311 to r314, known issue 1 |
+| Every crossing path inside its own bound, hold met | met on all four seeds, hold slack at least +0.237 ns, crossing margin at least 4.71 ns | `runs/pnr`, `doc/spec.rst` (section Clock-domain crossings) |
+| Floorplan by side: network stack and bridge by the left bank, capture by the right, sampler and output unit by the bottom | met: network side at column 16, the capture unit's clk_mem side by the SDRAM pins (column 96, row 41), its clk_sys readout side by the bridge, sampler by the gate pins (row 90), output unit on the lowest multiplier row (column 95, row 57) | `runs/pnr`, r311, known issue 4 |
+| Units out of context a third above their clocks | met for every unit, the network stack at 182.45 MHz on clk_sys and the capture unit at 150.08 on clk_mem and 230.36 on clk_sys | `runs/ooc_units`, release run |
 | RGMII transmit clock settable without a new image | met: `TX_PHASE` steps PLL0's TXC phase in 166.7 ps, default 2.0 ns, measured at the pins | `txc_phase`, `doc/interface.rst` |
 | Design review of the grown schedule | done, rows W1 to W9, every fault fixed with its test | `doc/design_review.rst`, `make -C tb/review_grown run planted` in CI |
 | Design review of the last timing round | done, rows Y1 and Y2, each with a check seen to fail on a planted fault | `doc/design_review.rst`, `make -C tb/timebase run planted` and `make tb-short` in CI |
+| Capture register access served once behind the region 4 transport registers | met, 52 accesses and 52 responses in the capture unit bench, a ring without its served flag answered with 204 and failed | `make -C tb/capture run served-planted`, in CI |
 | `VERSION` | reads 2.0 | `identity` |
 
 Release 2.0 clock figures on the four seeds (MHz), from the release run:
 
 | Clock | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| clk_sol | 75 | 89.04 | 86.40 | 86.72 | 87.87 |
-| clk_sys, clk_sys90 | 125 | 137.48 | 127.70 | 140.33 | 133.08 |
-| clk_mem, clk_mem_pin | 100 | 128.04 | 136.35 | 128.40 | 124.25 |
-| clk_dac | 50 | 129.35 | 132.57 | 129.08 | 125.30 |
-| RGMII receive clock | 125 | 203.42 | 175.78 | 214.41 | 211.06 |
+| clk_sol | 75 | 87.46 | 85.46 | 75.98 | 80.35 |
+| clk_sys, clk_sys90 | 125 | 132.14 | 128.06 | 135.92 | 139.57 |
+| clk_mem, clk_mem_pin | 100 | 134.17 | 112.36 | 114.30 | 127.62 |
+| clk_dac | 50 | 126.68 | 134.05 | 131.01 | 130.28 |
+| RGMII receive clock | 125 | 221.53 | 209.42 | 184.77 | 198.49 |
 
 ## Known issues
 
-1. Every seed of the release 2.0 run meets every clock, hold and crossing bound (r241 to r244, `runs/pnr`), and the committed seed has at least 10.0 % on every clock (clk_sys 137.48 MHz, clk_sol 89.04 MHz). The other seeds fall short of the 5 % aim on clk_sys on seed 2 (127.70 MHz, 2.2 %, 7.83 ns inside the network stack from the delivery queue's issue count into the receive side). The worst clk_sol path of every seed lies inside one tile, from a switch group's compare value into its current flags (seeds 1 and 4) or from the host request's address into the column table's write enable (seeds 2 and 3), 11.23 to 11.57 ns, with 15.2 % or more. Before this round the system registers' change was placed alone (r181 to r184), where seed 4 missed clk_sol through tile 1's input multiplier, which nothing anchored then; the floorplan now anchors it. Earlier rounds that were not taken are in `runs/pnr` with their causes.
-2. The units are larger than the plan outside the lanes. Each tile's own logic takes 5,450 LUT4 against a share of 1,800 of the customer's 3,600, the network stack and the bridge 5,198 against 3,000, and the output unit with the encoder about 2,440 against 1,500. The image takes 58,752 LUT4 after synthesis (r241 netlist) against about 54,600 in the plan (`doc/spec.rst`, section Area). Out of context the bridge has 1.3 % above its 167 MHz (169.18 MHz), the least of any unit.
-3. The static placer never legalizes the block RAMs of the whole design or of the network stack alone, so the flow and the unit runs use the default placer. router2 stalled on the floorplanned design in an earlier round, so the flow uses router1. Region constraints for whole units do not place with nextpnr 0.11 (its strict legaliser searches around the solver's position of a cell), so units are anchored by their block RAMs and lanes by their multipliers and coefficient RAMs instead.
-4. The floorplan keeps the network stack and the bridge by the left bank, the gate sampler by the gate pins and the output unit in the lower right, on the lowest multiplier row (row 58, the nearest its two scaling multipliers can be to the DAC pins), but not the capture unit by the right bank. The capture unit sits beside the bridge (r241, centroid at column 45 of 126), because its readout FIFO's EBR shares the reserved RAM sites by the RGMII pins. Three placements with the capture FIFOs by the SDRAM pins each cost a clock: in the second grown round (r111 to r114) the readout handshake crossed the die twice in one clk_sys cycle and every seed missed 125 MHz, with both FIFOs there (r191 to r194) three seeds missed clk_sys, and with the readout request registered first (r221 to r234) the committed seed missed clk_sys on two of three netlists while clk_mem fell to 105 to 120 MHz on the ring's step end into the code buffer. The ring's register side stays by the system registers through the region 4 crossing, so the capture unit splits across the die when its FIFOs move (`doc/spec.rst`, section Floorplan).
+1. Every seed of the release 2.0 run meets every clock, hold and crossing bound (r311 to r314, `runs/pnr`), and the committed seed has at least 5.7 % on every clock (clk_sys 132.14 MHz, clk_sol 87.46 MHz). The other seeds fall short of the 5 % aim on clk_sys on seed 2 (128.06 MHz, 2.4 %) and on clk_sol on seed 3 (75.98 MHz, 1.3 %). Seed 3's clk_sol path runs inside tile 0 from the host request's address through its register decode into the column table's write enable (13.16 ns), with that logic spread over rows 8 to 48; the same path was the worst clk_sol path of r242 at 11.57 ns, and it has not been pipelined. The worst clk_sys paths of all seeds run from the posted queue's pointers into the posted crossing's response register (7.16 to 7.81 ns, by the netlist). Against the run at 7671459 (r241 to r244) the committed seed's clk_sys fell from 137.48 to 132.14 MHz with the capture unit's clk_mem side at the right edge, although its worst path lies outside the capture unit. Rounds that were not taken are in `runs/pnr` with their causes.
+2. The units are larger than the plan outside the lanes. Each tile's own logic takes 5,450 LUT4 against a share of 1,800 of the customer's 3,600, the network stack and the bridge 5,198 against 3,000, and the output unit with the encoder about 2,440 against 1,500. The image takes 58,650 LUT4 after synthesis (a CCU2C as two, netlist of e889c86) against about 54,600 in the plan (`doc/spec.rst`, section Area). Out of context the bridge has 1.3 % above its 167 MHz (169.18 MHz), the least of any unit.
+3. The static placer never legalizes the block RAMs of the whole design or of the network stack alone, so the flow and the unit runs use the default placer. router2 stalled on the floorplanned design in an earlier round, so the flow uses router1. Region constraints for whole units did not place with nextpnr 0.11 (its strict legaliser searches around the solver's position of a cell, and 10,000 cells solved far from their region were not placed), so units are anchored by their block RAMs and lanes by their multipliers and coefficient RAMs. The one region of the floorplan holds 1,394 cells of the capture unit, and placement takes the same time with it as without.
+4. The capture unit is split by clock. Its clk_mem side (SDRAM controller, capture ring with its trigger and registers, code FIFO and buffer, 2,011 cells) lies by the SDRAM pins, but only because a region holds the ring, the controller and the code buffer there; without it they settled left of the centre in five rounds (r251 to r294, `runs/pnr`), even with every link to the left side behind transport registers, and why the placer keeps them there was not found. Its clk_sys readout side and the readout FIFO's block RAM stay by the bridge that reads them, which puts the centroid of the whole unit at column 68 of 126 (r311). The readout FIFO by the SDRAM pins took the readout's clk_sys logic across the die and missed clk_sys on three seeds (r261 to r264). The transport registers add four clk_mem cycles to a capture register access (122 ns, `doc/interface.rst`). One link was left without them: the readout's `read_abort` flip-flop sits on the readout's clk_mem side by the bridge and drives the controller at the right edge directly, which was r312's worst clk_mem path (8.90 ns, 3.71 ns of it one net). It meets 100 MHz on every seed, with 12.4 % on r312.
 5. Interface budgets rest on assumed figures. Every ECP5 pad and skew figure, and every PHY, SDRAM and DAC figure, is assumed until the parts and the data sheet are named (`doc/spec.rst`, section Interface timing), among them the SDRAM's tCKE and the DAC's 20 ns minimum frame sync width, against which the abort now gives 40 ns. The RGMII receive budget takes the insertion delay of the primary clock network from nextpnr's model, which gives every pip a flat placeholder delay. The RGMII transmit window has 0.1 ns of setup and of hold at the default `TX_PHASE`. The setting moves TXC but cannot widen the window. PLL1 takes its reference through general routing, and the jitter this adds is not estimated.
 6. `TX_PHASE` steps PLL0 through `PHASESEL`, `PHASEDIR` and `PHASESTEP` as the Trellis database documents them. Our PLL model moves the output by an eighth of the VCO period at each step, one step every 160 ns. Whether the device takes a step that closely, whether the output glitches during a step, what `PHASELOADREG` does, and whether a stepped phase survives a PLL0 lock loss were not found, and the host must write the setting again after a lock loss.
 7. Each domain reset leaves the system registers as a combinational OR of the request flop and a nonzero decode of the 4-bit hold counter (`reset_sol`, `reset_mem`, `reset_net`), which drives the asynchronous inputs of the domain's reset synchronizers. While the counter steps down from 15, a step that changes several bits at once (8 to 7, for example) may glitch the OR low for a moment although it stays high in logic. A clock edge of the domain inside such a glitch could start its release early. No simulation can show this, and it is not excluded by construction. Two registered forms were placed and not taken (`runs/pnr`): one cycle later behind a flop (r141 to r144, which lost clk_sys and clk_sol on seed 2), and a flop loaded with the next request-or-hold value, proved equal at the ports to today's decode (within r161 to r164, where its path into the solver reset synchronizer missed clk_sys on seed 4). A Gray-coded or one-hot hold count would remove the hazard without a register stage, and has not been tried.
-8. nextpnr models no clock skew on the global nets, so hold is checked as the smallest same-clock arrival against the flip-flop's hold time. The word crossings through distributed RAM (posted queue, receive FIFO, code FIFO) and the PLL lock inputs have no routed figure, because nextpnr has no timing arc through them. Their pointers and synchronizers are bounded (`flow/crossings.toml`). The crossing report names the launch clock of only the first arrival at a register, and takes the others at their worst.
+8. nextpnr models no clock skew on the global nets, so hold is checked as the smallest same-clock arrival against the flip-flop's hold time. The word crossings through distributed RAM (posted queue, receive FIFO) and the PLL lock inputs have no routed figure, because nextpnr has no timing arc through them. Their pointers and synchronizers are bounded (`flow/crossings.toml`). The crossing report names the launch clock of only the first arrival at a register, and takes the others at their worst.
 9. Design review rows U3 and U4 are fixed with two limits. A partner that forces 100 Mb/s still gets a link by parallel detection on some PHYs for up to two polls (about 2.7 ms) in every 4 s hold-off before the PHY is powered down, and the top-level PHY model has no partner without auto-negotiation, so the power-down and the hold-off are checked only in the PHY manager's unit bench. Advertisement writes that a PHY does not take are repeated only every 4 s.
 10. The block RAMs of the network stack and the bridge are PDPW16KD primitives whose byte lanes and read addresses follow the yosys mapping conventions, checked only in simulation against our own model. The model returns the word inverted when a read meets a write of the same word, so a bench fails if such a word is used, but it does not model the device's read-during-write behaviour itself.
 11. Lost-step marks: at most 7 lost steps in a row are marked, a mark word can equal real data, so the host must also read `SAMPLES_LOST`, and steps lost before the first step after an arm get no mark.

@@ -8,7 +8,28 @@ it with the ECP5 cell models and a second testbench shell. The bench then
 loads the buck image over UDP, reads ID and VERSION, and runs 300 live steps
 with every DAC frame compared with the bit-exact model.
 
-## Release 2.0 run, commit 7671459
+## Release 2.0 run, commit e889c86
+
+In the release 2.0 run at e889c86 (`runs/release`) `make netlist-smoke`
+passed in 1,419 s with `15 passed, 0 failed` on the netlist of the release
+commit. The buck image loaded over UDP in 343.6 µs (180 ns a word), ID and
+VERSION read back, all 28,625 frames of 1.79 ms matched the model (4,816
+with live codes), the frame end came 2,916 ns after the window's first
+sample, and the SDRAM model saw 221 commands with no violation, as at
+7671459. The capture unit's code FIFO is now a block RAM, so the netlist has
+one more PDPW16KD and 20 fewer TRELLIS_DPR16X4 cells, and the transport
+registers add about 250 flip-flops.
+
+| Cell | `make synth` | smoke netlist |
+|---|---|---|
+| LUT4 | 48,938 | 48,918 |
+| TRELLIS_FF | 51,057 | 51,055 |
+| CCU2C | 4,856 | 4,854 |
+| DP16KD, PDPW16KD | 118, 6 | 118, 6 |
+| MULT18X18D | 114 | 114 |
+| TRELLIS_DPR16X4 | 222 | 222 |
+
+## Earlier release 2.0 run, commit 7671459
 
 In the release 2.0 run at 7671459 (`runs/release`) `make netlist-smoke`
 passed in 1,512 s with `15 passed, 0 failed` on the netlist of the release

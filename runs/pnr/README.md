@@ -15,10 +15,167 @@ outside the repository, and this record carries their figures and a few
 lines of each.
 
 Release 2.0 grows each tile to 13 lanes, six pairs and a lone lane, so the
-image holds 26 lanes. Its rounds come first, the latest on top. The rounds of release 1.0, with
+image holds 26 lanes, and places the capture unit's clk_mem side by the
+SDRAM pins. Its rounds come first, the latest on top. The rounds of release 1.0, with
 12 lanes a tile in six pairs, follow from the release round on.
 
-## Release 2.0 run (r241 to r244), commit 7671459
+## Release 2.0 run (r311 to r314), commit e889c86
+
+Release 2.0 is e889c86. It adds to 7671459 the capture placement of the
+rounds below (r251 to r304): transport registers on every link between the
+capture unit's clk_mem side and its left-hand neighbours, the code FIFO in a
+block RAM by the SDRAM pins, and a region that keeps the capture ring, the
+SDRAM controller and the code buffer by those pins. No other unit changed.
+
+The `seeds` stage of the release 2.0 run (`runs/release`) placed and routed
+the four seeds in 2,535 s. Their timing reports equal line for line those of
+r301 to r304, placed from the branch before the merge. Every seed meets
+every clock, hold and every crossing bound, and the committed seed has at
+least 5.7 % on every clock, so the 5 % aim is met there. Seed 4 has 7.1 %
+or more on every clock, seed 2 falls short of 5 % on clk_sys (2.4 %) and
+seed 3 on clk_sol (1.3 %).
+
+| Clock | Target MHz | Seed 1 (r311, committed) | Seed 2 (r312) | Seed 3 (r313) | Seed 4 (r314) |
+|---|---|---|---|---|---|
+| clk_sol | 75 | 87.46 (+16.6 %) | 85.46 | 75.98 | 80.35 |
+| clk_sys and clk_sys90 | 125 | 132.14 (+5.7 %) | 128.06 | 135.92 | 139.57 |
+| clk_mem and clk_mem_pin | 100 | 134.17 (+34.2 %) | 112.36 | 114.30 | 127.62 |
+| clk_dac | 50 | 126.68 | 134.05 | 131.01 | 130.28 |
+| clk_rx (RGMII RXC) | 125 | 221.53 | 209.42 | 184.77 | 198.49 |
+| worst hold slack, ns | | +0.237 | +0.237 | +0.471 | +0.471 |
+| crossing paths over their bound | | 0 | 0 | 0 | 0 |
+| verdict | | pass | pass | pass | pass |
+
+Against r241 to r244 the committed seed lost 5.34 MHz on clk_sys and
+1.58 MHz on clk_sol and gained 6.13 MHz on clk_mem. The lowest clk_sys
+figure of the four seeds rose from 127.70 MHz (r242) to 128.06 MHz (r312),
+and the lowest clk_sol figure fell from 86.40 MHz (r242) to 75.98 MHz
+(r313), 1.3 % above its target.
+
+```
+r311 clk_sys  7.57 ns u_safety.clear_crossing.dst_up_sync -> u_bus_stage.down_rsp (posted queue pointer -> posted crossing response, by the netlist)
+r311 clk_sol 11.43 ns u_tile0.registers.coef_lane -> u_tile0.registers.reg_rsp
+r311 clk_mem  7.45 ns u_capture.u_core.u_ring.step_above -> u_capture.u_core.u_ring.step_trip
+r312 clk_mem  8.90 ns u_capture.u_core.room_far (readout read_abort, column 27, by the netlist) -> controller (column 96)
+r313 clk_sol 13.16 ns u_tile0.registers.req_addr (42,29) -> (48,8) -> (48,48) -> (51,21) -> column_memory write enable (51,11)
+r314 clk_sol 12.45 ns u_tile0.registers.req_addr -> u_tile0.registers.column_memory write enable
+```
+
+The cell names are nextpnr's, which follow a nearby net. By the netlist the
+worst clk_sys paths of all four seeds run from the posted queue's pointers
+into the posted crossing's response register, 7.16 to 7.81 ns. The two low
+clk_sol figures are one path inside tile 0, from the host request's address
+through its register decode into the column table's write enable, whose
+logic r313 spread over rows 8 to 48. The same path was the worst of r242 at
+11.57 ns. On r312 the worst clk_mem path starts, by the netlist, at the readout's
+`read_abort` flip-flop, which sits on the clk_mem side of the readout by the
+bridge (column 27) and reaches the controller at column 96 with no
+transport register, 3.71 ns of routing in one net (README, known issue 4).
+
+After packing the image uses 62,301 of 83,640 LUT cells (74.5 %), 51,041
+flip-flops (61.0 %), 124 block RAMs, 114 multipliers and 8 global buffers,
+and every one of the 103,626 routed endpoints of r311 matches its crossing
+entry or its own clock.
+
+![placement of r311 by unit](placement.png)
+
+The picture (`tools/placement_picture.py --units` over the placement dump of
+r311, the committed seed) gives each tile of the die the colour of the unit
+with most cells in it: lanes dark blue, tile logic light blue, network stack
+and bridge green, posted crossing light green, capture orange, output unit
+with the encoder purple, gate sampler red, clocks, resets, system registers
+and safety grey. The white rows are the multiplier and block RAM rows. The
+network side holds the left edge by the RGMII pins, the sampler sits by the
+gate pins at the bottom left (column 45, row 90), and the output unit lies
+right of the centre on the lowest multiplier row (column 95, row 57). The
+capture unit shows in two places. Its clk_mem side (ring, controller, code
+buffer and code FIFO, 2,011 cells) lies by the SDRAM pins, centred at
+column 96, row 41, and its clk_sys readout side with the readout FIFO lies
+by the bridge (columns 17 to 20), so the whole unit's centroid is at
+column 68, row 54.
+
+## Capture rounds after the release run at 7671459 (r251 to r304)
+
+After the release run at 7671459 every clock had its margin, but the capture
+unit still sat beside the bridge (centroid at column 45 of r241), not by the
+SDRAM pins on the right edge. Six rounds of four seeds, all from 7671459,
+looked for the cause and removed it. From r281 on the placement dump also
+writes the mean position of every instance up to three levels deep
+(`parts.tsv`), which placed the ring and the controller apart; for r251 the
+same netlist and seed was placed once more with that dump. Every round used
+the flow of the release, none used `--timing-allow-fail`, and the timing
+reports of every seed were read for this record.
+
+| Round | Change | clk_sys, seeds 1 to 4 (MHz) | clk_sol | clk_mem | Capture centroid, column | Verdicts |
+|---|---|---|---|---|---|---|
+| r251 to r254 | the capture ring takes region 4 accesses through two clk_mem transport registers each way | 139.16, 139.82, 137.32, 142.55 | 89.20, 87.97, 84.70, 92.89 | 123.98, 137.04, 135.74, 126.37 | 50 to 59 | all pass |
+| r261 to r264 | r251 with the readout FIFO's block RAM by the SDRAM pins, the readout request into flip-flops first and the bridge's copy of its ready two registers deep | 124.70 (missed), 116.43 (missed), 127.32, 120.77 (missed) | 89.21, 80.08, 81.69, 90.48 | 118.81, 118.34, 127.62, 126.68 | 68 to 72 | seed 3 passes |
+| r271 to r274 | r251 with the code FIFO in a block RAM by the SDRAM pins, the readout FIFO by the RGMII pins | 128.87, 138.52, 143.70, 136.59 | 87.24, 81.06, 80.84, 88.98 | 117.21, 121.12, 109.95, 112.54 | 48 to 54 | all pass |
+| r281 to r284 | r251 with two transport registers for the readout words and the packet number between the controller and the readout side | 136.39, 131.34, 137.49, 128.92 | 89.37, 77.08, 85.62, 79.90 | 129.52, 122.99, 127.44, 130.07 | 45 to 52 | all pass |
+| r291 to r294 | r281 with r271's code FIFO | 129.32, 125.71, 138.41, 137.93 | 81.18, 82.56, 81.24, 88.11 | 100.82, 120.74, 102.98, 112.92 | 51 to 53 | all pass |
+| r301 to r304 | r291 with a region for the ring, the controller and the code buffer by the SDRAM pins | 132.14, 128.06, 135.92, 139.57 | 87.46, 85.46, 75.98, 80.35 | 134.17, 112.36, 114.30, 127.62 | 68 (clk_mem side 94 to 96) | all pass |
+
+Hold met on every seed of every round (+0.237 ns or more), and no crossing
+path was over its bound.
+
+What the reports showed:
+
+* r251 to r254. With the region 4 transport registers the clk_sys margin
+  grew on every seed (137.32 MHz the lowest), but the capture unit hardly
+  moved. The dump of r251 put the ring at column 41, the controller at 56,
+  the code buffer at 67 and the code FIFO's distributed RAM at 78, while the
+  readout and its FIFO sat by the bridge (columns 13 and 25). The region 4
+  crossing was not what held the ring.
+* r261 to r264. This is the placement of r231 again with the region 4
+  transport. The capture centroid reached column 68 to 72, because the
+  readout's clk_sys side followed its FIFO to the right edge, and three
+  seeds missed clk_sys: r262 on the readout's own ready logic, spread from
+  column 65 to 103 (8.59 ns), r261 and r263 on the bridge's grant into its
+  view logic with the bridge spread over rows 72 to 90, and r264 on the
+  network domain reset into the readout's reset synchronizer across the die
+  (6.51 ns of routing to an LSR pin).
+* r271 to r274. The code FIFO's block RAM by the pins drew the code FIFO and
+  the code buffer to the right, but not the ring, and the ring's step end
+  into the code buffer became the worst clk_mem path (9.10 ns on r273).
+* r281 to r284. Transport registers on the readout words and the packet
+  number left the controller at columns 54 to 59 and the ring at 41 to 54,
+  so they were not what held the controller either.
+* r291 to r294. With every link to the left side behind transport
+  registers and the code FIFO at the right edge (column 117), the ring
+  still settled at column 31 and the controller at 46, and clk_mem fell to
+  100.82 MHz on the ring's step end into the code buffer (9.92 ns). Why the
+  placer keeps these 1,300 cells left of the centre was not found.
+* r301 to r304. A region of columns 88 to 125 and rows 4 to 56 for the
+  ring, the controller and the code buffer (1,394 cells, their transport
+  registers left free) placed them by the SDRAM pins on every seed: ring at
+  column 87, controller at 94 to 95, code buffer at 99 to 105, code FIFO at
+  106 to 115, and the clk_mem side's 2,011 cells centred at column 94 to 96,
+  rows 37 to 41. The readout's clk_sys side and its FIFO stay by the bridge
+  (columns 16 to 20), which puts the whole unit's centroid at column 68.
+  Placement took the same time as without the region. Every seed met every
+  clock, and the committed seed kept 5.7 % on clk_sys and 16.6 % on clk_sol.
+  The thinnest figures are r303's clk_sol, 75.98 MHz, on tile 0's register
+  decode into its column table (13.16 ns), and r302's clk_mem, 112.36 MHz.
+
+```
+r262 clk_sys  8.59 ns u_capture.u_core.u_readout.request_ready logic (65,44) -> (103,27)
+r264 clk_sys  8.28 ns rst_net_sys (4,53) -> u_capture.u_core.u_readout.sys_link reset (97,12)
+r291 clk_mem  9.92 ns u_capture.u_core.u_ring.step_end -> u_capture.u_core.u_code_buffer.head
+r301 clk_sys  7.57 ns u_safety.clear_crossing.dst_up_sync -> u_bus_stage.down_rsp (posted queue pointer -> posted crossing response, by the netlist)
+r301 clk_sol 11.43 ns u_tile0.registers.coef_lane -> u_tile0.registers.reg_rsp
+r301 clk_mem  7.45 ns u_capture.u_core.u_ring.step_above -> u_capture.u_core.u_ring.step_trip
+r303 clk_sol 13.16 ns u_tile0.registers.req_addr -> u_tile0.registers.column_memory write enable
+```
+
+The transport registers of r251 and r281, the code FIFO of r271 and the
+region of r301 became the release commit e889c86. The region 4 transport
+adds four clk_mem cycles to a capture register access (`doc/interface.rst`,
+122 ns), and the capture unit bench now holds valid for the cycle after the
+response, as the crossing does, and counts one response per access; a copy
+of the ring without its served flag answered 52 accesses with 204
+responses and failed it.
+
+## Earlier release 2.0 run (r241 to r244), commit 7671459
 
 Release 2.0 is 7671459. It adds to 6c601aa three changes of clk_sys logic
 and a floorplan of the multipliers, each taken from the reports of the
@@ -83,19 +240,10 @@ flip-flops (60.7 %), 123 block RAMs, 114 multipliers and 8 global buffers,
 and every one of the 103,738 routed endpoints matches its crossing entry or
 its own clock.
 
-![placement of r241 by unit](placement.png)
-
-The picture (`tools/placement_picture.py --units` over the placement dump of
-r241, the committed seed) gives each tile of the die the colour of the unit
-with most cells in it: lanes dark blue, tile logic light blue, network stack
-and bridge green, posted crossing light green, capture orange, output unit
-with the encoder purple, gate sampler red, clocks, resets, system registers
-and safety grey. The white rows are the multiplier and block RAM rows. The
-26 lanes fill the three bands. The network side holds the left edge by the
-RGMII pins with the capture unit beside it (centroid at column 45, row 60),
-the sampler sits by the gate pins at the bottom left (column 39, row 87),
-and the output unit lies in the lower right on the lowest multiplier row
-(column 98, row 58), above the DAC pins.
+The placement of r241 put the network side at the left edge, the capture
+unit beside it (centroid at column 45, row 60), the sampler by the gate pins
+(column 39, row 87) and the output unit in the lower right on the lowest
+multiplier row (column 98, row 58).
 
 ## Trials after the release run at 6c601aa (r181 to r234), not taken
 
