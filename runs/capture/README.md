@@ -1,6 +1,29 @@
 # Capture at full rate
 
-## Release 2.0 run, commit 7671459
+## Release 2.0 run, commit e889c86
+
+In the release 2.0 run at e889c86 (`runs/release`) `capture_long` and
+`capture_wrap` passed on the release commit, whose capture unit passes its
+region 4 accesses, readout words, room flag and packet number through clk_mem
+transport registers and keeps its code FIFO in a block RAM. Capture ran at
+32.000 MB/s over 21.604 ms and readout at 31,250 packets a second
+(32.000 MB/s), the 20,480 ring steps read back against the DAC pins, and the
+SDRAM model saw 141,055 commands with no violation. The one-second ring
+wrote 1,001,892 steps in 1.004 s simulated, the 672 steps around the wrap
+matched the pins, and 4,143,968 SDRAM commands had no violation. The step
+and command counts differ slightly from 7671459, because the transport
+registers add four clk_mem cycles to each capture register access and so
+move the cycles in which the host's accesses land; we have not traced the
+difference to one access. `make tb-wrap` took 3,611 s of wall time.
+
+```
+PASS capture_long.capture_rate: 7 of 7 held, capture 32.000 MB/s, readout 31250 packets/s (32.000 MB/s), 20480 steps compared, 2882 refreshes
+PASS capture_wrap.capture_wrap: 4 of 4 held, 1001892 steps written, 672 steps around the wrap compared
+PASS capture_wrap.sdram: 1 of 1 held, 4143968 commands, 0 violations
+18 passed, 0 failed
+```
+
+## Earlier release 2.0 run, commit 7671459
 
 In the release 2.0 run at 7671459 (`runs/release`) `capture_long` and
 `capture_wrap` passed on the release commit, whose capture unit is that of

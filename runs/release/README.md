@@ -6,10 +6,77 @@ exit status below come from the run's `build/full_times.txt`. The stages ran
 four at a time, so the times overlap, and the reports of each run stay
 outside the repository while these records carry their figures.
 
-## Release 2.0, commit 7671459
+## Release 2.0, commit e889c86
 
 Release 2.0 is the grown image, 13 lanes and 22 states a tile, on the pins
-of release 1.0. The release commit 7671459 adds to 6c601aa the timebase's
+of release 1.0. The release commit e889c86 adds to 7671459 the capture
+placement of `runs/pnr` (r251 to r304): clk_mem transport registers on the
+capture unit's links to its left-hand neighbours, the code FIFO in a block
+RAM by the SDRAM pins, and a floorplan region that keeps the capture ring,
+the SDRAM controller and the code buffer by those pins. The run started at
+2026-12-23T02:43:52Z and ended at 2026-12-23T03:53:04Z, 69 minutes, with exit
+status 0, and rebuilt every result from the committed files.
+
+| Stage | Wall time, s | Exit | Result |
+|---|---|---|---|
+| `tb-top-build` | 136 | 0 | the top-level testbench binary, for `tb-long` and `tb-wrap` |
+| `accuracy` | 115 | 0 | 21 cases over 100,000 steps, every case within 1e-4 of full scale but the five listed misses, the same figures as at 7671459 (`runs/accuracy`) |
+| `ooc-units` | 135 | 0 | every unit a third above its clock out of context, the capture unit at 150.08 MHz on clk_mem (`runs/ooc_units`) |
+| `ooc-lane` | 48 | 0 | the lane pair out of context on three seeds, 119.27, 114.25 and 119.22 MHz against 100 (`runs/lane_ooc`) |
+| `coverage` | 594 | 0 | 98.0 % of 3,697 counted RTL lines, short and long runs 1,163 and 1,257 passed (`runs/coverage`) |
+| `tb-long` | 196 | 0 | 66 scenarios at ten times the steps, 1,257 passed, 0 failed, no listed miss |
+| `netlist-smoke` | 1,419 | 0 | the synthesized grown netlist, 15 passed, 0 failed (`runs/netlist_smoke`) |
+| `seeds` | 2,535 | 0 | r311 to r314: every seed meets every clock, hold and crossing bound, the same reports as the round before the release commit (`runs/pnr`) |
+| `tb-wrap` | 3,611 | 0 | the one-second ring past its wrap, 18 passed, 0 failed (`runs/capture`) |
+
+### Figures
+
+| Figure | Value | Record |
+|---|---|---|
+| clk_sol (75 MHz), seeds 1 to 4 | 87.46, 85.46, 75.98, 80.35 MHz | `runs/pnr` |
+| clk_sys and clk_sys90 (125 MHz) | 132.14, 128.06, 135.92, 139.57 MHz | `runs/pnr` |
+| clk_mem and clk_mem_pin (100 MHz) | 134.17, 112.36, 114.30, 127.62 MHz | `runs/pnr` |
+| clk_dac (50 MHz) | 126.68, 134.05, 131.01, 130.28 MHz | `runs/pnr` |
+| RGMII receive clock (125 MHz) | 221.53, 209.42, 184.77, 198.49 MHz | `runs/pnr` |
+| worst hold slack | +0.237, +0.237, +0.471, +0.471 ns | `runs/pnr` |
+| crossing paths over their own bound | none on any seed, 4.71 ns the smallest margin (clk_dac aligned status, r312) | `doc/spec.rst` (section Clock-domain crossings) |
+| capture unit placement | clk_mem side (ring, controller, code buffer and code FIFO, 2,011 cells) centred at column 96, row 41, by the SDRAM pins; clk_sys readout side by the bridge; whole unit at column 68 (r311) | `runs/pnr` |
+| packed image | 62,301 LUT cells (74.5 %), 51,041 flip-flops (61.0 %), 124 block RAMs, 114 multipliers, 8 global buffers, 107 pins | `runs/pnr` |
+| synthesis | 48,938 LUT4 and 4,856 CCU2C, 118 DP16KD and 6 PDPW16KD | `runs/netlist_smoke` |
+| units out of context | every unit a third above its clock, the capture unit at 150.08 MHz on clk_mem, 159.92 on clk_sol and 230.36 on clk_sys, the other units as at 7671459 | `runs/ooc_units` |
+| accuracy, 100,000 steps | every case as at 7671459: buck 3.09e-7, inverter_rl 6.45e-7, back_to_back 1.58e-6, lcl_drive 8.53e-6, grown_tile_link_sums 6.85e-5 of full scale; listed misses ladder 7.00e-4, full_tile_link 1.16e-4, grown_tile_link 1.05e-4, the two cases without feedback 1.84e-3 and 9.84e-4 | `runs/accuracy` |
+| steps and clocks in the long run | 75 clk_sol cycles in every step (`timebase`), longest solve 74 of 75 cycles at C = 30 (`solve_74`) | `tb-long` log |
+| gate edge to frame end | 2,916 ns from the window's first sample on every step of every scenario, worst gate edge 2,924 ns | `tb-long` log |
+| capture and readout | 32.000 MB/s each, 20,480 ring steps against the pins, 0 SDRAM violations in 141,055 commands | `runs/capture` |
+| host watchdog | trip 403.0 ns after the 10 ms limit | `tb-long` log |
+| all 32 topologies at 30 columns | 32 of 32 read from `TILE_STATUS`, 7,437 reads against the model | `tb-long` log |
+| overrun | trip pin 26.7 ns and last safe frame end 640.0 ns after the check | `overrun_in_step` |
+| line coverage | 98.0 %, 3,622 of 3,697 lines, 29 uncovered blocks listed | `runs/coverage` |
+| netlist smoke test | 28,625 frames against the model, ID and VERSION read, 0 SDRAM violations | `runs/netlist_smoke` |
+| one-second capture ring | 1,001,892 steps in 1.004 s simulated, 672 steps around the wrap against the pins, 0 SDRAM violations in 4,143,968 commands | `runs/capture` |
+
+Against the run at 7671459 every `tb-long` check passes with the same
+figures, except the step, frame and SDRAM command counts of about a dozen
+scenarios with capture register accesses or readout (141,055 SDRAM commands
+in `capture_long` instead of 140,941, and 1,001,892 ring steps with
+4,143,968 commands in `capture_wrap` instead of 1,001,828 and 4,143,703),
+and the drained-flag count of the `registers` check, which 7671459 did not
+have. The counts depend on the cycles in which the host's accesses land,
+which the four clk_mem cycles of the region 4 transport move; we have not
+traced the differences to single accesses.
+
+### Not run or not met
+
+Seed 2 has 2.4 % of margin on clk_sys and seed 3 1.3 % on clk_sol, short of
+the 5 % aim that the committed seed meets (README, known issue 1). The run
+does not include the protocol models (`make model`), the short testbench or
+the other CI checks, which CI runs on every commit. `make test` passed on
+the branch before the merge, and `.ci/run` is run on a clean clone of main
+after the records.
+
+## Earlier release 2.0 run, commit 7671459
+
+This run made release 2.0 until the run at e889c86. Commit 7671459 adds to 6c601aa the timebase's
 flag of the step's last clk_sys cycle, the posted crossing's registered
 flags with the system registers' decode from the held request, and the
 multiplier anchors of the floorplan (`runs/pnr`, design review Y1 and Y2).
@@ -63,9 +130,9 @@ access. Every other figure of `tb-long` and the accuracy runs is the same.
 
 ### Not run or not met
 
-Seed 2 has 2.2 % of margin on clk_sys, short of the 5 % aim that the
-committed seed meets (README, known issue 1). The capture unit is not by the
-right bank (known issue 4). The run does not include the protocol models
+Seed 2 had 2.2 % of margin on clk_sys, short of the 5 % aim that the
+committed seed met, and the capture unit was not by the right bank; the run
+at e889c86 above places it there. The run does not include the protocol models
 (`make model`), the short testbench or the other CI checks, which CI runs
 on every commit. `.ci/run` passed on a clean clone of 7671459 with an empty
 HOME before the run ended, and its short testbench passed 1,163 checks. The
@@ -73,7 +140,7 @@ machine also ran that CI job during the run.
 
 ## Earlier release 2.0 run, commit 6c601aa
 
-This run made release 2.0 until the run at 7671459 above. Commit 6c601aa adds to 808ef6d the network
+This run made release 2.0 until the run at 7671459. Commit 6c601aa adds to 808ef6d the network
 stack's frame start and the capture unit's registered FIFO flags, which
 bring both units back above their out-of-context targets (`runs/ooc_units`).
 The run started at 2026-12-22T16:26:06Z and ended at 2026-12-22T17:34:20Z,
