@@ -71,8 +71,9 @@ Seed 2 has 2.4 % of margin on clk_sys and seed 3 1.3 % on clk_sol, short of
 the 5 % aim that the committed seed meets (README, known issue 1). The run
 does not include the protocol models (`make model`), the short testbench or
 the other CI checks, which CI runs on every commit. `make test` passed on
-the branch before the merge, and `.ci/run` is run on a clean clone of main
-after the records.
+the branch before the merge, and `.ci/run` passed in 759 s on a clean clone
+of 8702f76, which carries these records, with an empty HOME; its short
+testbench passed 1,163 checks.
 
 ## Earlier release 2.0 run, commit 7671459
 
