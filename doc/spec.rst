@@ -3642,8 +3642,8 @@ from the report. The bounds follow these rules:
      - 1.81, r311
    * - region 4 access
      - clk_sys, clk_mem
-     - registers of ``capture_ring``
-     - held, through logic
+     - first transport registers of ``capture_ring``
+     - held
      - request toggle, set with it and held until the acknowledge is seen
      - 10.0
      - 2.92, r313

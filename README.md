@@ -76,7 +76,8 @@ checkout of e889c86, the release commit, with an empty `build/`. The figures
 below come from that run unless the row names another record. Three earlier
 full runs of release 2.0, at 808ef6d, 6c601aa and 7671459, passed every
 stage too and are kept in the same record. The commits after e889c86 change
-documents and run records, and one comment of `rtl/capture_prefetch.sv`.
+documents and run records, one comment of `rtl/capture_prefetch.sv`, and the
+crossing list's region 4 access entry, which no longer allows logic.
 The rest of the RTL is that of e889c86.
 
 | Item | State | Evidence |
@@ -145,5 +146,4 @@ Release 2.0 clock figures on the four seeds (MHz), from the release run:
 22. Line coverage counts the lines that Verilator gives a coverage point, which leaves out continuous assignments and port connections, and the register tables of `phy_manager`, functions called in continuous assignments, count as uncovered although they run. The spare state of the `TX_PHASE` stepper is unreachable and not yet waived. The one-second ring's wrap is driven only by `make tb-wrap`, which runs without coverage. The uncovered blocks are listed in `runs/coverage` with what would drive each.
 23. The check of design review Y2 (no access goes on a stale drained flag of the posted crossing) runs in every scenario of the top-level testbench, but not in the netlist smoke test, whose flattened netlist has no names for the system registers' decision or the crossing's own flag there, so it reports no access.
 24. The reports of the trial rounds r181 to r204 were lost with the machine that ran them, so `runs/pnr` gives only the figures taken from them at the time, with some cells not kept.
-25. The crossing list still lets the region 4 access pass logic (`logic = true` in `flow/crossings.toml`), although since the transport registers none of its 41 paths does (`make cdc-check`), so the check would not flag logic that came back on that path.
-26. The readout FIFO's room flag never holds a burst back, because one packet of 256 words is requested at a time and the FIFO holds 512. Its threshold of 24 words, which covers the words in flight behind the transport registers, is derived in the specification (section Capture) and not exercised by any run.
+25. The readout FIFO's room flag never holds a burst back, because one packet of 256 words is requested at a time and the FIFO holds 512. Its threshold of 24 words, which covers the words in flight behind the transport registers, is derived in the specification (section Capture) and not exercised by any run.
