@@ -42,7 +42,7 @@ status 0, and rebuilt every result from the committed files.
 | crossing paths over their own bound | none on any seed, 4.71 ns the smallest margin (clk_dac aligned status, r312) | `doc/spec.rst` (section Clock-domain crossings) |
 | capture unit placement | clk_mem side (ring, controller, code buffer and code FIFO, 2,011 cells) centred at column 96, row 41, by the SDRAM pins; clk_sys readout side by the bridge; whole unit at column 68 (r311) | `runs/pnr` |
 | packed image | 62,301 LUT cells (74.5 %), 51,041 flip-flops (61.0 %), 124 block RAMs, 114 multipliers, 8 global buffers, 107 pins | `runs/pnr` |
-| synthesis | 48,938 LUT4 and 4,856 CCU2C, 118 DP16KD and 6 PDPW16KD | `runs/netlist_smoke` |
+| synthesis against the plan | 58,650 LUT4 with a CCU2C as two (48,938 LUT4 and 4,856 CCU2C), about 54,600 planned; 118 DP16KD and 6 PDPW16KD | `doc/spec.rst` (section Area), `runs/netlist_smoke` |
 | units out of context | every unit a third above its clock, the capture unit at 150.08 MHz on clk_mem, 159.92 on clk_sol and 230.36 on clk_sys, the other units as at 7671459 | `runs/ooc_units` |
 | accuracy, 100,000 steps | every case as at 7671459: buck 3.09e-7, inverter_rl 6.45e-7, back_to_back 1.58e-6, lcl_drive 8.53e-6, grown_tile_link_sums 6.85e-5 of full scale; listed misses ladder 7.00e-4, full_tile_link 1.16e-4, grown_tile_link 1.05e-4, the two cases without feedback 1.84e-3 and 9.84e-4 | `runs/accuracy` |
 | steps and clocks in the long run | 75 clk_sol cycles in every step (`timebase`), longest solve 74 of 75 cycles at C = 30 (`solve_74`) | `tb-long` log |
@@ -72,7 +72,7 @@ the 5 % aim that the committed seed meets (README, known issue 1). The run
 does not include the protocol models (`make model`), the short testbench or
 the other CI checks, which CI runs on every commit. `make test` passed on
 the branch before the merge, and `.ci/run` passed in 759 s on a clean clone
-of 8702f76, which carries these records, with an empty HOME; its short
+of 8702f76, which carries these records, with an empty HOME. Its short
 testbench passed 1,163 checks.
 
 ## Earlier release 2.0 run, commit 7671459
