@@ -99,12 +99,16 @@ column 68, row 54.
 After the release run at 7671459 every clock had its margin, but the capture
 unit still sat beside the bridge (centroid at column 45 of r241), not by the
 SDRAM pins on the right edge. Six rounds of four seeds, all from 7671459,
-looked for the cause and removed it. From r281 on the placement dump also
-writes the mean position of every instance up to three levels deep
-(`parts.tsv`), which placed the ring and the controller apart; for r251 the
-same netlist and seed was placed once more with that dump. Every round used
+moved it there. From r281 on the placement dump also writes the mean
+position of every instance up to three levels deep (`parts.tsv`), which
+gives the ring's and the controller's places apart from the rest of the
+unit; for r251 the same netlist and seed was placed once more with that
+dump. Every round used
 the flow of the release, none used `--timing-allow-fail`, and the timing
-reports of every seed were read for this record.
+reports of every seed were read for this record. The reports of r271 to
+r274 and r291 to r294 were checked against the crossing list before its
+code FIFO entry became a block RAM entry; the code FIFO words have no routed
+path there, and r301 to r304 were checked against the new list.
 
 | Round | Change | clk_sys, seeds 1 to 4 (MHz) | clk_sol | clk_mem | Capture centroid, column | Verdicts |
 |---|---|---|---|---|---|---|
@@ -126,8 +130,8 @@ What the reports showed:
   the code buffer at 67 and the code FIFO's distributed RAM at 78, while the
   readout and its FIFO sat by the bridge (columns 13 and 25). The region 4
   crossing was not what held the ring.
-* r261 to r264. This is the placement of r231 again with the region 4
-  transport. The capture centroid reached column 68 to 72, because the
+* r261 to r264. This is the capture floorplan of r231 again with the
+  region 4 transport. The capture centroid reached column 68 to 72, because the
   readout's clk_sys side followed its FIFO to the right edge, and three
   seeds missed clk_sys: r262 on the readout's own ready logic, spread from
   column 65 to 103 (8.59 ns), r261 and r263 on the bridge's grant into its
