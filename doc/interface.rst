@@ -353,7 +353,7 @@ the register, and it is left empty for constants and live status.
      - ``VERSION``
      - R
      -
-     - [31:16] major, [15:0] minor image version, 0x00020000 (2.0) in this release
+     - [31:16] major, [15:0] minor image version, 0x00020001 (2.1) in this release
    * - 0x0008
      - ``STATUS``
      - R

@@ -62,7 +62,7 @@ module system_regs #(
 );
 
   localparam logic [31:0] ID_VALUE      = 32'h4C4E_5431;
-  localparam logic [31:0] VERSION_VALUE = 32'h0002_0000;
+  localparam logic [31:0] VERSION_VALUE = 32'h0002_0001;
 
   localparam logic [19:0] ID       = 20'h00000;
   localparam logic [19:0] VERSION  = 20'h00004;

@@ -264,7 +264,7 @@ class FakeBoard:
     def read(self, address):
         region, offset = address >> 20, address & 0xFFFFF
         if region == 0:
-            values = {0x00: 0x4C4E5431, 0x04: 0x00020000, 0x08: 0b1011 | bool(self.fault) << 2,
+            values = {0x00: 0x4C4E5431, 0x04: 0x00020001, 0x08: 0b1011 | bool(self.fault) << 2,
                       0x0C: self.fault, 0x10: 0, 0x14: self.watchdog, 0x18: self.step & 0xFFFFFFFF,
                       0x20: 0b11101, 0x24: self.ip_address, 0x28: 0x024C, 0x2C: 0x4E540001,
                       0x54: self.epoch}

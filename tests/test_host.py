@@ -51,7 +51,7 @@ def test_open_and_reopen_after_bridge_reset():
     first = board.open()
     assert board.read_one(host.ID) == 0x4C4E5431
     fake.reset_bridge()
-    assert board.read_one(host.VERSION_REGISTER) == 0x00020000
+    assert board.read_one(host.VERSION_REGISTER) == 0x00020001
     assert board.epoch > first
     assert board.counts["stale"] == 1
     assert board.read_one(host.EPOCH) == board.epoch

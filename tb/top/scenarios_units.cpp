@@ -48,7 +48,7 @@ void identity(Bench& bench, const Options& options) {
   if (!bring_up(bench, data)) return;
   Check& check = bench.check("identity");
   Expect expect;
-  expect.words = {0x4C4E5431, 0x00020000};
+  expect.words = {0x4C4E5431, 0x00020001};
   expect.words_known = true;
   Reply reply = bench.host().read(lunette::reg::kId, 2, "ID and VERSION", expect);
   check.expect(reply.answered && reply.packet.status == kDone, "ID and VERSION were not read");
