@@ -88,12 +88,13 @@ TIMING_CROSSINGS ?= --crossings flow/crossings.toml --netlist $(FLOW_DIR)/lunett
 pnr: synth
 	mkdir -p $(SEED_DIR)
 	$(STAGE) --name pnr-seed$(SEED) --inputs $(FLOW_DIR)/lunette.json $(LPF) flow/floorplan.py \
-	  flow/placement_dump.py --outputs $(SEED_DIR)/lunette.config $(SEED_DIR)/report.json \
+	  flow/reset_copies.py flow/placement_dump.py --outputs $(SEED_DIR)/lunette.config $(SEED_DIR)/report.json \
 	  --cmd "rm -f $(SEED_DIR)/lunette.config $(SEED_DIR)/report.json $(SEED_DIR)/pnr.log; \
 	         PLACEMENT_DIR=$(SEED_DIR) nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(LPF) \
 	           --json $(FLOW_DIR)/lunette.json --textcfg $(SEED_DIR)/lunette.config \
 	           --report $(SEED_DIR)/report.json --detailed-timing-report --seed $(SEED) --threads 2 \
-	           --pre-place flow/floorplan.py --pre-route flow/placement_dump.py \
+	           --pre-place flow/floorplan.py --pre-route flow/reset_copies.py \
+	           --pre-route flow/placement_dump.py \
 	           --placed-svg $(SEED_DIR)/placed.svg $(ROUTER) -q -l $(SEED_DIR)/pnr.log"
 
 timing: synth

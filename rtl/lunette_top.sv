@@ -52,7 +52,7 @@ module lunette_top
   assign clk_rx = rgmii_rxc;
 
   // resets
-  logic reset_sol_request, reset_mem_request, reset_net_request;
+  logic reset_sol_request, reset_mem_request, reset_net_request, reset_rx_request;
   logic rst_tb_sys, rst_tb_sol, rst_tb_dac;
   logic rst_sys, rst_sol, rst_mem, rst_net_sys, rst_rx, rst_rx_por;
 
@@ -63,7 +63,7 @@ module lunette_top
   logic rst_sol_local;
   reset_sync u_rst_sol    (.clk(clk_sol), .rst_async(!pll0_locked || reset_sol_request), .rst(rst_sol_local));
   reset_sync u_rst_net    (.clk(clk_sys), .rst_async(!pll0_locked || reset_net_request), .rst(rst_net_sys));
-  reset_sync u_rst_rx     (.clk(clk_rx),  .rst_async(!pll0_locked || reset_net_request), .rst(rst_rx));
+  reset_sync u_rst_rx     (.clk(clk_rx),  .rst_async(!pll0_locked || reset_rx_request), .rst(rst_rx));
   reset_sync u_rst_rx_por (.clk(clk_rx),  .rst_async(!pll0_locked), .rst(rst_rx_por));
   reset_sync u_rst_mem    (.clk(clk_mem), .rst_async(!pll1_locked || reset_mem_request), .rst(rst_mem));
 
@@ -250,7 +250,8 @@ module lunette_top
     .sol_in_reset(rst_sol), .mem_in_reset(rst_mem), .net_in_reset(rst_net_sys),
     .trip(trip_sys), .fault(fault_sys), .step_count,
     .clear_trip, .commit(commit_sys), .reset_sol(reset_sol_request),
-    .reset_mem(reset_mem_request), .reset_net(reset_net_request), .watchdog_enable,
+    .reset_mem(reset_mem_request), .reset_net(reset_net_request), .reset_rx(reset_rx_request),
+    .watchdog_enable,
     .txc_phase_step, .txc_phase_direction,
     .mem_req(sys_mem_req), .mem_rsp(sys_mem_rsp), .ip_address,
     .link_up, .link_speed, .phy_status_valid, .phy_reset_released(phy_reset_n),

@@ -36,9 +36,10 @@ module system_regs #(
   input  logic [31:0]           step_count,
   output logic                  clear_trip,
   output logic                  commit,
-  output logic                  reset_sol,
-  output logic                  reset_mem,
-  output logic                  reset_net,
+  (* keep *) output logic       reset_sol,
+  (* keep *) output logic       reset_mem,
+  (* keep *) output logic       reset_net,
+  (* keep *) output logic       reset_rx,
   output logic                  watchdog_enable,
   output logic                  txc_phase_step,
   output logic                  txc_phase_direction,
@@ -271,8 +272,7 @@ module system_regs #(
   end
 
   // Domain resets. An accepted write is registered first and the hold
-  // counters load from that register a cycle later with one count less, so
-  // each reset still rises in the cycle after the write and lasts 16 cycles.
+  // counters load from that register a cycle later with one count less.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       reset_request <= '0;
@@ -291,9 +291,31 @@ module system_regs #(
     end
   end
 
-  assign reset_sol = reset_request[0] || hold_sol != 0;
-  assign reset_mem = reset_request[1] || hold_mem != 0;
-  assign reset_net = reset_request[2] || hold_net != 0;
+  // The reset outputs drive asynchronous inputs, so each one is a flop. An
+  // OR of request and counter would glitch low when the counter steps
+  // several bits or the request falls as the counter loads. reset_early takes
+  // the next value of that OR, and the outputs copy it a cycle later, so each
+  // reset rises in the second cycle after the write and lasts 16 cycles. The
+  // copies keep the decode here and are moved beside their synchronizers
+  // after placement (flow/reset_copies.py), one for each synchronizer.
+  logic [2:0] reset_early;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      reset_early <= '0;
+      reset_sol   <= 1'b0;
+      reset_mem   <= 1'b0;
+      reset_net   <= 1'b0;
+      reset_rx    <= 1'b0;
+    end else begin
+      reset_early <= (control_accepted ? bus_req.wdata[3:1] : 3'd0) | reset_request
+                     | {hold_net > 4'd1, hold_mem > 4'd1, hold_sol > 4'd1};
+      reset_sol   <= reset_early[0];
+      reset_mem   <= reset_early[1];
+      reset_net   <= reset_early[2];
+      reset_rx    <= reset_early[2];
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

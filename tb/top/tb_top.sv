@@ -187,8 +187,13 @@ module tb_top (
   always @(held or output_valid) if (held) force dut.output_req.valid = output_valid;
 
   always @(force_network_reset)
-    if (force_network_reset) force dut.reset_net_request = 1'b1;
-    else                     release dut.reset_net_request;
+    if (force_network_reset) begin
+      force dut.reset_net_request = 1'b1;
+      force dut.reset_rx_request  = 1'b1;
+    end else begin
+      release dut.reset_net_request;
+      release dut.reset_rx_request;
+    end
 
   // One bit of a stored coefficient word is flipped on each rising edge of
   // inject. Each lane keeps a byte and its parity bit per block, so bit n of
