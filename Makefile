@@ -4,6 +4,7 @@ BUILD ?= build
 export TMPDIR ?= /tmp
 
 .PHONY: test lint interface-check model-test lane-test compiler-test ports-test mutants tb-short unit-tests host-e2e \
+        reset-decode-check \
         full ooc-lane accuracy accuracy-smoke model help
 
 help:
@@ -52,6 +53,10 @@ ports-test: port-test
 mutants:
 	python3 tools/mutants.py run --work $(abspath $(BUILD))/mutants
 
+# Registered domain resets against the former decode, with the planted copy
+reset-decode-check:
+	$(MAKE) -C tb/reset_decode run planted BUILD=$(abspath $(BUILD))/reset_decode
+
 # Unit testbenches, each with its own planted fault where it has one
 UNIT_BUILD = $(abspath $(BUILD))/units_tb
 
@@ -71,7 +76,7 @@ unit-tests:
 host-e2e: tb-top-build
 	LUNETTE_TB=$(TB_TOP_BIN) python3 -m pytest -q -p no:cacheprovider tests/test_host_e2e.py
 
-test: lint model-test lane-test compiler-test accuracy-smoke unit-tests tb-short host-e2e four-state \
+test: lint model-test lane-test compiler-test accuracy-smoke unit-tests reset-decode-check tb-short host-e2e four-state \
       synth cdc-check ports-test pinout-check pack rgmii-probe-test mutants
 
 pack: synth
