@@ -6,7 +6,8 @@
 module capture #(
   parameter int REFRESH_INTERVAL = 750,
   parameter int INIT_CYCLES      = 20_000,
-  parameter int RING_STEPS       = 1_000_000
+  parameter int RING_STEPS       = 1_000_000,
+  parameter int READOUT_ROOM     = 24
 ) (
   input  logic                  clk_sol,
   input  logic                  rst_sol,
@@ -41,7 +42,10 @@ module capture #(
   logic        dq_oe;
   logic [15:0] dq_in;
 
-  capture_core #(.REFRESH_INTERVAL(REFRESH_INTERVAL), .INIT_CYCLES(INIT_CYCLES), .RING_STEPS(RING_STEPS)) u_core (
+  capture_core #(
+    .REFRESH_INTERVAL(REFRESH_INTERVAL), .INIT_CYCLES(INIT_CYCLES), .RING_STEPS(RING_STEPS),
+    .READOUT_ROOM(READOUT_ROOM)
+  ) u_core (
     .clk_sol, .rst_sol, .codes, .codes_valid, .trip_sol,
     .clk_mem, .rst_mem, .reg_req, .reg_rsp,
     .cke, .cs_n, .ras_n, .cas_n, .we_n, .ba, .a, .dqm, .dq_out, .dq_oe, .dq_in,

@@ -2,7 +2,8 @@
 module capture_core #(
   parameter int REFRESH_INTERVAL = 750,
   parameter int INIT_CYCLES      = 20_000,
-  parameter int RING_STEPS       = 1_000_000
+  parameter int RING_STEPS       = 1_000_000,
+  parameter int READOUT_ROOM     = 24
 ) (
   input  logic                  clk_sol,
   input  logic                  rst_sol,
@@ -135,37 +136,53 @@ module capture_core #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // The room flag is a cycle old. With bursts 8 cycles apart at most two are
-  // in flight (8 words) when the next is issued, so 16 words still cover it.
   // The readout FIFO's block RAM sits by the RGMII pins and the controller by
   // the SDRAM pins, so the words pass two clk_mem transport registers to the
-  // FIFO, and the room flag two back. An abort empties the transport, so no
-  // word of an abandoned packet reaches the FIFO after its reset. One packet
-  // of 256 words is requested at a time and the FIFO holds 512, so the flag
-  // never holds a burst back; it stays as a guard. Its threshold covers the
-  // words it cannot count yet: up to three bursts of four issued in the 18
-  // cycles from issue to the flag (read latency, eight beats, the transport
-  // and the two room registers), and the burst that it lets go.
+  // FIFO, the room flag two back and the abort two on its way.
+  //
+  // The room flag counts a burst's last word 20 cycles after its READ, and
+  // READs are at least 8 cycles apart, so when the flag lets a burst go the
+  // two bursts before it can still be uncounted. That makes 12 words, and the
+  // default of 24 leaves three bursts of margin.
+  //
+  // The controller sees an abort two cycles after this side, and words it
+  // puts out in between must not reach the FIFO once its write side is out of
+  // reset. So the first word register is cleared by the first abort
+  // register, which sees the abort in step with it, and the second by the
+  // abort itself. An abort lasts at least three cycles, one more than that
+  // needs.
+  logic [1:0] abort_near;
+
   always_ff @(posedge clk_mem or posedge rst_mem) begin
     if (rst_mem) begin
+      abort_near         <= '1;
       readout_write_near <= '0;
       room_far           <= 1'b0;
       read_room          <= 1'b0;
     end else begin
-      readout_write_near <= read_abort ? 2'b00 : {readout_write_near[0], readout_write};
-      room_far           <= readout_free >= 10'd24;
-      read_room          <= room_far;
+      abort_near            <= {abort_near[0], read_abort};
+      readout_write_near[0] <= readout_write && !abort_near[0];
+      readout_write_near[1] <= readout_write_near[0] && !read_abort;
+      room_far              <= readout_free >= 10'(READOUT_ROOM);
+      read_room             <= room_far;
     end
   end
 
   always_ff @(posedge clk_mem) readout_data_near <= {readout_data_near[0], readout_data};
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_mem) begin
+    if (readout_write_near[1] && readout_free == '0)
+      $error("capture_core: readout word arrived with the readout FIFO full");
+  end
+`endif
 
   // controller
   sdram_ctrl #(.REFRESH_INTERVAL(REFRESH_INTERVAL), .INIT_CYCLES(INIT_CYCLES)) u_ctrl (
     .clk(clk_mem), .rst(rst_mem), .initialized,
     .write_request, .write_step, .write_mark, .code_data(code_head[15:0]), .code_take, .write_active,
     .mark_last,
-    .read_start, .read_packet, .read_room, .read_abort,
+    .read_start, .read_packet, .read_room, .read_abort(abort_near[1]),
     .readout_write, .readout_data,
     .cke, .cs_n, .ras_n, .cas_n, .we_n, .ba, .a, .dqm, .dq_out, .dq_oe, .dq_in
   );
