@@ -270,8 +270,10 @@ selected by ``addr[23:20]``. The only master is the bridge.
 
 Accesses to regions 1 to 3 cross into clk_sol through the posted crossing, a
 queue of 16 entries that an executor in clk_sol runs in order, one access at
-a time. A tile register takes four clk_sol cycles per access (a coefficient
-read a few more, while the lane answers) and an output register two. A write
+a time. A tile register takes four clk_sol cycles per access and an output
+register two. A coefficient read takes seven, because the lane answers two
+cycles after its read and the tile registers its word once more on the way
+back. A write
 is acknowledged in the cycle after ``valid`` as soon as it is queued, without
 ``error``, and it takes effect later in clk_sol. A read is
 queued like a write, so it sees every write queued before it, and is answered

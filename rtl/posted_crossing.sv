@@ -59,11 +59,9 @@ module posted_crossing #(
 
   // One register in front of the queue keeps the bus decode and the queue's
   // distributed RAM out of one path. An entry is taken only while the
-  // register is empty, so the queue always has room for it a cycle later.
+  // register is empty, and it waits there until the queue has room.
   entry_t stage;
   logic   stage_valid, fifo_ready;
-
-  assign queue_ready = !stage_valid && fifo_ready;
   logic   head_valid, head_take;
 
   async_fifo #(.WIDTH($bits(entry_t)), .ADDR_BITS(ADDR_BITS)) u_queue (
@@ -104,7 +102,9 @@ module posted_crossing #(
   assign refuse       = start && !dst_up_sync[1] && !src_fence;
   assign post         = start && dst_up_sync[1] && !src_fence && src_req.write && queue_ready;
   assign answer_read  = source_state == S_READ && src_req.valid && drained;
-  assign answer_fence = (source_state == S_FENCE && src_req.valid && drained)
+  // The fence waits for queue_ready too, so its marker is never dropped in
+  // the cycles after a link reset before the queue reports room.
+  assign answer_fence = (source_state == S_FENCE && src_req.valid && drained && queue_ready)
                         || (start && src_fence && !dst_up_sync[1]);
 
   always_comb begin
@@ -133,6 +133,7 @@ module posted_crossing #(
       drained        <= 1'b1;
       pushed         <= '0;
       stage_valid    <= 1'b0;
+      queue_ready    <= 1'b0;
       stage          <= '0;
       source_state   <= S_IDLE;
     end else begin
@@ -141,6 +142,12 @@ module posted_crossing #(
         stage_valid <= 1'b1;
         stage       <= queue_in;
       end
+
+      // queue_ready is registered to keep the queue's pointer compare out of
+      // the response path. It promises an empty register exactly and takes
+      // the queue's room a cycle old, which is safe because the register
+      // holds its entry until the queue takes it.
+      queue_ready <= !((stage_valid && !fifo_ready) || (queue_write && queue_ready)) && fifo_ready;
 
       dst_up_sync <= {dst_up_sync[0], dst_up};
       failed_sync <= {failed_sync[0], failed};

@@ -1,13 +1,14 @@
 // Tile register file
 //
 // Decodes host accesses in the tile region, holds the step tables and routes
-// coefficient accesses to the lanes. Tables read one word at a time sit in
-// distributed RAM with a valid bit per word, so that a reset clears them in one
-// cycle, and the wide ones are read through an address registered a cycle
-// ahead. Every live value has two slots, and a commit flips the slot of each
-// word written since the last commit, which copies all shadows at once. The
-// live values and the topology map are block RAM, and only the map keeps its
-// contents through a reset, because the live values have valid bits too.
+// coefficient accesses to the lanes. The decode is registered with the request,
+// together with one write strobe per table that already carries the request's
+// data checks, so every table's write enable comes from a flip-flop. Tables
+// read one word at a time sit in distributed RAM with a valid bit per word, so
+// that a reset clears them in one cycle. Every live value has two slots, and a
+// commit flips the slot of each word written since the last commit, which
+// copies all shadows at once. The live values and the topology map are block
+// RAM, and only the map keeps its contents through a reset.
 module tile_regs
   import lunette_pkg::*;
 (
@@ -76,6 +77,24 @@ module tile_regs
   wire        next_in_table = reg_req.addr[19:12] == 8'd0;
   wire [3:0]  next_lane     = reg_req.addr[16:13];
 
+  wire next_run     = next_in_table && next_offset[11:2] == 10'h000;
+  wire next_status  = next_in_table && next_offset[11:2] == 10'h001;
+  wire next_columns = next_in_table && next_offset[11:2] == 10'h002;
+  wire next_export  = next_in_table && next_offset[11:2] == 10'h003;
+  wire next_column  = next_in_table && next_offset[11:7] == 5'b00010;
+  wire next_mode    = next_in_table && next_offset[11:8] == 4'h2 && next_offset[7:2] < 6'(ROWS);
+  wire next_input   = next_in_table && next_offset[11:5] == 7'b0011000;
+  wire next_live    = next_in_table && next_offset[11:6] == 6'b010000;
+  wire next_phase   = next_in_table && next_offset[11:2] == 10'h110;
+  wire next_group   = next_in_table && next_offset[11:7] == 5'b01010 && next_offset[4:2] < 3'd3;
+  wire next_map     = next_in_table && next_offset[11:10] == 2'b10;
+  wire next_coef    = reg_req.addr[19] && reg_req.addr[18:17] == 2'b00 && next_lane < 4'(LANES);
+
+  wire next_config        = next_offset[4:2] == 3'd0;
+  wire next_sense_outside = reg_req.wdata[12:8] >= 5'(LANES) || reg_req.wdata[20:16] >= 5'(LANES)
+                         || reg_req.wdata[28:24] >= 5'(LANES);
+  wire next_columns_short = reg_req.wdata[5:0] < 6'd13 || reg_req.wdata[5];
+
   logic run_shadow, run_held;
   logic hit_run, hit_status, hit_columns, hit_export, hit_column, hit_mode, hit_input;
   logic hit_live, hit_phase, hit_group, hit_map, hit_coef;
@@ -87,22 +106,60 @@ module tile_regs
       req_write   <= reg_req.write;
       req_addr    <= reg_req.addr[12:0];
       req_wdata   <= reg_req.wdata;
-      hit_run     <= next_in_table && next_offset[11:2] == 10'h000;
-      hit_status  <= next_in_table && next_offset[11:2] == 10'h001;
-      hit_columns <= next_in_table && next_offset[11:2] == 10'h002;
-      hit_export  <= next_in_table && next_offset[11:2] == 10'h003;
-      hit_column  <= next_in_table && next_offset[11:7] == 5'b00010;
-      hit_mode    <= next_in_table && next_offset[11:8] == 4'h2 && next_offset[7:2] < 6'(ROWS);
-      hit_input   <= next_in_table && next_offset[11:5] == 7'b0011000;
-      hit_live    <= next_in_table && next_offset[11:6] == 6'b010000;
-      hit_phase   <= next_in_table && next_offset[11:2] == 10'h110;
-      hit_group   <= next_in_table && next_offset[11:7] == 5'b01010 && next_offset[4:2] < 3'd3;
-      hit_map     <= next_in_table && next_offset[11:10] == 2'b10;
-      hit_coef    <= reg_req.addr[19] && reg_req.addr[18:17] == 2'b00 && next_lane < 4'(LANES);
+      hit_run     <= next_run;
+      hit_status  <= next_status;
+      hit_columns <= next_columns;
+      hit_export  <= next_export;
+      hit_column  <= next_column;
+      hit_mode    <= next_mode;
+      hit_input   <= next_input;
+      hit_live    <= next_live;
+      hit_phase   <= next_phase;
+      hit_group   <= next_group;
+      hit_map     <= next_map;
+      hit_coef    <= next_coef;
       for (int l = 0; l < LANES; l++) coef_lane[l] <= next_lane == 4'(l);
-      sense_outside <= reg_req.wdata[12:8] >= 5'(LANES) || reg_req.wdata[20:16] >= 5'(LANES)
-                    || reg_req.wdata[28:24] >= 5'(LANES);
-      columns_short <= reg_req.wdata[5:0] < 6'd13 || reg_req.wdata[5];
+      sense_outside <= next_sense_outside;
+      columns_short <= next_columns_short;
+    end
+  end
+
+  // write strobes
+  // Each strobe is high exactly in the DECODE cycle of a write to its table
+  // that will not end with error. The hit flags are exclusive, so only the
+  // address alignment and the table's own data check can refuse such a write.
+  // columns_low changes only in a DECODE cycle, so it is the same one cycle
+  // earlier.
+  wire next_write = reg_req.valid && reg_req.write && reg_req.addr[1:0] == 2'd0;
+
+  logic write_run, write_columns, write_export, write_column, write_mode, write_input;
+  logic write_live, write_phase, write_config, write_threshold, write_map;
+
+  always_ff @(posedge clk) begin
+    if (rst || access != IDLE || !next_write) begin
+      write_run       <= 1'b0;
+      write_columns   <= 1'b0;
+      write_export    <= 1'b0;
+      write_column    <= 1'b0;
+      write_mode      <= 1'b0;
+      write_input     <= 1'b0;
+      write_live      <= 1'b0;
+      write_phase     <= 1'b0;
+      write_config    <= 1'b0;
+      write_threshold <= 1'b0;
+      write_map       <= 1'b0;
+    end else begin
+      write_run       <= next_run && !(reg_req.wdata[0] && columns_low);
+      write_columns   <= next_columns && !next_columns_short;
+      write_export    <= next_export;
+      write_column    <= next_column;
+      write_mode      <= next_mode;
+      write_input     <= next_input;
+      write_live      <= next_live;
+      write_phase     <= next_phase;
+      write_config    <= next_group && next_config && !next_sense_outside;
+      write_threshold <= next_group && !next_config;
+      write_map       <= next_map;
     end
   end
 
@@ -129,12 +186,13 @@ module tile_regs
                    || (req_write && hit_group && group_field_config && sense_outside);
 
   wire decode    = access == DECODE;
-  wire do_write  = decode && req_write && !access_error;
   wire lane_read = hit_coef && !req_write && !access_error;
 
-  logic [2:0] wait_count;
+  logic [2:0]  wait_count;
+  logic        lane_answered;
+  logic [31:0] lane_word;
 
-  wire lane_answer  = access == WAIT_LANE && |(coef_rvalid & coef_lane);
+  wire lane_answer  = access == WAIT_LANE && lane_answered;
   wire lane_timeout = access == WAIT_LANE && wait_count == 3'(LANE_WAIT);
 
   always_ff @(posedge clk) begin
@@ -171,16 +229,13 @@ module tile_regs
         phase_step <= phase_step_shadow;
         run_held   <= run_shadow;
       end
-      if (do_write) begin
-        if (hit_run)     run_shadow <= req_wdata[0];
-        if (hit_columns) columns    <= req_wdata[5:0];
-        if (hit_columns) columns_low <= 1'b0;
-        if (hit_export)  export_row <= req_wdata[4:0];
-        if (hit_mode)    row_mode[offset[6:2]] <= req_wdata[1:0];
-        if (hit_phase)   phase_step_shadow <= req_wdata;
-        if (hit_group && group_field_config)
-          group_config[group_index] <= 29'(req_wdata & GROUP_MASK);
-      end
+      if (write_run)     run_shadow <= req_wdata[0];
+      if (write_columns) columns    <= req_wdata[5:0];
+      if (write_columns) columns_low <= 1'b0;
+      if (write_export)  export_row <= req_wdata[4:0];
+      if (write_mode)    row_mode[offset[6:2]] <= req_wdata[1:0];
+      if (write_phase)   phase_step_shadow <= req_wdata;
+      if (write_config)  group_config[group_index] <= 29'(req_wdata & GROUP_MASK);
     end
   end
 
@@ -212,11 +267,11 @@ module tile_regs
   initial for (int i = 0; i < 32; i++) column_memory[i] = '0;
 
   always_ff @(posedge clk)
-    if (do_write && hit_column) column_memory[offset[6:2]] <= req_wdata[5:0];
+    if (write_column) column_memory[offset[6:2]] <= req_wdata[5:0];
 
   always_ff @(posedge clk) begin
     if (rst) column_valid <= '0;
-    else if (do_write && hit_column) column_valid[offset[6:2]] <= 1'b1;
+    else if (write_column) column_valid[offset[6:2]] <= 1'b1;
   end
 
   assign column_source = column_valid[column_index] ? column_memory[column_index] : '0;
@@ -229,11 +284,11 @@ module tile_regs
   initial for (int i = 0; i < 8; i++) input_memory[i] = '0;
 
   always_ff @(posedge clk)
-    if (do_write && hit_input) input_memory[offset[4:2]] <= 20'(req_wdata & INPUT_MASK);
+    if (write_input) input_memory[offset[4:2]] <= 20'(req_wdata & INPUT_MASK);
 
   always_ff @(posedge clk) begin
     if (rst) input_valid <= '0;
-    else if (do_write && hit_input) input_valid[offset[4:2]] <= 1'b1;
+    else if (write_input) input_valid[offset[4:2]] <= 1'b1;
   end
 
   assign input_config = input_valid[input_index] ? input_memory[input_index] : '0;
@@ -244,17 +299,16 @@ module tile_regs
   logic [7:0]  threshold_valid;
   logic [2:0]  threshold_address, threshold_host_address;
   logic        threshold_present, threshold_host_present;
-  wire         threshold_hit = hit_group && !group_field_config;
   wire [2:0]   next_threshold = {next_offset[6:5], next_offset[3]};
 
   initial for (int i = 0; i < 8; i++) threshold_memory[i] = '0;
 
   always_ff @(posedge clk)
-    if (do_write && threshold_hit) threshold_memory[threshold_write] <= req_wdata;
+    if (write_threshold) threshold_memory[threshold_write] <= req_wdata;
 
   always_ff @(posedge clk) begin
     if (rst) threshold_valid <= '0;
-    else if (do_write && threshold_hit) threshold_valid[threshold_write] <= 1'b1;
+    else if (write_threshold) threshold_valid[threshold_write] <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -280,7 +334,7 @@ module tile_regs
   logic [15:0] live_slot, live_dirty;
 
   wire [3:0] live_word = offset[5:2];
-  wire       live_write = do_write && hit_live;
+  wire       live_write = write_live;
   // A shadow write in the commit cycle must miss the slot that becomes live.
   wire       live_write_slot = (commit && live_dirty[live_word]) ? live_slot[live_word]
                                                                  : !live_slot[live_word];
@@ -352,7 +406,7 @@ module tile_regs
   initial for (int i = 0; i < 256; i++) map_memory[i] = '0;
 
   always_ff @(posedge clk) begin
-    if (do_write && hit_map) map_memory[offset[9:2]] <= req_wdata[4:0];
+    if (write_map) map_memory[offset[9:2]] <= req_wdata[4:0];
     if (decode && hit_map) map_host <= map_memory[offset[9:2]];
   end
 
@@ -409,11 +463,19 @@ module tile_regs
     else                     wait_count <= '0;
   end
 
+  // The lane's word is registered here before it meets the response
+  // multiplexer, because the lanes lie far apart. This adds one cycle to a
+  // coefficient read, and the answer is seen before LANE_WAIT runs out.
   logic [31:0] lane_data;
 
   always_comb begin
     lane_data = '0;
     for (int l = 0; l < LANES; l++) lane_data |= coef_rdata[l] & {32{coef_lane[l]}};
+  end
+
+  always_ff @(posedge clk) begin
+    lane_answered <= access == WAIT_LANE && |(coef_rvalid & coef_lane);
+    lane_word     <= lane_data;
   end
 
   // response
@@ -435,7 +497,7 @@ module tile_regs
       end else if (lane_answer) begin
         reg_rsp.ready <= 1'b1;
         reg_rsp.error <= 1'b0;
-        reg_rsp.rdata <= lane_data;
+        reg_rsp.rdata <= lane_word;
       end else if (lane_timeout) begin
         reg_rsp.ready <= 1'b1;
         reg_rsp.error <= 1'b1;
