@@ -466,6 +466,34 @@ of R3, a ``COLUMNS`` above 31 and ``RUN`` with fewer than 13 columns, and
 flags ``COLUMNS`` of 31 as an overrun. The other rules are the compiler's
 own.
 
+Coefficient rounding
+~~~~~~~~~~~~~~~~~~~~
+
+The model compiler discretizes every topology in double precision and then
+rounds the coefficients to binary32. By default the state part of each row
+(the ``A - I`` coefficients in the state columns) is rounded so that the row
+keeps its sum. We start from every coefficient rounded to nearest and move
+one coefficient by one binary32 step at a time, each time taking the move
+that brings the row sum closest to the exact sum, until no move brings it
+closer. Sums are formed in double precision. A coefficient moves at most two
+steps from its nearest value and never changes sign or becomes zero, and a
+zero coefficient stays zero. Input coefficients, thresholds, live values and
+initial values are rounded to nearest.
+
+Keeping the sums matters for stiff networks. In the ladder case (eight 1 mF
+capacitors on 2 mΩ links) the state rows hold coefficients of up to 0.53,
+while the slowest mode decays by only 1.4e-7 per step. Rounding each
+coefficient to nearest moves a row sum by up to 4.6e-8, and the slowest
+eigenvalue of the stored matrix comes out 7 % off. With the sums kept it is
+0.2 % off.
+
+A circuit can still ask for each coefficient rounded to nearest with
+``"keep_row_sums": false`` among its parameters. The parameter takes only
+``true`` or ``false``, and any other value stops the compiler with
+``NAME: keep_row_sums must be true or false``. A circuit with
+``reference_rounded`` set gets a reference that runs on the coefficients
+exactly as stored, whichever rounding it uses.
+
 Lane pairs
 ~~~~~~~~~~
 

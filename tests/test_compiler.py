@@ -12,7 +12,7 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(REPOSITORY, "tools"))
 
 import lunette_compile  # noqa: E402
-from lunette import accuracy, bitexact, circuits, simulate  # noqa: E402
+from lunette import accuracy, binary32, bitexact, circuits, image, simulate  # noqa: E402
 from lunette.expm import discretize, expm  # noqa: E402
 from lunette.tile import COLUMN_LIMIT, LANES, ROWS, Group, LayoutError, Tile, Topology  # noqa: E402
 
@@ -192,6 +192,86 @@ def test_full_tile_link_splits_the_link():
     names = case["reference"][1]["row_names"]
     assert [n for n in names if n.startswith("v_dc")] == [f"v_dc{k}" for k in range(6)] + ["v_dc"]
     assert len([n for n in names if n]) == 24
+
+
+# coefficient rounding
+
+# the ladder moves state coefficients only, the buck moves input coefficients as well
+ROUNDING_CASES = ["ladder", "buck"]
+
+
+def compiled(name, **parameters):
+    """Image text, then the exact and the stored rows of both tiles, one (state, input) pair a row."""
+    with open(os.path.join(CASES, "circuits", f"{name}.json")) as handle:
+        description = json.load(handle)
+    description["parameters"].update(parameters)
+    circuit = circuits.build(description)
+    text, _ = image.compile_circuit(circuit, f"{name}.json", "test")
+
+    registers = bitexact.Registers()
+    for write in bitexact.parse_image(text):
+        if write is not None:
+            registers.write(*write)
+
+    exact, stored = [], []
+    for tile in circuit.tiles:
+        words = registers.tile[tile.index]["coefficient"]
+        topologies, _ = tile.topologies()
+        for k, topology in enumerate(topologies):
+            for r, (a, b) in enumerate(zip(topology["a"], topology["b"])):
+                base = (r % LANES) * 2048 + (k << 6) + ((r // LANES) << 5)
+                inputs = len(a) + tile.padding
+                exact.append(([float(x) for x in a], [float(x) for x in b]))
+                stored.append(([binary32.value(words[base + c]) for c in range(len(a))],
+                               [binary32.value(words[base + inputs + c]) for c in range(len(b))]))
+    return text, exact, stored
+
+
+def binary32_steps(first, second):
+    return abs(binary32.bits(first) - binary32.bits(second))
+
+
+@pytest.mark.parametrize("name", ROUNDING_CASES)
+def test_row_sums_are_kept_by_default(name):
+    default, _, _ = compiled(name)
+    kept, _, _ = compiled(name, keep_row_sums=True)
+    nearest, _, _ = compiled(name, keep_row_sums=False)
+    assert default == kept
+    assert default != nearest
+
+
+@pytest.mark.parametrize("name", ROUNDING_CASES)
+def test_nearest_rounding_stores_each_coefficient_rounded(name):
+    _, exact, stored = compiled(name, keep_row_sums=False)
+    for (a, b), (stored_a, stored_b) in zip(exact, stored):
+        assert stored_a == [binary32.rounded(x) for x in a]
+        assert stored_b == [binary32.rounded(x) for x in b]
+
+
+@pytest.mark.parametrize("name", ROUNDING_CASES)
+def test_kept_row_sums_move_only_state_coefficients(name):
+    _, exact, stored = compiled(name)
+    _, _, nearest = compiled(name, keep_row_sums=False)
+    moved_rows = 0
+    for (a, b), (kept_a, kept_b), (nearest_a, nearest_b) in zip(exact, stored, nearest):
+        assert kept_b == nearest_b
+        for x, kept, rounded in zip(a, kept_a, nearest_a):
+            if x == 0.0:
+                assert kept == 0.0
+            else:
+                assert (kept > 0) == (x > 0)
+                assert binary32_steps(kept, rounded) <= 2
+        target = sum(a)
+        assert abs(sum(kept_a) - target) <= abs(sum(nearest_a) - target)
+        if kept_a != nearest_a:
+            moved_rows += 1
+            assert abs(sum(kept_a) - target) < abs(sum(nearest_a) - target)
+    assert moved_rows > 0
+
+
+def test_rounding_option_takes_only_true_or_false():
+    with pytest.raises(LayoutError, match="keep_row_sums must be true or false, not 'false'"):
+        compiled("ladder", keep_row_sums="false")
 
 
 # bad descriptions

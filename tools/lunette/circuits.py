@@ -34,7 +34,11 @@ class Circuit:
         self.tiles = [Tile(0), Tile(1)]
         self.dac = []
         self.reference_rounded = False
-        self.keep_sums = bool(self.parameters.get("keep_row_sums", False))
+        # A JSON string such as "false" would pass bool() as true, so only true and false are taken.
+        self.keep_sums = self.parameters.get("keep_row_sums", True)
+        if not isinstance(self.keep_sums, bool):
+            raise LayoutError(f"{description.get('name')}: keep_row_sums must be true or false, "
+                              f"not {self.keep_sums!r}")
         for tile, count in zip(self.tiles, description.get("columns", [])):
             tile.column_count = count
 

@@ -39,7 +39,7 @@ class Image:
         return "\n".join(self.lines) + "\n"
 
 
-def write_tile(image, tile, topologies, table, keep_sums=False):
+def write_tile(image, tile, topologies, table, keep_sums):
     base = tile_base(tile.index)
     image.comment(f"tile {tile.index} tables")
     image.write(base + 0x08, len(tile.column_sources))
@@ -83,8 +83,8 @@ def write_tile(image, tile, topologies, table, keep_sums=False):
     image.write(base + 0x440, tile.phase_step)
 
 
-def stored_matrix(topology, keep_sums=False, padding=0):
-    """Coefficients as stored, with the state part of each row rounded to keep its sum if asked."""
+def stored_matrix(topology, keep_sums, padding=0):
+    """Coefficients as stored, the state part of each row rounded to keep its sum or to nearest."""
     rows = []
     for a, b in zip(topology["a"], topology["b"]):
         a = binary32.round_keeping_sum(a) if keep_sums else list(a)
@@ -165,7 +165,7 @@ def group_word(fields):
             | fields["current_row"] << 8 | fields["low_row"] << 16 | fields["high_row"] << 24)
 
 
-def reference(tile, topologies, table, rounded, keep_sums=False):
+def reference(tile, topologies, table, rounded, keep_sums):
     def numbers(matrix):
         if rounded:
             return [[binary32.rounded(x) for x in row] for row in matrix]
