@@ -485,9 +485,15 @@ capacitors on 2 mΩ links) the state rows hold coefficients of up to 0.53,
 while the slowest mode decays by only 1.4e-7 per step. Rounding each
 coefficient to nearest moves a row sum by up to 4.6e-8, and the slowest
 eigenvalue of the stored matrix comes out 7 % off. With the sums kept it is
-0.2 % off.
+0.2 % off. The sum matters there because the states of a ladder row share
+one large value (node voltages near 700 V), which multiplies the error of the
+sum.
 
-A circuit can still ask for each coefficient rounded to nearest with
+Where the states of a row swing about zero, as the cable currents of a
+three-phase drive do, keeping the sum gains nothing and the moved
+coefficients can add error. The worst error of the 22-state drive case
+(``lcl_drive``) grows 7 times with the sums kept, though it stays within the
+bar. A circuit can therefore ask for each coefficient rounded to nearest with
 ``"keep_row_sums": false`` among its parameters. The parameter takes only
 ``true`` or ``false``, and any other value stops the compiler with
 ``NAME: keep_row_sums must be true or false``. A circuit with
