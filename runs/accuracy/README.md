@@ -4,6 +4,133 @@ Each case in `tests/cases` is run for 100,000 steps on the bit-exact C++ model a
 
 At the release we also ran every case on the Python pair (`tools/lunette/bitexact.py` built on `tools/lane_ref.py`, and `tools/lunette/simulate.py`). The Python model agreed with the C++ model in every bit of every compared row and step (7,800,000 row results over the 14 cases), the models and both references selected the same topology in every step, and their worst errors agree to four digits, so only one figure is given.
 
+## Row sums kept by default, commit 35e4bbf
+
+Since commit 35e4bbf the model compiler rounds the state part of every row so
+that the row keeps its sum, and a circuit asks for each coefficient rounded to
+nearest with `"keep_row_sums": false`. We changed the default because a
+customer will load a stiff circuit without knowing the option, and the ladder
+and split-link cases missed the bar only through nearest rounding (see the
+capacitor ladder below). Every image was regenerated with
+`python3 tools/lunette_compile.py tests/cases/circuits/*.json`. Ten images
+changed in their coefficient words, and the others came out identical.
+
+| Image | Coefficient words changed |
+|---|---|
+| all_topologies | 58 |
+| buck, buck_dcm, buck_load_step | 2 each |
+| full_tile | 9,289 |
+| full_tile_link | 8,608 |
+| grown_tile_link | 10,473 |
+| ladder, ladder_exact | 36 each |
+| lcl_drive | 1,622 |
+
+`ladder`, `full_tile_link` and `grown_tile_link` now compile to the
+coefficients that their `_sums` variants held. `ladder_sums` was therefore
+dropped, and `ladder_nearest`, the ladder with `"keep_row_sums": false`, took
+its place as a listed miss that keeps the nearest rounding in every run.
+`full_tile_link_sums` and `grown_tile_link_sums` stay, because the top-level
+testbench loads them, although they now give the same figures as
+`full_tile_link` and `grown_tile_link`. The reference of `ladder_exact` takes
+the stored coefficients, so its case file changed with its image.
+
+`make accuracy` at 35e4bbf ran the 21 compiled cases for 100,000 steps in
+78 s (65 s in the runner) and ended with exit 0. A second run at the same
+commit gave the same figure for every state. Every case passed except the
+three listed misses, and `ladder`, `full_tile_link` and `grown_tile_link` left
+the list with this run.
+
+```
+ladder: PASS in 1.2 s
+full_tile_link: PASS in 5.0 s
+grown_tile_link: PASS in 5.0 s
+ladder_nearest: listed miss (coefficients rounded to nearest on purpose, ...)
+link_bled_no_feedback: listed miss (residual feedback off, ...)
+link_charging_no_feedback: listed miss (residual feedback off, ...)
+```
+
+| Case | Release 2.0 (e889c86) | Verdict | 35e4bbf | Verdict |
+|---|---|---|---|---|
+| all_topologies | i_charger 2.13e-07 | pass | i_charger 1.66e-07 | pass |
+| back_to_back | i_gc 1.58e-06 | pass | i_gc 1.58e-06 | pass |
+| buck | i_L 3.09e-07 | pass | i_L 2.97e-07 | pass |
+| buck_dcm | i_L 2.47e-07 | pass | i_L 2.47e-07 | pass |
+| buck_load_step | i_L 3.47e-07 | pass | i_L 3.47e-07 | pass |
+| full_tile | i_b0 2.55e-06 | pass | i_b0 2.58e-06 | pass |
+| full_tile_link | i_u1 1.16e-04 | listed miss | i_u1 7.60e-05 | pass |
+| full_tile_link_sums | i_u1 7.60e-05 | pass | i_u1 7.60e-05 | pass |
+| grown_tile_link | i_u2 1.05e-04 | listed miss | i_u1 6.85e-05 | pass |
+| grown_tile_link_sums | i_u1 6.85e-05 | pass | i_u1 6.85e-05 | pass |
+| inverter_load_step | i_c 3.59e-06 | pass | i_c 3.59e-06 | pass |
+| inverter_rl | i_c 6.45e-07 | pass | i_c 6.45e-07 | pass |
+| ladder | v_0 7.00e-04 | listed miss | v_0 2.31e-05 | pass |
+| ladder_exact | v_2 6.46e-08 | pass | v_0 6.21e-08 | pass |
+| ladder_sums | v_0 2.31e-05 | pass | dropped | |
+| ladder_nearest | | | v_0 7.00e-04 | listed miss |
+| lcl_drive | i_tc 8.53e-06 | pass | v_1c 6.17e-05 | pass |
+| link_bled | v_dc 3.06e-08 | pass | v_dc 3.06e-08 | pass |
+| link_bled_no_feedback | v_dc 1.84e-03 | listed miss | v_dc 1.84e-03 | listed miss |
+| link_charging | v_dc 3.23e-08 | pass | v_dc 3.23e-08 | pass |
+| link_charging_no_feedback | v_dc 9.84e-04 | listed miss | v_dc 9.84e-04 | listed miss |
+| precharge | i_ga 4.15e-07 | pass | i_ga 4.15e-07 | pass |
+
+### lcl_drive with the row sums kept
+
+Keeping the row sums costs `lcl_drive` a factor of 7.2, so the 22-state drive
+now passes with a margin of 1.6 instead of 11.7. The earlier comparison of the
+two roundings at 59e9216 was made before the case existed, so this was not
+known when the default was chosen. The worst states are the first cable
+capacitors of the machine side, with nearly the same error in all three
+phases, so the error sits in their zero sequence, which the circuit holds at
+zero only through its 100 µs pull-back.
+
+```
+  1 v_1a     6.142e-05 at 11059
+  1 v_1b     5.938e-05 at 11128
+  1 v_1c     6.174e-05 at 11006
+```
+
+To find the rows that do it we compiled `lcl_drive` in a copy of the compiler
+(in the build folder, not committed) with the sums kept only in chosen rows,
+and ran 20,000 steps, which hold the worst step. Nearest rounding everywhere
+gave 3.34e-06 over these steps and the sums kept everywhere 6.17e-05.
+
+| Rows with the sums kept, 20,000 steps | Worst state | Worst error / full scale |
+|---|---|---|
+| none | i_ta | 3.34e-06 |
+| every row | v_1c | 6.17e-05 |
+| tile 0 only | v_ob | 3.15e-06 |
+| tile 1 only | v_1c | 6.26e-05 |
+| cable currents i_1a to i_1c | v_1c | 4.63e-05 |
+| cable currents i_2a to i_2c | v_2b | 2.21e-05 |
+| cable capacitors v_1a to v_1c | i_tb | 3.68e-06 |
+| cable capacitors v_2a to v_2c | i_ga | 3.04e-06 |
+| sine filter capacitors v_oa to v_oc | v_2a | 3.39e-06 |
+| machine rows | i_ga | 3.26e-06 |
+
+Two changes to the rounding did not help over 100,000 steps. Keeping the sum
+separately over the columns of each full scale gave 6.52e-05, and letting a
+coefficient move by one step instead of two gave 6.11e-05 and put
+`full_tile_link` back over the bar at 1.21e-04. Our reading is that a row sum
+matters only where the states of the row carry a large common value, as the
+ladder's node voltages do at about 700 V, because the error of such a row is
+that value times the error of its sum. The cable currents of a three-phase
+drive swing about zero, so their sums carry no such weight and the moved
+coefficients only add error, in the same way in each phase. A rounding that
+keeps the sums only where the states share a value would need the circuit or
+the compiler to know which states do, and we have not tried one.
+
+### Testbench on the new images
+
+`make tb-short` at 35e4bbf passed 1,163 checks with 0 failed and no listed
+miss over its 63 scenarios, and `make tb-long` passed 1,257 with 0 failed
+over 66, both on 3 jobs. Every DAC frame of the case scenarios, `ladder`,
+`full_tile`, `lcl_drive` and the 32-topology `all_topologies` among them,
+matched the model at the pins. `make compiler-test model-test accuracy-smoke`
+passed 295 compiler tests and 65 model tests, and the four smoke cases passed
+over 5,000 steps. The Python pair (`--python`) was not rerun on the new
+images.
+
 ## Release 2.0 run, commit e889c86
 
 `make accuracy`, one stage of the release 2.0 run at e889c86 (`runs/release`),
@@ -266,12 +393,12 @@ The idle link is 700 V on 1 mF, so one ulp is 61 µV and the 6.7 kΩ bleeder tak
 
 The ladder ties eight 1 mF capacitors with 2 mΩ links, so each state row holds terms of up to 0.53 times 700 V that cancel to about 1e-4 V per step, seven orders of magnitude below them. Its first run missed the bar by a factor of seven. Running the reference on the stored binary32 coefficients (`ladder_exact`) gave 6.5e-08, so the lane arithmetic is not the cause. Rounding each coefficient on its own moves a row sum by a few times 3e-8 (half an ulp of 0.5), which is comparable with the slow common-mode decay of 1.4e-7 per step. The slowest eigenvalue of the stored matrix came out 7 % off.
 
-The compiler can now round the state part of a row so that its sum stays closest to the exact sum, moving each coefficient by at most two ulp (`keep_row_sums` in the circuit description). With it the slowest eigenvalue is within 0.2 % and the ladder passes. It is off by default, so none of the other cases changed.
+The compiler can now round the state part of a row so that its sum stays closest to the exact sum, moving each coefficient by at most two ulp (`keep_row_sums` in the circuit description). With it the slowest eigenvalue is within 0.2 % and the ladder passes. It was off by default when these runs were made, and it has been the default since commit 35e4bbf, where the nearest rounding of the ladder moved to `ladder_nearest`.
 
 | Ladder coefficients | Worst error / full scale |
 |---|---|
-| rounded to nearest (`ladder`) | 7.00e-04 |
-| rounded to keep row sums (`ladder_sums`) | 2.31e-05 |
+| rounded to nearest (`ladder` then, `ladder_nearest` since 35e4bbf) | 7.00e-04 |
+| rounded to keep row sums (`ladder_sums` then, `ladder` since 35e4bbf) | 2.31e-05 |
 | reference on the stored values (`ladder_exact`) | 6.46e-08 |
 
 ## Commands
@@ -295,34 +422,48 @@ The C++ PWM controller drives the lower gate of every leg it lists, while the bu
 `make accuracy-rounding` compiles every circuit twice, once with each
 coefficient rounded to its nearest binary32 value and once with the state
 coefficients of each row rounded so that their sum stays closest to the exact
-sum (`keep_row_sums`), and runs both for 100,000 steps. The run below used
-the tools and model of commit 59e9216. It reports the
-worst error of each case over full scale.
+sum (`keep_row_sums`), and runs both for 100,000 steps. It sets the parameter
+in both compiles, so a circuit's own setting does not count here, and
+`ladder_nearest` and the `_sums` variants give the figures of the circuits
+they copy. The run below used the tools and model of commit 35e4bbf and took
+170 s. It reports the worst error of each case over full scale.
 
 | Case | Nearest | Row sums kept | Ratio |
 |---|---|---|---|
+| all_topologies | 2.133e-07 | 1.664e-07 | 0.780 |
 | back_to_back | 1.578e-06 | 1.578e-06 | 1.000 |
 | buck | 3.088e-07 | 2.973e-07 | 0.963 |
 | buck_dcm | 2.474e-07 | 2.474e-07 | 1.000 |
 | buck_load_step | 3.466e-07 | 3.466e-07 | 1.000 |
 | full_tile | 2.545e-06 | 2.578e-06 | 1.013 |
 | full_tile_link | 1.155e-04 | 7.597e-05 | 0.658 |
+| full_tile_link_sums | 1.155e-04 | 7.597e-05 | 0.658 |
+| grown_tile_link | 1.046e-04 | 6.853e-05 | 0.655 |
+| grown_tile_link_sums | 1.046e-04 | 6.853e-05 | 0.655 |
 | inverter_load_step | 3.594e-06 | 3.594e-06 | 1.000 |
 | inverter_rl | 6.450e-07 | 6.450e-07 | 1.000 |
 | ladder | 6.995e-04 | 2.306e-05 | 0.033 |
 | ladder_exact | 6.455e-08 | 6.214e-08 | 0.963 |
+| ladder_nearest | 6.995e-04 | 2.306e-05 | 0.033 |
+| lcl_drive | 8.528e-06 | 6.174e-05 | 7.240 |
 | link_bled | 3.064e-08 | 3.064e-08 | 1.000 |
 | link_bled_no_feedback | 1.837e-03 | 1.837e-03 | 1.000 |
 | link_charging | 3.229e-08 | 3.229e-08 | 1.000 |
 | link_charging_no_feedback | 9.838e-04 | 9.838e-04 | 1.000 |
 | precharge | 4.154e-07 | 4.154e-07 | 1.000 |
 
-Keeping the row sums is worse on one case, `full_tile`, by 1.3 % (both far
-under the bar), so the compiler keeps rounding to nearest by default and a
-circuit asks for `keep_row_sums` itself. The `_sums` variants of the two
-cancellation cases already do, and they are left out of the table because
-both columns compile them alike. `ladder` and `full_tile_link` stay listed
-misses with the default rounding.
+```
+row sums worse on: full_tile, lcl_drive
+```
+
+The 15 cases of the earlier run at 59e9216 give the same figures in both
+columns. That run had no `all_topologies`, `lcl_drive` or grown cases, and
+found the row sums worse only on `full_tile`, by 1.3 %, so the compiler then
+kept rounding to nearest by default. Since 35e4bbf it keeps the row sums. The
+three new cases show a gain on `all_topologies` and `grown_tile_link` and a
+loss of 7.2 times on `lcl_drive`, whose cause is traced above. Note that the
+make target passes the table through `tee`, so its exit status is that of
+`tee` and a missing figure shows only as a message on the terminal.
 
 The first form of this comparison showed `ladder_exact` 10,000 times worse
 with the row sums kept. That case runs its reference on the stored binary32
