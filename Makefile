@@ -3,13 +3,13 @@
 BUILD ?= build
 export TMPDIR ?= /tmp
 
-.PHONY: test lint interface-check model-test lane-test compiler-test ports-test mutants tb-short unit-tests host-e2e \
+.PHONY: test lint interface-check reset-check model-test lane-test compiler-test ports-test mutants tb-short unit-tests host-e2e \
         full ooc-lane accuracy accuracy-smoke model help
 
 help:
 	@echo "make test      CI: lint, model tests, lane cross-check, compiler tests, short"
-	@echo "               top-level testbench, synthesis, crossing check, pack, port check,"
-	@echo "               planted faults"
+	@echo "               top-level testbench, synthesis, crossing check, reset check, pack,"
+	@echo "               port check, planted faults"
 	@echo "make full      full-size runs: place and route on four seeds, out-of-context"
 	@echo "               lane, 100,000-step accuracy runs, long testbench, line"
 	@echo "               coverage, netlist smoke test"
@@ -72,7 +72,11 @@ host-e2e: tb-top-build
 	LUNETTE_TB=$(TB_TOP_BIN) python3 -m pytest -q -p no:cacheprovider tests/test_host_e2e.py
 
 test: lint model-test lane-test compiler-test accuracy-smoke unit-tests tb-short host-e2e four-state \
-      synth cdc-check ports-test pinout-check pack rgmii-probe-test mutants
+      synth cdc-check reset-check ports-test pinout-check pack rgmii-probe-test mutants
+
+# Asynchronous set/reset inputs of the netlist against the argued cones
+reset-check: synth
+	python3 tools/check_async_resets.py --netlist $(FLOW_DIR)/lunette.json --list flow/async_resets.toml
 
 pack: synth
 	mkdir -p $(FLOW_DIR)/pack

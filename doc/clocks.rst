@@ -310,6 +310,23 @@ into clk_dac, PHY causes into clk_sol, fault view into clk_sys, RXC level,
 MDIO input, status bits) carry levels and have no reset of their own, or
 clear with the domain that reads them.
 
+Netlist check
+~~~~~~~~~~~~~
+
+``make reset-check`` follows every asynchronous set or reset input of the
+synthesized netlist back to its driver. These inputs are the LSR of each
+TRELLIS_FF in SRMODE ASYNC and the RST of the IDDRX1F and ODDRX1F cells, and
+the block RAM, multiplier and PLL resets where their mode makes them
+asynchronous. An input passes when a flip-flop, a top-level input or a
+constant drives it, directly or through a DCCA whose enable is tied high. Any
+other input is driven through logic, and it fails unless an entry of
+``flow/async_resets.toml`` names the registers it drives and exactly the
+leaves of its cone, with a written argument why the cone cannot release a
+synchronizer while the reset must hold. The arguments rest on the release
+rule of ``reset_sync`` above, under which a low pulse shorter than two clock
+periods leaves the output high. An entry that covers nothing fails, and so
+does a cell type that the check does not know.
+
 Output ports during a reset
 ---------------------------
 
