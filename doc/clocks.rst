@@ -191,11 +191,19 @@ travels from the third flop to the asynchronous reset pins of the domain in
 one period, and nextpnr times that path as an ordinary path of the clock.
 
 A request from the host comes from ``CONTROL`` bits 1 to 3. The system
-registers hold the request high for 16 clk_sys cycles (128 ns), which is
-longer than three cycles of the slowest clock that it resets, and it is
+registers hold the request high for 16 clk_sys cycles (128 ns), from the
+second cycle after the accepted write to the 17th, which is longer than
+three cycles of the slowest clock that it resets. It is
 ORed with the lock loss of the PLL in front of the synchronizer. The request
-is decoded from a counter, so it can glitch only while it is already held,
-where a glitch has no effect.
+comes straight from a flip-flop, because a decode of the hold counter could
+glitch low when the counter steps several bits or when the request falls as
+the counter loads. A decode flop in the system registers (``reset_early``)
+takes the next value of request or hold, and each synchronizer gets its own
+copy of it, one cycle later. The network request has two copies,
+``reset_net`` for ``u_rst_net`` and ``reset_rx`` for ``u_rst_rx``. After
+placement each copy and its OR are moved beside the synchronizer's flops
+(section Floorplan of the specification), so the timed path into the
+asynchronous reset pins stays short.
 
 Resets and what they clear
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -510,11 +510,11 @@ keep sending safe codes. ``FAULT`` can read 0 during the 1.29 µs.
 
 A domain reset bit holds that domain in reset for 16 clk_sys cycles and is
 then released through the domain's own synchronizer. The specification says
-what each reset does to the others. Bits 1 to 3 act in the cycle after the
-write and can be combined in one write. A ``CONTROL`` write with bit 0 or
-bit 4 set is refused as a whole while the solver domain is in reset, and up
-to 128 ns after it (section Register bus), so none of its bits act. Reads of
-``CONTROL`` return 0.
+what each reset does to the others. Bits 1 to 3 assert their resets in the
+second clk_sys cycle after the write and can be combined in one write. A
+``CONTROL`` write with bit 0 or bit 4 set is refused as a whole while the
+solver domain is in reset, and up to 128 ns after it (section Register bus),
+so none of its bits act. Reads of ``CONTROL`` return 0.
 
 ``TX_PHASE`` places the TXC edges within the 4 ns nibbles of the RGMII
 transmit pins. Its setting counts eighths of the 750 MHz VCO period of PLL0

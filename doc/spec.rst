@@ -2734,7 +2734,10 @@ on seed 1 at 364eb31 (the ``pnr`` recipe of the flow), met clk_sys at
 crossing bound and hold met, and its worst clk_sys path ran in the network
 stack's delivery. A variant that also registered the three reset outputs
 reached only 119.09 MHz on seed 1, because the ``CONTROL`` decision then fed
-a flop placed at the solver reset synchronizer, so it was dropped.
+a flop placed at the solver reset synchronizer, so it was dropped. The reset
+outputs are now registered twice, with the decode flop kept in the system
+registers and a copy moved beside each synchronizer (section Floorplan).
+That form has not yet been placed and routed on the whole image.
 
 SDRAM
 ~~~~~
@@ -3212,10 +3215,44 @@ Resets
 
 Power-on and PLL0 lock loss reset every domain on PLL0 and clk_rx, and PLL1
 lock loss resets clk_mem. The host can reset the solver, capture and network
-domains alone through ``CONTROL``, which holds the domain in reset for 16
-clk_sys cycles and releases it through the domain's own synchronizer. Every
-reset asserts asynchronously and releases on its own clock. The table says
-what each reset does alone.
+domains alone through ``CONTROL``. Every reset asserts asynchronously and
+releases on its own clock through the domain's own synchronizer.
+
+A domain reset requested by a ``CONTROL`` write runs through the clk_sys
+cycles below, counted from the cycle in which the write is accepted
+(cycle 0). The request reaches the synchronizer from a flip-flop, so it
+cannot glitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_sys cycle
+     - Request at the synchronizer
+     - Domain
+   * - 0, 1
+     - low
+     - running
+   * - 2
+     - rises
+     - reset asserted at once
+   * - 2 to 17
+     - held high for 16 cycles
+     - in reset
+   * - 18
+     - falls
+     - released at the third rising edge of its own clock after the fall
+
+For example, a solver reset written in cycle 0 is released at most
+18 x 8 ns + 3 x 13.3 ns = 184 ns after the edge that starts cycle 0. A
+further write of the same bit while the request is held starts the 16 cycles
+again from the new write. The refusal of ``CONTROL`` bits 0 and 4 (section
+Register bus) starts in cycle 1 and follows the hold counter until clk_sys
+sees the solver reset through its status synchronizer in cycle 4 or 5, so it
+has no gap. ``make reset-decode-check`` proves with yosys, by induction, that
+every request at a synchronizer equals one cycle later the OR of the
+registered write and its hold counter that drove the synchronizers before,
+and it finds a counterexample at cycle 19 in a planted copy whose solver
+request ends a cycle early. The table says what each reset does alone.
 
 .. list-table::
    :header-rows: 1
@@ -4350,6 +4387,21 @@ region is tried many thousands of times before the window reaches it.
 The solver reset, which reaches about 8,700 flip-flops, is driven through a
 global buffer (DCCA), like the seven clocks, because in general routing it
 was the most congested net.
+
+Each domain reset request leaves the system registers through a copy flop
+(``u_sysregs.reset_sol``, ``reset_mem``, ``reset_net`` and ``reset_rx``) that
+feeds one synchronizer through the OR with the PLL lock loss, and nextpnr
+times the path from the copy through the OR into the asynchronous reset pins
+in clk_sys. ``flow/reset_copies.py`` runs after placement and moves each OR
+and then its copy to the free sites nearest the flops of their synchronizer.
+The synchronizers stay where the placer put them, by the logic that they
+reset, and only the path from the decode flop to the copy, which has no
+logic, covers the distance. The script stops the run when a copy does not
+drive exactly one OR of its synchronizer, or when no free site lies within
+four tiles. We ran it on a small design holding the system registers and
+the four synchronizers, with every copy first locked in a corner of the die,
+and each copy ended one tile from its OR. It has not yet run on the whole
+image.
 
 Figures that disagree
 ---------------------
