@@ -10,7 +10,8 @@ SOURCES := $(RTL)/lunette_pkg.sv $(RTL)/reset_sync.sv \
   $(RTL)/capture_readout.sv $(RTL)/sdram_ctrl.sv $(RTL)/capture_core.sv $(RTL)/capture_pins.sv $(RTL)/capture.sv \
   ../models/ODDRX1F.sv ../models/IDDRX1F.sv ../models/BB.sv ../models/PDPW16KD.sv sdram_unit_model.sv tb_capture.sv
 
-.PHONY: all build run planted shared shared-planted arm-early cke-reset cke-reset-planted reset-phases reset-phases-planted clean prefetch prefetch-planted served-planted
+.PHONY: all build run planted shared shared-planted arm-early cke-reset cke-reset-planted reset-phases reset-phases-planted clean prefetch prefetch-planted served-planted \
+        abort abort-planted room
 all: run
 
 build:
@@ -157,3 +158,53 @@ prefetch-planted:
 	fi; \
 	grep -m 3 "^FAIL" scoreboard.log; \
 	echo "PASS planted prefetch overflow caught"
+
+# Readout aborts swept over a packet, with the next packet checked word for
+# word. Any $error ends a run with a nonzero status.
+READOUT_SOURCES := $(DIRECTED_SOURCES) tb_capture_readout.sv
+
+abort:
+	mkdir -p $(BUILD)/abort
+	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_capture_readout -Mdir $(BUILD)/abort -o Vtb $(READOUT_SOURCES)
+	$(BUILD)/abort/Vtb +abort +verilator+error+limit+1
+
+# One packet fits the 512-word readout FIFO, so the room flag can only be
+# exercised with the FIFO cut below a packet. The stalled readers run on both
+# depths, and the flag must stay high at 512 words and fall at 128.
+ROOM_CUT := $(BUILD)/room_cut
+
+room:
+	mkdir -p $(BUILD)/room $(ROOM_CUT)
+	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_capture_readout -Mdir $(BUILD)/room -o Vtb $(READOUT_SOURCES)
+	$(BUILD)/room/Vtb +room +verilator+error+limit+1
+	sed 's/capture_fifo #(.WIDTH(32), .ADDR_BITS(9)/capture_fifo #(.WIDTH(32), .ADDR_BITS(7)/' \
+	  $(RTL)/capture_core.sv > $(ROOM_CUT)/capture_core.sv
+	! cmp -s $(RTL)/capture_core.sv $(ROOM_CUT)/capture_core.sv
+	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_capture_readout -GFIFO_WORDS=128 -Mdir $(ROOM_CUT) -o Vtb \
+	  $(patsubst $(RTL)/capture_core.sv,$(ROOM_CUT)/capture_core.sv,$(READOUT_SOURCES))
+	$(ROOM_CUT)/Vtb +room +verilator+error+limit+1
+
+# A controller that holds its read data pipe through an abort, instead of
+# emptying it, finishes the burst after the readout FIFO has been emptied,
+# and the packet after the abort must show it.
+PLANTED_ABORT := $(BUILD)/abort_planted
+
+abort-planted:
+	mkdir -p $(PLANTED_ABORT)
+	sed "s/^        read_pipe <= '0;$$/        read_pipe <= read_pipe;/" $(RTL)/sdram_ctrl.sv > $(PLANTED_ABORT)/sdram_ctrl.sv
+	! cmp -s $(RTL)/sdram_ctrl.sv $(PLANTED_ABORT)/sdram_ctrl.sv
+	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_capture_readout -Mdir $(PLANTED_ABORT) -o Vtb \
+	  $(patsubst $(RTL)/sdram_ctrl.sv,$(PLANTED_ABORT)/sdram_ctrl.sv,$(READOUT_SOURCES))
+	@if $(PLANTED_ABORT)/Vtb +abort +verilator+error+limit+1 > $(PLANTED_ABORT)/run.log 2>&1; then \
+	  echo "FAIL planted read data kept across an abort not caught"; exit 1; \
+	elif grep -q "^FAIL readout side resets swept over the packet" $(PLANTED_ABORT)/run.log; then \
+	  grep -m 1 "after the abort: word" $(PLANTED_ABORT)/run.log; \
+	  grep -m 1 "^FAIL readout side resets" $(PLANTED_ABORT)/run.log; \
+	  echo "PASS planted read data kept across an abort caught"; \
+	else \
+	  tail -5 $(PLANTED_ABORT)/run.log; echo "FAIL planted read data kept across an abort not caught, the run failed for another reason"; exit 1; \
+	fi
