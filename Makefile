@@ -60,7 +60,7 @@ unit-tests:
 	$(MAKE) -C tb/bridge run BUILD=$(UNIT_BUILD)/bridge
 	$(MAKE) -C tb/posted run BUILD=$(UNIT_BUILD)/posted
 	$(MAKE) -C tb/capture run planted shared shared-planted arm-early cke-reset cke-reset-planted reset-phases reset-phases-planted prefetch prefetch-planted served-planted \
-	  abort abort-planted room BUILD=$(UNIT_BUILD)/capture
+	  abort abort-planted room room-planted BUILD=$(UNIT_BUILD)/capture
 	$(MAKE) -C tb/encoder run fault BUILD=$(UNIT_BUILD)/encoder
 	$(MAKE) -C tb/output run planted BUILD=$(UNIT_BUILD)/output
 	$(MAKE) -C tb/sdram_model_test run BUILD=$(UNIT_BUILD)/sdram_model

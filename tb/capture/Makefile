@@ -11,7 +11,7 @@ SOURCES := $(RTL)/lunette_pkg.sv $(RTL)/reset_sync.sv \
   ../models/ODDRX1F.sv ../models/IDDRX1F.sv ../models/BB.sv ../models/PDPW16KD.sv sdram_unit_model.sv tb_capture.sv
 
 .PHONY: all build run planted shared shared-planted arm-early cke-reset cke-reset-planted reset-phases reset-phases-planted clean prefetch prefetch-planted served-planted \
-        abort abort-planted room
+        abort abort-planted room room-planted
 all: run
 
 build:
@@ -208,3 +208,32 @@ abort-planted:
 	else \
 	  tail -5 $(PLANTED_ABORT)/run.log; echo "FAIL planted read data kept across an abort not caught, the run failed for another reason"; exit 1; \
 	fi
+
+# A room threshold of 8 words lets the 128-word FIFO overflow behind a
+# stalled reader. The first run must stop at the core's $error for a word
+# that arrives with the FIFO full. The second lets the $error pass, so the
+# scoreboard has to find the lost words by itself.
+PLANTED_ROOM := $(BUILD)/room_planted
+
+room-planted:
+	mkdir -p $(PLANTED_ROOM)
+	sed 's/capture_fifo #(.WIDTH(32), .ADDR_BITS(9)/capture_fifo #(.WIDTH(32), .ADDR_BITS(7)/' \
+	  $(RTL)/capture_core.sv > $(PLANTED_ROOM)/capture_core.sv
+	! cmp -s $(RTL)/capture_core.sv $(PLANTED_ROOM)/capture_core.sv
+	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_capture_readout -GFIFO_WORDS=128 +define+READOUT_ROOM=8 -Mdir $(PLANTED_ROOM) -o Vtb \
+	  $(patsubst $(RTL)/capture_core.sv,$(PLANTED_ROOM)/capture_core.sv,$(READOUT_SOURCES))
+	@cd $(PLANTED_ROOM); \
+	if ./Vtb +room +verilator+error+limit+1 > run.log 2>&1; then \
+	  echo "FAIL planted room threshold not caught"; exit 1; \
+	elif ! grep -q "readout word arrived with the readout FIFO full" run.log; then \
+	  tail -5 run.log; echo "FAIL planted room threshold not caught, the run failed for another reason"; exit 1; \
+	fi; \
+	grep -m 1 "readout FIFO full" run.log; \
+	if ./Vtb +room +verilator+error+limit+1000000 > scoreboard.log 2>&1; then \
+	  echo "FAIL planted room threshold not caught by the scoreboard"; exit 1; \
+	elif ! grep -q "^FAIL stalled readers" scoreboard.log; then \
+	  tail -5 scoreboard.log; echo "FAIL planted room threshold not caught by the scoreboard"; exit 1; \
+	fi; \
+	grep -m 1 "^FAIL stalled readers" scoreboard.log; \
+	echo "PASS planted room threshold caught"

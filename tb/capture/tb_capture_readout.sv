@@ -48,9 +48,14 @@ module tb_capture_readout;
     end
   end
 
-  // unit under test, the core and its pin registers as in capture
+  // unit under test
   reg_req_t    reg_req = '0;
   reg_rsp_t    reg_rsp;
+  logic        sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  logic [1:0]  sdram_ba;
+  logic [12:0] sdram_a;
+  logic [1:0]  sdram_dqm;
+  wire  [15:0] sdram_dq;
   logic        readout_req_valid = 0;
   logic [14:0] readout_req_packet = '0;
   logic        readout_req_ready;
@@ -59,40 +64,11 @@ module tb_capture_readout;
   logic        readout_word_ready = 0;
   logic        readout_available;
 
-  logic        cke, cs_n, ras_n, cas_n, we_n;
-  logic [1:0]  ba;
-  logic [12:0] a;
-  logic [1:0]  dqm;
-  logic [15:0] dq_out;
-  logic        dq_oe;
-  logic [15:0] dq_in;
-
-  capture_core #(
 `ifdef READOUT_ROOM
-    .READOUT_ROOM(`READOUT_ROOM),
+  capture #(.RING_STEPS(RING_STEPS), .READOUT_ROOM(`READOUT_ROOM)) dut (.*);
+`else
+  capture #(.RING_STEPS(RING_STEPS)) dut (.*);
 `endif
-    .RING_STEPS(RING_STEPS)
-  ) u_core (
-    .clk_sol, .rst_sol, .codes, .codes_valid, .trip_sol,
-    .clk_mem, .rst_mem, .reg_req, .reg_rsp,
-    .cke, .cs_n, .ras_n, .cas_n, .we_n, .ba, .a, .dqm, .dq_out, .dq_oe, .dq_in,
-    .clk_sys, .rst_sys_side, .readout_req_valid, .readout_req_packet, .readout_req_ready,
-    .readout_word_valid, .readout_word, .readout_word_ready, .readout_available
-  );
-
-  logic        sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
-  logic [1:0]  sdram_ba;
-  logic [12:0] sdram_a;
-  logic [1:0]  sdram_dqm;
-  wire  [15:0] sdram_dq;
-
-  capture_pins u_pins (
-    .clk(clk_mem),
-    .cke_d(cke), .cs_n_d(cs_n), .ras_n_d(ras_n), .cas_n_d(cas_n), .we_n_d(we_n),
-    .ba_d(ba), .a_d(a), .dqm_d(dqm), .dq_out_d(dq_out), .dq_oe_d(dq_oe),
-    .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n), .we_n(sdram_we_n),
-    .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq(sdram_dq), .dq_in
-  );
 
   // board and SDRAM
   logic sdram_clk;
@@ -402,12 +378,12 @@ module tb_capture_readout;
   bit room_before = 1;
 
   always @(posedge clk_mem) begin
-    if (u_core.initialized && !u_core.read_abort) begin
-      if (!u_core.read_room) room_low_cycles++;
-      if (room_before && !u_core.read_room) room_holds++;
-      if (int'(u_core.readout_free) < least_room) least_room = int'(u_core.readout_free);
+    if (dut.u_core.initialized && !dut.u_core.read_abort) begin
+      if (!dut.u_core.read_room) room_low_cycles++;
+      if (room_before && !dut.u_core.read_room) room_holds++;
+      if (int'(dut.u_core.readout_free) < least_room) least_room = int'(dut.u_core.readout_free);
     end
-    room_before = u_core.read_room;
+    room_before = dut.u_core.read_room;
   end
 
   // One reader pattern per packet: a long stall at a word, short stalls
