@@ -1178,7 +1178,7 @@ says so where nothing does.
      - the stream ends without further packets, and a packet already on the wire is finished. Readout is unavailable until the SDRAM is initialized again (about 200 µs after the release), and a readout executed meanwhile is answered with status 3 and count 0 and stops any stream. The ring contents are not guaranteed afterwards
      - ``capture_reset``
    * - network reset during a readout
-     - the stream stops, the readout FIFO and the packet request crossing are emptied, and the controller abandons its packet read. Capture writing goes on. The host opens a new session and asks again for the packets it lacks
+     - the stream stops, the readout FIFO and the packet request crossing are emptied, and the controller abandons its packet read two clk_mem cycles later. Words of the abandoned packet that are still on their way are dropped, so none of them reaches a later packet. Capture writing goes on. The host opens a new session and asks again for the packets it lacks
      - ``network_reset_readout`` (``network_reset_in_readout``), ``capture_across_resets``
    * - register request during a readout
      - executed between two packets, its response before the next packet

@@ -1192,8 +1192,8 @@ SDRAM controller
 The controller starts all of its work from an idle state with every bank
 closed, in this order of priority: an auto refresh when the refresh timer has
 expired, a step write when a whole step is in the code FIFO, and a packet read
-while the readout FIFO has room for 16 words. A step write opens the step's
-row, writes its 16 words as two chained bursts of 8 and closes the row. A
+while the readout FIFO has room (FIFO depths, below). A step write opens the
+step's row, writes its 16 words as two chained bursts of 8 and closes the row. A
 lost-step mark is written the same way, with the words made in the
 controller instead of taken from the FIFO. A
 packet read opens the packet's row and issues one burst of 8 every 8 cycles
@@ -1313,7 +1313,9 @@ are placed by the SDRAM pins on the right edge, and the readout FIFO's block
 RAM by the RGMII pins on the left, by the bridge that reads it (section
 Floorplan). The links between the two sides pass clk_mem transport
 registers with no logic: two each way for the region 4 request and
-response, two for the readout words, the packet number and the room flag.
+response, two for the readout words, the packet number, the room flag and the
+readout abort. The readout words' registers are the exception, because the
+abort clears them (Readout abort, below).
 The ring compares the fill and takes words in the cycle it decides, so it reads
 a 32-word buffer of its own (``capture_prefetch``) rather than the code
 FIFO. Words reach the buffer through a register at each end,
@@ -1328,14 +1330,20 @@ whole ones.
 
 The readout FIFO never overflows, because the clk_sys side requests one
 packet of 256 words at a time and the FIFO holds 512. A read burst is also
-issued only while the FIFO has room for 24 words (32 bits each), which
-covers the words that the room flag cannot count yet: up to three bursts of
-four issued in the 18 cycles from issue to the flag (read latency, eight
-beats, the two transport registers and the two room registers) and the
-burst that the flag lets go. The FIFO needs at least 16 words, plus under 2
-words to keep a 32 MB/s consumer going through the 40-cycle hold described
-above. It is 512 words, because that is one block RAM in its 512x36 shape,
-and it then holds two whole packets.
+issued only while the FIFO has room for ``READOUT_ROOM`` words (a parameter
+of ``capture_core`` and ``capture``, 24 by default), so the room flag never
+holds a burst back and stays as a guard. The flag counts a burst late. Its
+last word is written into the FIFO 17 cycles after the READ (read latency 6,
+7 more for the eighth beat, the word register, the two transport registers
+and the write), and the flag that the controller sees counts it 3 cycles
+after that (the two room registers and the decision). READs are at least 8 cycles
+apart, so when the flag lets a burst go, the bursts issued 8 and 16 cycles
+before it can still be uncounted. With the burst it lets go that makes 12
+words, so ``READOUT_ROOM`` must be at least 12, and the default leaves a
+margin of three bursts. A 32 MB/s consumer needs under 2 words more to keep
+going through the 40-cycle hold described above. The FIFO is 512 words,
+because that is one block RAM in its 512x36 shape, and it then holds two
+whole packets.
 
 A step that arrives while the code FIFO has no room for all 16 words, or
 while its far side is in reset, is lost whole, and a step that arrives while
@@ -1347,6 +1355,62 @@ code FIFO can fill again and lose further steps, which are marked in turn.
 Even with full-rate readout taking 30 cycles of each microsecond, the
 controller writes three steps or marks a microsecond while one step arrives,
 so the backlog shrinks by about two marks a microsecond.
+
+Readout abort
+~~~~~~~~~~~~~
+
+A reset of either side ends the packet read that is running. The readout's
+clk_mem link reset sets its abort flag (``read_abort``) at once and holds it
+until the cycle after the link reset ends, and the readout FIFO is emptied
+by the same reset. The flag sits on the readout side by the bridge and passes
+two transport registers (``abort_near``) on its way to the controller, so the
+controller stops its read, empties its read data pipeline and drops its
+output word two cycles after the readout side has seen the abort. Words it
+puts out in those two cycles must not reach the FIFO once the FIFO's write
+side is out of reset, because they would come ahead of the next packet. So
+the first word register is cleared while the first abort register is set,
+and the second word register while the abort flag is set.
+
+Take edge 0 as the first clk_mem edge at which the abort flag is set. The
+table shows the registers that each edge loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Abort registers
+     - Controller
+     - Word registers
+   * - 0
+     - first set
+     - works on, can put out a word
+     - second cleared, first can take a word
+   * - 1
+     - second set
+     - works on, can put out a word
+     - both cleared
+   * - 2
+     -
+     - stops the read, output word cleared
+     - first cleared
+   * - 3
+     -
+     -
+     - empty from here on
+
+The last word that can reach the FIFO's write port does so at edge 0, when
+its write side is already in reset. The clearing needs the abort flag set at
+edges 0 and 1, and the shortest abort sets it for three edges. A register
+that sees the abort an edge early only drops words of the abandoned packet
+sooner. The FIFO also refuses writes for at least two cycles after its own
+link reset ends, but the clearing does not rely on that.
+
+The next packet's words are never dropped. Its request is taken only after
+the SDRAM ready flag, set again as the abort ends, has crossed to clk_sys
+(``readout_req_ready``), and the request toggle then takes four clk_mem
+edges to reach the controller. So its READ comes well after the
+controller has last seen the abort, and its first word reaches the word
+registers at least 8 cycles later still.
 
 Clock crossings
 ~~~~~~~~~~~~~~~

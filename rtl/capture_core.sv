@@ -147,10 +147,10 @@ module capture_core #(
   //
   // The controller sees an abort two cycles after this side, and words it
   // puts out in between must not reach the FIFO once its write side is out of
-  // reset. So the first word register is cleared by the first abort
-  // register, which sees the abort in step with it, and the second by the
-  // abort itself. An abort lasts at least three cycles, one more than that
-  // needs.
+  // reset. So the first word register is cleared while the first abort
+  // register is set and the second while the abort is, which drops every
+  // word up to the cycle in which the controller stops. An abort lasts at
+  // least three cycles, one more than that needs.
   logic [1:0] abort_near;
 
   always_ff @(posedge clk_mem or posedge rst_mem) begin
