@@ -71,8 +71,8 @@ unit-tests:
 host-e2e: tb-top-build
 	LUNETTE_TB=$(TB_TOP_BIN) python3 -m pytest -q -p no:cacheprovider tests/test_host_e2e.py
 
-test: lint model-test lane-test compiler-test accuracy-smoke unit-tests tb-short host-e2e four-state \
-      synth cdc-check ports-test pinout-check pack rgmii-probe-test mutants
+test: lint model-test lane-test compiler-test accuracy-smoke unit-tests tb-short tb-slot2-planted host-e2e \
+      four-state synth cdc-check ports-test pinout-check pack rgmii-probe-test mutants
 
 pack: synth
 	mkdir -p $(FLOW_DIR)/pack

@@ -13,7 +13,7 @@ TB_TOP_JOBS ?= 8
 # which must not rebuild it at the same time
 TB_TOP_DEP := $(if $(TB_TOP_PREBUILT),,tb-top-build)
 
-.PHONY: tb-top-build tb-short tb-long tb-wrap tb-net-test
+.PHONY: tb-top-build tb-short tb-long tb-wrap tb-net-test tb-slot2-planted
 
 tb-top-build:
 	mkdir -p $(TB_TOP_BUILD)
@@ -51,3 +51,18 @@ tb-wrap: $(TB_TOP_DEP)
 	{ $(TB_TOP_BIN) --scenario capture_wrap --timeout 14400 --cases tests/cases 2>&1; echo $$? > $(TB_TOP_BUILD)/wrap.status; } \
 	  | tee $(TB_TOP_BUILD)/wrap.log
 	@exit $$(cat $(TB_TOP_BUILD)/wrap.status)
+
+# Planted schedule: slot2_early reads a slot-2 row at the edge that writes
+# it, which slot2_margin must report. The stale row also shows in the
+# frames, and any other failing check, a crash or a time-out fails the rule.
+TB_SLOT2_LOG := $(TB_TOP_BUILD)/slot2_planted.log
+
+tb-slot2-planted: tb-top-build
+	@status=0; $(TB_TOP_BIN) --scenario slot2_early --cases tests/cases > $(TB_SLOT2_LOG) 2>&1 || status=$$?; \
+	  grep -E '^(FAIL|MISS|PASS slot2_early\.planted_read)|^[0-9]+ passed' $(TB_SLOT2_LOG); \
+	  others=$$(grep -E '^(FAIL|MISS)' $(TB_SLOT2_LOG) | grep -vE '^FAIL slot2_early\.(slot2_margin|frames): [0-9]+ of [0-9]+ held'); \
+	  if [ $$status -ne 1 ]; then echo "FAIL planted early slot-2 read: exit status $$status, expected 1"; exit 1; fi; \
+	  if [ -n "$$others" ]; then echo "FAIL planted early slot-2 read: other checks failed"; exit 1; fi; \
+	  if ! grep -qE '^FAIL slot2_early\.slot2_margin: [0-9]+ of [0-9]+ held' $(TB_SLOT2_LOG); then \
+	    echo "FAIL planted early slot-2 read not caught by slot2_margin"; exit 1; fi; \
+	  echo "PASS planted early slot-2 read caught by slot2_margin"
