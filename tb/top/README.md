@@ -12,8 +12,9 @@ The bench talks to the board only as a host on the network does. It opens a sess
 | `make tb-short` | the unit tests, then every scenario below except the long ones, a few hundred live steps each | about 3 min build, 4 to 9 min run on 8 to 3 jobs |
 | `make tb-long` | ten times the steps, every clk_dac offset for the RXC stop, `host_silence` and `watchdog_fed` | about 5 min run on 4 jobs |
 | `make tb-wrap` | `capture_wrap` alone | about 90 minutes |
+| `make tb-slot2-planted` | `slot2_early`, which must fail `slot2_margin` and no other check than it and `frames`, part of `make test` | about 40 s |
 
-Each rule keeps the run's output and its standard error in `build/tb_top/short.log`, `long.log` or `wrap.log`.
+Each rule keeps the run's output and its standard error in `build/tb_top/short.log`, `long.log`, `wrap.log` or `slot2_planted.log`.
 
 The binary is `build/tb_top/obj/Vtb_top`. It takes `--scenario NAME` (repeatable), `--scale N`, `--jobs N` (8 by default from `make`), `--timeout SECONDS`, `--verbose`, `--lag N`, `--case NAME` and `--list`. Each scenario runs in its own process from power-on. Every check prints one PASS or FAIL line, and the run ends with `N passed, N failed`. The exit status is nonzero when any check fails, did not run, or a scenario crashed or timed out. Checks that cannot pass yet are listed with a reason in `tests/cases/tb_listed_misses.txt`; such a check is reported as MISS, and one that passes must leave the list.
 
@@ -75,7 +76,7 @@ A probe bound into each tile (`schedule_probe.sv`) reports to the bench the cycl
 
 The grown-schedule scenarios build their own images from the committed cases. `solve_74` and `slot2_column_two` raise `COLUMNS` to 30 where a case has fewer, and the extra columns read row 0 against zero coefficients. `slot2_column_two` moves the first state column that reads a slot-2 row to column 2 and moves its coefficients in every lane, slot and topology with it, so the rows sum the same products in another order and the model follows. Inputs are never moved, because input `i` must sit in column `12 + i` or above.
 
-Scenarios sit in a registry. Each file registers its own list with a static `Registration` object, declared in `scenarios.hpp` with the helpers that scenarios share (`bring_up`, `Stretch`, `expect_clear`, `read_case`). `scenarios.cpp` holds the solver scenarios, `scenarios_net.cpp` the network and bridge ones, `scenarios_units.cpp` the capture, encoder and reset ones, `scenarios_meet.cpp` those where two requests meet on one register or resource, `scenarios_grown.cpp` those at the tightest points of the grown schedule, `scenarios_fixes.cpp` the trip clear under a present cause, and `scenarios_txphase.cpp` the TXC phase setting. The capture and encoder scenarios also use `unit_probes.sv`, which is bound into the design and reports through DPI calls the encoder lines at every clk_sol edge, the SDRAM model's refresh count, and the first cycle in which each register crossing and clock-crossing FIFO takes transfers again after a reset. It can also hold the solver and capture reset requests from the bench, which the boundary sweeps need because the CONTROL path moves a request only in steps of a whole register write.
+Scenarios sit in a registry. Each file registers its own list with a static `Registration` object, declared in `scenarios.hpp` with the helpers that scenarios share (`bring_up`, `Stretch`, `expect_clear`, `read_case`). `scenarios.cpp` holds the solver scenarios, `scenarios_net.cpp` the network and bridge ones, `scenarios_units.cpp` the capture, encoder and reset ones, `scenarios_meet.cpp` those where two requests meet on one register or resource, `scenarios_grown.cpp` those at the tightest points of the grown schedule, `scenarios_fixes.cpp` the trip clear under a present cause, `scenarios_txphase.cpp` the TXC phase setting, and `scenarios_late.cpp` the late 31-column solves, the column table and the planted early slot-2 read. The capture and encoder scenarios also use `unit_probes.sv`, which is bound into the design and reports through DPI calls the encoder lines at every clk_sol edge, the SDRAM model's refresh count, and the first cycle in which each register crossing and clock-crossing FIFO takes transfers again after a reset. It can also hold the solver and capture reset requests from the bench, which the boundary sweeps need because the CONTROL path moves a request only in steps of a whole register write.
 
 | Scenario | Case | Also checks |
 |---|---|---|
@@ -129,7 +130,16 @@ Scenarios sit in a registry. Each file registers its own list with a static `Reg
 | `slot2_column_two` | full tile, the first slot-2 row moved to column 2 and the tile at 30 columns | the row read at the edge that ends cycle 6, one edge after the last slot-2 result (`slot2_n1`) |
 | `commit_at_switch` | all_topologies | a live value and a commit aimed at the solve in which the topology switches, most of them meeting it, frames unchanged (`commit_switch`) |
 | `overrun_in_step` | back-to-back | COLUMNS of C_max + 1 on a running tile: the trip pin and a safe frame on every link within one step of the overrun check in cycle 2 (`overrun_trip`) |
+| `late_slot1_export` | back-to-back | tile 0, whose export row 3 is a slot-1 row, at 31 columns for four solves in a row: the export register skips only the step after the first late solve, trip in the first late step (`late_export`), every read of the other tile's export against the model (`export_values`), 300 steps after the restore and the clear (`after_late`) |
+| `late_halt` | back-to-back | tile 1 (export row 13, a slot-2 row) halted by a RUN commit at the boundary after its third late solve: the export register loaded in the step after the halt and then held, TILE_STATUS bits 3 to 0 at 0x2 after the halt and after the clear with FAULT 0, 0x1 after the restart (`late_halt`), 100 steps with the tile halted (`halted_rows`), 300 after the restart (`after_restart`), `export_values` |
+| `late_after_release` | back-to-back | both tiles started after a solver reset, then tile 0 after a halt, each with 31 columns in the initial step only: overrun in the initial and the first normal step, the first export two steps after the initial step (`late_release_reset`, `late_release_halt`), 300 steps after each start (`after_reset_start`, `after_halt_start`), `export_values` |
+| `column_table` | back-to-back | COLUMN of both tiles: 0 after power-on and after a solver reset, bits 31 to 6 dropped, pair writes with one entry written twice, bulk write and read of all 32 entries, a read right behind a write, offset 0x180 refused, the image's tables read back while running and 100 steps (`column_table`), how close the accesses land (`column_back_to_back`, below) |
+| `slot2_early` | full tile, column 1 of tile 0 swapped with the first column that reads a slot-2 row, the tile at 30 columns | planted fault of `slot2_margin`, run only by name from `make tb-slot2-planted`. The row is sampled at the edge that writes it, so the stale value also fails `frames` (`planted_read` confirms the swap) |
 | `host_pipe` | `--case`, buck by default | runs only when named, see below |
+
+An input that multiplies the other tile's export by 1.0 holds the export itself, and `export_values` compares each read of it that the probe reports with the model's input value for that solve. The late scenarios need this because an export taken from the wrong solve moves the plant states by a few units in the last place, which the 16-bit codes do not show. The bench keeps only the model's last eight windows, so the scenario copies them after every step and after every host exchange.
+
+The probe of register traffic at the clk_sol side of the crossing reaches the tile's register port through the region decode alone, so it sees the tile's own timing. The tile takes four clk_sol cycles per access, and the executor puts the next queued access on the port in the cycle the tile answers, so landings four cycles apart are back to back with no idle cycle. `column_table` holds the acknowledge until the pair writes of a tile are queued and finds them four cycles apart, and so are all 62 successive writes of the two bulk writes, because the bridge queues a word every 32 ns. A read cannot follow a write that closely. Every request starts with a read of `POSTED_STATUS`, which waits until the queue is empty, and each read waits for its answer, so even with the read request sent right behind the write request the read lands 51 cycles after the write, and the reads of one request land at least 15 cycles apart.
 
 ## Host pipe
 
