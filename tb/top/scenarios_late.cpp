@@ -22,7 +22,9 @@ uint32_t compiled_columns(const Case& data, int tile) {
   return image_value(data, tile_register(tile, lunette::reg::kColumns), 0);
 }
 
-int cycles_between(int64_t from, int64_t to) { return int(((to - from) * 3 + kSolPeriodThirds / 2) / kSolPeriodThirds); }
+int cycles_between(int64_t from, int64_t to) {
+  return int(((to - from) * 3 + kSolPeriodThirds / 2) / kSolPeriodThirds);
+}
 
 const Landing* landing_of(Bench& bench, int64_t from, uint32_t addr, uint32_t data) {
   for (const Landing& landing : bench.landings())
@@ -200,7 +202,8 @@ void late_slot1_export(Bench& bench, const Options& options) {
   if (!bring_up(bench, data)) return;
   watch.run(10);
   Check& check = bench.check("late_export");
-  check.expect(export_row < uint32_t(lunette::kLanes), format("tile %d exports row %u, not a slot-1 row", tile, export_row));
+  check.expect(export_row < uint32_t(lunette::kLanes),
+               format("tile %d exports row %u, not a slot-1 row", tile, export_row));
 
   int64_t sent = bench.now();
   const Landing* raised = send_landed(bench, watch, {{address, kLateCount}}, 40, bench.step_of(sent) + 2, "COLUMNS 31");
@@ -261,7 +264,8 @@ void late_then_halt(Bench& bench, const Options& options) {
   uint32_t status = 0;
   if (!read_status(bench, tile, status)) return;
   watch.collect();
-  check.expect((status & 0xF) == 0x2, format("TILE_STATUS %08X after the halt, expected halted with the overrun", status));
+  check.expect((status & 0xF) == 0x2,
+               format("TILE_STATUS %08X after the halt, expected halted with the overrun", status));
 
   // count restored while halted, then the trip cleared with no cause left
   if (!bench.send({{address, compiled_columns(data, tile)}}, "COLUMNS restored")) return;
@@ -298,7 +302,8 @@ void late_then_halt(Bench& bench, const Options& options) {
   if (!read_status(bench, tile, restarted_status)) return;
   watch.collect();
   check.expect((restarted_status & 0xF) == 0x1,
-               format("TILE_STATUS %08X after the restart, expected running with the overrun cleared", restarted_status));
+               format("TILE_STATUS %08X after the restart, expected running with the overrun cleared",
+                      restarted_status));
 
   Stretch resumed(bench);
   from = bench.now();
@@ -442,9 +447,10 @@ void late_after_release(Bench& bench, const Options& options) {
     return;
   bench.run_steps(2);
   std::vector<lunette::ImageLine> reload;
-  for (const lunette::ImageLine& line : data.image)
-    if (!line.commit && !((line.addr >> 20 == 1 || line.addr >> 20 == 2) && (line.addr & 0xFFFFF) == lunette::reg::kRun))
-      reload.push_back(line);
+  for (const lunette::ImageLine& line : data.image) {
+    bool run = (line.addr >> 20 == 1 || line.addr >> 20 == 2) && (line.addr & 0xFFFFF) == lunette::reg::kRun;
+    if (!line.commit && !run) reload.push_back(line);
+  }
   if (!bench.send_lines(reload, "reload after the reset")) return;
   watch.collect();
 
@@ -455,8 +461,8 @@ void late_after_release(Bench& bench, const Options& options) {
     return;
   }
   for (int tile : both) judge_start(bench, reset, tile, after_reset, compiled_columns(data, tile));
-  reset.summary(format("both tiles started %.1f us after the reset release with C = %u in the initial step (step %" PRId64
-                       "), compiled counts landed in its cycle %d, %d filler writes",
+  reset.summary(format("both tiles started %.1f us after the reset release with C = %u in the initial step "
+                       "(step %" PRId64 "), compiled counts landed in its cycle %d, %d filler writes",
                        (bench.step_start(after_reset.step) - bench.reset_fall_after(reset_sent)) / 1e6, kLateCount,
                        after_reset.step, after_reset.restore_cycle, filler_both));
   run_after(bench, watch, options, "after_reset_start", "the run after the start from the reset");
@@ -540,8 +546,8 @@ void slot2_early(Bench& bench, const Options& options) {
                  format("column %u read a slot-2 row %ld times at the edge ending cycle %u, %ld of %ld solves at the "
                         "edge of the last slot-2 result",
                         early, reads, early + 4, zero_margin, solves));
-  planted.summary(format("tile %d row %u moved from column %u to column %u, C = %u, read at the edge of the last slot-2 "
-                         "result in %ld of %ld solves",
+  planted.summary(format("tile %d row %u moved from column %u to column %u, C = %u, read at the edge of the last "
+                         "slot-2 result in %ld of %ld solves",
                          tile, row, moved, early, lunette::kColumnLimit, zero_margin, solves));
 }
 
@@ -565,7 +571,8 @@ void column_table(Bench& bench, const Options& options) {
   auto read_table = [&](int tile, std::vector<uint32_t>& words, const std::string& what) {
     Reply reply = host.read(table(tile, 0), 32, what);
     words.clear();
-    for (size_t i = 0; i + 4 <= reply.packet.payload.size(); i += 4) words.push_back(get32(reply.packet.payload.data() + i));
+    for (size_t i = 0; i + 4 <= reply.packet.payload.size(); i += 4)
+      words.push_back(get32(reply.packet.payload.data() + i));
     return reply.answered && reply.packet.status == kDone && words.size() == 32;
   };
   auto expect_table = [&](int tile, const std::vector<uint32_t>& want, const std::string& what) {
@@ -574,9 +581,9 @@ void column_table(Bench& bench, const Options& options) {
       check.fail(what + ": the read failed");
       return;
     }
-    for (int c = 0; c < 32; c++)
-      check.expect(words[size_t(c)] == want[size_t(c)], format("%s: tile %d COLUMN[%d] reads %08X, expected %08X",
-                                                               what.c_str(), tile, c, words[size_t(c)], want[size_t(c)]));
+    for (size_t c = 0; c < 32; c++)
+      check.expect(words[c] == want[c], format("%s: tile %d COLUMN[%zu] reads %08X, expected %08X", what.c_str(), tile,
+                                               c, words[c], want[c]));
   };
   // clk_sol cycles between successive landings of this tile's table after a time
   auto gaps = [&](int tile, int64_t from, bool writes) {
@@ -617,8 +624,9 @@ void column_table(Bench& bench, const Options& options) {
     Bytes bytes;
     bool answered = host.receive(packet, bytes, 40 * 1000000);
     Bytes want = expected_response(request, host.epoch(), kDone, uint16_t(pairs.size()));
-    host.protocol().expect(answered && bytes == want, format("held pairs of tile %d: reply %s, expected %s", tile,
-                                                             answered ? hex(bytes).c_str() : "missing", hex(want).c_str()));
+    host.protocol().expect(answered && bytes == want,
+                           format("held pairs of tile %d: reply %s, expected %s", tile,
+                                  answered ? hex(bytes).c_str() : "missing", hex(want).c_str()));
     if (!answered) return;
     host.set_number(host.number() + 1);
     for (const Write& pair : pairs) expected[tile][(pair.addr - table(tile, 0)) / 4] = pair.data & kept;
@@ -657,7 +665,8 @@ void column_table(Bench& bench, const Options& options) {
   }
   // the queue fills from the second word on, because the bridge reads a word every 32 ns
   timing.expect(bulk_gaps == 62 && bulk_back_to_back >= bulk_gaps - 2,
-                format("%ld of %ld successive bulk writes landed %d cycles apart", bulk_back_to_back, bulk_gaps, burst));
+                format("%ld of %ld successive bulk writes landed %d cycles apart", bulk_back_to_back, bulk_gaps,
+                       burst));
 
   // a read as close behind a write as the bridge allows: two requests sent
   // back to back, so the read waits only for the bridge and the crossing
@@ -735,14 +744,14 @@ void column_table(Bench& bench, const Options& options) {
                format("%ld frame mismatches with the image's tables", stretch.new_failed()));
 
   int smallest_read = read_gaps.empty() ? -1 : *std::min_element(read_gaps.begin(), read_gaps.end());
-  timing.summary(format("a burst from a full queue lands %d clk_sol cycles apart (%.1f ns), %ld of %ld successive bulk "
-                        "writes too; a read lands %d and %d cycles after the write before it at the earliest the bridge "
-                        "issues it, reads of one request at least %d cycles apart",
+  timing.summary(format("a burst from a full queue lands %d clk_sol cycles apart (%.1f ns), %ld of %ld successive "
+                        "bulk writes too; a read lands %d and %d cycles after the write before it at the earliest the "
+                        "bridge issues it, reads of one request at least %d cycles apart",
                         burst, burst * kSolPeriodThirds / 3000.0, bulk_back_to_back, bulk_gaps, read_after_write[0],
                         read_after_write[1], smallest_read));
-  check.summary(format("both tiles: reset value, bulk and pair writes with bits 31 to 6 dropped, an entry written twice "
-                       "back to back, offset 0x180 refused, cleared by a solver reset, %ld channel frames with the "
-                       "image's tables",
+  check.summary(format("both tiles: reset value, bulk and pair writes with bits 31 to 6 dropped, an entry written "
+                       "twice back to back, offset 0x180 refused, cleared by a solver reset, %ld channel frames with "
+                       "the image's tables",
                        stretch.new_passed()));
 }
 
