@@ -76,8 +76,8 @@ unit-tests:
 host-e2e: tb-top-build
 	LUNETTE_TB=$(TB_TOP_BIN) python3 -m pytest -q -p no:cacheprovider tests/test_host_e2e.py
 
-test: lint model-test lane-test compiler-test accuracy-smoke unit-tests reset-decode-check tb-short host-e2e four-state \
-      synth cdc-check reset-check ports-test pinout-check pack rgmii-probe-test mutants
+test: lint model-test lane-test compiler-test accuracy-smoke unit-tests reset-decode-check tb-short tb-slot2-planted \
+      host-e2e four-state synth cdc-check reset-check ports-test pinout-check pack rgmii-probe-test mutants
 
 # Asynchronous set/reset inputs of the netlist against the argued cones
 reset-check: synth
