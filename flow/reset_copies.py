@@ -17,8 +17,10 @@ COPIES = [
     ("u_sysregs.reset_rx_TRELLIS_FF", "u_rst_rx."),
 ]
 
-# farthest move, in tiles from the synchronizer
-RADIUS = 4
+# farthest move, in tiles from the synchronizer. A slice takes a clk_sys
+# flop only beside flops of the same clock and reset, so near a busy
+# synchronizer the nearest legal site can be several tiles away.
+RADIUS = 12
 
 sites = {"TRELLIS_FF": [], "TRELLIS_COMB": []}
 for bel in ctx.getBels():
@@ -44,8 +46,9 @@ def loads(cell, port):
 
 def move(name, target_x, target_y):
     cell = ctx.cells[name]
-    start = ctx.getBelLocation(cell.bel)
-    ctx.unbindBel(cell.bel)
+    home = cell.bel
+    start = ctx.getBelLocation(home)
+    ctx.unbindBel(home)
     nearby = sorted((abs(x - target_x) + abs(y - target_y), x, y, bel) for x, y, bel in sites[str(cell.type)]
                     if abs(x - target_x) <= RADIUS and abs(y - target_y) <= RADIUS)
     for _, x, y, bel in nearby:
@@ -56,7 +59,10 @@ def move(name, target_x, target_y):
             print(f"reset copies: {name} from ({start.x}, {start.y}) to ({x}, {y})")
             return
         ctx.unbindBel(bel)
-    raise RuntimeError(f"reset copies: no free site for {name} within {RADIUS} tiles of ({target_x}, {target_y})")
+
+    # no legal site near the synchronizer: the placer's own site is kept
+    ctx.bindBel(home, cell, STRENGTH_USER)
+    print(f"reset copies: {name} kept at ({start.x}, {start.y}), no free site within {RADIUS} tiles of ({target_x}, {target_y})")
 
 
 for prefix, synchronizer in COPIES:
