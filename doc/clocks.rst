@@ -200,7 +200,13 @@ glitch low when the counter steps several bits or when the request falls as
 the counter loads. A decode flop in the system registers (``reset_early``)
 takes the next value of request or hold, and each synchronizer gets its own
 copy of it, one cycle later. The network request has two copies,
-``reset_net`` for ``u_rst_net`` and ``reset_rx`` for ``u_rst_rx``. After
+``reset_net`` for ``u_rst_net`` and ``reset_rx`` for ``u_rst_rx``. The
+capture copy ``reset_mem`` has no reset of its own. A PLL0 lock loss clears
+the system registers at once but leaves PLL1 and clk_mem running, and a
+cleared copy would cut a capture request that had just risen to a pulse of a
+few nanoseconds. The copy instead falls at the next clk_sys edge, so the
+capture synchronizer always sees at least one clk_sys period. The other
+copies need no such care, because their OR holds the PLL0 lock loss itself. After
 placement each copy and its OR are moved beside the synchronizer's flops
 (section Floorplan of the specification), so the timed path into the
 asynchronous reset pins stays short.

@@ -304,18 +304,23 @@ module system_regs #(
     if (rst) begin
       reset_early <= '0;
       reset_sol   <= 1'b0;
-      reset_mem   <= 1'b0;
       reset_net   <= 1'b0;
       reset_rx    <= 1'b0;
     end else begin
       reset_early <= (control_accepted ? bus_req.wdata[3:1] : 3'd0) | reset_request
                      | {hold_net > 4'd1, hold_mem > 4'd1, hold_sol > 4'd1};
       reset_sol   <= reset_early[0];
-      reset_mem   <= reset_early[1];
       reset_net   <= reset_early[2];
       reset_rx    <= reset_early[2];
     end
   end
+
+  // The capture copy has no reset. A PLL0 lock loss clears the system
+  // registers at once, and a cleared copy would cut a capture request that
+  // had just risen to a runt of a few ns, since PLL1 still runs. Without the
+  // reset the request ends at a clk_sys edge, at least one period after it
+  // rose. The other copies are ORed with the PLL0 lock loss itself.
+  always_ff @(posedge clk) reset_mem <= reset_early[1];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
