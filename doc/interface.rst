@@ -292,6 +292,34 @@ access outside the queue other than the fence ends with ``error`` and has no
 effect. The index counts every access answered on the bus since the previous
 fence, starting from 0.
 
+A solver reset empties the queue, and the writes still queued or running are
+lost and never replayed. The next fence then reports the first posted write
+since the previous fence that the clk_sys side had not seen complete before
+the reset. If a write had ended with ``error`` before the reset, the fence
+reports that write instead, as it would without the reset. Say the fence
+returns bit 31 with index ``k``. Then:
+
+* every posted write with an index below ``k`` has run and taken effect;
+* the writes that took effect are those below ``k`` and at most a few
+  directly after them, namely the write that was running when the reset came
+  and those whose response the executor took less than 60 ns before it;
+* every posted write that ended without ``error`` and whose response the
+  executor took at least 60 ns before the solver reset was asserted has an
+  index below ``k``.
+
+The executor takes a response at the clk_sol edge that samples ``ready`` of
+the tile or the output region. For example, a bulk write of 40 tile words
+starts after a fence, and the solver reset comes while word 24 is running. A
+tile takes four clk_sol cycles (53.3 ns) a word, so the responses of words 0
+to 21 were taken more than 60 ns before the reset, and the fence reports 22,
+23 or 24. The host writes the words from ``k`` on again.
+
+A fence that arrives in the first 40 ns of the reset waits until then, while
+the record settles, and a later one is answered at once. Once a write has
+been recorded as lost, a second solver reset before the fence does not move
+the report. If the clk_sys side had seen every posted write complete and
+none had failed, the reset loses nothing and is not reported.
+
 Accesses to region 4 cross into clk_mem with a request and acknowledge toggle
 pair. The crossing takes one clk_sys cycle to start, two clk_mem synchronizer
 flops, two clk_mem transport registers on the way to the capture registers,
@@ -1147,7 +1175,7 @@ says so where nothing does.
      - ends at once with ``error`` and has no effect, until the crossing has seen the domain leave reset (about 70 ns after the release for clk_sol). A ``POSTED_STATUS`` read is answered even then
      - ``solver_reset`` (``r6_reset``), ``capture_reset``, ``reset_boundaries`` (``boundary_solver``, ``boundary_capture``)
    * - posted writes queued when the solver domain resets
-     - lost and never replayed. The next ``POSTED_STATUS`` read reports a failure at the index of the first posted write since the previous read, because the number that ran is not known. Tile registers are cleared by the reset anyway, but a coefficient, map or output-region write may remain, so the host reads it back
+     - lost and never replayed. The next ``POSTED_STATUS`` read reports a failure at the first posted write that the clk_sys side had not seen complete, or at a write that had failed before the reset (section Register bus). Tile registers are cleared by the reset anyway, but a coefficient, map or output-region write may remain, so the host writes the words from the reported index on again
      - ``solver_reset`` (``r6_reset``)
    * - region 4 access in flight when the capture domain resets
      - ends with ``error``. A write may have taken effect, but the reset returns every capture register to its reset value

@@ -510,7 +510,9 @@ configuration have good parity. A parity error sets the tile's parity fault.
 32 topologies of two rows of 28 columns take 1,792 of the 2,048 words (1,920
 with 30 columns), and column 31 of topology 0 holds the initial values. A
 host read of a coefficient is refused while the tile could run, so it never
-takes the lane's read port from a scheduled read.
+takes the lane's read port from a scheduled read. The lane answers two
+cycles after the read, and the tile registers take its word into a register
+before the response, because the lanes lie along the whole band.
 
 Lane arithmetic
 ---------------
@@ -2179,6 +2181,35 @@ published one step at a time, at least one clk_sol cycle after the results it
 covers, so the clk_sys side reads the failure record and the read data as
 settled values once it sees the queue drain.
 
+A solver reset clears the clk_sol side at once, with every queued entry, so
+the clk_sys side reports what it had seen before the reset. The posted writes
+between two drains of the queue form a run with consecutive entry numbers and
+consecutive indices, because nothing else is answered on the bus while a
+posted write is outstanding. The only entry that can come before a run and
+still be outstanding is the fence's marker, and the only one after it is a
+read. The clk_sys side keeps the first and last index of the run and the
+entry number of its last write. It also keeps a copy of the completion count
+(``seen_done``) that stops one cycle after it sees the link go down, and a
+failure flag with its index, taken when the synchronized failure flag rises.
+From these it reports the failed write if there was one, otherwise the first
+write of the run beyond the copied count. The completion count and its
+synchronizer are left out of the link reset for this. The reset of the
+clk_sol side can tear the count in the synchronizer, but the torn value
+reaches the copy only after its enable has fallen.
+
+With the link down, a fence waits until the record has settled, which is
+at most four clk_sys cycles after the clk_sys side sees the reset, and then
+answers from a fence word loaded a cycle earlier. The copied count lags a
+completion by at most 53.3 ns. The executor takes
+the response at a clk_sol edge, and the Gray count changes one clk_sol cycle
+later (13.3 ns). It reaches the first synchronizer flop within its 8 ns
+bound, waits up to one clk_sys cycle for the next edge, and one more if that
+edge resolves the old value (16 ns). Two more flops follow before the copy
+(16 ns). The interface document therefore guarantees every write whose
+response was taken 60 ns before the reset. A write that ran may still be
+reported, because the report is never later than the first write that did
+not run.
+
 Throughput
 ~~~~~~~~~~
 
@@ -3266,7 +3297,7 @@ No port accepts a transfer while the logic behind it is in reset:
    * - Port
      - While the far side is in reset
    * - posted crossing, clk_sys to clk_sol
-     - every access ends with error in the next cycle, until the clk_sys side has seen the clk_sol side leave reset, which takes up to about 70 ns after the release. A ``POSTED_STATUS`` read still answers at once, and reports writes that the reset took as a failure at the index of the first posted write since the previous such read, because the clk_sys side cannot tell how many had run. Queued entries are lost and never replayed
+     - every access ends with error in the next cycle, until the clk_sys side has seen the clk_sol side leave reset, which takes up to about 70 ns after the release. A ``POSTED_STATUS`` read is still answered, at most four clk_sys cycles after the clk_sys side sees the reset, and reports writes that the reset took as a failure at the first posted write that the clk_sys side had not seen complete (section Posted writes). Queued entries are lost and never replayed
    * - region 4 crossing, clk_sys to clk_mem
      - every access ends with error in the next cycle, until the clk_sys side has seen the clk_mem side leave reset
    * - commit and clear-trip crossings
@@ -3558,9 +3589,9 @@ from the report. The bounds follow these rules:
      - 1.30, r312 and r313
    * - posted read results
      - clk_sol, clk_sys
-     - ``src_rsp`` of ``posted_crossing``
+     - ``src_rsp`` and ``failed_copy`` of ``posted_crossing``
      - held, through logic
-     - completion count, a clk_sol cycle before it moves until the next read
+     - completion count or synchronized failure flag, a clk_sol cycle before it moves until the next read
      - 8.0
      - 2.57, r311
    * - commit and clear-trip requests

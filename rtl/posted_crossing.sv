@@ -4,7 +4,9 @@
 // read waits until the executor has finished it, and a fence (the read of
 // POSTED_STATUS) waits until the queue is empty, returns the first write that
 // failed since the last fence and queues a marker that clears that record.
-// After a failed write the executor drops every entry up to the next fence.
+// After a failed write the executor drops every entry up to the next fence,
+// and after a clk_sol reset the fence reports the first write that the
+// clk_sys side had not seen complete.
 module posted_crossing #(
   parameter int ADDR_BITS = 4
 ) (
@@ -95,6 +97,13 @@ module posted_crossing #(
   logic                       start;
   logic                       answer_read, answer_fence, refuse, post;
 
+  // loss record and fence word, below
+  logic                       outstanding, pending, link_seen, down_settled;
+  logic                       lost, lost_open, lost_missing, loss, fence_down;
+  logic [8:0]                 lost_index;
+  logic                       fence_failed;
+  logic [8:0]                 fence_index;
+
   assign start = src_req.valid && !src_rsp.ready && source_state == S_IDLE;
 
   // A fence with the clk_sol side down still answers, because it has to
@@ -103,9 +112,10 @@ module posted_crossing #(
   assign post         = start && dst_up_sync[1] && !src_fence && src_req.write && queue_ready;
   assign answer_read  = source_state == S_READ && src_req.valid && drained;
   // The fence waits for queue_ready too, so its marker is never dropped in
-  // the cycles after a link reset before the queue reports room.
+  // the cycles after a link reset before the queue reports room. With the
+  // link down it waits until the loss record has settled (fence_down).
   assign answer_fence = (source_state == S_FENCE && src_req.valid && drained && queue_ready)
-                        || (start && src_fence && !dst_up_sync[1]);
+                        || (start && src_fence && !dst_up_sync[1] && fence_down);
 
   always_comb begin
     queue_in        = '0;
@@ -128,8 +138,6 @@ module posted_crossing #(
     if (src_link_rst) begin
       dst_up_sync    <= '0;
       failed_sync    <= '0;
-      done_sync      <= '0;
-      done_count_src <= '0;
       drained        <= 1'b1;
       pushed         <= '0;
       stage_valid    <= 1'b0;
@@ -151,12 +159,10 @@ module posted_crossing #(
 
       dst_up_sync <= {dst_up_sync[0], dst_up};
       failed_sync <= {failed_sync[0], failed};
-      done_sync   <= {done_sync[0], done_gray};
 
       // The drained flag is registered, and cleared by every push so that it
       // is never stale in the cycle after one.
-      done_count_src <= from_gray(done_sync[1]);
-      drained        <= done_count_src == pushed && !(queue_write && queue_ready);
+      drained <= done_count_src == pushed && !(queue_write && queue_ready);
       if (queue_write && queue_ready) pushed <= pushed + 1'b1;
 
       unique case (source_state)
@@ -172,68 +178,131 @@ module posted_crossing #(
     end
   end
 
-  // Writes that a clk_sol reset takes out of the queue are reported at the
-  // next fence, with the index of the first write since the previous one,
-  // because the source cannot tell how many of them had run.
-  logic       outstanding, lost, since_fence, loss;
-  logic [8:0] first_index, lost_index, loss_index;
+  // The completion count stays out of the link reset, so that the loss
+  // record below can keep the last count seen before a clk_sol reset. The
+  // clk_sol side's reset can leave a torn value in the synchronizer, but only
+  // while the link reset holds drained and after link_seen has fallen.
+  always_ff @(posedge clk_src or posedge rst_src) begin
+    if (rst_src) begin
+      done_sync      <= '0;
+      done_count_src <= '0;
+    end else begin
+      done_sync      <= {done_sync[0], done_gray};
+      done_count_src <= from_gray(done_sync[1]);
+    end
+  end
 
-  // a loss is reported from the cycle the link is seen down
-  assign loss       = lost || (outstanding && !dst_up_sync[1]);
-  assign loss_index = lost ? lost_index : first_index;
+  // Loss record
+  // A clk_sol reset takes the queued entries with it. The posted writes
+  // between two drains form a run with consecutive entry numbers and
+  // indices, so the first write that the count had not covered before the
+  // reset follows from the run's last post. A failure seen before the reset
+  // is reported instead, because every entry after it was dropped.
+  logic                  failed_before, failure_seen, missing;
+  logic [COUNT_BITS-1:0] seen_done, last_number, behind;
+  logic [8:0]            first_index, last_index, failed_copy;
+  logic [8:0]            behind_index, missing_index;
+
+  assign pending       = outstanding || failure_seen;
+  assign behind        = last_number - seen_done;
+  assign behind_index  = 9'(behind) > last_index - first_index ? first_index : last_index - 9'(behind);
+  assign missing       = failure_seen || (outstanding && !behind[COUNT_BITS-1]);
+  assign missing_index = failure_seen ? failed_copy : behind_index;
+
+  // A loss is taken from the cycle the link is seen down, at first for every
+  // pending write, and from the next cycle on as the record finds it. Only
+  // flip-flops feed the response this way.
+  assign loss = lost ? lost_missing : !dst_up_sync[1] && pending;
 
   always_ff @(posedge clk_src or posedge rst_src) begin
     if (rst_src) begin
-      outstanding <= 1'b0;
-      lost        <= 1'b0;
-      since_fence <= 1'b0;
-      first_index <= '0;
-      lost_index  <= '0;
+      outstanding   <= 1'b0;
+      link_seen     <= 1'b0;
+      down_settled  <= 1'b0;
+      seen_done     <= '0;
+      failed_before <= 1'b0;
+      failure_seen  <= 1'b0;
+      failed_copy   <= '0;
+      first_index   <= '0;
+      last_index    <= '0;
+      last_number   <= '0;
+      lost          <= 1'b0;
+      lost_open     <= 1'b0;
+      lost_missing  <= 1'b0;
+      lost_index    <= '0;
     end else begin
+      // link_seen falls a cycle after the link reset, before the torn count
+      // reaches done_count_src
+      link_seen    <= dst_up_sync[1];
+      down_settled <= !link_seen && !dst_up_sync[1];
+      if (link_seen) seen_done <= done_count_src;
+
+      failed_before <= failed_sync[1];
+      if (failed_sync[1] && !failed_before) begin
+        failure_seen <= 1'b1;
+        failed_copy  <= failed_index;
+      end
+
+      // run of posted writes
       if (post) begin
         outstanding <= 1'b1;
-        if (!since_fence) begin
-          since_fence <= 1'b1;
-          first_index <= src_index;
-        end
+        if (!outstanding || !link_seen) first_index <= src_index;
+        last_index  <= src_index;
+        last_number <= pushed;
       end else if (drained && dst_up_sync[1]) begin
         outstanding <= 1'b0;
       end
 
-      if (outstanding && !dst_up_sync[1] && !lost) begin
-        lost       <= 1'b1;
-        lost_index <= first_index;
+      // The record follows the settling count while the link is down and is
+      // kept from the first loss that misses a write until the fence.
+      if (!dst_up_sync[1] && (lost_open || (!lost && pending))) begin
+        lost         <= 1'b1;
+        lost_open    <= 1'b1;
+        lost_missing <= missing;
+        lost_index   <= missing_index;
+      end else if (lost_open) begin
+        lost_open <= 1'b0;
+        if (!lost_missing) lost <= 1'b0;
       end
 
       if (answer_fence) begin
-        outstanding <= 1'b0;
-        lost        <= 1'b0;
-        since_fence <= 1'b0;
+        outstanding  <= 1'b0;
+        failure_seen <= 1'b0;
+        lost         <= 1'b0;
+        lost_open    <= 1'b0;
       end
     end
   end
 
-  // responses, reset by the source domain only so that they continue while
-  // the link is held in reset
+  // Fence word
+  // The fence's answer is registered a cycle ahead, so the response takes
+  // only flip-flops. The failure flag settles before the count that lets a
+  // fence go, and with the link down nothing here moves once the record has
+  // settled, so the copy is never stale when it is used.
+  always_ff @(posedge clk_src or posedge rst_src) begin
+    if (rst_src) begin
+      fence_down   <= 1'b0;
+      fence_failed <= 1'b0;
+      fence_index  <= '0;
+    end else begin
+      fence_down   <= down_settled && (!pending || lost);
+      fence_failed <= loss || failed_sync[1];
+      fence_index  <= loss ? lost_index : failed_sync[1] ? failed_index : '0;
+    end
+  end
+
+  // Responses, reset by the source domain only so that they continue while
+  // the link is held in reset. The read data is chosen by the state and the
+  // fence flag alone, and it is valid with ready like the rest.
   always_ff @(posedge clk_src or posedge rst_src) begin
     if (rst_src) begin
       src_rsp <= '0;
     end else begin
-      src_rsp <= '0;
-      if (refuse) begin
-        src_rsp.ready <= 1'b1;
-        src_rsp.error <= 1'b1;
-      end else if (post) begin
-        src_rsp.ready <= 1'b1;
-      end else if (answer_read) begin
-        src_rsp.ready <= 1'b1;
-        src_rsp.error <= error_held;
-        src_rsp.rdata <= rdata_held;
-      end else if (answer_fence) begin
-        src_rsp.ready <= 1'b1;
-        if (loss)                src_rsp.rdata <= {1'b1, 22'd0, loss_index};
-        else if (failed_sync[1]) src_rsp.rdata <= {1'b1, 22'd0, failed_index};
-      end
+      src_rsp.ready <= refuse || post || answer_read || answer_fence;
+      src_rsp.error <= refuse || (answer_read && error_held);
+      if (source_state == S_READ) src_rsp.rdata <= rdata_held;
+      else if (src_fence)         src_rsp.rdata <= {fence_failed, 22'd0, fence_index};
+      else                        src_rsp.rdata <= '0;
     end
   end
 

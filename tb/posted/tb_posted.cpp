@@ -216,6 +216,25 @@ bool in_order(const std::vector<Write> &log, size_t from, const std::vector<Writ
     return true;
 }
 
+// The fence after a clk_sol reset reports the first write of a batch that the
+// clk_sys side had not seen complete. Every write before it ran, it is not
+// later than the first write that did not run, and every write whose response
+// was taken 60 ns or more before the reset lies before it. The batch starts at
+// bus index base, and the log holds its writes from entry from on.
+bool loss_fits(const Bench &b, size_t from, uint32_t base, uint64_t reset_time, uint32_t rdata,
+               std::string &detail) {
+    uint32_t ran = 0, settled = 0;
+    for (size_t k = from; k < b.log.size(); k++) {
+        if (b.log[k].time >= reset_time) break;
+        ran++;
+        // the executor takes the response two clk_sol edges after the write
+        if (b.log[k].time + 2 * SOL_PERIOD + 180 <= reset_time) settled++;
+    }
+    uint32_t index = rdata & 0x1FF;
+    detail = hex(rdata) + ", " + std::to_string(ran) + " ran, " + std::to_string(settled) + " settled";
+    return (rdata & FAILED) && (rdata & 0x7FFFFE00u) == 0 && index >= base + settled && index <= base + ran;
+}
+
 // ------------------------------------------------------------------
 
 void test_order(Bench &b) {
@@ -332,7 +351,9 @@ void test_reset_sol(Bench &b) {
     Response f = b.fence();
     check(reset_seen && refused > 0 && refused_slow == 0, "reset_sol.writes_refused_at_once",
           std::to_string(refused) + " refused, " + std::to_string(refused_slow) + " slow");
-    check(f.rdata == FAILED, "reset_sol.fence_reports_loss", hex(f.rdata));
+    std::string detail;
+    bool fits = loss_fits(b, from, 0, reset_start, f.rdata, detail);
+    check(fits && (f.rdata & 0x1FF) > 0, "reset_sol.fence_reports_loss", detail);
 
     // every write ran at most once and in order, none queued before the reset
     // ran after it, and the accepted writes after it all ran
@@ -361,15 +382,19 @@ void test_reset_sol(Bench &b) {
 void test_fence_in_reset(Bench &b) {
     b.fence();
     b.read(ID_ADDRESS);
+    size_t from = b.log.size();
     for (uint32_t i = 0; i < 30; i++) b.write(address(3, 0xA00 + 4 * i), i);
+    uint64_t reset_time = b.time;
     b.top.rst_sol = 1;
     b.run_sys(4);
     Response id = b.read(ID_ADDRESS);
     Response f = b.fence();
     Response again = b.fence();
     check(id.error, "reset_sol.region0_refused_before_report");
-    check(!f.error && f.rdata == (FAILED | 1) && f.cycles <= 3 && again.rdata == 0,
-          "reset_sol.fence_in_reset_reports_loss", hex(f.rdata) + " then " + hex(again.rdata));
+    std::string detail;
+    bool fits = loss_fits(b, from, 1, reset_time, f.rdata, detail);
+    check(!f.error && fits && f.cycles <= 3 && again.rdata == 0,
+          "reset_sol.fence_in_reset_reports_loss", detail + " then " + hex(again.rdata));
     b.top.rst_sol = 0;
     b.run_sys(40);
     b.fence();
@@ -379,16 +404,41 @@ void test_fence_in_reset(Bench &b) {
 // takes the queued writes with it, so the access must be refused.
 void test_reset_while_waiting(Bench &b) {
     b.fence();
+    size_t from = b.log.size();
     for (uint32_t i = 0; i < 30; i++) b.write(address(3, 0xB00 + 4 * i), i);
     size_t queued = b.log.size();
-    b.at(b.time + 3 * SYS_PERIOD, [&] { b.top.rst_sol = 1; });
+    uint64_t reset_time = b.time + 3 * SYS_PERIOD;
+    b.at(reset_time, [&] { b.top.rst_sol = 1; });
     Response id = b.read(ID_ADDRESS);
     bool waited = b.log.size() - queued < 10;
     b.top.rst_sol = 0;
     b.run_sys(40);
     Response f = b.fence();
-    check(waited && id.error && f.rdata == FAILED, "reset_sol.waiting_access_refused",
-          std::string(id.error ? "refused" : "taken") + ", fence " + hex(f.rdata));
+    std::string detail;
+    bool fits = loss_fits(b, from, 0, reset_time, f.rdata, detail);
+    check(waited && id.error && fits,
+          "reset_sol.waiting_access_refused",
+          std::string(id.error ? "refused" : "taken") + ", fence " + detail);
+}
+
+// A write that failed and has not been reported yet is still reported after a
+// clk_sol reset, although the queue had drained before it.
+void test_failure_across_reset(Bench &b) {
+    b.fence();
+    b.error_addresses = {{1, 0xC08}};
+    for (uint32_t i = 0; i < 6; i++) b.write(address(1, 0xC00 + 4 * i), i);
+    b.run_sys(200);
+    b.error_addresses.clear();
+    b.top.rst_sol = 1;
+    b.run_sys(12);
+    b.top.rst_sol = 0;
+    b.run_sys(40);
+    Response id = b.read(ID_ADDRESS);
+    Response f = b.fence();
+    Response again = b.fence();
+    check(id.error && f.rdata == (FAILED | 2) && again.rdata == 0, "reset_sol.failure_kept",
+          std::string(id.error ? "refused" : "taken") + ", fence " + hex(f.rdata) + " then " +
+              hex(again.rdata));
 }
 
 void test_reset_sys(Bench &b) {
@@ -447,6 +497,7 @@ int main(int argc, char **argv) {
     test_reset_sol(b);
     test_fence_in_reset(b);
     test_reset_while_waiting(b);
+    test_failure_across_reset(b);
     test_reset_sys(b);
     test_throughput(b, 0, "throughput.bulk_256_back_to_back");
     test_throughput(b, 2, "throughput.bulk_256_bridge_pace");
