@@ -400,7 +400,6 @@ module system_regs #(
           if (phase_count != 0) phase_count <= phase_count - 1'b1;
           else                  phase_state <= PHASE_IDLE;
         end
-        default: phase_state <= PHASE_IDLE;
       endcase
     end
   end
