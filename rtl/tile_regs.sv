@@ -1,14 +1,14 @@
 // Tile register file
 //
 // Decodes host accesses in the tile region, holds the step tables and routes
-// coefficient accesses to the lanes. The decode is registered with the request,
-// together with one write strobe per table that already carries the request's
-// data checks, so every table's write enable comes from a flip-flop. Tables
+// coefficient accesses to the lanes. The decode, the table words that a host
+// read returns and one write strobe per table are registered with the
+// request, so the write enables and the read data start at flip-flops. Tables
 // read one word at a time sit in distributed RAM with a valid bit per word, so
 // that a reset clears them in one cycle. Every live value has two slots, and a
 // commit flips the slot of each word written since the last commit, which
-// copies all shadows at once. The live values and the topology map are block
-// RAM, and only the map keeps its contents through a reset.
+// copies all shadows at once, and only the topology map keeps its contents
+// through a reset.
 module tile_regs
   import lunette_pkg::*;
 (
@@ -275,7 +275,13 @@ module tile_regs
   end
 
   assign column_source = column_valid[column_index] ? column_memory[column_index] : '0;
-  wire [5:0] column_host = column_valid[offset[6:2]] ? column_memory[offset[6:2]] : '0;
+  // Host reads look the word up in the request's first cycle. A table is
+  // written only at the end of a DECODE cycle, so it holds the same words
+  // then as in the DECODE cycle that follows.
+  logic [5:0] column_host;
+
+  always_ff @(posedge clk)
+    if (access == IDLE) column_host <= column_valid[next_offset[6:2]] ? column_memory[next_offset[6:2]] : '0;
 
   // input table
   logic [19:0] input_memory [8];
@@ -292,7 +298,10 @@ module tile_regs
   end
 
   assign input_config = input_valid[input_index] ? input_memory[input_index] : '0;
-  wire [19:0] input_host = input_valid[offset[4:2]] ? input_memory[offset[4:2]] : '0;
+  logic [19:0] input_host;
+
+  always_ff @(posedge clk)
+    if (access == IDLE) input_host <= input_valid[next_offset[4:2]] ? input_memory[next_offset[4:2]] : '0;
 
   // thresholds, word {group, voltage}
   logic [31:0] threshold_memory [8];
@@ -417,7 +426,17 @@ module tile_regs
   wire [31:0] status_word = {8'd0, group_state[3], group_state[2], group_state[1], group_state[0],
                              3'd0, topology, 4'd0, status_arith, status_parity, status_overrun,
                              running};
-  wire [31:0] group_word = group_field_config ? {3'd0, group_config[group_index]} : threshold_host;
+  logic [1:0]  mode_host;
+  logic [28:0] config_host;
+
+  always_ff @(posedge clk) begin
+    if (access == IDLE) begin
+      mode_host   <= row_mode[next_offset[6:2]];
+      config_host <= group_config[next_offset[6:5]];
+    end
+  end
+
+  wire [31:0] group_word = group_field_config ? {3'd0, config_host} : threshold_host;
   logic [31:0] read_value, read_data;
 
   assign read_value = ({31'd0, run_shadow}            & {32{hit_run}})
@@ -425,7 +444,7 @@ module tile_regs
                     | ({26'd0, columns}               & {32{hit_columns}})
                     | ({27'd0, export_row}            & {32{hit_export}})
                     | ({26'd0, column_host}           & {32{hit_column}})
-                    | ({30'd0, row_mode[offset[6:2]]} & {32{hit_mode}})
+                    | ({30'd0, mode_host}             & {32{hit_mode}})
                     | ({12'd0, input_host}            & {32{hit_input}})
                     | (live_host                      & {32{hit_live}})
                     | (phase_step_shadow              & {32{hit_phase}})
