@@ -304,10 +304,8 @@ module udp_bridge (
   // Packet ranges fit in 15 bits, which keeps the checks short. They are
   // still registered, and a readout request spends one cycle in P_CHECK for
   // them, because the carry chains do not fit in front of the class decision.
-  // only the high bits of the span are tested
-  /* verilator lint_off UNUSEDSIGNAL */
+  // The span also gives the packet count of an executed readout.
   logic [14:0] range_span;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic        range_order, range_inside, range_ok;
 
   always_ff @(posedge clk) begin
@@ -325,15 +323,30 @@ module udp_bridge (
   assign parse_take = rx_valid && parse_ready;
 
   // classification in three cycles: equality flags, the class, then the job
-  logic   flag_open, flag_nonce, flag_epoch, flag_cached, flag_expected;
+  logic   flag_open, flag_epoch, flag_cached, flag_expected;
   logic [31:0] next_epoch, next_number;
   class_t decided, parse_class;
+
+  // The wide compares run in slices in every cycle. The header is complete
+  // from P_SHAPE on, so its slices are combined into the flags in P_COMPARE.
+  // The fields are complete only from P_COMPARE on, so the nonce slices are
+  // combined in the class decision itself.
+  logic [3:0] nonce_slices, epoch_slices, expected_slices, cached_slices;
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < 4; slice++) begin
+      nonce_slices[slice]    <= view_held.nonce[16 * slice +: 16] == fields[16 * slice +: 16];
+      epoch_slices[slice]    <= view_held.epoch[8 * slice +: 8] == header_epoch[8 * slice +: 8];
+      expected_slices[slice] <= view_held.expected[8 * slice +: 8] == header_number[8 * slice +: 8];
+      cached_slices[slice]   <= view_held.cache_number[8 * slice +: 8] == header_number[8 * slice +: 8];
+    end
+  end
 
   always_comb begin
     if (parse_malformed)
       decided = MALFORMED;
     else if (kind_open)
-      decided = class_t'(flag_open && flag_nonce ? REPEAT_OPEN : NEW_SESSION);
+      decided = class_t'(flag_open && &nonce_slices ? REPEAT_OPEN : NEW_SESSION);
     else if (!flag_open || !flag_epoch)
       decided = STALE;
     else if (flag_cached)
@@ -383,13 +396,14 @@ module udp_bridge (
   // handed over from its register. The tables it carries cannot change
   // meanwhile, as noted at view_held.
   job_t parsed_job;
-  logic parsed_fences;
+  logic parsed_fences, parsed_bulk;
 
   always_ff @(posedge clk) begin
     if (parse_state == P_CLASS) parse_class <= decided;
     if (parse_state == P_BUILD) begin
       parsed_job    <= parsed;
       parsed_fences <= parse_class == EXECUTE && !kind_readout && !kind_open;
+      parsed_bulk   <= parse_class == EXECUTE && kind_bulk && header_count[8:0] != 0;
     end
   end
 
@@ -411,7 +425,6 @@ module udp_bridge (
       pair_word       <= '0;
       pair_index      <= '0;
       flag_open       <= 1'b0;
-      flag_nonce      <= 1'b0;
       flag_epoch      <= 1'b0;
       flag_cached     <= 1'b0;
       flag_expected   <= 1'b0;
@@ -521,10 +534,9 @@ module udp_bridge (
 
         P_COMPARE: begin
           flag_open       <= view_held.open;
-          flag_nonce      <= view_held.nonce == fields;
-          flag_epoch      <= view_held.epoch == header_epoch;
-          flag_cached     <= view_held.cached && view_held.cache_number == header_number;
-          flag_expected   <= view_held.expected == header_number;
+          flag_epoch      <= &epoch_slices;
+          flag_cached     <= view_held.cached && &cached_slices;
+          flag_expected   <= &expected_slices;
           next_epoch      <= view_held.epoch + 32'd1;
           next_number     <= header_number + 32'd1;
           parse_malformed <= parse_malformed || !fields_ok;
@@ -594,27 +606,41 @@ module udp_bridge (
   logic        commit_due;
   logic [1:0]  commit_settle;
 
-  // operand of the next access
-  logic [31:0] operand_address, operand_data;
-  logic        operand_ready;
+  // operand of the next access, and whether its address is above the bus
+  logic [23:0] operand_address;
+  logic [31:0] operand_data;
+  logic        operand_ready, operand_outside;
   logic [1:0]  byte_count;
   logic [8:0]  words_taken;
   logic [1:0]  pair_fetch;
   logic [8:0]  pair_next;
   logic        pairs_end;
-  logic [2:0]  pair_read_pending;
-  logic [2:0]  pair_read_data;
+  logic [1:0]  pair_read_pending;
+  logic [1:0]  pair_read_data;
+  logic        pair_address_due, pair_data_due;
   logic        tx_reads_response;
   logic        tx_busy, from_packet;
   logic        pair_read;
 
   // Kind and count flags of the job in execute, kept in registers to keep
-  // the decodes off the access paths. index_end follows index == count and
-  // words_end follows words_taken == count.
-  logic       job_executed, job_readout, job_commit;
-  logic       job_read, job_write, job_bulk;
-  logic [8:0] count_last;
-  logic       index_end, words_end;
+  // the decodes off the access paths. index_end follows index == count,
+  // words_end follows words_taken == count, and bulk_open is set while a
+  // bulk write still gathers words in the operand phase. words_last compares
+  // words_taken with the last word in every cycle, which is early enough
+  // because a word takes four bytes.
+  logic        job_executed, job_readout, job_commit;
+  logic        job_read, job_write, job_bulk;
+  logic [8:0]  count_last;
+  logic        index_end, words_end, words_last, bulk_open;
+  logic [15:0] readout_packets;
+
+  // Class flags and frame size of the response, taken from parse with the
+  // job. A read sets the size with its result, so that the response header
+  // needs no class decode or adder after execute.
+  logic       job_open, job_repeat, job_refused;
+  logic [8:0] fence_words, frame_words, frame_last;
+  assign fence_words = bus_rsp.rdata[31] ? bus_rsp.rdata[8:0]
+                     : error_seen        ? error_index : execute_job.count[8:0];
 
   // Operands are gathered from the first fence on, so the first word of a
   // bulk or register write is ready when the fence returns.
@@ -622,9 +648,9 @@ module udp_bridge (
   assign operand_phase = execute_state == X_FENCE_START || execute_state == X_ACCESS;
 
   // bulk data straight from the receive stream
-  assign execute_takes = execute_valid && rx_valid
-                         && ((operand_phase && job_bulk && !operand_ready && !words_end)
-                             || execute_state == X_DRAIN);
+  logic bulk_take;
+  assign bulk_take     = rx_valid && bulk_open && !operand_ready;
+  assign execute_takes = bulk_take || (rx_valid && execute_state == X_DRAIN);
 
   // The next pair is read while the access before it is on the bus, which
   // hides the two cycles of the bus link. pair_next counts accesses started.
@@ -633,8 +659,9 @@ module udp_bridge (
                      && !operand_ready && pair_fetch != 2'd2 && !(tx_busy && !from_packet)
                      && !pairs_end && !error_seen;
 
-  logic [31:0] read_address;
-  assign read_address = execute_job.first + {21'd0, index, 2'b00};
+  // Word addresses of the next bulk word and the next read, stepped with
+  // words_taken and index, so that no adder sits in front of the operand.
+  logic [31:0] bulk_address, read_address;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -649,8 +676,6 @@ module udp_bridge (
       commit_elapsed    <= '0;
       commit_due        <= 1'b0;
       commit_settle     <= '0;
-      operand_address   <= '0;
-      operand_data      <= '0;
       operand_ready     <= 1'b0;
       byte_count        <= '0;
       words_taken       <= '0;
@@ -661,26 +686,68 @@ module udp_bridge (
       job_write         <= 1'b0;
       job_bulk          <= 1'b0;
       count_last        <= '0;
+      bulk_address      <= '0;
+      read_address      <= '0;
+      readout_packets   <= '0;
+      job_open          <= 1'b0;
+      job_repeat        <= 1'b0;
+      job_refused       <= 1'b0;
+      frame_words       <= '0;
+      frame_last        <= '0;
       index_end         <= 1'b0;
       words_end         <= 1'b0;
+      words_last        <= 1'b0;
+      bulk_open         <= 1'b0;
       pair_fetch        <= '0;
       pair_next         <= '0;
       pairs_end         <= 1'b0;
       pair_read_pending <= '0;
       pair_read_data    <= '0;
+      pair_address_due  <= 1'b0;
+      pair_data_due     <= 1'b0;
       bus_req.valid     <= 1'b0;
     end else begin
-      pair_read_pending <= {pair_read_pending[1:0], pair_read};
+      pair_read_pending <= {pair_read_pending[0], pair_read};
+      pair_read_data    <= {pair_read_data[0], pair_fetch[0]};
+      pair_address_due  <= pair_read_pending[1] && !pair_read_data[1];
+      pair_data_due     <= pair_read_pending[1] && pair_read_data[1];
 
       // The step comparison is pipelined over two cycles, and the wait for
       // it starts once both stages hold the new commit step.
       commit_elapsed <= step_now - commit_step;
       commit_due     <= commit_elapsed >= 32'd2;
-      pair_read_data    <= {pair_read_data[1:0], pair_fetch[0]};
+      words_last     <= words_taken == count_last;
 
       if (execute_leaves) begin
         execute_valid <= 1'b0;
         execute_done  <= 1'b0;
+      end
+
+      // Results. A job in execute is the only one to hold these states, so
+      // their enables need nothing else, and a hand-over overrides them.
+      if (execute_state == X_BEGIN && job_executed && job_readout) begin
+        execute_job.status <= readout_available ? STATUS_DONE : STATUS_BUS_ERROR;
+        execute_job.result <= readout_available ? readout_packets : 16'd0;
+      end
+      if (execute_state == X_COMMIT && bus_req.valid && bus_rsp.ready && bus_rsp.error)
+        execute_job.status <= STATUS_BUS_ERROR;
+
+      // the fence gives the first posted write that failed, if any
+      if (execute_state == X_FENCE_END && bus_rsp.ready) begin
+        if (bus_rsp.rdata[31]) begin
+          execute_job.status <= STATUS_BUS_ERROR;
+          execute_job.result <= 16'(bus_rsp.rdata[8:0]);
+        end else if (error_seen) begin
+          execute_job.status <= STATUS_BUS_ERROR;
+          execute_job.result <= 16'(error_index);
+        end else begin
+          execute_job.status <= STATUS_DONE;
+          execute_job.result <= execute_job.count;
+        end
+        if (job_read) begin
+          frame_words <= 9'd4 + fence_words;
+          frame_last  <= 9'd3 + fence_words;
+        end
       end
 
       if (parse_hands_over) begin
@@ -702,9 +769,30 @@ module udp_bridge (
         job_read        <= parsed_job.kind == KIND_READ;
         job_write       <= parsed_job.kind == KIND_WRITE;
         job_bulk        <= parsed_job.kind == KIND_BULK;
+        job_open        <= parsed_job.request_class == NEW_SESSION || parsed_job.request_class == REPEAT_OPEN;
+        job_repeat      <= parsed_job.request_class == REPEAT;
+        job_refused     <= parsed_job.request_class == STALE || parsed_job.request_class == WRONG_NUMBER;
+        unique case (parsed_job.request_class)
+          NEW_SESSION, REPEAT_OPEN: begin
+            frame_words <= 9'd6;
+            frame_last  <= 9'd5;
+          end
+          REPEAT: begin
+            frame_words <= 9'd4 + parsed_job.after.cache_words;
+            frame_last  <= 9'd3 + parsed_job.after.cache_words;
+          end
+          default: begin
+            frame_words <= 9'd4;
+            frame_last  <= 9'd3;
+          end
+        endcase
         count_last      <= parsed_job.count[8:0] - 9'd1;
+        bulk_address    <= parsed_job.first;
+        read_address    <= parsed_job.first;
+        readout_packets <= 16'(range_span) + 16'd1;
         index_end       <= parsed_job.count[8:0] == 0;
         words_end       <= parsed_job.count[8:0] == 0;
+        bulk_open       <= parsed_bulk;
         pair_fetch      <= '0;
         pair_next       <= '0;
         pairs_end       <= parsed_job.count[8:0] == 0;
@@ -712,31 +800,21 @@ module udp_bridge (
         // operands
         if (operand_phase) begin
           unique case (1'b1)
-            job_bulk: if (execute_takes) begin
-              operand_data <= {operand_data[23:0], rx_data};
-              byte_count   <= byte_count + 2'd1;
+            job_bulk: if (bulk_take) begin
+              byte_count <= byte_count + 2'd1;
               if (byte_count == 2'd3) begin
-                operand_ready   <= 1'b1;
-                operand_address <= execute_job.first + {21'd0, words_taken, 2'b00};
-                words_taken     <= words_taken + 9'd1;
-                words_end       <= words_taken == count_last;
+                operand_ready <= 1'b1;
+                words_taken   <= words_taken + 9'd1;
+                bulk_address  <= bulk_address + 32'd4;
+                words_end     <= words_last;
+                if (words_last) bulk_open <= 1'b0;
               end
             end
             job_write: begin
               if (pair_read) pair_fetch <= pair_fetch + 2'd1;
-              if (pair_read_pending[2]) begin
-                if (!pair_read_data[2]) begin
-                  operand_address <= response_hold;
-                end else begin
-                  operand_data  <= response_hold;
-                  operand_ready <= 1'b1;
-                end
-              end
+              if (pair_data_due) operand_ready <= 1'b1;
             end
-            default: begin
-              operand_address <= read_address;
-              operand_ready   <= !bus_req.valid && !index_end;
-            end
+            default: operand_ready <= !bus_req.valid && !index_end;
           endcase
         end
 
@@ -744,11 +822,6 @@ module udp_bridge (
           // jobs without a bus access: readout, open and the unexecuted
           X_BEGIN: begin
             if (job_executed) begin
-              if (job_readout) begin
-                execute_job.status <= readout_available ? STATUS_DONE : STATUS_BUS_ERROR;
-                execute_job.result <= readout_available
-                                      ? 16'(execute_job.second - execute_job.first + 32'd1) : 16'd0;
-              end
               execute_state <= X_DONE;
             end else begin
               execute_state <= execute_t'(execute_job.drain ? X_DRAIN : X_DONE);
@@ -762,7 +835,7 @@ module udp_bridge (
             execute_state <= execute_t'(job_commit ? X_COMMIT : X_ACCESS);
 
             // a write gathered during the fence follows it without a gap
-            if ((job_bulk || job_write) && operand_ready && operand_address[31:24] == 0) begin
+            if ((job_bulk || job_write) && operand_ready && !operand_outside) begin
               bus_req.valid <= 1'b1;
               operand_ready <= 1'b0;
               pair_fetch    <= '0;
@@ -780,11 +853,13 @@ module udp_bridge (
                   error_seen  <= 1'b1;
                   error_index <= index;
                 end else begin
-                  index     <= index + 9'd1;
-                  index_end <= index == count_last;
+                  index        <= index + 9'd1;
+                  index_end    <= index == count_last;
+                  read_address <= read_address + 32'd4;
                 end
               end
             end else if (error_seen || index_end) begin
+              bulk_open <= 1'b0;
               if (job_bulk && !words_end) begin
                 execute_state <= X_DRAIN;
               end else begin
@@ -796,7 +871,7 @@ module udp_bridge (
               pair_fetch    <= '0;
               pair_next     <= pair_next + 9'd1;
               pairs_end     <= pair_next == count_last;
-              if (operand_address[31:24] != 0) begin
+              if (operand_outside) begin
                 error_seen  <= 1'b1;
                 error_index <= index;
               end else begin
@@ -813,8 +888,7 @@ module udp_bridge (
               commit_step   <= step_now;
               commit_settle <= 2'd2;
               if (bus_rsp.error) begin
-                execute_job.status <= STATUS_BUS_ERROR;
-                execute_state      <= X_DONE;
+                execute_state <= X_DONE;
               end else begin
                 execute_state <= X_COMMIT_WAIT;
               end
@@ -837,27 +911,41 @@ module udp_bridge (
             execute_state <= X_FENCE_END;
           end
 
-          // the fence gives the first posted write that failed, if any
           X_FENCE_END: if (bus_rsp.ready) begin
             bus_req.valid <= 1'b0;
             execute_state <= X_DONE;
             execute_done  <= 1'b1;
-            if (bus_rsp.rdata[31]) begin
-              execute_job.status <= STATUS_BUS_ERROR;
-              execute_job.result <= 16'(bus_rsp.rdata[8:0]);
-            end else if (error_seen) begin
-              execute_job.status <= STATUS_BUS_ERROR;
-              execute_job.result <= 16'(error_index);
-            end else begin
-              execute_job.status <= STATUS_DONE;
-              execute_job.result <= execute_job.count;
-            end
           end
 
           X_DONE: execute_done <= 1'b1;
 
           default: execute_state <= X_DONE;
         endcase
+      end
+    end
+  end
+
+  // Operand words. A pending pair read or a taken bulk byte already implies
+  // that execute holds a job of that kind, so the enables test only the
+  // operand phase, which keeps the wide enables two gates from flip-flops.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      operand_address <= '0;
+      operand_outside <= 1'b0;
+      operand_data    <= '0;
+    end else begin
+      if (bulk_take)                           operand_data <= {operand_data[23:0], rx_data};
+      else if (pair_data_due && operand_phase) operand_data <= response_hold;
+
+      if (bulk_take && byte_count == 2'd3) begin
+        operand_address <= bulk_address[23:0];
+        operand_outside <= bulk_address[31:24] != 0;
+      end else if (pair_address_due && operand_phase) begin
+        operand_address <= response_hold[23:0];
+        operand_outside <= response_hold[31:24] != 0;
+      end else if (execute_valid && operand_phase && !job_bulk && !job_write) begin
+        operand_address <= read_address[23:0];
+        operand_outside <= read_address[31:24] != 0;
       end
     end
   end
@@ -886,7 +974,7 @@ module udp_bridge (
         bus_req.wdata <= CONTROL_COMMIT;
       end else begin
         bus_req.write <= !job_read;
-        bus_req.addr  <= operand_address[23:0];
+        bus_req.addr  <= operand_address;
         bus_req.wdata <= operand_data;
       end
     end
@@ -897,15 +985,14 @@ module udp_bridge (
 
   always_comb begin
     finished = execute_job;
-    if (execute_job.request_class == EXECUTE) begin
+    if (job_executed) begin
       finished.after.cached       = 1'b1;
       finished.after.cache_kind   = execute_job.kind + 8'h80;
       finished.after.cache_number = execute_job.number;
       finished.after.cache_status = execute_job.status;
       finished.after.cache_count  = execute_job.result;
-      finished.after.cache_words  = execute_job.kind == KIND_READ ? execute_job.result[8:0] : 9'd0;
-      finished.after.cache_buffer = execute_job.kind == KIND_READ ? execute_job.buffer
-                                                                  : execute_job.after.cache_buffer;
+      finished.after.cache_words  = job_read ? execute_job.result[8:0] : 9'd0;
+      finished.after.cache_buffer = job_read ? execute_job.buffer : execute_job.after.cache_buffer;
     end
   end
 
@@ -927,7 +1014,10 @@ module udp_bridge (
       response_write_data    = bus_rsp.rdata;
     end
 
-    if (tx_reads_response)
+    // The transmitter owns the read port for the whole of a response frame,
+    // because pairs are not read meanwhile, which keeps its read decision
+    // off the address.
+    if (tx_busy && !from_packet)
       response_read_address = tx_response_address;
     else
       response_read_address = {execute_job.buffer, pair_next[6:0], pair_fetch[0]};
@@ -936,6 +1026,35 @@ module udp_bridge (
   // ------------------------------------------------------------------
   // respond
 
+  // Header fields of the response, prepared from the finished job as it
+  // enters respond, so that a grant only picks them or the stream's.
+  typedef struct packed {
+    logic [7:0]  kind;
+    logic [31:0] epoch;
+    logic [31:0] number;
+    logic [15:0] status;
+    logic [15:0] count;
+    logic [2:0]  header_words;
+    logic [8:0]  words;
+    logic [8:0]  last_word;
+  } frame_t;
+
+  frame_t finished_frame, respond_frame;
+
+  always_comb begin
+    finished_frame.kind         = job_open   ? KIND_OPEN + 8'h80
+                                : job_repeat ? execute_job.after.cache_kind : execute_job.kind + 8'h80;
+    finished_frame.epoch        = job_refused ? execute_job.epoch : execute_job.after.epoch;
+    finished_frame.number       = job_open   ? 32'd0
+                                : job_repeat ? execute_job.after.cache_number : execute_job.number;
+    finished_frame.status       = job_repeat ? execute_job.after.cache_status : execute_job.status;
+    finished_frame.count        = job_repeat   ? execute_job.after.cache_count
+                                : job_executed ? execute_job.result : 16'd0;
+    finished_frame.header_words = job_open ? 3'd6 : 3'd4;
+    finished_frame.words        = frame_words;
+    finished_frame.last_word    = frame_last;
+  end
+
   // the response's effect on the stream, decoded when it is loaded
   logic respond_restarts, respond_stops;
 
@@ -943,6 +1062,7 @@ module udp_bridge (
     if (rst) begin
       respond_valid    <= 1'b0;
       respond_job      <= '0;
+      respond_frame    <= '0;
       respond_restarts <= 1'b0;
       respond_stops    <= 1'b0;
     end else begin
@@ -950,6 +1070,7 @@ module udp_bridge (
       if (execute_leaves) begin
         respond_valid    <= 1'b1;
         respond_job      <= finished;
+        respond_frame    <= finished_frame;
         respond_restarts <= finished.request_class == EXECUTE && finished.kind == KIND_READOUT
                             && finished.status == STATUS_DONE;
         respond_stops    <= finished.request_class == NEW_SESSION
@@ -1007,8 +1128,12 @@ module udp_bridge (
   assign stream_stop    = grant_respond && respond_stops;
 
   // fetch_owing follows fetch_owed != 0 and fifo_full follows a full count,
-  // to keep the compares off the path from the word handshake to the count
-  logic fetch_owing, fifo_full;
+  // to keep the compares off the path from the word handshake to the count.
+  // fetch_inside follows fetch_next <= stream_last and stream_final follows
+  // stream_next == stream_last. A restart sets fetch_inside, because parse
+  // accepts a readout range only in order, and stream_final is compared in
+  // every cycle, since a grant is never followed by another at once.
+  logic fetch_owing, fifo_full, fetch_inside, stream_final;
 
   assign word_ready         = fetch_owing && (fetch_discard || !fifo_full);
   assign packet_write       = word_valid && word_ready && !fetch_discard;
@@ -1027,6 +1152,8 @@ module udp_bridge (
       stream_port          <= '0;
       stream_next          <= '0;
       stream_last          <= '0;
+      stream_final         <= 1'b1;
+      fetch_inside         <= 1'b1;
       fetch_next           <= '0;
       fetch_owed           <= '0;
       fetch_owing          <= 1'b0;
@@ -1050,8 +1177,9 @@ module udp_bridge (
         stream_active <= 1'b0;
       end else if (grant_stream) begin
         stream_next <= stream_next + 15'd1;
-        if (stream_next == stream_last) stream_active <= 1'b0;
+        if (stream_final) stream_active <= 1'b0;
       end
+      stream_final <= stream_next == stream_last;
 
       // Packet requests, one outstanding. The capture side's ready falls only
       // when it takes a request or goes away, so its copy from the previous
@@ -1061,8 +1189,9 @@ module udp_bridge (
         fetch_owed        <= 9'(PACKET_WORDS);
         fetch_owing       <= 1'b1;
         fetch_next        <= fetch_next + 15'd1;
+        fetch_inside      <= fetch_next < stream_last;
       end else if (!readout_req_valid && stream_active && !stream_restart && !stream_stop
-                   && !fetch_discard && !fetch_owing && fetch_next <= stream_last) begin
+                   && !fetch_discard && !fetch_owing && fetch_inside) begin
         readout_req_valid <= 1'b1;
       end
       if (word_arrives) begin
@@ -1081,6 +1210,7 @@ module udp_bridge (
       // capture unit still owes for a packet already requested.
       if (stream_restart || stream_stop) begin
         fetch_next    <= stream_restart ? respond_job.first[14:0] : fetch_next;
+        fetch_inside  <= stream_restart || fetch_inside;
         fifo_count    <= '0;
         fifo_full     <= 1'b0;
         fetch_discard <= readout_req_valid || fetch_owing;
@@ -1110,7 +1240,7 @@ module udp_bridge (
   // transmitter
 
   logic [31:0] out_word, next_word;
-  logic [8:0]  word_index, total_words;
+  logic [8:0]  word_index, last_word;
   logic [1:0]  byte_index;
   logic        byte_three;
   logic [2:0]  header_words;
@@ -1122,32 +1252,29 @@ module udp_bridge (
   logic        word_end;
   logic [8:0]  fetch_index;
 
-  // A packet is found ready one cycle ahead of its grant. Every way it can
-  // stop being ready passes through a grant, after which the transmitter is
-  // busy, or through readout_available falling, which also clears
-  // stream_active, so both stay in the grant itself.
-  logic stream_due;
+  // Both grants leave flip-flops. A response is granted in the cycle after
+  // the transmitter was seen idle without a grant while a response waited or
+  // was about to leave execute, and a packet in the cycle after a full FIFO
+  // was seen with neither. Every way a packet can stop being ready passes
+  // through a grant, after which the transmitter is busy, or through
+  // readout_available falling, which also clears stream_active, so that flag
+  // stays in the grant itself.
+  logic tx_idle, tx_slot, stream_ready, execute_ending;
+  assign tx_idle        = !tx_busy && !tx_valid && tx_slot;
+  assign execute_ending = execute_valid && execute_done;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) stream_due <= 1'b0;
-    else     stream_due <= stream_active && fifo_full && !fetch_discard;
+    if (rst) begin
+      grant_respond <= 1'b0;
+      stream_ready  <= 1'b0;
+    end else begin
+      grant_respond <= tx_idle && !grant_respond && !grant_stream && (respond_valid || execute_ending);
+      stream_ready  <= tx_idle && !grant_respond && !grant_stream && !respond_valid && !execute_ending
+                       && stream_active && readout_available && fifo_full && !fetch_discard;
+    end
   end
 
-  // A frame starts once the last one has left the output slice. The
-  // transmitter stays idle until a grant, so idleness seen in the previous
-  // cycle without a grant holds in this one, and the grants start from a
-  // register.
-  logic tx_idle, tx_quiet, tx_slot;
-  assign tx_idle = !tx_busy && !tx_valid && tx_slot;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) tx_quiet <= 1'b0;
-    else     tx_quiet <= tx_idle && !grant_respond && !grant_stream;
-  end
-
-  assign grant_respond = tx_quiet && respond_valid;
-  assign grant_stream  = tx_quiet && !respond_valid && stream_due && stream_active
-                         && readout_available;
+  assign grant_stream = stream_ready && readout_available;
 
   assign transfer    = tx_busy && tx_slot;
   assign word_end    = transfer && byte_three;
@@ -1159,70 +1286,16 @@ module udp_bridge (
   logic [7:0] fetch_payload_index;
 
   always_ff @(posedge clk) begin
-    fetch_payload       <= fetch_index < total_words && fetch_index >= 9'(header_words);
+    fetch_payload       <= fetch_index <= last_word && fetch_index >= 9'(header_words);
     fetch_header        <= fetch_index < 9'(header_words);
     fetch_payload_index <= 8'(fetch_index - 9'(header_words));
-    word_is_last        <= word_index == total_words - 9'd1;
+    word_is_last        <= word_index == last_word;
   end
 
   assign tx_reads_response   = word_end && !from_packet && fetch_payload;
   assign fifo_pop            = word_end && from_packet && fetch_payload;
   assign tx_response_address = {payload_buffer, fetch_payload_index};
   assign packet_read_address = packet_read_address_base;
-
-  // frame to start at a grant
-  logic [5:0][31:0] grant_header;
-  logic [2:0]       grant_header_words;
-  logic [8:0]       grant_words;
-  logic [15:0]      grant_status, grant_count;
-  logic [7:0]       grant_kind;
-  logic [31:0]      grant_epoch, grant_number;
-
-  always_comb begin
-    grant_kind         = respond_job.kind + 8'h80;
-    grant_epoch        = respond_job.epoch;
-    grant_number       = respond_job.number;
-    grant_status       = respond_job.status;
-    grant_count        = 16'd0;
-    grant_header_words = 3'd4;
-    grant_words        = 9'd4;
-    grant_header       = '0;
-    unique case (respond_job.request_class)
-      NEW_SESSION, REPEAT_OPEN: begin
-        grant_kind         = KIND_OPEN + 8'h80;
-        grant_epoch        = respond_job.after.epoch;
-        grant_number       = 32'd0;
-        grant_header_words = 3'd6;
-        grant_words        = 9'd6;
-      end
-      EXECUTE, REPEAT: begin
-        grant_kind   = respond_job.after.cache_kind;
-        grant_epoch  = respond_job.after.epoch;
-        grant_number = respond_job.after.cache_number;
-        grant_status = respond_job.after.cache_status;
-        grant_count  = respond_job.after.cache_count;
-        grant_words  = 9'd4 + respond_job.after.cache_words;
-      end
-      MALFORMED: grant_epoch = respond_job.after.epoch;
-      default: ;
-    endcase
-    grant_header[0] = {MAGIC, VERSION, grant_kind};
-    grant_header[1] = grant_epoch;
-    grant_header[2] = grant_number;
-    grant_header[3] = {grant_status, grant_count};
-    grant_header[4] = respond_job.after.nonce[63:32];
-    grant_header[5] = respond_job.after.nonce[31:0];
-    // a grant goes to the stream only while no response waits
-    if (!respond_valid) begin
-      grant_header[0]    = {MAGIC, VERSION, KIND_PACKET};
-      grant_header[1]    = stream_epoch;
-      grant_header[2]    = stream_number;
-      grant_header[3]    = '0;
-      grant_header[4]    = {17'd0, stream_next};
-      grant_header_words = 3'd5;
-      grant_words        = 9'd5 + 9'(PACKET_WORDS);
-    end
-  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -1233,7 +1306,7 @@ module udp_bridge (
       fetch_index    <= 9'd2;
       byte_index     <= '0;
       byte_three     <= 1'b0;
-      total_words    <= '0;
+      last_word      <= '0;
       header_words   <= '0;
       header_rest    <= '0;
       from_packet    <= 1'b0;
@@ -1253,44 +1326,52 @@ module udp_bridge (
 
       if (grant_respond || grant_stream) begin
         tx_busy        <= 1'b1;
-        header_rest    <= grant_header[5:2];
-        header_words   <= grant_header_words;
-        total_words    <= grant_words;
-        out_word       <= grant_header[0];
-        next_word      <= grant_header[1];
         word_index     <= '0;
         fetch_index    <= 9'd2;
         byte_index     <= '0;
         byte_three     <= 1'b0;
         from_packet    <= !respond_valid;
         payload_buffer <= respond_job.after.cache_buffer;
-        tx_length      <= {5'd0, grant_words, 2'b00};
-        // readout packets go to the host of their readout request, whoever
-        // was answered in between
+        // a grant goes to the stream only while no response waits
         if (respond_valid) begin
-          tx_dst_mac  <= respond_job.mac;
-          tx_dst_ip   <= respond_job.ip;
-          tx_dst_port <= respond_job.port;
+          out_word     <= {MAGIC, VERSION, respond_frame.kind};
+          next_word    <= respond_frame.epoch;
+          header_rest  <= {respond_job.after.nonce[31:0], respond_job.after.nonce[63:32],
+                           respond_frame.status, respond_frame.count, respond_frame.number};
+          header_words <= respond_frame.header_words;
+          last_word    <= respond_frame.last_word;
+          tx_length    <= {5'd0, respond_frame.words, 2'b00};
+          tx_dst_mac   <= respond_job.mac;
+          tx_dst_ip    <= respond_job.ip;
+          tx_dst_port  <= respond_job.port;
         end else begin
-          tx_dst_mac  <= stream_mac;
-          tx_dst_ip   <= stream_ip;
-          tx_dst_port <= stream_port;
+          // readout packets go to the host of their readout request, whoever
+          // was answered in between
+          out_word     <= {MAGIC, VERSION, KIND_PACKET};
+          next_word    <= stream_epoch;
+          header_rest  <= {32'd0, 17'd0, stream_next, 32'd0, stream_number};
+          header_words <= 3'd5;
+          last_word    <= 9'd4 + 9'(PACKET_WORDS);
+          tx_length    <= {5'd0, 9'd5 + 9'(PACKET_WORDS), 2'b00};
+          tx_dst_mac   <= stream_mac;
+          tx_dst_ip    <= stream_ip;
+          tx_dst_port  <= stream_port;
         end
       end else if (transfer) begin
         byte_index <= byte_index + 2'd1;
         byte_three <= byte_index == 2'd2;
         out_word   <= {out_word[23:0], 8'd0};
         if (word_end) begin
+          // The header words are the first ones fetched, so the rest can
+          // shift at every word to keep its wide enable short.
+          header_rest <= header_rest >> 32;
           if (word_is_last) begin
             tx_busy <= 1'b0;
           end else begin
-            out_word   <= next_word;
+            out_word    <= next_word;
             word_index  <= word_index + 9'd1;
             fetch_index <= fetch_index + 9'd1;
-            if (fetch_header) begin
-              next_word   <= header_rest[0];
-              header_rest <= header_rest >> 32;
-            end
+            if (fetch_header) next_word <= header_rest[0];
           end
         end
       end
