@@ -139,6 +139,60 @@ module capture_refusal_driver (
 
 endmodule
 
+// Domain reset requests at their synchronizers, the resets they give and
+// PLL1's lock, every change with its time
+module reset_edge_probe (
+  input logic reset_sol_request,
+  input logic reset_mem_request,
+  input logic reset_net_request,
+  input logic reset_rx_request,
+  input logic rst_sol,
+  input logic rst_mem,
+  input logic rst_net_sys,
+  input logic rst_rx,
+  input logic pll1_locked
+);
+
+  import "DPI-C" function void tb_reset_edge(input int signal, input int level, input longint time_ps);
+
+  always @(reset_sol_request) tb_reset_edge(0, int'(reset_sol_request), $time);
+  always @(reset_mem_request) tb_reset_edge(1, int'(reset_mem_request), $time);
+  always @(reset_net_request) tb_reset_edge(2, int'(reset_net_request), $time);
+  always @(reset_rx_request)  tb_reset_edge(3, int'(reset_rx_request), $time);
+  always @(rst_sol)           tb_reset_edge(4, int'(rst_sol), $time);
+  always @(rst_mem)           tb_reset_edge(5, int'(rst_mem), $time);
+  always @(rst_net_sys)       tb_reset_edge(6, int'(rst_net_sys), $time);
+  always @(rst_rx)            tb_reset_edge(7, int'(rst_rx), $time);
+  always @(pll1_locked)       tb_reset_edge(8, int'(pll1_locked), $time);
+
+endmodule
+
+// PLL1's lock output held low over spans of time that the bench chooses. Our
+// PLL model loses lock only with its reference, which both PLLs share, so
+// this is the only way to drop PLL1 alone. Its clocks run on meanwhile. The
+// bench asks for a span at least a microsecond ahead, the longest wait here.
+// The lock returns when the model next sets it, up to a reference period
+// after the release, so the bench takes its time from the probe above.
+module pll_lock_driver;
+
+  import "DPI-C" function longint tb_pll1_lock_change(input longint time_ps);
+  import "DPI-C" function int tb_pll1_unlocked(input longint time_ps);
+
+  bit unlocked = 1'b0;
+
+  initial forever begin
+    longint next;
+    next = tb_pll1_lock_change($time);
+    #(next - $time);
+    unlocked = tb_pll1_unlocked($time) != 0;
+  end
+
+  always @(unlocked)
+    if (unlocked) force clocks.pll1_locked = 1'b0;
+    else          release clocks.pll1_locked;
+
+endmodule
+
 bind bus_crossing crossing_boundary_probe u_boundary_probe (.clk_src, .dst_up_sync, .start, .src_req, .src_rsp);
 bind posted_crossing crossing_boundary_probe u_boundary_probe (.clk_src, .dst_up_sync, .start, .src_req, .src_rsp);
 bind async_fifo fifo_boundary_probe u_boundary_probe (.clk_write, .read_up_sync, .write, .write_ready);
@@ -148,3 +202,7 @@ bind lunette_top capture_refusal_driver u_capture_refusal_driver (.clk_sol);
 bind lunette_top encoder_probe u_encoder_probe (.clk_sol, .tb_sol, .enc_a, .enc_b, .enc_z);
 bind sdram_model sdram_refresh_probe u_refresh_probe (.refreshes);
 bind sdram_model sdram_row_probe u_row_probe (.sdram_clk, .cke, .cs_n, .ras_n, .cas_n, .we_n, .a);
+bind lunette_top reset_edge_probe u_reset_edge_probe (.reset_sol_request, .reset_mem_request, .reset_net_request,
+                                                      .reset_rx_request, .rst_sol, .rst_mem, .rst_net_sys, .rst_rx,
+                                                      .pll1_locked);
+bind clocks pll_lock_driver u_pll_lock_driver ();
