@@ -112,6 +112,8 @@ void reset_requests(Bench& bench, const Options& options) {
       {"capture twice", {{kControl, capture}, {kControl, capture}}},
       {"capture, then solver", {{kControl, capture}, {kControl, solver}}},
       {"solver, then capture", {{kControl, solver}, {kControl, capture}}},
+      {"solver with commit", {{kControl, solver | commit}}},
+      {"solver with clear", {{kControl, solver | clear}}},
       {"solver, then capture with clear and commit", {{kControl, solver}, {kControl, capture | clear | commit}}, 1},
       {"solver, then a live value", {{kControl, solver}, {live, 0x52535400}}, 1},
       {"capture, then TRIGGER_LEVEL", {{kControl, capture}, {kTriggerLevel, 0x1200}}, 1},
@@ -211,6 +213,12 @@ void reset_requests(Bench& bench, const Options& options) {
       held = held && timed && followed;
       if (timed && rise_offset < 0) rise_offset = request_pulse.rise - first;
     }
+
+    // A commit written with a solver reset is dropped by the reset, and none
+    // of the others writes one.
+    int64_t committed = bench.commit_step_after(sent);
+    check.expect(committed < 0, format("%s: a commit reached clk_sol in step %" PRId64, item.name, committed));
+    held = held && committed < 0;
 
     // the RXC copy of the network request equals the clk_sys one
     std::vector<resets::Edge> net = edges_between(kNetRequest, sent, until);
