@@ -75,7 +75,7 @@ A probe bound into each tile (`schedule_probe.sv`) reports to the bench the cycl
 
 The grown-schedule scenarios build their own images from the committed cases. `solve_74` and `slot2_column_two` raise `COLUMNS` to 30 where a case has fewer, and the extra columns read row 0 against zero coefficients. `slot2_column_two` moves the first state column that reads a slot-2 row to column 2 and moves its coefficients in every lane, slot and topology with it, so the rows sum the same products in another order and the model follows. Inputs are never moved, because input `i` must sit in column `12 + i` or above.
 
-Scenarios sit in a registry. Each file registers its own list with a static `Registration` object, declared in `scenarios.hpp` with the helpers that scenarios share (`bring_up`, `Stretch`, `expect_clear`, `read_case`). `scenarios.cpp` holds the solver scenarios, `scenarios_net.cpp` the network and bridge ones, `scenarios_units.cpp` the capture, encoder and reset ones, `scenarios_meet.cpp` those where two requests meet on one register or resource, `scenarios_grown.cpp` those at the tightest points of the grown schedule, `scenarios_fixes.cpp` the trip clear under a present cause, and `scenarios_txphase.cpp` the TXC phase setting. The capture and encoder scenarios also use `unit_probes.sv`, which is bound into the design and reports through DPI calls the encoder lines at every clk_sol edge, the SDRAM model's refresh count, and the first cycle in which each register crossing and clock-crossing FIFO takes transfers again after a reset. It can also hold the solver and capture reset requests from the bench, which the boundary sweeps need because the CONTROL path moves a request only in steps of a whole register write.
+Scenarios sit in a registry. Each file registers its own list with a static `Registration` object, declared in `scenarios.hpp` with the helpers that scenarios share (`bring_up`, `Stretch`, `expect_clear`, `read_case`). `scenarios.cpp` holds the solver scenarios, `scenarios_net.cpp` the network and bridge ones, `scenarios_units.cpp` the capture, encoder and reset ones, `scenarios_meet.cpp` those where two requests meet on one register or resource, `scenarios_grown.cpp` those at the tightest points of the grown schedule, `scenarios_fixes.cpp` the trip clear under a present cause, `scenarios_txphase.cpp` the TXC phase setting, and `scenarios_resets.cpp` the domain reset requests written to `CONTROL` and the PLL1 lock loss. The capture and encoder scenarios also use `unit_probes.sv`, which is bound into the design and reports through DPI calls the encoder lines at every clk_sol edge, the SDRAM model's refresh count, and the first cycle in which each register crossing and clock-crossing FIFO takes transfers again after a reset. It can also hold the solver and capture reset requests from the bench, which the boundary sweeps need because the CONTROL path moves a request only in steps of a whole register write. It also reports every change of the four reset requests at their synchronizers (`reset_sol`, `reset_mem`, `reset_net`, `reset_rx`), of the resets they give and of PLL1's lock, and can hold PLL1's lock output low over a span that the bench chooses while PLL1's clocks run on. The lock comes back when the PLL model next sets it, up to 40 ns after the span, so the reset scenarios take its time from the probe.
 
 | Scenario | Case | Also checks |
 |---|---|---|
@@ -129,6 +129,9 @@ Scenarios sit in a registry. Each file registers its own list with a static `Reg
 | `slot2_column_two` | full tile, the first slot-2 row moved to column 2 and the tile at 30 columns | the row read at the edge that ends cycle 6, one edge after the last slot-2 result (`slot2_n1`) |
 | `commit_at_switch` | all_topologies | a live value and a commit aimed at the solve in which the topology switches, most of them meeting it, frames unchanged (`commit_switch`) |
 | `overrun_in_step` | back-to-back | COLUMNS of C_max + 1 on a running tile: the trip pin and a safe frame on every link within one step of the overrun check in cycle 2 (`overrun_trip`) |
+| `reset_requests` | buck | `CONTROL` writes of each domain reset, of two or three in one write, of two writes 48 to 56 ns apart (same domain, other domain, network last), of a solver reset with commit or clear, and a capture register write, a live value or a guarded write behind a reset: each request rises at the synchronizer on the edge that ends the write's answer and falls 16 clk_sys cycles after the last write of its domain, its reset follows at once and is released after two to three cycles of its own clock, `reset_rx` equals `reset_net`, refused writes end with error within 16 ns and no commit reaches clk_sol, then a reload that matches the model (`reset_request_timing`) |
+| `reset_release_access` | buck | STATUS, FAULT and `POSTED_STATUS` while the solver, capture or both domains are held for 60 µs (0x1F, 0x2B, 0x3F) and after (`status_in_reset`), a read of `TRIGGER_LEVEL` and of a live value moved across a held release until one is taken in the first cycle after it (`release_read_capture`, `release_read_solver`), an ARP request moved 8 ns at a time across the release of a `CONTROL` network reset until it is answered in the first cycle of the receive FIFO (`release_network_control`) |
+| `pll1_lock_loss` | buck | PLL1's lock held low in a `CONTROL` capture reset and back in it, from before the write, back after the hold from inside it and from its last cycle, and alone: the capture domain held from the earlier start to the later end and released after two to three clk_mem cycles, STATUS 0x29 and refused capture register accesses while out of lock, STATUS 0x0B after, a `TRIGGER_LEVEL` write in flight ended with error, no trip, and a capture that matches the pins afterwards (`pll1_lock_loss`) |
 | `host_pipe` | `--case`, buck by default | runs only when named, see below |
 
 ## Host pipe
