@@ -389,10 +389,12 @@ void Bench::on_source_done(const Access& access) {
   Check& registers = check("registers");
 
   // A fence waits for every posted write, so the ones still waiting were
-  // dropped behind a failed write, which is the only reason allowed.
+  // dropped behind a failed write or lost in a solver reset, the only
+  // reasons allowed.
   if (access.addr == kPostedStatus && !access.error) {
     for (const Access& left : awaiting_)
-      registers.expect(dropping_, format("posted write %06X=%08X never reached clk_sol", left.addr, left.data));
+      registers.expect(dropping_ || reset_rise_after(left.start) < access.end,
+                       format("posted write %06X=%08X never reached clk_sol", left.addr, left.data));
     dropped_writes_ += dropping_ ? long(awaiting_.size()) : 0;
     awaiting_.clear();
     dropping_ = false;
@@ -462,7 +464,12 @@ void Bench::on_sol_edge() {
   int ending_cycle = cycle == 0 ? 74 : cycle - 1;
   int64_t ending_step = cycle == 0 ? step - 1 : step;
 
-  // destination side of the register crossing
+  // destination side of the register crossing. An access that a solver
+  // reset cuts off drops valid without ready and never landed.
+  if (!before.sol_valid && sol_valid_seen_) {
+    landings_.pop_back();
+    sol_valid_seen_ = false;
+  }
   if (before.sol_valid && !sol_valid_seen_) {
     Landing landing;
     landing.time = now_;
@@ -474,6 +481,7 @@ void Bench::on_sol_edge() {
   if (before.sol_valid && before.sol_ready) {
     sol_valid_seen_ = false;
     Landing& landing = landings_.back();
+    landing.done = now_;
     landing.addr = (before.sol_region << 20) | before.sol_addr;
     landing.data = before.sol_wdata;
     landing.write = before.sol_write;

@@ -62,6 +62,7 @@ struct Frame {
 
 struct Landing {
   int64_t time = 0;
+  int64_t done = 0;  // the clk_sol edge that samples ready
   int64_t step = 0;
   int cycle = 0;
   uint32_t addr = 0;

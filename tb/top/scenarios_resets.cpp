@@ -645,12 +645,188 @@ void pll1_lock_loss(Bench& bench, const Options& options) {
                        held, cases.size() + 1, match.compared));
 }
 
+
+// Posted writes lost in a solver reset and the fence that follows
+
+// when the executor took the response of each write of a request, by address
+std::vector<int64_t> landing_times(Bench& bench, int64_t from, const std::vector<uint32_t>& addrs) {
+  std::vector<int64_t> times(addrs.size(), -1);
+  for (const Landing& landing : bench.landings())
+    if (landing.time >= from && landing.write)
+      for (size_t i = 0; i < addrs.size(); i++)
+        if (landing.addr == addrs[i] && times[i] < 0) times[i] = landing.done;
+  return times;
+}
+
+void reset_fence(Bench& bench, const Options& options) {
+  Case data;
+  if (!read_case(bench, "buck", data)) return;
+  if (!bring_up(bench, data)) return;
+  Host& host = bench.host();
+  bench.run_steps(5);
+
+  // coefficients are written only while the tiles are halted
+  if (!host.write({{kControl, 1u << lunette::kResetSolver}}, "solver reset before the posted writes")) return;
+  bench.advance(bench.now() + 2 * kMicrosecond);
+
+  // Twelve writes in one request. The acknowledge of the fourth is held at
+  // the tile, so three have run, one is running and eight wait in the queue
+  // when the held solver reset comes.
+  {
+    Check& check = bench.check("fence_after_held_write");
+    std::vector<Write> writes;
+    std::vector<uint32_t> addrs;
+    for (int i = 0; i < 12; i++) {
+      addrs.push_back(lunette::reg::tile(0) + lunette::reg::coefficient(12, 1024 + i));
+      writes.push_back({addrs.back(), 0x46454E00u + uint32_t(i)});
+    }
+    Packet request = write_request(host.epoch(), host.number(), writes);
+    int64_t sent = bench.now();
+    host.send_payload(encode(request), sent);
+    auto landed = [&]() {
+      long count = 0;
+      for (int64_t time : landing_times(bench, sent, addrs)) count += time >= 0 ? 1 : 0;
+      return count;
+    };
+    if (!bench.wait_for([&] { return landed() >= 3; }, 40 * kMicrosecond, "three posted writes landing")) return;
+    bench.hold_register_ack(true);
+    auto acknowledged = [&]() {
+      size_t count = 0;
+      for (const Access& access : accesses_after(bench, sent))
+        for (const Write& write : writes) count += access.addr == write.addr && access.data == write.data ? 1 : 0;
+      return count;
+    };
+    if (!bench.wait_for([&] { return acknowledged() == writes.size(); }, 20 * kMicrosecond, "every write acknowledged"))
+      return;
+    int64_t ran_before = landed();
+    units::reset_domains = 1;
+    units::reset_from = bench.now() + kSysPeriod;
+    units::reset_until = units::reset_from + kHold;
+    bench.advance(bench.now() + 40 * kSysPeriod);
+    bench.hold_register_ack(false);
+    units::reset_from = units::reset_until = -1;
+
+    Packet reply;
+    Bytes bytes;
+    bool answered = host.receive(reply, bytes, 40 * kMicrosecond);
+    bench.advance(bench.now() + 2 * kMicrosecond);
+    std::vector<int64_t> times = landing_times(bench, sent, addrs);
+    int first_not_run = -1;
+    for (size_t i = 0; i < times.size() && first_not_run < 0; i++)
+      if (times[i] < 0) first_not_run = int(i);
+    long ran = 0;
+    for (int64_t time : times) ran += time >= 0 ? 1 : 0;
+    uint16_t count = answered ? reply.count : 0xFFFF;
+    if (answered) host.set_number(host.number() + 1);
+    check.expect(answered && reply.number == request.number &&
+                     bytes == expected_response(request, host.epoch(), kBusError, uint16_t(first_not_run)),
+                 format("reply %s, expected status 3 with count %d", answered ? hex(bytes).c_str() : "missing",
+                        first_not_run));
+    check.expect(ran == ran_before && ran == 3 && first_not_run == 3,
+                 format("%ld writes ran before the hold was released and %ld in all, the first not run is %d, "
+                        "expected 3",
+                        ran_before, ran, first_not_run));
+    check.summary(format("12 posted writes, the fourth held at the tile and the solver reset with eight queued: %ld "
+                         "ran, the fence reported index %u and the first write that did not run is %d",
+                         ran, count, first_not_run));
+  }
+
+  // A bulk write of 40 coefficients with the held reset moved one clk_sys
+  // cycle at a time across word 24. Each fence must give k such that every
+  // word below k ran, a word at k or above ran at most 60 ns before the
+  // reset, and every word that ran earlier than that lies below k.
+  {
+    Check& check = bench.check("fence_after_bulk_write");
+    const int words = 40, aim = 24;
+    const int64_t recent = 60000;
+    std::vector<uint32_t> data_words, addrs;
+    for (int i = 0; i < words; i++) {
+      addrs.push_back(lunette::reg::tile(0) + lunette::reg::coefficient(12, 1088 + i));
+      data_words.push_back(0x42554C00u + uint32_t(i));
+    }
+    int64_t send = bench.step_start(bench.step_of(bench.now()) + 2);
+    host.send_at(send);
+    Packet dry_request = bulk_request(host.epoch(), host.number(), addrs[0], data_words);
+    Reply dry = host.call(dry_request, Expect(), "bulk write without a reset");
+    if (dry.answered && dry.packet.status == kDone) host.set_number(host.number() + 1);
+    std::vector<int64_t> dry_times = landing_times(bench, send, addrs);
+    check.expect(dry.answered && dry_times[aim] > 0, "the bulk write without a reset did not run");
+    if (!dry.answered || dry_times[aim] <= 0) return;
+    int64_t aim_offset = dry_times[aim] - send;
+
+    long attempts = 0, exact = 0, held = 0;
+    int least_k = words, most_k = -1, widest = 0;
+    for (int shift = -10; shift <= 10; shift++) {
+      send = bench.step_start(bench.step_of(bench.now()) + 2);
+      units::reset_domains = 1;
+      units::reset_from = send + aim_offset - 30000 + shift * kSysPeriod;
+      units::reset_until = units::reset_from + kHold;
+      host.send_at(send);
+      Expect judged;
+      judged.judged_by_caller = true;
+      Packet request = bulk_request(host.epoch(), host.number(), addrs[0], data_words);
+      Reply reply = host.call(request, judged, "bulk write across a solver reset");
+      bench.advance(bench.now() + 2 * kMicrosecond);
+      units::reset_from = units::reset_until = -1;
+      attempts++;
+      if (reply.answered) host.set_number(host.number() + 1);
+
+      int64_t reset = bench.reset_rise_after(send);
+      std::vector<int64_t> times = landing_times(bench, send, addrs);
+      int k = reply.answered && reply.packet.status == kBusError ? int(reply.packet.count) : -1;
+      bool shaped = k >= 0 && reply.bytes == expected_response(request, host.epoch(), kBusError, uint16_t(k));
+      check.expect(shaped && reset != kNever,
+                   format("shift %d: reply %s, expected status 3 with the index of a lost word", shift,
+                          reply.answered ? hex(reply.bytes).c_str() : "missing"));
+      if (!shaped || reset == kNever) continue;
+      int first_not_run = words;
+      for (int i = words - 1; i >= 0; i--)
+        if (times[size_t(i)] < 0) first_not_run = i;
+      bool rule = true;
+      std::string broken;
+      for (int i = 0; i < words; i++) {
+        int64_t time = times[size_t(i)];
+        // a response taken at the edge that asserts the reset counts as running
+        bool ran = time >= 0 && time <= reset;
+        if (i < k && !ran) broken += format(" word %d below k did not run,", i);
+        if (i >= k && ran && time <= reset - recent)
+          broken += format(" word %d at or above k answered %.1f ns before the reset,", i, (reset - time) / 1000.0);
+        if (time > reset) broken += format(" word %d ran after the reset,", i);
+      }
+      rule = broken.empty();
+      check.expect(rule, format("shift %d, fence index %d, first word not run %d:%s", shift, k, first_not_run,
+                                broken.c_str()));
+      held += rule ? 1 : 0;
+      exact += k == first_not_run ? 1 : 0;
+      least_k = std::min(least_k, k);
+      most_k = std::max(most_k, k);
+      widest = std::max(widest, first_not_run - k);
+      bench.note(format("shift %d: fence index %d, first word not run %d", shift, k, first_not_run));
+    }
+    check.expect(least_k < aim && most_k > aim, format("the resets met words %d to %d only", least_k, most_k));
+    check.summary(format("%ld bulk writes of %d words with a solver reset moved across word %d: %ld kept the rule, "
+                         "fence index %d to %d, equal to the first word not run in %ld, at most %d below it",
+                         attempts, words, aim, held, least_k, most_k, exact, widest));
+  }
+
+  // load again and run
+  if (!bench.load_image(data.image) || !bench.clear_trip()) return;
+  Stretch stretch(bench);
+  int64_t from = bench.now();
+  bench.run_steps(steps(options, 40));
+  expect_clear(bench, from, "the run after the fences");
+  bench.check("fence_after_bulk_write")
+      .expect(stretch.new_passed() > 0 && stretch.new_failed() == 0,
+              format("%ld frame mismatches after the reload", stretch.new_failed()));
+}
+
 }  // namespace
 
 Registration reset_scenarios({
     {"reset_requests", reset_requests},
     {"reset_release_access", reset_release_access},
     {"pll1_lock_loss", pll1_lock_loss},
+    {"reset_fence", reset_fence},
 });
 
 }  // namespace tb
