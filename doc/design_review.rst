@@ -24,7 +24,11 @@ V1 to V6. Two known issues, a trip clear under a cause that is still present
 and the width of the DAC frame abort, were worked through as failing cases,
 which added X1 and X2. The clk_sys changes of the last timing round (the
 timebase's flag of the step's last cycle, the posted crossing's registered
-flags) were read in the same way, which added Y1 and Y2. Where the
+flags) were read in the same way, which added Y1 and Y2. The registered
+domain resets (a decode flop and one copy for each synchronizer, a clk_sys
+cycle later than the former decode), the lock losses of both PLLs against
+them, and the fence report after a solver reset were read and simulated in
+the same way, which added Z1 to Z10. Where the
 covering test does not exist yet, or has not passed, the status says so, and
 the README's known-issues list carries it.
 
@@ -311,6 +315,66 @@ been run, and *passing* names the run that passed.
      - None needed. Through the bus stage the next access reaches the system registers no earlier than three cycles after the response to the write (row V1), the response comes no earlier than cycle t, and the flags are used from the access's first cycle (``mem_req``) or its second (local access), so the earliest use is at t + 3. Both flags change in the same cycle, so no access sees one without the other.
      - top-level check in every scenario of ``make tb-short``: in every cycle in which the system registers let a local or capture-region access go on the registered drained flag, the crossing itself must be drained (5,955 such cycles over 63 scenarios on the RTL of 7671459, none stale). A planted flag that always reads drained failed the check in all 63 scenarios. Unit bench ``tb/posted`` with the case ``reset_sol.waiting_access_refused`` (a region 0 access that waits while clk_sol is reset is refused)
      - correct, passing in ``make tb-short`` and ``make unit-tests``
+   * - Z1
+     - A ``CONTROL`` write of 0x02 is decided in clk_sys cycle 0 and answered in cycle 1. ``reset_early`` is loaded at the edge that ends cycle 0 and the copy ``reset_sol`` at the edge that ends cycle 1, so the request reaches ``u_rst_sol`` in cycle 2, a cycle later than the former decode, and falls at the edge that ends cycle 17. ``rst_sol`` is asserted at once and released at the third clk_sol edge after the fall, at most 184 ns after cycle 0 starts. Writes of 0x04 and 0x08, and of two or three bits in one write, behave alike on their own synchronizers, and ``reset_rx`` changes in the same picosecond as ``reset_net``.
+     - none
+     - None needed.
+     - top-level scenario ``reset_requests`` (``reset_request_timing``): each request at its synchronizer, taken from a probe, against the answer to its write, and each reset released two to three cycles of its own clock after the request falls, in 14 requests. Two planted copies of ``system_regs`` fail it in 11 of the 14, one whose solver request ends a cycle early (the planted fault of ``make reset-decode-check``) and one whose ``reset_sol`` loads the next value, which is the former timing. ``make reset-decode-check`` proves the copies equal to the former decode one cycle later
+     - correct, passing in ``make tb-short``
+   * - Z2
+     - A second write of the same bit follows the first by 48 to 56 ns in one request and is decided while the request is high. It loads ``reset_early`` again and the hold counter restarts at 15, so the request stays high without a low cycle and falls 16 cycles after the answer to the second write. A write of another domain's bit starts that domain's own 16 cycles and leaves the first alone. Behind a solver reset, a write of 0x15 (capture reset with clear and commit) is refused as a whole and no capture request rises. A live value behind a solver reset, or a ``TRIGGER_LEVEL`` write behind a capture reset, ends with error within 16 ns and ends its request with status 3 at its index.
+     - none
+     - None needed.
+     - ``reset_requests``: a domain written twice, capture then solver, solver then capture, solver then network, and the three refusals
+     - correct, passing in ``make tb-short``
+   * - Z3
+     - The refusal of bits 0 and 4 is decoded a cycle early into ``control_blocked``. For a solver reset decided in cycle 0 it holds in cycle 1 from the accepted bit 1, in cycle 2 from the registered request and in cycles 3 to 16 from the hold count, while the status synchronizer shows the reset from cycle 4. The refusal therefore starts a cycle before the request reaches the synchronizer and has no gap. The earliest next access of the bridge is answered 48 ns after the write, and both terms refuse it.
+     - none
+     - None needed.
+     - ``control_in_reset`` (commit, clear and both behind a ``CONTROL`` solver reset, refused while ``rst_sol`` is asserted) and ``reset_requests`` (0x15 behind a solver reset). Cycles 1 to 3 cannot be reached through the bridge and are covered by reading
+     - correct, passing in ``make tb-short``
+   * - Z4
+     - A write of 0x12 (solver reset and commit) while the solver domain runs is accepted. The commit pulse is high in cycle 1, and the crossing's request toggle flips at the edge that ends it, which is the edge at which the solver request rises. The reset reaches both sides of the crossing within a few nanoseconds and clears the toggle and the clk_sol side before its second flop can take it, so no commit reaches clk_sol. A write of 0x03 loses its clear in the same way, and the reset sets ``FAULT`` bit 8 anyway. The former decode dropped both a cycle earlier, before the toggle moved. The interface document says that bits 1 to 3 can be combined, but not what becomes of bit 0 or bit 4 written with bit 1.
+     - minor
+     - Open. The interface document should state that a write of bit 1 with bit 0 or 4 is accepted and that the solver reset drops the clear and the commit.
+     - ``reset_requests`` (solver with commit, solver with clear: status 0, no commit pulse in clk_sol, the trip held)
+     - outcome passing in ``make tb-short``, document open
+   * - Z5
+     - ``STATUS`` bits 4 to 6 come from the domain resets through two clk_sys flops. For a solver reset decided in cycle 0 bit 4 is set from cycle 4 until two or three cycles after ``rst_sol`` falls, about cycle 24. A read of ``STATUS`` travels in its own request, which the bridge takes after the reply to the write has left, microseconds later, so it finds the bit clear as before and the added cycle cannot be seen from the host. While a domain is held longer, ``STATUS`` shows it: 0x1F with the solver held, 0x2B with capture, 0x3F with both, 0x29 while PLL1 is out of lock, and 0x0B (0x0F with the trip) afterwards.
+     - none
+     - None needed.
+     - ``reset_release_access`` (``status_in_reset``, each domain held for 60 µs from the bench) and ``pll1_lock_loss``
+     - correct, passing in ``make tb-short``
+   * - Z6
+     - The first cycle in which a crossing takes transfers again depends only on the request at the synchronizer and on the crossing, and the request of a ``CONTROL`` write is the one that the bench holds for 16 cycles (Z1). A read of ``LIVE[15]`` meets the first cycle of the posted crossing after a held solver release, and a read of ``TRIGGER_LEVEL`` that of the region 4 crossing after a held capture release. Both return the reset value 0. The reads just before end with error, 8 ns and 56 ns after they start (the latter waits for the posted queue first), and a read without a reset takes 152 ns and 176 ns. An ARP request moved 8 ns at a time meets the first cycle of the receive FIFO after a ``CONTROL`` network reset, released 1,296 ns after the start of the request's frame. The first cycle after a ``CONTROL`` solver or capture reset cannot be reached by a host access, because the request that carries the write ends at its first refused access, and the host's next request follows its reply.
+     - none
+     - None needed.
+     - ``reset_release_access`` (``release_read_solver``, ``release_read_capture``, ``release_network_control``) and ``reset_boundaries`` for writes
+     - correct, passing in ``make tb-short``
+   * - Z7
+     - PLL1's lock is lost in cycle 7 of a capture hold decided in cycle 0 and returns within the hold. ``u_rst_mem`` sees the OR of two high inputs, so ``rst_mem`` is released as without the loss, two to three clk_mem cycles after the request falls. The system registers are not reset by PLL1, so the request keeps its 16 cycles. Lost 2 µs before the write and back in the hold, lost in the hold or in its last cycle and back after it, or lost with no request, the capture domain is held from the earlier start to the later end and released two to three clk_mem cycles later (two when the lock returns on a clk_mem edge, which is where our PLL model returns it). While out of lock a ``TRIGGER_LEVEL`` write and a ``CAPTURE_STATUS`` read end with status 3, a ``TRIGGER_LEVEL`` write in flight at the loss ends with error sooner than it would have ended without it, and there is no trip.
+     - none
+     - None needed.
+     - ``pll1_lock_loss``: five lock losses and the access in flight, then a capture after the power-up that matches the pins. A planted ``u_rst_mem`` without the PLL1 lock fails it (1 of 6 cases as expected, both accesses answered with status 0). The bench holds the lock output low while PLL1's clocks run on. What the device's clocks do out of lock is not known
+     - correct, passing in ``make tb-short``
+   * - Z8
+     - PLL0's lock is lost in cycle 6 of a solver or network hold. ``!pll0_locked`` sets every PLL0 synchronizer at once, and ``rst_sys`` then clears the system registers with their hold counters and copies. The solver, network and RXC ORs stay high through the lock input itself, which rises before ``rst_sys`` can clear a copy. When the lock returns, within the 16 cycles or later, every domain is released at the third edge of its own clock, and the system registers come out with every request at 0, as at power-on.
+     - none
+     - None needed.
+     - reading only. The top-level bench cannot drop PLL0, because the loss restarts the timebase, the output unit and the session, which the bench and the model follow only from power-on. ``make four-state`` checks the outputs after the first lock
+     - correct by reading, not simulated
+   * - Z9
+     - A capture reset is decided in cycle 0, ``reset_mem`` rises at the edge that starts cycle 2, and PLL0's lock is lost 1 ns later. ``u_rst_sys`` is set at once and ``rst_sys`` clears ``reset_mem`` asynchronously, because PLL0 resets the system registers, so the input of ``u_rst_mem`` (``!pll1_locked || reset_mem``) is high only for the delay through the lock's inverter, the preset of ``u_rst_sys``, the clear of ``reset_mem`` and the OR, a few nanoseconds. A PLL0 lock loss does not reset clk_mem, so nothing else holds the capture domain. A pulse that short can set only some of the three flops or leave one metastable, and the capture domain can then leave reset in part. The former decode was cleared in the same way, so the change neither adds nor removes this. A pulse of any width sets the flops in simulation, so no bench shows it.
+     - minor
+     - Open. If the capture request (its hold count, its bit of ``reset_early`` and ``reset_mem``) were cleared only at configuration and not by ``rst_sys``, a capture request would always run its 16 cycles.
+     - reading only
+     - open
+   * - Z10
+     - Twelve posted writes follow a fence in one request. The acknowledge of the fourth is held at the tile, so writes 0 to 2 have run, write 3 is running and eight wait in the queue when a held solver reset comes. The fence reports index 3, the first write that did not run. In a 40-word bulk write with the reset moved one clk_sys cycle at a time across word 24, the 21 fences gave 22 to 25. Every word below the index had run, a word at or above it that ran had its response taken less than 60 ns before the reset, and the index was the first word that did not run in 8 of the 21 and one below it in the others. The former fence gave index 0 in every case.
+     - none
+     - None needed.
+     - ``reset_fence`` (``fence_after_held_write``, ``fence_after_bulk_write``) against the answers that the bench sees at the clk_sol side. Both checks fail on the former posted crossing
+     - correct, passing in ``make tb-short``
 
 
 Grown schedule

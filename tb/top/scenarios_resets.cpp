@@ -1,4 +1,4 @@
-// Scenarios of the registered domain resets and of a PLL1 lock loss
+// Scenarios of the domain resets written to CONTROL, PLL1 lock losses and the fence after a solver reset
 #include <algorithm>
 #include <cinttypes>
 #include <map>
@@ -782,20 +782,22 @@ void reset_fence(Bench& bench, const Options& options) {
       int first_not_run = words;
       for (int i = words - 1; i >= 0; i--)
         if (times[size_t(i)] < 0) first_not_run = i;
-      bool rule = true;
       std::string broken;
+      int breaks = 0;
       for (int i = 0; i < words; i++) {
         int64_t time = times[size_t(i)];
         // a response taken at the edge that asserts the reset counts as running
         bool ran = time >= 0 && time <= reset;
-        if (i < k && !ran) broken += format(" word %d below k did not run,", i);
+        std::string fault;
+        if (i < k && !ran) fault = format(" word %d below k did not run", i);
         if (i >= k && ran && time <= reset - recent)
-          broken += format(" word %d at or above k answered %.1f ns before the reset,", i, (reset - time) / 1000.0);
-        if (time > reset) broken += format(" word %d ran after the reset,", i);
+          fault = format(" word %d at or above k answered %.1f ns before the reset", i, (reset - time) / 1000.0);
+        if (time > reset) fault = format(" word %d ran after the reset", i);
+        if (!fault.empty() && breaks++ < 3) broken += fault + ",";
       }
-      rule = broken.empty();
-      check.expect(rule, format("shift %d, fence index %d, first word not run %d:%s", shift, k, first_not_run,
-                                broken.c_str()));
+      bool rule = breaks == 0;
+      check.expect(rule, format("shift %d, fence index %d, first word not run %d:%s %d words break the rule", shift, k,
+                                first_not_run, broken.c_str(), breaks));
       held += rule ? 1 : 0;
       exact += k == first_not_run ? 1 : 0;
       least_k = std::min(least_k, k);

@@ -40,7 +40,7 @@ A load image is split in its own order into bulk writes of runs of at least four
 
 The gate pins follow the PWM controller model (`lunette::PwmController`), with dead time and the `lower_gate` setting of each leg. The bench samples the pins itself at every clk_sys edge. The window of step k holds the pin values two clk_sys edges before cycles 0 to 124 of that step, so its first sample is taken 16 ns before the step starts (`--lag 1` moves this by one edge for diagnosis). The counts go to the model, and they are also compared with the count bank at its capture.
 
-Register writes reach the model from what the bench sees at the clk_sol side of the register crossing, whatever sent them, so `host_pipe` needs no copy of the tool's requests. Tile writes land for the window whose solve starts at the next boundary, and output writes for the window scaled next. A commit is applied when the commit pulse is seen in cycle 0, and a solver reset when the reset asserts. Window k is stepped in clk_sol cycle 24 of step k + 2, so every access that can still affect it has landed, and its frame must end in clk_dac cycle 41 of step k + 2. A write that is timed so close to a boundary that its step is ambiguous fails the `write_timing` check.
+Register writes reach the model from what the bench sees at the clk_sol side of the register crossing, whatever sent them, so `host_pipe` needs no copy of the tool's requests. Tile writes land for the window whose solve starts at the next boundary, and output writes for the window scaled next. A commit is applied when the commit pulse is seen in cycle 0, and a solver reset when the reset asserts. An access that a solver reset cuts off before the region answers has not landed. Window k is stepped in clk_sol cycle 24 of step k + 2, so every access that can still affect it has landed, and its frame must end in clk_dac cycle 41 of step k + 2. A write that is timed so close to a boundary that its step is ambiguous fails the `write_timing` check.
 
 Case events lie at step 50,000 and beyond, out of reach of a short run. Every event of a case is moved by the same shift, which puts the first one at step 100 after the tiles started, and is sent as register writes and a commit request. The model needs no shift, because it takes the writes as they land.
 
@@ -62,7 +62,7 @@ Each scenario reports these checks, named `scenario.check`.
 | `export_margin` | every input with operand a kind 1 takes the other tile's export of its own step, written at least one edge before |
 | `count_bank`, `code_bank` | no change within two destination cycles of a capture |
 | `timebase` | cycle 0 of clk_sys, clk_sol and clk_dac on the same edge, every counter on its grid, and 125, 75 and 50 cycles between two cycle-0 edges |
-| `registers` | every access that ends without error reached clk_sol once and in order, posted or not, none arrived without a request, a posted write went missing only behind a failed one, the model agrees on every error, and no local or capture-region access went on a stale drained flag of the posted crossing |
+| `registers` | every access that ends without error reached clk_sol once and in order, posted or not, none arrived without a request, a posted write went missing only behind a failed one or in a solver reset, the model agrees on every error, and no local or capture-region access went on a stale drained flag of the posted crossing |
 | `protocol` | every reply byte for byte as expected, none missing, none unexpected |
 | `board_frames` | every frame from the board well formed, as above |
 | `mdio` | MDC no faster than 2.5 MHz, MDIO steady on the rising MDC edge, every management frame well formed, BMCR never written with reset, loopback, power-down or isolate, every negotiation run with 1000BASE-T full duplex as the only ability, and that advertisement in place at the end |
@@ -132,6 +132,7 @@ Scenarios sit in a registry. Each file registers its own list with a static `Reg
 | `reset_requests` | buck | `CONTROL` writes of each domain reset, of two or three in one write, of two writes 48 to 56 ns apart (same domain, other domain, network last), of a solver reset with commit or clear, and a capture register write, a live value or a guarded write behind a reset: each request rises at the synchronizer on the edge that ends the write's answer and falls 16 clk_sys cycles after the last write of its domain, its reset follows at once and is released after two to three cycles of its own clock, `reset_rx` equals `reset_net`, refused writes end with error within 16 ns and no commit reaches clk_sol, then a reload that matches the model (`reset_request_timing`) |
 | `reset_release_access` | buck | STATUS, FAULT and `POSTED_STATUS` while the solver, capture or both domains are held for 60 µs (0x1F, 0x2B, 0x3F) and after (`status_in_reset`), a read of `TRIGGER_LEVEL` and of a live value moved across a held release until one is taken in the first cycle after it (`release_read_capture`, `release_read_solver`), an ARP request moved 8 ns at a time across the release of a `CONTROL` network reset until it is answered in the first cycle of the receive FIFO (`release_network_control`) |
 | `pll1_lock_loss` | buck | PLL1's lock held low in a `CONTROL` capture reset and back in it, from before the write, back after the hold from inside it and from its last cycle, and alone: the capture domain held from the earlier start to the later end and released after two to three clk_mem cycles, STATUS 0x29 and refused capture register accesses while out of lock, STATUS 0x0B after, a `TRIGGER_LEVEL` write in flight ended with error, no trip, and a capture that matches the pins afterwards (`pll1_lock_loss`) |
+| `reset_fence` | buck | after a `CONTROL` solver reset, twelve posted coefficient writes with the fourth held at the tile and eight queued when a held solver reset comes: the reply gives index 3, the first write that did not run (`fence_after_held_write`), and a 40-word bulk write with the held reset moved one clk_sys cycle at a time across word 24: every word below the fence index answered at the clk_sol side, a word at or above it answered less than 60 ns before the reset, then a reload that matches the model (`fence_after_bulk_write`) |
 | `host_pipe` | `--case`, buck by default | runs only when named, see below |
 
 ## Host pipe
