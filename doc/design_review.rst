@@ -355,7 +355,7 @@ been run, and *passing* names the run that passed.
      - PLL1's lock is lost in cycle 7 of a capture hold decided in cycle 0 and returns within the hold. ``u_rst_mem`` sees the OR of two high inputs, so ``rst_mem`` is released as without the loss, two to three clk_mem cycles after the request falls. The system registers are not reset by PLL1, so the request keeps its 16 cycles. Lost 2 µs before the write and back in the hold, lost in the hold or in its last cycle and back after it, or lost with no request, the capture domain is held from the earlier start to the later end and released two to three clk_mem cycles later (two when the lock returns on a clk_mem edge, which is where our PLL model returns it). While out of lock a ``TRIGGER_LEVEL`` write and a ``CAPTURE_STATUS`` read end with status 3, a ``TRIGGER_LEVEL`` write in flight at the loss ends with error sooner than it would have ended without it, and there is no trip.
      - none
      - None needed.
-     - ``pll1_lock_loss``: five lock losses and the access in flight, then a capture after the power-up that matches the pins. A planted ``u_rst_mem`` without the PLL1 lock fails it (1 of 6 cases as expected, both accesses answered with status 0). The bench holds the lock output low while PLL1's clocks run on. What the device's clocks do out of lock is not known
+     - ``pll1_lock_loss``: five lock losses and the access in flight, then a capture after the power-up that matches the pins. A planted ``u_rst_mem`` without the PLL1 lock fails it (1 of 6 cases as expected, and the three capture register accesses out of lock answered with status 0). The bench holds the lock output low while PLL1's clocks run on. What the device's clocks do out of lock is not known
      - correct, passing in ``make tb-short``
    * - Z8
      - PLL0's lock is lost in cycle 6 of a solver or network hold. ``!pll0_locked`` sets every PLL0 synchronizer at once, and ``rst_sys`` then clears the system registers with their hold counters and copies. The solver, network and RXC ORs stay high through the lock input itself, which rises before ``rst_sys`` can clear a copy. When the lock returns, within the 16 cycles or later, every domain is released at the third edge of its own clock, and the system registers come out with every request at 0, as at power-on.
