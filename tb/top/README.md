@@ -41,7 +41,7 @@ A load image is split in its own order into bulk writes of runs of at least four
 
 The gate pins follow the PWM controller model (`lunette::PwmController`), with dead time and the `lower_gate` setting of each leg. The bench samples the pins itself at every clk_sys edge. The window of step k holds the pin values two clk_sys edges before cycles 0 to 124 of that step, so its first sample is taken 16 ns before the step starts (`--lag 1` moves this by one edge for diagnosis). The counts go to the model, and they are also compared with the count bank at its capture.
 
-Register writes reach the model from what the bench sees at the clk_sol side of the register crossing, whatever sent them, so `host_pipe` needs no copy of the tool's requests. Tile writes land for the window whose solve starts at the next boundary, and output writes for the window scaled next. A commit is applied when the commit pulse is seen in cycle 0, and a solver reset when the reset asserts. Window k is stepped in clk_sol cycle 24 of step k + 2, so every access that can still affect it has landed, and its frame must end in clk_dac cycle 41 of step k + 2. A write that is timed so close to a boundary that its step is ambiguous fails the `write_timing` check.
+Register writes reach the model from what the bench sees at the clk_sol side of the register crossing, whatever sent them, so `host_pipe` needs no copy of the tool's requests. Tile writes land for the window whose solve starts at the next boundary, and output writes for the window scaled next. A commit is applied when the commit pulse is seen in cycle 0, and a solver reset when the reset asserts. An access that a solver reset cuts off before the region answers has not landed. Window k is stepped in clk_sol cycle 24 of step k + 2, so every access that can still affect it has landed, and its frame must end in clk_dac cycle 41 of step k + 2. A write that is timed so close to a boundary that its step is ambiguous fails the `write_timing` check.
 
 Case events lie at step 50,000 and beyond, out of reach of a short run. Every event of a case is moved by the same shift, which puts the first one at step 100 after the tiles started, and is sent as register writes and a commit request. The model needs no shift, because it takes the writes as they land.
 
@@ -63,7 +63,7 @@ Each scenario reports these checks, named `scenario.check`.
 | `export_margin` | every input with operand a kind 1 takes the other tile's export of its own step, written at least one edge before |
 | `count_bank`, `code_bank` | no change within two destination cycles of a capture |
 | `timebase` | cycle 0 of clk_sys, clk_sol and clk_dac on the same edge, every counter on its grid, and 125, 75 and 50 cycles between two cycle-0 edges |
-| `registers` | every access that ends without error reached clk_sol once and in order, posted or not, none arrived without a request, a posted write went missing only behind a failed one, the model agrees on every error, and no local or capture-region access went on a stale drained flag of the posted crossing |
+| `registers` | every access that ends without error reached clk_sol once and in order, posted or not, none arrived without a request, a posted write went missing only behind a failed one or in a solver reset, the model agrees on every error, and no local or capture-region access went on a stale drained flag of the posted crossing |
 | `protocol` | every reply byte for byte as expected, none missing, none unexpected |
 | `board_frames` | every frame from the board well formed, as above |
 | `mdio` | MDC no faster than 2.5 MHz, MDIO steady on the rising MDC edge, every management frame well formed, BMCR never written with reset, loopback, power-down or isolate, every negotiation run with 1000BASE-T full duplex as the only ability, and that advertisement in place at the end |
@@ -76,7 +76,7 @@ A probe bound into each tile (`schedule_probe.sv`) reports to the bench the cycl
 
 The grown-schedule scenarios build their own images from the committed cases. `solve_74` and `slot2_column_two` raise `COLUMNS` to 30 where a case has fewer, and the extra columns read row 0 against zero coefficients. `slot2_column_two` moves the first state column that reads a slot-2 row to column 2 and moves its coefficients in every lane, slot and topology with it, so the rows sum the same products in another order and the model follows. Inputs are never moved, because input `i` must sit in column `12 + i` or above.
 
-Scenarios sit in a registry. Each file registers its own list with a static `Registration` object, declared in `scenarios.hpp` with the helpers that scenarios share (`bring_up`, `Stretch`, `expect_clear`, `read_case`). `scenarios.cpp` holds the solver scenarios, `scenarios_net.cpp` the network and bridge ones, `scenarios_units.cpp` the capture, encoder and reset ones, `scenarios_meet.cpp` those where two requests meet on one register or resource, `scenarios_grown.cpp` those at the tightest points of the grown schedule, `scenarios_fixes.cpp` the trip clear under a present cause, `scenarios_txphase.cpp` the TXC phase setting, and `scenarios_late.cpp` the late 31-column solves, the column table and the planted early slot-2 read. The capture and encoder scenarios also use `unit_probes.sv`, which is bound into the design and reports through DPI calls the encoder lines at every clk_sol edge, the SDRAM model's refresh count, and the first cycle in which each register crossing and clock-crossing FIFO takes transfers again after a reset. It can also hold the solver and capture reset requests from the bench, which the boundary sweeps need because the CONTROL path moves a request only in steps of a whole register write.
+Scenarios sit in a registry. Each file registers its own list with a static `Registration` object, declared in `scenarios.hpp` with the helpers that scenarios share (`bring_up`, `Stretch`, `expect_clear`, `read_case`). `scenarios.cpp` holds the solver scenarios, `scenarios_net.cpp` the network and bridge ones, `scenarios_units.cpp` the capture, encoder and reset ones, `scenarios_meet.cpp` those where two requests meet on one register or resource, `scenarios_grown.cpp` those at the tightest points of the grown schedule, `scenarios_fixes.cpp` the trip clear under a present cause, `scenarios_txphase.cpp` the TXC phase setting, `scenarios_late.cpp` the late 31-column solves, the column table and the planted early slot-2 read, and `scenarios_resets.cpp` the domain reset requests written to `CONTROL`, the PLL1 lock loss and the fence after a solver reset. The capture and encoder scenarios also use `unit_probes.sv`, which is bound into the design and reports through DPI calls the encoder lines at every clk_sol edge, the SDRAM model's refresh count, and the first cycle in which each register crossing and clock-crossing FIFO takes transfers again after a reset. It can also hold the solver and capture reset requests from the bench, which the boundary sweeps need because the CONTROL path moves a request only in steps of a whole register write. It also reports every change of the four reset requests at their synchronizers (`reset_sol`, `reset_mem`, `reset_net`, `reset_rx`), of the resets they give and of PLL1's lock, and can hold PLL1's lock output low over a span that the bench chooses while PLL1's clocks run on. The lock comes back when the PLL model next sets it, up to 40 ns after the span, so the reset scenarios take its time from the probe.
 
 | Scenario | Case | Also checks |
 |---|---|---|
@@ -135,6 +135,10 @@ Scenarios sit in a registry. Each file registers its own list with a static `Reg
 | `late_after_release` | back-to-back | both tiles started after a solver reset, then tile 0 after a halt, each with 31 columns in the initial step only: overrun in the initial and the first normal step, the first export two steps after the initial step (`late_release_reset`, `late_release_halt`), 300 steps after each start (`after_reset_start`, `after_halt_start`), `export_values` |
 | `column_table` | back-to-back | COLUMN of both tiles: 0 after power-on and after a solver reset, bits 31 to 6 dropped, pair writes with one entry written twice, bulk write and read of all 32 entries, a read right behind a write, offset 0x180 refused, the image's tables read back while running and 100 steps (`column_table`), how close the accesses land (`column_back_to_back`, below) |
 | `slot2_early` | full tile, column 1 of tile 0 swapped with the first column that reads a slot-2 row, the tile at 30 columns | planted fault of `slot2_margin`, run only by name from `make tb-slot2-planted`. The row is sampled at the edge that writes it, so the stale value also fails `frames` (`planted_read` confirms the swap) |
+| `reset_requests` | buck | `CONTROL` writes of each domain reset, of two or three in one write, of two writes 48 to 56 ns apart (same domain, other domain, network last), of a solver reset with commit or clear, and a capture register write, a live value or a guarded write behind a reset: each request rises at the synchronizer on the edge that ends the write's answer and falls 16 clk_sys cycles after the last write of its domain, its reset follows at once and is released after two to three cycles of its own clock, `reset_rx` equals `reset_net`, refused writes end with error within 16 ns and no commit reaches clk_sol, then a reload that matches the model (`reset_request_timing`) |
+| `reset_release_access` | buck | STATUS, FAULT and `POSTED_STATUS` while the solver, capture or both domains are held for 60 µs (0x1F, 0x2B, 0x3F) and after (`status_in_reset`), a read of `TRIGGER_LEVEL` and of a live value moved across a held release until one is taken in the first cycle after it (`release_read_capture`, `release_read_solver`), an ARP request moved 8 ns at a time across the release of a `CONTROL` network reset until it is answered in the first cycle of the receive FIFO (`release_network_control`) |
+| `pll1_lock_loss` | buck | PLL1's lock held low in a `CONTROL` capture reset and back in it, from before the write, back after the hold from inside it and from its last cycle, and alone: the capture domain held from the earlier start to the later end and released after two to three clk_mem cycles, STATUS 0x29 and refused capture register accesses while out of lock, STATUS 0x0B after, a `TRIGGER_LEVEL` write in flight ended with error, no trip, and a capture that matches the pins afterwards (`pll1_lock_loss`) |
+| `reset_fence` | buck | after a `CONTROL` solver reset, twelve posted coefficient writes with the fourth held at the tile and eight queued when a held solver reset comes: the reply gives index 3, the first write that did not run (`fence_after_held_write`), and a 40-word bulk write with the held reset moved one clk_sys cycle at a time across word 24: every word below the fence index answered at the clk_sol side, a word at or above it answered less than 60 ns before the reset, then a reload that matches the model (`fence_after_bulk_write`) |
 | `host_pipe` | `--case`, buck by default | runs only when named, see below |
 
 An input that multiplies the other tile's export by 1.0 holds the export itself, and `export_values` compares each read of it that the probe reports with the model's input value for that solve. The late scenarios need this because an export taken from the wrong solve moves the plant states by a few units in the last place, which the 16-bit codes do not show. The bench keeps only the model's last eight windows, so the scenario copies them after every step and after every host exchange.
