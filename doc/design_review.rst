@@ -336,9 +336,9 @@ been run, and *passing* names the run that passed.
    * - Z4
      - A write of 0x12 (solver reset and commit) while the solver domain runs is accepted. The commit pulse is high in cycle 1, and the crossing's request toggle flips at the edge that ends it, which is the edge at which the solver request rises. The reset reaches both sides of the crossing within a few nanoseconds and clears the toggle and the clk_sol side before its second flop can take it, so no commit reaches clk_sol. A write of 0x03 loses its clear in the same way, and the reset sets ``FAULT`` bit 8 anyway. The former decode dropped both a cycle earlier, before the toggle moved. The interface document says that bits 1 to 3 can be combined, but not what becomes of bit 0 or bit 4 written with bit 1.
      - minor
-     - Open. The interface document should state that a write of bit 1 with bit 0 or 4 is accepted and that the solver reset drops the clear and the commit.
+     - The interface document states that a write of bit 1 with bit 0 or 4 is accepted and that the solver reset drops the clear and the commit (section System registers).
      - ``reset_requests`` (solver with commit, solver with clear: status 0, no commit pulse in clk_sol, the trip held)
-     - outcome passing in ``make tb-short``, document open
+     - passing in ``make tb-short``
    * - Z5
      - ``STATUS`` bits 4 to 6 come from the domain resets through two clk_sys flops. For a solver reset decided in cycle 0 bit 4 is set from cycle 4 until two or three cycles after ``rst_sol`` falls, about cycle 24. A read of ``STATUS`` travels in its own request, which the bridge takes after the reply to the write has left, microseconds later, so it finds the bit clear as before and the added cycle cannot be seen from the host. While a domain is held longer, ``STATUS`` shows it: 0x1F with the solver held, 0x2B with capture, 0x3F with both, 0x29 while PLL1 is out of lock, and 0x0B (0x0F with the trip) afterwards.
      - none
@@ -366,9 +366,9 @@ been run, and *passing* names the run that passed.
    * - Z9
      - A capture reset is decided in cycle 0, ``reset_mem`` rises at the edge that starts cycle 2, and PLL0's lock is lost 1 ns later. ``u_rst_sys`` is set at once and ``rst_sys`` clears ``reset_mem`` asynchronously, because PLL0 resets the system registers, so the input of ``u_rst_mem`` (``!pll1_locked || reset_mem``) is high only for the delay through the lock's inverter, the preset of ``u_rst_sys``, the clear of ``reset_mem`` and the OR, a few nanoseconds. A PLL0 lock loss does not reset clk_mem, so nothing else holds the capture domain. A pulse that short can set only some of the three flops or leave one metastable, and the capture domain can then leave reset in part. The former decode was cleared in the same way, so the change neither adds nor removes this. A pulse of any width sets the flops in simulation, so no bench shows it.
      - minor
-     - Open. If the capture request (its hold count, its bit of ``reset_early`` and ``reset_mem``) were cleared only at configuration and not by ``rst_sys``, a capture request would always run its 16 cycles.
-     - reading only
-     - open
+     - Fixed. The capture copy ``reset_mem`` has no reset, so a PLL0 lock loss clears its source but not the copy, which falls at the next clk_sys edge, a period or more after it rose. The request may then be shorter than 16 cycles, which three clk_mem edges of the synchronizer's own release do not need.
+     - reading only, since no simulation shows a pulse width; ``make reset-decode-check`` proves the copy equal to the former decode one cycle later outside the system registers' reset, and ``make reset-check`` holds its cone to the PLL1 lock and the copy
+     - fixed by reading, the two checks passing
    * - Z10
      - Twelve posted writes follow a fence in one request. The acknowledge of the fourth is held at the tile, so writes 0 to 2 have run, write 3 is running and eight wait in the queue when a held solver reset comes. The fence reports index 3, the first write that did not run. In a 40-word bulk write with the reset moved one clk_sys cycle at a time across word 24, the 21 fences gave 22 to 25. Every word below the index had run, a word at or above it that ran had its response taken less than 60 ns before the reset, and the index was the first word that did not run in 8 of the 21 and one below it in the others. The former fence gave index 0 in every case.
      - none

@@ -544,7 +544,10 @@ what each reset does to the others. Bits 1 to 3 assert their resets in the
 second clk_sys cycle after the write and can be combined in one write. A
 ``CONTROL`` write with bit 0 or bit 4 set is refused as a whole while the
 solver domain is in reset, and up to 128 ns after it (section Register bus),
-so none of its bits act. Reads of ``CONTROL`` return 0.
+so none of its bits act. A write of bit 1 together with bit 0 or bit 4 while
+the solver domain runs is accepted, and the solver reset that it starts drops
+the clear and the commit before they reach clk_sol. The reset itself sets
+``FAULT`` bit 8 and the trip. Reads of ``CONTROL`` return 0.
 
 ``TX_PHASE`` places the TXC edges within the 4 ns nibbles of the RGMII
 transmit pins. Its setting counts eighths of the 750 MHz VCO period of PLL0
