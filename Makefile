@@ -71,6 +71,7 @@ unit-tests:
 	$(MAKE) -C tb/sdram_model_test run BUILD=$(UNIT_BUILD)/sdram_model
 	$(MAKE) -C tb/review_grown run planted BUILD=$(UNIT_BUILD)/review_grown
 	$(MAKE) -C tb/timebase run planted BUILD=$(UNIT_BUILD)/timebase
+	$(MAKE) -C tb/tile_regs run planted BUILD=$(UNIT_BUILD)/tile_regs
 
 # The host tool against the testbench, through the host pipe
 host-e2e: tb-top-build
