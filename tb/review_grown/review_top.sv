@@ -107,7 +107,8 @@ module review_top
   assign out_row = {out_row_b, out_row_a};
 
   // probes
-  assign decode_write    = {u_tile1.registers.do_write, u_tile0.registers.do_write};
+  assign decode_write    = {u_tile1.registers.decode && u_tile1.registers.req_write && !u_tile1.registers.access_error,
+                            u_tile0.registers.decode && u_tile0.registers.req_write && !u_tile0.registers.access_error};
   assign result_valid    = {u_tile1.result_valid, u_tile0.result_valid};
   assign result_slot     = {u_tile1.result_slot, u_tile0.result_slot};
   assign result          = {u_tile1.result, u_tile0.result};
