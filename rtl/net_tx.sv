@@ -59,11 +59,12 @@ module net_tx #(
   logic        source_done;
   logic [15:0] identification;
 
-  // frame sizes, set before the body starts
+  // Frame sizes, set before the body starts. Each is kept as the position
+  // before the last byte of its part, and a flag set from it marks the last
+  // byte one cycle ahead, so that no position compare feeds an enable.
   logic [10:0] data_length;
-  logic [10:0] header_last;
-  logic [10:0] payload_last;
-  logic [10:0] body_last;
+  logic [10:0] header_before, payload_before, body_before;
+  logic        header_end, payload_end, body_end;
   logic        has_payload;
   logic [15:0] ip_total;
   logic [15:0] udp_length;
@@ -72,6 +73,9 @@ module net_tx #(
   logic        header_phase;
   logic        payload_phase;
   logic        payload_started;
+
+  // first three body bytes, one-hot
+  logic [2:0]  body_early;
 
   // frame fields
   // The source address is copied from IP_ADDRESS as a frame starts, so the
@@ -110,21 +114,23 @@ module net_tx #(
   logic [16:0] echo_sum;
   logic [15:0] echo_checksum;
 
-  // Header bytes are selected in two registered steps, a byte within each
-  // group of eight positions and then the group, so the lookup runs two
-  // positions ahead of the body.
-  logic [5:0]      lookahead;
-  logic [2:0]      group;
-  logic [5:0][7:0] group_byte;
-  logic [5:0][7:0] group_ahead;
-  logic [7:0]      header_ahead;
-  logic            kind_arp;
+  // Header bytes are selected in three registered steps, the even or odd
+  // byte of each pair of positions, the pair within each group of eight and
+  // then the group, so the lookup runs three positions ahead of the body.
+  logic [5:0]           lookahead;
+  logic [1:0]           pair;
+  logic [2:0]           pair_group, group;
+  logic [3:0][5:0][7:0] pair_byte, pair_ahead;
+  logic [5:0][7:0]      group_ahead;
+  logic [7:0]           header_ahead;
+  logic                 kind_arp;
 
   assign kind_arp = kind == KIND_ARP;
 
-  always_comb begin
+  // bytes at one offset of every group
+  function automatic logic [5:0][7:0] group_byte(input logic [2:0] offset);
     group_byte = '0;
-    unique case (lookahead[2:0])
+    unique case (offset)
       3'd0: begin
         group_byte[0] = destination_mac[47:40];
         group_byte[1] = MAC_ADDRESS[31:24];
@@ -185,7 +191,15 @@ module net_tx #(
       end
       default: ;
     endcase
+  endfunction
+
+  always_comb begin
+    for (int index = 0; index < 4; index++)
+      pair_byte[index] = group_byte({2'(index), lookahead[0]});
   end
+
+  // Constant bytes have no reset, so that synthesis keeps no register for them.
+  always_ff @(posedge clk) pair_ahead <= pair_byte;
 
   // payload source
   assign tx_ready    = kind_udp && payload_started && !source_done;
@@ -210,15 +224,19 @@ module net_tx #(
       position        <= '0;
       preamble_count  <= '0;
       data_length     <= '0;
-      header_last     <= '0;
-      payload_last    <= '0;
-      body_last       <= '0;
       has_payload     <= 1'b0;
       ip_total        <= '0;
       udp_length      <= '0;
       header_phase    <= 1'b0;
       payload_phase   <= 1'b0;
       payload_started <= 1'b0;
+      header_before   <= '0;
+      payload_before  <= '0;
+      body_before     <= '0;
+      header_end      <= 1'b0;
+      payload_end     <= 1'b0;
+      body_end        <= 1'b0;
+      body_early      <= '0;
       fcs_count       <= '0;
       gap_count       <= '0;
       source_done     <= 1'b1;
@@ -239,6 +257,8 @@ module net_tx #(
       body_start      <= 1'b0;
       body_byte       <= '0;
       lookahead       <= '0;
+      pair            <= '0;
+      pair_group      <= '0;
       group           <= '0;
       group_ahead     <= '0;
       header_ahead    <= '0;
@@ -253,13 +273,16 @@ module net_tx #(
       body_start     <= 1'b0;
       fcs_valid      <= 1'b0;
       preamble_valid <= 1'b0;
-      group_ahead  <= group_byte;
-      group        <= lookahead[5:3];
+      pair         <= lookahead[2:1];
+      pair_group   <= lookahead[5:3];
+      group_ahead  <= pair_ahead[pair];
+      group        <= pair_group;
       header_ahead <= group_ahead[group];
-      if (state == T_BODY)                                lookahead <= lookahead + 1'b1;
-      else if (state == T_PREAMBLE && preamble_count == 3'd6) lookahead <= 6'd1;
-      else if (state == T_PREAMBLE && preamble_count == 3'd7) lookahead <= 6'd2;
-      else                                                lookahead <= '0;
+      if (state == T_BODY)                                    lookahead <= lookahead + 1'b1;
+      else if (state == T_PREAMBLE && preamble_count == 3'd5) lookahead <= 6'd1;
+      else if (state == T_PREAMBLE && preamble_count == 3'd6) lookahead <= 6'd2;
+      else if (state == T_PREAMBLE && preamble_count == 3'd7) lookahead <= 6'd3;
+      else                                                    lookahead <= '0;
 
       if (tx_ready && tx_valid && tx_last) source_done <= 1'b1;
 
@@ -275,8 +298,8 @@ module net_tx #(
             destination_ip   <= reply_ip;
             kind         <= reply_arp ? KIND_ARP : KIND_ICMP;
             kind_udp     <= 1'b0;
-            data_length  <= reply_arp ? 11'd0 : reply_length;
-            header_last  <= reply_arp ? 11'd41 : 11'd37;
+            data_length   <= reply_arp ? 11'd0 : reply_length;
+            header_before <= reply_arp ? 11'd40 : 11'd36;
             reply_accept <= 1'b1;
             state        <= T_PREAMBLE;
           end else if (tx_valid) begin
@@ -285,8 +308,8 @@ module net_tx #(
             destination_port <= tx_dst_port;
             kind        <= KIND_UDP;
             kind_udp    <= 1'b1;
-            data_length <= clamped_length;
-            header_last <= 11'd41;
+            data_length   <= clamped_length;
+            header_before <= 11'd40;
             source_done <= 1'b0;
             state       <= T_PREAMBLE;
           end
@@ -302,14 +325,14 @@ module net_tx #(
           // sizes, one step per cycle
           unique case (preamble_count)
             3'd0: begin
-              ip_total     <= 16'(data_length) + (kind_udp ? 16'd28 : 16'd24);
-              udp_length   <= 16'(data_length) + 16'd8;
-              payload_last <= header_last + data_length;
-              has_payload  <= data_length != 0;
-              echo_sum     <= 17'(reply_checksum) + 17'h0800;
+              ip_total       <= 16'(data_length) + (kind_udp ? 16'd28 : 16'd24);
+              udp_length     <= 16'(data_length) + 16'd8;
+              payload_before <= header_before + data_length;
+              has_payload    <= data_length != 0;
+              echo_sum       <= 17'(reply_checksum) + 17'h0800;
             end
             3'd1: begin
-              body_last     <= payload_last < 11'(MIN_BODY - 1) ? 11'(MIN_BODY - 1) : payload_last;
+              body_before   <= payload_before < 11'(MIN_BODY - 2) ? 11'(MIN_BODY - 2) : payload_before;
               echo_checksum <= echo_sum[15:0] + 16'(echo_sum[16]);
             end
             default: ;
@@ -319,34 +342,42 @@ module net_tx #(
             state         <= T_BODY;
             header_phase  <= 1'b1;
             payload_phase <= 1'b0;
+            header_end    <= 1'b0;
+            payload_end   <= 1'b0;
+            body_end      <= 1'b0;
+            body_early    <= 3'b001;
           end
         end
 
         T_BODY: begin
           body_valid <= 1'b1;
-          body_start <= position == 11'd0;
+          body_start <= body_early[0];
           if (header_phase)                          body_byte <= header_ahead;
           else if (!payload_phase)                   body_byte <= 8'h00;
           else if (!kind_udp)                        body_byte <= reply_data;
           else if (source_done || !tx_valid)         body_byte <= 8'h00;
           else                                       body_byte <= tx_data;
-          position <= position + 1'b1;
+          position    <= position + 1'b1;
+          body_early  <= body_early << 1;
+          header_end  <= position == header_before;
+          payload_end <= position == payload_before;
+          body_end    <= position == body_before;
 
           // phases of the next byte
-          if (position == header_last) begin
+          if (header_end) begin
             header_phase    <= 1'b0;
             payload_phase   <= has_payload;
             payload_started <= 1'b1;
-          end else if (position == payload_last) begin
+          end else if (payload_end) begin
             payload_phase <= 1'b0;
           end
 
           // checksum folded before its bytes at positions 24 and 25
-          if (position == 11'd0) checksum_sum  <= checksum_sum + 19'(checksum_term);
-          if (position == 11'd1) checksum_fold <= 17'(checksum_sum[15:0]) + 17'(checksum_sum[18:16]);
-          if (position == 11'd2) ip_checksum   <= ~(checksum_fold[15:0] + 16'(checksum_fold[16]));
+          if (body_early[0]) checksum_sum  <= checksum_sum + 19'(checksum_term);
+          if (body_early[1]) checksum_fold <= 17'(checksum_sum[15:0]) + 17'(checksum_sum[18:16]);
+          if (body_early[2]) ip_checksum   <= ~(checksum_fold[15:0] + 16'(checksum_fold[16]));
 
-          if (position == body_last) begin
+          if (body_end) begin
             state         <= T_FCS;
             fcs_count     <= '0;
             payload_phase <= 1'b0;
