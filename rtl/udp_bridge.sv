@@ -333,8 +333,8 @@ module udp_bridge (
   // combined in the class decision itself.
   logic [3:0] nonce_slices, epoch_slices, expected_slices, cached_slices;
 
-  always_ff @(posedge clk) begin
-    for (int slice = 0; slice < 4; slice++) begin
+  for (genvar slice = 0; slice < 4; slice++) begin : compare
+    always_ff @(posedge clk) begin
       nonce_slices[slice]    <= view_held.nonce[16 * slice +: 16] == fields[16 * slice +: 16];
       epoch_slices[slice]    <= view_held.epoch[8 * slice +: 8] == header_epoch[8 * slice +: 8];
       expected_slices[slice] <= view_held.expected[8 * slice +: 8] == header_number[8 * slice +: 8];

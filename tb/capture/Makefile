@@ -2,7 +2,9 @@
 
 BUILD ?= ../../build/tb_capture
 REFRESH_INTERVAL ?= 750
-JOBS ?= 2
+# One compile job inside each Verilator build: with two, the precompiled header
+# raced the first object once while other builds shared the jobserver.
+JOBS ?= 1
 
 RTL := ../../rtl
 SOURCES := $(RTL)/lunette_pkg.sv $(RTL)/reset_sync.sv \
