@@ -219,7 +219,7 @@ module udp_bridge (
 
   typedef enum logic [3:0] {
     P_IDLE, P_HEADER, P_SHAPE, P_KIND, P_ROUTE, P_FIELDS, P_PAIRS, P_CHECK, P_COMPARE, P_CLASS,
-    P_BUILD, P_DECIDE, P_DROP
+    P_BUILD, P_DROP
   } parse_t;
   parse_t parse_state;
 
@@ -545,11 +545,7 @@ module udp_bridge (
 
         P_CLASS: parse_state <= P_BUILD;
 
-        P_BUILD: parse_state <= parse_t'(!execute_valid || execute_leaves ? P_IDLE : P_DECIDE);
-
-        P_DECIDE: if (!execute_valid || execute_leaves) begin
-          parse_state <= P_IDLE;
-        end
+        P_BUILD: parse_state <= P_IDLE;
 
         P_DROP: if (rx_valid && rx_last) begin
           parse_state    <= P_IDLE;
@@ -579,14 +575,14 @@ module udp_bridge (
 
   assign rx_ready = parse_ready || execute_takes;
 
-  // The hand-over is decided as the job is built (or in P_DECIDE, if execute
-  // is still busy) and made from a register in the next cycle, when execute
-  // is empty, because every execute register is loaded by it. Parse waits
-  // for it in P_IDLE.
+  // The hand-over is made from a register in the cycle after the job is
+  // built, because every execute register is loaded by it. Execute is still
+  // empty then, since it was empty when parse took the first byte and only
+  // parse fills it, so parse needs no look at execute. Parse waits for the
+  // hand-over in P_IDLE.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) parse_hands_over <= 1'b0;
-    else     parse_hands_over <= (parse_state == P_BUILD || parse_state == P_DECIDE)
-                                 && (!execute_valid || execute_leaves);
+    else     parse_hands_over <= parse_state == P_BUILD;
   end
 
   // ------------------------------------------------------------------
@@ -723,6 +719,22 @@ module udp_bridge (
         execute_done  <= 1'b0;
       end
 
+      // Operands of writes. A taken bulk byte, a pair read and a pair word
+      // due already imply a job of that kind in execute, so their enables
+      // need nothing else, and the state machine below overrides them.
+      if (bulk_take) begin
+        byte_count <= byte_count + 2'd1;
+        if (byte_count == 2'd3) begin
+          operand_ready <= 1'b1;
+          words_taken   <= words_taken + 9'd1;
+          bulk_address  <= bulk_address + 32'd4;
+          words_end     <= words_last;
+          if (words_last) bulk_open <= 1'b0;
+        end
+      end
+      if (pair_read) pair_fetch <= pair_fetch + 2'd1;
+      if (pair_data_due && operand_phase) operand_ready <= 1'b1;
+
       // Results. A job in execute is the only one to hold these states, so
       // their enables need nothing else, and a hand-over overrides them.
       if (execute_state == X_BEGIN && job_executed && job_readout) begin
@@ -797,26 +809,8 @@ module udp_bridge (
         pair_next       <= '0;
         pairs_end       <= parsed_job.count[8:0] == 0;
       end else if (execute_valid && !execute_done) begin
-        // operands
-        if (operand_phase) begin
-          unique case (1'b1)
-            job_bulk: if (bulk_take) begin
-              byte_count <= byte_count + 2'd1;
-              if (byte_count == 2'd3) begin
-                operand_ready <= 1'b1;
-                words_taken   <= words_taken + 9'd1;
-                bulk_address  <= bulk_address + 32'd4;
-                words_end     <= words_last;
-                if (words_last) bulk_open <= 1'b0;
-              end
-            end
-            job_write: begin
-              if (pair_read) pair_fetch <= pair_fetch + 2'd1;
-              if (pair_data_due) operand_ready <= 1'b1;
-            end
-            default: operand_ready <= !bus_req.valid && !index_end;
-          endcase
-        end
+        // operand readiness of a read
+        if (operand_phase && !job_bulk && !job_write) operand_ready <= !bus_req.valid && !index_end;
 
         unique case (execute_state)
           // jobs without a bus access: readout, open and the unexecuted
