@@ -2197,10 +2197,15 @@ synchronizer are left out of the link reset for this. The reset of the
 clk_sol side can tear the count in the synchronizer, but the torn value
 reaches the copy only after its enable has fallen.
 
-With the link down, a fence waits until the record has settled, which is
-at most four clk_sys cycles after the clk_sys side sees the reset, and then
-answers from a fence word loaded a cycle earlier. The copied count lags a
-completion by at most 53.3 ns. The executor takes
+The distance from the run's last post to the copied count and the run's
+length are registered before the record takes them, to keep the subtracters
+and the compare in separate cycles. Until the record has settled, every
+pending write counts as lost, so no access outside the queue goes on while
+the record still lags. With the link down, a fence waits until the record has
+settled, which is at most four clk_sys cycles after the clk_sys side sees the
+reset, and then answers from a fence word loaded a cycle earlier.
+
+The copied count lags a completion by at most 53.3 ns. The executor takes
 the response at a clk_sol edge, and the Gray count changes one clk_sol cycle
 later (13.3 ns). It reaches the first synchronizer flop within its 8 ns
 bound, waits up to one clk_sys cycle for the next edge, and one more if that
@@ -2404,9 +2409,81 @@ worst paths started at the transmitter's grant or the execute state, with
 about 5 ns of routing each, because the unit's logic was spread over about 40
 columns. In the release run's stage (``runs/ooc_units``, seed 1) it reached
 173.25 MHz with 2,968 LUT4 and 3,778 flip-flops, and the system registers
-reached 236.85 MHz. The posted crossing, which is unchanged, reached
-180.5 MHz on its clk_sys side and 202.4 MHz on its clk_sol side (targets 167
-and 100 MHz) in an earlier run of the same kind.
+reached 236.85 MHz.
+
+After the release run, the two short clk_sol seeds (r313 at 13.16 ns, r314
+at 12.45 ns) ran inside tile 0 from the request's address through the tile
+registers' decode and error check into the write enable of the column
+table, and the worst clk_sys path of every seed (7.16 to 7.81 ns) ran from
+the posted queue's pointers through its full compare into the crossing's
+response register (``runs/pnr``). We now register one write strobe per table
+with the request, each with its own table's data check, so every write
+enable comes from a flip-flop, and the words that a host read returns are
+looked up in the same cycle. A coefficient read takes the lane's word into a
+register before the response, at the cost of one clk_sol cycle. The posted
+crossing registers its queue's ready flag and the word that a fence returns,
+so its response register is fed by flip-flops and the request alone. The
+LUT levels below are counted in the synthesized netlist of the whole image
+(``make synth``). The change has not been placed and routed with the whole
+design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - LUT levels, release RTL
+     - LUT levels now
+   * - tile 0 request address into the column table's write enable
+     - 8
+     - 1
+   * - into the tile registers' read data
+     - 8
+     - 7
+   * - into the tile registers' response (lane select before)
+     - 9
+     - 4
+   * - into the posted crossing's response register
+     - 8
+     - 5
+
+Out of context (``flow/ooc.sh`` on seed 1 with the default placer, as
+``flow/ooc_units.mk`` runs it, and the tile registers and the posted crossing
+run alone in the same way) the figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock, target
+     - Release RTL (MHz)
+     - Now (MHz)
+   * - tile, stand-in lanes
+     - clk_sol, 100 MHz
+     - 106.12
+     - 110.34
+   * - tile registers alone
+     - clk_sol, 100 MHz
+     - 108.20
+     - 120.42
+   * - posted crossing
+     - clk_sys, 167 MHz
+     - 188.25
+     - 200.68
+   * - posted crossing
+     - clk_sol, 100 MHz
+     - 193.91
+     - 171.61
+   * - system registers
+     - clk_sys, 167 MHz
+     - 242.42
+     - 242.42
+
+The worst path of the tile alone lies in the switch groups, and that of the
+tile registers alone runs from the host copy of the live values, a block RAM
+read without its output register, into the read data (8.30 ns). The posted
+crossing's loss record (section Posted writes) first put two subtracters and
+a compare into one clk_sys cycle, which reached only 164.55 MHz alone, so its
+inputs are now registered.
 
 Gate-to-frame latency
 ---------------------

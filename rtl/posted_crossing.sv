@@ -98,7 +98,8 @@ module posted_crossing #(
   logic                       answer_read, answer_fence, refuse, post;
 
   // loss record and fence word, below
-  logic                       outstanding, pending, link_seen, down_settled;
+  logic                       outstanding, pending, link_seen;
+  logic [1:0]                 down_age;
   logic                       lost, lost_open, lost_missing, loss, fence_down;
   logic [8:0]                 lost_index;
   logic                       fence_failed;
@@ -200,26 +201,27 @@ module posted_crossing #(
   // is reported instead, because every entry after it was dropped.
   logic                  failed_before, failure_seen, missing;
   logic [COUNT_BITS-1:0] seen_done, last_number, behind;
-  logic [8:0]            first_index, last_index, failed_copy;
+  logic [8:0]            first_index, last_index, failed_copy, run_span;
   logic [8:0]            behind_index, missing_index;
 
   assign pending       = outstanding || failure_seen;
-  assign behind        = last_number - seen_done;
-  assign behind_index  = 9'(behind) > last_index - first_index ? first_index : last_index - 9'(behind);
+  assign behind_index  = 9'(behind) > run_span ? first_index : last_index - 9'(behind);
   assign missing       = failure_seen || (outstanding && !behind[COUNT_BITS-1]);
   assign missing_index = failure_seen ? failed_copy : behind_index;
 
-  // A loss is taken from the cycle the link is seen down, at first for every
-  // pending write, and from the next cycle on as the record finds it. Only
-  // flip-flops feed the response this way.
-  assign loss = lost ? lost_missing : !dst_up_sync[1] && pending;
+  // A loss is taken for every pending write from the cycle the link is seen
+  // down until the record has settled, because the record's inputs pass
+  // through a register of their own. Only flip-flops feed the response.
+  assign loss = lost ? lost_missing || (lost_open && !down_age[1]) : !dst_up_sync[1] && pending;
 
   always_ff @(posedge clk_src or posedge rst_src) begin
     if (rst_src) begin
       outstanding   <= 1'b0;
       link_seen     <= 1'b0;
-      down_settled  <= 1'b0;
+      down_age      <= '0;
       seen_done     <= '0;
+      behind        <= '0;
+      run_span      <= '0;
       failed_before <= 1'b0;
       failure_seen  <= 1'b0;
       failed_copy   <= '0;
@@ -233,9 +235,13 @@ module posted_crossing #(
     end else begin
       // link_seen falls a cycle after the link reset, before the torn count
       // reaches done_count_src
-      link_seen    <= dst_up_sync[1];
-      down_settled <= !link_seen && !dst_up_sync[1];
+      link_seen <= dst_up_sync[1];
+      down_age  <= {down_age[0], !link_seen && !dst_up_sync[1]};
       if (link_seen) seen_done <= done_count_src;
+
+      // distance from the run's last post, and the run's length
+      behind   <= last_number - seen_done;
+      run_span <= last_index - first_index;
 
       failed_before <= failed_sync[1];
       if (failed_sync[1] && !failed_before) begin
@@ -285,7 +291,7 @@ module posted_crossing #(
       fence_failed <= 1'b0;
       fence_index  <= '0;
     end else begin
-      fence_down   <= down_settled && (!pending || lost);
+      fence_down   <= down_age[1] && (!pending || lost);
       fence_failed <= loss || failed_sync[1];
       fence_index  <= loss ? lost_index : failed_sync[1] ? failed_index : '0;
     end
