@@ -2162,7 +2162,9 @@ entry in the cycle the current one is answered, so a tile sees back-to-back
 accesses and takes four clk_sol cycles per access.
 
 A write is acknowledged in the cycle after valid, as soon as it is queued,
-and waits only when the queue is full. A read is queued like a write and
+and waits only when the queue is full. The queue's ready flag is registered,
+so a write that found the queue full goes in one cycle after the queue has
+room again. A read is queued like a write and
 answered once the executor has run it, so it sees every write queued before
 it. Every other access, to region 0, to region 4 or unmapped, waits until
 the queue is empty. A read of ``POSTED_STATUS`` waits until the queue is
