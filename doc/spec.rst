@@ -198,8 +198,8 @@ of a tile reads the same column in the same cycle.
      - edge that ends 48
      - edge that ends 50
    * - sense rows read, comparison bits ready
-     - 49 to 60, edge that ends 62
-     - 51 to 62, edge that ends 64
+     - 49 to 60, edge that ends 63
+     - 51 to 62, edge that ends 65
    * - phase accumulator advanced
      - edge that ends 74
      - same
@@ -378,10 +378,10 @@ first edge that samples it. One is the least that works.
      - 3
      - 1
    * - sense comparison bits against the group update
-     - edge that ends 62 (64)
+     - edge that ends 63 (65)
      - edge that ends 4 of the next step
-     - 17
-     - 15
+     - 16
+     - 14
    * - last result against the end of the step
      - solve cycle ``2C - 1 + Lp``
      - solve cycle 74

@@ -2,7 +2,7 @@
 //
 // Once the slot 1 results of a solve are written, we read the twelve sense
 // rows of the four groups, one per cycle, and keep five comparison bits per
-// group. At COUNT_VALID of the next step every group takes its new state from
+// group, decided in two register steps. At COUNT_VALID of the next step every group takes its new state from
 // these bits, the gate states and counts of its leg and its previous state,
 // and the states form the key that is looked up in the following cycle. Sense
 // rows must be slot 1 rows (slot 2 ends too late for the key), and the
@@ -106,22 +106,40 @@ module switch_groups
     compare_threshold <= threshold;
   end
 
-  // exact binary32 comparisons, where NaN compares false and the two zeros are equal
-  wire value_sign      = compare_value[31];
-  wire threshold_sign  = compare_threshold[31];
+  // exact binary32 comparisons, where NaN compares false and the two zeros
+  // are equal. The magnitude compare and the NaN and zero tests are
+  // registered before the signs pick the result, because the whole compare in
+  // one cycle was a 12.8 ns clk_sol path. The bits are used only at
+  // COUNT_VALID of the next step, well after the last sense row, so the
+  // extra cycle costs nothing.
   wire value_zero      = compare_value[30:0] == '0;
   wire value_nan       = compare_value[30:23] == 8'hFF && compare_value[22:0] != '0;
   wire threshold_nan   = compare_threshold[30:23] == 8'hFF && compare_threshold[22:0] != '0;
-  wire ordered         = !value_nan && !threshold_nan && !(value_zero && compare_threshold[30:0] == '0);
-  wire magnitude_above = compare_value[30:0] > compare_threshold[30:0];
-  wire magnitude_below = !magnitude_above && compare_value[30:0] != compare_threshold[30:0];
+
+  logic       decide_valid;
+  logic [1:0] decide_group, decide_sense;
+  logic       ordered, value_sign, threshold_sign, magnitude_above, magnitude_equal, below_zero;
+
+  always_ff @(posedge clk) begin
+    if (rst) decide_valid <= 1'b0;
+    else     decide_valid <= compare_valid;
+    decide_group    <= compare_group;
+    decide_sense    <= compare_sense;
+    ordered         <= !value_nan && !threshold_nan && !(value_zero && compare_threshold[30:0] == '0);
+    value_sign      <= compare_value[31];
+    threshold_sign  <= compare_threshold[31];
+    magnitude_above <= compare_value[30:0] > compare_threshold[30:0];
+    magnitude_equal <= compare_value[30:0] == compare_threshold[30:0];
+    below_zero      <= compare_value[31] && !value_zero && !value_nan;
+  end
+
+  wire magnitude_below = !magnitude_above && !magnitude_equal;
 
   // value > threshold, value < -threshold, value < 0
   wire above = ordered && (value_sign != threshold_sign ? threshold_sign
                          : value_sign ? magnitude_below : magnitude_above);
   wire below = ordered && (value_sign == threshold_sign ? value_sign
                          : value_sign ? magnitude_above : magnitude_below);
-  wire below_zero = value_sign && !value_zero && !value_nan;
 
   logic [GROUPS-1:0] current_above, current_below, current_negative, low_below, high_above;
 
@@ -132,15 +150,15 @@ module switch_groups
       current_negative <= '0;
       low_below        <= '0;
       high_above       <= '0;
-    end else if (compare_valid) begin
-      unique case (compare_sense)
+    end else if (decide_valid) begin
+      unique case (decide_sense)
         2'd0: begin
-          current_above[compare_group]    <= above;
-          current_below[compare_group]    <= below;
-          current_negative[compare_group] <= below_zero;
+          current_above[decide_group]    <= above;
+          current_below[decide_group]    <= below;
+          current_negative[decide_group] <= below_zero;
         end
-        2'd1:    low_below[compare_group]  <= below;
-        default: high_above[compare_group] <= above;
+        2'd1:    low_below[decide_group]  <= below;
+        default: high_above[decide_group] <= above;
       endcase
     end
   end
