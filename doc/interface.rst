@@ -610,7 +610,7 @@ at zero after configuration.
      - ``COLUMN[c]``
      - RW
      - 0
-     - source of column ``c``: [4:0] row, or with bit 5 set, input ``[2:0]``. A row of 26 or more reads as +0.0
+     - source of column ``c``: [4:0] row, or with bit 5 set, input ``[2:0]``. Bits 5 to 0 are kept and read back as written, bits 4 and 3 too when bit 5 is set. A row of 26 or more reads as +0.0
    * - ``0x0200 + 4r`` (r = 0 to 25)
      - ``ROW_MODE[r]``
      - RW

@@ -11,10 +11,16 @@ over up to 30 columns (22 states and 8 inputs) in an accumulator that rounds
 once per row. The RTL matches the C++ model bit for bit. The host end of the
 protocol is `tools/lunette_host.py`.
 
-This is release 2.0, in which each tile grew from 12 lanes and 20 states to
-13 lanes and 22 states at the same step, on the pins of release 1.0. The
-12-lane image of release 1.0 is not a build option any more; it rebuilds
-from commit 77f600d, whose record is `runs/release` (section Release 1.0).
+This is release 2.1. It keeps the grown image of release 2.0, 13 lanes and
+22 states a tile on the pins of release 1.0, and removes weaknesses that a
+board fielded for a long time should not carry: every domain reset now leaves
+the system registers from a flip-flop, the capture readout's abort passes
+transport registers, the fence reports the first posted write that a solver
+reset lost, the model compiler keeps the row sums of the coefficients by
+default, and the slowest paths of every clock were shortened so that every
+seed closes with margin. The 12-lane image of release 1.0 rebuilds from
+commit 77f600d and the grown image of release 2.0 from e889c86, whose
+records are in `runs/release`.
 
 ## Test command
 
@@ -26,18 +32,23 @@ CI runs `.ci/run`, which installs the Debian and Python packages the tests use
 and then calls that command. It lints the RTL and the Python tools and checks
 the interface document's register tables against the RTL decode, builds and
 runs the model's unit tests, the lane cross-check, the compiler, host tool,
-coverage report, crossing, timing report and Python lane reference tests, a
-short accuracy run, the unit testbenches of the network stack, PHY manager,
-bridge, posted crossing, capture, encoder, output unit, SDRAM model, timebase
-and the grown schedule, the short top-level testbench, the
-host tool end to end through the testbench and the four-state run in Icarus.
-It then synthesizes the whole design with `synth_ecp5`, checks that every lane
-keeps its own column control, checks every clock-domain crossing of the
-netlist against `flow/crossings.toml`, checks every top-level port's pin and
-I/O standard, compares the pin assignments with the frozen pinout of release
-1.0 (`constraints/release_1_0_pins.txt`), packs the design with nextpnr for the LFE5U-85F, places and
-routes the RGMII receive probe for its budget, and runs the planted faults of
-`tests/cases/mutants.json`.
+coverage report, crossing, reset check, timing report and Python lane
+reference tests, a short accuracy run, the unit testbenches of the network
+stack, PHY manager, bridge, posted crossing, capture (with the readout abort
+and room benches), encoder, output unit, SDRAM model, timebase, tile
+registers and the grown schedule, the proof that the registered domain
+resets follow the former decode, the short top-level testbench, the planted
+early slot-2 read that `slot2_margin` must catch, the host tool end to end
+through the testbench and the four-state run in Icarus. It then synthesizes
+the whole design with `synth_ecp5`, checks that every lane keeps its own
+column control, checks every clock-domain crossing of the netlist against
+`flow/crossings.toml`, checks that every asynchronous set or reset input is
+driven by a flip-flop or by a cone that `flow/async_resets.toml` argues,
+checks every top-level port's pin and I/O standard, compares the pin
+assignments with the frozen pinout of release 1.0
+(`constraints/release_1_0_pins.txt`), packs the design with nextpnr for the
+LFE5U-85F, places and routes the RGMII receive probe for its budget, and runs
+the planted faults of `tests/cases/mutants.json`.
 
 Full-size runs are one target, outside CI, and rebuild every result from the
 committed files. Run it with `-k`, so that a failing stage leaves the others

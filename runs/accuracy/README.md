@@ -4,6 +4,16 @@ Each case in `tests/cases` is run for 100,000 steps on the bit-exact C++ model a
 
 At the release we also ran every case on the Python pair (`tools/lunette/bitexact.py` built on `tools/lane_ref.py`, and `tools/lunette/simulate.py`). The Python model agreed with the C++ model in every bit of every compared row and step (7,800,000 row results over the 14 cases), the models and both references selected the same topology in every step, and their worst errors agree to four digits, so only one figure is given.
 
+## Release 2.1 run, commit 0e76268
+
+The `accuracy` stage of the release 2.1 run at 0e76268 (`runs/release`) ran
+the 21 cases in 127 s with exit 0. Every figure equals that of 35e4bbf
+below, state for state: every case passes but the three listed misses
+(`ladder_nearest` 7.00e-4, `link_bled_no_feedback` 1.84e-3,
+`link_charging_no_feedback` 9.84e-4), `lcl_drive` gives 6.17e-5 and
+`full_tile` 2.58e-6. The compiler and the images have not changed since
+35e4bbf. The Python pair was not run on the new images.
+
 ## Row sums kept by default, commit 35e4bbf
 
 Since commit 35e4bbf the model compiler rounds the state part of every row so

@@ -19,6 +19,38 @@ the line. The report fails below 90 % of the counted lines, when a run's
 exit status is not 0, and when its input is missing, unparsed or stale (a
 point past the end of its file, or a waiver that matches nothing).
 
+## Release 2.1 run, commit 0e76268
+
+The `coverage` stage of the release 2.1 run at 0e76268 (`runs/release`)
+built the coverage binary, ran the short scenarios (1,329 passed, 0 failed)
+and the long ones (`--scale 10`, 1,423 passed, 0 failed), and its report
+passed in 728 s: 3,788 of 3,844 counted lines, 98.5 %, with 21 uncovered
+blocks and 14 waived lines. The files that count differently from e889c86
+are these:
+
+| File | Lines at e889c86 | Covered | Lines at 0e76268 | Covered |
+|---|---|---|---|---|
+| switch_groups.sv | 98 | 97 | 109 | 108 |
+| tile_regs.sv | 176 | 176 | 207 | 207 |
+| system_regs.sv | 147 | 146 | 159 | 159 |
+| posted_crossing.sv | 150 | 143 | 183 | 179 |
+| net_rx.sv | 295 | 286 | 295 | 294 |
+| net_tx.sv | 224 | 223 | 245 | 244 |
+| udp_bridge.sv | 654 | 635 | 688 | 676 |
+| capture_core.sv | 10 | 10 | 15 | 15 |
+| total | 3,697 | 3,622 | 3,844 | 3,788 |
+
+The unreachable default line of the `TX_PHASE` stepper is gone from
+`system_regs.sv`. The new reset scenarios reach the posted crossing's loss
+record (`reset_fence`), and the new late-solve, reset and column table
+scenarios reach the receive parser's preamble error and skip state, which no
+scenario of e889c86 reached. The bridge's former `P_DECIDE` state is gone,
+and of its blocks that no scenario reaches, only the outside-the-region
+operand check (lines 868-870, formerly 799-801) and the four parse blocks
+remain. The uncovered blocks below are those of this run. The waiver
+reasons were read against the RTL after the run, and the parse state's now
+reads 4 spare encodings instead of 3, since `P_DECIDE` left its enum.
+
 ## Release 2.0 run, commit e889c86
 
 The `coverage` stage of the release 2.0 run at e889c86 (`runs/release`)
@@ -302,36 +334,28 @@ The cause was not looked into. The check is not in
 ## Uncovered blocks
 
 Every block below is real behaviour that no scenario drives, except the ring
-wrap, which only `capture_wrap` drives, the functions of the PHY manager,
-which are a limit of the measurement, and the spare state of the `TX_PHASE`
-stepper. None of them is waived. New scenarios for them have not been
-written. The list is that of the release 2.0 run at e889c86.
+wrap, which only `capture_wrap` drives, and the functions of the PHY
+manager, which are a limit of the measurement. None of them is waived. New
+scenarios for them have not been written. The list is that of the release
+2.1 run at 0e76268.
 
 | File | Lines | Code | What would drive it |
 |---|---|---|---|
-| switch_groups.sv | 164 | `return BLOCKED;` | a leg with both switches off, no current, no voltage across it and no pulse |
+| switch_groups.sv | 182 | `return BLOCKED;` | a leg with both switches off, no current, no voltage across it and no pulse |
 | pulse_crossing.sv | 47 | `pending <= 1'b1;` | a second pulse while the crossing is still busy with the first |
-| system_regs.sv | 403 | `default: phase_state <= PHASE_IDLE;` | nothing, because the four states of the `TX_PHASE` stepper fill its two bits; not yet waived |
-| posted_crossing.sv | 197-198 | `lost <= 1'b1;` | a posted write still outstanding when the solver domain enters reset |
-| posted_crossing.sv | 227 | `if (loss) src_rsp.rdata <= {1'b1, 22'd0, loss_index};` | the fence after such a loss |
-| posted_crossing.sv | 311-314 | `end else if (drop_now) begin` | a read queued behind a failed posted write |
+| posted_crossing.sv | 393-396 | `end else if (drop_now) begin` | a read queued behind a failed posted write |
 | encoder.sv | 134-136 | `end else if (delta < -20'(BACKLOG_LIMIT)) begin` | a backward jump larger than the backlog limit |
 | phy_manager.sv | 43-45, 51-54, 61-65 | `2'd0: return 5'd9;` and the other register tables | measurement limit, see below |
 | phy_manager.sv | 122-123 | `else if (\|common[4:2]) resolved = 2'd1;` | a link resolved below 1000 Mb/s by the status poll, which the top-level PHY model at 100 Mb/s does not reach; the cause was not traced |
 | phy_manager.sv | 167-170, 220-225, 229 | `if (power_down_due) begin` | the power-down and hold-off after a link below 1000 Mb/s, and the hold-off after writes that did not take |
 | phy_manager.sv | 233-235 | `end else begin` | a status poll in which a read gets no answer |
-| net_rx.sv | 438-439 | `end else if (word_error \|\| !is_preamble \|\| preamble_count == 3'd7) begin` | a broken or over-long preamble |
 | net_rx.sv | 523 | `if (!room) overflow <= 1'b1;` | a payload that overflows the receive buffer |
-| net_rx.sv | 529-534 | `S_SKIP: begin` | the rest of a frame skipped after a bad preamble |
-| net_tx.sv | 331 | `else if (source_done \|\| !tx_valid) body_byte <= 8'h00;` | a UDP source that ends before the length it announced |
-| udp_bridge.sv | 441-443 | `if (rx_last) begin` | a one-byte datagram |
-| udp_bridge.sv | 458-459 | `parse_state <= P_IDLE;` | a datagram shorter than the 16-byte header |
-| udp_bridge.sv | 497-498 | `parse_malformed <= 1'b1;` | a datagram that ends inside its fields |
-| udp_bridge.sv | 517-518 | `parse_malformed <= 1'b1;` | a datagram that ends inside its pairs |
-| udp_bridge.sv | 538-539 | `P_DECIDE: if (!execute_valid \|\| execute_leaves) begin` | a job built while the executor is still busy with the one before |
-| udp_bridge.sv | 788-789 | `if (job_bulk && !words_end) begin` | a bulk write that fails before its last word |
-| udp_bridge.sv | 799-801 | `if (operand_address[31:24] != 0) begin` | a pair whose address has a nonzero top byte |
-| udp_bridge.sv | 835-837 | `X_DRAIN_END: begin` | the closing fence after a drained job that executed writes |
+| net_tx.sv | 358 | `else if (source_done \|\| !tx_valid) body_byte <= 8'h00;` | a UDP source that ends before the length it announced |
+| udp_bridge.sv | 454-456 | `if (rx_last) begin` | a one-byte datagram |
+| udp_bridge.sv | 471-472 | `parse_state <= P_IDLE;` | a datagram shorter than the 16-byte header |
+| udp_bridge.sv | 510-511 | `parse_malformed <= 1'b1;` | a datagram that ends inside its fields |
+| udp_bridge.sv | 530-531 | `parse_malformed <= 1'b1;` | a datagram that ends inside its pairs |
+| udp_bridge.sv | 868-870 | `if (operand_outside) begin` | a pair whose address has a nonzero top byte |
 | capture_ring.sv | 317-319 | `if (position == 20'(RING_STEPS - 1)) begin` | the ring wrap, driven by `capture_wrap` only |
 | capture_ring.sv | 330-331 | `armed <= 1'b0;` | a trigger with POST_TRIGGER at 0 |
 

@@ -9,6 +9,16 @@ TOP=lane flow/lane_ooc.sh
 
 The script fails when a seed gives no routed Fmax, misses the target or runs past 20 minutes.
 
+## Release 2.1 run, commit 0e76268
+
+The `ooc-lane` stage of the release 2.1 run at 0e76268 (`runs/release`) ran `flow/lane_ooc.sh` with its defaults in 53 s, and every seed meets 100 MHz with the figures of release 2.0. The lane files have not changed since e4e23bd.
+
+```
+seed 1: 119.27 MHz
+seed 2: 114.25 MHz
+seed 3: 119.22 MHz
+```
+
 ## Release 2.0 run, commit e889c86
 
 The `ooc-lane` stage of the release 2.0 run at e889c86 (`runs/release`) ran `flow/lane_ooc.sh` with its defaults, the lane pair on seeds 1 to 3 at 100 MHz, in 48 s, and every seed meets 100 MHz. The lane files have not changed since e4e23bd, and the figures equal those of the grown tile below and of the release 2.0 run at 7671459.

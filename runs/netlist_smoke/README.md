@@ -8,6 +8,27 @@ it with the ECP5 cell models and a second testbench shell. The bench then
 loads the buck image over UDP, reads ID and VERSION, and runs 300 live steps
 with every DAC frame compared with the bit-exact model.
 
+## Release 2.1 run, commit 0e76268
+
+In the release 2.1 run at 0e76268 (`runs/release`) `make netlist-smoke`
+passed in 1,605 s with `15 passed, 0 failed` on the netlist of the release
+commit: the buck image loaded over UDP in 343.6 µs (180 ns a word), ID and
+VERSION (now 0x00020001) read back, all 28,625 frames of 1.79 ms matched the
+model (4,816 with live codes), the frame end came 2,916 ns after the
+window's first sample, and the SDRAM model saw 221 commands with no
+violation, as at e889c86. The `registers` check saw no access on the posted
+crossing's drained flag, because the flattened netlist has no names for it
+(README, known issues).
+
+| Cell | `make synth` | smoke netlist |
+|---|---|---|
+| LUT4 | 49,237 | 49,147 |
+| TRELLIS_FF | 51,749 | 51,747 |
+| CCU2C | 4,882 | 4,880 |
+| DP16KD, PDPW16KD | 118, 6 | 118, 6 |
+| MULT18X18D | 114 | 114 |
+| TRELLIS_DPR16X4 | 222 | 222 |
+
 ## Release 2.0 run, commit e889c86
 
 In the release 2.0 run at e889c86 (`runs/release`) `make netlist-smoke`

@@ -11,6 +11,63 @@ results, and the lane pair has its own row. The network stack runs with our
 simulation models of the DDR cells, because out of context a DDR output cell
 has no pad to drive.
 
+## Release 2.1 run, commit 0e76268
+
+The `ooc-units` stage of the release 2.1 run at 0e76268 (`runs/release`)
+took 253 s, and every unit passes a third above its clock. The units that
+changed since e889c86 are these:
+
+| Unit | Clock, target MHz | e889c86 | 0e76268 | Change |
+|---|---|---|---|---|
+| tile | clk_sol, 100 | 106.12 | 110.96 | register write strobes from flip-flops, table words of a host read looked up with the request, coefficient read word registered, switch group compare in two steps |
+| switch_groups | clk_sol, 100 | 158.68 | 180.70 | compare in two register steps |
+| system_regs | clk_sys, 167 | 242.42 | 237.42 | domain resets from a decode flop and four copies |
+| net_stack | clk_sys, 167 | 182.45 | 173.94 | transmitter header lookup in three register steps, body positions from flags |
+| udp_bridge | clk_sys, 167 | 169.18 | 174.95 | operand enables, response RAM address, grants and response header from flip-flops |
+| capture_core | clk_mem, 133 | 150.08 | 162.18 | readout abort behind two transport registers, room threshold a parameter |
+| capture_core | clk_sys, 167 | 230.36 | 212.68 | as above |
+
+The UDP bridge still has the least room, 4.8 % above its 167 MHz. Its
+figure moves with small changes of the RTL: a reordering of two statements
+alone gave 181.5 or 166.7 MHz on seed 1 in a trial outside this run, so a
+single seed says little about it. The network stack lost 8.5 MHz, although
+its worst paths now lie in the receive parser and the delivery queue, which
+did not change. The posted crossing and the tile registers have no row of
+their own here; alone with `flow/ooc.sh` the posted crossing reached
+200.68 MHz on clk_sys and the tile registers 120.42 MHz on clk_sol, a run
+outside this release run.
+
+| Unit | Clock | Target MHz | Achieved MHz | Result | LUT4 (CCU2C as two) | FF | EBR | MULT18 |
+|---|---|---|---|---|---|---|---|---|
+| lane_pair | clk | 100 | 121.34 | PASS | 2,853 | 2,331 | 8 | 8 |
+| tile | clk | 100 | 110.96 | PASS | 5,839 | 5,560 | 7 | 4 |
+| input_former | clk | 100 | 116.35 | PASS | 876 | 620 | 2 | 4 |
+| switch_groups | clk | 100 | 180.70 | PASS | 656 | 130 | 0 | 0 |
+| output_unit | clk_sol | 100 | 134.14 | PASS | 2,443 | 2,870 | 0 | 2 |
+|  | clk_dac | 67 | 136.78 | PASS | | | | |
+| encoder | clk | 100 | 138.52 | PASS | 834 | 281 | 0 | 0 |
+| dac_link | clk | 67 | 165.67 | PASS | 194 | 146 | 0 | 0 |
+| step_counter | clk | 100 | 268.74 | PASS | 31 | 15 | 0 | 0 |
+| step_follower | clk | 167 | 234.80 | PASS | 32 | 15 | 0 | 0 |
+| gate_sampler | clk | 167 | 231.64 | PASS | 577 | 601 | 0 | 0 |
+| safety | clk_sol | 100 | 300.30 | PASS | 43 | 61 | 0 | 0 |
+|  | clk_sys | 167 | 461.89 | PASS | | | | |
+| system_regs | clk | 167 | 237.42 | PASS | 583 | 163 | 0 | 0 |
+| bus_crossing | clk_src | 167 | 306.94 | PASS | 84 | 139 | 0 | 0 |
+|  | clk_dst | 100 | 325.10 | PASS | | | | |
+| commit_crossing | clk_sys | 167 | 478.93 | PASS | 13 | 19 | 0 | 0 |
+|  | clk_sol | 100 | 729.93 | PASS | | | | |
+| phy_clock_monitor | clk_rx | 167 | 654.02 | PASS | 18 | 13 | 0 | 0 |
+|  | clk_sys | 167 | 311.14 | PASS | | | | |
+| net_stack | clk_sys | 167 | 173.94 | PASS | 2,334 | 1,574 | 2 | 0 |
+|  | clk_rx | 167 | 267.24 | PASS | | | | |
+| udp_bridge | clk | 167 | 174.95 | PASS | 3,016 | 4,002 | 2 | 0 |
+| phy_manager | clk | 167 | 200.60 | PASS | 304 | 146 | 0 | 0 |
+| capture_core | clk_mem | 133 | 162.18 | PASS | 1,831 | 1,620 | 2 | 0 |
+|  | clk_sol | 100 | 162.50 | PASS | | | | |
+|  | clk_sys | 167 | 212.68 | PASS | | | | |
+| sdram_ctrl | clk | 133 | 201.41 | PASS | 353 | 191 | 0 | 0 |
+
 ## Release 2.0 run, commit e889c86
 
 The `ooc-units` stage of the release 2.0 run at e889c86 (`runs/release`)

@@ -16,8 +16,65 @@ lines of each.
 
 Release 2.0 grows each tile to 13 lanes, six pairs and a lone lane, so the
 image holds 26 lanes, and places the capture unit's clk_mem side by the
-SDRAM pins. Its rounds come first, the latest on top. The rounds of release 1.0, with
-12 lanes a tile in six pairs, follow from the release round on.
+SDRAM pins. Release 2.1 keeps that image and closes it with margin on every
+seed. The rounds of release 2.1 come first, then those of release 2.0, the
+latest on top. The rounds of release 1.0, with 12 lanes a tile in six pairs,
+follow from the release round on.
+
+Since release 2.1 the flow runs `flow/reset_copies.py` after placement. It
+moves each domain reset request's copy flop and its OR with the PLL lock
+beside the reset synchronizer that they feed, so the timed clk_sys path into
+the asynchronous inputs stays short.
+
+
+## Release 2.1 rounds (r321 to r334)
+
+Release 2.1 keeps the image and the pins of release 2.0 and aims at 5 % of
+margin on every clock of every seed: clk_sol 78.75 MHz, clk_sys and the RGMII
+receive clock 131.25 MHz, clk_mem 105 MHz and clk_dac 52.5 MHz. Two rounds
+of four seeds were placed from the integration branch before the release
+commit, with the flow of release 2.0 and the reset copy step below. No run
+used `--timing-allow-fail` or an allow-unconstrained option.
+
+| Round | RTL | clk_sys, seeds 1 to 4 (MHz) | clk_sol | clk_mem | Verdicts |
+|---|---|---|---|---|---|
+| r321 to r324 | 70b3a40: domain resets from flip-flops with their copies moved by their synchronizers, the capture abort behind two transport registers, tile register write strobes from flip-flops, the posted queue's ready flag registered | 133.53, 144.65, not routed, 137.14 | 89.81, 82.61, -, 83.91 | 136.54, 110.45, -, 124.22 | seeds 1, 2 and 4 pass, seed 3 stopped |
+| r331 to r334 | 412e363: r321 with the fence report, the first bridge paths, the capture request copy without a reset and the new default of the compiler (no RTL) | 138.72, 129.53, 138.93, 137.06 | 78.04, 84.16, 85.01, 87.83 | 133.98, 128.52, 137.19, 148.96 | all pass |
+
+Hold was met on every routed seed (+0.237 ns or more), and no crossing path
+was over its bound (3.91 ns the smallest margin, the gate pins of r332).
+
+What the reports showed:
+
+* r323 stopped in `flow/reset_copies.py` before routing. No clk_sys flop site
+  was legal within four tiles of the capture reset synchronizer at column 23,
+  row 42, because a slice takes a flop only beside flops of the same clock
+  and reset. The step now searches twelve tiles and keeps the placer's site
+  when none is free. On every seed of r331 each copy found a site.
+* The posted crossing's pointer path of release 2.0 (7.16 to 7.81 ns) and
+  tile 0's column table write (13.16 ns on r313) are gone from every report.
+  The worst clk_sys paths of r321 to r334 are the transmitter's header
+  lookahead (7.21 to 7.72 ns) and, on r324, the bridge's response header
+  (7.29 ns). Both were shortened on the bridge branch (d4f8494, 59aa08d) after
+  r331 had started.
+* r331 missed the 5 % aim on clk_sol at 78.04 MHz (4.1 %) on tile 0's switch
+  group compare, a 31-bit magnitude compare and the sign selection in one
+  cycle (12.81 ns, 9 levels). The release commit decides the comparison bits
+  in two register steps. The bits are used 14 cycles later, at the group
+  update of the next step.
+* r332 missed the aim on clk_sys at 129.53 MHz (3.6 %) on the transmitter's
+  lookahead (7.72 ns), fixed as above. Its next paths were the capture
+  readout's request ready (7.31 ns) and the posted crossing's loss record
+  (7.14 ns), whose inputs the release commit registers (83d6785).
+
+```
+r321 clk_sys  7.49 ns u_net.u_tx.lookahead -> u_net.u_tx.lookahead (header byte lookup)
+r322 clk_mem  9.05 ns rst_mem -> u_capture.u_core.u_code_fifo.read_link (reset OR of the code FIFO link)
+r324 clk_sys  7.29 ns u_bridge.u_response_ram -> u_bridge.fetch_header
+r331 clk_sol 12.81 ns u_tile0.groups.compare_value -> u_tile0.groups.current_below
+r332 clk_sys  7.72 ns u_net.u_tx.lookahead -> u_net.u_tx.lookahead
+r334 clk_sol 11.39 ns u_tile0.registers.req_addr -> u_tile0.pairs[4].pair_unit.g_lane[1].lane_unit.coef.host_read
+```
 
 ## Release 2.0 run (r311 to r314), commit e889c86
 

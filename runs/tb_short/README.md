@@ -1,5 +1,25 @@
 # Top-level testbench, short run
 
+## Release 2.1, commit 0e76268
+
+`make tb-short` on the RTL of 0e76268 ran 71 scenarios and ended with
+`1329 passed, 0 failed` and no listed miss, against 63 scenarios and 1,163
+checks at e889c86. The long run of the release 2.1 run ran 74 scenarios and
+ended with `1423 passed, 0 failed` (`runs/release`). The new scenarios are
+these:
+
+| Scenario | Checks |
+|---|---|
+| `late_slot1_export`, `late_halt`, `late_after_release` | late 31-column solves with a slot-1 export row, a halt after a late solve, and a late initial step after a solver reset and after a halt, every frame and every read of the other tile's export (`export_values`) against the model |
+| `column_table` | both tiles' column tables against the register map, bulk and pair writes landing back to back at the tile |
+| `reset_requests`, `reset_release_access`, `pll1_lock_loss`, `reset_fence` | the design review rows Z1 to Z10: domain reset requests at their synchronizers, accesses around a held release, PLL1 lock losses against a capture reset, and the fence after a solver reset that took queued writes |
+
+`slot2_early` runs only by name, from `make tb-slot2-planted`, which passes
+when `slot2_margin` fails on the planted early slot-2 read (104 of 208
+held) and no check but it and `frames` fails. Every scenario of e889c86
+gives the same verdict with the recompiled images, whose coefficients keep
+the row sums.
+
 ## Grown image, commit 3448add
 
 The grown image (13 lanes, 26 rows, C_max = 30) ran under the top-level
