@@ -82,79 +82,86 @@ their inputs changes (`tools/stage.py`), not their dates.
 
 ## Status
 
-The release 2.0 run (`runs/release`) is `make -k -j4 full` from a clean
-checkout of e889c86, the release commit, with an empty `build/`. The figures
-below come from that run unless the row names another record. Three earlier
-full runs of release 2.0, at 808ef6d, 6c601aa and 7671459, passed every
-stage too and are kept in the same record. The commits after e889c86 change
-documents and run records, one comment of `rtl/capture_prefetch.sv`, and the
-crossing list's region 4 access entry, which no longer allows logic.
-The rest of the RTL is that of e889c86.
+The release 2.1 run (`runs/release`) is `make -k -j4 full` from a clean
+checkout of 0e76268, the release commit, with an empty `build/`. The figures
+below come from that run unless the row names another record. The commits
+after 0e76268 change documents, run records and the reason text of one
+coverage waiver; the RTL, the flow and the tests are those of 0e76268.
 
 | Item | State | Evidence |
 |---|---|---|
-| Grown image the only build: 13 lanes a tile (six pairs and a lone lane), 26 rows, 30 columns, 22 states | met; the 12-lane image rebuilds from 77f600d | `rtl/lunette_pkg.sv`, `doc/spec.rst` (section Grown configuration) |
+| Grown image the only build: 13 lanes a tile (six pairs and a lone lane), 26 rows, 30 columns, 22 states | met; the 12-lane image rebuilds from 77f600d, release 2.0 from e889c86 | `rtl/lunette_pkg.sv`, `doc/spec.rst` (section Grown configuration) |
 | Bit-exact model, unit tests, double reference at 13 lanes and 30 columns | met | `make model-test`, 65 unit tests |
 | Lane RTL bit for bit against the model | met, lone lane and lane pair at 30 columns, a planted late result caught | `make lane-test`, 43,032 and 86,062 checks |
 | Compiler rules of the grown schedule | met, every rule of the hazard table refused with its own error, one bad description each | `tests/test_compiler_rules.py`, `tests/cases/bad` |
-| Accuracy, 100,000 steps, 1e-4 of full scale | met for buck, inverter_rl, back_to_back, the two 22-state cases `lcl_drive` (8.5e-6) and `grown_tile_link_sums` (6.9e-5) and every other case but the listed misses | `runs/accuracy`, release run |
-| Every DAC frame bit for bit against the model at the pins, board driven over UDP | met in every scenario, 22-state cases included | `make tb-short` 1,163 passed on the RTL of e889c86, `make tb-long` 1,257 passed in the release run |
+| Model compiler keeps the row sums by default, nearest rounding a per-circuit option with its own tests | met | `tests/test_compiler.py`, `doc/spec.rst` (section Coefficient rounding) |
+| Accuracy, 100,000 steps, 1e-4 of full scale | met for every case but the three listed on purpose: buck 3.0e-7, inverter_rl 6.5e-7, back_to_back 1.6e-6, `lcl_drive` 6.2e-5, `grown_tile_link` 6.9e-5, `full_tile_link` 7.6e-5, `ladder` 2.3e-5 | `runs/accuracy`, release run, known issue 16 |
+| Every DAC frame bit for bit against the model at the pins, board driven over UDP, the recompiled images included | met in every scenario | `make tb-short` 1,329 passed (71 scenarios), `make tb-long` 1,423 passed (74 scenarios) in the release run |
+| Late 31-column solves: slot-1 export row, halt after a late solve, late solve in the first step after a release | met, every frame and every read of the other tile's export against the model | `late_slot1_export`, `late_halt`, `late_after_release` |
+| `slot2_margin` seen to fail on a bad schedule | met in every CI run: 104 of 208 held on the planted early slot-2 read | `make tb-slot2-planted` |
 | Grown schedule at its tightest points | met: last result at the edge ending cycle 5 of the next step (solve 74 of 75), export read one edge after it is written, slot-2 row at column 2, commit with a topology switch, overrun trip 26.7 ns after the check | `solve_74`, `export_input_zero`, `slot2_column_two`, `commit_at_switch`, `overrun_in_step` |
 | Full-length rates | met: 75 clk_sol cycles a step, every frame in its slot, capture and readout at 32.000 MB/s, host watchdog trip 403.0 ns after its 10 ms | `tb-long` log, `runs/release` |
 | Gate edge to frame end at most 3 µs and constant | met, 2,916 ns from the window's first sample on every step, 2,924 ns from the worst gate edge | `tb-long` log |
-| All 32 topologies of a tile at 30 columns loaded and switched at the top level | met, 2,673 solves at 30 columns, 32 of 32 topologies seen | `all_topologies` |
-| Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met for the solver, network and capture domains | `reset_boundaries` and the reset scenarios |
-| The one-second capture ring past its wrap | met: 1,001,828 steps written, the 672 steps around the wrap against the pins, 0 SDRAM violations in 4,143,703 commands, 18 checks passed | `runs/capture`, release run |
-| Line coverage of the RTL, 90 % | met, 98.0 % of 3,697 counted lines | `runs/coverage`, release run |
-| Netlist smoke test | met on the grown netlist, 15 passed, 0 failed | `runs/netlist_smoke`, release run |
+| All 32 topologies of a tile at 30 columns loaded and switched at the top level | met, 32 of 32 topologies seen | `all_topologies` |
+| Domain resets from flip-flops, no logic in front of an asynchronous input but argued cones | met: 8,555 asynchronous inputs, 54 through argued cones, none uncovered; the netlist of e889c86 fails the check on the hold-counter decode of the three requests | `make reset-check`, `flow/async_resets.toml`, in CI |
+| Registered resets equal the former decode one cycle later | met by induction, a planted early end refuted | `make reset-decode-check`, in CI |
+| Each domain reset alone, in mid-traffic, an access in the first cycle after it, a request during a hold, two domains together, PLL1 lock losses | met for the solver, network and capture domains | `reset_boundaries`, `reset_requests`, `reset_release_access`, `pll1_lock_loss` |
+| Fence after a solver reset that took queued posted writes | met: reports the first write not seen complete; the release 2.0 crossing reports 0 and fails | `reset_fence`, `make -C tb/posted run` |
+| Tile register port, write then read in the next cycle | met, 71,875 checks, a planted late strobe caught | `make -C tb/tile_regs run planted`, in CI |
+| Capture readout abort in mid-packet and the room flag under a stalled reader | met, 827 aborts leave no word of the abandoned packet, room flag low 13,457 cycles on a 128-word FIFO, a planted threshold of 8 caught | `make -C tb/capture abort abort-planted room room-planted`, in CI |
+| The one-second capture ring past its wrap | RING | `runs/capture`, release run |
+| Line coverage of the RTL, 90 % | met, 98.5 % of 3,844 counted lines | `runs/coverage`, release run |
+| Netlist smoke test | met, 15 passed, 0 failed | `runs/netlist_smoke`, release run |
 | Four-state run, no unknown control output after reset | met | `make four-state`, in CI |
 | Pins of release 1.0 kept | met: the committed and the regenerated LPF match the frozen pinout, 107 port bits, a swapped pin fails | `make pinout-check`, `tests/test_frozen_pins.py`, in CI |
-| Every clock-domain crossing of the netlist listed | met, 1,407 crossing paths against 70 entries | `make cdc-check`, in CI |
+| Every clock-domain crossing of the netlist listed | met, 1,380 crossing paths against 70 entries | `make cdc-check`, in CI |
 | Planted faults caught in CI | met, 7 active rows killed, 2 equivalent and 1 not built listed | `tests/cases/mutants.json` |
-| Whole design placed and routed, every clock and hold met on the committed seed and one other | met on all four seeds, the committed seed with at least 5.7 % on every clock (clk_sys), the other seeds with 1.3 % or more | `runs/pnr`, r311 to r314, known issue 1 |
-| Every crossing path inside its own bound, hold met | met on all four seeds, hold slack at least +0.237 ns, crossing margin at least 4.71 ns | `runs/pnr`, `doc/spec.rst` (section Clock-domain crossings) |
-| Floorplan by side: network stack and bridge by the left bank, capture by the right, sampler and output unit by the bottom | met: network side at column 16, the capture unit's clk_mem side by the SDRAM pins (column 96, row 41), its clk_sys readout side by the bridge, sampler by the gate pins (row 90), output unit on the lowest multiplier row (column 95, row 57) | `runs/pnr`, r311, known issue 4 |
-| Units out of context a third above their clocks | met for every unit, the network stack at 182.45 MHz on clk_sys and the capture unit at 150.08 on clk_mem and 230.36 on clk_sys | `runs/ooc_units`, release run |
+| Whole design placed and routed, every clock and hold met on every seed with 5 % on every clock | met on all four seeds, 5.6 % the least (clk_sol on r343) | `runs/pnr`, r341 to r344 |
+| Every crossing path inside its own bound, hold met | met on all four seeds, hold slack at least +0.462 ns, crossing margin at least 4.91 ns | `runs/pnr`, `doc/spec.rst` (section Clock-domain crossings) |
+| Floorplan by side: network stack and bridge by the left bank, capture's clk_mem side by the right, sampler and output unit by the bottom | met: bridge at column 19, capture ring and controller at columns 90 and 95, output unit on the lowest multiplier row (column 99, row 57), sampler by the gate pins (row 88) | `runs/pnr`, r341, known issue 4 |
+| Units out of context a third above their clocks | met for every unit, the bridge at 174.95 MHz against 167 the least | `runs/ooc_units`, release run |
 | RGMII transmit clock settable without a new image | met: `TX_PHASE` steps PLL0's TXC phase in 166.7 ps, default 2.0 ns, measured at the pins | `txc_phase`, `doc/interface.rst` |
-| Design review of the grown schedule | done, rows W1 to W9, every fault fixed with its test | `doc/design_review.rst`, `make -C tb/review_grown run planted` in CI |
-| Design review of the last timing round | done, rows Y1 and Y2, each with a check seen to fail on a planted fault | `doc/design_review.rst`, `make -C tb/timebase run planted` and `make tb-short` in CI |
-| Capture register access served once behind the region 4 transport registers | met, 52 accesses and 52 responses in the capture unit bench, a ring without its served flag answered with 204 and failed | `make -C tb/capture run served-planted`, in CI |
-| `VERSION` | reads 2.0 | `identity` |
+| Design review of the registered domain resets | done, rows Z1 to Z10, Z4 and Z9 fixed | `doc/design_review.rst`, the reset scenarios |
+| `VERSION` | reads 2.1 (0x00020001) | `identity`, netlist smoke test |
 
-Release 2.0 clock figures on the four seeds (MHz), from the release run:
+Release 2.1 clock figures on the four seeds (MHz), from the release run:
 
-| Clock | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
-|---|---|---|---|---|---|
-| clk_sol | 75 | 87.46 | 85.46 | 75.98 | 80.35 |
-| clk_sys, clk_sys90 | 125 | 132.14 | 128.06 | 135.92 | 139.57 |
-| clk_mem, clk_mem_pin | 100 | 134.17 | 112.36 | 114.30 | 127.62 |
-| clk_dac | 50 | 126.68 | 134.05 | 131.01 | 130.28 |
-| RGMII receive clock | 125 | 221.53 | 209.42 | 184.77 | 198.49 |
+| Clock | Target | 5 % aim | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| clk_sol | 75 | 78.75 | 82.95 | 81.83 | 79.18 | 85.62 |
+| clk_sys, clk_sys90 | 125 | 131.25 | 143.14 | 148.65 | 148.02 | 139.47 |
+| clk_mem, clk_mem_pin | 100 | 105 | 135.72 | 128.34 | 127.24 | 140.29 |
+| clk_dac | 50 | 52.5 | 133.48 | 127.52 | 129.32 | 120.18 |
+| RGMII receive clock | 125 | 131.25 | 177.97 | 191.09 | 168.38 | 179.05 |
 
 ## Known issues
 
-1. Every seed of the release 2.0 run meets every clock, hold and crossing bound (r311 to r314, `runs/pnr`), and the committed seed has at least 5.7 % on every clock (clk_sys 132.14 MHz, clk_sol 87.46 MHz). The other seeds fall short of the 5 % aim on clk_sys on seed 2 (128.06 MHz, 2.4 %) and on clk_sol on seed 3 (75.98 MHz, 1.3 %). Seed 3's clk_sol path runs inside tile 0 from the host request's address through its register decode into the column table's write enable (13.16 ns), with that logic spread over rows 8 to 48; the same path was the worst clk_sol path of r242 at 11.57 ns, and it has not been pipelined. The worst clk_sys paths of all seeds run from the posted queue's pointers into the posted crossing's response register (7.16 to 7.81 ns, by the netlist). Against the run at 7671459 (r241 to r244) the committed seed's clk_sys fell from 137.48 to 132.14 MHz with the capture unit's clk_mem side at the right edge, although its worst path lies outside the capture unit. Rounds that were not taken are in `runs/pnr` with their causes.
-2. The units are larger than the plan outside the lanes. Each tile's own logic takes 5,450 LUT4 against a share of 1,800 of the customer's 3,600, the network stack and the bridge 5,198 against 3,000, and the output unit with the encoder about 2,440 against 1,500. The image takes 58,650 LUT4 after synthesis (a CCU2C as two, netlist of e889c86) against about 54,600 in the plan (`doc/spec.rst`, section Area). Out of context the bridge has 1.3 % above its 167 MHz (169.18 MHz), the least of any unit.
+1. Every seed of the release 2.1 run meets every clock, hold and crossing bound with at least 5 % on every clock (r341 to r344, `runs/pnr`). The thinnest margins are clk_sol on r343 (79.18 MHz, 5.6 %), on the input former's live value index into the live-value RAM of its tile, and on r341 and r342 (82.95 and 81.83 MHz), on a tile register's host address into a lane's coefficient strobe. Neither path was changed in this release. The reset request copies are moved beside their synchronizers by `flow/reset_copies.py` after placement, a step of our own between nextpnr's placer and router, which keeps the placer's site for a copy when no legal site is found within 12 tiles (it found one on every seed of this run).
+2. The units are larger than the plan outside the lanes. Out of context each tile's own logic takes 5,839 LUT4 with its stand-in lanes against a share of 1,800 of the customer's 3,600, the network stack and the bridge 5,350 against 3,000 (5,198 at e889c86, before the registered paths of release 2.1), and the output unit with the encoder about 2,440 against 1,500 (`runs/ooc_units`). The image takes 59,001 LUT4 after synthesis (a CCU2C as two, netlist of 0e76268) and 51,749 flip-flops, against about 54,600 LUT4 in the plan (`doc/spec.rst`, section Area). Out of context the bridge has 4.8 % above its 167 MHz (174.95 MHz), the least of any unit.
 3. The static placer never legalizes the block RAMs of the whole design or of the network stack alone, so the flow and the unit runs use the default placer. router2 stalled on the floorplanned design in an earlier round, so the flow uses router1. Region constraints for whole units did not place with nextpnr 0.11 (its strict legaliser searches around the solver's position of a cell, and 10,000 cells solved far from their region were not placed), so units are anchored by their block RAMs and lanes by their multipliers and coefficient RAMs. The one region of the floorplan holds 1,394 cells of the capture unit, and placement takes the same time with it as without.
-4. The capture unit is split by clock. Its clk_mem side (SDRAM controller, capture ring with its trigger and registers, code FIFO and buffer, 2,011 cells) lies by the SDRAM pins, but only because a region holds the ring, the controller and the code buffer there; without it they settled left of the centre in five rounds (r251 to r294, `runs/pnr`), even with every link to the left side behind transport registers, and why the placer keeps them there was not found. Its clk_sys readout side and the readout FIFO's block RAM stay by the bridge that reads them, which puts the centroid of the whole unit at column 68 of 126 (r311). The readout FIFO by the SDRAM pins took the readout's clk_sys logic across the die and missed clk_sys on three seeds (r261 to r264). The transport registers add four clk_mem cycles to a capture register access (122 ns, `doc/interface.rst`). One link was left without them: the readout's `read_abort` flip-flop sits on the readout's clk_mem side by the bridge and drives the controller at the right edge directly, which was r312's worst clk_mem path (8.90 ns, 3.71 ns of it one net). It meets 100 MHz on every seed, with 12.4 % on r312.
+4. The capture unit is split by clock. Its clk_mem side (SDRAM controller, capture ring with its trigger and registers, code FIFO and buffer) lies by the SDRAM pins, but only because a region holds the ring, the controller and the code buffer there; without it they settled left of the centre in five rounds of release 2.0 (r251 to r294, `runs/pnr`), even with every link to the left side behind transport registers, and why the placer keeps them there was not found. Its clk_sys readout side and the readout FIFO's block RAM stay by the bridge that reads them. The readout FIFO by the SDRAM pins took the readout's clk_sys logic across the die and missed clk_sys on three seeds (r261 to r264). The transport registers add four clk_mem cycles to a capture register access (122 ns, `doc/interface.rst`), and since release 2.1 the readout's abort passes two of them as well, so the controller sees an abort two clk_mem cycles later and the words it puts out meanwhile are dropped before the readout FIFO.
 5. Interface budgets rest on assumed figures. Every ECP5 pad and skew figure, and every PHY, SDRAM and DAC figure, is assumed until the parts and the data sheet are named (`doc/spec.rst`, section Interface timing), among them the SDRAM's tCKE and the DAC's 20 ns minimum frame sync width, against which the abort now gives 40 ns. The RGMII receive budget takes the insertion delay of the primary clock network from nextpnr's model, which gives every pip a flat placeholder delay. The RGMII transmit window has 0.1 ns of setup and of hold at the default `TX_PHASE`. The setting moves TXC but cannot widen the window. PLL1 takes its reference through general routing, and the jitter this adds is not estimated.
 6. `TX_PHASE` steps PLL0 through `PHASESEL`, `PHASEDIR` and `PHASESTEP` as the Trellis database documents them. Our PLL model moves the output by an eighth of the VCO period at each step, one step every 160 ns. Whether the device takes a step that closely, whether the output glitches during a step, what `PHASELOADREG` does, and whether a stepped phase survives a PLL0 lock loss were not found, and the host must write the setting again after a lock loss.
-7. Each domain reset leaves the system registers as a combinational OR of the request flop and a nonzero decode of the 4-bit hold counter (`reset_sol`, `reset_mem`, `reset_net`), which drives the asynchronous inputs of the domain's reset synchronizers. While the counter steps down from 15, a step that changes several bits at once (8 to 7, for example) may glitch the OR low for a moment although it stays high in logic. A clock edge of the domain inside such a glitch could start its release early. No simulation can show this, and it is not excluded by construction. Two registered forms were placed and not taken (`runs/pnr`): one cycle later behind a flop (r141 to r144, which lost clk_sys and clk_sol on seed 2), and a flop loaded with the next request-or-hold value, proved equal at the ports to today's decode (within r161 to r164, where its path into the solver reset synchronizer missed clk_sys on seed 4). A Gray-coded or one-hot hold count would remove the hazard without a register stage, and has not been tried.
+7. Domain resets. Each domain reset request now leaves the system registers from a flip-flop, one copy per synchronizer, and reaches the synchronizer through one OR with the PLL lock loss (`doc/clocks.rst`, section Resets). It rises one clk_sys cycle later than in release 2.0, in the second cycle after the accepted write. The netlist check `make reset-check` accepts a cone of logic in front of an asynchronous input only where `flow/async_resets.toml` names its leaves and argues it: the PLL0 lock inverter, the four request ORs and the ORs of two synchronized resets in front of every crossing's link synchronizers. Each argument rests on a runt shorter than a clock period of the synchronizer, which nextpnr does not time, and the check compares a cone's leaves, not its logic function, so an AND of the same leaves would pass. The PLL lock outputs are taken as clean, which is not known while a PLL acquires lock, and the DDR cells' resets are taken as asynchronous from the Trellis tile defaults. `flow/reset_copies.py` moves each copy and its OR beside its synchronizer after placement, so the path from the decode flop to each copy crosses the die in one clk_sys cycle and is timed as such. The capture copy has no reset, so a PLL0 lock loss just after a capture request ends the request at the next clk_sys edge, which may be shorter than its 16 cycles (design review Z9). A PLL0 lock loss cannot be simulated at the top level, because the bench and the model follow a restart of the timebase only from power-on (Z8), so the solver and network cases of a lock loss during a hold rest on reading.
 8. nextpnr models no clock skew on the global nets, so hold is checked as the smallest same-clock arrival against the flip-flop's hold time. The word crossings through distributed RAM (posted queue, receive FIFO) and the PLL lock inputs have no routed figure, because nextpnr has no timing arc through them. Their pointers and synchronizers are bounded (`flow/crossings.toml`). The crossing report names the launch clock of only the first arrival at a register, and takes the others at their worst.
 9. Design review rows U3 and U4 are fixed with two limits. A partner that forces 100 Mb/s still gets a link by parallel detection on some PHYs for up to two polls (about 2.7 ms) in every 4 s hold-off before the PHY is powered down, and the top-level PHY model has no partner without auto-negotiation, so the power-down and the hold-off are checked only in the PHY manager's unit bench. Advertisement writes that a PHY does not take are repeated only every 4 s.
 10. The block RAMs of the network stack and the bridge are PDPW16KD primitives whose byte lanes and read addresses follow the yosys mapping conventions, checked only in simulation against our own model. The model returns the word inverted when a read meets a write of the same word, so a bench fails if such a word is used, but it does not model the device's read-during-write behaviour itself.
 11. Lost-step marks: at most 7 lost steps in a row are marked, a mark word can equal real data, so the host must also read `SAMPLES_LOST`, and steps lost before the first step after an arm get no mark.
 12. The overspeed registers of the encoder are checked in the encoder cross-check, not in a top-level scenario. Dropped counts leave a fixed offset of the lines from the angle until `ENCODER_LINES` is written, which the specification states. The bench maps an `ENCODER_STEP` write that lands in cycles 1 to 11 of a step to the window two steps back, which would disagree with the RTL only if a commit fell in cycle 0 of that step. No scenario does that.
-13. The testbench ties itself to internal names for a few forces and probes: the network reset request, the held acknowledge of one counterexample, the solver and capture reset requests of the boundary sweeps, the lost steps of `capture_lost`, and the schedule probe bound into each tile for the `solve`, `slot2_margin` and `export_margin` checks. Its PHY model finishes a negotiation in 20 µs, where a real PHY takes seconds, runs RXC at 2.5 MHz without a link (real PHYs differ), and no longer simulates a 25 MHz RXC at the top level.
+13. The testbench ties itself to internal names for a few forces and probes: the network reset request, the held acknowledge of one counterexample, the solver and capture reset requests of the boundary sweeps, the reset request copies and PLL1's lock output of the reset scenarios, the lost steps of `capture_lost`, and the schedule probe bound into each tile for the `solve`, `slot2_margin` and `export_margin` checks. Its PHY model finishes a negotiation in 20 µs, where a real PHY takes seconds, runs RXC at 2.5 MHz without a link (real PHYs differ), and no longer simulates a 25 MHz RXC at the top level. Its PLL model returns the lock only at a reference edge, so the reset scenarios take the lock times from the probe. `scenarios_resets.cpp` repeats the layout of the boundary record of `scenarios_units.cpp`, and the two must be kept in step.
 14. A trip clear holds the trip for 97 clk_sol cycles (design review X1), so a fault whose cause is still present keeps it asserted and a clear of a fault that has gone takes 1.29 µs. The top-level scenario `clear_under_cause` checks a parity error that recurs every step. A single fault with a clear landing within one step of it is covered by the derivation in the specification (section Clearing), not by a scenario.
 15. The host tool's timeouts are wall-clock, so the end-to-end test depends on the speed of the simulation.
-16. Accuracy misses, listed in `tests/cases/accuracy_listed_misses.txt`: `ladder` (7.0e-4), `full_tile_link` (1.16e-4) and the 22-state `grown_tile_link` (1.05e-4), stiff capacitor ladders whose coefficients, rounded one by one, move the row sums. Their row-sum-keeping variants pass (2.3e-5, 7.6e-5 and 6.9e-5). Keeping the row sums is 1.3 % worse on `full_tile`, so it is not the default (`runs/accuracy`). The two cases without residual feedback miss on purpose (R1).
-17. Late 31-column solves. The model follows the tile's rows and export after a late solve (specification, section Late results), and `overrun_in_step` matches every frame after the restore, but it exercises a slot-2 export row only. A slot-1 export row during late solves, a halt after a late solve and a late solve in the first step after a release have not been simulated.
-18. Coverage of the grown schedule's extremes. `full_tile` compiles to 28 columns and `all_topologies` holds 5 states, so `solve_74`, `slot2_column_two` and `all_topologies` reach C_max = 30 through columns of zero coefficients. The 22-state cases `lcl_drive` and `grown_tile_link_sums` fill all 30 columns with their own states and inputs. `commit_at_switch` meets the topology switch with most of its commits, not every one (10 of 12 short, 105 of 120 long), because a switch group that follows its sense rows can switch some steps after its gates. The `slot2_margin` check has not been seen to fail on a bad schedule at the top level. `lcl_drive` shares one pair of voltage senses among the legs of each bridge, so a blocked leg turns on only by its gates and counts.
-19. Planted faults M6 and M7 are equivalent and M4 does not build. They stay in the table with their reasons. A row of the lane bench counts as killed on its failed count line rather than a FAIL line, and a check that exits 1 with no recognized tool or crash message also counts.
-20. A clk_sol reset that takes queued posted writes with it makes the next fence report a failure at the first of them, even when some of them ran.
-21. Two checks of an earlier round ran only in benches outside the repository, and the design review rows no longer claim them as evidence: the former and the new MDIO master side by side (V2) and 2,000 random accesses through the bus stage (V1). The committed tests cover these changes through `make tb-short` and the PHY manager bench, but not cycle for cycle against the former RTL.
-22. Line coverage counts the lines that Verilator gives a coverage point, which leaves out continuous assignments and port connections, and the register tables of `phy_manager`, functions called in continuous assignments, count as uncovered although they run. The spare state of the `TX_PHASE` stepper is unreachable and not yet waived. The one-second ring's wrap is driven only by `make tb-wrap`, which runs without coverage. The uncovered blocks are listed in `runs/coverage` with what would drive each.
+16. Accuracy. The model compiler keeps the row sums of the coefficients by default, and rounding each coefficient to nearest is a per-circuit option (`"keep_row_sums": false`, `doc/spec.rst`, section Coefficient rounding). In the release 2.1 run every case passes the 1e-4 of full scale bar but the three listed in `tests/cases/accuracy_listed_misses.txt`: `ladder_nearest` (7.0e-4), the ladder with the nearest option, kept so that the option runs, and the two cases without residual feedback (1.84e-3 and 9.84e-4), which miss on purpose (R1). Kept row sums cost `lcl_drive` a factor of 7.2 against nearest rounding (6.17e-5 against 8.53e-6, 1.6 times under the bar), from the cable current rows of tile 1, whose error is the same in the three phases, and `full_tile` 1.3 %. Two other roundings did not help `lcl_drive` (`runs/accuracy`). `full_tile_link_sums` and `grown_tile_link_sums` now compile the same as `full_tile_link` and `grown_tile_link`, and stay because the testbench loads them by name. `make accuracy-rounding` pipes its report through `tee`, so a missing figure does not fail it.
+17. Late 31-column solves are covered at the top level by `late_slot1_export`, `late_halt` and `late_after_release` with every frame compared with the model, and by the new `export_values` check of every read of the other tile's export. The stale-read rules for columns 0 to 3 and input 0 after a late solve are not exercised, because no committed case has such a column or input reading a slot-2 row. `export_values` sees only inputs whose operand b is 1.0, and keeps the last 8 model windows, so a host exchange of more than 8 steps while the tiles run would fail it. The late-start scenarios time their request with a calibration request and filler writes, which may need retuning when the bridge's timing changes. An export error moves a state by a few units in the last place, which the 16-bit DAC codes do not show, so frame checks alone are weak evidence for the export rule.
+18. Coverage of the grown schedule's extremes. `full_tile` compiles to 28 columns and `all_topologies` holds 5 states, so `solve_74`, `slot2_column_two` and `all_topologies` reach C_max = 30 through columns of zero coefficients. The 22-state cases `lcl_drive` and `grown_tile_link_sums` fill all 30 columns with their own states and inputs. `commit_at_switch` meets the topology switch with most of its commits, not every one (10 of 12 short, 105 of 120 long), because a switch group that follows its sense rows can switch some steps after its gates. `lcl_drive` shares one pair of voltage senses among the legs of each bridge, so a blocked leg turns on only by its gates and counts. The `slot2_margin` check is seen to fail in every CI run on the planted early slot-2 read of `slot2_early` (`make tb-slot2-planted`).
+19. Planted faults M6 and M7 are equivalent and M4 does not build. They stay in the table with their reasons. A row of the lane bench counts as killed on its failed count line rather than a FAIL line, and a check that exits 1 with no recognized tool or crash message also counts. M8 follows its line, which the bridge rewrote, to the stream grant's `readout_available` term.
+20. The fence after a solver reset that took queued posted writes reports index `k`, the first write that the clk_sys side had not seen complete. Every write below `k` ran, but the write running at the reset and those answered less than 60 ns before it may also have taken effect (`doc/interface.rst`, section Register bus), so the report is a bound and the host writes again from `k`. A solver reset from `CONTROL` waits for the queue to drain, so only a PLL0 lock loss, which resets everything, or the bench's held reset can take writes with it. Recording the failed write's index at the exact instant of a reset can go wrong in a sub-nanosecond window, as before.
+21. Two checks of an earlier round ran only in benches outside the repository, and the design review rows no longer claim them as evidence: the former and the new MDIO master side by side (V2) and 2,000 random accesses through the bus stage (V1). The committed tests cover these changes through `make tb-short` and the PHY manager bench, but not cycle for cycle against the former RTL. In release 2.1 the former and the new bridge and transmitter were also run side by side under the bridge and network benches, every output compared in every cycle, and the former and new tile registers were compared by a bounded formal run of 9 cycles, both outside the repository.
+22. Line coverage counts the lines that Verilator gives a coverage point, which leaves out continuous assignments and port connections, and the register tables of `phy_manager`, functions called in continuous assignments, count as uncovered although they run. The `TX_PHASE` stepper's unreachable default line was removed, and Icarus now warns once in the four-state run that its unique case sees the unknown state before reset. The one-second ring's wrap is driven only by `make tb-wrap`, which runs without coverage. The uncovered blocks are listed in `runs/coverage` with what would drive each.
 23. The check of design review Y2 (no access goes on a stale drained flag of the posted crossing) runs in every scenario of the top-level testbench, but not in the netlist smoke test, whose flattened netlist has no names for the system registers' decision or the crossing's own flag there, so it reports no access.
 24. The reports of the trial rounds r181 to r204 were lost with the machine that ran them, so `runs/pnr` gives only the figures taken from them at the time, with some cells not kept.
-25. The readout FIFO's room flag never holds a burst back, because one packet of 256 words is requested at a time and the FIFO holds 512. Its threshold of 24 words, which covers the words in flight behind the transport registers, is derived in the specification (section Capture) and not exercised by any run.
+25. The readout FIFO's room flag can fall only in the capture unit bench, with the readout FIFO cut to 128 words (`make -C tb/capture room`). In the image one packet of 256 words is requested at a time into 512 words, and the bridge cannot ask for a second packet while one streams, so the flag never holds a burst back. At 128 words the flag was low for 13,457 clk_mem cycles with no word lost, and a planted threshold of 8 words lost 14 words and hit the full-FIFO check (`room-planted`). By hand, thresholds of 10, 12 and 16 words passed and 9 lost words, against the 12 that the specification derives and the 24 that the image uses.
+26. The abort's clearing of the readout word registers cannot be seen at the capture unit's ports, because the readout FIFO's write side is reset by the same resets and refuses words for longer. A copy without the clearing passed all 827 aborts of the `abort` bench, so `abort-planted` plants the controller's read data pipe instead. After a capture reset one word of the abandoned packet can still leave the readout's output slice towards the bridge, since the slice is cleared one clk_sys edge later. The bench accepts it only as the next word in order, and whether the bridge's packet buffer keeps it was not tested.
+27. The tile register bench (`make -C tb/tile_regs run planted`) drives one tile's register port with the next request in the cycle after each response. It does not check the sequencer's read ports of the tables or the lane time-out, and a column write enable delayed by one or two cycles is equivalent at the port, so the planted fault delays every table's strobe instead. The interface document gives the region port's handshake only for the clk_sys bus, and it does not say that a refused coefficient read answers in 4 cycles or what `rdata` holds on a write or an error.
+28. The bridge's shorter paths of release 2.1 rest on invariants that only simulation checks: execute is empty whenever parse builds a job, a pending pair read implies a write job in execute, two grants never come back to back, and an executed readout range is in order. Out of context its figures move by up to 15 MHz with a reordering of two statements, so a single seed says little.
+29. Only the reset architecture of release 2.1 was worked through by concrete cases (design review Z1 to Z10). The fence report, the tile register strobes, the capture abort transport, the switch group compare and the bridge and transmitter pipelines were checked by their benches and the top-level testbench, not by a review.

@@ -27,6 +27,74 @@ beside the reset synchronizer that they feed, so the timed clk_sys path into
 the asynchronous inputs stays short.
 
 
+## Release 2.1 run (r341 to r344), commit 0e76268
+
+Release 2.1 is 0e76268. It adds to 412e363, the RTL of r331 to r334, the
+transmitter's header lookup in three register steps and its body positions
+from flags, the bridge's parse hand-over and operand counts outside its
+state machine, the tile's table words of a host read looked up with the
+request, the posted crossing's loss record from registered inputs, and the
+switch group compare in two register steps. The `seeds` stage of the
+release 2.1 run (`runs/release`) placed and routed the four seeds. Every
+seed meets every clock, hold and every crossing bound, and every clock of
+every seed has at least 5.6 % of margin, so the 5 % aim is met on all four
+seeds. The lowest figure is r343's clk_sol, 79.18 MHz.
+
+| Clock | Target MHz | 5 % aim | Seed 1 (r341, committed) | Seed 2 (r342) | Seed 3 (r343) | Seed 4 (r344) |
+|---|---|---|---|---|---|---|
+| clk_sol | 75 | 78.75 | 82.95 (+10.6 %) | 81.83 (+9.1 %) | 79.18 (+5.6 %) | 85.62 (+14.2 %) |
+| clk_sys and clk_sys90 | 125 | 131.25 | 143.14 (+14.5 %) | 148.65 (+18.9 %) | 148.02 (+18.4 %) | 139.47 (+11.6 %) |
+| clk_mem and clk_mem_pin | 100 | 105 | 135.72 (+35.7 %) | 128.34 (+28.3 %) | 127.24 (+27.2 %) | 140.29 (+40.3 %) |
+| clk_dac | 50 | 52.5 | 133.48 | 127.52 | 129.32 | 120.18 |
+| clk_rx (RGMII RXC) | 125 | 131.25 | 177.97 | 191.09 | 168.38 | 179.05 |
+| worst hold slack, ns | | | +0.464 | +0.471 | +0.462 | +0.471 |
+| smallest crossing margin, ns | | | 5.12 | 5.10 | 4.91 | 5.02 |
+| verdict | | | pass | pass | pass | pass |
+
+Against release 2.0 (r311 to r314) the lowest clk_sys figure rose from
+128.06 to 139.47 MHz and the lowest clk_sol figure from 75.98 to 79.18 MHz.
+The committed seed lost 4.51 MHz on clk_sol (87.46 to 82.95) and gained
+11.00 MHz on clk_sys. No crossing path was over its bound on any seed, the
+smallest margin being the clk_dac phase samples of r343 (4.91 ns), and each
+of the 105,088 routed endpoints of every report matched its crossing entry
+or its own clock. `flow/reset_copies.py` found a site for every copy on every
+seed.
+
+```
+r341 clk_sol 12.06 ns u_tile1.registers.req_addr -> u_tile1.pairs[3].pair_unit.g_lane[0].lane_unit.coef.host_write
+r342 clk_sol 12.22 ns u_tile0.registers.req_addr -> u_tile0.pairs[5].pair_unit.g_lane[1].lane_unit.coef.host_write
+r343 clk_sol 12.63 ns u_tile0.inputs.config_index -> u_tile0.registers.live_memory_b (live value read for the input multiplier)
+r344 clk_sys  7.17 ns u_bridge.u_response_ram.write_address -> u_bridge.bus_req
+r343 clk_mem  7.86 ns u_capture.u_core.u_readout.request_sync -> u_capture.u_core.u_ctrl.ba
+```
+
+The cell names are nextpnr's, which follow a nearby net. The clk_sol paths
+now left are a tile register's host address into the coefficient strobe of
+a lane (12.06 and 12.22 ns), and the input former's
+live value index into the live-value RAM of its tile (12.63 ns on r343, the
+same path as r322 and r332). Neither was changed in this release, and both
+have 5.6 % or more. clk_sys is led by the bridge's response RAM address
+into its bus request (7.17 ns) and the system registers' local access
+decode (6.99 ns on r341), 11.6 % or more.
+
+After packing the image uses 62,674 of 83,640 LUT cells (74.9 %), 51,733
+flip-flops (61.9 %), 124 block RAMs, 114 multipliers and 8 global buffers.
+
+![placement of r341 by unit](placement.png)
+
+The picture (`tools/placement_picture.py --units` over the placement dump of
+r341, the committed seed) gives each tile of the die the colour of the unit
+with most cells in it: lanes dark blue, tile logic light blue, network stack
+and bridge green, posted crossing light green, capture orange, output unit
+with the encoder purple, gate sampler red, clocks, resets, system registers
+and safety grey. The white rows are the multiplier and block RAM rows. The
+sides of release 2.0 hold: the network stack and the bridge at the left edge
+by the RGMII pins (bridge centred at column 19), the capture ring and the
+SDRAM controller in their region by the SDRAM pins (columns 90 and 95, rows
+45 and 47) with the readout's clk_sys side by the bridge (column 25), the
+output unit at the right on the lowest multiplier rows (column 99, row 57)
+and the gate sampler by the gate pins at the bottom (column 42, row 88).
+
 ## Release 2.1 rounds (r321 to r334)
 
 Release 2.1 keeps the image and the pins of release 2.0 and aims at 5 % of
@@ -134,10 +202,8 @@ flip-flops (61.0 %), 124 block RAMs, 114 multipliers and 8 global buffers,
 and every one of the 103,626 routed endpoints of r311 matches its crossing
 entry or its own clock.
 
-![placement of r311 by unit](placement.png)
-
-The picture (`tools/placement_picture.py --units` over the placement dump of
-r311, the committed seed) gives each tile of the die the colour of the unit
+The placement picture of r311 (`tools/placement_picture.py --units` over the placement dump of
+r311, the committed seed), which this record no longer carries, gives each tile of the die the colour of the unit
 with most cells in it: lanes dark blue, tile logic light blue, network stack
 and bridge green, posted crossing light green, capture orange, output unit
 with the encoder purple, gate sampler red, clocks, resets, system registers
