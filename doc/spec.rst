@@ -2383,7 +2383,7 @@ and the network stack may send an ARP or ICMP reply that was waiting first
 Links
 ~~~~~
 
-The bridge is placed at the left edge below the network stack (r311), but
+The bridge is placed at the left edge below the network stack (r341), but
 earlier placements put it in the middle of the die, away from the network
 stack by the RGMII pins, the system registers and the capture unit. So that no
 path crosses the die through logic at both ends, every link that leaves the
@@ -2517,7 +2517,7 @@ columns. In the release run's stage (``runs/ooc_units``, seed 1) it reached
 173.25 MHz with 2,968 LUT4 and 3,778 flip-flops, and the system registers
 reached 236.85 MHz.
 
-After the release run, the two short clk_sol seeds (r313 at 13.16 ns, r314
+After the release 2.0 run, the two short clk_sol seeds (r313 at 13.16 ns, r314
 at 12.45 ns) ran inside tile 0 from the request's address through the tile
 registers' decode and error check into the write enable of the column
 table, and the worst clk_sys path of every seed (7.16 to 7.81 ns) ran from
@@ -2530,8 +2530,19 @@ register before the response, at the cost of one clk_sol cycle. The posted
 crossing registers its queue's ready flag and the word that a fence returns,
 so its response register is fed by flip-flops and the request alone. The
 LUT levels below are counted in the synthesized netlist of the whole image
-(``make synth``). The change has not been placed and routed with the whole
-design.
+(``make synth``).
+
+In the release 2.1 round r341 to r344, which contains this change, clk_sol
+met 75 MHz on every seed (79.18 to 85.62 MHz) with worst paths of 11.68 to
+12.63 ns. On r341 and r342 the worst path still starts at a tile's request
+address and passes the tile registers' decode and error check
+(``access_error``), but it now ends at a lane's coefficient write register
+(12.06 and 12.22 ns, 9.58 and 9.74 ns of them in routing). On r343 and r344 it
+runs from the input former's configuration index (``config_index``) through
+the tile's input table into the address of a live-value RAM (12.63 and
+11.68 ns). On r344 the index register of tile 0 addresses the input table of
+tile 1, because synthesis feeds that table's two low address bits from tile
+0's copy, and that hop alone takes 3.80 ns across 35 rows.
 
 .. list-table::
    :header-rows: 1
@@ -2593,8 +2604,8 @@ inputs are now registered.
 
 Release 2.0 aims at 5 % over every clock on every seed, which leaves 7.3 ns
 of arrival for a clk_sys path. In the four place-and-route seeds of the
-release run, five paths of the bridge and the transmitter arrived at 6.8 to
-7.5 ns. Each was a decision that fed a wide enable or multiplexer through
+release 2.0 run, five paths of the bridge and the transmitter arrived at 6.8
+to 7.5 ns. Each was a decision that fed a wide enable or multiplexer through
 three to five LUTs, with 1 to 2 ns of routing between them, so we took LUT
 levels or a register stage out of each. No port moves by a cycle. In a
 side-by-side run of the previous and the new RTL under the bridge's unit
@@ -2674,8 +2685,11 @@ LUT4 (CCU2C counted as two).
 
 The worst paths of the network stack after the change are in the receive
 parser and the delivery queue, which did not change, and they move with the
-placement of the larger transmitter. The image was not placed and routed with
-these changes, so the in-context arrivals of the five paths are not known.
+placement of the larger transmitter. The release 2.1 round r341 to r344
+contains these changes, and every clock kept 5 % on every seed there. Of
+the four worst clk_sys paths only that of r344 lies in the bridge (7.17 ns,
+into the bus request register, section RGMII transmit). The in-context
+arrivals of the five paths themselves were not taken from those reports.
 
 Gate-to-frame latency
 ---------------------
@@ -2753,8 +2767,8 @@ a fabric register. Figures are marked as follows:
 * (A) assumed, because the board and the PHY, SDRAM and DAC parts are not
   named, or because no tool here reports the figure
 * (D) from a standard named in the row, or from section SDRAM device timing
-* (R) routed, from the release 2.0 round r311 to r314 (seeds 1 to 4 at
-  commit e889c86), in that order
+* (R) routed, from the release 2.1 round r341 to r344 (seeds 1 to 4 at
+  commit 0e76268), in that order
 
 Every (A) figure is to be replaced by the data sheet of the part once it is
 named. ``tools/routed_figures.py`` gathers the (R) figures from the seeds' reports
@@ -2773,10 +2787,10 @@ that figure as its bound.
      - met on the routed model, which has no real clock network delay
    * - RGMII transmit
      - 0.1 ns (setup and hold at the PHY, ``TX_PHASE`` at its default)
-     - met on assumed figures, TXC movable from 0 to 3.83 ns by ``TX_PHASE``, clk_sys met on every seed, r311 to r314
+     - met on assumed figures, TXC movable from 0 to 3.83 ns by ``TX_PHASE``, clk_sys met on every seed, r341 to r344
    * - SDRAM, I/O register paths
      - 0.83 ns (read data hold)
-     - met on assumed figures, clk_mem met on every seed, r311 to r314
+     - met on assumed figures, clk_mem met on every seed, r341 to r344
    * - SDRAM, data output enable
      - 3.33 ns (first write word setup, enable register in the I/O cell)
      - met on assumed figures
@@ -2925,7 +2939,7 @@ below 0.2 ns, and each data pin then gets a DELAYG with a fixed
 near the centre of the window, 0.069 ns. The step must come from the same
 data sheet. A ``d`` between 1.24 and 2.90 ns can instead be met with the
 PHY's receive delay off and no DELAYG. The routed receive logic behind the
-cells met 125 MHz on every seed (R: 221.53, 209.42, 184.77 and 198.49 MHz).
+cells met 125 MHz on every seed (R: 177.97, 191.09, 168.38 and 179.05 MHz).
 
 RGMII transmit
 ~~~~~~~~~~~~~~
@@ -2976,15 +2990,18 @@ inverted in a copy of the design it measured 1333 and 2500 ps for 16 and 9
 and failed.
 
 The data reaching the cells are clk_sys paths, and clk_sys met 125 MHz on
-every seed (R: 132.14, 128.06, 135.92 and 139.57 MHz). The worst clk_sys
-paths take 7.16 to 7.81 ns, 5.0 to 5.7 ns of each in routing, and none of
-them ends at a transmit cell. All four lie in the clk_sys side of the posted
-crossing. They start at a pointer of the posted queue and pass the queue's
-full compare and the choice of response on their way to the response
-register (``src_rsp``). The table gives each end as
-nextpnr names it, without the suffixes of synthesis. Those names come from a
-nearby net, so the register block of each end is taken from the source
-line that the synthesized netlist gives the cell.
+every seed (R: 143.14, 148.65, 148.02 and 139.47 MHz). The worst clk_sys
+paths take 6.73 to 7.17 ns, 5.0 to 5.7 ns of each in routing, and none of
+them ends at a transmit cell. They end in the system registers, the receive
+parser, the region 4 crossing and the bridge, and none passes the posted
+queue's compare any more. In release 2.0 all four
+(7.16 to 7.81 ns on r311 to r314) started at a pointer of the posted queue
+and passed the queue's full compare and the choice of response on their way
+to the response register, which the crossing now feeds from registers
+(section Bridge). The table gives each end as nextpnr names it, without
+the suffixes of synthesis. Those names come from a nearby net, so the
+register block of each end is taken from the source line that the
+synthesized netlist gives the cell.
 
 .. list-table:: Worst clk_sys path of each seed (R)
    :header-rows: 1
@@ -2994,26 +3011,26 @@ line that the synthesized netlist gives the cell.
      - Start
      - End
      - Path
-   * - r311
-     - 7.57, 5.44
-     - ``u_safety.clear_crossing.dst_up_sync``
-     - ``u_bus_stage.down_rsp``
-     - from the second stage of the posted queue's read pointer synchronizer (``read_gray_sync``) through the full compare and the choice of response to the response register of the posted crossing, columns 33 to 40
-   * - r312
-     - 7.81, 5.68
-     - ``u_sol_crossing.u_queue.write_gray``
-     - ``u_safety.clear_crossing.dst_up_sync``
-     - from the posted queue's write pointer through the same logic to the same register, columns 33 to 41
-   * - r313
-     - 7.36, 5.23
-     - ``u_safety.clear_crossing.dst_up_sync``
-     - ``u_safety.clear_crossing.dst_up_sync``
-     - as on r311, columns 43 to 47
-   * - r314
-     - 7.16, 5.04
-     - ``u_sol_crossing.u_queue.write_gray``
-     - ``u_bus_stage.down_rsp``
-     - as on r312, columns 35 to 41
+   * - r341
+     - 6.99, 5.28
+     - ``u_sysregs.local_access``
+     - ``u_sysregs.txc_phase_direction``
+     - from the system registers' decode flops (the block of ``select`` and ``local_wait``) to the flop that refuses bits 0 and 4 of ``CONTROL`` (``control_blocked``), columns 30 to 37 and rows 48 to 57
+   * - r342
+     - 6.73, 5.02
+     - ``u_net.u_rx_fifo.memory``
+     - ``u_net.u_rx.is_08``, clock enable
+     - from the receive word register of ``net_rx`` and its byte decodes through the parser's decisions into the enable of a parser register, columns 3 to 6 and rows 52 to 65
+   * - r343
+     - 6.76, 5.26
+     - ``u_sysregs.local_access``
+     - ``u_mem_crossing.req_toggle``
+     - from the posted crossing's drained and failed flags (``src_drained``, ``src_failed``) through the start of a region 4 access to the request toggle of the region 4 crossing (``bus_crossing``), out to column 61 and back to column 38
+   * - r344
+     - 7.17, 5.67
+     - ``u_bridge.u_response_ram.write_address``
+     - ``u_bridge.bus_req``
+     - from a register of the bridge's execute block through the pair read logic to the bus request register, out to column 30, row 57 and back to column 24, row 69
 
 In release 1.0 clk_sys missed on seed 2 (121.57 MHz, r92) at a register
 input in the network transmitter, whose header byte multiplexer went out to
@@ -3037,7 +3054,8 @@ reached only 119.09 MHz on seed 1, because the ``CONTROL`` decision then fed
 a flop placed at the solver reset synchronizer, so it was dropped. The reset
 outputs are now registered twice, with the decode flop kept in the system
 registers and a copy moved beside each synchronizer (section Floorplan).
-That form has not yet been placed and routed on the whole image.
+That form was placed and routed on the whole image in r341 to r344, where
+clk_sys reached 139.47 to 148.65 MHz.
 
 SDRAM
 ~~~~~
@@ -3065,10 +3083,10 @@ enter only through the clk_mem paths into and out of the pin registers.
      - enable register in the I/O cell, no routed part
    * - clk_mem paths
      - 100 MHz
-     - 134.17, 112.36, 114.30, 127.62 MHz
+     - 135.72, 128.34, 127.24, 140.29 MHz
    * - clk_mem paths into the enable registers (``TSDATA0``), worst bit
      - within the 10 ns period
-     - 4.41, 4.62, 4.35, 5.03 ns
+     - 5.33, 5.02, 4.99, 5.01 ns
 
 The controller registers the WRITE command, the first write word and
 ``write_cycle`` at one clk_mem edge. At the next edge the command and the
@@ -3091,18 +3109,23 @@ word has left. The simulation models of the ODDRX1F and of the enable
 register both take one clock, which is what the controller's timing is built
 on, and the testbench does not model pad delays.
 
-clk_mem met 100 MHz on every seed. Its worst paths take 7.45 to 8.90 ns,
-three quarters to four fifths of each in routing. On three seeds the path
-stays by the SDRAM pins. On r311 it runs between two registers of the
-capture ring, and on r313 and r314 from a register of the ring through its
-drop decision (``code_drop``) and the read pointer of the code buffer into
-the buffer's distributed RAM and its head register. On r312 the path starts
-at the readout's abort flag (``read_abort`` in ``capture_readout``), a
-clk_mem register of the readout side, which was placed at column 27, row 53,
-on the left of the die. The flag drives the controller's read logic at
-column 96 with no transport register between, and that one hop takes
-3.71 ns of routing. The names are those of nextpnr, and the register blocks
-come from the netlist as in section RGMII transmit.
+clk_mem met 100 MHz on every seed. Its worst paths take 7.13 to 7.86 ns,
+seven tenths to four fifths of each in routing. On three seeds the path stays
+by the SDRAM pins. On r341 it runs from a register of the capture ring
+through its drop decision (``code_drop``) and the read pointer of the code
+buffer into the buffer's distributed RAM and its head register, as on r313
+and r314 of release 2.0. On r342 it runs between two registers of the
+controller's main block, and on r344 between two registers of the ring. On
+r343 the path starts at a clk_mem register of the readout side
+(``request_sync``, ``mem_ready`` and ``read_abort`` in ``capture_readout``),
+which was placed at column 61, row 65, and its first hop into the
+controller's logic at column 95 takes 2.71 ns of routing. In release 2.0 the
+worst path of r312 (8.90 ns) started at the readout's abort flag at column
+27 and reached the controller's read logic at column 96 in one hop of
+3.71 ns. The abort now passes two clk_mem transport registers
+(``abort_near`` in ``capture_core``) on its way, and none of the worst
+paths of release 2.1 starts at it. The names are those of nextpnr, and the
+register blocks come from the netlist as in section RGMII transmit.
 
 .. list-table:: Worst clk_mem path of each seed (R)
    :header-rows: 1
@@ -3112,29 +3135,29 @@ come from the netlist as in section RGMII transmit.
      - Start
      - End
      - Path
-   * - r311
-     - 7.45, 5.54
-     - ``u_capture.u_core.u_ring.step_above``
-     - ``u_capture.u_core.u_ring.step_trip``
-     - between two registers of the ring's main block (``capture_ring``), through logic named after its trigger and mark, columns 89 to 91 and rows 40 to 50
-   * - r312
-     - 8.90, 7.19
+   * - r341
+     - 7.37, 5.66
+     - ``u_capture.u_core.u_ring.step_end``
+     - ``u_capture.u_core.u_code_buffer.head``
+     - from a register of the ring's main block (``capture_ring``) through the drop decision, the code buffer's read pointer and its distributed RAM to the buffer's head register, columns 95 to 102 and rows 39 to 42
+   * - r342
+     - 7.79, 5.88
      - ``u_capture.u_core.room_far``
-     - ``u_capture.a``, clock enable
-     - from the readout's abort flag (``read_abort``) at column 27, 69 columns to the right into the controller's read logic, to a register of the controller's main block
-   * - r313
-     - 8.75, 7.04
+     - ``u_capture.u_core.u_ctrl.dqm``, clock enable
+     - between two registers of the controller's main block (``sdram_ctrl``), through logic named after the ring, columns 92 to 96 and rows 45 to 53
+   * - r343
+     - 7.86, 5.94
+     - ``u_capture.u_core.u_readout.request_sync``
+     - ``u_capture.u_core.u_ctrl.ba``
+     - from the readout's clk_mem block at column 61, row 65, 34 columns to the right into the controller's logic, to a register of the controller
+   * - r344
+     - 7.13, 5.00
+     - ``u_capture.u_core.u_ring.step_above``
      - ``u_capture.u_core.u_ring.step_end``
-     - ``u_capture.u_core.u_code_buffer.head``
-     - from a register of the ring's main block through the drop decision, the code buffer's read pointer and its distributed RAM to the buffer's head register, up to 18 columns to the right and 21 rows up
-   * - r314
-     - 7.84, 6.13
-     - ``u_capture.u_core.u_ring.step_end``
-     - ``u_capture.u_core.u_code_buffer.head``
-     - as on r313, up to 10 columns to the right and 11 rows up
+     - between two registers of the ring's main block, columns 89 to 92 and rows 40 to 52
 
 None of them goes into or out of the pin registers, and the slowest path into
-an enable register (5.03 ns on r314) is within the period on every seed.
+an enable register (5.33 ns on r341) is within the period on every seed.
 
 DAC links
 ~~~~~~~~~
@@ -3176,7 +3199,7 @@ the last falling edge. The abort of a frame raises the sync for two bit
 periods, 40 ns, which leaves 20 ns over the assumed minimum for pulse
 distortion in the output buffer and on the board, and costs 20 ns in the
 worst safe-frame time (section Safety). The clk_dac logic met 50 MHz on
-every seed (R: 126.68, 134.05, 131.01 and 130.28 MHz).
+every seed (R: 133.48, 127.52, 129.32 and 120.18 MHz).
 
 MDIO
 ~~~~
@@ -3200,18 +3223,18 @@ that rising edge at the registers.
    * - PHY setup and hold to the rising MDC edge (D, clause 22)
      - 10 ns, 10 ns
    * - register to pad, MDC, MDIO with its enable, and PHY reset (R, worst of the four)
-     - 2.54, 2.46, 2.49, 3.55 ns
+     - 2.59, 2.48, 2.44, 2.25 ns
    * - pad to the first synchronizer flop, MDIO (R)
-     - 1.56, 1.35, 1.56, 1.29 ns
+     - 1.32, 1.58, 1.34, 1.52 ns
    * - input buffer (A), board flight and skew (A)
      - 1.0 ns, 1.0 ns
 
 On a read, the setup margin is
-``488 - 3.55 - 300 - 1.0 - 1.0 - 1.56 = 181`` ns. The PHY changes its bit no
+``488 - 2.59 - 300 - 1.0 - 1.0 - 1.58 = 182`` ns. The PHY changes its bit no
 earlier than the next rising edge, which comes 24 ns after the sample, so the
 hold margin is at least 24 ns. On a write the data has 256 ns on each side of
-the rising edge, less the 3.55 ns routed skew and 1.0 ns of board skew, which
-leaves 241 ns over the PHY's 10 ns. The sample falls three clk_sys cycles
+the rising edge, less the 2.59 ns routed skew and 1.0 ns of board skew, which
+leaves 242 ns over the PHY's 10 ns. The sample falls three clk_sys cycles
 before the rising edge, not one, because of the synchronizer.
 
 Gate inputs
@@ -3224,9 +3247,9 @@ stage two periods (16 ns) to settle. A gate edge is taken at the first clk_sys
 edge after it has reached the flop, and sometimes at the one after that, so
 its arrival is known only to within one period. The section Gate-to-frame
 latency counts this as 8 ns between the edge and the first sample of the
-window. Over the 24 pins the routed pad-to-flop delay is 1.07 to 3.01, 0.82
-to 2.82, 1.07 to 2.86 and 0.78 to 2.88 ns (R). Pins thus differ by up to
-2.10 ns (r314), and two edges that arrive together may fall into adjacent
+window. Over the 24 pins the routed pad-to-flop delay is 0.57 to 2.63, 0.74
+to 2.84, 1.13 to 2.73 and 0.51 to 2.98 ns (R). Pins thus differ by up to
+2.48 ns (r344), and two edges that arrive together may fall into adjacent
 samples.
 
 The latency table of that section stops at the registers. At the balls it
@@ -3245,7 +3268,7 @@ frame sync's ODDRX1F:
    * - input buffer (A)
      - 1.0
      - 1.0
-   * - pad to ``gate_pin``, worst seed (R, r91 of release 1.0, r311 after growth)
+   * - pad to ``gate_pin``, worst seed (R, r91 of release 1.0, r344 after growth)
      - 3.4
      - 3.0
    * - ODDRX1F clock to pad of ``dac_sync_n`` (A)
@@ -3264,10 +3287,10 @@ Other outputs
 ``trip_n``, ``phy_reset_n`` and the encoder lines come from fabric
 registers and are asynchronous to whatever reads them. Their routed delays
 only add to the times given elsewhere. The trip register reaches ``trip_n``
-in 7.54, 7.25, 8.35 and 7.63 ns (R), which is small against the one step
+in 7.07, 7.61, 7.43 and 7.95 ns (R), which is small against the one step
 allowed for a trip. The encoder lines are clk_sol registers too and reach
-their pins in at most 4.64, 3.64, 4.06 and 2.84 ns (R), so A and B can differ
-by at most 4.64 ns, against at least 120 ns between their edges.
+their pins in at most 2.58, 3.47, 3.28 and 3.87 ns (R), so A and B can differ
+by at most 3.87 ns, against at least 120 ns between their edges.
 
 Safety
 ------
@@ -3780,14 +3803,14 @@ from the report. The bounds follow these rules:
      - synchronizer, three flops
      - nothing, every sample counts
      - 8.0
-     - 3.01, r311
+     - 2.98, r344
    * - MDIO input
      - async, clk_sys
      - ``u_phy.u_mdio.mdio_sync``
      - synchronizer
      - the PHY, about 500 ns before the sample
      - none, MDC runs at 1.95 MHz
-     - 1.56, r311 and r313
+     - 1.58, r342
    * - PLL lock status
      - async, clk_sys
      - ``u_sysregs.status_sync``
@@ -3808,70 +3831,70 @@ from the report. The bounds follow these rules:
      - reset
      - ``CONTROL`` holds the request for 16 clk_sys cycles
      - none, asynchronous assertion
-     - 7.14, r313
+     - 2.95, r343
    * - link resets
      - both ways between clk_sys and clk_sol, clk_mem and RXC, and between clk_sol and clk_mem
      - ``*_link.stages`` of every crossing
      - reset
      - reset synchronizer
      - none, asynchronous assertion
-     - 7.68, r313 (clk_mem into clk_sol)
+     - 7.21, r342 (clk_mem into clk_sol)
    * - clk_dac phase samples
      - clk_dac, clk_sol
      - ``u_tb_sol.phase_sample``
      - phase
      - fixed phase of the PLL0 outputs
      - 6.0
-     - 1.06, r312
+     - 1.09, r343
    * - step marker
      - clk_sol, clk_sys
      - ``u_tb_sys.marker_sync``
      - synchronizer
      - toggles once a step
      - 7.0
-     - 1.56, r312
+     - 1.30, r341 and r343
    * - step marker
      - clk_sol, clk_dac
      - ``u_tb_dac.marker_sync``
      - synchronizer
      - toggles once a step
      - 19.0
-     - 1.53, r311
+     - 1.68, r342
    * - slip flags
      - clk_sol and clk_dac, clk_sys
      - ``sol_slip_sync``, ``dac_slip_sync``
      - synchronizer
      - sticky level
      - 8.0
-     - 1.78, r314
+     - 1.57, r342
    * - clk_dac aligned status
      - clk_dac, clk_sys
      - ``u_sysregs.status_sync``
      - synchronizer, through logic
      - level
      - 8.0
-     - 3.29, r312
+     - 2.53, r341
    * - gate count bank
      - clk_sys, clk_sol
      - ``counts_sol``
      - held
      - timebase, written at clk_sys cycle 0 and captured 53.3 ns later, held for the step
      - 13.3
-     - 2.13, r314
+     - 2.09, r344
    * - solver and capture reset status
      - clk_sol and clk_mem, clk_sys
      - ``u_sysregs.status_sync``
      - synchronizer
      - level
      - 8.0
-     - 2.74, r311
+     - 2.72, r343
    * - posted queue write pointer
      - clk_sys, clk_sol
      - ``u_sol_crossing.u_queue.write_gray_sync``
      - gray
      - Gray code
      - 8.0
-     - 1.59, r313
+     - 1.53, r344
    * - posted queue entries
      - clk_sys, clk_sol
      - executor registers of ``posted_crossing``
@@ -3885,77 +3908,77 @@ from the report. The bounds follow these rules:
      - gray
      - Gray code
      - 8.0
-     - 1.39, r314
+     - 1.63, r342
    * - posted failure flag, clk_sol side up
      - clk_sol, clk_sys
      - ``failed_sync``, ``dst_up_sync``
      - synchronizer
      - level
      - 8.0
-     - 1.30, r312 and r313
+     - 1.60, r341
    * - posted read results
      - clk_sol, clk_sys
      - ``src_rsp`` and ``failed_copy`` of ``posted_crossing``
      - held, through logic
      - completion count or synchronized failure flag, a clk_sol cycle before it moves until the next read
      - 8.0
-     - 2.57, r311
+     - 1.98, r341
    * - commit and clear-trip requests
      - clk_sys, clk_sol
      - ``req_sync`` of ``u_commit.crossing`` and ``u_safety.clear_crossing``
      - synchronizer
      - toggle, held until acknowledged
      - 13.3
-     - 1.35, r312 and r314
+     - 1.58, r342
    * - commit and clear-trip acknowledges, clk_sol side up
      - clk_sol, clk_sys
      - ``ack_sync``, ``dst_up_sync``
      - synchronizer
      - toggle, held until the next request
      - 8.0
-     - 1.32, r314
+     - 1.63, r342
    * - PHY lost and host silent
      - clk_sys, clk_sol
      - ``u_safety.cause_sync``
      - synchronizer
      - level, registered in clk_sys after its decode
      - 13.3
-     - 2.22, r311
+     - 1.39, r341
    * - trip and ``FAULT`` view
      - clk_sol, clk_sys
      - ``u_safety.view_sync``
      - synchronizer, one per bit
      - levels
      - 8.0
-     - 1.61, r313
+     - 1.59, r341
    * - trip into the links
      - clk_sol, clk_dac
      - ``u_output.trip_sync``
      - synchronizer
      - level
      - 20.0
-     - 5.09, r313
+     - 5.03, r344
    * - code bank
      - clk_sol, clk_dac
      - ``u_output.group[*].link.bank.q``
      - held
      - timebase, written at 240 ns and captured at 280 ns, held for the step
      - 20.0
-     - 3.70, r311
+     - 3.81, r344
    * - PHY receive clock level
      - RXC, clk_sys
      - ``u_phy_monitor.level_sync``
      - synchronizer, three flops
      - each level lasts 64 ns
      - 8.0
-     - 1.13, r311
+     - 1.13, r343
    * - receive FIFO write pointer
      - RXC, clk_sys
      - ``u_net.u_rx_fifo.write_gray_sync``
      - gray
      - Gray code
      - 8.0
-     - 1.39, r311
+     - 1.54, r342
    * - receive FIFO words
      - RXC, clk_sys
      - parser registers of ``u_net.u_rx``
@@ -3969,42 +3992,42 @@ from the report. The bounds follow these rules:
      - gray, synchronizer
      - Gray code, level
      - 8.0
-     - 1.61, r314
+     - 1.46, r343
    * - region 4 request
      - clk_sys, clk_mem
      - ``u_mem_crossing.req_sync``
      - synchronizer
      - toggle, held until acknowledged
      - 10.0
-     - 1.81, r311
+     - 2.14, r341
    * - region 4 access
      - clk_sys, clk_mem
      - first transport registers of ``capture_ring``
      - held
      - request toggle, set with it and held until the acknowledge is seen
      - 10.0
-     - 2.92, r313
+     - 2.71, r342 and r343
    * - region 4 acknowledge, clk_mem side up
      - clk_mem, clk_sys
      - ``ack_sync``, ``dst_up_sync``
      - synchronizer
      - toggle, held until the next request
      - 8.0
-     - 2.21, r312
+     - 2.37, r342
    * - region 4 response
      - clk_mem, clk_sys
      - ``src_rsp`` of ``bus_crossing``
      - held, through logic
      - acknowledge toggle, until the next request
      - 8.0
-     - 2.74, r313
+     - 2.87, r342
    * - code FIFO write pointer
      - clk_sol, clk_mem
      - ``u_code_fifo.write_gray_sync``
      - gray
      - Gray code
      - 10.0
-     - 2.10, r314
+     - 1.73, r342
    * - code FIFO words
      - clk_sol, clk_mem
      - ``u_code_fifo.g_block.u_ebr`` (block RAM)
@@ -4018,42 +4041,42 @@ from the report. The bounds follow these rules:
      - gray
      - Gray code
      - 10.0
-     - 1.50, r314
+     - 1.54, r342
    * - code FIFO read side up
      - clk_mem, clk_sol
      - ``read_up_sync``
      - synchronizer
      - level
      - 13.3
-     - 1.29, r312
+     - 1.52, r343
    * - readout request
      - clk_sys, clk_mem
      - ``u_readout.request_sync``
      - synchronizer
      - toggle, one packet at a time
      - 10.0
-     - 2.89, r314
+     - 2.76, r342
    * - readout packet number
      - clk_sys, clk_mem
      - ``u_readout.packet_near``, the first clk_mem transport register
      - held
      - request toggle, until the packet has left the readout FIFO
      - 10.0
-     - 2.55, r312
+     - 2.85, r343
    * - SDRAM ready, readout FIFO write side up
      - clk_mem, clk_sys
      - ``mem_ready_sync``, ``write_up_sync``
      - synchronizer
      - level
      - 8.0
-     - 1.56, r311
+     - 1.89, r341
    * - readout FIFO write pointer
      - clk_mem, clk_sys
      - ``u_readout_fifo.write_gray_sync``
      - gray
      - Gray code
      - 8.0
-     - 1.61, r311
+     - 1.85, r341
    * - readout FIFO words
      - clk_mem, clk_sys
      - ``u_readout_fifo.g_block.u_ebr`` (block RAM)
@@ -4067,30 +4090,34 @@ from the report. The bounds follow these rules:
      - gray, synchronizer
      - Gray code, level
      - 8.0 and 10.0
-     - 1.80, r311
+     - 1.81, r343
    * - trip and encoder pins
      - clk_sol, async
      - ``trip_n``, ``enc_a``, ``enc_b``, ``enc_z``
      - output
      - levels
      - none, read by the controller at its own pace
-     - 8.35, r313
+     - 7.95, r344
    * - PHY management pins
      - clk_sys, async
      - ``phy_mdc``, ``phy_mdio``, ``phy_reset_n``
      - output
      - MDIO changes half an MDC period from the sampling edge
      - none, 256 ns half period of MDC
-     - 3.55, r314
+     - 2.59, r341
 
 Each routed figure is the worst arrival plus setup of that crossing over the
-four seeds of the release 2.0 round r311 to r314 (seeds 1 to 4 at commit
-e889c86), with the seed that gave it, from nextpnr's detailed timing.
+four seeds of the release 2.1 round r341 to r344 (seeds 1 to 4 at commit
+0e76268), with the seed that gave it, from nextpnr's detailed timing.
 A row that joins several entries of ``flow/crossings.toml`` gives the worst
 of them. No crossing path of that round exceeded its bound on any seed, and
-all 103,626 endpoints of each report were matched. The smallest margin is
-4.71 ns, on the clk_dac aligned status (r312), and the gate pins follow with
-4.99 ns (r311).
+all 105,088 endpoints of each report were matched. The smallest margin is
+4.91 ns, on the clk_dac phase samples (r343), and the gate pins follow with
+5.02 ns (r344). In release 2.0 (r311 to r314, commit e889c86) the solver
+reset request took up to 7.14 ns from the system registers' decode across
+the die to its synchronizer. The requests now leave flip-flops whose copies
+are moved beside their synchronizers after placement (section Floorplan),
+and the worst of them takes 2.95 ns.
 
 ``tools/routed_figures.py`` reads these figures from the timing report of
 each seed folder and prints the worst of every entry with its seed, bound
@@ -4098,7 +4125,7 @@ and margin, and the clocks of each seed. With ``--pins`` it also gives the
 gate pin and SDRAM data enable arrivals of section Interface timing from
 each detailed report::
 
-    python3 tools/routed_figures.py --names r311,r312,r313,r314 --pins \
+    python3 tools/routed_figures.py --names r341,r342,r343,r344 --pins \
       build/flow/seed1 build/flow/seed2 build/flow/seed3 build/flow/seed4
 
 It fails when a folder, a report or its crossing table is missing, when a
@@ -4108,8 +4135,8 @@ list is missing from a report, and when a crossing is above its bound.
 On r44, a run of the third round, the region 4 access took 8.25 ns through
 the capture register decode, against the pair's tightest bound of 8.0 ns.
 The ring now takes the held fields straight into the first of its two clk_mem
-transport registers, and in the release 2.0 round r311 to r314 the region 4
-access took at most 2.92 ns (r313) against its own bound of 10.0 ns.
+transport registers, and in the release 2.1 round r341 to r344 the region 4
+access took at most 2.71 ns (r342 and r343) against its own bound of 10.0 ns.
 
 We ran the per-entry check on seed 1 of commit e50e447 (clk_sys reached 105.76
 MHz there). All 94,361 endpoints of the report were matched, 177 of them are
@@ -4168,9 +4195,10 @@ Crossings through logic
 
 Two levels reach their synchronizer through logic. The clk_dac aligned status is ANDed with clk_sys levels ahead of
 ``status_sync``, which is safe, because only one input of the AND is
-asynchronous. The reset requests of ``CONTROL`` (``hold != 0``) reach the
-reset synchronizers through a decode, which can glitch low only while the
-request is asserted. The PHY lost level (``quiet == 16``) and the host silent
+asynchronous. The reset requests of ``CONTROL`` leave the system registers
+on flip-flops and pass only the OR with the PLL lock loss ahead of their
+reset synchronizers (section Floorplan), so no decode of the hold counters
+can glitch there. The PHY lost level (``quiet == 16``) and the host silent
 level (``count == TIMEOUT``) used to be decoded from clk_sys counters ahead
 of ``u_safety.cause_sync``, where a glitch of the 21-bit watchdog count
 while it carries could latch ``FAULT`` bit host silent. Each now passes a
@@ -4195,31 +4223,37 @@ input fetch (1), and the slot-2 rows against state column ``n1``
 (``n1 - 1``, so the compiler must place at least two slot-1 state columns
 first). The gate-to-frame latency is 2,924 ns, 76 ns under the limit.
 
-.. list-table:: Whole image after packing, LFE5U-85F, release 1.0 (commit 77f600d, release run) and release 2.0 (commit e889c86, r311)
+.. list-table:: Whole image after packing, LFE5U-85F, release 1.0 (commit 77f600d, release run), release 2.0 (commit e889c86, r311) and release 2.1 (commit 0e76268, r341)
    :header-rows: 1
 
    * - Resource
      - Release 1.0
      - Release 2.0
+     - Release 2.1
      - Available
    * - LUT cells (``TRELLIS_COMB``)
      - 57,629 (69 %)
      - 62,301 (74.5 %)
+     - 62,674 (74.9 %)
      - 83,640
    * - LUT4 plus two per CCU2C, from synthesis
      - 54,026
      - 58,650
+     - 59,001
      -
    * - flip-flops
      - 46,881 (56 %)
      - 51,041 (61 %)
+     - 51,733 (62 %)
      - 83,640
-   * - block RAMs (DP16KD, 6 of them PDPW16KD in the release 2.0 netlist)
+   * - block RAMs (DP16KD, 6 of them PDPW16KD in the netlists of release 2.0 and 2.1)
      - 115 (55 %)
+     - 124 (60 %)
      - 124 (60 %)
      - 208
    * - multipliers (MULT18X18D)
      - 106 (68 %)
+     - 114 (73 %)
      - 114 (73 %)
      - 156
 
@@ -4228,7 +4262,12 @@ than release 1.0. The two added lanes bring 8 of the block RAMs and all 8
 multipliers, and with the wider row ports of both tiles they take most of
 the LUT cells. The ninth block RAM holds the capture code FIFO, and the
 timing, design-review and capture changes of release 2.0 take the rest of
-the LUT cells. The grown image is placed and routed with all 26 lanes locked
+the LUT cells. Release 2.1 adds 373 LUT cells and 692 flip-flops to
+release 2.0 and the same block RAMs and multipliers. By the placement dump
+of the committed seed most of the added cells lie in the bridge, the network
+transmitter and the system registers, whose paths were shortened for
+release 2.1 (section Bridge). The packed counts are the same on all
+four seeds. The grown image is placed and routed with all 26 lanes locked
 (section Floorplan, ``runs/pnr``). The top-level testbench runs it against
 the model, with every DAC frame compared at the pins (``runs/tb_short/README.md``). The bit-exact model, the double
 reference and the model compiler are built at 13 lanes, 26 rows and 30
@@ -4529,12 +4568,13 @@ each synthesized alone). The customer's lane figure is taken for 26 lanes.
      - 1,000, in part
      - as in the release table
 
-The rows add up to 59,135 LUT4. After packing, the grown image takes 62,301
-of 83,640 LUT cells (74.5 %), 51,041 flip-flops (61 %), 124 of 208 block
-RAMs and 114 of 156 multipliers (r311, commit e889c86), and synthesis of the
-same commit gives 58,650 LUT4 with a CCU2C as two. The plan carried about
-54,600 LUTs, 128 block RAMs and 114 multipliers after growth, so the image is
-about 4,050 LUT4 (7 %) above it and 4 block RAMs below. The excess is in the tiles' own
+The rows add up to 59,135 LUT4. After packing, the grown image of release
+2.1 takes 62,674 of 83,640 LUT cells (74.9 %), 51,733 flip-flops (62 %), 124
+of 208 block RAMs and 114 of 156 multipliers (r341, commit 0e76268), and
+synthesis of the same commit gives 59,001 LUT4 with a CCU2C as two (49,237
+LUT4 and 4,882 CCU2C). The plan carried about 54,600 LUTs, 128 block RAMs
+and 114 multipliers after growth, so the image is about 4,400 LUT4 (8 %)
+above it and 4 block RAMs below. The excess is in the tiles' own
 logic (10,900 against 3,600 in the customer's table) and the network side
 (5,198 against 3,000). The lanes take 37,136, which is 3,336 above the
 customer's 1,300 a lane and under the plan's 1,570 a lane (40,820).
@@ -4607,11 +4647,11 @@ the free sites nearest the DAC pins in the bottom right corner, which are at
 x = 109 and 110 of row 58. They pull the unit, which has no block RAM,
 towards its pins. With the 104 lane multipliers this makes 114 of the 156.
 
-The table gives the placement of r311, the committed seed, from its
+The table gives the placement of r341, the committed seed, from its
 placement dump. The centre is the mean position of a unit's cells, with x
 from 0 to 126 left to right and y from 0 to 95 top to bottom.
 
-.. list-table:: Units in the placement of r311
+.. list-table:: Units in the placement of r341
    :header-rows: 1
 
    * - Unit
@@ -4620,31 +4660,31 @@ from 0 to 126 left to right and y from 0 to 95 top to bottom.
      - Constrained by
    * - lanes
      - the three bands, tile 0 above, tile 1 below
-     - 69, 40
+     - 69, 39
      - their multipliers and RAMs, locked
    * - tile logic (sequencer, registers, inputs, results)
      - next to the lanes of each tile, with a third of the cells of both tiles in rows 70 and below
-     - 67, 53
+     - 66, 54
      - each tile's seven RAMs and four input multipliers
    * - network stack, bridge
      - by the left bank, mostly below the RGMII pins (rows 35 to 44)
-     - 16, 70
+     - 16, 71
      - their four RAMs, by the RGMII pins
    * - capture unit
-     - in two parts, the clk_mem side by the SDRAM pins (96, 41) and the readout side by the bridge (18, 77)
-     - 68, 54
+     - in two parts, the clk_mem side by the SDRAM pins (95, 42) and the readout side between the readout FIFO's EBR and the bridge (21, 59)
+     - 77, 47
      - a region by the SDRAM pins for the ring, the controller and the code buffer, the code FIFO's EBR by the SDRAM pins and the readout FIFO's EBR by the RGMII pins
    * - posted crossing
      - between the bridge and the centre
-     - 42, 52
+     - 49, 51
      - nothing
    * - output unit
      - the lower right, on the lowest multiplier row above the DAC pins (rows 83 to 95)
-     - 95, 57
+     - 96, 57
      - its two multipliers, nearest the DAC pins
    * - gate sampler
      - the bottom left, level with the gate pins (rows 74 to 92 of the left edge)
-     - 45, 90
+     - 42, 88
      - nothing
 
 The output unit cannot sit lower, because its multipliers must be in a
@@ -4653,14 +4693,16 @@ cells lie between rows 46 and 69.
 
 The capture unit is placed in two parts. Its clk_mem side, the ring
 (``u_capture.u_core.u_ring``), the controller (``u_ctrl``), the code buffer
-(``u_code_buffer``) and the code FIFO (``u_code_fifo``), holds 2,011 cells
-and lies by the SDRAM pins, with the ring at column 87, the controller at 95,
-the code buffer at 103 and the code FIFO at 113, next to its EBR. The
-readout side (``u_readout``, ``u_readout_fifo`` and ``u_word_output``, 1,370
-cells, most of them clk_sys logic that feeds the bridge) lies by the bridge
-at column 18, next to the readout FIFO's EBR. The whole unit's centre therefore
-falls between the two, at column 68, row 54. The transport registers between
-the two sides are left free, so that they spread over the distance.
+(``u_code_buffer``) and the code FIFO (``u_code_fifo``), holds 2,054 cells
+and lies by the SDRAM pins, with the ring at column 90, the controller at 95,
+the code buffer at 98 and the code FIFO at 104, below its EBR. The readout
+side (``u_readout``, ``u_readout_fifo`` and ``u_word_output``, 797 cells,
+most of them clk_sys logic that feeds the bridge) lies at column 21, row 59,
+between the readout FIFO's EBR and the bridge. The whole unit's centre
+therefore falls between the two, at column 77, row 47. In r311 of release
+2.0 the readout side held 1,370 cells at column 18, row 77. The transport
+registers between the two sides are left free, so that they spread over the
+distance.
 
 The region of columns 88 to 125 and rows 4 to 56 holds the ring, the
 controller and the code buffer, because without it they settled left of the
@@ -4675,14 +4717,16 @@ cycle, and on three seeds of r261 to r264, where the readout's clk_sys logic
 followed its FIFO to the right edge.
 
 The picture in ``runs/pnr`` shows the placement of r311 coloured by unit.
-The capture region is the only region constraint. Its 1,394 cells, without
-the transport registers, place in the same time as without it. The analytic
-placer took 279 to 344 s on r311 to r314, against 325 to 474 s on r241 to
-r244 without the region. Regions for whole units were tried once and kept
-the placer from finishing its first iteration. The strict legaliser of
-nextpnr 0.11 looks for a site in a window around the cell's solved position
-and only clamps that window to the region, so a cell solved far outside its
-region is tried many thousands of times before the window reaches it.
+The capture region is the only region constraint. It holds 1,434 cells in
+release 2.1 (1,394 in release 2.0), without the transport registers, and
+they place in about the same time as without it. The analytic placer took
+378 to 453 s on r341 to r344 and 279 to 344 s on r311 to r314, against 325
+to 474 s on r241 to r244 without the region. Regions for whole units were
+tried once and kept the placer from finishing its first iteration. The
+strict legaliser of nextpnr 0.11 looks for a site in a window around the
+cell's solved position and only clamps that window to the region, so a cell
+solved far outside its region is tried many thousands of times before the
+window reaches it.
 
 The solver reset, which reaches about 8,700 flip-flops, is driven through a
 global buffer (DCCA), like the seven clocks, because in general routing it
@@ -4700,8 +4744,11 @@ logic, covers the distance. The script stops the run when a copy does not
 drive exactly one OR of its synchronizer, or when no free site lies within
 four tiles. We ran it on a small design holding the system registers and
 the four synchronizers, with every copy first locked in a corner of the die,
-and each copy ended one tile from its OR. It has not yet run on the whole
-image.
+and each copy ended one tile from its OR. On the whole image (r341 to r344)
+the copy ended within two tiles of its OR for 13 of the 16 synchronizers of
+the four seeds, and 3, 5 and 7 tiles away for the other three (the network
+reset on r343 and r344 and the capture reset on r343). The domain reset
+requests then took at most 2.95 ns (section Routed bounds).
 
 Figures that disagree
 ---------------------
