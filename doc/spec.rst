@@ -14,7 +14,7 @@ This document fixes every rule that the bit-exact model (``model/``) and the
 RTL (``rtl/``) must share, and the timing that the testbench checks. Port,
 register and packet layouts are in the interface document. Where a column is
 headed "after growth", it gives the configuration of 13 lanes per tile, which
-is the image of release 2.0 and the only one the RTL builds (section Grown
+is the image of releases 2.0 and 2.1 and the only one the RTL builds (section Grown
 configuration). The release column gives the 12-lane image of release 1.0.
 
 Sizes
@@ -4209,7 +4209,7 @@ Grown configuration
 -------------------
 
 The grown tile has 13 lanes and takes 22 states at the same 1 µs step. It is
-the image of release 2.0. ``rtl/lunette_pkg.sv`` sets ``LANES = 13`` and
+the image of releases 2.0 and 2.1. ``rtl/lunette_pkg.sv`` sets ``LANES = 13`` and
 ``C_MAX = 30``, and every offset is derived from these two sizes (section
 Fixed offsets). Each tile holds six lane pairs and one lone lane. The
 12-lane image of release 1.0 is not kept as a build option. It rebuilds from
@@ -4716,7 +4716,7 @@ pins, clk_sys missed 125 MHz on every seed of r111 to r114 (100.8 to
 cycle, and on three seeds of r261 to r264, where the readout's clk_sys logic
 followed its FIFO to the right edge.
 
-The picture in ``runs/pnr`` shows the placement of r311 coloured by unit.
+The picture in ``runs/pnr`` shows the placement of r341 coloured by unit.
 The capture region is the only region constraint. It holds 1,434 cells in
 release 2.1 (1,394 in release 2.0), without the transport registers, and
 they place in about the same time as without it. The analytic placer took
