@@ -136,7 +136,7 @@ Release 2.1 clock figures on the four seeds (MHz), from the release run:
 
 ## Known issues
 
-1. Every seed of the release 2.1 run meets every clock, hold and crossing bound with at least 5 % on every clock (r341 to r344, `runs/pnr`). The thinnest margins are clk_sol on r343 (79.18 MHz, 5.6 %), on the input former's live value index into the live-value RAM of its tile, and on r341 and r342 (82.95 and 81.83 MHz), on a tile register's host address into a lane's coefficient strobe. Neither path was changed in this release. The reset request copies are moved beside their synchronizers by `flow/reset_copies.py` after placement, a step of our own between nextpnr's placer and router, which keeps the placer's site for a copy when no legal site is found within 12 tiles (it found one on every seed of this run).
+1. Every seed of the release 2.1 run meets every clock, hold and crossing bound with at least 5 % on every clock (r341 to r344, `runs/pnr`). The thinnest margins are clk_sol on r343 (79.18 MHz, 5.6 %), on the input former's live value index into the live-value RAM of its tile, and on r341 and r342 (82.95 and 81.83 MHz), on a tile register's host address into a lane's coefficient strobe. Neither path was changed in this release. The reset request copies are moved beside their synchronizers by `flow/reset_copies.py` after placement, a step of our own between nextpnr's placer and router, which keeps the placer's site for a copy when no legal site is found within 12 tiles. It found a site for every copy on every seed of this run, but three copies of r343 and r344 ended 3 to 7 tiles from their OR, and the longest of those request paths took 2.95 ns. In the netlist, tile 0's `config_index` bits 0 and 1 also drive tile 1's input table, a merge across the tiles that the keep attribute in `input_former.sv` was meant to prevent; on r344 that hop takes 3.80 ns across 35 rows and lies on the worst clk_sol path (11.68 ns).
 2. The units are larger than the plan outside the lanes. Out of context each tile's own logic takes 5,839 LUT4 with its stand-in lanes against a share of 1,800 of the customer's 3,600, the network stack and the bridge 5,350 against 3,000 (5,198 at e889c86, before the registered paths of release 2.1), and the output unit with the encoder about 2,440 against 1,500 (`runs/ooc_units`). The image takes 59,001 LUT4 after synthesis (a CCU2C as two, netlist of 0e76268) and 51,749 flip-flops, against about 54,600 LUT4 in the plan (`doc/spec.rst`, section Area). Out of context the bridge has 4.8 % above its 167 MHz (174.95 MHz), the least of any unit.
 3. The static placer never legalizes the block RAMs of the whole design or of the network stack alone, so the flow and the unit runs use the default placer. router2 stalled on the floorplanned design in an earlier round, so the flow uses router1. Region constraints for whole units did not place with nextpnr 0.11 (its strict legaliser searches around the solver's position of a cell, and 10,000 cells solved far from their region were not placed), so units are anchored by their block RAMs and lanes by their multipliers and coefficient RAMs. The one region of the floorplan holds 1,394 cells of the capture unit, and placement takes the same time with it as without.
 4. The capture unit is split by clock. Its clk_mem side (SDRAM controller, capture ring with its trigger and registers, code FIFO and buffer) lies by the SDRAM pins, but only because a region holds the ring, the controller and the code buffer there; without it they settled left of the centre in five rounds of release 2.0 (r251 to r294, `runs/pnr`), even with every link to the left side behind transport registers, and why the placer keeps them there was not found. Its clk_sys readout side and the readout FIFO's block RAM stay by the bridge that reads them. The readout FIFO by the SDRAM pins took the readout's clk_sys logic across the die and missed clk_sys on three seeds (r261 to r264). The transport registers add four clk_mem cycles to a capture register access (122 ns, `doc/interface.rst`), and since release 2.1 the readout's abort passes two of them as well, so the controller sees an abort two clk_mem cycles later and the words it puts out meanwhile are dropped before the readout FIFO.
