@@ -1,7 +1,9 @@
 # Trip path of the output unit, from the trip register to the safe frame at the pins
 
 BUILD ?= ../../build/tb_output
-JOBS ?= 2
+# One compile job inside each Verilator build, as in the capture and tile
+# register benches, whose parallel --binary builds lost a precompiled header.
+JOBS ?= 1
 
 RTL := ../../rtl
 SOURCES := $(RTL)/lunette_pkg.sv $(RTL)/fp_mul.sv $(RTL)/bank_capture.sv $(RTL)/dac_scale.sv $(RTL)/dac_link.sv \

@@ -1,7 +1,9 @@
 # Tile register port against a model of the register map, with a planted copy and the release 2.0 decode
 
 BUILD ?= ../../build/tb_tile_regs
-JOBS ?= 3
+# One compile job inside each Verilator build: the planted build runs beside
+# the plain one, and a parallel build there lost its precompiled header once.
+JOBS ?= 1
 
 RTL := ../../rtl
 VERILATE := verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
