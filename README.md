@@ -85,8 +85,9 @@ their inputs changes (`tools/stage.py`), not their dates.
 The release 2.1 run (`runs/release`) is `make -k -j4 full` from a clean
 checkout of 0e76268, the release commit, with an empty `build/`. The figures
 below come from that run unless the row names another record. The commits
-after 0e76268 change documents, run records and the reason text of one
-coverage waiver; the RTL, the flow and the tests are those of 0e76268.
+after 0e76268 change documents, run records, the reason text of one
+coverage waiver and the number of compile jobs inside three unit benches'
+Verilator builds. The RTL, the flow and the checks are those of 0e76268.
 
 | Item | State | Evidence |
 |---|---|---|
@@ -109,7 +110,7 @@ coverage waiver; the RTL, the flow and the tests are those of 0e76268.
 | Fence after a solver reset that took queued posted writes | met: reports the first write not seen complete; the release 2.0 crossing reports 0 and fails | `reset_fence`, `make -C tb/posted run` |
 | Tile register port, write then read in the next cycle | met, 71,875 checks, a planted late strobe caught | `make -C tb/tile_regs run planted`, in CI |
 | Capture readout abort in mid-packet and the room flag under a stalled reader | met, 827 aborts leave no word of the abandoned packet, room flag low 13,457 cycles on a 128-word FIFO, a planted threshold of 8 caught | `make -C tb/capture abort abort-planted room room-planted`, in CI |
-| The one-second capture ring past its wrap | RING | `runs/capture`, release run |
+| The one-second capture ring past its wrap | met: 1,001,892 steps written, the 672 steps around the wrap against the pins, 0 SDRAM violations in 4,143,968 commands, 18 checks passed | `runs/capture`, release run |
 | Line coverage of the RTL, 90 % | met, 98.5 % of 3,844 counted lines | `runs/coverage`, release run |
 | Netlist smoke test | met, 15 passed, 0 failed | `runs/netlist_smoke`, release run |
 | Four-state run, no unknown control output after reset | met | `make four-state`, in CI |

@@ -1,5 +1,26 @@
 # Capture at full rate
 
+## Release 2.1 run, commit 0e76268
+
+In the release 2.1 run at 0e76268 (`runs/release`) `capture_long` and
+`capture_wrap` passed on the release commit, whose readout abort passes two
+clk_mem transport registers to the SDRAM controller. Capture ran at
+32.000 MB/s and readout at 31,250 packets a second (32.000 MB/s), the 20,480
+ring steps read back against the DAC pins, and the SDRAM model saw 141,055
+commands with no violation. The one-second ring wrote 1,001,892 steps in
+1.004 s simulated, the 672 steps around the wrap matched the pins, and
+4,143,968 SDRAM commands had no violation, the same counts as at e889c86.
+`make tb-wrap` took 3,617 s of wall time. The readout abort and the room flag
+are exercised in the capture unit bench (`make -C tb/capture abort room`),
+not in these runs.
+
+```
+PASS capture_long.capture_rate: 7 of 7 held, capture 32.000 MB/s, readout 31250 packets/s (32.000 MB/s), 20480 steps compared, 2882 refreshes
+PASS capture_wrap.capture_wrap: 4 of 4 held, 1001892 steps written, 672 steps around the wrap compared
+PASS capture_wrap.sdram: 1 of 1 held, 4143968 commands, 0 violations
+18 passed, 0 failed
+```
+
 ## Release 2.0 run, commit e889c86
 
 In the release 2.0 run at e889c86 (`runs/release`) `capture_long` and

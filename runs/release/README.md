@@ -6,6 +6,85 @@ exit status below come from the run's `build/full_times.txt`. The stages ran
 four at a time, so the times overlap, and the reports of each run stay
 outside the repository while these records carry their figures.
 
+## Release 2.1, commit 0e76268
+
+Release 2.1 keeps the grown image of release 2.0 on the pins of release 1.0.
+Against e889c86 its RTL drives every domain reset from a flip-flop, passes
+the capture readout's abort through two clk_mem transport registers, makes
+the fence report the first posted write that a solver reset lost, registers
+the tile's write strobes and the posted queue's ready flag, shortens the
+bridge's and the transmitter's clk_sys paths, decides the switch group
+comparisons in two register steps and reads `VERSION` 2.1. The model
+compiler keeps the row sums by default, and every load image was compiled
+again. The run started at 2026-12-23T06:56:58Z and ended at 2026-12-23T08:09:23Z, 72 minutes, with exit
+status 0, and rebuilt every result from the committed files.
+
+| Stage | Wall time, s | Exit | Result |
+|---|---|---|---|
+| `tb-top-build` | 157 | 0 | the top-level testbench binary, for `tb-long` and `tb-wrap` |
+| `accuracy` | 127 | 0 | 21 cases over 100,000 steps, every case within 1e-4 of full scale but the three listed on purpose, the same figures as at 35e4bbf (`runs/accuracy`) |
+| `ooc-units` | 253 | 0 | every unit a third above its clock out of context, the bridge at 174.95 MHz the least (`runs/ooc_units`) |
+| `ooc-lane` | 53 | 0 | the lane pair out of context on three seeds, 119.27, 114.25 and 119.22 MHz against 100 (`runs/lane_ooc`) |
+| `coverage` | 728 | 0 | 98.5 % of 3,844 counted RTL lines, short and long runs 1,329 and 1,423 passed (`runs/coverage`) |
+| `tb-long` | 266 | 0 | 74 scenarios at ten times the steps, 1,423 passed, 0 failed, no listed miss |
+| `netlist-smoke` | 1,605 | 0 | the synthesized netlist, 15 passed, 0 failed (`runs/netlist_smoke`) |
+| `seeds` | 2,742 | 0 | r341 to r344: every seed meets every clock with 5.6 % or more, hold and every crossing bound (`runs/pnr`) |
+| `tb-wrap` | 3,617 | 0 | the one-second ring past its wrap, 18 passed, 0 failed (`runs/capture`) |
+
+### Figures
+
+| Figure | Value | Record |
+|---|---|---|
+| clk_sol (75 MHz, aim 78.75), seeds 1 to 4 | 82.95, 81.83, 79.18, 85.62 MHz | `runs/pnr` |
+| clk_sys and clk_sys90 (125 MHz, aim 131.25) | 143.14, 148.65, 148.02, 139.47 MHz | `runs/pnr` |
+| clk_mem and clk_mem_pin (100 MHz, aim 105) | 135.72, 128.34, 127.24, 140.29 MHz | `runs/pnr` |
+| clk_dac (50 MHz, aim 52.5) | 133.48, 127.52, 129.32, 120.18 MHz | `runs/pnr` |
+| RGMII receive clock (125 MHz, aim 131.25) | 177.97, 191.09, 168.38, 179.05 MHz | `runs/pnr` |
+| worst hold slack | +0.464, +0.471, +0.462, +0.471 ns | `runs/pnr` |
+| crossing paths over their own bound | none on any seed, 4.91 ns the smallest margin (clk_dac phase samples, r343) | `runs/pnr` |
+| packed image | 62,674 LUT cells (74.9 %), 51,733 flip-flops (61.9 %), 124 block RAMs, 114 multipliers, 8 global buffers, 107 pins | `runs/pnr` |
+| synthesis against the plan | 59,001 LUT4 with a CCU2C as two (49,237 LUT4 and 4,882 CCU2C), about 54,600 planned; 51,749 flip-flops; 118 DP16KD and 6 PDPW16KD | `runs/netlist_smoke` |
+| units out of context | every unit a third above its clock, the bridge at 174.95 MHz, the network stack at 173.94 MHz on clk_sys, the tile at 110.96 MHz on clk_sol | `runs/ooc_units` |
+| accuracy, 100,000 steps | buck 2.97e-7, inverter_rl 6.45e-7, back_to_back 1.58e-6, lcl_drive 6.17e-5, grown_tile_link 6.85e-5, full_tile_link 7.60e-5, ladder 2.31e-5; listed misses ladder_nearest 7.00e-4 and the two cases without feedback 1.84e-3 and 9.84e-4 | `runs/accuracy` |
+| steps and clocks in the long run | 75 clk_sol cycles in every step (`timebase`), longest solve 74 of 75 cycles at C = 30 (`solve_74`) | `tb-long` log |
+| gate edge to frame end | 2,916 ns from the window's first sample on every step of every scenario, worst gate edge 2,924 ns | `tb-long` log |
+| capture and readout | 32.000 MB/s each, 20,480 ring steps against the pins, 0 SDRAM violations in 141,055 commands | `tb-long` log |
+| host watchdog | trip 403.0 ns after the 10 ms limit | `tb-long` log |
+| all 32 topologies at 30 columns | 32 of 32 read from `TILE_STATUS`, 7,437 reads against the model | `tb-long` log |
+| overrun | trip pin 26.7 ns and last safe frame end 640.0 ns after the check | `overrun_in_step` |
+| line coverage | 98.5 %, 3,788 of 3,844 lines, 21 uncovered blocks listed | `runs/coverage` |
+| netlist smoke test | 28,625 frames against the model, ID and VERSION read, 0 SDRAM violations | `runs/netlist_smoke` |
+| one-second capture ring | 1,001,892 steps in 1.004 s simulated, 672 steps around the wrap against the pins, 0 SDRAM violations in 4,143,968 commands | `runs/capture` |
+
+### The new checks on the release 2.0 RTL
+
+Each fix of release 2.1 comes with a check, and we ran the checks that can
+run there against the RTL or the netlist of e889c86. The runs were made on
+the work branches before the merge, not by this release run.
+
+| Check | On e889c86 | On 0e76268 |
+|---|---|---|
+| `make reset-check`, asynchronous inputs from flip-flops or argued cones | fails: the solver, capture and network requests reach their synchronizers through the hold-counter decode (7 problems) | passes, 54 inputs through argued cones |
+| `reset_fence` and the posted crossing bench's reset cases, the fence after a solver reset | fail: the former crossing reports index 0 whatever ran | pass |
+| the capture readout's abort path, r312's worst clk_mem path (8.90 ns, 3.71 ns in one net) | a routed path from the readout by the bridge into the controller | no such path; clk_mem has 27.2 % or more on every seed |
+| clk_sol on every seed with 5 % | r313 75.98 MHz on tile 0's column table write | 79.18 MHz or more |
+| clk_sys on every seed with 5 % | r312 128.06 MHz on the posted queue into the response register | 139.47 MHz or more |
+| `make accuracy` with the compiler's default | `ladder`, `full_tile_link` and `grown_tile_link` over the bar | pass |
+| `make -C tb/tile_regs run` | passes with the former 6-cycle coefficient read; the behaviour at the port is unchanged | passes |
+| `make -C tb/capture abort` | passes (827 aborts) | passes |
+
+The late-solve and column table scenarios and the reset scenarios other
+than the fence also pass on the release 2.0 behaviour; they cover cases
+that had not been run, not faults. `tb-slot2-planted`, the room bench and
+the decode proof are checks of the tests themselves, each seen to fail on
+its planted fault.
+
+### Not run or not met
+
+The run does not include the protocol models (`make model`), the short
+testbench or the other CI checks, which CI runs on every commit. The Python
+lane model was not run on the recompiled images.
+
 ## Release 2.0, commit e889c86
 
 Release 2.0 is the grown image, 13 lanes and 22 states a tile, on the pins
