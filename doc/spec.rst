@@ -3713,13 +3713,16 @@ the register crossings is listed. The check fails when:
      - pin read by the controller or the PHY without a clock
      - the pin
 
-On commit e889c86 of release 2.0 the check passes. It finds 1,407 crossing
-paths, each matched by one of the 70 entries, and 357 of them pass logic:
+On commit 0e76268 of release 2.1 the check passes. It finds 1,380 crossing
+paths, each matched by one of the 70 entries, and 321 of them pass logic:
 the posted queue entries (140), the posted read results (42), the receive
-FIFO words (41, one more than at 2f373ef) and the region 4 response (33),
-each through the read multiplexer of its memory or register set, the resets
-(99), through the request decode or the reset OR of a link, and the clk_dac
-aligned status and the trip pin (one each). The code FIFO words now cross
+FIFO words (41) and the region 4 response (33), each through the read
+multiplexer of its memory or register set, the resets (63), through the OR
+of a request copy with the PLL lock or the reset OR of a link, and the
+clk_dac aligned status and the trip pin (one each). On e889c86 of release
+2.0 it found 1,407 paths, 357 through logic, because each domain reset
+request then reached its synchronizers through the hold-counter decode (99
+reset paths through logic). The code FIFO words now cross
 inside the FIFO's block RAM, which the check counts as one path of kind
 memory. On 7671459 they still passed the read multiplexer of a distributed
 RAM in 320 paths, and the check found 1,726 paths, 677 of them through

@@ -82,8 +82,14 @@ its planted fault.
 ### Not run or not met
 
 The run does not include the protocol models (`make model`), the short
-testbench or the other CI checks, which CI runs on every commit. The Python
-lane model was not run on the recompiled images.
+testbench or the other CI checks, which CI runs on every commit. `.ci/run`
+passed in 665 s on a clean clone of ac26b8e, which carries the first of
+these records, with an empty HOME: the short testbench passed 1,329 checks,
+the crossing check found 1,380 paths against 70 entries, the reset check
+8,555 asynchronous inputs with 54 through argued cones, and the planted
+faults were killed as listed. The Python lane model was not run on the
+recompiled images. Every clock of every seed has its 5 % of margin, so no
+clock is left under the aim.
 
 ## Release 2.0, commit e889c86
 
