@@ -157,7 +157,7 @@ Release 2.1 clock figures on the four seeds (MHz), from the release run:
 18. Coverage of the grown schedule's extremes. `full_tile` compiles to 28 columns and `all_topologies` holds 5 states, so `solve_74`, `slot2_column_two` and `all_topologies` reach C_max = 30 through columns of zero coefficients. The 22-state cases `lcl_drive` and `grown_tile_link_sums` fill all 30 columns with their own states and inputs. `commit_at_switch` meets the topology switch with most of its commits, not every one (10 of 12 short, 105 of 120 long), because a switch group that follows its sense rows can switch some steps after its gates. `lcl_drive` shares one pair of voltage senses among the legs of each bridge, so a blocked leg turns on only by its gates and counts. The `slot2_margin` check is seen to fail in every CI run on the planted early slot-2 read of `slot2_early` (`make tb-slot2-planted`).
 19. Planted faults M6 and M7 are equivalent and M4 does not build. They stay in the table with their reasons. A row of the lane bench counts as killed on its failed count line rather than a FAIL line, and a check that exits 1 with no recognized tool or crash message also counts. M8 follows its line, which the bridge rewrote, to the stream grant's `readout_available` term.
 20. The fence after a solver reset that took queued posted writes reports index `k`, the first write that the clk_sys side had not seen complete. Every write below `k` ran, but the write running at the reset and those answered less than 60 ns before it may also have taken effect (`doc/interface.rst`, section Register bus), so the report is a bound and the host writes again from `k`. A solver reset from `CONTROL` waits for the queue to drain, so only a PLL0 lock loss, which resets everything, or the bench's held reset can take writes with it. Recording the failed write's index at the exact instant of a reset can go wrong in a sub-nanosecond window, as before.
-21. Two checks of an earlier round ran only in benches outside the repository, and the design review rows no longer claim them as evidence: the former and the new MDIO master side by side (V2) and 2,000 random accesses through the bus stage (V1). The committed tests cover these changes through `make tb-short` and the PHY manager bench, but not cycle for cycle against the former RTL. In release 2.1 the former and the new bridge and transmitter were also run side by side under the bridge and network benches, every output compared in every cycle, and the former and new tile registers were compared by a bounded formal run of 9 cycles, both outside the repository.
+21. Two checks of an earlier round ran only in benches outside the repository, and the design review rows no longer claim them as evidence: the former and the new MDIO master side by side (V2) and 2,000 random accesses through the bus stage (V1). The committed tests cover these changes through `make tb-short` and the PHY manager bench, but not cycle for cycle against the former RTL. In release 2.1 the former and the new bridge and transmitter were also run side by side under the bridge and network benches, every output compared in every cycle, and the former and new tile registers were compared by a bounded formal run from reset with coefficient accesses left out, which found no difference before it was stopped at a depth of 9 cycles, both outside the repository.
 22. Line coverage counts the lines that Verilator gives a coverage point, which leaves out continuous assignments and port connections, and the register tables of `phy_manager`, functions called in continuous assignments, count as uncovered although they run. The `TX_PHASE` stepper's unreachable default line was removed, and Icarus now warns once in the four-state run that its unique case sees the unknown state before reset. The one-second ring's wrap is driven only by `make tb-wrap`, which runs without coverage. The uncovered blocks are listed in `runs/coverage` with what would drive each.
 23. The check of design review Y2 (no access goes on a stale drained flag of the posted crossing) runs in every scenario of the top-level testbench, but not in the netlist smoke test, whose flattened netlist has no names for the system registers' decision or the crossing's own flag there, so it reports no access.
 24. The reports of the trial rounds r181 to r204 were lost with the machine that ran them, so `runs/pnr` gives only the figures taken from them at the time, with some cells not kept.
