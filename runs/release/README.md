@@ -56,6 +56,32 @@ status 0, and rebuilt every result from the committed files.
 | netlist smoke test | 28,625 frames against the model, ID and VERSION read, 0 SDRAM violations | `runs/netlist_smoke` |
 | one-second capture ring | 1,001,892 steps in 1.004 s simulated, 672 steps around the wrap against the pins, 0 SDRAM violations in 4,143,968 commands | `runs/capture` |
 
+Accuracy of every case in the run, the worst state of each over 100,000 steps as a fraction of its full scale:
+
+| Case | Worst state | Error | Verdict |
+|---|---|---|---|
+| all_topologies | i_charger | 1.66e-07 | pass |
+| back_to_back | i_gc | 1.58e-06 | pass |
+| buck | i_L | 2.97e-07 | pass |
+| buck_dcm | i_L | 2.47e-07 | pass |
+| buck_load_step | i_L | 3.47e-07 | pass |
+| full_tile | i_b0 | 2.58e-06 | pass |
+| full_tile_link | i_u1 | 7.60e-05 | pass |
+| full_tile_link_sums | i_u1 | 7.60e-05 | pass |
+| grown_tile_link | i_u1 | 6.85e-05 | pass |
+| grown_tile_link_sums | i_u1 | 6.85e-05 | pass |
+| inverter_load_step | i_c | 3.59e-06 | pass |
+| inverter_rl | i_c | 6.45e-07 | pass |
+| ladder | v_0 | 2.31e-05 | pass |
+| ladder_exact | v_0 | 6.21e-08 | pass |
+| ladder_nearest | v_0 | 7.00e-04 | listed miss |
+| lcl_drive | v_1c | 6.17e-05 | pass |
+| link_bled | v_dc | 3.06e-08 | pass |
+| link_bled_no_feedback | v_dc | 1.84e-03 | listed miss |
+| link_charging | v_dc | 3.23e-08 | pass |
+| link_charging_no_feedback | v_dc | 9.84e-04 | listed miss |
+| precharge | i_ga | 4.15e-07 | pass |
+
 ### The new checks on the release 2.0 RTL
 
 Each fix of release 2.1 comes with a check, and we ran the checks that can
