@@ -62,7 +62,7 @@ UNIT_BUILD = $(abspath $(BUILD))/units_tb
 
 unit-tests:
 	$(MAKE) -C tb/net run old-queue old-frame-start old-sfd-start phy-planted BUILD=$(UNIT_BUILD)/net
-	$(MAKE) -C tb/bridge run BUILD=$(UNIT_BUILD)/bridge
+	$(MAKE) -C tb/bridge run planted BUILD=$(UNIT_BUILD)/bridge
 	$(MAKE) -C tb/posted run BUILD=$(UNIT_BUILD)/posted
 	$(MAKE) -C tb/capture run planted shared shared-planted arm-early cke-reset cke-reset-planted reset-phases reset-phases-planted prefetch prefetch-planted served-planted \
 	  abort abort-planted room room-planted BUILD=$(UNIT_BUILD)/capture

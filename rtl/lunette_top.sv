@@ -207,7 +207,7 @@ module lunette_top
   );
 
   udp_bridge u_bridge (
-    .clk(clk_sys), .rst(rst_net_sys), .rst_por(rst_sys),
+    .clk(clk_sys), .rst(rst_net_sys),
     .rx_in_valid(bridge_rx_valid), .rx_in_data(bridge_rx_data), .rx_in_last(bridge_rx_last),
     .rx_in_ready(bridge_rx_ready), .rx_in_src_mac(bridge_rx_src_mac), .rx_in_src_ip(bridge_rx_src_ip),
     .rx_in_src_port(bridge_rx_src_port), .rx_in_length(bridge_rx_length),

@@ -8,7 +8,6 @@
 module udp_bridge (
   input  logic                  clk,
   input  logic                  rst,
-  input  logic                  rst_por,
 
   input  logic                  rx_in_valid,
   input  logic [7:0]            rx_in_data,
@@ -1075,24 +1074,31 @@ module udp_bridge (
   end
 
   // tables, written in the cycle of a grant
-  logic in_reset, was_in_reset;
+  logic in_reset;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) in_reset <= 1'b1;
     else     in_reset <= 1'b0;
   end
 
-  // the epoch advances once, in the cycle after the network reset ends
-  always_ff @(posedge clk or posedge rst_por) begin
-    if (rst_por) begin
-      was_in_reset <= 1'b1;
-      epoch        <= '0;
-    end else begin
-      was_in_reset <= in_reset;
-      if (was_in_reset && !in_reset) epoch <= epoch + 32'd1;
-      else if (grant_respond)        epoch <= respond_job.after.epoch;
-    end
+  // The epoch has no reset. Configuration sets it to 0, and every reset of
+  // the bridge keeps it, a PLL0 lock loss included, so that no epoch is used
+  // twice between two configurations of the device. It advances once, in the
+  // cycle after a reset of the bridge ends. While the reset is held, in_reset
+  // is high and grant_respond low, so the register holds its value at every
+  // clock edge that a relocking PLL0 gives.
+  /* verilator lint_off PROCASSINIT */
+  logic [31:0] epoch_value = '0;
+  logic        was_in_reset = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    was_in_reset <= in_reset;
+    if (was_in_reset && !in_reset) epoch_value <= epoch_value + 32'd1;
+    else if (grant_respond)        epoch_value <= respond_job.after.epoch;
   end
+
+  assign epoch = epoch_value;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

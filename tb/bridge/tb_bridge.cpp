@@ -189,15 +189,16 @@ public:
     uint64_t epoch_changes = 0;
     uint32_t last_epoch = 0;
 
+    // every value that EPOCH has shown since configuration
+    std::set<uint32_t> epochs_seen{0};
+
     Bench() {
         top.clk = 0;
         top.rst = 1;
-        top.rst_por = 1;
         top.tx_ready = 1;
         top.capture_available = 1;
         top.eval();
         for (int i = 0; i < 4; i++) tick();
-        top.rst_por = 0;
         top.rst = 0;
         for (int i = 0; i < 4; i++) tick();
     }
@@ -273,6 +274,7 @@ public:
         if (top.request_seen) request_pulses++;
         if (top.epoch != last_epoch) epoch_changes++;
         last_epoch = top.epoch;
+        epochs_seen.insert(top.epoch);
 
         top.clk = 1;
         top.eval();
@@ -404,6 +406,22 @@ public:
         out = frames.front().bytes;
         frames.pop_front();
         return true;
+    }
+
+    // A PLL0 lock loss as the bridge sees it in the top: rst_net_sys rises at
+    // once, with clk_sys stopped, and falls at the third clk_sys edge after
+    // the relock and the 16-cycle hold. Frames in flight are lost.
+    void lock_loss(int stopped_evals, int relock_cycles) {
+        top.rst = 1;
+        for (int i = 0; i < stopped_evals; i++) top.eval();
+        rx_queue.clear();
+        rx_sources.clear();
+        rx_position = 0;
+        tx_in_frame = false;
+        tx_bytes.clear();
+        for (int i = 0; i < relock_cycles; i++) tick();
+        top.rst = 0;
+        for (int i = 0; i < 4; i++) tick();
     }
 
     void network_reset() {
@@ -777,6 +795,58 @@ void test_reset(Bench &b, uint32_t &e, uint32_t &n) {
     exchange(b, read_request(e, n, 1, 0x100000), header(0x82, e, n, 1, 0), "reset.request_after_release");
 }
 
+// A PLL0 lock loss between the first two sessions. A copy of an executed write of
+// the first session, held in the network, and a retransmission of it both
+// arrive after the host has opened a new session. Both are stale, and the
+// host's own request 1 of the new session executes. LIVE[5] of tile 0 is at
+// 0x100414.
+void test_lock_loss(Bench &b) {
+    constexpr uint32_t LIVE5 = 0x100414;
+    uint64_t nonce = 0x0123456789ABCDEFull;
+    uint32_t e = b.top.epoch + 1;
+    exchange(b, open_request(nonce), open_reply(e, nonce), "lock_loss.first_open");
+    Bytes held = write_request(e, 1, {{LIVE5, 0xAAAAAAAA}});
+    exchange(b, held, header(0x83, e, 1, 0, 1), "lock_loss.first_write");
+    check(b.memory[LIVE5] == 0xAAAAAAAA, "lock_loss.first_write_memory");
+    std::set<uint32_t> before = b.epochs_seen;
+
+    b.lock_loss(3, 20);
+    uint32_t after = b.top.epoch;
+    check(before.count(after) == 0, "lock_loss.epoch_new",
+          "epoch " + std::to_string(after) + " after the lock loss, " + std::to_string(e) + " before");
+    check(after == e + 1, "lock_loss.epoch_advanced_once", std::to_string(after));
+
+    uint64_t nonce2 = 0xFEDCBA9876543210ull;
+    uint32_t e2 = after + 1;
+    exchange(b, open_request(nonce2), open_reply(e2, nonce2), "lock_loss.second_open");
+    check(before.count(e2) == 0, "lock_loss.second_epoch_new", std::to_string(e2));
+    size_t log_before = b.write_log.size();
+    exchange(b, held, header(0x83, e, 1, 1, 0), "lock_loss.held_copy_stale");
+    exchange(b, write_request(e2, 1, {{LIVE5, 0xBBBBBBBB}}), header(0x83, e2, 1, 0, 1),
+             "lock_loss.second_write_executed");
+    Bytes want = header(0x82, e2, 2, 0, 1);
+    put32(want, 0xBBBBBBBB);
+    exchange(b, read_request(e2, 2, 1, LIVE5), want, "lock_loss.read_back");
+    exchange(b, held, header(0x83, e, 1, 1, 0), "lock_loss.retransmission_stale");
+    check(b.write_log.size() == log_before + 1 && b.memory[LIVE5] == 0xBBBBBBBB, "lock_loss.one_write",
+          std::to_string(b.write_log.size() - log_before) + " writes");
+
+    // a second lock loss with no session open, then one with the clock
+    // stopped longer: every epoch stays new
+    std::set<uint32_t> seen = b.epochs_seen;
+    b.lock_loss(1, 17);
+    check(seen.count(b.top.epoch) == 0, "lock_loss.no_session_epoch_new", std::to_string(b.top.epoch));
+    seen = b.epochs_seen;
+    b.lock_loss(50, 40);
+    uint32_t e3 = b.top.epoch + 1;
+    exchange(b, open_request(nonce), open_reply(e3, nonce), "lock_loss.repeated_nonce_new_epoch");
+    check(seen.count(e3) == 0 && seen.count(b.top.epoch - 1) == 0, "lock_loss.third_epoch_new",
+          std::to_string(e3));
+    exchange(b, write_request(e2, 3, {{LIVE5, 0xCCCCCCCC}}), header(0x83, e2, 3, 1, 0),
+             "lock_loss.earlier_session_stale");
+    check(b.memory[LIVE5] == 0xBBBBBBBB, "lock_loss.memory_kept");
+}
+
 // ------------------------------------------------------------------
 // counterexamples
 
@@ -968,6 +1038,8 @@ int main(int argc, char **argv) {
     if (const char *path = std::getenv("BRIDGE_TRACE")) trace = std::fopen(path, "w");
     Bench b;
 
+    // first, so that its first session is the first since configuration
+    test_lock_loss(b);
     test_session(b);
     uint32_t e = b.top.epoch;
     uint32_t n = 5;
