@@ -241,7 +241,7 @@ Resets and what they clear
      - PLL0 lock loss
      - clk_sys
      - system registers (``IP_ADDRESS``, watchdog enable, reset requests),
-       bridge epoch, PHY management and ``phy_reset_n``, PHY clock monitor
+       PHY management and ``phy_reset_n``, PHY clock monitor
        count, host watchdog, clk_sys view of the fault latch, clk_sys side of
        the posted, region 4, commit and clear crossings
    * - ``rst_sol``
@@ -254,7 +254,8 @@ Resets and what they clear
      - clk_sys
      - network stack in clk_sys including the RGMII transmit ODDRX1F cells,
        receive register slice, bridge apart from its epoch, clk_sys side of
-       the capture readout port and readout FIFO
+       the capture readout port and readout FIFO. The epoch has no reset:
+       configuration clears it, and it advances by one when this reset ends
    * - ``rst_rx``
      - PLL0 lock loss, ``CONTROL`` bit 3
      - clk_rx

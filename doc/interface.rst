@@ -483,7 +483,7 @@ the register, and it is left empty for constants and live status.
      - ``EPOCH``
      - R
      - 1
-     - the bridge's epoch. It advances by one when a network reset ends and with every open that starts a session, and only power-on clears it
+     - the bridge's epoch. It advances by one when a network reset ends and with every open that starts a session. It has no reset: configuration clears it, and a PLL0 lock loss keeps it
    * - 0x0058
      - ``POSTED_STATUS``
      - R
@@ -495,7 +495,8 @@ Every other offset of region 0 is unmapped. The nine counters from 0x0030 to
 by address, type or port still counts in ``FRAMES_RECEIVED``, so
 ``FRAMES_RECEIVED`` minus ``FRAMES_DROPPED`` is not the number of datagrams
 given to the bridge. ``EPOCH`` reads 1 after power-on, because the network
-reset of power-on ends like any other.
+reset of power-on ends like any other. A PLL0 lock loss asserts the network
+reset too, so ``EPOCH`` is one higher when it ends.
 
 An open, whether its nonce is new or repeats the session's, moves none of the
 five protocol counters from 0x0040 to 0x0050, because the epoch already

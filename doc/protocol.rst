@@ -110,8 +110,9 @@ receives and drops none.
      - reject for a wrong number
 
 A reset of the bridge advances the epoch and closes the session, so every
-request in flight from before the reset is rejected for a stale epoch. The
-epoch register is cleared only at power-on. We assume that no frame survives a
+request in flight from before the reset is rejected for a stale epoch. A PLL0
+lock loss resets the bridge in the same way. The epoch register has no reset,
+so only configuration of the device clears it. We assume that no frame survives a
 power cycle of the board, which takes far longer than any frame can be held in
 the network.
 

@@ -3585,9 +3585,9 @@ request ends a cycle early. The table says what each reset does alone.
      - Kept
      - Seen from the other domains
    * - power-on, PLL0 lock loss
-     - every clk_sys, clk_sol, clk_dac and clk_rx register, the timebase, the PHY reset sequencer, ``IP_ADDRESS``, the bridge epoch, the output region and the encoder, the clk_sol side of the capture code FIFO
-     - coefficient and map memories (after lock loss), the clk_mem domain apart from its crossings
-     - trip asserted, ``FAULT`` reads 0x100, the PHY held in reset for 10 ms, the timebase aligns again after lock, capture readout unavailable until both sides of its crossings are out of reset
+     - every clk_sys, clk_sol, clk_dac and clk_rx register but the bridge epoch, the timebase, the PHY reset sequencer, ``IP_ADDRESS``, the output region and the encoder, the clk_sol side of the capture code FIFO
+     - the bridge epoch, which only configuration clears, coefficient and map memories (after lock loss), the clk_mem domain apart from its crossings
+     - the epoch advances by one when the network reset ends, so every request from before a lock loss is stale, trip asserted, ``FAULT`` reads 0x100, the PHY held in reset for 10 ms, the timebase aligns again after lock, capture readout unavailable until both sides of its crossings are out of reset
    * - PLL1 lock loss
      - clk_mem, as for a capture reset
      - everything else

@@ -43,7 +43,7 @@ DOC_EDITS = {
      - ``EPOCH``
      - R
      - 1
-     - the bridge's epoch. It advances by one when a network reset ends and with every open that starts a session, and only power-on clears it
+     - the bridge's epoch. It advances by one when a network reset ends and with every open that starts a session. It has no reset: configuration clears it, and a PLL0 lock loss keeps it
 """, "", "offset 0x00054 answers (read) but the document has no register there"),
     "offset_moved": ("""   * - 0x000C
      - ``TRIGGER_LEVEL``""", """   * - 0x0024
