@@ -11,9 +11,9 @@ help:
 	@echo "make test      CI: lint, model tests, lane cross-check, compiler tests, short"
 	@echo "               top-level testbench, synthesis, crossing check, reset check, pack,"
 	@echo "               port check, planted faults"
-	@echo "make full      full-size runs: place and route on four seeds, out-of-context"
-	@echo "               lane, 100,000-step accuracy runs, long testbench, line"
-	@echo "               coverage, netlist smoke test"
+	@echo "make full      full-size runs: place and route on four seeds, the committed"
+	@echo "               seed's bitstream, out-of-context lane, 100,000-step accuracy"
+	@echo "               runs, long testbench, line coverage, netlist smoke test"
 	@echo "make model     Murphi protocol models"
 
 include flow/flow.mk
@@ -90,9 +90,9 @@ pack: synth
 	  --json $(FLOW_DIR)/lunette.json --pack-only -q -l $(FLOW_DIR)/pack/pack.log
 	grep -A40 "Device utilisation" $(FLOW_DIR)/pack/pack.log | head -45
 
-# Full-size runs, outside CI: every seed placed and routed, the lane out of
-# context, 100,000-step accuracy runs, the long testbench, unit utilization,
-# line coverage and the netlist smoke test
+# Full-size runs, outside CI: every seed placed and routed, the committed
+# seed's bitstream, the lane out of context, 100,000-step accuracy runs, the
+# long testbench, unit utilization, line coverage and the netlist smoke test
 ACCURACY_CASES := $(patsubst tests/cases/circuits/%,tests/cases/%,$(wildcard tests/cases/circuits/*.json))
 
 ooc-lane:
@@ -115,8 +115,9 @@ accuracy-rounding: model-test
 	PYTHONPATH=tools python3 -m lunette.rounding --work $(BUILD)/rounding \
 	  tests/cases/circuits/*.json | tee $(BUILD)/rounding.txt
 
-# the longest stages first, so that make -j starts them first
-FULL_STAGES := seeds tb-wrap coverage netlist-smoke tb-long accuracy ooc-units ooc-lane
+# the longest stages first, so that make -j starts them first; the bitstream
+# stage waits for the seeds
+FULL_STAGES := seeds tb-wrap coverage netlist-smoke tb-long accuracy ooc-units ooc-lane bitstream
 
 # Each stage of make full is timed, and its time and exit status go to
 # $(BUILD)/full_times.txt. Run it with -k so that one failing stage does not
@@ -124,6 +125,7 @@ FULL_STAGES := seeds tb-wrap coverage netlist-smoke tb-long accuracy ooc-units o
 full: $(addprefix timed-,$(FULL_STAGES))
 
 timed-tb-long timed-tb-wrap: timed-tb-top-build
+timed-bitstream: timed-seeds
 timed-tb-long timed-tb-wrap: export TB_TOP_PREBUILT = 1
 
 timed-%:

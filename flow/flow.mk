@@ -104,10 +104,21 @@ timing: synth
 	  $(TIMING_CLOCKS) $(TIMING_CROSSINGS) > $(SEED_DIR)/timing.txt; \
 	  status=$$?; cat $(SEED_DIR)/timing.txt; exit $$status
 
-bitstream: pnr
-	$(STAGE) --name bitstream-seed$(SEED) --inputs $(SEED_DIR)/lunette.config \
-	  --outputs $(SEED_DIR)/lunette.bit \
-	  --cmd "ecppack --compress $(SEED_DIR)/lunette.config $(SEED_DIR)/lunette.bit"
+# The committed seed's routed configuration packed into a bitstream by
+# ecppack, read back by ecpunpack and packed again to the same bytes
+# (tools/check_bitstream.py). It runs after the seeds and packs the committed
+# seed only when that seed met timing. The stage fails when ecppack fails, and
+# the report gives ecppack's exit status and the bitstream's size.
+COMMITTED_SEED = $(firstword $(SEEDS))
+BITSTREAM_DIR = $(FLOW_DIR)/bitstream
+
+bitstream:
+	mkdir -p $(BITSTREAM_DIR)
+	@verdict=$$(cat $(FLOW_DIR)/seed$(COMMITTED_SEED).verdict 2>/dev/null || echo MISSING); \
+	  echo "committed seed $(COMMITTED_SEED): $$verdict"; [ "$$verdict" = PASS ]
+	python3 tools/check_bitstream.py --config $(FLOW_DIR)/seed$(COMMITTED_SEED)/lunette.config \
+	  --netlist $(FLOW_DIR)/lunette.json --top $(TOP) --out $(BITSTREAM_DIR) \
+	  > $(BITSTREAM_DIR)/bitstream.txt; status=$$?; cat $(BITSTREAM_DIR)/bitstream.txt; exit $$status
 
 # Every seed is reported. The first one is the committed seed and must pass,
 # and at least one of the others must pass too. The seeds run side by side,
