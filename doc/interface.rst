@@ -636,7 +636,7 @@ at zero after configuration.
      - ``GROUP[g].CONFIG``
      - RW
      - 0
-     - group ``g``: [1:0] kind (0 unused, 1 leg, 2 diode), [5:2] leg, [7:6] initial state, [12:8] current row, [20:16] low-side voltage row, [28:24] high-side voltage row. Sense rows must be slot-1 rows (0 to 12). A write naming a row of 13 or more in any of the three fields is refused and the register keeps its old value, whatever the kind
+     - group ``g``: [1:0] kind (0 and 3 unused, 1 leg, 2 diode), [5:2] leg, [7:6] initial state, [12:8] current row, [20:16] low-side voltage row, [28:24] high-side voltage row. Sense rows must be slot-1 rows (0 to 12). A write naming a row of 13 or more in any of the three fields is refused and the register keeps its old value, whatever the kind
    * - ``0x0504 + 32g`` (g = 0 to 3)
      - ``GROUP[g].CURRENT_THRESHOLD``
      - RW
@@ -859,9 +859,10 @@ the falling edge. ``dac_sync_n`` falls one bit period before the first bit and
 rises one bit period after the last, and the rising edge updates the DAC
 output. A frame therefore lasts 26 bit periods of 20 ns, and ``dac_sclk``
 gives 24 pulses. The four channels of a group share their clock and frame
-sync. A slot frame has its frame sync low from clk_dac cycle 15 to cycle 41 of
-the step (300 to 820 ns). Data, clock and frame sync leave through the same
-kind of output register, so they keep this relation at the pins.
+sync. A slot frame has its frame sync low from clk_dac cycle 18 to cycle 44 of
+the step (360 to 880 ns), and one clk_dac cycle later at the pins (380 to
+900 ns). Data, clock and frame sync leave through the same kind of output
+register, so they keep this relation at the pins.
 
 .. list-table::
    :header-rows: 1

@@ -763,7 +763,8 @@ On-time counts
 
 Input formation uses a dead-time corrected upper count per leg. It is
 ``n_up`` when the leg's current sense row is not negative and ``n_up + n_off``
-when it is negative. The current sense is positive out of the leg, so a
+when it is negative. Negative means below zero in a binary32 comparison, so
+-0.0 and NaN count as not negative. The current sense is positive out of the leg, so a
 negative current flows into the leg and the upper diode conducts in the dead
 time. The current sense of a leg is the current row of the lowest-numbered leg
 group on that leg. A leg without a leg group counts as not negative.
@@ -796,9 +797,10 @@ A leg (kind 1) takes the first rule that applies:
 
 A lone diode (kind 2) conducts (state 1) when it conducted before and
 ``i > I_th``, or when it was blocked and ``v_hi > V_th``, and is blocked
-otherwise. A previous state of 2 or 3 counts as conducting. Comparisons are
+otherwise. For a leg and a diode alike, every previous state other than 0
+counts as conducting. Comparisons are
 exact binary32 comparisons, so +0.0 and -0.0 are equal, a zero never passes a
-threshold and a NaN passes none. An unused group (kind 0) stays blocked.
+threshold and a NaN passes none. An unused group (kind 0 or 3) stays blocked.
 
 The sense rows are read from the slot-1 results of the previous solve, one
 row per cycle after they are staged, so every sense row must be a slot-1 row
@@ -980,12 +982,18 @@ on its own two-flop synchronizer, apart from the bank, with these rules:
 
 * while the synchronized trip is asserted, every frame carries the safe codes;
 * a normal frame in flight when the trip arrives is aborted by raising the
-  frame sync for two bit periods, and a safe frame follows at once;
+  frame sync for two bit periods, and a safe frame follows at once. A trip
+  that reaches a frame after its last bit ends it at once. Its frame sync
+  rises in the trailing bit period, 10 ns after the last falling clock edge,
+  so the DAC takes the frame's code, and the two bit periods of the abort and
+  the safe frame follow;
 * a trip that arrives between frames starts a safe frame at once instead of
   waiting for the slot, and no further frame leaves off the slot until the
   trip clears;
 * a slot whose capture cycle falls inside an off-slot safe frame skips the
-  capture and sends no second frame.
+  capture and sends no second frame. A safe frame whose frame sync rises in
+  the capture cycle does not make the slot skip, and the slot frame's sync
+  falls one bit period later, so the sync is high for 20 ns.
 
 The bank and the links are reset only with the timebase, and while that reset
 is held the links send safe frames in their slots.
@@ -1040,7 +1048,9 @@ count and the index no longer marks angle 0. The offset equals
 A write of ``ENCODER_LINES``, of any value, restarts the encoder at its next
 sample. The position jumps to the target in cycle 0 of the step that shows
 it, the backlog is cleared, and ``ENCODER_STATUS`` and ``ENCODER_DROPPED`` are
-cleared at once. The jump may skip states, so the host should change the line
+cleared at once. The moves split off in the step before the sample are still
+shown in the step of the sample, and the jump follows in cycle 0 of the next
+step. The jump may skip states, so the host should change the line
 count only while the customer's decoder is not counting. Counts dropped in
 the step in which the write lands belong to the old line count. They are not
 counted if the write lands in cycle 23 or earlier, and they are cleared with
@@ -3195,10 +3205,15 @@ margin is the same, because the next bit follows 10 ns after the falling
 edge. The clock is high and low for at least 9.5 ns, 1.5 ns above the DAC's
 minimum. The frame sync falls one bit period before the first clock pulse, so
 the first falling edge comes 30 ns after it, and the sync rises 30 ns after
-the last falling edge. The abort of a frame raises the sync for two bit
+the last falling edge. A trip that reaches a frame after its last bit raises
+the sync 10 ns after the last falling edge instead (section Code bank and
+links). The abort of a frame raises the sync for two bit
 periods, 40 ns, which leaves 20 ns over the assumed minimum for pulse
 distortion in the output buffer and on the board, and costs 20 ns in the
-worst safe-frame time (section Safety). The clk_dac logic met 50 MHz on
+worst safe-frame time (section Safety). A safe frame whose sync rises in a
+slot's capture cycle is followed by the slot frame one bit period later, so
+the sync is high for 20 ns, which meets the assumed minimum high time with
+no margin. The clk_dac logic met 50 MHz on
 every seed (R: 133.48, 127.52, 129.32 and 120.18 MHz).
 
 MDIO
