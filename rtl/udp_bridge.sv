@@ -1086,10 +1086,12 @@ module udp_bridge (
   // twice between two configurations of the device. It advances once, in the
   // cycle after a reset of the bridge ends. While the reset is held, in_reset
   // is high and grant_respond low, so the register holds its value at every
-  // clock edge that a relocking PLL0 gives.
+  // clock edge that a relocking PLL0 gives. was_in_reset starts low, so the
+  // first clock edge cannot take a low in_reset for the end of a reset,
+  // whatever value in_reset starts with.
   /* verilator lint_off PROCASSINIT */
   logic [31:0] epoch_value = '0;
-  logic        was_in_reset = 1'b1;
+  logic        was_in_reset = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin

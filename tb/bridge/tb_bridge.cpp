@@ -1038,6 +1038,9 @@ int main(int argc, char **argv) {
     if (const char *path = std::getenv("BRIDGE_TRACE")) trace = std::fopen(path, "w");
     Bench b;
 
+    // EPOCH reads 1 after power-on, because the power-on reset ends like any
+    // other reset of the bridge
+    check(b.top.epoch == 1, "power_on.epoch_one", std::to_string(b.top.epoch));
     // first, so that its first session is the first since configuration
     test_lock_loss(b);
     test_session(b);
