@@ -1,0 +1,80 @@
+# UDP bridge unit bench, epoch through a PLL0 lock loss
+
+`make -C tb/bridge run planted` builds `udp_bridge` alone under Verilator and
+drives it as the top does. Its `lock_loss` cases run first, so that their
+first session is the first since configuration. A lock loss raises the
+bridge's reset (`rst_net_sys` in the top) with clk_sys stopped, holds it for
+17 to 40 clk_sys cycles after the clock returns, and releases it; frames in
+flight are dropped. The cases follow one host's view:
+
+1. After power-on `EPOCH` reads 1 (`power_on.epoch_one`). The host opens a
+   session and gets epoch 2.
+2. Request 1 of epoch 2 writes `LIVE[5]` of tile 0 (0x100414) = 0xAAAAAAAA
+   and is answered with status 0. The bench keeps a copy of the datagram.
+3. PLL0 loses lock and relocks.
+4. The host opens a new session with a new nonce.
+5. The held copy of step 2 arrives.
+6. The host's own request 1 of the new session writes 0xBBBBBBBB.
+7. Request 2 reads `LIVE[5]`, and the held copy arrives once more.
+
+Then two further lock losses, one with no session open and one with the
+clock stopped longer, and an open that repeats the first nonce. Every epoch
+after a lock loss must differ from every value `EPOCH` has shown since
+configuration, both arrivals of the held copy must be stale (status 1), the
+host's write must execute once and read back, and a request of an earlier
+session must stay stale.
+
+## Commit b645077
+
+`make -C tb/bridge run planted` (run by `make test` in CI):
+
+```
+PASS power_on.epoch_one: 1
+PASS lock_loss.epoch_new: epoch 3 after the lock loss, 2 before
+...
+95 passed, 0 failed
+PASS planted epoch clear caught
+```
+
+The planted copy clears the epoch while the bridge is held in reset. It
+ended `80 passed, 15 failed`: the same 11 `lock_loss` checks as the bridge of
+0e76268 below, three network reset checks (`reset.epoch_advanced`,
+`reset.new_session`, `reset.first_request`) and the counterexample
+`write_after_reset_with_access_in_flight`. The target requires
+`lock_loss.epoch_new` and `lock_loss.held_copy_stale` among the failures.
+
+## The bridge of 0e76268 under the same bench
+
+By hand, outside the build: `git show 0e76268:rtl/udp_bridge.sv` built with
+`tb/bridge/tb_bridge.cpp` of b645077, edited so that the constructor and
+`lock_loss` also drive the former `rst_por` port as the top of 0e76268 did
+(`rst_por` was `rst_sys`, which the lock loss asserts with `rst_net_sys`). The
+run ended `84 passed, 11 failed`:
+
+```
+PASS power_on.epoch_one: 1
+FAIL lock_loss.epoch_new: epoch 1 after the lock loss, 2 before
+FAIL lock_loss.epoch_advanced_once: 1
+FAIL lock_loss.second_epoch_new: 2
+FAIL lock_loss.held_copy_stale: got 4C 4E 01 83 00 00 00 02 00 00 00 01 00 00 00 01  want 4C 4E 01 83 00 00 00 02 00 00 00 01 00 01 00 00
+FAIL lock_loss.read_back: got 4C 4E 01 82 00 00 00 02 00 00 00 02 00 00 00 01 AA AA AA AA  want 4C 4E 01 82 00 00 00 02 00 00 00 02 00 00 00 01 BB BB BB BB
+FAIL lock_loss.retransmission_stale: got 4C 4E 01 83 00 00 00 02 00 00 00 01 00 02 00 00  want 4C 4E 01 83 00 00 00 02 00 00 00 01 00 01 00 00
+FAIL lock_loss.one_write: 1 writes
+FAIL lock_loss.no_session_epoch_new: 1
+FAIL lock_loss.third_epoch_new: 2
+FAIL lock_loss.earlier_session_stale: got 4C 4E 01 83 00 00 00 02 00 00 00 03 00 02 00 00  want 4C 4E 01 83 00 00 00 02 00 00 00 03 00 01 00 00
+FAIL lock_loss.memory_kept
+84 passed, 11 failed
+```
+
+The open after the lock loss returned epoch 2 again, the held copy of the
+earlier session was executed (status 0), the host's own request 1 was
+answered from the cache without being executed (the reply bytes equal the
+expected ones, so `lock_loss.second_write_executed` passes on the bytes
+alone), and `LIVE[5]` read 0xAAAAAAAA.
+
+A copy of the present bridge with `was_in_reset` starting high, built the
+same way, failed `power_on.epoch_one` with `EPOCH` 2 (94 passed, 1 failed):
+Verilator starts `in_reset` low with the reset already high, so the first
+clock edge looked like the end of a reset. In the device `in_reset` powers
+up high, as its reset value.
