@@ -1048,8 +1048,8 @@ module udp_bridge (
     finished_frame.last_word    = frame_last;
   end
 
-  // the response's effect on the stream, decoded when it is loaded
-  logic respond_restarts, respond_stops;
+  // the response's effect on the stream and the epoch, decoded when it is loaded
+  logic respond_restarts, respond_stops, respond_opens;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -1058,6 +1058,7 @@ module udp_bridge (
       respond_frame    <= '0;
       respond_restarts <= 1'b0;
       respond_stops    <= 1'b0;
+      respond_opens    <= 1'b0;
     end else begin
       if (grant_respond) respond_valid <= 1'b0;
       if (execute_leaves) begin
@@ -1069,6 +1070,7 @@ module udp_bridge (
         respond_stops    <= finished.request_class == NEW_SESSION
                             || (finished.request_class == EXECUTE && finished.kind == KIND_READOUT
                                 && finished.status != STATUS_DONE);
+        respond_opens    <= finished.request_class == NEW_SESSION;
       end
     end
   end
@@ -1082,23 +1084,56 @@ module udp_bridge (
   end
 
   // The epoch has no reset. Configuration sets it to 0, and every reset of
-  // the bridge keeps it, a PLL0 lock loss included, so that no epoch is used
-  // twice between two configurations of the device. It advances once, in the
-  // cycle after a reset of the bridge ends. While the reset is held, in_reset
-  // is high and grant_respond low, so the register holds its value at every
-  // clock edge that a relocking PLL0 gives. was_in_reset starts low, so the
-  // first clock edge cannot take a low in_reset for the end of a reset,
-  // whatever value in_reset starts with.
+  // the bridge keeps it, a PLL0 lock loss included. It advances with every
+  // open that starts a session, and once in the cycle after a reset of the
+  // bridge ends. While the reset is held, in_reset is high and grant_respond
+  // low, so the epoch holds at every clock edge that a relocking PLL0 gives.
+  // was_in_reset starts low, so that the first edge cannot take a low in_reset
+  // for the end of a reset, whatever value in_reset starts with.
+  //
+  // A lock loss asserts the reset at any instant and clears the grant and the
+  // job that load the epoch, so an edge within that instant's setup window can
+  // leave the epoch a mix of old and new bits, possibly an epoch already used.
+  // A copy in Gray code moves one bit at each advance, so any mix of it is the
+  // old or the new value. The end of every reset loads the epoch with that
+  // copy plus one, in binary, formed over two register steps while the reset
+  // is held.
   /* verilator lint_off PROCASSINIT */
   logic [31:0] epoch_value = '0;
+  logic [31:0] epoch_gray = '0;
   logic        was_in_reset = 1'b0;
   /* verilator lint_on PROCASSINIT */
+  logic [31:0] gray_binary, epoch_restart, epoch_next;
+
+  assign epoch_next = epoch_value + 32'd1;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 32; i++) gray_binary[i] <= ^(epoch_gray >> i);
+    epoch_restart <= gray_binary + 32'd1;
+  end
 
   always_ff @(posedge clk) begin
     was_in_reset <= in_reset;
-    if (was_in_reset && !in_reset) epoch_value <= epoch_value + 32'd1;
-    else if (grant_respond)        epoch_value <= respond_job.after.epoch;
+    if (was_in_reset && !in_reset) begin
+      epoch_value <= epoch_restart;
+      epoch_gray  <= epoch_restart ^ (epoch_restart >> 1);
+    end else if (grant_respond) begin
+      epoch_value <= respond_job.after.epoch;
+      if (respond_opens) epoch_gray <= epoch_next ^ (epoch_next >> 1);
+    end
   end
+
+`ifndef SYNTHESIS
+  // the copy follows the epoch at every edge outside a reset
+  logic [31:0] gray_check;
+
+  always_comb for (int i = 0; i < 32; i++) gray_check[i] = ^(epoch_gray >> i);
+
+  always_ff @(posedge clk) begin
+    if (!in_reset && !was_in_reset && gray_check != epoch_value)
+      $error("udp_bridge: epoch %0d, its Gray copy %0d", epoch_value, gray_check);
+  end
+`endif
 
   assign epoch = epoch_value;
 

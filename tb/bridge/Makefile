@@ -1,6 +1,7 @@
 # Verilator unit testbench of the UDP bridge
 
 BUILD ?= ../../build/tb_bridge
+include ../verilator.mk
 JOBS ?= 2
 
 RTL := ../../rtl
@@ -13,35 +14,39 @@ all: run
 
 build:
 	mkdir -p $(BUILD)
-	verilator --cc --exe --build -O2 -j $(JOBS) -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
-	  --top-module udp_bridge -Mdir $(BUILD) -o Vbridge \
+	verilator $(VERILATOR_NO_PCH) --cc --exe --build -O2 -j $(JOBS) -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
+	  --public-flat-rw --top-module udp_bridge -Mdir $(BUILD) -o Vbridge \
 	  -CFLAGS "-std=c++17 -O2" $(SOURCES) $(abspath tb_bridge.cpp)
 
 run: build
 	python3 cases.py $(CASES) $(BUILD)/counterexamples.txt
 	$(BUILD)/Vbridge $(BUILD)/counterexamples.txt
 
-# Planted fault in a copy of the RTL: the epoch is cleared while the bridge
-# is held in reset, as a power-on-only clear does when a PLL0 lock loss
-# asserts both resets. The lock-loss cases must catch it.
+# Planted faults in copies of the RTL, each of which the lock-loss cases or
+# the epoch's own assertion must catch: the epoch's Gray copy cleared while the bridge is held in reset, as a
+# power-on-only clear does when a PLL0 lock loss asserts both resets, and the
+# end of a reset restarting from the binary epoch instead of the Gray copy.
 PLANTED := $(BUILD)/planted
-PLANT := s/^    else if (grant_respond)        epoch_value <= respond_job.after.epoch;/&\n    if (in_reset) epoch_value <= '0;/
+PLANT_CLEAR := s/^    was_in_reset <= in_reset;/    was_in_reset <= in_reset; if (in_reset) epoch_gray <= '0;/
+PLANT_BINARY := s/^      epoch_value <= epoch_restart;/      epoch_value <= epoch_next;/
 
-planted:
-	mkdir -p $(PLANTED)
-	sed "$(PLANT)" $(RTL)/udp_bridge.sv > $(PLANTED)/udp_bridge.sv
-	test $$(diff $(RTL)/udp_bridge.sv $(PLANTED)/udp_bridge.sv | grep -c '^>') -eq 1
-	verilator --cc --exe --build -O2 -j $(JOBS) -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
-	  --top-module udp_bridge -Mdir $(PLANTED) -o Vbridge \
-	  -CFLAGS "-std=c++17 -O2" $(filter-out $(RTL)/udp_bridge.sv,$(SOURCES)) $(PLANTED)/udp_bridge.sv \
-	  $(abspath tb_bridge.cpp) > $(PLANTED)/build.log
-	python3 cases.py $(CASES) $(PLANTED)/counterexamples.txt
-	@if $(PLANTED)/Vbridge $(PLANTED)/counterexamples.txt > $(PLANTED)/run.log 2>&1; then \
-	  echo "FAIL planted epoch clear not caught"; exit 1; \
-	elif grep -q '^FAIL lock_loss.epoch_new' $(PLANTED)/run.log && grep -q '^FAIL lock_loss.held_copy_stale' $(PLANTED)/run.log; then \
-	  grep '^FAIL ' $(PLANTED)/run.log; echo "PASS planted epoch clear caught"; \
+planted: planted-clear planted-binary
+
+planted-%:
+	mkdir -p $(PLANTED)/$*
+	sed "$(PLANT_$(shell echo $* | tr a-z A-Z))" $(RTL)/udp_bridge.sv > $(PLANTED)/$*/udp_bridge.sv
+	test $$(diff $(RTL)/udp_bridge.sv $(PLANTED)/$*/udp_bridge.sv | grep -c '^>') -eq 1
+	verilator $(VERILATOR_NO_PCH) --cc --exe --build -O2 -j $(JOBS) -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
+	  --public-flat-rw --top-module udp_bridge -Mdir $(PLANTED)/$* -o Vbridge \
+	  -CFLAGS "-std=c++17 -O2" $(filter-out $(RTL)/udp_bridge.sv,$(SOURCES)) $(PLANTED)/$*/udp_bridge.sv \
+	  $(abspath tb_bridge.cpp) > $(PLANTED)/$*/build.log
+	python3 cases.py $(CASES) $(PLANTED)/$*/counterexamples.txt
+	@if $(PLANTED)/$*/Vbridge $(PLANTED)/$*/counterexamples.txt > $(PLANTED)/$*/run.log 2>&1; then \
+	  echo "FAIL planted $*: not caught"; exit 1; \
+	elif grep -q -e '^FAIL lock_loss\.' -e 'Assertion failed.*udp_bridge: epoch' $(PLANTED)/$*/run.log; then \
+	  grep -e '^FAIL ' -e 'Assertion failed' $(PLANTED)/$*/run.log; echo "PASS planted $* caught"; \
 	else \
-	  tail -20 $(PLANTED)/run.log; echo "FAIL planted epoch clear: the bench failed for another reason"; exit 1; \
+	  tail -20 $(PLANTED)/$*/run.log; echo "FAIL planted $*: the bench failed for another reason"; exit 1; \
 	fi
 
 clean:

@@ -1,5 +1,6 @@
 // Unit testbench of the UDP bridge: requests in, responses checked byte for byte
 #include "Vudp_bridge.h"
+#include "Vudp_bridge___024root.h"
 #include "verilated.h"
 
 #include <cstdint>
@@ -410,10 +411,11 @@ public:
 
     // A PLL0 lock loss as the bridge sees it in the top: rst_net_sys rises at
     // once, with clk_sys stopped, and falls at the third clk_sys edge after
-    // the relock and the 16-cycle hold. Frames in flight are lost.
-    void lock_loss(int stopped_evals, int relock_cycles) {
+    // PLL0 locks again. Frames in flight are lost.
+    void lock_loss(int stopped_evals, int relock_cycles, const std::function<void()> &at_assertion = {}) {
         top.rst = 1;
         for (int i = 0; i < stopped_evals; i++) top.eval();
+        if (at_assertion) at_assertion();
         rx_queue.clear();
         rx_sources.clear();
         rx_position = 0;
@@ -845,6 +847,19 @@ void test_lock_loss(Bench &b) {
     exchange(b, write_request(e2, 3, {{LIVE5, 0xCCCCCCCC}}), header(0x83, e2, 3, 1, 0),
              "lock_loss.earlier_session_stale");
     check(b.memory[LIVE5] == 0xBBBBBBBB, "lock_loss.memory_kept");
+
+    // A reset that rises in the setup window of a grant can leave the epoch
+    // register a mix of old and new bits. The bench writes an epoch already
+    // used into it while the reset is held, and the end of the reset must
+    // still give a new epoch, from the Gray copy.
+    seen = b.epochs_seen;
+    uint32_t held_epoch = b.top.epoch;
+    b.lock_loss(2, 20, [&] { b.top.rootp->udp_bridge__DOT__epoch_value = e; });
+    check(b.top.epoch == held_epoch + 1 && seen.count(b.top.epoch) == 0, "lock_loss.mixed_epoch_restored",
+          "epoch " + std::to_string(b.top.epoch) + " after the reset, " + std::to_string(held_epoch) + " before");
+    uint32_t e4 = b.top.epoch + 1;
+    exchange(b, open_request(nonce2), open_reply(e4, nonce2), "lock_loss.open_after_mixed_epoch");
+    exchange(b, held, header(0x83, e, 1, 1, 0), "lock_loss.held_copy_stale_after_mixed_epoch");
 }
 
 // ------------------------------------------------------------------
