@@ -134,6 +134,7 @@ timed-%:
 	  echo "$* $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(BUILD)/full_times.txt; \
 	  exit $$status
 
+include tb/verilator.mk
 include tb/top/top.mk
 include verif/murphi/model.mk
 include flow/ooc_units.mk

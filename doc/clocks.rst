@@ -270,6 +270,14 @@ Resets and what they clear
      - SDRAM controller, capture ring and registers, clk_mem side of the
        capture FIFOs and of the region 4, step-lost and readout crossings
 
+The bridge epoch has no reset. A PLL0 lock loss can raise ``rst_net_sys``
+inside the setup window of the clk_sys edge that grants an open's response,
+while the grant and the response register are being cleared, and the epoch
+register can then take a mix of its old and new bits. A copy of the epoch in
+Gray code moves one bit at each advance, so it holds either the old or the new
+value, and the end of every reset of the bridge loads the epoch from that copy
+plus one.
+
 Power-on is the first lock of both PLLs, so it asserts every reset in the
 table. The lock outputs also reach ``STATUS`` bits 0 and 1 through a
 two-flop synchronizer in clk_sys. What each domain reset does alone, as seen
@@ -444,6 +452,8 @@ sites, global nets and DCCA count from the routed runs r41 to r44
 output levels in the last table come from reading the RTL. The top-level
 testbench checks the trip and the safe frames during a solver reset, the
 transmit side during a network reset and the capture registers after a
-capture reset. We found no scenario that drops the lock of a running PLL, so
-the lock losses are checked only at power-on, where the four-state run
-(``make four-state``) shows that no control output is unknown after reset.
+capture reset. The top-level testbench can drop PLL1's lock
+(``pll1_lock_loss``) but not PLL0's, so a PLL0 lock loss is checked at
+power-on, where the four-state run (``make four-state``) shows that no control
+output is unknown after reset, and, for the bridge's epoch, in the bridge's
+unit testbench.

@@ -361,7 +361,8 @@ System registers
 ~~~~~~~~~~~~~~~~
 
 The system registers are region 0 and answer in clk_sys. They are reset at
-power-on and by PLL0 lock loss. The network counters, which the network stack
+power-on and by PLL0 lock loss, apart from ``EPOCH``, which shows the bridge's
+epoch and is never reset. The network counters, which the network stack
 and the bridge keep, are also cleared by a network reset. In the register
 tables the reset column gives what a read returns after the reset that clears
 the register, and it is left empty for constants and live status.
@@ -507,7 +508,7 @@ and the next read includes it. For example, a read of the five counters, a
 write, an open with a new nonce, a second write and a second read of the
 counters show ``REQUESTS_EXECUTED`` 3 higher in the second read.
 
-``NET_STATUS`` is reset only at power-on. Its link and speed come from the PHY
+``NET_STATUS`` is reset only at power-on and by PLL0 lock loss. Its link and speed come from the PHY
 polls, one every 1.2 ms (a 1 ms wait and a 200 µs poll). Bit 3 is set by the
 first poll in which the PHY answered all six reads and then stays set. A poll
 that is not answered in full reports no link and speed 3. The board
@@ -680,7 +681,8 @@ of the row that the initial step loads.
 Output registers
 ~~~~~~~~~~~~~~~~
 
-The output region is reset only at power-on. A solver reset keeps every
+The output region is reset only at power-on and by PLL0 lock loss. A solver
+reset keeps every
 register below, although accesses to it are refused while the solver domain
 is in reset, because they pass the same crossing as the tiles.
 
@@ -915,8 +917,8 @@ write of ``ENCODER_LINES`` that lands in any cycle of step ``s`` moves the
 lines straight to the angle's count in cycle 0 of step ``s + 2``, which may
 skip states. A write in cycle 0 misses the sample taken in that cycle and is
 taken by the one at the start of step ``s + 1``, like the others. With ``ENCODER_LINES = 0``
-the three lines stay low. The encoder is reset only at power-on, so the lines
-keep moving through a solver reset.
+the three lines stay low. The encoder is reset only at power-on and by PLL0
+lock loss, so the lines keep moving through a solver reset.
 
 Load images
 ~~~~~~~~~~~

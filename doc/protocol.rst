@@ -113,8 +113,7 @@ A reset of the bridge advances the epoch and closes the session, so every
 request in flight from before the reset is rejected for a stale epoch. A PLL0
 lock loss resets the bridge in the same way. The epoch register has no reset,
 so only configuration of the device clears it. We assume that no frame survives a
-power cycle of the board, which takes far longer than any frame can be held in
-the network.
+reconfiguration of the device or a power cycle of the board.
 
 Malformed requests
 ~~~~~~~~~~~~~~~~~~

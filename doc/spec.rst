@@ -1090,8 +1090,9 @@ the start of step ``s + 1`` and shown from step ``s + 2``, whatever its cycle.
 A write in cycle 0 of step ``s`` misses the sample taken in that same cycle,
 like a shadow write in the commit cycle, and is taken by the sample at the
 start of step ``s + 1`` as well. The angle, the position, the backlog and the
-four registers are reset by power-on only (angle 0, position 0, 1,024 lines,
-step 0, no overspeed, 0 dropped), so they survive a solver reset.
+four registers are reset only by power-on and PLL0 lock loss (angle 0,
+position 0, 1,024 lines, step 0, no overspeed, 0 dropped), so they survive a
+solver reset.
 
 For example, 3,000 rpm is 5e-5 of a turn per step, so
 ``ENCODER_STEP = 214,748`` (0x000346DC). At 1,024 lines that is 0.2048 counts
@@ -3600,7 +3601,7 @@ request ends a cycle early. The table says what each reset does alone.
      - Kept
      - Seen from the other domains
    * - power-on, PLL0 lock loss
-     - every clk_sys, clk_sol, clk_dac and clk_rx register but the bridge epoch, the timebase, the PHY reset sequencer, ``IP_ADDRESS``, the output region and the encoder, the clk_sol side of the capture code FIFO
+     - every clk_sys, clk_sol, clk_dac and clk_rx register apart from the bridge epoch, among them the timebase, the PHY reset sequencer, ``IP_ADDRESS``, the output region and the encoder, and the clk_sol side of the capture code FIFO
      - the bridge epoch, which only configuration clears, coefficient and map memories (after lock loss), the clk_mem domain apart from its crossings
      - the epoch advances by one when the network reset ends, so every request from before a lock loss is stale, trip asserted, ``FAULT`` reads 0x100, the PHY held in reset for 10 ms, the timebase aligns again after lock, capture readout unavailable until both sides of its crossings are out of reset
    * - PLL1 lock loss
@@ -3628,7 +3629,7 @@ monitor is not part of the network domain. Its RXC divider is reset only at
 power-on and lock loss, so a network reset alone never latches PHY clock lost.
 
 A solver reset leaves the capture code FIFO alone, because the output unit
-that feeds it is reset only at power-on. A reset of either side empties the
+that feeds it is reset only at power-on and by PLL0 lock loss. A reset of either side empties the
 FIFO and the ring's buffer, so the step being written to the SDRAM at that
 moment can take stale codes in its last words, and capture goes on with the
 next whole step.

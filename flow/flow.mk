@@ -106,9 +106,10 @@ timing: synth
 
 # The committed seed's routed configuration packed into a bitstream by
 # ecppack, read back by ecpunpack and packed again to the same bytes
-# (tools/check_bitstream.py). It runs after the seeds and packs the committed
-# seed only when that seed met timing. The stage fails when ecppack fails, and
-# the report gives ecppack's exit status and the bitstream's size.
+# (tools/check_bitstream.py). It packs the committed seed only when that seed
+# met timing, and under make full it runs only when the seeds stage passed,
+# which a release needs anyway. The stage fails when ecppack fails, and the
+# report gives ecppack's exit status and the bitstream's size.
 COMMITTED_SEED = $(firstword $(SEEDS))
 BITSTREAM_DIR = $(FLOW_DIR)/bitstream
 

@@ -65,7 +65,7 @@ def test_unknown_setting(routed):
     code, output = run(edited(work, config, "bogus.config", bogus), netlist, work / "bogus")
     assert code == 1, output
     assert "FAIL ecppack exited" in output
-    assert not os.path.exists(work / "bogus" / (TOP + ".bit")) or "FAIL bitstream" in output
+    assert "bitstream:" not in output
 
 
 def test_pll_mode_lost(routed):
@@ -88,6 +88,17 @@ def test_read_back_differs(routed, tmp_path):
     assert code == 1, output
     assert "FAIL the read-back configuration packs to other bytes" in output
     assert "CLKFB_DIV not read back with the same bits" in output
+
+
+def test_no_bitstream_written(routed, tmp_path):
+    # an ecppack that exits 0 and writes nothing
+    work, config, netlist = routed
+    silent = tmp_path / "ecppack_silent"
+    silent.write_text("#!/bin/sh\nexit 0\n")
+    silent.chmod(0o755)
+    code, output = run(config, netlist, work / "silent", "--ecppack", str(silent))
+    assert code == 1, output
+    assert "FAIL ecppack exited with 0 but wrote no bitstream" in output
 
 
 def test_missing_tool(routed):

@@ -5,7 +5,7 @@ ecppack encodes the textual configuration that nextpnr writes, and it stops
 on any setting that the Trellis database does not hold. This check then reads
 the bitstream back with ecpunpack, packs that configuration again, and
 requires the same bytes. It counts the settings that carry the image's PLLs,
-global buffers, DDR I/O cells and block RAMs in the routed configuration and
+global buffers, I/O logic cells (DDR and I/O registers) and block RAMs in the routed configuration and
 in the read-back one (a site once, since the read-back gives a block RAM's
 tile group tile by tile, with a mode in each), and holds the PLL and DCCA counts against the netlist.
 Every PLL word with a bit set must come back with the same bits.
@@ -27,7 +27,7 @@ import sys
 COUNTED = {
     "PLL (EHXPLLL)": re.compile(r"^enum: ()MODE EHXPLLL$"),
     "DCCA": re.compile(r"^enum: (DCC_\w+)\.MODE DCCA$"),
-    "DDR I/O logic": re.compile(r"^enum: (IOLOGIC[A-D])\.MODE (?!NONE)\S+$"),
+    "I/O logic": re.compile(r"^enum: (IOLOGIC[A-D])\.MODE (?!NONE)\S+$"),
     "block RAM": re.compile(r"^enum: (EBR\d)\.MODE (DP16KD|PDPW16KD)$"),
 }
 # the counts that the netlist fixes: netlist cell type for each
@@ -134,7 +134,9 @@ def main():
 
     status = run([args.ecppack, "--compress", args.config, bitstream], failures, "ecppack")
     report.append("ecppack exit status: %s" % ("not run" if status is None else status))
-    if status == 0 and os.path.exists(bitstream):
+    if status == 0 and not (os.path.exists(bitstream) and os.path.getsize(bitstream) > 0):
+        failures.append("ecppack exited with 0 but wrote no bitstream")
+    elif status == 0:
         data = open(bitstream, "rb").read()
         report.append("bitstream: %d bytes, sha256 %s" % (len(data), hashlib.sha256(data).hexdigest()))
         if run([args.ecpunpack, bitstream, unpacked], failures, "ecpunpack") == 0 and \
@@ -143,7 +145,11 @@ def main():
             report.append("read back and packed again: %s" % ("the same bytes" if same else "different bytes"))
             if not same:
                 failures.append("the read-back configuration packs to other bytes")
-            back_tiles, back_contents = parse_config(unpacked)
+            try:
+                back_tiles, back_contents = parse_config(unpacked)
+            except (OSError, ValueError) as error:
+                failures.append("read-back: %s" % error)
+                back_tiles, back_contents = {}, 0
             tile_groups = [group for group in tiles if len(group) > 1]
             routed, back = count(tiles), count(back_tiles, tile_groups)
             routed["block RAM contents"], back["block RAM contents"] = contents, back_contents

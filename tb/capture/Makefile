@@ -1,9 +1,9 @@
 # Capture unit test with its own SDRAM model
 
 BUILD ?= ../../build/tb_capture
+include ../verilator.mk
 REFRESH_INTERVAL ?= 750
-# One compile job inside each Verilator build: with two, the precompiled header
-# raced the first object once while other builds shared the jobserver.
+# one compile job each, since the targets build many binaries side by side
 JOBS ?= 1
 
 RTL := ../../rtl
@@ -18,7 +18,7 @@ all: run
 
 build:
 	mkdir -p $(BUILD)
-	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator $(VERILATOR_NO_PCH) --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_capture -GREFRESH_INTERVAL=$(REFRESH_INTERVAL) \
 	  -Mdir $(BUILD) -o Vtb_capture $(SOURCES)
 
@@ -37,7 +37,7 @@ planted:
 # The testbench's SDRAM model must catch the same bad refresh interval
 shared-planted:
 	mkdir -p $(BUILD)/shared_planted
-	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator $(VERILATOR_NO_PCH) --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_capture +define+SHARED_MODEL -GREFRESH_INTERVAL=900 -Mdir $(BUILD)/shared_planted \
 	  -o Vtb_capture $(SOURCES) ../models/sdram_model.sv
 	@if $(BUILD)/shared_planted/Vtb_capture > $(BUILD)/shared_planted/run.log 2>&1; then \
@@ -50,7 +50,7 @@ shared-planted:
 # The same run against the top-level testbench's SDRAM model
 shared:
 	mkdir -p $(BUILD)/shared
-	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator $(VERILATOR_NO_PCH) --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_capture +define+SHARED_MODEL -Mdir $(BUILD)/shared -o Vtb_capture \
 	  $(SOURCES) ../models/sdram_model.sv
 	$(BUILD)/shared/Vtb_capture
@@ -65,7 +65,7 @@ DIRECTED_SOURCES := $(filter-out tb_capture.sv,$(SOURCES))
 
 arm-early cke-reset reset-phases:
 	mkdir -p $(BUILD)/$@
-	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator $(VERILATOR_NO_PCH) --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_capture_$(subst -,_,$@) -Mdir $(BUILD)/$@ -o Vtb $(DIRECTED_SOURCES) tb_capture_$(subst -,_,$@).sv
 	$(BUILD)/$@/Vtb
 
@@ -78,7 +78,7 @@ served-planted:
 	mkdir -p $(PLANTED_SERVED)
 	sed 's/ && !served;/;/' $(RTL)/capture_ring.sv > $(PLANTED_SERVED)/capture_ring.sv
 	! cmp -s $(RTL)/capture_ring.sv $(PLANTED_SERVED)/capture_ring.sv
-	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator $(VERILATOR_NO_PCH) --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_capture -GREFRESH_INTERVAL=$(REFRESH_INTERVAL) -Mdir $(PLANTED_SERVED) -o Vtb \
 	  $(patsubst $(RTL)/capture_ring.sv,$(PLANTED_SERVED)/capture_ring.sv,$(SOURCES))
 	@if $(PLANTED_SERVED)/Vtb > $(PLANTED_SERVED)/run.log 2>&1; then \
@@ -98,7 +98,7 @@ cke-reset-planted:
 	mkdir -p $(PLANTED_CKE)
 	sed 's/ || busy_count != 0;/;/' $(RTL)/sdram_ctrl.sv > $(PLANTED_CKE)/sdram_ctrl.sv
 	! cmp -s $(RTL)/sdram_ctrl.sv $(PLANTED_CKE)/sdram_ctrl.sv
-	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator $(VERILATOR_NO_PCH) --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_capture_cke_reset -Mdir $(PLANTED_CKE) -o Vtb \
 	  $(patsubst $(RTL)/sdram_ctrl.sv,$(PLANTED_CKE)/sdram_ctrl.sv,$(DIRECTED_SOURCES)) tb_capture_cke_reset.sv
 	@if $(PLANTED_CKE)/Vtb > $(PLANTED_CKE)/run.log 2>&1; then \
@@ -118,7 +118,7 @@ reset-phases-planted:
 	sed 's/.clk(clk_mem), .rst(fifo_reset), .source_valid/.clk(clk_mem), .rst(rst_mem), .source_valid/' \
 	  $(RTL)/capture_core.sv > $(PLANTED_PHASES)/capture_core.sv
 	! cmp -s $(RTL)/capture_core.sv $(PLANTED_PHASES)/capture_core.sv
-	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator $(VERILATOR_NO_PCH) --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_capture_reset_phases -Mdir $(PLANTED_PHASES) -o Vtb \
 	  $(patsubst $(RTL)/capture_core.sv,$(PLANTED_PHASES)/capture_core.sv,$(DIRECTED_SOURCES)) tb_capture_reset_phases.sv
 	@if $(PLANTED_PHASES)/Vtb > $(PLANTED_PHASES)/run.log 2>&1; then \
@@ -135,7 +135,7 @@ PREFETCH_SOURCES := $(RTL)/capture_prefetch.sv tb_capture_prefetch.sv
 
 prefetch:
 	mkdir -p $(BUILD)/prefetch
-	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator $(VERILATOR_NO_PCH) --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_capture_prefetch -Mdir $(BUILD)/prefetch -o Vtb $(PREFETCH_SOURCES)
 	$(BUILD)/prefetch/Vtb +verilator+error+limit+1
 
@@ -144,7 +144,7 @@ prefetch:
 # overflow by itself.
 prefetch-planted:
 	mkdir -p $(BUILD)/prefetch_planted
-	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator $(VERILATOR_NO_PCH) --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_capture_prefetch -GROOM_LIMIT=31 -Mdir $(BUILD)/prefetch_planted -o Vtb $(PREFETCH_SOURCES)
 	@cd $(BUILD)/prefetch_planted; \
 	if ./Vtb +verilator+error+limit+1 > run.log 2>&1; then \
@@ -167,7 +167,7 @@ READOUT_SOURCES := $(DIRECTED_SOURCES) tb_capture_readout.sv
 
 abort:
 	mkdir -p $(BUILD)/abort
-	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator $(VERILATOR_NO_PCH) --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_capture_readout -Mdir $(BUILD)/abort -o Vtb $(READOUT_SOURCES)
 	$(BUILD)/abort/Vtb +abort +verilator+error+limit+1
 
@@ -178,13 +178,13 @@ ROOM_CUT := $(BUILD)/room_cut
 
 room:
 	mkdir -p $(BUILD)/room $(ROOM_CUT)
-	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator $(VERILATOR_NO_PCH) --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_capture_readout -Mdir $(BUILD)/room -o Vtb $(READOUT_SOURCES)
 	$(BUILD)/room/Vtb +room +verilator+error+limit+1
 	sed 's/capture_fifo #(.WIDTH(32), .ADDR_BITS(9)/capture_fifo #(.WIDTH(32), .ADDR_BITS(7)/' \
 	  $(RTL)/capture_core.sv > $(ROOM_CUT)/capture_core.sv
 	! cmp -s $(RTL)/capture_core.sv $(ROOM_CUT)/capture_core.sv
-	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator $(VERILATOR_NO_PCH) --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_capture_readout -GFIFO_WORDS=128 -Mdir $(ROOM_CUT) -o Vtb \
 	  $(patsubst $(RTL)/capture_core.sv,$(ROOM_CUT)/capture_core.sv,$(READOUT_SOURCES))
 	$(ROOM_CUT)/Vtb +room +verilator+error+limit+1
@@ -198,7 +198,7 @@ abort-planted:
 	mkdir -p $(PLANTED_ABORT)
 	sed "s/^        read_pipe <= '0;$$/        read_pipe <= read_pipe;/" $(RTL)/sdram_ctrl.sv > $(PLANTED_ABORT)/sdram_ctrl.sv
 	! cmp -s $(RTL)/sdram_ctrl.sv $(PLANTED_ABORT)/sdram_ctrl.sv
-	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator $(VERILATOR_NO_PCH) --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_capture_readout -Mdir $(PLANTED_ABORT) -o Vtb \
 	  $(patsubst $(RTL)/sdram_ctrl.sv,$(PLANTED_ABORT)/sdram_ctrl.sv,$(READOUT_SOURCES))
 	@if $(PLANTED_ABORT)/Vtb +abort +verilator+error+limit+1 > $(PLANTED_ABORT)/run.log 2>&1; then \
@@ -222,7 +222,7 @@ room-planted:
 	sed 's/capture_fifo #(.WIDTH(32), .ADDR_BITS(9)/capture_fifo #(.WIDTH(32), .ADDR_BITS(7)/' \
 	  $(RTL)/capture_core.sv > $(PLANTED_ROOM)/capture_core.sv
 	! cmp -s $(RTL)/capture_core.sv $(PLANTED_ROOM)/capture_core.sv
-	verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator $(VERILATOR_NO_PCH) --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_capture_readout -GFIFO_WORDS=128 +define+READOUT_ROOM=8 -Mdir $(PLANTED_ROOM) -o Vtb \
 	  $(patsubst $(RTL)/capture_core.sv,$(PLANTED_ROOM)/capture_core.sv,$(READOUT_SOURCES))
 	@cd $(PLANTED_ROOM); \

@@ -1,6 +1,7 @@
 # Verilator cross-check of the encoder against the bit-exact model
 
 BUILD ?= ../../build/tb_encoder
+include ../verilator.mk
 STEPS ?= 20000
 SEED ?= 1
 JOBS ?= 3
@@ -26,7 +27,7 @@ build:
 	$(MAKE) -C ../../model lib BUILD=$(MODEL_BUILD)
 	@# the generated makefile does not track the library, so relink by hand
 	@[ $(BUILD)/Vencoder -nt $(MODEL_LIBRARY) ] || rm -f $(BUILD)/Vencoder
-	verilator --cc --exe --build -O2 -j $(JOBS) -Wall -Wno-UNUSEDPARAM \
+	verilator $(VERILATOR_NO_PCH) --cc --exe --build -O2 -j $(JOBS) -Wall -Wno-UNUSEDPARAM \
 	  --top-module encoder -Mdir $(BUILD) -o Vencoder \
 	  -CFLAGS "-std=c++17 -O2 -I$(abspath ../../model/include)" \
 	  $(SOURCES) $(abspath tb_encoder.cpp) $(MODEL_LIBRARY)
@@ -43,7 +44,7 @@ define planted
 	mkdir -p $(FAULT_BUILD)/$(1)
 	sed "$(2)" $(RTL)/encoder.sv > $(FAULT_BUILD)/$(1)/encoder.sv
 	! cmp -s $(RTL)/encoder.sv $(FAULT_BUILD)/$(1)/encoder.sv
-	verilator --cc --exe --build -O2 -j $(JOBS) -Wno-fatal \
+	verilator $(VERILATOR_NO_PCH) --cc --exe --build -O2 -j $(JOBS) -Wno-fatal \
 	  --top-module encoder -Mdir $(FAULT_BUILD)/$(1) -o Vencoder \
 	  -CFLAGS "-std=c++17 -O2 -I$(abspath ../../model/include)" \
 	  $(RTL)/lunette_pkg.sv $(FAULT_BUILD)/$(1)/encoder.sv $(abspath tb_encoder.cpp) $(MODEL_LIBRARY)

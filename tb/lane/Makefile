@@ -1,6 +1,7 @@
 # Verilator cross-check of the lone lane and the lane pair against the bit-exact model
 
 BUILD ?= ../../build/tb_lane
+include ../verilator.mk
 STEPS ?= 20000
 SEED ?= 1
 JOBS ?= 3
@@ -14,7 +15,7 @@ MODEL_BUILD := $(abspath $(BUILD))/model
 PAIR_BUILD := $(abspath $(BUILD))_pair
 PLANTED_BUILD := $(abspath $(BUILD))_planted
 MODEL_LIBRARY := $(MODEL_BUILD)/liblunette_model.a
-VERILATOR := verilator --cc --exe --build -O2 -j $(JOBS) -Wno-fatal --public-flat-rw
+VERILATOR := verilator $(VERILATOR_NO_PCH) --cc --exe --build -O2 -j $(JOBS) -Wno-fatal --public-flat-rw
 BENCH_FLAGS := -CFLAGS "-std=c++17 -O2 -I$(abspath ../../model/include)"
 
 .PHONY: all build run run-lane run-pair planted model clean

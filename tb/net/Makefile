@@ -1,6 +1,7 @@
 # Verilator unit testbenches of the network stack and the PHY manager
 
 BUILD ?= ../../build/tb_net
+include ../verilator.mk
 JOBS ?= 2
 
 RTL := ../../rtl
@@ -9,7 +10,7 @@ NET_SOURCES := $(MODELS)/IDDRX1F.sv $(MODELS)/ODDRX1F.sv $(MODELS)/PDPW16KD.sv $
   $(RTL)/net_defs.sv $(RTL)/crc32.sv $(RTL)/reset_sync.sv $(RTL)/async_fifo.sv $(RTL)/rgmii_rx.sv \
   $(RTL)/net_rx.sv $(RTL)/net_deliver.sv $(RTL)/net_tx.sv $(RTL)/rgmii_tx.sv $(RTL)/net_stack.sv
 PHY_SOURCES := $(RTL)/mdio_master.sv $(RTL)/phy_manager.sv
-VERILATE := verilator --cc --exe --build -O2 -j $(JOBS) -Wall -Wno-DECLFILENAME -CFLAGS "-std=c++17 -O2"
+VERILATE := verilator $(VERILATOR_NO_PCH) --cc --exe --build -O2 -j $(JOBS) -Wall -Wno-DECLFILENAME -CFLAGS "-std=c++17 -O2"
 
 .PHONY: all build run old-queue old-frame-start old-sfd-start phy-planted clean
 all: run

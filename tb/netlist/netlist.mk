@@ -54,7 +54,7 @@ NETLIST_CPP := $(TB_TOP_CPP) $(abspath tb/netlist/scenarios_netlist.cpp)
 netlist-build: netlist-verilog
 	$(MAKE) -C model lib BUILD=$(NETLIST_BUILD)/model JOBS=$(TB_TOP_JOBS)
 	@[ $(NETLIST_BIN) -nt $(NETLIST_MODEL) ] || rm -f $(NETLIST_BIN)
-	verilator --cc --exe --build --timing -O3 --x-assign unique --x-initial unique \
+	verilator $(VERILATOR_NO_PCH) --cc --exe --build --timing -O3 --x-assign unique --x-initial unique \
 	  -Wno-fatal -Wno-lint -Wno-style -j $(TB_TOP_JOBS) --threads 1 --timescale 1ps/1ps -I$(YOSYS_SHARE)/lattice \
 	  --top-module tb_top -Mdir $(NETLIST_BUILD)/obj -o Vtb_top \
 	  -CFLAGS "-O1 -I$(abspath model/include) -I$(abspath tb/top)" \

@@ -1,14 +1,14 @@
 # Trip path of the output unit, from the trip register to the safe frame at the pins
 
 BUILD ?= ../../build/tb_output
-# One compile job inside each Verilator build, as in the capture and tile
-# register benches, whose parallel --binary builds lost a precompiled header.
+include ../verilator.mk
+# one compile job each, as in the capture and tile register benches
 JOBS ?= 1
 
 RTL := ../../rtl
 SOURCES := $(RTL)/lunette_pkg.sv $(RTL)/fp_mul.sv $(RTL)/bank_capture.sv $(RTL)/dac_scale.sv $(RTL)/dac_link.sv \
   $(RTL)/encoder.sv $(RTL)/output_unit.sv ../models/ODDRX1F.sv tb_trip_path.sv
-VERILATE := verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+VERILATE := verilator $(VERILATOR_NO_PCH) --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_trip_path
 
 .PHONY: all run planted clean

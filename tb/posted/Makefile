@@ -1,6 +1,7 @@
 # Verilator unit testbench of the posted clk_sol crossing
 
 BUILD ?= ../../build/tb_posted
+include ../verilator.mk
 JOBS ?= 2
 
 RTL := ../../rtl
@@ -12,7 +13,7 @@ all: run
 
 build:
 	mkdir -p $(BUILD)
-	verilator --cc --exe --build -O2 -j $(JOBS) -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
+	verilator $(VERILATOR_NO_PCH) --cc --exe --build -O2 -j $(JOBS) -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
 	  --top-module posted_bench -Mdir $(BUILD) -o Vposted \
 	  -CFLAGS "-std=c++17 -O2" $(SOURCES) $(abspath tb_posted.cpp)
 

@@ -1,6 +1,7 @@
 # Directed cases of the grown schedule: both tiles, the output unit, the commit crossing and the fault latch
 
 BUILD ?= ../../build/review_grown
+include ../verilator.mk
 JOBS ?= 3
 
 RTL := ../../rtl
@@ -8,7 +9,7 @@ SOURCES := $(addprefix $(RTL)/, lunette_pkg.sv lane_coef.sv lane_round.sv lane.s
   input_former.sv switch_groups.sv tile_regs.sv tile_results.sv tile_sequencer.sv tile.sv bank_capture.sv \
   dac_scale.sv dac_link.sv encoder.sv output_unit.sv reset_sync.sv pulse_crossing.sv commit_crossing.sv \
   safety.sv) review_top.sv
-VERILATOR := verilator --cc --exe --build -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module review_top \
+VERILATOR := verilator $(VERILATOR_NO_PCH) --cc --exe --build -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module review_top \
   -CFLAGS "-std=c++17 -O2"
 
 .PHONY: all build run planted clean

@@ -2,6 +2,7 @@
 # every rule fails on its own bad sequence
 
 BUILD ?= ../../build/sdram_model_test
+include ../verilator.mk
 JOBS ?= 3
 
 SCENARIOS := good power_up before_init init_order trcd trp tras_min tras_max tras_max_reset trc trrd twr \
@@ -13,7 +14,7 @@ all: run
 
 build:
 	mkdir -p $(BUILD)
-	verilator --binary --timing -O2 -j $(JOBS) -Wall -Wno-fatal --timescale 1ps/1ps \
+	verilator $(VERILATOR_NO_PCH) --binary --timing -O2 -j $(JOBS) -Wall -Wno-fatal --timescale 1ps/1ps \
 	  --top-module tb_sdram_model -Mdir $(BUILD) -o Vtb_sdram_model \
 	  ../models/sdram_model.sv tb_sdram_model.sv
 

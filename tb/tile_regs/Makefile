@@ -1,12 +1,12 @@
 # Tile register port against a model of the register map, with a planted copy and the release 2.0 decode
 
 BUILD ?= ../../build/tb_tile_regs
-# One compile job inside each Verilator build: the planted build runs beside
-# the plain one, and a parallel build there lost its precompiled header once.
+include ../verilator.mk
+# one compile job each, since the planted build runs beside the plain one
 JOBS ?= 1
 
 RTL := ../../rtl
-VERILATE := verilator --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+VERILATE := verilator $(VERILATOR_NO_PCH) --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_tile_regs
 
 .PHONY: all run planted release-2.0 clean

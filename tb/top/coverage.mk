@@ -15,7 +15,7 @@ coverage-build:
 	mkdir -p $(COVERAGE_BUILD)
 	$(MAKE) -C model lib BUILD=$(COVERAGE_BUILD)/model JOBS=$(TB_TOP_JOBS)
 	@[ $(COVERAGE_BIN) -nt $(COVERAGE_MODEL) ] || rm -f $(COVERAGE_BIN)
-	verilator --cc --exe --build --timing -O3 --x-assign unique --x-initial unique --coverage-line \
+	verilator $(VERILATOR_NO_PCH) --cc --exe --build --timing -O3 --x-assign unique --x-initial unique --coverage-line \
 	  -Wno-fatal -j $(TB_TOP_JOBS) --threads 1 --timescale 1ps/1ps -Irtl \
 	  --top-module tb_top -Mdir $(COVERAGE_BUILD)/obj -o Vtb_top \
 	  -CFLAGS "-O2 -I$(abspath model/include) -I$(abspath tb/top)" \

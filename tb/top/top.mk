@@ -20,7 +20,7 @@ tb-top-build:
 	$(MAKE) -C model lib BUILD=$(TB_TOP_BUILD)/model JOBS=$(TB_TOP_JOBS)
 	@# the generated makefile does not track the model library
 	@[ $(TB_TOP_BIN) -nt $(TB_TOP_MODEL) ] || rm -f $(TB_TOP_BIN)
-	verilator --cc --exe --build --timing -O3 --x-assign unique --x-initial unique \
+	verilator $(VERILATOR_NO_PCH) --cc --exe --build --timing -O3 --x-assign unique --x-initial unique \
 	  -Wno-fatal -j $(TB_TOP_JOBS) --threads 1 --timescale 1ps/1ps -Irtl \
 	  --top-module tb_top -Mdir $(TB_TOP_BUILD)/obj -o Vtb_top \
 	  -CFLAGS "-O2 -I$(abspath model/include) -I$(abspath tb/top)" \
