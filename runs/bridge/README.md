@@ -22,31 +22,45 @@ clock stopped longer, and an open that repeats the first nonce. Every epoch
 after a lock loss must differ from every value `EPOCH` has shown since
 configuration, both arrivals of the held copy must be stale (status 1), the
 host's write must execute once and read back, and a request of an earlier
-session must stay stale.
+session must stay stale. A last lock loss writes an epoch already used (2)
+into the epoch register while the reset is held, as a reset rising in the
+setup window of a grant could leave it, and the end of the reset must still
+give the next new epoch, from the Gray-coded copy.
 
-## Commit b645077
+## Commit 3c69b2f
 
 `make -C tb/bridge run planted` (run by `make test` in CI):
 
 ```
 PASS power_on.epoch_one: 1
 PASS lock_loss.epoch_new: epoch 3 after the lock loss, 2 before
+PASS lock_loss.mixed_epoch_restored: epoch 8 after the reset, 7 before
 ...
-95 passed, 0 failed
-PASS planted epoch clear caught
+98 passed, 0 failed
+PASS planted clear caught
+[0] %Error: udp_bridge.sv:1134: Assertion failed in TOP.udp_bridge: udp_bridge: epoch 3, its Gray copy 8
+PASS planted binary caught
 ```
 
-The planted copy clears the epoch while the bridge is held in reset. It
-ended `80 passed, 15 failed`: the same 11 `lock_loss` checks as the bridge of
-0e76268 below, three network reset checks (`reset.epoch_advanced`,
-`reset.new_session`, `reset.first_request`) and the counterexample
-`write_after_reset_with_access_in_flight`. The target requires
-`lock_loss.epoch_new` and `lock_loss.held_copy_stale` among the failures.
+The first planted copy clears the Gray copy while the bridge is held in
+reset, which gives the behaviour of a power-on-only clear under a lock loss.
+It ended `81 passed, 17 failed`: 13 `lock_loss` checks, three network reset
+checks (`reset.epoch_advanced`, `reset.new_session`, `reset.first_request`)
+and the counterexample `write_after_reset_with_access_in_flight`. The second
+restarts the epoch from its binary register instead of the Gray copy. The
+bridge's assertion stops it at the end of the mixed-epoch reset, where the
+register holds 3 and the copy 8.
+
+## Commit b645077
+
+Before the Gray-coded copy, the bench had no mixed-epoch case and 95 checks,
+and all passed. Its planted copy cleared the epoch while in reset and ended
+`80 passed, 15 failed`.
 
 ## The bridge of 0e76268 under the same bench
 
 By hand, outside the build: `git show 0e76268:rtl/udp_bridge.sv` built with
-`tb/bridge/tb_bridge.cpp` of b645077, edited so that the constructor and
+`tb/bridge/tb_bridge.cpp` of b645077 (95 checks, no mixed-epoch case), edited so that the constructor and
 `lock_loss` also drive the former `rst_por` port as the top of 0e76268 did
 (`rst_por` was `rst_sys`, which the lock loss asserts with `rst_net_sys`). The
 run ended `84 passed, 11 failed`:
