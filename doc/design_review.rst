@@ -28,7 +28,9 @@ flags) were read in the same way, which added Y1 and Y2. The registered
 domain resets (a decode flop and one copy for each synchronizer, a clk_sys
 cycle later than the former decode), the lock losses of both PLLs against
 them, and the fence report after a solver reset were read and simulated in
-the same way, which added Z1 to Z10. Where the
+the same way, which added Z1 to Z10. The bridge epoch's passage through a
+PLL0 lock loss, and the DAC links' frame ends under a trip, were read and
+simulated in the same way, which added E1 to E4. Where the
 covering test does not exist yet, or has not passed, the status says so, and
 the README's known-issues list carries it.
 
@@ -375,6 +377,30 @@ been run, and *passing* names the run that passed.
      - None needed.
      - ``reset_fence`` (``fence_after_held_write``, ``fence_after_bulk_write``) against the answers that the bench sees at the clk_sol side. Both checks fail on the former posted crossing
      - correct, passing in ``make tb-short``
+   * - E1
+     - A PLL0 lock loss cleared the bridge epoch through ``rst_sys`` while ``rst_net_sys`` reset the bridge, so the end of the network reset gave epoch 1 again. After power-on, an open (epoch 2), a write of ``LIVE[5]`` and a lock loss, the host's next open returned epoch 2 again, a held copy of the earlier write executed, the host's own write 1 was answered from the cache and ``LIVE[5]`` read the earlier value.
+     - serious
+     - The epoch has no reset. Configuration sets it to 0, and the end of every reset of the bridge, a lock loss included, advances it by one.
+     - bridge bench ``lock_loss`` cases and the planted Gray copy cleared in reset. The bridge of 0e76268 fails 11 of the checks (``runs/bridge``)
+     - correct, passing in ``make test``
+   * - E2
+     - The reset of a lock loss rises at any instant, and the grant and the response register that load the epoch are cleared with it. An edge inside the setup window of that instant can leave the epoch a mix of old and new bits, which can be an epoch already used.
+     - serious
+     - A Gray-coded copy of the epoch moves one bit per advance, so it is always the old or the new value. The end of every reset loads the epoch from the copy plus one, and an assertion holds the copy to the epoch outside resets.
+     - bridge bench ``lock_loss.mixed_epoch_restored``, which writes a used epoch into the register during the reset, and the planted restart from the binary register, which the assertion catches. The race itself cannot be simulated
+     - correct, passing in ``make test``
+   * - E3
+     - With ``was_in_reset`` starting high, a simulator that starts ``in_reset`` low with the reset already high took the first edge for the end of a reset, and the bridge bench read ``EPOCH`` 2 after power-on. In the device ``in_reset`` powers up high, so the image read 1.
+     - minor
+     - ``was_in_reset`` starts low.
+     - bridge bench ``power_on.epoch_one``, which fails on the former start
+     - correct, passing in ``make test``
+   * - E4
+     - A trip that first reaches a DAC link in the bit period of a frame's 24th bit raises the sync 10 ns after the last falling clock edge, and one that first reaches it in the bit period after the sync rose starts the safe frame with the sync high for only 20 ns. The specification described only the first case and the slot case of 20 ns.
+     - minor
+     - Documented in the specification (sections Code bank and links, and Interface timing). The 20 ns is the assumed minimum high time with no margin.
+     - a sweep of the trip over every clk_dac cycle of two steps on ``dac_link`` alone in Icarus, outside the repository
+     - documented, no test in the repository
 
 
 Grown schedule

@@ -986,7 +986,11 @@ on its own two-flop synchronizer, apart from the bank, with these rules:
   that reaches a frame after its last bit ends it at once. Its frame sync
   rises in the trailing bit period, 10 ns after the last falling clock edge,
   so the DAC takes the frame's code, and the two bit periods of the abort and
-  the safe frame follow;
+  the safe frame follow. A trip that first reaches the link in the trailing
+  bit period lets the frame sync rise at its normal time, and the abort and
+  the safe frame follow. One that first reaches it in the bit period after
+  the frame sync rose starts the safe frame one bit period later, so the sync
+  is high for 20 ns;
 * a trip that arrives between frames starts a safe frame at once instead of
   waiting for the slot, and no further frame leaves off the slot until the
   trip clears;
@@ -3212,9 +3216,10 @@ links). The abort of a frame raises the sync for two bit
 periods, 40 ns, which leaves 20 ns over the assumed minimum for pulse
 distortion in the output buffer and on the board, and costs 20 ns in the
 worst safe-frame time (section Safety). A safe frame whose sync rises in a
-slot's capture cycle is followed by the slot frame one bit period later, so
-the sync is high for 20 ns, which meets the assumed minimum high time with
-no margin. The clk_dac logic met 50 MHz on
+slot's capture cycle is followed by the slot frame one bit period later, and
+a trip that first reaches a link in the bit period after a frame's sync rose
+starts its safe frame one bit period later too. In both cases the sync is high
+for 20 ns, which meets the assumed minimum high time with no margin. The clk_dac logic met 50 MHz on
 every seed (R: 133.48, 127.52, 129.32 and 120.18 MHz).
 
 MDIO
