@@ -113,7 +113,7 @@ accuracy-smoke: model-test
 accuracy-rounding: model-test
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model runner
 	PYTHONPATH=tools python3 -m lunette.rounding --work $(BUILD)/rounding \
-	  tests/cases/circuits/*.json | tee $(BUILD)/rounding.txt
+	  tests/cases/circuits/*.json > $(BUILD)/rounding.txt; status=$$?; cat $(BUILD)/rounding.txt; exit $$status
 
 # the longest stages first, so that make -j starts them first; the bitstream
 # stage waits for the seeds

@@ -66,4 +66,4 @@ ooc-units:
 	mkdir -p $(OOC_UNITS_DIR)
 	$(MAKE) --no-print-directory -j $(OOC_JOBS) $(foreach unit,$(OOC_UNITS),ooc-unit-$(firstword $(subst :, ,$(unit))))
 	python3 tools/ooc_table.py $(OOC_UNITS_DIR) $(foreach unit,$(OOC_UNITS),$(firstword $(subst :, ,$(unit)))) \
-	  | tee $(OOC_UNITS_DIR)/table.txt
+	  > $(OOC_UNITS_DIR)/table.txt; status=$$?; cat $(OOC_UNITS_DIR)/table.txt; exit $$status
