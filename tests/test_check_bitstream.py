@@ -90,6 +90,18 @@ def test_read_back_differs(routed, tmp_path):
     assert "CLKFB_DIV not read back with the same bits" in output
 
 
+def test_block_ram_mode_lost(routed, tmp_path):
+    # an ecpunpack that drops the block RAM's mode on its way back
+    work, config, netlist = routed
+    wrapper = tmp_path / "ecpunpack_no_ebr"
+    wrapper.write_text("#!/bin/sh\necpunpack \"$1\" \"$2\" || exit $?\n"
+                       "sed -i '/^enum: EBR[0-9]\\.MODE /d' \"$2\"\n")
+    wrapper.chmod(0o755)
+    code, output = run(config, netlist, work / "no_ebr", "--ecpunpack", str(wrapper))
+    assert code == 1, output
+    assert "FAIL block RAM: 1 in the routed configuration, 0 of them read back" in output
+
+
 def test_no_bitstream_written(routed, tmp_path):
     # an ecppack that exits 0 and writes nothing
     work, config, netlist = routed

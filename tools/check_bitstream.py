@@ -4,11 +4,11 @@
 ecppack encodes the textual configuration that nextpnr writes, and it stops
 on any setting that the Trellis database does not hold. This check then reads
 the bitstream back with ecpunpack, packs that configuration again, and
-requires the same bytes. It counts the settings that carry the image's PLLs,
-global buffers, I/O logic cells (DDR and I/O registers) and block RAMs in the routed configuration and
-in the read-back one (a site once, since the read-back gives a block RAM's
-tile group tile by tile, with a mode in each), and holds the PLL and DCCA counts against the netlist.
-Every PLL word with a bit set must come back with the same bits.
+requires the same bytes. It counts the sites of the image's PLLs, global
+buffers, I/O logic cells (DDR and I/O registers) and block RAMs in the routed
+configuration, requires each to keep its mode in the read-back, and holds the
+PLL and DCCA counts against the netlist. Every PLL word with a bit set must
+come back with the same bits.
 
 The report names the ecppack exit status, the bitstream's size and its
 SHA-256. Any step that fails, a missing tool or file included, fails the check.
@@ -61,20 +61,33 @@ def parse_config(path):
     return tiles, contents
 
 
-def count(tiles, groups=()):
-    """Sites of each counted kind. A tile of one of the routed tile groups
-    counts as its group, since the read-back gives a group's settings tile by
-    tile."""
-    owner = {tile: group for group in groups for tile in group}
-    sites = {name: set() for name in COUNTED}
+def sites(tiles):
+    """(tile or tile group, prefix) of every site of each counted kind."""
+    found = {name: set() for name in COUNTED}
     for key, settings in tiles.items():
-        group = owner.get(key[0], key) if len(key) == 1 else key
         for line in settings:
             for name, pattern in COUNTED.items():
                 match = pattern.match(line)
                 if match:
-                    sites[name].add((group, match.group(1)))
-    return {name: len(found) for name, found in sites.items()}
+                    found[name].add((key, match.group(1)))
+    return found
+
+
+def read_back(routed_sites, back_tiles):
+    """How many routed sites the read-back gives a mode of the same kind, in
+    one of the site's own tiles. The read-back gives a tile group's settings
+    tile by tile, and tile groups of block RAMs overlap, so a tile can show
+    a mode for a site of a neighbouring group; only loss is counted."""
+    counts = {}
+    for name, wanted in routed_sites.items():
+        pattern = COUNTED[name]
+        kept = 0
+        for group, prefix in wanted:
+            if any(pattern.match(line) and pattern.match(line).group(1) == prefix
+                   for tile in group for line in back_tiles.get((tile,), []) + back_tiles.get(group, [])):
+                kept += 1
+        counts[name] = kept
+    return counts
 
 
 def pll_words(tiles, groups):
@@ -150,8 +163,9 @@ def main():
             except (OSError, ValueError) as error:
                 failures.append("read-back: %s" % error)
                 back_tiles, back_contents = {}, 0
-            tile_groups = [group for group in tiles if len(group) > 1]
-            routed, back = count(tiles), count(back_tiles, tile_groups)
+            routed_sites = sites(tiles)
+            routed = {name: len(found) for name, found in routed_sites.items()}
+            back = read_back(routed_sites, back_tiles)
             routed["block RAM contents"], back["block RAM contents"] = contents, back_contents
             netlist = collections.Counter(cell["type"] for cell in cells.values())
             report.append("%-20s %8s %9s %8s" % ("setting", "routed", "read back", "netlist"))
@@ -160,7 +174,7 @@ def main():
                 report.append("%-20s %8d %9d %8s" % (name, routed[name], back[name],
                                                     "-" if expected is None else expected))
                 if routed[name] != back[name]:
-                    failures.append("%s: %d in the routed configuration, %d read back"
+                    failures.append("%s: %d in the routed configuration, %d of them read back"
                                     % (name, routed[name], back[name]))
                 if name == "PLL (EHXPLLL)" and routed[name] != expected:
                     failures.append("%s: %d in the routed configuration, %d in the netlist"

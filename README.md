@@ -32,10 +32,10 @@ CI runs `.ci/run`, which installs the Debian and Python packages the tests use
 and then calls that command. It lints the RTL and the Python tools and checks
 the interface document's register tables against the RTL decode, builds and
 runs the model's unit tests, the lane cross-check, the compiler, host tool,
-coverage report, crossing, reset check, timing report and Python lane
-reference tests, a short accuracy run, the unit testbenches of the network
-stack, PHY manager, bridge, posted crossing, capture (with the readout abort
-and room benches), encoder, output unit, SDRAM model, timebase, tile
+coverage report, crossing, reset check, timing report, bitstream check and
+Python lane reference tests, a short accuracy run, the unit testbenches of the network
+stack, PHY manager, bridge (with the epoch through a PLL0 lock loss),
+posted crossing, capture (with the readout abort and room benches), encoder, output unit, SDRAM model, timebase, tile
 registers and the grown schedule, the proof that the registered domain
 resets follow the former decode, the short top-level testbench, the planted
 early slot-2 read that `slot2_margin` must catch, the host tool end to end
@@ -55,10 +55,11 @@ committed files. Run it with `-k`, so that a failing stage leaves the others
 running; each stage's time and exit status go to `build/full_times.txt`.
 
 ```
-make -k -j4 full   # place and route on four seeds, the one-second capture ring,
-                   # line coverage, the netlist smoke test, the long testbench,
-                   # 100,000-step accuracy runs, every unit and the lane out of
-                   # context with its utilization
+make -k -j4 full   # place and route on four seeds, the committed seed's
+                   # bitstream packed and read back, the one-second capture
+                   # ring, line coverage, the netlist smoke test, the long
+                   # testbench, 100,000-step accuracy runs, every unit and the
+                   # lane out of context with its utilization
 make model         # Murphi models of the host protocol (installs Debian's rumur if missing)
 ```
 
@@ -143,7 +144,7 @@ Release 2.1 clock figures on the four seeds (MHz), from the release run:
 4. The capture unit is split by clock. Its clk_mem side (SDRAM controller, capture ring with its trigger and registers, code FIFO and buffer) lies by the SDRAM pins, but only because a region holds the ring, the controller and the code buffer there; without it they settled left of the centre in five rounds of release 2.0 (r251 to r294, `runs/pnr`), even with every link to the left side behind transport registers, and why the placer keeps them there was not found. Its clk_sys readout side and the readout FIFO's block RAM stay by the bridge that reads them. The readout FIFO by the SDRAM pins took the readout's clk_sys logic across the die and missed clk_sys on three seeds (r261 to r264). The transport registers add four clk_mem cycles to a capture register access (122 ns, `doc/interface.rst`), and since release 2.1 the readout's abort passes two of them as well, so the controller sees an abort two clk_mem cycles later and the words it puts out meanwhile are dropped before the readout FIFO.
 5. Interface budgets rest on assumed figures. Every ECP5 pad and skew figure, and every PHY, SDRAM and DAC figure, is assumed until the parts and the data sheet are named (`doc/spec.rst`, section Interface timing), among them the SDRAM's tCKE and the DAC's 20 ns minimum frame sync width, against which the abort now gives 40 ns. The RGMII receive budget takes the insertion delay of the primary clock network from nextpnr's model, which gives every pip a flat placeholder delay. The RGMII transmit window has 0.1 ns of setup and of hold at the default `TX_PHASE`. The setting moves TXC but cannot widen the window. PLL1 takes its reference through general routing, and the jitter this adds is not estimated.
 6. `TX_PHASE` steps PLL0 through `PHASESEL`, `PHASEDIR` and `PHASESTEP` as the Trellis database documents them. Our PLL model moves the output by an eighth of the VCO period at each step, one step every 160 ns. Whether the device takes a step that closely, whether the output glitches during a step, what `PHASELOADREG` does, and whether a stepped phase survives a PLL0 lock loss were not found, and the host must write the setting again after a lock loss.
-7. Domain resets. Each domain reset request now leaves the system registers from a flip-flop, one copy per synchronizer, and reaches the synchronizer through one OR with the PLL lock loss (`doc/clocks.rst`, section Resets). It rises one clk_sys cycle later than in release 2.0, in the second cycle after the accepted write. The netlist check `make reset-check` accepts a cone of logic in front of an asynchronous input only where `flow/async_resets.toml` names its leaves and argues it: the PLL0 lock inverter, the four request ORs and the ORs of two synchronized resets in front of every crossing's link synchronizers. Each argument rests on a runt shorter than a clock period of the synchronizer, which nextpnr does not time, and the check compares a cone's leaves, not its logic function, so an AND of the same leaves would pass. The PLL lock outputs are taken as clean, which is not known while a PLL acquires lock, and the DDR cells' resets are taken as asynchronous from the Trellis tile defaults. `flow/reset_copies.py` moves each copy and its OR beside its synchronizer after placement, so the path from the decode flop to each copy crosses the die in one clk_sys cycle and is timed as such. The capture copy has no reset, so a PLL0 lock loss just after a capture request ends the request at the next clk_sys edge, which may be shorter than its 16 cycles (design review Z9). A PLL0 lock loss cannot be simulated at the top level, because the bench and the model follow a restart of the timebase only from power-on (Z8), so the solver and network cases of a lock loss during a hold rest on reading.
+7. Domain resets. Each domain reset request now leaves the system registers from a flip-flop, one copy per synchronizer, and reaches the synchronizer through one OR with the PLL lock loss (`doc/clocks.rst`, section Resets). It rises one clk_sys cycle later than in release 2.0, in the second cycle after the accepted write. The netlist check `make reset-check` accepts a cone of logic in front of an asynchronous input only where `flow/async_resets.toml` names its leaves and argues it: the PLL0 lock inverter, the four request ORs and the ORs of two synchronized resets in front of every crossing's link synchronizers. Each argument rests on a runt shorter than a clock period of the synchronizer, which nextpnr does not time, and the check compares a cone's leaves, not its logic function, so an AND of the same leaves would pass. The PLL lock outputs are taken as clean, which is not known while a PLL acquires lock, and the DDR cells' resets are taken as asynchronous from the Trellis tile defaults. `flow/reset_copies.py` moves each copy and its OR beside its synchronizer after placement, so the path from the decode flop to each copy crosses the die in one clk_sys cycle and is timed as such. The capture copy has no reset, so a PLL0 lock loss just after a capture request ends the request at the next clk_sys edge, which may be shorter than its 16 cycles (design review Z9). A PLL0 lock loss cannot be simulated at the top level, because the bench and the model follow a restart of the timebase only from power-on (Z8), so the solver and network cases of a lock loss during a hold rest on reading. The bridge's epoch through a lock loss is checked in the bridge's own bench (`runs/bridge`, design review E1 to E3).
 8. nextpnr models no clock skew on the global nets, so hold is checked as the smallest same-clock arrival against the flip-flop's hold time. The word crossings through distributed RAM (posted queue, receive FIFO) and the PLL lock inputs have no routed figure, because nextpnr has no timing arc through them. Their pointers and synchronizers are bounded (`flow/crossings.toml`). The crossing report names the launch clock of only the first arrival at a register, and takes the others at their worst.
 9. Design review rows U3 and U4 are fixed with two limits. A partner that forces 100 Mb/s still gets a link by parallel detection on some PHYs for up to two polls (about 2.7 ms) in every 4 s hold-off before the PHY is powered down, and the top-level PHY model has no partner without auto-negotiation, so the power-down and the hold-off are checked only in the PHY manager's unit bench. Advertisement writes that a PHY does not take are repeated only every 4 s.
 10. The block RAMs of the network stack and the bridge are PDPW16KD primitives whose byte lanes and read addresses follow the yosys mapping conventions, checked only in simulation against our own model. The model returns the word inverted when a read meets a write of the same word, so a bench fails if such a word is used, but it does not model the device's read-during-write behaviour itself.
@@ -152,7 +153,7 @@ Release 2.1 clock figures on the four seeds (MHz), from the release run:
 13. The testbench ties itself to internal names for a few forces and probes: the network reset request, the held acknowledge of one counterexample, the solver and capture reset requests of the boundary sweeps, the reset request copies and PLL1's lock output of the reset scenarios, the lost steps of `capture_lost`, and the schedule probe bound into each tile for the `solve`, `slot2_margin` and `export_margin` checks. Its PHY model finishes a negotiation in 20 µs, where a real PHY takes seconds, runs RXC at 2.5 MHz without a link (real PHYs differ), and no longer simulates a 25 MHz RXC at the top level. Its PLL model returns the lock only at a reference edge, so the reset scenarios take the lock times from the probe. `scenarios_resets.cpp` repeats the layout of the boundary record of `scenarios_units.cpp`, and the two must be kept in step.
 14. A trip clear holds the trip for 97 clk_sol cycles (design review X1), so a fault whose cause is still present keeps it asserted and a clear of a fault that has gone takes 1.29 µs. The top-level scenario `clear_under_cause` checks a parity error that recurs every step. A single fault with a clear landing within one step of it is covered by the derivation in the specification (section Clearing), not by a scenario.
 15. The host tool's timeouts are wall-clock, so the end-to-end test depends on the speed of the simulation.
-16. Accuracy. The model compiler keeps the row sums of the coefficients by default, and rounding each coefficient to nearest is a per-circuit option (`"keep_row_sums": false`, `doc/spec.rst`, section Coefficient rounding). In the release 2.1 run every case passes the 1e-4 of full scale bar but the three listed in `tests/cases/accuracy_listed_misses.txt`: `ladder_nearest` (7.0e-4), the ladder with the nearest option, kept so that the option runs, and the two cases without residual feedback (1.84e-3 and 9.84e-4), which miss on purpose (R1). Kept row sums cost `lcl_drive` a factor of 7.2 against nearest rounding (6.17e-5 against 8.53e-6, 1.6 times under the bar), from the cable current rows of tile 1, whose error is the same in the three phases, and `full_tile` 1.3 %. Two other roundings did not help `lcl_drive` (`runs/accuracy`). `full_tile_link_sums` and `grown_tile_link_sums` now compile the same as `full_tile_link` and `grown_tile_link`, and stay because the testbench loads them by name. `make accuracy-rounding` pipes its report through `tee`, so a missing figure does not fail it.
+16. Accuracy. The model compiler keeps the row sums of the coefficients by default, and rounding each coefficient to nearest is a per-circuit option (`"keep_row_sums": false`, `doc/spec.rst`, section Coefficient rounding). In the release 2.1 run every case passes the 1e-4 of full scale bar but the three listed in `tests/cases/accuracy_listed_misses.txt`: `ladder_nearest` (7.0e-4), the ladder with the nearest option, kept so that the option runs, and the two cases without residual feedback (1.84e-3 and 9.84e-4), which miss on purpose (R1). Kept row sums cost `lcl_drive` a factor of 7.2 against nearest rounding (6.17e-5 against 8.53e-6, 1.6 times under the bar), from the cable current rows of tile 1, whose error is the same in the three phases, and `full_tile` 1.3 %. Two other roundings did not help `lcl_drive` (`runs/accuracy`). `full_tile_link_sums` and `grown_tile_link_sums` now compile the same as `full_tile_link` and `grown_tile_link`, and stay because the testbench loads them by name.
 17. Late 31-column solves are covered at the top level by `late_slot1_export`, `late_halt` and `late_after_release` with every frame compared with the model, and by the new `export_values` check of every read of the other tile's export. The stale-read rules for columns 0 to 3 and input 0 after a late solve are not exercised, because no committed case has such a column or input reading a slot-2 row. `export_values` sees only inputs whose operand b is 1.0, and keeps the last 8 model windows, so a host exchange of more than 8 steps while the tiles run would fail it. The late-start scenarios time their request with a calibration request and filler writes, which may need retuning when the bridge's timing changes. An export error moves a state by a few units in the last place, which the 16-bit DAC codes do not show, so frame checks alone are weak evidence for the export rule.
 18. Coverage of the grown schedule's extremes. `full_tile` compiles to 28 columns and `all_topologies` holds 5 states, so `solve_74`, `slot2_column_two` and `all_topologies` reach C_max = 30 through columns of zero coefficients. The 22-state cases `lcl_drive` and `grown_tile_link_sums` fill all 30 columns with their own states and inputs. `commit_at_switch` meets the topology switch with most of its commits, not every one (10 of 12 short, 105 of 120 long), because a switch group that follows its sense rows can switch some steps after its gates. `lcl_drive` shares one pair of voltage senses among the legs of each bridge, so a blocked leg turns on only by its gates and counts. The `slot2_margin` check is seen to fail in every CI run on the planted early slot-2 read of `slot2_early` (`make tb-slot2-planted`).
 19. Planted faults M6 and M7 are equivalent and M4 does not build. They stay in the table with their reasons. A row of the lane bench counts as killed on its failed count line rather than a FAIL line, and a check that exits 1 with no recognized tool or crash message also counts. M8 follows its line, which the bridge rewrote, to the stream grant's `readout_available` term.
@@ -165,4 +166,9 @@ Release 2.1 clock figures on the four seeds (MHz), from the release run:
 26. The abort's clearing of the readout word registers cannot be seen at the capture unit's ports, because the readout FIFO's write side is reset by the same resets and refuses words for longer. A copy without the clearing passed all 827 aborts of the `abort` bench, so `abort-planted` plants the controller's read data pipe instead. After a capture reset one word of the abandoned packet can still leave the readout's output slice towards the bridge, since the slice is cleared one clk_sys edge later. The bench accepts it only as the next word in order, and whether the bridge's packet buffer keeps it was not tested.
 27. The tile register bench (`make -C tb/tile_regs run planted`) drives one tile's register port with the next request in the cycle after each response. It does not check the sequencer's read ports of the tables or the lane time-out, and a column write enable delayed by one or two cycles is equivalent at the port, so the planted fault delays every table's strobe instead. The interface document gives the region port's handshake only for the clk_sys bus, and it does not say that a refused coefficient read answers in 4 cycles or what `rdata` holds on a write or an error.
 28. The bridge's shorter paths of release 2.1 rest on invariants that only simulation checks: execute is empty whenever parse builds a job, a pending pair read implies a write job in execute, two grants never come back to back, and an executed readout range is in order. Out of context its figures move by up to 15 MHz with a reordering of two statements, so a single seed says little.
-29. Only the reset architecture of release 2.1 was worked through by concrete cases (design review Z1 to Z10). The fence report, the tile register strobes, the capture abort transport, the switch group compare and the bridge and transmitter pipelines were checked by their benches and the top-level testbench, not by a review.
+29. Only the reset architecture of release 2.1, the bridge epoch through a PLL0 lock loss and the DAC links' frame ends under a trip were worked through by concrete cases (design review Z1 to Z10 and E1 to E4). The fence report, the tile register strobes, the capture abort transport, the switch group compare and the bridge and transmitter pipelines were checked by their benches and the top-level testbench, not by a review.
+30. `VERSION` reads 2.1 both in the image of 0e76268, whose bridge epoch restarted after a PLL0 lock loss, and in the present one, so a host cannot tell the two apart by `VERSION`.
+31. The bridge bench's lock losses assert the reset only while the bridge is idle, with clk_sys stopped, and they leave the step count and `readout_available` as they were, where the top restarts the one and drops the other. The bench pins the epoch's value after each reset, not the cycle in which it advances, so an advance at the assertion of the reset instead of its end would pass. The race of design review E2, a reset rising inside the setup window of a grant, cannot be simulated. The bench writes a used epoch into the register while the reset is held instead, and the Gray-coded copy that restores it rests on reading. The epoch's value after configuration rests on the flip-flops' reset value in the netlist (REGSET), which the device loads at configuration according to the Trellis and nextpnr conventions, not on a measurement.
+32. The bitstream stage packs the committed seed only when the seeds stage passed. ecppack and ecpunpack share the Trellis database, so the read-back shows that Trellis encodes every setting of the routed configuration and decodes the same bits again, not that the device acts on those bits as the database says. No bitstream has been loaded into a device. The check counts the PLL and DCCA sites against the netlist, and the I/O logic and block RAM sites only against the read-back.
+33. Two trip cases give the DAC frame sync a high time of exactly the assumed 20 ns minimum, with no margin (design review E4): a safe frame whose sync rises in a slot's capture cycle, and a trip that first reaches a link in the bit period after a frame's sync rose. They were found by a sweep of the trip over every clk_dac cycle on `dac_link` alone, outside the repository, and no test in the repository checks them.
+34. Verilator builds compile without the precompiled header of `verilated.mk` (`tb/verilator.mk`). Its include fell back to a missing file in three clean CI runs, once in a build with one compile job, and the cause was not found.
