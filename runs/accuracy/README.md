@@ -4,6 +4,13 @@ Each case in `tests/cases` is run for 100,000 steps on the bit-exact C++ model a
 
 At the release we also ran every case on the Python pair (`tools/lunette/bitexact.py` built on `tools/lane_ref.py`, and `tools/lunette/simulate.py`). The Python model agreed with the C++ model in every bit of every compared row and step (7,800,000 row results over the 14 cases), the models and both references selected the same topology in every step, and their worst errors agree to four digits, so only one figure is given.
 
+## Release 2.1 run, commit 703844c
+
+The model and the load images did not change. The `accuracy` stage of the
+release run of 703844c gave every case the worst error of 0e76268 to three
+digits, with the same three listed misses (`ladder_nearest` 7.00e-4,
+`link_bled_no_feedback` 1.84e-3, `link_charging_no_feedback` 9.84e-4).
+
 ## Release 2.1 run, commit 0e76268
 
 The `accuracy` stage of the release 2.1 run at 0e76268 (`runs/release`) ran

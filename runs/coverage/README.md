@@ -19,6 +19,14 @@ the line. The report fails below 90 % of the counted lines, when a run's
 exit status is not 0, and when its input is missing, unparsed or stale (a
 point past the end of its file, or a waiver that matches nothing).
 
+## Release 2.1 run, commit 703844c
+
+In the release run of 703844c (`runs/release`) the `coverage` stage passed
+in 2,029 s: `PASS coverage: 98.5 % of RTL lines`, 3,799 of 3,855 counted
+lines. The 11 lines more than at 0e76268 are the bridge's Gray-coded epoch
+copy and its restart, all covered; `udp_bridge.sv` has 687 of 699 lines, and
+its uncovered blocks are those listed below.
+
 ## Release 2.1 run, commit 0e76268
 
 The `coverage` stage of the release 2.1 run at 0e76268 (`runs/release`)

@@ -9,6 +9,12 @@ TOP=lane flow/lane_ooc.sh
 
 The script fails when a seed gives no routed Fmax, misses the target or runs past 20 minutes.
 
+## Release 2.1 run, commit 703844c
+
+The lane RTL did not change. The `ooc-lane` stage of the release run of
+703844c passed with 119.27, 114.25 and 119.22 MHz on seeds 1 to 3 against
+100 MHz, the figures of 0e76268.
+
 ## Release 2.1 run, commit 0e76268
 
 The `ooc-lane` stage of the release 2.1 run at 0e76268 (`runs/release`) ran `flow/lane_ooc.sh` with its defaults in 53 s, and every seed meets 100 MHz with the figures of release 2.0. The lane files have not changed since e4e23bd.

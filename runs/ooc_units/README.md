@@ -11,6 +11,23 @@ results, and the lane pair has its own row. The network stack runs with our
 simulation models of the DDR cells, because out of context a DDR output cell
 has no pad to drive.
 
+## Release 2.1 run, commit 703844c
+
+The `ooc-units` stage of the release run of 703844c exited 0, but its table
+gives `udp_bridge` 163.19 MHz against its 167 MHz (2.3 % short). The stage
+piped the table through `tee`, which kept the table's exit status from the
+stage; `flow/ooc_units.mk` returns it since c1c5d39, and on this table it
+fails. Every other unit has its figure of 0e76268. The bridge's worst path
+out of context is not in the epoch logic. It runs from the receive input
+buffer's count (`u_rx_input`) through its push decision into the enable of
+an entry register, 6.13 ns with 5.25 ns of routing, because the push net
+crosses from column 59 to column 20 and back to column 51. The bridge
+gained the Gray-coded epoch copy (3,190 LUT4 with a CCU2C as two and 4,099
+flip-flops, against 3,016 and 4,002 at 0e76268), and its placement out of
+context changed with it. As the section below notes, this unit's figure
+moves by up to 15 MHz with small changes of the RTL. In the whole image
+the bridge meets clk_sys with 14 % or more on every seed (`runs/pnr`).
+
 ## Release 2.1 run, commit 0e76268
 
 The `ooc-units` stage of the release 2.1 run at 0e76268 (`runs/release`)

@@ -27,6 +27,81 @@ beside the reset synchronizer that they feed, so the timed clk_sys path into
 the asynchronous inputs stays short.
 
 
+## Release 2.1 run (r351 to r354), commit 703844c
+
+Release 2.1 is now 703844c. Against 0e76268 its RTL keeps the UDP bridge's
+epoch through every reset of the bridge, a PLL0 lock loss included, with a
+Gray-coded copy of the epoch that the end of each reset restarts from (about
+100 flip-flops more in `u_bridge`). The `seeds` stage of the release run
+(`runs/release`) placed and routed the four seeds with the same flow,
+floorplan and reset copy step. Every seed meets every clock, hold and every
+crossing bound, and every clock of every seed has at least 8.2 % of margin.
+
+| Clock | Target MHz | 5 % aim | Seed 1 (r351, committed) | Seed 2 (r352) | Seed 3 (r353) | Seed 4 (r354) |
+|---|---|---|---|---|---|---|
+| clk_sol | 75 | 78.75 | 83.88 (+11.8 %) | 91.26 (+21.7 %) | 86.12 (+14.8 %) | 81.18 (+8.2 %) |
+| clk_sys and clk_sys90 | 125 | 131.25 | 142.69 (+14.2 %) | 143.10 (+14.5 %) | 144.70 (+15.8 %) | 146.35 (+17.1 %) |
+| clk_mem and clk_mem_pin | 100 | 105 | 135.81 (+35.8 %) | 121.67 (+21.7 %) | 135.98 (+36.0 %) | 132.07 (+32.1 %) |
+| clk_dac | 50 | 52.5 | 132.63 | 128.39 | 129.20 | 117.90 |
+| clk_rx (RGMII RXC) | 125 | 131.25 | 185.63 | 199.92 | 176.62 | 192.23 |
+| worst hold slack, ns | | | +0.471 | +0.471 | +0.462 | +0.464 |
+| smallest crossing margin, ns | | | 4.91 | 4.70 | 4.91 | 5.10 |
+| verdict | | | pass | pass | pass | pass |
+
+Against r341 to r344 the lowest clk_sol figure rose from 79.18 to 81.18 MHz
+and the lowest clk_sys figure from 139.47 to 142.69 MHz, while the lowest
+clk_mem figure fell from 127.24 to 121.67 MHz (r352) and the smallest
+crossing margin from 4.91 to 4.70 ns (the clk_dac aligned status on r352).
+Each of the 105,186 routed endpoints of every report matched its crossing
+entry or its own clock.
+
+```
+r354 clk_sol 12.32 ns u_tile0.registers.req_addr -> u_tile0.pairs[4].pair_unit.g_lane[1].lane_unit.coef.host_write
+r351 clk_sys  7.01 ns u_net.u_rx.queue_pop -> u_net.u_rx.queue_pop
+r352 clk_mem  8.22 ns rst_mem -> u_capture.u_core.u_code_fifo.read_link.stages
+r354 clk_dac  8.48 ns u_output.group[0].link.position -> u_output.group[0].link.data
+```
+
+The worst clk_sol path of every seed now runs from a tile register's host
+address into a coefficient strobe of the tile registers (nextpnr names it
+after the lane's `host_write` or `host_read`), 10.96 to 12.32 ns. The input
+former's `config_index` is on no seed's worst path, though synthesis still
+feeds the input tables of both tiles from index bits of both. On r352 the
+worst clk_mem path is the capture reset from its synchronizer at column 22
+across the die to the code FIFO's read link at column 109 (8.22 ns, 7.20 of
+it in routing). `flow/reset_copies.py` moved every copy on r351, r353 and
+r354. On r352 it found no free site within 12 tiles of the solver reset
+synchronizer and kept that copy where the placer put it, 12 rows from its
+OR; the request path took 3.31 ns, inside its clk_sys period. The
+specification gives the worst paths of each clock and every routed figure
+from this round (sections Interface timing, Clock-domain crossings and
+Floorplan).
+
+After packing the image uses 62,798 of 83,640 LUT cells (75.1 %), 51,830
+flip-flops (62 %), 124 block RAMs, 114 multipliers and 8 global buffers.
+
+![placement of r351 by unit](placement.png)
+
+The picture (`tools/placement_picture.py --units` over the placement dump of
+r351, the committed seed) gives each tile of the die the colour of the unit
+with most cells in it: lanes dark blue, tile logic light blue, network stack
+and bridge green, posted crossing light green, capture orange, output unit
+with the encoder purple, gate sampler red, clocks, resets, system registers
+and safety grey. The white rows are the multiplier and block RAM rows. The
+sides of release 2.0 hold: the network stack and the bridge at the left edge
+by the RGMII pins (bridge centred at column 18), the capture ring and the
+SDRAM controller in their region by the SDRAM pins (columns 89 and 94, row
+47) with the readout's clk_sys side by the bridge (column 20), the output
+unit at the right on the lowest multiplier rows (column 99, row 58) and the
+gate sampler by the gate pins at the bottom (column 37, row 85).
+
+Two runs before this one were stopped and gave no figures: one of 7d338b4
+(the epoch without its reset) in synthesis, when the bridge's start value
+of `was_in_reset` changed, and one of b645077 in routing, when the
+Gray-coded copy was added. The release run's stages ran beside a CI run and
+the stopped runs for part of their time, so its wall times are two to three
+times those of the run of 0e76268.
+
 ## Release 2.1 run (r341 to r344), commit 0e76268
 
 Release 2.1 is 0e76268. It adds to 412e363, the RTL of r331 to r334, the
@@ -80,20 +155,9 @@ decode (6.99 ns on r341), 11.6 % or more.
 After packing the image uses 62,674 of 83,640 LUT cells (74.9 %), 51,733
 flip-flops (61.9 %), 124 block RAMs, 114 multipliers and 8 global buffers.
 
-![placement of r341 by unit](placement.png)
-
-The picture (`tools/placement_picture.py --units` over the placement dump of
-r341, the committed seed) gives each tile of the die the colour of the unit
-with most cells in it: lanes dark blue, tile logic light blue, network stack
-and bridge green, posted crossing light green, capture orange, output unit
-with the encoder purple, gate sampler red, clocks, resets, system registers
-and safety grey. The white rows are the multiplier and block RAM rows. The
-sides of release 2.0 hold: the network stack and the bridge at the left edge
-by the RGMII pins (bridge centred at column 19), the capture ring and the
-SDRAM controller in their region by the SDRAM pins (columns 90 and 95, rows
-45 and 47) with the readout's clk_sys side by the bridge (column 25), the
-output unit at the right on the lowest multiplier rows (column 99, row 57)
-and the gate sampler by the gate pins at the bottom (column 42, row 88).
+On r341 the bridge was centred at column 19, the capture ring and the SDRAM
+controller at columns 90 and 95, the output unit at column 99, row 57, and
+the gate sampler at column 42, row 88.
 
 ## Release 2.1 rounds (r321 to r334)
 
