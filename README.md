@@ -16,9 +16,10 @@ This is release 2.1. It keeps the grown image of release 2.0, 13 lanes and
 board fielded for a long time should not carry: every domain reset now leaves
 the system registers from a flip-flop, the capture readout's abort passes
 transport registers, the fence reports the first posted write that a solver
-reset lost, the model compiler keeps the row sums of the coefficients by
-default, and the slowest paths of every clock were shortened so that every
-seed closes with margin. The 12-lane image of release 1.0 rebuilds from
+reset lost, the bridge keeps its epoch through a PLL0 lock loss, the model
+compiler keeps the row sums of the coefficients by default, and the slowest
+paths of every clock were shortened so that every seed closes with margin.
+The release run packs the committed seed's bitstream and reads it back. The 12-lane image of release 1.0 rebuilds from
 commit 77f600d and the grown image of release 2.0 from e889c86, whose
 records are in `runs/release`.
 
@@ -84,11 +85,15 @@ their inputs changes (`tools/stage.py`), not their dates.
 ## Status
 
 The release 2.1 run (`runs/release`) is `make -k -j4 full` from a clean
-checkout of 0e76268, the release commit, with an empty `build/`. The figures
-below come from that run unless the row names another record. The commits
-after 0e76268 change documents, run records, the reason text of one
-coverage waiver and the number of compile jobs inside three unit benches'
-Verilator builds. The RTL, the flow and the checks are those of 0e76268.
+checkout of 703844c, the release commit, with an empty `build/`. The figures
+below come from that run unless the row names another record, and the CI
+figures from `.ci/run` on a clean clone of 703844c. The commits after
+703844c change documents, run records, the bitstream check's count of block
+RAM sites (c650294, after which the bitstream stage was run again on the
+same routed configuration) and the exit status of two report stages
+(c1c5d39). The RTL is that of 703844c. An earlier build of release 2.1,
+0e76268, restarted the bridge epoch after a PLL0 lock loss (design review
+E1).
 
 | Item | State | Evidence |
 |---|---|---|
@@ -105,41 +110,44 @@ Verilator builds. The RTL, the flow and the checks are those of 0e76268.
 | Full-length rates | met: 75 clk_sol cycles a step, every frame in its slot, capture and readout at 32.000 MB/s, host watchdog trip 403.0 ns after its 10 ms | `tb-long` log, `runs/release` |
 | Gate edge to frame end at most 3 µs and constant | met, 2,916 ns from the window's first sample on every step, 2,924 ns from the worst gate edge | `tb-long` log |
 | All 32 topologies of a tile at 30 columns loaded and switched at the top level | met, 32 of 32 topologies seen | `all_topologies` |
-| Domain resets from flip-flops, no logic in front of an asynchronous input but argued cones | met: 8,555 asynchronous inputs, 54 through argued cones, none uncovered; the netlist of e889c86 fails the check on the hold-counter decode of the three requests | `make reset-check`, `flow/async_resets.toml`, in CI |
+| Domain resets from flip-flops, no logic in front of an asynchronous input but argued cones | met: 8,523 asynchronous inputs, 54 through argued cones, none uncovered; the netlist of e889c86 fails the check on the hold-counter decode of the three requests | `make reset-check`, `flow/async_resets.toml`, in CI |
 | Registered resets equal the former decode one cycle later | met by induction, a planted early end refuted | `make reset-decode-check`, in CI |
 | Each domain reset alone, in mid-traffic, an access in the first cycle after it, a request during a hold, two domains together, PLL1 lock losses | met for the solver, network and capture domains | `reset_boundaries`, `reset_requests`, `reset_release_access`, `pll1_lock_loss` |
+| Bridge epoch through a PLL0 lock loss: a held request of the earlier session stale after the relock, the host's own request executed, a mixed epoch register restored from its Gray-coded copy | met, 98 checks, two planted faults caught; the bridge of 0e76268 fails 11 checks | `make -C tb/bridge run planted`, in CI, `runs/bridge`, design review E1 to E3 |
 | Fence after a solver reset that took queued posted writes | met: reports the first write not seen complete; the release 2.0 crossing reports 0 and fails | `reset_fence`, `make -C tb/posted run` |
 | Tile register port, write then read in the next cycle | met, 71,875 checks, a planted late strobe caught | `make -C tb/tile_regs run planted`, in CI |
 | Capture readout abort in mid-packet and the room flag under a stalled reader | met, 827 aborts leave no word of the abandoned packet, room flag low 13,457 cycles on a 128-word FIFO, a planted threshold of 8 caught | `make -C tb/capture abort abort-planted room room-planted`, in CI |
 | The one-second capture ring past its wrap | met: 1,001,892 steps written, the 672 steps around the wrap against the pins, 0 SDRAM violations in 4,143,968 commands, 18 checks passed | `runs/capture`, release run |
-| Line coverage of the RTL, 90 % | met, 98.5 % of 3,844 counted lines | `runs/coverage`, release run |
+| Line coverage of the RTL, 90 % | met, 98.5 % of 3,855 counted lines | `runs/coverage`, release run |
 | Netlist smoke test | met, 15 passed, 0 failed | `runs/netlist_smoke`, release run |
 | Four-state run, no unknown control output after reset | met | `make four-state`, in CI |
 | Pins of release 1.0 kept | met: the committed and the regenerated LPF match the frozen pinout, 107 port bits, a swapped pin fails | `make pinout-check`, `tests/test_frozen_pins.py`, in CI |
 | Every clock-domain crossing of the netlist listed | met, 1,380 crossing paths against 70 entries | `make cdc-check`, in CI |
 | Planted faults caught in CI | met, 7 active rows killed, 2 equivalent and 1 not built listed | `tests/cases/mutants.json` |
-| Whole design placed and routed, every clock and hold met on every seed with 5 % on every clock | met on all four seeds, 5.6 % the least (clk_sol on r343) | `runs/pnr`, r341 to r344 |
-| Every crossing path inside its own bound, hold met | met on all four seeds, hold slack at least +0.462 ns, crossing margin at least 4.91 ns | `runs/pnr`, `doc/spec.rst` (section Clock-domain crossings) |
-| Floorplan by side: network stack and bridge by the left bank, capture's clk_mem side by the right, sampler and output unit by the bottom | met: bridge at column 19, capture ring and controller at columns 90 and 95, output unit on the lowest multiplier row (column 99, row 57), sampler by the gate pins (row 88) | `runs/pnr`, r341, known issue 4 |
-| Units out of context a third above their clocks | met for every unit, the bridge at 174.95 MHz against 167 the least | `runs/ooc_units`, release run |
+| Whole design placed and routed, every clock and hold met on every seed with 5 % on every clock | met on all four seeds, 8.2 % the least (clk_sol on r354) | `runs/pnr`, r351 to r354 |
+| Every crossing path inside its own bound, hold met | met on all four seeds, hold slack at least +0.462 ns, crossing margin at least 4.70 ns | `runs/pnr`, `doc/spec.rst` (section Clock-domain crossings) |
+| Bitstream packs | met: `ecppack` exit status 0 on r351, 1,626,306 bytes, read back by `ecpunpack` and packed again to the same bytes, 2 PLLs, 124 block RAMs and 74 I/O logic sites read back | `make bitstream`, `runs/release`, known issue 32 |
+| Floorplan by side: network stack and bridge by the left bank, capture's clk_mem side by the right, sampler and output unit by the bottom | met: bridge at column 18, capture ring and controller at columns 89 and 94, output unit on the lowest multiplier row (column 99, row 58), sampler by the gate pins (row 85) | `runs/pnr`, r351, known issue 4 |
+| Units out of context a third above their clocks | not met for the bridge, 163.19 MHz against 167 (2.3 % short); every other unit met | `runs/ooc_units`, release run, known issue 2 |
 | RGMII transmit clock settable without a new image | met: `TX_PHASE` steps PLL0's TXC phase in 166.7 ps, default 2.0 ns, measured at the pins | `txc_phase`, `doc/interface.rst` |
 | Design review of the registered domain resets | done, rows Z1 to Z10, Z4 and Z9 fixed | `doc/design_review.rst`, the reset scenarios |
 | `VERSION` | reads 2.1 (0x00020001) | `identity`, netlist smoke test |
 
-Release 2.1 clock figures on the four seeds (MHz), from the release run:
+Release 2.1 clock figures on the four seeds (MHz), from the release run
+(r351 to r354):
 
 | Clock | Target | 5 % aim | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|---|
-| clk_sol | 75 | 78.75 | 82.95 | 81.83 | 79.18 | 85.62 |
-| clk_sys, clk_sys90 | 125 | 131.25 | 143.14 | 148.65 | 148.02 | 139.47 |
-| clk_mem, clk_mem_pin | 100 | 105 | 135.72 | 128.34 | 127.24 | 140.29 |
-| clk_dac | 50 | 52.5 | 133.48 | 127.52 | 129.32 | 120.18 |
-| RGMII receive clock | 125 | 131.25 | 177.97 | 191.09 | 168.38 | 179.05 |
+| clk_sol | 75 | 78.75 | 83.88 | 91.26 | 86.12 | 81.18 |
+| clk_sys, clk_sys90 | 125 | 131.25 | 142.69 | 143.10 | 144.70 | 146.35 |
+| clk_mem, clk_mem_pin | 100 | 105 | 135.81 | 121.67 | 135.98 | 132.07 |
+| clk_dac | 50 | 52.5 | 132.63 | 128.39 | 129.20 | 117.90 |
+| RGMII receive clock | 125 | 131.25 | 185.63 | 199.92 | 176.62 | 192.23 |
 
 ## Known issues
 
-1. Every seed of the release 2.1 run meets every clock, hold and crossing bound with at least 5 % on every clock (r341 to r344, `runs/pnr`). The thinnest margins are clk_sol on r343 (79.18 MHz, 5.6 %), on the input former's live value index into the live-value RAM of its tile, and on r341 and r342 (82.95 and 81.83 MHz), on a tile register's host address into a lane's coefficient strobe. Neither path was changed in this release. The reset request copies are moved beside their synchronizers by `flow/reset_copies.py` after placement, a step of our own between nextpnr's placer and router, which keeps the placer's site for a copy when no legal site is found within 12 tiles. It found a site for every copy on every seed of this run, but three copies of r343 and r344 ended 3 to 7 tiles from their OR, and the longest of those request paths took 2.95 ns. In the netlist, tile 0's `config_index` bits 0 and 1 also drive tile 1's input table, a merge across the tiles that the keep attribute in `input_former.sv` was meant to prevent; on r344 that hop takes 3.80 ns across 35 rows and lies on the worst clk_sol path (11.68 ns).
-2. The units are larger than the plan outside the lanes. Out of context each tile's own logic takes 5,839 LUT4 with its stand-in lanes against a share of 1,800 of the customer's 3,600, the network stack and the bridge 5,350 against 3,000 (5,198 at e889c86, before the registered paths of release 2.1), and the output unit with the encoder about 2,440 against 1,500 (`runs/ooc_units`). The image takes 59,001 LUT4 after synthesis (a CCU2C as two, netlist of 0e76268) and 51,749 flip-flops, against about 54,600 LUT4 in the plan (`doc/spec.rst`, section Area). Out of context the bridge has 4.8 % above its 167 MHz (174.95 MHz), the least of any unit.
+1. Every seed of the release 2.1 run meets every clock, hold and crossing bound with at least 8.2 % on every clock (r351 to r354, `runs/pnr`). The thinnest margins are clk_sol on r354 (81.18 MHz, 8.2 %) and r351 (83.88 MHz), on a tile register's host address into a coefficient strobe of the tile registers, which was not changed in this release, and clk_mem on r352 (121.67 MHz), on the capture reset from its synchronizer across the die to the code FIFO's read link (8.22 ns, 7.20 ns in routing). The reset request copies are moved beside their synchronizers by `flow/reset_copies.py` after placement, a step of our own between nextpnr's placer and router, which keeps the placer's site for a copy when no legal site is found within 12 tiles. On r352 that happened to the solver reset copy, which stayed 12 rows from its OR, and its request path took 3.31 ns, inside its clk_sys period. In the netlist the input tables of both tiles still take their address bits from both tiles' `config_index` registers (bits 0 and 2 from tile 1's, bit 1 from tile 0's), a merge across the tiles that the keep attribute in `input_former.sv` was meant to prevent; no worst path of this round passes it, while on r344 of 0e76268 it lay on the worst clk_sol path.
+2. The units are larger than the plan outside the lanes. Out of context each tile's own logic takes 5,839 LUT4 with its stand-in lanes against a share of 1,800 of the customer's 3,600, the network stack and the bridge 5,524 against 3,000 (5,350 at 0e76268 and 5,198 at e889c86, before the epoch copy and the registered paths of release 2.1), and the output unit with the encoder about 2,440 against 1,500 (`runs/ooc_units`). The image takes 59,121 LUT4 after synthesis (a CCU2C as two, netlist of 703844c) and 51,846 flip-flops, against about 54,600 LUT4 in the plan (`doc/spec.rst`, section Area). Out of context the bridge misses its third above clk_sys: 163.19 MHz against 167 at 703844c, after 174.95 MHz at 0e76268. Its worst path there runs from the receive input buffer's count into the enable of an entry register with 5.25 of 6.13 ns in routing, across 39 columns and back, and is not in the epoch logic that 703844c added (`runs/ooc_units`). In the whole image the bridge meets clk_sys on every seed with 14 % or more. No further attempt was made in this release, because any change of the RTL needs a new release run.
 3. The static placer never legalizes the block RAMs of the whole design or of the network stack alone, so the flow and the unit runs use the default placer. router2 stalled on the floorplanned design in an earlier round, so the flow uses router1. Region constraints for whole units did not place with nextpnr 0.11 (its strict legaliser searches around the solver's position of a cell, and 10,000 cells solved far from their region were not placed), so units are anchored by their block RAMs and lanes by their multipliers and coefficient RAMs. The one region of the floorplan holds 1,394 cells of the capture unit, and placement takes the same time with it as without.
 4. The capture unit is split by clock. Its clk_mem side (SDRAM controller, capture ring with its trigger and registers, code FIFO and buffer) lies by the SDRAM pins, but only because a region holds the ring, the controller and the code buffer there; without it they settled left of the centre in five rounds of release 2.0 (r251 to r294, `runs/pnr`), even with every link to the left side behind transport registers, and why the placer keeps them there was not found. Its clk_sys readout side and the readout FIFO's block RAM stay by the bridge that reads them. The readout FIFO by the SDRAM pins took the readout's clk_sys logic across the die and missed clk_sys on three seeds (r261 to r264). The transport registers add four clk_mem cycles to a capture register access (122 ns, `doc/interface.rst`), and since release 2.1 the readout's abort passes two of them as well, so the controller sees an abort two clk_mem cycles later and the words it puts out meanwhile are dropped before the readout FIFO.
 5. Interface budgets rest on assumed figures. Every ECP5 pad and skew figure, and every PHY, SDRAM and DAC figure, is assumed until the parts and the data sheet are named (`doc/spec.rst`, section Interface timing), among them the SDRAM's tCKE and the DAC's 20 ns minimum frame sync width, against which the abort now gives 40 ns. The RGMII receive budget takes the insertion delay of the primary clock network from nextpnr's model, which gives every pip a flat placeholder delay. The RGMII transmit window has 0.1 ns of setup and of hold at the default `TX_PHASE`. The setting moves TXC but cannot widen the window. PLL1 takes its reference through general routing, and the jitter this adds is not estimated.

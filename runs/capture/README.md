@@ -1,5 +1,13 @@
 # Capture at full rate
 
+## Release 2.1 run, commit 703844c
+
+`capture_wrap` passed again in the release run of 703844c, whose capture
+RTL equals that of 0e76268: `18 passed, 0 failed`, 1,001,892 steps written,
+the 672 steps around the wrap against the pins, and 0 SDRAM violations in
+4,143,968 commands. `make tb-wrap` took 8,136 s of wall time on a machine
+shared with the seeds and a CI run.
+
 ## Release 2.1 run, commit 0e76268
 
 In the release 2.1 run at 0e76268 (`runs/release`) `capture_long` and

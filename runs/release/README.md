@@ -6,6 +6,97 @@ exit status below come from the run's `build/full_times.txt`. The stages ran
 four at a time, so the times overlap, and the reports of each run stay
 outside the repository while these records carry their figures.
 
+## Release 2.1, commit 703844c
+
+Release 2.1 is now 703844c. Against 0e76268 its RTL keeps the UDP bridge's
+epoch through every reset of the bridge, a PLL0 lock loss included, and
+restarts it from a Gray-coded copy at the end of each reset, so a request
+of a session from before a lock loss is stale after it (design review E1 to
+E3, `runs/bridge`). The release target gains the `bitstream` stage, and the
+Verilator builds no longer use precompiled headers. The run started at
+2026-12-23T22:52:36Z and ended at 2026-12-24T01:35:29Z, 163 minutes, with
+exit status 2, because the bitstream stage failed on a fault of its own
+check. For part of its time the machine also ran a CI run and two runs of
+earlier commits that were then stopped, so the wall times are two to three
+times those of the run of 0e76268.
+
+| Stage | Wall time, s | Exit | Result |
+|---|---|---|---|
+| `tb-top-build` | 379 | 0 | the top-level testbench binary, for `tb-long` and `tb-wrap` |
+| `accuracy` | 268 | 0 | 21 cases over 100,000 steps, the figures of 0e76268, three listed misses (`runs/accuracy`) |
+| `ooc-units` | 758 | 0 | every unit a third above its clock but the bridge, 163.19 MHz against 167; the stage's exit status was lost in a pipe (`runs/ooc_units`) |
+| `ooc-lane` | 227 | 0 | 119.27, 114.25 and 119.22 MHz against 100 (`runs/lane_ooc`) |
+| `coverage` | 2,029 | 0 | 98.5 % of 3,855 counted RTL lines (`runs/coverage`) |
+| `tb-long` | 715 | 0 | 74 scenarios at ten times the steps, 1,423 passed, 0 failed |
+| `netlist-smoke` | 4,583 | 0 | 15 passed, 0 failed (`runs/netlist_smoke`) |
+| `seeds` | 7,326 | 0 | r351 to r354: every seed meets every clock with 8.2 % or more, hold and every crossing bound (`runs/pnr`) |
+| `bitstream` | 28 | 2 | `ecppack` exit status 0, 1,626,306 bytes, read back and packed again to the same bytes, but the check counted 127 block RAM sites in the read-back against 124 routed |
+| `tb-wrap` | 8,136 | 0 | the one-second ring past its wrap, 18 passed, 0 failed (`runs/capture`) |
+
+The bitstream itself was sound. ecpunpack gives a tile group's settings
+tile by tile, and the groups of neighbouring block RAMs share tiles, so
+three tiles showed a mode of a site of the next group, which the check's
+count took for sites of their own. c650294 makes the check require each
+routed site to keep its mode in one of its own tiles instead. `make
+bitstream FLOW_DIR=build/flow` from a clean clone of c650294, on the routed
+configuration of r351 from this run, then passed in 32 s:
+
+```
+ecppack exit status: 0
+bitstream: 1626306 bytes, sha256 3e1948119c884340d02ca205cacd804b65beed5a9655b211c0d4a442a0835613
+read back and packed again: the same bytes
+setting                routed read back  netlist
+PLL (EHXPLLL)               2         2        2
+DCCA                        1         1        1
+I/O logic                  74        74        -
+block RAM                 124       124        -
+block RAM contents        124       124        -
+PLL words with a bit set: 28 in 2 PLLs, 0 not read back with the same bits
+PASS bitstream build/flow/bitstream/lunette_top.bit
+```
+
+No bitstream is committed. The figures below are those of this run where
+they changed from 0e76268.
+
+| Figure | Value | Record |
+|---|---|---|
+| clk_sol (75 MHz, aim 78.75), seeds 1 to 4 | 83.88, 91.26, 86.12, 81.18 MHz | `runs/pnr` |
+| clk_sys and clk_sys90 (125 MHz, aim 131.25) | 142.69, 143.10, 144.70, 146.35 MHz | `runs/pnr` |
+| clk_mem and clk_mem_pin (100 MHz, aim 105) | 135.81, 121.67, 135.98, 132.07 MHz | `runs/pnr` |
+| clk_dac (50 MHz, aim 52.5) | 132.63, 128.39, 129.20, 117.90 MHz | `runs/pnr` |
+| RGMII receive clock (125 MHz, aim 131.25) | 185.63, 199.92, 176.62, 192.23 MHz | `runs/pnr` |
+| worst hold slack | +0.471, +0.471, +0.462, +0.464 ns | `runs/pnr` |
+| crossing paths over their own bound | none on any seed, 4.70 ns the smallest margin (clk_dac aligned status, r352) | `runs/pnr` |
+| packed image | 62,798 LUT cells (75.1 %), 51,830 flip-flops (62 %), 124 block RAMs, 114 multipliers, 8 global buffers, 107 pins | `runs/pnr` |
+| synthesis | 59,121 LUT4 with a CCU2C as two (49,325 LUT4 and 4,898 CCU2C), 51,846 flip-flops | CI synthesis of 703844c |
+| bitstream | 1,626,306 bytes, `ecppack` exit status 0 | `make bitstream` at c650294 on r351 |
+| one-second capture ring | 1,001,892 steps, 672 steps around the wrap against the pins, 0 SDRAM violations in 4,143,968 commands | `runs/capture` |
+
+The accuracy, long testbench, netlist smoke and lane figures equal those of
+0e76268 below.
+
+### The new checks on the former RTL
+
+| Check | On 0e76268 | On 703844c |
+|---|---|---|
+| the bridge bench's `lock_loss` cases, by hand with the former `rst_por` driven as the top drove it | 11 checks fail: the open after the lock loss repeats epoch 2, a held write of the earlier session executes, the host's write is answered from the cache and `LIVE[5]` reads the earlier value | pass, 98 checks, both planted faults caught |
+| `power_on.epoch_one` | passes | passes; a copy with `was_in_reset` starting high fails (EPOCH 2) |
+
+### Not run or not met
+
+The run does not include the protocol models (`make model`), the short
+testbench or the other CI checks, which CI runs on every commit. `.ci/run`
+passed in 2,470 s on a clean clone of 703844c with an empty HOME, on the
+machine shared with this run: the short testbench passed 1,329 checks, the
+bridge bench 98, the crossing check found 1,380 paths against 70 entries,
+the reset check 8,523 asynchronous inputs with 54 through argued cones, and
+the planted faults were killed as listed. The bridge misses its third above
+clk_sys out of context (163.19 MHz against 167), which the stage did not
+report as a failure; the README lists it. The bitstream stage was run again
+after the release run, on its routed configuration, with the corrected
+check. The DAC link cases of 20 ns sync high (design review E4) rest on a
+sweep outside the repository.
+
 ## Release 2.1, commit 0e76268
 
 Release 2.1 keeps the grown image of release 2.0 on the pins of release 1.0.
