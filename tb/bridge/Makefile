@@ -12,15 +12,16 @@ CASES := ../../tests/cases/protocol_counterexamples.json
 .PHONY: all build run planted clean
 all: run
 
+# every build in its own folder beside the others, as in the output bench
 build:
-	mkdir -p $(BUILD)
+	mkdir -p $(BUILD)/plain
 	verilator $(VERILATOR_NO_PCH) --cc --exe --build -O2 -j $(JOBS) -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
-	  --public-flat-rw --top-module udp_bridge -Mdir $(BUILD) -o Vbridge \
+	  --public-flat-rw --top-module udp_bridge -Mdir $(BUILD)/plain -o Vbridge \
 	  -CFLAGS "-std=c++17 -O2" $(SOURCES) $(abspath tb_bridge.cpp)
 
 run: build
-	python3 cases.py $(CASES) $(BUILD)/counterexamples.txt
-	$(BUILD)/Vbridge $(BUILD)/counterexamples.txt
+	python3 cases.py $(CASES) $(BUILD)/plain/counterexamples.txt
+	$(BUILD)/plain/Vbridge $(BUILD)/plain/counterexamples.txt
 
 # Planted faults in copies of the RTL, each of which the lock-loss cases or
 # the epoch's own assertion must catch: the epoch's Gray copy cleared while the bridge is held in reset, as a

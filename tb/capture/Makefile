@@ -16,19 +16,20 @@ SOURCES := $(RTL)/lunette_pkg.sv $(RTL)/reset_sync.sv \
         abort abort-planted room room-planted
 all: run
 
+# every build in its own folder beside the others, as in the output bench
 build:
-	mkdir -p $(BUILD)
+	mkdir -p $(BUILD)/plain
 	verilator $(VERILATOR_NO_PCH) --binary --timing --timescale 1ps/1ps -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_capture -GREFRESH_INTERVAL=$(REFRESH_INTERVAL) \
-	  -Mdir $(BUILD) -o Vtb_capture $(SOURCES)
+	  -Mdir $(BUILD)/plain -o Vtb_capture $(SOURCES)
 
 run: build
-	$(BUILD)/Vtb_capture
+	$(BUILD)/plain/Vtb_capture
 
 # A refresh interval of 9 us breaks the 64 ms rule, so this run must fail
 planted:
 	$(MAKE) build BUILD=$(BUILD)/planted REFRESH_INTERVAL=900
-	@if $(BUILD)/planted/Vtb_capture > $(BUILD)/planted/run.log 2>&1; then \
+	@if $(BUILD)/planted/plain/Vtb_capture > $(BUILD)/planted/run.log 2>&1; then \
 	  echo "FAIL planted refresh fault not caught"; exit 1; \
 	else \
 	  grep -m 3 "FAIL\|refresh" $(BUILD)/planted/run.log; echo "PASS planted refresh fault caught"; \

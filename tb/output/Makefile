@@ -14,10 +14,12 @@ VERILATE := verilator $(VERILATOR_NO_PCH) --binary --timing --timescale 1ps/1ps 
 .PHONY: all run planted clean
 all: run
 
+# Every build has its own folder beside the others. A planted build in a folder
+# inside the plain build's folder, run beside it, took the plain binary.
 run:
-	mkdir -p $(BUILD)
-	$(VERILATE) -Mdir $(BUILD) -o Vtb $(SOURCES)
-	$(BUILD)/Vtb
+	mkdir -p $(BUILD)/plain
+	$(VERILATE) -Mdir $(BUILD)/plain -o Vtb $(SOURCES)
+	$(BUILD)/plain/Vtb
 
 # A third synchronizer flop adds a clk_dac cycle, which the limit must catch
 PLANTED := $(BUILD)/planted

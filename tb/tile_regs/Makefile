@@ -12,11 +12,12 @@ VERILATE := verilator $(VERILATOR_NO_PCH) --binary --timing --timescale 1ps/1ps 
 .PHONY: all run planted release-2.0 clean
 all: run
 
+# every build in its own folder beside the others, as in the output bench
 run:
-	mkdir -p $(BUILD)
-	$(VERILATE) -Mdir $(BUILD) -o Vtb $(RTL)/lunette_pkg.sv $(RTL)/tile_regs.sv tb_tile_regs.sv > $(BUILD)/build.log
-	$(BUILD)/Vtb | tee $(BUILD)/run.log
-	grep -q '^PASS tile_regs' $(BUILD)/run.log
+	mkdir -p $(BUILD)/plain
+	$(VERILATE) -Mdir $(BUILD)/plain -o Vtb $(RTL)/lunette_pkg.sv $(RTL)/tile_regs.sv tb_tile_regs.sv > $(BUILD)/plain/build.log
+	$(BUILD)/plain/Vtb | tee $(BUILD)/plain/run.log
+	grep -q '^PASS tile_regs' $(BUILD)/plain/run.log
 
 # The write strobes are taken in the DONE cycle, from the request still held
 # on the port, so every table is written in the cycle after the response. A
