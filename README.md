@@ -180,4 +180,4 @@ Release 2.1 clock figures on the four seeds (MHz), from the release run
 32. The bitstream stage packs the committed seed only when the seeds stage passed. ecppack and ecpunpack share the Trellis database, so the read-back shows that Trellis encodes every setting of the routed configuration and decodes the same bits again, not that the device acts on those bits as the database says. No bitstream has been loaded into a device. The check counts the PLL and DCCA sites against the netlist, and the I/O logic and block RAM sites only against the read-back.
 33. Two trip cases give the DAC frame sync a high time of exactly the assumed 20 ns minimum, with no margin (design review E4): a safe frame whose sync rises in a slot's capture cycle, and a trip that first reaches a link in the bit period after a frame's sync rose. They were found by a sweep of the trip over every clk_dac cycle on `dac_link` alone, outside the repository, and no test in the repository checks them.
 34. Verilator builds compile without the precompiled header of `verilated.mk` (`tb/verilator.mk`). Its include fell back to a missing file in three clean CI runs, once in a build with one compile job, and the cause was not found.
-35. `.ci/run` took 1,737 s on a clean clone of 8fd02fb with an empty HOME on an otherwise idle machine, over the 20-minute aim, against 630 s at 462917a. Since then the bridge bench builds three binaries with `--public-flat-rw`, the bitstream check's test routes a small design (about 70 s), and the Verilator builds no longer use precompiled headers, which cost the top-level bench nothing (108 s either way) and one capture bench 8 s. `make -j3 test` runs the unit benches as one serial recipe, which took most of the run. Where the rest of the time went was not found. A trial with `make -j6 test` took 766 s but failed: the output bench's planted build, in a folder inside the plain build's folder and run beside it, took the plain binary. Every bench build now has its own folder beside the others, and the test command stays `make -j3 test`.
+35. `.ci/run` took 1,737 s on a clean clone of 8fd02fb and 1,322 s on one of 122de29, with an empty HOME on an otherwise idle machine, over the 20-minute aim, against 630 s at 462917a. Since then the bridge bench builds three binaries with `--public-flat-rw`, the bitstream check's test routes a small design (about 70 s), and the Verilator builds no longer use precompiled headers, which cost the top-level bench nothing (108 s either way) and one capture bench 8 s. `make -j3 test` runs the unit benches as one serial recipe, which took most of the run. Where the rest of the time went was not found. A trial with `make -j6 test` took 766 s but failed: the output bench's planted build, in a folder inside the plain build's folder and run beside it, took the plain binary. Every bench build now has its own folder beside the others, and the test command stays `make -j3 test`.
