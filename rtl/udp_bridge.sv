@@ -654,6 +654,45 @@ module udp_bridge (
                      && !operand_ready && pair_fetch != 2'd2 && !(tx_busy && !from_packet)
                      && !pairs_end && !error_seen;
 
+  // An access starts from a ready operand in X_FENCE_START, as the fence
+  // returns, or in X_ACCESS while the bus is idle, and that moves the pair
+  // position on. Both states imply a job in execute that is not done, and in
+  // X_FENCE_START only a bulk or register write has its operand ready, so the
+  // launch is decided from the state flip-flops and the operand alone. An
+  // operand outside the bus starts no access in X_FENCE_START and is refused
+  // in X_ACCESS, where it still moves the pair position.
+  logic pair_launch;
+  assign pair_launch = operand_ready && ((execute_state == X_FENCE_START && bus_rsp.ready && !operand_outside)
+                                         || (execute_state == X_ACCESS && !bus_req.valid && !error_seen && !index_end));
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      pair_fetch <= '0;
+      pair_next  <= '0;
+      pairs_end  <= 1'b0;
+    end else if (parse_hands_over) begin
+      pair_fetch <= '0;
+      pair_next  <= '0;
+      pairs_end  <= parsed_job.count[8:0] == 0;
+    end else if (pair_launch) begin
+      pair_fetch <= '0;
+      pair_next  <= pair_next + 9'd1;
+      pairs_end  <= pair_next == count_last;
+    end else if (pair_read) begin
+      pair_fetch <= pair_fetch + 2'd1;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // the facts that pair_launch rests on
+  always_ff @(posedge clk) begin
+    if ((execute_state == X_FENCE_START || execute_state == X_ACCESS) && !(execute_valid && !execute_done))
+      $error("udp_bridge: execute state %0d without a job in progress", execute_state);
+    if (execute_state == X_FENCE_START && operand_ready && !(job_bulk || job_write))
+      $error("udp_bridge: an operand ready in X_FENCE_START for a job that writes nothing");
+  end
+`endif
+
   // Word addresses of the next bulk word and the next read, stepped with
   // words_taken and index, so that no adder sits in front of the operand.
   logic [31:0] bulk_address, read_address;
@@ -693,9 +732,6 @@ module udp_bridge (
       words_end         <= 1'b0;
       words_last        <= 1'b0;
       bulk_open         <= 1'b0;
-      pair_fetch        <= '0;
-      pair_next         <= '0;
-      pairs_end         <= 1'b0;
       pair_read_pending <= '0;
       pair_read_data    <= '0;
       pair_address_due  <= 1'b0;
@@ -731,7 +767,6 @@ module udp_bridge (
           if (words_last) bulk_open <= 1'b0;
         end
       end
-      if (pair_read) pair_fetch <= pair_fetch + 2'd1;
       if (pair_data_due && operand_phase) operand_ready <= 1'b1;
 
       // Results. A job in execute is the only one to hold these states, so
@@ -804,9 +839,6 @@ module udp_bridge (
         index_end       <= parsed_job.count[8:0] == 0;
         words_end       <= parsed_job.count[8:0] == 0;
         bulk_open       <= parsed_bulk;
-        pair_fetch      <= '0;
-        pair_next       <= '0;
-        pairs_end       <= parsed_job.count[8:0] == 0;
       end else if (execute_valid && !execute_done) begin
         // operand readiness of a read
         if (operand_phase && !job_bulk && !job_write) operand_ready <= !bus_req.valid && !index_end;
@@ -831,9 +863,6 @@ module udp_bridge (
             if ((job_bulk || job_write) && operand_ready && !operand_outside) begin
               bus_req.valid <= 1'b1;
               operand_ready <= 1'b0;
-              pair_fetch    <= '0;
-              pair_next     <= pair_next + 9'd1;
-              pairs_end     <= pair_next == count_last;
             end
           end
 
@@ -861,9 +890,6 @@ module udp_bridge (
               end
             end else if (operand_ready) begin
               operand_ready <= 1'b0;
-              pair_fetch    <= '0;
-              pair_next     <= pair_next + 9'd1;
-              pairs_end     <= pair_next == count_last;
               if (operand_outside) begin
                 error_seen  <= 1'b1;
                 error_index <= index;
