@@ -4,15 +4,16 @@ BUILD ?= build
 export TMPDIR ?= /tmp
 
 .PHONY: test lint interface-check reset-check model-test lane-test compiler-test ports-test mutants tb-short unit-tests host-e2e \
-        reset-decode-check \
+        reset-decode-check enable-check \
         full ooc-lane accuracy accuracy-smoke model help
 
 help:
 	@echo "make test      CI: lint, model tests, lane cross-check, compiler tests, short"
 	@echo "               top-level testbench, synthesis, crossing check, reset check, pack,"
-	@echo "               port check, planted faults"
+	@echo "               port check, bridge enable check, planted faults"
 	@echo "make full      full-size runs: place and route on four seeds, the committed"
-	@echo "               seed's bitstream, out-of-context lane, 100,000-step accuracy"
+	@echo "               seed's bitstream, units out of context, the bridge alone on"
+	@echo "               eight seeds, out-of-context lane, 100,000-step accuracy"
 	@echo "               runs, long testbench, line coverage, netlist smoke test"
 	@echo "make model     Murphi protocol models"
 
@@ -49,6 +50,10 @@ compiler-test: model-test
 # Port checker on its bad inputs
 ports-test: port-test
 
+# Wide enables of the bridge against its input ports, and the check on its bad case
+enable-check:
+	flow/enable_check.sh $(BUILD)/enable_check
+
 # Planted faults; the table is tests/cases/mutants.json
 mutants:
 	python3 tools/mutants.py run --work $(abspath $(BUILD))/mutants
@@ -78,7 +83,7 @@ host-e2e: tb-top-build
 	LUNETTE_TB=$(TB_TOP_BIN) python3 -m pytest -q -p no:cacheprovider tests/test_host_e2e.py
 
 test: lint model-test lane-test compiler-test accuracy-smoke unit-tests reset-decode-check tb-short tb-slot2-planted \
-      host-e2e four-state synth cdc-check reset-check ports-test pinout-check pack rgmii-probe-test mutants
+      host-e2e four-state synth cdc-check reset-check enable-check ports-test pinout-check pack rgmii-probe-test mutants
 
 # Asynchronous set/reset inputs of the netlist against the argued cones
 reset-check: synth
@@ -117,7 +122,7 @@ accuracy-rounding: model-test
 
 # the longest stages first, so that make -j starts them first; the bitstream
 # stage waits for the seeds
-FULL_STAGES := seeds tb-wrap coverage netlist-smoke tb-long accuracy ooc-units ooc-lane bitstream
+FULL_STAGES := seeds tb-wrap coverage netlist-smoke tb-long accuracy ooc-units ooc-bridge-seeds ooc-lane bitstream
 
 # Each stage of make full is timed, and its time and exit status go to
 # $(BUILD)/full_times.txt. Run it with -k so that one failing stage does not

@@ -31,7 +31,7 @@ OOC_UNITS := \
   capture_core:clk_mem=133:clk_sol=100,clk_sys=167 \
   sdram_ctrl:clk=133:
 
-.PHONY: ooc-units
+.PHONY: ooc-units ooc-bridge-seeds
 
 $(OOC_UNITS_DIR)/tile.f: rtl/files.f
 	mkdir -p $(OOC_UNITS_DIR)
@@ -67,3 +67,19 @@ ooc-units:
 	$(MAKE) --no-print-directory -j $(OOC_JOBS) $(foreach unit,$(OOC_UNITS),ooc-unit-$(firstword $(subst :, ,$(unit))))
 	python3 tools/ooc_table.py $(OOC_UNITS_DIR) $(foreach unit,$(OOC_UNITS),$(firstword $(subst :, ,$(unit)))) \
 	  > $(OOC_UNITS_DIR)/table.txt; status=$$?; cat $(OOC_UNITS_DIR)/table.txt; exit $$status
+
+# The bridge alone on seeds 1 to 8, with the flow of ooc-units, to show how
+# far its figure moves with the placement. Every seed must reach 167 MHz.
+BRIDGE_SEEDS := 1 2 3 4 5 6 7 8
+BRIDGE_SEEDS_DIR = $(OOC_UNITS_DIR)/bridge_seeds
+
+ooc-bridge-seed-%:
+	mkdir -p $(BRIDGE_SEEDS_DIR)
+	PLACER=heap OOC_DIR=$(BRIDGE_SEEDS_DIR)/seed$* flow/ooc.sh udp_bridge rtl/files.f clk 167 $* \
+	  > $(BRIDGE_SEEDS_DIR)/seed$*.out 2>&1 || true
+
+ooc-bridge-seeds:
+	mkdir -p $(BRIDGE_SEEDS_DIR)
+	$(MAKE) --no-print-directory -j $(OOC_JOBS) $(foreach seed,$(BRIDGE_SEEDS),ooc-bridge-seed-$(seed))
+	python3 tools/ooc_table.py $(BRIDGE_SEEDS_DIR) $(foreach seed,$(BRIDGE_SEEDS),seed$(seed)/udp_bridge) \
+	  > $(BRIDGE_SEEDS_DIR)/table.txt; status=$$?; cat $(BRIDGE_SEEDS_DIR)/table.txt; exit $$status
