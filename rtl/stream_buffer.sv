@@ -76,13 +76,20 @@ module stream_buffer #(
 `ifndef SYNTHESIS
   // The write slot is never a slot that holds an item, and only its enables
   // are set, so a taken item lands in it and no held item is overwritten.
+  // Flip-flops hold no defined state before the first reset.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge rst) reset_seen <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (count > 2'd2)
+    if (reset_seen && count > 2'd2)
       $error("stream_buffer: %0d items held", count);
-    if (int'(write_slot) != (int'(read_slot) + int'(count)) % SLOTS)
+    if (reset_seen && int'(write_slot) != (int'(read_slot) + int'(count)) % SLOTS)
       $error("stream_buffer: write slot %0d, read slot %0d, %0d items", write_slot, read_slot, count);
     for (int i = 0; i < SLOTS; i++)
-      if (load[i] != {COPIES{write_slot == 2'(i)}})
+      if (reset_seen && load[i] != {COPIES{write_slot == 2'(i)}})
         $error("stream_buffer: enables of slot %0d are %b with write slot %0d", i, load[i], write_slot);
   end
 `endif

@@ -78,9 +78,16 @@ module stream_register #(
   end
 
 `ifndef SYNTHESIS
-  // the enable copies follow the parking flag, so an arriving item is parked
+  // The enable copies follow the parking flag, so an arriving item is
+  // parked. Flip-flops hold no defined state before the first reset.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge rst) reset_seen <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (park_free != {COPIES{!parked}})
+    if (reset_seen && park_free != {COPIES{!parked}})
       $error("stream_register: enables %b with parked %b", park_free, parked);
   end
 `endif
