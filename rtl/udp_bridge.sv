@@ -1122,19 +1122,31 @@ module udp_bridge (
   // leave the epoch a mix of old and new bits, possibly an epoch already used.
   // A copy in Gray code moves one bit at each advance, so any mix of it is the
   // old or the new value. The end of every reset loads the epoch with that
-  // copy plus one, in binary, formed over two register steps while the reset
-  // is held.
+  // copy plus one, in binary, formed over three register steps. They need
+  // the reset held for two clk_sys edges, and its synchronizer holds it for
+  // three.
   /* verilator lint_off PROCASSINIT */
   logic [31:0] epoch_value = '0;
   logic [31:0] epoch_gray = '0;
   logic        was_in_reset = 1'b0;
   /* verilator lint_on PROCASSINIT */
-  logic [31:0] gray_binary, epoch_restart, epoch_next;
+  logic [31:0] gray_part, gray_binary, epoch_restart, epoch_next, epoch_next_gray;
+  logic [3:0]  group_total;
 
+  // The next epoch's Gray code is registered, so it trails the epoch by a
+  // cycle. No open is granted then, because grant_respond never stays high
+  // for two cycles and no request completes within a cycle of a reset's end.
   assign epoch_next = epoch_value + 32'd1;
 
+  always_ff @(posedge clk) epoch_next_gray <= epoch_next ^ (epoch_next >> 1);
+
+  // Gray to binary: each bit first takes its own 8-bit group from itself
+  // up, then the totals of the groups above
+  always_comb for (int group = 0; group < 4; group++) group_total[group] = gray_part[8 * group];
+
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 32; i++) gray_binary[i] <= ^(epoch_gray >> i);
+    for (int i = 0; i < 32; i++) gray_part[i] <= ^(epoch_gray[8 * (i / 8) +: 8] >> (i % 8));
+    for (int i = 0; i < 32; i++) gray_binary[i] <= gray_part[i] ^ (^(group_total >> (i / 8 + 1)));
     epoch_restart <= gray_binary + 32'd1;
   end
 
@@ -1145,7 +1157,7 @@ module udp_bridge (
       epoch_gray  <= epoch_restart ^ (epoch_restart >> 1);
     end else if (grant_respond) begin
       epoch_value <= respond_job.after.epoch;
-      if (respond_opens) epoch_gray <= epoch_next ^ (epoch_next >> 1);
+      if (respond_opens) epoch_gray <= epoch_next_gray;
     end
   end
 
