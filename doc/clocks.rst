@@ -276,7 +276,10 @@ while the grant and the response register are being cleared, and the epoch
 register can then take a mix of its old and new bits. A copy of the epoch in
 Gray code moves one bit at each advance, so it holds either the old or the new
 value, and the end of every reset of the bridge loads the epoch from that copy
-plus one.
+plus one. The bridge forms that value from the copy in three register steps
+while the reset is held, which needs the reset high for two clk_sys edges.
+``rst_net_sys`` leaves a three-stage synchronizer, so it stays high for at
+least three.
 
 Power-on is the first lock of both PLLs, so it asserts every reset in the
 table. The lock outputs also reach ``STATUS`` bits 0 and 1 through a

@@ -1868,7 +1868,7 @@ bursts.
 
 In the top level the datagram bytes and their addresses pass a register
 slice on their way to the bridge (``stream_register``), and inside the
-bridge a two-entry buffer (section Links). The slice's output register and a
+bridge a buffer of two items (section Links). The slice's output register and a
 second register that parks the one byte arriving while the bridge holds its
 ready let both directions of the handshake leave from flip-flops, because the
 bridge's ready and the stack's read-ahead otherwise met in one path across
@@ -2409,8 +2409,23 @@ readout. The bus stage sits beside the system registers. It decodes the
 target of a request (local, posted crossing, fence or region 4) as it takes
 it, so the decode, the posted crossing's start and the response multiplexer
 begin at its flip-flops, and the response ends at its own register. No ready is passed on through logic. Where a ready would otherwise be combinational, a register slice
-(``stream_register``) or a two-entry buffer (``stream_buffer``) takes one
+(``stream_register``) or a buffer of two items (``stream_buffer``) takes one
 item more, so a stream still moves one item a cycle.
+
+Neither forms the enable of its data registers from the input's valid. The
+buffer holds its two items in three slots, so the slot after the last item
+is always free. That slot takes the input in every cycle, taken or not, and
+an item not taken is overwritten before it is counted. So the slot enables
+are the write slot itself, kept one-hot in flip-flops, and the consumer's
+ready only moves the read slot. The slice's parking register takes the
+input in every cycle in which nothing is parked, so its enable is a
+flip-flop too. Each such enable flip-flop is kept in copies that drive at
+most 32 bits each. The slice's output register still loads on the
+consumer's ready: for the transmitted bytes (``u_tx_output``) that is 9
+bits, and for the readout words (``u_word_input``) the ready is formed from
+the bridge's own flip-flops. In the bridge synthesized alone, no enable of
+16 or more flip-flops is formed from an input port of the bridge
+(``make enable-check``, ``tools/check_enables.py``).
 
 .. list-table::
    :header-rows: 1
@@ -2528,9 +2543,27 @@ header out instead of indexing it.
 In these trial runs the bridge did not reach 167 MHz out of context. Its
 worst paths started at the transmitter's grant or the execute state, with
 about 5 ns of routing each, because the unit's logic was spread over about 40
-columns. In the release run's stage (``runs/ooc_units``, seed 1) it reached
-173.25 MHz with 2,968 LUT4 and 3,778 flip-flops, and the system registers
-reached 236.85 MHz.
+columns.
+
+The entries of the receive buffer, 121 bits each, and the parking registers
+of the bridge's slices load on enable flip-flops beside them, never on a
+decision formed from a stream's valid or ready (section Links), and a
+register write's pair position moves on a launch decided from the execute
+state's flip-flops and the operand alone. The bridge takes 3,287 LUT4
+(CCU2C as two) and 4,300 flip-flops out of context. On seeds 1 to 8
+(``make ooc-bridge-seeds``, release run of cc024f1, ``runs/ooc_units``) it
+reaches 184.40, 194.29, 177.84, 177.30, 179.73, 182.25, 181.06 and
+170.33 MHz, so at least 2.0 % above its 167 MHz and 10.4 % on seed 1, the
+flow's seed. Their worst paths run through one to four LUTs with 3.4 to
+5.0 ns of routing, from the hand-over, the link registers, the pair
+position, the receive buffer and the grants into the parser's registers,
+the pair position, the bus request, the grants, the receive buffer's read
+slot and the transmitter's registers. The last, on seeds 6 and 8 (5.49 and
+5.87 ns), is the one wide enable among them: a grant loads the
+transmitter's header and destination registers, and the stream's grant is
+one LUT from two flip-flops. Such enables, formed in one LUT from the
+bridge's own flip-flops, remain, the widest the respond stage's load from
+execute (532 flip-flops) and the readout stream's restart (175).
 
 After the release 2.0 run, the two short clk_sol seeds (r313 at 13.16 ns, r314
 at 12.45 ns) ran inside tile 0 from the request's address through the tile

@@ -16,9 +16,10 @@ This is release 2.1. It keeps the grown image of release 2.0, 13 lanes and
 board fielded for a long time should not carry: every domain reset now leaves
 the system registers from a flip-flop, the capture readout's abort passes
 transport registers, the fence reports the first posted write that a solver
-reset lost, the bridge keeps its epoch through a PLL0 lock loss, the model
-compiler keeps the row sums of the coefficients by default, and the slowest
-paths of every clock were shortened so that every seed closes with margin.
+reset lost, the bridge keeps its epoch through a PLL0 lock loss, no data
+enable of the bridge waits on a stream's valid or ready, the model compiler
+keeps the row sums of the coefficients by default, and the slowest paths of
+every clock were shortened so that every seed closes with margin.
 The release run packs the committed seed's bitstream and reads it back. The 12-lane image of release 1.0 rebuilds from
 commit 77f600d and the grown image of release 2.0 from e889c86, whose
 records are in `runs/release`.
@@ -45,7 +46,10 @@ the whole design with `synth_ecp5`, checks that every lane keeps its own
 column control, checks every clock-domain crossing of the netlist against
 `flow/crossings.toml`, checks that every asynchronous set or reset input is
 driven by a flip-flop or by a cone that `flow/async_resets.toml` argues,
-checks every top-level port's pin and I/O standard, compares the pin
+checks every top-level port's pin and I/O standard, checks that no enable of
+16 or more flip-flops in the bridge, synthesized alone, is formed from one of
+its input ports (and that the check fails on a buffer whose entries load on
+the input's valid), compares the pin
 assignments with the frozen pinout of release 1.0
 (`constraints/release_1_0_pins.txt`), packs the design with nextpnr for the
 LFE5U-85F, places and routes the RGMII receive probe for its budget, and runs
@@ -60,7 +64,8 @@ make -k -j4 full   # place and route on four seeds, the committed seed's
                    # bitstream packed and read back, the one-second capture
                    # ring, line coverage, the netlist smoke test, the long
                    # testbench, 100,000-step accuracy runs, every unit and the
-                   # lane out of context with its utilization
+                   # lane out of context with its utilization, and the bridge
+                   # alone on eight seeds
 make model         # Murphi models of the host protocol (installs Debian's rumur if missing)
 ```
 
@@ -110,15 +115,16 @@ E1).
 | Full-length rates | met: 75 clk_sol cycles a step, every frame in its slot, capture and readout at 32.000 MB/s, host watchdog trip 403.0 ns after its 10 ms | `tb-long` log, `runs/release` |
 | Gate edge to frame end at most 3 µs and constant | met, 2,916 ns from the window's first sample on every step, 2,924 ns from the worst gate edge | `tb-long` log |
 | All 32 topologies of a tile at 30 columns loaded and switched at the top level | met, 32 of 32 topologies seen | `all_topologies` |
-| Domain resets from flip-flops, no logic in front of an asynchronous input but argued cones | met: 8,523 asynchronous inputs, 54 through argued cones, none uncovered; the netlist of e889c86 fails the check on the hold-counter decode of the three requests | `make reset-check`, `flow/async_resets.toml`, in CI |
+| Domain resets from flip-flops, no logic in front of an asynchronous input but argued cones | met: 8,546 asynchronous inputs, 54 through argued cones, none uncovered; the netlist of e889c86 fails the check on the hold-counter decode of the three requests | `make reset-check`, `flow/async_resets.toml`, in CI |
 | Registered resets equal the former decode one cycle later | met by induction, a planted early end refuted | `make reset-decode-check`, in CI |
 | Each domain reset alone, in mid-traffic, an access in the first cycle after it, a request during a hold, two domains together, PLL1 lock losses | met for the solver, network and capture domains | `reset_boundaries`, `reset_requests`, `reset_release_access`, `pll1_lock_loss` |
 | Bridge epoch through a PLL0 lock loss: a held request of the earlier session stale after the relock, the host's own request executed, a mixed epoch register restored from its Gray-coded copy | met, 98 checks, two planted faults caught; the bridge of 0e76268 fails 11 checks | `make -C tb/bridge run planted`, in CI, `runs/bridge`, design review E1 to E3 |
+| Bridge of cc024f1 against that of 703844c | every one of 19 outputs equal at all 253,937 clock edges of the bridge bench; a planted third item in the receive buffer differs at edge 26 | `tb/bridge/lockstep.sh`, by hand, `runs/bridge` |
 | Fence after a solver reset that took queued posted writes | met: reports the first write not seen complete; the release 2.0 crossing reports 0 and fails | `reset_fence`, `make -C tb/posted run` |
 | Tile register port, write then read in the next cycle | met, 71,875 checks, a planted late strobe caught | `make -C tb/tile_regs run planted`, in CI |
 | Capture readout abort in mid-packet and the room flag under a stalled reader | met, 827 aborts leave no word of the abandoned packet, room flag low 13,457 cycles on a 128-word FIFO, a planted threshold of 8 caught | `make -C tb/capture abort abort-planted room room-planted`, in CI |
 | The one-second capture ring past its wrap | met: 1,001,892 steps written, the 672 steps around the wrap against the pins, 0 SDRAM violations in 4,143,968 commands, 18 checks passed | `runs/capture`, release run |
-| Line coverage of the RTL, 90 % | met, 98.5 % of 3,855 counted lines | `runs/coverage`, release run |
+| Line coverage of the RTL, 90 % | met, 98.6 % of 3,887 counted lines | `runs/coverage`, release run |
 | Netlist smoke test | met, 15 passed, 0 failed | `runs/netlist_smoke`, release run |
 | Four-state run, no unknown control output after reset | met | `make four-state`, in CI |
 | Pins of release 1.0 kept | met: the committed and the regenerated LPF match the frozen pinout, 107 port bits, a swapped pin fails | `make pinout-check`, `tests/test_frozen_pins.py`, in CI |
@@ -128,7 +134,9 @@ E1).
 | Every crossing path inside its own bound, hold met | met on all four seeds, hold slack at least +0.462 ns, crossing margin at least 4.70 ns | `runs/pnr`, `doc/spec.rst` (section Clock-domain crossings) |
 | Bitstream packs | met: `ecppack` exit status 0 on r351, 1,626,306 bytes, read back by `ecpunpack` and packed again to the same bytes, 2 PLLs, 124 block RAMs and 74 I/O logic sites read back | `make bitstream`, `runs/release`, known issue 32 |
 | Floorplan by side: network stack and bridge by the left bank, capture's clk_mem side by the right, sampler and output unit by the bottom | met: bridge at column 18, capture ring and controller at columns 89 and 94, output unit on the lowest multiplier row (column 99, row 58), sampler by the gate pins (row 85) | `runs/pnr`, r351, known issue 4 |
-| Units out of context a third above their clocks | not met for the bridge, 163.19 MHz against 167 (2.3 % short); every other unit met | `runs/ooc_units`, release run, known issue 2 |
+| Units out of context a third above their clocks | met: every unit, the bridge at 184.40 MHz against 167 on the flow's seed, the network stack at 173.94 MHz the least | `runs/ooc_units`, release run |
+| Bridge out of context on eight seeds | met: 170.33 to 194.29 MHz against 167 on seeds 1 to 8 | `make ooc-bridge-seeds`, `runs/ooc_units`, release run |
+| No enable of the bridge formed from its input ports | met: 42 enables of 16 or more flip-flops, none from a port; the bridge of 703844c fails on three, and the check fails on a planted buffer | `make enable-check`, in CI, known issue 36 |
 | RGMII transmit clock settable without a new image | met: `TX_PHASE` steps PLL0's TXC phase in 166.7 ps, default 2.0 ns, measured at the pins | `txc_phase`, `doc/interface.rst` |
 | Design review of the registered domain resets | done, rows Z1 to Z10, Z4 and Z9 fixed | `doc/design_review.rst`, the reset scenarios |
 | `VERSION` | reads 2.1 (0x00020001) | `identity`, netlist smoke test |
@@ -147,7 +155,7 @@ Release 2.1 clock figures on the four seeds (MHz), from the release run
 ## Known issues
 
 1. Every seed of the release 2.1 run meets every clock, hold and crossing bound with at least 8.2 % on every clock (r351 to r354, `runs/pnr`). The thinnest margins are clk_sol on r354 (81.18 MHz, 8.2 %) and r351 (83.88 MHz), on a tile register's host address into a coefficient strobe of the tile registers, which was not changed in this release, and clk_mem on r352 (121.67 MHz), on the capture reset from its synchronizer across the die to the code FIFO's read link (8.22 ns, 7.20 ns in routing). The reset request copies are moved beside their synchronizers by `flow/reset_copies.py` after placement, a step of our own between nextpnr's placer and router, which keeps the placer's site for a copy when no legal site is found within 12 tiles. On r352 that happened to the solver reset copy, which stayed 12 rows from its OR, and its request path took 3.31 ns, inside its clk_sys period. In the netlist the input tables of both tiles still take their address bits from both tiles' `config_index` registers (bits 0 and 2 from tile 1's, bit 1 from tile 0's), a merge across the tiles that the keep attribute in `input_former.sv` was meant to prevent; no worst path of this round passes it, while on r344 of 0e76268 it lay on the worst clk_sol path.
-2. The units are larger than the plan outside the lanes. Out of context each tile's own logic takes 5,839 LUT4 with its stand-in lanes against a share of 1,800 of the customer's 3,600, the network stack and the bridge 5,524 against 3,000 (5,350 at 0e76268 and 5,198 at e889c86, before the epoch copy and the registered paths of release 2.1), and the output unit with the encoder about 2,440 against 1,500 (`runs/ooc_units`). The image takes 59,121 LUT4 after synthesis (a CCU2C as two, netlist of 703844c) and 51,846 flip-flops, against about 54,600 LUT4 in the plan (`doc/spec.rst`, section Area). Out of context the bridge misses its third above clk_sys: 163.19 MHz against 167 at 703844c, after 174.95 MHz at 0e76268. Its worst path there runs from the receive input buffer's count into the enable of an entry register with 5.25 of 6.13 ns in routing, across 39 columns and back, and is not in the epoch logic that 703844c added (`runs/ooc_units`). In the whole image the bridge meets clk_sys on every seed with 14 % or more. No further attempt was made in this release, because any change of the RTL needs a new release run.
+2. The units are larger than the plan outside the lanes. Out of context each tile's own logic takes 5,839 LUT4 with its stand-in lanes against a share of 1,800 of the customer's 3,600, the network stack and the bridge 5,621 against 3,000 (5,198 at e889c86, before the epoch copy, the third slot of the receive buffer and the registered paths of release 2.1), and the output unit with the encoder about 2,440 against 1,500 (`runs/ooc_units`). The image takes 59,235 LUT4 after synthesis (a CCU2C as two, netlist of cc024f1) and 52,049 flip-flops, against about 54,600 LUT4 in the plan (`doc/spec.rst`, section Area). The third slot of the bridge's receive buffer costs 121 flip-flops, and its read multiplexer grows from two inputs to three.
 3. The static placer never legalizes the block RAMs of the whole design or of the network stack alone, so the flow and the unit runs use the default placer. router2 stalled on the floorplanned design in an earlier round, so the flow uses router1. Region constraints for whole units did not place with nextpnr 0.11 (its strict legaliser searches around the solver's position of a cell, and 10,000 cells solved far from their region were not placed), so units are anchored by their block RAMs and lanes by their multipliers and coefficient RAMs. The one region of the floorplan holds 1,394 cells of the capture unit, and placement takes the same time with it as without.
 4. The capture unit is split by clock. Its clk_mem side (SDRAM controller, capture ring with its trigger and registers, code FIFO and buffer) lies by the SDRAM pins, but only because a region holds the ring, the controller and the code buffer there; without it they settled left of the centre in five rounds of release 2.0 (r251 to r294, `runs/pnr`), even with every link to the left side behind transport registers, and why the placer keeps them there was not found. Its clk_sys readout side and the readout FIFO's block RAM stay by the bridge that reads them. The readout FIFO by the SDRAM pins took the readout's clk_sys logic across the die and missed clk_sys on three seeds (r261 to r264). The transport registers add four clk_mem cycles to a capture register access (122 ns, `doc/interface.rst`), and since release 2.1 the readout's abort passes two of them as well, so the controller sees an abort two clk_mem cycles later and the words it puts out meanwhile are dropped before the readout FIFO.
 5. Interface budgets rest on assumed figures. Every ECP5 pad and skew figure, and every PHY, SDRAM and DAC figure, is assumed until the parts and the data sheet are named (`doc/spec.rst`, section Interface timing), among them the SDRAM's tCKE and the DAC's 20 ns minimum frame sync width, against which the abort now gives 40 ns. The RGMII receive budget takes the insertion delay of the primary clock network from nextpnr's model, which gives every pip a flat placeholder delay. The RGMII transmit window has 0.1 ns of setup and of hold at the default `TX_PHASE`. The setting moves TXC but cannot widen the window. PLL1 takes its reference through general routing, and the jitter this adds is not estimated.
@@ -166,18 +174,19 @@ Release 2.1 clock figures on the four seeds (MHz), from the release run
 18. Coverage of the grown schedule's extremes. `full_tile` compiles to 28 columns and `all_topologies` holds 5 states, so `solve_74`, `slot2_column_two` and `all_topologies` reach C_max = 30 through columns of zero coefficients. The 22-state cases `lcl_drive` and `grown_tile_link_sums` fill all 30 columns with their own states and inputs. `commit_at_switch` meets the topology switch with most of its commits, not every one (10 of 12 short, 105 of 120 long), because a switch group that follows its sense rows can switch some steps after its gates. `lcl_drive` shares one pair of voltage senses among the legs of each bridge, so a blocked leg turns on only by its gates and counts. The `slot2_margin` check is seen to fail in every CI run on the planted early slot-2 read of `slot2_early` (`make tb-slot2-planted`).
 19. Planted faults M6 and M7 are equivalent and M4 does not build. They stay in the table with their reasons. A row of the lane bench counts as killed on its failed count line rather than a FAIL line, and a check that exits 1 with no recognized tool or crash message also counts. M8 follows its line, which the bridge rewrote, to the stream grant's `readout_available` term.
 20. The fence after a solver reset that took queued posted writes reports index `k`, the first write that the clk_sys side had not seen complete. Every write below `k` ran, but the write running at the reset and those answered less than 60 ns before it may also have taken effect (`doc/interface.rst`, section Register bus), so the report is a bound and the host writes again from `k`. A solver reset from `CONTROL` waits for the queue to drain, so only a PLL0 lock loss, which resets everything, or the bench's held reset can take writes with it. Recording the failed write's index at the exact instant of a reset can go wrong in a sub-nanosecond window, as before.
-21. Two checks of an earlier round ran only in benches outside the repository, and the design review rows no longer claim them as evidence: the former and the new MDIO master side by side (V2) and 2,000 random accesses through the bus stage (V1). The committed tests cover these changes through `make tb-short` and the PHY manager bench, but not cycle for cycle against the former RTL. In release 2.1 the former and the new bridge and transmitter were also run side by side under the bridge and network benches, every output compared in every cycle, and the former and new tile registers were compared by a bounded formal run from reset with coefficient accesses left out, which found no difference before it was stopped at a depth of 9 cycles, both outside the repository.
+21. Two checks of an earlier round ran only in benches outside the repository, and the design review rows no longer claim them as evidence: the former and the new MDIO master side by side (V2) and 2,000 random accesses through the bus stage (V1). The committed tests cover these changes through `make tb-short` and the PHY manager bench, but not cycle for cycle against the former RTL. In release 2.1 the former and the new bridge and transmitter were also run side by side under the bridge and network benches, every output compared in every cycle, and the former and new tile registers were compared by a bounded formal run from reset with coefficient accesses left out, which found no difference before it was stopped at a depth of 9 cycles, both outside the repository. The bridge of cc024f1 and that of 703844c were run side by side by `tb/bridge/lockstep.sh`, which is kept but needs the git history and so stays out of `make test`: every output agreed at all 253,937 clock edges of the bridge bench (`runs/bridge`). The stream slices of the top level were not compared that way; the top-level testbench covers them.
 22. Line coverage counts the lines that Verilator gives a coverage point, which leaves out continuous assignments and port connections, and the register tables of `phy_manager`, functions called in continuous assignments, count as uncovered although they run. The `TX_PHASE` stepper's unreachable default line was removed, and Icarus now warns once in the four-state run that its unique case sees the unknown state before reset. The one-second ring's wrap is driven only by `make tb-wrap`, which runs without coverage. The uncovered blocks are listed in `runs/coverage` with what would drive each.
 23. The check of design review Y2 (no access goes on a stale drained flag of the posted crossing) runs in every scenario of the top-level testbench, but not in the netlist smoke test, whose flattened netlist has no names for the system registers' decision or the crossing's own flag there, so it reports no access.
 24. The reports of the trial rounds r181 to r204 were lost with the machine that ran them, so `runs/pnr` gives only the figures taken from them at the time, with some cells not kept.
 25. The readout FIFO's room flag can fall only in the capture unit bench, with the readout FIFO cut to 128 words (`make -C tb/capture room`). In the image one packet of 256 words is requested at a time into 512 words, and the bridge cannot ask for a second packet while one streams, so the flag never holds a burst back. At 128 words the flag was low for 13,457 clk_mem cycles with no word lost, and a planted threshold of 8 words lost 14 words and hit the full-FIFO check (`room-planted`). By hand, thresholds of 10, 12 and 16 words passed and 9 lost words, against the 12 that the specification derives and the 24 that the image uses.
 26. The abort's clearing of the readout word registers cannot be seen at the capture unit's ports, because the readout FIFO's write side is reset by the same resets and refuses words for longer. A copy without the clearing passed all 827 aborts of the `abort` bench, so `abort-planted` plants the controller's read data pipe instead. After a capture reset one word of the abandoned packet can still leave the readout's output slice towards the bridge, since the slice is cleared one clk_sys edge later. The bench accepts it only as the next word in order, and whether the bridge's packet buffer keeps it was not tested.
 27. The tile register bench (`make -C tb/tile_regs run planted`) drives one tile's register port with the next request in the cycle after each response. It does not check the sequencer's read ports of the tables or the lane time-out, and a column write enable delayed by one or two cycles is equivalent at the port, so the planted fault delays every table's strobe instead. The interface document gives the region port's handshake only for the clk_sys bus, and it does not say that a refused coefficient read answers in 4 cycles or what `rdata` holds on a write or an error.
-28. The bridge's shorter paths of release 2.1 rest on invariants that only simulation checks: execute is empty whenever parse builds a job, a pending pair read implies a write job in execute, two grants never come back to back, and an executed readout range is in order. Out of context its figures move by up to 15 MHz with a reordering of two statements, so a single seed says little.
+28. The bridge's shorter paths of release 2.1 rest on invariants that only simulation checks: execute is empty whenever parse builds a job, a pending pair read implies a write job in execute, two grants never come back to back, and an executed readout range is in order. Out of context its figures move by up to 15 MHz with a reordering of two statements, so a single seed says little. `make ooc-bridge-seeds` runs eight (170.33 to 194.29 MHz at cc024f1, `runs/ooc_units`). The pair position's launch rests on two more invariants, checked by simulation assertions only: X_FENCE_START and X_ACCESS hold a job in progress, and only a bulk or register write has its operand ready in X_FENCE_START. The epoch copy takes the next epoch's Gray code from a register that trails the epoch by a cycle, which rests on no open being granted in the cycle after the epoch changed, and the restart value needs the reset held for two clk_sys edges (three from the synchronizer, two in the bridge bench's shortest reset). The copy's assertion checks the result at every edge outside a reset, not the two conditions themselves.
 29. Only the reset architecture of release 2.1, the bridge epoch through a PLL0 lock loss and the DAC links' frame ends under a trip were worked through by concrete cases (design review Z1 to Z10 and E1 to E4). The fence report, the tile register strobes, the capture abort transport, the switch group compare and the bridge and transmitter pipelines were checked by their benches and the top-level testbench, not by a review.
-30. `VERSION` reads 2.1 both in the image of 0e76268, whose bridge epoch restarted after a PLL0 lock loss, and in the present one, so a host cannot tell the two apart by `VERSION`.
+30. `VERSION` reads 2.1 in the image of 0e76268, whose bridge epoch restarted after a PLL0 lock loss, in that of 703844c, and in the present one of cc024f1, so a host cannot tell them apart by `VERSION`. The last two behave the same at every port of the bridge (`runs/bridge`).
 31. The bridge bench's lock losses assert the reset only while the bridge is idle, with clk_sys stopped, and they leave the step count and `readout_available` as they were, where the top restarts the one and drops the other. The bench pins the epoch's value after each reset, not the cycle in which it advances, so an advance at the assertion of the reset instead of its end would pass. The race of design review E2, a reset rising inside the setup window of a grant, cannot be simulated. The bench writes a used epoch into the register while the reset is held instead, and the Gray-coded copy that restores it rests on reading. The epoch's value after configuration rests on the flip-flops' reset value in the netlist (REGSET), which the device loads at configuration according to the Trellis and nextpnr conventions, not on a measurement.
 32. The bitstream stage packs the committed seed only when the seeds stage passed. ecppack and ecpunpack share the Trellis database, so the read-back shows that Trellis encodes every setting of the routed configuration and decodes the same bits again, not that the device acts on those bits as the database says. No bitstream has been loaded into a device. The check counts the PLL and DCCA sites against the netlist, and the I/O logic and block RAM sites only against the read-back.
 33. Two trip cases give the DAC frame sync a high time of exactly the assumed 20 ns minimum, with no margin (design review E4): a safe frame whose sync rises in a slot's capture cycle, and a trip that first reaches a link in the bit period after a frame's sync rose. They were found by a sweep of the trip over every clk_dac cycle on `dac_link` alone, outside the repository, and no test in the repository checks them.
 34. Verilator builds compile without the precompiled header of `verilated.mk` (`tb/verilator.mk`). Its include fell back to a missing file in three clean CI runs, once in a build with one compile job, and the cause was not found.
 35. `.ci/run` took 1,737 s on a clean clone of 8fd02fb and 1,322 s on one of 122de29, with an empty HOME on an otherwise idle machine, over the 20-minute aim, against 630 s at 462917a. Since then the bridge bench builds three binaries with `--public-flat-rw`, the bitstream check's test routes a small design (about 70 s), and the Verilator builds no longer use precompiled headers, which cost the top-level bench nothing (108 s either way) and one capture bench 8 s. `make -j3 test` runs the unit benches as one serial recipe, which took most of the run. Where the rest of the time went was not found. A trial with `make -j6 test` took 766 s but failed: the output bench's planted build, in a folder inside the plain build's folder and run beside it, took the plain binary. Every bench build now has its own folder beside the others, and the test command stays `make -j3 test`.
+36. `make enable-check` covers only the bridge, synthesized alone, and only enables of 16 or more flip-flops formed from its input ports. Enables formed in the same cycle from the bridge's own flip-flops remain, the widest the respond stage's load from execute (532 flip-flops, one LUT from execute's done flag, the respond stage's valid and its grant) and the readout stream's restart (175). None was a worst path out of context on the eight seeds. A stream slice's output register still loads on its consumer's ready: in the bridge the 9 bits of the transmitted byte on the network stack's ready, and in the top level the 121 bits of the receive slice (`u_rx_slice`) on the bridge's ready, a bit of its buffer's count. No other unit was checked for enables formed from its ports.

@@ -27,6 +27,48 @@ into the epoch register while the reset is held, as a reset rising in the
 setup window of a grant could leave it, and the end of the reset must still
 give the next new epoch, from the Gray-coded copy.
 
+## Receive buffer in three slots and the epoch restart in three steps, commit cc024f1
+
+Release 2.1 at cc024f1 changes the bridge in three ways that must not show
+at its ports. The receive buffer holds its two items in three slots with
+one-hot enable flip-flops, the slices park on a flip-flop enable, and a
+register write's pair position moves on a launch decided from the execute
+state alone (`doc/spec.rst`, sections Links and Timing). The epoch's restart
+value is formed from the Gray-coded copy in three register steps instead of
+two, and the next epoch's Gray code is registered (`doc/clocks.rst`, section
+Resets). `make -C tb/bridge run planted` ends as before:
+
+```
+98 passed, 0 failed
+PASS planted clear caught
+[0] %Error: udp_bridge.sv:1172: Assertion failed in TOP.udp_bridge: udp_bridge: epoch 3, its Gray copy 8
+PASS planted binary caught
+```
+
+The bench's shortest reset (`network_reset`) holds the reset for two clock
+edges, the least that the three steps need.
+
+`tb/bridge/lockstep.sh 703844c`, run by hand on the RTL of cc024f1 (it
+needs the git history, so make test does not run it), builds the bridge of
+703844c with its two stream modules under a `_ref` suffix inside a copy of
+the present bridge, on the same inputs, under this bench. The bench's copy
+writes the mixed epoch into both bridges.
+
+```
+LOCKSTEP rx_in_ready: 0 of 253937 edges differ
+LOCKSTEP tx_valid: 0 of 253937 edges differ
+...
+LOCKSTEP responses_cached: 0 of 253937 edges differ
+98 passed, 0 failed
+PASS lockstep against 703844c: every one of 19 outputs equal at every edge
+```
+
+The same comparison passed on the RTL of 636294e, which had the first
+three changes alone. With `in_ready` planted as `count != 2'd3` in the
+working tree, the script reported `LOCKSTEP first mismatch of rx_in_ready
+at edge 26: 1, reference 0`, the buffer's assertion stopped the bench
+(`stream_buffer: 3 items held`), and the script failed.
+
 ## Commit 3c69b2f
 
 `make -C tb/bridge run planted` (run by `make test` in CI):

@@ -19,6 +19,111 @@ the line. The report fails below 90 % of the counted lines, when a run's
 exit status is not 0, and when its input is missing, unparsed or stale (a
 point past the end of its file, or a waiver that matches nothing).
 
+## Release 2.1 run, commit cc024f1
+
+In the release run of cc024f1 (`runs/release`) the `coverage` stage passed
+in 1,867 s: `PASS coverage: 98.6 % of RTL lines`, 3,831 of 3,887 counted
+lines. Against 703844c the stream modules count 31 and 26 lines (20 and 13
+before), all covered, and `udp_bridge.sv` 707 lines with 695 covered, the
+pair position's block and the epoch's reduction steps included. The
+uncovered blocks of the bridge are the four parse blocks and the
+outside-the-region operand check of before, at new line numbers. The
+stopped run of 636294e gave 3,828 of 3,884 lines with the same uncovered
+blocks. The tables below are the report of the run of cc024f1.
+
+| File | Lines | Covered | Waived | Coverage |
+|---|---|---|---|---|
+| lane_coef.sv | 9 | 9 | 0 | 100.0 % |
+| lane_round.sv | 116 | 116 | 0 | 100.0 % |
+| lane.sv | 90 | 90 | 0 | 100.0 % |
+| lane_pair.sv | 11 | 11 | 0 | 100.0 % |
+| fp_mul.sv | 71 | 71 | 0 | 100.0 % |
+| input_former.sv | 74 | 74 | 0 | 100.0 % |
+| switch_groups.sv | 109 | 108 | 0 | 99.1 % |
+| tile_regs.sv | 207 | 207 | 4 | 100.0 % |
+| tile_results.sv | 44 | 44 | 0 | 100.0 % |
+| tile_sequencer.sv | 108 | 108 | 1 | 100.0 % |
+| tile.sv | 24 | 24 | 0 | 100.0 % |
+| timebase.sv | 46 | 46 | 0 | 100.0 % |
+| gate_sampler.sv | 25 | 25 | 0 | 100.0 % |
+| bank_capture.sv | 3 | 3 | 0 | 100.0 % |
+| dac_scale.sv | 53 | 53 | 0 | 100.0 % |
+| dac_link.sv | 56 | 56 | 0 | 100.0 % |
+| output_unit.sv | 91 | 91 | 0 | 100.0 % |
+| reset_sync.sv | 3 | 3 | 0 | 100.0 % |
+| pulse_crossing.sv | 27 | 26 | 0 | 96.3 % |
+| bus_crossing.sv | 51 | 51 | 0 | 100.0 % |
+| commit_crossing.sv | 10 | 10 | 0 | 100.0 % |
+| sol_decode.sv | 15 | 15 | 0 | 100.0 % |
+| system_regs.sv | 159 | 159 | 0 | 100.0 % |
+| crc32.sv | 4 | 4 | 0 | 100.0 % |
+| async_fifo.sv | 28 | 28 | 0 | 100.0 % |
+| posted_crossing.sv | 183 | 179 | 1 | 97.8 % |
+| rgmii_rx.sv | 34 | 34 | 0 | 100.0 % |
+| phy_clock_monitor.sv | 14 | 14 | 0 | 100.0 % |
+| host_watchdog.sv | 7 | 7 | 0 | 100.0 % |
+| safety.sv | 16 | 16 | 0 | 100.0 % |
+| encoder.sv | 106 | 103 | 0 | 97.2 % |
+| mdio_master.sv | 71 | 71 | 0 | 100.0 % |
+| phy_manager.sv | 106 | 78 | 1 | 73.6 % |
+| net_rx.sv | 295 | 294 | 1 | 99.7 % |
+| net_deliver.sv | 71 | 71 | 1 | 100.0 % |
+| net_tx.sv | 245 | 244 | 2 | 99.6 % |
+| stream_register.sv | 31 | 31 | 0 | 100.0 % |
+| stream_buffer.sv | 26 | 26 | 0 | 100.0 % |
+| block_ram.sv | 6 | 6 | 0 | 100.0 % |
+| bus_register.sv | 18 | 18 | 0 | 100.0 % |
+| udp_bridge.sv | 707 | 695 | 2 | 98.3 % |
+| capture_fifo.sv | 57 | 57 | 0 | 100.0 % |
+| capture_prefetch.sv | 33 | 33 | 0 | 100.0 % |
+| capture_codes.sv | 23 | 23 | 0 | 100.0 % |
+| capture_ring.sv | 151 | 146 | 0 | 96.7 % |
+| capture_readout.sv | 31 | 31 | 0 | 100.0 % |
+| sdram_ctrl.sv | 185 | 185 | 1 | 100.0 % |
+| capture_core.sv | 15 | 15 | 0 | 100.0 % |
+| capture_pins.sv | 2 | 2 | 0 | 100.0 % |
+| lunette_top.sv | 20 | 20 | 0 | 100.0 % |
+| total | 3887 | 3831 | | 98.6 % |
+
+| File | Lines | Code |
+|---|---|---|
+| switch_groups.sv | 182 | `return BLOCKED;` |
+| pulse_crossing.sv | 47 | `pending <= 1'b1;` |
+| posted_crossing.sv | 393-396 | `end else if (drop_now) begin` |
+| encoder.sv | 134-136 | `end else if (delta < -20'(BACKLOG_LIMIT)) begin` |
+| phy_manager.sv | 43-45 | `2'd0:    return 5'd9;` |
+| phy_manager.sv | 51-54 | `2'd0:    return GIGABIT_CONTROL;` |
+| phy_manager.sv | 61-65 | `3'd0, 3'd1: return 5'd1;` |
+| phy_manager.sv | 122-123 | `else if (\|common[4:2])           resolved = 2'd1;` |
+| phy_manager.sv | 167-170 | `if (power_down_due) begin` |
+| phy_manager.sv | 220-225 | `if (link_status && resolved != 2'd2) begin` |
+| phy_manager.sv | 229 | `if (written) hold_off <= HOLD_OFF_BITS'(HOLD_OFF_POLLS);` |
+| phy_manager.sv | 233-235 | `end else begin` |
+| net_rx.sv | 523 | `if (!room) overflow <= 1'b1;` |
+| net_tx.sv | 358 | `else if (source_done \|\| !tx_valid)         body_byte <= 8'h00;` |
+| udp_bridge.sv | 453-455 | `if (rx_last) begin` |
+| udp_bridge.sv | 470-471 | `parse_state    <= P_IDLE;` |
+| udp_bridge.sv | 509-510 | `parse_malformed <= 1'b1;` |
+| udp_bridge.sv | 529-530 | `parse_malformed <= 1'b1;` |
+| udp_bridge.sv | 893-895 | `if (operand_outside) begin` |
+| capture_ring.sv | 317-319 | `if (position == 20'(RING_STEPS - 1)) begin` |
+| capture_ring.sv | 330-331 | `armed <= 1'b0;` |
+
+| File | Code | Reason |
+|---|---|---|
+| tile_regs.sv | `default:   access <= IDLE;` | Every state of the enum has its own case item and every assignment names a state, so the 3 spare encodings of the 3-bit register never occur. |
+| tile_regs.sv | `reg_rsp.ready <= 1'b1;` | The lane timeout branch. hit_coef admits only lanes below LANES, the lane raises coef_rvalid two cycles after coef_re, and LANE_WAIT is 5. The registers and the lanes share the tile reset, so a wait is never cut short. |
+| tile_sequencer.sv | `restart <= 1'b1;` | run_rise follows commit, which the commit crossing raises only in clk_sol cycle 0, and the branch above takes cycle 0 first. |
+| posted_crossing.sv | `default: source_state <= S_IDLE;` | Every state of the enum has its own case item and every assignment names a state, so the one spare encoding of the 2-bit register never occurs. |
+| phy_manager.sv | `default: state <= P_RESET;` | Every state of the enum has its own case item and every assignment names a state, and the 4 states fill the 2-bit register. |
+| net_rx.sv | `default: state <= S_IDLE;` | Every state of the enum has its own case item and every assignment names a state, so the one spare encoding of the 2-bit register never occurs. |
+| net_deliver.sv | `default: state <= D_IDLE;` | Every state of the enum has its own case item and every assignment names a state, and the 4 states fill the 2-bit register. |
+| net_tx.sv | `default: ;` | The case on lookahead[2:0] lists all eight values. |
+| net_tx.sv | `default: state <= T_IDLE;` | Every state of the enum has its own case item and every assignment names a state, so the 2 spare encodings of the 3-bit register never occur. |
+| udp_bridge.sv | `default: parse_state <= P_IDLE;` | Every state of the enum has its own case item and every assignment names a state, so the 4 spare encodings of the 4-bit register never occur. |
+| udp_bridge.sv | `default: execute_state <= X_DONE;` | Every state of the enum has its own case item and every assignment names a state, so the 8 spare encodings of the 4-bit register never occur. |
+| sdram_ctrl.sv | `default: state <= IDLE;` | Every state of the enum has its own case item and every assignment names a state, so the 8 spare encodings of the 4-bit register never occur. |
+
 ## Release 2.1 run, commit 703844c
 
 In the release run of 703844c (`runs/release`) the `coverage` stage passed

@@ -8,6 +8,15 @@ it with the ECP5 cell models and a second testbench shell. The bench then
 loads the buck image over UDP, reads ID and VERSION, and runs 300 live steps
 with every DAC frame compared with the bit-exact model.
 
+## Release 2.1 run, commit 636294e
+
+In the release run of 636294e `make netlist-smoke` passed in 4,262 s of
+wall time, beside the seeds and for half an hour a run of `make test`, with
+`15 passed, 0 failed` and the figures of 703844c: the buck image loaded in
+343.6 µs (180 ns a word), 28,625 frames against the model, frame end
+2.916 µs after the window's first sample, 100 protocol requests with none
+sent again, and 0 SDRAM violations in 221 commands.
+
 ## Release 2.1 run, commit 703844c
 
 In the release run of 703844c `make netlist-smoke` passed in 4,583 s of

@@ -11,6 +11,91 @@ results, and the lane pair has its own row. The network stack runs with our
 simulation models of the DDR cells, because out of context a DDR output cell
 has no pad to drive.
 
+## Release 2.1 run, commit cc024f1
+
+The `ooc-units` stage of the release run of cc024f1 (`runs/release`) exited
+0 after 564 s: every unit passes a third above its clock. Against 703844c
+the bridge's receive buffer holds its items in three slots whose enables are
+flip-flops, the stream slices park on a flip-flop enable, a register
+write's pair position moves on a launch decided from the execute state
+alone, and the epoch's Gray to binary reduction takes two register steps
+(`doc/spec.rst`, section Bridge, Timing). The bridge reaches 184.40 MHz
+(10.4 % above 167) with 3,287 LUT4 and 4,300 flip-flops, against
+163.19 MHz with 3,190 and 4,099. Its worst path runs from the hand-over
+into an enable of the parser's registers (5.42 ns, 4.11 ns of it routing,
+three LUTs) and no longer into a receive buffer entry. The capture unit,
+whose readout slice (`u_word_output`) is a `stream_register`, gives 164.28,
+171.23 and 213.17 MHz on clk_mem, clk_sol and clk_sys with 1,810 LUT4 and
+1,621 flip-flops, against 162.18, 162.50 and 212.68 MHz with 1,831 and
+1,620. Every other unit gives the figures and counts of 703844c.
+
+| Unit | Clock | Target MHz | Achieved MHz | Result | LUT4 (CCU2C as two) | FF | EBR | MULT18 |
+|---|---|---|---|---|---|---|---|---|
+| lane_pair | clk | 100 | 121.34 | PASS | 2,853 | 2,331 | 8 | 8 |
+| tile | clk | 100 | 110.96 | PASS | 5,839 | 5,560 | 7 | 4 |
+| input_former | clk | 100 | 116.35 | PASS | 876 | 620 | 2 | 4 |
+| switch_groups | clk | 100 | 180.70 | PASS | 656 | 130 | 0 | 0 |
+| output_unit | clk_sol | 100 | 134.14 | PASS | 2,443 | 2,870 | 0 | 2 |
+|  | clk_dac | 67 | 136.78 | PASS | | | | |
+| encoder | clk | 100 | 138.52 | PASS | 834 | 281 | 0 | 0 |
+| dac_link | clk | 67 | 165.67 | PASS | 194 | 146 | 0 | 0 |
+| step_counter | clk | 100 | 268.74 | PASS | 31 | 15 | 0 | 0 |
+| step_follower | clk | 167 | 234.80 | PASS | 32 | 15 | 0 | 0 |
+| gate_sampler | clk | 167 | 231.64 | PASS | 577 | 601 | 0 | 0 |
+| safety | clk_sol | 100 | 300.30 | PASS | 43 | 61 | 0 | 0 |
+|  | clk_sys | 167 | 461.89 | PASS | | | | |
+| system_regs | clk | 167 | 237.42 | PASS | 583 | 163 | 0 | 0 |
+| bus_crossing | clk_src | 167 | 306.94 | PASS | 84 | 139 | 0 | 0 |
+|  | clk_dst | 100 | 325.10 | PASS | | | | |
+| commit_crossing | clk_sys | 167 | 478.93 | PASS | 13 | 19 | 0 | 0 |
+|  | clk_sol | 100 | 729.93 | PASS | | | | |
+| phy_clock_monitor | clk_rx | 167 | 654.02 | PASS | 18 | 13 | 0 | 0 |
+|  | clk_sys | 167 | 311.14 | PASS | | | | |
+| net_stack | clk_sys | 167 | 173.94 | PASS | 2,334 | 1,574 | 2 | 0 |
+|  | clk_rx | 167 | 267.24 | PASS | | | | |
+| udp_bridge | clk | 167 | 184.40 | PASS | 3,287 | 4,300 | 2 | 0 |
+| phy_manager | clk | 167 | 200.60 | PASS | 304 | 146 | 0 | 0 |
+| capture_core | clk_mem | 133 | 164.28 | PASS | 1,810 | 1,621 | 2 | 0 |
+|  | clk_sol | 100 | 171.23 | PASS | | | | |
+|  | clk_sys | 167 | 213.17 | PASS | | | | |
+| sdram_ctrl | clk | 133 | 201.41 | PASS | 353 | 191 | 0 | 0 |
+
+The stage `ooc-bridge-seeds` (276 s, exit 0) runs the bridge with the same
+flow on seeds 1 to 8 and fails if one misses 167 MHz:
+
+| Unit | Clock | Target MHz | Achieved MHz | Result | LUT4 (CCU2C as two) | FF | EBR | MULT18 |
+|---|---|---|---|---|---|---|---|---|
+| seed1/udp_bridge | clk | 167 | 184.40 | PASS | 3,287 | 4,300 | 2 | 0 |
+| seed2/udp_bridge | clk | 167 | 194.29 | PASS | 3,287 | 4,300 | 2 | 0 |
+| seed3/udp_bridge | clk | 167 | 177.84 | PASS | 3,287 | 4,300 | 2 | 0 |
+| seed4/udp_bridge | clk | 167 | 177.30 | PASS | 3,287 | 4,300 | 2 | 0 |
+| seed5/udp_bridge | clk | 167 | 179.73 | PASS | 3,287 | 4,300 | 2 | 0 |
+| seed6/udp_bridge | clk | 167 | 182.25 | PASS | 3,287 | 4,300 | 2 | 0 |
+| seed7/udp_bridge | clk | 167 | 181.06 | PASS | 3,287 | 4,300 | 2 | 0 |
+| seed8/udp_bridge | clk | 167 | 170.33 | PASS | 3,287 | 4,300 | 2 | 0 |
+
+| Seed | 703844c | 636294e | cc024f1 |
+|---|---|---|---|
+| 1 | 163.19 | 175.50 | 184.40 |
+| 2 | 184.54 | 180.60 | 194.29 |
+| 3 | 183.72 | 180.73 | 177.84 |
+| 4 | 181.72 | 181.46 | 177.30 |
+| 5 | 180.90 | 186.43 | 179.73 |
+| 6 | 182.12 | 183.35 | 182.25 |
+| 7 | 177.02 | 187.90 | 181.06 |
+| 8 | 185.94 | 194.86 | 170.33 |
+
+The figures of 703844c come from trial runs with the same flow outside the
+release run, where the push into a receive buffer entry was the worst path
+on seeds 1, 4 and 6. Those of 636294e, which has the stream and pair
+changes but the epoch reduction in one step, come from its release run,
+which was stopped in the seeds stage (`runs/pnr`). The least seed moved
+from 163.19 to 175.50 and then 170.33 MHz with changes that touch none of
+their worst paths, so the spread over seeds, not one figure, is the measure
+of this unit. On seeds 6 and 8 the worst path is a grant into the
+transmitter's registers (5.49 and 5.87 ns), whose enable is one LUT from two
+flip-flops of the bridge.
+
 ## Release 2.1 run, commit 703844c
 
 The `ooc-units` stage of the release run of 703844c exited 0, but its table

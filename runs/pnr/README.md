@@ -27,6 +27,39 @@ beside the reset synchronizer that they feed, so the timed clk_sys path into
 the asynchronous inputs stays short.
 
 
+## Stopped release run (r355 to r358), commit 636294e
+
+The release run of 636294e, whose bridge no longer forms a data enable from
+a stream's valid or ready, was stopped in its `seeds` stage after three
+seeds had finished. Seed 2 missed clk_sys:
+
+| Clock | Seed 1 (r355) | Seed 2 (r356) | Seed 3 (r357) | Seed 4 (r358) |
+|---|---|---|---|---|
+| clk_sol | stopped in routing | 93.81 | 83.90 | 88.82 |
+| clk_sys and clk_sys90 | | 121.83 (-2.5 %) | 131.41 (+5.1 %) | 135.24 (+8.2 %) |
+| clk_mem and clk_mem_pin | | 135.96 | 130.28 | 132.05 |
+| clk_dac | | 136.30 | 132.84 | 138.06 |
+| clk_rx (RGMII RXC) | | 169.55 | 188.39 | 193.50 |
+| worst hold slack, ns | | +0.237 | +0.464 | +0.464 |
+| smallest crossing margin, ns | | 4.94 | 4.37 | 4.94 |
+| verdict | | fail | pass | pass |
+
+```
+r356 clk_sys 8.21 ns u_bridge.epoch_gray -> u_bridge.gray_binary   (10 levels, 2.54 ns logic)
+r357 clk_sys 7.61 ns u_bridge.epoch_gray -> u_bridge.gray_binary
+r358 clk_sys 7.39 ns u_bridge.epoch_gray -> u_bridge.gray_binary
+```
+
+On all three the worst clk_sys path was the bridge's 32-bit Gray to binary
+reduction of the epoch copy, which 703844c added and which the placements
+of r351 to r354 had kept under 7.01 ns. On r356 it stayed within columns 27
+to 33 and rows 75 to 77, so the depth of the reduction and not its spread
+made it miss. The reduction now takes two register steps of 8-bit groups,
+and the next epoch's Gray code is registered (cc024f1). Seed 1 still had
+about 51,000 overused wires after 2,694 s of routing when the run was
+stopped, against 12,000 to 16,000 on the other seeds at that point, and
+gave no figures.
+
 ## Release 2.1 run (r351 to r354), commit 703844c
 
 Release 2.1 is now 703844c. Against 0e76268 its RTL keeps the UDP bridge's
