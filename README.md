@@ -90,15 +90,15 @@ their inputs changes (`tools/stage.py`), not their dates.
 ## Status
 
 The release 2.1 run (`runs/release`) is `make -k -j4 full` from a clean
-checkout of 703844c, the release commit, with an empty `build/`. The figures
+clone of cc024f1, the release commit, with an empty `build/`. The figures
 below come from that run unless the row names another record, and the CI
-figures from `.ci/run` on a clean clone of 703844c. The commits after
-703844c change documents, run records, the bitstream check's count of block
-RAM sites (c650294, after which the bitstream stage was run again on the
-same routed configuration) and the exit status of two report stages
-(c1c5d39). The RTL is that of 703844c. An earlier build of release 2.1,
-0e76268, restarted the bridge epoch after a PLL0 lock loss (design review
-E1).
+figures from `.ci/run` on a clean clone of cc024f1. The commits after
+cc024f1 change documents and run records only. Earlier builds of release
+2.1 were 0e76268, which restarted the bridge epoch after a PLL0 lock loss
+(design review E1), 703844c, whose bridge missed its third above clk_sys out
+of context (163.19 MHz against 167 on the flow's seed), and 636294e, whose
+release run was stopped when one seed missed clk_sys on the bridge's epoch
+copy (`runs/pnr`).
 
 | Item | State | Evidence |
 |---|---|---|
@@ -130,10 +130,10 @@ E1).
 | Pins of release 1.0 kept | met: the committed and the regenerated LPF match the frozen pinout, 107 port bits, a swapped pin fails | `make pinout-check`, `tests/test_frozen_pins.py`, in CI |
 | Every clock-domain crossing of the netlist listed | met, 1,380 crossing paths against 70 entries | `make cdc-check`, in CI |
 | Planted faults caught in CI | met, 7 active rows killed, 2 equivalent and 1 not built listed | `tests/cases/mutants.json` |
-| Whole design placed and routed, every clock and hold met on every seed with 5 % on every clock | met on all four seeds, 8.2 % the least (clk_sol on r354) | `runs/pnr`, r351 to r354 |
-| Every crossing path inside its own bound, hold met | met on all four seeds, hold slack at least +0.462 ns, crossing margin at least 4.70 ns | `runs/pnr`, `doc/spec.rst` (section Clock-domain crossings) |
-| Bitstream packs | met: `ecppack` exit status 0 on r351, 1,626,306 bytes, read back by `ecpunpack` and packed again to the same bytes, 2 PLLs, 124 block RAMs and 74 I/O logic sites read back | `make bitstream`, `runs/release`, known issue 32 |
-| Floorplan by side: network stack and bridge by the left bank, capture's clk_mem side by the right, sampler and output unit by the bottom | met: bridge at column 18, capture ring and controller at columns 89 and 94, output unit on the lowest multiplier row (column 99, row 58), sampler by the gate pins (row 85) | `runs/pnr`, r351, known issue 4 |
+| Whole design placed and routed, every clock and hold met on every seed with 5 % on every clock | met on all four seeds, 6.6 % the least (clk_sol on r361) | `runs/pnr`, r359 to r362 |
+| Every crossing path inside its own bound, hold met | met on all four seeds, hold slack at least +0.237 ns, crossing margin at least 4.85 ns | `runs/pnr`, `doc/spec.rst` (section Clock-domain crossings) |
+| Bitstream packs | met: `ecppack` exit status 0 on r359, 1,620,002 bytes, read back by `ecpunpack` and packed again to the same bytes, 2 PLLs, 124 block RAMs and 74 I/O logic sites read back | `make bitstream`, `runs/release`, known issue 32 |
+| Floorplan by side: network stack and bridge by the left bank, capture's clk_mem side by the right, sampler and output unit by the bottom | met: network stack and bridge at the left edge (bridge centred at column 19), capture's clk_mem side by the SDRAM pins, output unit on the lower multiplier rows at the right, sampler by the gate pins | `runs/pnr`, r359, known issue 4 |
 | Units out of context a third above their clocks | met: every unit, the bridge at 184.40 MHz against 167 on the flow's seed, the network stack at 173.94 MHz the least | `runs/ooc_units`, release run |
 | Bridge out of context on eight seeds | met: 170.33 to 194.29 MHz against 167 on seeds 1 to 8 | `make ooc-bridge-seeds`, `runs/ooc_units`, release run |
 | No enable of the bridge formed from its input ports | met: 42 enables of 16 or more flip-flops, none from a port; the bridge of 703844c fails on three, and the check fails on a planted buffer | `make enable-check`, in CI, known issue 36 |
@@ -142,19 +142,19 @@ E1).
 | `VERSION` | reads 2.1 (0x00020001) | `identity`, netlist smoke test |
 
 Release 2.1 clock figures on the four seeds (MHz), from the release run
-(r351 to r354):
+(r359 to r362):
 
 | Clock | Target | 5 % aim | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|---|
-| clk_sol | 75 | 78.75 | 83.88 | 91.26 | 86.12 | 81.18 |
-| clk_sys, clk_sys90 | 125 | 131.25 | 142.69 | 143.10 | 144.70 | 146.35 |
-| clk_mem, clk_mem_pin | 100 | 105 | 135.81 | 121.67 | 135.98 | 132.07 |
-| clk_dac | 50 | 52.5 | 132.63 | 128.39 | 129.20 | 117.90 |
-| RGMII receive clock | 125 | 131.25 | 185.63 | 199.92 | 176.62 | 192.23 |
+| clk_sol | 75 | 78.75 | 85.93 | 80.90 | 79.99 | 86.66 |
+| clk_sys, clk_sys90 | 125 | 131.25 | 136.78 | 147.30 | 135.56 | 135.35 |
+| clk_mem, clk_mem_pin | 100 | 105 | 125.03 | 119.77 | 124.24 | 135.57 |
+| clk_dac | 50 | 52.5 | 134.16 | 136.59 | 130.17 | 127.70 |
+| RGMII receive clock | 125 | 131.25 | 176.80 | 200.96 | 174.25 | 167.36 |
 
 ## Known issues
 
-1. Every seed of the release 2.1 run meets every clock, hold and crossing bound with at least 8.2 % on every clock (r351 to r354, `runs/pnr`). The thinnest margins are clk_sol on r354 (81.18 MHz, 8.2 %) and r351 (83.88 MHz), on a tile register's host address into a coefficient strobe of the tile registers, which was not changed in this release, and clk_mem on r352 (121.67 MHz), on the capture reset from its synchronizer across the die to the code FIFO's read link (8.22 ns, 7.20 ns in routing). The reset request copies are moved beside their synchronizers by `flow/reset_copies.py` after placement, a step of our own between nextpnr's placer and router, which keeps the placer's site for a copy when no legal site is found within 12 tiles. On r352 that happened to the solver reset copy, which stayed 12 rows from its OR, and its request path took 3.31 ns, inside its clk_sys period. In the netlist the input tables of both tiles still take their address bits from both tiles' `config_index` registers (bits 0 and 2 from tile 1's, bit 1 from tile 0's), a merge across the tiles that the keep attribute in `input_former.sv` was meant to prevent; no worst path of this round passes it, while on r344 of 0e76268 it lay on the worst clk_sol path.
+1. Every seed of the release 2.1 run meets every clock, hold and crossing bound with at least 6.6 % on every clock (r359 to r362, `runs/pnr`). The thinnest margins are clk_sol on r361 (79.99 MHz, 6.6 %) and r360 (80.90 MHz), on a tile register's host address into a coefficient strobe of the tile registers, which was not changed in this release, and clk_sys on r362 and r361 (135.35 and 135.56 MHz), on the network stack's receive parser. Against r351 to r354 of 703844c, whose RTL differs only in the bridge and the stream modules, the lowest clk_sol figure fell from 81.18 MHz and the lowest clk_sys figure from 142.69 MHz, so the place and route of the rest of the image moves by several percent with a change elsewhere. The worst hold slack is +0.237 ns at block RAM data inputs on r359 and r360. The reset request copies are moved beside their synchronizers by `flow/reset_copies.py` after placement, a step of our own between nextpnr's placer and router, which keeps the placer's site for a copy when no legal site is found within 12 tiles. That happened on no seed of this round, but on r352 of 703844c the solver reset copy stayed 12 rows from its OR. The input tables of both tiles still take their address bits from both tiles' `config_index` registers in the netlist, a merge across the tiles that the keep attribute in `input_former.sv` was meant to prevent. No worst path of this round passes it, while on r344 of 0e76268 and r356 of 636294e it lay on the worst clk_sol path.
 2. The units are larger than the plan outside the lanes. Out of context each tile's own logic takes 5,839 LUT4 with its stand-in lanes against a share of 1,800 of the customer's 3,600, the network stack and the bridge 5,621 against 3,000 (5,198 at e889c86, before the epoch copy, the third slot of the receive buffer and the registered paths of release 2.1), and the output unit with the encoder about 2,440 against 1,500 (`runs/ooc_units`). The image takes 59,235 LUT4 after synthesis (a CCU2C as two, netlist of cc024f1) and 52,049 flip-flops, against about 54,600 LUT4 in the plan (`doc/spec.rst`, section Area). The third slot of the bridge's receive buffer costs 121 flip-flops, and its read multiplexer grows from two inputs to three.
 3. The static placer never legalizes the block RAMs of the whole design or of the network stack alone, so the flow and the unit runs use the default placer. router2 stalled on the floorplanned design in an earlier round, so the flow uses router1. Region constraints for whole units did not place with nextpnr 0.11 (its strict legaliser searches around the solver's position of a cell, and 10,000 cells solved far from their region were not placed), so units are anchored by their block RAMs and lanes by their multipliers and coefficient RAMs. The one region of the floorplan holds 1,394 cells of the capture unit, and placement takes the same time with it as without.
 4. The capture unit is split by clock. Its clk_mem side (SDRAM controller, capture ring with its trigger and registers, code FIFO and buffer) lies by the SDRAM pins, but only because a region holds the ring, the controller and the code buffer there; without it they settled left of the centre in five rounds of release 2.0 (r251 to r294, `runs/pnr`), even with every link to the left side behind transport registers, and why the placer keeps them there was not found. Its clk_sys readout side and the readout FIFO's block RAM stay by the bridge that reads them. The readout FIFO by the SDRAM pins took the readout's clk_sys logic across the die and missed clk_sys on three seeds (r261 to r264). The transport registers add four clk_mem cycles to a capture register access (122 ns, `doc/interface.rst`), and since release 2.1 the readout's abort passes two of them as well, so the controller sees an abort two clk_mem cycles later and the words it puts out meanwhile are dropped before the readout FIFO.

@@ -8,14 +8,15 @@ it with the ECP5 cell models and a second testbench shell. The bench then
 loads the buck image over UDP, reads ID and VERSION, and runs 300 live steps
 with every DAC frame compared with the bit-exact model.
 
-## Release 2.1 run, commit 636294e
+## Release 2.1 run, commit cc024f1
 
-In the release run of 636294e `make netlist-smoke` passed in 4,262 s of
-wall time, beside the seeds and for half an hour a run of `make test`, with
+In the release run of cc024f1 `make netlist-smoke` passed in 3,466 s of
+wall time, beside the seeds and for half an hour a CI run, with
 `15 passed, 0 failed` and the figures of 703844c: the buck image loaded in
 343.6 µs (180 ns a word), 28,625 frames against the model, frame end
 2.916 µs after the window's first sample, 100 protocol requests with none
-sent again, and 0 SDRAM violations in 221 commands.
+sent again, and 0 SDRAM violations in 221 commands. The stopped run of
+636294e had passed it with the same figures.
 
 ## Release 2.1 run, commit 703844c
 

@@ -27,6 +27,73 @@ beside the reset synchronizer that they feed, so the timed clk_sys path into
 the asynchronous inputs stays short.
 
 
+## Release 2.1 run (r359 to r362), commit cc024f1
+
+Release 2.1 is now cc024f1. Against 703844c its bridge forms no data enable
+from a stream's valid or ready, and the epoch copy's Gray to binary
+reduction takes two register steps (`runs/ooc_units`, `runs/bridge`). The
+`seeds` stage of the release run (`runs/release`) placed and routed the
+four seeds with the same flow, floorplan and reset copy step in 5,714 s.
+Every seed meets every clock, hold and every crossing bound, and every clock
+of every seed has at least 6.6 % of margin.
+
+| Clock | Target MHz | 5 % aim | Seed 1 (r359, committed) | Seed 2 (r360) | Seed 3 (r361) | Seed 4 (r362) |
+|---|---|---|---|---|---|---|
+| clk_sol | 75 | 78.75 | 85.93 (+14.6 %) | 80.90 (+7.9 %) | 79.99 (+6.6 %) | 86.66 (+15.6 %) |
+| clk_sys and clk_sys90 | 125 | 131.25 | 136.78 (+9.4 %) | 147.30 (+17.8 %) | 135.56 (+8.4 %) | 135.35 (+8.3 %) |
+| clk_mem and clk_mem_pin | 100 | 105 | 125.03 (+25.0 %) | 119.77 (+19.8 %) | 124.24 (+24.2 %) | 135.57 (+35.6 %) |
+| clk_dac | 50 | 52.5 | 134.16 | 136.59 | 130.17 | 127.70 |
+| clk_rx (RGMII RXC) | 125 | 131.25 | 176.80 | 200.96 | 174.25 | 167.36 |
+| worst hold slack, ns | | | +0.237 | +0.237 | +0.464 | +0.464 |
+| smallest crossing margin, ns | | | 4.94 | 5.10 | 4.85 | 4.94 |
+| verdict | | | pass | pass | pass | pass |
+
+Against r351 to r354 the lowest clk_sol figure fell from 81.18 to
+79.99 MHz (r361), the lowest clk_sys figure fell from 142.69 to 135.35 MHz
+(r362), the lowest clk_mem figure fell from 121.67 to 119.77 MHz (r360),
+and the smallest crossing margin rose from 4.70 to 4.85 ns (the gate pins
+on r361). The worst hold slack is +0.237 ns on r359 and r360, at the data
+input of a block RAM (the readout FIFO's on r359, a tile's live memory on
+r360), where r351 to r354 had +0.462 ns or more at flip-flops. Each of the
+105,525 routed endpoints of every report matched its crossing entry or its
+own clock.
+
+```
+r361 clk_sol 12.50 ns u_tile1.registers.req_addr -> u_tile1.pairs[1].pair_unit.g_lane[1].lane_unit.coef.host_write
+r362 clk_sys  7.39 ns u_net.u_rx.is_08 -> u_net.u_rx.is_08 (clock enable)
+r360 clk_mem  8.35 ns u_capture.u_core.abort_near -> u_capture.u_core.room_far
+r362 clk_dac  7.83 ns u_output.group[2].link.position -> u_output.group[2].link.data
+```
+
+The worst clk_sol path of every seed still runs from a tile register's
+host address into a coefficient strobe of the tile registers (11.54 to
+12.50 ns). The worst clk_sys path of r360 to r362 lies in the network
+stack's receive parser (6.79 to 7.39 ns) and that of r359 in the capture
+readout (7.31 ns). No seed's worst clk_sys path lies in the bridge.
+`flow/reset_copies.py` found a site beside its synchronizer for every reset
+request copy and OR on every seed, so no copy was kept where the placer put
+it. The specification gives the worst paths of each clock and every routed figure
+from this round (sections Interface timing, Clock-domain crossings and
+Floorplan).
+
+After packing the image uses 62,912 of 83,640 LUT cells (75.2 %), 52,033
+flip-flops (62.2 %), 124 block RAMs, 114 multipliers and 8 global buffers.
+
+![placement of r359 by unit](placement.png)
+
+The picture (`tools/placement_picture.py --units` over the placement dump of
+r359, the committed seed) gives each tile of the die the colour of the unit
+with most cells in it: lanes dark blue, tile logic light blue, network stack
+and bridge green, posted crossing light green, capture orange, output unit
+with the encoder purple, gate sampler red, clocks, resets, system registers
+and safety grey. The white rows are the multiplier and block RAM rows. The
+sides of release 2.0 hold: the network stack and the bridge at the left edge
+by the RGMII pins (bridge centred at column 19, row 77), the capture unit's
+clk_mem side by the SDRAM pins at the right, the output unit at the right on
+the lower multiplier rows and the gate sampler by the gate pins at the
+bottom. `runs/pnr/r359_timing.txt` holds the first lines of the report of
+r359.
+
 ## Stopped release run (r355 to r358), commit 636294e
 
 The release run of 636294e, whose bridge no longer forms a data enable from
@@ -106,27 +173,19 @@ it in routing). `flow/reset_copies.py` moved every copy on r351, r353 and
 r354. On r352 it found no free site within 12 tiles of the solver reset
 synchronizer and kept that copy where the placer put it, 12 rows from its
 OR; the request path took 3.31 ns, inside its clk_sys period. The
-specification gives the worst paths of each clock and every routed figure
-from this round (sections Interface timing, Clock-domain crossings and
-Floorplan).
+specification took its routed figures from this round until release 2.1
+moved to cc024f1.
 
 After packing the image uses 62,798 of 83,640 LUT cells (75.1 %), 51,830
 flip-flops (62 %), 124 block RAMs, 114 multipliers and 8 global buffers.
 
-![placement of r351 by unit](placement.png)
-
-The picture (`tools/placement_picture.py --units` over the placement dump of
-r351, the committed seed) gives each tile of the die the colour of the unit
-with most cells in it: lanes dark blue, tile logic light blue, network stack
-and bridge green, posted crossing light green, capture orange, output unit
-with the encoder purple, gate sampler red, clocks, resets, system registers
-and safety grey. The white rows are the multiplier and block RAM rows. The
-sides of release 2.0 hold: the network stack and the bridge at the left edge
-by the RGMII pins (bridge centred at column 18), the capture ring and the
-SDRAM controller in their region by the SDRAM pins (columns 89 and 94, row
-47) with the readout's clk_sys side by the bridge (column 20), the output
-unit at the right on the lowest multiplier rows (column 99, row 58) and the
-gate sampler by the gate pins at the bottom (column 37, row 85).
+The placement picture of r351 was replaced by that of r359 above. On r351
+the network stack and the bridge lay at the left edge by the RGMII pins
+(bridge centred at column 18), the capture ring and the SDRAM controller in
+their region by the SDRAM pins (columns 89 and 94, row 47) with the
+readout's clk_sys side by the bridge (column 20), the output unit at the
+right on the lowest multiplier rows (column 99, row 58) and the gate sampler
+by the gate pins at the bottom (column 37, row 85).
 
 Two runs before this one were stopped and gave no figures: one of 7d338b4
 (the epoch without its reset) in synthesis, when the bridge's start value

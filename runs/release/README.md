@@ -6,6 +6,98 @@ exit status below come from the run's `build/full_times.txt`. The stages ran
 four at a time, so the times overlap, and the reports of each run stay
 outside the repository while these records carry their figures.
 
+## Release 2.1, commit cc024f1
+
+Release 2.1 is now cc024f1. Against 703844c its bridge forms no data enable
+from a stream's valid or ready: the receive buffer holds its items in three
+slots whose enables are flip-flops, the slices park on a flip-flop enable,
+and a register write's pair position moves on a launch decided from the
+execute state alone. The epoch copy's Gray to binary reduction takes two
+register steps, and the next epoch's Gray code is registered. Every output
+of the bridge equals that of 703844c in every cycle of the bridge bench
+(`runs/bridge`). The release target gains the stage `ooc-bridge-seeds`, and
+`make test` the bridge's enable check. The run started at
+2026-12-24T07:31:57Z on a clean clone with an empty `build/`, beside a CI
+run for its first 35 minutes.
+
+| Stage | Wall time, s | Exit | Result |
+|---|---|---|---|
+| `tb-top-build` | 449 | 0 | the top-level testbench binary, for `tb-long` and `tb-wrap` |
+| `accuracy` | 237 | 0 | 21 cases over 100,000 steps, the figures of 0e76268, three listed misses (`runs/accuracy`) |
+| `ooc-units` | 564 | 0 | every unit a third above its clock, the bridge at 184.40 MHz against 167 (`runs/ooc_units`) |
+| `ooc-bridge-seeds` | 276 | 0 | the bridge on seeds 1 to 8, 170.33 to 194.29 MHz against 167 (`runs/ooc_units`) |
+| `ooc-lane` | 125 | 0 | 119.27, 114.25 and 119.22 MHz against 100 (`runs/lane_ooc`) |
+| `coverage` | 1,867 | 0 | 98.6 % of 3,887 counted RTL lines (`runs/coverage`) |
+| `tb-long` | 482 | 0 | 74 scenarios at ten times the steps, 1,423 passed, 0 failed |
+| `netlist-smoke` | 3,466 | 0 | 15 passed, 0 failed (`runs/netlist_smoke`) |
+| `seeds` | 5,714 | 0 | r359 to r362: every seed meets every clock with 6.6 % or more, hold and every crossing bound (`runs/pnr`) |
+| `bitstream` | 35 | 0 | `ecppack` exit status 0 on r359, 1,620,002 bytes, read back and packed again to the same bytes |
+TB_WRAP_ROW
+
+```
+ecppack exit status: 0
+bitstream: 1620002 bytes, sha256 82cce0a569e753c2262076007b1c69e67ffee1bcdee8c5c26056eacc90540efc
+read back and packed again: the same bytes
+setting                routed read back  netlist
+PLL (EHXPLLL)               2         2        2
+DCCA                        1         1        1
+I/O logic                  74        74        -
+block RAM                 124       124        -
+block RAM contents        124       124        -
+PLL words with a bit set: 28 in 2 PLLs, 0 not read back with the same bits
+PASS bitstream build/flow/bitstream/lunette_top.bit
+```
+
+No bitstream is committed.
+
+| Figure | Value | Record |
+|---|---|---|
+| clk_sol (75 MHz, aim 78.75), seeds 1 to 4 | 85.93, 80.90, 79.99, 86.66 MHz | `runs/pnr` |
+| clk_sys and clk_sys90 (125 MHz, aim 131.25) | 136.78, 147.30, 135.56, 135.35 MHz | `runs/pnr` |
+| clk_mem and clk_mem_pin (100 MHz, aim 105) | 125.03, 119.77, 124.24, 135.57 MHz | `runs/pnr` |
+| clk_dac (50 MHz, aim 52.5) | 134.16, 136.59, 130.17, 127.70 MHz | `runs/pnr` |
+| RGMII receive clock (125 MHz, aim 131.25) | 176.80, 200.96, 174.25, 167.36 MHz | `runs/pnr` |
+| worst hold slack | +0.237, +0.237, +0.464, +0.464 ns | `runs/pnr` |
+| crossing paths over their own bound | none on any seed, 4.85 ns the smallest margin (gate pins, r361) | `runs/pnr` |
+| packed image | 62,912 LUT cells (75.2 %), 52,033 flip-flops (62.2 %), 124 block RAMs, 114 multipliers, 8 global buffers, 107 pins | `runs/pnr` |
+| synthesis | 59,235 LUT4 with a CCU2C as two (49,435 LUT4 and 4,900 CCU2C), 52,049 flip-flops | the run's synthesis |
+| bitstream | 1,620,002 bytes, `ecppack` exit status 0 | `make bitstream` on r359 |
+
+The accuracy figures equal those of 0e76268. The long testbench and the
+netlist smoke test give the figures of 703844c.
+
+### Stopped run of 636294e
+
+The release run of 636294e (the bridge's stream and pair changes without
+the two-step epoch reduction) started at 2026-12-24T05:36:22Z. Its
+`ooc-units`, `ooc-bridge-seeds`, `ooc-lane`, `coverage`, `tb-long` and
+`netlist-smoke` stages passed, and the bridge reached 175.50 MHz out of
+context on seed 1. In the `seeds` stage r356 missed clk_sys (121.83 MHz) on
+the epoch copy's Gray to binary reduction, which was also the worst clk_sys
+path of r357 and r358 (`runs/pnr`). The run was stopped with seed 1 still
+routing and `tb-wrap` running, so it has no bitstream and no wrap figures.
+
+### The new check on the former RTL
+
+| Check | On 703844c | On cc024f1 |
+|---|---|---|
+| `make enable-check`, no enable of 16 or more flip-flops of the bridge formed from its input ports | fails on three: the two entry enables of `u_rx_input` (121 flip-flops each, from `rx_in_valid`) and the parking register of `u_word_input` (32, from `readout_word_valid`), by hand on the out-of-context netlist of the bridge | passes, 42 enables, none from a port |
+| the bridge out of context on seed 1 at 167 MHz | 163.19 MHz, the push into a receive buffer entry | 184.40 MHz |
+
+### Not run or not met
+
+The run does not include the protocol models (`make model`), the short
+testbench or the other CI checks, which CI runs on every commit. `.ci/run`
+passed in 2,061 s on a clean clone of cc024f1 with an empty HOME, beside
+this run: the short testbench passed 1,329 checks, the bridge bench 98, the
+enable check passed and failed on its planted buffer, the crossing check
+found 1,380 paths against 70 entries, the reset check 8,546 asynchronous
+inputs with 54 through argued cones, and the planted faults were killed as
+listed. The lockstep comparison of the bridge against 703844c
+(`tb/bridge/lockstep.sh`) needs the git history and ran by hand. The DAC
+link cases of 20 ns sync high (design review E4) rest on a sweep outside the
+repository.
+
 ## Release 2.1, commit 703844c
 
 Release 2.1 is now 703844c. Against 0e76268 its RTL keeps the UDP bridge's
