@@ -2398,7 +2398,7 @@ and the network stack may send an ARP or ICMP reply that was waiting first
 Links
 ~~~~~
 
-The bridge is placed at the left edge below the network stack (r351), but
+The bridge is placed at the left edge below the network stack (r359), but
 earlier placements put it in the middle of the die, away from the network
 stack by the RGMII pins, the system registers and the capture unit. So that no
 path crosses the die through logic at both ends, every link that leaves the
@@ -2580,20 +2580,23 @@ so its response register is fed by flip-flops and the request alone. The
 LUT levels below are counted in the synthesized netlist of the whole image
 (``make synth``).
 
-In the release round r351 to r354 (commit 703844c), which contains this
-change, clk_sol met 75 MHz on every seed (81.18 to 91.26 MHz) with worst
-paths of 10.96 to 12.32 ns. On every seed the worst path still starts at a
-tile's request address and passes the tile registers' decode and error check
-(``access_error``), but it now ends at the synchronous reset of a lane's
-coefficient strobe (``coef_we`` or ``coef_re`` of the tile registers, which
-nextpnr names after the lane's ``host_write`` or ``host_read``). That is a
-read strobe on r351 and r353 and a write strobe on r352 and r354 (11.92,
-10.96, 11.61 and 12.32 ns, 9.65, 8.48, 9.34 and 10.25 ns of them in
-routing). The input former's configuration index (``config_index``) is no
-longer on the worst path of any seed. Synthesis still shares the index
-registers between the tiles (the input tables of both tiles take bits 0 and 2
-of their read address from tile 1's index register and bit 1 from tile 0's),
-but no worst path passes one of these hops.
+In the release round r359 to r362 (commit cc024f1), which contains this
+change, clk_sol met 75 MHz on every seed (79.99 to 86.66 MHz) with worst
+paths of 11.54 to 12.50 ns. On every seed the worst path still starts at a
+tile's request address, tile 1's on all four, and passes the tile registers'
+decode and error check (``access_error``), but it now ends at the
+synchronous reset of a lane's coefficient strobe (``coef_we`` or ``coef_re``
+of the tile registers, which nextpnr names after the lane's ``host_write``
+or ``host_read``). That is a write strobe on every seed (11.64, 12.36, 12.50
+and 11.54 ns, 9.16, 9.88, 10.02 and 9.06 ns of them in routing). In r351 to
+r354 of 703844c two of the four were read strobes. The input former's
+configuration index (``config_index``) is no longer on the worst path of any
+seed. Synthesis still shares the index registers between the tiles, and
+the sharing moves from one netlist to the next. In the netlist of cc024f1
+the input tables of both tiles take bits 0 and 1 of their read address from
+tile 0's index register and bit 2 from tile 1's, and in that of 703844c
+bits 0 and 2 came from tile 1's and bit 1 from tile 0's. No worst path
+passes one of these hops.
 
 .. list-table::
    :header-rows: 1
@@ -2736,12 +2739,13 @@ LUT4 (CCU2C counted as two).
 
 The worst paths of the network stack after the change are in the receive
 parser and the delivery queue, which did not change, and they move with the
-placement of the larger transmitter. The release round r351 to r354
-contains these changes, and every clock kept 5 % on every seed there. Of
-the four worst clk_sys paths only that of r353 lies in the bridge (6.91 ns,
-from the response RAM into a register of the transmitter, section RGMII
-transmit). The in-context arrivals of the five paths themselves were not
-taken from those reports.
+placement of the larger transmitter. The release round r359 to r362
+contains these changes, and every clock kept 5 % on every seed there, the
+least being 6.6 % (clk_sol on r361). None of the four worst clk_sys paths
+lies in the bridge or the transmitter. That of r359 runs from the capture
+readout into its FIFO, and those of r360 to r362 stay in the receive parser
+(section RGMII transmit). The in-context arrivals of the five paths
+themselves were not taken from those reports.
 
 Gate-to-frame latency
 ---------------------
@@ -2819,8 +2823,8 @@ a fabric register. Figures are marked as follows:
 * (A) assumed, because the board and the PHY, SDRAM and DAC parts are not
   named, or because no tool here reports the figure
 * (D) from a standard named in the row, or from section SDRAM device timing
-* (R) routed, from the release round r351 to r354 (seeds 1 to 4 at
-  commit 703844c), in that order
+* (R) routed, from the release round r359 to r362 (seeds 1 to 4 at
+  commit cc024f1), in that order
 
 Every (A) figure is to be replaced by the data sheet of the part once it is
 named. ``tools/routed_figures.py`` gathers the (R) figures from the seeds' reports
@@ -2839,10 +2843,10 @@ that figure as its bound.
      - met on the routed model, which has no real clock network delay
    * - RGMII transmit
      - 0.1 ns (setup and hold at the PHY, ``TX_PHASE`` at its default)
-     - met on assumed figures, TXC movable from 0 to 3.83 ns by ``TX_PHASE``, clk_sys met on every seed, r351 to r354
+     - met on assumed figures, TXC movable from 0 to 3.83 ns by ``TX_PHASE``, clk_sys met on every seed, r359 to r362
    * - SDRAM, I/O register paths
      - 0.83 ns (read data hold)
-     - met on assumed figures, clk_mem met on every seed, r351 to r354
+     - met on assumed figures, clk_mem met on every seed, r359 to r362
    * - SDRAM, data output enable
      - 3.33 ns (first write word setup, enable register in the I/O cell)
      - met on assumed figures
@@ -2853,7 +2857,7 @@ that figure as its bound.
      - 24 ns (read data hold)
      - met
    * - gate inputs to DAC frame end
-     - 127 ns to the 3 µs limit (68 ns after growth)
+     - 127 ns to the 3 µs limit (67 ns after growth)
      - met
 
 RGMII receive
@@ -2991,7 +2995,7 @@ below 0.2 ns, and each data pin then gets a DELAYG with a fixed
 near the centre of the window, 0.069 ns. The step must come from the same
 data sheet. A ``d`` between 1.24 and 2.90 ns can instead be met with the
 PHY's receive delay off and no DELAYG. The routed receive logic behind the
-cells met 125 MHz on every seed (R: 185.63, 199.92, 176.62 and 192.23 MHz).
+cells met 125 MHz on every seed (R: 176.80, 200.96, 174.25 and 167.36 MHz).
 
 RGMII transmit
 ~~~~~~~~~~~~~~
@@ -3042,11 +3046,11 @@ inverted in a copy of the design it measured 1333 and 2500 ps for 16 and 9
 and failed.
 
 The data reaching the cells are clk_sys paths, and clk_sys met 125 MHz on
-every seed (R: 142.69, 143.10, 144.70 and 146.35 MHz). The worst clk_sys
-paths take 6.83 to 7.01 ns, 4.8 to 5.7 ns of each in routing, and none of
-them ends at a transmit cell. They end in the system registers, the receive
-parser, the region 4 crossing and the bridge, and none passes the posted
-queue's compare any more. In release 2.0 all four
+every seed (R: 136.78, 147.30, 135.56 and 135.35 MHz). The worst clk_sys
+paths take 6.79 to 7.39 ns, 4.4 to 6.0 ns of each in routing, and none of
+them ends at a transmit cell. They end in the capture readout's FIFO on r359
+and in the receive parser on the other three seeds, and none passes the
+posted queue's compare any more. In release 2.0 all four
 (7.16 to 7.81 ns on r311 to r314) started at a pointer of the posted queue
 and passed the queue's full compare and the choice of response on their way
 to the response register, which the crossing now feeds from registers
@@ -3063,26 +3067,26 @@ synthesized netlist gives the cell.
      - Start
      - End
      - Path
-   * - r351
-     - 7.01, 4.84
-     - ``u_net.u_rx.queue_pop``
-     - ``u_net.u_rx.queue_pop``
-     - between two registers of the receive parser's delivery queue (the block of ``queue_head``, ``queue_tail`` and ``queue_count`` in ``net_rx``), through the delivery's pop request (``queue_pop``) out to column 14 and back, and through the count's carry chain, columns 4 to 14 and rows 71 and 72
-   * - r352
-     - 6.99, 5.70
-     - ``u_sysregs.local_access``
-     - ``u_mem_crossing.held``, clock enable
-     - from the posted crossing's drained and failed flags (``src_drained``, ``src_failed``) through the start of a region 4 access into the enable of the held request of the region 4 crossing (``bus_crossing``), out to column 61, row 60 and 29 rows up to the held flop at column 72, row 31 in one hop of 2.84 ns
-   * - r353
-     - 6.91, 5.24
-     - ``u_bridge.u_response_ram.u_ebr``
-     - ``u_bridge.word_is_last``
-     - from the read port of the bridge's response RAM at column 10, row 46 through the transmitter's word selection to a register of the transmit block (the block of ``out_word`` and ``next_word``), columns 7 to 10 and rows 46 to 76, with 2.91 ns in the first hop of 22 rows
-   * - r354
-     - 6.83, 5.33
-     - ``u_sysregs.ip_address``
-     - ``u_bus_stage.down_rsp``
-     - from the IP address register of the system registers' main block (the block of ``local_rsp``, ``ip_address`` and ``txc_setting``) through the read multiplexer to the response register (``local_rsp``) of the same block, 11 rows below its source, columns 32 and 33 and rows 54 to 66
+   * - r359
+     - 7.31, 6.02
+     - ``u_capture.u_core.u_readout.request_ready``
+     - ``u_capture.u_core.u_readout_fifo.issue``
+     - from a register of the readout's clk_sys block (the block of ``busy``, ``words_left`` and ``request_ready`` in ``capture_readout``) at column 27, row 79, through the parking logic of the word slice (``u_word_output``) at column 19, row 69 and the read of the readout FIFO at column 15, row 60, then 17 columns right and 24 rows down in one hop of 2.56 ns to a register of the FIFO's read block (the block of ``waiting``, ``count`` and ``reserved`` in ``capture_fifo``) at column 32, row 84
+   * - r360
+     - 6.79, 4.38
+     - ``u_net.u_rx.is_08``
+     - ``u_net.u_rx.is_08``
+     - between two registers of the receive parser's main block (the block of ``state``, ``ip_total`` and ``udp_length_ok`` in ``net_rx``), through the carry chain of the UDP length check (``udp_length == ip_total - 16'd20``) and five LUTs, columns 13 to 15 and rows 56 to 59
+   * - r361
+     - 7.38, 4.79
+     - ``u_net.u_rx.is_08``
+     - ``u_net.u_rx.is_08``
+     - as on r360, columns 13 to 17 and rows 56 and 57
+   * - r362
+     - 7.39, 4.80
+     - ``u_net.u_rx.is_08``
+     - ``u_net.u_rx.is_08``
+     - as on r360, columns 14 to 17 and rows 55 to 59
 
 In release 1.0 clk_sys missed on seed 2 (121.57 MHz, r92) at a register
 input in the network transmitter, whose header byte multiplexer went out to
@@ -3106,8 +3110,8 @@ reached only 119.09 MHz on seed 1, because the ``CONTROL`` decision then fed
 a flop placed at the solver reset synchronizer, so it was dropped. The reset
 outputs are now registered twice, with the decode flop kept in the system
 registers and a copy moved beside each synchronizer (section Floorplan).
-That form was placed and routed on the whole image in r351 to r354, where
-clk_sys reached 142.69 to 146.35 MHz.
+That form was placed and routed on the whole image in r359 to r362, where
+clk_sys reached 135.35 to 147.30 MHz.
 
 SDRAM
 ~~~~~
@@ -3135,10 +3139,10 @@ enter only through the clk_mem paths into and out of the pin registers.
      - enable register in the I/O cell, no routed part
    * - clk_mem paths
      - 100 MHz
-     - 135.81, 121.67, 135.98, 132.07 MHz
+     - 125.03, 119.77, 124.24, 135.57 MHz
    * - clk_mem paths into the enable registers (``TSDATA0``), worst bit
      - within the 10 ns period
-     - 5.22, 5.07, 4.71, 5.59 ns
+     - 5.39, 4.92, 5.35, 5.07 ns
 
 The controller registers the WRITE command, the first write word and
 ``write_cycle`` at one clk_mem edge. At the next edge the command and the
@@ -3161,25 +3165,26 @@ word has left. The simulation models of the ODDRX1F and of the enable
 register both take one clock, which is what the controller's timing is built
 on, and the testbench does not model pad delays.
 
-clk_mem met 100 MHz on every seed. Its worst paths take 7.35 to 8.22 ns,
-three quarters to seven eighths of each in routing. On three seeds the path
-stays by the SDRAM pins. On r353 and r354 it runs from a register of the
-capture ring through its drop decision (``code_drop``) and the read pointer
-of the code buffer into the buffer's distributed RAM and its head register,
-as on r313 and r314 of release 2.0. On r351 the path starts at a clk_mem
-register of the readout side (``request_sync``, ``mem_ready`` and
-``read_abort`` in ``capture_readout``), which was placed at column 91, row 11,
-and its first hop 41 rows down into the controller's logic takes 2.92 ns of
-routing. On r352 the worst path is the capture reset itself. It leaves the
-last flop of its synchronizer (``u_rst_mem``) at column 22, row 43, reaches
-the OR in front of the code FIFO's read link synchronizer at column 109 in
-one hop of 5.24 ns, and ends at the reset of that synchronizer's flop. In
-release 2.0 the worst path of r312 (8.90 ns) started at the readout's abort
-flag at column 27 and reached the controller's read logic at column 96 in one
-hop of 3.71 ns. The abort now passes two clk_mem transport registers
-(``abort_near`` in ``capture_core``) on its way, and none of the worst
-paths of r351 to r354 starts at it. The names are those of nextpnr, and the
-register blocks come from the netlist as in section RGMII transmit.
+clk_mem met 100 MHz on every seed. Its worst paths take 7.38 to 8.35 ns,
+more than three quarters of each in routing. On three seeds the path stays
+by the SDRAM pins, inside the controller's main block (``sdram_ctrl``). On
+r359 and r361 it runs from a register of that block through the
+controller's decisions (nextpnr names the LUTs after ``dqm`` and
+``dq_out``) 17 and 23 rows up and back into the clock enable of another
+register of the block, and on r362 into the enable of the address register.
+On r360 the path starts at the capture core's clk_mem transport block
+(``abort_near``, ``room_far`` and ``read_room`` in ``capture_core``), whose
+register nextpnr names after the abort and which was placed at column 54,
+row 65. It reaches column 75 in a hop of 1.45 ns and a LUT at column 97
+that nextpnr names after the ring's write request in one of 1.93 ns, and
+ends at a register of the controller at column 87, row 56. In release 2.0 the worst path of r312
+(8.90 ns) started at the readout's abort flag at column 27 and reached the
+controller's read logic at column 96 in one hop of 3.71 ns. The abort now
+passes two clk_mem transport registers (``abort_near`` in ``capture_core``)
+on its way. They are not constrained, so the placer spreads them between
+the two sides, and the longest hop of r360 takes 1.93 ns. The names are
+those of nextpnr, and the register blocks come from the netlist as in
+section RGMII transmit.
 
 .. list-table:: Worst clk_mem path of each seed (R)
    :header-rows: 1
@@ -3189,29 +3194,29 @@ register blocks come from the netlist as in section RGMII transmit.
      - Start
      - End
      - Path
-   * - r351
-     - 7.36, 5.86
+   * - r359
+     - 8.00, 6.29
+     - ``u_capture.a``
+     - ``u_capture.u_core.u_ring.step_end``, clock enable
+     - from a register of the controller's main block (``sdram_ctrl``) at column 97, row 57 through the controller's decisions, 17 rows up to row 35 in a hop of 1.51 ns and back in one of 1.31 ns, to another register of the same block at column 96, row 54, columns 96 and 97 and rows 35 to 60
+   * - r360
+     - 8.35, 6.64
+     - ``u_capture.u_core.abort_near``
      - ``u_capture.u_core.room_far``
-     - ``u_capture.u_core.u_ctrl.initialized``, clock enable
-     - from the readout's clk_mem block at column 91, row 11, 41 rows down into the controller's logic, to a register of the controller's main block (``sdram_ctrl``), columns 90 to 93 and rows 51 to 53 after the first hop
-   * - r352
-     - 8.22, 7.20
-     - ``rst_mem``
-     - ``u_capture.u_core.u_code_fifo.read_link.stages``, reset
-     - from the last flop of the capture reset synchronizer (``u_rst_mem``) at column 22, row 43, across the die to the OR of the code FIFO's read link at column 109, row 28, into the reset of that link's synchronizer at column 116, row 6
-   * - r353
-     - 7.35, 5.65
-     - ``u_capture.u_core.u_ring.step_end``
-     - ``u_capture.u_core.u_code_buffer.head``
-     - from a register of the ring's main block (``capture_ring``) through the drop decision, the code buffer's read pointer and its distributed RAM to the buffer's head register, columns 93 to 98 and rows 38 to 43
-   * - r354
-     - 7.57, 5.86
-     - ``u_capture.u_core.u_ring.step_end``
-     - ``u_capture.u_core.u_code_buffer.head``
-     - as on r353, columns 94 to 104 and rows 25 to 43
+     - from the capture core's clk_mem transport block (``capture_core``) at column 54, row 65, through the ring's write request (``write_request_next``) at column 97, row 56, to a register of the controller's main block at column 87, row 56, columns 54 to 97 and rows 56 to 65
+   * - r361
+     - 8.05, 6.34
+     - ``u_capture.a``
+     - ``u_capture.u_core.u_ring.step_end``, clock enable
+     - as on r359, 23 rows up to row 32 in a hop of 1.78 ns, columns 96 to 100 and rows 32 to 57
+   * - r362
+     - 7.38, 5.67
+     - ``u_capture.a``
+     - ``u_capture.u_core.u_ctrl.address``, clock enable
+     - from a register of the controller's main block at column 90, row 59 through the controller's decisions into the enable of its address register, columns 88 to 97 and rows 54 to 60
 
 None of them goes into or out of the pin registers, and the slowest path into
-an enable register (5.59 ns on r354) is within the period on every seed.
+an enable register (5.39 ns on r359) is within the period on every seed.
 
 DAC links
 ~~~~~~~~~
@@ -3259,7 +3264,7 @@ slot's capture cycle is followed by the slot frame one bit period later, and
 a trip that first reaches a link in the bit period after a frame's sync rose
 starts its safe frame one bit period later too. In both cases the sync is high
 for 20 ns, which meets the assumed minimum high time with no margin. The clk_dac logic met 50 MHz on
-every seed (R: 132.63, 128.39, 129.20 and 117.90 MHz).
+every seed (R: 134.16, 136.59, 130.17 and 127.70 MHz).
 
 MDIO
 ~~~~
@@ -3283,18 +3288,18 @@ that rising edge at the registers.
    * - PHY setup and hold to the rising MDC edge (D, clause 22)
      - 10 ns, 10 ns
    * - register to pad, MDC, MDIO with its enable, and PHY reset (R, worst of the four)
-     - 3.13, 2.56, 2.71, 2.82 ns
+     - 2.13, 2.13, 2.28, 2.17 ns
    * - pad to the first synchronizer flop, MDIO (R)
-     - 1.67, 1.57, 1.38, 1.34 ns
+     - 1.04, 0.95, 1.26, 1.18 ns
    * - input buffer (A), board flight and skew (A)
      - 1.0 ns, 1.0 ns
 
 On a read, the setup margin is
-``488 - 3.13 - 300 - 1.0 - 1.0 - 1.67 = 181`` ns. The PHY changes its bit no
+``488 - 2.28 - 300 - 1.0 - 1.0 - 1.26 = 182`` ns. The PHY changes its bit no
 earlier than the next rising edge, which comes 24 ns after the sample, so the
 hold margin is at least 24 ns. On a write the data has 256 ns on each side of
-the rising edge, less the 3.13 ns routed skew and 1.0 ns of board skew, which
-leaves 242 ns over the PHY's 10 ns. The sample falls three clk_sys cycles
+the rising edge, less the 2.28 ns routed skew and 1.0 ns of board skew, which
+leaves 243 ns over the PHY's 10 ns. The sample falls three clk_sys cycles
 before the rising edge, not one, because of the synchronizer.
 
 Gate inputs
@@ -3307,9 +3312,9 @@ stage two periods (16 ns) to settle. A gate edge is taken at the first clk_sys
 edge after it has reached the flop, and sometimes at the one after that, so
 its arrival is known only to within one period. The section Gate-to-frame
 latency counts this as 8 ns between the edge and the first sample of the
-window. Over the 24 pins the routed pad-to-flop delay is 0.92 to 2.69, 0.63
-to 2.60, 0.56 to 2.54 and 0.65 to 2.79 ns (R). Pins thus differ by up to
-2.13 ns (r354), and two edges that arrive together may fall into adjacent
+window. Over the 24 pins the routed pad-to-flop delay is 0.80 to 2.67, 0.76
+to 2.61, 0.89 to 3.15 and 1.04 to 2.79 ns (R). Pins thus differ by up to
+2.26 ns (r361), and two edges that arrive together may fall into adjacent
 samples.
 
 The latency table of that section stops at the registers. At the balls it
@@ -3328,18 +3333,18 @@ frame sync's ODDRX1F:
    * - input buffer (A)
      - 1.0
      - 1.0
-   * - pad to ``gate_pin``, worst seed (R, r91 of release 1.0, r354 after growth)
+   * - pad to ``gate_pin``, worst seed (R, r91 of release 1.0, r361 after growth)
      - 3.4
-     - 2.8
+     - 3.2
    * - ODDRX1F clock to pad of ``dac_sync_n`` (A)
      - 4.5
      - 4.5
    * - total at the balls
      - 2,873
-     - 2,932
+     - 2,933
    * - margin to 3 µs
      - 127
-     - 68
+     - 67
 
 Other outputs
 ~~~~~~~~~~~~~
@@ -3347,10 +3352,10 @@ Other outputs
 ``trip_n``, ``phy_reset_n`` and the encoder lines come from fabric
 registers and are asynchronous to whatever reads them. Their routed delays
 only add to the times given elsewhere. The trip register reaches ``trip_n``
-in 7.93, 7.60, 6.66 and 6.95 ns (R), which is small against the one step
+in 7.13, 7.24, 7.14 and 7.71 ns (R), which is small against the one step
 allowed for a trip. The encoder lines are clk_sol registers too and reach
-their pins in at most 3.91, 3.50, 3.94 and 3.21 ns (R), so A and B can differ
-by at most 3.94 ns, against at least 120 ns between their edges.
+their pins in at most 4.75, 2.73, 4.61 and 4.05 ns (R), so A and B can differ
+by at most 4.75 ns, against at least 120 ns between their edges.
 
 Safety
 ------
@@ -3773,7 +3778,7 @@ the register crossings is listed. The check fails when:
      - pin read by the controller or the PHY without a clock
      - the pin
 
-On commit 703844c of release 2.1 the check passes. It finds 1,380 crossing
+On commit cc024f1 of release 2.1 the check passes. It finds 1,380 crossing
 paths, each matched by one of the 70 entries, and 321 of them pass logic:
 the posted queue entries (140), the posted read results (42), the receive
 FIFO words (41) and the region 4 response (33), each through the read
@@ -3866,14 +3871,14 @@ from the report. The bounds follow these rules:
      - synchronizer, three flops
      - nothing, every sample counts
      - 8.0
-     - 2.79, r354
+     - 3.15, r361
    * - MDIO input
      - async, clk_sys
      - ``u_phy.u_mdio.mdio_sync``
      - synchronizer
      - the PHY, about 500 ns before the sample
      - none, MDC runs at 1.95 MHz
-     - 1.67, r351
+     - 1.26, r361
    * - PLL lock status
      - async, clk_sys
      - ``u_sysregs.status_sync``
@@ -3894,70 +3899,70 @@ from the report. The bounds follow these rules:
      - reset
      - ``CONTROL`` holds the request for 16 clk_sys cycles
      - none, asynchronous assertion
-     - 3.31, r352
+     - 2.50, r361
    * - link resets
      - both ways between clk_sys and clk_sol, clk_mem and RXC, and between clk_sol and clk_mem
      - ``*_link.stages`` of every crossing
      - reset
      - reset synchronizer
      - none, asynchronous assertion
-     - 7.98, r352 (clk_sol into clk_mem)
+     - 6.69, r362 (clk_mem into clk_sol)
    * - clk_dac phase samples
      - clk_dac, clk_sol
      - ``u_tb_sol.phase_sample``
      - phase
      - fixed phase of the PLL0 outputs
      - 6.0
-     - 1.09, r351
+     - 1.13, r361
    * - step marker
      - clk_sol, clk_sys
      - ``u_tb_sys.marker_sync``
      - synchronizer
      - toggles once a step
      - 7.0
-     - 1.70, r354
+     - 1.92, r362
    * - step marker
      - clk_sol, clk_dac
      - ``u_tb_dac.marker_sync``
      - synchronizer
      - toggles once a step
      - 19.0
-     - 2.47, r352
+     - 2.48, r362
    * - slip flags
      - clk_sol and clk_dac, clk_sys
      - ``sol_slip_sync``, ``dac_slip_sync``
      - synchronizer
      - sticky level
      - 8.0
-     - 2.29, r351
+     - 2.67, r360
    * - clk_dac aligned status
      - clk_dac, clk_sys
      - ``u_sysregs.status_sync``
      - synchronizer, through logic
      - level
      - 8.0
-     - 3.30, r352
+     - 2.70, r362
    * - gate count bank
      - clk_sys, clk_sol
      - ``counts_sol``
      - held
      - timebase, written at clk_sys cycle 0 and captured 53.3 ns later, held for the step
      - 13.3
-     - 2.11, r353
+     - 1.98, r361
    * - solver and capture reset status
      - clk_sol and clk_mem, clk_sys
      - ``u_sysregs.status_sync``
      - synchronizer
      - level
      - 8.0
-     - 2.88, r352
+     - 2.42, r361
    * - posted queue write pointer
      - clk_sys, clk_sol
      - ``u_sol_crossing.u_queue.write_gray_sync``
      - gray
      - Gray code
      - 8.0
-     - 1.53, r352
+     - 1.53, r361
    * - posted queue entries
      - clk_sys, clk_sol
      - executor registers of ``posted_crossing``
@@ -3971,77 +3976,77 @@ from the report. The bounds follow these rules:
      - gray
      - Gray code
      - 8.0
-     - 1.54, r351
+     - 1.55, r361
    * - posted failure flag, clk_sol side up
      - clk_sol, clk_sys
      - ``failed_sync``, ``dst_up_sync``
      - synchronizer
      - level
      - 8.0
-     - 1.30, r351
+     - 1.58, r361
    * - posted read results
      - clk_sol, clk_sys
      - ``src_rsp`` and ``failed_copy`` of ``posted_crossing``
      - held, through logic
      - completion count or synchronized failure flag, a clk_sol cycle before it moves until the next read
      - 8.0
-     - 2.13, r354
+     - 2.17, r361
    * - commit and clear-trip requests
      - clk_sys, clk_sol
      - ``req_sync`` of ``u_commit.crossing`` and ``u_safety.clear_crossing``
      - synchronizer
      - toggle, held until acknowledged
      - 13.3
-     - 1.59, r353
+     - 1.33, r362
    * - commit and clear-trip acknowledges, clk_sol side up
      - clk_sol, clk_sys
      - ``ack_sync``, ``dst_up_sync``
      - synchronizer
      - toggle, held until the next request
      - 8.0
-     - 1.33, r353
+     - 1.58, r361
    * - PHY lost and host silent
      - clk_sys, clk_sol
      - ``u_safety.cause_sync``
      - synchronizer
      - level, registered in clk_sys after its decode
      - 13.3
-     - 1.92, r351
+     - 1.92, r359
    * - trip and ``FAULT`` view
      - clk_sol, clk_sys
      - ``u_safety.view_sync``
      - synchronizer, one per bit
      - levels
      - 8.0
-     - 1.77, r351
+     - 1.75, r361
    * - trip into the links
      - clk_sol, clk_dac
      - ``u_output.trip_sync``
      - synchronizer
      - level
      - 20.0
-     - 4.96, r351
+     - 5.18, r361
    * - code bank
      - clk_sol, clk_dac
      - ``u_output.group[*].link.bank.q``
      - held
      - timebase, written at 240 ns and captured at 280 ns, held for the step
      - 20.0
-     - 3.93, r351
+     - 3.77, r359
    * - PHY receive clock level
      - RXC, clk_sys
      - ``u_phy_monitor.level_sync``
      - synchronizer, three flops
      - each level lasts 64 ns
      - 8.0
-     - 1.29, r353
+     - 1.31, r361
    * - receive FIFO write pointer
      - RXC, clk_sys
      - ``u_net.u_rx_fifo.write_gray_sync``
      - gray
      - Gray code
      - 8.0
-     - 1.59, r352
+     - 1.53, r359
    * - receive FIFO words
      - RXC, clk_sys
      - parser registers of ``u_net.u_rx``
@@ -4055,42 +4060,42 @@ from the report. The bounds follow these rules:
      - gray, synchronizer
      - Gray code, level
      - 8.0
-     - 1.54, r352
+     - 1.36, r362
    * - region 4 request
      - clk_sys, clk_mem
      - ``u_mem_crossing.req_sync``
      - synchronizer
      - toggle, held until acknowledged
      - 10.0
-     - 2.48, r353
+     - 1.55, r360
    * - region 4 access
      - clk_sys, clk_mem
      - first transport registers of ``capture_ring``
      - held
      - request toggle, set with it and held until the acknowledge is seen
      - 10.0
-     - 3.27, r352
+     - 2.91, r360
    * - region 4 acknowledge, clk_mem side up
      - clk_mem, clk_sys
      - ``ack_sync``, ``dst_up_sync``
      - synchronizer
      - toggle, held until the next request
      - 8.0
-     - 2.16, r352
+     - 1.37, r362
    * - region 4 response
      - clk_mem, clk_sys
      - ``src_rsp`` of ``bus_crossing``
      - held, through logic
      - acknowledge toggle, until the next request
      - 8.0
-     - 3.12, r352
+     - 2.87, r361
    * - code FIFO write pointer
      - clk_sol, clk_mem
      - ``u_code_fifo.write_gray_sync``
      - gray
      - Gray code
      - 10.0
-     - 1.75, r352
+     - 1.57, r362
    * - code FIFO words
      - clk_sol, clk_mem
      - ``u_code_fifo.g_block.u_ebr`` (block RAM)
@@ -4104,42 +4109,42 @@ from the report. The bounds follow these rules:
      - gray
      - Gray code
      - 10.0
-     - 1.61, r354
+     - 1.60, r361
    * - code FIFO read side up
      - clk_mem, clk_sol
      - ``read_up_sync``
      - synchronizer
      - level
      - 13.3
-     - 1.57, r351
+     - 1.33, r362
    * - readout request
      - clk_sys, clk_mem
      - ``u_readout.request_sync``
      - synchronizer
      - toggle, one packet at a time
      - 10.0
-     - 1.83, r353
+     - 3.39, r361
    * - readout packet number
      - clk_sys, clk_mem
      - ``u_readout.packet_near``, the first clk_mem transport register
      - held
      - request toggle, until the packet has left the readout FIFO
      - 10.0
-     - 2.21, r353
+     - 2.63, r359
    * - SDRAM ready, readout FIFO write side up
      - clk_mem, clk_sys
      - ``mem_ready_sync``, ``write_up_sync``
      - synchronizer
      - level
      - 8.0
-     - 1.79, r352
+     - 1.62, r359
    * - readout FIFO write pointer
      - clk_mem, clk_sys
      - ``u_readout_fifo.write_gray_sync``
      - gray
      - Gray code
      - 8.0
-     - 1.63, r351 and r353
+     - 1.88, r360
    * - readout FIFO words
      - clk_mem, clk_sys
      - ``u_readout_fifo.g_block.u_ebr`` (block RAM)
@@ -4153,34 +4158,34 @@ from the report. The bounds follow these rules:
      - gray, synchronizer
      - Gray code, level
      - 8.0 and 10.0
-     - 1.63, r352
+     - 1.82, r359
    * - trip and encoder pins
      - clk_sol, async
      - ``trip_n``, ``enc_a``, ``enc_b``, ``enc_z``
      - output
      - levels
      - none, read by the controller at its own pace
-     - 7.93, r351
+     - 7.71, r362
    * - PHY management pins
      - clk_sys, async
      - ``phy_mdc``, ``phy_mdio``, ``phy_reset_n``
      - output
      - MDIO changes half an MDC period from the sampling edge
      - none, 256 ns half period of MDC
-     - 3.13, r351
+     - 2.28, r361
 
 Each routed figure is the worst arrival plus setup of that crossing over the
-four seeds of the release round r351 to r354 (seeds 1 to 4 at commit
-703844c), with the seed that gave it, from nextpnr's detailed timing.
+four seeds of the release round r359 to r362 (seeds 1 to 4 at commit
+cc024f1), with the seed that gave it, from nextpnr's detailed timing.
 A row that joins several entries of ``flow/crossings.toml`` gives the worst
 of them. No crossing path of that round exceeded its bound on any seed, and
-all 105,186 endpoints of each report were matched. The smallest margin is
-4.70 ns, on the clk_dac aligned status (r352), and the region 4 response
-follows with 4.88 ns (r352). In release 2.0 (r311 to r314, commit
+all 105,525 endpoints of each report were matched. The smallest margin is
+4.85 ns, on the gate pins (r361), and the clk_dac phase samples follow with
+4.87 ns (r361). In release 2.0 (r311 to r314, commit
 e889c86) the solver reset request took up to 7.14 ns from the system
 registers' decode across the die to its synchronizer. The requests now leave flip-flops whose copies
 are moved beside their synchronizers after placement (section Floorplan),
-and the worst of them takes 3.31 ns.
+and the worst of them takes 2.50 ns.
 
 ``tools/routed_figures.py`` reads these figures from the timing report of
 each seed folder and prints the worst of every entry with its seed, bound
@@ -4188,7 +4193,7 @@ and margin, and the clocks of each seed. With ``--pins`` it also gives the
 gate pin and SDRAM data enable arrivals of section Interface timing from
 each detailed report::
 
-    python3 tools/routed_figures.py --names r351,r352,r353,r354 --pins \
+    python3 tools/routed_figures.py --names r359,r360,r361,r362 --pins \
       build/flow/seed1 build/flow/seed2 build/flow/seed3 build/flow/seed4
 
 It fails when a folder, a report or its crossing table is missing, when a
@@ -4198,8 +4203,8 @@ list is missing from a report, and when a crossing is above its bound.
 On r44, a run of the third round, the region 4 access took 8.25 ns through
 the capture register decode, against the pair's tightest bound of 8.0 ns.
 The ring now takes the held fields straight into the first of its two clk_mem
-transport registers, and in the release round r351 to r354 the region 4
-access took at most 3.27 ns (r352) against its own bound of 10.0 ns.
+transport registers, and in the release round r359 to r362 the region 4
+access took at most 2.91 ns (r360) against its own bound of 10.0 ns.
 
 We ran the per-entry check on seed 1 of commit e50e447 (clk_sys reached 105.76
 MHz there). All 94,361 endpoints of the report were matched, 177 of them are
@@ -4286,7 +4291,7 @@ input fetch (1), and the slot-2 rows against state column ``n1``
 (``n1 - 1``, so the compiler must place at least two slot-1 state columns
 first). The gate-to-frame latency is 2,924 ns, 76 ns under the limit.
 
-.. list-table:: Whole image after packing, LFE5U-85F, release 1.0 (commit 77f600d, release run), release 2.0 (commit e889c86, r311) and release 2.1 (commit 703844c, r351)
+.. list-table:: Whole image after packing, LFE5U-85F, release 1.0 (commit 77f600d, release run), release 2.0 (commit e889c86, r311) and release 2.1 (commit cc024f1, r359)
    :header-rows: 1
 
    * - Resource
@@ -4297,17 +4302,17 @@ first). The gate-to-frame latency is 2,924 ns, 76 ns under the limit.
    * - LUT cells (``TRELLIS_COMB``)
      - 57,629 (69 %)
      - 62,301 (74.5 %)
-     - 62,798 (75.1 %)
+     - 62,912 (75.2 %)
      - 83,640
    * - LUT4 plus two per CCU2C, from synthesis
      - 54,026
      - 58,650
-     - 59,121
+     - 59,235
      -
    * - flip-flops
      - 46,881 (56 %)
      - 51,041 (61 %)
-     - 51,830 (62 %)
+     - 52,033 (62 %)
      - 83,640
    * - block RAMs (DP16KD, 6 of them PDPW16KD in the netlists of release 2.0 and 2.1)
      - 115 (55 %)
@@ -4325,13 +4330,14 @@ than release 1.0. The two added lanes bring 8 of the block RAMs and all 8
 multipliers, and with the wider row ports of both tiles they take most of
 the LUT cells. The ninth block RAM holds the capture code FIFO, and the
 timing, design-review and capture changes of release 2.0 take the rest of
-the LUT cells. Release 2.1 adds 373 LUT cells and 692 flip-flops to
-release 2.0 and the same block RAMs and multipliers. By the placement dump
-of the committed seed most of the added cells lie in the bridge, the network
-transmitter and the system registers, whose paths were shortened for
-release 2.1 (section Bridge). The packed counts are the same on all
-four seeds. The grown image is placed and routed with all 26 lanes locked
-(section Floorplan, ``runs/pnr``). The top-level testbench runs it against
+the LUT cells. Release 2.1 adds 611 LUT cells and 992 flip-flops to
+release 2.0 (r359 against r311) and the same block RAMs and multipliers.
+Of these, 114 LUT cells and 203 flip-flops came after r351 (commit 703844c)
+with the last bridge change, and by the source lines of the synthesized
+netlist all 203 flip-flops lie in the bridge and its stream buffers and
+slices. The rest came with the earlier changes of release 2.1. The packed
+counts are the same on all four seeds. The grown image is placed and
+routed with all 26 lanes locked (section Floorplan, ``runs/pnr``). The top-level testbench runs it against
 the model, with every DAC frame compared at the pins (``runs/tb_short/README.md``). The bit-exact model, the double
 reference and the model compiler are built at 13 lanes, 26 rows and 30
 columns, with rows 12 and 25 on the lone lane. The lone lane (``lane`` with
@@ -4632,11 +4638,11 @@ each synthesized alone). The customer's lane figure is taken for 26 lanes.
      - as in the release table
 
 The rows add up to 59,135 LUT4. After packing, the grown image of release
-2.1 takes 62,798 of 83,640 LUT cells (75.1 %), 51,830 flip-flops (62 %), 124
-of 208 block RAMs and 114 of 156 multipliers (r351, commit 703844c), and
-synthesis of the same commit gives 59,121 LUT4 with a CCU2C as two (49,325
-LUT4 and 4,898 CCU2C). The plan carried about 54,600 LUTs, 128 block RAMs
-and 114 multipliers after growth, so the image is about 4,500 LUT4 (8 %)
+2.1 takes 62,912 of 83,640 LUT cells (75.2 %), 52,033 flip-flops (62 %), 124
+of 208 block RAMs and 114 of 156 multipliers (r359, commit cc024f1), and
+synthesis of the same commit gives 59,235 LUT4 with a CCU2C as two (49,435
+LUT4 and 4,900 CCU2C). The plan carried about 54,600 LUTs, 128 block RAMs
+and 114 multipliers after growth, so the image is about 4,600 LUT4 (8 %)
 above it and 4 block RAMs below. The excess is in the tiles' own
 logic (10,900 against 3,600 in the customer's table) and the network side
 (5,198 against 3,000). The lanes take 37,136, which is 3,336 above the
@@ -4710,11 +4716,11 @@ the free sites nearest the DAC pins in the bottom right corner, which are at
 x = 109 and 110 of row 58. They pull the unit, which has no block RAM,
 towards its pins. With the 104 lane multipliers this makes 114 of the 156.
 
-The table gives the placement of r351, the committed seed, from its
+The table gives the placement of r359, the committed seed, from its
 placement dump. The centre is the mean position of a unit's cells, with x
 from 0 to 126 left to right and y from 0 to 95 top to bottom.
 
-.. list-table:: Units in the placement of r351
+.. list-table:: Units in the placement of r359
    :header-rows: 1
 
    * - Unit
@@ -4726,28 +4732,28 @@ from 0 to 126 left to right and y from 0 to 95 top to bottom.
      - 69, 39
      - their multipliers and RAMs, locked
    * - tile logic (sequencer, registers, inputs, results)
-     - next to the lanes of each tile, with a third of the cells of both tiles in rows 70 and below
-     - 66, 53
+     - next to the lanes of each tile, with more than a third of the cells of both tiles in rows 70 and below
+     - 67, 54
      - each tile's seven RAMs and four input multipliers
    * - network stack, bridge
      - by the left bank, mostly below the RGMII pins (rows 35 to 44)
-     - 16, 71
+     - 16, 69
      - their four RAMs, by the RGMII pins
    * - capture unit
-     - in two parts, the clk_mem side by the SDRAM pins (94, 42) and the readout side between the readout FIFO's EBR and the bridge (18, 74)
-     - 68, 54
+     - in two parts, the clk_mem side by the SDRAM pins (94, 43) and the readout side between the readout FIFO's EBR and the bridge (21, 66)
+     - 77, 50
      - a region by the SDRAM pins for the ring, the controller and the code buffer, the code FIFO's EBR by the SDRAM pins and the readout FIFO's EBR by the RGMII pins
    * - posted crossing
      - between the bridge and the centre
-     - 53, 68
+     - 43, 52
      - nothing
    * - output unit
      - the lower right, on the lowest multiplier row above the DAC pins (rows 83 to 95)
-     - 96, 58
+     - 94, 57
      - its two multipliers, nearest the DAC pins
    * - gate sampler
      - the bottom left, level with the gate pins (rows 74 to 92 of the left edge)
-     - 37, 85
+     - 47, 89
      - nothing
 
 The output unit cannot sit lower, because its multipliers must be in a
@@ -4756,14 +4762,17 @@ cells lie between rows 46 and 69.
 
 The capture unit is placed in two parts. Its clk_mem side, the ring
 (``u_capture.u_core.u_ring``), the controller (``u_ctrl``), the code buffer
-(``u_code_buffer``) and the code FIFO (``u_code_fifo``), holds 2,054 cells
-and lies by the SDRAM pins, with the ring at column 89, the controller at 94,
-the code buffer at 97 and the code FIFO at 104, below its EBR. The readout
-side (``u_readout``, ``u_readout_fifo`` and ``u_word_output``, 1,395 cells,
-most of them clk_sys logic that feeds the bridge) lies at column 18, row 74,
+(``u_code_buffer``) and the code FIFO (``u_code_fifo``), holds 1,993 cells
+and lies by the SDRAM pins, with the ring at column 88, the controller at 98,
+the code buffer at 96 and the code FIFO at 105, below its EBR. The readout
+side (``u_readout``, ``u_readout_fifo`` and ``u_word_output``, 790 cells,
+most of them clk_sys logic that feeds the bridge) lies at column 21, row 66,
 between the readout FIFO's EBR and the bridge. The whole unit's centre
-therefore falls between the two, at column 68, row 54. In r311 of release
-2.0 the readout side held 1,370 cells at column 18, row 77. The transport
+therefore falls between the two, at column 77, row 50. In r311 of release
+2.0 the readout side held 1,370 cells at column 18, row 77, and in r351 of
+commit 703844c 1,395 cells at column 18, row 74. The cells are counted by
+their names, which synthesis takes from a nearby net, so a side's count can
+move between netlists while its RTL stays the same, as the readout's did. The transport
 registers between the two sides are left free, so that they spread over the
 distance.
 
@@ -4779,14 +4788,16 @@ pins, clk_sys missed 125 MHz on every seed of r111 to r114 (100.8 to
 cycle, and on three seeds of r261 to r264, where the readout's clk_sys logic
 followed its FIFO to the right edge.
 
-The picture in ``runs/pnr`` shows the placement of r351 coloured by unit.
-The capture region is the only region constraint. It holds 1,428 cells at
-commit 703844c (1,394 in release 2.0), without the transport registers, and
-they place in about the same time as without it. The analytic placer took
-279 to 344 s on r311 to r314, against 325 to 474 s on r241 to r244 without
-the region. It took 1,303 to 1,599 s on r351 to r354, but every stage of
-that release run took two to four times as long as in the release run before
-it, so these times do not compare with the others. Regions for whole units
+The picture in ``runs/pnr`` shows the placement of r359 coloured by unit.
+The capture region is the only region constraint. It holds 1,364 cells at
+commit cc024f1 (1,428 at 703844c and 1,394 in release 2.0), without the
+transport registers, and they place in about the same time as without it.
+The analytic placer took 279 to 344 s on r311 to r314, against 325 to 474 s
+on r241 to r244 without the region. It took 1,303 to 1,599 s on r351 to
+r354, where every stage of that release run took two to four times as long
+as in the release run before it, and 811 to 1,022 s on r359 to r362, which
+ran beside a CI run for their first 35 minutes. Neither round's times are
+compared with the others. Regions for whole units
 were tried once and kept the placer from finishing its first iteration. The
 strict legaliser of nextpnr 0.11 looks for a site in a window around the
 cell's solved position and only clamps that window to the region, so a cell
@@ -4809,14 +4820,19 @@ logic, covers the distance. The script stops the run when a copy does not
 drive exactly one OR of its synchronizer. When no free site lies within 12
 tiles it leaves the copy where the placer put it and says so. We ran it on a small design holding the system registers and
 the four synchronizers, with every copy first locked in a corner of the die,
-and each copy ended one tile from its OR. On the whole image (r351 to r354)
-the copy ended within two tiles of its OR for 12 of the 16 synchronizers of
-the four seeds, and 3, 3 and 5 tiles away for three more (the capture reset
-on r351 and the solver reset on r353 and r351). On r352 no legal site was
-free within 12 tiles of the solver reset synchronizer, so its copy stayed
-where the placer had put it, 12 rows from its OR. That request took
-3.31 ns, the longest domain reset request of the round (section Routed
-bounds).
+and each copy ended one tile from its OR. On the whole image (r359 to r362)
+the script found a site within 12 tiles for every OR and every copy, but
+the copy ended within two tiles of its OR for only 9 of the 16
+synchronizers of the four seeds. Four more ended 3 tiles away (the solver
+and capture resets on r360 and the capture reset on r361 and r362), two
+4 tiles away (the network reset on r360 and the solver reset on r361), and
+the solver reset copy of r359 7 tiles away. For that copy no free legal
+site lay nearer the synchronizer than its own placed site at column 59,
+row 7, so the script reports a move from that site to itself, while the OR
+went to column 66, row 5. That request took 2.16 ns. The longest domain
+reset request of the round took 2.50 ns, the solver reset on r361 (section
+Routed bounds). On r352 of 703844c no legal site was free within 12 tiles of
+the solver reset synchronizer, and its copy stayed 12 rows from its OR.
 
 Figures that disagree
 ---------------------
