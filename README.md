@@ -183,10 +183,10 @@ Release 2.1 clock figures on the four seeds (MHz), from the release run
 27. The tile register bench (`make -C tb/tile_regs run planted`) drives one tile's register port with the next request in the cycle after each response. It does not check the sequencer's read ports of the tables or the lane time-out, and a column write enable delayed by one or two cycles is equivalent at the port, so the planted fault delays every table's strobe instead. The interface document gives the region port's handshake only for the clk_sys bus, and it does not say that a refused coefficient read answers in 4 cycles or what `rdata` holds on a write or an error.
 28. The bridge's shorter paths of release 2.1 rest on invariants that only simulation checks: execute is empty whenever parse builds a job, a pending pair read implies a write job in execute, two grants never come back to back, and an executed readout range is in order. Out of context its figures move by up to 15 MHz with a reordering of two statements, so a single seed says little. `make ooc-bridge-seeds` runs eight (170.33 to 194.29 MHz at cc024f1, `runs/ooc_units`). The pair position's launch rests on two more invariants, checked by simulation assertions only: X_FENCE_START and X_ACCESS hold a job in progress, and only a bulk or register write has its operand ready in X_FENCE_START. The epoch copy takes the next epoch's Gray code from a register that trails the epoch by a cycle, which rests on no open being granted in the cycle after the epoch changed, and the restart value needs the reset held for two clk_sys edges (three from the synchronizer, two in the bridge bench's shortest reset). The copy's assertion checks the result at every edge outside a reset, not the two conditions themselves.
 29. Only the reset architecture of release 2.1, the bridge epoch through a PLL0 lock loss and the DAC links' frame ends under a trip were worked through by concrete cases (design review Z1 to Z10 and E1 to E4). The fence report, the tile register strobes, the capture abort transport, the switch group compare and the bridge and transmitter pipelines were checked by their benches and the top-level testbench, not by a review.
-30. `VERSION` reads 2.1 in the image of 0e76268, whose bridge epoch restarted after a PLL0 lock loss, in that of 703844c, and in the present one of cc024f1, so a host cannot tell them apart by `VERSION`. The last two behave the same at every port of the bridge (`runs/bridge`).
+30. `VERSION` reads 2.1 in the image of 0e76268, whose bridge epoch restarted after a PLL0 lock loss, in that of 703844c, and in the present one of cc024f1, so a host cannot tell them apart by `VERSION`. The bridges of the last two gave the same value at every output in every cycle of the bridge bench (`runs/bridge`).
 31. The bridge bench's lock losses assert the reset only while the bridge is idle, with clk_sys stopped, and they leave the step count and `readout_available` as they were, where the top restarts the one and drops the other. The bench pins the epoch's value after each reset, not the cycle in which it advances, so an advance at the assertion of the reset instead of its end would pass. The race of design review E2, a reset rising inside the setup window of a grant, cannot be simulated. The bench writes a used epoch into the register while the reset is held instead, and the Gray-coded copy that restores it rests on reading. The epoch's value after configuration rests on the flip-flops' reset value in the netlist (REGSET), which the device loads at configuration according to the Trellis and nextpnr conventions, not on a measurement.
 32. The bitstream stage packs the committed seed only when the seeds stage passed. ecppack and ecpunpack share the Trellis database, so the read-back shows that Trellis encodes every setting of the routed configuration and decodes the same bits again, not that the device acts on those bits as the database says. No bitstream has been loaded into a device. The check counts the PLL and DCCA sites against the netlist, and the I/O logic and block RAM sites only against the read-back.
 33. Two trip cases give the DAC frame sync a high time of exactly the assumed 20 ns minimum, with no margin (design review E4): a safe frame whose sync rises in a slot's capture cycle, and a trip that first reaches a link in the bit period after a frame's sync rose. They were found by a sweep of the trip over every clk_dac cycle on `dac_link` alone, outside the repository, and no test in the repository checks them.
 34. Verilator builds compile without the precompiled header of `verilated.mk` (`tb/verilator.mk`). Its include fell back to a missing file in three clean CI runs, once in a build with one compile job, and the cause was not found.
-35. `.ci/run` took 1,737 s on a clean clone of 8fd02fb and 1,322 s on one of 122de29, with an empty HOME on an otherwise idle machine, over the 20-minute aim, against 630 s at 462917a. Since then the bridge bench builds three binaries with `--public-flat-rw`, the bitstream check's test routes a small design (about 70 s), and the Verilator builds no longer use precompiled headers, which cost the top-level bench nothing (108 s either way) and one capture bench 8 s. `make -j3 test` runs the unit benches as one serial recipe, which took most of the run. Where the rest of the time went was not found. A trial with `make -j6 test` took 766 s but failed: the output bench's planted build, in a folder inside the plain build's folder and run beside it, took the plain binary. Every bench build now has its own folder beside the others, and the test command stays `make -j3 test`.
-36. `make enable-check` covers only the bridge, synthesized alone, and only enables of 16 or more flip-flops formed from its input ports. Enables formed in the same cycle from the bridge's own flip-flops remain, the widest the respond stage's load from execute (532 flip-flops, one LUT from execute's done flag, the respond stage's valid and its grant) and the readout stream's restart (175). None was a worst path out of context on the eight seeds. A stream slice's output register still loads on its consumer's ready: in the bridge the 9 bits of the transmitted byte on the network stack's ready, and in the top level the 121 bits of the receive slice (`u_rx_slice`) on the bridge's ready, a bit of its buffer's count. No other unit was checked for enables formed from its ports.
+35. `.ci/run` took 1,737 s on a clean clone of 8fd02fb and 1,322 s on one of 122de29, with an empty HOME on an otherwise idle machine, over the 20-minute aim, against 630 s at 462917a. Since then the bridge bench builds three binaries with `--public-flat-rw`, the bitstream check's test routes a small design (about 70 s), and the Verilator builds no longer use precompiled headers, which cost the top-level bench nothing (108 s either way) and one capture bench 8 s. `make -j3 test` runs the unit benches as one serial recipe, which took most of the run. Where the rest of the time went was not found. A trial with `make -j6 test` took 766 s but failed: the output bench's planted build, in a folder inside the plain build's folder and run beside it, took the plain binary. Every bench build now has its own folder beside the others, and the test command stays `make -j3 test`. At cc024f1 `.ci/run` took 2,061 s and at f57c02a 1,892 s, each beside the release run's stages on the same machine, and the bridge's enable check adds about 30 s of synthesis.
+36. `make enable-check` covers only the bridge, synthesized alone, and only enables of 16 or more flip-flops formed from its input ports. Enables formed in the same cycle from the bridge's own flip-flops remain, the widest the respond stage's load from execute (532 flip-flops, one LUT from execute's done flag, the respond stage's valid and its grant) and the readout stream's restart (175), and neither was a worst path out of context on the eight seeds. The transmitter's registers that a grant loads, whose enable is one LUT from two flip-flops, were the worst path on seeds 6 and 8 (5.49 and 5.87 ns against the 5.99 ns period). A stream slice's output register still loads on its consumer's ready: in the bridge the 9 bits of the transmitted byte on the network stack's ready, and in the top level the 121 bits of the receive slice (`u_rx_slice`) on the bridge's ready, a bit of its buffer's count. No other unit was checked for enables formed from its ports.

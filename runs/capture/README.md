@@ -1,5 +1,14 @@
 # Capture at full rate
 
+## Release 2.1 run, commit cc024f1
+
+`capture_wrap` passed in the release run of cc024f1, whose capture unit
+differs from 703844c only in its readout slice (`stream_register`, which now
+parks on a flip-flop enable): `18 passed, 0 failed`, 1,001,892 steps
+written, the 672 steps around the wrap against the pins, and 0 SDRAM
+violations in 4,143,968 commands. `make tb-wrap` took 7,624 s of wall time
+beside the seeds.
+
 ## Release 2.1 run, commit 703844c
 
 `capture_wrap` passed again in the release run of 703844c, whose capture

@@ -18,7 +18,8 @@ of the bridge equals that of 703844c in every cycle of the bridge bench
 (`runs/bridge`). The release target gains the stage `ooc-bridge-seeds`, and
 `make test` the bridge's enable check. The run started at
 2026-12-24T07:31:57Z on a clean clone with an empty `build/`, beside a CI
-run for its first 35 minutes.
+run for its first 35 minutes, and ended at 2026-12-24T10:06:34Z with exit
+status 0, 155 minutes.
 
 | Stage | Wall time, s | Exit | Result |
 |---|---|---|---|
@@ -32,7 +33,7 @@ run for its first 35 minutes.
 | `netlist-smoke` | 3,466 | 0 | 15 passed, 0 failed (`runs/netlist_smoke`) |
 | `seeds` | 5,714 | 0 | r359 to r362: every seed meets every clock with 6.6 % or more, hold and every crossing bound (`runs/pnr`) |
 | `bitstream` | 35 | 0 | `ecppack` exit status 0 on r359, 1,620,002 bytes, read back and packed again to the same bytes |
-TB_WRAP_ROW
+| `tb-wrap` | 7,624 | 0 | the one-second ring past its wrap, 18 passed, 0 failed (`runs/capture`) |
 
 ```
 ecppack exit status: 0
@@ -62,6 +63,7 @@ No bitstream is committed.
 | packed image | 62,912 LUT cells (75.2 %), 52,033 flip-flops (62.2 %), 124 block RAMs, 114 multipliers, 8 global buffers, 107 pins | `runs/pnr` |
 | synthesis | 59,235 LUT4 with a CCU2C as two (49,435 LUT4 and 4,900 CCU2C), 52,049 flip-flops | the run's synthesis |
 | bitstream | 1,620,002 bytes, `ecppack` exit status 0 | `make bitstream` on r359 |
+| one-second capture ring | 1,001,892 steps, 672 steps around the wrap against the pins, 0 SDRAM violations in 4,143,968 commands | `runs/capture` |
 
 The accuracy figures equal those of 0e76268. The long testbench and the
 netlist smoke test give the figures of 703844c.
